@@ -13,6 +13,8 @@ package tlb_pkg;
   localparam int RSP_CREDITS = 4;
   localparam int WALK_CREDITS = 4;
   localparam int FILL_CREDITS = 2;
+  localparam int PARK_SLOTS = 16;
+  localparam int SLOT_WAIT = 4;
 
   // scan chains on each level
   localparam int BANK_CHAINS = 8;
@@ -106,9 +108,26 @@ package tlb_pkg;
     fill_t fill;
   } fill_channel_t;
 
-  // lookup to a bank, 63 bits; the bank returns tag unchanged
+  // where a lookup comes from
+  typedef enum logic [1:0] {
+    SRC_NEW = 2'd0,
+    SRC_REPLAY = 2'd1,
+    SRC_RETRY = 2'd2,
+    SRC_RESERVED = 2'd3
+  } source_e;
+
+  // crossbar's own lookup tag; slot is the parking word reserved at grant
   typedef struct packed {
-    logic [15:0] tag;
+    logic [1:0] source;
+    logic [2:0] port;
+    logic [9:0] req_id;
+    logic [3:0] slot;
+    logic reserved;
+  } lookup_tag_t;
+
+  // lookup to a bank, 67 bits; the bank returns tag unchanged
+  typedef struct packed {
+    lookup_tag_t tag;
     logic may_fault;
     logic [1:0] op;
     logic [11:0] ctx;
@@ -123,12 +142,12 @@ package tlb_pkg;
     RES_RESERVED = 2'd3
   } result_kind_e;
 
-  // result from a bank, 64 bits
+  // result from a bank, 68 bits
   // response: payload = {8'b0, status, kind, attr, pfn}
   // miss: payload = {op, ctx, vpn}
   // fill done: payload = {5'b0, written, ctx, block}
   typedef struct packed {
-    logic [15:0] tag;
+    lookup_tag_t tag;
     logic [1:0] kind;
     logic [45:0] payload;
   } result_t;
