@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked only from
+the requirements and the plan. A second set of cases came later from a reading of the plan, and
+the implementation added its own. Each row gives the failing case, how bad it was, the fix, and
+the run that shows the fix holds. Bench runs are named by their plusargs (see the test plan in
+doc/verification.rst).
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Ports 0 and 5 miss one block on subpages 3 and 9. Port 0 walks subpage 3 and port 5 is
+       merged. The fill carries only subpage 3, and port 5's replay finds the block without
+       subpage 9, so it was given a page fault for a page that was never walked.
+     - high
+     - The table entry keeps the walked subpage. Only a replay of that subpage, after a written
+       fill, may fault. Other replays that miss re-arm the entry and walk their own subpage.
+     - message model; bench run ``test=merge``
+   * - R2
+     - An entry marked stale by an invalidate drops its fill. Its first replay misses and was
+       parked again on the entry that was still being read out, with no new walk, so its
+       requesters circled for ever.
+     - high
+     - A replay that misses re-arms its own entry (linked back on, stale mark cleared, one new
+       walk after the readout). An entry is freed only with an empty list.
+     - message model; bench run ``test=invalidate``
+   * - R3
+     - With all 32 entries waiting, a miss to a new block at the head of the miss queue waited
+       for an entry, and the fill done that would free one was queued behind it.
+     - high
+     - A new block that finds the table full is parked on an overflow list in the parking SRAM
+       and looked up again when an entry frees. Parking words are reserved at grant.
+     - message model; bench run ``test=overflow``
+   * - R4
+     - Tag SRAMs are random after power-up and after scan, and the kit's SRAM model ORs a write
+       into the old word, so a zero write never cleared a bit.
+     - high
+     - Every bank writes zero tag words to all 256 sets after each core reset, with the ports
+       not ready until all finish. The SRAM simulation models replace the word on a write.
+     - four-state reset simulation; bench run ``test=reset``
+   * - R5
+     - A handshake output from a flop with a synchronous reset stayed 1 for the first edge of a
+       reset, so a request taken at that edge was lost.
+     - high
+     - Each handshake output is gated after its flop by the asynchronously asserted reset of its
+       own domain. ``reg_ack`` also sees ``rst_n`` synchronized into ``clk_reg``.
+     - bench run ``test=reset``
+   * - R6
+     - Back-to-back hits from one port took 12 cycles, because the credit came back only when a
+       response left the cluster port and the station turned over once in four cycles.
+     - medium
+     - The response credit is returned when the response leaves the crossbar partition's buffer,
+       and the stations sustain one transfer per cycle (see I1).
+     - bench run ``test=latency``
+   * - R7
+     - SRAMs clocked 50 ps after their launching registers needed about four hold buffers on every
+       input, 7 to 13% of a bank's cell area.
+     - medium
+     - SRAM clock pins are hung 30 to 50 ps ahead of the registers that drive them. The address
+       path has about 500 ps of slack to pay for it.
+     - bank clock-tree run with hold-buffer share and SRAM clock arrivals (not yet run)
+   * - R8
+     - A cluster holding its response ready low stopped the in-order readout of a shared entry at
+       its own requester, and the table filled behind it.
+     - medium
+     - A replay without a response credit goes to the port's retry list and the readout goes on.
+       Each port has 16 parking words.
+     - bench run ``test=stall``
+   * - S1
+     - Block B holds subpage 0 with pbase P1. A fill for subpage 5 carries pbase P2, and the merge
+       kept subpage 0 under P2, so the next hit on subpage 0 returned a wrong frame with status ok.
+     - high
+     - A fill whose ``pbase``, ``kind`` or ``attr`` differs from the entry's replaces the word and
+       drops the old subpages. A fill with no valid subpage leaves a matching entry unchanged.
+     - bank pipeline model; bench run ``test=merge``
+   * - S2
+     - A walk is outstanding when ``rst_n`` alone is pulsed. After the reset a request for another
+       subpage of the same block walks again, and the old fill, which carries only ``ctx`` and
+       ``block``, answers the new walk with the wrong subpage and gives a false page fault.
+     - high
+     - An interface rule: the walker discards every walk and pending fill when ``rst_n`` is
+       asserted (section Page walker ports of the interface). The bench's walker model does so.
+     - bench run ``test=reset``
+   * - S3
+     - Three clusters hold their response ready low, each with 15 parked misses to different
+       blocks. The 45 blocks take all 32 entries, replays without a credit went back onto their
+       lists, no entry was ever freed, and a fourth cluster's new miss waited on the overflow list.
+     - high
+     - A replay without a credit leaves its entry for its port's retry list in the parking SRAM,
+       so the entry can be freed. It is looked up again as a new request when the port has a
+       credit.
+     - message model; bench run ``test=stall``
+   * - S4
+     - Port delays had no stated clock reference. Counted from the ``clk`` pin, a cluster output
+       had 22 ps left for clock-to-output and the output buffer.
+     - medium
+     - Every port budget counts from the mean clock arrival at the block's port registers, as the
+       sign-off constraints set it. The integration notes state that the clusters' and the
+       walker's clocks must arrive at that time, within the top's port skew.
+     - sign-off timing at every level (``sdc``, ``clocks``, ``slack``)
+   * - S5
+     - An overflow requester has no table entry, so its parking word must also hold ``ctx`` and
+       ``block``: 66 bits with the planned fields, in a 64-bit SRAM.
+     - high
+     - Each port owns a fixed group of 16 parking words, so the port is in the address. A word
+       holds the whole 56-bit request and a 7-bit next pointer, 63 bits.
+     - message model; bench run ``test=overflow``
+
+Findings of the implementation
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - A two-entry response station behind a boundary registered on both sides cannot sustain one
+       response per cycle. Its ready reaches the crossbar partition's send logic two edges late,
+       so three responses can be in flight when it fills.
+     - medium
+     - The response station holds four entries and returns a credit per entry. The crossbar
+       partition starts with four credits per port, which covers the four-cycle loop.
+     - bench run ``test=latency``
+   * - I2
+     - The plan's pipeline table can be read with the bank's result register at cycle 7, which
+       makes the hit latency 11.
+     - medium
+     - The interface fixes one register per edge from E0 (station) to E9 (response station). The
+       bank's tag compare and subpage select follow the SRAM read in the same cycle.
+     - bench run ``test=latency``
+   * - I3
+     - A replay that misses must re-arm its entry with its own parking word, but the lookup
+       carried no word address.
+     - medium
+     - The lookup tag carries the source (new, replay or retry), port, ``req_id`` and the
+       parking slot, 20 bits. The bank returns it unchanged.
+     - message model; bench run ``test=merge``
+
+Checked and not a fault
+-----------------------
+
+The first review also recomputed the outlines, pin densities, the hit path, the clock budget, the
+top's IR drop, the SLVT share and the layers, and found them within their limits. Hold across
+partition boundaries at the fast corner came out within about 5 ps of zero with a 0 ps minimum
+input delay, so partition inputs take a minimum input delay of -20 ps. Flat timing at the fast
+corner must confirm that margin, and has not been run yet.
