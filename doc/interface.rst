@@ -209,8 +209,13 @@ A fill is written into the bank of its block as follows.
 * If the block is held with another ``pbase``, ``kind`` or ``attr``, the entry takes the fill's
   word, and the subpages it held before are dropped. They are walked again when next asked for.
 * If the block is held and the fill marks no subpage valid, the entry is left as it was.
-* If the block is not held, it replaces the least recently used way of its set, even when the fill
-  marks no subpage valid, so that the waiting request can be given its page fault.
+* If the block is not held, it takes the lowest-numbered invalid way of its set, or the least
+  recently used way when all four are valid, even when the fill marks no subpage valid, so that
+  the waiting request can be given its page fault. The way becomes the most recently used.
+
+A hit (status ok or permission fault) and every written fill make their way the most recently
+used, a fill with no valid subpage on a held block included. Replacement is pseudo-LRU over the
+four ways of a set, so "least recently used" is the tree's choice, not an exact order.
 
 A fill for a block whose walk was made stale by an invalidate (see Invalidate by context) is not
 written. Its waiting requests are looked up again and walk again.
@@ -432,7 +437,8 @@ Crossbar partition to each bank (west and east sides)
    * - ``fill_valid``, ``fill_data[169:0]``, ``fill_credit``
      - in, in, out
      - Commands: 0 fill, 1 stale fill (not written, reported as done with written 0), 2 set
-       invalidate. The bank holds two; a credit pulses when one is finished.
+       invalidate. Command 3 is never sent. The bank holds two; a credit pulses when one is
+       finished. A fill done carries a tag of 0.
    * - ``slot_request``
      - out
      - The bank needs a cycle without a lookup. The crossbar partition leaves one within 4 cycles
