@@ -306,8 +306,9 @@ Invalidate by context
 
 Software changes a context's page table and then writes the context to INV_CTX. The TLB first
 marks every pending walk of that context as stale, and then clears, in every set of every bank,
-each way that belongs to that context. STATUS[1] is 1 while this runs (about 260 cycles of
-``clk`` with no other fills), and STATUS[2] is set at its end.
+each way that belongs to that context. The sweep sends 256 set invalidates to each of the four
+banks over one channel, so it takes at least 1,024 cycles of ``clk``, and a few thousand when
+fills and lookups are busy. STATUS[1] is 1 while it runs, and STATUS[2] is set at its end.
 
 * A request accepted after STATUS[2] is seen set never gets a translation of that context
   that was in the TLB, or on its way from the walker, before the invalidate started.
@@ -359,7 +360,9 @@ by the asynchronously asserted reset. STATUS[0] reads 1 once the TLB takes reque
 * A request can be accepted in the first cycle in which ``cluster_req_ready`` is 1 again, and it
   sees a TLB with no valid entry.
 
-A register-port reset (``rst_reg_n``) alone clears only the register port's side. ``reg_ack``
+A register-port reset (``rst_reg_n``) alone clears only the register port's side, that is the
+``clk_reg`` logic and the core's half of the handshake, which sees ``rst_reg_n`` through a
+synchronizer of its own, so even a pulse shorter than one ``clk`` cycle is seen. ``reg_ack``
 is 0 from the moment ``rst_reg_n`` falls. A handshake in progress is abandoned: the requester
 must drop ``reg_req`` during the reset and start again. A write that the core had already taken
 may have been done. The core and every other port keep running.
@@ -437,8 +440,9 @@ Crossbar partition to each bank (west and east sides)
    * - ``fill_valid``, ``fill_data[169:0]``, ``fill_credit``
      - in, in, out
      - Commands: 0 fill, 1 stale fill (not written, reported as done with written 0), 2 set
-       invalidate. Command 3 is never sent. The bank holds two; a credit pulses when one is
-       finished. A fill done carries a tag of 0.
+       invalidate. Command 3 is never sent. The bank holds two and does them in order; a credit
+       pulses when one is finished, so credits return in command order. A fill done carries a
+       tag of 0.
    * - ``slot_request``
      - out
      - The bank needs a cycle without a lookup. The crossbar partition leaves one within 4 cycles

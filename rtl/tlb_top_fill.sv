@@ -1,0 +1,275 @@
+// Fill steering. Walker fills pass an input register into one queue per bank,
+// and a round-robin arbiter sends queue heads to the crossbar partition while
+// the bank holds one of its FILL_CREDITS credits. The invalidate sequencer
+// pushes one set invalidate into every queue per step, behind the fills that
+// are already queued, and learns from the returned credits when each bank has
+// finished its last set.
+module tlb_top_fill
+  import tlb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic reset_gate_n,
+  input  logic scan_en,
+  input  logic init_done,
+
+  // walker fills
+  input  logic walker_fill_valid,
+  output logic walker_fill_ready,
+  input  logic [$bits(fill_t)-1:0] walker_fill_data,
+  output logic fill_taken,
+
+  // set invalidate steps from the sequencer
+  input  logic step_request,
+  input  logic [11:0] step_ctx,
+  input  logic [7:0] step_set,
+  output logic step_accept,
+  output logic [NUM_BANKS-1:0] last_set_done,
+
+  // crossbar partition
+  output logic fill_valid,
+  output logic [1:0] fill_bank,
+  output logic [$bits(fill_channel_t)-1:0] fill_data,
+  input  logic [NUM_BANKS-1:0] fill_credit
+);
+
+  localparam int CREDIT_BITS = $clog2(FILL_CREDITS + 1);
+
+  typedef struct packed {
+    logic [1:0] bank;
+    fill_t fill;
+  } routed_fill_t;
+
+  typedef struct packed {
+    logic [1:0] bank;
+    fill_channel_t command;
+  } granted_t;
+
+  fill_t incoming;
+  routed_fill_t routed;
+
+  logic ready_q;
+  logic input_valid_q;
+  routed_fill_t input_q;
+  logic sequencer_first_q;
+  logic taken_q;
+
+  logic accept;
+  logic fill_move;
+  logic all_space;
+  logic step_go;
+  logic step_blocked;
+  logic input_valid_next;
+  logic [1:0] input_bank_next;
+  logic sequencer_first_next;
+  logic input_clk;
+
+  fill_channel_t push_data;
+  fill_channel_t selected;
+  fill_channel_t command_out;
+  logic [NUM_BANKS-1:0] push;
+  logic [NUM_BANKS-1:0] not_empty;
+  logic [NUM_BANKS-1:0] has_space;
+  logic [NUM_BANKS-1:0] space_next;
+  fill_channel_t head [NUM_BANKS];
+  logic [NUM_BANKS-1:0] last_set_head;
+
+  logic [NUM_BANKS-1:0] eligible;
+  logic [NUM_BANKS-1:0] grant;
+  logic grant_any;
+  logic [1:0] grant_bank;
+  logic [1:0] last_q;
+  logic [CREDIT_BITS-1:0] credits_q [NUM_BANKS];
+  logic [CREDIT_BITS-1:0] credits_next [NUM_BANKS];
+  granted_t granted;
+  granted_t output_q;
+  logic output_valid_q;
+  logic output_clk;
+
+  logic [NUM_BANKS-1:0] draining_q;
+  logic [CREDIT_BITS-1:0] drain_count_q [NUM_BANKS];
+  logic [NUM_BANKS-1:0] last_done_q;
+
+  // input register
+  assign incoming = fill_t'(walker_fill_data);
+  assign routed.bank = bank_of(incoming.block);
+  assign routed.fill = incoming;
+
+  assign walker_fill_ready = ready_q & reset_gate_n;
+  assign accept = walker_fill_valid & walker_fill_ready;
+
+  // A fill moves to its queue when there is room, unless a set invalidate
+  // step has waited behind a fill before and now goes first.
+  assign fill_move = input_valid_q & has_space[input_q.bank] & !sequencer_first_q;
+  assign all_space = &has_space;
+  assign step_go = step_request & all_space & !fill_move;
+  assign step_blocked = step_request & all_space & fill_move;
+  assign step_accept = step_go;
+
+  assign sequencer_first_next = step_request & !step_go & (sequencer_first_q | step_blocked);
+  assign input_valid_next = accept | (input_valid_q & !fill_move);
+  assign input_bank_next = accept ? routed.bank : input_q.bank;
+
+  // Ready promises that whatever the input register holds after this edge
+  // moves at the next one, so a fill accepted then always finds room.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      input_valid_q <= 1'b0;
+      sequencer_first_q <= 1'b0;
+      taken_q <= 1'b0;
+    end else begin
+      ready_q <= init_done & !sequencer_first_next & (!input_valid_next | space_next[input_bank_next]);
+      input_valid_q <= input_valid_next;
+      sequencer_first_q <= sequencer_first_next;
+      taken_q <= accept;
+    end
+  end
+
+  assign fill_taken = taken_q;
+
+  tlb_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(ready_q),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_q <= routed;
+  end
+
+  // A set invalidate differs from a fill only in its command, context and set
+  // bits, so only those are selected here. Its other bits are whatever the
+  // input register holds, and they are cleared on the way out. This keeps the
+  // load on step_go small.
+  always_comb begin
+    push_data.fill = input_q.fill;
+    push_data.cmd = step_go ? CMD_SET_INVALIDATE : CMD_FILL;
+    push_data.fill.ctx = step_go ? step_ctx : input_q.fill.ctx;
+    push_data.fill.block[9:2] = step_go ? step_set : input_q.fill.block[9:2];
+  end
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_queue
+    fill_channel_t queue_head;
+
+    assign push[b] = step_go | (fill_move & input_q.bank == 2'(b));
+    assign head[b] = queue_head;
+    assign last_set_head[b] = queue_head.cmd == CMD_SET_INVALIDATE && queue_head.fill.block[9:2] == 8'hff;
+
+    tlb_top_fill_queue u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .push(push[b]),
+      .push_data(push_data),
+      .pop(grant[b]),
+      .not_empty(not_empty[b]),
+      .has_space(has_space[b]),
+      .space_next(space_next[b]),
+      .head(queue_head)
+    );
+  end
+
+  // round-robin arbiter, starting after the last grant
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      eligible[b] = init_done & not_empty[b] & (credits_q[b] != '0);
+    end
+    grant = '0;
+    grant_bank = last_q;
+    for (int offset = NUM_BANKS; offset >= 1; offset--) begin
+      if (eligible[2'(last_q + 2'(offset))]) begin
+        grant_bank = 2'(last_q + 2'(offset));
+      end
+    end
+    grant_any = |eligible;
+    grant[grant_bank] = grant_any;
+  end
+
+  assign selected = head[grant_bank];
+
+  always_comb begin
+    command_out = selected;
+    if (selected.cmd == CMD_SET_INVALIDATE) begin
+      command_out.fill.block[27:10] = '0;
+      command_out.fill.block[1:0] = '0;
+      command_out.fill.word = '0;
+    end
+  end
+
+  assign granted.bank = grant_bank;
+  assign granted.command = command_out;
+
+  // credits
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      credits_next[b] = credits_q[b] - CREDIT_BITS'(grant[b]) + CREDIT_BITS'(fill_credit[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_q <= 2'(NUM_BANKS - 1);
+      output_valid_q <= 1'b0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        credits_q[b] <= CREDIT_BITS'(FILL_CREDITS);
+      end
+    end else begin
+      if (grant_any) begin
+        last_q <= grant_bank;
+      end
+      output_valid_q <= grant_any;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        credits_q[b] <= credits_next[b];
+      end
+    end
+  end
+
+  // output register
+  tlb_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(grant_any),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_q <= granted;
+  end
+
+  assign fill_valid = output_valid_q;
+  assign fill_bank = output_q.bank;
+  assign fill_data = output_q.command;
+
+  // Last set of a sweep. Each bank returns credits in command order, so when
+  // the set 255 invalidate is sent we count the commands still out up to and
+  // including it, and the bank has finished that set when as many credits
+  // have come back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining_q <= '0;
+      last_done_q <= '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        drain_count_q[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        last_done_q[b] <= 1'b0;
+        if (grant[b] && last_set_head[b]) begin
+          draining_q[b] <= 1'b1;
+          drain_count_q[b] <= CREDIT_BITS'(FILL_CREDITS) - credits_next[b];
+        end else if (draining_q[b] && fill_credit[b]) begin
+          drain_count_q[b] <= drain_count_q[b] - 1'b1;
+          if (drain_count_q[b] == CREDIT_BITS'(1)) begin
+            draining_q[b] <= 1'b0;
+            last_done_q[b] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign last_set_done = last_done_q;
+
+endmodule
