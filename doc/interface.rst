@@ -217,8 +217,10 @@ A hit (status ok or permission fault) and every written fill make their way the 
 used, a fill with no valid subpage on a held block included. Replacement is pseudo-LRU over the
 four ways of a set, so "least recently used" is the tree's choice, not an exact order.
 
-A fill for a block whose walk was made stale by an invalidate (see Invalidate by context) is not
-written. Its waiting requests are looked up again and walk again.
+A walk that is pending when an invalidate of its context starts is made stale (see Invalidate by
+context). While a stale walk of a context is pending, no fill of that context is written, for any
+block, and the waiting requests of such a fill are looked up again and walk again. The check is by
+context rather than by block, so an invalidate can cause a few extra walks, never a wrong answer.
 
 When ``rst_n`` is asserted, the walker must discard every walk it has taken and every fill it has
 not yet handed over. The TLB forgets them too, and a fill of an old walk after the reset would be

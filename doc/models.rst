@@ -1,6 +1,244 @@
 Protocol models
 ===============
 
+Two Murphi models check the protocol of the TLB at the smallest size at which requests collide.
+The message model covers the miss-merge protocol between ports, banks, the miss-merge table and
+the walker, one message at a time. The bank pipeline model covers one set of a bank cycle by
+cycle. Both were written and run before the table and bank RTL, and each counterexample they
+found is a directed testbench case in ``tests/cases/model_*.txt``.
+
+``make model`` generates each verifier with rumur (Debian package ``rumur``), compiles its C with
+``gcc -O2 -mcx16`` and runs it with two threads. A run that takes longer than five minutes, or
+that ends with any error, fails. The models are not run in CI.
+
+Message model
+-------------
+
+``model/message.m`` describes the miss-merge protocol as messages between agents, with every bank
+operation (lookup, fill write, set invalidate) taken as one atomic step that puts its result at
+the tail of one ordered channel. That channel is the miss queue, so a fill done can only follow
+the misses of lookups that read the set before the fill's write. The bank pipeline model checks
+that the bank keeps this promise.
+
+.. list-table:: Size of the message model
+   :header-rows: 1
+
+   * - Item
+     - In the model
+     - In the design
+   * - ports
+     - 2, with two parking words on port 0 and one on port 1
+     - 8, with 16 parking words each
+   * - response credits
+     - 1 per port
+     - 8 per port
+   * - banks, sets, ways
+     - 1 bank, 1 set of 2 ways
+     - 4 banks of 256 sets of 4 ways
+   * - blocks and subpages
+     - 3 blocks of 2 subpages (blocks 0 and 1 in context 0, block 2 in context 1)
+     - 16 subpages per 1 MB block
+   * - table entries
+     - 2
+     - 32 (16 to 48)
+   * - page table
+     - block 0 maps subpage 0 only, block 1 both, block 2 subpage 1 only
+     - --
+
+Requests go to both subpages of block 0 and to subpage 0 of blocks 1 and 2, so a port can merge
+onto a walk of another subpage, get a walk fault, fill the table and evict. The walker answers
+for the walked subpage and may leave the other subpage out of the fill (a partial fill). Software
+may change a translation of block 0, twice at most, and each change starts an invalidate of
+context 0, which marks the context's entries stale and then clears the set.
+
+The model has four start states, and every state reachable from any of them is checked.
+
+* Both ports take their responses, and the page table stays as it is.
+* Both ports take their responses and the page table changes. This run has one parking word per
+  port, so the table is never full in it.
+* Port 0 never takes its responses, and the page table stays as it is.
+* Port 1 never takes its responses, and the page table stays as it is.
+
+Checks
+~~~~~~
+
+.. list-table:: What the message model checks
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - ownership
+     - Invariants. There is one entry per {ctx, block}. A parked requester belongs to a live
+       entry of its block, and only the reading entry is read out, one at a time. Each entry's
+       in-flight count equals its replays in flight, in the banks or as misses in the queue.
+       Response credits are conserved per port. A walking entry has exactly one walk or fill on
+       its way, and no walk or fill exists without one.
+   * - data
+     - Each request keeps the set of translations it may be given: the page table's value when
+       it is accepted, every value the table takes while it waits, and, while an invalidate of
+       its context runs, the value that invalidate replaces. A response outside the set is an
+       error.
+   * - order
+     - When a fill is written, every miss of its block already in the queue is marked. Taking a
+       fill done while a marked miss of its block is still queued is an error.
+   * - unexpected messages
+     - A fill done or fill without a walking entry, a replay miss or replay response for an
+       entry that did not replay it, a walk for a block whose walk is outstanding, a requester
+       left on a drained entry, and a set invalidate without an invalidate are errors.
+   * - progress
+     - Liveness: from every reachable state there is a way to answer every accepted request of
+       each port that takes its responses. Rumur also fails on a state with no transition out of
+       it. A readout that presents more replays than there are parking words is an error, which
+       bounds the replays of one fill.
+
+Rumur's liveness is "from every state, some continuation", so a livelock that some schedule
+avoids is not reported by it. The bound on replays per readout covers the livelock of the second
+design-review case (a missed replay read again by the readout that is still running), which the
+liveness check alone cannot see.
+
+Decisions
+~~~~~~~~~
+
+Writing the model forced the following rules, which the specification and the table follow.
+
+* Every miss that finds an entry whose fill done has been taken re-arms that entry, whether it is
+  new, a retry or a replay. It is linked onto the entry's list, and the entry walks again for the
+  first such subpage. The readout takes the entry's whole list when it starts, so the re-armed
+  requesters form a new list and the readout ends.
+* A miss that arrives between the fill done and the start of the readout is linked late. It is
+  read out with the others but replayed without may_fault, because its lookup came after the
+  fill's write and the walk may have read the page table before it was accepted.
+* An entry sends its re-arm walk, and is freed, only when none of its replays is in flight. This
+  is the fault the model found (see below).
+* The stale mark is cleared when the entry's next walk leaves, since that walk reads the page
+  table after the change.
+* A requester on the overflow list is placed again without a new lookup. While the overflow list
+  is not empty, a miss to a new block joins it even if an entry is free, so that the overflow
+  list gets the free entries first.
+* A rejected replay loses may_fault. Its retry is a lookup like any other, and if it misses it
+  walks again.
+* A page-table change counts from the end of the invalidate that follows it. The model's data
+  check allows the old translation to a request accepted before that end.
+
+Left out
+~~~~~~~~
+
+* Operation codes and permissions, which only choose between ok and permission fault in the bank.
+* The pbase rule of the fill merge. The model merges per subpage, and whole-word replacement only
+  drops subpages, which makes lookups miss more often and never gives a wrong translation.
+* More than one bank, the SRAM's single port and the cycle timing of the table, whose pipeline
+  hazards are left to the testbench.
+* Walk credits, fill credits (the bank holds three commands), the throttle, resets, and the limit of
+  16 parking words per port.
+* A full table with a stalled port. With one response credit and two parking words, a port that
+  stalls holds at most one entry, so the second review's third case (stalled ports holding every
+  entry) cannot happen in the model. The rule that fixes it (a rejected replay goes to the port's
+  retry list) is in the model, and the testbench run with one port stalled covers the rest.
+* The victim choice of the bank is free among both ways, which includes the pseudo-LRU choice.
+* The walker reads the page table when the walk leaves. That is the earliest read and so the
+  stalest fill, and a later read only gives newer data.
+
+Findings
+~~~~~~~~
+
+The first version of the re-arm rule sent the new walk as soon as the readout ended. The model
+found a replay with may_fault still in flight at that moment: the block was evicted, the re-arm
+walk of another subpage came back as a partial fill, and the replay then read the block without
+its subpage and answered a page fault for a mapped page (``model_replay_after_refill.txt``). In
+the RTL the replay reads the bank a few cycles after it is issued, long before any walk returns,
+so this needs the model's freedom of timing, but the rule now holds by construction: an entry
+walks again only when its in-flight count is zero.
+
+The model also reproduces, on the rules as first planned, the cases of the design review that
+concern the table. Each was seen to fail with the rule taken out and to pass with it, and each
+is a scenario for the testbench.
+
+.. list-table:: Seeded faults, each run with one thread
+   :header-rows: 1
+
+   * - Rule taken out
+     - Reported as
+     - States
+     - Scenario
+   * - may_fault only for the walked subpage (first review case)
+     - data
+     - 98,442
+     - ``model_merged_subpage_fault.txt``
+   * - re-arm walk only with no replay in flight
+     - replay miss for an entry that did not replay it
+     - 272,537
+     - ``model_replay_after_refill.txt``
+   * - fill done behind older misses
+     - order
+     - 19,311
+     - ``model_fill_done_order.txt``
+   * - re-arm instead of a second entry
+     - one entry per block
+     - 37,878
+     - ``model_miss_after_fill_done.txt``
+   * - readout takes the list once (second review case, circling)
+     - replays per readout
+     - 526,964
+     - --
+   * - re-arm sets a walk (second review case, orphan)
+     - a parked requester belongs to a live entry
+     - 98,340
+     - --
+   * - rejected replay to the retry list (eighth review case)
+     - replays per readout
+     - 99,541
+     - ``model_reject_stops_readout.txt``
+   * - overflow list (third review case)
+     - deadlock, and liveness with deadlock detection off
+     - 198,473 and 3,392,332
+     - ``model_full_table.txt``
+   * - overflow list looked up again
+     - deadlock, and liveness with deadlock detection off
+     - 963,070 and 3,514,559
+     - --
+   * - in-flight count
+     - in-flight count invariant
+     - 19,822
+     - --
+   * - entry kept while a replay is in flight
+     - replay response for an entry without replays in flight
+     - 19,822
+     - ``model_free_with_replay_in_flight.txt``
+   * - stale mark
+     - data
+     - 39,965
+     - ``model_stale_fill.txt``
+
+Runs
+~~~~
+
+The model was cut down until one run fitted into five minutes. Its verifier runs at about 25,000
+states per second per thread, and the liveness pass after the search takes about as long again.
+
+.. list-table:: Runs of the message model (two threads unless noted)
+   :header-rows: 1
+
+   * - Configuration
+     - States
+     - Time
+     - Result
+   * - two parking words per port, any change of any translation
+     - over 9,600,000
+     - stopped at 300 s
+     - too large
+   * - three parking words, two change choices in every start state
+     - 9,136,373
+     - 523 s
+     - no error, too long
+   * - three parking words, no change (one thread)
+     - 1,892,780
+     - 138 s
+     - no error
+   * - as committed
+     - 3,919,753
+     - 193 s and 208 s in two runs, plus about 13 s to generate and compile
+     - no error
+
 Bank pipeline model
 -------------------
 

@@ -1,0 +1,218 @@
+Miss-merge table
+================
+
+The miss-merge table (``tlb_mmt``, inside the crossbar partition) turns the misses of the four
+banks into walks, one per missing block, and answers every missed request by looking it up again
+once its block has been filled. It sees every bank result after the crossbar partition's result
+registers (E7), parks each requester in the parking SRAM, and sends replays and retries to the
+allocator one at a time. Walks, fills and the invalidate marking pass through it. The rules it
+follows were model-checked first (see Protocol models, section Message model).
+
+Structure
+---------
+
+.. list-table:: Parts of the table at 32 entries
+   :header-rows: 1
+
+   * - Part
+     - Contents
+     - Flops
+   * - miss queue
+     - 32 slots of 66 bits in four columns of eight, written up to four per cycle in arrival
+       order and taken one per cycle, and the throttle count
+     - 2,140
+   * - compare and decision stages
+     - one item each (kind, source, parking word, request), the match vector
+     - 170
+   * - entries
+     - {ctx, block}, walk subpage and op, list head, state, re-arm, stale, written, in-flight
+       count
+     - 62 per entry
+   * - parking words
+     - 16-bit free map per port, offered slot and availability in registers
+     - 168
+   * - readout, retries, overflow
+     - readout pointer, fetch and replay registers, eight in-flight entry numbers, list heads
+       and batches of the eight retry lists and the overflow list
+     - about 340
+   * - walks
+     - four walk credits, walk register
+     - 50
+   * - parking SRAM
+     - one ``tlb_sram_128x64``
+     - --
+
+An entry is in one of six states.
+
+.. list-table:: Entry states
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - free
+     - holds nothing
+   * - walk pending
+     - has requesters and waits to send its walk (credit, or another entry first)
+   * - walking
+     - its walk is out, and its fill done has not been taken
+   * - read pending
+     - its fill done has been taken, and it waits for the readout
+   * - reading
+     - the readout is replaying its list
+   * - draining
+     - the readout is over, and replays of it are still in flight
+
+The parking SRAM holds one word per parked requester. Port *p* owns words 16\ *p* to 16\ *p* + 15,
+so the word's address says the port and the slot, and the word can hold the whole request.
+
+.. list-table:: Parking word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - late: linked after the entry's fill done was taken
+   * - 62:56
+     - next word of the list (a word that points to itself is the last)
+   * - 55:0
+     - request (``req_id``, ``ctx``, ``vpn``, ``op``)
+
+Lists are stacks, so linking a requester is one write of its own word, which points to the
+previous head. An entry's list is taken whole when its readout starts, and the retry lists and
+the overflow list are taken in batches in the same way: a new batch is started only when the
+last one is used up, so no word waits behind more than one batch of later words.
+
+Operation
+---------
+
+A miss of a lookup granted at E2 reaches the result registers at E7 and is written into the miss
+queue at E8. At most one item moves per cycle from the queue head into the compare stage, where
+its {ctx, block} is compared with every entry, and then into the decision stage.
+
+The decision stage takes one of these actions.
+
+* A fill done marks its walking entry read pending and records whether the fill was written.
+* A miss that matches a walking (or walk-pending) entry is merged: its word is linked onto the
+  entry's list.
+* A miss that matches a read-pending entry is linked with the late mark.
+* A miss that matches a reading or draining entry re-arms it: its word is linked onto the entry's
+  new list, and the first such miss sets the subpage and op of the next walk.
+* A miss that matches nothing takes the lowest free entry, which walks for its subpage, provided
+  that the overflow list is empty. Otherwise it is linked onto the overflow list.
+
+A miss needs one SRAM write and waits for it in the decision stage. A miss that follows another
+with the same key in the next cycle sees the entry that the first one takes, through a bypass of
+the match vector, so a {ctx, block} never has two entries.
+
+The walk sender sends one walk per cycle for the lowest entry that is walk pending, while it
+holds one of the four walk credits, and clears the entry's stale mark as the walk leaves.
+
+The readout serves one read-pending entry at a time. It takes the entry's list and reads one word
+every other cycle into the fetch register and from there into the replay register, which the
+allocator sees as ``replay_valid``. A replay carries ``may_fault`` only if its subpage is the
+walked one, the fill was written, and the word is not late. On ``replay_accept`` the replay's
+entry number joins the in-flight list and the entry's in-flight count goes up. On
+``replay_reject`` the word is written onto its port's retry list, and the entry no longer waits
+for it. When every word has left the replay register, the entry becomes draining.
+
+Replays come back in the order they were issued, because every bank has the same latency, so the
+in-flight list pops once for every replay result. A response lowers the entry's count at once. A
+miss lowers it when the decision stage takes it, and re-arms the entry in the same step. A
+draining entry with no replay in flight walks again if it was re-armed and is freed otherwise.
+
+The retry reader reads a word of a port's retry batch when that port holds a response credit
+(``port_credit_available``), and offers it as a lookup with source retry and no ``may_fault``.
+If it misses, it is a new miss like any other. The overflow reader reads a word of the overflow
+batch while an entry is free, and sends it through the compare and decision stages like a miss,
+ahead of the queue.
+
+The SRAM does one access per cycle. A rejected replay is written first, because it holds the
+replay register. Parking writes and reads then take turns, except that parking writes go first
+while the miss queue is more than half full, so the queue can always drain one item per cycle.
+
+Rules
+-----
+
+* ``may_fault`` is set only for a replay of the walked subpage after a written fill, and never for
+  a late word or a retry.
+* An entry walks again, or is freed, only when its list is empty and none of its replays is in
+  flight. Every replay therefore reads the bank before the next fill of its block is written.
+* A replay that misses re-arms its own entry, which sends one new walk, for the first re-armed
+  subpage, once the readout is over and its replays are back.
+* ``throttle`` is high while the queue could not take every lookup already granted, every fill
+  done still due and two more cycles of grants and one fill. The count behind it adds grants
+  (``park_take`` and ``replay_accept``) and fills, and subtracts responses and items taken, one
+  cycle late.
+* A parking word is reserved at grant (``park_take``) and freed by the response of its lookup,
+  of any source.
+* ``inv_valid`` marks every live entry of ``inv_ctx`` stale in the same cycle, and ``inv_done``
+  follows one cycle later.
+* A fill (``CMD_FILL``) passes in the cycle it arrives, as ``CMD_FILL_STALE`` if a walking entry
+  of its context is marked stale. This compares the context only, so after an invalidate a
+  fill of another block of the same context can be dropped too until the stale fills are in. Its
+  requesters then walk once more, which costs time and never a wrong answer.
+
+Ordering
+--------
+
+All misses and fill dones of one block come from its own bank, which puts them in pipeline
+order: the miss of every lookup that read the set before a fill's write comes before that fill's
+done. The queue keeps arrival order and the compare and decision stages take one item at a time
+in that order, so such a miss is merged onto the walking entry before the fill done is taken.
+A miss that comes after the fill done read the set after the write. It is linked late while the
+entry waits for its readout and re-arms the entry after that, so it never gets ``may_fault`` from
+that fill.
+
+Requesters from the overflow list and retries re-enter out of that order. An overflow requester
+went to the list before its block had an entry, so any walk it is merged onto was sent after it
+was accepted, and a retry is a new lookup. Neither can be answered from a fill that read the page
+table before the request.
+
+Sizes and timing
+----------------
+
+.. list-table:: Flops and cells, synthesized for ASAP7 at the slow corner (LVT, no wires)
+   :header-rows: 1
+
+   * - ``ENTRIES``
+     - Flops
+     - Cells, flops and clock gates included
+   * - 16
+     - 3,828
+     - 16,663
+   * - 32
+     - 4,860
+     - 22,249
+   * - 48
+     - 5,892
+     - 27,516
+
+Each entry costs 62 flops in the table, one in the match register and about one more in the
+readout's entry mark and the entry numbers, about 64 in all, and about 340 cells. The rest (about
+2,800 flops and 11,100 cells) does not depend on the size. Most of it is the miss queue, which
+must hold every lookup in flight (four banks for six cycles) to keep the throttle off at full hit
+rate. These figures are estimates from a synthesis without placement.
+
+Without wires the worst path between registers has 172 ps of slack at 909 ps, the SRAM's inputs
+254 ps (before its clock is hung 30 to 50 ps early) and its outputs 405 ps. Inputs that come from
+registers of the crossbar partition have at least 360 ps, and ``park_take``, which the allocator
+decides in the same cycle, may arrive up to about 610 ps after the clock.
+
+The stages are cut so that each cycle holds one wide operation.
+
+* Queue write: the result registers' kinds are ranked and rotated onto the four columns, and each
+  slot loads through its own clock gate.
+* Queue read: the head word is selected (8:1 and 4:1) into the compare stage.
+* Compare: the 40-bit key against every entry, into the match register.
+* Decision: the matched entry's state and list head, the action, and the SRAM address and data.
+* SRAM read: the word (about 220 ps after the clock) goes straight into the fetch register, and
+  the bank of the replay and ``may_fault`` are computed on the way to the replay register.
+* The throttle and the walk selection are computed from registers only. The throttle counts
+  grants one cycle late and compares for every possible number of grants in parallel.
+* The readout takes its entry's list head one cycle after it starts, so the start does not wait
+  for the decision stage.
+* The allocator's grant (``park_take``) arrives late in the cycle, so each port's next parking
+  word is prepared both for a grant and for none, and the grant only chooses between the two.
+
+The entry keys and the queue slots load rarely, so they sit behind 64 ``tlb_clock_gate`` cells
+at 32 entries (one per entry and one per queue slot) and need no hold multiplexers.

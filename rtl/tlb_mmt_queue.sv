@@ -1,0 +1,173 @@
+// Miss queue of the miss-merge table
+//
+// Misses and fill dones from the four result registers are written in arrival order, up to four
+// per cycle (bank 0 first within a cycle), and the table takes one per cycle from the head. The
+// slots are arranged in four columns, and the arrivals of a cycle are rotated onto consecutive
+// columns, so every slot has one write port and loads through its own clock gate. The throttle
+// stops the allocator while the free slots could not hold every lookup in flight, every fill
+// done still to come and two more cycles of grants. Above half full the queue is
+// urgent, and its parking writes go ahead of SRAM reads so that it drains one entry per cycle.
+module tlb_mmt_queue
+  import tlb_pkg::*;
+#(
+  parameter int DEPTH = 32
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic [NUM_BANKS-1:0] result_valid,
+  input  result_t [NUM_BANKS-1:0] result,
+  input  logic [2:0] grants_late,
+  input  logic fill_sent,
+
+  output logic head_valid,
+  output logic head_done,
+  output logic [1:0] head_source,
+  output logic [6:0] head_address,
+  output logic [9:0] head_req_id,
+  output logic [45:0] head_payload,
+  input  logic head_take,
+
+  output logic throttle,
+  output logic urgent
+);
+
+  localparam int POINTER = $clog2(DEPTH);
+  localparam int COLUMNS = NUM_BANKS;
+  localparam int ROWS = DEPTH / COLUMNS;
+  localparam int ROW = POINTER - 2;
+  localparam int WIDTH = 66;
+
+  // arrivals of this cycle, ranked in bank order
+  logic [NUM_BANKS-1:0] push;
+  logic [NUM_BANKS-1:0] answered;
+  logic [NUM_BANKS-1:0][POINTER-1:0] push_slot;
+  logic [NUM_BANKS-1:0][WIDTH-1:0] push_word;
+  logic [2:0] push_count;
+  logic [2:0] response_count;
+
+  logic [POINTER-1:0] head;
+  logic [POINTER-1:0] tail;
+  logic [POINTER:0] count;
+
+  always_comb begin
+    push_count = '0;
+    response_count = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      push[b] = result_valid[b]
+        && (result[b].kind == RES_MISS || result[b].kind == RES_FILL_DONE);
+      answered[b] = result_valid[b] && result[b].kind == RES_RESPONSE;
+      push_slot[b] = tail + POINTER'(push_count);
+      push_word[b] = {result[b].kind == RES_FILL_DONE, result[b].tag.source, result[b].tag.port,
+        result[b].tag.slot, result[b].tag.req_id, result[b].payload};
+      push_count = push_count + 3'(push[b]);
+      response_count = response_count + 3'(answered[b]);
+    end
+  end
+
+  // slots, one write port each
+  logic [ROWS-1:0][COLUMNS-1:0][WIDTH-1:0] slot;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic column_load;
+    logic [ROW-1:0] column_row;
+    logic [WIDTH-1:0] column_word;
+
+    always_comb begin
+      column_load = 1'b0;
+      column_row = '0;
+      column_word = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (push[b] && push_slot[b][1:0] == 2'(c)) begin
+          column_load = 1'b1;
+          column_row = column_row | push_slot[b][POINTER-1:2];
+          column_word = column_word | push_word[b];
+        end
+      end
+    end
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      logic slot_clk;
+      logic [WIDTH-1:0] word;
+
+      tlb_clock_gate u_gate (
+        .clk(clk),
+        .enable(column_load && column_row == ROW'(r)),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        word <= column_word;
+      end
+
+      assign slot[r][c] = word;
+    end
+  end
+
+  // head
+  logic [WIDTH-1:0] head_word;
+
+  assign head_word = slot[head[POINTER-1:2]][head[1:0]];
+  assign head_valid = count != '0;
+  assign head_done = head_word[65];
+  assign head_source = head_word[64:63];
+  assign head_address = head_word[62:56];
+  assign head_req_id = head_word[55:46];
+  assign head_payload = head_word[45:0];
+
+  // pointers
+  logic pop;
+  logic [POINTER:0] count_next;
+
+  assign pop = head_take && head_valid;
+  assign count_next = count + (POINTER+1)'(push_count) - (POINTER+1)'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      head <= head + POINTER'(pop);
+      tail <= tail + POINTER'(push_count);
+      count <= count_next;
+    end
+  end
+
+  // Committed slots: queued entries, lookups in flight and fill dones still to come. A miss or
+  // fill done that arrives moves from one term to another, so only grants, fills, responses and
+  // pops change the total. Grants and pops are counted one cycle late, which leaves up to four
+  // grants uncounted, so the margin holds two cycles of grants and one fill.
+  logic pop_q;
+  logic [6:0] committed;
+  logic [6:0] settled;
+  logic [6:0] committed_next;
+  logic [7:0] over;
+
+  // The grants come last, so the threshold is compared for every grant count in parallel.
+  assign settled = committed + 7'(fill_sent) - 7'(response_count) - 7'(pop_q);
+  assign committed_next = settled + 7'(grants_late);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      over[k] = 8'(settled) + 8'(k) + 8'(2 * NUM_BANKS + 1) > 8'(DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_q <= 1'b0;
+      committed <= '0;
+      throttle <= 1'b0;
+      urgent <= 1'b0;
+    end else begin
+      pop_q <= pop;
+      committed <= committed_next;
+      throttle <= over[grants_late];
+      urgent <= count > (POINTER+1)'(DEPTH / 2);
+    end
+  end
+
+endmodule

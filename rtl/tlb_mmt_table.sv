@@ -1,0 +1,175 @@
+// Entries of the miss-merge table
+//
+// Each entry holds one missing {ctx, block}, the subpage and op of its walk, the head of its
+// list of parked requesters, and the count of its replays in flight. One comparator per entry
+// matches a key against every live entry. The processing stage, the readout, the walk sender and
+// the invalidate marking change entries through one-hot events, and a draining entry walks
+// again or is freed once its last replay is back. A passing fill is stale when a walking entry
+// of its context is marked stale.
+module tlb_mmt_table
+  import tlb_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // match, and the stale check of a passing fill
+  input  logic [39:0] compare_key,
+  output logic [ENTRIES-1:0] match,
+  input  logic [11:0] fill_ctx,
+  output logic fill_stale,
+
+  // entry view
+  output logic [ENTRIES-1:0][2:0] state,
+  output logic [ENTRIES-1:0][39:0] key,
+  output logic [ENTRIES-1:0][3:0] walk_subpage,
+  output logic [ENTRIES-1:0][1:0] walk_op,
+  output logic [ENTRIES-1:0][6:0] head,
+  output logic [ENTRIES-1:0] rearm,
+  output logic [ENTRIES-1:0] written,
+  output logic [ENTRIES-1:0] inflight_full,
+
+  // processing stage
+  input  logic [ENTRIES-1:0] allocate,
+  input  logic [ENTRIES-1:0] link,
+  input  logic [39:0] link_key,
+  input  logic [6:0] link_address,
+  input  logic [3:0] link_subpage,
+  input  logic [1:0] link_op,
+  input  logic [ENTRIES-1:0] replay_miss,
+  input  logic [ENTRIES-1:0] fill_done,
+  input  logic fill_written,
+
+  // readout
+  input  logic [ENTRIES-1:0] readout_start,
+  input  logic [ENTRIES-1:0] readout_end,
+  input  logic [ENTRIES-1:0] replay_issued,
+  input  logic [ENTRIES-1:0] replay_answered,
+
+  // walks and invalidate marking
+  input  logic [ENTRIES-1:0] walk_sent,
+  input  logic mark_valid,
+  input  logic [11:0] mark_ctx
+);
+
+  localparam logic [2:0] FREE = 3'd0;
+  localparam logic [2:0] WALK_PENDING = 3'd1;
+  localparam logic [2:0] WALKING = 3'd2;
+  localparam logic [2:0] READ_PENDING = 3'd3;
+  localparam logic [2:0] READING = 3'd4;
+  localparam logic [2:0] DRAINING = 3'd5;
+
+  logic [ENTRIES-1:0] stale;
+  logic [ENTRIES-1:0] stale_walk;
+
+  assign fill_stale = |stale_walk;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic [2:0] inflight;
+    logic [2:0] inflight_next;
+    logic [39:0] stored_key;
+    logic reading;
+    logic settle;
+    logic first_rearm;
+    logic key_clk;
+
+    assign match[e] = state[e] != FREE && key[e] == compare_key;
+    assign stale_walk[e] = state[e] == WALKING && stale[e] && key[e][39:28] == fill_ctx;
+    assign inflight_full[e] = inflight == 3'd7;
+
+    assign reading = state[e] == READING || state[e] == DRAINING;
+    assign first_rearm = link[e] && reading && !rearm[e];
+    assign settle = state[e] == DRAINING && inflight == 3'd0 && !link[e];
+    assign inflight_next = inflight + 3'(replay_issued[e]) - 3'(replay_answered[e])
+      - 3'(replay_miss[e]);
+
+    // key, loaded only when the entry is taken
+    tlb_clock_gate u_key_gate (
+      .clk(clk),
+      .enable(allocate[e]),
+      .test_enable(scan_en),
+      .gated_clk(key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      stored_key <= link_key;
+    end
+
+    assign key[e] = stored_key;
+
+    // state
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[e] <= FREE;
+      end else if (allocate[e]) begin
+        state[e] <= WALK_PENDING;
+      end else if (walk_sent[e]) begin
+        state[e] <= WALKING;
+      end else if (fill_done[e]) begin
+        state[e] <= READ_PENDING;
+      end else if (readout_start[e]) begin
+        state[e] <= READING;
+      end else if (readout_end[e]) begin
+        state[e] <= DRAINING;
+      end else if (settle) begin
+        state[e] <= rearm[e] ? WALK_PENDING : FREE;
+      end
+    end
+
+    // re-arm mark and the subpage of the next walk
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rearm[e] <= 1'b0;
+      end else if (allocate[e] || readout_start[e] || settle) begin
+        rearm[e] <= 1'b0;
+      end else if (first_rearm) begin
+        rearm[e] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate[e] || first_rearm) begin
+        walk_subpage[e] <= link_subpage;
+        walk_op[e] <= link_op;
+      end
+    end
+
+    // list head; a late link in the cycle of the readout start goes with the readout
+    always_ff @(posedge clk) begin
+      if (link[e]) begin
+        head[e] <= link_address;
+      end
+    end
+
+    // stale mark; a walk that leaves in the marking cycle reads the new page table
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stale[e] <= 1'b0;
+      end else if (allocate[e] || walk_sent[e]) begin
+        stale[e] <= 1'b0;
+      end else if (mark_valid && state[e] != FREE && key[e][39:28] == mark_ctx) begin
+        stale[e] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill_done[e]) begin
+        written[e] <= fill_written;
+      end
+    end
+
+    // replays in flight
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        inflight <= '0;
+      end else if (allocate[e]) begin
+        inflight <= '0;
+      end else begin
+        inflight <= inflight_next;
+      end
+    end
+  end
+
+endmodule

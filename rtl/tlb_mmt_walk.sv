@@ -1,0 +1,68 @@
+// Walk sender, one walk per cycle for the lowest waiting entry while a walk credit is left
+module tlb_mmt_walk
+  import tlb_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [ENTRIES-1:0] pending,
+  input  logic [ENTRIES-1:0][39:0] key,
+  input  logic [ENTRIES-1:0][3:0] walk_subpage,
+  input  logic [ENTRIES-1:0][1:0] walk_op,
+  output logic [ENTRIES-1:0] sent,
+
+  output logic walk_valid,
+  output walk_t walk_data,
+  input  logic walk_credit
+);
+
+  logic [2:0] credits;
+  logic [ENTRIES-1:0] first;
+  logic send;
+  walk_t chosen;
+
+  // lowest waiting entry
+  always_comb begin
+    first = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (pending[e]) begin
+        first = '0;
+        first[e] = 1'b1;
+      end
+    end
+  end
+
+  assign send = |pending && credits != '0;
+  assign sent = send ? first : '0;
+
+  always_comb begin
+    chosen = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (first[e]) begin
+        chosen.ctx = chosen.ctx | key[e][39:28];
+        chosen.block = chosen.block | key[e][27:0];
+        chosen.subpage = chosen.subpage | walk_subpage[e];
+        chosen.op = chosen.op | walk_op[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 3'(WALK_CREDITS);
+      walk_valid <= 1'b0;
+    end else begin
+      credits <= credits - 3'(send) + 3'(walk_credit);
+      walk_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      walk_data <= chosen;
+    end
+  end
+
+endmodule
