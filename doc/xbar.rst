@@ -1,0 +1,241 @@
+Crossbar partition
+==================
+
+The crossbar partition ``tlb_xbar`` sits between the top's stations and the four banks. Its
+allocator side, described here, takes requests from eight port queues, gives each bank at most
+one lookup per cycle, and carries the banks' responses back through a buffer per port. The
+miss-merge table ``tlb_mmt`` shares the partition and has its own document. It sees every bank
+result, reserves the parking words, throttles the allocator and offers replays and retries, and
+the fill, walk and invalidate channels pass through it.
+
+Every signal that crosses the partition's edge is registered on this side, and every flow across
+it is paced by credits. ``rst_n`` is registered once on entry, and that copy resets the whole
+partition, the table included.
+
+.. list-table:: Units of the allocator side
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Storage
+   * - port queue
+     - ``tlb_xbar_port``
+     - 8
+     - four requests of 56 bits, arrival register, entry state, candidate per bank
+   * - allocator
+     - ``tlb_xbar_alloc``
+     - 1
+     - slot-hole counters
+   * - lookup register (E2)
+     - ``tlb_xbar_lookup``
+     - 4
+     - one lookup of 67 bits
+   * - response path
+     - ``tlb_xbar_response``
+     - 8
+     - eight responses of 48 bits, response register (E8), credit counts
+   * - fill channel
+     - ``tlb_xbar_fill``
+     - 1
+     - input register, an output register for each bank, fill credits
+   * - result registers (E7), walks, invalidate, events
+     - ``tlb_xbar``
+     - 1
+     - four results of 68 bits, one walk, event counts
+
+Hit path
+--------
+
+A hit spends two cycles in the partition, E1 to E2 on the way in and E7 to E8 on the way out.
+
+#. At E1 the request is written into a free entry of its port's queue and its valid bit into the
+   arrival register. The entry takes part in allocation in the cycle that follows.
+#. At E2 the allocator's choice is loaded into the bank's lookup register, and the port's request
+   credit register pulses.
+#. At E7 the bank's result is loaded into the result register. A response goes to its port's
+   response path; a miss and a fill done go to the table. The table also sees every response,
+   which frees its parking word.
+#. At E8 the response is loaded into the response register toward the station if the port's
+   buffer is empty and the station has room, and into the buffer otherwise.
+
+A single port that streams one hit per cycle to any banks therefore keeps the 10-cycle hit
+latency on every request.
+
+Port queues
+-----------
+
+Each port has four entries. At E1 a request's 56 data bits are written straight into the
+port's free entry, and its valid bit, bank and entry number into a small arrival register, so
+only flops stand behind the port's pins. The free entry loads the port's data at every edge, and
+the arrival register says whether they were a request, which keeps the entry's clock enable on
+flops too. In the cycle after E1 the arrival takes part in allocation as the youngest entry of
+its port, so a request can be granted in the cycle it arrives.
+
+The entries are enough without a separate input register because of the request credits. The
+station sends only with a credit, and a credit comes back only when its entry has been granted,
+so at most four requests are ever held or on their way. The free entry for the next edge is
+chosen among the entries empty now and apart from the current free one, which the request of
+this edge may fill. When no such entry exists, three requests are already held and the credits
+allow no request at this edge and the next, so the current free entry is kept.
+
+Entries are kept in arrival order by a six-bit age matrix, and each entry counts the cycles it
+has waited, up to 63. For every bank the queue keeps in registers its oldest held entry (one-hot),
+whether there is one, and that entry's age class. The classes are a thermometer of the waiting
+time with steps at 1, 2, 4, 8, 16 and 32 cycles. The allocator sees the held candidate or, for a
+bank without one, the arrival, which costs one gate. The next values of these registers are
+prepared from registers only and chosen at the end of the cycle by the grant: when a bank's
+candidate is granted, the second oldest held entry takes its place, or else the arrival.
+
+Allocator
+---------
+
+The allocator matches ports to banks in one cycle, between E1 and E2.
+
+A request of port *p* for bank *b* takes part when all of the following hold.
+
+* The port holds a response credit and a parking word (``park_available``).
+* No replay or retry of port *p* waits in the table's replay register.
+* Bank *b* has raised ``init_done``, is not held for a slot hole, and no replay for bank *b*
+  waits.
+
+A waiting replay holds its port and its bank even in a cycle where it cannot go, so the replay's
+own decision is not on the request path. When ``throttle`` is high, nothing is granted at all,
+and the throttle is applied to the grants at the end.
+
+The replay in the table's register goes to its bank when the bank is open, its port holds a
+response credit and ``throttle`` is low (``replay_accept``). With ``throttle`` low and no credit
+for its port, it is answered with ``replay_reject`` and the table moves it to the port's retry
+list. Otherwise it waits in the register. A retry is treated exactly like a replay.
+
+New requests are matched in two passes.
+
+#. Each bank picks the port whose oldest entry for it has the highest age class, and among equal
+   classes the lowest port number. Each port that is picked by several banks accepts the bank of
+   its oldest entry, by its own age matrix.
+#. Each bank whose pick was declined picks again among the ports that were not picked at all in
+   the first pass, by the same rule, and each port accepts as before.
+
+For example, suppose ports 2 and 5 both have entries for banks 0 and 1, port 2's are older, and
+port 5 also has one for bank 3. In the first pass banks 0 and 1 both pick port 2, which accepts
+bank 0 if its entry for bank 0 is the older one, and bank 3 picks port 5. Bank 1 is then free,
+but port 5 was picked in the first pass, so bank 1 stays empty in this cycle.
+
+Ports compare by class so that each bank needs only a pairwise precedence matrix of its eight
+candidates, two gate levels deep, which both passes share. Within a class the lower port wins.
+An entry that has waited 32 cycles is in the top class and can then be passed only by entries of
+lower ports that have waited as long, which takes a bank held for that long by replays, holes or
+the throttle. Within a port the order is exact.
+
+A grant removes the entry from its queue, pulses the port's request credit, takes a response
+credit, and for a new request pulses ``park_take`` and puts ``park_slot`` into the lookup's tag.
+The tag is ``lookup_tag_t`` with the source (new, replay or retry), the port, ``req_id`` and the
+parking word. A replay or retry carries the table's own tag and ``may_fault``. A port that is
+picked at all accepts exactly one pick, so whether a port was granted is known from the picks
+alone, and the credits, ``park_take`` and the request credit do not wait for the acceptances.
+
+The lookup register of a bank loads the replay, the port picked in the first pass if that pick
+was accepted, or the port picked in the second pass. At most one of them is there, so the data
+are merged by a plain OR. A second-pass pick that its port declines leaves the lookup invalid,
+which is why the data need not wait for the second acceptance.
+
+Slot holes
+~~~~~~~~~~
+
+A bank's read-modify-write engine raises ``slot_request`` when it needs a cycle without a lookup.
+For each bank the allocator counts the cycles in a row in which the registered request was seen
+and the bank still got a lookup, and after three of them it allocates nothing to that bank for
+one cycle. The count is kept from the lookup register's valid and the previous cycle's request,
+so no late decision feeds it. A bank whose request is seen in cycle *n* therefore gets an empty
+lookup register at one of the edges *n* + 1 to *n* + 4, and at least one in every four while the
+request stays up. Counted from the bank's own flop, the first empty cycle reaches its input
+register within six cycles. Natural holes count too, so under light load no lookup is held back.
+
+Credits
+-------
+
+.. list-table:: Credit loops of the allocator side
+   :header-rows: 1
+
+   * - Credit
+     - Count
+     - Taken
+     - Returned
+     - Loop
+   * - request, per port
+     - 4, held by the top
+     - when the station sends (E0)
+     - pulse from a register at the grant (E2); the station sends with it from E4
+     - 4 cycles
+   * - response, per port
+     - 8, held by the allocator
+     - at grant
+     - at E7 for a miss; at E8 when the response leaves the buffer or bypasses it
+     - 7 cycles
+   * - station, per port
+     - 4, held by the response path
+     - when the response register loads (E8)
+     - top's pulse after the cluster takes the response (E10), registered at E11 and counted
+       in that cycle
+     - 4 cycles
+   * - parking word, per port
+     - 16, held by the table
+     - at the grant of a new request
+     - when the lookup's response comes back, or when a parked requester is answered
+     - --
+   * - fill, per bank
+     - 2, held by the top
+     - by the top
+     - the bank's pulse, passed back through one register
+     - --
+   * - walk
+     - 4, held by the table
+     - by the table
+     - the top's pulse, registered on entry
+     - --
+
+The response credits bound what can reach a port's buffer to its eight entries, so the buffer
+never overflows and a cluster that stops taking responses stalls only its own port. Because the
+bank latency is fixed and each port gets at most one grant per cycle, no two results for one port
+reach the result registers in the same cycle, replays included.
+
+Fills, walks and invalidates
+----------------------------
+
+A fill or set invalidate from the top is registered on entry, passes through the table, which
+turns a fill for a stale entry into ``CMD_FILL_STALE``, and is registered again toward its bank.
+Each bank has its own output register of 170 bits next to its pins, clock-gated and loaded only
+with a command for that bank, because one register for all four could not reach pins on both
+sides of the partition within the output budget. The top sends only after
+``init_done``, so no command reaches a bank before its own ``init_done``. Walks from the table
+leave through a registered output. ``inv_valid`` and ``inv_ctx`` are registered on entry and
+``inv_done`` on exit. ``event_hits`` and ``event_misses`` count the responses and misses in the
+result registers and are registered. ``init_done`` is the registered AND of the banks'
+``init_done``, low while the partition is in reset.
+
+Size and timing
+---------------
+
+.. list-table:: Flops of the allocator side
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+   * - port queues
+     - 2,552 (1,792 of them clock-gated data)
+   * - response paths
+     - 3,688 (3,072 of them clock-gated buffer)
+   * - lookup and result registers
+     - 556
+   * - fill channel, walks, invalidate, events and the rest
+     - 439
+
+The largest logic is the two data crossbars. Toward the banks, each port's oldest entry for a bank
+is chosen early by the registered candidate, and each lookup register then selects among eight
+such lanes by the late picks, once for each pass. Toward the ports, each response path takes its
+response from the four result registers and reads its buffer.
+
+The allocation path is the longest in the partition. It starts from flops only (candidates,
+classes, credits, the table's registers), and the precedence matrices are ready after two gate
+levels. The first pass, its acceptance, the second pass and the lookup data select follow, about
+twenty levels in all.

@@ -1,0 +1,20 @@
+// Behavioural clock gate with the pins of the ASAP7 cell, for simulation only
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  // transparent while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -1,0 +1,2257 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the Gurk-TLB
+module gurk_tlb_tb;
+  import tlb_pkg::*;
+  import tlb_ref_pkg::*;
+  import tlb_ref_table_pkg::*;
+
+  // specification's sizes that the bench checks against
+  localparam int TABLE_ENTRIES = 32;
+  localparam int TAG_CLEAR_CYCLES = 256;
+  localparam int HIT_LATENCY_LIMIT = 10;
+
+  // register map
+  localparam logic [11:0] REG_CONTROL = 12'h000;
+  localparam logic [11:0] REG_INV_CTX = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_HITS = 12'h010;
+  localparam logic [11:0] REG_MISSES = 12'h014;
+  localparam logic [11:0] REG_WALKS = 12'h018;
+  localparam logic [11:0] REG_FILLS = 12'h01C;
+
+  // request generators
+  localparam int GEN_RESIDENT = 0;
+  localparam int GEN_MIX = 1;
+
+  typedef struct {
+    logic [11:0] ctx;
+    logic [27:0] block;
+  } block_ref_t;
+
+  typedef struct {
+    walk_t walk;
+    longint due;
+    bit built;
+    fill_t answer;
+  } walker_job_t;
+
+  // clocks, resets and ports
+  logic clk;
+  logic clk_reg;
+  logic rst_n;
+  logic rst_reg_n;
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [NUM_PORTS-1:0] cluster_req_valid;
+  logic [NUM_PORTS-1:0] cluster_req_ready;
+  logic [NUM_PORTS*$bits(req_t)-1:0] cluster_req_data;
+  logic [NUM_PORTS-1:0] cluster_rsp_valid;
+  logic [NUM_PORTS-1:0] cluster_rsp_ready;
+  logic [NUM_PORTS*$bits(rsp_t)-1:0] cluster_rsp_data;
+  logic walker_req_valid;
+  logic walker_req_ready;
+  logic [$bits(walk_t)-1:0] walker_req_data;
+  logic walker_fill_valid;
+  logic walker_fill_ready;
+  logic [$bits(fill_t)-1:0] walker_fill_data;
+  logic reg_req;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  gurk_tlb dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cluster_req_valid(cluster_req_valid),
+    .cluster_req_ready(cluster_req_ready),
+    .cluster_req_data(cluster_req_data),
+    .cluster_rsp_valid(cluster_rsp_valid),
+    .cluster_rsp_ready(cluster_rsp_ready),
+    .cluster_rsp_data(cluster_rsp_data),
+    .walker_req_valid(walker_req_valid),
+    .walker_req_ready(walker_req_ready),
+    .walker_req_data(walker_req_data),
+    .walker_fill_valid(walker_fill_valid),
+    .walker_fill_ready(walker_fill_ready),
+    .walker_fill_data(walker_fill_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // run selection
+  string test_name;
+  int unsigned seed;
+  bit trace;
+  real clk_period;
+  real reg_period;
+  longint watchdog_cycles;
+
+  tlb_model model;
+  page_table pages;
+  bench_random randomizer;
+
+  // clock-domain state
+  longint cycle;
+  bit core_reset_event;
+  longint last_progress;
+  longint reset_release_cycle;
+  bit awaiting_ready;
+  bit awaiting_fill_ready;
+  longint ready_rise_cycle;
+  longint first_take_cycle;
+  longint late_from;
+  longint late_responses;
+
+  // cluster side
+  req_t request_queue[NUM_PORTS][$];
+  bit id_busy[NUM_PORTS][1024];
+  logic [9:0] next_id[NUM_PORTS];
+  bit generator_on[NUM_PORTS];
+  int generator_mode;
+  int generator_depth;
+  int ready_percent[NUM_PORTS];
+  bit ready_hold[NUM_PORTS];
+  bit response_waiting[NUM_PORTS];
+  rsp_t response_shown[NUM_PORTS];
+  longint accepted_cycle[int];
+  longint first_shown[int];
+  rsp_t answers[int];
+  bit measured[int];
+  longint stream_cycles[NUM_PORTS][$];
+  longint port_responses[NUM_PORTS];
+
+  // figures
+  bit window_open;
+  longint window_ok;
+  int latency_max;
+  int latency_min;
+  longint latency_count;
+
+  // request pools
+  block_ref_t resident[$];
+  block_ref_t hot[$];
+  logic [11:0] cold_contexts[$];
+  int cold_set_limit;
+  int hit_percent;
+  int hot_percent;
+  int op_random;
+
+  // walker
+  walker_job_t jobs[$];
+  fill_t own_fills[$];
+  bit fill_offered;
+  bit fill_offered_own;
+  fill_t fill_current;
+  bit fill_hold;
+  bit held_blocks[bit [39:0]];
+  bit answer_at_walk;
+  int walk_ready_percent;
+  int walk_delay_low;
+  int walk_delay_high;
+  int partial_percent;
+  int mixed_percent;
+  bit walk_waiting;
+  walk_t walk_shown;
+  int walks_per_block[bit [39:0]];
+  int walks_outstanding_max;
+
+  // inputs for the next falling edge
+  logic [NUM_PORTS-1:0] drive_req_valid;
+  logic [NUM_PORTS*$bits(req_t)-1:0] drive_req_data;
+  logic [NUM_PORTS-1:0] drive_rsp_ready;
+  logic drive_walk_ready;
+  logic drive_fill_valid;
+  logic [$bits(fill_t)-1:0] drive_fill_data;
+  int reset_changes;
+
+  // register side
+  bit reg_ack_seen;
+  logic [31:0] reg_rdata_seen;
+
+  // failure
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (cycle %0d, %.1f ns)", reason, cycle, $realtime);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  function automatic void check(bit condition, string reason);
+    if (!condition) begin
+      fail(reason);
+    end
+  endfunction
+
+  // address helpers
+  function automatic logic [27:0] block_at(int bank, int set, int tag);
+    logic [27:0] block;
+    block = {tag[17:0], set[7:0], 2'b00};
+    block[1:0] = bank_of(block) ^ bank[1:0];
+    return block;
+  endfunction
+
+  function automatic block_ref_t block_ref(logic [11:0] ctx, logic [27:0] block);
+    block_ref_t result;
+    result.ctx = ctx;
+    result.block = block;
+    return result;
+  endfunction
+
+  function automatic logic [27:0] cold_block();
+    return block_at(randomizer.below(4), randomizer.below(cold_set_limit), 32'h100 + randomizer.below(32'h3F000));
+  endfunction
+
+  function automatic int response_key(int port, logic [9:0] req_id);
+    return port * 1024 + int'(req_id);
+  endfunction
+
+  // clocks
+  // Both clocks start after the run's set-up at time 0 has given their periods. 909 ps and
+  // 5 ns have no common factor, so the edges of the two domains drift through every phase.
+  initial begin
+    clk = 1'b0;
+    #0.05;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    clk_reg = 1'b0;
+    #0.05;
+    #(reg_period * 0.31);
+    forever begin
+      #(reg_period / 2.0);
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  // cluster requests
+  function automatic logic [9:0] take_id(int port);
+    for (int tries = 0; tries < 1024; tries++) begin
+      next_id[port] = next_id[port] + 10'd1;
+      if (!id_busy[port][next_id[port]]) begin
+        id_busy[port][next_id[port]] = 1'b1;
+        return next_id[port];
+      end
+    end
+    fail($sformatf("port %0d ran out of request ids", port));
+    return 10'd0;
+  endfunction
+
+  function automatic logic [9:0] send(int port, logic [11:0] ctx, logic [31:0] vpn, logic [1:0] op);
+    req_t request;
+    request.req_id = take_id(port);
+    request.ctx = ctx;
+    request.vpn = vpn;
+    request.op = op;
+    request_queue[port].push_back(request);
+    return request.req_id;
+  endfunction
+
+  function automatic void send_measured(int port, logic [11:0] ctx, logic [31:0] vpn);
+    logic [9:0] req_id;
+    req_id = send(port, ctx, vpn, OP_READ);
+    measured[response_key(port, req_id)] = 1'b1;
+  endfunction
+
+  function automatic logic [1:0] pick_op();
+    if (op_random == 0) begin
+      return OP_READ;
+    end
+    return randomizer.below(4);
+  endfunction
+
+  function automatic req_t generated(int port);
+    req_t request;
+    block_ref_t target;
+    int pick;
+
+    request.req_id = take_id(port);
+    request.op = pick_op();
+    pick = randomizer.below(100);
+    if (generator_mode == GEN_RESIDENT || (pick < hit_percent && resident.size() > 0)) begin
+      target = resident[randomizer.below(resident.size())];
+    end else if (pick < hit_percent + hot_percent && hot.size() > 0) begin
+      target = hot[randomizer.below(hot.size())];
+    end else begin
+      target.ctx = cold_contexts[randomizer.below(cold_contexts.size())];
+      target.block = cold_block();
+    end
+    request.ctx = target.ctx;
+    request.vpn = {target.block, 4'(randomizer.below(16))};
+    return request;
+  endfunction
+
+  // one edge of the core clock: check, record, then drive
+  always @(posedge clk) begin : core_side
+    req_t request;
+    rsp_t response;
+    walk_t walk_request;
+    walker_job_t job;
+    int key;
+    int latency;
+    int pick;
+    int walks_now;
+    bit [39:0] block_key;
+
+    cycle = cycle + 1;
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    end
+
+    // reset gating of the handshake outputs
+    if (!rst_n) begin
+      check(cluster_req_ready == '0, $sformatf("cluster_req_ready 0x%02h while rst_n is 0", cluster_req_ready));
+      check(cluster_rsp_valid == '0, $sformatf("cluster_rsp_valid 0x%02h while rst_n is 0", cluster_rsp_valid));
+      check(!walker_req_valid, "walker_req_valid while rst_n is 0");
+      check(!walker_fill_ready, "walker_fill_ready while rst_n is 0");
+    end
+    if (awaiting_ready && rst_n && cluster_req_ready != '0) begin
+      check(cycle - reset_release_cycle > TAG_CLEAR_CYCLES,
+            $sformatf("cluster_req_ready 1 only %0d cycles after rst_n rose, before the tag memories can be cleared",
+                      cycle - reset_release_cycle));
+      awaiting_ready = 1'b0;
+      ready_rise_cycle = cycle;
+    end
+    if (awaiting_fill_ready && rst_n && walker_fill_ready) begin
+      check(cycle - reset_release_cycle > TAG_CLEAR_CYCLES,
+            $sformatf("walker_fill_ready 1 only %0d cycles after rst_n rose, before the tag memories can be cleared",
+                      cycle - reset_release_cycle));
+      awaiting_fill_ready = 1'b0;
+    end
+
+    // requests taken
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (cluster_req_valid[port] && cluster_req_ready[port]) begin
+        request = request_queue[port][0];
+        void'(request_queue[port].pop_front());
+        key = response_key(port, request.req_id);
+        if (trace) begin
+          $display("TRACE %0d take port %0d %s", cycle, port, request_text(request));
+        end
+        model.request(port, request, $realtime, cycle);
+        accepted_cycle[key] = cycle;
+        if (first_take_cycle < 0) begin
+          first_take_cycle = cycle;
+        end
+        if (measured.exists(key)) begin
+          stream_cycles[port].push_back(cycle);
+        end
+      end
+    end
+
+    // responses shown and taken
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      response = cluster_rsp_data[port*$bits(rsp_t) +: $bits(rsp_t)];
+      if (cluster_rsp_valid[port]) begin
+        key = response_key(port, response.req_id);
+        if (response_waiting[port] && !core_reset_event) begin
+          check(response == response_shown[port],
+                $sformatf("port %0d response changed from req_id 0x%03h to 0x%03h before it was taken",
+                          port, response_shown[port].req_id, response.req_id));
+        end
+        if (!first_shown.exists(key) && accepted_cycle.exists(key)) begin
+          first_shown[key] = cycle;
+          latency = int'(cycle - accepted_cycle[key]);
+          if (measured.exists(key)) begin
+            latency_count++;
+            if (latency > latency_max) begin
+              latency_max = latency;
+            end
+            if (latency < latency_min) begin
+              latency_min = latency;
+            end
+          end
+        end
+      end else if (response_waiting[port] && !core_reset_event) begin
+        fail($sformatf("port %0d dropped cluster_rsp_valid of req_id 0x%03h before it was taken",
+                       port, response_shown[port].req_id));
+      end
+
+      if (cluster_rsp_valid[port] && cluster_rsp_ready[port]) begin
+        key = response_key(port, response.req_id);
+        if (accepted_cycle.exists(key) && accepted_cycle[key] > late_from) begin
+          late_responses++;
+        end
+        if (trace) begin
+          $display("TRACE %0d answer port %0d %s", cycle, port, response_text(response));
+        end
+        model.response(port, response, $realtime, cycle);
+        answers[key] = response;
+        id_busy[port][response.req_id] = 1'b0;
+        accepted_cycle.delete(key);
+        first_shown.delete(key);
+        measured.delete(key);
+        port_responses[port]++;
+        last_progress = cycle;
+        if (window_open && response.status == ST_OK) begin
+          window_ok++;
+        end
+        response_waiting[port] = 1'b0;
+      end else begin
+        response_waiting[port] = cluster_rsp_valid[port];
+        response_shown[port] = response;
+      end
+    end
+
+    // walks taken
+    walk_request = walker_req_data;
+    if (walker_req_valid) begin
+      if (walk_waiting && !core_reset_event) begin
+        check(walk_request == walk_shown, "walker_req_data changed before the walk was taken");
+      end
+    end else if (walk_waiting && !core_reset_event) begin
+      fail("walker_req_valid dropped before the walk was taken");
+    end
+    if (walker_req_valid && walker_req_ready) begin
+      if (trace) begin
+        $display("TRACE %0d walk ctx 0x%03h block 0x%07h subpage %0d op %0d", cycle, walk_request.ctx,
+                 walk_request.block, walk_request.subpage, walk_request.op);
+      end
+      // Take the count from the call: Verilator may read a member of the model from before it.
+      walks_now = model.walk(walk_request, $realtime, cycle);
+      block_key = {walk_request.ctx, walk_request.block};
+      walks_per_block[block_key] = (walks_per_block.exists(block_key) ? walks_per_block[block_key] : 0) + 1;
+      if (walks_now > walks_outstanding_max) begin
+        walks_outstanding_max = walks_now;
+      end
+      check(walks_now <= TABLE_ENTRIES,
+            $sformatf("%0d walks outstanding, more than the %0d missing blocks the table can track",
+                      walks_now, TABLE_ENTRIES));
+      job.walk = walk_request;
+      job.due = cycle + randomizer.range(walk_delay_low, walk_delay_high);
+      job.built = answer_at_walk;
+      job.answer = '0;
+      if (answer_at_walk) begin
+        job.answer = pages.walk_answer(walk_request.ctx, walk_request.block, walk_request.subpage,
+                                       partial_percent, mixed_percent, randomizer);
+      end
+      jobs.push_back(job);
+      last_progress = cycle;
+      walk_waiting = 1'b0;
+    end else begin
+      walk_waiting = walker_req_valid;
+      walk_shown = walk_request;
+    end
+
+    // fills handed over
+    if (fill_offered && walker_fill_ready) begin
+      if (trace) begin
+        $display("TRACE %0d fill %s", cycle, fill_text(fill_current));
+      end
+      model.fill(fill_current, $realtime, cycle);
+      fill_offered = 1'b0;
+      last_progress = cycle;
+    end
+
+    // a core reset makes the walker drop everything it holds
+    if (core_reset_event || !rst_n) begin
+      jobs.delete();
+      own_fills.delete();
+      fill_offered = 1'b0;
+      walk_waiting = 1'b0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        response_waiting[port] = 1'b0;
+      end
+    end
+
+    if (!fill_offered && own_fills.size() > 0) begin
+      fill_current = own_fills.pop_front();
+      fill_offered = 1'b1;
+    end
+    if (!fill_offered && !fill_hold && jobs.size() > 0) begin
+      pick = -1;
+      for (int index = 0; index < jobs.size(); index++) begin
+        if (jobs[index].due <= cycle && !held_blocks.exists({jobs[index].walk.ctx, jobs[index].walk.block})
+            && (pick < 0 || randomizer.chance(30))) begin
+          pick = index;
+        end
+      end
+      if (pick >= 0) begin
+        job = jobs[pick];
+        jobs.delete(pick);
+        if (job.built) begin
+          fill_current = job.answer;
+        end else begin
+          fill_current = pages.walk_answer(job.walk.ctx, job.walk.block, job.walk.subpage,
+                                           partial_percent, mixed_percent, randomizer);
+        end
+        fill_offered = 1'b1;
+      end
+    end
+
+    // progress
+    if (model.outstanding_requests() == 0 || fill_hold || held_blocks.size() > 0) begin
+      last_progress = cycle;
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (ready_hold[port] && model.port_pending[port] > 0) begin
+        last_progress = cycle;
+      end
+    end
+    if (cycle - last_progress > 20000) begin
+      fail($sformatf("no response, walk or fill for 20000 cycles with %0d requests outstanding%s",
+                     model.pending.size(), model.pending_text(6)));
+    end
+
+    // generators keep their queues topped up
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      while (generator_on[port] && request_queue[port].size() < generator_depth) begin
+        request_queue[port].push_back(generated(port));
+      end
+    end
+
+    // next inputs, applied at the falling edge
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (request_queue[port].size() > 0) begin
+        drive_req_valid[port] = 1'b1;
+        drive_req_data[port*$bits(req_t) +: $bits(req_t)] = request_queue[port][0];
+      end else begin
+        drive_req_valid[port] = 1'b0;
+        drive_req_data[port*$bits(req_t) +: $bits(req_t)] = '0;
+      end
+      drive_rsp_ready[port] = !ready_hold[port] && randomizer.chance(ready_percent[port]);
+    end
+    drive_walk_ready = randomizer.chance(walk_ready_percent);
+    drive_fill_valid = fill_offered;
+    drive_fill_data = fill_offered ? fill_current : '0;
+
+    core_reset_event = 1'b0;
+  end
+
+  // Inputs change in mid-cycle. The handshake outputs come from flops, so none may follow them.
+  always @(negedge clk) begin : input_side
+    logic [2*NUM_PORTS+1:0] shown;
+    int resets_seen;
+    shown = {cluster_req_ready, cluster_rsp_valid, walker_req_valid, walker_fill_ready};
+    resets_seen = reset_changes;
+    cluster_req_valid = drive_req_valid;
+    cluster_req_data = drive_req_data;
+    cluster_rsp_ready = drive_rsp_ready;
+    walker_req_ready = drive_walk_ready;
+    walker_fill_valid = drive_fill_valid;
+    walker_fill_data = drive_fill_data;
+    #0.01;
+    if (reset_changes == resets_seen) begin
+      check(shown == {cluster_req_ready, cluster_rsp_valid, walker_req_valid, walker_fill_ready},
+            "a handshake output followed the cluster or walker inputs within the cycle");
+    end
+  end
+
+  always @(reg_req) begin : request_side
+    logic shown;
+    int resets_seen;
+    shown = reg_ack;
+    resets_seen = reset_changes;
+    #0.01;
+    if (reset_changes == resets_seen) begin
+      check(reg_ack == shown, "reg_ack followed reg_req within the clk_reg cycle");
+    end
+  end
+
+  // register port checks
+  always @(posedge clk_reg) begin : register_side
+    if (!rst_reg_n || !rst_n) begin
+      check(!reg_ack, "reg_ack while a reset is asserted");
+    end
+    if (reg_ack && reg_ack_seen) begin
+      check(reg_rdata == reg_rdata_seen, "reg_rdata changed while reg_ack was 1");
+    end
+    reg_ack_seen = reg_ack;
+    reg_rdata_seen = reg_rdata;
+  end
+
+  // register access; a register-port reset abandons it
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] value, output bit aborted);
+    int waited;
+    aborted = 1'b0;
+    value = '0;
+    @(posedge clk_reg);
+    waited = 0;
+    while (reg_ack || !rst_reg_n) begin
+      @(posedge clk_reg);
+      waited++;
+      check(waited < 4000, "reg_ack never fell before a new access");
+    end
+    // drive on the falling edge, away from the edge at which the register side samples
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      if (!rst_reg_n) begin
+        @(negedge clk_reg);
+        reg_req = 1'b0;
+        aborted = 1'b1;
+        return;
+      end
+      if (reg_ack) begin
+        break;
+      end
+      waited++;
+      check(waited < 4000, $sformatf("no reg_ack for the access to 0x%03h", address));
+    end
+    value = reg_rdata;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      if (!reg_ack || !rst_reg_n) begin
+        break;
+      end
+      waited++;
+      check(waited < 4000, $sformatf("reg_ack stayed 1 after the access to 0x%03h", address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    bit aborted;
+    reg_access(1'b0, address, 32'd0, value, aborted);
+    check(!aborted, $sformatf("read of 0x%03h abandoned", address));
+  endtask
+
+  task automatic reg_write_word(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    bit aborted;
+    reg_access(1'b1, address, data, value, aborted);
+    check(!aborted, $sformatf("write of 0x%03h abandoned", address));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    check(value == expected, $sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h",
+                                       what, address, value, expected));
+  endtask
+
+  // Starts an invalidate of one context and waits until STATUS shows it done. The start is
+  // taken before reg_req rises, which only widens what the model allows.
+  task automatic invalidate(logic [11:0] ctx);
+    int index;
+    logic [31:0] status;
+    int polls;
+    index = model.invalidate_start(ctx, $realtime);
+    reg_write_word(REG_INV_CTX, {20'd0, ctx});
+    polls = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[2] && !status[1]) begin
+        break;
+      end
+      polls++;
+      check(polls < 1000, $sformatf("invalidate of ctx 0x%03h never finished (STATUS 0x%08h)", ctx, status));
+    end
+    model.invalidate_done(index, $realtime);
+  endtask
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit queues_empty();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (request_queue[port].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_idle(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(queues_empty() && model.pending.size() == 0 && model.walks.size() == 0
+             && jobs.size() == 0 && !fill_offered && own_fills.size() == 0)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: not idle after %0d cycles, %0d requests and %0d walks outstanding%s",
+                       what, limit, model.pending.size(), model.walks.size(), model.pending_text(6)));
+      end
+    end
+  endtask
+
+  task automatic wait_walks(longint count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (model.walk_count < count) begin
+      @(posedge clk);
+      waited++;
+      check(waited < limit, $sformatf("%s: walk %0d never came", what, count));
+    end
+  endtask
+
+  task automatic wait_ports_ready(int limit);
+    int waited;
+    waited = 0;
+    while (cluster_req_ready != '1) begin
+      @(posedge clk);
+      waited++;
+      check(waited < limit, $sformatf("ports not ready %0d cycles after reset (ready 0x%02h)", limit, cluster_req_ready));
+    end
+  endtask
+
+  function automatic void stop_generators();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      generator_on[port] = 1'b0;
+    end
+  endfunction
+
+  function automatic void start_generators(int mode);
+    generator_mode = mode;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      generator_on[port] = 1'b1;
+    end
+  endfunction
+
+  function automatic void all_ready(int percent);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      ready_percent[port] = percent;
+      ready_hold[port] = 1'b0;
+    end
+  endfunction
+
+  function automatic void walker_setup(int ready, int low, int high, int partial, int mixed);
+    walk_ready_percent = ready;
+    walk_delay_low = low;
+    walk_delay_high = high;
+    partial_percent = partial;
+    mixed_percent = mixed;
+  endfunction
+
+  function automatic rsp_t answer_of(int port, logic [9:0] req_id);
+    int key;
+    key = response_key(port, req_id);
+    if (!answers.exists(key)) begin
+      fail($sformatf("port %0d req_id 0x%03h has no response", port, req_id));
+    end
+    return answers[key];
+  endfunction
+
+  function automatic void expect_answer(int port, logic [9:0] req_id, logic [1:0] status, string what);
+    rsp_t response;
+    response = answer_of(port, req_id);
+    check(response.status == status, $sformatf("%s: port %0d req_id 0x%03h has status %0d, expected %0d",
+                                               what, port, req_id, response.status, status));
+  endfunction
+
+  function automatic void expect_page(int port, logic [9:0] req_id, page_t page, string what);
+    rsp_t response;
+    response = answer_of(port, req_id);
+    check(response.status == ST_OK && response.pfn == page.pfn && response.kind == page.kind
+          && response.attr == page.attr,
+          $sformatf("%s: port %0d got status %0d pfn 0x%06h kind 0x%02h attr 0x%h, page table has pfn 0x%06h kind 0x%02h attr 0x%h",
+                    what, port, response.status, response.pfn, response.kind, response.attr,
+                    page.pfn, page.kind, page.attr));
+  endfunction
+
+  function automatic page_t make_page(logic valid, logic [18:0] pbase, logic [4:0] offset,
+                                      logic [7:0] kind, logic [3:0] attr);
+    page_t page;
+    page.valid = valid;
+    page.pfn = {pbase, offset};
+    page.kind = kind;
+    page.attr = attr;
+    return page;
+  endfunction
+
+  // resets, asserted and released between clock edges
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(clk_period * (0.15 + 0.7 * randomizer.below(1000) / 1000.0));
+    rst_n = 1'b0;
+    reset_changes++;
+    if (trace) begin
+      $display("TRACE %0d rst_n falls at %.3f ns", cycle, $realtime);
+    end
+    model.core_reset();
+    core_reset_event = 1'b1;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int id = 0; id < 1024; id++) begin
+        id_busy[port][id] = 1'b0;
+      end
+      foreach (request_queue[port][index]) begin
+        id_busy[port][request_queue[port][index].req_id] = 1'b1;
+      end
+    end
+    accepted_cycle.delete();
+    first_shown.delete();
+    #0.001;
+    check(cluster_req_ready == '0 && cluster_rsp_valid == '0 && !walker_req_valid && !walker_fill_ready,
+          "handshake outputs did not fall at once with rst_n");
+    check(!reg_ack, "reg_ack did not fall at once with rst_n");
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
+    #(clk_period * (0.15 + 0.7 * randomizer.below(1000) / 1000.0));
+    rst_n = 1'b1;
+    reset_changes++;
+    if (trace) begin
+      $display("TRACE %0d rst_n rises at %.3f ns", cycle, $realtime);
+    end
+    reset_release_cycle = cycle;
+    awaiting_ready = 1'b1;
+    awaiting_fill_ready = 1'b1;
+    first_take_cycle = -1;
+  endtask
+
+  task automatic core_reset(int length);
+    assert_core_reset();
+    wait_cycles(length);
+    release_core_reset();
+  endtask
+
+  task automatic assert_reg_reset();
+    @(posedge clk_reg);
+    #(reg_period * (0.15 + 0.7 * randomizer.below(1000) / 1000.0));
+    rst_reg_n = 1'b0;
+    reset_changes++;
+    #0.001;
+    check(!reg_ack, "reg_ack did not fall at once with rst_reg_n");
+  endtask
+
+  task automatic release_reg_reset();
+    @(posedge clk_reg);
+    #(reg_period * (0.15 + 0.7 * randomizer.below(1000) / 1000.0));
+    rst_reg_n = 1'b1;
+    reset_changes++;
+  endtask
+
+  // the end of every run
+  task automatic finish_run();
+    logic [31:0] status;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    logic [31:0] misses_before;
+    logic [31:0] misses_after;
+
+    stop_generators();
+    fill_hold = 1'b0;
+    held_blocks.delete();
+    all_ready(100);
+    wait_idle(30000, "end of run");
+    wait_cycles(40);
+    model.final_check();
+
+    reg_read(REG_HITS, hits_before);
+    reg_read(REG_MISSES, misses_before);
+    for (int count = 0; count < 100; count++) begin
+      @(posedge clk);
+      check(cluster_rsp_valid == '0, "response offered after every request was answered");
+      check(!walker_req_valid, "walk offered after every request was answered");
+      check(cluster_req_ready == '1, $sformatf("ports not ready when idle (0x%02h)", cluster_req_ready));
+    end
+    reg_read(REG_HITS, hits_after);
+    reg_read(REG_MISSES, misses_after);
+    check(hits_before == hits_after && misses_before == misses_after,
+          "HITS or MISSES still counting when idle");
+    reg_read(REG_STATUS, status);
+    check(status[0] && !status[1], $sformatf("STATUS 0x%08h when idle", status));
+
+    $display("requests %0d, responses %0d (ok %0d, page fault %0d, permission fault %0d), walks %0d, fills %0d, cut by reset %0d, cycles %0d",
+             model.accepted_count, model.response_count, model.ok_count, model.page_fault_count,
+             model.permission_fault_count, model.walk_count, model.fill_count, model.cut_count, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Block lists whose sets never hold more than four of them, so nothing is evicted
+  function automatic void make_resident(int sets, int set_step, int first_set, int tags, int first_tag,
+                                        logic [11:0] ctx_base);
+    for (int set = 0; set < sets; set++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        for (int tag = 0; tag < tags; tag++) begin
+          resident.push_back(block_ref(ctx_base + tag, block_at(bank, first_set + set * set_step, first_tag + tag)));
+        end
+      end
+    end
+  endfunction
+
+  task automatic warm_resident();
+    foreach (resident[index]) begin
+      void'(send(index % NUM_PORTS, resident[index].ctx, {resident[index].block, 4'(randomizer.below(16))}, OP_READ));
+    end
+    wait_idle(60000, "warming resident blocks");
+  endtask
+
+  // pools and helpers of the runs
+  function automatic void refresh_hot(logic [11:0] ctx, int count);
+    hot.delete();
+    for (int index = 0; index < count; index++) begin
+      hot.push_back(block_ref(ctx, cold_block()));
+    end
+  endfunction
+
+  function automatic longint total_responses();
+    longint total;
+    total = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      total += port_responses[port];
+    end
+    return total;
+  endfunction
+
+  function automatic void check_stream(int port, int length, string what);
+    check(stream_cycles[port].size() == length,
+          $sformatf("%s: port %0d took %0d of its %0d streamed requests", what, port,
+                    stream_cycles[port].size(), length));
+    for (int index = 1; index < length; index++) begin
+      check(stream_cycles[port][index] == stream_cycles[port][index-1] + 1,
+            $sformatf("%s: port %0d took streamed request %0d at cycle %0d, the one before at %0d",
+                      what, port, index, stream_cycles[port][index], stream_cycles[port][index-1]));
+    end
+    stream_cycles[port].delete();
+  endfunction
+
+  task automatic wait_answered(int port, logic [9:0] req_id, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!answers.exists(response_key(port, req_id))) begin
+      @(posedge clk);
+      waited++;
+      check(waited < limit, $sformatf("%s: port %0d req_id 0x%03h not answered within %0d cycles",
+                                      what, port, req_id, limit));
+    end
+  endtask
+
+  // Sustained uniform workload on resident blocks from all eight ports. Its window gives the
+  // throughput figure and the activity for power.
+  task automatic run_workload();
+    longint start_cycle;
+    longint walks_before;
+    realtime start_time;
+    real rate;
+
+    walker_setup(100, 10, 40, 100, 0);
+    make_resident(64, 4, 0, 2, 5, 12'h003);
+    warm_resident();
+    check(model.ok_count == model.response_count, "warm-up gave a fault on a fully mapped table");
+
+    all_ready(100);
+    start_generators(GEN_RESIDENT);
+    wait_cycles(300);
+
+    walks_before = model.walk_count;
+    window_ok = 0;
+    start_cycle = cycle;
+    start_time = $realtime;
+    window_open = 1'b1;
+    wait_cycles(4000);
+    window_open = 1'b0;
+    rate = real'(window_ok) / real'(cycle - start_cycle);
+    $display("FIGURE hits_per_cycle %.3f", rate);
+    $display("FIGURE workload_start_ns %.1f", start_time);
+    $display("FIGURE workload_end_ns %.1f", $realtime);
+    check(model.walk_count == walks_before,
+          $sformatf("%0d walks during the window on blocks that were all resident", model.walk_count - walks_before));
+    stop_generators();
+  endtask
+
+  // Hit latency of one port streaming over all banks, and of two ports on disjoint banks
+  task automatic run_latency();
+    block_ref_t target;
+    int other;
+
+    walker_setup(100, 10, 30, 100, 0);
+    make_resident(16, 16, 8, 1, 9, 12'h021);
+    warm_resident();
+    all_ready(100);
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 40; index++) begin
+        target = resident[((index / 4) % 16) * 4 + (index + port) % 4];
+        send_measured(port, target.ctx, {target.block, 4'(randomizer.below(16))});
+      end
+      wait_idle(3000, "latency stream");
+      check_stream(port, 40, "latency stream");
+    end
+
+    for (int port = 0; port < NUM_PORTS; port += 2) begin
+      other = port + 1;
+      for (int index = 0; index < 40; index++) begin
+        target = resident[randomizer.below(16) * 4 + index % 2];
+        send_measured(port, target.ctx, {target.block, 4'(randomizer.below(16))});
+        target = resident[randomizer.below(16) * 4 + 2 + index % 2];
+        send_measured(other, target.ctx, {target.block, 4'(randomizer.below(16))});
+      end
+      wait_idle(3000, "latency pair");
+      check_stream(port, 40, "latency pair");
+      check_stream(other, 40, "latency pair");
+    end
+
+    $display("FIGURE hit_latency_max %0d", latency_max);
+    $display("FIGURE hit_latency_min %0d", latency_min);
+    check(latency_count == 640, $sformatf("latency measured on %0d hits, expected 640", latency_count));
+    check(latency_max <= HIT_LATENCY_LIMIT,
+          $sformatf("hit latency %0d cycles, the specification's limit is %0d", latency_max, HIT_LATENCY_LIMIT));
+  endtask
+
+  // Merged misses to other subpages, partial fills, walk faults and the fill merge rule
+  task automatic run_merge();
+    logic [11:0] ctx;
+    logic [27:0] block;
+    page_t first;
+    page_t second;
+    page_t third;
+    logic [9:0] id_first;
+    logic [9:0] id_second;
+    longint walks_before;
+    longint fills_seen;
+    bit [39:0] key;
+    bit [15:0] asked[bit [39:0]];
+    int subpage;
+    block_ref_t blocks[$];
+
+    all_ready(100);
+
+    // A merged requester of another subpage is never given the walked subpage's fault (R1).
+    // Variant 0 is also the message model's case free_with_replay_in_flight and variant 1 its
+    // case merged_subpage_fault, with other ports and subpages.
+    walker_setup(100, 10, 20, 0, 0);
+    ctx = 12'h005;
+    for (int variant = 0; variant < 3; variant++) begin
+      block = 28'h0123456 + variant * 28'h100;
+      first = make_page(variant != 1, 19'h12345 + variant, 5'h03, 8'h5C, 4'b0111);
+      second = make_page(variant != 2, 19'h12345 + variant, 5'h09, 8'h5C, 4'b0111);
+      pages.set_page(ctx, block, 3, first);
+      pages.set_page(ctx, block, 9, second);
+      walks_before = model.walk_count;
+      fill_hold = 1'b1;
+      id_first = send(0, ctx, {block, 4'd3}, OP_READ);
+      wait_walks(walks_before + 1, 300, "merged miss");
+      check(model.walks[{ctx, block}].walk.subpage == 4'd3, "first walk is not for subpage 3");
+      id_second = send(5, ctx, {block, 4'd9}, OP_READ);
+      wait_cycles(40);
+      fill_hold = 1'b0;
+      wait_idle(3000, "merged miss");
+      check(model.walk_count - walks_before == 2,
+            $sformatf("merged miss variant %0d: %0d walks, expected 2", variant, model.walk_count - walks_before));
+      if (variant == 1) begin
+        expect_answer(0, id_first, ST_PAGE_FAULT, "walk fault of subpage 3");
+      end else begin
+        expect_page(0, id_first, first, "merged miss, subpage 3");
+      end
+      if (variant == 2) begin
+        expect_answer(5, id_second, ST_PAGE_FAULT, "walk fault of subpage 9");
+      end else begin
+        expect_page(5, id_second, second, "merged requester of subpage 9");
+      end
+    end
+
+    // The message model's cases merged_subpage_fault and free_with_replay_in_flight as written:
+    // port 1 walks subpage 1, unmapped and then mapped, and port 0 waits for subpage 0.
+    for (int variant = 0; variant < 2; variant++) begin
+      block = 28'h0A00000 + variant * 28'h104;
+      first = make_page(variant == 1, 19'h3A3A3, 5'h01, 8'h11, 4'b1111);
+      second = make_page(1'b1, 19'h3A3A3, 5'h00, 8'h11, 4'b1111);
+      pages.set_page(ctx, block, 1, first);
+      pages.set_page(ctx, block, 0, second);
+      walks_before = model.walk_count;
+      held_blocks[{ctx, block}] = 1'b1;
+      id_first = send(1, ctx, {block, 4'd1}, OP_READ);
+      wait_walks(walks_before + 1, 300, "merged subpage fault");
+      id_second = send(0, ctx, {block, 4'd0}, OP_READ);
+      wait_cycles(40);
+      held_blocks.delete();
+      wait_idle(3000, "merged subpage fault");
+      check(model.walk_count - walks_before == 2, "merged subpage fault: not two walks");
+      if (variant == 0) begin
+        expect_answer(1, id_first, ST_PAGE_FAULT, "walked subpage not mapped");
+      end else begin
+        expect_page(1, id_first, first, "walked subpage");
+      end
+      expect_page(0, id_second, second, "merged requester of subpage 0");
+    end
+
+    // A miss of another subpage that reaches the table just after the fill done. This is the
+    // message model's case miss_after_fill_done, with the second request sent at each offset
+    // from the fill's hand-over.
+    walker_setup(100, 4, 4, 0, 0);
+    for (int offset = 0; offset < 16; offset++) begin
+      block = block_at(offset % 4, 180 + offset, 83);
+      first = make_page(1'b1, 19'h4B4B4, 5'h00, 8'h22, 4'b1111);
+      second = make_page(1'b0, 19'h0, 5'h0, 8'h0, 4'h0);
+      pages.set_page(ctx, block, 0, first);
+      pages.set_page(ctx, block, 1, second);
+      walks_before = model.walk_count;
+      fills_seen = model.fill_count;
+      id_first = send(1, ctx, {block, 4'd0}, OP_READ);
+      while (model.fill_count == fills_seen) begin
+        @(posedge clk);
+      end
+      wait_cycles(offset);
+      id_second = send(0, ctx, {block, 4'd1}, OP_READ);
+      wait_idle(3000, "miss after the fill done");
+      check(model.walk_count - walks_before == 2,
+            $sformatf("miss %0d cycles after the fill: %0d walks", offset, model.walk_count - walks_before));
+      expect_page(1, id_first, first, "walked subpage");
+      expect_answer(0, id_second, ST_PAGE_FAULT, "unmapped subpage after the fill done");
+    end
+
+    // A replay with may_fault must not read a later fill of its own block. This is the message
+    // model's case replay_after_refill. Port 1's fill is followed at once by fills that evict
+    // the block and by a miss of its unmapped subpage, with the fastest walker, at a range of
+    // offsets. The window is a few cycles wide and may not be reached from the ports.
+    walker_setup(100, 0, 1, 0, 0);
+    for (int offset = 0; offset < 8; offset++) begin
+      block = block_at(3, 170 + offset, 84);
+      pages.set_page(ctx, block, 0, make_page(1'b1, 19'h5C5C5, 5'h00, 8'h23, 4'b1111));
+      pages.set_page(ctx, block, 1, make_page(1'b0, 19'h0, 5'h0, 8'h0, 4'h0));
+      fills_seen = model.fill_count;
+      id_first = send(1, ctx, {block, 4'd0}, OP_READ);
+      while (model.fill_count == fills_seen) begin
+        @(posedge clk);
+      end
+      wait_cycles(offset);
+      for (int other = 0; other < 4; other++) begin
+        void'(send(2 + other, ctx, {block_at(3, 170 + offset, 85 + other), 4'd0}, OP_READ));
+      end
+      id_second = send(0, ctx, {block, 4'd1}, OP_READ);
+      wait_idle(3000, "replay after a refill");
+      expect_answer(1, id_first, ST_OK, "replay of a mapped subpage");
+      expect_answer(0, id_second, ST_PAGE_FAULT, "unmapped subpage");
+    end
+    walker_setup(100, 10, 20, 0, 0);
+
+    // eight ports on one block each, with partial fills and one region per block
+    walker_setup(90, 5, 80, 50, 0);
+    for (int round = 0; round < 2; round++) begin
+      blocks.delete();
+      fill_hold = 1'b1;
+      for (int index = 0; index < 12; index++) begin
+        blocks.push_back(block_ref(12'h050 + index % 3, block_at(index % 4, 40 + index * 3 + round, 600 + round)));
+      end
+      foreach (blocks[index]) begin
+        key = {blocks[index].ctx, blocks[index].block};
+        asked[key] = '0;
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          subpage = randomizer.below(16);
+          asked[key][subpage] = 1'b1;
+          void'(send(port, blocks[index].ctx, {blocks[index].block, 4'(subpage)}, pick_op()));
+        end
+      end
+      wait_cycles(120);
+      fill_hold = 1'b0;
+      wait_idle(20000, "merged misses, one region");
+    end
+
+    // the same with unmapped pages, second regions, restricted attributes and mixed walk faults
+    pages.unmapped_percent = 25;
+    pages.split_percent = 30;
+    pages.restricted_percent = 30;
+    walker_setup(90, 5, 80, 50, 40);
+    for (int round = 0; round < 3; round++) begin
+      fill_hold = 1'b1;
+      for (int index = 0; index < 12; index++) begin
+        block = block_at(index % 4, 100 + index * 3 + round, 700 + round);
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          void'(send(port, 12'h058 + index % 2, {block, 4'(randomizer.below(16))}, pick_op()));
+        end
+      end
+      wait_cycles(60 * round);
+      fill_hold = 1'b0;
+      wait_idle(20000, "merged misses, mixed table");
+    end
+    pages.unmapped_percent = 0;
+    pages.split_percent = 0;
+    pages.restricted_percent = 0;
+
+    // at most one walk per requested subpage when a block has one region and no eviction
+    foreach (asked[key]) begin
+      check(walks_per_block.exists(key) && walks_per_block[key] <= $countones(asked[key]),
+            $sformatf("block 0x%07h of ctx 0x%03h walked %0d times for %0d subpages",
+                      key[27:0], key[39:28], walks_per_block.exists(key) ? walks_per_block[key] : 0,
+                      $countones(asked[key])));
+    end
+
+    // A fill with another pbase, kind or attr drops the subpages held before. This is the
+    // second review's first case and the bank pipeline model's case pbase_merge.
+    walker_setup(100, 10, 20, 0, 0);
+    for (int variant = 0; variant < 3; variant++) begin
+      ctx = 12'h005;
+      block = block_at(1, 200 + variant, 77);
+      first = make_page(1'b1, 19'h12345, 5'h0A, 8'h9C, 4'b0001);
+      second = make_page(1'b1, variant == 0 ? 19'h54321 : 19'h12345, 5'h17,
+                         variant == 1 ? 8'h44 : 8'h9C, variant == 2 ? 4'b0011 : 4'b0001);
+      pages.set_page(ctx, block, 0, first);
+      pages.set_page(ctx, block, 7, second);
+      id_first = send(1, ctx, {block, 4'd0}, OP_READ);
+      wait_idle(2000, "fill with another pbase");
+      expect_page(1, id_first, first, "subpage 0 before the other fill");
+      id_second = send(2, ctx, {block, 4'd7}, OP_READ);
+      wait_idle(2000, "fill with another pbase");
+      expect_page(2, id_second, second, "subpage 7 of the other region");
+      walks_before = model.walk_count;
+      id_first = send(3, ctx, {block, 4'd0}, OP_READ);
+      wait_idle(2000, "fill with another pbase");
+      expect_page(3, id_first, first, "subpage 0 after the other fill");
+      check(model.walk_count - walks_before == 1,
+            $sformatf("variant %0d: subpage 0 kept after a fill with another pbase, kind or attr (%0d walks)",
+                      variant, model.walk_count - walks_before));
+    end
+
+    // Lookups of one subpage in every cycle while its fill travels: only one walk. This is the
+    // bank pipeline model's case fill_done_order and the message model's case fill_done_order.
+    walker_setup(100, 2, 12, 100, 0);
+    for (int round = 0; round < 6; round++) begin
+      block = block_at(round % 4, 150 + round, 82);
+      walks_before = model.walk_count;
+      for (int index = 0; index < 24; index++) begin
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          void'(send(port, 12'h009, {block, 4'd4}, OP_READ));
+        end
+      end
+      wait_idle(5000, "lookups while the fill travels");
+      check(model.walk_count - walks_before == 1,
+            $sformatf("one subpage looked up while its fill travelled was walked %0d times",
+                      model.walk_count - walks_before));
+    end
+    walker_setup(100, 10, 20, 0, 0);
+
+    // a fill with the same pbase, kind and attr keeps the other subpages
+    ctx = 12'h062;
+    block = block_at(2, 210, 78);
+    first = make_page(1'b1, 19'h0CCCC, 5'h01, 8'h21, 4'b0101);
+    second = make_page(1'b1, 19'h0CCCC, 5'h02, 8'h21, 4'b0101);
+    pages.set_page(ctx, block, 1, first);
+    pages.set_page(ctx, block, 2, second);
+    void'(send(4, ctx, {block, 4'd1}, OP_READ));
+    wait_idle(2000, "merge with the same pbase");
+    void'(send(4, ctx, {block, 4'd2}, OP_READ));
+    wait_idle(2000, "merge with the same pbase");
+    walks_before = model.walk_count;
+    id_first = send(6, ctx, {block, 4'd1}, OP_READ);
+    id_second = send(7, ctx, {block, 4'd2}, OP_WRITE);
+    wait_idle(2000, "merge with the same pbase");
+    check(model.walk_count == walks_before, "a partial fill with the same pbase dropped the other subpage");
+    expect_page(6, id_first, first, "subpage 1 after the merge");
+    expect_answer(7, id_second, ST_PERMISSION_FAULT, "write to a read-only page");
+
+    // a walk fault leaves a held block as it was
+    ctx = 12'h063;
+    block = block_at(3, 220, 79);
+    first = make_page(1'b1, 19'h0DDDD, 5'h00, 8'h7E, 4'b1111);
+    second = make_page(1'b0, 19'h0, 5'h0, 8'h0, 4'h0);
+    pages.set_page(ctx, block, 0, first);
+    pages.set_page(ctx, block, 7, second);
+    void'(send(0, ctx, {block, 4'd0}, OP_READ));
+    wait_idle(2000, "walk fault on a held block");
+    id_second = send(1, ctx, {block, 4'd7}, OP_READ);
+    wait_idle(2000, "walk fault on a held block");
+    expect_answer(1, id_second, ST_PAGE_FAULT, "unmapped subpage 7");
+    walks_before = model.walk_count;
+    id_first = send(2, ctx, {block, 4'd0}, OP_ATOMIC);
+    wait_idle(2000, "walk fault on a held block");
+    check(model.walk_count == walks_before, "a walk fault dropped the held subpage");
+    expect_page(2, id_first, first, "subpage 0 after the walk fault");
+
+    // fills that no walk asked for
+    ctx = 12'h064;
+    walks_before = model.walk_count;
+    for (int index = 0; index < 8; index++) begin
+      own_fills.push_back(pages.region_fill(ctx, block_at(index % 4, 230 + index, 80), 0));
+    end
+    wait_cycles(300);
+    for (int index = 0; index < 8; index++) begin
+      void'(send(index, ctx, {block_at(index % 4, 230 + index, 80), 4'(randomizer.below(16))}, pick_op()));
+    end
+    wait_idle(2000, "fills without walks");
+    check(model.walk_count == walks_before, "blocks filled without a walk were walked");
+
+    // two contexts on one block
+    walker_setup(100, 10, 20, 100, 0);
+    block = block_at(0, 240, 81);
+    walks_before = model.walk_count;
+    id_first = send(0, 12'h071, {block, 4'd2}, OP_READ);
+    id_second = send(1, 12'h072, {block, 4'd2}, OP_READ);
+    wait_idle(2000, "two contexts on one block");
+    check(model.walk_count - walks_before == 2, "two contexts on one block did not walk twice");
+    expect_page(0, id_first, pages.page(12'h071, block, 2), "first context");
+    expect_page(1, id_second, pages.page(12'h072, block, 2), "second context");
+
+    // hits streaming on one set while fills land in it
+    walker_setup(100, 5, 30, 0, 0);
+    resident.delete();
+    for (int tag = 0; tag < 3; tag++) begin
+      resident.push_back(block_ref(12'h080, block_at(2, 99, 300 + tag)));
+    end
+    warm_resident();
+    generator_mode = GEN_RESIDENT;
+    for (int port = 0; port < 4; port++) begin
+      generator_on[port] = 1'b1;
+    end
+    block = block_at(2, 99, 303);
+    for (int round = 0; round < 6; round++) begin
+      for (int port = 4; port < NUM_PORTS; port++) begin
+        void'(send(port, 12'h080, {block, 4'(randomizer.below(16))}, OP_READ));
+      end
+      wait_cycles(100);
+    end
+    stop_generators();
+    wait_idle(5000, "fills and hits on one set");
+  endtask
+
+  // Invalidate by context in mid-traffic, with merged misses waiting on a walk
+  task automatic run_invalidate();
+    logic [11:0] ctx_a;
+    logic [11:0] ctx_b;
+    logic [27:0] block;
+    logic [9:0] id_before;
+    logic [9:0] id_after;
+    logic [31:0] status;
+    logic [31:0] value;
+    int index;
+    int polls;
+    int waited;
+    longint walks_before;
+
+    // A fill that read the page table before an invalidate is not written. This is the message
+    // model's case stale_fill: both requests end in a page fault, and the one accepted after
+    // the invalidate never sees the old frame.
+    ctx_a = 12'h00D;
+    walker_setup(100, 10, 20, 100, 0);
+    for (int variant = 0; variant < 2; variant++) begin
+      block = block_at(variant, 250, 90);
+      pages.set_page(ctx_a, block, 0, make_page(1'b1, 19'h6D6D6, 5'h0F, 8'h31, 4'b1111));
+      answer_at_walk = 1'b1;
+      held_blocks[{ctx_a, block}] = 1'b1;
+      id_before = send(1, ctx_a, {block, 4'd0}, OP_READ);
+      while (!model.walk_outstanding(ctx_a, block)) begin
+        @(posedge clk);
+      end
+      answer_at_walk = 1'b0;
+      pages.set_page(ctx_a, block, 0, make_page(1'b0, 19'h0, 5'h0, 8'h0, 4'h0));
+      invalidate(ctx_a);
+      id_after = send(0, ctx_a, {block, 4'd0}, OP_READ);
+      wait_cycles(variant * 60);
+      held_blocks.delete();
+      wait_idle(3000, "stale fill");
+      expect_answer(1, id_before, ST_PAGE_FAULT, "request before the invalidate");
+      expect_answer(0, id_after, ST_PAGE_FAULT, "request after the invalidate");
+    end
+
+    ctx_a = 12'h007;
+    ctx_b = 12'h008;
+    walker_setup(100, 10, 40, 100, 0);
+    make_resident(16, 1, 0, 1, 20, ctx_a);
+    make_resident(16, 1, 128, 1, 20, ctx_b);
+    warm_resident();
+
+    pages.unmapped_percent = 10;
+    pages.split_percent = 20;
+    pages.restricted_percent = 20;
+    walker_setup(90, 20, 150, 60, 30);
+    cold_set_limit = 128;
+    cold_contexts.delete();
+    cold_contexts.push_back(ctx_a);
+    refresh_hot(ctx_a, 4);
+    hit_percent = 40;
+    hot_percent = 30;
+    all_ready(80);
+    start_generators(GEN_MIX);
+
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(300);
+
+      // twelve requesters on one block whose walk is held across the start
+      block = cold_block();
+      answer_at_walk = 1'b1;
+      held_blocks[{ctx_a, block}] = 1'b1;
+      for (int request = 0; request < 12; request++) begin
+        void'(send(request % NUM_PORTS, ctx_a, {block, 4'(request % 5)}, pick_op()));
+      end
+      waited = 0;
+      while (!model.walk_outstanding(ctx_a, block)) begin
+        @(posedge clk);
+        waited++;
+        check(waited < 3000, "walk of the merged block never came");
+      end
+      wait_cycles(50);
+
+      pages.remap_context(ctx_a);
+      index = model.invalidate_start(ctx_a, $realtime);
+      reg_write_word(REG_INV_CTX, {20'd0, ctx_a});
+      reg_read(REG_STATUS, status);
+      check(status[1], $sformatf("STATUS 0x%08h right after an invalidate started", status));
+      if (round == 1) begin
+        reg_write_word(REG_INV_CTX, {20'd0, ctx_b});
+        reg_read(REG_INV_CTX, value);
+        check(value == {20'd0, ctx_a}, $sformatf("INV_CTX reads 0x%08h after a write during an invalidate", value));
+      end
+      held_blocks.delete();
+      answer_at_walk = 1'b0;
+      polls = 0;
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (status[2] && !status[1]) begin
+          break;
+        end
+        polls++;
+        check(polls < 1000, $sformatf("invalidate of ctx 0x%03h never finished (STATUS 0x%08h)", ctx_a, status));
+      end
+      model.invalidate_done(index, $realtime);
+      refresh_hot(ctx_a, 4);
+    end
+
+    wait_cycles(500);
+    stop_generators();
+    wait_idle(30000, "invalidate traffic");
+
+    // the other context kept every block
+    walks_before = model.walk_count;
+    foreach (resident[position]) begin
+      if (resident[position].ctx == ctx_b) begin
+        void'(send(position % NUM_PORTS, ctx_b, {resident[position].block, 4'(randomizer.below(16))}, OP_PREFETCH));
+      end
+    end
+    wait_idle(5000, "other context after invalidates");
+    check(model.walk_count == walks_before,
+          $sformatf("%0d blocks of another context lost by invalidates", model.walk_count - walks_before));
+  endtask
+
+  // More missing blocks than table entries, from a cold table, while one port streams hits. The
+  // message model's case full_table is the same with 32 entries.
+  task automatic run_overflow();
+    logic [27:0] blocks[NUM_PORTS][$];
+    block_ref_t target;
+    int waited;
+    logic [11:0] ctx;
+
+    walker_setup(100, 10, 30, 100, 0);
+    make_resident(2, 1, 250, 1, 40, 12'h0A0);
+    warm_resident();
+    all_ready(100);
+
+    for (int round = 0; round < 2; round++) begin
+      ctx = 12'h0B0 + round;
+      fill_hold = 1'b1;
+      for (int port = 0; port < 7; port++) begin
+        blocks[port].delete();
+        for (int index = 0; index < 14; index++) begin
+          blocks[port].push_back(cold_block());
+          void'(send(port, ctx, {blocks[port][index], 4'(randomizer.below(16))}, OP_READ));
+        end
+      end
+      for (int port = 0; port < 7; port++) begin
+        void'(send(port, ctx, {blocks[(port + 1) % 7][0], 4'(randomizer.below(16))}, OP_READ));
+      end
+      for (int index = 0; index < 300; index++) begin
+        target = resident[randomizer.below(resident.size())];
+        void'(send(7, target.ctx, {target.block, 4'(randomizer.below(16))}, OP_READ));
+      end
+
+      waited = 0;
+      while (model.port_pending[7] > 0 || request_queue[7].size() > 0 || model.walks.size() < TABLE_ENTRIES) begin
+        @(posedge clk);
+        waited++;
+        check(waited < 4000,
+              $sformatf("with fills held: %0d walks outstanding, port 7 has %0d hits waiting",
+                        model.walks.size(), model.port_pending[7] + request_queue[7].size()));
+      end
+      wait_cycles(300);
+      check(model.walks.size() == TABLE_ENTRIES, "walks taken while the table was full");
+      walker_setup(100, 50, 300, 100, 0);
+      fill_hold = 1'b0;
+      wait_idle(60000, "overflow");
+      walker_setup(100, 10, 30, 100, 0);
+    end
+    $display("FIGURE walks_outstanding_max %0d", walks_outstanding_max);
+  endtask
+
+  // A request waiting through reset, eviction and a set invalidate
+  task automatic run_evict();
+    logic [11:0] ctx;
+    logic [27:0] block;
+    logic [27:0] evictees[6];
+    logic [27:0] shared[4];
+    int replacement_kept[4];
+    logic [9:0] slot_ids[16];
+    longint walks_before;
+    logic [9:0] req_id;
+
+    walker_setup(100, 10, 30, 100, 0);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      void'(send(port, 12'h0C0, {block_at(port % 4, 100 + port, 900), 4'(port)}, OP_READ));
+    end
+    release_core_reset();
+    fork
+      release_reg_reset();
+    join_none
+    wait_ports_ready(2000);
+    wait_cycles(2);
+    check(first_take_cycle == ready_rise_cycle,
+          $sformatf("first request taken at cycle %0d, ports ready at cycle %0d", first_take_cycle, ready_rise_cycle));
+    wait_idle(3000, "requests through reset");
+    check(model.ok_count == NUM_PORTS, "requests through reset not answered ok");
+    all_ready(100);
+
+    // six blocks of one set in four ways
+    replacement_kept = '{0, 2, 4, 5};
+    ctx = 12'h0C1;
+    for (int index = 0; index < 6; index++) begin
+      evictees[index] = block_at(3, 17, 500 + index);
+    end
+    for (int index = 0; index < 4; index++) begin
+      void'(send(index, ctx, {evictees[index], 4'(index)}, OP_READ));
+      wait_idle(2000, "filling one set");
+    end
+    walks_before = model.walk_count;
+    for (int index = 0; index < 4; index++) begin
+      void'(send(index, ctx, {evictees[index], 4'(index + 4)}, OP_READ));
+      wait_idle(2000, "four blocks in four ways");
+    end
+    check(model.walk_count == walks_before, "four blocks of one set did not all stay");
+
+    void'(send(5, ctx, {evictees[3], 4'd9}, OP_READ));
+    wait_idle(2000, "most recent way");
+    void'(send(5, ctx, {evictees[4], 4'd9}, OP_READ));
+    wait_idle(2000, "fifth block");
+    walks_before = model.walk_count;
+    void'(send(6, ctx, {evictees[3], 4'd10}, OP_READ));
+    wait_idle(2000, "most recent way");
+    check(model.walk_count == walks_before, "the most recently used way was evicted");
+
+    void'(send(5, ctx, {evictees[5], 4'd11}, OP_READ));
+    wait_idle(2000, "sixth block");
+    walks_before = model.walk_count;
+    for (int index = 0; index < 6; index++) begin
+      void'(send(index, ctx, {evictees[index], 4'd12}, OP_READ));
+      wait_idle(2000, "six blocks of one set");
+    end
+    check(model.walk_count - walks_before >= 2,
+          $sformatf("six blocks of one set in four ways walked only %0d times", model.walk_count - walks_before));
+
+    // all six at once from all ports, twice
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int index = 0; index < 6; index++) begin
+          void'(send(port, ctx, {evictees[(index + port) % 6], 4'(randomizer.below(16))}, pick_op()));
+        end
+      end
+      wait_idle(8000, "six blocks of one set from every port");
+    end
+
+    // A set invalidate frees the ways of one context, and the next fill takes a free way.
+    // This is the bank pipeline model's case victim_invalid_first.
+    for (int index = 0; index < 4; index++) begin
+      shared[index] = block_at(0, 33, 520 + index);
+      void'(send(index, index % 2 == 0 ? 12'h00B : 12'h00C, {shared[index], 4'd1}, OP_READ));
+      wait_idle(2000, "shared set");
+    end
+    pages.remap_context(12'h00B);
+    invalidate(12'h00B);
+    walks_before = model.walk_count;
+    void'(send(4, 12'h00C, {block_at(0, 33, 524), 4'd1}, OP_READ));
+    wait_idle(2000, "fill after a set invalidate");
+    for (int index = 1; index < 4; index += 2) begin
+      void'(send(index, 12'h00C, {shared[index], 4'd2}, OP_READ));
+    end
+    void'(send(5, 12'h00C, {block_at(0, 33, 524), 4'd2}, OP_READ));
+    wait_idle(2000, "other context in the set");
+    check(model.walk_count - walks_before == 1,
+          "a fill after a set invalidate evicted a held way instead of taking a free one");
+    for (int index = 0; index < 4; index += 2) begin
+      req_id = send(index, 12'h00B, {shared[index], 4'd2}, OP_READ);
+      wait_idle(2000, "invalidated context in the set");
+      expect_page(index, req_id, pages.page(12'h00B, shared[index], 2), "block after its invalidate");
+    end
+    check(model.walk_count - walks_before == 3, "invalidated blocks were not walked again");
+
+    // Replacement order. After A, B, C, D fill an empty set and C and then A hit, two new blocks
+    // must evict B and D, whichever goes first.
+    ctx = 12'h0C4;
+    for (int index = 0; index < 6; index++) begin
+      evictees[index] = block_at(1, 41, 530 + index);
+    end
+    for (int index = 0; index < 4; index++) begin
+      void'(send(index, ctx, {evictees[index], 4'd0}, OP_READ));
+      wait_idle(2000, "replacement order");
+    end
+    void'(send(0, ctx, {evictees[2], 4'd1}, OP_READ));
+    wait_idle(2000, "replacement order");
+    void'(send(0, ctx, {evictees[0], 4'd1}, OP_READ));
+    wait_idle(2000, "replacement order");
+    for (int index = 4; index < 6; index++) begin
+      void'(send(index, ctx, {evictees[index], 4'd0}, OP_READ));
+      wait_idle(2000, "replacement order");
+    end
+    walks_before = model.walk_count;
+    foreach (replacement_kept[index]) begin
+      void'(send(index, ctx, {evictees[replacement_kept[index]], 4'd2}, OP_READ));
+      wait_idle(2000, "replacement order");
+    end
+    check(model.walk_count == walks_before, "the two most recently used blocks or the new ones were evicted");
+    void'(send(6, ctx, {evictees[1], 4'd2}, OP_READ));
+    wait_idle(2000, "replacement order");
+    void'(send(7, ctx, {evictees[3], 4'd2}, OP_READ));
+    wait_idle(2000, "replacement order");
+    check(model.walk_count - walks_before == 2, "the least recently used blocks were not the ones evicted");
+
+    // A new block's fill while every port streams reads of the set's five blocks. This is the
+    // bank pipeline model's case split_write.
+    ctx = 12'h0C7;
+    resident.delete();
+    for (int index = 0; index < 5; index++) begin
+      block = block_at(2, 60, 550 + index);
+      resident.push_back(block_ref(ctx, block));
+      if (index == 4) begin
+        for (int subpage = 0; subpage < SUBPAGES; subpage++) begin
+          pages.set_page(ctx, block, subpage,
+                         make_page(subpage < 4, 19'h0E0E0, 5'(subpage * 3), 8'h5A, 4'b1111));
+        end
+      end else begin
+        void'(send(index, ctx, {block, 4'd0}, OP_READ));
+        wait_idle(2000, "four blocks before the fifth");
+      end
+    end
+    start_generators(GEN_RESIDENT);
+    wait_cycles(600);
+    stop_generators();
+    wait_idle(5000, "five blocks streaming in one set");
+
+    // A fill of a new block followed at once by a set invalidate of the same set for another
+    // context, with lookups running. Set 0 is the sweep's first, and the fill is let go at a
+    // different point of the invalidate in each bank. This is the bank pipeline model's case
+    // written_once.
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      ctx = 12'h0C5;
+      resident.delete();
+      for (int index = 0; index < 3; index++) begin
+        resident.push_back(block_ref(ctx, block_at(bank, 0, 540 + index)));
+        void'(send(index, ctx, {block_at(bank, 0, 540 + index), 4'd0}, OP_READ));
+        wait_idle(2000, "three blocks of set 0");
+      end
+      block = block_at(bank, 0, 543);
+      generator_mode = GEN_RESIDENT;
+      for (int port = 0; port < 4; port++) begin
+        generator_on[port] = 1'b1;
+      end
+      held_blocks[{ctx, block}] = 1'b1;
+      void'(send(4, ctx, {block, 4'd1}, OP_READ));
+      while (!model.walk_outstanding(ctx, block)) begin
+        @(posedge clk);
+      end
+      fork
+        invalidate(12'h0C6);
+        begin
+          wait_cycles(bank * 8);
+          held_blocks.delete();
+        end
+      join
+      stop_generators();
+      wait_idle(3000, "fill against a set invalidate");
+      walks_before = model.walk_count;
+      for (int index = 0; index < 3; index++) begin
+        void'(send(index, ctx, {block_at(bank, 0, 540 + index), 4'd3}, OP_READ));
+      end
+      req_id = send(5, ctx, {block, 4'd2}, OP_READ);
+      wait_idle(2000, "set 0 after the fill and the set invalidate");
+      check(model.walk_count == walks_before,
+            $sformatf("bank %0d: a block of set 0 lost after a fill and a set invalidate", bank));
+      expect_page(5, req_id, pages.page(ctx, block, 2), "block filled before a set invalidate");
+    end
+
+    // Fills and set invalidates to one bank while every port keeps it busy. This is the bank
+    // pipeline model's case slot_request.
+    ctx = 12'h0C8;
+    resident.delete();
+    for (int index = 0; index < 8; index++) begin
+      resident.push_back(block_ref(ctx, block_at(1, 120 + index, 560)));
+    end
+    warm_resident();
+    start_generators(GEN_RESIDENT);
+    wait_cycles(50);
+    for (int index = 0; index < 16; index++) begin
+      slot_ids[index] = send(index % NUM_PORTS, ctx, {block_at(1, 140 + index, 561), 4'd6}, OP_READ);
+    end
+    invalidate(12'h0C9);
+    for (int index = 0; index < 16; index++) begin
+      wait_answered(index % NUM_PORTS, slot_ids[index], 3000, "miss in a bank busy every cycle");
+    end
+    stop_generators();
+  endtask
+
+  // Each reset alone in mid-traffic, an access right after each, and a core reset with walks
+  // outstanding
+  task automatic run_reset();
+    logic [31:0] value;
+    bit aborted;
+    bit register_done;
+    longint responses_before;
+    logic [11:0] ctx;
+    logic [27:0] block;
+    logic [9:0] req_id;
+
+    walker_setup(85, 10, 120, 60, 30);
+    make_resident(16, 2, 1, 1, 30, 12'h0D0);
+    warm_resident();
+    pages.unmapped_percent = 10;
+    pages.split_percent = 20;
+    pages.restricted_percent = 20;
+    cold_contexts.delete();
+    cold_contexts.push_back(12'h0D0);
+    refresh_hot(12'h0D0, 4);
+    hit_percent = 50;
+    hot_percent = 20;
+    all_ready(70);
+    start_generators(GEN_MIX);
+
+    // core reset alone, a register read cut by it the second time
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(400 + randomizer.below(200));
+      register_done = 1'b0;
+      if (round == 1) begin
+        fork
+          begin
+            reg_read(REG_STATUS, value);
+            register_done = 1'b1;
+          end
+        join_none
+        wait_cycles(3);
+      end
+      core_reset(3 + randomizer.below(30));
+      wait_ports_ready(2000);
+      wait_cycles(2);
+      check(first_take_cycle == ready_rise_cycle,
+            $sformatf("first request after reset taken at cycle %0d, ports ready at cycle %0d",
+                      first_take_cycle, ready_rise_cycle));
+      if (round == 1) begin
+        wait (register_done);
+        check(!value[1], $sformatf("STATUS 0x%08h from a read cut by a core reset", value));
+      end
+      reg_read(REG_STATUS, value);
+      check(value[0], $sformatf("STATUS 0x%08h after the ports are ready again", value));
+      refresh_hot(12'h0D0, 4);
+    end
+
+    // register-port reset alone, with an access cut by it and one in its first cycle after
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(300);
+      register_done = 1'b0;
+      fork
+        begin
+          reg_access(1'b1, REG_CONTROL, 32'd1, value, aborted);
+          register_done = 1'b1;
+        end
+      join_none
+      @(posedge clk_reg);
+      @(posedge clk_reg);
+      responses_before = total_responses();
+      assert_reg_reset();
+      wait (register_done);
+      repeat (60) @(posedge clk_reg);
+      check(total_responses() > responses_before, "cluster ports stopped during a register-port reset");
+      release_reg_reset();
+      reg_read(REG_STATUS, value);
+      check(value[0] && !value[1], $sformatf("STATUS 0x%08h in the first access after a register-port reset", value));
+      expect_register(REG_CONTROL, 32'd1, "CONTROL after a register-port reset");
+    end
+
+    // both at once
+    wait_cycles(300);
+    fork
+      assert_reg_reset();
+    join_none
+    core_reset(20);
+    release_reg_reset();
+    wait_ports_ready(2000);
+    reg_read(REG_STATUS, value);
+    check(value[0], $sformatf("STATUS 0x%08h after both resets", value));
+
+    // A walk outstanding at a core reset is forgotten on both sides. The request after it
+    // walks its own subpage and is answered from that walk.
+    stop_generators();
+    all_ready(100);
+    wait_idle(30000, "traffic before the walk reset");
+    pages.unmapped_percent = 0;
+    pages.split_percent = 0;
+    pages.restricted_percent = 0;
+    ctx = 12'h0D1;
+    block = block_at(1, 77, 400);
+    pages.set_page(ctx, block, 3, make_page(1'b1, 19'h01111, 5'h03, 8'h12, 4'b1111));
+    pages.set_page(ctx, block, 7, make_page(1'b1, 19'h02222, 5'h07, 8'h12, 4'b1111));
+    fill_hold = 1'b1;
+    void'(send(0, ctx, {block, 4'd3}, OP_READ));
+    wait_walks(model.walk_count + 1, 500, "walk before the reset");
+    wait_cycles(20);
+    core_reset(10);
+    fill_hold = 1'b0;
+    wait_ports_ready(2000);
+    req_id = send(1, ctx, {block, 4'd7}, OP_READ);
+    wait_idle(3000, "request after the walk reset");
+    expect_page(1, req_id, pages.page(ctx, block, 7), "subpage 7 after a reset with a walk outstanding");
+  endtask
+
+  // One port holding its response ready low in a miss-heavy mix, then three ports stalled with
+  // parked misses while a fourth misses
+  task automatic run_stall();
+    longint counted[NUM_PORTS];
+    longint baseline;
+    longint completed;
+    longint fills_before;
+    block_ref_t target;
+    logic [9:0] req_id;
+    int waited;
+
+    walker_setup(100, 10, 40, 100, 0);
+    make_resident(8, 8, 3, 1, 50, 12'h0E0);
+    warm_resident();
+    walker_setup(90, 20, 100, 50, 0);
+    cold_contexts.delete();
+    cold_contexts.push_back(12'h0E0);
+    refresh_hot(12'h0E0, 4);
+    hit_percent = 25;
+    hot_percent = 25;
+    all_ready(100);
+    start_generators(GEN_MIX);
+    wait_cycles(300);
+
+    // The other ports must keep at least half the rate they had before port 0 stalled, and each
+    // must complete some requests in every 500 cycles.
+    baseline = 0;
+    for (int port = 1; port < NUM_PORTS; port++) begin
+      baseline -= port_responses[port];
+    end
+    wait_cycles(1000);
+    for (int port = 1; port < NUM_PORTS; port++) begin
+      baseline += port_responses[port];
+    end
+    baseline = baseline / 2;
+
+    ready_hold[0] = 1'b1;
+    wait_cycles(2);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        counted[port] = port_responses[port];
+      end
+      wait_cycles(500);
+      refresh_hot(12'h0E0, 4);
+      completed = 0;
+      for (int port = 1; port < NUM_PORTS; port++) begin
+        completed += port_responses[port] - counted[port];
+        check(port_responses[port] > counted[port],
+              $sformatf("port %0d answered nothing in 500 cycles while port 0 held its response ready low", port));
+      end
+      $display("stall slice %0d: ports 1 to 7 answered %0d requests in 500 cycles, %0d before the stall",
+               slice, completed, baseline);
+      check(2 * completed >= baseline,
+            $sformatf("ports 1 to 7 answered %0d requests in 500 cycles while port 0 stalled, %0d before",
+                      completed, baseline));
+      check(port_responses[0] == counted[0], "port 0 took a response with its ready low");
+    end
+    ready_hold[0] = 1'b0;
+    wait_cycles(500);
+    stop_generators();
+    wait_idle(30000, "after the long stall");
+
+    // A replay without a response credit must not stop the readout of a shared entry. This is
+    // the message model's case reject_stops_readout: port 0 has responses waiting and shares a
+    // block with port 1, which must be answered while port 0 still stalls.
+    walker_setup(100, 20, 40, 100, 0);
+    ready_hold[0] = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 14; index++) begin
+        target = resident[randomizer.below(resident.size())];
+        void'(send(0, target.ctx, {target.block, 4'(randomizer.below(16))}, OP_READ));
+      end
+      wait_cycles(100);
+      void'(send(0, 12'h0E3, {block_at(round, 90 + round, 1002), 4'd2}, OP_READ));
+      wait_cycles(5);
+      req_id = send(1, 12'h0E3, {block_at(round, 90 + round, 1002), 4'd3}, OP_READ);
+      wait_answered(1, req_id, 2000, "shared block while port 0 stalls");
+    end
+    ready_hold[0] = 1'b0;
+    wait_idle(5000, "after the shared block");
+
+    // three stalled ports with fifteen parked misses each and ten hits behind them
+    walker_setup(100, 10, 40, 100, 0);
+    fills_before = model.fill_count;
+    fill_hold = 1'b1;
+    for (int port = 0; port < 3; port++) begin
+      ready_hold[port] = 1'b1;
+      for (int index = 0; index < 15; index++) begin
+        void'(send(port, 12'h0E1, {block_at(index % 4, 20 + index * 4 + port, 1000), 4'(index)}, OP_READ));
+      end
+      for (int index = 0; index < 10; index++) begin
+        target = resident[randomizer.below(resident.size())];
+        void'(send(port, target.ctx, {target.block, 4'(randomizer.below(16))}, OP_READ));
+      end
+    end
+    waited = 0;
+    while (model.walks.size() < TABLE_ENTRIES) begin
+      @(posedge clk);
+      waited++;
+      check(waited < 3000, $sformatf("only %0d of 45 missing blocks walked with fills held", model.walks.size()));
+    end
+    wait_cycles(300);
+    fill_hold = 1'b0;
+    waited = 0;
+    while (model.fill_count - fills_before < 45) begin
+      @(posedge clk);
+      waited++;
+      check(waited < 20000,
+            $sformatf("stalled ports hold the table: %0d of 45 blocks filled", model.fill_count - fills_before));
+    end
+    req_id = send(3, 12'h0E2, {block_at(2, 200, 1001), 4'd5}, OP_READ);
+    wait_answered(3, req_id, 3000, "new miss while three ports are stalled");
+    for (int port = 0; port < 3; port++) begin
+      ready_hold[port] = 1'b0;
+    end
+    wait_idle(30000, "after three stalled ports");
+  endtask
+
+  // Register port: every register, counters against the bench's counts, writes in traffic;
+  // random response backpressure on every port
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] hits;
+    logic [31:0] walks;
+    logic [31:0] fills;
+    logic [11:0] empty_addresses[$];
+    longint responses_mark;
+    longint walks_mark;
+    longint fills_mark;
+    longint walks_late;
+    longint fills_late;
+    logic [27:0] blocks[24];
+
+    // values after reset
+    expect_register(REG_CONTROL, 32'd1, "CONTROL after reset");
+    expect_register(REG_STATUS, 32'd1, "STATUS after reset");
+    expect_register(REG_HITS, 32'd0, "HITS after reset");
+    expect_register(REG_MISSES, 32'd0, "MISSES after reset");
+    expect_register(REG_WALKS, 32'd0, "WALKS after reset");
+    expect_register(REG_FILLS, 32'd0, "FILLS after reset");
+    empty_addresses = '{12'h00C, 12'h020, 12'h024, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
+    foreach (empty_addresses[index]) begin
+      reg_write_word(empty_addresses[index], 32'hFFFF_FFFF);
+      expect_register(empty_addresses[index], 32'd0, "unused address");
+    end
+    expect_register(REG_CONTROL, 32'd1, "CONTROL after writes to unused addresses");
+
+    // exact counts on a quiet TLB
+    walker_setup(100, 10, 40, 100, 0);
+    all_ready(100);
+    for (int index = 0; index < 24; index++) begin
+      blocks[index] = block_at(index % 4, 10 + index * 7, 60);
+      void'(send(index % NUM_PORTS, 12'h0F0, {blocks[index], 4'd0}, OP_READ));
+    end
+    wait_idle(5000, "counted misses");
+    expect_register(REG_HITS, 32'd24, "HITS after 24 misses");
+    expect_register(REG_MISSES, 32'd24, "MISSES after 24 misses");
+    expect_register(REG_WALKS, 32'd24, "WALKS after 24 misses");
+    expect_register(REG_FILLS, 32'd24, "FILLS after 24 misses");
+    for (int index = 0; index < 24; index++) begin
+      void'(send(index % NUM_PORTS, 12'h0F0, {blocks[index], 4'd1}, OP_READ));
+    end
+    wait_idle(5000, "counted hits");
+    expect_register(REG_HITS, 32'd48, "HITS after 24 hits");
+    expect_register(REG_MISSES, 32'd24, "MISSES after 24 hits");
+
+    reg_write_word(REG_CONTROL, 32'hFFFF_FFFC);
+    expect_register(REG_CONTROL, 32'd0, "CONTROL with counting off");
+    for (int index = 0; index < 24; index++) begin
+      void'(send(index % NUM_PORTS, 12'h0F0, {blocks[index], 4'd2}, OP_READ));
+    end
+    void'(send(0, 12'h0F0, {block_at(1, 9, 61), 4'd0}, OP_READ));
+    wait_idle(5000, "hits with counting off");
+    expect_register(REG_HITS, 32'd48, "HITS with counting off");
+    expect_register(REG_MISSES, 32'd24, "MISSES with counting off");
+    expect_register(REG_WALKS, 32'd24, "WALKS with counting off");
+    expect_register(REG_FILLS, 32'd24, "FILLS with counting off");
+    reg_write_word(REG_CONTROL, 32'd1);
+    reg_write_word(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write_word(REG_HITS, 32'h0000_1234);
+    expect_register(REG_STATUS, 32'd1, "STATUS after a write");
+    expect_register(REG_HITS, 32'd48, "HITS after a write");
+    reg_write_word(REG_CONTROL, 32'd3);
+    expect_register(REG_CONTROL, 32'd1, "CONTROL after a clear");
+    expect_register(REG_HITS, 32'd0, "HITS after a clear");
+    expect_register(REG_MISSES, 32'd0, "MISSES after a clear");
+    expect_register(REG_WALKS, 32'd0, "WALKS after a clear");
+    expect_register(REG_FILLS, 32'd0, "FILLS after a clear");
+
+    pages.remap_context(12'h0F3);
+    invalidate(12'h0F3);
+    reg_write_word(REG_INV_CTX, 32'hFFFF_F0F3);
+    expect_register(REG_INV_CTX, 32'h0000_00F3, "INV_CTX");
+    reg_read(REG_STATUS, value);
+    while (value[1]) begin
+      reg_read(REG_STATUS, value);
+    end
+    check(value == 32'd5, $sformatf("STATUS 0x%08h after an invalidate", value));
+
+    // traffic with random backpressure, counters cleared and an invalidate in it
+    pages.unmapped_percent = 10;
+    pages.split_percent = 20;
+    pages.restricted_percent = 20;
+    walker_setup(80, 10, 100, 60, 30);
+    resident.delete();
+    for (int index = 0; index < 24; index++) begin
+      resident.push_back(block_ref(12'h0F0, blocks[index]));
+    end
+    cold_contexts.delete();
+    cold_contexts.push_back(12'h0F0);
+    cold_contexts.push_back(12'h0F1);
+    refresh_hot(12'h0F1, 4);
+    hit_percent = 50;
+    hot_percent = 20;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      ready_percent[port] = 15 + randomizer.below(70);
+    end
+    start_generators(GEN_MIX);
+    wait_cycles(1500);
+
+    responses_mark = model.response_count;
+    walks_mark = model.walk_count;
+    fills_mark = model.fill_count;
+    reg_write_word(REG_CONTROL, 32'd3);
+    walks_late = model.walk_count;
+    fills_late = model.fill_count;
+    late_from = cycle;
+    late_responses = 0;
+    wait_cycles(700);
+    pages.remap_context(12'h0F1);
+    invalidate(12'h0F1);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      ready_percent[port] = 15 + randomizer.below(70);
+    end
+    refresh_hot(12'h0F1, 4);
+    wait_cycles(1000);
+    stop_generators();
+    all_ready(100);
+    wait_idle(30000, "register traffic");
+    wait_cycles(20);
+
+    reg_read(REG_HITS, hits);
+    reg_read(REG_WALKS, walks);
+    reg_read(REG_FILLS, fills);
+    check(hits <= model.response_count - responses_mark && hits >= late_responses,
+          $sformatf("HITS %0d outside %0d to %0d", hits, late_responses, model.response_count - responses_mark));
+    check(walks <= model.walk_count - walks_mark && walks >= model.walk_count - walks_late,
+          $sformatf("WALKS %0d outside %0d to %0d", walks, model.walk_count - walks_late, model.walk_count - walks_mark));
+    check(fills <= model.fill_count - fills_mark && fills >= model.fill_count - fills_late,
+          $sformatf("FILLS %0d outside %0d to %0d", fills, model.fill_count - fills_late, model.fill_count - fills_mark));
+    late_from = 64'd1 << 40;
+  endtask
+
+  // Random mix; the second seed adds resets in the traffic
+  task automatic run_random();
+    logic [11:0] contexts[4];
+    logic [11:0] ctx;
+    logic [31:0] value;
+
+    for (int index = 0; index < 4; index++) begin
+      contexts[index] = 12'h100 + seed * 16 + index;
+    end
+    walker_setup(100, 10, 40, 100, 0);
+    for (int index = 0; index < 32; index++) begin
+      resident.push_back(block_ref(contexts[index % 4], block_at(index % 4, randomizer.below(256), 2000 + index)));
+    end
+    warm_resident();
+
+    pages.unmapped_percent = 5 + randomizer.below(15);
+    pages.split_percent = randomizer.below(30);
+    pages.restricted_percent = randomizer.below(30);
+    cold_contexts.delete();
+    foreach (contexts[index]) begin
+      cold_contexts.push_back(contexts[index]);
+    end
+    refresh_hot(contexts[0], 4);
+    start_generators(GEN_MIX);
+
+    for (int phase = 0; phase < 14; phase++) begin
+      hit_percent = randomizer.range(20, 80);
+      hot_percent = randomizer.range(0, 100 - hit_percent);
+      generator_depth = randomizer.range(1, 4);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        ready_percent[port] = randomizer.range(20, 100);
+        ready_hold[port] = randomizer.chance(10);
+      end
+      walker_setup(randomizer.range(40, 100), randomizer.range(2, 20), randomizer.range(20, 250),
+                   randomizer.range(0, 100), randomizer.range(0, 60));
+      answer_at_walk = randomizer.chance(30);
+      refresh_hot(contexts[randomizer.below(4)], randomizer.range(1, 6));
+
+      case (randomizer.below(6))
+        0: begin
+          ctx = contexts[randomizer.below(4)];
+          pages.remap_context(ctx);
+          invalidate(ctx);
+        end
+        1: begin
+          fill_hold = 1'b1;
+          wait_cycles(randomizer.range(50, 300));
+          fill_hold = 1'b0;
+        end
+        2: begin
+          if (seed % 2 == 0) begin
+            core_reset(randomizer.range(2, 40));
+            wait_ports_ready(2000);
+          end
+        end
+        3: begin
+          if (seed % 2 == 0) begin
+            assert_reg_reset();
+            wait_cycles(randomizer.range(20, 200));
+            release_reg_reset();
+          end
+          reg_read(REG_STATUS, value);
+        end
+        default: begin
+        end
+      endcase
+      wait_cycles(randomizer.range(200, 500));
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        ready_hold[port] = 1'b0;
+      end
+    end
+  endtask
+
+  // run
+  initial begin
+    real period_argument;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    trace = $test$plusargs("trace");
+    clk_period = 0.909;
+    if ($value$plusargs("period_ns=%f", period_argument)) begin
+      clk_period = period_argument;
+    end
+    reg_period = 5.0;
+    if ($value$plusargs("reg_period_ns=%f", period_argument)) begin
+      reg_period = period_argument;
+    end
+    watchdog_cycles = 400000;
+
+    model = new();
+    pages = new(seed * 32'h0101_0101 + 7);
+    randomizer = new({32'd0, seed});
+
+    cycle = 0;
+    core_reset_event = 1'b0;
+    last_progress = 0;
+    awaiting_ready = 1'b0;
+    awaiting_fill_ready = 1'b0;
+    reset_release_cycle = 0;
+    ready_rise_cycle = -1;
+    first_take_cycle = -1;
+    late_from = 64'd1 << 40;
+    late_responses = 0;
+    cold_set_limit = 256;
+    generator_mode = GEN_MIX;
+    generator_depth = 2;
+    window_open = 1'b0;
+    window_ok = 0;
+    latency_max = 0;
+    latency_min = 1000000;
+    latency_count = 0;
+    hit_percent = 50;
+    hot_percent = 20;
+    op_random = 1;
+    fill_offered = 1'b0;
+    fill_offered_own = 1'b0;
+    fill_hold = 1'b0;
+    answer_at_walk = 1'b0;
+    walk_waiting = 1'b0;
+    walks_outstanding_max = 0;
+    walker_setup(90, 8, 60, 60, 30);
+    reg_ack_seen = 1'b0;
+    reg_rdata_seen = '0;
+    cold_contexts.push_back(12'h001);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      next_id[port] = 10'(port * 97);
+      generator_on[port] = 1'b0;
+      ready_percent[port] = 100;
+      ready_hold[port] = 1'b0;
+      response_waiting[port] = 1'b0;
+      port_responses[port] = 0;
+      for (int id = 0; id < 1024; id++) begin
+        id_busy[port][id] = 1'b0;
+      end
+    end
+
+    rst_n = 1'b1;
+    rst_reg_n = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cluster_req_valid = '0;
+    cluster_req_data = '0;
+    cluster_rsp_ready = '0;
+    walker_req_ready = 1'b0;
+    walker_fill_valid = 1'b0;
+    walker_fill_data = '0;
+    drive_req_valid = '0;
+    drive_req_data = '0;
+    drive_rsp_ready = '0;
+    drive_walk_ready = 1'b0;
+    drive_fill_valid = 1'b0;
+    drive_fill_data = '0;
+    reset_changes = 0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+
+    $display("run %s, seed %0d, clk %.3f ns, clk_reg %.3f ns", test_name, seed, clk_period, reg_period);
+
+    // both resets from power-up, released between edges
+    #0.02;
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    reset_changes++;
+    wait_cycles(8);
+    if (test_name != "evict") begin
+      release_core_reset();
+      fork
+        release_reg_reset();
+      join_none
+      wait_ports_ready(2000);
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "merge": run_merge();
+      "invalidate": run_invalidate();
+      "overflow": run_overflow();
+      "evict": run_evict();
+      "reset": run_reset();
+      "stall": run_stall();
+      "registers": run_registers();
+      "random": run_random();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
