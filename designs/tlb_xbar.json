@@ -1,0 +1,104 @@
+{
+  "top": "tlb_xbar",
+  "files": [
+    "rtl/tlb_pkg.sv",
+    "rtl/tlb_clock_gate.sv",
+    "rtl/tlb_sram_128x64.sv",
+    "rtl/tlb_mmt.sv",
+    "rtl/tlb_mmt_park.sv",
+    "rtl/tlb_mmt_process.sv",
+    "rtl/tlb_mmt_queue.sv",
+    "rtl/tlb_mmt_replay.sv",
+    "rtl/tlb_mmt_table.sv",
+    "rtl/tlb_mmt_walk.sv",
+    "rtl/tlb_xbar_alloc.sv",
+    "rtl/tlb_xbar_fill.sv",
+    "rtl/tlb_xbar_lookup.sv",
+    "rtl/tlb_xbar_port.sv",
+    "rtl/tlb_xbar_response.sv",
+    "rtl/tlb_xbar.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gurk_tlb_tb",
+    "files": [
+      "rtl/tlb_bank.sv",
+      "rtl/tlb_bank_compare.sv",
+      "rtl/tlb_bank_engine.sv",
+      "rtl/tlb_bank_input.sv",
+      "rtl/tlb_bank_plru.sv",
+      "rtl/tlb_bank_result.sv",
+      "rtl/tlb_reset_sync.sv",
+      "rtl/tlb_sram_256x128.sv",
+      "rtl/tlb_sync.sv",
+      "rtl/tlb_top_fill.sv",
+      "rtl/tlb_top_fill_queue.sv",
+      "rtl/tlb_top_out_station.sv",
+      "rtl/tlb_top_reg_port.sv",
+      "rtl/tlb_top_registers.sv",
+      "rtl/tlb_top_req_station.sv",
+      "rtl/tlb_top_resets.sv",
+      "rtl/tlb_top_sequencer.sv",
+      "rtl/gurk_tlb.sv",
+      "tb/tlb_ref_table.sv",
+      "tb/tlb_ref_model.sv",
+      "tb/gurk_tlb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_xbar",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=merge",
+      "+test=invalidate",
+      "+test=overflow",
+      "+test=evict",
+      "+test=reset",
+      "+test=stall",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/tlb_ref_model.sv",
+  "macros": [
+    {
+      "name": "fakeram_256x128",
+      "model": "rtl/models/fakeram_256x128.v"
+    },
+    {
+      "name": "fakeram7_128x64",
+      "model": "rtl/models/fakeram7_128x64.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/backend.mk",
+    "sdc": [
+      "flow/sdc/tlb_xbar.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,82 @@
+# Back end of the partitions, from the placed database to GDS and the views
+# that the top reads: make bank-final, bank-views, xbar-final, xbar-views, or a
+# stage (bank-scan, bank-cts, bank-route) alone. Each stage reads the database
+# of the one before.
+
+BACKEND_THREADS ?= 4
+BACKEND_ROOT ?= build
+BACKEND_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+BACKEND_OPENROAD ?= openroad -no_init -exit
+BACKEND_KLAYOUT ?= klayout
+
+backend_bank := $(BACKEND_ROOT)/tlb_bank
+backend_xbar := $(BACKEND_ROOT)/tlb_xbar
+BACKEND_ENV = PLATFORM_DIR=$(BACKEND_PLATFORM) BUILD_ROOT=$(BACKEND_ROOT) FLOW_THREADS=$(BACKEND_THREADS)
+BACKEND_COMMON = flow/settings.tcl flow/corners.tcl
+
+# A stage reruns only when the checksum of its inputs and its command line
+# changes; its stamp holds that checksum. $(call backend_stage,INPUTS,COMMAND,LOG)
+define backend_stage
+@mkdir -p $(@D); \
+sum=$$( (sha256sum $(1); echo '$(2)') | sha256sum | cut -c1-64); \
+if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ]; then \
+  echo "$@: inputs unchanged"; \
+else \
+  echo "$@: running, log in $(3)"; rm -f $@; start=$$(date +%s); \
+  if /usr/bin/time -f "peak memory %M kB" -o $(3).time env $(2) > $(3) 2>&1; then \
+    echo "$$sum" > $@; echo "$@: done in $$(( $$(date +%s) - start )) s, $$(cat $(3).time)"; \
+  else \
+    tail -40 $(3); echo "$@: failed, see $(3)"; exit 1; \
+  fi; \
+fi
+endef
+
+# $(call backend_stages,LEVEL_DIR,DESIGN): scan, clock tree, routing,
+# finishing, GDS, layout picture and the views of one partition
+define backend_stages
+$(1)/scan.stamp: $(1)/place.stamp FORCE
+	$$(call backend_stage,$(1)/place.odb $(BACKEND_COMMON) flow/scan_stitch.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/scan_stitch.tcl,$(1)/scan.log)
+
+$(1)/cts.stamp: $(1)/scan.stamp FORCE
+	$$(call backend_stage,$(1)/scan.odb $(BACKEND_COMMON) flow/cts.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/cts.tcl,$(1)/cts.log)
+
+$(1)/route.stamp: $(1)/cts.stamp FORCE
+	$$(call backend_stage,$(1)/cts.odb $(BACKEND_COMMON) flow/route.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/route.tcl,$(1)/route.log)
+
+$(1)/finish.stamp: $(1)/route.stamp FORCE
+	$$(call backend_stage,$(1)/route.odb $(BACKEND_COMMON) flow/finish.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/finish.tcl,$(1)/finish.log)
+
+$(1)/gds.stamp: $(1)/finish.stamp FORCE
+	$$(call backend_stage,$(1)/final.def flow/gds.py,$(BACKEND_KLAYOUT) -zz -rd platform=$(BACKEND_PLATFORM) -rd design=$(2) -rd def_file=$(1)/final.def -rd gds=$(1)/final.gds -r flow/gds.py,$(1)/gds.log)
+
+$(1)/final_image.stamp: $(1)/gds.stamp FORCE
+	$$(call backend_stage,$(1)/final.gds flow/gds_image.py,$(BACKEND_KLAYOUT) -zz -rd gds=$(1)/final.gds -rd image=$(1)/final.png -r flow/gds_image.py,$(1)/final_image.log)
+
+$(1)/views_ss.stamp: $(1)/finish.stamp FORCE
+	$$(call backend_stage,$(1)/final.odb $(1)/final.spef $(BACKEND_COMMON) flow/views.tcl flow/sdc/$(2).sdc,DESIGN=$(2) VIEW_CORNER=SS $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/views.tcl,$(1)/views_ss.log)
+
+$(1)/views_ff.stamp: $(1)/finish.stamp FORCE
+	$$(call backend_stage,$(1)/final.odb $(1)/final.spef $(BACKEND_COMMON) flow/views.tcl flow/sdc/$(2).sdc,DESIGN=$(2) VIEW_CORNER=FF $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/views.tcl,$(1)/views_ff.log)
+
+$(1)/views_tt.stamp: $(1)/finish.stamp FORCE
+	$$(call backend_stage,$(1)/final.odb $(1)/final.spef $(BACKEND_COMMON) flow/views.tcl flow/sdc/$(2).sdc,DESIGN=$(2) VIEW_CORNER=TT $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/views.tcl,$(1)/views_tt.log)
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call backend_stages,$(backend_bank),tlb_bank))
+$(eval $(call backend_stages,$(backend_xbar),tlb_xbar))
+
+.PHONY: bank-scan bank-cts bank-route bank-final bank-views
+.PHONY: xbar-scan xbar-cts xbar-route xbar-final xbar-views
+bank-scan: $(backend_bank)/scan.stamp
+bank-cts: $(backend_bank)/cts.stamp
+bank-route: $(backend_bank)/route.stamp
+bank-final: $(backend_bank)/gds.stamp $(backend_bank)/final_image.stamp
+bank-views: $(backend_bank)/views_ss.stamp $(backend_bank)/views_ff.stamp $(backend_bank)/views_tt.stamp
+xbar-scan: $(backend_xbar)/scan.stamp
+xbar-cts: $(backend_xbar)/cts.stamp
+xbar-route: $(backend_xbar)/route.stamp
+xbar-final: $(backend_xbar)/gds.stamp $(backend_xbar)/final_image.stamp
+xbar-views: $(backend_xbar)/views_ss.stamp $(backend_xbar)/views_ff.stamp $(backend_xbar)/views_tt.stamp

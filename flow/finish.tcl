@@ -1,0 +1,96 @@
+# Finishing: fill, supplies, the final database and DEF, extracted
+# parasitics and the sign-off timing of the flow
+
+source flow/settings.tcl
+read_db $build/route.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set report $build/final_report.txt
+set file [open $report w]
+puts $file "Final $design"
+close $file
+
+# Fill. The narrowest filler is one site wide, so every gap of every row is
+# filled; taps stay where they are. Decap is left out, since cells added
+# after routing may break spacing to the wires above them.
+log_step "fill"
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# Rows left with an empty site
+set row_sites 0
+set used_sites 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  incr row_sites [expr {([$box xMax] - [$box xMin]) / [[$row getSite] getWidth]}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr used_sites [expr {[$master getWidth] / [[$master getSite] getWidth]}]
+}
+set file [open $report a]
+puts $file "Row sites $row_sites, sites under cells $used_sites"
+close $file
+
+log_step "final database"
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Parasitics from the kit's extraction rules, after the database is saved
+# because extraction drops the router's patches
+log_step "extraction"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach timing_corner $timing_corners {
+  read_spef -corner $timing_corner $build/final.spef
+}
+report_corners $report "Routed, extracted parasitics"
+
+# Tree, paths and electrical checks of the routed level
+tee -file $report -append {report_clock_skew -setup}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $build/final_paths.txt {
+  report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+
+# Utilization as sign-off counts it, and the threshold mix
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set counts [dict create cells 0 fill 0 taps 0 SLVT 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match FILLER* $name]} {
+    dict incr counts fill
+  } elseif {[string match TAPCELL* $name]} {
+    dict incr counts taps
+    set cell_area [expr {$cell_area + $area}]
+  } else {
+    dict incr counts cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL $name]} {
+      dict incr counts SLVT
+    }
+  }
+}
+set file [open $report a]
+puts $file [format "utilization %.1f%% (cells and taps %.1f um2, macros %.1f um2, core %.1f um2)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+puts $file "cells [dict get $counts cells], taps [dict get $counts taps], fill [dict get $counts fill]"
+puts $file [format "SLVT %d of %d cells (%.2f%%)" [dict get $counts SLVT] [dict get $counts cells] \
+  [expr {100.0 * [dict get $counts SLVT] / [dict get $counts cells]}]]
+close $file

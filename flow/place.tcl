@@ -1,0 +1,63 @@
+# Placement: timing-driven global placement, design repair, legalization and
+# timing repair, then the placed reports
+
+source flow/settings.tcl
+read_db $build/power.odb
+read_timing_views
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+tee -file $build/place_setup.txt {check_setup -verbose}
+
+# Synthesis buffers go; every port gets a buffer of its own
+remove_buffers
+buffer_ports
+
+# Global placement
+log_step "global placement"
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $cell_padding -pad_right $cell_padding
+estimate_parasitics -placement
+tee -file $build/place_global.txt {report_wns}
+tee -file $build/place_global.txt -append {report_tns}
+
+# Slew, capacitance and fanout, then legal rows. Case analysis holds scan_en
+# and test_mode in the functional mode, which hides their nets from the
+# repair, so they are released for it and the enables get their buffer trees.
+log_step "design repair"
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair, then legal rows again
+log_step "timing repair"
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Supply pins of the cells that repair added
+global_connect
+
+log_step "reports"
+write_db $build/place.odb
+write_def $build/place.def
+source flow/place_reports.tcl
+
+# Congestion and timing on global routes, which the saved database leaves
+# out. The ideal clock net is skipped; its tree comes later.
+log_step "global route"
+set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+global_route -congestion_report_file $build/place_congestion.rpt -allow_congestion \
+  -congestion_iterations 10 -skip_large_fanout_nets 1000
+estimate_parasitics -global_routing
+tee -file $build/place_report.txt -append {report_wns}
+tee -file $build/place_report.txt -append {report_tns}
+tee -file $build/place_paths_routed.txt {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}

@@ -1,0 +1,281 @@
+# Scan chains on the placed partition: every scan flop on one of the
+# partition's chains, chains cut by clock domain, ordered by location, each
+# from its scan_in port back to its scan_out port
+
+source flow/settings.tcl
+read_db $build/place.odb
+source flow/corners.tcl
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set chain_limit 600
+set report $build/scan_report.txt
+set file [open $report w]
+puts $file "Scan chains of $design"
+close $file
+report_corners $report "Placed, before stitching"
+
+# Clock domain of a flop: the port that its clock comes from, traced back
+# through clock gates, buffers and inverters
+proc clock_source {net} {
+  global clock_sources
+  if {[info exists clock_sources($net)]} {
+    return $clock_sources($net)
+  }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set source [$bterm getName]
+    }
+  }
+  if {$source eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set source [clock_source [$input getNet]]
+      }
+    }
+  }
+  set clock_sources($net) $source
+  return $source
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Scan flops by domain. The reset synchronizers' flops have no scan twin and
+# stay off the chains.
+set domains [dict create]
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFF} $master]} {
+    lappend plain_flops [$inst getName]
+    continue
+  }
+  if {![regexp {^SDF[HL]x} $master]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  set domain [expr {$clock_net eq "NULL" ? "" : [clock_source $clock_net]}]
+  if {$domain eq ""} {
+    utl::error FLW 101 "[$inst getName] has no clock from a port"
+  }
+  dict lappend domains $domain [concat [list $inst] [centre $inst]]
+}
+
+# Scan ports. The RTL ties every scan_out low, so the tie cell and its net go.
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+  incr chain_count
+}
+set tie_nets {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 102 "scan_out\[$index\] is missing"
+  }
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [lsearch $tie_nets $net] < 0} {
+    lappend tie_nets $net
+  }
+  $bterm disconnect
+}
+foreach net $tie_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      utl::error FLW 103 "scan_out is driven by [$inst getName], not by a tie cell"
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
+
+# Chains for each domain: at least one per 600 flops, the rest shared out by size
+set total 0
+dict for {domain members} $domains {
+  incr total [llength $members]
+}
+set chains_of [dict create]
+set given 0
+dict for {domain members} $domains {
+  set least [expr {int(ceil([llength $members] / double($chain_limit)))}]
+  dict set chains_of $domain $least
+  incr given $least
+}
+if {$given > $chain_count} {
+  utl::error FLW 104 "$total scan flops need $given chains of at most $chain_limit, the partition has $chain_count"
+}
+while {$given < $chain_count} {
+  set best ""
+  set best_load 0
+  dict for {domain members} $domains {
+    set load [expr {double([llength $members]) / [dict get $chains_of $domain]}]
+    if {$load > $best_load} {
+      set best $domain
+      set best_load $load
+    }
+  }
+  dict incr chains_of $best
+  incr given
+}
+
+# Ports along their edge. With the ports on an east or west edge the chains
+# are bands stacked along y, each running away from the edge in its lower half
+# and back in its upper half, so both ends come out next to the ports.
+set die [$block getDieArea]
+set port_x 0
+set port_y 0
+set port_names {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set box [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
+  set port_x [expr {$port_x + ([$box xMin] + [$box xMax]) / 2 / $chain_count}]
+  set port_y [expr {$port_y + ([$box yMin] + [$box yMax]) / 2 / $chain_count}]
+}
+set edge_distance [dict create \
+  west [expr {$port_x - [$die xMin]}] east [expr {[$die xMax] - $port_x}] \
+  south [expr {$port_y - [$die yMin]}] north [expr {[$die yMax] - $port_y}]]
+set edge [lindex [lsort -stride 2 -index 1 -real $edge_distance] 0]
+set along [expr {$edge in {east west} ? 2 : 1}]
+set across [expr {3 - $along}]
+set outward [expr {$edge in {east north} ? "-decreasing" : "-increasing"}]
+set inward [expr {$edge in {east north} ? "-increasing" : "-decreasing"}]
+
+set chains {}
+dict for {domain members} $domains {
+  set count [dict get $chains_of $domain]
+  set members [lsort -integer -index $along $members]
+  set size [llength $members]
+  for {set band 0} {$band < $count} {incr band} {
+    set first [expr {$band * $size / $count}]
+    set last [expr {($band + 1) * $size / $count - 1}]
+    set slice [lrange $members $first $last]
+    set half [expr {[llength $slice] / 2}]
+    set order [concat \
+      [lsort -integer $outward -index $across [lrange $slice 0 [expr {$half - 1}]]] \
+      [lsort -integer $inward -index $across [lrange $slice $half end]]]
+    # A chain must not end on a synchronizer's first stage
+    if {[string match *sync*stage1* [[lindex $order end 0] getName]] && [llength $order] > 1} {
+      set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    }
+    lappend chains [list $domain [lindex $slice 0 $along] $order]
+  }
+}
+set chains [lsort -integer -index 1 $chains]
+
+# Stitching. SDFH has only QN, so every stage inverts; a chain of odd length
+# gets an inverter ahead of its output buffer, and scan_out then repeats
+# scan_in after as many cycles as the chain has flops.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set inverter_master [$db findMaster INVx1_ASAP7_75t_L]
+
+proc place_near {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc output_net {inst} {
+  global block
+  set qn [$inst findITerm QN]
+  if {[$qn getNet] eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $qn connect $net
+  }
+  return [$qn getNet]
+}
+
+set listing [open $build/scan_chains.txt w]
+puts $listing "# chain position instance clock stored"
+puts $listing "# stored: the flop holds the scan_in bit as shifted in (true) or inverted"
+set index 0
+foreach chain $chains {
+  lassign $chain domain - order
+  set in_bterm [$block findBTerm "scan_in\[$index\]"]
+  set out_bterm [$block findBTerm "scan_out\[$index\]"]
+  set in_box [[lindex [$in_bterm getBPins] 0] getBBox]
+  set out_box [[lindex [$out_bterm getBPins] 0] getBBox]
+
+  set head [odb::dbNet_create $block "scan_chain_${index}_head"]
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  [$in_buffer findITerm A] connect [$in_bterm getNet]
+  [$in_buffer findITerm Y] connect $head
+  place_near $in_buffer [$in_box xMin] [$in_box yMin]
+
+  set previous $head
+  set position 0
+  foreach member $order {
+    set inst [lindex $member 0]
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    puts $listing "$index $position [$inst getName] $domain [expr {$position % 2 ? "inverted" : "true"}]"
+    set previous [output_net $inst]
+    incr position
+  }
+
+  if {$position % 2} {
+    set tail [odb::dbNet_create $block "scan_chain_${index}_tail"]
+    set inverter [odb::dbInst_create $block $inverter_master "scan_out_inverter_$index"]
+    [$inverter findITerm A] connect $previous
+    [$inverter findITerm Y] connect $tail
+    place_near $inverter [$out_box xMin] [$out_box yMin]
+    set previous $tail
+  }
+  set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
+  $out_bterm connect $out_net
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm Y] connect $out_net
+  place_near $out_buffer [$out_box xMin] [$out_box yMin]
+
+  set summary [format "chain %d: %s, %d flops, %s, from scan_in\[%d\] to scan_out\[%d\]%s" $index $domain $position \
+    [expr {$position % 2 ? "odd" : "even"}] $index $index [expr {$position % 2 ? " through an inverter" : ""}]]
+  utl::info FLW 105 $summary
+  set file [open $report a]
+  puts $file $summary
+  close $file
+  incr index
+}
+close $listing
+
+# Every scan flop must now sit on a chain, and no SI may still loop onto its
+# own flop's output
+set stitched 0
+set looped {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+  incr stitched
+  set si_net [[$inst findITerm SI] getNet]
+  if {$si_net eq "NULL" || $si_net eq [[$inst findITerm QN] getNet]} {
+    lappend looped [$inst getName]
+  }
+}
+if {$stitched != $total || [llength $looped]} {
+  utl::error FLW 106 "$total flops stitched of $stitched scan flops; not on a chain: [lrange $looped 0 4]"
+}
+set file [open $report a]
+puts $file "$total scan flops on $chain_count chains; flops without a scan twin, off the chains: [llength $plain_flops] [lrange $plain_flops 0 9]"
+close $file
+
+# Port buffers and chain wires: slew and capacitance, then legal rows. Case
+# analysis on scan_en would hide the shift paths, so it is released here.
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
+detailed_placement
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $test_ports
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_corners $report "Stitched"
+
+write_db $build/scan.odb

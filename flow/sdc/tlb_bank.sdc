@@ -1,0 +1,46 @@
+# Bank partition constraints (ps, fF), for the modes func and shift
+
+# Mode from the sign-off configuration's MODE; the flow times func
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set period [dict get {func 909 shift 10000} $mode]
+
+# Core clock, tapped at the outline's centre
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation, and twice that on the SRAMs, whose only view is typical
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Scan enable: low in the functional mode, high while shifting, so each mode
+# times only its own path through the scan flops' muxes
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# Port drivers and loads: the neighbour's BUFx2 and about 15 um of channel
+# wire with one input pin
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
+set_load 5 $outputs
+
+# Boundary budgets. Every port is registered on both sides of the boundary,
+# so each side gets a quarter of the period: 227 ps of 909 for the launching
+# register's clock-to-output or the capturing register's setup, with the port
+# buffer and the wire to the pin. The other 682 ps stand outside the port
+# and cover the neighbour's quarter, the channel, the 40 ps window between
+# neighbouring port registers and the derate on the clock branches. Inputs
+# may change 20 ps before the mean arrival, so hold is fixed here even where
+# the neighbour's registers are clocked early.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [expr {round(0.75 * $period)}]
+set early -20
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min $early $inputs
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min [expr {-$early}] $outputs

@@ -1,0 +1,135 @@
+# Loads one level, or the whole hierarchy flat, into sta at one corner and in
+# one mode. Expects design, corner (SS or FF) and mode; sets instances (the
+# partition instances by level), stages (the stage of each level's
+# database) and sources (what was read, one line each).
+
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_root/checks/views"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set partitions {tlb_bank tlb_xbar}
+set sources {}
+set stages [dict create]
+
+proc load_error {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+# The database that a level saved last
+proc newest_database {level} {
+  global build_root
+  set newest ""
+  foreach stage {place scan cts route final} {
+    set path $build_root/$level/$stage.odb
+    if {[file exists $path] && ($newest eq "" || [file mtime $path] >= [file mtime $newest])} {
+      set newest $path
+    }
+  }
+  return $newest
+}
+
+# Netlist and SPEF of a level: sign-off's, when it ran on the level's final
+# database; otherwise those that level_views.tcl wrote from the latest one
+proc level_files {level corner} {
+  global build_root views_dir sources stages
+  set database [newest_database $level]
+  set signoff $build_root/signoff/$level
+  set pattern [dict get {SS {slow|ss|max|wc} FF {fast|ff|min|bc}} $corner]
+  set spefs {}
+  foreach spef [glob -nocomplain $signoff/parasitics/*.spef] {
+    if {[regexp -nocase "(^|\[_.-\])($pattern)(\[_.-\]|$)" [file rootname [file tail $spef]]]} {
+      lappend spefs $spef
+    }
+  }
+  if {[file exists $signoff/layout/final.v] && [llength $spefs] == 1 && [string match */final.odb $database]
+      && [file mtime $signoff/layout/final.v] >= [file mtime $database]} {
+    lappend sources "$level: sign-off's netlist and [lindex $spefs 0]"
+    dict set stages $level final
+    return [list $signoff/layout/final.v [lindex $spefs 0]]
+  }
+
+  if {$database eq ""} {
+    load_error "$level: no database (final, route, cts, scan or place) under $build_root/$level"
+  }
+  set netlist $views_dir/$level.v
+  set spef $views_dir/$level.spef
+  foreach file [list $netlist $spef $views_dir/$level.source] {
+    if {![file exists $file]} {
+      load_error "$level: $file is missing; write it with scripts/level_views.tcl"
+    }
+  }
+  set file [open $views_dir/$level.source]
+  set origin [dict create]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] >= 2} {
+      dict set origin [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $file
+  if {![dict exists $origin database] || ![dict exists $origin parasitics]} {
+    load_error "$level: $views_dir/$level.source does not name its database and parasitics"
+  }
+  set written_from [dict get $origin database]
+  if {$written_from ne $database || [file mtime $netlist] < [file mtime $database]} {
+    load_error "$level: the views were written from $written_from, not from the latest $database"
+  }
+  lappend sources "$level: [file tail $database] ([dict get $origin parasitics] parasitics)"
+  dict set stages $level [file rootname [file tail $database]]
+  return [list $netlist $spef]
+}
+
+# Kit views of the corner
+suppress_msg 1212
+foreach vt {LVT RVT SLVT} {
+  foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+  }
+}
+foreach master {fakeram_256x128 fakeram7_128x64} {
+  read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# Netlists. The top is linked with every partition's own netlist, so nothing
+# of a partition is seen through its abstract or its timing model.
+set levels [expr {$design eq "gurk_tlb" ? [concat $partitions gurk_tlb] : [list $design]}]
+set files [dict create]
+foreach level $levels {
+  dict set files $level [level_files $level $corner]
+  read_verilog [lindex [dict get $files $level] 0]
+}
+link_design $design
+
+set instances [dict create]
+if {$design eq "gurk_tlb"} {
+  foreach partition $partitions {
+    set found [get_cells -quiet -filter "ref_name == $partition" *]
+    if {[llength $found] == 0} {
+      load_error "gurk_tlb: the netlist has no instance of $partition"
+    }
+    set names {}
+    foreach cell $found {
+      lappend names [get_full_name $cell]
+    }
+    dict set instances $partition [lsort $names]
+  }
+}
+
+# Constraints of the mode, with the tree built, so the port budgets count
+# from the registers' mean arrival and the clocks are propagated
+set ::env(MODE) $mode
+set ::clock_tree_built 1
+read_sdc flow/sdc/$design.sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics, each partition's under every one of its instances
+read_spef [lindex [dict get $files $design] 1]
+dict for {partition names} $instances {
+  foreach name $names {
+    read_spef -path $name [lindex [dict get $files $partition] 1]
+  }
+}
+
+foreach line $sources {
+  puts "read $line"
+}
