@@ -337,10 +337,11 @@ Meeting on one address or resource
   walker handed them over. Each applies the rules above to what the previous one left.
 * **A fill and a set invalidate on one set.** They are done in the order in which they reached
   the bank's channel, and the channel keeps the order in which the top took them.
-* **More missing blocks than walk entries.** The TLB tracks 32 missing blocks. A miss to a 33rd
-  block waits without blocking anything else, and is looked up again when an entry frees.
+* **More missing blocks than walk entries.** The TLB tracks 16 missing blocks, so at most 16 walks
+  are outstanding. A miss to a 17th block waits without blocking anything else, and is looked up
+  again when an entry frees.
 * **A cluster that stops taking responses.** Its own requests wait. Other ports keep their hits
-  and misses flowing. The stalled port's waiting requests take none of the 32 walk entries away
+  and misses flowing. The stalled port's waiting requests take none of the 16 walk entries away
 from the others for longer than their walks last.
 
 Resets

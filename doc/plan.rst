@@ -58,9 +58,43 @@ Levels
      - five 256 x 128 (tags and four ways)
 
 That makes about 112,000 cells and 21 SRAMs. The miss-merge table has ``MMT_ENTRIES`` entries,
-32 by default and 16 to 48 allowed. The number is chosen after the first synthesis to bring the
-crossbar partition nearest 22,000 cells. The top instantiates both partitions without parameter
-overrides, so the value is the default of ``tlb_xbar``.
+16 to 48 allowed, chosen after the first synthesis to bring the crossbar partition nearest 22,000
+cells. The top instantiates both partitions without parameter overrides, so the value is the
+default of ``tlb_xbar``.
+
+The first synthesis (the flow's Yosys script at SS, on the RTL of commit 955fba2) gave the counts
+below. The bank and the top came out close to or well under their estimates, and the crossbar
+partition far over, because its per-port response buffers (8 ports x 8 entries x 48 bits), port
+queues and the 32-slot miss queue are flops. With 32 table entries it mapped to 51,212 cells, and
+with 16 to 46,377, so ``MMT_ENTRIES`` is 16, the setting nearest 22,000. The miss queue is not
+made smaller, because it must hold every lookup in flight when all four banks miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis
+     - Flops
+   * - ``tlb_bank``
+     - 20,000
+     - 8,462
+     - 1,705
+   * - ``tlb_xbar``, 32 entries
+     - 22,000
+     - 51,212
+     - 12,647
+   * - ``tlb_xbar``, 16 entries
+     - 22,000
+     - 46,377
+     - 11,628
+   * - ``gurk_tlb``, own logic
+     - 10,000
+     - 12,746
+     - 4,789
+
+With four banks the design holds about 93,000 cells before the clock tree, hold buffers and repair,
+against the plan's 112,000. Nothing is added to reach a size.
 
 Data flow
 ---------

@@ -27,6 +27,10 @@ partition, the table included.
      - ``tlb_xbar_alloc``
      - 1
      - slot-hole counters
+   * - replay register
+     - ``tlb_xbar_replay``
+     - 1
+     - one replay or retry of 67 bits, its port and bank decoded
    * - lookup register (E2)
      - ``tlb_xbar_lookup``
      - 4
@@ -50,7 +54,7 @@ Hit path
 A hit spends two cycles in the partition, E1 to E2 on the way in and E7 to E8 on the way out.
 
 #. At E1 the request is written into a free entry of its port's queue and its valid bit into the
-   arrival register. The entry takes part in allocation in the cycle that follows.
+   arrival register. From then on the entry takes part in allocation.
 #. At E2 the allocator's choice is loaded into the bank's lookup register, and the port's request
    credit register pulses.
 #. At E7 the bank's result is loaded into the result register. A response goes to its port's
@@ -69,15 +73,16 @@ Each port has four entries. At E1 a request's 56 data bits are written straight 
 port's free entry, and its valid bit, bank and entry number into a small arrival register, so
 only flops stand behind the port's pins. The free entry loads the port's data at every edge, and
 the arrival register says whether they were a request, which keeps the entry's clock enable on
-flops too. In the cycle after E1 the arrival takes part in allocation as the youngest entry of
-its port, so a request can be granted in the cycle it arrives.
+flops too. From E1 on the arrival takes part in allocation as the youngest entry of its port,
+so a request written at E1 can be in a lookup register at E2.
 
 The entries are enough without a separate input register because of the request credits. The
 station sends only with a credit, and a credit comes back only when its entry has been granted,
 so at most four requests are ever held or on their way. The free entry for the next edge is
 chosen among the entries empty now and apart from the current free one, which the request of
-this edge may fill. When no such entry exists, three requests are already held and the credits
-allow no request at this edge and the next, so the current free entry is kept.
+this edge may fill. When no such entry exists, the queue holds three requests, and the credits
+allow at most one more over this edge and the next, so keeping the current free entry is safe.
+An occupied entry never loads, even while it is the free one.
 
 Entries are kept in arrival order by a six-bit age matrix, and each entry counts the cycles it
 has waited, up to 63. For every bank the queue keeps in registers its oldest held entry (one-hot),
@@ -95,18 +100,24 @@ The allocator matches ports to banks in one cycle, between E1 and E2.
 A request of port *p* for bank *b* takes part when all of the following hold.
 
 * The port holds a response credit and a parking word (``park_available``).
-* No replay or retry of port *p* waits in the table's replay register.
-* Bank *b* has raised ``init_done``, is not held for a slot hole, and no replay for bank *b*
-  waits.
+* No replay or retry of port *p* is in the replay register.
+* Bank *b* has raised ``init_done``, is not held for a slot hole, and the replay register holds
+  no replay for bank *b*.
 
-A waiting replay holds its port and its bank even in a cycle where it cannot go, so the replay's
-own decision is not on the request path. When ``throttle`` is high, nothing is granted at all,
-and the throttle is applied to the grants at the end.
+When ``throttle`` is high, nothing is granted at all, the replay register included.
 
-The replay in the table's register goes to its bank when the bank is open, its port holds a
-response credit and ``throttle`` is low (``replay_accept``). With ``throttle`` low and no credit
-for its port, it is answered with ``replay_reject`` and the table moves it to the port's retry
-list. Otherwise it waits in the register. A retry is treated exactly like a replay.
+A replay or retry offered by the table is taken into the allocator's own replay register in the
+cycle it is offered (``replay_accept``) when that register is empty, its port holds two response
+credits and ``throttle`` is low. With ``throttle`` low and fewer than two credits it is answered
+with ``replay_reject``, and the table moves it to the port's retry list. Otherwise it waits in the
+table. Taking a replay spends one response credit, and a new request of the same port may spend
+another in the same cycle, hence the two. For the same reason ``port_credit_available``, which
+lets the table offer a retry, means two credits. The port and bank of the taken replay are
+decoded into flops on the way in, and in the following cycles it goes to its bank as soon as the
+bank is open, ahead of new requests. While it is held, its port and its bank take no new request,
+whether it goes or not, so the replay's own decision is not on the request path. A replay is thus
+issued one cycle after the table offers it, and the table can offer the next one in the cycle
+after that, which is the rate of its readout. A retry is treated exactly like a replay.
 
 New requests are matched in two passes.
 
@@ -124,8 +135,8 @@ but port 5 was picked in the first pass, so bank 1 stays empty in this cycle.
 Ports compare by class so that each bank needs only a pairwise precedence matrix of its eight
 candidates, two gate levels deep, which both passes share. Within a class the lower port wins.
 An entry that has waited 32 cycles is in the top class and can then be passed only by entries of
-lower ports that have waited as long, which takes a bank held for that long by replays, holes or
-the throttle. Within a port the order is exact.
+lower ports that have also waited 32 cycles, which happens only while its bank is overloaded for
+that long. Within a port the order is exact.
 
 A grant removes the entry from its queue, pulses the port's request credit, takes a response
 credit, and for a new request pulses ``park_take`` and puts ``park_slot`` into the lookup's tag.
@@ -169,7 +180,7 @@ Credits
      - 4 cycles
    * - response, per port
      - 8, held by the allocator
-     - at grant
+     - at the grant of a new request, or when a replay is taken
      - at E7 for a miss; at E8 when the response leaves the buffer or bypasses it
      - 7 cycles
    * - station, per port

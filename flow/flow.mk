@@ -2,7 +2,7 @@
 # xbar-place, top-place, or a stage (synth, floorplan, power, place) of all
 
 FLOW_THREADS ?= 8
-MMT_ENTRIES ?= 32
+MMT_ENTRIES ?= 16
 ABC_DELAY ?= 700
 BUILD_ROOT ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

@@ -1,7 +1,7 @@
 module tlb_xbar
   import tlb_pkg::*;
 #(
-  parameter int MMT_ENTRIES = 32
+  parameter int MMT_ENTRIES = 16
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -132,6 +132,7 @@ module tlb_xbar
   logic replay_accept;
   logic replay_reject;
   logic [NUM_PORTS-1:0] credit_available;
+  logic [NUM_PORTS-1:0] credit_spare;
   logic table_walk_valid;
   walk_t table_walk_data;
   logic walk_credit_q;
@@ -162,7 +163,7 @@ module tlb_xbar
     .replay_lookup(replay_lookup),
     .replay_accept(replay_accept),
     .replay_reject(replay_reject),
-    .port_credit_available(credit_available),
+    .port_credit_available(credit_spare),
     .walk_valid(table_walk_valid),
     .walk_data(table_walk_data),
     .walk_credit(walk_credit_q),
@@ -177,12 +178,38 @@ module tlb_xbar
     .inv_done(table_inv_done)
   );
 
+  // replay register
+  logic replay_held;
+  logic [NUM_PORTS-1:0] replay_port;
+  logic [NUM_BANKS-1:0] replay_held_bank;
+  logic [$bits(lookup_t)-1:0] replay_held_lookup;
+  logic [NUM_PORTS-1:0] replay_taken;
+  logic [NUM_BANKS-1:0] replay_issue;
+
+  tlb_xbar_replay u_replay (
+    .clk(clk),
+    .rst_n(rst_q),
+    .scan_en(scan_en),
+    .replay_valid(replay_valid),
+    .replay_bank(replay_bank),
+    .replay_port(replay_lookup.tag.port),
+    .replay_lookup(replay_lookup),
+    .replay_accept(replay_accept),
+    .replay_reject(replay_reject),
+    .credit_spare(credit_spare),
+    .throttle(throttle),
+    .issued(|replay_issue),
+    .held_valid(replay_held),
+    .held_port(replay_port),
+    .held_bank(replay_held_bank),
+    .held_lookup(replay_held_lookup),
+    .taken(replay_taken)
+  );
+
   // allocator
-  logic [NUM_PORTS-1:0] replay_granted;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] pick_first;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] pick_second;
   logic [NUM_BANKS-1:0] bank_done;
-  logic [NUM_BANKS-1:0] replay_issue;
   logic [NUM_BANKS-1:0] issue;
 
   tlb_xbar_alloc #(
@@ -199,12 +226,9 @@ module tlb_xbar
     .bank_ready(bank_ready_q),
     .slot_request(slot_request_q),
     .issued(bank_lookup_valid),
-    .replay_valid(replay_valid),
-    .replay_bank(replay_bank),
-    .replay_port(replay_lookup.tag.port),
-    .replay_accept(replay_accept),
-    .replay_reject(replay_reject),
-    .replay_granted(replay_granted),
+    .replay_held(replay_held),
+    .replay_port(replay_port),
+    .replay_bank(replay_held_bank),
     .grant(grant),
     .port_granted(port_granted),
     .pick_first(pick_first),
@@ -238,7 +262,7 @@ module tlb_xbar
       .pick_first(bank_pick_first),
       .pick_second(bank_pick_second),
       .first_done(bank_done[b]),
-      .replay_lookup(replay_lookup),
+      .replay_lookup(replay_held_lookup),
       .candidate(bank_candidate),
       .entry(entry),
       .park_slot(park_slot),
@@ -251,7 +275,7 @@ module tlb_xbar
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_response
     logic granted;
 
-    assign granted = park_take[p] || replay_granted[p];
+    assign granted = park_take[p];
 
     tlb_xbar_response #(
       .PORT(p)
@@ -262,7 +286,9 @@ module tlb_xbar
       .result_valid(result_valid_q),
       .result(result_q),
       .granted(granted),
+      .taken(replay_taken[p]),
       .credit_available(credit_available[p]),
+      .credit_spare(credit_spare[p]),
       .rsp_valid(port_rsp_valid[p]),
       .rsp_data(port_rsp_data[p*$bits(rsp_t) +: $bits(rsp_t)]),
       .station_credit(station_credit_q[p])

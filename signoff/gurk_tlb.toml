@@ -13,3 +13,9 @@ model = "rtl/models/fakeram_256x128.v"
 [[macro]]
 name = "fakeram7_128x64"
 model = "rtl/models/fakeram7_128x64.v"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after synthesis; test_mode only bypasses the reset synchronizers for scan"

@@ -6,7 +6,7 @@ module gurk_tlb_tb;
   import tlb_ref_table_pkg::*;
 
   // specification's sizes that the bench checks against
-  localparam int TABLE_ENTRIES = 32;
+  localparam int TABLE_ENTRIES = 16;
   localparam int TAG_CLEAR_CYCLES = 256;
   localparam int HIT_LATENCY_LIMIT = 10;
 
