@@ -8,6 +8,8 @@ THREADS ?= 8
 all: signoff
 
 -include flow/flow.mk
+-include flow/backend.mk
+-include scripts/checks.mk
 -include tb/bench.mk
 -include model/model.mk
 

@@ -1,50 +1,67 @@
 #!/usr/bin/env bash
-# Checks run on every landing: function, early constraints, and the bank through global placement
+# Checks run on every landing: function at each level, the bank through placement with its
+# floorplan targets, and the early constraint checks of every level
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+mkdir -p build/ci
 passed=0
 failed=0
 failures=()
 
-step() {
+record() {
   local name=$1
-  shift
-  echo "=== $name: $*"
-  if "$@"; then
+  local status=$2
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== $name: passed"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "=== $name: FAILED"
+    echo "=== $name: FAILED (log in build/ci/$name.log)"
+    tail -30 "build/ci/$name.log"
   fi
 }
 
-# signoff's verdict line decides; PARTIAL is the best that --only and --early can give
-signoff_step() {
-  local out=$1
+# signoff's own verdict decides; PARTIAL is the best that --only and --early can give
+signoff_check() {
+  local name=$1
   shift
-  signoff run "$@" --out "$out" 2>&1 | tee "$out.log"
-  local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|PASS|OPEN)' "$out.log"
+  signoff run "$@" --out "build/ci/$name" > "build/ci/$name.log" 2>&1
+  local status=$?
+  [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' "build/ci/$name.log"
 }
 
-mkdir -p build/ci
-
-# function: lock, design, bench and mutants at each level
+# function checks of the three levels run side by side with the flow
+pids=()
+names=()
 for level in tlb_bank tlb_xbar gurk_tlb; do
-  step "function-$level" signoff_step build/ci/$level-function signoff/$level.toml --only lock,design,bench,mutants
+  signoff_check "function-$level" "signoff/$level.toml" --only lock,design,bench,mutants -j 3 &
+  pids+=($!)
+  names+=("function-$level")
 done
 
-# bank through global placement, then the floorplan targets
-step "flow-bank" make ci-flow
-step "floorplan-bank" make check-floorplan-bank
+make ci-flow > build/ci/flow-bank.log 2>&1
+record flow-bank $?
 
-# early constraint checks: the placed bank, the synthesized crossbar partition and top
-step "early-tlb_bank" signoff_step build/ci/tlb_bank-early signoff/tlb_bank.toml --early build/tlb_bank/3_3_place_gp.odb
-step "early-tlb_xbar" signoff_step build/ci/tlb_xbar-early signoff/tlb_xbar.toml --early build/tlb_xbar/synth.v
-step "early-gurk_tlb" signoff_step build/ci/gurk_tlb-early signoff/gurk_tlb.toml --early build/gurk_tlb/synth.v
+make top-synth xbar-synth > build/ci/synth.log 2>&1
+record synth $?
+
+signoff_check early-tlb_bank signoff/tlb_bank.toml --early build/tlb_bank/place.odb -j 2
+record early-tlb_bank $?
+signoff_check early-tlb_xbar signoff/tlb_xbar.toml --early build/tlb_xbar/synth.v -j 2
+record early-tlb_xbar $?
+signoff_check early-gurk_tlb signoff/gurk_tlb.toml --early build/gurk_tlb/synth.v -j 2
+record early-gurk_tlb $?
+
+for index in "${!pids[@]}"; do
+  wait "${pids[$index]}"
+  record "${names[$index]}" $?
+done
+
+for name in function-tlb_bank function-tlb_xbar function-gurk_tlb early-tlb_bank early-tlb_xbar early-gurk_tlb; do
+  grep -E '^(PASS|FAIL|ERROR|OPEN) ' "build/ci/$name.log" | sed "s/^/$name: /"
+done
 
 echo
 if [ "$failed" -gt 0 ]; then
