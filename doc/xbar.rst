@@ -232,21 +232,38 @@ Size and timing
 
    * - Unit
      - Flops
+     - Of them clock-gated
    * - port queues
-     - 2,552 (1,792 of them clock-gated data)
+     - 2,608
+     - 1,792 (entry data)
    * - response paths
-     - 3,688 (3,072 of them clock-gated buffer)
-   * - lookup and result registers
+     - 3,696
+     - 3,456 (buffers and response registers)
+   * - lookup and result registers, bank inputs
      - 556
-   * - fill channel, walks, invalidate, events and the rest
-     - 439
+     - none
+   * - replay register
+     - 80
+     - 79
+   * - fill channel
+     - 861
+     - 850
+   * - walks, invalidate, events, credits and the rest
+     - 92
+     - 48 (walk data)
+   * - total
+     - 7,893
+     - 6,225
 
-The largest logic is the two data crossbars. Toward the banks, each port's oldest entry for a bank
-is chosen early by the registered candidate, and each lookup register then selects among eight
-such lanes by the late picks, once for each pass. Toward the ports, each response path takes its
-response from the four result registers and reads its buffer.
+A synthesis of this side alone with the flow's settings gives about 30,000 cells before placement
+adds its buffers. The request crossbar toward the banks takes about two fifths of the logic, the
+response paths about a quarter and the port queues about a fifth. In the crossbar, each port's
+oldest entry for a bank is chosen early by the registered candidate, and each lookup register then
+selects among the eight ports' lanes by the late picks, once for each pass. Toward the ports, each
+response path takes its response from the four result registers and reads its buffer.
 
-The allocation path is the longest in the partition. It starts from flops only (candidates,
-classes, credits, the table's registers), and the precedence matrices are ready after two gate
-levels. The first pass, its acceptance, the second pass and the lookup data select follow, about
-twenty levels in all.
+The allocation path is the longest in the partition. It starts from flops only (arrival
+registers, candidates, classes, credits, the replay register and the table's registers), and the
+precedence matrices are ready after two gate levels. The first pass, its acceptance, the second
+pass and the lookup data select follow, about twenty levels in all. Every path from a port of the
+partition goes straight into a flop or through one gate.

@@ -1,9 +1,8 @@
 // Allocator between the port queues and the four lookup registers (E1 to E2).
-// A replay or retry from the miss-merge table goes first on its bank, from its second cycle in
-// the table's register on. For new requests each bank picks the oldest candidate of the eligible
-// ports and each port keeps the pick of its oldest entry, then the banks still free pick again
-// among the ports that got nothing. Ports compare by age class and equal classes go to the
-// lower port number.
+// A replay or retry in the replay register goes first on its bank. For new requests each bank
+// picks the oldest candidate of the eligible ports and each port keeps the pick of its oldest
+// entry, then the banks still free pick again among the ports that got nothing. Ports compare by
+// age class and equal classes go to the lower port number.
 module tlb_xbar_alloc
   import tlb_pkg::*;
 #(
@@ -25,13 +24,10 @@ module tlb_xbar_alloc
   input  logic [NUM_BANKS-1:0] slot_request,
   input  logic [NUM_BANKS-1:0] issued,
 
-  // replay or retry from the miss-merge table
-  input  logic replay_valid,
-  input  logic [1:0] replay_bank,
-  input  logic [2:0] replay_port,
-  output logic replay_accept,
-  output logic replay_reject,
-  output logic [NUM_PORTS-1:0] replay_granted,
+  // replay register
+  input  logic replay_held,
+  input  logic [NUM_PORTS-1:0] replay_port,
+  input  logic [NUM_BANKS-1:0] replay_bank,
 
   // decisions for the lookup registers
   output logic [NUM_PORTS-1:0][NUM_BANKS-1:0] grant,
@@ -70,50 +66,15 @@ module tlb_xbar_alloc
     end
   end
 
-  // Replay first. The table holds a replay in its register until it is accepted or rejected, so
-  // its port and bank are decoded into registers in its first cycle and it goes from its second.
-  // This keeps the decode off the allocation path.
-  logic replay_seen_q;
-  logic [NUM_PORTS-1:0] replay_port_q;
-  logic [NUM_BANKS-1:0] replay_bank_q;
-  logic replay_ready;
-  logic replay_credit;
-  logic replay_open;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      replay_seen_q <= 1'b0;
-    end else begin
-      replay_seen_q <= replay_valid && !replay_accept && !replay_reject;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      replay_port_q[p] <= replay_port == 3'(p);
-    end
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      replay_bank_q[b] <= replay_bank == 2'(b);
-    end
-  end
-
-  assign replay_ready = replay_valid && replay_seen_q;
-  assign replay_credit = |(replay_port_q & credit_available);
-  assign replay_open = |(replay_bank_q & bank_open);
-  assign replay_accept = replay_ready && !throttle && replay_open && replay_credit;
-  assign replay_reject = replay_ready && !throttle && !replay_credit;
-
+  // the held replay goes when its bank is open
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      replay_issue[b] = replay_accept && replay_bank_q[b];
-    end
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      replay_granted[p] = replay_accept && replay_port_q[p];
+      replay_issue[b] = replay_held && replay_bank[b] && bank_open[b] && !throttle;
     end
   end
 
-  // Eligible requests. A replay that may go holds its port and its bank for the cycle, whether
-  // it goes or not, which keeps the replay's own decision off this path.
+  // Eligible requests. A held replay holds its port and its bank for the cycle, whether it goes
+  // or not, which keeps the replay's own decision off this path.
   logic [NUM_PORTS-1:0] port_eligible;
   logic [NUM_BANKS-1:0] bank_eligible;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0] request;
@@ -121,10 +82,10 @@ module tlb_xbar_alloc
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       port_eligible[p] = credit_available[p] && park_available[p] && !throttle
-                         && !(replay_ready && replay_port_q[p]);
+                         && !(replay_held && replay_port[p]);
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_eligible[b] = bank_open[b] && !(replay_ready && replay_bank_q[b]);
+      bank_eligible[b] = bank_open[b] && !(replay_held && replay_bank[b]);
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin

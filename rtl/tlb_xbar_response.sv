@@ -17,9 +17,11 @@ module tlb_xbar_response
   input  logic [NUM_BANKS-1:0] result_valid,
   input  result_t [NUM_BANKS-1:0] result,
 
-  // a lookup of this port was granted in this cycle
+  // a new request of this port was granted, or a replay of it taken, in this cycle
   input  logic granted,
+  input  logic taken,
   output logic credit_available,
+  output logic credit_spare,
 
   // station
   output logic rsp_valid,
@@ -147,27 +149,35 @@ module tlb_xbar_response
   assign rsp_valid = rsp_valid_q;
   assign rsp_data = rsp_q;
 
-  // Response credits. The grant arrives late in the cycle, so both outcomes, reset included, are
-  // prepared and the grant only chooses.
+  // Response credits. The grant of a new request arrives late in the cycle, so both outcomes,
+  // reset included, are prepared and the grant only chooses. A replay is taken only with two
+  // credits, so the count never goes below zero when both happen in one cycle.
   logic [COUNT_BITS-1:0] credit_q;
   logic credit_available_q;
+  logic credit_spare_q;
   logic [COUNT_BITS-1:0] credit_returned;
   logic [COUNT_BITS-1:0] credit_kept;
   logic [COUNT_BITS-1:0] credit_taken;
   logic available_kept;
   logic available_taken;
+  logic spare_kept;
+  logic spare_taken;
 
-  assign credit_returned = credit_q + COUNT_BITS'(miss) + COUNT_BITS'(send);
+  assign credit_returned = credit_q + COUNT_BITS'(miss) + COUNT_BITS'(send) - COUNT_BITS'(taken);
   assign credit_kept = rst_n ? credit_returned : COUNT_BITS'(BUFFER);
   assign credit_taken = rst_n ? credit_returned - 1'b1 : COUNT_BITS'(BUFFER);
   assign available_kept = !rst_n || credit_returned != '0;
   assign available_taken = !rst_n || credit_returned > COUNT_BITS'(1);
+  assign spare_kept = !rst_n || credit_returned > COUNT_BITS'(1);
+  assign spare_taken = !rst_n || credit_returned > COUNT_BITS'(2);
 
   always_ff @(posedge clk) begin
     credit_q <= granted ? credit_taken : credit_kept;
     credit_available_q <= granted ? available_taken : available_kept;
+    credit_spare_q <= granted ? spare_taken : spare_kept;
   end
 
   assign credit_available = credit_available_q;
+  assign credit_spare = credit_spare_q;
 
 endmodule
