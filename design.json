@@ -34,6 +34,7 @@
     "rtl/tlb_xbar_fill.sv",
     "rtl/tlb_xbar_lookup.sv",
     "rtl/tlb_xbar_port.sv",
+    "rtl/tlb_xbar_replay.sv",
     "rtl/tlb_xbar_response.sv"
   ],
   "inc": [],

@@ -2,14 +2,14 @@
   "top": "tlb_bank",
   "files": [
     "rtl/tlb_pkg.sv",
-    "rtl/tlb_clock_gate.sv",
-    "rtl/tlb_sram_256x128.sv",
-    "rtl/tlb_bank_input.sv",
+    "rtl/tlb_bank.sv",
     "rtl/tlb_bank_compare.sv",
     "rtl/tlb_bank_engine.sv",
+    "rtl/tlb_bank_input.sv",
     "rtl/tlb_bank_plru.sv",
     "rtl/tlb_bank_result.sv",
-    "rtl/tlb_bank.sv"
+    "rtl/tlb_clock_gate.sv",
+    "rtl/tlb_sram_256x128.sv"
   ],
   "inc": [],
   "clocks": [
@@ -27,6 +27,7 @@
   "bench": {
     "top": "gurk_tlb_tb",
     "files": [
+      "rtl/gurk_tlb.sv",
       "rtl/tlb_mmt.sv",
       "rtl/tlb_mmt_park.sv",
       "rtl/tlb_mmt_process.sv",
@@ -50,8 +51,8 @@
       "rtl/tlb_xbar_fill.sv",
       "rtl/tlb_xbar_lookup.sv",
       "rtl/tlb_xbar_port.sv",
+      "rtl/tlb_xbar_replay.sv",
       "rtl/tlb_xbar_response.sv",
-      "rtl/gurk_tlb.sv",
       "tb/tlb_ref_table.sv",
       "tb/tlb_ref_model.sv",
       "tb/gurk_tlb_tb.sv"

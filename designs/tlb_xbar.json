@@ -3,7 +3,6 @@
   "files": [
     "rtl/tlb_pkg.sv",
     "rtl/tlb_clock_gate.sv",
-    "rtl/tlb_sram_128x64.sv",
     "rtl/tlb_mmt.sv",
     "rtl/tlb_mmt_park.sv",
     "rtl/tlb_mmt_process.sv",
@@ -11,12 +10,14 @@
     "rtl/tlb_mmt_replay.sv",
     "rtl/tlb_mmt_table.sv",
     "rtl/tlb_mmt_walk.sv",
+    "rtl/tlb_sram_128x64.sv",
+    "rtl/tlb_xbar.sv",
     "rtl/tlb_xbar_alloc.sv",
     "rtl/tlb_xbar_fill.sv",
     "rtl/tlb_xbar_lookup.sv",
     "rtl/tlb_xbar_port.sv",
-    "rtl/tlb_xbar_response.sv",
-    "rtl/tlb_xbar.sv"
+    "rtl/tlb_xbar_replay.sv",
+    "rtl/tlb_xbar_response.sv"
   ],
   "inc": [],
   "clocks": [
@@ -34,6 +35,7 @@
   "bench": {
     "top": "gurk_tlb_tb",
     "files": [
+      "rtl/gurk_tlb.sv",
       "rtl/tlb_bank.sv",
       "rtl/tlb_bank_compare.sv",
       "rtl/tlb_bank_engine.sv",
@@ -51,7 +53,6 @@
       "rtl/tlb_top_req_station.sv",
       "rtl/tlb_top_resets.sv",
       "rtl/tlb_top_sequencer.sv",
-      "rtl/gurk_tlb.sv",
       "tb/tlb_ref_table.sv",
       "tb/tlb_ref_model.sv",
       "tb/gurk_tlb_tb.sv"

@@ -30,6 +30,10 @@ set_case_analysis $test_value [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
+# Clock ports are driven like the data ports; the partitions' timing views
+# drive the clock ideally instead (flow/views.tcl)
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk clk_reg}]
+
 # Port budgets count from the mean clock arrival at the top's registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

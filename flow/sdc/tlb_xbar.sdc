@@ -28,6 +28,10 @@ set outputs [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
 set_load 5 $outputs
 
+# Clock ports are driven like the data ports; the partitions' timing views
+# drive the clock ideally instead (flow/views.tcl)
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk}]
+
 # Boundary budgets. Every port is registered on both sides of the boundary,
 # so each side gets a quarter of the period: 227 ps of 909 for the launching
 # register's clock-to-output or the capturing register's setup, with the port
