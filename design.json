@@ -96,6 +96,12 @@
     {
       "name": "fakeram7_128x64",
       "model": "rtl/models/fakeram7_128x64.v"
+    },
+    {
+      "name": "tlb_bank"
+    },
+    {
+      "name": "tlb_xbar"
     }
   ],
   "platform": "asap7",

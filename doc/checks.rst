@@ -82,7 +82,9 @@ after comment lines that begin with ``#``:
      - ``true`` if the flop holds the bit as it was shifted in, ``inverted`` if it holds its
        complement (SDFH has only ``QN``, so every second stage inverts)
 
-The script simulates the level's netlist in Verilator. The kit's cells are built by Yosys from
+The script simulates the level's netlist in Verilator. An instance that shares its name with a
+net, which Verilog forbids, fails the check, and is renamed in the simulated copy so that the
+chains can still be judged. The kit's cells are built by Yosys from
 their Liberty functions, the integrated clock gates (which that leaves out) are modelled by hand
 with the enable latched while the clock is low, and the SRAMs are empty shells, since no chain
 passes through them. ``scan_en`` and ``test_mode`` are held at 1. Each clock domain is shifted in
@@ -162,19 +164,28 @@ planted reason. The run on the bank's CTS database gave:
 
    selftest scan-shift: seen to fail
    FAIL chain 3 (scan_in[3] to scan_out[3], clk, 213 flops): the pattern comes out after 212
-     flops, inverted; the flop at position 100 (u_plru.bits[63]_reg) does not hold its bit
+     flops, inverted; the flop at position 100 (u_plru.bits[17]_reg) does not hold its bit
    selftest clock-targets: seen to fail
-   FAIL tlb_bank: insertion delay 646.5 ps at SS, the limit is 595 ps
-   FAIL tlb_bank: skew 464.8 ps at SS, the limit is 80 ps
+   FAIL tlb_bank: insertion delay 601.8 ps at SS, the limit is 595 ps
+   FAIL tlb_bank: skew 455.9 ps at SS, the limit is 80 ps
    selftest area-targets: seen to fail
-   FAIL tlb_bank: hold buffers take 29.10% of cell area, the limit is under 10%
-   FAIL tlb_bank: 46.57% of cells are SLVT, the limit is 32%
+   FAIL tlb_bank: hold buffers take 19.62% of cell area, the limit is under 10%
+   FAIL tlb_bank: 49.38% of cells are SLVT, the limit is 32%
 
-The same database without the faults passed the scan shift (8 chains, 1,705 flops) and failed
-the others for its own reasons. Flat timing needs a top database, so its planted fault has not
-been run yet. It was seen to fail on the synthesized netlists of the crossbar partition and the
-top, linked without a tree or parasitics with the bank above: setup −499.7 ps and hold
-−415.8 ps in ``func`` at SS, 967 and 13,034 failing endpoints.
+On an earlier CTS database of the bank without the faults, all eight chains shifted (1,705
+flops) and the area targets passed (hold buffers 7.74% of cell area, SLVT 0.64% of cells,
+utilization 53.4%). Both databases also failed for a fault of their own: four clock buffers
+have the names of nets (``clock_gate_feed``, ``clock_root``, ``sram_clock_root``,
+``sram_clock_spine``), which the scan shift reports and the clock check finds as nets without
+parasitics. A still earlier CTS database of the bank failed the area check with hold buffers at
+18.99% of cell area, and the SRAM check with the SRAM clocks 64 to 165 ps behind their driving
+flops at SS. The crossbar partition's stitched database shifted on all eight chains (11,702
+flops).
+
+Flat timing needs a top database, so its planted fault has not been run yet. It was seen to fail
+on the synthesized netlists of the crossbar partition and the top, linked without a tree or
+parasitics with a trial tree of the bank: setup −499.7 ps and hold −415.8 ps in ``func`` at SS,
+with 967 and 13,034 failing endpoints.
 
 Limits of the checks
 --------------------

@@ -97,7 +97,7 @@ handed over.
      - A visible fill answered a walk of the request's own subpage with that subpage not valid.
        ``kind``, ``attr`` and ``pfn`` are 0.
    * - walk request
-     - Reserved bits are 0, no walk of the same ``{ctx, block}`` is outstanding, at most 32 walks
+     - Reserved bits are 0, no walk of the same ``{ctx, block}`` is outstanding, at most 16 walks
        are outstanding, and an outstanding request has the walk's ``ctx``, ``block``, ``subpage``
        and ``op``.
 
@@ -179,7 +179,7 @@ together.
      -
    * - ``test=overflow``
      - From a cold table, seven ports miss 105 distinct blocks with every fill held. The walks
-       must reach 32 and no more, while port 7 streams 300 hits that must all be answered. The
+       must reach 16, the table's size, and no more, while port 7 streams 300 hits that must all be answered. The
        fills are then let go. Done twice.
      - R3, S5
      - ``walks_outstanding_max``
@@ -210,7 +210,7 @@ together.
        least half as many as in the 500 cycles before the stall. Then port 0, with responses
        waiting, shares a block with port 1, which must be answered while port 0 stalls. Last,
        ports 0, 1 and 2 hold their response ready at 0 with fifteen parked misses each and ten
-       hits behind them, with the fills held until 32 walks are out. Once the fills are let go,
+       hits behind them, with the fills held until 16 walks are out. Once the fills are let go,
        all 45 blocks must be filled and a new miss of port 3 answered while the three ports still
        stall.
      - R8, S3
@@ -269,7 +269,7 @@ named in a comment at its place in the bench.
        frame
    * - ``model_full_table``
      - ``test=overflow``
-     - 32 walks and no more, hits flowing, every overflow block walked later
+     - 16 walks and no more, hits flowing, every overflow block walked later
    * - ``model_reject_stops_readout``
      - ``test=stall``
      - port 1 answered while port 0 stalls with responses waiting
@@ -320,6 +320,38 @@ Both build under build/tb/. A bench run passes when its last line, apart from th
 closing lines, is ``BENCH PASS``. A failing check prints ``BENCH FAIL`` with the port, cycle and
 transfer, raises an error and ends the run.
 
+Results
+-------
+
+All eleven runs pass on the RTL with the miss-merge table at 16 entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figures
+   * - ``test=workload``
+     - pass
+     - ``hits_per_cycle`` HITS_FIGURE (the specification's minimum is 3.2)
+   * - ``test=latency``
+     - pass
+     - ``hit_latency_max`` 10, ``hit_latency_min`` 10 (the limit is 10)
+   * - ``test=overflow``
+     - pass
+     - ``walks_outstanding_max`` 16
+   * - the other eight runs
+     - pass
+     -
+
+All eleven took RUN_SECONDS s together under ``make -f tb/bench.mk bench``. Each run was also
+repeated with seeds 2 to 16, and the random run with seeds 17 to 70, all passing. An earlier
+version of the RTL failed ``test=random +seed=2``: port 7 took two responses for ``req_id``
+0x0ab (context 0x121, block 0x01f65e2, subpage 6, write), at cycles 11292 and 11305, for one
+request taken at cycle 11205, while its response ready was low for much of the time. The RTL
+that followed no longer fails it, and no seed has reproduced it since. ``+trace`` prints every
+transfer of a run, which is how the history above was found.
+
 How the checks were seen to fail
 --------------------------------
 
@@ -333,12 +365,12 @@ its own, and the runs that failed are listed.
    * - Fault
      - Runs that failed
    * - every replay may page-fault, not only the walked subpage's (R1)
-     - merge, invalidate, reset, stall, registers, both random runs
+     - merge, invalidate, evict, reset, stall, both random runs
    * - a fill with another ``pbase`` merges into the held subpages (S1)
-     - merge, invalidate, reset, registers, both random runs
-   * - a stale fill is written and the sweep clears nothing at its end
-     - invalidate, registers
-   * - ``cluster_req_ready`` not gated by the reset
+     - merge, invalidate, evict, reset, both random runs
+   * - a stale fill is written, and the sweep clears nothing at its end
+     - invalidate
+   * - ``cluster_req_ready`` not gated by the reset (R5)
      - reset, random with seed 2
    * - one cycle more on every hit
      - latency
@@ -346,15 +378,29 @@ its own, and the runs that failed are listed.
      - reset, random with seed 2
    * - a walk fault overwrites a held block's word
      - merge
+   * - ``cluster_rsp_valid`` depends on the cluster's inputs in the same cycle
+     - invalidate, reset, stall, both random runs
+
+The registers run is left out of the table: in that round it failed on every stand-in, the
+correct one included, because it sent 24 misses at once to a 16-entry table, where the overflow
+list may count a block's misses twice. It now sends them in two batches of twelve.
+
+The four-state reset check was seen to fail as described under Four-state reset check.
 
 What is not covered
 -------------------
 
 The bench sees only the top's ports, so it cannot tell a hit from a replay, and it checks the
-replacement order only where any least-recently-used order gives one answer. A page fault is
-accepted for any request whose own subpage was walked and found unmapped since the last reset,
-even one accepted long after that walk, because the time from a fill to its last replay is not
-bounded in the specification. Hit latency is measured only where no bank conflict is possible.
+replacement order only where every pseudo-LRU order gives one answer. A page fault is accepted
+for any request whose own subpage was walked and found unmapped since the last reset, even one
+accepted long after that walk, because the time from a fill to its last replay is not bounded
+in the specification. An ok response is accepted from any visible fill of its block, so a
+design that kept a translation it should have dropped, without an invalidate, is not caught
+unless a directed part counts the walks. Hit latency is measured only where no bank conflict is
+possible, and the bound of about 20 cycles that the bank pipeline model gives for a command
+under load is seen only as a miss answered within 3,000 cycles. The window of
+``model_replay_after_refill`` is inside the table and may not be reached from the ports.
 Counter wrap-around, scan shift and ``test_mode`` are not exercised. Fills that no walk asked for
-are sent only for blocks that no request uses at that time, because the specification does not
-say what such a fill does to a walk of the same block in flight.
+are sent only for blocks that no request uses at the time, because the specification does not
+say what such a fill does to a walk of the same block in flight. Verilator has no unknown
+values, so X propagation is checked only by the reset check, and only on the control outputs.

@@ -54,8 +54,10 @@ proc flop_clock_pins {} {
   return $pins
 }
 
+# The constraints drive the clock port through a cell, so insertion is given
+# from the clock source and from the pin, where the root buffers' inputs are
 proc tree_report {title} {
-  global report timing_corners
+  global report timing_corners block
   set pins [flop_clock_pins]
   set file [open $report a]
   puts $file $title
@@ -69,8 +71,12 @@ proc tree_report {title} {
       set latest [expr {max($latest, $late)}]
       set earliest [expr {min($earliest, $early)}]
     }
-    puts $file [format "  %s: insertion delay %.1f ps (latest register), earliest %.1f ps, skew %.1f ps over %d registers" \
-      $corner $latest $earliest [expr {$latest - $earliest}] [llength $pins]]
+    set at_pin 1e9
+    foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+      set at_pin [expr {min($at_pin, [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $corner])}]
+    }
+    puts $file [format "  %s: insertion delay %.1f ps from the source, %.1f ps from the pin (at %.1f ps); earliest register %.1f ps, skew %.1f ps over %d registers" \
+      $corner $latest [expr {$latest - $at_pin}] $at_pin $earliest [expr {$latest - $earliest}] [llength $pins]]
   }
   close $file
 }
@@ -104,26 +110,56 @@ set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60 -dont_use_dummy_load
 
-# The clock gates add a stage of their own, so the free-running tree is
-# held back by one buffer between the clock port and its root; the gates can
-# then hang at the port and still meet the free-running registers
+# The clock port drives three buffers and nothing else: the root of the
+# free-running tree, the feed of the clock gates and the root of the SRAM
+# clocks. All three sit where the port's pin can be reached. The pin is at
+# the outline's centre, which lies over an SRAM, so that is straight below
+# the SRAM's lower edge, outside its halo; the wire from the pin runs down on
+# M5. Long wires straight from the port read far too fast here with an ideal
+# driver, and far too slow at global route.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [$pin_box xMin]
+set root_y [$pin_box yMin]
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {$root_x >= [$box xMin] && $root_x <= [$box xMax] && $root_y >= [$box yMin] && $root_y <= [$box yMax]} {
+    set row_step [expr {round($row_height * $dbu)}]
+    set root_y [expr {[$box yMin] - round($macro_halo * $dbu) - 2 * $row_step}]
+  }
+}
+
+proc root_buffer {name x y} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
 set port_loads {}
 foreach iterm [$clock_net getITerms] {
   lappend port_loads $iterm
 }
-set root_delay [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] "clock_root_delay"]
-set root_net [odb::dbNet_create $block "clock_root"]
-$root_net setSigType CLOCK
+set root_delay [root_buffer clock_root $root_x $root_y]
+set root_net [[$root_delay findITerm Y] getNet]
 foreach iterm $port_loads {
   $iterm disconnect
   $iterm connect $root_net
 }
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-$root_delay setLocation [$pin_box xMin] [$pin_box yMin]
-$root_delay setPlacementStatus PLACED
 [$root_delay findITerm A] connect $clock_net
-[$root_delay findITerm Y] connect $root_net
+set feed [root_buffer clock_gate_feed [expr {$root_x + round(2.0 * $dbu)}] $root_y]
+set feed_net [[$feed findITerm Y] getNet]
+[$feed findITerm A] connect $clock_net
+set sram_root [root_buffer sram_clock_root [expr {$root_x - round(2.0 * $dbu)}] $root_y]
+set sram_root_net [[$sram_root findITerm Y] getNet]
+[$sram_root findITerm A] connect $clock_net
 detailed_placement
+foreach inst [list $root_delay $feed $sram_root] {
+  $inst setPlacementStatus FIRM
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -143,54 +179,47 @@ puts $file [format "Register tree: %d free-running flops, SS arrival %.1f to %.1
   [tcl::mathfunc::min {*}$free_arrivals] [tcl::mathfunc::max {*}$free_arrivals] $free_mean]
 close $file
 
-# Free-running nets of the tree: reached from the clock port through buffers
-# and inverters alone, with the arrival at each net's driver
-set free_nets [list $clock_net]
-set free_drivers [dict create [$clock_net getName] ""]
-for {set index 0} {$index < [llength $free_nets]} {incr index} {
-  foreach iterm [[lindex $free_nets $index] getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && ![dict exists $free_drivers [$net getName]]} {
-      lappend free_nets $net
-      dict set free_drivers [$net getName] "[$inst getName]/Y"
-    }
-  }
-}
-set net_arrival [dict create]
-foreach net $free_nets {
-  set driver [dict get $free_drivers [$net getName]]
-  dict set net_arrival [$net getName] [expr {$driver eq "" ? 0.0 : [clock_arrival [get_pins $driver] SS]}]
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Distance in um from a point to the nearest cell on a net
-proc net_distance {net x y} {
-  global dbu
-  set best 1e9
-  foreach iterm [$net getITerms] {
-    lassign [centre [$iterm getInst]] cx cy
-    set best [expr {min($best, (abs($cx - $x) + abs($cy - $y)) / double($dbu))}]
+# Points {object x y} in k groups by place, nearest centre first
+proc kmeans {points count} {
+  set ordered [lsort -integer -index 1 $points]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lrange [lindex $ordered [expr {int(($k + 0.5) * [llength $ordered] / $count)}]] 1 2]
   }
-  return $best
-}
-
-# Free nets in order of how near a sink hung on them would come to a target,
-# with a rough allowance for a tap buffer and the wire to it
-proc ranked_nets {x y target buffered} {
-  global free_nets net_arrival
-  set ranked {}
-  foreach net $free_nets {
-    set distance [net_distance $net $x $y]
-    set predicted [expr {[dict get $net_arrival [$net getName]] + ($buffered ? 30.0 : 0.0) + 0.3 * $distance}]
-    lappend ranked [list [expr {abs($predicted - $target)}] $net]
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point - x y
+      set nearest 0
+      set best 1e18
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $k
+        }
+      }
+      lset members $nearest [concat [lindex $members $nearest] [list $point]]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set group [lindex $members $k]
+      if {![llength $group]} continue
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        incr sum_x [lindex $point 1]
+        incr sum_y [lindex $point 2]
+      }
+      lset centres $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
   }
-  return [lsort -real -index 0 $ranked]
+  return $members
 }
 
 # Gated branches: each gate, upsized to ICGx3, drives one strong buffer beside
@@ -214,39 +243,7 @@ foreach gate $gates {
   }
 
   set count [expr {max(1, int(ceil([llength $sinks] / 16.0)))}]
-  set ordered [lsort -integer -index 1 $sinks]
-  set centres {}
-  for {set k 0} {$k < $count} {incr k} {
-    lappend centres [lrange [lindex $ordered [expr {int(($k + 0.5) * [llength $ordered] / $count)}]] 1 2]
-  }
-  for {set round 0} {$round < 20} {incr round} {
-    set members [lrepeat $count {}]
-    foreach sink $sinks {
-      lassign $sink - x y
-      set nearest 0
-      set best 1e18
-      for {set k 0} {$k < $count} {incr k} {
-        lassign [lindex $centres $k] cx cy
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$distance < $best} {
-          set best $distance
-          set nearest $k
-        }
-      }
-      lset members $nearest [concat [lindex $members $nearest] [list $sink]]
-    }
-    for {set k 0} {$k < $count} {incr k} {
-      set group [lindex $members $k]
-      if {![llength $group]} continue
-      set sum_x 0
-      set sum_y 0
-      foreach sink $group {
-        incr sum_x [lindex $sink 1]
-        incr sum_y [lindex $sink 2]
-      }
-      lset centres $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    }
-  }
+  set members [kmeans $sinks $count]
   set trunk [odb::dbInst_create $block $trunk_master "gated_trunk_$gate_index"]
   set trunk_net [odb::dbNet_create $block "gated_clock_$gate_index"]
   $trunk_net setSigType CLOCK
@@ -261,8 +258,13 @@ foreach gate $gates {
     set leaf [odb::dbInst_create $block $leaf_master "gated_leaf_${gate_index}_$k"]
     set leaf_net [odb::dbNet_create $block "gated_clock_${gate_index}_$k"]
     $leaf_net setSigType CLOCK
-    lassign [lindex $centres $k] cx cy
-    $leaf setLocation $cx $cy
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $leaf setPlacementStatus PLACED
     [$leaf findITerm A] connect $trunk_net
     [$leaf findITerm Y] connect $leaf_net
@@ -316,38 +318,17 @@ proc gated_mean {gate corner} {
   return [mean $arrivals]
 }
 
-# The gates sit together near the ports, far from the clock pin. A feed
-# buffer among them gives them a sharp edge; hung straight on the clock
-# port through 55 um of wire they saw 84 ps of slew.
-set feed [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] "clock_gate_feed"]
-set feed_net [odb::dbNet_create $block "clock_gate_feed"]
-$feed_net setSigType CLOCK
-set sum_x 0
-set sum_y 0
-foreach gate $gates {
-  lassign [centre $gate] gx gy
-  incr sum_x $gx
-  incr sum_y $gy
-}
-$feed setLocation [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]
-$feed setPlacementStatus PLACED
-[$feed findITerm A] connect $clock_net
-[$feed findITerm Y] connect $feed_net
-detailed_placement
-estimate_parasitics -placement
-lappend free_nets $feed_net
-dict set free_drivers clock_gate_feed "clock_gate_feed/Y"
-dict set net_arrival clock_gate_feed [clock_arrival [get_pins clock_gate_feed/Y] SS]
-
-# Clock gates hang straight on the free net that brings their registers
-# nearest the free-running mean. The delay through gate and leaves is
-# measured first with the gate on the clock port. A gate leads its registers
-# by that delay, which its enable's clock-gating check loses, and some enables
-# come straight from input ports. A candidate is charged for enable slack
-# below zero, once the port budgets count from the mean arrival, and ruled
-# out below -20 ps, which timing repair can still win back; hanging the gate
-# later instead moves its registers off the mean, and the fill registers
-# behind the entry gates are port registers.
+# Clock gates hang on their own feed. Hung on the free tree's own nets they
+# loaded its root and moved the free-running mean. Below the feed each gated
+# branch has the gate, its trunk and its leaves, and comes out about a
+# stage later than the free-running registers, so the free-running tree is
+# held back by one more buffer, sized to the gated registers' mean. A gate
+# leads its registers by its branch's delay, which its enable's clock-gating
+# check loses, and some enables come straight from input ports. A gate whose
+# enable still misses by more than 25 ps, which timing repair can win back,
+# gets delay buffers of its own (up to two) until it meets; its registers then
+# move off the mean, and the fill registers behind the bank's entry gates are
+# port registers.
 log_step "clock gates"
 proc enable_slack {gate} {
   global free_mean
@@ -355,31 +336,111 @@ proc enable_slack {gate} {
   return [expr {[get_property [get_pins "[$gate getName]/ENA"] slack_max] - $free_mean}]
 }
 
-foreach gate $gates {
-  set clock_pin [$gate findITerm CLK]
-  $clock_pin connect $clock_net
-  estimate_parasitics -placement
-  set below [expr {[gated_mean $gate SS] - [clock_arrival [get_pins "[$gate getName]/CLK"] SS]}]
-  lassign [centre $gate] x y
-  set chosen ""
-  foreach candidate [lrange [ranked_nets $x $y [expr {$free_mean - $below}] 0] 0 7] {
-    set net [lindex $candidate 1]
-    $clock_pin disconnect
-    $clock_pin connect $net
-    estimate_parasitics -placement
-    set error [expr {[gated_mean $gate SS] - $free_mean}]
-    set slack [enable_slack $gate]
-    set cost [expr {abs($error) + max(0.0, -$slack) + ($slack < -20.0 ? 1000.0 : 0.0)}]
-    if {$chosen eq "" || $cost < [lindex $chosen 1]} {
-      set chosen [list $net $cost $error $slack]
-    }
-    if {abs($error) < 8.0 && $slack >= 0.0} break
+# More than a dozen gates are split by place into groups of about twelve,
+# each behind a buffer of its own on the feed
+set group_count [expr {int(ceil([llength $gates] / 12.0))}]
+if {$group_count > 1} {
+  set points {}
+  foreach gate $gates {
+    lappend points [concat [list $gate] [centre $gate]]
   }
-  $clock_pin disconnect
-  $clock_pin connect [lindex $chosen 0]
-  utl::info FLW 122 [format "%s on %s, %.1f ps below the gate, its registers %.1f ps off the free-running mean, enable slack %.1f ps" \
-    [$gate getName] [[lindex $chosen 0] getName] $below [lindex $chosen 2] [lindex $chosen 3]]
+  set members [kmeans $points $group_count]
+  set group_index 0
+  foreach group $members {
+    if {![llength $group]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    set buffer [root_buffer clock_gate_group_$group_index [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    [$buffer findITerm A] connect $feed_net
+    foreach point $group {
+      [[lindex $point 0] findITerm CLK] connect [[$buffer findITerm Y] getNet]
+    }
+    incr group_index
+  }
+  detailed_placement
+} else {
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $feed_net
+  }
 }
+estimate_parasitics -placement
+set gated_means {}
+foreach gate $gates {
+  lappend gated_means [gated_mean $gate SS]
+}
+set lag [expr {[mean $gated_means] - $free_mean}]
+
+# Free-running tree held back: a buffer between its root and the tree
+# builder's root, of the size that brings its mean nearest the gates'
+set tree_root [lindex [$root_net getITerms] 0]
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set tree_root $iterm
+  }
+}
+set hold_back [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clock_root_delay]
+set hold_net [odb::dbNet_create $block clock_root_delayed]
+$hold_net setSigType CLOCK
+set box [[$tree_root getInst] getBBox]
+$hold_back setLocation [$box xMin] [$box yMin]
+$hold_back setPlacementStatus PLACED
+$tree_root disconnect
+$tree_root connect $hold_net
+[$hold_back findITerm A] connect $root_net
+[$hold_back findITerm Y] connect $hold_net
+set best ""
+foreach size {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+  $hold_back swapMaster [$db findMaster $size]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin $free_flops {
+    lappend arrivals [clock_arrival $pin SS]
+  }
+  set gap [expr {[mean $arrivals] - $free_mean - $lag}]
+  if {$best eq "" || abs($gap) < abs([lindex $best 1])} {
+    set best [list $size $gap [mean $arrivals]]
+  }
+}
+$hold_back swapMaster [$db findMaster [lindex $best 0]]
+detailed_placement
+estimate_parasitics -placement
+set arrivals {}
+foreach pin $free_flops {
+  lappend arrivals [clock_arrival $pin SS]
+}
+set free_mean [mean $arrivals]
+set file [open $report a]
+puts $file [format "Gated registers %.1f ps after the free-running ones on the feed; free-running tree held back by %s, its mean now %.1f ps" \
+  $lag [lindex $best 0] $free_mean]
+close $file
+
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+foreach gate $gates {
+  set gate_index [lsearch $gates $gate]
+  set clock_pin [$gate findITerm CLK]
+  lassign [centre $gate] x y
+  set stages 0
+  while {[enable_slack $gate] < -25.0 && $stages < 2} {
+    set delay [odb::dbInst_create $block $delay_master "clock_gate_delay_${gate_index}_$stages"]
+    set delay_net [odb::dbNet_create $block "clock_gate_delayed_${gate_index}_$stages"]
+    $delay_net setSigType CLOCK
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect [$clock_pin getNet]
+    [$delay findITerm Y] connect $delay_net
+    $clock_pin disconnect
+    $clock_pin connect $delay_net
+    incr stages
+    estimate_parasitics -placement
+  }
+  utl::info FLW 122 [format "%s through %d delay buffers, its registers %.1f ps off the free-running mean, enable slack %.1f ps" \
+    [$gate getName] $stages [expr {[gated_mean $gate SS] - $free_mean}] [enable_slack $gate]]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # SRAM clocks. The SRAMs' clock pins lie in a row at their far end, some
@@ -387,6 +448,8 @@ estimate_parasitics -placement
 # arrived 100 ps late. So one spine buffer in the middle of the row drives a
 # tap buffer beside each pin, and the spine is fed from the free net that
 # brings the SRAMs nearest the offset ahead of the mean of their drivers.
+# It is fed from its own root at the clock pin, so the register tree's
+# arrivals stay where they were measured.
 log_step "SRAM clocks"
 set sram_offset 40.0
 set window {30.0 50.0}
@@ -463,10 +526,9 @@ proc feed_spine {net stages} {
 }
 
 # The spine's size trims the arrival in finer steps than a delay buffer
-set spine_sizes {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set spine_sizes {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set chosen ""
-foreach candidate [lrange [ranked_nets $x $y [expr {[mean $driver_means] - $sram_offset - 60.0}] 1] 0 1] {
-  set net [lindex $candidate 1]
+foreach net [list $sram_root_net] {
   foreach stages {0 1 2} {
     feed_spine $net $stages
     foreach size $spine_sizes {
@@ -485,20 +547,32 @@ feed_spine $net $stages
 $spine swapMaster [$db findMaster $size]
 estimate_parasitics -placement
 
-# Each tap's size then trims its own SRAM
-set tap_sizes {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Each tap's size then trims its own SRAM, and a tap may skip the spine and
+# take the spine's own input, one stage earlier
+set tap_sizes {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set spine_source [[$spine findITerm A] getNet]
 foreach sram $srams driver_mean $driver_means {
   set tap [$block findInst "sram_clock_tap_[lsearch $srams $sram]"]
   set best ""
-  foreach tap_size $tap_sizes {
-    $tap swapMaster [$db findMaster $tap_size]
-    estimate_parasitics -placement
-    set ahead [expr {$driver_mean - [clock_arrival [get_pins "[$sram getName]/clk"] SS]}]
-    if {$best eq "" || abs($ahead - $sram_offset) < abs([lindex $best 1] - $sram_offset)} {
-      set best [list $tap_size $ahead]
+  foreach source [list $spine_net $spine_source] {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $source
+    foreach tap_size $tap_sizes {
+      $tap swapMaster [$db findMaster $tap_size]
+      estimate_parasitics -placement
+      set ahead [expr {$driver_mean - [clock_arrival [get_pins "[$sram getName]/clk"] SS]}]
+      if {$best eq "" || abs($ahead - $sram_offset) < abs([lindex $best 1] - $sram_offset)} {
+        set best [list $tap_size $ahead $source]
+      }
     }
   }
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect [lindex $best 2]
   $tap swapMaster [$db findMaster [lindex $best 0]]
+}
+if {[llength [$spine_net getITerms]] == 1} {
+  odb::dbInst_destroy $spine
+  odb::dbNet_destroy $spine_net
 }
 estimate_parasitics -placement
 set aheads [sram_ahead]
@@ -544,7 +618,9 @@ report_corners $report "Before repair"
 
 # Setup at the slow corner first, then hold at both. Hold is repaired with
 # scan_en free, so the shift paths from QN to SI get their buffers too; the
-# functional mode holds scan_en at 0 again for setup.
+# functional mode holds scan_en at 0 again for setup. scan_en itself is
+# static in both modes, which hold it by case analysis, so its own hold at
+# the SE pins is left out rather than padded at 1,700 pins.
 log_step "setup repair"
 repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
@@ -553,6 +629,7 @@ report_corners $report "After setup repair"
 
 log_step "hold repair"
 set test_ports [get_ports -quiet {scan_en test_mode}]
+set_false_path -hold -to [get_pins -hierarchical */SE]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
@@ -561,14 +638,24 @@ detailed_placement
 estimate_parasitics -placement
 report_corners $report "After hold repair"
 
-# Hold buffers on input paths take setup slack, so setup is repaired once more
+# Hold buffers on input paths take setup slack, so setup is repaired once
+# more, and the hold that this costs at FF after it, with a smaller margin
 log_step "setup repair after hold"
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+detailed_placement
+estimate_parasitics -placement
+report_corners $report "After the second setup repair"
+
+log_step "second hold repair"
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 $test_ports
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-report_corners $report "After the second setup repair"
+report_corners $report "After the second hold repair"
 
 # Hold buffers, which the repair names hold*, against the standard cells'
 # area, taps and macros aside

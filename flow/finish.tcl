@@ -16,10 +16,15 @@ puts $file "Final $design"
 close $file
 
 # Fill. The narrowest filler is one site wide, so every gap of every row is
-# filled; taps stay where they are. Decap is left out, since cells added
-# after routing may break spacing to the wires above them.
+# filled; taps stay where they are. The placer matches each gap's threshold
+# implant, so every flavour's fillers are offered. Decap is left out, since
+# cells added after routing may break spacing to the wires above them.
 log_step "fill"
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

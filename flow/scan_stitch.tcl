@@ -70,7 +70,8 @@ foreach inst [$block getInsts] {
   dict lappend domains $domain [concat [list $inst] [centre $inst]]
 }
 
-# Scan ports. The RTL ties every scan_out low, so the tie cell and its net go.
+# Scan ports. The RTL ties every scan_out low; the tie cell and its net go
+# unless they still hold other constant outputs.
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
   incr chain_count
@@ -88,14 +89,21 @@ for {set index 0} {$index < $chain_count} {incr index} {
   $bterm disconnect
 }
 foreach net $tie_nets {
+  set ties {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![string match TIE* [[$inst getMaster] getName]]} {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      lappend ties $inst
+    } elseif {[$iterm isOutputSignal]} {
       utl::error FLW 103 "scan_out is driven by [$inst getName], not by a tie cell"
     }
-    odb::dbInst_destroy $inst
   }
-  odb::dbNet_destroy $net
+  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == [llength $ties]} {
+    foreach inst $ties {
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+  }
 }
 
 # Chains for each domain: at least one per 600 flops, the rest shared out by size
@@ -110,8 +118,18 @@ dict for {domain members} $domains {
   dict set chains_of $domain $least
   incr given $least
 }
+# More flops than the ports can carry at the limit: every domain keeps one
+# chain at least, the rest go by size, and the chains run over the limit
 if {$given > $chain_count} {
-  utl::error FLW 104 "$total scan flops need $given chains of at most $chain_limit, the partition has $chain_count"
+  utl::warn FLW 104 "$total scan flops need $given chains of at most $chain_limit, the partition has $chain_count ports; chains will run over the limit"
+  if {[dict size $domains] > $chain_count} {
+    utl::error FLW 107 "[dict size $domains] clock domains, but only $chain_count scan ports"
+  }
+  set given 0
+  dict for {domain members} $domains {
+    dict set chains_of $domain 1
+    incr given
+  }
 }
 while {$given < $chain_count} {
   set best ""
@@ -215,7 +233,7 @@ foreach chain $chains {
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
-    puts $listing "$index $position [$inst getName] $domain [expr {$position % 2 ? "inverted" : "true"}]"
+    puts $listing "$index $position [string map {\\ {}} [$inst getName]] $domain [expr {$position % 2 ? "inverted" : "true"}]"
     set previous [output_net $inst]
     incr position
   }
@@ -235,7 +253,8 @@ foreach chain $chains {
   [$out_buffer findITerm Y] connect $out_net
   place_near $out_buffer [$out_box xMin] [$out_box yMin]
 
-  set summary [format "chain %d: %s, %d flops, %s, from scan_in\[%d\] to scan_out\[%d\]%s" $index $domain $position \
+  set summary [format "chain %d: %s, %d flops%s, %s, from scan_in\[%d\] to scan_out\[%d\]%s" $index $domain $position \
+    [expr {$position > $chain_limit ? " (over the limit of $chain_limit)" : ""}] \
     [expr {$position % 2 ? "odd" : "even"}] $index $index [expr {$position % 2 ? " through an inverter" : ""}]]
   utl::info FLW 105 $summary
   set file [open $report a]

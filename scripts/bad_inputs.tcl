@@ -1,6 +1,4 @@
-# A copy of the bank's latest database with one planted fault for each own
-# check, under build/checks/bad: a broken scan chain, a flop clocked late, and
-# SLVT cells and hold buffers beyond their shares
+# The bank's latest stitched database with a planted fault for each own check
 
 set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 # The bank's last stitched database
@@ -33,9 +31,14 @@ foreach line [split [read $file] "\n"] {
 close $file
 file copy $build_root/tlb_bank/scan_chains.txt $bad_dir/scan_chains.txt
 
+# The list may give names as the database holds them, brackets escaped, or plain
 proc flop {chain position} {
   global chains block
-  set inst [$block findInst [dict get $chains $chain $position]]
+  set name [dict get $chains $chain $position]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]]
+  }
   if {$inst eq "NULL"} {
     error "chain $chain position $position: [dict get $chains $chain $position] is not in the database"
   }

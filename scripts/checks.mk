@@ -1,6 +1,4 @@
-# Own checks of the targets that the sign-off command does not measure. Each
-# target runs every level, or one with -LEVEL; make -k checks runs them all.
-#   scan-shift, clock-targets, area-targets, flat-timing, checks-selftest
+# Own checks of the targets that the sign-off command does not measure
 
 SHELL := /bin/bash
 CHECK_LEVELS := tlb_bank tlb_xbar gurk_tlb
@@ -63,7 +61,7 @@ flat-timing: $(CHECK_ALL_VIEWS)
 
 # Each check on the bank with planted faults (scripts/bad_inputs.tcl) must
 # fail, and for the planted reason. Flat timing takes the other levels as
-# they are.
+# they are, so it counts only once every level has its clock tree.
 CHECK_BAD := $(CHECK_BUILD)/checks/bad
 checks-selftest:
 	$(CHECK_RUN) env BUILD_ROOT=$(CHECK_BUILD) $(CHECK_OPENROAD) scripts/bad_inputs.tcl 2>&1 \
@@ -75,7 +73,9 @@ checks-selftest:
 	done; \
 	expect() { \
 	  if $$2 > $(CHECK_LOGS)/bad-$$1.log 2>&1; then echo "selftest $$1: passed on the bad input"; return 1; fi; \
-	  if ! grep -Eq "$$3" $(CHECK_LOGS)/bad-$$1.log; then echo "selftest $$1: failed, but not for the planted fault"; return 1; fi; \
+	  if ! grep -Eq "$$3" $(CHECK_LOGS)/bad-$$1.log || { [ -n "$$4" ] && grep -Eq "$$4" $(CHECK_LOGS)/bad-$$1.log; }; then \
+	    echo "selftest $$1: failed, but not for the planted fault alone"; return 1; \
+	  fi; \
 	  echo "selftest $$1: seen to fail"; grep -E '^FAIL' $(CHECK_LOGS)/bad-$$1.log | head -3; \
 	}; \
 	failed=0; \
@@ -86,5 +86,5 @@ checks-selftest:
 	expect area-targets "env DESIGN=tlb_bank BUILD_ROOT=$(CHECK_BAD) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/area_targets.tcl" \
 	  '^FAIL tlb_bank: hold buffers take' || failed=1; \
 	expect flat-timing "env MODE=func CORNER=FF BUILD_ROOT=$(CHECK_BAD) timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl" \
-	  '^FAIL (setup|hold) slack' || failed=1; \
+	  '^FAIL (setup|hold) slack' 'before the clock tree|^FAIL .*(missing|no database)' || failed=1; \
 	exit $$failed

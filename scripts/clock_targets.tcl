@@ -1,6 +1,4 @@
-# Clock targets at one corner, in sta: insertion delay, skew and SRAM clock
-# arrivals of a partition, or, at the top, the flat insertion delay, the tap
-# spread and the skew between port registers of neighbouring partitions
+# Clock targets of a partition, or of the whole block flat, at one corner
 
 set design $::env(DESIGN)
 set corner $::env(CORNER)
@@ -11,7 +9,7 @@ if {$corner ni {SS FF}} {
 }
 source scripts/timing_load.tcl
 set tag [string tolower $corner]
-set failed 0
+set failed $load_failures
 
 proc fail {message} {
   global failed

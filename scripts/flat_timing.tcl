@@ -1,5 +1,4 @@
-# Flat timing of the whole block in sta at one corner and in one mode: every
-# level's netlist and parasitics under the top's constraints
+# Flat timing of the whole block at one corner and in one mode
 
 set design gurk_tlb
 set corner $::env(CORNER)
@@ -13,7 +12,7 @@ source scripts/timing_load.tcl
 set tag ${mode}_[string tolower $corner]
 set report_dir $build_root/checks/flat/$tag
 file mkdir $report_dir
-set failed 0
+set failed $load_failures
 
 proc fail {message} {
   global failed

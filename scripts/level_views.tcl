@@ -1,6 +1,4 @@
-# Netlist and parasitics of a level's latest database, for the clock and flat
-# timing checks: extracted when the database is routed, estimated from
-# placement before that
+# Netlist and parasitics of a level's latest database for the timing checks
 
 set design $::env(DESIGN)
 set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]

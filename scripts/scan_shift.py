@@ -37,8 +37,10 @@ def run(command, log, timeout):
         except subprocess.TimeoutExpired:
             raise CheckError(f"{command[0]} timed out after {timeout} s, see {log}")
     if result.returncode != 0:
-        tail = Path(log).read_text(errors="replace").splitlines()[-15:]
-        raise CheckError(f"{command[0]} failed with {result.returncode}, see {log}:\n" + "\n".join(tail))
+        lines = Path(log).read_text(errors="replace").splitlines()
+        errors = [line for line in lines if "rror" in line] or lines[-1:]
+        raise CheckError(f"{command[0]} failed with {result.returncode} ({errors[0].strip() if errors else 'no output'}), "
+                         f"see {log}")
 
 
 def newest_database(build, level):
@@ -103,22 +105,39 @@ def read_chains(path):
 MODULE = re.compile(r"^module\s+([\w$]+)\s*\(", re.M)
 DECLARATION = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+?)\s*;", re.M)
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+WIRE = re.compile(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?([A-Za-z_][\w$]*)\s*;", re.M)
 
 
 def read_netlist(path):
     """Modules of a netlist: their ports and their instances (cell, name)."""
     text = path.read_text()
     modules = {}
-    starts = [(match.start(), match.group(1)) for match in MODULE.finditer(text)]
-    for index, (start, name) in enumerate(starts):
+    for match in MODULE.finditer(text):
+        start, name = match.start(), match.group(1)
         end = text.find("endmodule", start)
         body = text[start:end]
         ports = [(kind, plain(port), int(msb) if msb else None, int(lsb) if lsb else None)
                  for kind, msb, lsb, port in DECLARATION.findall(body)]
         instances = [(cell, plain(inst)) for cell, inst in INSTANCE.findall(body)
                      if cell not in ("module", "input", "output", "wire", "assign")]
-        modules[name] = {"ports": ports, "instances": instances}
+        nets = set(WIRE.findall(body)) | {port for _, port, _, _ in ports}
+        clashes = sorted({inst for _, inst in instances} & nets)
+        modules[name] = {"ports": ports, "instances": instances, "clashes": clashes}
     return modules
+
+
+def simulation_copy(path, modules, copy):
+    """Verilog gives instances and nets one name space. The simulation renames an instance that shares its
+    name with a net; the netlist itself still fails for it."""
+    clashes = {name for module in modules.values() for name in module["clashes"]}
+    if not clashes:
+        return path
+    text = path.read_text()
+    for name in clashes:
+        text = re.sub(rf"(^\s*[A-Za-z_][\w$]*\s+){re.escape(name)}(\s*\()", rf"\g<1>{name}_instance\g<2>", text,
+                      flags=re.M)
+    copy.write_text(text)
+    return copy
 
 
 def liberty_cells(path):
@@ -253,7 +272,7 @@ def testbench(level, modules, chains, clocks, stimulus, output, cycles_by_phase)
     total = sum(cycles_by_phase)
     lines += [
         f"  reg [{width}:0] pattern [0:{total - 1}];",
-        "  integer file, cycle, phase_start;",
+        "  integer file, cycle;",
         "  initial begin",
         f'    $readmemb("{stimulus}", pattern);',
         f'    file = $fopen("{output}", "w");',
@@ -317,9 +336,17 @@ def main():
     for name in levels:
         netlists[name], origin = level_netlist(build, views, name)
         print(f"read {name}: {netlists[name]} ({origin})")
-        modules.update(read_netlist(netlists[name]))
-        if name not in modules:
+        if origin == "place.odb":
+            failures.append(f"{name}: the latest database is from place, before the chains are stitched")
+        found = read_netlist(netlists[name])
+        if name not in found:
             raise CheckError(f"{netlists[name]} defines no module {name}")
+        clashes = [clash for module in found.values() for clash in module["clashes"]]
+        if clashes:
+            failures.append(f"{name}: {len(clashes)} instances share their name with a net, which Verilog forbids, "
+                            f"first {clashes[0]}")
+        netlists[name] = simulation_copy(netlists[name], found, work / f"{name}_renamed.v")
+        modules.update(found)
     pkg = package_figures()
     chains = expected_chains(level, build, pkg)
     for name in levels:

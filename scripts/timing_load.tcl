@@ -1,7 +1,4 @@
-# Loads one level, or the whole hierarchy flat, into sta at one corner and in
-# one mode. Expects design, corner (SS or FF) and mode; sets instances (the
-# partition instances by level), stages (the stage of each level's
-# database) and sources (what was read, one line each).
+# One level, or the whole block flat, in sta at one corner and in one mode
 
 set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_root/checks/views"}]
@@ -132,4 +129,46 @@ dict for {partition names} $instances {
 
 foreach line $sources {
   puts "read $line"
+}
+
+# Every net with a load must carry parasitics. A driver that the SPEF misses
+# wholly is excused only when nothing loads it; one that it misses in part,
+# as happens when a net shares its name with an instance, is never excused.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] "\n"]
+set section ""
+set missing {}
+foreach line $annotation {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    set section $kind
+    continue
+  }
+  if {[regexp {^ (\S+)$} $line -> name]} {
+    if {$section eq "partially unannotated"} {
+      lappend missing "$name (in part)"
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      lappend missing "$name (not found)"
+      continue
+    }
+    # The fanout one pin level on holds the driver itself
+    if {[llength [get_fanout -from $pin -flat -pin_levels 1]] > 1} {
+      lappend missing $name
+    }
+  } elseif {[regexp {^  \S+$} $line] && $section eq "partially unannotated"} {
+    continue
+  } elseif {[string trim $line] ne ""} {
+    load_error "unread line of report_parasitic_annotation: $line"
+  }
+}
+set load_failures 0
+if {[llength $missing] > 0} {
+  puts "FAIL [llength $missing] driven nets have no parasitics, first [lrange $missing 0 4]"
+  incr load_failures
 }

@@ -25,9 +25,9 @@ this README was written for (its parent, see the commit message), in a fresh clo
 | Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.683 | CI run, `signoff --only bench`, top level |
 | Hit latency, incl. one port streaming 32 back-to-back hits | 10 cycles or less | 10 | CI run, same |
 | Bench runs passing | all 11 | 11 | CI run, same |
-| Mutants caught, top level | 85% / 70% | 76.7% / passed | `signoff --only mutants`, see signoff/pending |
-| Mutants caught, bank | 85% / 70% | 50% / 65% | same |
-| Mutants caught, crossbar partition | 85% / 70% | 83.3% / passed | same |
+| Mutants caught, top level | 85% / 70% | 86.7% / 75% | CI run, `signoff --only mutants` |
+| Mutants caught, bank | 85% / 70% | 50% / 65% | CI run; in signoff/pending |
+| Mutants caught, crossbar partition | 85% / 70% | 83.3% / 80% | CI run; in signoff/pending |
 | Early constraint checks, three levels | pass | pass | CI run, `signoff --early` |
 | Setup WNS after placement, bank, SS | no worse than -45 ps | +30.4 ps placed, -32.3 ps on global routes | runs/tlb_bank-place.rst |
 | Setup WNS after placement, crossbar partition, SS | no worse than -45 ps | -0.2 ps placed, -32.2 ps on global routes | runs/tlb_xbar-place.rst |
@@ -53,8 +53,9 @@ Closed:
   power grid and placement scripts.
 
 Open:
-- Mutant scores below the bars at every level (signoff/pending); the bench needs directed tests
-  for the pseudo-LRU victim, stale fills of an old page table and several state bits.
+- Mutant scores below the bars in the bank and the crossbar partition (signoff/pending); the
+  bench needs directed tests for the pseudo-LRU victim, stale fills of an old page table and
+  several state bits. The top level's draw passes.
 - The top level is floorplanned but not yet placed; the partitions are placed and the bank has a
   clock tree, but no level is routed, so no level has a GDS or a full `signoff` run.
 - The bank's worst path on global routes (-32 ps) runs through the tag compare into the way
