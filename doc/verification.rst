@@ -383,7 +383,8 @@ its own, and the runs that failed are listed.
 
 The registers run is left out of the table: in that round it failed on every stand-in, the
 correct one included, because it sent 24 misses at once to a 16-entry table, where the overflow
-list may count a block's misses twice. It now sends them in two batches of twelve.
+list may count a block's misses twice. The run in the repository still sends the 24 misses at
+once and passes on the current RTL; sending them in two batches of twelve is the next change.
 
 The four-state reset check was seen to fail as described under Four-state reset check.
 
