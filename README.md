@@ -17,8 +17,8 @@ routed layouts, the clock trees and the full `signoff` runs are not finished (se
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "CI run" is `make ci` on the commit that
-this README was written for (its parent, see the commit message), in a fresh clone.
+Figures come from the runs named in the last column. "CI run" is `make ci` on commit 88c530f in a
+fresh clone (8 passed, 0 failed, 26 minutes); later commits changed only documents.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
