@@ -104,7 +104,7 @@ handed over.
 The rule that one fill must explain a whole response comes from the fill merge rule. Every
 subpage that an entry holds was brought by a fill with the entry's ``pbase``, ``kind`` and
 ``attr``, because a fill with other values replaces the word. A design that kept an old subpage
-under a new ``pbase`` (the second review's first case) returns a frame that no fill carries, and
+under a new ``pbase`` (finding S1 of the design review) returns a frame that no fill carries, and
 one that wrote a walk fault's random ``pbase`` over a held block does the same.
 
 The bench adds the handshake rules of the specification:
@@ -162,7 +162,8 @@ together.
        walked at most once per subpage asked for. Then the fill merge rule by hand: a fill with
        another ``pbase``, ``kind`` or ``attr`` drops the held subpages (one walk more, and the
        old page still answered right), one with the same values keeps them (no walk), and a walk
-       fault leaves a held block as it was. Also lookups in every cycle while a fill travels
+       fault leaves a held block as it was, or merges the other pages of the held region that it
+       maps. Also lookups in every cycle while a fill travels
        (one walk only), fills that no walk asked for, two contexts on one block, and hits
        streaming on one set while fills land in it.
      - R1, S1, I3
@@ -188,7 +189,8 @@ together.
        cycle that the ports are ready, and answered from walks. Then six blocks of one set: four
        stay in four ways, the most recently used way survives a fill, and six blocks cycle
        through the set from every port. After a set invalidate, a new fill must take the freed
-       way. After four fills and hits on the third and first block, two new blocks must evict the
+       way. After four fills and hits on the third and first block, a new block must evict the
+       fourth (way 3, as the bank pipeline model's case gives the tree), and two new blocks the
        second and fourth. Then the model cases on one set below, and fills, misses and an
        invalidate sweep while every port keeps one bank busy, where each miss must be answered
        within 3,000 cycles.
@@ -333,7 +335,7 @@ All eleven runs pass on the RTL with the miss-merge table at 16 entries.
      - Figures
    * - ``test=workload``
      - pass
-     - ``hits_per_cycle`` HITS_FIGURE (the specification's minimum is 3.2)
+     - ``hits_per_cycle`` 3.683 (the specification's minimum is 3.2)
    * - ``test=latency``
      - pass
      - ``hit_latency_max`` 10, ``hit_latency_min`` 10 (the limit is 10)
@@ -344,8 +346,9 @@ All eleven runs pass on the RTL with the miss-merge table at 16 entries.
      - pass
      -
 
-All eleven took RUN_SECONDS s together under ``make -f tb/bench.mk bench``. Each run was also
-repeated with seeds 2 to 16, and the random run with seeds 17 to 70, all passing. An earlier
+All eleven took 15.3 s together under ``make -f tb/bench.mk bench``. Each run was also
+repeated with seeds 2 to 16, and the random run with seeds 17 to 70, all passing, with
+``hits_per_cycle`` between 3.657 and 3.713. An earlier
 version of the RTL failed ``test=random +seed=2``: port 7 took two responses for ``req_id``
 0x0ab (context 0x121, block 0x01f65e2, subpage 6, write), at cycles 11292 and 11305, for one
 request taken at cycle 11205, while its response ready was low for much of the time. The RTL
@@ -383,16 +386,16 @@ its own, and the runs that failed are listed.
 
 The registers run is left out of the table: in that round it failed on every stand-in, the
 correct one included, because it sent 24 misses at once to a 16-entry table, where the overflow
-list may count a block's misses twice. The run in the repository still sends the 24 misses at
-once and passes on the current RTL; sending them in two batches of twelve is the next change.
+list may count a block's misses twice. It now sends them in two batches of twelve.
 
 The four-state reset check was seen to fail as described under Four-state reset check.
 
 What is not covered
 -------------------
 
-The bench sees only the top's ports, so it cannot tell a hit from a replay, and it checks the
-replacement order only where every pseudo-LRU order gives one answer. A page fault is accepted
+The bench sees only the top's ports, so it cannot tell a hit from a replay. It checks the
+pseudo-LRU tree only in the one sequence that the bank pipeline model's case gives, because the
+specification does not fix the tree; elsewhere it checks only what every order gives. A page fault is accepted
 for any request whose own subpage was walked and found unmapped since the last reset, even one
 accepted long after that walk, because the time from a fill to its last replay is not bounded
 in the specification. An ok response is accepted from any visible fill of its block, so a

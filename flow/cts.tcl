@@ -128,9 +128,11 @@ foreach inst $srams {
   }
 }
 
+# A buffer and the net that it drives; the netlist readers refuse a cell
+# and a net of one name
 proc root_buffer {name x y} {
   global block db
-  set inst [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] $name]
+  set inst [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   $inst setLocation $x $y
@@ -446,18 +448,17 @@ estimate_parasitics -placement
 # SRAM clocks. The SRAMs' clock pins lie in a row at their far end, some
 # 80 um from the registers and their tree, and a tree net stretched there
 # arrived 100 ps late. So one spine buffer in the middle of the row drives a
-# tap buffer beside each pin, and the spine is fed from the free net that
-# brings the SRAMs nearest the offset ahead of the mean of their drivers.
-# It is fed from its own root at the clock pin, so the register tree's
-# arrivals stay where they were measured.
+# tap buffer beside each pin. The spine has its own root at the clock pin, so
+# the register tree's arrivals stay where they were measured; its size, up
+# to two delay buffers ahead of it, and each tap's size and source bring the
+# SRAMs nearest the offset ahead of the mean of their drivers.
 log_step "SRAM clocks"
 set sram_offset 40.0
-set window {30.0 50.0}
 set tap_master [$db findMaster BUFx8_ASAP7_75t_L]
 set spine_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set spine_net [odb::dbNet_create $block "sram_clock_spine"]
 $spine_net setSigType CLOCK
-set spine [odb::dbInst_create $block $spine_master "sram_clock_spine"]
+set spine [odb::dbInst_create $block $spine_master "sram_clock_spine_buffer"]
 [$spine findITerm Y] connect $spine_net
 set sum_x 0
 set sum_y 0
@@ -496,8 +497,7 @@ proc sram_ahead {} {
   return $aheads
 }
 
-# Up to two delay buffers ahead of the spine trim the arrival where no free
-# net falls inside the window
+# Up to two delay buffers ahead of the spine trim its arrival
 set delays {}
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
 for {set stage 0} {$stage < 2} {incr stage} {

@@ -194,16 +194,18 @@ proc nearest_track {layer axis value {avoid {}}} {
   }
 }
 
-# Windows taken by the top's straps on a layer, a track's width to spare
-proc strap_windows {layer extent} {
-  global top_straps core_margin
+# Windows taken by the top's straps on a layer, with 50 nm to spare; origin
+# is where the grid that draws them starts, and the offset is to the centre
+# of the first strap of each pair
+proc strap_windows {layer extent origin} {
+  global top_straps
   if {![dict exists $top_straps $layer]} {
     return {}
   }
   lassign [dict get $top_straps $layer] width spacing pitch offset
   set windows {}
-  for {set start [expr {$core_margin + $offset}]} {$start < $extent} {set start [expr {$start + $pitch}]} {
-    lappend windows [list [expr {$start - 0.1}] [expr {$start + 2 * $width + $spacing + 0.1}]]
+  for {set centre [expr {$origin + $offset}]} {$centre < $extent} {set centre [expr {$centre + $pitch}]} {
+    lappend windows [list [expr {$centre - $width / 2 - 0.05}] [expr {$centre + 1.5 * $width + $spacing + 0.05}]]
   }
   return $windows
 }
@@ -244,8 +246,8 @@ proc place_one_pin {name layer side x y} {
 }
 
 # Pins spread evenly between two points along an edge, on the given layers in
-# turn and each on its own track
-proc place_edge_pins {names side from to layers} {
+# turn and each on its own track, clear of straps drawn from strap_origin
+proc place_edge_pins {names side from to layers {strap_origin 0.0}} {
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set count [llength $names]
@@ -255,9 +257,13 @@ proc place_edge_pins {names side from to layers} {
     east [expr {double([$die xMax]) / $dbu}] north [expr {double([$die yMax]) / $dbu}]]
   set index 0
   set extent [expr {double($axis eq "x" ? [$die xMax] : [$die yMax]) / $dbu}]
+  foreach layer $layers {
+    set taken($layer) [strap_windows $layer $extent $strap_origin]
+  }
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set along [nearest_track $layer $axis [expr {$from + $index * $pitch}] [strap_windows $layer $extent]]
+    set along [nearest_track $layer $axis [expr {$from + $index * $pitch}] $taken($layer)]
+    lappend taken($layer) [list [expr {$along - 0.001}] [expr {$along + 0.001}]]
     if {$axis eq "x"} {
       place_one_pin $name $layer $side $along [dict get $fixed $side]
     } else {

@@ -30,9 +30,10 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   dump_box $file blockage [$blockage getBBox]
 }
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    dump_box $file region $box
+foreach name {north south} {
+  set property [odb::dbStringProperty_find $block region_$name]
+  if {$property ne "NULL"} {
+    puts $file "region [$property getValue]"
   }
 }
 foreach bterm [$block getBTerms] {

@@ -17,14 +17,15 @@ for {set port 0} {$port < 8} {incr port} {
 }
 set north_region_west [expr {$west_x + $bank_width + $edge_gap}]
 set north_region_east [expr {$east_x - $edge_gap}]
-place_edge_pins $names north $north_region_west $north_region_east {M5 M7}
+place_edge_pins $names north $north_region_west $north_region_east {M5 M7} $core_margin
 
 # West edge, from the south: clocks and resets, test, register port, walker
 set names {}
 foreach group {clk_reg rst_n rst_reg_n test_mode scan_en reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata walker_req_valid walker_req_ready walker_req_data walker_fill_valid walker_fill_ready walker_fill_data scan_in scan_out} {
   lappend names {*}[port_bits $group]
 }
-place_edge_pins $names west [expr {$south_y + $edge_gap}] [expr {$south_y + $bank_height - $edge_gap}] {M6}
+# The M6 straps under these pins belong to the grid over the southwest bank
+place_edge_pins $names west [expr {$south_y + $edge_gap}] [expr {$south_y + $bank_height - $edge_gap}] {M6} $south_y
 
 set clock_x [expr {$top_margin / 2}]
 place_one_pin clk M7 south [nearest_track M7 x $clock_x] 0.0

@@ -14,10 +14,15 @@ tee -file $build/place_setup.txt {check_setup -verbose}
 remove_buffers
 buffer_ports
 
-# Global placement
+# Global placement; the top's cells start from their regions
 log_step "global placement"
+set start {}
+if {$design eq "gurk_tlb"} {
+  source flow/guides_gurk_tlb.tcl
+  set start -skip_initial_place
+}
 global_placement -timing_driven -routability_driven -density $place_density \
-  -pad_left $cell_padding -pad_right $cell_padding
+  -pad_left $cell_padding -pad_right $cell_padding {*}$start
 estimate_parasitics -placement
 tee -file $build/place_global.txt {report_wns}
 tee -file $build/place_global.txt -append {report_tns}
@@ -33,9 +38,11 @@ set_case_analysis 0 $test_ports
 detailed_placement
 estimate_parasitics -placement
 
-# Setup repair, then legal rows again
+# Setup repair, a second design repair for the slews that it leaves on long
+# nets, then legal rows again
 log_step "timing repair"
 repair_timing -setup -repair_tns 100
+repair_design
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

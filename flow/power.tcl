@@ -7,8 +7,10 @@ read_db $build/floorplan.odb
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+log_step "power grid"
 source flow/pdn_[expr {$design eq "gurk_tlb" ? "gurk_tlb" : "partition"}].tcl
 
+log_step "grid check"
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -121,9 +121,11 @@ if {[ant::antenna_violation_count] > 0} {
 }
 
 # The detailed router takes its layers from set_routing_layers: M2 to M5,
-# with M1 for pin access
+# with M1 for pin access. The first bank run reached 5 violations after seven
+# iterations and held 5 to 10 for eight more, so it stops after twelve with
+# the markers written every four.
 log_step "detailed route"
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 40 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 12 -verbose 1
 set violations [detailed_route_num_drvs]
 set file [open $report a]
 puts $file "Detailed route violations: $violations"

@@ -95,7 +95,7 @@ and after the global route (overflow 11)::
    * - WNS / TNS on global routes, SS
      - -32.3 ps / -436 ps
    * - run time, synthesis to placement with the global route
-     - 15 s, 14 s, 31 s, 73 s; peak 824 MB
+     - 15 s, 14 s, 31 s, 110 s; peak 824 MB
 
 The worst path on global routes is in the RTL: the tag SRAM's read data goes
 through the 31-bit tag and context compare (an XNOR and a chain of OR5 gates)

@@ -1,7 +1,7 @@
 Crossbar partition placement
 ============================
 
-The crossbar partition (``tlb_xbar``, ``MMT_ENTRIES`` 32) was synthesized,
+The crossbar partition (``tlb_xbar``, ``MMT_ENTRIES`` 16) was synthesized,
 its flops swapped for scan flops, and placed on its floorplan with timing
 repair at SS with the functional constraints and an ideal clock. A global
 route after placement gives congestion and a second timing figure.
@@ -20,8 +20,8 @@ Size
 
 The partition holds far more flops than the plan assumed, so it is much
 larger than the planned 100 um square and far over the estimate of 22,000
-cells. Synthesis of the same RTL with the three table sizes gave these
-counts (the RTL moved between the runs by a few percent):
+cells. Synthesis with the three table sizes gave these counts; the RTL
+changed between the runs, so each row gives the snapshots it was run on:
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +30,11 @@ counts (the RTL moved between the runs by a few percent):
      - Cells
      - Flops
    * - 16
-     - 43,939
-     - 11,048
+     - 43,939 and 46,312
+     - 11,048 and 11,702
    * - 32
-     - 46,312 to 49,222
-     - 11,702 to 12,080
+     - 49,222 and 54,786
+     - 12,080
    * - 48
      - 54,054
      - 13,112
@@ -56,15 +56,15 @@ From ``build/tlb_xbar/place_report.txt``::
 
 and after the global route, which left no overflow::
 
-  wns max -32.24
-  tns max -7224.46
+  wns max -31.79
+  tns max -7128.08
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - cells after synthesis (plan 22,000)
+   * - cells after synthesis at 16 entries (plan 22,000)
      - 46,312, of which 11,702 flops
    * - outline
      - 135.000 um square, core 17,935 um2
@@ -73,9 +73,9 @@ and after the global route, which left no overflow::
    * - WNS / TNS placed, SS
      - -0.2 ps / -0.2 ps
    * - WNS / TNS on global routes, SS
-     - -32.2 ps / -7,224 ps
+     - -31.8 ps / -7,128 ps
    * - run time, synthesis to placement with the global route
-     - 103 s, 19 s, 64 s, 471 s; peak 1.7 GB
+     - 103 s, 19 s, 64 s, 517 s; peak 1.7 GB
 
 Paths for the RTL
 -----------------

@@ -253,6 +253,28 @@ switch $design {
       [um [expr {[$xbar xMin] - [$bank0 xMax]}]] \
       [um [expr {[$bank2 xMin] - [$xbar xMax]}]] \
       [um [expr {[$bank0 yMin] - [$bank1 yMax]}]]]
+    # The cluster ports' stations (under g_port[*]) in the north region, and
+    # no other flop there; the rest of the top's flops are only counted, since
+    # the south region is a placement guide that the placer may leave
+    set placed [dict create north 0 away 0 intruders 0 south 0 elsewhere 0]
+    lassign [[odb::dbStringProperty_find $block region_north] getValue] nx1 ny1 nx2 ny2
+    lassign [[odb::dbStringProperty_find $block region_south] getValue] sx1 sy1 sx2 sy2
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+      set path [split [string map {\\ ""} [$inst getName]] .]
+      lassign [centre $inst] x y
+      set in_north [expr {$x >= $nx1 - 5 && $x <= $nx2 + 5 && $y >= $ny1 - 5 && $y <= $ny2 + 5}]
+      set in_south [expr {$x >= $sx1 - 5 && $x <= $sx2 + 5 && $y >= $sy1 - 5 && $y <= $sy2 + 5}]
+      if {[llength $path] > 1 && [string match {g_port\[*\]} [lindex $path 0]]} {
+        dict incr placed [expr {$in_north ? "north" : "away"}]
+      } elseif {$in_north} {
+        dict incr placed intruders
+      } else {
+        dict incr placed [expr {$in_south ? "south" : "elsewhere"}]
+      }
+    }
+    verdict regions [expr {[dict get $placed north] > 0 && [dict get $placed away] == 0 && [dict get $placed intruders] == 0}] \
+      "[dict get $placed north] station flops in the north region, [dict get $placed away] outside it, [dict get $placed intruders] other flops in it; of the rest, [dict get $placed south] in the south region and [dict get $placed elsewhere] outside"
     verdict channels [expr {[tcl::mathfunc::max {*}$channels] <= $channel_limit && [tcl::mathfunc::min {*}$channels] > 0}] \
       "channels [join [lmap width $channels {format %.2f $width}] {, }] um, at most $channel_limit"
   }

@@ -154,7 +154,6 @@ module gurk_tlb_tb;
   walker_job_t jobs[$];
   fill_t own_fills[$];
   bit fill_offered;
-  bit fill_offered_own;
   fill_t fill_current;
   bit fill_hold;
   bit held_blocks[bit [39:0]];
@@ -195,7 +194,7 @@ module gurk_tlb_tb;
     end
   endfunction
 
-  // address helpers
+  // addresses
   function automatic logic [27:0] block_at(int bank, int set, int tag);
     logic [27:0] block;
     block = {tag[17:0], set[7:0], 2'b00};
@@ -897,7 +896,7 @@ module gurk_tlb_tb;
     wait_idle(60000, "warming resident blocks");
   endtask
 
-  // pools and helpers of the runs
+  // pools and waits of the runs
   function automatic void refresh_hot(logic [11:0] ctx, int count);
     hot.delete();
     for (int index = 0; index < count; index++) begin
@@ -1187,8 +1186,8 @@ module gurk_tlb_tb;
                       $countones(asked[key])));
     end
 
-    // A fill with another pbase, kind or attr drops the subpages held before. This is the
-    // second review's first case and the bank pipeline model's case pbase_merge.
+    // A fill with another pbase, kind or attr drops the subpages held before. This is finding
+    // S1 of the design review and the bank pipeline model's case pbase_merge.
     walker_setup(100, 10, 20, 0, 0);
     for (int variant = 0; variant < 3; variant++) begin
       ctx = 12'h005;
@@ -1267,6 +1266,29 @@ module gurk_tlb_tb;
     wait_idle(2000, "walk fault on a held block");
     check(model.walk_count == walks_before, "a walk fault dropped the held subpage");
     expect_page(2, id_first, first, "subpage 0 after the walk fault");
+
+    // A walk fault that maps other pages of the held region merges them
+    ctx = 12'h065;
+    block = block_at(3, 222, 79);
+    first = make_page(1'b1, 19'h0F0F0, 5'h00, 8'h7F, 4'b1111);
+    second = make_page(1'b1, 19'h0F0F0, 5'h02, 8'h7F, 4'b1111);
+    third = make_page(1'b0, 19'h0, 5'h0, 8'h0, 4'h0);
+    for (int subpage = 0; subpage < SUBPAGES; subpage++) begin
+      pages.set_page(ctx, block, subpage, subpage == 0 ? first : subpage == 2 ? second : third);
+    end
+    walker_setup(100, 10, 20, 0, 0);
+    void'(send(0, ctx, {block, 4'd0}, OP_READ));
+    wait_idle(2000, "walk fault with other pages");
+    walker_setup(100, 10, 20, 100, 100);
+    id_second = send(1, ctx, {block, 4'd7}, OP_READ);
+    wait_idle(2000, "walk fault with other pages");
+    expect_answer(1, id_second, ST_PAGE_FAULT, "unmapped subpage 7");
+    walks_before = model.walk_count;
+    id_first = send(2, ctx, {block, 4'd2}, OP_READ);
+    wait_idle(2000, "walk fault with other pages");
+    check(model.walk_count == walks_before, "a walk fault's other valid subpage was not merged into the held block");
+    expect_page(2, id_first, second, "subpage 2 brought by a walk fault");
+    walker_setup(100, 10, 20, 0, 0);
 
     // fills that no walk asked for
     ctx = 12'h064;
@@ -1610,6 +1632,28 @@ module gurk_tlb_tb;
     wait_idle(2000, "replacement order");
     check(model.walk_count - walks_before == 2, "the least recently used blocks were not the ones evicted");
 
+    // The first victim as the bank pipeline model's case victim_invalid_first gives it: after
+    // fills into ways 0 to 3 and hits on ways 2 and then 0, the next new block replaces way 3.
+    ctx = 12'h0CA;
+    for (int index = 0; index < 5; index++) begin
+      evictees[index] = block_at(2, 45, 570 + index);
+    end
+    for (int index = 0; index < 4; index++) begin
+      void'(send(index, ctx, {evictees[index], 4'd0}, OP_READ));
+      wait_idle(2000, "pseudo-LRU victim");
+    end
+    void'(send(0, ctx, {evictees[2], 4'd1}, OP_READ));
+    wait_idle(2000, "pseudo-LRU victim");
+    void'(send(0, ctx, {evictees[0], 4'd1}, OP_READ));
+    wait_idle(2000, "pseudo-LRU victim");
+    void'(send(0, ctx, {evictees[4], 4'd0}, OP_READ));
+    wait_idle(2000, "pseudo-LRU victim");
+    walks_before = model.walk_count;
+    void'(send(1, ctx, {evictees[3], 4'd1}, OP_READ));
+    wait_idle(2000, "pseudo-LRU victim");
+    check(model.walk_count - walks_before == 1,
+          "after fills of ways 0 to 3 and hits on ways 2 and 0, a new block did not replace way 3");
+
     // A new block's fill while every port streams reads of the set's five blocks. This is the
     // bank pipeline model's case split_write.
     ctx = 12'h0C7;
@@ -1952,12 +1996,16 @@ module gurk_tlb_tb;
     end
     expect_register(REG_CONTROL, 32'd1, "CONTROL after writes to unused addresses");
 
-    // exact counts on a quiet TLB
+    // Exact counts on a quiet TLB. The misses go in two batches of twelve, fewer than the table's
+    // entries, because a block looked up again from the overflow list may count as a miss again.
     walker_setup(100, 10, 40, 100, 0);
     all_ready(100);
     for (int index = 0; index < 24; index++) begin
       blocks[index] = block_at(index % 4, 10 + index * 7, 60);
       void'(send(index % NUM_PORTS, 12'h0F0, {blocks[index], 4'd0}, OP_READ));
+      if (index == 11) begin
+        wait_idle(5000, "counted misses");
+      end
     end
     wait_idle(5000, "counted misses");
     expect_register(REG_HITS, 32'd24, "HITS after 24 misses");
@@ -2178,7 +2226,6 @@ module gurk_tlb_tb;
     hot_percent = 20;
     op_random = 1;
     fill_offered = 1'b0;
-    fill_offered_own = 1'b0;
     fill_hold = 1'b0;
     answer_at_walk = 1'b0;
     walk_waiting = 1'b0;
