@@ -53,6 +53,7 @@ module gurk_tlb
   logic top_reset_n;
   logic reg_reset_n;
   logic port_reset_n;
+  logic walker_gate_n;
   logic init_done_q;
 
   // crossbar partition, north
@@ -126,10 +127,22 @@ module gurk_tlb
 
   // cluster stations
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    logic port_gate_n;
+
+    // Each port gates its outputs from a synchronizer of its own, placed
+    // with its stations under the pins. One shared synchronizer would drive
+    // all sixteen gates from the south region across the die.
+    tlb_reset_sync u_gate_sync (
+      .clk(clk),
+      .rst_async_n(rst_n),
+      .test_mode(test_mode),
+      .rst_sync_n(port_gate_n)
+    );
+
     tlb_top_req_station u_req_station (
       .clk(clk),
       .rst_n(top_reset_n),
-      .reset_gate_n(core_reset_n),
+      .reset_gate_n(port_gate_n),
       .scan_en(scan_en),
       .init_done(init_done_q),
       .cluster_valid(cluster_req_valid[p]),
@@ -146,7 +159,7 @@ module gurk_tlb
     ) u_rsp_station (
       .clk(clk),
       .rst_n(top_reset_n),
-      .reset_gate_n(core_reset_n),
+      .reset_gate_n(port_gate_n),
       .scan_en(scan_en),
       .in_valid(port_rsp_valid[p]),
       .in_data(port_rsp_data[p*RSP_BITS +: RSP_BITS]),
@@ -157,6 +170,14 @@ module gurk_tlb
     );
   end
 
+  // walker port reset gate, next to the walker pins
+  tlb_reset_sync u_walker_gate_sync (
+    .clk(clk),
+    .rst_async_n(rst_n),
+    .test_mode(test_mode),
+    .rst_sync_n(walker_gate_n)
+  );
+
   // walk requests
   tlb_top_out_station #(
     .WIDTH($bits(walk_t)),
@@ -164,7 +185,7 @@ module gurk_tlb
   ) u_walk_station (
     .clk(clk),
     .rst_n(top_reset_n),
-    .reset_gate_n(core_reset_n),
+    .reset_gate_n(walker_gate_n),
     .scan_en(scan_en),
     .in_valid(walk_valid),
     .in_data(walk_data),
@@ -178,7 +199,7 @@ module gurk_tlb
   tlb_top_fill u_fill (
     .clk(clk),
     .rst_n(top_reset_n),
-    .reset_gate_n(core_reset_n),
+    .reset_gate_n(walker_gate_n),
     .scan_en(scan_en),
     .init_done(init_done_q),
     .walker_fill_valid(walker_fill_valid),

@@ -1,5 +1,5 @@
-// Fill and set-invalidate engine. Commands wait in a two-entry queue and are
-// done one at a time, in order: a read slot fetches the set, the merge is
+// Fill and set-invalidate engine. Commands pass an input register into a
+// two-entry queue and are done one at a time, in order: a read slot fetches the set, the merge is
 // formed from the captured words, and a write slot writes the tag SRAM and
 // one subentry SRAM together. The command leaves the queue, and its credit
 // and fill done go out, when the write's slot reaches the result register.
@@ -56,6 +56,8 @@ module tlb_bank_engine
 
   state_e state;
   state_e state_next;
+  logic channel_valid;
+  fill_channel_t channel_data;
   fill_channel_t [FILL_CREDITS-1:0] queue;
   logic [FILL_CREDITS-1:0] entry_clk;
   logic [COUNT_BITS-1:0] count;
@@ -66,6 +68,20 @@ module tlb_bank_engine
   logic head_reads;
   logic read_request;
   logic write_request;
+
+  // Channel input register. It loads every cycle, so the queue's clock gates
+  // are enabled from flops and not from the port.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      channel_valid <= 1'b0;
+    end else begin
+      channel_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    channel_data <= fill_data;
+  end
 
   // Command queue. Entry 0 is the head and the others move down when it
   // leaves, so the head's fields come straight from flops into the merge and
@@ -79,7 +95,7 @@ module tlb_bank_engine
     logic shift;
     fill_channel_t entry;
 
-    assign take = fill_valid && position == COUNT_BITS'(e);
+    assign take = channel_valid && position == COUNT_BITS'(e);
 
     if (e == FILL_CREDITS - 1) begin : g_last
       assign shift = 1'b0;
@@ -94,15 +110,13 @@ module tlb_bank_engine
       .gated_clk(entry_clk[e])
     );
 
-    // The data select depends on flops only, because fill_valid arrives
-    // late from the port and only reaches the clock gate.
     if (e == FILL_CREDITS - 1) begin : g_load_last
       always_ff @(posedge entry_clk[e]) begin
-        entry <= fill_data;
+        entry <= channel_data;
       end
     end else begin : g_load_inner
       always_ff @(posedge entry_clk[e]) begin
-        entry <= position == COUNT_BITS'(e) ? fill_data : queue[e + 1];
+        entry <= position == COUNT_BITS'(e) ? channel_data : queue[e + 1];
       end
     end
 
@@ -115,7 +129,7 @@ module tlb_bank_engine
     if (reset) begin
       count <= '0;
     end else begin
-      count <= count + COUNT_BITS'(fill_valid) - COUNT_BITS'(pop);
+      count <= count + COUNT_BITS'(channel_valid) - COUNT_BITS'(pop);
     end
   end
 

@@ -18,8 +18,8 @@ package tlb_pkg;
 
   // scan chains on each level
   localparam int BANK_CHAINS = 8;
-  localparam int XBAR_CHAINS = 8;
-  localparam int TOP_CHAINS = 4;
+  localparam int XBAR_CHAINS = 20;
+  localparam int TOP_CHAINS = 8;
   localparam int SCAN_CHAINS = NUM_BANKS * BANK_CHAINS + XBAR_CHAINS + TOP_CHAINS + 1;
 
   // operation codes

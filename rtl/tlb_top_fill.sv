@@ -37,20 +37,15 @@ module tlb_top_fill
 
   typedef struct packed {
     logic [1:0] bank;
-    fill_t fill;
-  } routed_fill_t;
-
-  typedef struct packed {
-    logic [1:0] bank;
     fill_channel_t command;
   } granted_t;
 
   fill_t incoming;
-  routed_fill_t routed;
+  logic [1:0] input_bank;
 
   logic ready_q;
   logic input_valid_q;
-  routed_fill_t input_q;
+  fill_t input_q;
   logic sequencer_first_q;
   logic taken_q;
 
@@ -60,7 +55,7 @@ module tlb_top_fill
   logic step_go;
   logic step_blocked;
   logic input_valid_next;
-  logic [1:0] input_bank_next;
+  logic input_space_next;
   logic sequencer_first_next;
   logic input_clk;
 
@@ -90,17 +85,16 @@ module tlb_top_fill
   logic [CREDIT_BITS-1:0] drain_count_q [NUM_BANKS];
   logic [NUM_BANKS-1:0] last_done_q;
 
-  // input register
+  // input register, and the bank of the fill it holds
   assign incoming = fill_t'(walker_fill_data);
-  assign routed.bank = bank_of(incoming.block);
-  assign routed.fill = incoming;
+  assign input_bank = bank_of(input_q.block);
 
   assign walker_fill_ready = ready_q & reset_gate_n;
   assign accept = walker_fill_valid & walker_fill_ready;
 
   // A fill moves to its queue when there is room, unless a set invalidate
   // step has waited behind a fill before and now goes first.
-  assign fill_move = input_valid_q & has_space[input_q.bank] & !sequencer_first_q;
+  assign fill_move = input_valid_q & has_space[input_bank] & !sequencer_first_q;
   assign all_space = &has_space;
   assign step_go = step_request & all_space & !fill_move;
   assign step_blocked = step_request & all_space & fill_move;
@@ -108,10 +102,12 @@ module tlb_top_fill
 
   assign sequencer_first_next = step_request & !step_go & (sequencer_first_q | step_blocked);
   assign input_valid_next = accept | (input_valid_q & !fill_move);
-  assign input_bank_next = accept ? routed.bank : input_q.bank;
+  assign input_space_next = accept ? &space_next : space_next[input_bank];
 
   // Ready promises that whatever the input register holds after this edge
-  // moves at the next one, so a fill accepted then always finds room.
+  // moves at the next one, so a fill accepted then always finds room. The
+  // bank of a fill accepted in this cycle is not known until it is in the
+  // register, so ready then needs room in every queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -119,7 +115,7 @@ module tlb_top_fill
       sequencer_first_q <= 1'b0;
       taken_q <= 1'b0;
     end else begin
-      ready_q <= init_done & !sequencer_first_next & (!input_valid_next | space_next[input_bank_next]);
+      ready_q <= init_done & !sequencer_first_next & (!input_valid_next | input_space_next);
       input_valid_q <= input_valid_next;
       sequencer_first_q <= sequencer_first_next;
       taken_q <= accept;
@@ -136,7 +132,7 @@ module tlb_top_fill
   );
 
   always_ff @(posedge input_clk) begin
-    input_q <= routed;
+    input_q <= incoming;
   end
 
   // A set invalidate differs from a fill only in its command, context and set
@@ -144,16 +140,16 @@ module tlb_top_fill
   // input register holds, and they are cleared on the way out. This keeps the
   // load on step_go small.
   always_comb begin
-    push_data.fill = input_q.fill;
+    push_data.fill = input_q;
     push_data.cmd = step_go ? CMD_SET_INVALIDATE : CMD_FILL;
-    push_data.fill.ctx = step_go ? step_ctx : input_q.fill.ctx;
-    push_data.fill.block[9:2] = step_go ? step_set : input_q.fill.block[9:2];
+    push_data.fill.ctx = step_go ? step_ctx : input_q.ctx;
+    push_data.fill.block[9:2] = step_go ? step_set : input_q.block[9:2];
   end
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_queue
     fill_channel_t queue_head;
 
-    assign push[b] = step_go | (fill_move & input_q.bank == 2'(b));
+    assign push[b] = step_go | (fill_move & input_bank == 2'(b));
     assign head[b] = queue_head;
     assign last_set_head[b] = queue_head.cmd == CMD_SET_INVALIDATE && queue_head.fill.block[9:2] == 8'hff;
 
