@@ -9,6 +9,7 @@ all: signoff
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/top.mk
 -include scripts/checks.mk
 -include tb/bench.mk
 -include model/model.mk

@@ -81,8 +81,12 @@ Engine
 ------
 
 The engine does fills, stale fills and set invalidates one at a time, in the order of the fill
-channel. It holds ``FILL_CREDITS`` (2) commands in a queue whose head is always entry 0, so the
-head's fields go straight from flops into the merge and the SRAM address. A command passes
+channel. A command first passes an input register, which loads in every cycle, and then waits in a
+queue of ``FILL_CREDITS`` (2) entries whose head is always entry 0, so the head's fields go straight
+from flops into the merge and the SRAM address. The input register is there for the queue's clock
+gates. Enabled straight from ``fill_valid``, they were clocked late by the enable's own delay, and
+the routed bank then missed setup by 53 ps on ``fill_data`` (see the bank's sign-off record in
+runs/). A credit counts a command in the input register as well as in the queue. A command passes
 through four states.
 
 .. list-table::

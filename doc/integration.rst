@@ -76,4 +76,4 @@ Test
 ----
 
 ``scan_en`` and ``test_mode`` are 0 in functional operation. Scan shift runs both clocks at
-100 MHz with both at 1. There are 45 chains, with their ports on the west edge.
+100 MHz with both at 1. There are 61 chains, with their ports on the west edge.

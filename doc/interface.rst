@@ -39,10 +39,10 @@ Clocks and resets
      - in
      - Test mode. Bypasses the reset synchronizers so that scan controls the resets. Held at 0
        in functional operation.
-   * - ``scan_in[44:0]``, ``scan_out[44:0]``
+   * - ``scan_in[60:0]``, ``scan_out[60:0]``
      - in, out
-     - Scan chains. Chains 0 to 31 are the banks' (eight each, bank 0 first), 32 to 39 the
-       crossbar partition's, 40 to 43 the top's own core chains and 44 the register-port chain.
+     - Scan chains. Chains 0 to 31 are the banks' (eight each, bank 0 first), 32 to 51 the
+       crossbar partition's, 52 to 59 the top's own core chains and 60 the register-port chain.
 
 Formats
 -------
@@ -214,8 +214,18 @@ A fill is written into the bank of its block as follows.
   the waiting request can be given its page fault. The way becomes the most recently used.
 
 A hit (status ok or permission fault) and every written fill make their way the most recently
-used, a fill with no valid subpage on a held block included. Replacement is pseudo-LRU over the
-four ways of a set, so "least recently used" is the tree's choice, not an exact order.
+used, a fill with no valid subpage on a held block included. Replacement is a tree pseudo-LRU over
+the four ways of a set, so "least recently used" is the tree's choice, not an exact order. Each set
+has three bits, cleared by the reset sweep. Bit 0 selects the half that holds the victim (0 for
+ways 0 and 1), bit 1 the victim within ways 0 and 1, and bit 2 the victim within ways 2 and 3. A
+use of way *w* sets bit 0 to the other half and the bit of its own half to the other way of that
+half, and leaves the third bit alone. Page faults, misses and set invalidates change no bit.
+
+The bits are updated in the bank's result cycle, four cycles after the lookup leaves the crossbar
+partition, and a fill's victim is taken from them in the cycle after its read. So the victim can be
+predicted exactly from the order of hits and fills only when no hit to the same set is within a few
+cycles of the fill. For example, after fills into ways 0, 1, 2 and 3 of a cleared set and hits on
+ways 2 and then 0, the next new block replaces way 3 and the one after it way 1.
 
 A walk that is pending when an invalidate of its context starts is made stale (see Invalidate by
 context). While a stale walk of a context is pending, no fill of that context is written, for any

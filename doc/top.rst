@@ -51,7 +51,7 @@ partition's south side.
    * - resets
      - ``tlb_top_resets``
      - 1
-     - four synchronizers, one reset register
+     - four synchronizers, one reset register, nine gate synchronizers
 
 A first synthesis of the top with both partitions as black boxes gives about 10,950 generic
 Yosys cells, of which 4,789 are flops and 65 are clock gates, and about 11,300 cells when mapped
@@ -109,13 +109,15 @@ clock enable of the top that depends on a port.
 Fill steering
 -------------
 
-A fill from the walker is taken into an input register together with its bank, and moves from
-there into the fill queue of that bank at the next edge. Each bank has its own two-entry queue, so
+A fill from the walker is taken into an input register as it comes, and moves from there into the
+fill queue of its bank at the next edge. The bank is folded from the registered block, so the port
+reaches the register through no logic. Each bank has its own two-entry queue, so
 a bank that is slow to return credits does not hold back fills for the others until a fill for it
 reaches the input register and finds its queue full. ``walker_fill_ready`` comes from a flop that
 promises that whatever the input register holds after the edge moves at the next edge. It is 1
 when the register will be empty, or when the queue of its fill's bank will have room, and it stays
-0 until the crossbar partition reports ``init_done``. A fill can therefore be taken in every cycle
+0 until the crossbar partition reports ``init_done``. When a fill is taken in the same cycle, its
+bank is not known yet, so ready then needs room in all four queues. A fill can therefore be taken in every cycle
 while the queues have room. The room is counted without the arbiter's pop in the same cycle, which
 keeps the arbiter out of the path to the ready flop at the cost of an occasional idle cycle when a
 queue is full.
@@ -235,8 +237,13 @@ the registers.
 
 Each handshake output comes from a flop and is ANDed after it with the asynchronously asserted
 reset of its own domain: ``cluster_req_ready``, ``cluster_rsp_valid``, ``walker_req_valid`` and
-``walker_fill_ready`` with the synchronizer output of ``rst_n``, and ``reg_ack`` with the
-``clk_reg`` reset. Each therefore goes to 0 as soon as its reset is asserted, even between edges,
+``walker_fill_ready`` with a synchronized ``rst_n``, and ``reg_ack`` with the ``clk_reg`` reset.
+Each cluster port has a synchronizer of its own for its two gates (``g_port[p].u_gate_sync``), and
+the walker port one for its two (``u_walker_gate_sync``), placed next to their pins. A single
+synchronizer in the south region would have to reach the north edge within the 409 ps that the
+cluster port's output budget leaves. These synchronizers may release a cycle apart from the main
+one, which cannot be seen at the ports, because the flops behind the gates stay 0 until
+``init_done``. Each therefore goes to 0 as soon as its reset is asserted, even between edges,
 although the flops behind it clear only at the second edge after it. The stations decide their own
 transfers from the gated outputs, so nothing is taken at an edge at which the port showed 0.
 
@@ -278,10 +285,10 @@ few hundred picoseconds can fall between two ``clk`` edges. The core would then 
 acknowledged with the read data of the request before it. The ``clk_reg`` side stays in reset for
 two ``clk_reg`` edges after ``rst_reg_n`` rises, so it never samples the old acknowledge.
 
-``test_mode`` bypasses all four synchronizers, so the reset pins drive the resets directly while
-scan controls them. The top's own scan chains (40 to 43 for ``clk``, 44 for ``clk_reg``) are tied
+``test_mode`` bypasses every synchronizer, so the reset pins drive the resets directly while
+scan controls them. The top's own scan chains (52 to 59 for ``clk``, 60 for ``clk_reg``) are tied
 0 in the RTL and stitched by the flow. Chains 0 to 31 go to the banks, eight each with bank 0
-first, and 32 to 39 to the crossbar partition.
+first, and 32 to 51 to the crossbar partition.
 
 Timing at the ports
 -------------------
