@@ -179,7 +179,6 @@ module tlb_xbar
   );
 
   // replay register
-  logic replay_held;
   logic [NUM_PORTS-1:0] replay_port;
   logic [NUM_BANKS-1:0] replay_held_bank;
   logic [$bits(lookup_t)-1:0] replay_held_lookup;
@@ -199,7 +198,6 @@ module tlb_xbar
     .credit_spare(credit_spare),
     .throttle(throttle),
     .issued(|replay_issue),
-    .held_valid(replay_held),
     .held_port(replay_port),
     .held_bank(replay_held_bank),
     .held_lookup(replay_held_lookup),
@@ -226,7 +224,6 @@ module tlb_xbar
     .bank_ready(bank_ready_q),
     .slot_request(slot_request_q),
     .issued(bank_lookup_valid),
-    .replay_held(replay_held),
     .replay_port(replay_port),
     .replay_bank(replay_held_bank),
     .grant(grant),

@@ -24,8 +24,7 @@ module tlb_xbar_alloc
   input  logic [NUM_BANKS-1:0] slot_request,
   input  logic [NUM_BANKS-1:0] issued,
 
-  // replay register
-  input  logic replay_held,
+  // replay register, port and bank one-hot while a replay is held
   input  logic [NUM_PORTS-1:0] replay_port,
   input  logic [NUM_BANKS-1:0] replay_bank,
 
@@ -69,7 +68,7 @@ module tlb_xbar_alloc
   // the held replay goes when its bank is open
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      replay_issue[b] = replay_held && replay_bank[b] && bank_open[b] && !throttle;
+      replay_issue[b] = replay_bank[b] && bank_open[b] && !throttle;
     end
   end
 
@@ -82,10 +81,10 @@ module tlb_xbar_alloc
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       port_eligible[p] = credit_available[p] && park_available[p] && !throttle
-                         && !(replay_held && replay_port[p]);
+                         && !replay_port[p];
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_eligible[b] = bank_open[b] && !(replay_held && replay_bank[b]);
+      bank_eligible[b] = bank_open[b] && !replay_bank[b];
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin

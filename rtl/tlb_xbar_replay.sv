@@ -1,8 +1,9 @@
 // Replay register of the allocator.
 // A replay or retry offered by the miss-merge table is taken into this register at once when it
 // is empty, its port has two response credits and the throttle is low, and it then goes to its
-// bank ahead of new requests. Its port and bank are decoded on the way in, so the allocator sees
-// them from flops. Taking a replay spends one credit, and a new request of the same port can
+// bank ahead of new requests. Its port and bank are decoded on the way in and cleared when it
+// issues, so the allocator sees a held port and bank straight from flops, with no shared valid
+// to fan out. Taking a replay spends one credit, and a new request of the same port can
 // spend another in the same cycle, hence the two.
 module tlb_xbar_replay
   import tlb_pkg::*;
@@ -23,7 +24,6 @@ module tlb_xbar_replay
   input  logic [NUM_PORTS-1:0] credit_spare,
   input  logic throttle,
   input  logic issued,
-  output logic held_valid,
   output logic [NUM_PORTS-1:0] held_port,
   output logic [NUM_BANKS-1:0] held_bank,
   output logic [$bits(lookup_t)-1:0] held_lookup,
@@ -50,10 +50,20 @@ module tlb_xbar_replay
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid_q <= 1'b0;
+      held_port_q <= '0;
+      held_bank_q <= '0;
     end else if (replay_accept) begin
       held_valid_q <= 1'b1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        held_port_q[p] <= replay_port == 3'(p);
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        held_bank_q[b] <= replay_bank == 2'(b);
+      end
     end else if (issued) begin
       held_valid_q <= 1'b0;
+      held_port_q <= '0;
+      held_bank_q <= '0;
     end
   end
 
@@ -66,15 +76,7 @@ module tlb_xbar_replay
 
   always_ff @(posedge held_clk) begin
     held_lookup_q <= replay_lookup;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      held_port_q[p] <= replay_port == 3'(p);
-    end
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      held_bank_q[b] <= replay_bank == 2'(b);
-    end
   end
-
-  assign held_valid = held_valid_q;
   assign held_port = held_port_q;
   assign held_bank = held_bank_q;
   assign held_lookup = held_lookup_q;
