@@ -161,7 +161,23 @@ proc pin_centre {name} {
   return [list [um $x] [um $y]]
 }
 switch $design {
-  tlb_bank -
+  tlb_bank {
+    # The centre lies over an SRAM, so the pin stands on the centre line just
+    # below the SRAM row, clear of every macro
+    lassign [pin_centre clk] x y
+    set off [expr {abs($x - [um [$die dx]] / 2)}]
+    set rise [expr {abs($y - [um [$die dy]] / 2)}]
+    set covered 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {$x >= [um [$box xMin]] && $x <= [um [$box xMax]] && $y >= [um [$box yMin]] && $y <= [um [$box yMax]]} {
+        set covered 1
+      }
+    }
+    verdict clock_pin [expr {$off <= 3.0 && $rise <= 30.0 && !$covered}] \
+      [format "clk %.2f um off the centre line, %.2f um from the centre, %s" $off $rise [expr {$covered ? "over an SRAM" : "clear of the SRAMs"}]]
+  }
   tlb_xbar {
     lassign [pin_centre clk] x y
     set off [expr {max(abs($x - [um [$die dx]] / 2), abs($y - [um [$die dy]] / 2))}]
