@@ -104,11 +104,15 @@ A miss needs one SRAM write and waits for it in the decision stage. A miss that 
 with the same key in the next cycle sees the entry that the first one takes, through a bypass of
 the match vector, so a {ctx, block} never has two entries.
 
-The walk sender sends one walk per cycle for the lowest entry that is walk pending, while it
+The walk sender sends one walk per cycle for a walk-pending entry, while it
 holds one of the four walk credits, and clears the entry's stale mark as the walk leaves.
 
-The readout serves one read-pending entry at a time. It takes the entry's list and reads one word
-every other cycle into the fetch register and from there into the replay register, which the
+The readout serves one read-pending entry at a time. Both the walk sender and the readout take
+the entries in turn, starting after the last one they served. With the lowest entry first, sixteen
+requesters that each missed a new block as soon as their last one was answered kept entries 0 to 8
+busy, and entry 9 waited for its readout for over 2,000 cycles (bench run test=overflow).
+
+The readout takes the entry's list and reads one word every other cycle into the fetch register and from there into the replay register, which the
 allocator sees as ``replay_valid``. A replay carries ``may_fault`` only if its subpage is the
 walked one, the fill was written, and the word is not late. On ``replay_accept`` the replay's
 entry number joins the in-flight list and the entry's in-flight count goes up. On

@@ -86,10 +86,19 @@ module tlb_mmt_replay
   logic start_written;
   logic entry_full;
 
+  // Entries are served round robin, from the one after the last entry read out. Taking the
+  // lowest pending entry let busy low entries hold back a higher one without end.
+  logic [ENTRIES-1:0] after_last;
+  logic [ENTRIES-1:0] later_pending;
+  logic [ENTRIES-1:0] candidates;
+
+  assign later_pending = read_pending & after_last;
+  assign candidates = |later_pending ? later_pending : read_pending;
+
   always_comb begin
     first_pending = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (read_pending[e]) begin
+      if (candidates[e]) begin
         first_pending = '0;
         first_pending[e] = 1'b1;
       end
@@ -152,6 +161,14 @@ module tlb_mmt_replay
       active <= 1'b1;
     end else if (finish) begin
       active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_last <= '1;
+    end else if (start) begin
+      after_last <= ~(first_pending | (first_pending - 1'b1));
     end
   end
 

@@ -1,4 +1,4 @@
-// Walk sender, one walk per cycle for the lowest waiting entry while a walk credit is left
+// Walk sender, one walk per cycle while a walk credit is left, for the waiting entries in turn
 module tlb_mmt_walk
   import tlb_pkg::*;
 #(
@@ -23,11 +23,19 @@ module tlb_mmt_walk
   logic send;
   walk_t chosen;
 
-  // lowest waiting entry
+  // The first waiting entry after the last one sent, so that low entries that keep walking
+  // cannot hold back a higher one
+  logic [ENTRIES-1:0] after_last;
+  logic [ENTRIES-1:0] later_pending;
+  logic [ENTRIES-1:0] candidates;
+
+  assign later_pending = pending & after_last;
+  assign candidates = |later_pending ? later_pending : pending;
+
   always_comb begin
     first = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (pending[e]) begin
+      if (candidates[e]) begin
         first = '0;
         first[e] = 1'b1;
       end
@@ -46,6 +54,14 @@ module tlb_mmt_walk
         chosen.subpage = chosen.subpage | walk_subpage[e];
         chosen.op = chosen.op | walk_op[e];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_last <= '1;
+    end else if (send) begin
+      after_last <= ~(first | (first - 1'b1));
     end
   end
 
