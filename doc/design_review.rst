@@ -151,6 +151,15 @@ Findings of the implementation
      - The lookup tag carries the source (new, replay or retry), port, ``req_id`` and the
        parking slot, 20 bits. The bank returns it unchanged.
      - message model; bench run ``test=merge``
+   * - I4
+     - Sixteen requesters on eight ports each miss a new block as soon as their last one is
+       answered, with the walker answering in 3 to 12 cycles. The readout and the walk sender
+       always took the lowest waiting entry, so entries 0 to 8 kept coming back and port 1's
+       request on entry 9 was not answered within 2,000 cycles.
+     - high
+     - The readout and the walk sender take the waiting entries round robin, from the one after
+       the last served, so an entry waits for at most 15 others.
+     - bench run ``test=overflow`` (its lanes of back-to-back misses)
 
 Checked and not a fault
 -----------------------
