@@ -68,11 +68,12 @@
       "+test=invalidate",
       "+test=overflow",
       "+test=evict",
+      "+test=replace",
       "+test=reset",
       "+test=stall",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=310 +hold_percent=60 +phases=30 +phase_cycles=2000"
     ]
   },
   "spec": "doc/interface.rst",

@@ -227,7 +227,10 @@ pin order. A mirrored bank sees that order reversed, and the crossbar partition'
 places each bank's group to match, so the wires cross the channel straight. The five SRAMs stand in
 one row along the north edge, away from the ports, flipped in pairs so that their pins (all on one
 side of the macro, on M4) face shared logic channels. The logic band lies between the SRAM row
-and the ports.
+and the ports. The clock pin is on M5 at the outline centre's x, two rows below the SRAM row's
+keep-out (59.4, 44.5 um in the bank's frame), because the centre itself lies over SRAM way 2,
+where the pin could only be reached across the SRAM's supply stripes. The tree's root buffers
+stand beside it.
 
 The crossbar partition has the stations on its north side, banks 0 and 1 on its west side,
 banks 2 and 3 on its east side, and the top's walker, fill, invalidate, event and test signals on

@@ -17,7 +17,8 @@ Clocks and resets
 ``clk`` runs at the period given by ``+period_ns`` (0.909 ns in every run) and ``clk_reg`` at
 5 ns, started 1.55 ns later. The two periods have no common factor, so over a run the register
 port's edges fall at every phase of the core clock. Both resets are asserted and released at a
-random point between two edges of their own clock, never on an edge. Both resets fall from 1 to 0
+random point between two edges of their own clock, never on an edge and never within 2% of a
+period of the falling edge, where the bench changes its inputs. Both resets fall from 1 to 0
 20 ps into the run, so that the asynchronous assertion acts before the first edge.
 
 Cluster ports
@@ -157,14 +158,16 @@ together.
      - Ports 0 and 5 miss block 0x0123456 of context 5 on subpages 3 and 9, with the fill held
        until both wait and fills that carry only the walked subpage: both mapped, subpage 3
        unmapped, subpage 9 unmapped. Each case needs exactly two walks and the exact answers.
-       Then rounds of eight ports on one block each, with partial fills, unmapped pages, second
-       regions, restricted attributes and mixed walk faults, where a block of one region may be
-       walked at most once per subpage asked for. Then the fill merge rule by hand: a fill with
-       another ``pbase``, ``kind`` or ``attr`` drops the held subpages (one walk more, and the
-       old page still answered right), one with the same values keeps them (no walk), and a walk
-       fault leaves a held block as it was, or merges the other pages of the held region that it
-       maps. Also lookups in every cycle while a fill travels
-       (one walk only), fills that no walk asked for, two contexts on one block, and hits
+       Then rounds of eight ports on each of 16 blocks, one block per table entry, with partial
+       fills, unmapped pages, second regions, restricted attributes and mixed walk faults, where
+       a block of one region may be walked at most once per subpage asked for; after them 16 new
+       blocks must walk at once, so no entry was lost. Then the fill merge rule by hand: a fill
+       with another ``pbase``, ``kind`` or ``attr`` drops the held subpages (one walk more, and
+       the old page still answered right), one with the same values keeps them (no walk), every
+       subpage is kept through the later fills of its region in all four ways of a set, with
+       each offset bit at 0 and at 1, and a walk fault leaves a held block as it was, or merges
+       the other pages of the held region that it maps. Also lookups in every cycle while a fill
+       travels (one walk only), fills that no walk asked for, two contexts on one block, and hits
        streaming on one set while fills land in it.
      - R1, S1, I3
      -
@@ -174,14 +177,18 @@ together.
        with hits, merged misses and cold misses. Four times, twelve requests wait on one block
        whose fill was built before the context is remapped, the invalidate starts with that fill
        held, the fill is let go, and the traffic goes on through the sweep. STATUS[1] must read 1
-       right after the write, and a second write to INV_CTX during the sweep must be ignored. At
+       and STATUS[2] 0 right after the write, and a second write to INV_CTX during the sweep must
+       be ignored. At
        the end every block of the other context must still hit.
      - R2
      -
    * - ``test=overflow``
      - From a cold table, seven ports miss 105 distinct blocks with every fill held. The walks
-       must reach 16, the table's size, and no more, while port 7 streams 300 hits that must all be answered. The
-       fills are then let go. Done twice.
+       must reach 16, the table's size, and no more, while port 7 streams 300 hits that must all
+       be answered. The fills are then let go. Done twice. Then 16 misses at once with a walker
+       that answers in 3 to 12 cycles, four times. Last, 16 lanes, two per port, each miss a new
+       block as soon as their last one is answered, and every miss must be answered within 2,000
+       cycles (the case ``starved_readout``, which fails on the RTL, see Results).
      - R3, S5
      - ``walks_outstanding_max``
    * - ``test=evict``
@@ -190,12 +197,22 @@ together.
        stay in four ways, the most recently used way survives a fill, and six blocks cycle
        through the set from every port. After a set invalidate, a new fill must take the freed
        way. After four fills and hits on the third and first block, a new block must evict the
-       fourth (way 3, as the bank pipeline model's case gives the tree), and two new blocks the
-       second and fourth. Then the model cases on one set below, and fills, misses and an
+       fourth (way 3, as the specification's example gives it), and two new blocks the second and
+       fourth. Then the model cases on one set below, and fills, misses and an
        invalidate sweep while every port keeps one bank busy, where each miss must be answered
        within 3,000 cycles.
      - R4
      -
+   * - ``test=replace``
+     - The exact victim of the specification's tree pseudo-LRU. Every set is taken in turn, one
+       port for each eighth of the sets and set *s* in bank *s* mod 4, with twenty requests over
+       six blocks, four fills first and then new blocks and hits. A shadow of each set's ways
+       and three bits predicts every outcome: a held block must hit without a walk and any other
+       request must walk once and land in the predicted way. Then 160 random steps on each of two
+       sets with permission faults (hits), walk faults on held and new blocks, fills that no walk
+       asked for, two invalidates of one of the two contexts and a core reset.
+     - R4, replacement
+     - ``replacement_steps``
    * - ``test=reset``
      - Mixed traffic with every port's queue full. Three core resets alone, of random length,
        one of them cutting a register read, which must complete after the reset. The first
@@ -233,8 +250,10 @@ together.
        faults, fills built at the walk, remaps with invalidates, and held fills.
      -
      -
-   * - ``test=random +seed=2``
-     - The same with another seed, with core resets and register-port resets among the phases.
+   * - ``test=random +seed=310 +hold_percent=60 +phases=30 +phase_cycles=2000``
+     - The same with another seed, with core resets and register-port resets among the phases
+       (an even seed has them), 30 phases of up to 2,000 cycles and six ports in ten holding
+       their response ready low in each phase.
      - R5
      -
 
@@ -304,28 +323,54 @@ Icarus 13 cannot read the RTL as written (arrays of structures indexed in loops 
 Yosys first elaborates the RTL into plain Verilog (``read_slang``, ``proc``, ``bwmuxmap``) with
 the SRAM and clock-gate models kept as instances. The conversion turns each ``if`` into a
 multiplexer, which passes an unknown select on as unknown, so the check is if anything stricter
-than a simulation of the RTL text. The check was seen to fail once: with the reset taken out of
-the response station's control flops in a copy of the RTL under build/tb/, it reports
-``cluster_rsp_valid`` unknown from the first edge after reset on all eight ports, and
-``walker_req_valid`` soon after, and ends with ``RESET-X FAIL``. On the RTL itself it passes
-after 431 cycles.
+than a simulation of the RTL text.
+
+The same check runs on netlists. Each partition has a small bench of its own,
+``tlb_bank_reset_x`` and ``tlb_xbar_reset_x``, which leaves every data input unknown, drives
+only the reset, the valids and credits (and, for the crossbar partition, the banks'
+``init_done`` after 260 cycles), and requires ``result_valid``, ``fill_credit``,
+``slot_request`` and ``init_done`` of the bank, or every valid, credit, event and done output of
+the crossbar partition, to be known from the third edge after ``rst_n`` falls, and
+``init_done`` to rise. The top's netlist runs under ``gurk_tlb_reset_x`` together with both
+partitions' netlists. Each level takes the newer of its ``final.v`` and ``synth.v`` under
+build/. Cells are modelled from the kit's Liberty functions, clock gates as latches, and
+filler, tap and decap cells are left out.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.py LEVEL`` simulates the netlist of a level's latest database in Verilator
+with ``scan_en`` at 1 (and ``test_mode`` at 1 at the top). It drives random bits into every
+``scan_in`` for the length of the longest chain of each clock plus 128 cycles, and requires every
+``scan_out`` to give its bits back after exactly as many edges as the flow's chain list has flops,
+not inverted, and every listed flop to hold the bit that it should in each of the last 32
+cycles. It also requires every scan flop of the level on exactly one chain and no other flop but
+a synchronizer's. At the top the partitions' netlists stand in for their macros, so the top's
+ports reach all 61 chains: eight per bank, 20 of the crossbar partition, eight core chains of
+the top and the register-port chain.
 
 Running
 -------
 
 .. code-block:: sh
 
-   make -f tb/bench.mk bench      # every run, with its verdict, time and figures
-   make -f tb/bench.mk reset-x    # the four-state reset check
+   make -f tb/bench.mk bench              # every run, with its verdict, time and figures
+   make -f tb/bench.mk reset-x            # the four-state reset check on the RTL
+   make -f tb/bench.mk reset-x-netlists   # the same on each level's netlist
+   python3 scripts/scan_shift.py tlb_bank # scan shift of one level (make scan-shift does all)
 
-Both build under build/tb/. A bench run passes when its last line, apart from the simulator's own
-closing lines, is ``BENCH PASS``. A failing check prints ``BENCH FAIL`` with the port, cycle and
-transfer, raises an error and ends the run.
+The bench and the reset checks build under build/tb/ (``BUILD=`` moves them), the scan shift
+under build/checks/scan/ (``SCAN_WORK=``). A bench run passes when its last line, apart from the
+simulator's own closing lines, is ``BENCH PASS``. A failing check prints ``BENCH FAIL`` with the
+port, cycle and transfer, raises an error and ends the run. The reset checks end with
+``RESET-X PASS`` or ``RESET-X FAIL``, the scan shift with ``SCAN SHIFT PASS`` or
+``SCAN SHIFT FAIL``, and each fails when it finds no netlist to run on.
 
 Results
 -------
 
-All eleven runs pass on the RTL with the miss-merge table at 16 entries.
+All twelve runs pass on the RTL with the miss-merge table at 16 entries. The twelve took
+12.4 s together under ``make -f tb/bench.mk bench``.
 
 .. list-table::
    :header-rows: 1
@@ -335,25 +380,182 @@ All eleven runs pass on the RTL with the miss-merge table at 16 entries.
      - Figures
    * - ``test=workload``
      - pass
-     - ``hits_per_cycle`` 3.683 (the specification's minimum is 3.2)
+     - ``hits_per_cycle`` 3.691 (the specification's minimum is 3.2)
    * - ``test=latency``
      - pass
      - ``hit_latency_max`` 10, ``hit_latency_min`` 10 (the limit is 10)
    * - ``test=overflow``
      - pass
      - ``walks_outstanding_max`` 16
+   * - ``test=replace``
+     - pass
+     - ``replacement_steps`` 5440
    * - the other eight runs
      - pass
      -
 
-All eleven took 15.3 s together under ``make -f tb/bench.mk bench``. Each run was also
-repeated with seeds 2 to 16, and the random run with seeds 17 to 70, all passing, with
-``hits_per_cycle`` between 3.657 and 3.713. An earlier
-version of the RTL failed ``test=random +seed=2``: port 7 took two responses for ``req_id``
-0x0ab (context 0x121, block 0x01f65e2, subpage 6, write), at cycles 11292 and 11305, for one
-request taken at cycle 11205, while its response ready was low for much of the time. The RTL
-that followed no longer fails it, and no seed has reproduced it since. ``+trace`` prints every
-transfer of a run, which is how the history above was found.
+**Starved readout.** The miss-merge table used to read out filled entries lowest number first.
+While misses kept arriving, the low entries were freed, taken again and filled again, and a
+filled entry with a high number waited for as long as that went on. The bench first saw it in
+the exact-replacement run with sixteen lanes of misses, where five requests accepted at cycle 276
+were still unanswered at cycle 3272, and keeps it as the last part of ``test=overflow`` (the case
+``starved_readout`` under tests/cases/). On that RTL, with seed 1, port 1 ``req_id`` 0x08a
+(context 0x0b8, block 0x0177243, subpage 0, read) was taken at cycle 5100, walked at 5127 and
+filled at 5131, and was still unanswered at cycle 7096, when the run stopped it, while 278
+other requests were answered in between. The readout and the walk sender now take waiting
+entries round robin, and the run passes.
+
+**Clock-gate model.** On the RTL with the round-robin readout and walk sender, the random run
+with seed 310, 30 phases of up to 2,000 cycles and six ports in ten holding their response
+ready low failed under ``make -f tb/bench.mk bench``: at cycle 9286 table entry 12 was taken by
+port 0 ``req_id`` 0x0fc (context 0x463, block 0x01f7f41, subpage 11), took the new subpage and
+op, but its clock-gated key register kept the key of the block it had held before, and at cycle
+9293 the TLB walked context 0x462, block 0x2a3e08b, subpage 11, with no such request
+outstanding. The same run passes under the sign-off command, whose cell model updates the
+clock gate's latch at once. The bench's own model updated it at the end of the time step, so an
+enable that settled in the step of the rising edge was lost. The model now updates at once, and
+the run, which is now the bench's twelfth, passes both ways.
+
+**Reset at the falling edge.** On that fixed RTL ``test=reset`` failed once in the bench
+itself: a core reset fell exactly 10 ps after a falling edge of ``clk``, the instant at which
+the bench compares the handshake outputs with those before its input change, and the comparison
+saw the outputs fall with the reset as if they followed the inputs. Resets now keep 2% of a
+period away from the falling edge, and the run passes.
+
+**Duplicate response.** An earlier version of the RTL failed ``test=random +seed=2``: port 7
+took two responses for ``req_id`` 0x0ab (context 0x121, block 0x01f65e2, subpage 6, write), at
+cycles 11292 and 11305, for one request taken at cycle 11205, while its response ready was low
+for much of the time. The random run takes ``+phases``, ``+hold_percent`` and
+``+phase_cycles`` to stretch it (14, 10 and 500 by default). Seeds 2 to 60 of the run as it
+stands, seeds 1 to 120 with 30 phases of up to 1,500 cycles and half the ports holding their
+response ready low in each, and seeds 121 to 220 with 20 phases of up to 3,000 cycles and four
+ports in five held, all passed on the RTL before the readout fix. On the fixed RTL, seeds 300 to
+360 with 30 phases of up to 2,000 cycles and six ports in ten held all passed but seed 310, the
+clock-gate model above. No duplicate response was seen.
+
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at each level, and the
+bars are 85% and 70%. "Before" is the bench with eleven runs, "after" the bench with the
+exact-replacement run, the merge of every subpage in every way, sixteen blocks per merge round
+and the full-table walk after them. Both were measured on the RTL before the readout fix, on a
+copy of the repository without the last part of ``test=overflow``, because the sign-off command
+runs mutants only on a bench whose every run passes. The crossbar partition's and the top's
+"after" come from earlier states of the new bench (the crossbar partition's before the
+twenty-request sequences and the four-way merge, the top's before the STATUS[2] check). On
+the RTL with the round-robin readout and walk sender, and with seed 2 still as the twelfth
+run, the crossbar partition's bench caught 25 of 30 (83.3%, under the bar) and 16 of 20, with
+the survivors below and a new one, bit 2 of the walk sender's credit count, which no run
+notices and which is not yet understood.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before, all
+     - Before, control
+     - After, all
+     - After, control
+   * - ``tlb_bank``
+     - 15 of 30 (50%)
+     - 13 of 20 (65%)
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
+   * - ``tlb_xbar``
+     - 25 of 30 (83.3%)
+     - 16 of 20 (80%)
+     - 26 of 30 (86.7%)
+     - 16 of 20 (80%)
+   * - ``gurk_tlb``
+     - 86.7% (earlier RTL)
+     - 75% (earlier RTL)
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+
+The bank's survivors were the pseudo-LRU bits and write enables, which the bench now predicts
+exactly, and the merge of a held subpage of one subpage number in one way, which the merge run
+now covers for every subpage and way; none survives. The crossbar partition's survivors
+change no answer: the readout fetch held back when an entry has seven replays in flight, which
+one readout word per cycle never reaches; the ``inv_done`` reset, which shows only if
+``inv_valid`` rises during a core reset, while the top's sequencer waits for ``init_done``; the
+allocator's age classes and its second pass, which decide only which port waits. A port queue entry
+loaded when it is not occupied and a wait counter bit of port 7 survive for the same reason as
+the age classes. At the top the mutants are drawn per instance, so a pseudo-LRU fault of one set in one bank is reached only
+when that set runs in that bank (set *s* runs in bank *s* mod 4); bank 3's ``init_done`` raised
+early is hidden by the other banks' ``init_done``; and the parking SRAM's read turn and one
+second-pass request change only timing. The sequencer's invalidate-done flag kept over a new
+start survived at the top, and ``test=invalidate`` now requires STATUS[2] to read 0 right after
+the write that starts an invalidate.
+
+Coverage
+~~~~~~~~
+
+Sign-off counts the lines and branches of each level's own RTL over all runs, and the bar is
+90% of each. No exclusion is needed. The figures below come from the same copy as the mutants'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``tlb_bank``
+     - 187 of 187 (100%)
+     - 76 of 76 (100%)
+   * - ``tlb_xbar``
+     - 822 of 822 (100%)
+     - 318 of 318 (100%)
+   * - ``gurk_tlb`` (the whole design)
+     - 1,249 of 1,251 (99.8%)
+     - 486 of 489 (99.4%)
+
+On the RTL with the round-robin readout, with seed 2 still as the twelfth run, the crossbar
+partition's coverage is 834 of 834 lines and 328 of 328 branches. At the top, the branches not
+taken are the ``test_mode`` arm of the reset synchronizer, the
+sequencer waiting for ``init_done`` (a write to INV_CTX during the tag sweep) and its default
+state, which no state code reaches. CI runs the coverage check with the other function checks.
+
+Four-state reset and scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check ran on the newest netlist or database that the level had when it was run. The
+crossbar partition's and the top's synthesized netlists are older than the readout fix, which
+changes no reset logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Netlist
+     - Result
+   * - reset, RTL
+     - the RTL, elaborated by Yosys
+     - pass, 431 cycles
+   * - reset, ``tlb_bank``
+     - final.v of the bank's final database
+     - pass, 333 cycles
+   * - reset, ``tlb_xbar``
+     - synth.v (no later netlist)
+     - pass, 338 cycles
+   * - reset, ``gurk_tlb``
+     - the top's synth.v with the bank's final.v and the crossbar partition's synth.v
+     - pass, 431 cycles
+   * - scan shift, ``tlb_bank``
+     - sign-off's netlist of the final database, 8 chains, 1,876 flops, longest 235
+     - pass, 53 s
+   * - scan shift, ``tlb_xbar``
+     - clock-tree database, 20 chains, 11,702 flops, longest 586
+     - pass, 241 s
+   * - scan shift, ``gurk_tlb``
+     - the top's clock-tree database with the bank's sign-off netlist and the crossbar
+       partition's clock-tree database, 61 chains, 23,985 flops, longest 593 (4,779 of the
+       top's own)
+     - pass, 404 s
+
+The same scan shifts had passed on the earlier scan databases of the crossbar partition and the
+top. No routed netlist of the crossbar partition or the top existed yet, so neither check has
+run on one, and both must be repeated when they appear.
 
 How the checks were seen to fail
 --------------------------------
@@ -388,14 +590,31 @@ The registers run is left out of the table: in that round it failed on every sta
 correct one included, because it sent 24 misses at once to a 16-entry table, where the overflow
 list may count a block's misses twice. It now sends them in two batches of twelve.
 
-The four-state reset check was seen to fail as described under Four-state reset check.
+On the RTL, the bench's new checks were seen to fail through the mutants above:
+``test=replace`` caught every pseudo-LRU mutant of the bank's draw, and the all-subpage merge and
+the full-table walk after the merge rounds caught the bank's merge and the table's in-flight
+count. With the invalidate-done flag kept over a new start in a copy of the RTL,
+``test=invalidate`` fails with STATUS 0x7 right after the start. The starved readout is a
+failure of the RTL itself.
+
+The four-state reset check failed on a copy of the RTL with the reset taken out of the output
+station's ``head_valid_q``: ``cluster_rsp_valid`` is unknown on all eight ports and
+``walker_req_valid`` with it from 38.5 ns, the first edge after the reset gate opens, and it ends
+with ``RESET-X FAIL 848 unknown samples``. On the bank's final netlist with the D input of
+``reset_n_q_reg`` cut, every control output of the bank stays unknown and ``init_done`` never
+rises (``RESET-X FAIL 846 unknown samples``). On the bank's sign-off netlist with the scan input
+of ``u_plru.bits[370]_reg`` moved to the flop before it, the scan shift reports chain 3 coming
+out after 234 of its 235 flops and the flop at position 101 not holding its bit, and ends with
+``SCAN SHIFT FAIL``. Both checks fail, and say why, when a level has no netlist or database.
 
 What is not covered
 -------------------
 
-The bench sees only the top's ports, so it cannot tell a hit from a replay. It checks the
-pseudo-LRU tree only in the one sequence that the bank pipeline model's case gives, because the
-specification does not fix the tree; elsewhere it checks only what every order gives. A page fault is accepted
+The bench sees only the top's ports, so it cannot tell a hit from a replay. It predicts the
+exact pseudo-LRU victim only in ``test=replace`` and in the directed parts of ``test=evict``,
+where every set's requests run one at a time as the specification requires; elsewhere it checks
+only what every order gives. ``test=replace`` runs set *s* in bank *s* mod 4 only, so a fault of
+one set in one bank instance is found only in a quarter of the cases. A page fault is accepted
 for any request whose own subpage was walked and found unmapped since the last reset, even one
 accepted long after that walk, because the time from a fill to its last replay is not bounded
 in the specification. An ok response is accepted from any visible fill of its block, so a
@@ -404,7 +623,10 @@ unless a directed part counts the walks. Hit latency is measured only where no b
 possible, and the bound of about 20 cycles that the bank pipeline model gives for a command
 under load is seen only as a miss answered within 3,000 cycles. The window of
 ``model_replay_after_refill`` is inside the table and may not be reached from the ports.
-Counter wrap-around, scan shift and ``test_mode`` are not exercised. Fills that no walk asked for
-are sent only for blocks that no request uses at the time, because the specification does not
-say what such a fill does to a walk of the same block in flight. Verilator has no unknown
-values, so X propagation is checked only by the reset check, and only on the control outputs.
+Counter wrap-around and ``test_mode`` are not exercised by the bench; scan shift is simulated
+only on netlists. The allocator's age order is not checked beyond the run limits: a request may
+be overtaken by younger ones of other ports for as long as it is answered within them. Fills
+that no walk asked for are sent only for blocks that no request uses at the time, because the
+specification does not say what such a fill does to a walk of the same block in flight.
+Verilator has no unknown values, so X propagation is checked only by the reset checks, and only
+on the control outputs.

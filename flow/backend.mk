@@ -32,7 +32,8 @@ fi
 endef
 
 # $(call backend_stages,LEVEL_DIR,DESIGN): scan, clock tree, routing,
-# finishing, GDS, layout picture and the views of one partition
+# finishing, threshold swaps, GDS, layout picture and the views of one
+# partition
 define backend_stages
 $(1)/scan.stamp: $(1)/place.stamp FORCE
 	$$(call backend_stage,$(1)/place.odb $(BACKEND_COMMON) flow/scan_stitch.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/scan_stitch.tcl,$(1)/scan.log)
@@ -46,19 +47,22 @@ $(1)/route.stamp: $(1)/cts.stamp FORCE
 $(1)/finish.stamp: $(1)/route.stamp FORCE
 	$$(call backend_stage,$(1)/route.odb $(BACKEND_COMMON) flow/finish.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/finish.tcl,$(1)/finish.log)
 
-$(1)/gds.stamp: $(1)/finish.stamp FORCE
+$(1)/swap.stamp: $(1)/finish.stamp FORCE
+	$$(call backend_stage,$(1)/filled.odb $(1)/final.spef $(BACKEND_COMMON) flow/swap.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/swap.tcl,$(1)/swap.log)
+
+$(1)/gds.stamp: $(1)/swap.stamp FORCE
 	$$(call backend_stage,$(1)/final.def flow/gds.py,$(BACKEND_KLAYOUT) -zz -rd platform=$(BACKEND_PLATFORM) -rd design=$(2) -rd def_file=$(1)/final.def -rd gds=$(1)/final.gds -r flow/gds.py,$(1)/gds.log)
 
 $(1)/final_image.stamp: $(1)/gds.stamp FORCE
 	$$(call backend_stage,$(1)/final.gds flow/gds_image.py,$(BACKEND_KLAYOUT) -zz -rd gds=$(1)/final.gds -rd image=$(1)/final.png -r flow/gds_image.py,$(1)/final_image.log)
 
-$(1)/views_ss.stamp: $(1)/finish.stamp FORCE
+$(1)/views_ss.stamp: $(1)/swap.stamp FORCE
 	$$(call backend_stage,$(1)/final.odb $(1)/final.spef $(BACKEND_COMMON) flow/views.tcl flow/sdc/$(2).sdc,DESIGN=$(2) VIEW_CORNER=SS $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/views.tcl,$(1)/views_ss.log)
 
-$(1)/views_ff.stamp: $(1)/finish.stamp FORCE
+$(1)/views_ff.stamp: $(1)/swap.stamp FORCE
 	$$(call backend_stage,$(1)/final.odb $(1)/final.spef $(BACKEND_COMMON) flow/views.tcl flow/sdc/$(2).sdc,DESIGN=$(2) VIEW_CORNER=FF $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/views.tcl,$(1)/views_ff.log)
 
-$(1)/views_tt.stamp: $(1)/finish.stamp FORCE
+$(1)/views_tt.stamp: $(1)/swap.stamp FORCE
 	$$(call backend_stage,$(1)/final.odb $(1)/final.spef $(BACKEND_COMMON) flow/views.tcl flow/sdc/$(2).sdc,DESIGN=$(2) VIEW_CORNER=TT $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/views.tcl,$(1)/views_tt.log)
 endef
 

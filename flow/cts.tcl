@@ -1,6 +1,6 @@
-# Clock tree from the clock pin at the outline's centre, SRAM clocks hung on
-# the register tree ahead of the registers that drive them, then setup and
-# hold repair at both corners
+# Clock tree from the clock pin, SRAM clocks hung on the register tree ahead
+# of the registers that drive them, then setup and hold repair at both
+# corners
 
 source flow/settings.tcl
 read_db $build/scan.odb
@@ -112,11 +112,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers -sink
 
 # The clock port drives three buffers and nothing else: the root of the
 # free-running tree, the feed of the clock gates and the root of the SRAM
-# clocks. All three sit where the port's pin can be reached. The pin is at
-# the outline's centre, which lies over an SRAM, so that is straight below
-# the SRAM's lower edge, outside its halo; the wire from the pin runs down on
-# M5. Long wires straight from the port read far too fast here with an ideal
-# driver, and far too slow at global route.
+# clocks. All three sit beside the port's pin, or straight below an SRAM's
+# lower edge, outside its halo, should the pin lie over one. Long wires
+# straight from the port read far too fast here with an ideal driver, and
+# far too slow at global route.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [$pin_box xMin]
 set root_y [$pin_box yMin]
@@ -224,16 +223,23 @@ proc kmeans {points count} {
   return $members
 }
 
-# Gated branches: each gate, upsized to ICGx3, drives one strong buffer beside
-# it, which drives one level of leaf buffers, one for about 16 registers,
-# placed by k-means on the registers' places. The kit's clock gates are too
-# weak to drive the leaves themselves (118 ps of slew into 14 leaves from
-# ICGx4), and a trunk buffer amid the leaves left the gate a long wire.
+# Gated branches. A gate with more than four groups of about 16 registers,
+# upsized to ICGx3, drives one strong buffer beside it, which drives one
+# level of leaf buffers placed by k-means on the registers' places; the
+# kit's clock gates are too weak to drive many leaves themselves (118 ps of
+# slew into 14 leaves from ICGx4). A smaller gate is cloned instead, one
+# copy for each group at the group's centre, and each copy drives its
+# registers directly. With the trunk and leaves below them, the crossbar
+# partition's 159 queue-entry gates (56 registers each) came out 59 ps after
+# the free-running registers, and 99 of their enables missed their
+# clock-gating check by more than 25 ps, because a gate leads its registers
+# by the delay of every stage below it.
 log_step "gated branches"
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
 set gate_index 0
 set gate_master [$db findMaster ICGx3_ASAP7_75t_L]
+set clones {}
 foreach gate $gates {
   $gate swapMaster $gate_master
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -246,6 +252,45 @@ foreach gate $gates {
 
   set count [expr {max(1, int(ceil([llength $sinks] / 16.0)))}]
   set members [kmeans $sinks $count]
+  if {$count <= 4} {
+    for {set k 0} {$k < $count} {incr k} {
+      set group [lindex $members $k]
+      if {![llength $group]} continue
+      set copy $gate
+      if {$k > 0} {
+        set copy [odb::dbInst_create $block $gate_master "gated_clone_${gate_index}_$k"]
+        foreach pin {ENA SE} {
+          set net [[$gate findITerm $pin] getNet]
+          if {$net ne "NULL"} {
+            [$copy findITerm $pin] connect $net
+          }
+        }
+        set copy_net [odb::dbNet_create $block "gated_clock_${gate_index}_$k"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        lappend clones $copy
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      if {$k > 0} {
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect [[$copy findITerm GCLK] getNet]
+        }
+      }
+    }
+    utl::info FLW 121 "[$gate getName]: [llength $sinks] registers under $count copies of the gate"
+    incr gate_index
+    continue
+  }
+
   set trunk [odb::dbInst_create $block $trunk_master "gated_trunk_$gate_index"]
   set trunk_net [odb::dbNet_create $block "gated_clock_$gate_index"]
   $trunk_net setSigType CLOCK
@@ -279,6 +324,7 @@ foreach gate $gates {
   utl::info FLW 121 "[$gate getName]: [llength $sinks] registers under $count leaf buffers"
   incr gate_index
 }
+set gates [concat $gates $clones]
 detailed_placement
 estimate_parasitics -placement
 
@@ -321,16 +367,13 @@ proc gated_mean {gate corner} {
 }
 
 # Clock gates hang on their own feed. Hung on the free tree's own nets they
-# loaded its root and moved the free-running mean. Below the feed each gated
-# branch has the gate, its trunk and its leaves, and comes out about a
-# stage later than the free-running registers, so the free-running tree is
-# held back by one more buffer, sized to the gated registers' mean. A gate
-# leads its registers by its branch's delay, which its enable's clock-gating
-# check loses, and some enables come straight from input ports. A gate whose
-# enable still misses by more than 25 ps, which timing repair can win back,
-# gets delay buffers of its own (up to two) until it meets; its registers then
-# move off the mean, and the fill registers behind the bank's entry gates are
-# port registers.
+# loaded its root and moved the free-running mean. The gated and the
+# free-running registers then come out some way apart, and the earlier side
+# is held back (below). A gate leads its registers by the delay of its
+# branch, which its enable's clock-gating check loses, and some enables come
+# straight from input ports. A gate whose enable still misses by more than
+# 25 ps gets delay buffers of its own (up to two) until it meets; its
+# registers then move off the mean.
 log_step "clock gates"
 proc enable_slack {gate} {
   global free_mean
@@ -338,17 +381,21 @@ proc enable_slack {gate} {
   return [expr {[get_property [get_pins "[$gate getName]/ENA"] slack_max] - $free_mean}]
 }
 
-# More than a dozen gates are split by place into groups of about twelve,
-# each behind a buffer of its own on the feed
-set group_count [expr {int(ceil([llength $gates] / 12.0))}]
-if {$group_count > 1} {
-  set points {}
-  foreach gate $gates {
-    lappend points [concat [list $gate] [centre $gate]]
+# The gates hang on the feed in groups of about twelve by place, each group
+# behind a buffer of its own, and the group buffers in turn the same way
+# until the feed drives twelve loads at most (636 gate copies in the
+# crossbar partition: two levels)
+proc hang_on {points net level} {
+  if {[llength $points] <= 12} {
+    foreach point $points {
+      lassign $point iterm
+      $iterm connect $net
+    }
+    return
   }
-  set members [kmeans $points $group_count]
+  set buffers {}
   set group_index 0
-  foreach group $members {
+  foreach group [kmeans $points [expr {int(ceil([llength $points] / 12.0))}]] {
     if {![llength $group]} continue
     set sum_x 0
     set sum_y 0
@@ -356,19 +403,24 @@ if {$group_count > 1} {
       incr sum_x [lindex $point 1]
       incr sum_y [lindex $point 2]
     }
-    set buffer [root_buffer clock_gate_group_$group_index [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    [$buffer findITerm A] connect $feed_net
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set buffer [root_buffer clock_gate_group_${level}_$group_index $x $y]
     foreach point $group {
-      [[lindex $point 0] findITerm CLK] connect [[$buffer findITerm Y] getNet]
+      [lindex $point 0] connect [[$buffer findITerm Y] getNet]
     }
+    lappend buffers [list [$buffer findITerm A] $x $y]
     incr group_index
   }
-  detailed_placement
-} else {
-  foreach gate $gates {
-    [$gate findITerm CLK] connect $feed_net
-  }
+  hang_on $buffers $net [expr {$level + 1}]
 }
+
+set points {}
+foreach gate $gates {
+  lappend points [concat [list [$gate findITerm CLK]] [centre $gate]]
+}
+hang_on $points $feed_net 0
+detailed_placement
 estimate_parasitics -placement
 set gated_means {}
 foreach gate $gates {
@@ -376,38 +428,104 @@ foreach gate $gates {
 }
 set lag [expr {[mean $gated_means] - $free_mean}]
 
-# Free-running tree held back: a buffer between its root and the tree
-# builder's root, of the size that brings its mean nearest the gates'
-set tree_root [lindex [$root_net getITerms] 0]
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set tree_root $iterm
+# The earlier side held back: one or two buffers between its root and the
+# rest of it, of the sizes that bring its mean nearest the other side's.
+# That is the free-running tree behind the tree builder's root when the
+# gated registers come later, and the gates' feed when they come earlier.
+# The second buffer is tried only when the weakest single one still leaves
+# the held side 10 ps early (crossbar partition with a trunk below each
+# gate: 51 ps of lag).
+if {$lag >= 0} {
+  set held_pin [lindex [$root_net getITerms] 0]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set held_pin $iterm
+    }
   }
-}
-set hold_back [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clock_root_delay]
-set hold_net [odb::dbNet_create $block clock_root_delayed]
-$hold_net setSigType CLOCK
-set box [[$tree_root getInst] getBBox]
-$hold_back setLocation [$box xMin] [$box yMin]
-$hold_back setPlacementStatus PLACED
-$tree_root disconnect
-$tree_root connect $hold_net
-[$hold_back findITerm A] connect $root_net
-[$hold_back findITerm Y] connect $hold_net
-set best ""
-foreach size {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
-  $hold_back swapMaster [$db findMaster $size]
-  estimate_parasitics -placement
-  set arrivals {}
+  set held_source $root_net
+  set held_flops $free_flops
+  set target $lag
+} else {
+  set held_pin [$feed findITerm A]
+  set held_source $clock_net
+  set free_names {}
   foreach pin $free_flops {
+    dict set free_names [get_full_name $pin] 1
+  }
+  set held_flops {}
+  foreach pin [flop_clock_pins] {
+    if {![dict exists $free_names [get_full_name $pin]]} {
+      lappend held_flops $pin
+    }
+  }
+  set target [expr {-$lag}]
+}
+proc held_mean {} {
+  global held_flops
+  set arrivals {}
+  foreach pin $held_flops {
     lappend arrivals [clock_arrival $pin SS]
   }
-  set gap [expr {[mean $arrivals] - $free_mean - $lag}]
-  if {$best eq "" || abs($gap) < abs([lindex $best 1])} {
-    set best [list $size $gap [mean $arrivals]]
+  return [mean $arrivals]
+}
+set held_start [held_mean]
+
+set box [[$held_pin getInst] getBBox]
+set hold_backs {}
+foreach {name net_name} {clock_root_delay clock_root_delayed clock_root_delay_2 clock_root_delayed_2} {
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  lappend hold_backs $buffer
+}
+lassign $hold_backs hold_back hold_back_2
+$held_pin disconnect
+[$hold_back findITerm A] connect $held_source
+
+proc hold_back_chain {stages} {
+  global hold_back hold_back_2 held_pin
+  $held_pin disconnect
+  [$hold_back_2 findITerm A] disconnect
+  if {$stages == 1} {
+    $held_pin connect [[$hold_back findITerm Y] getNet]
+  } else {
+    [$hold_back_2 findITerm A] connect [[$hold_back findITerm Y] getNet]
+    $held_pin connect [[$hold_back_2 findITerm Y] getNet]
   }
 }
-$hold_back swapMaster [$db findMaster [lindex $best 0]]
+
+set hold_sizes {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set best ""
+foreach stages {1 2} {
+  if {$stages == 2 && [lindex $best 1] > -10.0} break
+  hold_back_chain $stages
+  foreach size $hold_sizes {
+    [expr {$stages == 1 ? $hold_back : $hold_back_2}] swapMaster [$db findMaster $size]
+    estimate_parasitics -placement
+    set gap [expr {[held_mean] - $held_start - $target}]
+    if {$best eq "" || abs($gap) < abs([lindex $best 1])} {
+      set best [list $stages $gap [$hold_back getMaster] [$hold_back_2 getMaster]]
+    }
+  }
+  if {$stages == 1} {
+    $hold_back swapMaster [$db findMaster BUFx16f_ASAP7_75t_L]
+  }
+}
+lassign $best stages - first_master second_master
+hold_back_chain $stages
+$hold_back swapMaster $first_master
+$hold_back_2 swapMaster $second_master
+set held_by [$first_master getName]
+if {$stages == 1} {
+  set net [[$hold_back_2 findITerm Y] getNet]
+  odb::dbInst_destroy $hold_back_2
+  odb::dbNet_destroy $net
+} else {
+  append held_by " and [$second_master getName]"
+}
 detailed_placement
 estimate_parasitics -placement
 set arrivals {}
@@ -416,19 +534,35 @@ foreach pin $free_flops {
 }
 set free_mean [mean $arrivals]
 set file [open $report a]
-puts $file [format "Gated registers %.1f ps after the free-running ones on the feed; free-running tree held back by %s, its mean now %.1f ps" \
-  $lag [lindex $best 0] $free_mean]
+puts $file [format "Gated registers %.1f ps after the free-running ones on the feed; %s held back by %s, the free-running mean now %.1f ps" \
+  $lag [expr {$lag >= 0 ? "free-running tree" : "gates' feed"}] $held_by $free_mean]
 close $file
 
+# Late enables are found and given their delay buffers in batches, one timing
+# update for every round over all gates: one update for each gate took 96
+# minutes for the crossbar partition's 159 gates. An enable that misses by
+# 80 ps or more is left to timing repair, since two delay buffers cannot win
+# it back and would only move the gate's registers off the mean.
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set gate_stages [dict create]
 foreach gate $gates {
-  set gate_index [lsearch $gates $gate]
-  set clock_pin [$gate findITerm CLK]
-  lassign [centre $gate] x y
-  set stages 0
-  while {[enable_slack $gate] < -25.0 && $stages < 2} {
-    set delay [odb::dbInst_create $block $delay_master "clock_gate_delay_${gate_index}_$stages"]
-    set delay_net [odb::dbNet_create $block "clock_gate_delayed_${gate_index}_$stages"]
+  dict set gate_stages $gate 0
+}
+for {set stage 0} {$stage < 2} {incr stage} {
+  set late {}
+  foreach gate $gates {
+    set slack [enable_slack $gate]
+    if {$slack < -25.0 && $slack > -80.0} {
+      lappend late $gate
+    }
+  }
+  if {![llength $late]} break
+  foreach gate $late {
+    set gate_index [lsearch $gates $gate]
+    set clock_pin [$gate findITerm CLK]
+    lassign [centre $gate] x y
+    set delay [odb::dbInst_create $block $delay_master "clock_gate_delay_${gate_index}_$stage"]
+    set delay_net [odb::dbNet_create $block "clock_gate_delayed_${gate_index}_$stage"]
     $delay_net setSigType CLOCK
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
@@ -436,11 +570,14 @@ foreach gate $gates {
     [$delay findITerm Y] connect $delay_net
     $clock_pin disconnect
     $clock_pin connect $delay_net
-    incr stages
-    estimate_parasitics -placement
+    dict incr gate_stages $gate
   }
+  estimate_parasitics -placement
+  utl::info FLW 123 "[llength $late] clock gates given a delay buffer in round [expr {$stage + 1}]"
+}
+foreach gate $gates {
   utl::info FLW 122 [format "%s through %d delay buffers, its registers %.1f ps off the free-running mean, enable slack %.1f ps" \
-    [$gate getName] $stages [expr {[gated_mean $gate SS] - $free_mean}] [enable_slack $gate]]
+    [$gate getName] [dict get $gate_stages $gate] [expr {[gated_mean $gate SS] - $free_mean}] [enable_slack $gate]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -453,7 +590,10 @@ estimate_parasitics -placement
 # to two delay buffers ahead of it, and each tap's size and source bring the
 # SRAMs nearest the offset ahead of the mean of their drivers.
 log_step "SRAM clocks"
-set sram_offset 40.0
+# The routed SRAM clock nets came out about 10 ps slower than their
+# placement estimate, so the tree aims 5 ps above the middle of the 30 to
+# 50 ps window
+set sram_offset 45.0
 set tap_master [$db findMaster BUFx8_ASAP7_75t_L]
 set spine_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set spine_net [odb::dbNet_create $block "sram_clock_spine"]
@@ -496,6 +636,66 @@ proc sram_ahead {} {
   }
   return $aheads
 }
+
+proc driver_means {} {
+  global srams
+  set means {}
+  foreach sram $srams {
+    set arrivals {}
+    foreach pin [sram_drivers $sram] {
+      lappend arrivals [clock_arrival $pin SS]
+    }
+    lappend means [mean $arrivals]
+  }
+  return $means
+}
+
+# Registers held back behind the SRAMs. The SRAM clock climbs 85 um to the
+# far end of the row, so even its fastest form (the strongest spine and
+# taps) can lead the drivers by less than the offset; in the bank it led the
+# subentry SRAMs' drivers by 21 to 28 ps. A buffer between the clock port and
+# both register roots (the tree and the gates' feed) then delays every
+# register alike, of the size that leaves the least-leading SRAM 5 ps above
+# the offset, so that the search below has room on both sides.
+$spine swapMaster $spine_master
+[$spine findITerm A] connect $sram_root_net
+foreach sram $srams {
+  [$block findInst "sram_clock_tap_[lsearch $srams $sram]"] swapMaster [$db findMaster BUFx16f_ASAP7_75t_L]
+}
+estimate_parasitics -placement
+set fastest [tcl::mathfunc::min {*}[sram_ahead]]
+set register_delay "none"
+if {$fastest < $sram_offset} {
+  set register_root [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clock_register_root]
+  set register_net [odb::dbNet_create $block clock_register]
+  $register_net setSigType CLOCK
+  $register_root setLocation [expr {$root_x + round(4.0 * $dbu)}] $root_y
+  $register_root setPlacementStatus PLACED
+  [$register_root findITerm Y] connect $register_net
+  foreach inst [list $root_delay $feed] {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $register_net
+  }
+  [$register_root findITerm A] connect $clock_net
+  set best ""
+  foreach size {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+    $register_root swapMaster [$db findMaster $size]
+    estimate_parasitics -placement
+    set driver_means [driver_means]
+    set least [tcl::mathfunc::min {*}[sram_ahead]]
+    if {$best eq "" || abs($least - $sram_offset - 5.0) < abs([lindex $best 1] - $sram_offset - 5.0)} {
+      set best [list $size $least]
+    }
+  }
+  $register_root swapMaster [$db findMaster [lindex $best 0]]
+  set register_delay [lindex $best 0]
+  estimate_parasitics -placement
+}
+set driver_means [driver_means]
+set file [open $report a]
+puts $file [format "SRAMs at their fastest %.1f ps ahead of their drivers at least; registers held back by %s, now %s ps" \
+  $fastest $register_delay [lmap value [sram_ahead] {format %.1f $value}]]
+close $file
 
 # Up to two delay buffers ahead of the spine trim its arrival
 set delays {}
@@ -620,9 +820,11 @@ report_corners $report "Before repair"
 # scan_en free, so the shift paths from QN to SI get their buffers too; the
 # functional mode holds scan_en at 0 again for setup. scan_en itself is
 # static in both modes, which hold it by case analysis, so its own hold at
-# the SE pins is left out rather than padded at 1,700 pins.
+# the SE pins is left out rather than padded at 1,700 pins. Buffer removal
+# is left out of every pass: in the crossbar partition the first setup pass
+# crashed in the timer (a removed buffer's pin still listed as a clock pin).
 log_step "setup repair"
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 detailed_placement
 estimate_parasitics -placement
 report_corners $report "After setup repair"

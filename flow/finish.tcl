@@ -1,4 +1,4 @@
-# Finishing: fill, supplies, the final database and DEF, extracted
+# Finishing: fill, supplies, the filled database and DEF, extracted
 # parasitics and the sign-off timing of the flow
 
 source flow/settings.tcl
@@ -44,10 +44,11 @@ set file [open $report a]
 puts $file "Row sites $row_sites, sites under cells $used_sites"
 close $file
 
-log_step "final database"
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+# The threshold swaps (flow/swap.tcl) write the final database from this one
+log_step "filled database"
+write_db $build/filled.odb
+write_def $build/filled.def
+write_verilog $build/filled.v
 
 # Parasitics from the kit's extraction rules, after the database is saved
 # because extraction drops the router's patches
@@ -66,6 +67,53 @@ tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fa
 tee -file $build/final_paths.txt {
   report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
+
+# SRAM clock lead on the registers that drive each SRAM's inputs, at every
+# corner: their mean arrival less the SRAM's, from the extracted parasitics
+proc rise_arrival {pin scene} {
+  set arrival ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> name] || $name ne $scene} continue
+      set time [expr {[$path arrival] * 1e12}]
+      set arrival [expr {$arrival eq "" ? $time : max($arrival, $time)}]
+    }
+    $paths finish
+  }
+  return $arrival
+}
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+set file [open $report a]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend inputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set drivers {}
+  foreach driver [get_fanin -to $inputs -startpoints_only -only_cells] {
+    set pin [get_pins -quiet "[get_full_name $driver]/CLK"]
+    if {[llength $pin]} {
+      lappend drivers $pin
+    }
+  }
+  foreach timing_corner $timing_corners {
+    set arrivals {}
+    foreach pin $drivers {
+      lappend arrivals [rise_arrival $pin $timing_corner]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set sram [rise_arrival [get_pins "[$inst getName]/clk"] $timing_corner]
+    puts $file [format "SRAM clock %s %s: %.1f ps, drivers %.1f to %.1f ps (mean %.1f), ahead by %.1f ps" \
+      [$inst getName] $timing_corner $sram [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean [expr {$mean - $sram}]]
+  }
+}
+close $file
 
 # Utilization as sign-off counts it, and the threshold mix
 set core [$block getCoreArea]

@@ -8,7 +8,7 @@ foreach lef [concat $cell_lefs $sram_lefs] {
 }
 if {$design eq "gurk_tlb"} {
   foreach partition $partitions {
-    read_lef $build_root/$partition/$partition.lef
+    read_lef [partition_view $partition .lef]
   }
 }
 read_timing_views

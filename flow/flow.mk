@@ -36,7 +36,18 @@ endef
 
 FLOOR_SCRIPTS = flow/settings.tcl flow/geometry.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/keepouts.tcl
 PARTITION_AREAS = $(bank_dir)/synth_area.txt $(xbar_dir)/synth_area.txt
-PARTITION_VIEWS = $(foreach level,$(bank_dir) $(xbar_dir),$(level)/$(notdir $(level)).lef $(level)/$(notdir $(level))_ss.lib $(level)/$(notdir $(level))_ff.lib)
+
+# Partition views that the top reads: those of the routed partitions
+# (make bank-views xbar-views), or with TOP_VIEWS=place those of the placed
+# partitions (make bank-abstract xbar-abstract) while the routed ones do not
+# exist yet. The top never rebuilds a partition; a stage of the top reruns
+# when a view that it depends on has changed (the floorplan and the grid only
+# on the LEFs, placement and later stages on the timing views too).
+TOP_VIEWS ?= routed
+view_folder = $(if $(filter place,$(TOP_VIEWS)),$(1)/place_views,$(1))
+PARTITION_VIEWS = $(foreach level,$(bank_dir) $(xbar_dir),$(foreach file,.lef _ss.lib _ff.lib,$(call view_folder,$(level))/$(notdir $(level))$(file)))
+PARTITION_LEFS = $(filter %.lef,$(PARTITION_VIEWS))
+TOP_ENV = TOP_VIEWS=$(TOP_VIEWS)
 
 .PHONY: FORCE
 FORCE:
@@ -58,8 +69,14 @@ $(bank_dir)/floorplan.stamp: $(bank_dir)/synth.stamp $(xbar_dir)/synth.stamp FOR
 $(xbar_dir)/floorplan.stamp: $(xbar_dir)/synth.stamp $(bank_dir)/synth.stamp FORCE
 	$(call flow_stage,$(xbar_dir)/synth.v $(PARTITION_AREAS) $(FLOOR_SCRIPTS) flow/pins_tlb_xbar.tcl flow/macros_tlb_xbar.tcl,DESIGN=tlb_xbar $(FLOW_ENV) $(OPENROAD_RUN) flow/floorplan.tcl,$(xbar_dir)/floorplan.log)
 
-$(top_dir)/floorplan.stamp: $(top_dir)/synth.stamp $(bank_dir)/view_ss.stamp $(bank_dir)/view_ff.stamp $(xbar_dir)/view_ss.stamp $(xbar_dir)/view_ff.stamp FORCE
-	$(call flow_stage,$(top_dir)/synth.v $(PARTITION_AREAS) $(PARTITION_VIEWS) $(FLOOR_SCRIPTS) flow/pins_gurk_tlb.tcl flow/macros_gurk_tlb.tcl,DESIGN=gurk_tlb $(FLOW_ENV) $(OPENROAD_RUN) flow/floorplan.tcl,$(top_dir)/floorplan.log)
+.PHONY: top-views-check
+top-views-check:
+	@for file in $(PARTITION_VIEWS); do \
+	  test -f $$file || { echo "$$file is missing: the top reads the $(TOP_VIEWS) views of the partitions, build them first"; exit 1; }; \
+	done
+
+$(top_dir)/floorplan.stamp: $(top_dir)/synth.stamp top-views-check FORCE
+	$(call flow_stage,$(top_dir)/synth.v $(PARTITION_AREAS) $(PARTITION_LEFS) $(FLOOR_SCRIPTS) flow/pins_gurk_tlb.tcl flow/macros_gurk_tlb.tcl,DESIGN=gurk_tlb $(TOP_ENV) $(FLOW_ENV) $(OPENROAD_RUN) flow/floorplan.tcl,$(top_dir)/floorplan.log)
 
 # Taps and power grid
 $(bank_dir)/power.stamp: $(bank_dir)/floorplan.stamp FORCE
@@ -69,7 +86,7 @@ $(xbar_dir)/power.stamp: $(xbar_dir)/floorplan.stamp FORCE
 	$(call flow_stage,$(xbar_dir)/floorplan.odb flow/settings.tcl flow/power.tcl flow/pdn_partition.tcl,DESIGN=tlb_xbar $(FLOW_ENV) $(OPENROAD_RUN) flow/power.tcl,$(xbar_dir)/power.log)
 
 $(top_dir)/power.stamp: $(top_dir)/floorplan.stamp FORCE
-	$(call flow_stage,$(top_dir)/floorplan.odb $(PARTITION_VIEWS) flow/settings.tcl flow/power.tcl flow/pdn_gurk_tlb.tcl,DESIGN=gurk_tlb $(FLOW_ENV) $(OPENROAD_RUN) flow/power.tcl,$(top_dir)/power.log)
+	$(call flow_stage,$(top_dir)/floorplan.odb $(PARTITION_LEFS) flow/settings.tcl flow/power.tcl flow/pdn_gurk_tlb.tcl,DESIGN=gurk_tlb $(TOP_ENV) $(FLOW_ENV) $(OPENROAD_RUN) flow/power.tcl,$(top_dir)/power.log)
 
 # Placement with timing repair
 $(bank_dir)/place.stamp: $(bank_dir)/power.stamp FORCE
@@ -79,7 +96,7 @@ $(xbar_dir)/place.stamp: $(xbar_dir)/power.stamp FORCE
 	$(call flow_stage,$(xbar_dir)/power.odb flow/settings.tcl flow/place.tcl flow/place_reports.tcl flow/layout_dump.tcl flow/sdc/tlb_xbar.sdc,DESIGN=tlb_xbar $(FLOW_ENV) $(OPENROAD_RUN) flow/place.tcl,$(xbar_dir)/place.log)
 
 $(top_dir)/place.stamp: $(top_dir)/power.stamp FORCE
-	$(call flow_stage,$(top_dir)/power.odb $(PARTITION_VIEWS) flow/settings.tcl flow/guides_gurk_tlb.tcl flow/place.tcl flow/place_reports.tcl flow/layout_dump.tcl flow/sdc/gurk_tlb.sdc,DESIGN=gurk_tlb $(FLOW_ENV) $(OPENROAD_RUN) flow/place.tcl,$(top_dir)/place.log)
+	$(call flow_stage,$(top_dir)/power.odb $(PARTITION_VIEWS) flow/settings.tcl flow/guides_gurk_tlb.tcl flow/place.tcl flow/place_reports.tcl flow/layout_dump.tcl flow/sdc/gurk_tlb.sdc,DESIGN=gurk_tlb $(TOP_ENV) $(FLOW_ENV) $(OPENROAD_RUN) flow/place.tcl,$(top_dir)/place.log)
 
 # Layout pictures of the placed levels
 KLAYOUT ?= klayout
@@ -92,19 +109,26 @@ $(xbar_dir)/image.stamp: $(xbar_dir)/place.stamp FORCE
 $(top_dir)/image.stamp: $(top_dir)/place.stamp FORCE
 	$(call flow_stage,$(top_dir)/place_shapes.txt flow/layout_image.py,$(KLAYOUT) -zz -rd shapes=$(top_dir)/place_shapes.txt -rd image=$(top_dir)/place.png -r flow/layout_image.py,$(top_dir)/image.log)
 
-# Partition views for the top, one session per corner: the LEF and the slow
-# view, then the fast view
-$(bank_dir)/view_ss.stamp: $(bank_dir)/place.stamp FORCE
-	$(call flow_stage,$(bank_dir)/place.odb flow/settings.tcl flow/abstract.tcl flow/sdc/tlb_bank.sdc,DESIGN=tlb_bank VIEW_CORNER=SS $(FLOW_ENV) $(OPENROAD_RUN) flow/abstract.tcl,$(bank_dir)/view_ss.log)
+# Placement-stage views of the partitions for the top, in place_views, one
+# session per corner: the LEF and the slow view, then the fast and the
+# typical view, which sign-off's power analysis reads
+$(bank_dir)/place_views/view_ss.stamp: $(bank_dir)/place.stamp FORCE
+	$(call flow_stage,$(bank_dir)/place.odb flow/settings.tcl flow/abstract.tcl flow/sdc/tlb_bank.sdc,DESIGN=tlb_bank VIEW_CORNER=SS $(FLOW_ENV) $(OPENROAD_RUN) flow/abstract.tcl,$(bank_dir)/place_views/view_ss.log)
 
-$(bank_dir)/view_ff.stamp: $(bank_dir)/place.stamp FORCE
-	$(call flow_stage,$(bank_dir)/place.odb flow/settings.tcl flow/abstract.tcl flow/sdc/tlb_bank.sdc,DESIGN=tlb_bank VIEW_CORNER=FF $(FLOW_ENV) $(OPENROAD_RUN) flow/abstract.tcl,$(bank_dir)/view_ff.log)
+$(bank_dir)/place_views/view_ff.stamp: $(bank_dir)/place.stamp FORCE
+	$(call flow_stage,$(bank_dir)/place.odb flow/settings.tcl flow/abstract.tcl flow/sdc/tlb_bank.sdc,DESIGN=tlb_bank VIEW_CORNER=FF $(FLOW_ENV) $(OPENROAD_RUN) flow/abstract.tcl,$(bank_dir)/place_views/view_ff.log)
 
-$(xbar_dir)/view_ss.stamp: $(xbar_dir)/place.stamp FORCE
-	$(call flow_stage,$(xbar_dir)/place.odb flow/settings.tcl flow/abstract.tcl flow/sdc/tlb_xbar.sdc,DESIGN=tlb_xbar VIEW_CORNER=SS $(FLOW_ENV) $(OPENROAD_RUN) flow/abstract.tcl,$(xbar_dir)/view_ss.log)
+$(bank_dir)/place_views/view_tt.stamp: $(bank_dir)/place.stamp FORCE
+	$(call flow_stage,$(bank_dir)/place.odb flow/settings.tcl flow/abstract.tcl flow/sdc/tlb_bank.sdc,DESIGN=tlb_bank VIEW_CORNER=TT $(FLOW_ENV) $(OPENROAD_RUN) flow/abstract.tcl,$(bank_dir)/place_views/view_tt.log)
 
-$(xbar_dir)/view_ff.stamp: $(xbar_dir)/place.stamp FORCE
-	$(call flow_stage,$(xbar_dir)/place.odb flow/settings.tcl flow/abstract.tcl flow/sdc/tlb_xbar.sdc,DESIGN=tlb_xbar VIEW_CORNER=FF $(FLOW_ENV) $(OPENROAD_RUN) flow/abstract.tcl,$(xbar_dir)/view_ff.log)
+$(xbar_dir)/place_views/view_ss.stamp: $(xbar_dir)/place.stamp FORCE
+	$(call flow_stage,$(xbar_dir)/place.odb flow/settings.tcl flow/abstract.tcl flow/sdc/tlb_xbar.sdc,DESIGN=tlb_xbar VIEW_CORNER=SS $(FLOW_ENV) $(OPENROAD_RUN) flow/abstract.tcl,$(xbar_dir)/place_views/view_ss.log)
+
+$(xbar_dir)/place_views/view_ff.stamp: $(xbar_dir)/place.stamp FORCE
+	$(call flow_stage,$(xbar_dir)/place.odb flow/settings.tcl flow/abstract.tcl flow/sdc/tlb_xbar.sdc,DESIGN=tlb_xbar VIEW_CORNER=FF $(FLOW_ENV) $(OPENROAD_RUN) flow/abstract.tcl,$(xbar_dir)/place_views/view_ff.log)
+
+$(xbar_dir)/place_views/view_tt.stamp: $(xbar_dir)/place.stamp FORCE
+	$(call flow_stage,$(xbar_dir)/place.odb flow/settings.tcl flow/abstract.tcl flow/sdc/tlb_xbar.sdc,DESIGN=tlb_xbar VIEW_CORNER=TT $(FLOW_ENV) $(OPENROAD_RUN) flow/abstract.tcl,$(xbar_dir)/place_views/view_tt.log)
 
 # Targets by level and by stage
 .PHONY: bank-synth bank-floorplan bank-power bank-place bank-abstract
@@ -116,12 +140,12 @@ bank-synth: $(bank_dir)/synth.stamp
 bank-floorplan: $(bank_dir)/floorplan.stamp
 bank-power: $(bank_dir)/power.stamp
 bank-place: $(bank_dir)/place.stamp $(bank_dir)/image.stamp
-bank-abstract: $(bank_dir)/view_ss.stamp $(bank_dir)/view_ff.stamp
+bank-abstract: $(bank_dir)/place_views/view_ss.stamp $(bank_dir)/place_views/view_ff.stamp $(bank_dir)/place_views/view_tt.stamp
 xbar-synth: $(xbar_dir)/synth.stamp
 xbar-floorplan: $(xbar_dir)/floorplan.stamp
 xbar-power: $(xbar_dir)/power.stamp
 xbar-place: $(xbar_dir)/place.stamp $(xbar_dir)/image.stamp
-xbar-abstract: $(xbar_dir)/view_ss.stamp $(xbar_dir)/view_ff.stamp
+xbar-abstract: $(xbar_dir)/place_views/view_ss.stamp $(xbar_dir)/place_views/view_ff.stamp $(xbar_dir)/place_views/view_tt.stamp
 top-synth: $(top_dir)/synth.stamp
 top-floorplan: $(top_dir)/floorplan.stamp
 top-power: $(top_dir)/power.stamp

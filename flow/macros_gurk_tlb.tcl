@@ -3,7 +3,20 @@
 # the grids that keep every partition pin on the top's tracks, so they are
 # taken exactly.
 
+# Each view must have the outline that the partitions' synthesis gives, which
+# the places below and the partitions' own pins assume
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach {partition width height} [list tlb_bank $bank_width $bank_height tlb_xbar $xbar_width $xbar_height] {
+  set master [[ord::get_db] findMaster $partition]
+  set view_width [expr {double([$master getWidth]) / $dbu}]
+  set view_height [expr {double([$master getHeight]) / $dbu}]
+  if {abs($view_width - $width) > 0.001 || abs($view_height - $height) > 0.001} {
+    utl::error FLW 27 [format "the %s view is %.3f x %.3f um, its synthesis gives %.3f x %.3f um: the view is stale" \
+      $partition $view_width $view_height $width $height]
+  }
+}
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]

@@ -54,4 +54,14 @@ foreach {name orientation gap} $row {
 }
 utl::info FLW 21 [format "Bank SRAM row at y %.2f um, pair channels %.2f um, tag channel %.2f um" $row_y $pair_channel $tag_channel]
 
+# Clock pin at the centre's x, two rows below the SRAM row's halo. The
+# outline's centre lies over SRAM way 2, and a pin there could only be
+# reached on M4 across the SRAM's supply stripes, which shorted. The pin
+# lands on an M5 track midway between two pairs of straps.
+set centre_x [expr {$strap_offset + $strap_pitch / 2 + round(($bank_width / 2 - $strap_offset - $strap_pitch / 2) / $strap_pitch) * $strap_pitch}]
+set clock_y [expr {$row_y - $macro_halo - 2 * $row_height}]
+place_one_pin clk M5 inside [nearest_track M5 x $centre_x] $clock_y
+utl::info FLW 23 [format "Bank clock pin at %.3f, %.3f um" [nearest_track M5 x $centre_x] $clock_y]
+check_pins
+
 source flow/keepouts.tcl

@@ -27,60 +27,29 @@ set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5 0.15
 log_step "global route"
-global_route -congestion_report_file $build/route_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
+set congestion_report $build/route_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -congestion_iterations 30 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners $report "Global route"
 
 # Overflow stops the stage: detailed routing never clears it. The router
-# lists every congested cell of the grid in its report. One case is let
-# through: the global router takes an SRAM as blocking every layer, M5 too,
-# so a port pin placed over an SRAM (the clock tap at the outline's centre)
-# cannot be reached in its grid, while the detailed router reaches it on M5.
-proc pin_over_macro {net_name} {
-  global block
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set pin [$bpin getBBox]
-      foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {[$pin xMin] >= [$box xMin] && [$pin xMax] <= [$box xMax] && [$pin yMin] >= [$box yMin] && [$pin yMax] <= [$box yMax]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-set file [open $build/route_congestion.rpt]
-set congestion [read $file]
-close $file
-set congested [llength [regexp -all -inline {violation type} $congestion]]
-set congested_nets [lsort -unique [regexp -all -inline {net:\S+} $congestion]]
-set excused {}
-set blocking {}
-foreach entry $congested_nets {
-  set name [string range $entry 4 end]
-  if {[pin_over_macro $name]} {
-    lappend excused $name
-  } else {
-    lappend blocking $name
-  }
+# writes the report only when cells stay congested, and lists every one.
+set congested 0
+set congested_nets {}
+if {[file exists $congestion_report]} {
+  set file [open $congestion_report]
+  set congestion [read $file]
+  close $file
+  set congested [llength [regexp -all -inline {violation type} $congestion]]
+  set congested_nets [lsort -unique [regexp -all -inline {net:\S+} $congestion]]
 }
 set file [open $report a]
 puts $file "Global route: $congested congested grid cells, on nets [lrange $congested_nets 0 9]"
 close $file
-if {[llength $blocking]} {
+if {$congested} {
   write_db $build/route_failed.odb
-  utl::error FLW 130 "global route left $congested congested grid cells on [llength $blocking] nets, see $build/route_congestion.rpt"
-}
-if {[llength $excused]} {
-  utl::warn FLW 131 "$congested congested grid cells only on $excused, whose port pin lies over an SRAM"
+  utl::error FLW 130 "global route left $congested congested grid cells on [llength $congested_nets] nets, see $congestion_report"
 }
 
 tee -file $build/route_global_paths.txt {
@@ -89,11 +58,9 @@ tee -file $build/route_global_paths.txt {
 
 # Repair on global-route parasitics: slew and capacitance, then setup, then
 # hold with scan_en free as in the tree stage, then legal rows. Setup repair
-# keeps the tree stage's hold buffers. The router
-# follows each change incrementally. The clock pin's cells over the SRAM stay
-# congested, so each incremental pass is held to two rounds of rip-up; with
-# the first route's thirty, repair_design had not finished one pass in
-# eight minutes.
+# keeps the tree stage's hold buffers. The router follows each change
+# incrementally, held to two rounds of rip-up a pass; with the first route's
+# thirty, repair_design had not finished one pass in eight minutes.
 log_step "repair on global route"
 set test_ports [get_ports -quiet {scan_en test_mode}]
 global_route -start_incremental -congestion_iterations 2 -allow_congestion
@@ -105,6 +72,7 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 $test_ports
 detailed_placement
+file delete -force $build/route_congestion_repair.rpt
 global_route -end_incremental -congestion_iterations 2 -allow_congestion \
   -congestion_report_file $build/route_congestion_repair.rpt
 global_connect

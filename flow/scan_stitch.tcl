@@ -51,6 +51,116 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Port registers beside their pins. A register that a port reaches through
+# buffers alone has a quarter of the period for the wire to its pin, and
+# global placement pulled some of them 50 um inward toward their fanout.
+# Where the port side has under 50 ps of slack and the inner side over 200,
+# the register is moved next to the pin with the port buffers between, and
+# the inner side takes the long wire. Moved without that test, the crossbar
+# partition's station registers lost 90 ps on the allocator's paths.
+proc is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc loads_through_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend loads [list buffer $inst]
+      lappend loads {*}[loads_through_buffers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads [list [[$iterm getMTerm] getName] $inst]
+    }
+  }
+  return $loads
+}
+
+proc driver_through_buffers {net} {
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend chain $driver
+    if {![is_buffer $driver]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Worst setup slack through a pin, in ps
+proc pin_slack {name} {
+  set slack [get_property [get_pins $name] slack_max]
+  return [expr {$slack eq "INF" || $slack eq "" ? 1e9 : $slack}]
+}
+
+estimate_parasitics -placement
+set core [$block getCoreArea]
+set inset [expr {round(1.0 * $dbu)}]
+proc beside_pin {inst bterm} {
+  global core inset
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set master [$inst getMaster]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [loads_through_buffers $net]
+    set registers [lsearch -all -inline -not -exact -index 0 $loads buffer]
+    if {![llength $registers] || [llength $registers] > 2} continue
+    set direct 1
+    foreach load $registers {
+      lassign $load pin inst
+      if {$pin ne "D" || ![is_flop $inst]} {
+        set direct 0
+      }
+    }
+    if {!$direct} continue
+    set inner 1e9
+    set outer 1e9
+    foreach load $registers {
+      set name [[lindex $load 1] getName]
+      set outer [expr {min($outer, [pin_slack $name/D])}]
+      set inner [expr {min($inner, [pin_slack $name/QN])}]
+    }
+    if {$outer > 50.0 || $inner < 200.0} continue
+    foreach load $loads {
+      beside_pin [lindex $load 1] $bterm
+      incr moved
+    }
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    set chain [driver_through_buffers $net]
+    if {![llength $chain] || ![is_flop [lindex $chain end]]} continue
+    set name [[lindex $chain end] getName]
+    if {[pin_slack $name/QN] > 50.0 || [pin_slack $name/D] < 200.0} continue
+    foreach inst $chain {
+      beside_pin $inst $bterm
+      incr moved
+    }
+  }
+}
+detailed_placement
+utl::info FLW 108 "$moved port registers and port buffers moved beside their pins"
+
 # Scan flops by domain. The reset synchronizers' flops have no scan twin and
 # stay off the chains.
 set domains [dict create]
@@ -145,48 +255,61 @@ while {$given < $chain_count} {
   incr given
 }
 
-# Ports along their edge. With the ports on an east or west edge the chains
-# are bands stacked along y, each running away from the edge in its lower half
-# and back in its upper half, so both ends come out next to the ports.
-set die [$block getDieArea]
+# Chains as sectors around the scan ports. Each chain takes the flops of one
+# wedge, seen from the ports' centre, and runs outward through the wedge's
+# first half and back through its second, so its head and tail lie next to
+# the ports. Bands stacked along the edge put the far bands' heads 80 um
+# from their scan_in pins, which missed the functional budget by 15 ps.
 set port_x 0
 set port_y 0
-set port_names {}
 for {set index 0} {$index < $chain_count} {incr index} {
   set box [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
   set port_x [expr {$port_x + ([$box xMin] + [$box xMax]) / 2 / $chain_count}]
   set port_y [expr {$port_y + ([$box yMin] + [$box yMax]) / 2 / $chain_count}]
 }
-set edge_distance [dict create \
-  west [expr {$port_x - [$die xMin]}] east [expr {[$die xMax] - $port_x}] \
-  south [expr {$port_y - [$die yMin]}] north [expr {[$die yMax] - $port_y}]]
-set edge [lindex [lsort -stride 2 -index 1 -real $edge_distance] 0]
-set along [expr {$edge in {east west} ? 2 : 1}]
-set across [expr {3 - $along}]
-set outward [expr {$edge in {east north} ? "-decreasing" : "-increasing"}]
-set inward [expr {$edge in {east north} ? "-increasing" : "-decreasing"}]
 
 set chains {}
 dict for {domain members} $domains {
   set count [dict get $chains_of $domain]
-  set members [lsort -integer -index $along $members]
-  set size [llength $members]
-  for {set band 0} {$band < $count} {incr band} {
-    set first [expr {$band * $size / $count}]
-    set last [expr {($band + 1) * $size / $count - 1}]
-    set slice [lrange $members $first $last]
+  set polar {}
+  foreach member $members {
+    lassign $member inst x y
+    set dx [expr {$x - $port_x}]
+    set dy [expr {$y - $port_y}]
+    lappend polar [list $inst [expr {atan2($dy, $dx)}] [expr {abs($dx) + abs($dy)}]]
+  }
+  # Angles are cut where no flop lies, behind the ports
+  set polar [lsort -real -index 1 $polar]
+  set widest 0.0
+  set cut 0
+  for {set k 0} {$k < [llength $polar]} {incr k} {
+    set next [expr {($k + 1) % [llength $polar]}]
+    set gap [expr {[lindex $polar $next 1] - [lindex $polar $k 1]}]
+    if {$next == 0} {
+      set gap [expr {$gap + 2 * acos(-1)}]
+    }
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $next
+    }
+  }
+  set polar [concat [lrange $polar $cut end] [lrange $polar 0 [expr {$cut - 1}]]]
+  set size [llength $polar]
+  for {set sector 0} {$sector < $count} {incr sector} {
+    set first [expr {$sector * $size / $count}]
+    set last [expr {($sector + 1) * $size / $count - 1}]
+    set slice [lrange $polar $first $last]
     set half [expr {[llength $slice] / 2}]
     set order [concat \
-      [lsort -integer $outward -index $across [lrange $slice 0 [expr {$half - 1}]]] \
-      [lsort -integer $inward -index $across [lrange $slice $half end]]]
+      [lsort -real -increasing -index 2 [lrange $slice 0 [expr {$half - 1}]]] \
+      [lsort -real -decreasing -index 2 [lrange $slice $half end]]]
     # A chain must not end on a synchronizer's first stage
     if {[string match *sync*stage1* [[lindex $order end 0] getName]] && [llength $order] > 1} {
       set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
     }
-    lappend chains [list $domain [lindex $slice 0 $along] $order]
+    lappend chains [list $domain $order]
   }
 }
-set chains [lsort -integer -index 1 $chains]
 
 # Stitching. SDFH has only QN, so every stage inverts; a chain of odd length
 # gets an inverter ahead of its output buffer, and scan_out then repeats
@@ -214,7 +337,7 @@ puts $listing "# chain position instance clock stored"
 puts $listing "# stored: the flop holds the scan_in bit as shifted in (true) or inverted"
 set index 0
 foreach chain $chains {
-  lassign $chain domain - order
+  lassign $chain domain order
   set in_bterm [$block findBTerm "scan_in\[$index\]"]
   set out_bterm [$block findBTerm "scan_out\[$index\]"]
   set in_box [[lindex [$in_bterm getBPins] 0] getBBox]

@@ -38,14 +38,21 @@ foreach master $sram_masters {
   lappend liberty_files $platform/lib/NLDM/$master.lib
 }
 
-# The top sees each partition through the views written from its placed database
-proc partition_views {corner} {
-  global build_root partitions
-  set views {}
-  foreach partition $partitions {
-    lappend views $build_root/$partition/${partition}_[string tolower $corner].lib
+# The top sees each partition through the views of the routed partition, or
+# with TOP_VIEWS=place through those written from its placed database
+if {$design eq "gurk_tlb"} {
+  set top_views [expr {[info exists ::env(TOP_VIEWS)] ? $::env(TOP_VIEWS) : "routed"}]
+  if {$top_views ni {routed place}} {
+    utl::error FLW 11 "TOP_VIEWS must be routed or place, not $top_views"
   }
-  return $views
+  proc partition_view {partition file} {
+    global build_root top_views
+    set folder $build_root/$partition
+    if {$top_views eq "place"} {
+      set folder $folder/place_views
+    }
+    return $folder/$partition$file
+  }
 }
 
 # The kit's Liberty files hold timing groups on output pins, which OpenSTA
@@ -58,8 +65,9 @@ proc read_timing_views {} {
     read_liberty $file
   }
   if {$design eq "gurk_tlb"} {
-    foreach file [partition_views $corner] {
-      read_liberty $file
+    global partitions
+    foreach partition $partitions {
+      read_liberty [partition_view $partition _[string tolower $corner].lib]
     }
   }
 }

@@ -38,6 +38,15 @@ foreach module $::env(BLACKBOXES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Each cluster port and the walker port gate their outputs from a reset
+# synchronizer of their own, placed beside their pins. The synchronizers are
+# equal, so opt_merge would fold them into one that drives every gate across
+# the die; their flops are kept apart.
+if {$design eq "gurk_tlb"} {
+  yosys proc
+  setattr -set keep 1 {c:*_sync.stage*}
+}
+
 # The frontend hands each partition's instances the partition's parameters;
 # the top instantiates them with their defaults, and the netlist readers of
 # the physical flow take no parameters on a cell

@@ -6,17 +6,29 @@ source flow/settings.tcl
 read_db $build/final.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc $sdc_file
-read_spef $build/final.spef
 
-# write_timing_model counts the clock port's driving cell into every arc, so
-# the clock port is driven ideally whatever the constraints say
-set_drive 0 [get_ports clk]
+# write_timing_model counts the clock port's driving cell into every arc
+# (25 ps), and set_drive does not take it off again. So the views read a copy
+# of the constraints without the clock port's driving cell; the top drives
+# the pin from its own tree.
+set view [string tolower $::env(VIEW_CORNER)]
+set file [open $sdc_file]
+set constraints [read $file]
+close $file
+set dropped [regsub -all -line {^set_driving_cell .*\[get_ports \{?clk\}?\]\s*$} $constraints "" constraints]
+if {$dropped != 1} {
+  utl::error FLW 140 "expected one driving cell on clk in $sdc_file, found $dropped"
+}
+set view_sdc $build/views_$view.sdc
+set file [open $view_sdc w]
+puts -nonewline $file $constraints
+close $file
+read_sdc $view_sdc
+read_spef $build/final.spef
 
 # The top derates the model's arcs itself
 unset_timing_derate
 
-set view [string tolower $::env(VIEW_CORNER)]
 write_timing_model -library_name ${design}_$view -cell_name $design $build/${design}_$view.lib
 if {$::env(VIEW_CORNER) eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef

@@ -2,101 +2,116 @@ Top placement
 =============
 
 The top (``gurk_tlb``) was synthesized with both partitions as black boxes,
-its flops swapped for scan flops, and placed with the partitions as abstracts
-of their placed databases: the LEF of each, and a timing model written at SS
-in a session of its own. Timing is at SS with the functional constraints and
-an ideal clock, as at the partitions.
+its flops swapped for scan flops, and placed against the placement-stage
+views of both partitions: the LEF of each and a timing model of one corner
+per session, written from the partition's placed database into
+``build/LEVEL/place_views`` (``make bank-abstract xbar-abstract``,
+``make top-place TOP_VIEWS=place``). Timing is at SS with the functional
+constraints and an ideal clock. Figures that involve the partitions rest on
+those views and are estimates.
 
 .. image:: gurk_tlb-place.png
 
-The crossbar partition sits at the centre and the banks in the quadrants
-(``u_bank0`` R0, ``u_bank1`` MX, ``u_bank2`` MY, ``u_bank3`` R180) behind
-channels of 9.72 um. The blue frames are the north and south regions. The
-stations gather in the north region next to the crossbar partition's station
-pins; the walker interface, fill steering, register port and synchronizers
-lie partly in the south region and partly in the west margin beside their
-pins.
+The crossbar partition (137.16 um square) sits at the centre and the banks
+(122.47 x 135.00 um) in the quadrants behind channels of 9.72 um, on a die
+of 423.36 um. The stations gather in the north region next to the crossbar
+partition's station pins, and the walker interface, fill steering, register
+port and reset synchronizers in the south region and beside their pins on
+the west edge.
 
-Regions
--------
+Views
+-----
 
-The first run had the regions as inclusive regions of the database, and
-global placement diverged::
+The placement-stage views and the routed views used to share their file
+names, so whichever was written last was read. The placement-stage ones now
+live in ``place_views``, and the top reads the routed views unless
+``TOP_VIEWS=place`` is given. Two edits of the placement-stage Liberty keep
+the top's clock honest before the partitions have a tree:
 
-  [INFO GPL-0015] Region area:                 21626.806 um^2
-  [INFO GPL-0017] Fixed instances area:        86114.146 um^2
-  [INFO GPL-0019] Utilization:                    -1.551 %
-  [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+- The clock pin carried the whole unbuffered clock net of the partition
+  (615 fF in the bank, 1,631 fF in the crossbar partition). The first tree
+  built on those views put the taps at 1.75 ns and 4.0 ns. The pin now has
+  the input capacitance of the three root buffers that the partition's tree
+  hangs on it (6.8 fF at SS).
+- The clock tree arcs are zero in the view that placement reads, as both
+  levels are timed with an ideal clock there. A second view (``_tree``)
+  holds the planned tree, 200 ps at SS (126 ps at FF), which the stages
+  from the clock tree on read, so the top's registers are balanced against
+  the partitions' registers and not against their pins.
 
-The placer counts every fixed macro into each region's area, so a region
-beside the partitions has no room at all. Exclusive regions fail the same
-way. The regions are therefore placement guides: each cell starts at the
-centre of its region and global placement spreads it from there. The 2,632
-station flops end in the north region and no other flop does; of the rest,
-1,834 end in the south region and 388 next to the west pins, which is where
-the walker and register port's own registers want to be.
+Synchronizers merged by synthesis
+---------------------------------
 
-Two smaller faults came up on the way. The top's M2 rails run the same way
-as M6, so the first grid, with M6 straps everywhere, could not reach them
-(``PDN-0179``); M6 now runs only over the partitions, and the rails reach M7
-through via stacks. And the first models of the partitions carried the delay
-of their unbuffered clock gates as clock tree arcs, 3 to 5 ns, which put
-every boundary path 2.4 ns behind; before the clock tree those arcs are now
-written as zero, as the partitions themselves are timed with an ideal clock.
+The RTL now gives every cluster port and the walker port a reset
+synchronizer of its own. The first placement of that RTL still missed on
+the same outputs::
 
-Current run
------------
+  cluster_req_ready[2] (output)         382.0  576.2 -194.2 (VIOLATED)
+  walker_fill_ready (output)            562.0  668.6 -106.6 (VIOLATED)
+  u_fill.ready_q_reg/D (SDFHx1_ASAP7_75t_L)  853.7  923.6  -69.9 (VIOLATED)
 
-From ``build/gurk_tlb/place_report.txt``::
+and every one of those paths started at ``u_walker_gate_sync.stage2_reg``.
+The netlist held 8 synchronizer flops instead of 26: the nine gate
+synchronizers and the core synchronizer have the same inputs, and Yosys's
+``opt_merge`` folded them into one, which then drove every gate across the
+die. Synthesis of the top now sets ``keep`` on the synchronizers' flops
+before the generic passes, and all 13 synchronizers come out apart. The
+placement guides start the walker port's synchronizer beside the walker
+pins, as the station groups start theirs in the north region.
 
-  wns max -169.62
-  tns max -2560.52
-  utilization 49.0%
-  cells 14942 (flops and clock gates 4854, buffers 2934), taps and end caps 14100
-  threshold mix: LVT 14356, RVT 496, SLVT 90 (0.6% of cells)
+With that, placement closes. Global routing's estimate still shows a few
+misses; in the run before the current one the worst was -70 ps on
+``u_sequencer.banks_done_q[3]_reg``, where an ``INVx1`` drives 50 fF of wire
+from the south region toward the crossbar partition's fill credits, and in
+the current one -17.5 ps. The repair on global routes in the routing stage
+takes these up.
 
-and after the global route, which left no overflow::
-
-  wns max -258.46
-  tns max -6008.22
+A second fault showed only as slew: synthesis maps every constant to one
+tie cell, and the constant-1 inputs of the 13 synchronizers (their ``D`` and
+``SETN``) hung on one ``TIEHIx1`` with 39 loads across the die, at 880 ps of
+slew against 320 ps. Repair does not buffer tie nets, so the scan stage
+now gives every constant input a tie cell of its own (40 cells).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - cells of its own after synthesis (plan 10,000)
-     - 12,746, of which 4,789 flops
-   * - die
-     - 421.200 um square (plan 364 um)
+     - Earlier placement
+     - First run, new RTL
+     - Synchronizers kept apart
+   * - WNS / TNS placed, SS (ps)
+     - -169.6 / -2,561
+     - -194.2 / -2,841
+     - 0.0 / 0.0 (worst +0.2)
+   * - WNS / TNS on global routes, SS (ps)
+     - -258.5 / -6,008
+     - -258.4 / -4,346
+     - -17.5 / -115
+   * - synchronizer flops in the netlist
+     - 8
+     - 8
+     - 26
+   * - cells (flops and clock gates), buffers
+     - 14,942 (4,854), 2,934
+     - 14,938 (4,852), 2,924
+     - 14,907 (4,870), 2,896
    * - utilization (cells, taps and partitions over the core)
      - 49.0%
-   * - WNS / TNS placed, SS
-     - -169.6 ps / -2,561 ps, 18 endpoints
-   * - WNS / TNS on global routes, SS
-     - -258.5 ps / -6,008 ps
-   * - run time, synthesis to placement with the global route
-     - 13 s, 16 s, 610 s (most of it in the grid check), 371 s; peak 4.0 GB
+     - 49.6%
+     - 49.4%
+   * - global route overflow
+     - 0
+     - 0
+     - 0
 
-Paths for the RTL
------------------
-
-Sixteen of the 18 failing endpoints are the handshake outputs that are gated
-by the core reset, ``cluster_req_ready`` and ``cluster_rsp_valid`` (-170 ps),
-with ``walker_fill_ready`` (-42 ps). All start at the one core reset
-synchronizer (``u_resets.u_core_sync.stage2``), which stands in the south
-region, and cross the die through a buffer tree of 400 ps to the gates at the
-north and west edges, against 382 ps left after the 500 ps outside. A
-synchronizer of their own beside each group of outputs would remove it. The
-other failing path runs from ``walker_fill_data[140]`` through the XOR fold
-of the bank index, four gates, before its first register (``u_fill.ready_q``,
--20 ps); the fill would be registered first.
+Synthesis of the top gives 12,761 cells of its own (plan 10,000), of which
+4,805 are flops. Run times with 4 threads: synthesis 10 s, floorplan 15 s,
+grid 562 s (most of it in the grid check), placement with its global route
+301 s; peak memory 4.0 GB in the grid stage and 2.0 GB in placement.
 
 Not checked
 -----------
 
-Hold, the FF corner and its views, the clock trunk and H-tree, detailed
-routing and sign-off were not run. The partitions are seen only through
-their placed views, so paths inside them are not in these figures, and the
-flat timing across both levels was not run. One slew of 351 ps against 320 ps
-remains on a buffer of the fill input (``place3474``).
+Hold and the FF corner are not judged at this stage. The partitions are
+seen only through their placement-stage views, so paths inside them are not
+in these figures.

@@ -57,3 +57,123 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - not run
      - 9,389 (cells and taps)
      - tlb_xbar-place.rst
+   * - ``gurk_tlb``
+     - local reset synchronizers merged back into one by synthesis
+     - placement, global route
+     - -194.2 placed, -258.4 routed
+     - -2,841 placed, -4,346 routed
+     - not run
+     - 0
+     - not run
+     - 3,182 (cells and taps)
+     - gurk_tlb-place.rst
+   * - ``gurk_tlb``
+     - synchronizers kept apart, placement-stage views (estimate)
+     - placement, global route
+     - 0.0 placed, -17.5 routed
+     - 0 placed, -115 routed
+     - not run
+     - 0
+     - not run
+     - 3,188 (cells and taps)
+     - gurk_tlb-place.rst
+   * - ``gurk_tlb``
+     - trunk and H-tree to five taps, top branch beside the root, placement-stage views (estimate)
+     - clock tree with repair
+     - 0.0 (worst +6.2)
+     - 0
+     - +9.5 (FF)
+     - not run
+     - not run
+     - 3,328 (cells)
+     - gurk_tlb-cts.rst
+   * - ``gurk_tlb``
+     - the same, top branch's buffer beside its trunk buffer
+     - clock tree with repair
+     - 0.0 (worst +9.4)
+     - 0
+     - +9.8 (FF)
+     - not run
+     - not run
+     - 3,276 (cells)
+     - gurk_tlb-taps.rst, gurk_tlb-cts.rst
+   * - ``tlb_bank``
+     - registered fill channel, sector chains, clock pin below the SRAM row
+     - placement, global route
+     - 0 placed, -34.5 routed
+     - 0 placed, -219 routed
+     - not run
+     - 0
+     - not run
+     - 1,437 (cells and taps)
+     - tlb_bank-scan.rst
+   * - ``tlb_bank``
+     - the same, registers held back behind the SRAM clocks
+     - clock tree
+     - +4.2
+     - 0
+     - -2.6
+     - not run
+     - not run
+     - 1,498 (standard cells)
+     - tlb_bank-cts.rst
+   * - ``tlb_bank``
+     - the same, threshold swaps after extraction
+     - GDS, views, sign-off
+     - -0.2 (extracted)
+     - -0.2
+     - +0.1
+     - 0
+     - 0
+     - 1,514 (standard cells)
+     - tlb_bank-route.rst, tlb_bank-finish.rst, tlb_bank-signoff.rst
+   * - ``tlb_xbar``
+     - 16 table entries, 20 scan chains, decoded replay register
+     - placement, global route
+     - 0 placed, -42.7 routed
+     - 0 placed, -6,700 routed
+     - not run
+     - 0
+     - not run
+     - 8,530 (cells and taps)
+     - tlb_xbar-place.rst
+   * - ``tlb_xbar``
+     - cloned clock gates
+     - clock tree
+     - -9.4
+     - -122
+     - -24.3
+     - not run
+     - not run
+     - 9,355 (standard cells)
+     - tlb_xbar-cts.rst
+   * - ``tlb_xbar``
+     - cloned clock gates, repair on global routes
+     - global route, stopped at detailed routing
+     - -15.0
+     - -200
+     - -37.0
+     - 0
+     - not run
+     - n/a
+     - tlb_xbar-route.rst
+   * - ``gurk_tlb``
+     - first routing, placement-stage views (estimate)
+     - detailed route, first pass (stopped)
+     - -26.1 on global routes after repair
+     - -220 on global routes after repair
+     - +4.9 (FF, global routes)
+     - 0
+     - 7,884 after the first pass
+     - not measured
+     - gurk_tlb-route.rst
+   * - whole block
+     - flat timing: top and crossbar partition at the clock tree, banks routed (estimate)
+     - flat timing in sta
+     - -347.5 (func, SS; scan inputs)
+     - -8,705
+     - -21.0 (func, FF)
+     - n/a
+     - n/a
+     - n/a
+     - gurk_tlb-flat.rst

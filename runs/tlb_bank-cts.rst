@@ -114,3 +114,61 @@ the pin (limit 200), the SRAM lead below 30 ps on ways 0 and 1 (25 ps), and
 setup and hold after the tree. The port register window of sign-off (45 ps
 at ASAP7) was not measured here. Not run: the tree in the shift mode, where
 the gates' test enable is held at 1 and OpenSTA passes no edge through them.
+
+Registered fill channel
+-----------------------
+
+The bank now registers its fill channel (``channel_valid``, ``channel_data``)
+before the two-entry queue, so both entry gates are enabled from flops and
+none needs a delay buffer any more::
+
+  [INFO FLW-0122] u_engine.g_entry\[0\].u_entry_gate.u_icg through 0 delay buffers, its registers 9.1 ps off the free-running mean, enable slack 88.6 ps
+  [INFO FLW-0122] u_result.u_result_gate.u_icg through 0 delay buffers, its registers -15.6 ps off the free-running mean, enable slack 320.4 ps
+
+With the entry registers back on the mean, the drivers of the SRAMs' inputs
+arrive 25 ps earlier than before, and the first tree of this build led the
+subentry SRAMs by only 20 to 27 ps although the spine and taps were at their
+fastest. The SRAM clock climbs 85 um from the clock pin to the far end of
+the row, so it cannot be made much earlier. The tree stage therefore checks
+the fastest SRAM clock first and, where it leads by less than the 45 ps that
+the stage aims at, puts one buffer between the clock port and both register
+roots (the tree builder's root and the gates' feed), which holds every
+register back alike. Here that was a BUFx16f (about 35 ps); the spine and
+tap search then slowed the SRAM clocks back into the window::
+
+  SRAMs at their fastest 28.0 ps ahead of their drivers at least; registers held back by BUFx16f_ASAP7_75t_L, now 62.7 63.9 69.8 65.8 50.4 ps
+  [INFO FLW-0120] SRAM spine BUFx8_ASAP7_75t_L fed from sram_clock_root through 0 delay buffers, SRAMs ahead of their drivers by 51.3 43.6 48.2 44.8 38.5 ps
+
+The stage aims at 45 ps rather than the window's middle, because the last
+build's routed SRAM clock nets came out about 10 ps slower than their
+placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion, SS
+     - Skew, SS / FF
+     - SRAM lead, SS
+     - Hold buffers
+     - Setup WNS, SS
+     - Hold WNS, FF
+   * - registered fill channel, no register hold-back
+     - 205 ps from the source, 183 from the pin
+     - 71 / 49 ps
+     - 20 to 40 ps
+     - 7.46%
+     - -7.1 ps
+     - +3.2 ps
+   * - registered fill channel, registers held back
+     - 220 ps from the source, 203 from the pin
+     - 72 / 50 ps
+     - 36 to 49 ps
+     - 7.24%
+     - +4.2 ps
+     - -2.6 ps
+
+Both rows are on placement parasitics after the stage's repairs; SLVT is
+0.94% of cells. The insertion from the pin is 3 ps over the plan's 200 ps
+for a partition, which is the price of the SRAM lead. The flow's skew counts
+from the latest late to the earliest early arrival.

@@ -12,9 +12,9 @@ abstract LEF in the SS session.
 
 .. image:: tlb_bank-route.png
 
-The routed bank: M2 (blue) to M5 (red) and the SRAMs' empty outlines. The
-small M4 jog over SRAM way 2, left of its channel, is the clock pin's route
-(see the routing record).
+The routed bank of the second build (below): M2 (blue) to M5 (red) and the
+SRAMs' empty outlines. The clock pin's M4 jog over SRAM way 2 of the first
+build is gone.
 
 Fill
 ----
@@ -76,3 +76,63 @@ the names from there.
 
 Not checked: the GDS against the kit's DRC deck outside sign-off, and the
 views against the flat layout (no flat timing was run).
+
+Second build
+------------
+
+On the extracted parasitics one path missed setup at SS: a fill entry
+register into ``wd_in`` of SRAM way 0, whose clock came out 52 ps ahead of
+its drivers, so the SRAM's 50 ps setup took the rest::
+
+  u_engine.g_entry[0].entry[9]_reg/CLK ... g_way[0].u_way_sram.u_macro/wd_in[53]
+  -6.7   slack (VIOLATED)
+
+A new stage, ``flow/swap.tcl``, reads the filled database and the extracted
+parasitics and swaps each cell on a failing path to the SLVT master of its
+size, which has the same footprint, so the wires and the parasitics stay as
+they are. Cells whose output has less than 15 ps of hold slack are left
+alone. It writes the final database::
+
+  [INFO FLW-0150] round 1: 3 endpoints miss setup, 13 cells swapped to SLVT
+  [INFO FLW-0150] round 2: 1 endpoints miss setup, 0 cells swapped to SLVT
+
+The one path left is ``fill_data[96]`` into its channel register, through
+hold buffers that the guard keeps (-0.2 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Last build
+     - This build
+   * - setup WNS / TNS, SS, extracted
+     - -60.5 ps / -8.05 ns
+     - -6.7 ps / -8.0 ps, -0.2 ps after the swaps
+   * - hold WNS / TNS, FF, extracted
+     - -20.8 ps / -0.12 ns
+     - +0.1 ps / 0
+   * - SRAM clock lead on its drivers, SS
+     - 13.7 to 31.0 ps
+     - 33.2 (tag) to 52.0 ps (way 0)
+   * - SRAM clock lead, FF
+     - 8.9 to 16.1 ps
+     - 21.1 to 40.1 ps
+   * - hold buffers
+     - 8.87% of the standard-cell area
+     - 1,532 cells, 7.38%
+   * - SLVT
+     - 5.18% of cells
+     - 3.00% (319 of 10,626)
+   * - utilization
+     - 53.6%
+     - 53.0%
+   * - run time, peak memory
+     - finish 64 s, 1.3 GB
+     - finish 54 s, 1.3 GB; swaps 46 s, 1.2 GB; GDS 8 s; views 22 to 24 s each
+
+Way 0 leads by 2 ps more than the window allows: the routed SRAM clock came
+out faster against its drivers than the placement estimate, the opposite
+of the last build. The timing views are now written from a copy of the
+constraints without the clock port's driving cell, because ``set_drive 0``
+does not take a driving cell off (the arrival at the pin stayed 29.8 ps
+with it).

@@ -110,3 +110,24 @@ Not checked
 Hold, the FF corner, the clock tree, detailed routing and sign-off were not
 run. The SRAM views are typical only and carry a 10% derate, so every figure
 that passes through an SRAM is an estimate.
+
+Registered fill channel
+-----------------------
+
+The bank with its fill channel registered before the queue synthesized to
+8,809 cells, of which 1,876 flops (171 more for the channel), and the
+outline grew to 122.472 x 135.000 um at the same 52%. The clock pin moved
+below the SRAM row (see the plan's bank floorplan). From
+``build/tlb_bank/place_report.txt``::
+
+  worst slack max 74.67
+  utilization 52.0%
+  cells 8920 (flops and clock gates 1882, buffers 943), taps and end caps 2632
+  wns max -34.48
+  tns max -219.02
+
+The global route left no overflow. Its worst path is again the tag compare
+into ``u_compare`` (``u_input.read_engine_reg`` to
+``u_compare.compare_pbase[3]``, -34.5 ps), which the later stages repaired.
+Synthesis took 13 s, floorplan 12 s, power 25 s and placement 95 s at four
+threads (peak 757 MB).

@@ -79,3 +79,56 @@ The first detailed route ran with forty iterations::
 and then held 5 to 10 violations for eight more iterations, at about 7 GB.
 It was stopped there; the stage now ends after twelve iterations and writes
 the markers every four, so that the last ones can be found and fixed.
+
+Clock pin below the SRAM row
+----------------------------
+
+The clock pin now stands on M5 at the centre's x, two rows below the SRAM
+row's keep-out (59.4, 44.5 um), in the logic band, and the root buffers sit
+beside it. The global route of this build left no congested cell on any
+net, so the exception that let the clock pin's overflow through to the
+detailed router is gone: any congestion now stops the stage. That check
+first stopped the run on a congestion report of the last build, which the
+router leaves in place when it writes none::
+
+  [ERROR FLW-0130] global route left 12 congested grid cells on 1 nets, see build/tlb_bank/route_congestion.rpt
+
+The stage deletes its reports before each global route now.
+
+::
+
+  M2              231300         50503           21.83%             0 /  0 /  0
+  M5              259285         26351           10.16%             0 /  0 /  0
+  [INFO DRT-0199]   Number of violations = 3820.
+  [INFO DRT-0199]   Number of violations = 634.
+  [INFO DRT-0199]   Number of violations = 487.
+  [INFO DRT-0199]   Number of violations = 7.
+  [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Last build
+     - This build
+   * - setup WNS / TNS at SS, global route
+     - -128.2 ps / -2.61 ns
+     - -55.0 ps / -1.60 ns
+   * - the same after repair
+     - -32.2 ps / -2.59 ns
+     - +3.2 ps / 0
+   * - hold WNS at FF after repair
+     - -23.3 ps
+     - +2.7 ps
+   * - overflow
+     - 12 cells on ``clk``
+     - 0
+   * - detailed-route violations
+     - 5 after twelve iterations
+     - 0 after four
+   * - antenna violations
+     - 0
+     - 0
+   * - run time, peak memory (4 threads)
+     - 49 min, 7.9 GB
+     - 31 min, 7.4 GB

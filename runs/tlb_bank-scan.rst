@@ -49,3 +49,41 @@ which repairs hold with ``scan_en`` left free.
 Not checked here: a shift simulation through the chains (the project's own
 scan shift script reads ``scan_chains.txt``), and timing in the shift mode,
 which only sign-off runs.
+
+Chains in sectors
+-----------------
+
+In the first sign-off run ``scan_in`` missed its functional budget into the
+first flop of the chains whose bands lay far from the ports (-15 ps): a band
+stacked along the crossbar edge starts at its own height, up to 80 um from
+the scan ports, which sit together at the south end of the edge. The chains
+are now sectors of a fan around the scan ports' centre. Each takes an equal
+share of the flops by angle, runs outward through the first half of its
+sector and back through the second, so every head and tail lies next to the
+ports. On the bank with its registered fill channel (1,876 flops, eight
+chains of 234 or 235), the worst setup slack from ``scan_in`` to an SI pin
+is now 146 ps at SS on placement parasitics.
+
+The stage also moves a register that a port reaches through buffers alone
+next to its pin, where the port side has under 50 ps of setup slack and the
+inner side over 200. Moved without that test, 476 registers went to the
+bank's edge and 942 to the crossbar partition's, where the station registers
+then lost 90 ps on the allocator's paths (stitched WNS -93 ps). With the
+test no bank register qualifies on ideal clocks, and six crossbar
+registers and buffers do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bands (last build)
+     - Sectors
+   * - flops and chains
+     - 1,705 on 8
+     - 1,876 on 8
+   * - worst setup slack at SS, stitched, ideal clock
+     - +30.4 ps
+     - +60.7 ps
+   * - hold WNS at FF, stitched, before the tree
+     - not reported
+     - -20.2 ps

@@ -56,3 +56,71 @@ one, gives 107.8 ps of skew at SS.
 
 Each miss stands in ``signoff/pending``. Not run: ``--release``, a
 ``--record`` run, and the top's levels check on these views.
+
+Second build
+------------
+
+The second build (registered fill channel, clock pin below the SRAM row,
+registers held back behind the SRAM clocks, threshold swaps after
+extraction) ran twice, with four cores. The first run (36 minutes) passed
+every physical and timing check but one hold path at FF::
+
+  fail hold/func/FF: -0.001289 ns (at least 0), scan_in[2] to u_engine.g_entry[0].entry[160]_reg/SI; 1 of 4448 endpoints miss
+
+The flow's own extraction read that path at +2.5 ps. The swap stage now
+keeps 6 ps of hold margin by moving the buffer nearest such an endpoint one
+threshold slower where its setup slack allows (8 buffers), and the second
+run, with ``--record``, took 39 minutes::
+
+  PASS  slack        36 of 36 items passed, 1119 s
+  PASS  clocks       10 of 10 items passed, 1216 s
+  SIGNOFF FAIL tlb_bank (not signed off): 23 passed; failed: bench; open: coverage, mutants, gatesim
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First build
+     - Second build
+   * - slack
+     - setup -53.3 ps at SS, hold -11.0 ps at FF
+     - pass: setup +9.3 ps, hold +0.1 ps
+   * - clocks
+     - port skew 45.9 ps (limit 45.5)
+     - pass: port skew 16.2 ps, skew 52.5 ps, latency 179.1 ps at SS,
+       clock-pin slew 29.6 ps at TT
+   * - routing, lvs
+     - clock shorted to VDD and VSS over SRAM way 2
+     - pass, 0 router violations
+   * - drc, grid, ir, power
+     - pass
+     - pass; IR drop 0.47%, 39.0 mW
+   * - bench, coverage, gatesim, mutants
+     - pass, pass, pass, open
+     - the bench's new run test=overflow fails on the RTL and on both
+       netlists (port 1 req_id 0x08a not answered within 2,000 cycles);
+       coverage and mutants cannot run without it
+   * - record
+     - no row
+     - 18 figures written to ``runs/signoff.csv``
+
+The bench failure is in the RTL of the miss-merge table that the top's
+bench reaches through the bank, not in the bank's layout: the same run
+fails in RTL simulation. It stands in ``signoff/pending`` under the bench
+row for every level, with the coverage and gatesim items that follow from
+it. During this run that row still named the item ``test=overflow``, while
+the run calls it ``run/test=overflow``, so sign-off counted the bench as a
+fail.
+
+Once the miss-merge readout took its waiting entries round robin, a run of
+the bench and gatesim checks alone on the same layout passed every run on
+the RTL and on both netlists (3.691 hits per cycle, latency 10), and the
+bank's gatesim rows were taken out of the pending list::
+
+  fail pending/synth/test=overflow: nothing fails under the pending row tlb_bank:gatesim:synth/test=overflow: remove the row
+  fail pending/final/test=overflow: nothing fails under the pending row tlb_bank:gatesim:final/test=overflow: remove the row
+
+Coverage and mutants were not rerun after that change.
+
+Not run: ``--release``, the top's levels check on these views, and a flat
+timing run of the top with this bank.

@@ -97,3 +97,40 @@ Not checked
 
 Hold, the FF corner, the clock tree, detailed routing and sign-off were not
 run. The parking SRAM's view is typical only and carries a 10% derate.
+
+Twenty chains and the decoded replay register
+---------------------------------------------
+
+The next build has 20 scan chains (``XBAR_CHAINS``) and the RTL in which the
+replay register decodes its port and bank into flops and drops its shared
+valid, so the allocator no longer fans ``held_valid_q`` out. That path has
+left the worst list; the allocator's paths from the miss queue's throttle
+now lead it::
+
+  u_mmt.u_queue.throttle_reg/QN ... g_lookup[1].u_lookup.lookup_q[17]_reg/D
+  wns max -42.73
+  tns max -6699.75
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells after synthesis
+     - 46,402, of which 11,702 flops
+   * - outline
+     - 137.160 um square, core 18,518 um2
+   * - utilization
+     - 48.0%
+   * - WNS / TNS placed, SS
+     - 0 / 0 (worst slack +0.01 ps)
+   * - WNS / TNS on global routes, SS
+     - -42.7 ps / -6,700 ps, no overflow
+   * - scan stitching (20 chains of 585 or 586 flops, sectors)
+     - WNS -12.0 ps / TNS -606 ps at SS, hold -20.7 ps at FF, ideal clock
+   * - run time (4 threads), peak memory
+     - synthesis 99 s, floorplan 21 s, power 73 s, placement 601 s (1.7 GB), scan 158 s (1.3 GB)
+
+The allocator's twenty levels of logic still miss by 43 ps on global routes,
+and they also make the queue-entry gates' enables late in the clock tree
+stage (see the clock-tree record).

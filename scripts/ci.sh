@@ -36,7 +36,7 @@ signoff_check() {
 pids=()
 names=()
 for level in tlb_bank tlb_xbar gurk_tlb; do
-  signoff_check "function-$level" "signoff/$level.toml" --only lock,design,bench,mutants -j 3 &
+  signoff_check "function-$level" "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j 3 &
   pids+=($!)
   names+=("function-$level")
 done

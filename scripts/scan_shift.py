@@ -324,7 +324,10 @@ def main():
     if not build.is_absolute():
         build = ROOT / build
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
-    work = build / "checks" / "scan" / level
+    scan_root = Path(os.environ.get("SCAN_WORK", build / "checks" / "scan"))
+    if not scan_root.is_absolute():
+        scan_root = ROOT / scan_root
+    work = scan_root / level
     work.mkdir(parents=True, exist_ok=True)
     failures = []
     begin = time.time()
@@ -365,7 +368,7 @@ def main():
         failures.append(f"{level}: {scan_in_bits} scan_in ports, but {len(chains)} chains")
 
     # Models: every instantiated cell must have one
-    models = cell_models(platform, build / "checks" / "scan")
+    models = cell_models(platform, scan_root)
     known = set(re.findall(r"^module\s+([\w$]+)", models.read_text(), re.M)) | set(modules)
     shells = []
     for module in modules.values():

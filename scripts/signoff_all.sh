@@ -1,14 +1,29 @@
 #!/usr/bin/env bash
 # Every level from a clean checkout to GDS, then the sign-off command and the own checks
-set -euo pipefail
+set -uo pipefail
 cd "$(dirname "$0")/.."
 
-make place
+# The partitions to GDS and their routed views, then the top on those views.
+# A build that fails stops the run, since nothing after it has a layout.
+set -e
+make bank-place xbar-place
 make bank-final bank-views xbar-final xbar-views
 make top-final
+set +e
 
+# Sign-off of each level, partitions first, since the top's levels check
+# reads their runs; then the own checks. Every one runs, and the run fails
+# if any of them failed.
+failed=()
 for level in tlb_bank tlb_xbar gurk_tlb; do
-  signoff run "signoff/$level.toml" --out "build/signoff/$level"
+  signoff run "signoff/$level.toml" --out "build/signoff/$level" -j 4 || failed+=("signoff $level")
 done
+make top-taps || failed+=("top-taps")
+make checks || failed+=("checks")
+make reset-x || failed+=("reset-x")
 
-make checks reset-x
+if [ "${#failed[@]}" -gt 0 ]; then
+  echo "failed: ${failed[*]}"
+  exit 1
+fi
+echo "every level signed off and every own check passed"

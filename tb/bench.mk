@@ -1,6 +1,7 @@
 # Testbench runs (Verilator) and the four-state reset check (Icarus), from the project's root:
 #   make -f tb/bench.mk bench
 #   make -f tb/bench.mk reset-x
+#   make -f tb/bench.mk reset-x-netlists
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD := $(ROOT)/build/tb
@@ -13,8 +14,9 @@ MODELS := $(sort $(wildcard $(RTL_DIR)/models/*.v)) $(ROOT)/tb/cells/ICGx1_ASAP7
 BENCH := $(ROOT)/tb/tlb_ref_table.sv $(ROOT)/tb/tlb_ref_model.sv $(ROOT)/tb/gurk_tlb_tb.sv
 
 # one entry per run; commas separate plusargs
-RUNS := test=workload test=latency test=merge test=invalidate test=overflow test=evict \
-        test=reset test=stall test=registers test=random,seed=1 test=random,seed=2
+RUNS := test=workload test=latency test=merge test=invalidate test=overflow test=evict test=replace \
+        test=reset test=stall test=registers test=random,seed=1 \
+        test=random,seed=310,hold_percent=60,phases=30,phase_cycles=2000
 PERIOD_NS := 0.909
 
 .PHONY: bench reset-x
@@ -55,3 +57,34 @@ $(RESET_X)/sim: $(RESET_X)/gurk_tlb_elaborated.v $(ROOT)/tb/reset_x.sv
 reset-x: $(RESET_X)/sim
 	cd $(ROOT) && vvp -n $(RESET_X)/sim | tee $(RESET_X)/run.log
 	grep -q '^RESET-X PASS' $(RESET_X)/run.log
+
+# The same check on netlists: each partition's own bench on its netlist, and the top's bench on
+# the top's netlist with both partitions'. Each level gives the newer of its final.v and synth.v.
+NETLIST_ROOT ?= $(ROOT)/build
+netlist_of = $(or $(firstword $(shell ls -t $(NETLIST_ROOT)/$(1)/final.v $(NETLIST_ROOT)/$(1)/synth.v 2>/dev/null)),$(NETLIST_ROOT)/$(1)/final.v)
+RESET_X_NETLISTS := tlb_bank tlb_xbar gurk_tlb
+reset_x_top_tlb_bank := tlb_bank_reset_x
+reset_x_bench_tlb_bank := $(ROOT)/tb/reset_x_bank.sv
+reset_x_top_tlb_xbar := tlb_xbar_reset_x
+reset_x_bench_tlb_xbar := $(ROOT)/tb/reset_x_xbar.sv
+reset_x_top_gurk_tlb := gurk_tlb_reset_x
+reset_x_bench_gurk_tlb := $(ROOT)/tb/reset_x.sv
+reset_x_levels_gurk_tlb := gurk_tlb tlb_bank tlb_xbar
+
+.PHONY: reset-x-netlists $(addprefix reset-x-,$(RESET_X_NETLISTS))
+reset-x-netlists: $(addprefix reset-x-,$(RESET_X_NETLISTS))
+
+define reset_x_netlist
+reset-x-$(1):
+	mkdir -p $(RESET_X)/$(1)
+	python3 $(ROOT)/tb/netlist_models.py $(RESET_X)/$(1) \
+	  $(foreach level,$(or $(reset_x_levels_$(1)),$(1)),$(call netlist_of,$(level))) > $(RESET_X)/$(1)/models.log 2>&1 \
+	  || { cat $(RESET_X)/$(1)/models.log; exit 1; }
+	cat $(RESET_X)/$(1)/models.log
+	iverilog -g2012 -s $(reset_x_top_$(1)) -o $(RESET_X)/$(1)/sim $(reset_x_bench_$(1)) \
+	  -c $(RESET_X)/$(1)/files.txt $(sort $(wildcard $(RTL_DIR)/models/*.v)) > $(RESET_X)/$(1)/iverilog.log 2>&1 \
+	  || { tail -20 $(RESET_X)/$(1)/iverilog.log; exit 1; }
+	cd $(ROOT) && vvp -n $(RESET_X)/$(1)/sim | tee $(RESET_X)/$(1)/run.log
+	grep -q '^RESET-X PASS' $(RESET_X)/$(1)/run.log
+endef
+$(foreach level,$(RESET_X_NETLISTS),$(eval $(call reset_x_netlist,$(level))))

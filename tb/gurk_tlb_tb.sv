@@ -150,6 +150,11 @@ module gurk_tlb_tb;
   int hot_percent;
   int op_random;
 
+  // random run shape, widened only by hand when hunting a rare failure
+  int random_phases;
+  int hold_percent;
+  int phase_cycles;
+
   // walker
   walker_job_t jobs[$];
   fill_t own_fills[$];
@@ -167,6 +172,18 @@ module gurk_tlb_tb;
   walk_t walk_shown;
   int walks_per_block[bit [39:0]];
   int walks_outstanding_max;
+
+  // ways and tree bits of every set, for the exact replacement check
+  typedef struct {
+    bit valid;
+    logic [11:0] ctx;
+    logic [27:0] block;
+    bit mapped;
+  } shadow_way_t;
+
+  shadow_way_t shadow[NUM_BANKS*NUM_SETS][NUM_WAYS];
+  logic [2:0] shadow_tree[NUM_BANKS*NUM_SETS];
+  int shadow_steps;
 
   // inputs for the next falling edge
   logic [NUM_PORTS-1:0] drive_req_valid;
@@ -776,10 +793,21 @@ module gurk_tlb_tb;
     return page;
   endfunction
 
+  // Resets change between clock edges, but never at the falling edge, where the bench changes
+  // the inputs and checks that no handshake output follows them.
+  function automatic real reset_phase();
+    real phase;
+    phase = 0.15 + 0.7 * randomizer.below(1000) / 1000.0;
+    if (phase > 0.48 && phase < 0.52) begin
+      phase = phase + 0.05;
+    end
+    return phase;
+  endfunction
+
   // resets, asserted and released between clock edges
   task automatic assert_core_reset();
     @(posedge clk);
-    #(clk_period * (0.15 + 0.7 * randomizer.below(1000) / 1000.0));
+    #(clk_period * reset_phase());
     rst_n = 1'b0;
     reset_changes++;
     if (trace) begin
@@ -805,7 +833,7 @@ module gurk_tlb_tb;
 
   task automatic release_core_reset();
     @(posedge clk);
-    #(clk_period * (0.15 + 0.7 * randomizer.below(1000) / 1000.0));
+    #(clk_period * reset_phase());
     rst_n = 1'b1;
     reset_changes++;
     if (trace) begin
@@ -825,7 +853,7 @@ module gurk_tlb_tb;
 
   task automatic assert_reg_reset();
     @(posedge clk_reg);
-    #(reg_period * (0.15 + 0.7 * randomizer.below(1000) / 1000.0));
+    #(reg_period * reset_phase());
     rst_reg_n = 1'b0;
     reset_changes++;
     #0.001;
@@ -834,7 +862,7 @@ module gurk_tlb_tb;
 
   task automatic release_reg_reset();
     @(posedge clk_reg);
-    #(reg_period * (0.15 + 0.7 * randomizer.below(1000) / 1000.0));
+    #(reg_period * reset_phase());
     rst_reg_n = 1'b1;
     reset_changes++;
   endtask
@@ -1023,6 +1051,7 @@ module gurk_tlb_tb;
     bit [15:0] asked[bit [39:0]];
     int subpage;
     block_ref_t blocks[$];
+    logic [9:0] kept_ids[NUM_WAYS][SUBPAGES];
 
     all_ready(100);
 
@@ -1135,12 +1164,12 @@ module gurk_tlb_tb;
     end
     walker_setup(100, 10, 20, 0, 0);
 
-    // eight ports on one block each, with partial fills and one region per block
+    // eight ports on each of sixteen blocks, one per table entry, partial fills, one region each
     walker_setup(90, 5, 80, 50, 0);
     for (int round = 0; round < 2; round++) begin
       blocks.delete();
       fill_hold = 1'b1;
-      for (int index = 0; index < 12; index++) begin
+      for (int index = 0; index < TABLE_ENTRIES; index++) begin
         blocks.push_back(block_ref(12'h050 + index % 3, block_at(index % 4, 40 + index * 3 + round, 600 + round)));
       end
       foreach (blocks[index]) begin
@@ -1164,7 +1193,7 @@ module gurk_tlb_tb;
     walker_setup(90, 5, 80, 50, 40);
     for (int round = 0; round < 3; round++) begin
       fill_hold = 1'b1;
-      for (int index = 0; index < 12; index++) begin
+      for (int index = 0; index < TABLE_ENTRIES; index++) begin
         block = block_at(index % 4, 100 + index * 3 + round, 700 + round);
         for (int port = 0; port < NUM_PORTS; port++) begin
           void'(send(port, 12'h058 + index % 2, {block, 4'(randomizer.below(16))}, pick_op()));
@@ -1177,6 +1206,17 @@ module gurk_tlb_tb;
     pages.unmapped_percent = 0;
     pages.split_percent = 0;
     pages.restricted_percent = 0;
+
+    // Every entry is free again after those readouts: sixteen new blocks walk at once. An entry
+    // freed with replays still in flight, or never freed, shows here or as a lost request.
+    fill_hold = 1'b1;
+    walks_before = model.walk_count;
+    for (int index = 0; index < TABLE_ENTRIES; index++) begin
+      void'(send(index % NUM_PORTS, 12'h05C, {block_at(index % 4, 160 + index, 705), 4'd0}, OP_READ));
+    end
+    wait_walks(walks_before + TABLE_ENTRIES, 2000, "every table entry free after the merged misses");
+    fill_hold = 1'b0;
+    wait_idle(5000, "every table entry free after the merged misses");
 
     // at most one walk per requested subpage when a block has one region and no eviction
     foreach (asked[key]) begin
@@ -1248,6 +1288,46 @@ module gurk_tlb_tb;
     check(model.walk_count == walks_before, "a partial fill with the same pbase dropped the other subpage");
     expect_page(6, id_first, first, "subpage 1 after the merge");
     expect_answer(7, id_second, ST_PERMISSION_FAULT, "write to a read-only page");
+
+    // Every subpage kept through later fills of its region, in all four ways of a set. The
+    // subpages are filled one at a time upward, and in a second set downward with the
+    // complementary offsets, so that each offset bit is kept at 0 and at 1.
+    walker_setup(100, 5, 10, 0, 0);
+    ctx = 12'h066;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int way = 0; way < NUM_WAYS; way++) begin
+        for (int index = 0; index < SUBPAGES; index++) begin
+          pages.set_page(ctx, block_at(pass + 1, 212 + pass, 78 + way), index,
+                         make_page(1'b1, 19'h2A5A5 + way, pass == 0 ? 5'(index * 7 + way * 5) : ~5'(index * 7 + way * 5),
+                                   8'h3B, 4'b1011));
+        end
+      end
+      for (int index = 0; index < SUBPAGES; index++) begin
+        subpage = pass == 0 ? index : SUBPAGES - 1 - index;
+        for (int way = 0; way < NUM_WAYS; way++) begin
+          void'(send(way, ctx, {block_at(pass + 1, 212 + pass, 78 + way), 4'(subpage)}, OP_READ));
+        end
+        wait_idle(2000, "merge of every subpage");
+      end
+      walks_before = model.walk_count;
+      for (int way = 0; way < NUM_WAYS; way++) begin
+        for (int index = 0; index < SUBPAGES; index++) begin
+          kept_ids[way][index] = send(index % NUM_PORTS, ctx, {block_at(pass + 1, 212 + pass, 78 + way), 4'(index)},
+                                      OP_PREFETCH);
+        end
+      end
+      wait_idle(2000, "merge of every subpage");
+      check(model.walk_count == walks_before,
+            $sformatf("pass %0d: %0d subpages walked again after one fill each of the same region",
+                      pass, model.walk_count - walks_before));
+      for (int way = 0; way < NUM_WAYS; way++) begin
+        for (int index = 0; index < SUBPAGES; index++) begin
+          expect_page(index % NUM_PORTS, kept_ids[way][index],
+                      pages.page(ctx, block_at(pass + 1, 212 + pass, 78 + way), index), "subpage kept through later fills");
+        end
+      end
+    end
+    walker_setup(100, 10, 20, 0, 0);
 
     // a walk fault leaves a held block as it was
     ctx = 12'h063;
@@ -1417,7 +1497,7 @@ module gurk_tlb_tb;
       index = model.invalidate_start(ctx_a, $realtime);
       reg_write_word(REG_INV_CTX, {20'd0, ctx_a});
       reg_read(REG_STATUS, status);
-      check(status[1], $sformatf("STATUS 0x%08h right after an invalidate started", status));
+      check(status[1] && !status[2], $sformatf("STATUS 0x%08h right after an invalidate started", status));
       if (round == 1) begin
         reg_write_word(REG_INV_CTX, {20'd0, ctx_b});
         reg_read(REG_INV_CTX, value);
@@ -1461,6 +1541,7 @@ module gurk_tlb_tb;
     block_ref_t target;
     int waited;
     logic [11:0] ctx;
+    int lanes_done;
 
     walker_setup(100, 10, 30, 100, 0);
     make_resident(2, 1, 250, 1, 40, 12'h0A0);
@@ -1501,6 +1582,46 @@ module gurk_tlb_tb;
       walker_setup(100, 10, 30, 100, 0);
     end
     $display("FIGURE walks_outstanding_max %0d", walks_outstanding_max);
+
+    // Sixteen blocks missed in two cycles from all ports, so the table fills exactly, and the
+    // walker answers each walk within 3 to 12 cycles. Every request must be answered.
+    walker_setup(100, 3, 12, 100, 0);
+    for (int round = 0; round < 4; round++) begin
+      ctx = 12'h0B4 + round;
+      for (int index = 0; index < TABLE_ENTRIES; index++) begin
+        void'(send(index % NUM_PORTS, ctx, {block_at(index % 4, 16 * round + index, 1400), 4'(index)}, OP_READ));
+      end
+      wait_idle(3000, "a full table with fills right behind its walks");
+    end
+
+    // Sixteen lanes, two on each port, each missing a new block as soon as its last one is
+    // answered, with the walker answering within 3 to 12 cycles. The table stays busy, and no
+    // miss may wait while later ones of other lanes are answered without end: each must be
+    // answered within 2,000 cycles, over ten times what sixteen readouts and a walk take.
+    lanes_done = 0;
+    for (int lane = 0; lane < 16; lane++) begin
+      automatic int index = lane;
+      fork
+        begin
+          miss_chain(index, 60);
+          lanes_done++;
+        end
+      join_none
+    end
+    while (lanes_done < 16) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // One lane of misses to new blocks in its own sets, each sent once the one before is answered
+  task automatic miss_chain(int lane, int count);
+    logic [9:0] req_id;
+    logic [27:0] block;
+    for (int index = 0; index < count; index++) begin
+      block = block_at(lane % NUM_BANKS, lane * 16 + index % 16, 1500 + index / 16);
+      req_id = send(lane % NUM_PORTS, 12'h0B8, {block, 4'(index)}, OP_READ);
+      wait_answered(lane % NUM_PORTS, req_id, 2000, "a lane of misses on a busy table");
+    end
   endtask
 
   // A request waiting through reset, eviction and a set invalidate
@@ -1736,6 +1857,231 @@ module gurk_tlb_tb;
       wait_answered(index % NUM_PORTS, slot_ids[index], 3000, "miss in a bank busy every cycle");
     end
     stop_generators();
+  endtask
+
+  // Replacement as the specification gives it: the lowest invalid way, else the tree's victim.
+  // A use of a way points bit 0 at the other half and its own half's bit at the other way.
+  function automatic int shadow_index(logic [27:0] block);
+    return int'(bank_of(block)) * NUM_SETS + int'(block[9:2]);
+  endfunction
+
+  function automatic void shadow_clear();
+    for (int index = 0; index < NUM_BANKS * NUM_SETS; index++) begin
+      for (int way = 0; way < NUM_WAYS; way++) begin
+        shadow[index][way].valid = 1'b0;
+        shadow[index][way].mapped = 1'b0;
+      end
+      shadow_tree[index] = 3'b000;
+    end
+  endfunction
+
+  function automatic void tree_use(int index, int way);
+    shadow_tree[index][0] = !way[1];
+    if (way[1]) begin
+      shadow_tree[index][2] = !way[0];
+    end else begin
+      shadow_tree[index][1] = !way[0];
+    end
+  endfunction
+
+  function automatic int tree_victim(int index);
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      if (!shadow[index][way].valid) begin
+        return way;
+      end
+    end
+    return shadow_tree[index][0] ? 2 + int'(shadow_tree[index][2]) : int'(shadow_tree[index][1]);
+  endfunction
+
+  function automatic int shadow_find(logic [11:0] ctx, logic [27:0] block);
+    int index;
+    index = shadow_index(block);
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      if (shadow[index][way].valid && shadow[index][way].ctx == ctx && shadow[index][way].block == block) begin
+        return way;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void shadow_take(logic [11:0] ctx, logic [27:0] block, bit mapped);
+    int index;
+    int way;
+    index = shadow_index(block);
+    way = shadow_find(ctx, block);
+    if (way < 0) begin
+      way = tree_victim(index);
+      shadow[index][way].valid = 1'b1;
+      shadow[index][way].ctx = ctx;
+      shadow[index][way].block = block;
+      shadow[index][way].mapped = 1'b0;
+    end
+    if (mapped) begin
+      shadow[index][way].mapped = 1'b1;
+    end
+    tree_use(index, way);
+  endfunction
+
+  function automatic string shadow_text(int index);
+    string text;
+    text = $sformatf("bank %0d set %0d, bits %b, ways", index / NUM_SETS, index % NUM_SETS, shadow_tree[index]);
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      if (shadow[index][way].valid) begin
+        text = {text, $sformatf(" %0d:0x%03h/0x%07h", way, shadow[index][way].ctx, shadow[index][way].block)};
+      end else begin
+        text = {text, $sformatf(" %0d:free", way)};
+      end
+    end
+    return text;
+  endfunction
+
+  // One request against its set's shadow. A block that the shadow holds with its pages must hit
+  // without a walk, and anything else walks once and lands in the way that the shadow predicts.
+  // Requests to other sets may run alongside, because each set's victims depend only on its own
+  // hits and fills.
+  task automatic replace_step(int port, logic [11:0] ctx, logic [27:0] block, int subpage, logic [1:0] op);
+    int way;
+    int index;
+    bit mapped;
+    bit hit;
+    int walks_before;
+    int walks_after;
+    logic [1:0] status;
+    logic [9:0] req_id;
+    page_t page;
+    bit [39:0] key;
+
+    shadow_steps++;
+    key = {ctx, block};
+    index = shadow_index(block);
+    page = pages.page(ctx, block, subpage);
+    mapped = page.valid;
+    way = shadow_find(ctx, block);
+    hit = way >= 0 && shadow[index][way].mapped && mapped;
+    walks_before = walks_per_block.exists(key) ? walks_per_block[key] : 0;
+    req_id = send(port, ctx, {block, 4'(subpage)}, op);
+    wait_answered(port, req_id, 3000, "exact replacement");
+    walks_after = walks_per_block.exists(key) ? walks_per_block[key] : 0;
+    check(walks_after - walks_before == (hit ? 0 : 1),
+          $sformatf("replacement: block 0x%07h of ctx 0x%03h subpage %0d walked %0d times, expected %0d (%s)",
+                    block, ctx, subpage, walks_after - walks_before, hit ? 0 : 1, shadow_text(index)));
+    status = !mapped ? ST_PAGE_FAULT : op_allowed(op, page.attr) ? ST_OK : ST_PERMISSION_FAULT;
+    expect_answer(port, req_id, status, "replacement");
+    if (!hit) begin
+      shadow_take(ctx, block, mapped);
+    end else begin
+      tree_use(index, way);
+    end
+  endtask
+
+  // A fill that no walk asked for is written like any other and makes its way the most recent.
+  task automatic replace_own_fill(logic [11:0] ctx, logic [27:0] block);
+    longint fills_before;
+    shadow_steps++;
+    fills_before = model.fill_count;
+    own_fills.push_back(pages.region_fill(ctx, block, 0));
+    while (model.fill_count == fills_before) begin
+      @(posedge clk);
+    end
+    wait_cycles(60);
+    shadow_take(ctx, block, 1'b1);
+  endtask
+
+  // Twenty requests per set over six blocks: four fills, then new blocks and hits whose victims
+  // read each bit at both values. They tell every stuck, inverted or wrongly enabled bit of the
+  // set from the right tree, and a bit that changes on its own or with other sets' updates
+  // about nineteen times in twenty.
+  task automatic replace_sets(int thread);
+    logic [27:0] block;
+    int order[20];
+    order = '{0, 1, 2, 3, 5, 2, 5, 0, 3, 4, 2, 1, 1, 3, 1, 0, 5, 2, 0, 1};
+    for (int set = thread; set < NUM_SETS; set += NUM_PORTS) begin
+      foreach (order[step]) begin
+        block = block_at(set % NUM_BANKS, set, 1300 + order[step]);
+        replace_step(thread, 12'h0A7, block, randomizer.below(16), OP_READ);
+      end
+    end
+  endtask
+
+  // Exact victims, first in every set, one port for each eighth of the sets (set s in bank
+  // s mod 4), then over long random sequences on one set of two banks. Blocks of those come
+  // from two contexts. One has an unmapped subpage (walk faults on a held and on a new block)
+  // and one is read only (permission faults are hits). Set invalidates of the second context
+  // and a core reset clear ways in the middle. The first part keeps to eight requests in
+  // flight, one per port, so that it does not run into the starved readout of test=overflow.
+  task automatic run_replace();
+    logic [11:0] contexts[2];
+    logic [27:0] blocks[8];
+    logic [11:0] owners[8];
+    int pick;
+    int subpage;
+    logic [1:0] op;
+    int threads_done;
+
+    walker_setup(100, 3, 12, 100, 0);
+    all_ready(100);
+    shadow_steps = 0;
+    shadow_clear();
+
+    threads_done = 0;
+    for (int thread = 0; thread < NUM_PORTS; thread++) begin
+      automatic int index = thread;
+      fork
+        begin
+          replace_sets(index);
+          threads_done++;
+        end
+      join_none
+    end
+    while (threads_done < NUM_PORTS) begin
+      @(posedge clk);
+    end
+    wait_idle(3000, "replacement in every set");
+
+    contexts = '{12'h0A5, 12'h0A6};
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 8; index++) begin
+        blocks[index] = block_at(1 + 2 * round, 70 + 101 * round, 1200 + index);
+        owners[index] = contexts[index % 3 == 2];
+      end
+      pages.set_page(owners[5], blocks[5], 15, make_page(1'b0, 19'h0, 5'h0, 8'h0, 4'h0));
+      for (int page_index = 0; page_index < SUBPAGES; page_index++) begin
+        pages.set_page(owners[6], blocks[6], page_index,
+                       make_page(1'b1, 19'h3C3C3 + round, 5'(page_index), 8'h66, 4'b0101));
+      end
+      for (int step = 0; step < 160; step++) begin
+        if (step == 50 || step == 100) begin
+          invalidate(contexts[1]);
+          for (int index = 0; index < NUM_BANKS * NUM_SETS; index++) begin
+            for (int way = 0; way < NUM_WAYS; way++) begin
+              if (shadow[index][way].ctx == contexts[1]) begin
+                shadow[index][way].valid = 1'b0;
+              end
+            end
+          end
+        end
+        if (step == 130) begin
+          core_reset(5 + randomizer.below(20));
+          wait_ports_ready(2000);
+          shadow_clear();
+        end
+        pick = randomizer.below(8);
+        if (randomizer.chance(6)) begin
+          replace_own_fill(owners[pick], blocks[pick]);
+          continue;
+        end
+        subpage = randomizer.below(15);
+        if (pick == 5 && randomizer.chance(35)) begin
+          subpage = 15;
+        end
+        op = OP_READ;
+        if (pick == 6 && randomizer.chance(50)) begin
+          op = OP_WRITE;
+        end
+        replace_step(randomizer.below(NUM_PORTS), owners[pick], blocks[pick], subpage, op);
+      end
+    end
+    $display("FIGURE replacement_steps %0d", shadow_steps);
   endtask
 
   // Each reset alone in mid-traffic, an access right after each, and a core reset with walks
@@ -2131,13 +2477,13 @@ module gurk_tlb_tb;
     refresh_hot(contexts[0], 4);
     start_generators(GEN_MIX);
 
-    for (int phase = 0; phase < 14; phase++) begin
+    for (int phase = 0; phase < random_phases; phase++) begin
       hit_percent = randomizer.range(20, 80);
       hot_percent = randomizer.range(0, 100 - hit_percent);
       generator_depth = randomizer.range(1, 4);
       for (int port = 0; port < NUM_PORTS; port++) begin
         ready_percent[port] = randomizer.range(20, 100);
-        ready_hold[port] = randomizer.chance(10);
+        ready_hold[port] = randomizer.chance(hold_percent);
       end
       walker_setup(randomizer.range(40, 100), randomizer.range(2, 20), randomizer.range(20, 250),
                    randomizer.range(0, 100), randomizer.range(0, 60));
@@ -2172,7 +2518,7 @@ module gurk_tlb_tb;
         default: begin
         end
       endcase
-      wait_cycles(randomizer.range(200, 500));
+      wait_cycles(randomizer.range(200, phase_cycles));
       for (int port = 0; port < NUM_PORTS; port++) begin
         ready_hold[port] = 1'b0;
       end
@@ -2190,6 +2536,15 @@ module gurk_tlb_tb;
       seed = 1;
     end
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("phases=%d", random_phases)) begin
+      random_phases = 14;
+    end
+    if (!$value$plusargs("hold_percent=%d", hold_percent)) begin
+      hold_percent = 10;
+    end
+    if (!$value$plusargs("phase_cycles=%d", phase_cycles)) begin
+      phase_cycles = 500;
+    end
     clk_period = 0.909;
     if ($value$plusargs("period_ns=%f", period_argument)) begin
       clk_period = period_argument;
@@ -2292,6 +2647,7 @@ module gurk_tlb_tb;
       "invalidate": run_invalidate();
       "overflow": run_overflow();
       "evict": run_evict();
+      "replace": run_replace();
       "reset": run_reset();
       "stall": run_stall();
       "registers": run_registers();

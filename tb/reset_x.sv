@@ -3,7 +3,7 @@
 module gurk_tlb_reset_x;
 
   localparam int PORTS = 8;
-  localparam int CHAINS = 45;
+  localparam int CHAINS = 61;
 
   logic clk;
   logic clk_reg;

@@ -63,12 +63,31 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 2000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
-# Scan ports: half the core period on each side of the pin
-set scan_budget [expr {round(0.5 * $core_period)}]
-set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan ports: half the period of their chain's clock on each side of the pin
+# while shifting. In the functional mode scan_en holds the chains still, so
+# the scan pins get a tenth of the period outside there, and the chains of
+# the eastern banks, which cross the die from the west edge, keep the rest.
+set scan_share [expr {$mode eq "shift" ? 0.5 : 0.1}]
+set scan_count [llength [get_ports scan_in*]]
+set last_chain [expr {$scan_count - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $last_chain} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set scan_budget [expr {round($scan_share * $core_period)}]
+set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max $scan_budget [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+
+# The last chain is the register port's own, in clk_reg
+set register_scan_budget [expr {round($scan_share * $register_period)}]
+set_input_delay {*}$register -max $register_scan_budget [get_ports "scan_in\[$last_chain\]"]
+set_input_delay {*}$register -min 0 [get_ports "scan_in\[$last_chain\]"]
+set_output_delay {*}$register -max $register_scan_budget [get_ports "scan_out\[$last_chain\]"]
+set_output_delay {*}$register -min 0 [get_ports "scan_out\[$last_chain\]"]
 
 # The resets are asserted asynchronously and released through the reset
 # synchronizers, so they have no clock. Their paths to the synchronizers'

@@ -8,10 +8,11 @@ module ICGx1_ASAP7_75t_L (
 
   reg enable_latched;
 
-  // transparent while the clock is low
+  // Transparent while the clock is low. The latch updates at once, not at the end of the time
+  // step, so an enable that settles in the same step as the rising edge is not lost.
   always @(CLK or ENA or SE) begin
     if (!CLK) begin
-      enable_latched <= ENA | SE;
+      enable_latched = ENA | SE;
     end
   end
 

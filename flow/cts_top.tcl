@@ -1,0 +1,531 @@
+# Top clock: the trunk from the clk pin at the southwest corner to the root
+# below the die centre, the H-tree from the root to the five partition taps,
+# the tree of the top's own registers hung where they meet the partitions'
+# port registers, then setup and hold repair at both corners
+
+source flow/settings.tcl
+read_db $build/scan.odb
+source flow/corners.tcl
+# With the clock tree built, the placement-stage views are the ones that
+# carry the partitions' planned tree
+set tree_views [expr {$top_views eq "place" ? "_tree" : ""}]
+foreach timing_corner $timing_corners {
+  foreach partition $partitions {
+    read_liberty -corner $timing_corner [partition_view $partition _[string tolower $timing_corner]$tree_views.lib]
+  }
+}
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Trunk and H-tree wires run on M6 and M7, about 12 ohm/um; the top's own
+# trees are estimated on M5 as in the partitions
+set_wire_rc -clock -layer M6
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set report $build/cts_report.txt
+set file [open $report w]
+puts $file "Clock of $design"
+close $file
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc dbu {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Rising clock arrival at a pin at one corner, late, in ps
+proc clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set arrival ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> scene]} continue
+      if {$scene ne $corner} continue
+      set time [expr {[$path arrival] * 1e12}]
+      set arrival [expr {$arrival eq "" ? $time : max($arrival, $time)}]
+    }
+    $paths finish
+  }
+  return $arrival
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc log_report {line} {
+  global report
+  set file [open $report a]
+  puts $file $line
+  close $file
+  puts $line
+}
+
+# Where cells can stand: inside the core and outside every partition's
+# keep-out, with a row to spare
+set core [$block getCoreArea]
+set keepouts {}
+set partition_insts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend partition_insts $inst
+  set box [$inst getBBox]
+  set spare [expr {$macro_halo + $row_height}]
+  lappend keepouts [list [expr {[um [$box xMin]] - $spare}] [expr {[um [$box yMin]] - $spare}] \
+    [expr {[um [$box xMax]] + $spare}] [expr {[um [$box yMax]] + $spare}]]
+}
+set core_box [list [expr {[um [$core xMin]] + 1.0}] [expr {[um [$core yMin]] + 1.0}] \
+  [expr {[um [$core xMax]] - 1.0}] [expr {[um [$core yMax]] - 1.0}]]
+
+proc free {x y} {
+  global keepouts core_box
+  lassign $core_box x1 y1 x2 y2
+  if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} {
+    return 0
+  }
+  foreach box $keepouts {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Taps: the clock pin of every partition instance
+set taps [dict create]
+foreach inst $partition_insts {
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 180 "[$inst getName] has no placed clock pin"
+  }
+  dict set taps [$inst getName] [list [um $x] [um $y]]
+}
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_xbar} {
+  if {![dict exists $taps $name]} {
+    utl::error FLW 181 "no partition instance $name"
+  }
+}
+
+# Clock sinks of the top: every input pin on the clk net
+set clock_bterm [$block findBTerm clk]
+set clock_net [$clock_bterm getNet]
+set top_sinks {}
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend top_sinks $iterm
+  }
+}
+set pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
+set clock_pin [list [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+
+# A clock buffer at a point, driving a net of its own; the netlist readers
+# refuse a cell and a net of one name
+set tree_cells {}
+set tree_nets {}
+proc clock_buffer {name master point input} {
+  global block db tree_cells tree_nets
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $inst setLocation [dbu [lindex $point 0]] [dbu [lindex $point 1]]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  lappend tree_cells $inst
+  lappend tree_nets $net
+  return $net
+}
+
+set trunk_master BUFx16f_ASAP7_75t_L
+set tree_master BUFx16f_ASAP7_75t_L
+
+# Root below the die centre: the crossbar partition covers the centre, so
+# the root stands just south of its keep-out, midway between the banks' taps
+set xbar_box [lindex $keepouts [lsearch -exact $partition_insts [$block findInst u_xbar]]]
+set bank_x 0.0
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set bank_x [expr {$bank_x + [lindex [dict get $taps $name] 0] / 4.0}]
+}
+set root [list $bank_x [expr {[lindex $xbar_box 1] - $row_height}]]
+if {![free {*}$root]} {
+  utl::error FLW 182 "the root point [format {%.1f %.1f} {*}$root] lies under a partition"
+}
+
+# Trunk: from the pin east along the south margin, then north through the
+# south region to the root, with a buffer at the pin and about every 120 um
+set trunk_y [expr {[lindex $core_box 1] + 2 * $row_height}]
+set corner_point [list [lindex $root 0] $trunk_y]
+set east [expr {[lindex $root 0] - [lindex $clock_pin 0]}]
+set north [expr {[lindex $root 1] - $trunk_y}]
+set trunk_length [expr {$east + $north}]
+set trunk_stages [expr {int(ceil($trunk_length / 120.0))}]
+set net $clock_net
+set trunk_nets {}
+for {set stage 0} {$stage < $trunk_stages} {incr stage} {
+  set along [expr {$stage * $trunk_length / $trunk_stages}]
+  if {$along <= $east} {
+    set point [list [expr {[lindex $clock_pin 0] + $along}] $trunk_y]
+  } else {
+    set point [list [lindex $root 0] [expr {$trunk_y + $along - $east}]]
+  }
+  if {![free {*}$point]} {
+    utl::error FLW 183 "trunk buffer $stage at [format {%.1f %.1f} {*}$point] lies under a partition"
+  }
+  set net [clock_buffer clock_trunk_$stage $trunk_master $point $net]
+  lappend trunk_nets $net
+}
+set root_net [clock_buffer clock_root $trunk_master $root $net]
+log_report [format "Trunk: %.1f um from the pin at (%.1f %.1f) to the root at (%.1f %.1f), %d buffers and the root" \
+  $trunk_length {*}$clock_pin {*}$root $trunk_stages]
+
+# H-tree. Every branch from the root to a tap has a buffer beside the root,
+# two buffers on the way and three wires of one length between them, so the
+# five arrivals keep together at every corner. A bank pair shares its first
+# two wires; its third buffer is split in two, one for each bank. The length
+# is the shortest for which every node finds a free place, on a grid of two
+# rows, each wire within 4 um of it (under a picosecond of M6).
+set step [expr {2 * $row_height}]
+set length_tolerance 4.0
+proc points_at {from length to_length to} {
+  global core_box step
+  lassign $core_box x1 y1 x2 y2
+  set found {}
+  for {set x $x1} {$x <= $x2} {set x [expr {$x + $step}]} {
+    set dx [expr {abs($x - [lindex $from 0])}]
+    if {$dx > $length} continue
+    foreach y [list [expr {[lindex $from 1] + $length - $dx}] [expr {[lindex $from 1] - $length + $dx}]] {
+      set point [list $x $y]
+      if {![free $x $y]} continue
+      set error [expr {abs([manhattan $point $to] - $to_length)}]
+      lappend found [list $error $point]
+    }
+  }
+  return [lsort -real -index 0 $found]
+}
+
+# Nodes of one branch: the node before the taps, equally far from each of
+# them, and the node between it and the root; the first pair that fits
+proc branch_nodes {length targets} {
+  global root length_tolerance
+  set first [lindex $targets 0]
+  foreach candidate [points_at $first $length 0 $first] {
+    set last [lindex $candidate 1]
+    set error 0.0
+    foreach target $targets {
+      set error [expr {max($error, abs([manhattan $last $target] - $length))}]
+    }
+    if {$error > $length_tolerance} continue
+    set middle [lindex [points_at $root $length $length $last] 0]
+    if {$middle eq "" || [lindex $middle 0] > $length_tolerance} continue
+    return [list [expr {$error + [lindex $middle 0]}] [lindex $middle 1] $last]
+  }
+  return ""
+}
+
+set branches [dict create west {u_bank0 u_bank1} east {u_bank2 u_bank3} centre {u_xbar}]
+set least 0.0
+dict for {branch names} $branches {
+  foreach name $names {
+    set least [expr {max($least, [manhattan $root [dict get $taps $name]] / 3.0)}]
+  }
+}
+set nodes ""
+for {set length [expr {ceil($least)}]} {$length < 3 * $least} {set length [expr {$length + 1.0}]} {
+  set nodes [dict create]
+  dict for {branch names} $branches {
+    set targets {}
+    foreach name $names {
+      lappend targets [dict get $taps $name]
+    }
+    set found [branch_nodes $length $targets]
+    if {$found eq ""} {
+      set nodes ""
+      break
+    }
+    dict set nodes $branch [lrange $found 1 2]
+  }
+  if {$nodes ne ""} break
+}
+if {$nodes eq ""} {
+  utl::error FLW 184 "no wire length up to [format %.0f [expr {3 * $least}]] um gives every H-tree node a free place"
+}
+set wire_length $length
+
+dict for {branch names} $branches {
+  lassign [dict get $nodes $branch] middle last
+  set net [clock_buffer clock_h_${branch} $tree_master $root $root_net]
+  set net [clock_buffer clock_h_${branch}_middle $tree_master $middle $net]
+  foreach name $names {
+    set tap_net [clock_buffer clock_tap_$name $tree_master $last $net]
+    [[$block findInst $name] findITerm clk] connect $tap_net
+  }
+  log_report [format "H-tree %s: nodes at (%.1f %.1f) and (%.1f %.1f), taps %s" $branch {*}$middle {*}$last $names]
+}
+log_report [format "H-tree wires of %.0f um between the stages" $wire_length]
+
+# Top registers: a branch of their own beside the root, hung on the root or
+# earlier on the trunk as chosen below, with a tree built by the tree
+# builder. Given the nets to build, the builder leaves the registers behind
+# clock gates unbalanced against the free-running ones (125 ps apart here);
+# from a clock's root it balances them itself. So for the build alone the
+# clock is defined at the branch's buffer, which leaves the trunk and the
+# H-tree out of it.
+set top_net [clock_buffer clock_top $tree_master $root $root_net]
+set top_buffer [lindex $tree_cells end]
+foreach iterm $top_sinks {
+  $iterm connect $top_net
+}
+detailed_placement
+foreach inst $tree_cells {
+  $inst setPlacementStatus FIRM
+}
+
+log_step "tree of the top's registers"
+delete_clock [get_clocks clk]
+create_clock -name clk -period 909 [get_pins [$top_buffer getName]/Y]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 -dont_use_dummy_load
+detailed_placement
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Arrivals at SS: the taps, and the partitions' port registers behind them.
+# A partition's registers sit behind its tap by the mean of the view's clock
+# tree arcs: the routed views carry those of their own tree, the
+# placement-stage views the planned one.
+proc view_latency {partition} {
+  set arcs {}
+  global tree_views
+  set file [open [partition_view $partition _ss$tree_views.lib]]
+  set text [read $file]
+  close $file
+  foreach {- kind value} [regexp -all -inline {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $text] {
+    lappend arcs $value
+  }
+  return [expr {[llength $arcs] ? [mean $arcs] : 0.0}]
+}
+
+proc top_arrivals {corner} {
+  global top_net
+  return [arrivals_of [list $top_net] $corner]
+}
+
+proc tap_arrivals {corner} {
+  global taps
+  set arrivals [dict create]
+  foreach name [dict keys $taps] {
+    dict set arrivals $name [clock_arrival [get_pins $name/clk] $corner]
+  }
+  return $arrivals
+}
+
+set port_target 0.0
+set tap_ss [tap_arrivals SS]
+dict for {name arrival} $tap_ss {
+  set partition [[[$block findInst $name] getMaster] getName]
+  set port_target [expr {$port_target + ($arrival + [view_latency $partition]) / [dict size $tap_ss]}]
+}
+
+# Clock arrivals of the registers below some nets, through buffers and gates
+proc arrivals_of {nets corner} {
+  set arrivals {}
+  set pending $nets
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CLKBUF|INV)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend arrivals [clock_arrival [get_pins "[$inst getName]/CLK"] $corner]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# One more buffer ahead of a clock pin of a tree cell; returns the new cell
+proc hold_back {driver master name {pin A}} {
+  global block db tree_cells
+  set input [$driver findITerm $pin]
+  set source [$input getNet]
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set box [$driver getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  $input disconnect
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  $input connect $net
+  lappend tree_cells $inst
+  return $inst
+}
+
+# Hang point of the top's registers: the root, or the trunk net before it
+# that brings their mean nearest the partitions' port registers, then delay
+# buffers while they are still early. The branch's buffer moves beside the
+# buffer that drives the chosen net, so the trunk carries no extra wire to
+# the root, which slowed every tap by 35 ps.
+set top_input [$top_buffer findITerm A]
+proc hang_on {net} {
+  global top_buffer top_input
+  $top_input disconnect
+  $top_input connect $net
+  $top_buffer setPlacementStatus PLACED
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      $top_buffer setLocation [$box xMin] [$box yMin]
+    }
+  }
+  detailed_placement
+  $top_buffer setPlacementStatus FIRM
+  estimate_parasitics -placement
+}
+set top_mean [mean [top_arrivals SS]]
+set hang [list [expr {abs($top_mean - $port_target)}] $root_net $top_mean]
+foreach net [lreverse $trunk_nets] {
+  if {[lindex $hang 2] <= $port_target} break
+  hang_on $net
+  set mean_here [mean [top_arrivals SS]]
+  if {abs($mean_here - $port_target) < [lindex $hang 0]} {
+    set hang [list [expr {abs($mean_here - $port_target)}] $net $mean_here]
+  }
+  if {$mean_here <= $port_target} break
+}
+hang_on [lindex $hang 1]
+set top_mean [mean [top_arrivals SS]]
+set top_driver $top_buffer
+set line 0
+while {$port_target - $top_mean > 12.0 && $line < 12} {
+  set top_driver [hold_back $top_driver BUFx6f_ASAP7_75t_L clock_top_delay_$line]
+  detailed_placement
+  estimate_parasitics -placement
+  set top_mean [mean [top_arrivals SS]]
+  incr line
+}
+foreach inst $tree_cells {
+  $inst setPlacementStatus FIRM
+}
+log_report [format "Top registers at SS: hung on %s with %d delay buffers, mean %.1f ps, against %.1f ps for the partitions' port registers" \
+  [[lindex $hang 1] getName] $line $top_mean $port_target]
+
+# Tap report of the built tree
+proc tree_report {title} {
+  global timing_corners
+  log_report $title
+  foreach corner $timing_corners {
+    set arrivals [tap_arrivals $corner]
+    set values [dict values $arrivals]
+    set top [top_arrivals $corner]
+    log_report [format "  %s: taps %s; spread %.1f ps; top registers %.1f to %.1f ps, mean %.1f ps, over %d" $corner \
+      [join [lmap {name value} $arrivals {format "%s %.1f" $name $value}] ", "] \
+      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] \
+      [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [mean $top] [llength $top]]
+  }
+}
+
+# Port budgets follow the tree's mean arrival from here on
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+tree_report "Tree built"
+report_corners $report "Before repair"
+tee -file $build/cts_paths.txt {
+  report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+
+# The trunk and H-tree stay as built
+foreach inst $tree_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach net $tree_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+
+# Setup, then hold at both corners with scan_en free so the shift paths get
+# their buffers too, then setup once more
+log_step "setup repair"
+repair_timing -setup -setup_margin 10 -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+report_corners $report "After setup repair"
+
+log_step "hold repair"
+set test_ports [get_ports -quiet {scan_en test_mode}]
+set_false_path -hold -to [get_pins -hierarchical */SE]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_case_analysis 0 $test_ports
+detailed_placement
+estimate_parasitics -placement
+report_corners $report "After hold repair"
+
+log_step "setup repair after hold"
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_corners $report "After the second setup repair"
+tree_report "After repair"
+
+# Hold buffers and SLVT share of the top's own cells
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+log_report [format "Hold buffers: %d cells, %.1f um2 of %.1f um2 standard-cell area (%.2f%%)" \
+  $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+log_report [format "SLVT: %d of %d cells (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# The trunk and H-tree nets, for the router's wide rule
+set file [open $build/cts_tree_nets.txt w]
+foreach net $tree_nets {
+  puts $file [$net getName]
+}
+close $file
+
+write_db $build/cts.odb

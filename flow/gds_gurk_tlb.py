@@ -1,0 +1,87 @@
+# GDS of the finished top: the DEF read with the platform's technology and
+# layer map, every cell's LEF view replaced by its layout, the kit's cells and
+# each partition's own GDS, cells kept as instances.
+# klayout -zz -rd platform=DIR -rd def_file=FILE -rd partitions="NAME=LEF,GDS,ODB ..."
+#   -rd without="NAME ..." -rd gds=FILE -r flow/gds_gurk_tlb.py
+import os
+import re
+import sys
+
+import pya
+
+design = "gurk_tlb"
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+
+# The technology's LEF paths count from the DEF's folder, so every LEF is
+# named here by its absolute path
+views = {}
+for entry in partitions.split():
+    name, files = entry.split("=", 1)
+    views[name] = [os.path.abspath(path) for path in files.split(",")]
+lef = os.path.join(platform, "lef")
+options.lefdef_config.lef_files = [os.path.join(lef, "asap7_tech_1x_201209.lef")] + [
+    os.path.join(lef, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")
+] + [os.path.join(lef, f"{sram}.lef") for sram in ("fakeram_256x128", "fakeram7_128x64")] + [
+    files[0] for files in views.values()
+]
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top_index = layout.cell(design).cell_index()
+outlines = {}
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        outlines[cell.name] = cell.dbbox()
+        cell.clear()
+
+for vt in ("L", "R", "SL"):
+    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+
+# Each partition's GDS replaces its abstract. Its copies of the kit's cells
+# and vias are the same as the top's, so they are overwritten, not added.
+errors = 0
+partition_options = pya.LoadLayoutOptions()
+partition_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+# A partition named in without has no layout yet and stays a black box, as
+# the SRAMs do; the GDS is then not the hand-off
+left_out = without.split() if "without" in globals() else []
+for name, (_, path, database) in views.items():
+    if name in left_out:
+        print(f"[WARNING] {name} is left out, its cell stays empty")
+        continue
+    if os.path.getmtime(path) < os.path.getmtime(database):
+        print(f"[ERROR] {path} is older than {database}, so it is not the layout of the partition that the view shows")
+        errors += 1
+        continue
+    source = pya.Layout()
+    source.read(path)
+    if source.top_cell().name != name:
+        print(f"[ERROR] {path} holds {source.top_cell().name}, not {name}")
+        errors += 1
+        continue
+    box = source.top_cell().dbbox()
+    expected = outlines.get(name)
+    if expected is None or abs(box.width() - expected.width()) > 0.5 or abs(box.height() - expected.height()) > 0.5:
+        print(f"[ERROR] {path} is {box.width():.3f} x {box.height():.3f} um, but the top placed a view of {expected}")
+        errors += 1
+        continue
+    layout.read(path, partition_options)
+    print(f"[INFO] {name} from {path}")
+
+final = pya.Layout()
+final.dbu = layout.dbu
+final.create_cell(design).copy_tree(layout.cell(design))
+
+# The SRAMs have no layout in the kit and stay empty, as black boxes
+for cell in final.each_cell():
+    if cell.is_empty() and not re.match(r"fakeram", cell.name) and cell.name not in left_out:
+        print(f"[ERROR] cell {cell.name} has no layout")
+        errors += 1
+    if cell.name != design and cell.parent_cells() == 0:
+        print(f"[ERROR] orphan cell {cell.name}")
+        errors += 1
+final.write(gds)
+print(f"[INFO] {gds}: {sum(1 for _ in final.each_cell())} cells, dbu {final.dbu}")
+sys.exit(1 if errors else 0)

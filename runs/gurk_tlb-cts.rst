@@ -1,0 +1,150 @@
+Top clock tree
+==============
+
+The top's clock (``flow/cts_top.tcl``, ``make top-cts``) was built on the
+placed and stitched top, with the partitions seen through their
+placement-stage views. Every figure that involves a partition rests on those
+views and is an estimate.
+
+Structure
+---------
+
+The trunk leaves the ``clk`` pin at the southwest corner, runs east along
+the south margin and north through the south region to the root, which
+stands just south of the crossbar partition's keep-out, midway between the
+banks' taps (the crossbar partition covers the die centre). It has a buffer
+at the pin and about every 120 um, 345 um in all, three ``BUFx16f`` and the
+root.
+
+From the root every branch has a buffer beside the root, two buffers on the
+way and three wires of one length between them, so the five taps see the
+same stages and the same wire. The script finds the shortest length for
+which every node has a free place, on a grid of two rows and within 4 um,
+and came to 87 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Middle node (um)
+     - Last node (um)
+     - Taps
+   * - west
+     - 134.9, 151.3
+     - 106.3, 209.6
+     - ``u_bank0``, ``u_bank1``
+   * - east
+     - 281.8, 157.7
+     - 313.7, 212.8
+     - ``u_bank2``, ``u_bank3``
+   * - centre
+     - 134.9, 130.6
+     - 126.3, 208.9
+     - ``u_xbar``
+
+A bank pair shares its first two wires; its last node holds one buffer for
+each bank. Those nets go to the router on M6 and M7 at double width and
+spacing.
+
+The top's own registers have a branch of their own beside the root. The
+tree builder builds their tree from that branch's buffer, with the clock
+defined there for the build alone, so it balances the registers behind the
+65 clock gates against the free-running ones and leaves the trunk and the
+H-tree as they are. The branch is then hung on the root or on a trunk net
+before it, whichever brings the mean of the top's registers nearest the
+partitions' port registers (tap plus the partition's tree), and its buffer
+stands beside the buffer that drives that net. Here it hangs on the second
+trunk net.
+
+Tap arrivals
+------------
+
+From ``runs/gurk_tlb-taps.rst`` (``make top-taps``, estimated parasitics).
+The first column is the run that routing and flat timing used; in it the
+top's branch hung on the second trunk net with its buffer beside the root,
+so that net carried 230 um of extra wire, which slowed every tap by about
+35 ps. The branch's buffer now stands beside the trunk buffer that drives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Buffer beside the root
+     - Buffer beside the trunk
+   * - taps at SS (ps)
+     - 363.8 to 368.2
+     - 327.3 to 331.7
+   * - taps at FF (ps)
+     - 262.0 to 266.5
+     - 231.9 to 236.4
+   * - spread across the five taps, SS / FF (ps)
+     - 4.4 / 4.5
+     - 4.4 / 4.5
+   * - top's clk registers at SS, earliest to latest, mean (ps)
+     - 497.1 to 576.1, 537.2
+     - 487.8 to 567.7, 529.4
+   * - top's clk registers at FF, earliest to latest, mean (ps)
+     - 335.3 to 377.3, 353.7
+     - 325.3 to 379.6, 345.1
+   * - partitions' port registers at SS, planned (ps)
+     - 530.4
+     - 530.4
+   * - hold buffers, share of the top's cell area
+     - 5,069 cells, 11.10%
+     - 4,358 cells, 9.70%
+
+The spread is well inside the 20 ps limit at both corners, and the taps are
+now inside the 360 ps budget. Insertion to the partitions' registers is the
+tap plus their own tree, 530 ps with the planned 200 ps, against 595 ps.
+
+Faults on the way
+-----------------
+
+- The placement-stage views gave each partition's clock pin the whole
+  unbuffered clock net (615 fF for a bank, 1,631 fF for the crossbar
+  partition). The first tree put the taps at 1.75 ns and 4.0 ns. The views
+  now give the pin the input capacitance of the partition's root buffers.
+- The timer reads a model's clock tree arcs as a note and does not move the
+  model's own arcs by them, so with a planned latency in those arcs alone
+  the top's registers were balanced 200 ps late against what the timer
+  believed of the partitions: 5,128 hold misses, up to -154 ps, at the
+  response stations. The ``_tree`` views now move the arcs themselves by the
+  planned tree, and the same tree stood at -39 ps (SS) and -43 ps (FF)
+  before repair, 4,807 ps and 15,187 ps of TNS.
+- Built from a list of nets, the tree builder left the gated registers 85 to
+  125 ps behind the free-running ones. Holding groups back by delay buffers
+  overshot (161 buffers, group means then 608 to 704 ps). Building from a
+  clock at the branch's buffer lets the builder balance them: 79 ps from
+  earliest to latest register at SS.
+- The register port's scan chain (60) runs in ``clk_reg``, but the
+  constraints gave its ports ``clk`` budgets, which showed as a -210 ps
+  setup miss from ``scan_in[60]``. Its ports now have half the ``clk_reg``
+  period on each side.
+
+Repair
+------
+
+From ``build/gurk_tlb/cts_report.txt`` (buffer beside the trunk)::
+
+  Before repair
+    SS  setup WNS    -42.6 TNS     -694.1   hold WNS    -64.5 TNS    -6741.4
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -57.9 TNS   -11845.7
+  After the second setup repair
+    SS  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+          worst setup slack      9.4, worst hold slack     10.7
+    FF  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+          worst setup slack    141.1, worst hold slack      9.8
+  Hold buffers: 4358 cells, 317.7 um2 of 3275.8 um2 standard-cell area (9.70%)
+  SLVT: 134 of 20151 cells (0.66%)
+
+The hold buffers take 9.7% of the top's own cell area, just under the 10%
+that the specification allows, and 7.7% over the whole block. Most sit on
+shift paths between scan flops of different clock groups, since the chains
+are cut by place and not by group. The stage took 263 s with 4 threads and
+1.5 GB.
+
+Not checked
+-----------
+
+The partitions' real trees, so the balance of the top's registers against
+them, and every boundary path's hold. Those wait for the routed views.
