@@ -258,8 +258,10 @@ Clocking
 
 ``clk`` enters at the southwest corner, where the GPU's clock spine ends. The trunk runs east
 along the south margin and north through the south region to the root at the die centre, buffered
-where the top has room. From the root an H-tree on M6 and M7 reaches five taps: the centres of the
-four banks and of the crossbar partition. The crossbar branch has the same buffer stages and a
+where the top has room. From the root an H-tree on M6 and M7 reaches five taps: the clock pins of the
+four banks and of the crossbar partition. The crossbar partition's pin is at its centre, and each
+bank's pin on its centre line 23 um from the centre, clear of the SRAM row. The banks' orientations
+mirror these offsets about the die's centre lines, so the H-tree stays symmetric. The crossbar branch has the same buffer stages and a
 matched wire length, so the five arrivals track each other across corners. The top's own registers
 hang off the tree at a point that gives them the mean arrival of the partitions' port registers.
 

@@ -126,6 +126,44 @@ of the banks' port registers.
 The tap spread holds. Insertion, the crossbar partition's own skew and the
 bank-to-crossbar port skew all come from the crossbar partition's tree.
 
+Second run
+----------
+
+Two changes followed: the top's clock tree with its branch's buffer beside
+the trunk (taps 36 ps earlier, ``runs/gurk_tlb-cts.rst``), and scan ports
+that get a tenth of the period outside in the functional mode and half the
+shift period while shifting. The functional mode was timed again; by then
+the bank's own sign-off run had left its netlist and FF parasitics, which
+the FF run read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS (ps), endpoints
+     - Hold WNS / TNS (ps), endpoints
+     - Latest flop clock (ps)
+   * - func, SS
+     - -26.5 / -226, 37
+     - -19.5 / -2,174, 289
+     - 732.9
+   * - func, FF
+     - +117.1 / 0, 0
+     - -32.1 / -13,678, 1,275
+     - 502.2
+
+The scan inputs now meet setup (``u_bank2``, the farthest, by +21.9 ps).
+The setup misses left are cluster inputs into the request stations
+(``cluster_req_data[7]`` to ``g_port[0].u_req_station.main_q[57]_reg``,
+-26.5 ps), whose registers now sit earlier than the mean that the port
+budgets count from. The hold misses are all outputs of the crossbar
+partition into the top (``u_xbar/g_response[6].u_response.rsp_valid_q_reg``
+to ``g_port[6].u_rsp_station.count_q[0]_reg``, -32.1 ps at FF): with the
+taps 36 ps earlier, the top's registers moved earlier too, while the
+partition's registers stay late on its own tree. Both wait for the routed
+view of the crossbar partition, which sets the top's target from the tree
+it really has.
+
 Not run
 -------
 

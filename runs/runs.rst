@@ -177,3 +177,13 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - n/a
      - n/a
      - gurk_tlb-flat.rst
+   * - whole block
+     - flat timing again: top tree with its branch beside the trunk, scan budgets by mode (estimate)
+     - flat timing in sta, functional mode
+     - -26.5 (SS; cluster inputs)
+     - -226
+     - -32.1 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - gurk_tlb-flat.rst

@@ -21,6 +21,7 @@ done
 make top-taps || failed+=("top-taps")
 make checks || failed+=("checks")
 make reset-x || failed+=("reset-x")
+make reset-x-netlists || failed+=("reset-x-netlists")
 
 if [ "${#failed[@]}" -gt 0 ]; then
   echo "failed: ${failed[*]}"

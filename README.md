@@ -8,35 +8,47 @@ SystemVerilog toward GDS in ASAP7 at 1.1 GHz as a top level (`gurk_tlb`) with a 
 crossbar partition (`tlb_xbar`) and four instances of a hardened bank (`tlb_bank`), with 21
 SRAMs.
 
-![Crossbar partition after placement](runs/tlb_xbar-place.png)
+![Routed bank](runs/tlb_bank-route.png)
 
-The crossbar partition after placement (flops blue, logic green, the parking SRAM grey).
+The routed bank: five SRAMs along its north edge, the logic band below them and every port on
+the east edge, which faces the crossbar partition.
 
-**The design is not signed off.** Every level is synthesized and placed at full size; the
-routed layouts, the clock trees and the full `signoff` runs are not finished (see Status).
+**The design is not signed off.** The bank is routed and passes every layout and timing check of
+its sign-off run. The crossbar partition stops after its clock tree, and the top has been
+placed, given its H-tree and routed once, without a clean detailed route (see Status).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "CI run" is `make ci` on commit 88c530f in a
-fresh clone (8 passed, 0 failed, 26 minutes); later commits changed only documents.
+Figures come from the runs named in the last column. "CI run" is `make ci` on commit
+CI_COMMIT in a fresh clone with an empty HOME (CI_SUMMARY). "Bank sign-off" is
+`signoff run signoff/tlb_bank.toml` on the routed bank of commit 5d1eeb0 (runs/tlb_bank-signoff.rst).
+Figures marked (estimate) rest on the partitions' placement-stage views or on parasitics estimated
+from placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.683 | CI run, `signoff --only bench`, top level |
-| Hit latency, incl. one port streaming 32 back-to-back hits | 10 cycles or less | 10 | CI run, same |
-| Bench runs passing | all 11 | 11 | CI run, same |
-| Mutants caught, top level | 85% / 70% | 86.7% / 75% | CI run, `signoff --only mutants` |
-| Mutants caught, bank | 85% / 70% | 50% / 65% | CI run; in signoff/pending |
-| Mutants caught, crossbar partition | 85% / 70% | 83.3% / 80% | CI run; in signoff/pending |
-| Early constraint checks, three levels | pass | pass | CI run, `signoff --early` |
-| Setup WNS after placement, bank, SS | no worse than -45 ps | +30.4 ps placed, -32.3 ps on global routes | runs/tlb_bank-place.rst |
-| Setup WNS after placement, crossbar partition, SS | no worse than -45 ps | -0.2 ps placed, -32.2 ps on global routes | runs/tlb_xbar-place.rst |
-| Setup WNS after placement, top, SS | no worse than -45 ps | not yet placed | |
-| Bank utilization | 52% | 52.5% | runs/tlb_bank-place.rst |
-| Crossbar partition utilization | 46% | 49.4% at 32 table entries | runs/tlb_xbar-place.rst |
-| Insertion delay, tap spread, skews | 595 ps, 20 ps, 80 / 100 ps | bank tree only: 172 ps, skew 68 ps | bank clock-tree run, not yet recorded |
-| Hold buffers, SLVT | under 10%, at most 32% | bank after its tree: 6.2%, 0.7% | same |
-| Static IR drop | 1% per partition, 2% top | not yet measured | |
+| Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.691 | CI run, top level |
+| Hit latency, incl. one port streaming 32 back-to-back hits | 10 cycles or less | 10 | CI run, top level |
+| Bench runs passing | all 12 | 12 | CI run |
+| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 93.3% / 80%, 93.3% / 95%, 86.7% / 80% | CI run |
+| Line and branch coverage, top / bank / crossbar partition | 90% | 99.8% / 99.4%, 100% / 100%, 100% / 100% | CI run |
+| Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +9.3 ps setup, +0.1 ps hold | Bank sign-off |
+| Bank, clock latency and skew (sign-off's count) | | 179 ps, 52.5 ps; port skew 16.2 ps | Bank sign-off |
+| Bank, static IR drop | 1% (the partition's share of 3%) | 0.47% | Bank sign-off |
+| Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
+| Bank, SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | 33.2 to 52.0 ps | runs/tlb_bank-finish.rst |
+| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 7.18% (clock tree), top 9.70% of its own cells, 7.69% of the block (estimate) | runs/tlb_bank-finish.rst, runs/tlb_xbar-cts.rst, runs/gurk_tlb-checks.rst |
+| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 1.41%, top 0.66% | same |
+| Utilization, bank / crossbar partition | 52% / 46% | 53.0% routed / 48.0% placed | runs/tlb_bank-finish.rst, runs/tlb_xbar-place.rst |
+| Setup WNS after placement, SS | no worse than -45 ps | bank 0 placed, -34.5 on global routes; crossbar partition 0 placed, -42.7 on global routes; top 0.0 placed, -17.5 on global routes (estimate) | runs/*-place.rst |
+| Crossbar partition after its clock tree and global route | 0 ps | setup -15.0 ps, hold -37.0 ps at FF | runs/tlb_xbar-route.rst |
+| Arrival spread across the five taps | 20 ps | 4.4 ps at SS, 4.5 ps at FF (estimate) | runs/gurk_tlb-taps.rst |
+| `clk` pin to any tap | 360 ps | 327.3 to 331.7 ps at SS (estimate) | runs/gurk_tlb-taps.rst |
+| Insertion delay, `clk` pin to any flop | 595 ps | 732.9 ps, in the crossbar partition (estimate) | runs/gurk_tlb-flat.rst |
+| Skew within a partition / between neighbouring port registers | 80 ps / 100 ps | bank 57.0, crossbar partition 192.4 / 119.3 ps (estimate) | runs/gurk_tlb-flat.rst |
+| Flat timing, both levels, SS and FF | 0 ps | func SS setup -26.5 ps, hold -19.5 ps; func FF hold -32.1 ps, outputs of the crossbar partition into the top (estimate) | runs/gurk_tlb-flat.rst |
+| Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20, top 61 with both partitions: pass | doc/verification.rst |
+| Four-state reset simulation | no control output unknown | RTL and the netlists of every level: pass | doc/verification.rst |
 
 ## Status
 
@@ -46,24 +58,27 @@ Closed:
 - Both Murphi models (`make model`): the message model found one fault (a re-arm walk racing an
   in-flight replay), fixed before the RTL; the bank pipeline model found none.
 - Full RTL of all three levels at full size: 20 `fakeram_256x128` in four banks and one
-  `fakeram7_128x64`. `MMT_ENTRIES` is 16, the setting nearest the crossbar partition's 22,000-cell
-  estimate (doc/plan.rst, section Levels).
-- The self-checking top-level bench with its reference model, 11 runs, all passing.
-- Constraints by level and mode, and the flow's synthesis, floorplan, pins, macro placement,
-  power grid and placement scripts.
+  `fakeram7_128x64`. `MMT_ENTRIES` is 16, the setting nearest the crossbar partition's
+  22,000-cell estimate.
+- The self-checking top-level bench with its reference model, twelve runs, all passing, with
+  mutants and coverage in CI.
+- The bank from synthesis to GDS and views, with a whole sign-off run on record in
+  runs/signoff.csv. Every layout and timing check of that run passes. It was made before the
+  miss-merge readout fix, so its bench, coverage, mutant and gate-level checks stopped on the
+  failing overflow run. The bench and gate-level runs pass on the fixed RTL (runs/tlb_bank-signoff.rst).
+- The top's clock trunk and H-tree (flow/cts_top.tcl) with its tap-arrival report.
 
 Open:
-- Mutant scores below the bars in the bank and the crossbar partition (signoff/pending); the
-  bench needs directed tests for the pseudo-LRU victim, stale fills of an old page table and
-  several state bits. The top level's draw passes.
-- The top level is floorplanned but not yet placed; the partitions are placed and the bank has a
-  clock tree, but no level is routed, so no level has a GDS or a full `signoff` run.
-- The bank's worst path on global routes (-32 ps) runs through the tag compare into the way
-  select in the same cycle; the way select belongs in the next stage.
-- The cell counts differ from the plan's estimates: bank 8,462 (estimate 20,000), crossbar
-  partition 46,377 (22,000), top 12,746 (10,000), at first synthesis.
-- Scan chains are stitched in the bank only; the scan shift simulation, flat timing and the
-  target scripts exist under scripts/ but have not run on routed databases.
+- The crossbar partition misses timing after its clock tree. The allocator's twenty levels of
+  logic miss the clock gates' enables by up to 80 ps, its tree reaches 365 ps from the pin
+  against the 200 ps budget, and its skew is 225 ps. The allocator needs RTL work before the
+  partition can be routed, so the RTL is not frozen.
+- The top has been routed once on the partitions' placement-stage views. Its first detailed
+  route pass ended with 7,884 violations after 62 minutes, most likely because of the top grid's
+  via stacks, so no top GDS or top sign-off run exists. The flat hold misses at FF between the
+  crossbar partition's outputs and the top's stations come from the partition's late tree.
+- Flat timing and the clock targets have run only on estimated parasitics of the crossbar
+  partition and the top.
 
 ## Building
 
@@ -74,8 +89,12 @@ package).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench and mutants at each level, the bank through placement with its floorplan check, and the early constraint checks of every level. |
-| `make place` | Synthesis, floorplan, power grid and placement of all three levels. |
+| `make ci` | The test command: lock, design, bench, mutants and coverage at each level, the bank through placement with its floorplan check, and the early constraint checks of every level. |
+| `make place` | Synthesis, floorplan, power grid and placement of all three levels; the top reads the partitions' routed views, or their placement-stage views with `TOP_VIEWS=place`. |
+| `make bank-final bank-views` | The bank from placement to GDS, layout picture and views (one Liberty file per corner). |
+| `make xbar-final xbar-views` | The same for the crossbar partition. |
+| `make top-cts top-route top-final` | The top's clock trunk and H-tree, routing, and the GDS merged with the partitions'. |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff` at each level and the project's own checks. |
 | `make bench` | The bench's runs under Verilator, outside `signoff`. |
 | `make reset-x` | The four-state reset simulation (Icarus). |
 | `make model` | The Murphi models of the protocol (outside CI). |
@@ -88,11 +107,11 @@ rtl/ and tb/.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of all three levels, one module per file; rtl/models/ the SRAM simulation models |
-| tb/ | reference model and top-level testbench |
+| tb/ | reference model, top-level testbench, reset checks |
 | model/ | Murphi models of the miss-merge protocol and the bank pipeline |
-| flow/ | synthesis, floorplan, pins, power grid, placement and back-end scripts, constraints in flow/sdc/ |
+| flow/ | synthesis, floorplan, pins, power grid, placement, scan, clock tree, routing and finishing scripts, constraints in flow/sdc/ |
 | scripts/ | CI entry, floorplan check and the project's own target checks |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | doc/ | specification, plan, review table, unit descriptions, integration notes |
-| runs/ | records of the runs that decided something |
-| tests/cases/ | scenarios from the model checker's counterexamples |
+| runs/ | table of runs, records of the runs that decided something, sign-off figures |
+| tests/cases/ | scenarios from the model checker's counterexamples and the bench's findings |
