@@ -85,9 +85,9 @@ channel. A command first passes an input register, which loads in every cycle, a
 queue of ``FILL_CREDITS`` (2) entries whose head is always entry 0, so the head's fields go straight
 from flops into the merge and the SRAM address. The input register is there for the queue's clock
 gates. Enabled straight from ``fill_valid``, they were clocked late by the enable's own delay, and
-the routed bank then missed setup by 53 ps on ``fill_data`` (see the bank's sign-off record in
-runs/). A credit counts a command in the input register as well as in the queue. A command passes
-through four states.
+the routed bank then missed setup by 53 ps on ``fill_data`` in its first sign-off run. A credit
+counts a command in the input register as well as in the queue. A command passes through four
+states.
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,8 @@ placed, given its H-tree and routed once, without a clean detailed route (see St
 ## Targets and results
 
 Figures come from the runs named in the last column. "CI run" is `make ci` on commit
-CI_COMMIT in a fresh clone with an empty HOME (CI_SUMMARY). "Bank sign-off" is
+a27e94d in a fresh clone with an empty HOME (8 passed, 0 failed, 26 minutes); later commits changed
+only documents and run records. "Bank sign-off" is
 `signoff run signoff/tlb_bank.toml` on the routed bank of commit 5d1eeb0 (runs/tlb_bank-signoff.rst).
 Figures marked (estimate) rest on the partitions' placement-stage views or on parasitics estimated
 from placement.
