@@ -124,3 +124,22 @@ Coverage and mutants were not rerun after that change.
 
 Not run: ``--release``, the top's levels check on these views, and a flat
 timing run of the top with this bank.
+
+Third run, on the fixed RTL
+---------------------------
+
+With the round-robin readout in the RTL and the final twelve bench runs,
+the whole run was repeated on the same layout (commit 5d1eeb0, four cores,
+about 40 minutes). Every check that judges the design passed, and only the
+record missed one figure that the earlier record run never wrote, because
+its overflow run had failed::
+
+  PASS  mutants      2 of 2 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  FAIL  record       19 of 20 items passed, 0 s
+        fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_walks_outstanding_max
+  SIGNOFF FAIL tlb_bank (not signed off): 27 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+A run with ``--record`` was started next to write that figure.
