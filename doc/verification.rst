@@ -488,6 +488,38 @@ second-pass request change only timing. The sequencer's invalidate-done flag kep
 start survived at the top, and ``test=invalidate`` now requires STATUS[2] to read 0 right after
 the write that starts an invalidate.
 
+On the final RTL, with the round-robin readout and walk sender and the twelve runs of the bench,
+the CI run of commit a27e94d gave these scores. Every level is above both bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+     - Survivors
+   * - ``tlb_bank``
+     - 93.3%
+     - 95%
+     - the pseudo-LRU set decode stuck at 1 or inverted, so that an update also writes the bits
+       of other sets
+   * - ``tlb_xbar``
+     - 86.7%
+     - 80%
+     - the readout's fetch source, the ``inv_done`` reset, the age-class constants of ports 3
+       and 6, the second pass's port and bank masks, a port queue's free bit and a wait counter
+       bit of port 7
+   * - ``gurk_tlb``
+     - 93.3%
+     - 80%
+     - the pseudo-LRU set decode of banks 0 and 2, bank 3's ``init_done`` held during the sweep,
+       the parking SRAM's read turn, one second-pass request and a wait counter bit of port 4
+
+The bank's set-decode survivors show that ``test=replace`` rewrites each set's bits before it
+checks that set's victim, so a write that also lands in other sets goes unseen. A check of every
+set's victim after updates to one set only would catch it. That test is not written yet, and the
+crossbar partition's survivors still want the tests named above.
+
 Coverage
 ~~~~~~~~
 
