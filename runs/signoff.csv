@@ -1,10 +1,11 @@
 name,figure,value
 tlb_bank,bench_hit_latency_max,10
 tlb_bank,bench_hit_latency_min,10
-tlb_bank,bench_hits_per_cycle,3.709
+tlb_bank,bench_hits_per_cycle,3.691
 tlb_bank,bench_replacement_steps,5440
-tlb_bank,bench_workload_end_ns,7764.6
-tlb_bank,bench_workload_start_ns,4124.6
+tlb_bank,bench_walks_outstanding_max,16
+tlb_bank,bench_workload_end_ns,7762.8
+tlb_bank,bench_workload_start_ns,4122.8
 tlb_bank,cell_area_um2,1513.64
 tlb_bank,core_area_um2,16256.8
 tlb_bank,die_area_um2,16533.7
@@ -12,7 +13,7 @@ tlb_bank,excepted_endpoints,0
 tlb_bank,exceptions,1
 tlb_bank,hold_slack_ns,9.8e-05
 tlb_bank,period_ns,0.909
-tlb_bank,power_mw,38.9985
+tlb_bank,power_mw,39.0206
 tlb_bank,setup_slack_ns,0.009303
 tlb_bank,synth_cells,8809
 tlb_bank,timed_endpoints,9056

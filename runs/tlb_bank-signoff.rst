@@ -142,4 +142,11 @@ its overflow run had failed::
         fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_walks_outstanding_max
   SIGNOFF FAIL tlb_bank (not signed off): 27 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-A run with ``--record`` was started next to write that figure.
+A run with ``--record`` on the same layout and RTL then wrote all 19
+figures (about 38 minutes, four cores) and passed::
+
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tlb_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The bank is signed off on this layout. Not run: ``--release``, and the
+top's levels check, which needs a top layout.

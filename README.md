@@ -13,16 +13,17 @@ SRAMs.
 The routed bank: five SRAMs along its north edge, the logic band below them and every port on
 the east edge, which faces the crossbar partition.
 
-**The design is not signed off.** The bank is routed and passes every layout and timing check of
-its sign-off run. The crossbar partition stops after its clock tree, and the top has been
-placed, given its H-tree and routed once, without a clean detailed route (see Status).
+**The design is not signed off.** The bank is: its sign-off run gives SIGNOFF PASS. The crossbar
+partition stops after its clock tree, and the top has been placed, given its H-tree and routed
+once, without a clean detailed route (see Status).
 
 ## Targets and results
 
 Figures come from the runs named in the last column. "CI run" is `make ci` on commit
 a27e94d in a fresh clone with an empty HOME (8 passed, 0 failed, 26 minutes); later commits changed
 only documents and run records. "Bank sign-off" is
-`signoff run signoff/tlb_bank.toml` on the routed bank of commit 5d1eeb0 (runs/tlb_bank-signoff.rst).
+`signoff run signoff/tlb_bank.toml --record` on the routed bank of commit 5d1eeb0 with the RTL of
+a27e94d, SIGNOFF PASS (runs/tlb_bank-signoff.rst).
 Figures marked (estimate) rest on the partitions' placement-stage views or on parasitics estimated
 from placement.
 
@@ -63,10 +64,8 @@ Closed:
   22,000-cell estimate.
 - The self-checking top-level bench with its reference model, twelve runs, all passing, with
   mutants and coverage in CI.
-- The bank from synthesis to GDS and views, with a whole sign-off run on record in
-  runs/signoff.csv. Every layout and timing check of that run passes. It was made before the
-  miss-merge readout fix, so its bench, coverage, mutant and gate-level checks stopped on the
-  failing overflow run. The bench and gate-level runs pass on the fixed RTL (runs/tlb_bank-signoff.rst).
+- The bank from synthesis to GDS and views, signed off: its whole sign-off run gives SIGNOFF
+  PASS, with its figures in runs/signoff.csv.
 - The top's clock trunk and H-tree (flow/cts_top.tcl) with its tap-arrival report.
 
 Open:
