@@ -205,7 +205,10 @@ decides in the same cycle, may arrive up to about 610 ps after the clock.
 The stages are cut so that each cycle holds one wide operation.
 
 * Queue write: the result registers' kinds are ranked and rotated onto the four columns, and each
-  slot loads through its own clock gate.
+  slot loads through its own clock gate. A slot's enable is built from the tail and the number of
+  arrivals alone (the slot lies fewer than that many slots past the tail), since a gate's enable
+  must settle before the gate's own, earlier clock. Built from each arrival's slot, the enables
+  missed that check by up to 26 ps after the clock tree.
 * Queue read: the head word is selected (8:1 and 4:1) into the compare stage.
 * Compare: the 40-bit key against every entry, into the match register.
 * Decision: the matched entry's state and list head, the action, and the SRAM address and data.

@@ -63,6 +63,13 @@ A hit spends two cycles in the partition, E1 to E2 on the way in and E7 to E8 on
 #. At E8 the response is loaded into the response register toward the station if the port's
    buffer is empty and the station has room, and into the buffer otherwise.
 
+The buffer entry at the write pointer and the response register load whenever a response for
+the port is in the result registers, whether it is pushed or sent or not, because the entry is
+free and the register's data count only with ``rsp_valid``. Their clock enables therefore do not
+wait for the station credit, a partition input that arrives late in the cycle. With the credit in
+the enables, 34 of the 72 response gates needed delay buffers in their clocks after the clock
+tree, and the worst still missed its clock-gating check by 86 ps.
+
 A single port that streams one hit per cycle to any banks therefore keeps the 10-cycle hit
 latency on every request.
 

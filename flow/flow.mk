@@ -1,7 +1,7 @@
 # Physical flow of the three levels through placement: make bank-place,
 # xbar-place, top-place, or a stage (synth, floorplan, power, place) of all
 
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 4
 MMT_ENTRIES ?= 16
 ABC_DELAY ?= 700
 BUILD_ROOT ?= build

@@ -36,7 +36,6 @@ module tlb_mmt_queue
   localparam int POINTER = $clog2(DEPTH);
   localparam int COLUMNS = NUM_BANKS;
   localparam int ROWS = DEPTH / COLUMNS;
-  localparam int ROW = POINTER - 2;
   localparam int WIDTH = 66;
 
   // arrivals of this cycle, ranked in bank order
@@ -69,19 +68,31 @@ module tlb_mmt_queue
   // slots, one write port each
   logic [ROWS-1:0][COLUMNS-1:0][WIDTH-1:0] slot;
 
+  // Slot loads. The arrivals of a cycle fill the slots from the tail on, so a slot loads when it
+  // lies fewer than push_count slots past the tail. The enables are built from the tail and the
+  // arrival count alone, not from each arrival's slot, to keep them short ahead of the gates.
+  logic [NUM_BANKS-1:0] more_than;
+  logic [DEPTH-1:0] slot_load;
+
+  always_comb begin
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      more_than[k] = push_count > 3'(k);
+    end
+    for (int s = 0; s < DEPTH; s++) begin
+      slot_load[s] = 1'b0;
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        slot_load[s] = slot_load[s] || (more_than[k] && tail == POINTER'(s - k));
+      end
+    end
+  end
+
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-    logic column_load;
-    logic [ROW-1:0] column_row;
     logic [WIDTH-1:0] column_word;
 
     always_comb begin
-      column_load = 1'b0;
-      column_row = '0;
       column_word = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (push[b] && push_slot[b][1:0] == 2'(c)) begin
-          column_load = 1'b1;
-          column_row = column_row | push_slot[b][POINTER-1:2];
           column_word = column_word | push_word[b];
         end
       end
@@ -93,7 +104,7 @@ module tlb_mmt_queue
 
       tlb_clock_gate u_gate (
         .clk(clk),
-        .enable(column_load && column_row == ROW'(r)),
+        .enable(slot_load[r * COLUMNS + c]),
         .test_enable(scan_en),
         .gated_clk(slot_clk)
       );

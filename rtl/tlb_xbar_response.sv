@@ -93,12 +93,14 @@ module tlb_xbar_response
   rsp_t [BUFFER-1:0] buffer_q;
   rsp_t head;
 
+  // The entry at the write pointer is free, so it takes every response for the port, pushed or
+  // not. That keeps the station credit, a late partition input, off the clock gates' enables.
   for (genvar i = 0; i < BUFFER; i++) begin : g_buffer
     logic buffer_clk;
 
     tlb_clock_gate u_gate (
       .clk(clk),
-      .enable(push && write_q[i]),
+      .enable(arriving && write_q[i]),
       .test_enable(scan_en),
       .gated_clk(buffer_clk)
     );
@@ -133,11 +135,16 @@ module tlb_xbar_response
     end
   end
 
+  // The response register loads whenever there is a response, sent or not, for the same reason.
+  // Its data only count while rsp_valid is asserted.
   logic rsp_clk;
+  logic rsp_load;
+
+  assign rsp_load = arriving || !empty;
 
   tlb_clock_gate u_rsp_gate (
     .clk(clk),
-    .enable(send),
+    .enable(rsp_load),
     .test_enable(scan_en),
     .gated_clk(rsp_clk)
   );
