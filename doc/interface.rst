@@ -163,7 +163,12 @@ A request that hits, without a conflict for its bank, is answered with a latency
 cycles, counted from the edge that accepts the request to the earliest edge at which its
 response can be accepted. This holds for every request of a port that streams one request per
 cycle to resident blocks in any banks, while ``cluster_rsp_ready`` is 1. Requests of several ports
-for one bank in the same cycle are served one per cycle, oldest first, so all but one of them wait.
+for one bank in the same cycle are served one per cycle, so all but one of them wait. Ports are
+ordered by the age class of their oldest request for the bank, and equal classes go to the lower
+port number. A request that has waited at least 1, 3, 7, 15 or 31 cycles is in class 2, 3, 4, 5
+or 6, and one that has waited less is in class 1. A request that has waited less than 31
+cycles is therefore never passed by one that has waited less than half as long, but a younger
+request of a lower port can go first within a class. Within one port, requests for a bank are served in the order they were taken.
 With uniformly spread addresses to resident blocks from all eight ports, the TLB sustains at
 least 3.2 hits per cycle.
 

@@ -119,10 +119,11 @@ The bench adds the handshake rules of the specification:
   change while ``reg_ack`` is 1.
 * The handshake outputs come from flops, so none of them changes in the 10 ps after the inputs
   change in mid-cycle (``reg_ack`` after ``reg_req`` changes).
- At the end of every run, every request accepted since the
-last core reset must have been answered, no walk may be outstanding, and the design must be
-idle: for 100 cycles no response or walk is offered, every port is ready, HITS and MISSES do not
-move, and STATUS shows the TLB initialized with no invalidate running.
+
+At the end of every run, every request accepted since the last core reset must have been
+answered, no walk may be outstanding, and the design must be idle: for 100 cycles no response
+or walk is offered, every port is ready, HITS and MISSES do not move, and STATUS shows the TLB
+initialized with no invalidate running.
 
 Runs
 ----
@@ -151,7 +152,17 @@ together.
      - Warms 64 blocks, then lets each port alone stream 40 hits over all four banks, and then
        pairs of ports stream 40 hits each on disjoint banks. Every stream must be taken at one
        request per cycle, and the latency of every hit, from the edge that takes the request to
-       the first edge at which its response is offered, must be at most 10.
+       the first edge at which its response is offered, must be at most 10. Then the order on one
+       bank, for every three ports *r* < *q* < *p*: *r* and *q* ask for one bank in one cycle,
+       and *q* and *p* for another in the next, so *q* can take only its older request. Of two
+       requests for one bank taken in one cycle, one must be answered without waiting, and
+       *q*'s request, older by a cycle, must be answered before *p*'s next one. The same with
+       port 1 against an older request of ports 4 to 7 on each bank, which the second pass must
+       serve, and with an older and a younger request that wait behind two ports streaming to
+       one bank. Last, every port sends four hits for one bank at once or in a staggered order,
+       and no request may be answered after one that, while it was its port's oldest, had waited
+       less than half as long. ``+strict_order`` asks for the strict age order instead, which the
+       RTL does not keep (see What is not covered).
      - R6, I1, I2
      - ``hit_latency_max``, ``hit_latency_min``
    * - ``test=merge``
@@ -210,7 +221,12 @@ together.
        and three bits predicts every outcome: a held block must hit without a walk and any other
        request must walk once and land in the predicted way. Then 160 random steps on each of two
        sets with permission faults (hits), walk faults on held and new blocks, fills that no walk
-       asked for, two invalidates of one of the two contexts and a core reset.
+       asked for, two invalidates of one of the two contexts and a core reset. Last, after
+       another core reset, nine rounds each send one miss to every set of all four banks at
+       once, with no hit among them: four rounds fill the ways, one brings a new block, and four
+       ask again for the block that the round before should have evicted, which must walk once.
+       While the fills of a round land, every set's victim is read after other sets' fills have
+       written bits that would point elsewhere.
      - R4, replacement
      - ``replacement_steps``
    * - ``test=reset``
@@ -369,8 +385,10 @@ port, cycle and transfer, raises an error and ends the run. The reset checks end
 Results
 -------
 
-All twelve runs pass on the RTL with the miss-merge table at 16 entries. The twelve took
-12.4 s together under ``make -f tb/bench.mk bench``.
+All twelve runs pass on the RTL with the miss-merge table at 16 entries and the new enables of
+the response path and the miss queue. The twelve took 14.2 s together under ``make -f
+tb/bench.mk bench``, with another simulation running beside them, and ``test=replace`` took
+5.7 s of that. A later run on a busier machine took 24.7 s, 9.0 s of it in ``test=replace``.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +407,7 @@ All twelve runs pass on the RTL with the miss-merge table at 16 entries. The twe
      - ``walks_outstanding_max`` 16
    * - ``test=replace``
      - pass
-     - ``replacement_steps`` 5440
+     - ``replacement_steps`` 14656
    * - the other eight runs
      - pass
      -
@@ -432,6 +450,15 @@ response ready low in each, and seeds 121 to 220 with 20 phases of up to 3,000 c
 ports in five held, all passed on the RTL before the readout fix. On the fixed RTL, seeds 300 to
 360 with 30 phases of up to 2,000 cycles and six ports in ten held all passed but seed 310, the
 clock-gate model above. No duplicate response was seen.
+
+The response buffer and the response register have since been given new enables, so we looked
+again where they matter: buffers near their eight entries and stations at their limit of four
+credits. ``+ready_low`` and ``+ready_high`` (20 and 100 by default) bound each port's chance of
+response ready per cycle in a phase. On the RTL of commit 4bf1c37, seeds 400 to 1600 with 30
+phases of up to 2,000 cycles passed, in turn with a ready chance of 5% to 40% and one port in
+ten held, 2% to 20% and three in ten held, and 1% to 12% and half the ports held. Seeds 1 to
+1200 of the run's own shape passed, both with its own ready chance and with 1% to 12%. No
+duplicate response was seen, and the case is still open.
 
 Mutants
 ~~~~~~~
@@ -489,42 +516,106 @@ start survived at the top, and ``test=invalidate`` now requires STATUS[2] to rea
 the write that starts an invalidate.
 
 On the final RTL, with the round-robin readout and walk sender and the twelve runs of the bench,
-the CI run of commit a27e94d gave these scores. Every level is above both bars.
+the CI run of commit a27e94d gave 93.3% of all and 95% of control mutants at the bank, 86.7% and
+80% at the crossbar partition and 93.3% and 80% at the top.
+
+Since commit 4bf1c37 the crossbar partition's response buffer entry at the write pointer and its
+response register load on every arriving response, and the miss queue's slot enables come from its
+tail and the arrival count. On the RTL of that commit we ran both partitions' mutants with the
+bench as it was ("before") and with the new parts of ``test=latency`` and ``test=replace``
+("after"), each as ``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 2`` (the
+"after" runs with ``coverage`` as well), and the top's with the bench as it is now. The folder is
+the run's ``--out``. The bank's "after" run had the bursts at the end of ``test=latency`` in its
+mutants but not in its bench and coverage checks. The bursts only add checks, so no figure can
+fall with them.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Bench
+     - Folder
      - All
      - Control
-     - Survivors
    * - ``tlb_bank``
-     - 93.3%
-     - 95%
-     - the pseudo-LRU set decode stuck at 1 or inverted, so that an update also writes the bits
-       of other sets
+     - before
+     - build/verif/so_bank
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+   * - ``tlb_bank``
+     - after
+     - build/verif/so_bank_after
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
    * - ``tlb_xbar``
-     - 86.7%
-     - 80%
-     - the readout's fetch source, the ``inv_done`` reset, the age-class constants of ports 3
-       and 6, the second pass's port and bank masks, a port queue's free bit and a wait counter
-       bit of port 7
+     - before
+     - build/verif/so_xbar
+     - 25 of 30 (83.3%, under the bar)
+     - 16 of 20 (80%)
+   * - ``tlb_xbar``
+     - after
+     - build/verif/so_xbar_final
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90%)
    * - ``gurk_tlb``
-     - 93.3%
-     - 80%
-     - the pseudo-LRU set decode of banks 0 and 2, bank 3's ``init_done`` held during the sweep,
-       the parking SRAM's read turn, one second-pass request and a wait counter bit of port 4
+     - after
+     - build/verif/so_top_after
+     - 29 of 30 (96.7%)
+     - 17 of 20 (85%)
 
-The bank's set-decode survivors show that ``test=replace`` rewrites each set's bits before it
-checks that set's victim, so a write that also lands in other sets goes unseen. A check of every
-set's victim after updates to one set only would catch it. That test is not written yet, and the
-crossbar partition's survivors still want the tests named above.
+The bank's three survivors were all in the pseudo-LRU flops: bit 0 of set 41 written by every
+update in the bank, bit 0 of set 239 written in every cycle, and bit 1 of set 113 written by
+every other set's update and never by its own. ``test=replace`` filled each set and set its bits
+again before it checked that set's victims, and the set that ran beside it in the same bank wrote
+the same bits at about the same time, so none of the three showed. The new last part of the run
+reads every set's victim right after other sets' fills have written bits that point elsewhere.
+Each mutant then sends its set's fill to another way, and the next round's request for the
+block that should have been evicted hits without a walk (for the first, block 0x015e0a5 in set
+41 of bank 0 in the sixth round).
+
+At the crossbar partition, three survivors now fail the order checks of ``test=latency``: the
+age class of port 6 left at 4 instead of 0 after a request went straight through, so its next
+request beat a request of port 3 that was a cycle older; port 1's second-pass pick at bank 1
+held at 0; and port 4 kept in the comparison of port 1's second-pass pick after port 4 had a
+first-pass pick elsewhere. In the last two a bank stays empty in a cycle in which two ports ask
+for it (bank 1 and bank 2 in their first failures).
+
+These survive, and we know of no test at the ports that reaches them:
+
+* The readout's fetch source seen as a readout word for a retry word. It only matters while the
+  entry being read has seven replays in flight. The words of a list are read one after another
+  through the parking SRAM's next pointer, so one is fetched every other cycle at most, and a
+  replay comes back six or seven cycles after it is taken, so no more than four are ever in
+  flight.
+* The reset of the registered ``inv_done``. Without it, ``inv_done`` can carry the table's
+  done into the first cycle of a core reset, but the table's own flag and the top's sequencer
+  are cleared by the same reset, so nothing leaves the top.
+* The done flag of a miss-queue item also taken for misses. It sets only the written bit that
+  misses never read. An earlier run proved it equivalent, and this one ran out of time for the
+  proof.
+* Port 6's queue entry 1 loaded whenever it is empty. An empty entry is never read, so this is
+  equivalent as well, and the proof ran out of time.
+* Bit 4 of port 3's age class set after 7 cycles instead of 15, and bit 2 of the wait counter of
+  port 7's fourth entry inverted. Both move one port's requests into a neighbouring age class,
+  so they change only which of two requests for one bank goes first. No directed case of
+  ``test=latency`` puts a request of those ports into the window, and in none of the bursts we
+  ran does either mutant make a request follow one that had waited less than half as long,
+  which is all the bench requires there.
+
+At the top, where the mutants are drawn per instance, the pseudo-LRU set decodes of banks 0 and 2
+that survived in CI are now caught by ``test=replace``. Four survive. Bank 3's ``init_done``
+raised during its tag sweep is hidden, because the crossbar partition waits for all four banks,
+which finish together. The parking SRAM's read turn held at 0 and port 4's request for bank 2
+left out of the second pass's comparisons change only when a read or a grant happens. Bit 5 of
+port 4's wait counters held at 0 makes a request that has waited 32 cycles look new again,
+which changes only the order of requests that have waited that long.
 
 Coverage
 ~~~~~~~~
 
 Sign-off counts the lines and branches of each level's own RTL over all runs, and the bar is
-90% of each. No exclusion is needed. The figures below come from the same copy as the mutants'.
+90% of each. No exclusion is needed. The figures below come from the "after" runs above, on
+the RTL of commit 4bf1c37.
 
 .. list-table::
    :header-rows: 1
@@ -536,17 +627,16 @@ Sign-off counts the lines and branches of each level's own RTL over all runs, an
      - 187 of 187 (100%)
      - 76 of 76 (100%)
    * - ``tlb_xbar``
-     - 822 of 822 (100%)
-     - 318 of 318 (100%)
+     - 837 of 837 (100%)
+     - 328 of 328 (100%)
    * - ``gurk_tlb`` (the whole design)
-     - 1,249 of 1,251 (99.8%)
-     - 486 of 489 (99.4%)
+     - 1,264 of 1,266 (99.8%)
+     - 496 of 499 (99.4%)
 
-On the RTL with the round-robin readout, with seed 2 still as the twelfth run, the crossbar
-partition's coverage is 834 of 834 lines and 328 of 328 branches. At the top, the branches not
-taken are the ``test_mode`` arm of the reset synchronizer, the
+At the top, the branches not taken are the ``test_mode`` arm of the reset synchronizer, the
 sequencer waiting for ``init_done`` (a write to INV_CTX during the tag sweep) and its default
-state, which no state code reaches. CI runs the coverage check with the other function checks.
+state, which no state code reaches; the two lines missed are that default state's. CI runs the
+coverage check with the other function checks.
 
 Four-state reset and scan shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -625,9 +715,11 @@ list may count a block's misses twice. It now sends them in two batches of twelv
 On the RTL, the bench's new checks were seen to fail through the mutants above:
 ``test=replace`` caught every pseudo-LRU mutant of the bank's draw, and the all-subpage merge and
 the full-table walk after the merge rounds caught the bank's merge and the table's in-flight
-count. With the invalidate-done flag kept over a new start in a copy of the RTL,
-``test=invalidate`` fails with STATUS 0x7 right after the start. The starved readout is a
-failure of the RTL itself.
+count. The victim rounds of ``test=replace`` fail on each of the bank's three pseudo-LRU
+survivors, and the order checks of ``test=latency`` on three of the crossbar partition's, each
+run alone on sign-off's mutated RTL with the bench as it is now (see Mutants). With the
+invalidate-done flag kept over a new start in a copy of the RTL, ``test=invalidate`` fails with
+STATUS 0x7 right after the start. The starved readout is a failure of the RTL itself.
 
 The four-state reset check failed on a copy of the RTL with the reset taken out of the output
 station's ``head_valid_q``: ``cluster_rsp_valid`` is unknown on all eight ports and
@@ -642,23 +734,36 @@ out after 234 of its 235 flops and the flop at position 101 not holding its bit,
 What is not covered
 -------------------
 
-The bench sees only the top's ports, so it cannot tell a hit from a replay. It predicts the
-exact pseudo-LRU victim only in ``test=replace`` and in the directed parts of ``test=evict``,
-where every set's requests run one at a time as the specification requires; elsewhere it checks
-only what every order gives. ``test=replace`` runs set *s* in bank *s* mod 4 only, so a fault of
-one set in one bank instance is found only in a quarter of the cases. A page fault is accepted
-for any request whose own subpage was walked and found unmapped since the last reset, even one
-accepted long after that walk, because the time from a fill to its last replay is not bounded
-in the specification. An ok response is accepted from any visible fill of its block, so a
-design that kept a translation it should have dropped, without an invalidate, is not caught
-unless a directed part counts the walks. Hit latency is measured only where no bank conflict is
-possible, and the bound of about 20 cycles that the bank pipeline model gives for a command
-under load is seen only as a miss answered within 3,000 cycles. The window of
-``model_replay_after_refill`` is inside the table and may not be reached from the ports.
-Counter wrap-around and ``test_mode`` are not exercised by the bench; scan shift is simulated
-only on netlists. The allocator's age order is not checked beyond the run limits: a request may
-be overtaken by younger ones of other ports for as long as it is answered within them. Fills
-that no walk asked for are sent only for blocks that no request uses at the time, because the
-specification does not say what such a fill does to a walk of the same block in flight.
+The bench sees only the top's ports, so it cannot tell a hit from a replay. It predicts the exact
+pseudo-LRU victim only in ``test=replace`` and in the directed parts of ``test=evict``, where
+every set's requests run one at a time as the specification requires; elsewhere it checks only
+what every order gives. The first part of ``test=replace`` runs set *s* in bank *s* mod 4 only,
+and its last part takes every set of every bank, but only in full sets with every page mapped. A
+page fault is accepted for any request whose own subpage was walked and found unmapped since the
+last reset, even one accepted long after that walk, because the time from a fill to its last
+replay is not bounded in the specification. An ok response is accepted from any visible fill of
+its block, so a design that kept a translation it should have dropped, without an invalidate, is
+not caught unless a directed part counts the walks. Hit latency is measured only where no bank
+conflict is possible, and the bound of about 20 cycles that the bank pipeline model gives for a
+command under load is seen only as a miss answered within 3,000 cycles. The window of
+``model_replay_after_refill`` is inside the table and may not be reached from the ports. Counter
+wrap-around and ``test_mode`` are not exercised by the bench; scan shift is simulated only on
+netlists.
+
+The allocator's age order is checked only in ``test=latency``: exactly in its directed cases,
+where the two requests fall in different classes of waiting time, and in its bursts only
+against a request that had waited less than half as long. Elsewhere a request may be overtaken
+by younger ones of other ports for as long as it is answered within the run limits. The
+specification said "oldest first", but the RTL compares requests by age class (waits of 1, 3,
+7, 15 and 31 cycles) and gives a tie to the lower port. In the first burst on bank 0, port 1
+``req_id`` 0x1e7, taken at cycle 3095, is answered after port 0 ``req_id`` 0x171, taken at
+cycle 3096. The specification, section Hit latency, now gives the age-class order (review row
+I5). The bench does not yet check that order exactly within a class, only its half-as-long
+consequence. The case is kept as ``age_order_in_burst`` under tests/cases/, and the run still
+fails with it under ``+strict_order``, which asks for exact age order and is in none of the
+twelve runs.
+
+Fills that no walk asked for are sent only for blocks that no request uses at the time, because
+the specification does not say what such a fill does to a walk of the same block in flight.
 Verilator has no unknown values, so X propagation is checked only by the reset checks, and only
 on the control outputs.

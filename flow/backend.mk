@@ -31,7 +31,7 @@ else \
 fi
 endef
 
-# $(call backend_stages,LEVEL_DIR,DESIGN): scan, clock tree, routing,
+# $(call backend_stages,LEVEL_DIR,DESIGN,ROUTE_ENV): scan, clock tree, routing,
 # finishing, threshold swaps, GDS, layout picture and the views of one
 # partition
 define backend_stages
@@ -42,10 +42,10 @@ $(1)/cts.stamp: $(1)/scan.stamp FORCE
 	$$(call backend_stage,$(1)/scan.odb $(BACKEND_COMMON) flow/cts.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/cts.tcl,$(1)/cts.log)
 
 $(1)/route.stamp: $(1)/cts.stamp FORCE
-	$$(call backend_stage,$(1)/cts.odb $(BACKEND_COMMON) flow/route.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/route.tcl,$(1)/route.log)
+	$$(call backend_stage,$(1)/cts.odb $(BACKEND_COMMON) flow/route.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/route.tcl,$(1)/route.log)
 
 $(1)/finish.stamp: $(1)/route.stamp FORCE
-	$$(call backend_stage,$(1)/route.odb $(BACKEND_COMMON) flow/finish.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/finish.tcl,$(1)/finish.log)
+	$$(call backend_stage,$(1)/route.odb $(BACKEND_COMMON) flow/finish.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/finish.tcl,$(1)/finish.log)
 
 $(1)/swap.stamp: $(1)/finish.stamp FORCE
 	$$(call backend_stage,$(1)/filled.odb $(1)/final.spef $(BACKEND_COMMON) flow/swap.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/swap.tcl,$(1)/swap.log)
@@ -69,8 +69,13 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(eval $(call backend_stages,$(backend_bank),tlb_bank))
-$(eval $(call backend_stages,$(backend_xbar),tlb_xbar))
+# The crossbar partition routes at eight threads, pinned like every other
+# count, since the router's result depends on it
+XBAR_ROUTE_THREADS ?= 8
+XBAR_ROUTE_ENV = PLATFORM_DIR=$(BACKEND_PLATFORM) BUILD_ROOT=$(BACKEND_ROOT) FLOW_THREADS=$(XBAR_ROUTE_THREADS)
+
+$(eval $(call backend_stages,$(backend_bank),tlb_bank,$(BACKEND_ENV)))
+$(eval $(call backend_stages,$(backend_xbar),tlb_xbar,$(XBAR_ROUTE_ENV)))
 
 .PHONY: bank-scan bank-cts bank-route bank-final bank-views
 .PHONY: xbar-scan xbar-cts xbar-route xbar-final xbar-views

@@ -103,11 +103,11 @@ Causes and next work
 
 - 143 of the 636 gate copies have enables that miss their clock-gating check
   by 25 to 80 ps even when a gate drives its registers directly, and
-  79 miss by more: the queue-entry write enables come from the allocator's
-  grant, the same twenty-level logic that misses setup by 43 to 59 ps. The
+  79 miss by more. We first took these for the queue-entry write enables
+  behind the allocator's grant. A later reading of the gate list (below)
+  showed that they are the response buffers' gates, whose enables waited
+  for the station credit, a partition input, and four miss-queue slots. The
   delay buffers that they get put their registers 36 to 57 ps off the mean.
-  These enables need a shorter path in the RTL (a registered grant) before
-  any tree can balance the gated registers.
 - The gated branches run through the feed, up to two levels of group
   buffers and the gate, against the tree builder's three levels for the
   free-running registers, so the two sides are balanced only by holding one
@@ -119,3 +119,84 @@ Not run: detailed routing and sign-off (see the routing record for the
 global route of this tree). Figures are on
 placement parasitics, and those through the parking SRAM rest on its
 typical-only view.
+
+Rebuild with register-driven enables
+------------------------------------
+
+Of the gates that got delay buffers in the run above, 34 were response
+buffer gates (ports 0, 1, 4, 5 and 6), their copies and four miss-queue
+slots. The response gates waited for ``station_credit``, and the queue
+slots for each arrival's slot number. The RTL now loads the entry at the
+write pointer and the response register whenever a response arrives, and
+builds each queue slot's enable from the tail and the arrival count. The
+partition was synthesized again (47,031 cells, 11,734 flops; the outline
+stays 137.16 um square) and placed (-0.9 ps placed, -51.3 ps on global
+routes, on the allocator's ``slot_request_q`` to lookup-register paths),
+then given the same tree with cloned gates at four threads::
+
+  [INFO FLW-0123] 51 clock gates given a delay buffer in round 1
+  [INFO FLW-0123] 24 clock gates given a delay buffer in round 2
+  After the second hold repair
+    SS  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -25.3 TNS   -15265.8
+  Hold buffers: 8314 cells, 606.1 um2 of 9374.1 um2 standard-cell area (6.47%)
+  SLVT: 1154 of 59724 cells (1.93%)
+  After repair
+    SS: insertion delay 304.2 ps from the source, 282.5 ps from the pin (at 21.8 ps);
+        earliest register 146.5 ps, skew 157.8 ps over 11734 registers
+
+The stage took 72 minutes. Fewer gates need delay buffers (51, against 91),
+and insertion fell by 83 ps and skew by 68 ps. Arrivals at SS on this
+database, grouped by the gate that clocks each register (a scratch script
+that walks each register's clock net back to a gate or the pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - free-running
+     - 2,772
+     - 216.5
+     - 234.0
+     - 272.1
+   * - table keys (cloned gates)
+     - 233 and copies
+     - 177.7
+     - 214.3
+     - 220.7
+   * - port queue entries
+     - 420 and copies
+     - 215.9
+     - 228.0
+     - 235.9
+   * - response buffers
+     - 1,095 and copies
+     - 208.7
+     - 239.0
+     - 304.2
+   * - fill input and output registers (trunk and leaves)
+     - 850
+     - 255.5
+     - 272.9
+     - 293.2
+   * - miss-queue slots (trunk and leaves)
+     - 2,112
+     - 251.2
+     - 276.4
+     - 296.2
+
+Three causes remain. Gates of more than 64 registers (trunk and leaf
+buffers) come about 40 ps after the cloned ones. The delay buffers still
+go to 51 gates, but their need was overstated: the worst of them,
+``g_response[0].u_response.g_buffer[2]``, has 248 ps of enable slack after
+the stage's repairs with its 27 ps delay buffer, because the enable's
+path was slow only before setup repair sized it. And early gates, such as
+the table keys, are never delayed to the mean. A trial on the same scan
+database that cloned every gate, whatever its size, gave 138.6 ps of skew
+at 289.7 ps, but hold repair then cost 100 ps of setup at SS, so it was
+stopped. The next tree should repair the enable paths before it judges
+them, and balance each gate to the free-running mean.
