@@ -303,6 +303,51 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 -dont_use_dummy_load
 detailed_placement
+
+# The global router keeps a clock net on M6 and M7 only while no register or
+# clock gate hangs on it; one such sink sends the whole net to the signal
+# layers, where it must go around the partitions. The builder once left a
+# register on the branch from the west channel to the walker's registers at
+# the west edge, which then ran 260 um on M2 and M3 around a bank (280 ps at
+# FF). Every sink on a net that also drives tree buffers gets a buffer of its
+# own beside it, so the branch stays on M6 and M7.
+set branch_sinks 0
+set pending [list $top_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      incr buffers
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend sinks $iterm
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  if {!$buffers} continue
+  foreach iterm $sinks {
+    set name clock_branch_sink_$branch_sinks
+    set inst [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${name}_buffer]
+    set sink_net [odb::dbNet_create $block $name]
+    $sink_net setSigType CLOCK
+    $inst setLocation {*}[[$iterm getInst] getLocation]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $sink_net
+    $iterm disconnect
+    $iterm connect $sink_net
+    incr branch_sinks
+  }
+}
+detailed_placement
+log_report "Sinks on branch nets of the top's tree, each given a buffer: $branch_sinks"
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

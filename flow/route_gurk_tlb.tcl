@@ -88,10 +88,15 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion \
 global_connect
 estimate_parasitics -global_routing
 report_corners $report "Global route, after repair"
+tee -file $build/route_repaired_paths.txt {
+  report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
 
-# ASAP7 has no antenna rules, so the detailed route follows at once
+# ASAP7 has no antenna rules, so the detailed route follows at once. Each
+# pass of the router over this die takes minutes, so the markers are written
+# after every pass.
 log_step "detailed route"
-detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 16 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 16 -verbose 1
 set violations [detailed_route_num_drvs]
 set file [open $report a]
 puts $file "Detailed route violations: $violations"

@@ -143,6 +143,80 @@ shift paths between scan flops of different clock groups, since the chains
 are cut by place and not by group. The stage took 263 s with 4 threads and
 1.5 GB.
 
+Rebuilt on the lighter grid
+---------------------------
+
+The new grid (see the routing record) moved the placement, and the tree was
+built again on it. The first build looked sound at the clock-tree stage,
+but on global routes one of its nets carried 280 ps of wire at FF::
+
+  clkbuf_1_0_0_clock_top_regs/Y (BUFx12)      22.6  229.8
+  clkbuf_leaf_4_clock_top_regs/Y (BUFx8)     302.8  532.6
+  u_registers.hit_count_q[5]_reg/CLK           2.4  535.0
+  -115.4   slack (VIOLATED)
+
+The builder had hung one register (``u_registers.hits_q[2]_reg``) on the
+branch net that runs from the west channel (134.5, 153.9 um) to seven leaf
+buffers of the walker and register-port registers at the west edge. The
+global router routes a clock net on the clock layers (M6 and M7) only while
+no register or clock gate hangs on it, so this net went to the signal layers
+and around bank ``u_bank1``: 150 um of M2 and 110 um of M3 where the tree
+builder had assumed a straight wire. The hold repair of the routing stage
+then padded those registers' paths against a clock that moved again after
+legalization, and the stage ended at -246.6 ps of setup (-31.9 ns TNS). We
+stopped that route in its first pass.
+
+The tree script now gives every sink on a net that also drives tree
+buffers a buffer of its own beside it (10 sinks on this build), so every
+branch stays on M6 and M7. A first version put one buffer at the centre of
+each net's sinks; it drove clock gates far apart at 158 ps of slew, and the
+top's registers spread further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (clock-tree stage, placement parasitics)
+     - First grid
+     - Lighter grid
+     - One buffer a branch
+     - One buffer a sink
+   * - top's clk registers at SS, earliest to latest, mean (ps)
+     - 487.8 to 567.7, 529.4
+     - 442.5 to 609.0, 529.4
+     - 467.3 to 616.9, 536.9
+     - 467.3 to 572.7, 533.1
+   * - top's clk registers at FF (ps)
+     - 325.3 to 379.6
+     - 303.7 to 434.1
+     - 302.9 to 389.8
+     - 308.3 to 368.2
+   * - hold before repair, SS / FF (ps)
+     - -64.5 / -57.9
+     - -137.0 / -132.1
+     - -115.4 / -73.2
+     - -91.0 / -63.7
+   * - setup after repair, SS (ps)
+     - +9.4
+     - -7.9
+     - -13.4
+     - -9.5
+   * - hold buffers, share of the top's cell area
+     - 4,358, 9.70%
+     - 5,772, 12.43%
+     - 5,965, 12.78%
+     - 5,729, 12.34%
+   * - tap spread, SS / FF (ps)
+     - 4.4 / 4.5
+     - 4.5 / 4.5
+     - 4.5 / 4.5
+     - 4.5 / 4.5
+
+The taps (326.8 to 331.3 ps at SS) did not move. The hold buffers are now
+over the 10% that the specification allows: the top's registers spread over
+105 ps at SS against 80 ps before, and the worst hold paths run between
+registers behind different clock gates (walker station slots into the fill
+queues, mostly on their shift paths). That remains open.
+
 Not checked
 -----------
 

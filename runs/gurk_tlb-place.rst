@@ -109,6 +109,41 @@ Synthesis of the top gives 12,761 cells of its own (plan 10,000), of which
 grid 562 s (most of it in the grid check), placement with its global route
 301 s; peak memory 4.0 GB in the grid stage and 2.0 GB in placement.
 
+Placement on the lighter grid
+-----------------------------
+
+The grid that the routing record describes changed the global router's
+resources, which the routability-driven placer reads, so the top was placed
+again from the new grid stage. Placement still closes, but its estimate on
+global routes moved, again on the walker's fill input into the fill unit::
+
+  walker_fill_valid (input port) -> u_fill.taken_q_reg   -114.2 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First grid
+     - Lighter grid
+   * - WNS / TNS placed, SS (ps)
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+   * - WNS / TNS on global routes, SS (ps)
+     - -17.5 / -115
+     - -114.2 / -239
+   * - cells (flops and clock gates), buffers
+     - 14,907 (4,870), 2,896
+     - 14,920 (4,870), 2,909
+   * - utilization
+     - 49.4%
+     - 49.4%
+   * - grid stage
+     - 562 s, 4.0 GB
+     - 49 s, 0.6 GB
+   * - placement with its global route
+     - 301 s, 2.0 GB
+     - 275 s, 1.9 GB
+
 Not checked
 -----------
 

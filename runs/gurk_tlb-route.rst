@@ -1,75 +1,233 @@
-Top routing, first attempt
-==========================
+Top routing
+===========
 
 ``flow/route_gurk_tlb.tcl`` (``make top-route TOP_VIEWS=place``, 4 threads)
-routes signals on M2 to M7 with M1 for pin access, every clock net on M6
-and M7, and the trunk and H-tree at double width and spacing. It ran on the
-clock-tree database of ``runs/gurk_tlb-cts.rst`` from before the top
-branch's buffer moved, with the partitions through their placement-stage
-views, and was stopped in the detailed route.
+routes signals on M2 to M7 with M1 for pin access, every clock net above the
+leaves on M6 and M7, and the trunk and H-tree at double width and spacing.
+The partitions are read through their placement-stage views, so every
+timing figure here is an estimate.
 
-Global route
-------------
+First attempt: the grid
+-----------------------
 
-The first pass needed 13 extra rounds and ended without overflow; usage is
-low on every layer::
+The first detailed route needed 62 minutes and 22 GB for its first pass and
+ended it with 7,884 violations, so it was stopped. The router never wrote
+its markers (they came every fourth pass), but its region query showed where
+the memory went::
 
-  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-  M2             2427009        100720            4.15%             0 /  0 /  0
-  M3             2788767        288882           10.36%             0 /  0 /  0
-  M6             2055844         49305            2.40%             0 /  0 /  0
-  M7             2519125         20581            0.82%             0 /  0 /  0
-  Total         14395755        573971            3.99%             0 /  0 /  0
+  [INFO DRT-0033] V1 shape region query size = 9416025.
+  [INFO DRT-0033] V2 shape region query size = 930540.
+  [INFO DRT-0033] V6 shape region query size = 531400.
+  [INFO DRT-0267] cpu time = 03:58:15, elapsed time = 01:02:01, memory = 20984.38 (MB), peak = 22059.55 (MB)
 
-The first run of the stage stopped here because the router writes no
-congestion report when nothing is congested; the script now reads it only
-when it exists.
+We counted the grid's cuts on each via layer and set them against the
+bank's, per area of rows. The top has 4,112 row pieces, 335,300 um of rails
+over 90,500 um2, for about 3,300 um2 of cells of its own (3.6%), because
+its rows fill the margins, the channels and the north and south regions.
+The rails got one M1 to M2 cut every 36 nm, exactly as in the bank, which
+is where the 9.3 million V1 shapes came from. Each rail also met each M7
+strap of its net through a stack as wide as the strap (0.544 um, about 15
+cuts a layer), so M3 to M6 carried a 0.544 um patch at every other row
+under every strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cuts per um2 of rows
+     - V1
+     - V2
+     - V3
+     - V4
+     - V6
+   * - bank (signed off)
+     - 103.5
+     - 2.5
+     - 1.7
+     - 2.6
+     - none
+   * - top, first grid
+     - 103.2
+     - 10.3
+     - 6.9
+     - 6.2
+     - 5.9
+   * - top, new grid
+     - 3.4
+     - 1.4
+     - 1.4
+     - 1.4
+     - 1.8
+
+So per area the top was as dense as the bank at V1 and three to four times
+denser from V2 up, over ten times the bank's area of rows. The global router
+saw the stacks too: they took 17% of M3's resource (2,788,767 against
+3,355,157 now), and it needed 13 extra rounds to clear its overflow.
+
+The grid now ties the M1 and M2 rails by one cut every 1.08 um and meets the
+M7 straps through stacks two cuts wide at a pitch of 78 nm, which also keeps
+the V6 cuts of the stack 46 nm apart, as the kit's deck wants. The layers
+stay as the specification gives them: rails on M1 and M2 under the top's
+rows, straps on M7 to M9 over the die, M6 straps over the partitions that
+join their M5 pins, and the bumps on M9. The grid stage went from 562 s and
+4.0 GB to 49 s and 0.6 GB, almost all of it the grid check.
+
+A trial on the new grid's clock-tree database (global route, then the
+router's first pass, stopped at 30%) compared with the first attempt:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - SS
-     - FF
-   * - setup WNS / TNS on global routes (ps)
-     - -264.6 / -3,906
-     - 0.0 / 0
-   * - hold WNS / TNS on global routes (ps)
-     - -24.1 / -105
-     - -38.8 / -5,335
-   * - after repair: setup WNS / TNS (ps)
-     - -26.1 / -220
-     - 0.0 / 0
-   * - after repair: hold WNS (ps)
-     - 0.0 (worst +9.8)
-     - 0.0 (worst +4.9)
+     - First grid
+     - New grid
+   * - grid cuts, V1 / V2 to V4 / V6
+     - 9,343,464 / 2,109,224 / 531,400
+     - 312,289 / 372,216 / 159,184
+   * - global route
+     - 2 min 38 s, 13 extra rounds
+     - 55 s, none
+   * - pin access
+     - 4 min 51 s, 3.0 GB
+     - 3 min 39 s, 1.3 GB
+   * - first pass at 10%
+     - 5 min 24 s, 10.0 GB, 364 violations
+     - 3 min 6 s, 4.3 GB, 251 violations
+   * - first pass at 30%
+     - 13 min 46 s, 18.8 GB, 1,567 violations
+     - 9 min 41 s, 7.1 GB, 1,047 violations
 
-The worst path on global routes ran from ``u_sequencer.state_q[2]_reg``
-through an ``INVx1`` that drove 53 fF of wire (388 ps) toward the crossbar
-partition's fill credits and back; the repair resized and buffered it, and
-added 790 hold buffers and 273 buffers for 169 slew misses.
+The full first pass then settled what the grid did and did not do. Its
+markers by type, first attempt against this one::
+
+  first grid:  M3 Metal Spacing 1282, V3 CutSpcTbl 311, M2 eolKeepOut 1254, M2 Short 458, M2 Recheck 1546
+  new grid:    M3 Metal Spacing  202, V3 CutSpcTbl  29, M2 eolKeepOut 1275, M2 Short 477, M2 Recheck 1272
+
+  [INFO DRT-0199]   Number of violations = 5727.
+  [INFO DRT-0267] cpu time = 04:00:05, elapsed time = 01:01:46, memory = 9797.17 (MB), peak = 10414.84 (MB)
+
+The stacks were behind the M3 and V3 spacing markers, which fell by 85 to
+90%, and behind half the memory. They were not behind the run time: the
+pass took 4 hours of CPU both times (3 h 58 min before). The trial's faster
+first 30% came from a quieter machine, since the load average stood at 11
+to 13 of 15 cores during the full pass. The M2 end-of-line and short
+markers did not move. With 24,000 nets and 339,000 um of wire, more than
+half of it on M3 (178,000 um), the top costs the router about 38 CPU
+seconds per millimetre of wire, against 17 in the bank, and one pass takes
+an hour on 4 threads.
+
+Global route and repair
+-----------------------
+
+The run on the rebuilt tree (see the clock-tree record for the branch net
+that sent the previous run to -246.6 ps) routed globally without overflow:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             2427012        108330            4.46%             0 /  0 /  0
+  M3             3355157        307780            9.17%             0 /  0 /  0
+  M6             2073650         33157            1.60%             0 /  0 /  0
+  M7             2519125         20303            0.81%             0 /  0 /  0
+  Total         15355792        592638            3.86%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - First attempt
+     - Register on a branch net
+     - This run
+   * - setup WNS / TNS on global routes, SS
+     - -264.6 / -3,906
+     - -201.8 / -7,793
+     - -261.5 / -10,732
+   * - hold WNS / TNS on global routes, FF
+     - -38.8 / -5,335
+     - -115.4 / -14,112
+     - -26.3 / -3,283
+   * - after repair: setup WNS / TNS, SS
+     - -26.1 / -220
+     - -246.6 / -31,914
+     - -52.1 / -988
+   * - after repair: hold WNS / TNS, SS
+     - +9.8 / 0
+     - -24.4 / -208
+     - -16.3 / -320
+   * - after repair: hold WNS / TNS, FF
+     - +4.9 / 0
+     - -17.3 / -208
+     - -28.9 / -1,241
+   * - hold buffers added by the repair
+     - 790
+     - 1,119
+     - 618
+
+The worst setup path before repair is the one of the first attempt, from
+``u_sequencer.state_q[2]_reg`` through an ``INVx1`` into 50 fF of wire
+toward the crossbar partition's fill credits. After repair the setup misses
+are the fill unit's input register into the queues' clock-gate enables
+(``u_fill.input_q[137]_reg`` to ``u_fill.g_queue[3].u_queue.u_head_gate``,
+-52.1 ps), and the hold misses the event counters into the register port's
+read data (``u_registers.walk_count_q[12]_reg`` to ``rdata_q[12]``,
+-28.9 ps at FF). The setup repair itself ended at -27.4 ps (on
+``g_port[0].u_req_station.credits_q[2]_reg``) and the hold repair at
++5.0 ps, so the rest came with the last legalization and the incremental
+reroute. The stage has no repair after the detailed route, so these stand
+until one is added.
 
 Detailed route
 --------------
 
-The detailed route took 62 minutes and 21 GB for its first pass, which ended
-with 7,884 violations::
+The router's passes on this run, with the markers written after every
+pass:
 
-  [INFO DRT-0199]   Number of violations = 7884.
-  [INFO DRT-0267] cpu time = 03:58:15, elapsed time = 01:02:01, memory = 20984.38 (MB), peak = 22059.55 (MB)
+.. list-table::
+   :header-rows: 1
 
-The second pass was stopped, as the remaining passes could not end before
-the sign-off run had to start, so there is no routed database, no GDS and
-no whole sign-off run of the top. The router's region query held 9.4
-million V1 shapes and 0.4 to 0.9 million on each via layer from V2 to V7,
-most of them the grid's: the M1 to M2 vias along every rail, and a stack from
-M2 to M7 wherever a followpin crosses an M7 strap of its net, every 5.4 um
-along every row of the top. The markers were not written, since the report
-comes every fourth pass. The next attempt should tie the rails to M7 at a
-coarser pitch, write the markers after the first pass, and cap the passes.
+   * - Pass
+     - Violations
+     - Elapsed
+     - Peak memory
+   * - pin access
+     - n/a
+     - 4 min 29 s
+     - 2.6 GB
+   * - 0
+     - 5,727
+     - 61 min 46 s
+     - 10.4 GB
+   * - 1
+     - 689
+     - 71 min 35 s
+     - 11.3 GB
+
+The second pass ended close to the bank's (634 after its second pass), and
+the third was at 80% with 360 markers (13 minutes in) when the run was
+stopped, because the session had to end,
+so there is no routed database, no GDS, no layout picture and no sign-off
+run of the top. The bank's passes fell from 3,820 to 634, 487, 7 and 0, in
+about three times its first pass in all. If the top follows it, the stage
+needs about three hours on 4 threads on this machine (12 minutes of global
+route and repair, then about 3 hours of passes), then 20 minutes for
+``make top-final``.
+
+The markers after the second pass (``route_drc.rpt-1.rpt``) sit almost
+all (666 of 689) in the top's rows, in the cell clusters north of the
+crossbar partition (stations, 20 um tiles at y = 280 um), south of it (fill
+steering and sequencer, y = 120 um) and at the walker pins on the west
+edge. They are M2 and M3 end-of-line, spacing and short markers between
+signal wires and cell pins or rails, the kind that the bank's later passes
+cleared; 164 of them name a supply net. Only 19 lie over the partitions.
+
+::
+
+  153 Recheck M2, 111 Recheck M3, 108 Lef58EolKeepOut M2, 63 Short M3,
+  59 Metal Spacing M3, 31 Metal Spacing M6, 15 Lef58CutSpacingTable V6
 
 Not run
 -------
 
-The detailed route's later passes, finishing, extraction, the GDS and the
-whole sign-off run.
+The rest of the detailed route, finishing, extraction, the GDS (``make
+top-final TOP_GDS_WITHOUT=tlb_xbar``), the layout picture and the whole
+sign-off run of the top. None of the top's timing is judged after the
+detailed route.

@@ -187,3 +187,43 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - n/a
      - n/a
      - gurk_tlb-flat.rst
+   * - ``gurk_tlb``
+     - lighter grid: sparse rail cuts, narrow stacks to M7 (estimate)
+     - placement, global route
+     - 0.0 placed, -114.2 routed
+     - 0 placed, -239 routed
+     - not run
+     - 0
+     - not run
+     - 3,194 (cells and taps)
+     - gurk_tlb-place.rst, gurk_tlb-route.rst
+   * - ``gurk_tlb``
+     - tree on the lighter grid's placement, a register left on a branch net (estimate)
+     - global route and repair, stopped in the detailed route
+     - -246.6 on global routes after repair
+     - -31,914 on global routes after repair
+     - -17.3 (FF, global routes)
+     - 0
+     - stopped in the first pass
+     - n/a
+     - gurk_tlb-cts.rst
+   * - ``gurk_tlb``
+     - sinks on branch nets buffered (estimate)
+     - clock tree with repair
+     - -9.5
+     - -10.5
+     - +9.8 (FF)
+     - not run
+     - not run
+     - 3,385 (standard cells)
+     - gurk_tlb-cts.rst
+   * - ``gurk_tlb``
+     - lighter grid, sinks on branch nets buffered, placement-stage views (estimate)
+     - detailed route, third pass (stopped)
+     - -52.1 on global routes after repair
+     - -988 on global routes after repair
+     - -28.9 (FF, global routes)
+     - 0
+     - 5,727 and 689 after the first two passes, 360 at 80% of the third
+     - not measured
+     - gurk_tlb-route.rst

@@ -47,3 +47,69 @@ routed in the session.
 
 Not run: detailed routing, finishing, GDS, views and sign-off of the
 crossbar partition.
+
+Routed to GDS
+-------------
+
+The rebuilt partition (see the clock-tree record, section Rebuild with
+register-driven enables) was routed from its tree with eight threads and
+finished, swapped and streamed with four. Global routing again left no
+overflow at the same usage::
+
+  M2              401244        226460           56.44%             0 /  0 /  0
+  M3              643870        349048           54.21%             0 /  0 /  0
+  M4              490448        256747           52.35%             0 /  0 /  0
+  M5              514177         94162           18.31%             0 /  0 /  0
+
+The detailed router needed nine passes, 97 minutes and 25 GB. Most of the
+first pass's markers were end-of-line keep-outs and shorts on M2::
+
+  Number of violations = 31850.
+  Number of violations = 8349.
+  Number of violations = 7196.
+  Number of violations = 504.
+  Number of violations = 44.
+  Number of violations = 7.
+  Number of violations = 4.
+  Number of violations = 4.
+  Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route after repair
+     - Routed, extracted
+     - After threshold swaps
+   * - setup WNS / TNS, SS
+     - -13.0 ps / -85 ps
+     - -25.3 ps / -2,233 ps
+     - -9.6 ps / -71 ps
+   * - hold WNS / TNS, FF
+     - -27.1 ps / -15,166 ps
+     - -23.1 ps / -11,118 ps
+     - -21.0 ps / -9,952 ps
+   * - router markers, antennas
+     - 
+     - 0, 0
+     - 0, 0
+   * - SLVT share of cells
+     - 1.93% (tree stage)
+     - 
+     - 5.46% (3,285 of 60,167)
+
+Utilization is 53.2% of the core (cells and taps 9,487.4 um2, the SRAM
+361.2 um2, core 18,517.8 um2). The swap step moved 1,322 cells to SLVT for
+setup and 167 buffers one threshold slower for hold.
+
+Three faults remain on the routed database. Hold at FF misses by up to
+21 ps on about 1,300 endpoints, all inputs of the partition into port
+registers (``station_credit_q``, the port queues' entries): the inputs may
+change 20 ps before the mean register arrival, and these registers clock
+up to 50 ps after it at FF, because the tree's skew is 100 ps at FF. Setup
+at SS misses by 9.6 ps on the allocator's paths into the lookup registers.
+And the final report lists 44 pins over the 320 ps slew limit at SS, by up to 46 ps, on nets that
+the repair on global routes left long. All three call for a scripted ECO on
+the routed database and a better tree, before the sign-off run can pass.
+
+Layout: runs/tlb_xbar-route.png.

@@ -1,6 +1,10 @@
 include = "signoff/gurk_tlb.limits.toml"
 design = "design.json"
 
+# The die is ten times the bank's area, whose router check and deck took
+# 25 and 34 minutes, so every tool gets three times the usual hour
+patience = 3
+
 # The partitions' routed views. The placement-stage ones are read with
 # -D bank_views=build/tlb_bank/place_views -D xbar_views=build/tlb_xbar/place_views
 # -D tree=_tree, the timing views that carry the partitions' planned tree.
