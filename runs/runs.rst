@@ -227,3 +227,33 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 5,727 and 689 after the first two passes, 360 at 80% of the third
      - not measured
      - gurk_tlb-route.rst
+   * - ``tlb_xbar``
+     - register-driven response and miss-queue enables (RTL of 4bf1c37)
+     - placement, global route
+     - -0.9 placed, -51.3 routed
+     - -1.1 placed, -15,273 routed
+     - not run
+     - not run
+     - not run
+     - 8,627.5 (cells and taps)
+     - tlb_xbar-cts.rst
+   * - ``tlb_xbar``
+     - the same, cloned clock gates
+     - clock tree with repair
+     - +0.3
+     - 0
+     - -25.3 (FF)
+     - not run
+     - not run
+     - 9,374.1 (standard cells)
+     - tlb_xbar-cts.rst
+   * - ``tlb_xbar``
+     - the same, routed at eight threads, threshold swaps
+     - GDS and views
+     - -9.6 (extracted, after swaps)
+     - -71
+     - -21.0 (FF, extracted)
+     - 0
+     - 0 after nine passes
+     - 9,487.4 (cells and taps)
+     - tlb_xbar-route.rst

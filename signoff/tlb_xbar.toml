@@ -25,6 +25,19 @@ name = "shift"
 sdc = ["flow/sdc/tlb_xbar.sdc"]
 vars = { MODE = "shift" }
 
+# Reserved bits of the partition contract: the lookup tag's last bit, sent
+# as 0 and returned unchanged by each bank, and the walk request's two
+# reserved bits, which the specification fixes at 0
+[[allow]]
+what = "constant_output"
+names = ["bank_lookup_data[47]", "bank_lookup_data[114]", "bank_lookup_data[181]", "bank_lookup_data[248]", "walk_data[0]", "walk_data[1]"]
+reason = "reserved bits, 0 by the specification (walk request) and by the partition contract (lookup tag)"
+
+[[allow]]
+what = "unread_input"
+names = ["bank_result_data[48]", "bank_result_data[116]", "bank_result_data[184]", "bank_result_data[252]"]
+reason = "the lookup tag's reserved bit as each bank returns it, which carries no information"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
