@@ -641,9 +641,7 @@ coverage check with the other function checks.
 Four-state reset and scan shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each check ran on the newest netlist or database that the level had when it was run. The
-crossbar partition's and the top's synthesized netlists are older than the readout fix, which
-changes no reset logic.
+Each check ran on the newest netlist or database that the level had when it was run.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +656,7 @@ changes no reset logic.
      - final.v of the bank's final database
      - pass, 333 cycles
    * - reset, ``tlb_xbar``
-     - synth.v (no later netlist)
+     - final.v of the routed partition (RTL of 4bf1c37)
      - pass, 338 cycles
    * - reset, ``gurk_tlb``
      - the top's synth.v with the bank's final.v and the crossbar partition's synth.v
@@ -667,8 +665,9 @@ changes no reset logic.
      - sign-off's netlist of the final database, 8 chains, 1,876 flops, longest 235
      - pass, 53 s
    * - scan shift, ``tlb_xbar``
-     - clock-tree database, 20 chains, 11,702 flops, longest 586
-     - pass, 241 s
+     - sign-off's netlist of the routed partition (RTL of 4bf1c37), 20 chains, 11,734 flops,
+       longest 587
+     - pass, 137 s
    * - scan shift, ``gurk_tlb``
      - the top's clock-tree database with the bank's sign-off netlist and the crossbar
        partition's clock-tree database, 61 chains, 23,985 flops, longest 593 (4,779 of the
@@ -676,8 +675,8 @@ changes no reset logic.
      - pass, 404 s
 
 The same scan shifts had passed on the earlier scan databases of the crossbar partition and the
-top. No routed netlist of the crossbar partition or the top existed yet, so neither check has
-run on one, and both must be repeated when they appear.
+top. The crossbar partition's two rows come from its routed netlist. The top has no routed
+netlist yet, so its rows rest on the earlier databases and must be repeated when one appears.
 
 How the checks were seen to fail
 --------------------------------

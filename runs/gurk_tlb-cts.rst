@@ -222,3 +222,27 @@ Not checked
 
 The partitions' real trees, so the balance of the top's registers against
 them, and every boundary path's hold. Those wait for the routed views.
+
+On the partitions' routed views
+-------------------------------
+
+With the crossbar partition routed, the top was rebuilt from its floorplan
+on the routed views of both partitions (``make top-cts``, four threads, the
+constraints of commit 1c3cbd4). The tree stage took 5.4 minutes::
+
+  SS: taps u_bank0 328.4, u_bank1 326.7, u_bank2 326.5, u_bank3 328.2, u_xbar 328.7; spread 2.2 ps;
+      top registers 409.4 to 555.5 ps, mean 521.6 ps, over 4765
+  FF: taps u_bank0 232.4, u_bank1 230.7, u_bank2 230.6, u_bank3 232.3, u_xbar 233.5; spread 2.9 ps
+  After the second setup repair
+    SS  setup WNS    -49.5 TNS     -553.1   hold WNS      0.0 TNS        0.0
+    FF  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+  Hold buffers: 4435 cells, 323.3 um2 of 3304.0 um2 standard-cell area (9.79%)
+  SLVT: 372 of 20367 cells (1.83%)
+
+The taps stay within 2.9 ps of each other at both corners, and hold buffers
+fall back under 10% of the top's cell area. The top's registers hang 22 ps
+after the partitions' mean port-register arrival (521.6 against 499.6 ps at
+SS), because the hang point has no finer step. Setup at SS still misses by
+49.5 ps after repair on placement parasitics, so the top was not taken into
+its three-hour detailed route in this session. Its worst paths after repair
+were not written out, which the next run of the stage must do first.

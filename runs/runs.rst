@@ -257,3 +257,13 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0 after nine passes
      - 9,487.4 (cells and taps)
      - tlb_xbar-route.rst
+   * - ``gurk_tlb``
+     - rebuilt on the partitions' routed views
+     - clock tree with repair
+     - -49.5
+     - -553
+     - 0.0 (FF)
+     - not run
+     - not run
+     - 3,304.0 (standard cells)
+     - gurk_tlb-cts.rst

@@ -150,3 +150,20 @@ figures (about 38 minutes, four cores) and passed::
 
 The bank is signed off on this layout. Not run: ``--release``, and the
 top's levels check, which needs a top layout.
+
+Run on the frozen RTL
+---------------------
+
+The RTL was frozen at commit 4bf1c37 (two enables of the crossbar partition
+changed, none of the bank's files) and the bench grew its victim rounds at
+0fb18fc. ``signoff run signoff/tlb_bank.toml --out build/signoff/tlb_bank -j 4
+--record`` on the same routed bank took about 45 minutes::
+
+  SIGNOFF PASS tlb_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal the earlier run's except the bench's replacement steps
+(14,656 against 5,440, the longer ``test=replace``), which ``--record`` wrote
+into runs/signoff.csv. Mutants now catch 30 of 30 and 20 of 20 (control).
+The bank's netlist, placement and clock-tree databases were also rebuilt
+from the current files in a separate build folder and came out
+byte-identical to the signed-off ones.

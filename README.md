@@ -14,42 +14,57 @@ The routed bank: five SRAMs along its north edge, the logic band below them and 
 the east edge, which faces the crossbar partition.
 
 **The design is not signed off.** The bank is: its sign-off run gives SIGNOFF PASS. The crossbar
-partition stops after its clock tree, and the top has been placed, given its H-tree and routed
-once, without a clean detailed route (see Status).
+partition is routed to GDS and views, and its first whole sign-off run fails on hold at FF, setup
+at SS, slew and its clock tree (see Status). The top has no detailed route yet.
+
+**RTL freeze.** The RTL is frozen at commit 4bf1c37. Later RTL changes need a reason from a
+report, a review or a failing test. The final floorplans give these outlines:
+
+| Level | Outline (um) | Area (um2) |
+|---|---|---|
+| `tlb_bank` (four instances) | 122.472 x 135.000 | 16,533.7 |
+| `tlb_xbar` | 137.160 x 137.160 | 18,812.9 |
+| `gurk_tlb` (die) | 423.360 x 423.360 | 179,233.7 |
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "CI run" is `make ci` on commit
-a27e94d in a fresh clone with an empty HOME (8 passed, 0 failed, 26 minutes); later commits changed
-only documents and run records. "Bank sign-off" is
-`signoff run signoff/tlb_bank.toml --record` on the routed bank of commit 5d1eeb0 with the RTL of
-a27e94d, SIGNOFF PASS (runs/tlb_bank-signoff.rst).
-Figures marked (estimate) rest on the partitions' placement-stage views or on parasitics estimated
-from placement.
+Figures come from the runs named in the last column. "Bench" is `make bench` on commit 0fb18fc.
+"Mutant runs" are the bank and crossbar sign-off runs for those two levels, and for the top
+`signoff run signoff/gurk_tlb.toml --only lock,design,bench,coverage,mutants` on the RTL of
+4bf1c37 with the bench of 0fb18fc (doc/verification.rst names its folder). "Bank sign-off" is
+`signoff run signoff/tlb_bank.toml --record` on the routed bank of commit 5d1eeb0 with the frozen
+RTL and the bench of 0fb18fc, SIGNOFF PASS (runs/tlb_bank-signoff.rst), "crossbar sign-off" the
+first whole run on the routed crossbar partition of 7e2d09c (runs/tlb_xbar-signoff.rst), and
+"own checks"
+`make area-targets-tlb_xbar clock-targets-tlb_xbar scan-shift-tlb_xbar` on that partition. Figures marked (estimate) rest on
+the partitions' placement-stage views or on parasitics estimated from placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.691 | CI run, top level |
-| Hit latency, incl. one port streaming 32 back-to-back hits | 10 cycles or less | 10 | CI run, top level |
-| Bench runs passing | all 12 | 12 | CI run |
-| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 93.3% / 80%, 93.3% / 95%, 86.7% / 80% | CI run |
-| Line and branch coverage, top / bank / crossbar partition | 90% | 99.8% / 99.4%, 100% / 100%, 100% / 100% | CI run |
+| Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.691 | Bench |
+| Hit latency, incl. one port streaming 32 back-to-back hits | 10 cycles or less | 10 | Bench |
+| Bench runs passing | all 12 | 12 | Bench |
+| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 96.7% / 85%, 100% / 100%, 86.7% / 90% | Mutant runs |
+| Line and branch coverage, top / bank / crossbar partition | 90% | 99.8% / 99.4%, 100% / 100%, 100% / 100% | Mutant runs |
 | Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +9.3 ps setup, +0.1 ps hold | Bank sign-off |
 | Bank, clock latency and skew (sign-off's count) | | 179 ps, 52.5 ps; port skew 16.2 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.47% | Bank sign-off |
 | Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
-| Bank, SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | 33.2 to 52.0 ps | runs/tlb_bank-finish.rst |
-| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 7.18% (clock tree), top 9.70% of its own cells, 7.69% of the block (estimate) | runs/tlb_bank-finish.rst, runs/tlb_xbar-cts.rst, runs/gurk_tlb-checks.rst |
-| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 1.41%, top 0.66% | same |
-| Utilization, bank / crossbar partition | 52% / 46% | 53.0% routed / 48.0% placed | runs/tlb_bank-finish.rst, runs/tlb_xbar-place.rst |
-| Setup WNS after placement, SS | no worse than -45 ps | bank 0 placed, -34.5 on global routes; crossbar partition 0 placed, -42.7 on global routes; top 0.0 placed, -17.5 on global routes (estimate) | runs/*-place.rst |
-| Crossbar partition after its clock tree and global route | 0 ps | setup -15.0 ps, hold -37.0 ps at FF | runs/tlb_xbar-route.rst |
-| Arrival spread across the five taps | 20 ps | 4.4 ps at SS, 4.5 ps at FF (estimate) | runs/gurk_tlb-taps.rst |
-| `clk` pin to any tap | 360 ps | 327.3 to 331.7 ps at SS (estimate) | runs/gurk_tlb-taps.rst |
-| Insertion delay, `clk` pin to any flop | 595 ps | 732.9 ps, in the crossbar partition (estimate) | runs/gurk_tlb-flat.rst |
-| Skew within a partition / between neighbouring port registers | 80 ps / 100 ps | bank 57.0, crossbar partition 192.4 / 119.3 ps (estimate) | runs/gurk_tlb-flat.rst |
-| Flat timing, both levels, SS and FF | 0 ps | func SS setup -26.5 ps, hold -19.5 ps; func FF hold -32.1 ps, outputs of the crossbar partition into the top (estimate) | runs/gurk_tlb-flat.rst |
-| Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20, top 61 with both partitions: pass | doc/verification.rst |
+| Crossbar partition, setup and hold, extracted | 0 ps or more | setup -7.3 ps at SS, hold -25.7 ps at FF (pending) | Crossbar sign-off |
+| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | 50.2 ps, 73.8 ps at TT (pending) | Crossbar sign-off |
+| Crossbar partition, static IR drop | 1% | 0.30% VDD, 0.32% VSS | Crossbar sign-off |
+| Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
+| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 33.2 to 52.0 ps, crossbar partition 41.8 ps | runs/tlb_bank-finish.rst, own checks |
+| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 6.71%, top 9.79% of its own cells at its clock tree | runs/tlb_bank-finish.rst, own checks, runs/gurk_tlb-cts.rst |
+| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 5.46%, top 1.83% | same |
+| Utilization, bank / crossbar partition | 52% / 46% | 53.0% / 53.2%, both routed | same |
+| Skew within a partition | 80 ps | bank 57.0 ps (flat estimate); crossbar partition 133.6 ps at SS, 96.2 ps at FF | runs/gurk_tlb-flat.rst, own checks |
+| Crossbar partition, clock pin to its latest register | 200 ps (plan) | 314.6 ps at SS | own checks |
+| Arrival spread across the five taps | 20 ps | 2.2 ps at SS, 2.9 ps at FF, on the partitions' routed views (estimate: top at its clock tree) | runs/gurk_tlb-cts.rst |
+| `clk` pin to any tap | 360 ps | 326.5 to 328.7 ps at SS (estimate, same run) | runs/gurk_tlb-cts.rst |
+| Insertion delay, `clk` pin to any flop | 595 ps | about 622 ps: the crossbar tap's 328.7 ps and the partition's 314.6 ps from its clock source, less the 21.8 ps that its constraints' driver adds ahead of its pin (estimate; flat timing not rerun) | runs/gurk_tlb-cts.rst, own checks |
+| Flat timing, both levels, SS and FF | 0 ps | not run on the routed crossbar partition; last estimate func SS setup -26.5 ps, FF hold -32.1 ps | runs/gurk_tlb-flat.rst |
+| Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20 on its routed netlist, top 61 with both partitions (placed): pass | doc/verification.rst, own checks |
 | Four-state reset simulation | no control output unknown | RTL and the netlists of every level: pass | doc/verification.rst |
 
 ## Status
@@ -59,26 +74,34 @@ Closed:
   clocking, budgets and power plan (doc/plan.rst), and the review table (doc/design_review.rst).
 - Both Murphi models (`make model`): the message model found one fault (a re-arm walk racing an
   in-flight replay), fixed before the RTL; the bank pipeline model found none.
-- Full RTL of all three levels at full size: 20 `fakeram_256x128` in four banks and one
-  `fakeram7_128x64`. `MMT_ENTRIES` is 16, the setting nearest the crossbar partition's
-  22,000-cell estimate.
+- Full RTL of all three levels at full size, frozen: 20 `fakeram_256x128` in four banks and one
+  `fakeram7_128x64`, `MMT_ENTRIES` = 16.
 - The self-checking top-level bench with its reference model, twelve runs, all passing, with
   mutants and coverage in CI.
-- The bank from synthesis to GDS and views, signed off: its whole sign-off run gives SIGNOFF
-  PASS, with its figures in runs/signoff.csv.
-- The top's clock trunk and H-tree (flow/cts_top.tcl) with its tap-arrival report.
+- The bank from synthesis to GDS and views, signed off. A rebuild of the bank from the current
+  files in a separate build folder gave byte-identical netlist, placement and clock-tree
+  databases (the routing stages were not repeated).
+- The crossbar partition from synthesis to GDS and views (runs/tlb_xbar-route.rst), with its
+  first whole sign-off run.
+- The top's clock trunk and H-tree (flow/cts_top.tcl) with its tap-arrival report, and a top grid
+  that the router can work through (runs/gurk_tlb-route.rst).
 
 Open:
-- The crossbar partition misses timing after its clock tree. The allocator's twenty levels of
-  logic miss the clock gates' enables by up to 80 ps, its tree reaches 365 ps from the pin
-  against the 200 ps budget, and its skew is 225 ps. The allocator needs RTL work before the
-  partition can be routed, so the RTL is not frozen.
-- The top has been routed once on the partitions' placement-stage views. Its first detailed
-  route pass ended with 7,884 violations after 62 minutes, most likely because of the top grid's
-  via stacks, so no top GDS or top sign-off run exists. The flat hold misses at FF between the
-  crossbar partition's outputs and the top's stations come from the partition's late tree.
-- Flat timing and the clock targets have run only on estimated parasitics of the crossbar
-  partition and the top.
+- The crossbar partition's clock tree: 133.6 ps of skew at SS against 80 ps, and 314.6 ps from
+  its pin to its latest register against the plan's 200 ps. Gates of more than 64 registers come
+  about 40 ps after the cloned ones, delay buffers still go to 51 gates whose enables only looked
+  late before setup repair, and early gates are never delayed to the mean
+  (runs/tlb_xbar-cts.rst). The same tree leaves hold at FF 21 ps short on the partition's inputs,
+  and setup at SS 9.6 ps short on the allocator; both need a better tree and a scripted ECO.
+- The top's detailed route needs about three hours at four threads and was stopped in its third
+  pass on the placement-stage views (689 markers after the second). No top GDS, top sign-off run
+  or flat timing on routed partitions exists yet. Its hold buffers are 12.34% of its own cells
+  after the last tree, against 10%.
+- At the top, the reserved bits that the crossbar partition sends as constants (the lookup tag's
+  reserved bit to each bank, the walk request's reserved bits) leave 10 endpoints unconstrained in
+  `signoff --early`.
+- The bank's SRAM way 0 leads its drivers by 52.0 ps at SS (window 30 to 50 ps), and its hold
+  margin at sign-off is only +0.1 ps.
 
 ## Building
 
@@ -92,7 +115,7 @@ package).
 | `make ci` | The test command: lock, design, bench, mutants and coverage at each level, the bank through placement with its floorplan check, and the early constraint checks of every level. |
 | `make place` | Synthesis, floorplan, power grid and placement of all three levels; the top reads the partitions' routed views, or their placement-stage views with `TOP_VIEWS=place`. |
 | `make bank-final bank-views` | The bank from placement to GDS, layout picture and views (one Liberty file per corner). |
-| `make xbar-final xbar-views` | The same for the crossbar partition. |
+| `make xbar-final xbar-views` | The same for the crossbar partition (routing at a pinned eight threads). |
 | `make top-cts top-route top-final` | The top's clock trunk and H-tree, routing, and the GDS merged with the partitions'. |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` at each level and the project's own checks. |
 | `make bench` | The bench's runs under Verilator, outside `signoff`. |
