@@ -102,6 +102,9 @@ Open:
   `signoff --early`.
 - The bank's SRAM way 0 leads its drivers by 52.0 ps at SS (window 30 to 50 ps), and its hold
   margin at sign-off is only +0.1 ps.
+- The top's GDS merge (flow/gds_gurk_tlb.py) judges a partition's GDS by file date against its
+  database, and the bank's final.gds is older than its final.odb, which the swap stage rewrote
+  unchanged. The check must compare content before the top can be streamed.
 
 ## Building
 
