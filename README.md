@@ -28,10 +28,10 @@ report, a review or a failing test. The final floorplans give these outlines:
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "Bench" is `make bench` on commit 0fb18fc.
-"Mutant runs" are the bank and crossbar sign-off runs for those two levels, and for the top
-`signoff run signoff/gurk_tlb.toml --only lock,design,bench,coverage,mutants` on the RTL of
-4bf1c37 with the bench of 0fb18fc (doc/verification.rst names its folder). "Bank sign-off" is
+Figures come from the runs named in the last column. "CI run" is `make ci` on commit 1c3cbd4 in
+a fresh clone with an empty HOME (8 passed, 0 failed, 29 minutes); later commits change only
+documents, run records, runs/signoff.csv and rows of signoff/pending that CI's checks do not
+judge. "Bank sign-off" is
 `signoff run signoff/tlb_bank.toml --record` on the routed bank of commit 5d1eeb0 with the frozen
 RTL and the bench of 0fb18fc, SIGNOFF PASS (runs/tlb_bank-signoff.rst), "crossbar sign-off" the
 first whole run on the routed crossbar partition of 7e2d09c (runs/tlb_xbar-signoff.rst), and
@@ -41,11 +41,11 @@ the partitions' placement-stage views or on parasitics estimated from placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.691 | Bench |
-| Hit latency, incl. one port streaming 32 back-to-back hits | 10 cycles or less | 10 | Bench |
-| Bench runs passing | all 12 | 12 | Bench |
-| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 96.7% / 85%, 100% / 100%, 86.7% / 90% | Mutant runs |
-| Line and branch coverage, top / bank / crossbar partition | 90% | 99.8% / 99.4%, 100% / 100%, 100% / 100% | Mutant runs |
+| Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.691 | CI run |
+| Hit latency, incl. one port streaming 32 back-to-back hits | 10 cycles or less | 10 | CI run |
+| Bench runs passing | all 12 | 12 | CI run |
+| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 96.7% / 85%, 100% / 100%, 86.7% / 90% | CI run |
+| Line and branch coverage, top / bank / crossbar partition | 90% | 99.8% / 99.4%, 100% / 100%, 100% / 100%, no exclusions | CI run |
 | Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +9.3 ps setup, +0.1 ps hold | Bank sign-off |
 | Bank, clock latency and skew (sign-off's count) | | 179 ps, 52.5 ps; port skew 16.2 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.47% | Bank sign-off |
