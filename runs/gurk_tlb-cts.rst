@@ -244,5 +244,17 @@ fall back under 10% of the top's cell area. The top's registers hang 22 ps
 after the partitions' mean port-register arrival (521.6 against 499.6 ps at
 SS), because the hang point has no finer step. Setup at SS still misses by
 49.5 ps after repair on placement parasitics, so the top was not taken into
-its three-hour detailed route in this session. Its worst paths after repair
-were not written out, which the next run of the stage must do first.
+its three-hour detailed route in this session.
+
+A scratch timing session on the stage's database (placement parasitics,
+propagated clocks) shows where the misses sit. The worst setup path runs
+from ``cluster_req_valid[0]`` through ten gates into
+``g_port[0].u_req_station.credits_q[2]`` (-43.1 ps), and the next ones are
+the same path of ports 1, 2 and 4. The port budget counts the input's 500 ps
+from the mean register arrival (516.8 ps, a fill-queue register behind its
+clock gate), but the station's credit registers are clocked at 410.9 ps, on
+a leaf of the top's own tree that drives 24 registers. So the top's own
+registers spread over 146 ps at SS, and the early end loses its setup on
+every cluster input. The next tree of the top must hang the station
+registers nearer the mean, or the stations must register the valid before
+the credit count.
