@@ -452,6 +452,104 @@ proc hang_on {net} {
   $top_buffer setPlacementStatus FIRM
   estimate_parasitics -placement
 }
+# Balance of the top's registers. The builder leaves the registers behind
+# clock gates 50 to 90 ps after the free-running ones, and the credit
+# registers that capture the cluster inputs were among the earliest. Every
+# group, the registers behind one gate or those on one leaf net, that is
+# early against the latest group gets a delay buffer ahead of it, round by
+# round; the hang point below then moves the whole branch back to the port
+# registers' mean.
+proc register_groups {} {
+  global top_net
+  set groups {}
+  set pending [list $top_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CLKBUF|INV)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend registers $iterm
+      } elseif {[string match ICG* $master]} {
+        lappend groups [list gate [list $iterm]]
+      }
+    }
+    if {[llength $registers]} {
+      lappend groups [list leaf $registers]
+    }
+  }
+  return $groups
+}
+
+proc group_arrival {group corner} {
+  lassign $group kind pins
+  if {$kind eq "gate"} {
+    set values [arrivals_of [list [[[[lindex $pins 0] getInst] findITerm GCLK] getNet]] $corner]
+  } else {
+    set values {}
+    foreach pin $pins {
+      lappend values [clock_arrival [get_pins "[[$pin getInst] getName]/CLK"] $corner]
+    }
+  }
+  return [expr {[llength $values] ? [mean $values] : ""}]
+}
+
+proc delay_group {group name} {
+  global block db
+  lassign $group kind pins
+  set source [[lindex $pins 0] getNet]
+  set master [expr {$kind eq "gate" ? "BUFx2_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+set balance_tolerance 10.0
+set balance_cells 0
+set groups [register_groups]
+set group_arrivals [lmap group $groups {group_arrival $group SS}]
+set known [lsearch -all -inline -not -exact $group_arrivals ""]
+set balance_target [tcl::mathfunc::max {*}$known]
+log_report [format "Top register groups at SS before balancing: %d, means %.1f to %.1f ps" \
+  [llength $known] [tcl::mathfunc::min {*}$known] $balance_target]
+for {set round 0} {$round < 8} {incr round} {
+  set delayed 0
+  foreach group $groups arrival $group_arrivals {
+    if {$arrival eq "" || $balance_target - $arrival <= $balance_tolerance} continue
+    delay_group $group clock_balance_$balance_cells
+    incr balance_cells
+    incr delayed
+  }
+  if {!$delayed} break
+  detailed_placement
+  estimate_parasitics -placement
+  set groups [register_groups]
+  set group_arrivals [lmap group $groups {group_arrival $group SS}]
+}
+set known [lsearch -all -inline -not -exact $group_arrivals ""]
+log_report [format "Balanced with %d delay buffers in %d rounds: group means %.1f to %.1f ps" \
+  $balance_cells $round [tcl::mathfunc::min {*}$known] [tcl::mathfunc::max {*}$known]]
+
 set top_mean [mean [top_arrivals SS]]
 set hang [list [expr {abs($top_mean - $port_target)}] $root_net $top_mean]
 foreach net [lreverse $trunk_nets] {

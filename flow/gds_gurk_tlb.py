@@ -1,7 +1,7 @@
 # GDS of the finished top: the DEF read with the platform's technology and
 # layer map, every cell's LEF view replaced by its layout, the kit's cells and
 # each partition's own GDS, cells kept as instances.
-# klayout -zz -rd platform=DIR -rd def_file=FILE -rd partitions="NAME=LEF,GDS,ODB ..."
+# klayout -zz -rd platform=DIR -rd def_file=FILE -rd partitions="NAME=LEF,GDS,DEF ..."
 #   -rd without="NAME ..." -rd gds=FILE -r flow/gds_gurk_tlb.py
 import os
 import re
@@ -27,6 +27,26 @@ options.lefdef_config.lef_files = [os.path.join(lef, "asap7_tech_1x_201209.lef")
     files[0] for files in views.values()
 ]
 
+
+# The instances of a layout's top cell, by master and placement. A partition's
+# GDS must place exactly the instances of the DEF that its views came from.
+def placements(source):
+    top = source.top_cell()
+    found = set()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("VIA_"):
+            continue
+        found.add((name, str(instance.dcplx_trans)))
+    return found
+
+
+def def_layout(path):
+    result = pya.Layout()
+    result.read(path, options)
+    return result
+
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top_index = layout.cell(design).cell_index()
@@ -51,12 +71,15 @@ for name, (_, path, database) in views.items():
     if name in left_out:
         print(f"[WARNING] {name} is left out, its cell stays empty")
         continue
-    if os.path.getmtime(path) < os.path.getmtime(database):
-        print(f"[ERROR] {path} is older than {database}, so it is not the layout of the partition that the view shows")
-        errors += 1
-        continue
     source = pya.Layout()
     source.read(path)
+    placed = placements(source)
+    expected_placements = placements(def_layout(database))
+    if placed != expected_placements:
+        print(f"[ERROR] {path} places {len(placed)} instances and {database} {len(expected_placements)}, "
+              f"{len(placed ^ expected_placements)} differ, so it is not the layout of the partition that the view shows")
+        errors += 1
+        continue
     if source.top_cell().name != name:
         print(f"[ERROR] {path} holds {source.top_cell().name}, not {name}")
         errors += 1

@@ -16,20 +16,25 @@ $(top_dir)/scan.stamp: $(top_dir)/place.stamp FORCE
 $(top_dir)/cts.stamp: $(top_dir)/scan.stamp FORCE
 	$(call flow_stage,$(top_dir)/scan.odb $(TOP_COMMON) flow/cts_top.tcl,$(TOP_RUN) flow/cts_top.tcl,$(top_dir)/cts.log)
 
+# The top routes at eight threads, pinned, since the router's result depends
+# on the count
+TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_RUN = DESIGN=gurk_tlb $(TOP_ENV) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) FLOW_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD_RUN)
+
 $(top_dir)/route.stamp: $(top_dir)/cts.stamp FORCE
-	$(call flow_stage,$(top_dir)/cts.odb $(TOP_COMMON) flow/route_gurk_tlb.tcl,$(TOP_RUN) flow/route_gurk_tlb.tcl,$(top_dir)/route.log)
+	$(call flow_stage,$(top_dir)/cts.odb $(TOP_COMMON) flow/route_gurk_tlb.tcl,$(TOP_ROUTE_RUN) flow/route_gurk_tlb.tcl,$(top_dir)/route.log)
 
 $(top_dir)/finish.stamp: $(top_dir)/route.stamp FORCE
 	$(call flow_stage,$(top_dir)/route.odb $(TOP_COMMON) flow/finish_gurk_tlb.tcl,$(TOP_RUN) flow/finish_gurk_tlb.tcl,$(top_dir)/finish.log)
 
-# The GDS holds each partition's own layout, which must be newer than the
-# database that its view came from: the final one, or the placed one with
-# TOP_VIEWS=place. TOP_GDS_WITHOUT names a partition that has no layout yet,
-# which then stays an empty cell.
+# The GDS holds each partition's own layout, which must place the same
+# instances as the DEF of the database that its view came from: the final
+# one, or the placed one with TOP_VIEWS=place. TOP_GDS_WITHOUT names a
+# partition that has no layout yet, which then stays an empty cell.
 TOP_GDS_WITHOUT ?=
-view_database = $(if $(filter place,$(TOP_VIEWS)),place.odb,final.odb)
-top_gds_parts = $(foreach level,$(bank_dir) $(xbar_dir),$(notdir $(level))=$(call view_folder,$(level))/$(notdir $(level)).lef,$(level)/final.gds,$(level)/$(view_database))
-top_gds_files = $(foreach level,$(filter-out $(addprefix $(BUILD_ROOT)/,$(TOP_GDS_WITHOUT)),$(bank_dir) $(xbar_dir)),$(level)/final.gds)
+view_def = $(if $(filter place,$(TOP_VIEWS)),place.def,final.def)
+top_gds_parts = $(foreach level,$(bank_dir) $(xbar_dir),$(notdir $(level))=$(call view_folder,$(level))/$(notdir $(level)).lef,$(level)/final.gds,$(level)/$(view_def))
+top_gds_files = $(foreach level,$(filter-out $(addprefix $(BUILD_ROOT)/,$(TOP_GDS_WITHOUT)),$(bank_dir) $(xbar_dir)),$(level)/final.gds $(level)/$(view_def))
 $(top_dir)/gds.stamp: $(top_dir)/finish.stamp FORCE
 	$(call flow_stage,$(top_dir)/final.def $(top_gds_files) flow/gds_gurk_tlb.py,$(TOP_KLAYOUT) -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(top_dir)/final.def -rd partitions="$(top_gds_parts)" -rd without="$(TOP_GDS_WITHOUT)" -rd gds=$(top_dir)/final.gds -r flow/gds_gurk_tlb.py,$(top_dir)/gds.log)
 

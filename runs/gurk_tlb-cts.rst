@@ -258,3 +258,64 @@ registers spread over 146 ps at SS, and the early end loses its setup on
 every cluster input. The next tree of the top must hang the station
 registers nearer the mean, or the stations must register the valid before
 the credit count.
+
+Balanced register groups
+------------------------
+
+The tree script now balances the top's registers group by group after the
+builder has run. A group is the registers behind one clock gate, or those
+on one leaf net. Every group more than 10 ps earlier than the latest one
+gets a delay buffer ahead of it (``BUFx2`` ahead of a gate, ``BUFx4`` ahead
+of a leaf's registers), and the script measures again, for up to eight
+rounds. The hang point is then chosen as before. From
+``build/gurk_tlb/cts_report.txt`` (``make top-cts``, four threads, 341 s,
+1.5 GB)::
+
+  Top register groups at SS before balancing: 85, means 436.5 to 589.5 ps
+  Balanced with 159 delay buffers in 6 rounds: group means 580.0 to 603.8 ps
+  Top registers at SS: hung on clock_trunk_1 with 0 delay buffers, mean 554.5 ps,
+    against 499.6 ps for the partitions' port registers
+  SS: ... spread 2.2 ps; top registers 542.1 to 577.0 ps, mean 554.7 ps, over 4765
+  FF: ... spread 2.9 ps; top registers 339.5 to 381.6 ps, mean 356.4 ps, over 4765
+  Before repair
+    SS  setup WNS    -47.4 TNS     -983.9   hold WNS    -67.8 TNS   -11405.6
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -50.9 TNS   -13799.1
+  After the second setup repair
+    SS  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+          worst setup slack      1.9, worst hold slack     10.1
+    FF  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+          worst setup slack    134.4, worst hold slack      9.2
+  Hold buffers: 4722 cells, 344.2 um2 of 3333.6 um2 standard-cell area (10.33%)
+  SLVT: 191 of 20794 cells (0.92%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (clock-tree stage, placement parasitics)
+     - Builder only
+     - Balanced groups
+   * - top's clk registers at SS, earliest to latest (ps)
+     - 409.4 to 555.5
+     - 542.1 to 577.0
+   * - mean against the port registers' 499.6 ps at SS (ps)
+     - +22.0
+     - +54.9
+   * - setup after repair, SS (ps)
+     - -49.5
+     - +1.9
+   * - hold buffers, share of the top's cell area
+     - 9.79%
+     - 10.33%
+
+The spread of the top's registers fell from 146 ps to 35 ps at SS, and
+setup now closes on placement parasitics, so the top went on to its
+detailed route. Two figures got worse. The gated groups are the latest,
+so the others were delayed to them, and no trunk net brings the mean back:
+hanging on the first trunk net puts the branch's buffer at the pin, 340 um
+from the tree's first buffer, and that wire costs more than the trunk
+buffer saves. The top's registers therefore sit 55 ps after the
+partitions' port registers, and 577 ps from the pin at the latest, 18 ps
+under the 595 ps insertion limit before routing. Hold buffers rose to
+10.33% of the top's own cells, over the 10% of the specification. A tree
+that starts the gated groups earlier (fewer levels below each gate, or the
+gates hung higher) would bring both back; it is not built yet.
