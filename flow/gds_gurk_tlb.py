@@ -21,11 +21,15 @@ for entry in partitions.split():
     name, files = entry.split("=", 1)
     views[name] = [os.path.abspath(path) for path in files.split(",")]
 lef = os.path.join(platform, "lef")
-options.lefdef_config.lef_files = [os.path.join(lef, "asap7_tech_1x_201209.lef")] + [
+kit_lefs = [os.path.join(lef, "asap7_tech_1x_201209.lef")] + [
     os.path.join(lef, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")
-] + [os.path.join(lef, f"{sram}.lef") for sram in ("fakeram_256x128", "fakeram7_128x64")] + [
-    files[0] for files in views.values()
-]
+] + [os.path.join(lef, f"{sram}.lef") for sram in ("fakeram_256x128", "fakeram7_128x64")]
+options.lefdef_config.lef_files = kit_lefs + [files[0] for files in views.values()]
+
+# A partition's own DEF is read without the partitions' abstracts, whose
+# macro has the DEF's design name
+partition_def_options = options.dup()
+partition_def_options.lefdef_config.lef_files = kit_lefs
 
 
 # The instances of a layout's top cell, by master and placement. A partition's
@@ -43,7 +47,7 @@ def placements(source):
 
 def def_layout(path):
     result = pya.Layout()
-    result.read(path, options)
+    result.read(path, partition_def_options)
     return result
 
 

@@ -24,8 +24,16 @@ TOP_ROUTE_RUN = DESIGN=gurk_tlb $(TOP_ENV) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_RO
 $(top_dir)/route.stamp: $(top_dir)/cts.stamp FORCE
 	$(call flow_stage,$(top_dir)/cts.odb $(TOP_COMMON) flow/route_gurk_tlb.tcl,$(TOP_ROUTE_RUN) flow/route_gurk_tlb.tcl,$(top_dir)/route.log)
 
-$(top_dir)/finish.stamp: $(top_dir)/route.stamp FORCE
-	$(call flow_stage,$(top_dir)/route.odb $(TOP_COMMON) flow/finish_gurk_tlb.tcl,$(TOP_RUN) flow/finish_gurk_tlb.tcl,$(top_dir)/finish.log)
+# ECO on the routed top from its extracted parasitics, routing at the
+# route stage's pinned count
+$(top_dir)/extract.stamp: $(top_dir)/route.stamp FORCE
+	$(call flow_stage,$(top_dir)/route.odb flow/settings.tcl flow/extract.tcl,$(TOP_RUN) flow/extract.tcl,$(top_dir)/extract.log)
+
+$(top_dir)/eco.stamp: $(top_dir)/extract.stamp FORCE
+	$(call flow_stage,$(top_dir)/route.odb $(top_dir)/route.spef $(TOP_COMMON) flow/eco_gurk_tlb.tcl,$(TOP_ROUTE_RUN) flow/eco_gurk_tlb.tcl,$(top_dir)/eco.log)
+
+$(top_dir)/finish.stamp: $(top_dir)/eco.stamp FORCE
+	$(call flow_stage,$(top_dir)/eco.odb $(TOP_COMMON) flow/finish_gurk_tlb.tcl,$(TOP_RUN) flow/finish_gurk_tlb.tcl,$(top_dir)/finish.log)
 
 # The GDS holds each partition's own layout, which must place the same
 # instances as the DEF of the database that its view came from: the final
@@ -43,10 +51,11 @@ $(top_dir)/final_image.stamp: $(top_dir)/gds.stamp FORCE
 
 # Tap arrivals at SS and FF on the top's latest database, into the run record
 TOP_TAPS_REPORT ?= runs/gurk_tlb-taps.rst
-.PHONY: top-scan top-cts top-route top-final top-taps
+.PHONY: top-scan top-cts top-route top-eco top-final top-taps
 top-scan: $(top_dir)/scan.stamp
 top-cts: $(top_dir)/cts.stamp
 top-route: $(top_dir)/route.stamp
+top-eco: $(top_dir)/eco.stamp
 top-final: $(top_dir)/gds.stamp $(top_dir)/final_image.stamp
 top-taps:
 	set -o pipefail; TAPS_REPORT=$(TOP_TAPS_REPORT) $(TOP_RUN) scripts/top_taps.tcl 2>&1 | tee $(top_dir)/taps.log \

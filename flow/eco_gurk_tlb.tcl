@@ -1,0 +1,191 @@
+# ECO on the routed top: the partitions' clock taps that the router could not
+# reach, data slew, hold and setup on extracted parasitics, then an
+# incremental route of what changed
+
+source flow/settings.tcl
+read_db $build/route.odb
+source flow/corners.tcl
+foreach timing_corner $timing_corners {
+  foreach partition $partitions {
+    read_liberty -corner $timing_corner [partition_view $partition _[string tolower $timing_corner].lib]
+  }
+}
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M6
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set report $build/eco_report.txt
+set file [open $report w]
+puts $file "ECO of $design"
+close $file
+
+proc report_line {line} {
+  global report
+  set file [open $report a]
+  puts $file $line
+  close $file
+}
+
+# Cells, places and connections before any change
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] \
+    [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Changed nets are estimated from placement, every other net keeps its
+# extracted parasitics
+proc read_parasitics {} {
+  global timing_corners build
+  estimate_parasitics -placement
+  foreach timing_corner $timing_corners {
+    read_spef -corner $timing_corner $build/route.spef
+  }
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_parasitics
+report_corners $report "Routed top, extracted parasitics"
+
+# Clock taps under a strap pair. A partition's clock pin on M5 that lies
+# under the top's M6 straps can only be reached through the 96 nm gap
+# between them, where the trunk's double width and spacing do not fit: the
+# router shorted two tap nets to VDD there. Those nets keep the wide rule
+# on M7 only.
+set tap_rule [create_ndr -name clock_tap -width {M7 *2} -spacing {M7 *2}]
+set straps {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set tap_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  set pin [$iterm getBBox]
+  set covered 0
+  foreach strap $straps {
+    lassign $strap x1 y1 x2 y2
+    if {$x1 <= [$pin xMax] && $x2 >= [$pin xMin] && $y1 <= [$pin yMax] && $y2 >= [$pin yMin]} {
+      set covered 1
+    }
+  }
+  if {$covered} {
+    set net [$iterm getNet]
+    assign_ndr -ndr clock_tap -net [$net getName]
+    lappend tap_nets [$net getName]
+  }
+}
+report_line "Clock taps under a strap, wide rule on M7 only: [join $tap_nets {, }]"
+
+# Incremental global route on the routing stage's layers
+log_step "global route, incremental"
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M6 0.3
+set_global_routing_layer_adjustment M7 0.3
+global_route -start_incremental -congestion_iterations 5 -allow_congestion
+
+# New cells sit on the cells that they serve until legalized; unchanged
+# cells stay where they are
+proc legalize {} {
+  global block cells_before
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 3]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The trunk, the H-tree and the top's clock tree stay as built
+set file [open $build/cts_tree_nets.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+  set_dont_touch [get_nets $name]
+}
+close $file
+
+# Data slew with a margin, since changed nets are only estimated here; hold
+# at both corners with scan_en free as in the earlier stages; then setup
+log_step "slew repair"
+repair_design -slew_margin 10
+log_step "hold repair"
+set test_ports [get_ports -quiet {scan_en test_mode}]
+set_false_path -hold -to [get_pins -hierarchical */SE]
+unset_case_analysis $test_ports
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+set_case_analysis 0 $test_ports
+log_step "setup repair"
+repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_buffer_removal
+legalize
+read_parasitics
+report_corners $report "After repair, placement estimate on the changed nets"
+tee -file $build/eco_paths.txt {
+  report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+
+# Nets to route again: the taps above, those whose pins changed, and those
+# of every cell that is new, moved or of another master
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {$name in $tap_nets || ![dict exists $pins_before $name] ||
+    [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $cells_before [$inst getName]]} {
+        set changed 1
+        break
+      }
+      set before [dict get $cells_before [$inst getName]]
+      if {[lrange $before 0 3] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+report_line "Nets routed again: $rerouted"
+
+log_step "global route, changed nets"
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $build/eco_congestion.rpt
+global_connect
+log_step "detailed route"
+detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 16 -verbose 1
+set violations [detailed_route_num_drvs]
+report_line "Detailed route violations: $violations"
+
+write_db $build/eco.odb
