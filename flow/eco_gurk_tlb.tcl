@@ -126,10 +126,11 @@ proc legalize {} {
 
 # The trunk, the H-tree and the top's clock tree stay as built
 set file [open $build/cts_tree_nets.txt]
-foreach name [split [string trim [read $file]] "\n"] {
+set tree_nets [split [string trim [read $file]] "\n"]
+close $file
+foreach name $tree_nets {
   set_dont_touch [get_nets $name]
 }
-close $file
 
 # Data slew with a margin, since changed nets are only estimated here; hold
 # at both corners with scan_en free as in the earlier stages; then setup
@@ -177,14 +178,92 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-report_line "Nets routed again: $rerouted"
+
+# The router stopped in its third pass on a register pin next to a new
+# cell that had lost every access point (DRT-1231), on a net that was not
+# changed. So every net of a cell within 3 um of a new, moved or resized
+# cell is routed again too.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    set before [dict get $cells_before $name]
+    if {[lrange $before 0 3] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+  }
+  set box [$inst getBBox]
+  set reach [expr {3 * $dbu}]
+  lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set near 0
+  foreach area $changed_boxes {
+    lassign $area x1 y1 x2 y2
+    if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getName] in $tree_nets} continue
+    odb::dbWire_destroy [$net getWire]
+    incr neighbours
+  }
+}
+report_line "Nets routed again: $rerouted changed, $neighbours more beside changed cells"
 
 log_step "global route, changed nets"
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $build/eco_congestion.rpt
 global_connect
+# A pin that still loses its access points stops the router (DRT-1231);
+# the nets of its cell and of the cells around it are then routed again
+proc free_around {inst} {
+  global block dbu tree_nets
+  set box [$inst getBBox]
+  set reach [expr {3 * $dbu}]
+  set freed 0
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {[$near xMin] > [$box xMax] + $reach || [$near xMax] < [$box xMin] - $reach ||
+        [$near yMin] > [$box yMax] + $reach || [$near yMax] < [$box yMin] - $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      if {[$net getName] in $tree_nets} continue
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  return $freed
+}
+
 log_step "detailed route"
-detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 16 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 16 -verbose 1} message]} break
+  # The error's text stays in the log, and the message is only its number
+  set text $message
+  if {[file exists $build/eco.log]} {
+    set file [open $build/eco.log]
+    set text [read $file]
+    close $file
+  }
+  set found [regexp -all -inline {Pin (\S+)/[^/ ]+ does not have access point} $text]
+  if {$attempt == 3 || ![llength $found]} {
+    error $message
+  }
+  set cell [lindex $found end]
+  set inst [$block findInst [string map {\\ ""} $cell]]
+  report_line "Detailed route attempt $attempt stopped at $cell: [free_around $inst] nets around it routed again"
+  global_route -start_incremental -congestion_iterations 5 -allow_congestion
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion
+}
 set violations [detailed_route_num_drvs]
 report_line "Detailed route violations: $violations"
 

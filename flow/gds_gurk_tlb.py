@@ -12,7 +12,6 @@ import pya
 design = "gurk_tlb"
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
-options = technology.load_layout_options
 
 # The technology's LEF paths count from the DEF's folder, so every LEF is
 # named here by its absolute path
@@ -24,12 +23,20 @@ lef = os.path.join(platform, "lef")
 kit_lefs = [os.path.join(lef, "asap7_tech_1x_201209.lef")] + [
     os.path.join(lef, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")
 ] + [os.path.join(lef, f"{sram}.lef") for sram in ("fakeram_256x128", "fakeram7_128x64")]
-options.lefdef_config.lef_files = kit_lefs + [files[0] for files in views.values()]
+
+
+def layout_options(lef_files):
+    result = technology.load_layout_options
+    config = result.lefdef_config
+    config.lef_files = lef_files
+    result.lefdef_config = config
+    return result
+
 
 # A partition's own DEF is read without the partitions' abstracts, whose
 # macro has the DEF's design name
-partition_def_options = options.dup()
-partition_def_options.lefdef_config.lef_files = kit_lefs
+options = layout_options(kit_lefs + [files[0] for files in views.values()])
+partition_def_options = layout_options(kit_lefs)
 
 
 # The instances of a layout's top cell, by master and placement. A partition's
@@ -54,10 +61,8 @@ def def_layout(path):
 layout = pya.Layout()
 layout.read(def_file, options)
 top_index = layout.cell(design).cell_index()
-outlines = {}
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
-        outlines[cell.name] = cell.dbbox()
         cell.clear()
 
 for vt in ("L", "R", "SL"):
@@ -88,9 +93,13 @@ for name, (_, path, database) in views.items():
         print(f"[ERROR] {path} holds {source.top_cell().name}, not {name}")
         errors += 1
         continue
+    # The abstract's cell stays empty, since its macro names a FOREIGN
+    # cell, so the outline comes from the LEF's SIZE
     box = source.top_cell().dbbox()
-    expected = outlines.get(name)
-    if expected is None or abs(box.width() - expected.width()) > 0.5 or abs(box.height() - expected.height()) > 0.5:
+    with open(views[name][0]) as file:
+        size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", file.read(), re.M)
+    expected = (float(size.group(1)), float(size.group(2))) if size else None
+    if expected is None or abs(box.width() - expected[0]) > 0.5 or abs(box.height() - expected[1]) > 0.5:
         print(f"[ERROR] {path} is {box.width():.3f} x {box.height():.3f} um, but the top placed a view of {expected}")
         errors += 1
         continue

@@ -231,3 +231,62 @@ The rest of the detailed route, finishing, extraction, the GDS (``make
 top-final TOP_GDS_WITHOUT=tlb_xbar``), the layout picture and the whole
 sign-off run of the top. None of the top's timing is judged after the
 detailed route.
+
+Detailed route on the partitions' routed views
+----------------------------------------------
+
+With the balanced tree (see the clock-tree record), the top was routed on
+the partitions' routed views at eight threads (``make top-route``, pinned
+by ``TOP_ROUTE_THREADS``). The stage took 103 minutes and 12.7 GB:
+global route 3 minutes, repair on the global routes 10 minutes, then the
+detailed route. From ``build/gurk_tlb/route_report.txt``::
+
+  Global route
+    SS  setup WNS   -238.5 TNS   -38654.8   hold WNS    -15.6 TNS     -646.3
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -23.8 TNS    -3024.4
+  Global route: 0 congested grid cells
+  Global route, after repair
+    SS  setup WNS    -28.6 TNS     -175.7   hold WNS      0.0 TNS        0.0
+    FF  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+  Detailed route violations: 6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers after it
+   * - 0
+     - 3,138
+   * - 1
+     - 435
+   * - 2
+     - 253
+   * - 3
+     - 21
+   * - 4 to 5
+     - 7
+   * - 6 to 16
+     - 6
+
+The setup loss from the clock-tree stage to the global routes (+1.9 to
+-238.5 ps) comes from nets that the placement estimate took as straight
+wires and that run around the partitions on M2 to M5. The worst, from
+``u_fill.input_q[137]`` into the fill queues' clock gates, crossed 340 ps
+of wire in one net, and the gates' enable check starts from registers that
+sit two buffer levels below them. Repair brought it back to -28.6 ps.
+
+The six markers that stayed are all at the clock pins of ``u_bank0`` and
+``u_bank2``, shorts and spacing between the tap nets and the M6 straps::
+
+  violation type: Short
+    srcs: net:VDD net:clock_tap_u_bank2
+    bbox = (352.9490, 260.4400) - (353.0030, 260.4480) on Layer M6
+
+A bank's clock pin is on M5, 0.3 um tall, and in these two instances it
+lies under a VSS and VDD strap pair on M6 (y = 260.056 to 260.344 and
+260.440 to 260.728 um). The only way in is the 96 nm gap between the
+straps, where the trunk's rule of double width and spacing does not fit.
+The mirrored banks' pins (y = 161.6 um) lie between strap pairs. The ECO
+stage below gives those two nets the wide rule on M7 only and routes them
+again; the lasting fix is a gap in the top's M6 straps over every
+partition's clock pin, which needs the grid, placement and route again.

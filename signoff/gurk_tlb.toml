@@ -169,6 +169,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis; test_mode only bypasses the reset synchronizers for scan"
 
+# Write data above the widest register field, INV_CTX[11:0]; the register
+# map gives no field there, so writes leave those bits unread
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field above bit 11, and the register map ignores those write bits"
+
 [[macro]]
 name = "tlb_bank"
 lef = "$bank_views/tlb_bank.lef"
