@@ -32,6 +32,14 @@ foreach vt {L R SL} {
 }
 filler_placement $fillers
 check_placement -verbose
+
+# global_connect passes over dont_touch cells, which left the trunk and
+# H-tree buffers without supplies
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 
 log_step "final database"

@@ -176,6 +176,43 @@ what = "unread_input"
 names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a field above bit 11, and the register map ignores those write bits"
 
+# Register port crossings between clk_reg and clk. The request and the
+# acknowledge each pass a two-flop synchronizer; address, write data and
+# read data are held by the four-phase handshake and loaded through clock
+# gates that the synchronized request or acknowledge opens.
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_registers.u_request_sync.stage1_reg"]
+reason = "register port request into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.ack_q_reg"]
+reason = "register port acknowledge into clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held while reg_req is high, loaded once the synchronized request opens the command gate"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.rdata_q[*]_reg"]
+to = ["u_reg_port.rdata_q[*]_reg"]
+reason = "held while the acknowledge is high, loaded once the synchronized acknowledge opens the read data gate"
+
+# Resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+reason = "the register port reset, released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset, released through its synchronizers"
+
 [[macro]]
 name = "tlb_bank"
 lef = "$bank_views/tlb_bank.lef"
