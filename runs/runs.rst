@@ -267,3 +267,53 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - not run
      - 3,304.0 (standard cells)
      - gurk_tlb-cts.rst
+   * - ``gurk_tlb``
+     - register groups balanced by delay buffers
+     - clock tree with repair
+     - +1.9
+     - 0
+     - +9.2 (FF)
+     - not run
+     - not run
+     - 3,333.6 (standard cells)
+     - gurk_tlb-cts.rst
+   * - ``gurk_tlb``
+     - the same, routed at eight threads
+     - detailed route and finishing
+     - -45.2 (extracted)
+     - -220
+     - -22.5 (FF, extracted)
+     - 0
+     - 6 (tap shorts to VDD)
+     - 3,931.9 (cells and taps)
+     - gurk_tlb-route.rst
+   * - ``gurk_tlb``
+     - the same, ``signoff --only`` without drc, lvs and function
+     - sign-off (partial)
+     - -53.7
+     - -297
+     - -20.7 (FF)
+     - not run
+     - not run
+     - not run
+     - gurk_tlb-signoff.rst
+   * - ``tlb_xbar``
+     - ECO trial on the routed partition
+     - ECO route, stopped (DRT-1231)
+     - -0.4 (before the route)
+     - not run
+     - -26.8 (FF, before the route)
+     - not run
+     - 749 after pass 1
+     - not run
+     - tlb_xbar-eco.rst
+   * - ``gurk_tlb``
+     - ECO stage on the routed top, finished
+     - GDS
+     - -37.1 (extracted)
+     - -153
+     - -16.0 (FF, extracted)
+     - 0
+     - 6 (tap shorts to VDD)
+     - 3,970.9 (cells and taps)
+     - gurk_tlb-eco.rst

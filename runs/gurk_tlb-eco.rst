@@ -1,0 +1,89 @@
+Top ECO
+=======
+
+The ECO stage (``make top-eco``, ``flow/eco_gurk_tlb.tcl``) works on the
+routed top with the parasitics extracted from it (``flow/extract.tcl``).
+It gives the two bank clock taps that the router had shorted to VDD the
+wide rule on M7 only, repairs data slew, hold at both corners (scan_en
+free) and setup, legalizes the new cells with every unchanged cell held in
+place, and routes again every changed net and every net of a cell within
+3 um of a new or moved cell. The finishing stage then reads its database.
+
+Runs
+----
+
+The first run routed 514 changed nets. Its detailed route went 1,567 and
+418 markers in its first two passes (about 25 minutes each at eight
+threads) and stopped at the start of the third::
+
+  [ERROR DRT-1231] Pin g_port\[2\].u_rsp_station.g_slot\[0\].word_q\[12\]_reg/SI does not have access point
+
+That register pin sits beside a new hold buffer, on a net that the ECO had
+not changed. The second run also routes every net of the cells around a
+changed cell (8,210 more nets) and would retry the route after freeing the
+cells around a pin that the error names; it went through without a stop,
+in 82 minutes and 13.1 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 16
+   * - Markers
+     - 4,027
+     - 427
+     - 341
+     - 7
+     - 6
+
+Repair added 12 slew buffers (4 resized), 69 hold buffers and 9 resized
+cells for setup. The six markers that stayed are the same shorts to VDD at
+the pins of ``u_bank0`` and ``u_bank2``: with the default width on M6 the
+via's landing still reaches the VDD strap, 96 nm above the VSS one. The
+straps need a gap over those pins.
+
+Figures
+-------
+
+From ``build/gurk_tlb/final_report.txt``, the flow's own timing on
+extracted parasitics (sign-off read setup 8.5 ps worse before the ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - setup at SS, WNS / TNS (ps)
+     - -45.2 / -219.6
+     - -37.1 / -152.8
+   * - hold at SS, WNS / TNS (ps)
+     - -23.0 / -843.6
+     - -16.7 / -28.2
+   * - hold at FF, WNS / TNS (ps)
+     - -22.5 / -1,572.1
+     - -16.0 / -104.8
+   * - pins over the slew limit
+     - 12, worst 656.2 ps
+     - 2, worst 666.7 ps
+   * - cells (standard cells and taps, um2)
+     - 21,817 (3,931.9)
+     - 22,313 (3,970.9)
+
+The ECO session read hold as closed after its repair (+8.0 ps), but after
+legalization and routing 16 ps remain at both corners: the repair judged
+the changed nets by a placement estimate. The setup paths left are the
+cluster inputs into the stations' credit registers. The worst slew is the
+test enable of ``clone_1_u_fill.u_input_gate.u_icg``, on the scan_en net.
+``repair_design`` left it alone, and we have not found out why; the net is
+held by case analysis, which repair may pass over. It needs a buffer
+inserted by hand.
+
+Not run
+-------
+
+drc and lvs. The sign-off run on this database is in the sign-off record.

@@ -1,0 +1,98 @@
+Top sign-off, before the ECO stage
+==================================
+
+The top was routed (see the routing record) and finished from its routed
+database, before the ECO stage existed. Its GDS was merged with the
+partitions' own by ``flow/gds_gurk_tlb.py`` as it stands since commit
+a0d6b0b, in a checkout of commit d43acc5 with a build folder of its own
+(the same top, bank and crossbar partition files as the main build). The
+run left out drc and lvs, which read the whole chip flat, and the function
+checks, which CI runs::
+
+  signoff run signoff/gurk_tlb.toml --only lock,design,size,structure,crossings,
+    placement,macros,grid,routing,corners,parasitics,slack,clocks,electrical,sdc,
+    constrained,exceptions,levels,power,ir -j 4
+
+It was not recorded in runs/signoff.csv, because the top changes in its
+ECO stage.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - lock, size, design, placement, parasitics, corners, power, macros,
+       sdc, constrained, exceptions
+     - pass
+     -
+   * - structure
+     - fail
+     - 20 unread write-data bits (``reg_wdata[31:12]``), now listed under
+       ``[[allow]]``; ``--only structure,crossings`` then passed
+   * - crossings
+     - fail
+     - the register port's crossings had no ``[[crossing]]`` entries; with
+       the six entries now in the configuration both checks pass
+   * - grid
+     - fail
+     - 32 supply pins on no net: the 16 trunk and H-tree buffers, which are
+       dont_touch, and ``global_connect`` passes over those
+   * - ir
+     - error
+     - could not count the same 16 buffers' current
+   * - electrical
+     - fail
+     - 12 pins over 320 ps at SS, worst 656.2 ps on the test enable of
+       ``clone_1_u_fill.u_input_gate.u_icg``
+   * - slack
+     - fail
+     - setup -53.7 ps at SS, hold -16.1 ps at SS and -20.7 ps at FF
+   * - clocks
+     - fail
+     - port skew 74.7 ps at SS against 45.5 ps, 132 of 1,669 port registers
+       over (``u_fill.taken_q`` at 552.8 ps, mean 478.1 ps)
+   * - routing
+     - fail
+     - the two shorts and two spacing errors between the ``u_bank0`` and
+       ``u_bank2`` tap nets and the M6 straps, as the router reported
+   * - levels
+     - fail
+     - "no run of its own has judged this GDS" for both partitions: the
+       separate build folder held no partition runs, so this says nothing
+       about the partitions' own records
+
+The verdict was SIGNOFF FAIL, 11 passed. Slack in detail::
+
+  fail setup/func/SS: -0.053687 ns, cluster_req_valid[1] to g_port[1].u_req_station.credits_q[0]_reg/D;
+       10 of 11592 endpoints miss, by 0.2971 ns in all
+  fail hold/func/SS: -0.016121 ns, cluster_req_data[324] to g_port[5].u_req_station.skid_q[44]_reg/D;
+       53 of 11533 endpoints miss
+  fail hold/func/FF: -0.020684 ns, u_registers.wdata_q[5]_reg/QN to u_registers.fill_count_q[5]_reg/SI;
+       193 of 11533 endpoints miss, by 1.07 ns in all
+  note: timed by the project's Liberty views as given, not flat: tlb_bank, tlb_xbar
+
+The flow's own extracted figures on the same database were -45.2 ps of
+setup and -23.0 ps (SS) and -22.5 ps (FF) of hold, so the flow reads setup
+8.5 ps kinder than sign-off here.
+
+Fixes that followed
+-------------------
+
+- The finishing stage clears dont_touch before ``global_connect``. On this
+  database that connected all 32 supply pins, as a scratch session showed
+  (32 unconnected before, 0 after).
+- The configuration lists the unread write bits and the register port's
+  crossings.
+- The ECO stage (``flow/eco_gurk_tlb.tcl``) repairs slew, hold and setup
+  on the extracted parasitics, and routes the two bank taps that the router
+  had shorted to VDD again.
+
+Not run
+-------
+
+drc, lvs, bench, coverage, mutants, gatesim, equiv and rtl at the top, and
+any check on the top after its ECO stage.

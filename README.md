@@ -15,7 +15,15 @@ the east edge, which faces the crossbar partition.
 
 **The design is not signed off.** The bank is: its sign-off run gives SIGNOFF PASS. The crossbar
 partition is routed to GDS and views, and its first whole sign-off run fails on hold at FF, setup
-at SS, slew and its clock tree (see Status). The top has no detailed route yet.
+at SS, slew and its clock tree (see Status). The top is routed and streamed; a sign-off run of
+its timing, clock and physical checks on the routed top before its ECO stage fails on setup,
+hold, slew and the supplies of its clock-tree buffers (see Status), and the ECO stage that
+answers those has not been judged by `signoff` yet.
+
+![Routed top](runs/gurk_tlb-final.png)
+
+The routed top after its ECO stage: the four banks at the east and west edges, the crossbar
+partition at the centre, and the top's own logic in the channels between them.
 
 **RTL freeze.** The RTL is frozen at commit 4bf1c37. Later RTL changes need a reason from a
 report, a review or a failing test. The final floorplans give these outlines:
@@ -29,15 +37,20 @@ report, a review or a failing test. The final floorplans give these outlines:
 ## Targets and results
 
 Figures come from the runs named in the last column. "CI run" is `make ci` on commit 1c3cbd4 in
-a fresh clone with an empty HOME (8 passed, 0 failed, 29 minutes); later commits change only
-documents, run records, runs/signoff.csv and rows of signoff/pending that CI's checks do not
-judge. "Bank sign-off" is
+a fresh clone with an empty HOME (8 passed, 0 failed, 29 minutes). The RTL and the bench have
+not changed since; the same CI on commit 0f4c98b, the last commit that changes a script or a
+configuration, passed again (8 passed, 0 failed, 27 minutes), and later commits change only
+documents, run records and rows of signoff/pending. "Bank sign-off" is
 `signoff run signoff/tlb_bank.toml --record` on the routed bank of commit 5d1eeb0 with the frozen
 RTL and the bench of 0fb18fc, SIGNOFF PASS (runs/tlb_bank-signoff.rst), "crossbar sign-off" the
 first whole run on the routed crossbar partition of 7e2d09c (runs/tlb_xbar-signoff.rst), and
 "own checks"
-`make area-targets-tlb_xbar clock-targets-tlb_xbar scan-shift-tlb_xbar` on that partition. Figures marked (estimate) rest on
-the partitions' placement-stage views or on parasitics estimated from placement.
+`make area-targets-tlb_xbar clock-targets-tlb_xbar scan-shift-tlb_xbar` on that partition. "Top sign-off"
+is `signoff run signoff/gurk_tlb.toml --only` with the timing, clock and physical checks (drc,
+lvs and the function checks left out) on the routed top before its ECO stage, in a checkout of
+commit d43acc5 with a build folder of its own (runs/gurk_tlb-signoff.rst). Figures marked
+(estimate) rest on the partitions' placement-stage views or on parasitics estimated from
+placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,19 +63,21 @@ the partitions' placement-stage views or on parasitics estimated from placement.
 | Bank, clock latency and skew (sign-off's count) | | 179 ps, 52.5 ps; port skew 16.2 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.47% | Bank sign-off |
 | Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
+| Top, setup and hold, extracted | 0 ps or more | setup -53.7 ps at SS (10 endpoints), hold -16.1 ps at SS and -20.7 ps at FF (193 endpoints) | Top sign-off |
+| Top, slew | 320 ps | 12 pins over at SS, worst 656.2 ps (a clock gate's test enable) | Top sign-off |
 | Crossbar partition, setup and hold, extracted | 0 ps or more | setup -7.3 ps at SS, hold -25.7 ps at FF (pending) | Crossbar sign-off |
 | Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | 50.2 ps, 73.8 ps at TT (pending) | Crossbar sign-off |
 | Crossbar partition, static IR drop | 1% | 0.30% VDD, 0.32% VSS | Crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
 | SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 33.2 to 52.0 ps, crossbar partition 41.8 ps | runs/tlb_bank-finish.rst, own checks |
-| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 6.71%, top 9.79% of its own cells at its clock tree | runs/tlb_bank-finish.rst, own checks, runs/gurk_tlb-cts.rst |
-| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 5.46%, top 1.83% | same |
+| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 6.71%, top 10.33% of its own cells at its clock tree | runs/tlb_bank-finish.rst, own checks, runs/gurk_tlb-cts.rst |
+| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 5.46%, top 0.92% at its clock tree | same |
 | Utilization, bank / crossbar partition | 52% / 46% | 53.0% / 53.2%, both routed | same |
 | Skew within a partition | 80 ps | bank 57.0 ps (flat estimate); crossbar partition 133.6 ps at SS, 96.2 ps at FF | runs/gurk_tlb-flat.rst, own checks |
 | Crossbar partition, clock pin to its latest register | 200 ps (plan) | 314.6 ps at SS | own checks |
 | Arrival spread across the five taps | 20 ps | 2.2 ps at SS, 2.9 ps at FF, on the partitions' routed views (estimate: top at its clock tree) | runs/gurk_tlb-cts.rst |
 | `clk` pin to any tap | 360 ps | 326.5 to 328.7 ps at SS (estimate, same run) | runs/gurk_tlb-cts.rst |
-| Insertion delay, `clk` pin to any flop | 595 ps | about 622 ps: the crossbar tap's 328.7 ps and the partition's 314.6 ps from its clock source, less the 21.8 ps that its constraints' driver adds ahead of its pin (estimate; flat timing not rerun) | runs/gurk_tlb-cts.rst, own checks |
+| Insertion delay, `clk` pin to any flop | 595 ps | top's own registers 542.1 to 577.0 ps at SS at its clock tree (estimate); about 622 ps in the crossbar partition: the crossbar tap's 328.7 ps and the partition's 314.6 ps from its clock source, less the 21.8 ps that its constraints' driver adds ahead of its pin (estimate; flat timing not rerun) | runs/gurk_tlb-cts.rst, own checks |
 | Flat timing, both levels, SS and FF | 0 ps | not run on the routed crossbar partition; last estimate func SS setup -26.5 ps, FF hold -32.1 ps | runs/gurk_tlb-flat.rst |
 | Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20 on its routed netlist, top 61 with both partitions (placed): pass | doc/verification.rst, own checks |
 | Four-state reset simulation | no control output unknown | RTL and the netlists of every level: pass | doc/verification.rst |
@@ -85,26 +100,35 @@ Closed:
   first whole sign-off run.
 - The top's clock trunk and H-tree (flow/cts_top.tcl) with its tap-arrival report, and a top grid
   that the router can work through (runs/gurk_tlb-route.rst).
+- The top's tree balanced by register groups, its detailed route on the partitions' routed
+  views (103 minutes at eight threads, 6 markers, all at two bank clock pins), its GDS merged
+  with the partitions' own, and a sign-off run of its timing, clock and physical checks
+  (runs/gurk_tlb-signoff.rst). The GDS merge now compares each partition's GDS with its DEF
+  by instance placement.
 
 Open:
 - The crossbar partition's clock tree: 133.6 ps of skew at SS against 80 ps, and 314.6 ps from
-  its pin to its latest register against the plan's 200 ps. Gates of more than 64 registers come
-  about 40 ps after the cloned ones, delay buffers still go to 51 gates whose enables only looked
-  late before setup repair, and early gates are never delayed to the mean
-  (runs/tlb_xbar-cts.rst). The same tree leaves hold at FF 21 ps short on the partition's inputs,
-  and setup at SS 9.6 ps short on the allocator; both need a better tree and a scripted ECO.
-- The top's detailed route needs about three hours at four threads and was stopped in its third
-  pass on the placement-stage views (689 markers after the second). No top GDS, top sign-off run
-  or flat timing on routed partitions exists yet. Its hold buffers are 12.34% of its own cells
-  after the last tree, against 10%.
-- At the top, the reserved bits that the crossbar partition sends as constants (the lookup tag's
-  reserved bit to each bank, the walk request's reserved bits) leave 10 endpoints unconstrained in
-  `signoff --early`.
+  its pin to its latest register against the plan's 200 ps (runs/tlb_xbar-cts.rst). Its hold at
+  FF (-25.7 ps on 2,045 input endpoints) cannot be closed by data-path delay within the port
+  budgets: an ECO trial showed that the endpoints have too little setup slack at SS for the
+  delay (runs/tlb_xbar-eco.rst). The tree must be balanced at both corners in the tree stage,
+  which means the partition's route again.
+- The top misses timing. Before its ECO stage sign-off read setup -53.7 ps at SS and hold
+  -20.7 ps at FF, with 12 pins over the slew limit; after it the flow's own extracted figures
+  are setup -37.1 ps, hold -16.7 ps at SS and -16.0 ps at FF, and two slew pins
+  (runs/gurk_tlb-eco.rst). Port skew at the top's port registers is 74.7 ps at SS against
+  45.5 ps (runs/gurk_tlb-signoff.rst).
+- Two bank clock pins lie under an M6 strap pair of the top's grid, and the tap nets stay
+  shorted to VDD there (six router markers) after the ECO stage rerouted them. The top's grid
+  needs a gap in its M6 straps over every partition's clock pin, then placement and routing
+  again.
+- The top's own registers sit 55 ps after the partitions' port registers, and hold buffers take
+  10.33% of its own cells, against 10%. A tree that starts the gated groups earlier would bring
+  both back (runs/gurk_tlb-cts.rst).
+- drc and lvs at the top, the function checks on its final netlist, flat timing on the routed
+  levels and the own target checks at the top have not been run.
 - The bank's SRAM way 0 leads its drivers by 52.0 ps at SS (window 30 to 50 ps), and its hold
   margin at sign-off is only +0.1 ps.
-- The top's GDS merge (flow/gds_gurk_tlb.py) judges a partition's GDS by file date against its
-  database, and the bank's final.gds is older than its final.odb, which the swap stage rewrote
-  unchanged. The check must compare content before the top can be streamed.
 
 ## Building
 
@@ -119,7 +143,7 @@ package).
 | `make place` | Synthesis, floorplan, power grid and placement of all three levels; the top reads the partitions' routed views, or their placement-stage views with `TOP_VIEWS=place`. |
 | `make bank-final bank-views` | The bank from placement to GDS, layout picture and views (one Liberty file per corner). |
 | `make xbar-final xbar-views` | The same for the crossbar partition (routing at a pinned eight threads). |
-| `make top-cts top-route top-final` | The top's clock trunk and H-tree, routing, and the GDS merged with the partitions'. |
+| `make top-cts top-route top-eco top-final` | The top's clock trunk and H-tree, routing, the ECO stage on the routed top, and the GDS merged with the partitions'. |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` at each level and the project's own checks. |
 | `make bench` | The bench's runs under Verilator, outside `signoff`. |
 | `make reset-x` | The four-state reset simulation (Icarus). |
