@@ -83,7 +83,15 @@ test enable of ``clone_1_u_fill.u_input_gate.u_icg``, on the scan_en net.
 held by case analysis, which repair may pass over. It needs a buffer
 inserted by hand.
 
+Sign-off
+--------
+
+``signoff run signoff/gurk_tlb.toml --only lock,design,grid,parasitics,corners,slack,electrical
+-j 4 --out build/signoff/gurk_tlb_eco`` on this database: lock, design and grid passed. Its
+only grid item that failed was the pending row for the trunk buffers' supplies, which now had
+nothing left to mark, so the row was removed: the finishing stage's fix connected them.
+
 Not run
 -------
 
-drc and lvs. The sign-off run on this database is in the sign-off record.
+drc and lvs.

@@ -125,6 +125,8 @@ Open:
 - The top's own registers sit 55 ps after the partitions' port registers, and hold buffers take
   10.33% of its own cells, against 10%. A tree that starts the gated groups earlier would bring
   both back (runs/gurk_tlb-cts.rst).
+- The grid check passes on the top after its ECO stage (the trunk and H-tree buffers have their
+  supplies again); ir has not run on it.
 - drc and lvs at the top, the function checks on its final netlist, flat timing on the routed
   levels and the own target checks at the top have not been run.
 - The bank's SRAM way 0 leads its drivers by 52.0 ps at SS (window 30 to 50 ps), and its hold
