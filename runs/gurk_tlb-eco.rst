@@ -87,9 +87,38 @@ Sign-off
 --------
 
 ``signoff run signoff/gurk_tlb.toml --only lock,design,grid,parasitics,corners,slack,electrical
--j 4 --out build/signoff/gurk_tlb_eco`` on this database: lock, design and grid passed. Its
-only grid item that failed was the pending row for the trunk buffers' supplies, which now had
-nothing left to mark, so the row was removed: the finishing stage's fix connected them.
+-j 4 --out build/signoff/gurk_tlb_eco`` on this database gave SIGNOFF FAIL, with lock, design,
+parasitics and corners passed, slack and electrical open on their pending rows, and grid failed
+only on the pending row for the trunk buffers' supplies, which had nothing left to mark, so the
+row was removed: the finishing stage's fix connected them::
+
+  fail setup/func/SS: -0.045061 ns, cluster_req_valid[1] to g_port[1].u_req_station.credits_q[0]_reg/D;
+       10 of 11592 endpoints miss, by 0.2287 ns in all
+  fail hold/func/SS: -0.010337 ns, cluster_req_data[317] to g_port[5].u_req_station.skid_q[37]_reg/D;
+       2 of 11533 endpoints miss
+  fail hold/func/FF: -0.014029 ns, same path; 20 of 11533 endpoints miss, by 0.05948 ns in all
+  fail slew/func/SS: 2 pins over; worst clone_1_u_fill.u_input_gate.u_icg/SE 0.6667 ns, input522/Y 0.3203 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Before the ECO
+     - After the ECO
+   * - setup at SS (ps), endpoints missing
+     - -53.7, 10
+     - -45.1, 10
+   * - hold at SS (ps), endpoints missing
+     - -16.1, 53
+     - -10.3, 2
+   * - hold at FF (ps), endpoints missing
+     - -20.7, 193
+     - -14.0, 20
+   * - pins over the slew limit at SS
+     - 12
+     - 2
+
+Sign-off reads setup 8 ps worse than the flow here too.
 
 Not run
 -------

@@ -317,3 +317,13 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 6 (tap shorts to VDD)
      - 3,970.9 (cells and taps)
      - gurk_tlb-eco.rst
+   * - ``gurk_tlb``
+     - the same, ``signoff --only`` grid, slack and electrical
+     - sign-off (partial)
+     - -45.1
+     - -229
+     - -14.0 (FF)
+     - not run
+     - not run
+     - not run
+     - gurk_tlb-eco.rst

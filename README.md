@@ -48,7 +48,9 @@ first whole run on the routed crossbar partition of 7e2d09c (runs/tlb_xbar-signo
 `make area-targets-tlb_xbar clock-targets-tlb_xbar scan-shift-tlb_xbar` on that partition. "Top sign-off"
 is `signoff run signoff/gurk_tlb.toml --only` with the timing, clock and physical checks (drc,
 lvs and the function checks left out) on the routed top before its ECO stage, in a checkout of
-commit d43acc5 with a build folder of its own (runs/gurk_tlb-signoff.rst). Figures marked
+commit d43acc5 with a build folder of its own (runs/gurk_tlb-signoff.rst), and "top ECO sign-off"
+`signoff run signoff/gurk_tlb.toml --only lock,design,grid,parasitics,corners,slack,electrical`
+on the top after its ECO stage, commit 0f4c98b (runs/gurk_tlb-eco.rst). Figures marked
 (estimate) rest on the partitions' placement-stage views or on parasitics estimated from
 placement.
 
@@ -63,8 +65,8 @@ placement.
 | Bank, clock latency and skew (sign-off's count) | | 179 ps, 52.5 ps; port skew 16.2 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.47% | Bank sign-off |
 | Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
-| Top, setup and hold, extracted | 0 ps or more | setup -53.7 ps at SS (10 endpoints), hold -16.1 ps at SS and -20.7 ps at FF (193 endpoints) | Top sign-off |
-| Top, slew | 320 ps | 12 pins over at SS, worst 656.2 ps (a clock gate's test enable) | Top sign-off |
+| Top, setup and hold, extracted | 0 ps or more | after its ECO stage setup -45.1 ps at SS (10 endpoints), hold -10.3 ps at SS and -14.0 ps at FF (20 endpoints); before it -53.7, -16.1 and -20.7 ps | Top ECO sign-off, Top sign-off |
+| Top, slew | 320 ps | 2 pins over at SS after the ECO stage, worst 666.7 ps (a clock gate's test enable); 12 before | Top ECO sign-off, Top sign-off |
 | Crossbar partition, setup and hold, extracted | 0 ps or more | setup -7.3 ps at SS, hold -25.7 ps at FF (pending) | Crossbar sign-off |
 | Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | 50.2 ps, 73.8 ps at TT (pending) | Crossbar sign-off |
 | Crossbar partition, static IR drop | 1% | 0.30% VDD, 0.32% VSS | Crossbar sign-off |
@@ -114,9 +116,9 @@ Open:
   delay (runs/tlb_xbar-eco.rst). The tree must be balanced at both corners in the tree stage,
   which means the partition's route again.
 - The top misses timing. Before its ECO stage sign-off read setup -53.7 ps at SS and hold
-  -20.7 ps at FF, with 12 pins over the slew limit; after it the flow's own extracted figures
-  are setup -37.1 ps, hold -16.7 ps at SS and -16.0 ps at FF, and two slew pins
-  (runs/gurk_tlb-eco.rst). Port skew at the top's port registers is 74.7 ps at SS against
+  -20.7 ps at FF, with 12 pins over the slew limit; after it setup -45.1 ps at SS (10 cluster
+  inputs into the stations' credit registers), hold -14.0 ps at FF (20 endpoints) and two slew
+  pins (runs/gurk_tlb-eco.rst). Port skew at the top's port registers is 74.7 ps at SS against
   45.5 ps (runs/gurk_tlb-signoff.rst).
 - Two bank clock pins lie under an M6 strap pair of the top's grid, and the tap nets stay
   shorted to VDD there (six router markers) after the ECO stage rerouted them. The top's grid
