@@ -15,10 +15,10 @@ the east edge, which faces the crossbar partition.
 
 **The design is not signed off.** The bank is: its sign-off run gives SIGNOFF PASS. The crossbar
 partition is routed to GDS and views, and its first whole sign-off run fails on hold at FF, setup
-at SS, slew and its clock tree (see Status). The top is routed and streamed; a sign-off run of
-its timing, clock and physical checks on the routed top before its ECO stage fails on setup,
-hold, slew and the supplies of its clock-tree buffers (see Status), and the ECO stage that
-answers those has not been judged by `signoff` yet.
+at SS, slew and its clock tree (see Status). The top is routed, repaired by an ECO stage and
+streamed. Sign-off runs of its timing, clock and physical checks (drc, lvs and the function
+checks left out) fail on setup, hold, slew, port skew and two tap nets shorted to a supply strap
+(see Status).
 
 ![Routed top](runs/gurk_tlb-final.png)
 
