@@ -35,3 +35,66 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# A gap in the M6 straps over each partition's clock pin. The tap nets come
+# down from the H-tree on M7 to the pins on M5, and where a strap pair lay over
+# a pin (two banks) the router could only short the tap net to it. The gap is
+# 6 um long, so that it always holds a column between the M7 straps (5.4 um
+# pitch), and it takes the vias that stood in it. The strap pieces on either
+# side stay fed through their other M7 crossings.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set gap_half [expr {round(3.0 * $dbu)}]
+set gap_margin [expr {round(0.3 * $dbu)}]
+set m6 [[ord::get_db_tech] findLayer M6]
+set cut 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [[$inst findITerm clk] getBBox]
+  set centre_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set x1 [expr {$centre_x - $gap_half}]
+  set x2 [expr {$centre_x + $gap_half}]
+  set y1 [expr {[$pin yMin] - $gap_margin}]
+  set y2 [expr {[$pin yMax] + $gap_margin}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          if {"M6" in $layers} {
+            odb::dbSBox_destroy $box
+          }
+          continue
+        }
+        if {[$box getTechLayer] ne $m6} continue
+        foreach {from to} [list [$box xMin] $x1 $x2 [$box xMax]] {
+          if {$to > $from} {
+            odb::dbSBox_create $swire $m6 $from [$box yMin] $to [$box yMax] [$box getWireShapeType] [$box getDirection]
+          }
+        }
+        odb::dbSBox_destroy $box
+        incr cut
+      }
+    }
+  }
+}
+utl::info FLW 150 "$cut M6 strap pieces cut over the partitions' clock pins"
+
+# Nothing of M6 may be left over a clock pin
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [[$inst findITerm clk] getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+        if {[$box xMax] > [$pin xMin] - $gap_margin && [$box xMin] < [$pin xMax] + $gap_margin &&
+            [$box yMax] > [$pin yMin] - $gap_margin && [$box yMin] < [$pin yMax] + $gap_margin} {
+          utl::error FLW 151 "an M6 strap of $net_name lies over the clock pin of [$inst getName]"
+        }
+      }
+    }
+  }
+}
