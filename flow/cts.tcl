@@ -233,12 +233,15 @@ proc kmeans {points count} {
 # partition's 159 queue-entry gates (56 registers each) came out 59 ps after
 # the free-running registers, and 99 of their enables missed their
 # clock-gating check by more than 25 ps, because a gate leads its registers
-# by the delay of every stage below it.
+# by the delay of every stage below it. The crossbar partition's copies,
+# ICGx3 driving their registers directly, gave those registers 74 ps of
+# clock slew at TT (60 ps allowed) and up to 102 ps at SS; swapped to ICGx5
+# on the same placement they read 65 ps at SS.
 log_step "gated branches"
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
 set gate_index 0
-set gate_master [$db findMaster ICGx3_ASAP7_75t_L]
+set gate_master [$db findMaster [expr {$design eq "tlb_xbar" ? "ICGx5_ASAP7_75t_L" : "ICGx3_ASAP7_75t_L"}]]
 set clones {}
 foreach gate $gates {
   $gate swapMaster $gate_master
@@ -582,6 +585,173 @@ foreach gate $gates {
 detailed_placement
 estimate_parasitics -placement
 
+# Balance of the crossbar partition's registers at both corners. Its free
+# tree spreads over some 55 ps, the gates with a trunk and leaves come about
+# 40 ps after the cloned ones, and a register tree balanced at SS alone was
+# 50 ps apart at FF, where the ports' hold budgets count from the mean port
+# register. Every net that clocks registers is a group: its driver (a leaf
+# buffer of the tree or of a gate, or a cloned gate) gets delay buffers
+# ahead of it, one a round, while a buffer brings the group's mean nearer
+# the target at its worse corner. The target at each corner is the
+# register-weighted 90th percentile of the group means before balancing,
+# since groups can only be delayed; held fixed, since a target taken afresh
+# each round climbed with the groups that overshot it (from 295 to 314 ps at
+# SS in six rounds). The bank's tree met its skew without this step, and its
+# sign-off stands on that tree, so the step runs in the crossbar partition.
+proc clock_groups {} {
+  global clock_net
+  set groups {}
+  set pending [list $clock_net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CLKBUF)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend registers [get_pins "[$inst getName]/CLK"]
+      }
+    }
+    if {[llength $registers]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      lappend groups [list $driver $registers]
+    }
+  }
+  return $groups
+}
+
+proc group_means {groups corner} {
+  set means {}
+  foreach group $groups {
+    set values {}
+    foreach pin [lindex $group 1] {
+      lappend values [clock_arrival $pin $corner]
+    }
+    lappend means [mean $values]
+  }
+  return $means
+}
+
+# Register-weighted percentile of the group means
+proc weighted_percentile {groups means fraction} {
+  set pairs {}
+  set total 0
+  foreach group $groups value $means {
+    set count [llength [lindex $group 1]]
+    lappend pairs [list $value $count]
+    incr total $count
+  }
+  set seen 0
+  foreach pair [lsort -real -index 0 $pairs] {
+    incr seen [lindex $pair 1]
+    if {$seen >= $fraction * $total} {
+      return [lindex $pair 0]
+    }
+  }
+  return [lindex [lsort -real -index 0 $pairs] end 0]
+}
+
+proc group_report {title groups} {
+  global report
+  set file [open $report a]
+  puts $file $title
+  foreach corner {SS FF} {
+    set values {}
+    foreach group $groups mean [group_means $groups $corner] {
+      foreach pin [lindex $group 1] {
+        lappend values [clock_arrival $pin $corner]
+      }
+    }
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    puts $file [format "  %s: %d groups, %d registers, earliest %.1f, 5%% %.1f, mean %.1f, 95%% %.1f, latest %.1f ps" \
+      $corner [llength $groups] $count [lindex $sorted 0] [lindex $sorted [expr {int(0.05 * $count)}]] [mean $sorted] \
+      [lindex $sorted [expr {int(0.95 * $count)}]] [lindex $sorted end]]
+  }
+  close $file
+}
+
+proc delay_driver {driver name} {
+  global block db
+  set master [[$driver getMaster] getName]
+  set pin [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+  set source [$pin getNet]
+  set inst [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  lassign [$driver getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+}
+
+if {$design eq "tlb_xbar"} {
+  log_step "register balance"
+  set groups [clock_groups]
+  group_report "Register groups before balancing" $groups
+  set balance_tolerance 5.0
+  set step {SS 16.0 FF 10.0}
+  set balance_cells 0
+  set target_ss [weighted_percentile $groups [group_means $groups SS] 0.9]
+  set target_ff [weighted_percentile $groups [group_means $groups FF] 0.9]
+  for {set round 0} {$round < 8} {incr round} {
+    set means_ss [group_means $groups SS]
+    set means_ff [group_means $groups FF]
+    set delayed {}
+    foreach group $groups ss $means_ss ff $means_ff {
+      set early_ss [expr {$target_ss - $ss}]
+      set early_ff [expr {$target_ff - $ff}]
+      set now [expr {max(abs($early_ss), abs($early_ff))}]
+      set after [expr {max(abs($early_ss - [dict get $step SS]), abs($early_ff - [dict get $step FF]))}]
+      if {$now > $balance_tolerance && $after < $now - 2.0} {
+        delay_driver [lindex $group 0] clock_balance_$balance_cells
+        incr balance_cells
+        lappend delayed [list [lindex $group 0] $ss $ff]
+      }
+    }
+    utl::info FLW 124 [format "balance round %d: targets %.1f ps at SS and %.1f ps at FF, %d groups delayed" \
+      [expr {$round + 1}] $target_ss $target_ff [llength $delayed]]
+    if {![llength $delayed]} break
+    detailed_placement
+    estimate_parasitics -placement
+    set groups [clock_groups]
+    # The step that a delay buffer gave, measured on the delayed groups
+    set shift_ss {}
+    set shift_ff {}
+    set by_driver [dict create]
+    foreach group $groups ss [group_means $groups SS] ff [group_means $groups FF] {
+      dict set by_driver [lindex $group 0] [list $ss $ff]
+    }
+    foreach entry $delayed {
+      lassign $entry driver ss ff
+      if {[dict exists $by_driver $driver]} {
+        lassign [dict get $by_driver $driver] new_ss new_ff
+        lappend shift_ss [expr {$new_ss - $ss}]
+        lappend shift_ff [expr {$new_ff - $ff}]
+      }
+    }
+    if {[llength $shift_ss]} {
+      set step [list SS [mean $shift_ss] FF [mean $shift_ff]]
+      utl::info FLW 125 [format "a delay buffer moved its group by %.1f ps at SS and %.1f ps at FF" [mean $shift_ss] [mean $shift_ff]]
+    }
+  }
+  group_report [format "Register groups after balancing (%d delay buffers, targets %.1f ps at SS and %.1f ps at FF)" $balance_cells $target_ss $target_ff] $groups
+}
+
 # SRAM clocks. The SRAMs' clock pins lie in a row at their far end, some
 # 80 um from the registers and their tree, and a tree net stretched there
 # arrived 100 ps late. So one spine buffer in the middle of the row drives a
@@ -697,10 +867,13 @@ puts $file [format "SRAMs at their fastest %.1f ps ahead of their drivers at lea
   $fastest $register_delay [lmap value [sram_ahead] {format %.1f $value}]]
 close $file
 
-# Up to two delay buffers ahead of the spine trim its arrival
+# Delay buffers ahead of the spine trim its arrival. The crossbar
+# partition's balanced registers come 177 ps after its SRAM's fastest clock,
+# so it may take up to eight.
+set delay_limit [expr {$design eq "tlb_xbar" ? 8 : 2}]
 set delays {}
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
-for {set stage 0} {$stage < 2} {incr stage} {
+for {set stage 0} {$stage < $delay_limit} {incr stage} {
   set delay [odb::dbInst_create $block $delay_master "sram_clock_delay_$stage"]
   set delay_net [odb::dbNet_create $block "sram_clock_delayed_$stage"]
   $delay_net setSigType CLOCK
@@ -729,7 +902,7 @@ proc feed_spine {net stages} {
 set spine_sizes {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set chosen ""
 foreach net [list $sram_root_net] {
-  foreach stages {0 1 2} {
+  for {set stages 0} {$stages <= $delay_limit} {incr stages} {
     feed_spine $net $stages
     foreach size $spine_sizes {
       $spine swapMaster [$db findMaster $size]
