@@ -135,9 +135,11 @@ foreach name $tree_nets {
 # Data slew with a margin, since changed nets are only estimated here; hold
 # at both corners with scan_en free as in the earlier stages; then setup
 log_step "slew repair"
-repair_design -slew_margin 10
-log_step "hold repair"
 set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 10
+set_case_analysis 0 $test_ports
+log_step "hold repair"
 set_false_path -hold -to [get_pins -hierarchical */SE]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40

@@ -71,11 +71,15 @@ tee -file $build/route_global_paths.txt {
 }
 
 # Repair on global-route parasitics: slew and capacitance, setup, then hold
-# with scan_en free, then legal rows; the router follows every change
+# with scan_en free, then legal rows; the router follows every change.
+# Slew is repaired with scan_en free too. With scan_en held by case
+# analysis, repair left 667 ps of slew on a clock gate copy's test enable.
 log_step "repair on global route"
 set test_ports [get_ports -quiet {scan_en test_mode}]
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 set_false_path -hold -to [get_pins -hierarchical */SE]
 unset_case_analysis $test_ports
