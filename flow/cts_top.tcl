@@ -455,10 +455,13 @@ proc hang_on {net} {
 # Balance of the top's registers. The builder leaves the registers behind
 # clock gates 50 to 90 ps after the free-running ones, and the credit
 # registers that capture the cluster inputs were among the earliest. Every
-# group, the registers behind one gate or those on one leaf net, that is
-# early against the latest group gets a delay buffer ahead of it, round by
-# round; the hang point below then moves the whole branch back to the port
-# registers' mean.
+# group (the registers behind one gate or those on one leaf net) that is
+# early gets delay buffers ahead of it, round by round, while a buffer
+# brings its mean nearer the target at its worse corner of SS and FF. The
+# target is the register-weighted 90th percentile of the group means: with
+# the latest group as the target, the branch hung 34 ps after the port
+# registers even from the first trunk net. The hang point below then moves
+# the whole branch back toward the port registers' mean.
 proc register_groups {} {
   global top_net
   set groups {}
@@ -524,29 +527,58 @@ proc delay_group {group name} {
   }
 }
 
-set balance_tolerance 10.0
+# Register-weighted percentile of the group means
+proc weighted_percentile {groups means fraction} {
+  set pairs {}
+  set total 0
+  foreach group $groups value $means {
+    if {$value eq ""} continue
+    lassign $group kind pins
+    set count [expr {$kind eq "gate" ? [llength [arrivals_of [list [[[[lindex $pins 0] getInst] findITerm GCLK] getNet]] SS]] : [llength $pins]}]
+    lappend pairs [list $value $count]
+    incr total $count
+  }
+  set seen 0
+  foreach pair [lsort -real -index 0 $pairs] {
+    incr seen [lindex $pair 1]
+    if {$seen >= $fraction * $total} {
+      return [lindex $pair 0]
+    }
+  }
+}
+set balance_tolerance 5.0
 set balance_cells 0
+set step {SS 16.0 FF 10.0}
 set groups [register_groups]
-set group_arrivals [lmap group $groups {group_arrival $group SS}]
-set known [lsearch -all -inline -not -exact $group_arrivals ""]
-set balance_target [tcl::mathfunc::max {*}$known]
-log_report [format "Top register groups at SS before balancing: %d, means %.1f to %.1f ps" \
-  [llength $known] [tcl::mathfunc::min {*}$known] $balance_target]
+set means_ss [lmap group $groups {group_arrival $group SS}]
+set means_ff [lmap group $groups {group_arrival $group FF}]
+set target_ss [weighted_percentile $groups $means_ss 0.9]
+set target_ff [weighted_percentile $groups $means_ff 0.9]
+set known [lsearch -all -inline -not -exact $means_ss ""]
+log_report [format "Top register groups at SS before balancing: %d, means %.1f to %.1f ps; targets %.1f ps at SS and %.1f ps at FF" \
+  [llength $known] [tcl::mathfunc::min {*}$known] [tcl::mathfunc::max {*}$known] $target_ss $target_ff]
 for {set round 0} {$round < 8} {incr round} {
   set delayed 0
-  foreach group $groups arrival $group_arrivals {
-    if {$arrival eq "" || $balance_target - $arrival <= $balance_tolerance} continue
-    delay_group $group clock_balance_$balance_cells
-    incr balance_cells
-    incr delayed
+  foreach group $groups ss $means_ss ff $means_ff {
+    if {$ss eq "" || $ff eq ""} continue
+    set early_ss [expr {$target_ss - $ss}]
+    set early_ff [expr {$target_ff - $ff}]
+    set now [expr {max(abs($early_ss), abs($early_ff))}]
+    set after [expr {max(abs($early_ss - [dict get $step SS]), abs($early_ff - [dict get $step FF]))}]
+    if {$now > $balance_tolerance && $after < $now - 2.0} {
+      delay_group $group clock_balance_$balance_cells
+      incr balance_cells
+      incr delayed
+    }
   }
   if {!$delayed} break
   detailed_placement
   estimate_parasitics -placement
   set groups [register_groups]
-  set group_arrivals [lmap group $groups {group_arrival $group SS}]
+  set means_ss [lmap group $groups {group_arrival $group SS}]
+  set means_ff [lmap group $groups {group_arrival $group FF}]
 }
-set known [lsearch -all -inline -not -exact $group_arrivals ""]
+set known [lsearch -all -inline -not -exact $means_ss ""]
 log_report [format "Balanced with %d delay buffers in %d rounds: group means %.1f to %.1f ps" \
   $balance_cells $round [tcl::mathfunc::min {*}$known] [tcl::mathfunc::max {*}$known]]
 
@@ -625,7 +657,10 @@ set test_ports [get_ports -quiet {scan_en test_mode}]
 set_false_path -hold -to [get_pins -hierarchical */SE]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+# A 10 ps margin here put hold buffers at 10.1% of the top's cell area, and
+# 5 ps at 6.5% (placement-stage views); routing and the ECO stage repair hold
+# again with margins of their own
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_case_analysis 0 $test_ports
 detailed_placement
 estimate_parasitics -placement
