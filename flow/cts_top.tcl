@@ -458,10 +458,12 @@ proc hang_on {net} {
 # group (the registers behind one gate or those on one leaf net) that is
 # early gets delay buffers ahead of it, round by round, while a buffer
 # brings its mean nearer the target at its worse corner of SS and FF. The
-# target is the register-weighted 90th percentile of the group means: with
-# the latest group as the target, the branch hung 34 ps after the port
-# registers even from the first trunk net. The hang point below then moves
-# the whole branch back toward the port registers' mean.
+# target is the register-weighted median of the group means, and the later
+# groups stay where they are. On the placement-stage views the branch then
+# hangs 9 ps after the port registers, with the top's registers spread over
+# 56 ps at SS; with the 90th percentile as the target, 27 ps and 48 ps, and
+# with the latest group, 34 ps even from the first trunk net. The hang point
+# below then moves the whole branch back toward the port registers' mean.
 proc register_groups {} {
   global top_net
   set groups {}
@@ -552,8 +554,8 @@ set step {SS 16.0 FF 10.0}
 set groups [register_groups]
 set means_ss [lmap group $groups {group_arrival $group SS}]
 set means_ff [lmap group $groups {group_arrival $group FF}]
-set target_ss [weighted_percentile $groups $means_ss 0.9]
-set target_ff [weighted_percentile $groups $means_ff 0.9]
+set target_ss [weighted_percentile $groups $means_ss 0.5]
+set target_ff [weighted_percentile $groups $means_ff 0.5]
 set known [lsearch -all -inline -not -exact $means_ss ""]
 log_report [format "Top register groups at SS before balancing: %d, means %.1f to %.1f ps; targets %.1f ps at SS and %.1f ps at FF" \
   [llength $known] [tcl::mathfunc::min {*}$known] [tcl::mathfunc::max {*}$known] $target_ss $target_ff]
