@@ -319,3 +319,84 @@ under the 595 ps insertion limit before routing. Hold buffers rose to
 10.33% of the top's own cells, over the 10% of the specification. A tree
 that starts the gated groups earlier (fewer levels below each gate, or the
 gates hung higher) would bring both back; it is not built yet.
+
+Balance to the median, on the placement-stage views
+----------------------------------------------------
+
+The tree of the routed top hung its registers 55 ps after the partitions'
+port registers, since every register group was delayed to the latest
+group, and hold buffers took 10.33% of its cells. On a new machine the
+top was rebuilt to its tree stage on the partitions' placement-stage views
+(``make top-cts TOP_VIEWS=place``, the partitions' planned trees), and the
+balance was tried with other targets in scratch copies of
+``flow/cts_top.tcl``. Each group (the registers behind a gate, or on one
+leaf net) is now delayed while a buffer brings its mean nearer the target
+at its worse corner of SS and FF, and the hold repair of the tree stage
+keeps a 5 ps margin instead of 10 ps. Figures from the stage's report,
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Balance target, hold margin
+     - Delay buffers
+     - Top's registers at SS (ps)
+     - After the port registers (ps)
+     - Hold buffers, share of the top's cells
+     - Setup slack after repair, SS (ps)
+   * - latest group, 10 ps (as routed before)
+     - 132
+     - 550.4 to 598.6, mean 564.2
+     - 33.7
+     - 10.62%
+     - +10.1
+   * - 90th percentile, 10 ps
+     - 96
+     - 539.8 to 587.9, mean 557.7
+     - 27.2
+     - 10.06%
+     - +9.8
+   * - 75th percentile, 10 ps
+     - 64
+     - 531.9 to 580.0, mean 547.7
+     - 17.2
+     - 10.20%
+     - +7.6
+   * - 90th percentile, 5 ps
+     - 96
+     - 539.8 to 587.9, mean 557.7
+     - 27.2
+     - 6.50%
+     - +10.0
+   * - median, 5 ps (``flow/cts_top.tcl`` now)
+     - 27
+     - 516.6 to 572.8, mean 539.3
+     - 8.8
+     - 6.12%
+     - +4.6
+
+The groups' means spread from 482.0 to 597.1 ps before the balance, and
+the branch hangs on the first trunk net after the pin's buffer in every
+run, so a later target moves the whole branch later. The median leaves the
+later groups where they are, and the spread grows from 48 to 56 ps. The
+hold margin decides most of the hold buffers, since a 5 ps smaller margin
+took away 1,700 of them. Freeing the kit's HB delay
+cells for that repair gave fewer cells (3,293) but the same area (10.14%).
+Hold after routing and the ECO stage, which repair with margins of 5 and
+8 ps, has not been measured with this tree.
+
+The same tree on the routed views of the bank and of the rebuilt crossbar
+partition (``make top-final``, commit 618fbea, started after the views)::
+
+  Top register groups at SS before balancing: 84, means 518.3 to 598.5 ps; targets 565.4 ps at SS and 364.5 ps at FF
+  Top registers at SS: hung on clock_trunk_1 with 0 delay buffers, mean 542.9 ps, against 508.0 ps for the partitions' port registers
+  SS: taps 326.9 to 329.0 ps; spread 2.1 ps; top registers 521.8 to 576.9 ps, mean 542.9 ps, over 4765
+  FF: taps 231.0 to 233.7 ps; spread 2.8 ps; top registers 339.2 to 379.4 ps, mean 352.8 ps
+  After the second setup repair: setup +6.7 ps at SS, hold +4.6 ps at FF
+  Hold buffers: 2687 cells, 195.9 um2 of 3172.1 um2 standard-cell area (6.18%)
+
+The routed views put the partitions' port registers 22 ps earlier than the
+planned trees did, and the branch already hangs on the earliest trunk net
+that serves, so the top's registers stand 35 ps after them. Only a
+shallower tree of the top's own registers can bring them back. Its routing
+stage had started when this record was written.

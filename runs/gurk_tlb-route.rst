@@ -290,3 +290,40 @@ The mirrored banks' pins (y = 161.6 um) lie between strap pairs. The ECO
 stage below gives those two nets the wide rule on M7 only and routes them
 again; the lasting fix is a gap in the top's M6 straps over every
 partition's clock pin, which needs the grid, placement and route again.
+
+Routed with the grid's gap over the clock pins
+----------------------------------------------
+
+The top was rebuilt from its floorplan on the bank's routed views and the
+crossbar partition's views of commit 618fbea, with the grid's 6 um gap in
+the M6 straps over each partition's clock pin (4 strap pieces cut, at
+``u_bank0`` and ``u_bank2``) and the tree of the clock-tree record's last
+section (``make top-final``, eight threads). The routing stage took
+42 minutes and 13.6 GB::
+
+  Global route: 0 congested grid cells
+  Global route, after repair
+    SS  setup WNS    -16.1 TNS      -37.7   hold WNS      0.0 TNS        0.0
+    FF  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+  Detailed route violations: 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Markers
+     - 5,283
+     - 766
+     - 359
+     - 22
+     - 0
+
+The six markers at the two banks' tap nets are gone, and the detailed
+route needed five passes instead of seventeen (103 minutes before). The
+ECO stage, the finishing stage and the GDS were still running at this
+landing, so this route has no extracted timing or sign-off run yet.

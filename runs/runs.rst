@@ -327,3 +327,63 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - not run
      - not run
      - gurk_tlb-eco.rst
+   * - ``tlb_bank``
+     - rebuilt on a new machine from the same files, sign-off again
+     - sign-off (whole)
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - unchanged
+     - tlb_xbar-cts.rst (last section)
+   * - ``tlb_xbar``
+     - tree balanced at SS and FF, ICGx5 gate copies, SRAM spine of five delay buffers
+     - clock tree
+     - -31.5
+     - -52
+     - -20.6 (FF)
+     - not run
+     - not run
+     - 9,643.5 (cells)
+     - tlb_xbar-cts.rst
+   * - ``gurk_tlb``
+     - tree balanced to the median, hold margin 5 ps, placement-stage views
+     - clock tree
+     - +4.6
+     - 0
+     - +4.6 (FF)
+     - not run
+     - not run
+     - 3,167.1 (the top's own cells)
+     - gurk_tlb-cts.rst
+   * - ``tlb_xbar``
+     - routed on the balanced tree, threshold swaps, views
+     - GDS
+     - -46.6 (extracted)
+     - -146
+     - -36.3 (FF, extracted)
+     - 0
+     - 0
+     - 9,783.4 (cells and taps)
+     - tlb_xbar-route.rst
+   * - ``tlb_xbar``
+     - the same, whole sign-off run
+     - sign-off (whole)
+     - -38.9
+     - -80
+     - -41.5 (FF)
+     - pass
+     - pass
+     - 9,714.3 (cells)
+     - tlb_xbar-signoff.rst
+   * - ``gurk_tlb``
+     - rebuilt on the new views, grid with a gap over the clock pins
+     - detailed route
+     - -16.1 (global route)
+     - -38
+     - +4.8 (FF, global route)
+     - 0
+     - 0
+     - not read
+     - gurk_tlb-route.rst

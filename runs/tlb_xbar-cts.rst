@@ -200,3 +200,96 @@ database that cloned every gate, whatever its size, gave 138.6 ps of skew
 at 289.7 ps, but hold repair then cost 100 ps of setup at SS, so it was
 stopped. The next tree should repair the enable paths before it judges
 them, and balance each gate to the free-running mean.
+
+Balance at both corners
+-----------------------
+
+On a new machine the partition was rebuilt from its RTL to the scan
+database, and the tree was tried in scratch copies of ``flow/cts.tcl`` up
+to the SRAM step. The new step after the gates' delay buffers takes every
+net that clocks registers as a group (709 of them: the tree builder's
+leaves, the leaves below a gate's trunk and the gate copies) and puts
+``BUFx2`` cells ahead of a group's driver, one a round, while a buffer
+brings the group's mean nearer the target at its worse corner of SS and
+FF. A buffer moved its group by 19 ps at SS and 10.5 ps at FF. Groups can
+only be delayed, so the target is the register-weighted 90th percentile of
+the group means. Figures at the step's end, placement parasitics, clock
+arrival from the source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Delay buffers
+     - SS, earliest to latest (ps)
+     - FF, earliest to latest (ps)
+   * - none (as routed before)
+     - 0
+     - 185.8 to 312.2
+     - 108.5 to 191.4
+   * - target taken afresh each round
+     - 2,409
+     - 299.2 to 325.7
+     - 170.7 to 198.7
+   * - gates with a trunk on a feed of their own, then the same
+     - stopped
+     - 189.5 to 321.5 before the step
+     - 111.6 to 195.9 before the step
+   * - fixed target, ICGx3 copies
+     - 1,618
+     - 279.0 to 312.2
+     - 162.3 to 191.3
+   * - fixed target, ICGx5 copies (``flow/cts.tcl`` now)
+     - 1,739
+     - 279.8 to 307.1
+     - 165.3 to 193.5
+
+A target taken afresh each round climbed with the groups that overshot it
+(from 295 to 314 ps at SS in six rounds), so it is now fixed. A feed of
+their own for the 38 gates with a trunk held the free-running tree back by
+two buffers and made everything later, so it was dropped. The latest
+groups set the insertion delay, and the step does not move them: 285.5 ps
+from the pin at SS, against 314.6 ps on the routed tree before and the
+plan's 200 ps.
+
+The gate copies drove their registers at up to 102 ps of clock slew at SS
+(74 ps at TT in sign-off, against 60 ps). As ICGx5 on the same placement
+they read 65 ps at SS, so the partition's copies are ICGx5 now.
+
+With the registers some 60 ps later, the parking SRAM's clock at its
+fastest led its drivers by 177 ps, and the two delay buffers that its
+spine could take were far too few. The partition's spine may now take up
+to eight, and took five (43.7 ps ahead at SS, 28.2 ps at FF). The search
+over those chains took 17 minutes.
+
+The bank's tree does not run the new step, and its clock-tree database was
+rebuilt byte-identical with the changed script. The bank's sign-off, run
+again on this machine on its rebuilt layout, gave SIGNOFF PASS.
+
+The stage's repairs, at four threads (89 minutes, 2.3 GB)::
+
+  Before repair
+    SS  setup WNS    -56.3 TNS   -18468.0   hold WNS    -70.0 TNS   -89432.9
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -54.5 TNS   -89098.3
+  After the second hold repair
+    SS  setup WNS    -31.5 TNS      -51.6   hold WNS     -3.7 TNS      -44.4
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -20.6 TNS   -21756.4
+  Hold buffers: 10004 cells, 729.3 um2 of 9643.5 um2 standard-cell area (7.56%)
+  SLVT: 962 of 63201 cells (1.52%)
+
+Hold at FF is no better than with the old tree (-25.3 ps, TNS -15.3 ns).
+A scratch session on the stage's database (FF alone, placement
+parasitics) finds 2,011 hold misses, 1,995 of them from input ports and
+16 from inputs into scan-in pins, and none between registers. The worst
+runs from ``port_req_data[37]`` through its input buffer and one hold
+buffer into ``g_port[0].u_port.g_entry[1].data_q[37]_reg`` (-16.0 ps).
+Its budget counts from a port register at 151.6 ps (early, with the
+derate), less 20 ps, while the capturing register is clocked at 176.3 ps
+(late), with 8 ps of uncertainty and 6.5 ps of hold time on top. The same
+endpoint has only 28.3 ps of setup slack at SS, and a buffer costs about
+1.8 times its FF delay at SS, so no data-path delay closes both. With the
+skew gone, what is left is the 5% derate on both branches of a 290 ps
+tree and the budgets' 20 ps, against an input path that fans out to every
+entry of its port's queue. A shorter tree, input registers beside the
+ports, or budgets that the banks' outputs and these inputs share
+differently are the ways left, and each goes beyond the tree stage.

@@ -113,3 +113,55 @@ the repair on global routes left long. All three call for a scripted ECO on
 the routed database and a better tree, before the sign-off run can pass.
 
 Layout: runs/tlb_xbar-route.png.
+
+Routed on the tree balanced at both corners
+-------------------------------------------
+
+The partition was routed again on the tree of the clock-tree record's
+last section (``make xbar-final xbar-views``, commit 618fbea, eight
+threads). Global route left no overflow, and the detailed router reached
+0 markers in nine passes (83 minutes for the whole stage, 25.7 GB). The
+finishing, threshold-swap, GDS and view stages took 7 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route after repair
+     - Routed, extracted
+     - After threshold swaps
+     - Same stage, old tree
+   * - setup WNS / TNS, SS
+     - -57.1 ps / -221 ps
+     - -46.6 ps / -2,480 ps
+     - -46.6 ps / -146 ps
+     - -9.6 ps / -71 ps
+   * - hold WNS / TNS, FF
+     - -33.0 ps / -23,124 ps
+     - -38.1 ps / -23,429 ps
+     - -36.3 ps / -22,451 ps
+     - -21.0 ps / -9,952 ps
+   * - SLVT share of cells
+     - 1.52% (tree stage)
+     - 3.78%
+     - 5.32% (3,403 of 63,919)
+     - 5.46%
+
+Utilization is 54.8% (cells and taps 9,783.4 um2). The parking SRAM leads
+its drivers by 39.6 ps at SS and 27.0 ps at FF. The final report lists 22
+pins over the 320 ps slew limit at SS, by up to 62.8 ps, on the fill
+channel's output registers and their placement buffers.
+
+The balanced tree made timing worse. The worst setup path is the
+clock-gating check of a miss-queue gate that drives a trunk
+(``u_mmt.u_queue.g_column[2].g_row[6].u_gate.u_icg``), whose clock pin now
+comes at 121.9 ps while its enable is launched at 300.9 ps: the step put
+the delay buffers ahead of the gate's leaf buffers, not ahead of the gate,
+so the gate's own clock stayed early. A scratch run that kept each such
+gate whole as one group (delay ahead of the gate) spread the registers
+over 53 ps at SS instead of 33 ps, since the leaves below a gate differ.
+The next tree should delay such a gate by what all its leaves need, then
+its leaves by the rest. Hold at FF is the input budget problem of the
+clock-tree record, now 36 ps on the same kind of endpoint.
+
+Layout: runs/tlb_xbar-route.png (this run).

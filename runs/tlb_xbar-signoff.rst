@@ -57,3 +57,51 @@ for the remaining hold, setup and slew.
 With the ``[[allow]]`` entries, ``signoff run signoff/tlb_xbar.toml --only
 structure`` passes (7 of 7 items, 6 listed constant outputs and 4 listed
 unread inputs). The whole run has not been repeated with them.
+
+Run on the balanced tree
+------------------------
+
+``signoff run signoff/tlb_xbar.toml --out build/signoff/tlb_xbar -j 4`` on
+the partition routed on its balanced tree (commit 618fbea, see the routing
+record) took 41 minutes, without --record::
+
+  SIGNOFF FAIL tlb_xbar (not signed off): 24 passed; failed: clocks, record; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - This run
+     - First whole run
+   * - clocks
+     - every item passes; fails only because its pending row still stood
+       (the row is now removed)
+     - port skew 50.2 ps against 45.5 ps, clock slew 73.8 ps against 60 ps
+       at TT
+   * - slack, setup at SS
+     - -38.9 ps on 9 endpoints (``fill_valid`` into the fill input gate's
+       enable), -9.1 ps on 9 fill outputs
+     - -7.3 ps
+   * - slack, hold
+     - -41.5 ps at FF (2,243 endpoints), -31.8 ps at TT (1,617), -20.4 ps
+       at SS (321), all from ``port_req_data`` into the port queues
+     - -25.7 ps at FF (2,045 endpoints)
+   * - electrical
+     - 22 pins over 320 ps at SS, worst 382.8 ps, on the fill outputs
+     - 33 pins, worst 366.3 ps
+   * - record
+     - cell area 9,714.3 um2, power 21.48 mW and setup differ from the
+       recorded row of the first run
+     - pass
+   * - everything else
+     - pass (bench, coverage, mutants, gatesim, equiv, DRC, LVS, IR,
+       routing, crossings, ...)
+     - pass
+
+The balanced tree closes the clock checks and makes the partition's
+timing worse, for the reasons given in the routing record. The run was
+not recorded, so runs/signoff.csv still holds the first run's row.
+The project's own checks on the same layout pass skew (60.7 ps at SS,
+50.8 ps at FF), the SRAM clock lead (39.6 ps at SS), the hold-buffer
+share (7.95%), SLVT (5.32%) and scan shift (20 chains, 11,734 flops), and
+fail utilization (54.78% against 46%, at most 8 points above).

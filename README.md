@@ -13,17 +13,21 @@ SRAMs.
 The routed bank: five SRAMs along its north edge, the logic band below them and every port on
 the east edge, which faces the crossbar partition.
 
-**The design is not signed off.** The bank is: its sign-off run gives SIGNOFF PASS. The crossbar
-partition is routed to GDS and views, and its first whole sign-off run fails on hold at FF, setup
-at SS, slew and its clock tree (see Status). The top is routed, repaired by an ECO stage and
-streamed. Sign-off runs of its timing, clock and physical checks (drc, lvs and the function
-checks left out) fail on setup, hold, slew, port skew and two tap nets shorted to a supply strap
-(see Status).
+**The design is not signed off.** The bank is: its sign-off run gives SIGNOFF PASS, again on a
+layout rebuilt from the committed files on a new machine. The crossbar partition is routed to GDS
+and views on a new clock tree, balanced at SS and FF, and its sign-off run fails on hold at FF,
+setup at SS and slew (see Status). The top was routed, repaired by an ECO stage and streamed on
+the crossbar partition's older tree. Sign-off runs of its timing, clock and physical checks (drc,
+lvs and the function checks left out) failed on setup, hold, slew, port skew and two tap nets
+shorted to a supply strap. Its grid now leaves a gap over every partition's clock pin, and its
+rebuild on the new partition views routed with no marker; its ECO stage and sign-off had not
+finished at this landing (see Status).
 
 ![Routed top](runs/gurk_tlb-final.png)
 
-The routed top after its ECO stage: the four banks at the east and west edges, the crossbar
-partition at the centre, and the top's own logic in the channels between them.
+The routed top after its ECO stage (commit 0f4c98b, on the crossbar partition's older tree): the
+four banks at the east and west edges, the crossbar partition at the centre, and the top's own
+logic in the channels between them.
 
 **RTL freeze.** The RTL is frozen at commit 4bf1c37. Later RTL changes need a reason from a
 report, a review or a failing test. The final floorplans give these outlines:
@@ -38,14 +42,17 @@ report, a review or a failing test. The final floorplans give these outlines:
 
 Figures come from the runs named in the last column. "CI run" is `make ci` on commit 1c3cbd4 in
 a fresh clone with an empty HOME (8 passed, 0 failed, 29 minutes). The RTL and the bench have
-not changed since; the same CI on commit 0f4c98b, the last commit that changes a script or a
-configuration, passed again (8 passed, 0 failed, 27 minutes), and later commits change only
-documents, run records and rows of signoff/pending. "Bank sign-off" is
-`signoff run signoff/tlb_bank.toml --record` on the routed bank of commit 5d1eeb0 with the frozen
-RTL and the bench of 0fb18fc, SIGNOFF PASS (runs/tlb_bank-signoff.rst), "crossbar sign-off" the
-first whole run on the routed crossbar partition of 7e2d09c (runs/tlb_xbar-signoff.rst), and
-"own checks"
-`make area-targets-tlb_xbar clock-targets-tlb_xbar scan-shift-tlb_xbar` on that partition. "Top sign-off"
+not changed since; the same CI on commit 618fbea, the last commit that changes a script or a
+configuration, passed again (8 passed, 0 failed, 33 minutes), and later commits change only
+documents, run records, the crossbar partition's layout picture and rows of signoff/pending.
+"Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the routed bank of commit
+5d1eeb0 with the frozen RTL and the bench of 0fb18fc, SIGNOFF PASS (runs/tlb_bank-signoff.rst);
+the same run without --record on the bank rebuilt from commit 10a85ee on a new machine gave
+SIGNOFF PASS again. "Crossbar sign-off" is the whole run on the crossbar partition routed on its
+balanced tree, commit 618fbea (runs/tlb_xbar-signoff.rst, last section), "first crossbar
+sign-off" the first whole run on the partition of 7e2d09c, and "own checks"
+`make area-targets-tlb_xbar clock-targets-tlb_xbar scan-shift-tlb_xbar` on the partition of
+618fbea. "Top sign-off"
 is `signoff run signoff/gurk_tlb.toml --only` with the timing, clock and physical checks (drc,
 lvs and the function checks left out) on the routed top before its ECO stage, in a checkout of
 commit d43acc5 with a build folder of its own (runs/gurk_tlb-signoff.rst), and "top ECO sign-off"
@@ -67,19 +74,19 @@ placement.
 | Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
 | Top, setup and hold, extracted | 0 ps or more | after its ECO stage setup -45.1 ps at SS (10 endpoints), hold -10.3 ps at SS and -14.0 ps at FF (20 endpoints); before it -53.7, -16.1 and -20.7 ps | Top ECO sign-off, Top sign-off |
 | Top, slew | 320 ps | 2 pins over at SS after the ECO stage, worst 666.7 ps (a clock gate's test enable); 12 before | Top ECO sign-off, Top sign-off |
-| Crossbar partition, setup and hold, extracted | 0 ps or more | setup -7.3 ps at SS, hold -25.7 ps at FF (pending) | Crossbar sign-off |
-| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | 50.2 ps, 73.8 ps at TT (pending) | Crossbar sign-off |
-| Crossbar partition, static IR drop | 1% | 0.30% VDD, 0.32% VSS | Crossbar sign-off |
+| Crossbar partition, setup and hold, extracted | 0 ps or more | setup -38.9 ps at SS, hold -41.5 ps at FF (pending); -7.3 and -25.7 ps on its older tree | Crossbar sign-off, first crossbar sign-off |
+| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass (50.2 ps and 73.8 ps at TT on its older tree) | Crossbar sign-off, first crossbar sign-off |
+| Crossbar partition, static IR drop | 1% | pass (0.30% VDD, 0.32% VSS on its older tree) | Crossbar sign-off, first crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
-| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 33.2 to 52.0 ps, crossbar partition 41.8 ps | runs/tlb_bank-finish.rst, own checks |
-| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 6.71%, top 10.33% of its own cells at its clock tree | runs/tlb_bank-finish.rst, own checks, runs/gurk_tlb-cts.rst |
-| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 5.46%, top 0.92% at its clock tree | same |
-| Utilization, bank / crossbar partition | 52% / 46% | 53.0% / 53.2%, both routed | same |
-| Skew within a partition | 80 ps | bank 57.0 ps (flat estimate); crossbar partition 133.6 ps at SS, 96.2 ps at FF | runs/gurk_tlb-flat.rst, own checks |
-| Crossbar partition, clock pin to its latest register | 200 ps (plan) | 314.6 ps at SS | own checks |
-| Arrival spread across the five taps | 20 ps | 2.2 ps at SS, 2.9 ps at FF, on the partitions' routed views (estimate: top at its clock tree) | runs/gurk_tlb-cts.rst |
-| `clk` pin to any tap | 360 ps | 326.5 to 328.7 ps at SS (estimate, same run) | runs/gurk_tlb-cts.rst |
-| Insertion delay, `clk` pin to any flop | 595 ps | top's own registers 542.1 to 577.0 ps at SS at its clock tree (estimate); about 622 ps in the crossbar partition: the crossbar tap's 328.7 ps and the partition's 314.6 ps from its clock source, less the 21.8 ps that its constraints' driver adds ahead of its pin (estimate; flat timing not rerun) | runs/gurk_tlb-cts.rst, own checks |
+| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 33.2 to 52.0 ps, crossbar partition 39.6 ps | runs/tlb_bank-finish.rst, own checks |
+| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 7.95%, top 6.18% of its own cells at its clock tree (routed partition views, commit 618fbea; 10.33% on the top that was routed) | runs/tlb_bank-finish.rst, own checks, runs/gurk_tlb-cts.rst |
+| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 5.32%, top 0.83% at its clock tree | same |
+| Utilization, bank / crossbar partition | 52% / 46% | 53.0% / 54.8%, both routed (the crossbar partition fails the check) | same |
+| Skew within a partition | 80 ps | bank 57.0 ps (flat estimate); crossbar partition 60.7 ps at SS, 50.8 ps at FF (133.6 and 96.2 ps on its older tree) | runs/gurk_tlb-flat.rst, own checks |
+| Crossbar partition, clock source to its latest register | 200 ps from the pin (plan) | 328.6 ps at SS from its clock source, about 307 ps from its pin (314.6 ps from the source on its older tree) | own checks |
+| Arrival spread across the five taps | 20 ps | 2.1 ps at SS, 2.8 ps at FF, on the partitions' routed views of 618fbea (estimate: top at its clock tree) | runs/gurk_tlb-cts.rst |
+| `clk` pin to any tap | 360 ps | 326.9 to 329.0 ps at SS (estimate, same run) | runs/gurk_tlb-cts.rst |
+| Insertion delay, `clk` pin to any flop | 595 ps | top's own registers 521.8 to 576.9 ps at SS at its clock tree (estimate, routed partition views of 618fbea); about 636 ps in the crossbar partition: the crossbar tap's 329.0 ps and the partition's 328.6 ps from its clock source, less the 21.8 ps that its constraints' driver adds ahead of its pin (estimate; flat timing not rerun) | runs/gurk_tlb-cts.rst, own checks |
 | Flat timing, both levels, SS and FF | 0 ps | not run on the routed crossbar partition; last estimate func SS setup -26.5 ps, FF hold -32.1 ps | runs/gurk_tlb-flat.rst |
 | Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20 on its routed netlist, top 61 with both partitions (placed): pass | doc/verification.rst, own checks |
 | Four-state reset simulation | no control output unknown | RTL and the netlists of every level: pass | doc/verification.rst |
@@ -97,9 +104,11 @@ Closed:
   mutants and coverage in CI.
 - The bank from synthesis to GDS and views, signed off. A rebuild of the bank from the current
   files in a separate build folder gave byte-identical netlist, placement and clock-tree
-  databases (the routing stages were not repeated).
-- The crossbar partition from synthesis to GDS and views (runs/tlb_xbar-route.rst), with its
-  first whole sign-off run.
+  databases (the routing stages were not repeated). On a new machine the bank was rebuilt from
+  the committed files, its clock-tree database again byte-identical to the one before the
+  crossbar partition's tree changes, and its sign-off run gave SIGNOFF PASS again.
+- The crossbar partition from synthesis to GDS and views (runs/tlb_xbar-route.rst), with two
+  whole sign-off runs; on its balanced tree the clock checks (port skew, clock slew) pass.
 - The top's clock trunk and H-tree (flow/cts_top.tcl) with its tap-arrival report, and a top grid
   that the router can work through (runs/gurk_tlb-route.rst).
 - The top's tree balanced by register groups, its detailed route on the partitions' routed
@@ -109,24 +118,31 @@ Closed:
   by instance placement.
 
 Open:
-- The crossbar partition's clock tree: 133.6 ps of skew at SS against 80 ps, and 314.6 ps from
-  its pin to its latest register against the plan's 200 ps (runs/tlb_xbar-cts.rst). Its hold at
-  FF (-25.7 ps on 2,045 input endpoints) cannot be closed by data-path delay within the port
-  budgets: an ECO trial showed that the endpoints have too little setup slack at SS for the
-  delay (runs/tlb_xbar-eco.rst). The tree must be balanced at both corners in the tree stage,
-  which means the partition's route again.
-- The top misses timing. Before its ECO stage sign-off read setup -53.7 ps at SS and hold
+- The crossbar partition, routed on a tree balanced at SS and FF (commit 618fbea), passes the
+  clock checks and the own skew check (60.7 ps at SS), but its timing is worse than on the older
+  tree: hold -41.5 ps at FF on 2,243 inputs into the port queues, setup -38.9 ps at SS on the
+  fill input gate's enable, 22 slew pins, and utilization 54.78% against at most 54%
+  (runs/tlb_xbar-signoff.rst). The gate misses because the balance delayed the leaves below
+  a gate with a trunk instead of the gate. Input hold cannot be closed by data-path delay: the
+  endpoints have about 28 ps of setup slack at SS, and a buffer costs 1.8 times its FF delay
+  there. The tree is 307 ps deep from the pin against the plan's 200 ps, and the 5% derate
+  on it takes most of the window (runs/tlb_xbar-cts.rst).
+- The top routed on the crossbar partition's older tree (commit 0f4c98b) misses timing. Before its ECO stage sign-off read setup -53.7 ps at SS and hold
   -20.7 ps at FF, with 12 pins over the slew limit; after it setup -45.1 ps at SS (10 cluster
   inputs into the stations' credit registers), hold -14.0 ps at FF (20 endpoints) and two slew
   pins (runs/gurk_tlb-eco.rst). Port skew at the top's port registers is 74.7 ps at SS against
   45.5 ps (runs/gurk_tlb-signoff.rst).
-- Two bank clock pins lie under an M6 strap pair of the top's grid, and the tap nets stay
-  shorted to VDD there (six router markers) after the ECO stage rerouted them. The top's grid
-  needs a gap in its M6 straps over every partition's clock pin, then placement and routing
-  again.
-- The top's own registers sit 55 ps after the partitions' port registers, and hold buffers take
-  10.33% of its own cells, against 10%. A tree that starts the gated groups earlier would bring
-  both back (runs/gurk_tlb-cts.rst).
+- Two bank clock pins lay under an M6 strap pair of the top's grid, and the tap nets stayed
+  shorted to VDD there after the ECO stage. The grid now has a 6 um gap in its M6 straps over
+  every partition's clock pin, with a check that fails on a strap left over one. The top's
+  rebuild on the new views routed with 0 markers in 42 minutes (runs/gurk_tlb-route.rst, last
+  section); its ECO stage, GDS and sign-off had not finished at this landing.
+- The top's tree now balances its register groups to their median at both corners, and its
+  tree stage repairs hold with a 5 ps margin: hold buffers fell from 10.33% to 6.18% of its own
+  cells, but on the routed views its registers hang 35 ps after the partitions' port registers
+  even from the earliest trunk net, so the tree of its own registers must get shallower
+  (runs/gurk_tlb-cts.rst). Its routing and ECO stages now repair slew with scan_en free, which
+  has not been run yet.
 - The grid check passes on the top after its ECO stage (the trunk and H-tree buffers have their
   supplies again); ir has not run on it.
 - drc and lvs at the top, the function checks on its final netlist, flat timing on the routed
