@@ -327,3 +327,21 @@ The six markers at the two banks' tap nets are gone, and the detailed
 route needed five passes instead of seventeen (103 minutes before). The
 ECO stage, the finishing stage and the GDS were still running at this
 landing, so this route has no extracted timing or sign-off run yet.
+
+The ECO stage then routed 1,745 changed nets and 17,149 nets beside
+changed cells to 0 markers (37 minutes, 13.3 GB), and the finishing stage
+and the GDS merge followed (3 minutes). From
+``build/gurk_tlb/final_report.txt`` (the flow's own timing on extracted
+parasitics, not sign-off)::
+
+  Routed, extracted parasitics
+    SS  setup WNS    -14.2 TNS      -76.7   hold WNS     -5.4 TNS      -10.7
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -17.7 TNS     -450.6
+  utilization 49.8% (cells and taps 3901.3 um2, partitions 84947.7 um2, core 178320.4 um2)
+  SLVT 189 of 21840 cells (0.87%)
+
+Seven pins stay over the 320 ps slew limit, worst 433.9 ps at a wire
+buffer (``wire4591``). Against the top that was routed before (setup
+-37.1 ps, hold -16.0 ps at FF in the same report) setup improved and hold
+stayed. No sign-off run was made on this layout before the landing.
+Layout: runs/gurk_tlb-final.png (this run).

@@ -387,3 +387,13 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0
      - not read
      - gurk_tlb-route.rst
+   * - ``gurk_tlb``
+     - the same after its ECO stage, finished and streamed
+     - GDS
+     - -14.2 (extracted)
+     - -77
+     - -17.7 (FF, extracted)
+     - 0
+     - 0
+     - 3,901.3 (cells and taps)
+     - gurk_tlb-route.rst

@@ -20,12 +20,13 @@ setup at SS and slew (see Status). The top was routed, repaired by an ECO stage 
 the crossbar partition's older tree. Sign-off runs of its timing, clock and physical checks (drc,
 lvs and the function checks left out) failed on setup, hold, slew, port skew and two tap nets
 shorted to a supply strap. Its grid now leaves a gap over every partition's clock pin, and its
-rebuild on the new partition views routed with no marker; its ECO stage and sign-off had not
-finished at this landing (see Status).
+rebuild on the new partition views routed with no marker and went through its ECO stage to GDS
+(the flow's own extracted timing: setup -14.2 ps at SS, hold -17.7 ps at FF, 7 slew pins); no
+sign-off run has been made on it (see Status).
 
 ![Routed top](runs/gurk_tlb-final.png)
 
-The routed top after its ECO stage (commit 0f4c98b, on the crossbar partition's older tree): the
+The routed top after its ECO stage (commit 618fbea, on the crossbar partition's balanced tree): the
 four banks at the east and west edges, the crossbar partition at the centre, and the top's own
 logic in the channels between them.
 
@@ -135,8 +136,8 @@ Open:
 - Two bank clock pins lay under an M6 strap pair of the top's grid, and the tap nets stayed
   shorted to VDD there after the ECO stage. The grid now has a 6 um gap in its M6 straps over
   every partition's clock pin, with a check that fails on a strap left over one. The top's
-  rebuild on the new views routed with 0 markers in 42 minutes (runs/gurk_tlb-route.rst, last
-  section); its ECO stage, GDS and sign-off had not finished at this landing.
+  rebuild on the new views routed with 0 markers in 42 minutes, and its ECO stage and GDS
+  followed (runs/gurk_tlb-route.rst, last section); no sign-off run has been made on it.
 - The top's tree now balances its register groups to their median at both corners, and its
   tree stage repairs hold with a 5 ps margin: hold buffers fell from 10.33% to 6.18% of its own
   cells, but on the routed views its registers hang 35 ps after the partitions' port registers
