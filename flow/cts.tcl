@@ -236,7 +236,13 @@ proc kmeans {points count} {
 # by the delay of every stage below it. The crossbar partition's copies,
 # ICGx3 driving their registers directly, gave those registers 74 ps of
 # clock slew at TT (60 ps allowed) and up to 102 ps at SS; swapped to ICGx5
-# on the same placement they read 65 ps at SS.
+# on the same placement they read 65 ps at SS. In the crossbar partition
+# every gate is cloned, the fill channel's five gates of 170 registers and
+# the 33 gates of 66 too: below a trunk and leaves their registers came
+# last, about 300 ps at SS, and the balance below delayed every other group
+# to meet them. All clones on the same placement: mean register arrival
+# 292.0 -> 258.7 ps at SS and 175.5 -> 154.9 ps at FF after the balance,
+# with 883 delay buffers instead of 1,739.
 log_step "gated branches"
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
@@ -255,7 +261,7 @@ foreach gate $gates {
 
   set count [expr {max(1, int(ceil([llength $sinks] / 16.0)))}]
   set members [kmeans $sinks $count]
-  if {$count <= 4} {
+  if {$count <= 4 || $design eq "tlb_xbar"} {
     for {set k 0} {$k < $count} {incr k} {
       set group [lindex $members $k]
       if {![llength $group]} continue

@@ -14,13 +14,14 @@ proc figure {name value} {
   puts "FIGURE $name $value"
 }
 
-# The database that a level saved last, unless CHECK_DB names one
+# The database of a level's latest stage, unless CHECK_DB names one; by
+# stage, since a stage rerun on unchanged inputs writes a newer file
 proc newest_database {level} {
   global build_root
   set newest ""
   foreach stage {place scan cts route final} {
     set path $build_root/$level/$stage.odb
-    if {[file exists $path] && ($newest eq "" || [file mtime $path] >= [file mtime $newest])} {
+    if {[file exists $path]} {
       set newest $path
     }
   }

@@ -1,11 +1,11 @@
 # The bank's latest stitched database with a planted fault for each own check
 
 set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
-# The bank's last stitched database
+# The bank's latest stitched stage, by stage rather than date
 set source ""
 foreach stage {scan cts route final} {
   set path $build_root/tlb_bank/$stage.odb
-  if {[file exists $path] && ($source eq "" || [file mtime $path] >= [file mtime $source])} {
+  if {[file exists $path]} {
     set source $path
   }
 }

@@ -11,8 +11,11 @@ CHECK_VIEWS := $(CHECK_BUILD)/checks/views
 CHECK_LOGS := $(CHECK_BUILD)/checks/logs
 CHECK_RUN = set -o pipefail; mkdir -p $(CHECK_LOGS); timeout $(CHECK_TIMEOUT)
 
-# The database that a level saved last
-check_database = $(firstword $(shell ls -t $(foreach stage,final route cts scan place,$(wildcard $(CHECK_BUILD)/$(1)/$(stage).odb)) 2>/dev/null))
+# The database of a level's latest stage. Taken by stage, not by date: a
+# stage whose inputs' content is unchanged keeps its database, so a clock
+# tree written again byte for byte came out newer than the routed database
+# below it, and the bank's checks read the unrouted tree.
+check_database = $(firstword $(foreach stage,final route cts scan place,$(wildcard $(CHECK_BUILD)/$(1)/$(stage).odb)))
 
 .PHONY: checks scan-shift clock-targets area-targets flat-timing checks-selftest
 checks: scan-shift clock-targets area-targets flat-timing

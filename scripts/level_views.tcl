@@ -6,14 +6,17 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set out_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_root/checks/views"}]
 file mkdir $out_dir
 
-# The database that the level saved last, unless CHECK_DB names one
+# The database of the level's latest stage, unless CHECK_DB names one. By
+# stage, not by date: a stage whose inputs' content is unchanged keeps its
+# database, so a clock tree written again byte for byte is newer than the
+# routed database below it.
 set database ""
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 } else {
   foreach stage {place scan cts route final} {
     set path $build_root/$design/$stage.odb
-    if {[file exists $path] && ($database eq "" || [file mtime $path] >= [file mtime $database])} {
+    if {[file exists $path]} {
       set database $path
     }
   }

@@ -44,10 +44,10 @@ def run(command, log, timeout):
 
 
 def newest_database(build, level):
-    """The database that the level saved last."""
+    """The database of the level's latest stage; by stage, since a stage rerun on unchanged inputs writes a newer file."""
     saved = [build / level / f"{stage}.odb" for stage in ("place", "scan", "cts", "route", "final")]
     saved = [path for path in saved if path.exists()]
-    return max(reversed(saved), key=lambda path: path.stat().st_mtime) if saved else None
+    return saved[-1] if saved else None
 
 
 def level_netlist(build, views, level):

@@ -12,13 +12,14 @@ proc load_error {message} {
   exit 1
 }
 
-# The database that a level saved last
+# The database of a level's latest stage; by stage, since a stage rerun on
+# unchanged inputs writes a newer file than the stages below it
 proc newest_database {level} {
   global build_root
   set newest ""
   foreach stage {place scan cts route final} {
     set path $build_root/$level/$stage.odb
-    if {[file exists $path] && ($newest eq "" || [file mtime $path] >= [file mtime $newest])} {
+    if {[file exists $path]} {
       set newest $path
     }
   }

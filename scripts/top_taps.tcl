@@ -9,14 +9,15 @@ proc fail {message} {
   incr failed
 }
 
-# The top's latest database with its clock tree, unless CHECK_DB names one
+# The top's latest stage with its clock tree, unless CHECK_DB names one; by
+# stage, since a stage rerun on unchanged inputs writes a newer file
 set database ""
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 } else {
   foreach stage {cts route final} {
     set path $build/$stage.odb
-    if {[file exists $path] && ($database eq "" || [file mtime $path] >= [file mtime $database])} {
+    if {[file exists $path]} {
       set database $path
     }
   }
