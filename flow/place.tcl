@@ -14,6 +14,52 @@ tee -file $build/place_setup.txt {check_setup -verbose}
 remove_buffers
 buffer_ports
 
+# Constant outputs. Synthesis gives each constant output its own buffer from
+# one tie cell; remove_buffers takes those away and buffer_ports leaves a
+# tie's net alone, so the crossbar partition's six constant-low outputs came
+# out on one net, and the top's LVS found four of its nets shorted through
+# the partition. Each output port on a shared net gets a tie cell of its own;
+# a shared net that no tie cell drives stops the stage. The scan outputs,
+# which the RTL ties low too, are left on their net: scan stitching takes
+# them off it and removes the tie.
+set block [ord::get_db_block]
+set port_ties 0
+foreach net [$block getNets] {
+  set outputs {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![string match {scan_out\[*} [$bterm getName]]} {
+      lappend outputs $bterm
+    }
+  }
+  if {[llength $outputs] < 2} continue
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq "" || ![string match TIE* [[$tie getMaster] getName]]} {
+    utl::error FLW 130 "output ports [join [lmap b $outputs {$b getName}] {, }] share net [$net getName], which no tie cell drives"
+  }
+  set tie_pin [[lindex [$tie getITerms] 0] getMTerm]
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie_pin [$iterm getMTerm]
+    }
+  }
+  foreach bterm [lrange $outputs 1 end] {
+    # A cell and a net of one name are refused by the netlist readers
+    set name [regsub -all {[][]} "[$bterm getName]_tie" _]
+    set copy [odb::dbInst_create $block [$tie getMaster] ${name}_cell]
+    set copy_net [odb::dbNet_create $block $name]
+    [$copy findITerm [$tie_pin getName]] connect $copy_net
+    $bterm disconnect
+    $bterm connect $copy_net
+    incr port_ties
+  }
+}
+utl::info FLW 131 "$port_ties output ports given a tie cell of their own"
+
 # Global placement; the top's cells start from their regions
 log_step "global placement"
 set start {}

@@ -26,8 +26,10 @@ set file [open $report w]
 puts $file "Routing of $design"
 close $file
 
-# Wide rule for the trunk and the H-tree
-create_ndr -name clock_tree -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Wide rule for the trunk and the H-tree: three times the minimum width, as
+# the kit's rules M6.W.3 and M7.W.3 forbid an even multiple (the top's
+# sign-off drc found double-width H-tree wires), and twice the spacing
+create_ndr -name clock_tree -width {M6:M7 *3} -spacing {M6:M7 *2}
 set file [open $build/cts_tree_nets.txt]
 set tree_nets [split [string trim [read $file]] "\n"]
 close $file
