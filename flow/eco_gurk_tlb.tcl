@@ -61,10 +61,11 @@ report_corners $report "Routed top, extracted parasitics"
 
 # Clock taps under a strap pair. A partition's clock pin on M5 that lies
 # under the top's M6 straps can only be reached through the 96 nm gap
-# between them, where the trunk's double width and spacing do not fit: the
-# router shorted two tap nets to VDD there. Those nets keep the wide rule
-# on M7 only.
-set tap_rule [create_ndr -name clock_tap -width {M7 *2} -spacing {M7 *2}]
+# between them, where the trunk's wide rule does not fit: the router
+# shorted two tap nets to VDD there. Those nets keep the wide rule on M7
+# only, at three times the minimum width like the trunk's (the kit forbids
+# even multiples).
+set tap_rule [create_ndr -name clock_tap -width {M7 *3} -spacing {M7 *2}]
 set straps {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
