@@ -59,6 +59,169 @@ set_propagated_clock [all_clocks]
 read_parasitics
 report_corners $report "Routed top, extracted parasitics"
 
+# Tap balance. The five taps came within 3 ps of each other at the top's
+# clock tree, but routed the west half of the H-tree was 22 ps slower than
+# the east half at SS (its wire from the root ran 148 um against 86 um),
+# and the taps spread over 26 ps. A tap earlier than the latest one gets a
+# delay buffer between its tap buffer and the partition's clock pin, of
+# the size that brings it nearest the latest tap at the worse of SS and FF
+# without passing it at either corner, or none. A tap that came after the
+# latest would add its delay to the latest register's insertion delay: in a
+# scratch run on the routed top, a BUFx2 took the crossbar partition's tap
+# from 16 ps early to 8 ps late at SS. The H-tree's own long wires keep
+# their routes; only the nets into and out of the new buffer are routed
+# again.
+proc rise_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set arrival ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> scene]} continue
+      if {$scene ne $corner} continue
+      set time [expr {[$path arrival] * 1e12}]
+      set arrival [expr {$arrival eq "" ? $time : max($arrival, $time)}]
+    }
+    $paths finish
+  }
+  if {$arrival eq ""} {
+    utl::error FLW 190 "no clock arrival at [get_full_name $pin] at $corner"
+  }
+  return $arrival
+}
+proc tap_arrivals {} {
+  global block timing_corners
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach corner $timing_corners {
+      dict set arrivals [$inst getName] $corner [rise_arrival [get_pins [$inst getName]/clk] $corner]
+    }
+  }
+  return $arrivals
+}
+proc tap_report {title arrivals} {
+  global timing_corners
+  foreach corner $timing_corners {
+    set values {}
+    set line {}
+    dict for {name corners} $arrivals {
+      lappend values [dict get $corners $corner]
+      lappend line [format "%s %.1f" $name [dict get $corners $corner]]
+    }
+    report_line [format "%s, %s: %s; spread %.1f ps" $title $corner [join $line ", "] \
+      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  }
+}
+proc tap_gap {arrivals name targets} {
+  set gap 0.0
+  dict for {corner target} $targets {
+    set gap [expr {max($gap, abs($target - [dict get $arrivals $name $corner]))}]
+  }
+  return $gap
+}
+log_step "tap balance"
+set arrivals [tap_arrivals]
+tap_report "Taps before balance" $arrivals
+set targets [dict create]
+foreach corner $timing_corners {
+  set latest 0.0
+  dict for {name corners} $arrivals {
+    set latest [expr {max($latest, [dict get $corners $corner])}]
+  }
+  dict set targets $corner $latest
+}
+# A partition's registers sit behind its tap by the mean of its view's
+# clock tree arcs at SS. The tap of the partition whose registers come last
+# is not delayed: there the delay would add to the latest insertion delay
+# and to the port skew (in the scratch run, a BUFx8 took the crossbar
+# partition's tap 15 ps later at SS).
+proc view_latency {partition} {
+  set arcs {}
+  set file [open [partition_view $partition _ss.lib]]
+  set text [read $file]
+  close $file
+  foreach {- kind value} [regexp -all -inline {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $text] {
+    lappend arcs $value
+  }
+  if {![llength $arcs]} {
+    utl::error FLW 191 "the view of $partition has no clock tree arcs"
+  }
+  return [expr {[tcl::mathop::+ {*}$arcs] / double([llength $arcs])}]
+}
+set behind [dict create]
+dict for {name corners} $arrivals {
+  set partition [[[$block findInst $name] getMaster] getName]
+  dict set behind $name [expr {[dict get $corners SS] + [view_latency $partition]}]
+}
+set last_registers [lindex [lsort -real -stride 2 -index 1 -decreasing $behind] 0]
+report_line [format "Registers behind the taps at SS: %s; latest %s" \
+  [join [lmap {name value} $behind {format "%s %.1f" $name $value}] ", "] $last_registers]
+set tap_delays {}
+foreach name [dict keys $arrivals] {
+  if {$name eq $last_registers} continue
+  set before [tap_gap $arrivals $name $targets]
+  if {$before < 5.0} continue
+  set pin [[$block findInst $name] findITerm clk]
+  set tap_net [$pin getNet]
+  set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clock_tap_delay_$name]
+  set delay_net [odb::dbNet_create $block clock_tap_delayed_$name]
+  $delay_net setSigType CLOCK
+  set driver ""
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  $delay setLocation {*}[$driver getLocation]
+  $delay setPlacementStatus PLACED
+  # The routing stage kept the tree's nets as they were built
+  $tap_net setDoNotTouch 0
+  $pin disconnect
+  [$delay findITerm A] connect $tap_net
+  [$delay findITerm Y] connect $delay_net
+  $pin connect $delay_net
+  set best [list $before ""]
+  foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+    $delay swapMaster [$db findMaster $master]
+    read_parasitics
+    set now [tap_arrivals]
+    set late 0
+    dict for {corner target} $targets {
+      if {[dict get $now $name $corner] > $target + 0.5} {
+        set late 1
+      }
+    }
+    if {$late} continue
+    set gap [tap_gap $now $name $targets]
+    if {$gap < [lindex $best 0]} {
+      set best [list $gap $master]
+    }
+  }
+  if {[lindex $best 1] eq ""} {
+    $pin disconnect
+    $pin connect $tap_net
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    $tap_net setDoNotTouch 1
+    read_parasitics
+    continue
+  }
+  $delay swapMaster [$db findMaster [lindex $best 1]]
+  $tap_net setDoNotTouch 1
+  lappend tap_delays [format "%s %s (%.1f -> %.1f ps off the latest tap)" $name [lindex $best 1] $before [lindex $best 0]]
+}
+read_parasitics
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_delay_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+report_line "Tap delay buffers: [expr {[llength $tap_delays] ? [join $tap_delays {; }] : {none}}]"
+tap_report "Taps after balance" [tap_arrivals]
+
 # Clock taps under a strap pair. A partition's clock pin on M5 that lies
 # under the top's M6 straps can only be reached through the 96 nm gap
 # between them, where the trunk's wide rule does not fit: the router
