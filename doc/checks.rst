@@ -42,8 +42,10 @@ fragment uses two threads (``CHECK_THREADS``) and stops any tool after an hour.
 What the checks read
 --------------------
 
-Each check works on the database that a level saved last (``place``, ``scan``, ``cts``,
-``route`` or ``final``, whichever is newest) and says which one it read. The clock and flat
+Each check works on the database of a level's latest stage (``final``, else ``route``, ``cts``,
+``scan`` or ``place``) and says which one it read. The stage decides, not the file's date: a
+stage whose inputs' content has not changed keeps its database, and a clock-tree stage run again
+byte for byte once left its database newer than the routed one below it. The clock and flat
 timing checks read a netlist and an SPEF in sta. When sign-off has run on a level's final
 database, they take sign-off's netlist and its SPEF of the corner from ``build/signoff/LEVEL``.
 Otherwise ``scripts/level_views.tcl`` writes both from the database into ``build/checks/views``:
@@ -51,7 +53,9 @@ the parasitics are extracted with the kit's rules when the database is routed, a
 from placement before that, with the clock wires on M5 as the flow estimates them. Figures from
 estimated parasitics are estimates. A view that was not written from the level's last database
 is refused, and so is a loaded net that the SPEF leaves without parasitics. A net that shares its
-name with an instance is such a case: sta then annotates the net only in part.
+name with an instance is such a case: sta then annotates the net only in part. So is a net that
+leaves a partition through several of its ports, as the crossbar partition's one tie net did
+through six constant outputs before placement gave each such port a tie cell of its own.
 
 Timing is read with the level's own constraints in the functional mode, with the clocks
 propagated. A clock arrival is the late arrival of the rising edge at a register's clock pin,

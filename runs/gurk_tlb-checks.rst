@@ -79,3 +79,54 @@ through ``make checks-selftest``.
 
 Not run: the checks on a routed top and on a routed crossbar partition, and
 the scan shift simulation of the top's chains.
+
+Own checks on the routed levels
+===============================
+
+``make -k checks`` (checks of commit 2eedb1a) on the routed bank, the
+crossbar partition routed on its balanced tree (commit 618fbea) and the top
+after its ECO stage (record commit 0a009b6); flat timing and the flat clock
+figures are in the flat timing record (Flat timing on the routed levels).
+The checks now take each level's latest stage by stage: by date they had
+taken the bank's clock-tree database, which a rerun of its unchanged
+clock-tree stage had written after the routed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - scan shift, ``scan_shift.py``
+     - bank 8 chains (1,876 flops), crossbar partition 20 (11,734), top 61
+       chains through both partitions (24,017 flops), on sign-off's final
+       netlists
+     - every chain
+     - pass
+   * - skew within a partition, own netlist
+     - bank 57.0 ps SS / 50.3 ps FF, crossbar partition 60.7 / 50.8 ps
+     - 80 ps
+     - pass
+   * - SRAM clock ahead of its driving registers, SS
+     - bank 33.2 to 52.0 ps (way 0 over), crossbar partition 39.6 ps
+     - 30 to 50 ps
+     - fail (bank way 0)
+   * - hold buffers, ``area_targets.tcl``
+     - bank 7.38%, crossbar partition 7.95%, top 11.65% of its own cell
+       area (5,571 cells), 8.44% over the block
+     - under 10%
+     - fail (top)
+   * - SLVT share of cells
+     - bank 2.97%, crossbar partition 5.32%, top 0.87%, block 3.79%
+     - at most 32%
+     - pass
+   * - utilization
+     - bank 52.98%, crossbar partition 54.78%, top 49.83%
+     - 52% and 46%, 2 below to 8 above
+     - fail (crossbar partition)
+
+The top's hold buffers rose from 2,687 cells (6.18%) at its clock tree to
+5,571 (11.65%) after its routing and ECO stages, which repair hold on
+global-route and on extracted parasitics; which paths took the added
+buffers has not been read.

@@ -170,3 +170,106 @@ Not run
 No level's sign-off run, so no sign-off netlist or SPEF; the crossbar
 partition's and the top's routing. Each flat run took about 125 s and
 2.3 GB with 4 threads, and each clock-target run about 75 s.
+
+Flat timing on the routed levels
+================================
+
+``make -k checks`` on every level routed and streamed: the bank and the
+crossbar partition with the netlists and SPEF of their own sign-off runs
+(crossbar partition on its balanced tree, commit 618fbea), the top's
+``final.odb`` after its ECO stage with the flow's extracted parasitics
+(commit 618fbea, record 0a009b6). Checks of commit 2eedb1a, which read each
+level's latest stage by stage. One session for each mode and corner, about
+two minutes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS (ps), endpoints
+     - Hold WNS / TNS (ps), endpoints
+     - Latest flop clock (ps)
+   * - func, SS
+     - -99.9 / -5,158.5, 146
+     - +0.7 / 0, 0
+     - 608.7 (``u_xbar``)
+   * - func, FF
+     - +55.4 / 0, 0
+     - -19.1 / -10,102.6, 1,721
+     - 419.4
+   * - shift, SS
+     - +4,148.5 / 0, 0
+     - +20.0 / 0, 0
+     - 594.7
+   * - shift, FF
+     - +4,334.8 / 0, 0
+     - -8.2 / -41.4, 13
+     - 397.2
+
+Every session also fails on one net that it finds partly annotated,
+``u_xbar/_78973_/L``: the crossbar partition's one tie cell drives six of
+its output ports, so the flat net runs on into six top nets (the same net
+is the short that the top's LVS found; placement now gives each such port
+a tie cell of its own).
+
+Causes
+------
+
+The setup misses at SS are cluster inputs into the top's request stations,
+for example ``cluster_req_valid[6]`` to
+``g_port[6].u_req_station.credits_q[2]_reg`` at -99.9 ps. The inputs'
+budget counts from the register nearest the block's mean clock arrival,
+which here is a crossbar partition register at 574.9 ps, while the
+station's credit register is clocked at 440.9 ps: the crossbar
+partition's 11,734 registers, clocked 548 to 609 ps, pull the mean of the
+24,043 flops 40 ps or more after the banks' and the top's.
+
+The hold misses at FF all end in the crossbar partition: the top's request
+stations into its port entries (-19.1 ps,
+``g_port[0].u_req_station.main_q[16]_reg`` to
+``u_xbar/g_port[0].u_port.g_entry[2].data_q[16]_reg``), and in the shift
+mode the stations' and the banks' handshake registers into it (-8.2 ps).
+Their capturing registers are the partition's late ones.
+
+``scripts/clock_targets.tcl`` on the same netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - taps, at the first cells behind each pin (ps)
+     - 289.6 (``u_bank3``) to 315.9 (``u_bank1``)
+     - 206.2 to 228.7
+     -
+   * - spread across the five taps (ps)
+     - 26.3 (fail)
+     - 22.5 (fail)
+     - 20
+   * - latest flop clock (ps)
+     - 608.7 (``u_xbar``, fail)
+     - 419.4
+     - 595
+   * - skew within a bank / the crossbar partition (ps)
+     - 57.0 / 60.6
+     - 50.3 / 49.7
+     - 80
+   * - port registers of a bank and the crossbar partition, worst pair (ps)
+     - 136.1 (``u_bank3``, fail; 132.5 ``u_bank2``, 110.2 ``u_bank0``)
+     - 96.5 (``u_bank3``)
+     - 100
+   * - the top's and a bank's port registers, worst (ps)
+     - 26.9
+     - 11.8
+     -
+
+The taps were 2.1 ps apart at SS at the top's clock tree. Routed, the west
+half of the H-tree is 22 ps slower: the wire from the root to the west
+middle node (``clock_h_west``) runs about 148 um on M5 to M7, against 86 um
+for the east one over the same distance, and the west taps arrive at 302 ps
+against 278 ps for the east ones (the top's ``final.spef``, SS). The
+crossbar partition's registers hang about 90 ps after the banks' behind
+taps that are within 26 ps, so its tree, not the top's, sets the port skew
+and the latest flop.

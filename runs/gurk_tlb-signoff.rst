@@ -96,3 +96,81 @@ Not run
 
 drc, lvs, bench, coverage, mutants, gatesim, equiv and rtl at the top, and
 any check on the top after its ECO stage.
+
+Whole sign-off run on the rebuilt top
+=====================================
+
+``signoff run signoff/gurk_tlb.toml --out build/signoff/gurk_tlb -j 4``,
+every check, on the top rebuilt on the crossbar partition's balanced tree
+and streamed after its ECO stage (layout of commit 618fbea, record commit
+0a009b6), with the bank's and the crossbar partition's own sign-off runs in
+the build folder. 72 minutes at four threads. Verdict SIGNOFF FAIL, 21
+passed; failed drc, lvs, levels and record; open (on rows of the pending
+list that described the older top) routing, ir, slack, clocks and
+electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first item
+   * - lock, size, structure, design, equiv, placement, bench, coverage,
+       rtl, crossings, gatesim, grid, macros, power, parasitics, corners,
+       mutants, exceptions, constrained, sdc, goals
+     - pass
+     - power 184.75 mW with each bank at 39.02 mW and the crossbar
+       partition at 21.48 mW of their own runs; the grid passes with the
+       trunk and H-tree buffers on their supplies
+   * - lvs
+     - fail
+     - one short joining ``bank_lookup_data[47]``, ``[114]``, ``[181]`` and
+       ``[248]``: inside the crossbar partition six constant-low outputs
+       share one tie net
+   * - drc
+     - fail
+     - two M6.W.3 and two M7.W.3 markers at (352.9, 260.4) um: the trunk
+       and H-tree rule of double width is an even multiple of the minimum
+       width, which the kit forbids (370 of 1,849 windows checked)
+   * - routing
+     - open
+     - one M6 spacing marker between ``clock_top`` and ``net4083`` at
+       (140.56, 139.66) um; the tap shorts of the older top are gone
+   * - ir
+     - open
+     - 3.52% on VDD at ``u_bank3`` and 4.26% on VSS at ``u_bank1``, limit
+       2%; the worst node of each net is the one node at which the check
+       puts a partition's whole current (``ir/VDD.voltage.csv`` has one
+       row for each partition instance)
+   * - slack
+     - open
+     - setup -21.1 ps at SS (11 endpoints, cluster inputs into the
+       stations' credit registers), hold -6.8 ps at FF (11 endpoints,
+       cluster inputs into the stations' skid registers) and -1.9 ps at TT
+   * - electrical
+     - open
+     - 7 pins over 320 ps at SS, worst 433.9 ps on ``wire4591/A``, a wire
+       buffer of the ECO stage
+   * - clocks
+     - open
+     - port skew 60.1 ps at SS against 45.5 ps, one of 1,669 port
+       registers over (``u_fill.taken_q`` at 524.5 ps, mean 464.4 ps)
+   * - levels
+     - fail
+     - the crossbar partition's own run says FAIL
+   * - record
+     - error
+     - runs/signoff.csv has no row for the top (run without --record)
+
+Fixes that followed
+-------------------
+
+- Placement gives every constant output port other than the scan outputs
+  a tie cell of its own (``flow/place.tcl``). The crossbar partition's
+  synthesis netlist had given each its own buffer from one tie cell, which
+  ``remove_buffers`` took away; the bank's placement is byte-identical with
+  the step, and the top has no such port.
+- The trunk and H-tree rule and the ECO stage's tap rule take three times
+  the minimum width.
+
+Not yet done: the top rebuilt with both fixes and signed off again.

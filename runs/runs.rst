@@ -397,3 +397,23 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0
      - 3,901.3 (cells and taps)
      - gurk_tlb-route.rst
+   * - ``gurk_tlb``
+     - the same, whole sign-off run (every check)
+     - sign-off (whole)
+     - -21.1
+     - -147
+     - -6.8 (FF)
+     - pass
+     - 1 (routing); drc 4 width markers
+     - 3,488.5 (cells)
+     - gurk_tlb-signoff.rst
+   * - ``tlb_xbar``
+     - every clock gate cloned, balanced tree (commit 2eedb1a)
+     - clock tree (route stopped for the tie fix)
+     - -6.2 (placement estimate)
+     - -24
+     - -21.6 (FF)
+     - not run
+     - not run
+     - 9,448.0 (cells)
+     - tlb_xbar-cts.rst

@@ -293,3 +293,92 @@ tree and the budgets' 20 ps, against an input path that fans out to every
 entry of its port's queue. A shorter tree, input registers beside the
 ports, or budgets that the banks' outputs and these inputs share
 differently are the ways left, and each goes beyond the tree stage.
+
+Every gate cloned
+=================
+
+Where the depth came from
+-------------------------
+
+On the routed partition of 618fbea (its ``final.spef``, SS) the
+free-running registers' path from the clock pin passes the root buffer
+(24 ps), the hold-back buffer (24 ps), four levels of the tree builder
+(23 to 41 ps each, the last with 14 ps of wire) and then two delay
+buffers of the balance (46 ps); the gated registers' path passes the
+gates' feed (25 ps and 27 ps of wire at 96 ps of slew), two levels of
+group buffers (42 and 35 ps, 26 ps of wire between them), up to four
+balance buffers (71 ps) and the gate (31 ps). Routed, the group buffers'
+nets came out up to 32 ps slower than their placement estimate at FF,
+which doubled the registers' spread from 28 ps at the tree stage to 51 ps.
+The balance aimed every group at the 90th percentile of the group means,
+and the last tenth were the registers below the fill channel's five gates
+(170 registers each) and the 33 gates of 66, which drove a trunk and
+leaves and came at about 300 ps at SS.
+
+Scratch runs through the balance
+--------------------------------
+
+Each run went from the scan database through the tree, the gates and the
+balance (about nine minutes at four threads) and reported the register
+groups on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Mean after balance, SS / FF (ps)
+     - Latest, SS (ps)
+     - Delay buffers
+   * - trunk and leaves below the large gates (618fbea)
+     - 292.0 / 175.5
+     - 307.1
+     - 1,739
+   * - every gate cloned, about 16 registers a copy
+     - 258.7 / 154.9
+     - 290.5
+     - 883
+   * - every gate cloned, the gates' feed built by the tree builder
+       (12 gates a leaf, 40 um) in a session of its own
+     - 297.1 / 186.5
+     - 327.4
+     - 1,408
+
+The tree builder's feed was slower than the grouped one and was not taken;
+a second tree builder run in the same session stopped on its
+characterization (CTS-0065), and a single run over both nets rebuilt the
+register tree as well. Cloning every gate went into ``flow/cts.tcl``
+(commit 2eedb1a).
+
+Tree stage
+----------
+
+The stage on that commit took 53 minutes at four threads (89 before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 618fbea
+     - 2eedb1a
+   * - registers after the balance, SS: earliest, mean, latest (ps)
+     - 279.8, 292.0, 307.1
+     - 244.5, 258.7, 290.5
+   * - from the clock pin to the latest register, SS (ps)
+     - 285.5
+     - 268.9
+   * - parking SRAM ahead of its drivers, SS / FF (ps)
+     - 43.7 / 28.2
+     - 42.1 / 27.9
+   * - after repair: setup at SS, hold at FF (ps)
+     - -31.5, -20.6
+     - -6.2, -21.6
+   * - hold buffers, share of cell area
+     - 7.56%
+     - 6.25%
+   * - standard-cell area (um2)
+     - 9,643.5
+     - 9,448.0
+
+Its route was stopped after about 20 minutes, when the top's LVS found the
+partition's six constant outputs on one net; the partition is being built
+again from placement with a tie cell for each of them (commit 7864c04).

@@ -16,13 +16,11 @@ the east edge, which faces the crossbar partition.
 **The design is not signed off.** The bank is: its sign-off run gives SIGNOFF PASS, again on a
 layout rebuilt from the committed files on a new machine. The crossbar partition is routed to GDS
 and views on a new clock tree, balanced at SS and FF, and its sign-off run fails on hold at FF,
-setup at SS and slew (see Status). The top was routed, repaired by an ECO stage and streamed on
-the crossbar partition's older tree. Sign-off runs of its timing, clock and physical checks (drc,
-lvs and the function checks left out) failed on setup, hold, slew, port skew and two tap nets
-shorted to a supply strap. Its grid now leaves a gap over every partition's clock pin, and its
-rebuild on the new partition views routed with no marker and went through its ECO stage to GDS
-(the flow's own extracted timing: setup -14.2 ps at SS, hold -17.7 ps at FF, 7 slew pins); no
-sign-off run has been made on it (see Status).
+setup at SS and slew (see Status). The top, rebuilt on those partition views with a gap in its
+grid over every partition's clock pin, routed with no marker, went through its ECO stage to GDS,
+and had its first whole sign-off run: SIGNOFF FAIL, 21 checks passed (the function checks among
+them); drc, lvs, routing, ir, slack, clocks and electrical miss (see Status). Fixes for the LVS
+short, the drc markers and the tap spread are committed and wait for the next rebuild.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
@@ -58,7 +56,11 @@ is `signoff run signoff/gurk_tlb.toml --only` with the timing, clock and physica
 lvs and the function checks left out) on the routed top before its ECO stage, in a checkout of
 commit d43acc5 with a build folder of its own (runs/gurk_tlb-signoff.rst), and "top ECO sign-off"
 `signoff run signoff/gurk_tlb.toml --only lock,design,grid,parasitics,corners,slack,electrical`
-on the top after its ECO stage, commit 0f4c98b (runs/gurk_tlb-eco.rst). Figures marked
+on the top after its ECO stage, commit 0f4c98b (runs/gurk_tlb-eco.rst). "Top whole sign-off" is
+`signoff run signoff/gurk_tlb.toml` with every check on the top rebuilt from commit 618fbea
+(runs/gurk_tlb-signoff.rst, last section), and "routed checks" `make -k checks` of commit 2eedb1a
+on the same top and partitions (runs/gurk_tlb-checks.rst and runs/gurk_tlb-flat.rst, last
+sections). Figures marked
 (estimate) rest on the partitions' placement-stage views or on parasitics estimated from
 placement.
 
@@ -73,23 +75,27 @@ placement.
 | Bank, clock latency and skew (sign-off's count) | | 179 ps, 52.5 ps; port skew 16.2 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.47% | Bank sign-off |
 | Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
-| Top, setup and hold, extracted | 0 ps or more | after its ECO stage setup -45.1 ps at SS (10 endpoints), hold -10.3 ps at SS and -14.0 ps at FF (20 endpoints); before it -53.7, -16.1 and -20.7 ps | Top ECO sign-off, Top sign-off |
-| Top, slew | 320 ps | 2 pins over at SS after the ECO stage, worst 666.7 ps (a clock gate's test enable); 12 before | Top ECO sign-off, Top sign-off |
+| Top, setup and hold, extracted | 0 ps or more | setup -21.1 ps at SS (11 endpoints), hold -6.8 ps at FF (11 endpoints); on the older top after its ECO stage -45.1 and -14.0 ps | Top whole sign-off, Top ECO sign-off |
+| Top, slew | 320 ps | 7 pins over at SS, worst 433.9 ps (a wire buffer of the ECO stage) | Top whole sign-off |
+| Top, static IR drop | 2% | 3.52% VDD, 4.26% VSS, each at the one node that carries a bank's whole current | Top whole sign-off |
+| Top, DRC and LVS | no error beyond a stock block's | 4 width markers on the double-width clock wires; one short through the crossbar partition's shared tie net | Top whole sign-off |
+| Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
 | Crossbar partition, setup and hold, extracted | 0 ps or more | setup -38.9 ps at SS, hold -41.5 ps at FF (pending); -7.3 and -25.7 ps on its older tree | Crossbar sign-off, first crossbar sign-off |
 | Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass (50.2 ps and 73.8 ps at TT on its older tree) | Crossbar sign-off, first crossbar sign-off |
 | Crossbar partition, static IR drop | 1% | pass (0.30% VDD, 0.32% VSS on its older tree) | Crossbar sign-off, first crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
 | SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 33.2 to 52.0 ps, crossbar partition 39.6 ps | runs/tlb_bank-finish.rst, own checks |
-| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 7.95%, top 6.18% of its own cells at its clock tree (routed partition views, commit 618fbea; 10.33% on the top that was routed) | runs/tlb_bank-finish.rst, own checks, runs/gurk_tlb-cts.rst |
-| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 5.32%, top 0.83% at its clock tree | same |
+| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 7.95%, top 11.65% of its own cells after its ECO stage (6.18% at its clock tree), 8.44% over the block | routed checks |
+| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 5.32%, top 0.87%, block 3.79% | routed checks |
 | Utilization, bank / crossbar partition | 52% / 46% | 53.0% / 54.8%, both routed (the crossbar partition fails the check) | same |
 | Skew within a partition | 80 ps | bank 57.0 ps (flat estimate); crossbar partition 60.7 ps at SS, 50.8 ps at FF (133.6 and 96.2 ps on its older tree) | runs/gurk_tlb-flat.rst, own checks |
 | Crossbar partition, clock source to its latest register | 200 ps from the pin (plan) | 328.6 ps at SS from its clock source, about 307 ps from its pin (314.6 ps from the source on its older tree) | own checks |
-| Arrival spread across the five taps | 20 ps | 2.1 ps at SS, 2.8 ps at FF, on the partitions' routed views of 618fbea (estimate: top at its clock tree) | runs/gurk_tlb-cts.rst |
+| Arrival spread across the five taps | 20 ps | routed and flat 26.3 ps at SS, 22.5 ps at FF (2.1 and 2.8 ps at the top's clock tree); the ECO stage's new tap balance gave 16.0 and 14.2 ps in a scratch run | routed checks, runs/gurk_tlb-cts.rst |
 | `clk` pin to any tap | 360 ps | 326.9 to 329.0 ps at SS (estimate, same run) | runs/gurk_tlb-cts.rst |
-| Insertion delay, `clk` pin to any flop | 595 ps | top's own registers 521.8 to 576.9 ps at SS at its clock tree (estimate, routed partition views of 618fbea); about 636 ps in the crossbar partition: the crossbar tap's 329.0 ps and the partition's 328.6 ps from its clock source, less the 21.8 ps that its constraints' driver adds ahead of its pin (estimate; flat timing not rerun) | runs/gurk_tlb-cts.rst, own checks |
-| Flat timing, both levels, SS and FF | 0 ps | not run on the routed crossbar partition; last estimate func SS setup -26.5 ps, FF hold -32.1 ps | runs/gurk_tlb-flat.rst |
-| Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20 on its routed netlist, top 61 with both partitions (placed): pass | doc/verification.rst, own checks |
+| Insertion delay, `clk` pin to any flop | 595 ps | 608.7 ps at SS, in the crossbar partition; top's own registers at most 566.0 ps | routed checks |
+| Port registers of neighbouring partitions | 100 ps | 136.1 ps at SS (`u_bank3` and `u_xbar`), 96.5 ps at FF | routed checks |
+| Flat timing, all levels, SS and FF | 0 ps | func SS setup -99.9 ps (146 endpoints), func FF hold -19.1 ps (1,721), shift FF hold -8.2 ps (13) | routed checks |
+| Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20, top 61 through both partitions (24,017 flops), all on final netlists: pass | routed checks |
 | Four-state reset simulation | no control output unknown | RTL and the netlists of every level: pass | doc/verification.rst |
 
 ## Status
@@ -120,34 +126,35 @@ Closed:
 
 Open:
 - The crossbar partition, routed on a tree balanced at SS and FF (commit 618fbea), passes the
-  clock checks and the own skew check (60.7 ps at SS), but its timing is worse than on the older
-  tree: hold -41.5 ps at FF on 2,243 inputs into the port queues, setup -38.9 ps at SS on the
-  fill input gate's enable, 22 slew pins, and utilization 54.78% against at most 54%
-  (runs/tlb_xbar-signoff.rst). The gate misses because the balance delayed the leaves below
-  a gate with a trunk instead of the gate. Input hold cannot be closed by data-path delay: the
-  endpoints have about 28 ps of setup slack at SS, and a buffer costs 1.8 times its FF delay
-  there. The tree is 307 ps deep from the pin against the plan's 200 ps, and the 5% derate
-  on it takes most of the window (runs/tlb_xbar-cts.rst).
-- The top routed on the crossbar partition's older tree (commit 0f4c98b) misses timing. Before its ECO stage sign-off read setup -53.7 ps at SS and hold
-  -20.7 ps at FF, with 12 pins over the slew limit; after it setup -45.1 ps at SS (10 cluster
-  inputs into the stations' credit registers), hold -14.0 ps at FF (20 endpoints) and two slew
-  pins (runs/gurk_tlb-eco.rst). Port skew at the top's port registers is 74.7 ps at SS against
-  45.5 ps (runs/gurk_tlb-signoff.rst).
-- Two bank clock pins lay under an M6 strap pair of the top's grid, and the tap nets stayed
-  shorted to VDD there after the ECO stage. The grid now has a 6 um gap in its M6 straps over
-  every partition's clock pin, with a check that fails on a strap left over one. The top's
-  rebuild on the new views routed with 0 markers in 42 minutes, and its ECO stage and GDS
-  followed (runs/gurk_tlb-route.rst, last section); no sign-off run has been made on it.
-- The top's tree now balances its register groups to their median at both corners, and its
-  tree stage repairs hold with a 5 ps margin: hold buffers fell from 10.33% to 6.18% of its own
-  cells, but on the routed views its registers hang 35 ps after the partitions' port registers
-  even from the earliest trunk net, so the tree of its own registers must get shallower
-  (runs/gurk_tlb-cts.rst). Its routing and ECO stages now repair slew with scan_en free, which
-  has not been run yet.
-- The grid check passes on the top after its ECO stage (the trunk and H-tree buffers have their
-  supplies again); ir has not run on it.
-- drc and lvs at the top, the function checks on its final netlist, flat timing on the routed
-  levels and the own target checks at the top have not been run.
+  clock checks and the own skew check (60.7 ps at SS), but misses hold by 41.5 ps at FF on 2,243
+  inputs into the port queues, setup by 38.9 ps at SS on the fill input gate's enable, slew on 22
+  pins, and utilization (54.78% against at most 54%) (runs/tlb_xbar-signoff.rst). Its tree is
+  about 90 ps deeper than the banks' behind the same taps, which sets the block's latest flop
+  (608.7 ps against 595 ps) and the port skew to the banks (136.1 ps against 100 ps). The next
+  tree clones every clock gate instead of hanging a trunk and leaves below the large ones: on the
+  same placement the balanced registers came 33 ps earlier at SS with half the delay buffers,
+  and its tree stage read setup -6.2 ps at SS and hold buffers at 6.25% (commit 2eedb1a). Its
+  placement also gives each constant output a tie cell of its own (commit 7864c04). The rebuild
+  on both is not finished in this record.
+- The top's whole sign-off run (runs/gurk_tlb-signoff.rst, last section) fails on lvs (four top
+  nets shorted through the crossbar partition's shared tie net), drc (double-width clock wires
+  on M6 and M7, an even multiple of the minimum width, which the kit forbids), one M6 spacing
+  marker, IR drop (3.52% and 4.26% against 2%, each at the one node that carries a bank's whole
+  current in the check), setup -21.1 ps and hold -6.8 ps on cluster inputs, 7 slew pins and
+  port skew at one register. Fixes committed for the next rebuild: the tie cells, the clock
+  wires at three times the minimum width (commits 7864c04, 4b2ac76), and a tap balance in the
+  ECO stage (commit a560112; in a scratch run on this top the taps' spread fell from 26.7 to
+  16.0 ps at SS and from 22.8 to 14.2 ps at FF).
+- Flat timing and the own checks on the routed levels (runs/gurk_tlb-flat.rst and
+  runs/gurk_tlb-checks.rst, last sections) miss on setup at SS into the top's stations, hold at
+  FF into the crossbar partition, insertion delay, tap spread (the routed west half of the
+  H-tree is 22 ps slower), port skew between the banks and the crossbar partition, and the
+  top's hold-buffer share (11.65%). Every flat session also fails on the crossbar partition's
+  shared tie net, which its SPEF annotates only in part.
+- The top's own registers hang 35 ps after the partitions' port registers at its clock tree.
+  The tree builder puts a wire of about 90 ps and four delay buffers between the branch's
+  buffer and its registers; cloning the top's clock gates in a scratch run made them 80 ps
+  later, so that was not taken.
 - The bank's SRAM way 0 leads its drivers by 52.0 ps at SS (window 30 to 50 ps), and its hold
   margin at sign-off is only +0.1 ps.
 
