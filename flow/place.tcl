@@ -47,7 +47,17 @@ foreach net [$block getNets] {
       set tie_pin [$iterm getMTerm]
     }
   }
-  foreach bterm [lrange $outputs 1 end] {
+  # The port that names the net stays on it: the netlist writer would
+  # otherwise write the net under that port's name, on another port's
+  # wire, and give the moved port two drivers
+  set kept [lindex $outputs 0]
+  foreach bterm $outputs {
+    if {[$bterm getName] eq [$net getName]} {
+      set kept $bterm
+    }
+  }
+  foreach bterm $outputs {
+    if {$bterm eq $kept} continue
     # A cell and a net of one name are refused by the netlist readers
     set name [regsub -all {[][]} "[$bterm getName]_tie" _]
     set copy [odb::dbInst_create $block [$tie getMaster] ${name}_cell]
