@@ -1002,6 +1002,26 @@ report_corners $report "Before repair"
 # the SE pins is left out rather than padded at 1,700 pins. Buffer removal
 # is left out of every pass: in the crossbar partition the first setup pass
 # crashed in the timer (a removed buffer's pin still listed as a clock pin).
+# The copies' test enables. Each copy of a gate takes the original's SE net,
+# which placement's repair buffered for the gates as synthesis left them. In
+# the crossbar partition, whose gates are all copied, the routed SE pins of
+# the copies read up to 824 ps of slew at SS (320 ps allowed), since the
+# later repairs see the test ports through their case analysis. So the
+# design repair runs here once more with the test ports free; it leaves the
+# clock nets alone. Those pins read 367 ps here against 824 ps routed, so
+# the repair keeps a 30% margin (a scratch run without one left them at
+# 145 ps on placement parasitics). The bank keeps the tree of its
+# signed-off layout.
+if {$design eq "tlb_xbar"} {
+  log_step "design repair of the test enables"
+  set test_ports [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design -slew_margin 30
+  set_case_analysis 0 $test_ports
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 log_step "setup repair"
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 detailed_placement
