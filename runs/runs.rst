@@ -417,3 +417,24 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - not run
      - 9,448.0 (cells)
      - tlb_xbar-cts.rst
+   * - ``tlb_xbar``
+     - rebuilt from placement, cloned gates, a tie cell for each constant
+       output (commit 7864c04)
+     - detailed route, GDS
+     - -23.7 (extracted)
+     - -496
+     - -42.8 (FF)
+     - 0
+     - 0
+     - 9,532.4 (cells, sign-off)
+     - tlb_xbar-route.rst
+   * - ``tlb_xbar``
+     - the same, whole sign-off run, recorded
+     - sign-off (whole)
+     - -23.2
+     - -420
+     - -40.8 (FF)
+     - pass
+     - pass
+     - 9,532.4 (cells)
+     - tlb_xbar-signoff.rst

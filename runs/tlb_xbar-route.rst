@@ -165,3 +165,43 @@ its leaves by the rest. Hold at FF is the input budget problem of the
 clock-tree record, now 36 ps on the same kind of endpoint.
 
 Layout: runs/tlb_xbar-route.png (this run).
+
+Rebuilt with cloned gates and tie cells
+=======================================
+
+The partition from placement on commit 7864c04: every clock gate cloned
+(the clock-tree record, Every gate cloned) and each constant output given
+a tie cell of its own (five new ties). Placement 5 minutes, scan 1, clock
+tree 44, routing 63 minutes at eight threads (25.3 GB) with 0 markers
+after the detailed router's passes, finishing, swaps and views 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route after repair
+     - Routed, extracted
+     - After threshold swaps
+     - Same stage, 618fbea
+   * - setup WNS / TNS, SS
+     - -21.8 ps / -376 ps
+     - -23.7 ps / -1,924 ps
+     - -23.7 ps / -496 ps
+     - -46.6 ps / -146 ps
+   * - hold WNS / TNS, FF
+     - -44.2 ps / -35,032 ps
+     - -44.7 ps / -31,874 ps
+     - -42.8 ps / -31,061 ps
+     - -36.3 ps / -22,451 ps
+   * - SLVT share of cells
+     - 1.30% (tree stage)
+     -
+     - 4.52% (2,773 of 61,384)
+     - 5.32%
+
+Setup improved with the shallower tree; input hold at FF did not (see the
+sign-off record). The final report lists the gate copies' test enables
+far over the slew limit (823.6 ps at FF), which the tree stage now
+repairs. Utilization is 53.80%.
+
+Layout: runs/tlb_xbar-route.png (this run).

@@ -105,3 +105,69 @@ The project's own checks on the same layout pass skew (60.7 ps at SS,
 50.8 ps at FF), the SRAM clock lead (39.6 ps at SS), the hold-buffer
 share (7.95%), SLVT (5.32%) and scan shift (20 chains, 11,734 flops), and
 fail utilization (54.78% against 46%, at most 8 points above).
+
+Whole run on the cloned-gate tree
+=================================
+
+``signoff run signoff/tlb_xbar.toml --out build/signoff/tlb_xbar -j 4
+--record`` on the partition rebuilt from placement with every clock gate
+cloned and each constant output given a tie cell (layout of commit
+7864c04), 42 minutes at four threads. Verdict SIGNOFF FAIL, 24 passed;
+failed structure; open slack and electrical. The run was recorded: its 19
+figures replace the first run's row in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - This run (7864c04)
+     - Balanced tree (618fbea)
+   * - structure
+     - fail: ``bank_lookup_data[248]`` has drivers that can fight. The tie
+       step had moved ``walk_data[0]`` to a tie of its own while its old net
+       kept the port's name and ``bank_lookup_data[248]``, so the netlist
+       writes two drivers onto ``walk_data[0]``; the layout itself is
+       right (lvs passes). Fixed in commit d2cbf92: the port that names
+       the net stays on it.
+     - pass
+   * - clocks
+     - pass
+     - pass
+   * - slack, setup at SS
+     - -23.2 ps on 90 endpoints, ``port_req_data`` into the port queues;
+       output setup -14.7 ps on 7 response outputs
+     - -38.9 ps on 9 endpoints (fill input gate's enable)
+   * - slack, hold
+     - -40.8 ps at FF (1,771 endpoints), -31.0 ps at TT (1,120), -5.3 ps at
+       SS (24), all from ``port_req_data`` into the port queues
+     - -41.5 ps at FF (2,243 endpoints)
+   * - electrical
+     - 229 pins over 320 ps at SS, worst 798.6 ps, the test enables (SE) of
+       the gate copies; 129 at TT, 149 at FF
+     - 22 pins, worst 382.8 ps
+   * - cell area, power
+     - 9,532.4 um2, 20.96 mW
+     - 9,714.3 um2, 21.48 mW
+   * - everything else
+     - pass (bench, coverage, mutants, gatesim, equiv, rtl, drc, lvs, ir,
+       routing, crossings, macros, power, sdc, exceptions)
+     - pass
+
+The worst hold path shows why the input hold stays open. The inputs'
+budget counts from ``g_port[3].u_port.g_entry[1].data_q[11]_reg``, the
+register nearest the mean, clocked at 145.1 ps early at FF; the capturing
+register ``g_port[4].u_port.g_entry[2].data_q[32]_reg`` is clocked at
+203.1 ps late. Both hang on the gates' feed, but the feed's branch to the
+capturing register's group buffer (``clock_gate_group_1_3``) takes 87.1 ps
+at FF against 48.8 ps for the other's. The balance evened the groups on
+placement estimates; on the layout of 618fbea the routed group buffers came
+out up to 32 ps later than their estimate (the clock-tree record, Every gate
+cloned), and this run's feed branches were not compared with theirs. The partition's SE pins lost their repair because
+the copies were made after placement's; the tree stage now repairs them
+with the test ports free (commit 8888dcc).
+
+The project's own checks on the same layout: skew 76.4 ps at SS and 60.0
+ps at FF (limit 80), insertion 315.4 ps at SS from the clock source (328.6
+before), the parking SRAM's lead 39.6 ps at SS, hold buffers 6.98%, SLVT
+4.52%, utilization 53.80% (pass; 54.78% before). The clock check fails on
+the two tie nets that the naming fault leaves annotated in part.

@@ -14,9 +14,11 @@ The routed bank: five SRAMs along its north edge, the logic band below them and 
 the east edge, which faces the crossbar partition.
 
 **The design is not signed off.** The bank is: its sign-off run gives SIGNOFF PASS, again on a
-layout rebuilt from the committed files on a new machine. The crossbar partition is routed to GDS
-and views on a new clock tree, balanced at SS and FF, and its sign-off run fails on hold at FF,
-setup at SS and slew (see Status). The top, rebuilt on those partition views with a gap in its
+layout rebuilt from the committed files on a new machine. The crossbar partition was rebuilt
+from placement with every clock gate cloned and routed to GDS and views; its recorded sign-off run
+fails on hold at FF, setup at SS, slew on its gate copies' test enables and a netlist naming
+fault, and passes the clock, DRC, LVS and IR checks (see Status). The top, rebuilt on the older
+partition views with a gap in its
 grid over every partition's clock pin, routed with no marker, went through its ECO stage to GDS,
 and had its first whole sign-off run: SIGNOFF FAIL, 21 checks passed (the function checks among
 them); drc, lvs, routing, ir, slack, clocks and electrical miss (see Status). Fixes for the LVS
@@ -41,14 +43,16 @@ report, a review or a failing test. The final floorplans give these outlines:
 
 Figures come from the runs named in the last column. "CI run" is `make ci` on commit 1c3cbd4 in
 a fresh clone with an empty HOME (8 passed, 0 failed, 29 minutes). The RTL and the bench have
-not changed since; the same CI on commit 618fbea, the last commit that changes a script or a
-configuration, passed again (8 passed, 0 failed, 33 minutes), and later commits change only
-documents, run records, the crossbar partition's layout picture and rows of signoff/pending.
+not changed since; the same CI on commit 8888dcc, the last commit that changes a script or a
+configuration, passed again (8 passed, 0 failed, about 25 minutes), and later commits change only
+documents, run records, the crossbar partition's layout picture, runs/signoff.csv and rows of
+signoff/pending.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the routed bank of commit
 5d1eeb0 with the frozen RTL and the bench of 0fb18fc, SIGNOFF PASS (runs/tlb_bank-signoff.rst);
 the same run without --record on the bank rebuilt from commit 10a85ee on a new machine gave
-SIGNOFF PASS again. "Crossbar sign-off" is the whole run on the crossbar partition routed on its
-balanced tree, commit 618fbea (runs/tlb_xbar-signoff.rst, last section), "first crossbar
+SIGNOFF PASS again. "Crossbar sign-off" is the recorded whole run on the crossbar partition
+rebuilt with cloned gates and tie cells, layout of commit 7864c04 (runs/tlb_xbar-signoff.rst, last
+section), "balanced-tree crossbar sign-off" the run on its layout of 618fbea, "first crossbar
 sign-off" the first whole run on the partition of 7e2d09c, and "own checks"
 `make area-targets-tlb_xbar clock-targets-tlb_xbar scan-shift-tlb_xbar` on the partition of
 618fbea. "Top sign-off"
@@ -80,16 +84,17 @@ placement.
 | Top, static IR drop | 2% | 3.52% VDD, 4.26% VSS, each at the one node that carries a bank's whole current | Top whole sign-off |
 | Top, DRC and LVS | no error beyond a stock block's | 4 width markers on the double-width clock wires; one short through the crossbar partition's shared tie net | Top whole sign-off |
 | Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
-| Crossbar partition, setup and hold, extracted | 0 ps or more | setup -38.9 ps at SS, hold -41.5 ps at FF (pending); -7.3 and -25.7 ps on its older tree | Crossbar sign-off, first crossbar sign-off |
-| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass (50.2 ps and 73.8 ps at TT on its older tree) | Crossbar sign-off, first crossbar sign-off |
+| Crossbar partition, setup and hold, extracted | 0 ps or more | setup -23.2 ps at SS, hold -40.8 ps at FF (pending); -38.9 and -41.5 ps on the balanced tree, -7.3 and -25.7 ps on the first | Crossbar sign-off, balanced-tree and first crossbar sign-off |
+| Crossbar partition, slew | 320 ps | 229 pins at SS, worst 798.6 ps, the gate copies' test enables (the tree stage now repairs them) | Crossbar sign-off |
+| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass (50.2 ps and 73.8 ps at TT on its first tree) | Crossbar sign-off, first crossbar sign-off |
 | Crossbar partition, static IR drop | 1% | pass (0.30% VDD, 0.32% VSS on its older tree) | Crossbar sign-off, first crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
 | SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 33.2 to 52.0 ps, crossbar partition 39.6 ps | runs/tlb_bank-finish.rst, own checks |
-| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 7.95%, top 11.65% of its own cells after its ECO stage (6.18% at its clock tree), 8.44% over the block | routed checks |
-| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 5.32%, top 0.87%, block 3.79% | routed checks |
-| Utilization, bank / crossbar partition | 52% / 46% | 53.0% / 54.8%, both routed (the crossbar partition fails the check) | same |
-| Skew within a partition | 80 ps | bank 57.0 ps (flat estimate); crossbar partition 60.7 ps at SS, 50.8 ps at FF (133.6 and 96.2 ps on its older tree) | runs/gurk_tlb-flat.rst, own checks |
-| Crossbar partition, clock source to its latest register | 200 ps from the pin (plan) | 328.6 ps at SS from its clock source, about 307 ps from its pin (314.6 ps from the source on its older tree) | own checks |
+| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 6.98% (7.95% on the balanced tree), top 11.65% of its own cells after its ECO stage (6.18% at its clock tree), 8.44% over the block | routed checks |
+| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 4.52%, top 0.87%, block 3.79% | routed checks |
+| Utilization, bank / crossbar partition | 52% / 46% | 53.0% / 53.8%, both routed (54.8% on the balanced tree) | own checks |
+| Skew within a partition | 80 ps | bank 57.0 ps; crossbar partition 76.4 ps at SS, 60.0 ps at FF (60.7 and 50.8 ps on the balanced tree) | routed checks, own checks |
+| Crossbar partition, clock source to its latest register | 200 ps from the pin (plan) | 315.4 ps at SS from its clock source, about 294 ps from its pin (328.6 ps from the source on the balanced tree) | own checks |
 | Arrival spread across the five taps | 20 ps | routed and flat 26.3 ps at SS, 22.5 ps at FF (2.1 and 2.8 ps at the top's clock tree); the ECO stage's new tap balance gave 16.0 and 14.2 ps in a scratch run | routed checks, runs/gurk_tlb-cts.rst |
 | `clk` pin to any tap | 360 ps | 326.9 to 329.0 ps at SS (estimate, same run) | runs/gurk_tlb-cts.rst |
 | Insertion delay, `clk` pin to any flop | 595 ps | 608.7 ps at SS, in the crossbar partition; top's own registers at most 566.0 ps | routed checks |
@@ -125,17 +130,18 @@ Closed:
   by instance placement.
 
 Open:
-- The crossbar partition, routed on a tree balanced at SS and FF (commit 618fbea), passes the
-  clock checks and the own skew check (60.7 ps at SS), but misses hold by 41.5 ps at FF on 2,243
-  inputs into the port queues, setup by 38.9 ps at SS on the fill input gate's enable, slew on 22
-  pins, and utilization (54.78% against at most 54%) (runs/tlb_xbar-signoff.rst). Its tree is
-  about 90 ps deeper than the banks' behind the same taps, which sets the block's latest flop
-  (608.7 ps against 595 ps) and the port skew to the banks (136.1 ps against 100 ps). The next
-  tree clones every clock gate instead of hanging a trunk and leaves below the large ones: on the
-  same placement the balanced registers came 33 ps earlier at SS with half the delay buffers,
-  and its tree stage read setup -6.2 ps at SS and hold buffers at 6.25% (commit 2eedb1a). Its
-  placement also gives each constant output a tie cell of its own (commit 7864c04). The rebuild
-  on both is not finished in this record.
+- The crossbar partition, rebuilt with every clock gate cloned and a tie cell for each constant
+  output (layout of commit 7864c04), passes the clock, DRC, LVS, IR and routing checks and its own
+  skew (76.4 ps at SS) and utilization (53.80%) checks, and its tree is 13 ps shallower (315.4 ps
+  from its clock source at SS). Its recorded sign-off run fails on structure: the tie step moved
+  `walk_data[0]` off the net that bears its name, so the netlist gives that port two drivers
+  (fixed in commit d2cbf92). Open: hold -40.8 ps at FF on 1,771 inputs into the port queues,
+  setup -23.2 ps at SS on the same inputs, and 229 slew pins, the gate copies' test enables,
+  which the tree stage now repairs (commit 8888dcc) (runs/tlb_xbar-signoff.rst, last section).
+  The input hold comes from the gates' feed: its routed branches differ by 38 ps at FF, while the
+  balance evened the groups on placement estimates. A rebuild on both fixes was started from
+  placement and is not part of this record. The block's latest flop (608.7 ps against 595 ps)
+  and the port skew to the banks (136.1 ps against 100 ps) were measured on the balanced tree.
 - The top's whole sign-off run (runs/gurk_tlb-signoff.rst, last section) fails on lvs (four top
   nets shorted through the crossbar partition's shared tie net), drc (double-width clock wires
   on M6 and M7, an even multiple of the minimum width, which the kit forbids), one M6 spacing
