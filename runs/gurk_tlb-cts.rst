@@ -400,3 +400,44 @@ planned trees did, and the branch already hangs on the earliest trunk net
 that serves, so the top's registers stand 35 ps after them. Only a
 shallower tree of the top's own registers can bring them back. Its routing
 stage had started when this record was written.
+
+Rebuild on the cloned-gate views (stopped)
+==========================================
+
+The top was rebuilt from placement on the crossbar partition's views of
+commit 7864c04 (commit 8888dcc's flow). Its first attempt stopped in
+placement on a script that was edited while the stage ran. The second
+reached the clock tree, whose figures ended the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This tree
+     - Tree of 618fbea
+   * - taps, SS (ps)
+     - 326.5 to 328.6 (spread 2.1)
+     - 326.9 to 329.0 (spread 2.1)
+   * - top's registers, SS: earliest, mean, latest (ps)
+     - 664.9, 777.8, 811.1
+     - 521.8, 542.9, 576.9
+   * - the partitions' port registers, SS (ps)
+     - 503.7
+     - 508.0
+   * - hold buffers, share of the top's cell area
+     - 17.53%
+     - 6.18%
+
+The clock path to a top register (``u_fill.credits_q[0][0]_reg``) now
+passes 14 delay buffers that the tree builder inserted ahead of the
+register tree (54 in all) to meet its gated branches. The latest of those
+is ``u_fill.input_clk``: 168 registers behind the fill input gate, at
+259.6 um of average sink wire and four levels deep. On the earlier
+placement that gate had been copied during placement's repair
+(``clonenet_1_u_fill.input_clk``, 130 registers), and the builder's
+balance needed four delay buffers. The route was stopped: with the top's
+registers 274 ps after the port registers its timing says nothing, and
+the crossbar partition's next rebuild needed the cores. The top's own
+tree must not depend on where placement leaves the fill input gate's
+registers: that gate needs copies by place, as in the partitions, or its
+registers a region of their own.

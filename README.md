@@ -160,7 +160,10 @@ Open:
 - The top's own registers hang 35 ps after the partitions' port registers at its clock tree.
   The tree builder puts a wire of about 90 ps and four delay buffers between the branch's
   buffer and its registers; cloning the top's clock gates in a scratch run made them 80 ps
-  later, so that was not taken.
+  later, so that was not taken. A rebuild of the top on the new crossbar views was stopped at
+  its clock tree: the fill input gate's 168 registers lay 260 um apart on average, and the tree
+  builder padded the other branches with 54 delay buffers to meet them, which put the top's
+  registers 274 ps after the port registers (runs/gurk_tlb-cts.rst, last section).
 - The bank's SRAM way 0 leads its drivers by 52.0 ps at SS (window 30 to 50 ps), and its hold
   margin at sign-off is only +0.1 ps.
 
