@@ -441,3 +441,13 @@ the crossbar partition's next rebuild needed the cores. The top's own
 tree must not depend on where placement leaves the fill input gate's
 registers: that gate needs copies by place, as in the partitions, or its
 registers a region of their own.
+
+A scratch tree on the same placement copied only the gates whose
+registers span more than 150 um (the fill input gate alone, 233 um, five
+copies of about 34 registers): the top's registers came to a mean of
+620.0 ps at SS (580.4 to 676.6), still 116 ps after the port registers,
+with 28 delay buffers from the builder's balance. The builder's own report
+shows why: the top's gates sit on a tree whose sinks lie 302.5 um of wire
+from its root on average, and its registers 201.8 um, since both are
+spread over the die's channels from one branch. Trees by region, each
+hung on the H-tree node nearest to it, are the next structure to try.
