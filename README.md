@@ -54,8 +54,8 @@ SIGNOFF PASS again. "Crossbar sign-off" is the recorded whole run on the crossba
 rebuilt with cloned gates and tie cells, layout of commit 7864c04 (runs/tlb_xbar-signoff.rst, last
 section), "balanced-tree crossbar sign-off" the run on its layout of 618fbea, "first crossbar
 sign-off" the first whole run on the partition of 7e2d09c, and "own checks"
-`make area-targets-tlb_xbar clock-targets-tlb_xbar scan-shift-tlb_xbar` on the partition of
-618fbea. "Top sign-off"
+`make area-targets-tlb_xbar clock-targets-tlb_xbar` on the partition of 7864c04 (its scan
+shift on that of 618fbea). "Top sign-off"
 is `signoff run signoff/gurk_tlb.toml --only` with the timing, clock and physical checks (drc,
 lvs and the function checks left out) on the routed top before its ECO stage, in a checkout of
 commit d43acc5 with a build folder of its own (runs/gurk_tlb-signoff.rst), and "top ECO sign-off"
@@ -119,8 +119,9 @@ Closed:
   databases (the routing stages were not repeated). On a new machine the bank was rebuilt from
   the committed files, its clock-tree database again byte-identical to the one before the
   crossbar partition's tree changes, and its sign-off run gave SIGNOFF PASS again.
-- The crossbar partition from synthesis to GDS and views (runs/tlb_xbar-route.rst), with two
-  whole sign-off runs; on its balanced tree the clock checks (port skew, clock slew) pass.
+- The crossbar partition from synthesis to GDS and views (runs/tlb_xbar-route.rst), with three
+  whole sign-off runs; on its last two trees the clock checks (port skew, clock slew) pass, and
+  on the last its drc, lvs, ir and routing checks and its own utilization check pass too.
 - The top's clock trunk and H-tree (flow/cts_top.tcl) with its tap-arrival report, and a top grid
   that the router can work through (runs/gurk_tlb-route.rst).
 - The top's tree balanced by register groups, its detailed route on the partitions' routed
@@ -128,6 +129,9 @@ Closed:
   with the partitions' own, and a sign-off run of its timing, clock and physical checks
   (runs/gurk_tlb-signoff.rst). The GDS merge now compares each partition's GDS with its DEF
   by instance placement.
+- The top's first whole sign-off run, every check, on its rebuild of commit 618fbea: 21 checks
+  pass, among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid and power
+  (runs/gurk_tlb-signoff.rst, last section).
 
 Open:
 - The crossbar partition, rebuilt with every clock gate cloned and a tie cell for each constant
@@ -161,7 +165,7 @@ Open:
   The tree builder puts a wire of about 90 ps and four delay buffers between the branch's
   buffer and its registers; cloning the top's clock gates in a scratch run made them 80 ps
   later, so that was not taken. A rebuild of the top on the new crossbar views was stopped at
-  its clock tree: the fill input gate's 168 registers lay 260 um apart on average, and the tree
+  its clock tree: the fill input gate's 168 registers hung 260 um of wire from it on average, and the tree
   builder padded the other branches with 54 delay buffers to meet them, which put the top's
   registers 274 ps after the port registers (runs/gurk_tlb-cts.rst, last section).
 - The bank's SRAM way 0 leads its drivers by 52.0 ps at SS (window 30 to 50 ps), and its hold
