@@ -451,3 +451,29 @@ shows why: the top's gates sit on a tree whose sinks lie 302.5 um of wire
 from its root on average, and its registers 201.8 um, since both are
 spread over the die's channels from one branch. Trees by region, each
 hung on the H-tree node nearest to it, are the next structure to try.
+
+Two more scratch trees on the same placement, both hung on the root's net
+with no balance or hang point after them, compare one branch for all the
+top's clock sinks (the flow's structure) with four branches, one for each
+of four groups of the 425 sinks by place, each branch buffer at its
+group's centre and its own tree built by the tree builder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branches
+     - Top registers at SS: earliest / mean / latest (ps)
+     - Delay buffers of the builder's balance
+   * - one
+     - 625.1 / 793.1 / 841.4
+     - 54
+   * - four, by place
+     - 443.4 / 561.1 / 703.4
+     - 49 (38 in one group)
+   * - root's output
+     - 190.7 and 202.1
+     -
+
+Four regional branches bring the registers 232 ps earlier on average;
+one group still waits 38 delay buffers for its latest gated branch, which
+points at the fill input gate's spread registers again.
