@@ -469,7 +469,7 @@ group's centre and its own tree built by the tree builder:
      - 54
    * - four, by place
      - 443.4 / 561.1 / 703.4
-     - 49 (38 in one group)
+     - 47 (38 in one group)
    * - root's output
      - 190.7 and 202.1
      -
