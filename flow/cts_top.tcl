@@ -280,17 +280,156 @@ dict for {branch names} $branches {
 log_report [format "H-tree wires of %.0f um between the stages" $wire_length]
 
 # Top registers: a branch of their own beside the root, hung on the root or
-# earlier on the trunk as chosen below, with a tree built by the tree
+# earlier on the trunk as chosen below, with trees built by the tree
 # builder. Given the nets to build, the builder leaves the registers behind
 # clock gates unbalanced against the free-running ones (125 ps apart here);
-# from a clock's root it balances them itself. So for the build alone the
-# clock is defined at the branch's buffer, which leaves the trunk and the
+# from a clock's root it balances them itself. So for the build alone a
+# clock is defined at each region's buffer, which leaves the trunk and the
 # H-tree out of it.
 set top_net [clock_buffer clock_top $tree_master $root $root_net]
 set top_buffer [lindex $tree_cells end]
-foreach iterm $top_sinks {
-  $iterm connect $top_net
+
+# Points {object x y} in k groups by place, nearest centre first
+proc kmeans {points count} {
+  set ordered [lsort -integer -index 1 $points]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lrange [lindex $ordered [expr {int(($k + 0.5) * [llength $ordered] / $count)}]] 1 2]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point - x y
+      set nearest 0
+      set best 1e18
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $k
+        }
+      }
+      lset members $nearest [concat [lindex $members $nearest] [list $point]]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set group [lindex $members $k]
+      if {![llength $group]} continue
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        incr sum_x [lindex $point 1]
+        incr sum_y [lindex $point 2]
+      }
+      lset centres $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  return $members
 }
+
+# Spread gates. On one placement the fill input gate's 168 registers hung
+# 260 um of wire from it, four levels deep, and the builder padded every
+# other branch with delay buffers to meet them: the top's registers came
+# 274 ps after the partitions' port registers. A gate whose registers span
+# more than 150 um (half the box's perimeter) is copied, one ICGx3 for about
+# 32 registers at their centre, each copy driving its own.
+set gate_copies 0
+foreach iterm $top_sinks {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach sink [$gated_net getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend sinks [concat [list $sink] [[$sink getInst] getLocation]]
+    }
+  }
+  if {[llength $sinks] < 2} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span <= 150.0} continue
+  set count [expr {max(1, int(ceil([llength $sinks] / 32.0)))}]
+  $gate swapMaster [$db findMaster ICGx3_ASAP7_75t_L]
+  set members [kmeans $sinks $count]
+  for {set k 0} {$k < $count} {incr k} {
+    set group [lindex $members $k]
+    if {![llength $group]} continue
+    set copy $gate
+    if {$k > 0} {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$k"]
+      foreach pin {ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy_$k"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $copy_net
+      }
+      lappend top_sinks [$copy findITerm CLK]
+      incr gate_copies
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+  }
+  log_report [format "Gate %s: registers over %.0f um, %d copies" [$gate getName] $span $count]
+}
+
+# Regions. One branch for all of the top's clock sinks left its gates 302 um
+# and its registers 202 um of wire from the branch on average. The sinks
+# are split into four groups by place, each with a buffer at the free
+# sink place nearest its centre, driven from the branch. On one placement,
+# in scratch trees hung on the root's net without the balance below, the
+# top's registers came at 625 to 841 ps at SS with one branch for all, 443
+# to 703 ps with four regions, and 441 to 496 ps with the regions and the
+# spread gate's copies; this stage then balanced them to 478 to 518 ps,
+# mean 496.8 ps against 503.7 ps for the port registers.
+set points {}
+foreach iterm $top_sinks {
+  lappend points [concat [list $iterm] [[$iterm getInst] getLocation]]
+}
+set region_buffers {}
+set region_index 0
+foreach group [kmeans $points 4] {
+  if {![llength $group]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach point $group {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  set centre [list [um [expr {$sum_x / [llength $group]}]] [um [expr {$sum_y / [llength $group]}]]]
+  set place ""
+  foreach point $group {
+    set spot [list [um [lindex $point 1]] [um [lindex $point 2]]]
+    if {![free {*}$spot]} continue
+    if {$place eq "" || [manhattan $spot $centre] < [manhattan $place $centre]} {
+      set place $spot
+    }
+  }
+  if {$place eq ""} {
+    utl::error FLW 184 "no free place for the buffer of top region $region_index"
+  }
+  set region_net [clock_buffer clock_top_region_$region_index $tree_master $place $top_net]
+  lappend region_buffers [lindex $tree_cells end]
+  foreach point $group {
+    [lindex $point 0] connect $region_net
+  }
+  log_report [format "Top region %d: %d clock sinks, buffer at (%.1f %.1f)" $region_index [llength $group] {*}$place]
+  incr region_index
+}
+log_report "Spread gates copied: $gate_copies copies"
 detailed_placement
 foreach inst $tree_cells {
   $inst setPlacementStatus FIRM
@@ -298,7 +437,11 @@ foreach inst $tree_cells {
 
 log_step "tree of the top's registers"
 delete_clock [get_clocks clk]
-create_clock -name clk -period 909 [get_pins [$top_buffer getName]/Y]
+set region_clocks {}
+foreach buffer $region_buffers {
+  create_clock -name [$buffer getName]_clock -period 909 [get_pins [$buffer getName]/Y]
+  lappend region_clocks [$buffer getName]_clock
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 -dont_use_dummy_load
@@ -348,6 +491,9 @@ while {[llength $pending]} {
 }
 detailed_placement
 log_report "Sinks on branch nets of the top's tree, each given a buffer: $branch_sinks"
+foreach clock $region_clocks {
+  delete_clock [get_clocks $clock]
+}
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
