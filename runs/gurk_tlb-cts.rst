@@ -477,3 +477,42 @@ group's centre and its own tree built by the tree builder:
 Four regional branches bring the registers 232 ps earlier on average;
 one group still waits 38 delay buffers for its latest gated branch, which
 points at the fill input gate's spread registers again.
+
+Regions and spread-gate copies in the flow
+==========================================
+
+``flow/cts_top.tcl`` of commit 4dd88bb splits the top's clock sinks into
+four regions by place, each with a buffer below the branch and a tree of
+its own, and copies every gate whose registers span more than 150 um. Its
+whole stage, run as a scratch copy on the same placement as the stopped
+rebuild (partition views of 7864c04), wrote nothing into the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One branch (stopped rebuild)
+     - Regions and copies
+   * - spread gates copied
+     - none
+     - the fill input gate, over 233 um: 5 copies
+   * - regions (clock sinks)
+     - one (425)
+     - 162, 15, 66 and 187
+   * - top's registers at SS after the balance: earliest, mean, latest (ps)
+     - 664.9, 777.8, 811.1
+     - 478.2, 496.8, 518.4
+   * - hung on, against the port registers' 503.7 ps
+     - ``clock_trunk_1``
+     - ``clock_root``, no delay buffer
+   * - taps at SS, spread (ps)
+     - 326.5 to 328.6, 2.1
+     - 326.9 to 329.0, 2.1
+   * - after repair: setup at SS, hold at SS and FF (ps)
+     - not run to the end
+     - +3.2, +9.9, +4.8
+   * - hold buffers, share of the top's cell area
+     - 17.53%
+     - 7.32%
+
+Not yet routed.

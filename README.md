@@ -43,8 +43,8 @@ report, a review or a failing test. The final floorplans give these outlines:
 
 Figures come from the runs named in the last column. "CI run" is `make ci` on commit 1c3cbd4 in
 a fresh clone with an empty HOME (8 passed, 0 failed, 29 minutes). The RTL and the bench have
-not changed since; the same CI on commit 8888dcc, the last commit that changes a script or a
-configuration, passed again (8 passed, 0 failed, about 25 minutes), and later commits change only
+not changed since; the same CI on commit 4dd88bb, the last commit that changes a script or a
+configuration, passed again (8 passed, 0 failed, about 23 minutes), and later commits change only
 documents, run records, the crossbar partition's layout picture, runs/signoff.csv and rows of
 signoff/pending.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the routed bank of commit
@@ -167,7 +167,11 @@ Open:
   later, so that was not taken. A rebuild of the top on the new crossbar views was stopped at
   its clock tree: the fill input gate's 168 registers hung 260 um of wire from it on average, and the tree
   builder padded the other branches with 54 delay buffers to meet them, which put the top's
-  registers 274 ps after the port registers (runs/gurk_tlb-cts.rst, last section).
+  registers 274 ps after the port registers. The top's tree now splits its sinks into four
+  regions and copies such spread gates (commit 4dd88bb): a scratch run of the stage on the same
+  placement hung the top's registers on the root at 478 to 518 ps at SS, mean 496.8 ps against
+  503.7 ps for the port registers, with hold buffers at 7.32%; not yet routed
+  (runs/gurk_tlb-cts.rst, last sections).
 - The bank's SRAM way 0 leads its drivers by 52.0 ps at SS (window 30 to 50 ps), and its hold
   margin at sign-off is only +0.1 ps.
 
