@@ -171,3 +171,69 @@ ps at FF (limit 80), insertion 315.4 ps at SS from the clock source (328.6
 before), the parking SRAM's lead 39.6 ps at SS, hold buffers 6.98%, SLVT
 4.52%, utilization 53.80% (pass; 54.78% before). The clock check fails on
 the two tie nets that the naming fault leaves annotated in part.
+
+Whole run on the tree with repaired test enables
+================================================
+
+``signoff run signoff/tlb_xbar.toml --out build/signoff/tlb_xbar -j 4
+--record`` on the partition rebuilt from placement with the tie step's
+naming fix (commit d2cbf92) and the tree stage's slew repair of the test
+enables (commit 8888dcc), 43 minutes at four threads. Verdict SIGNOFF FAIL,
+24 passed; failed structure only because its pending row had nothing left
+to hold (the row is removed); open slack and electrical. The run was
+recorded: its 19 figures replace the row of the run above in
+runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - This run (d2cbf92, 8888dcc)
+     - Cloned-gate tree (7864c04)
+   * - structure
+     - pass (every item; the pending row held nothing)
+     - fail: drivers that can fight on ``bank_lookup_data[248]``
+   * - clocks
+     - pass: port skew 34.4 ps at SS, 29.0 ps at FF (limit 45.5), clock
+       slew 57.8 ps at TT
+     - pass
+   * - slack, setup at SS
+     - +0.4 ps inside the partition; output setup -19.4 ps (32 of 1,431
+       outputs, response data)
+     - -23.2 ps (90 inputs); output setup -14.7 ps
+   * - slack, hold
+     - -42.9 ps at FF (2,291 endpoints), -34.5 ps at TT (2,128), -32.3 ps
+       at SS (1,633), all ``port_req_data`` into the port queue entries
+     - -40.8 ps at FF (1,771), -31.0 ps at TT, -5.3 ps at SS
+   * - electrical
+     - 9 pins over 320 ps at SS, worst 378.2 ps (``place12542/A``, a data
+       net); 4 at FF, the gate copies' test enables at 321.4 ps; none at TT
+     - 229 pins at SS, worst 798.6 ps
+   * - cell area, power
+     - 9,553.6 um2, 21.29 mW
+     - 9,532.4 um2, 20.96 mW
+   * - everything else
+     - pass (bench, coverage, mutants, gatesim, equiv, rtl, drc, lvs, ir
+       0.32%, routing, crossings, macros, power, sdc, exceptions)
+     - pass
+
+The test enables' repair took the slew misses from 229 pins to 13, and
+setup inside the partition now passes at every corner. Hold on the port
+inputs got worse at SS. The mean clock latency is 252.0 ps at SS and
+156.1 ps at FF; the port queue entries' registers come last, up to 286.4
+and 185.1 ps (port skew item: ``g_port[3].u_port.g_entry[2].data_q[3]``).
+In sign-off's FF session the inputs' early budget counts from
+``u_mmt.u_queue.g_column[0].g_row[7].word[15]_reg``, the register nearest
+the FF mean, clocked at 142.5 ps early; the worst capturing register,
+``g_port[1].u_port.g_entry[3].data_q[22]_reg``, is clocked at 197.3 ps late,
+through ``clock_gate_group_1_2`` (60.6 ps, a 50 fF branch), then
+``clock_gate_group_0_13`` (53.8 ps) and two delay buffers of the balance.
+The flow's own extracted timing read this hold at -23.7 ps only: with SS
+and FF loaded together, the constraints take the register nearest both
+means as the reference, and that one sits later at FF than sign-off's.
+
+The project's own checks on the same layout (`make -k
+clock-targets-tlb_xbar area-targets-tlb_xbar`): skew 66.4 ps at SS and 55.1
+ps at FF (limit 80), insertion 310.8 ps at SS from the clock source, the
+parking SRAM's lead 39.5 ps at SS (27.5 ps at FF), hold buffers 6.80%, SLVT
+8.09%, utilization 53.91%; both pass.
