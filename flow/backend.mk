@@ -31,9 +31,10 @@ else \
 fi
 endef
 
-# $(call backend_stages,LEVEL_DIR,DESIGN,ROUTE_ENV): scan, clock tree, routing,
-# finishing, threshold swaps, GDS, layout picture and the views of one
-# partition
+# $(call backend_stages,LEVEL_DIR,DESIGN,ROUTE_ENV,ROUTED_DB): scan, clock
+# tree, routing, finishing, threshold swaps, GDS, layout picture and the views
+# of one partition. Finishing reads ROUTED_DB: the routing stage's database,
+# or the ECO stage's where the partition has one.
 define backend_stages
 $(1)/scan.stamp: $(1)/place.stamp FORCE
 	$$(call backend_stage,$(1)/place.odb $(BACKEND_COMMON) flow/scan_stitch.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/scan_stitch.tcl,$(1)/scan.log)
@@ -44,8 +45,8 @@ $(1)/cts.stamp: $(1)/scan.stamp FORCE
 $(1)/route.stamp: $(1)/cts.stamp FORCE
 	$$(call backend_stage,$(1)/cts.odb $(BACKEND_COMMON) flow/route.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/route.tcl,$(1)/route.log)
 
-$(1)/finish.stamp: $(1)/route.stamp FORCE
-	$$(call backend_stage,$(1)/route.odb $(BACKEND_COMMON) flow/finish.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/finish.tcl,$(1)/finish.log)
+$(1)/finish.stamp: $(1)/$(4).stamp FORCE
+	$$(call backend_stage,$(1)/$(4).odb $(BACKEND_COMMON) flow/finish.tcl flow/sdc/$(2).sdc,DESIGN=$(2) ROUTED_DB=$(4) $(3) $(BACKEND_OPENROAD) flow/finish.tcl,$(1)/finish.log)
 
 $(1)/swap.stamp: $(1)/finish.stamp FORCE
 	$$(call backend_stage,$(1)/filled.odb $(1)/final.spef $(BACKEND_COMMON) flow/swap.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/swap.tcl,$(1)/swap.log)
@@ -74,11 +75,23 @@ FORCE:
 XBAR_ROUTE_THREADS ?= 8
 XBAR_ROUTE_ENV = PLATFORM_DIR=$(BACKEND_PLATFORM) BUILD_ROOT=$(BACKEND_ROOT) FLOW_THREADS=$(XBAR_ROUTE_THREADS)
 
-$(eval $(call backend_stages,$(backend_bank),tlb_bank,$(BACKEND_ENV)))
-$(eval $(call backend_stages,$(backend_xbar),tlb_xbar,$(XBAR_ROUTE_ENV)))
+# The bank's routed database meets setup and hold at every corner on its
+# extracted parasitics (its sign-off passes), so it goes from routing
+# straight to finishing. The crossbar partition's routed feed branches came
+# out slower than their estimate, and its port inputs missed hold at FF: it
+# has an ECO stage on its extracted parasitics (flow/eco.tcl), routing at the
+# routing stage's thread count.
+$(eval $(call backend_stages,$(backend_bank),tlb_bank,$(BACKEND_ENV),route))
+$(eval $(call backend_stages,$(backend_xbar),tlb_xbar,$(XBAR_ROUTE_ENV),eco))
+
+$(backend_xbar)/extract.stamp: $(backend_xbar)/route.stamp FORCE
+	$(call backend_stage,$(backend_xbar)/route.odb flow/settings.tcl flow/extract.tcl,DESIGN=tlb_xbar $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/extract.tcl,$(backend_xbar)/extract.log)
+
+$(backend_xbar)/eco.stamp: $(backend_xbar)/extract.stamp FORCE
+	$(call backend_stage,$(backend_xbar)/route.odb $(backend_xbar)/route.spef $(BACKEND_COMMON) flow/eco_common.tcl flow/eco.tcl flow/sdc/tlb_xbar.sdc,DESIGN=tlb_xbar $(XBAR_ROUTE_ENV) $(BACKEND_OPENROAD) flow/eco.tcl,$(backend_xbar)/eco.log)
 
 .PHONY: bank-scan bank-cts bank-route bank-final bank-views
-.PHONY: xbar-scan xbar-cts xbar-route xbar-final xbar-views
+.PHONY: xbar-scan xbar-cts xbar-route xbar-eco xbar-final xbar-views
 bank-scan: $(backend_bank)/scan.stamp
 bank-cts: $(backend_bank)/cts.stamp
 bank-route: $(backend_bank)/route.stamp
@@ -87,5 +100,6 @@ bank-views: $(backend_bank)/views_ss.stamp $(backend_bank)/views_ff.stamp $(back
 xbar-scan: $(backend_xbar)/scan.stamp
 xbar-cts: $(backend_xbar)/cts.stamp
 xbar-route: $(backend_xbar)/route.stamp
+xbar-eco: $(backend_xbar)/eco.stamp
 xbar-final: $(backend_xbar)/gds.stamp $(backend_xbar)/final_image.stamp
 xbar-views: $(backend_xbar)/views_ss.stamp $(backend_xbar)/views_ff.stamp $(backend_xbar)/views_tt.stamp

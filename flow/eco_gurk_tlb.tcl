@@ -13,6 +13,7 @@ foreach timing_corner $timing_corners {
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M6
 set_dont_use $dont_use_cells
+source flow/eco_common.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -22,36 +23,10 @@ set file [open $report w]
 puts $file "ECO of $design"
 close $file
 
-proc report_line {line} {
-  global report
-  set file [open $report a]
-  puts $file $line
-  close $file
-}
-
 # Cells, places and connections before any change
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] \
-    [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [net_pins $net]
-}
-
-# Changed nets are estimated from placement, every other net keeps its
-# extracted parasitics
+eco_snapshot
 proc read_parasitics {} {
-  global timing_corners build
-  estimate_parasitics -placement
-  foreach timing_corner $timing_corners {
-    read_spef -corner $timing_corner $build/route.spef
-  }
+  eco_parasitics $::build/route.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -270,30 +245,14 @@ set_global_routing_layer_adjustment M6 0.3
 set_global_routing_layer_adjustment M7 0.3
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
 
-# New cells sit on the cells that they serve until legalized; unchanged
-# cells stay where they are
-proc legalize {} {
-  global block cells_before
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 3]} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # The trunk, the H-tree and the top's clock tree stay as built
 set file [open $build/cts_tree_nets.txt]
 set tree_nets [split [string trim [read $file]] "\n"]
 close $file
+set held_nets [dict create]
 foreach name $tree_nets {
   set_dont_touch [get_nets $name]
+  dict set held_nets $name 1
 }
 
 # Data slew with a margin, since changed nets are only estimated here; hold
@@ -310,127 +269,29 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 set_case_analysis 0 $test_ports
 log_step "setup repair"
 repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_buffer_removal
-legalize
+eco_legalize
 read_parasitics
 report_corners $report "After repair, placement estimate on the changed nets"
 tee -file $build/eco_paths.txt {
   report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 
-# Nets to route again: the taps above, those whose pins changed, and those
-# of every cell that is new, moved or of another master
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {$name in $tap_nets || ![dict exists $pins_before $name] ||
-    [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $cells_before [$inst getName]]} {
-        set changed 1
-        break
-      }
-      set before [dict get $cells_before [$inst getName]]
-      if {[lrange $before 0 3] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# Nets to route again: the taps above, and those that eco_free_changed
+# finds
+foreach name $tap_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-
-# The router stopped in its third pass on a register pin next to a new
-# cell that had lost every access point (DRT-1231), on a net that was not
-# changed. So every net of a cell within 3 um of a new, moved or resized
-# cell is routed again too.
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]} {
-    set before [dict get $cells_before $name]
-    if {[lrange $before 0 3] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-  }
-  set box [$inst getBBox]
-  set reach [expr {3 * $dbu}]
-  lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set near 0
-  foreach area $changed_boxes {
-    lassign $area x1 y1 x2 y2
-    if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getName] in $tree_nets} continue
-    odb::dbWire_destroy [$net getWire]
-    incr neighbours
-  }
-}
-report_line "Nets routed again: $rerouted changed, $neighbours more beside changed cells"
+eco_free_changed
 
 log_step "global route, changed nets"
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $build/eco_congestion.rpt
 global_connect
-# A pin that still loses its access points stops the router (DRT-1231);
-# the nets of its cell and of the cells around it are then routed again
-proc free_around {inst} {
-  global block dbu tree_nets
-  set box [$inst getBBox]
-  set reach [expr {3 * $dbu}]
-  set freed 0
-  foreach other [$block getInsts] {
-    set near [$other getBBox]
-    if {[$near xMin] > [$box xMax] + $reach || [$near xMax] < [$box xMin] - $reach ||
-        [$near yMin] > [$box yMax] + $reach || [$near yMax] < [$box yMin] - $reach} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      if {[$net getName] in $tree_nets} continue
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
-  }
-  return $freed
-}
 
 log_step "detailed route"
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 16 -verbose 1} message]} break
-  # The error's text stays in the log, and the message is only its number
-  set text $message
-  if {[file exists $build/eco.log]} {
-    set file [open $build/eco.log]
-    set text [read $file]
-    close $file
-  }
-  set found [regexp -all -inline {Pin (\S+)/[^/ ]+ does not have access point} $text]
-  if {$attempt == 3 || ![llength $found]} {
-    error $message
-  }
-  set cell [lindex $found end]
-  set inst [$block findInst [string map {\\ ""} $cell]]
-  report_line "Detailed route attempt $attempt stopped at $cell: [free_around $inst] nets around it routed again"
-  global_route -start_incremental -congestion_iterations 5 -allow_congestion
-  global_route -end_incremental -congestion_iterations 5 -allow_congestion
-}
-set violations [detailed_route_num_drvs]
-report_line "Detailed route violations: $violations"
+eco_detailed_route $build/eco.log
 
 write_db $build/eco.odb

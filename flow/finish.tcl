@@ -2,7 +2,8 @@
 # parasitics and the sign-off timing of the flow
 
 source flow/settings.tcl
-read_db $build/route.odb
+# The routing stage's database, or the ECO stage's (ROUTED_DB=eco)
+read_db $build/$::env(ROUTED_DB).odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file

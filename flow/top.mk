@@ -30,7 +30,7 @@ $(top_dir)/extract.stamp: $(top_dir)/route.stamp FORCE
 	$(call flow_stage,$(top_dir)/route.odb flow/settings.tcl flow/extract.tcl,$(TOP_RUN) flow/extract.tcl,$(top_dir)/extract.log)
 
 $(top_dir)/eco.stamp: $(top_dir)/extract.stamp FORCE
-	$(call flow_stage,$(top_dir)/route.odb $(top_dir)/route.spef $(TOP_COMMON) flow/eco_gurk_tlb.tcl,$(TOP_ROUTE_RUN) flow/eco_gurk_tlb.tcl,$(top_dir)/eco.log)
+	$(call flow_stage,$(top_dir)/route.odb $(top_dir)/route.spef $(TOP_COMMON) flow/eco_common.tcl flow/eco_gurk_tlb.tcl,$(TOP_ROUTE_RUN) flow/eco_gurk_tlb.tcl,$(top_dir)/eco.log)
 
 $(top_dir)/finish.stamp: $(top_dir)/eco.stamp FORCE
 	$(call flow_stage,$(top_dir)/eco.odb $(TOP_COMMON) flow/finish_gurk_tlb.tcl,$(TOP_RUN) flow/finish_gurk_tlb.tcl,$(top_dir)/finish.log)
