@@ -1,6 +1,6 @@
 # Top routing: signals on M2 to M7 with M1 for pin access, every clock net on
-# M6 and M7, the trunk and H-tree at double width and spacing; global route,
-# repair on its parasitics, detailed route
+# M6 and M7, the trunk and H-tree at three times the width and twice the
+# spacing; global route, repair on its parasitics, detailed route
 
 source flow/settings.tcl
 read_db $build/cts.odb
@@ -28,13 +28,22 @@ close $file
 
 # Wide rule for the trunk and the H-tree: three times the minimum width, as
 # the kit's rules M6.W.3 and M7.W.3 forbid an even multiple (the top's
-# sign-off drc found double-width H-tree wires), and twice the spacing
+# sign-off drc found double-width H-tree wires), and twice the spacing. The
+# tap nets, from each tap buffer to a partition's clock pin, keep the
+# default rule: with the wide rule on them, the router took the crossbar
+# partition's tap net about 200 um round, south on M2 and M3 and east on M5,
+# before it came up to the pin at the partition's centre on M6 (117 ps at SS
+# from the tap buffer to the pin, against 14 ps for a bank's tap; the taps
+# spread over 120 ps, top of commit 4999b94). Whether the wide rule or the
+# straps over the pin caused the detour was not found.
 create_ndr -name clock_tree -width {M6:M7 *3} -spacing {M6:M7 *2}
 set file [open $build/cts_tree_nets.txt]
 set tree_nets [split [string trim [read $file]] "\n"]
 close $file
 foreach name $tree_nets {
-  assign_ndr -ndr clock_tree -net $name
+  if {![string match clock_tap_* $name]} {
+    assign_ndr -ndr clock_tree -net $name
+  }
   set_dont_touch [get_nets $name]
 }
 
