@@ -28,6 +28,18 @@ eco_snapshot
 set ::clock_tree_built 1
 eco_parasitics $build/route.spef
 
+# Incremental global route on the routing stage's layers and reserves,
+# started before any change: the router routes only the nets that change
+# after the start (with the start after the clock balance, new delay
+# buffers' nets were left with no wire)
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.15
+log_step "global route, incremental"
+global_route -start_incremental -congestion_iterations 5 -allow_congestion
+
 # Balance on the routed tree. The tree stage balanced the register groups
 # on placement estimates, towards the latest groups. Routed and extracted,
 # the crossbar partition's port queue entries came out 14 ps after the
@@ -284,7 +296,7 @@ foreach entry [lsort -real -increasing -index 0 $early] {
   set driver [$block findInst $name]
   set pin [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
   set source [$pin getNet]
-  set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clock_eco_delay_$added]
+  set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clock_eco_delay_${added}_buffer]
   set delay_net [odb::dbNet_create $block clock_eco_delay_$added]
   $delay_net setSigType CLOCK
   $delay setLocation {*}[$driver getLocation]
@@ -361,15 +373,6 @@ foreach net [$block getNets] {
 }
 report_line "Clock nets held: [dict size $held_nets]"
 
-# Incremental global route on the routing stage's layers and reserves
-set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.2
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5 0.15
-log_step "global route, incremental"
-global_route -start_incremental -congestion_iterations 5 -allow_congestion
-
 # Data slew with a margin, since changed nets are only estimated here; then
 # setup, as in the routing stage; then hold at both corners with scan_en
 # free as in the earlier stages, last, so that setup repair cannot speed up
@@ -417,6 +420,7 @@ if {[ant::antenna_violation_count] > 0} {
 
 log_step "detailed route"
 eco_detailed_route $build/eco.log
+eco_check_routed
 check_antennas -report_file $build/eco_antennas.rpt
 report_line "Antenna violations after detailed route: [ant::antenna_violation_count]"
 

@@ -164,3 +164,31 @@ proc eco_detailed_route {log} {
   report_line "Detailed route violations: $violations"
   return $violations
 }
+
+# Every signal net with a driver and a load has a wire after the detailed
+# route; a net without one stops the stage. The router reports no marker for
+# a net that it never routed.
+proc eco_check_routed {} {
+  set block [ord::get_db_block]
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    incr loads [llength [$net getBTerms]]
+    if {$drivers + [llength [$net getBTerms]] > 0 && $drivers + $loads > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  report_line "Nets with pins and no wire after the detailed route: [llength $unrouted] [lrange $unrouted 0 9]"
+  if {[llength $unrouted]} {
+    utl::error FLW 203 "[llength $unrouted] nets have pins and no wire after the detailed route: [lrange $unrouted 0 9]"
+  }
+}

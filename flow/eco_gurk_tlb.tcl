@@ -34,6 +34,22 @@ set_propagated_clock [all_clocks]
 read_parasitics
 report_corners $report "Routed top, extracted parasitics"
 
+# Incremental global route on the routing stage's layers, started before
+# any change: the router routes only the nets that change after the start.
+# With the start after the tap balance, three of the four new nets from the
+# tap delay buffers to the banks' clock pins were left with no wire at all
+# (top rebuilt with the ECO stage of commit 4999b94), and the detailed
+# router reported no marker.
+log_step "global route, incremental"
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M6 0.3
+set_global_routing_layer_adjustment M7 0.3
+global_route -start_incremental -congestion_iterations 5 -allow_congestion
+
 # Tap balance. The five taps came within 3 ps of each other at the top's
 # clock tree, but routed the west half of the H-tree was 22 ps slower than
 # the east half at SS (its wire from the root ran 148 um against 86 um),
@@ -234,17 +250,6 @@ foreach inst [$block getInsts] {
 }
 report_line "Clock taps under a strap, wide rule on M7 only: [join $tap_nets {, }]"
 
-# Incremental global route on the routing stage's layers
-log_step "global route, incremental"
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.2
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5 0.2
-set_global_routing_layer_adjustment M6 0.3
-set_global_routing_layer_adjustment M7 0.3
-global_route -start_incremental -congestion_iterations 5 -allow_congestion
-
 # The trunk, the H-tree and the top's clock tree stay as built
 set file [open $build/cts_tree_nets.txt]
 set tree_nets [split [string trim [read $file]] "\n"]
@@ -293,5 +298,6 @@ global_connect
 
 log_step "detailed route"
 eco_detailed_route $build/eco.log
+eco_check_routed
 
 write_db $build/eco.odb
