@@ -76,3 +76,87 @@ Not run
 Sign-off and the own clock-target check on an ECO result, and the GDS and
 views of one. The crossbar partition's figures in the README stay those of
 its first whole sign-off run.
+
+ECO stage on the routed partition (flow/eco.tcl)
+================================================
+
+Commit 4999b94 puts an ECO stage between routing and finishing
+(``make xbar-eco``): a clock balance on the routed tree, with the port
+budgets timed from the register nearest each corner's mean as sign-off's
+one-corner sessions do, then slew, setup and hold repair and an
+incremental route. It ran on the partition of commits d2cbf92 and 8888dcc
+(the recorded sign-off run above), in a checkout of commit 4999b94 with a
+build folder of its own, then finishing, threshold swaps, views and GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Register clock latency before (mid-way between early and late)
+     - 224.6 to 286.4 ps at SS, mean 252.0 ps; 134.0 to 185.1 ps at FF,
+       mean 156.1 ps
+   * - Balance
+     - 280 delay buffers of the tree stage taken back (groups late at both
+       corners), 14 added before early groups that keep 10 ps of setup
+       slack beyond the step (21.6 ps at SS, 12.0 ps at FF)
+   * - After the balance
+     - 225.3 to 262.4 ps at SS, mean 245.4 ps; 135.1 to 170.3 ps at FF,
+       mean 152.3 ps
+   * - Repair (placement estimate on changed nets)
+     - 1,150 hold buffers, 31 setup buffers, 213 cells resized; setup
+       -35.1 ps at SS, hold -30.7 ps at FF (TNS -21.8 ns), sign-off's
+       references
+   * - Incremental route
+     - 1,940 changed nets and 44,864 beside changed cells routed again; 0
+       markers, 0 antenna violations; 65 minutes, 26.5 GB
+   * - Extracted, threshold swaps
+     - 1,604 cells to SLVT, 181 buffers one threshold slower; SLVT 7.94%
+
+A sign-off run on this layout (stopped once slack, electrical and the
+netlist checks had reported) gave, against the recorded run above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ECO layout
+     - Recorded run
+   * - hold at FF
+     - -37.5 ps, 1,964 endpoints, 26.0 ns in all
+     - -42.9 ps, 2,291 endpoints, 50.0 ns
+   * - hold at TT
+     - -25.5 ps, 1,043 endpoints
+     - -34.5 ps, 2,128 endpoints
+   * - hold at SS
+     - -23.2 ps, 57 endpoints (``bank_result_data`` into ``result_q``)
+     - -32.3 ps, 1,633 endpoints
+   * - setup at SS
+     - -21.1 ps, 85 endpoints, ``port_req_data`` into the port queue
+       entries
+     - +0.4 ps inside; output setup -19.4 ps
+   * - slew
+     - 2 pins at SS, worst 337.9 ps
+     - 9 pins, worst 378.2 ps
+   * - lvs, parasitics
+     - fail: 13 of the 14 new delay buffers' nets have no wire or only
+       part of one
+     - pass
+   * - rtl, structure, equiv, power, ir
+     - could not run: each new delay buffer's cell and net had one name,
+       which the netlist readers refuse
+     - pass
+
+So the balance and the repair took about half of the input hold away at
+FF and most of it at SS, and cost input setup at SS; the layout is not
+usable as it stands. Both faults are fixed in commit 2c84251: the
+incremental route starts before any change (the new delay buffers' nets
+were made before its start, and it left them unrouted), a check after the detailed route stops the stage on any net with pins
+and no wire, and the delay buffers are named ``<net>_buffer``. The stage
+has not run again since. The hold that stays comes from the port queue
+entries' feed branches: the gate feed's wires to ``clock_gate_group_1_2``
+and on to ``clock_gate_group_0_13`` are 60 and 54 ps at FF, against 40 and
+38 ps on the branch of the reference register, and wire delay scales less
+between the corners than a buffer's, so no delay buffer matches them at
+both corners. A feed with repeaters on its long wires, built in the tree
+stage, would take that difference away.
