@@ -130,3 +130,49 @@ The top's hold buffers rose from 2,687 cells (6.18%) at its clock tree to
 5,571 (11.65%) after its routing and ECO stages, which repair hold on
 global-route and on extracted parasitics; which paths took the added
 buffers has not been read.
+
+Checks on the rebuild with default-rule taps
+============================================
+
+``make top-taps`` and ``make -k checks`` on the top of
+runs/gurk_tlb-route.rst (last section) with the bank of 5d1eeb0 and the
+crossbar partition of d2cbf92 and 8888dcc, in a checkout of commit 2c84251
+with a build folder of its own. Make exits 2: the checks below that fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figures
+     - Limit
+     - Result
+   * - scan shift
+     - bank 8 chains (1,876 flops), crossbar partition 20 (11,734), top 61
+       through both partitions (24,017)
+     - every chain
+     - pass
+   * - skew within a partition, SS / FF
+     - bank 57.0 / 50.3 ps, crossbar partition 66.4 / 55.1 ps
+     - 80 ps
+     - pass
+   * - SRAM clock ahead of its driving registers, SS
+     - bank 33.2 to 52.0 ps (way 0 over), crossbar partition 39.5 ps
+     - 30 to 50 ps
+     - fail (bank way 0)
+   * - hold buffers
+     - bank 7.38%, crossbar partition 6.80%, top 11.61% of its own cell
+       area (5,640 cells), 7.88% over the block
+     - under 10%
+     - fail (top)
+   * - SLVT share of cells
+     - bank 2.97%, crossbar partition 8.09%, top 1.49%, block 5.20%
+     - at most 32%
+     - pass
+   * - utilization
+     - bank 52.98%, crossbar partition 53.91%, top 49.85%
+     - 52% and 46%, 2 below to 8 above
+     - pass
+
+The top's hold buffers went from 3,282 cells (7.40%) at its clock tree to
+5,640 (11.61%) after routing and the ECO stage; which paths took them has
+not been read.

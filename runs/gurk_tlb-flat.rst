@@ -273,3 +273,53 @@ against 278 ps for the east ones (the top's ``final.spef``, SS). The
 crossbar partition's registers hang about 90 ps after the banks' behind
 taps that are within 26 ps, so its tree, not the top's, sets the port skew
 and the latest flop.
+
+Flat timing and clock targets on the rebuild with default-rule taps
+===================================================================
+
+The same ``make -k checks`` run (runs/gurk_tlb-checks.rst, last section):
+every level's netlist with its extracted parasitics, one session a mode
+and a corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - func setup (ps, endpoints)
+     - -128.8, 127 (cluster inputs into the stations)
+     - +9.4
+     - 0
+   * - func hold (ps, endpoints)
+     - +18.9
+     - -17.1, 1,472, inputs of the crossbar partition
+     - 0
+   * - shift hold (ps, endpoints)
+     - +21.4
+     - -5.7, 8
+     - 0
+   * - taps (ps)
+     - 301.8 to 315.3, spread 13.5
+     - 215.8 to 220.2, spread 4.1
+     - 360 to any tap, spread 20
+   * - latest flop clock (ps)
+     - 592.5 (``u_xbar``)
+     - 407.2
+     - 595
+   * - top's own registers, latest (ps)
+     - 551.3
+     - 394.3
+     -
+   * - port registers of a bank and the crossbar partition, worst pair (ps)
+     - 111.1 (``u_bank0``, fail), 106.5 (``u_bank1``, fail), 92.3, 88.2
+     - 74.4
+     - 100
+
+Against the top of 618fbea: the tap spread passes (26.3 -> 13.5 ps at SS),
+the latest flop comes within its limit (608.7 -> 592.5 ps), and the worst
+pair of port registers is 25 ps nearer (136.1 -> 111.1 ps). The flat hold
+misses are the crossbar partition's own input hold (its pending row); the
+flat setup misses are cluster inputs into the stations, whose budget
+counts from the crossbar partition's mean.

@@ -345,3 +345,74 @@ buffer (``wire4591``). Against the top that was routed before (setup
 -37.1 ps, hold -16.0 ps at FF in the same report) setup improved and hold
 stayed. No sign-off run was made on this layout before the landing.
 Layout: runs/gurk_tlb-final.png (this run).
+
+Rebuild on the crossbar partition of d2cbf92, regional tree, default-rule taps
+==============================================================================
+
+The top was rebuilt from placement on the crossbar partition's views of
+commits d2cbf92 and 8888dcc (the recorded sign-off run in
+runs/tlb_xbar-signoff.rst), with a tie cell for each constant output of
+the partitions, the trunk and H-tree at three times the minimum width, the
+tree by regions (commit 4dd88bb) and the tap balance in the ECO stage.
+
+Clock tree (``build/gurk_tlb/cts_report.txt``): taps 326.8 to 328.7 ps at
+SS (spread 1.9 ps) and 230.8 to 233.3 ps at FF (2.5 ps); the top's
+registers 480.0 to 531.7 ps at SS, mean 501.4 ps against 502.9 ps for the
+partitions' port registers; the fill input gate copied six times; hold
+buffers 7.40% of the top's cell area, SLVT 1.15%.
+
+First route: the tap nets on the wide rule
+------------------------------------------
+
+The first route (files of commit 4999b94) had 0 markers, but the taps came
+apart: 284.2 to 308.5 ps at SS for the banks and 404.7 ps for the crossbar
+partition (spread 120.5 ps; 119.9 ps at FF). The crossbar partition's tap
+net, 85 um from its tap buffer to the pin at the partition's centre, ran
+about 200 um: south on M2 and M3, east on M5, and up to the pin on M6,
+117 ps at SS against 14 ps for a bank's tap net. The tap balance could
+only delay the banks (spread 95.6 ps after it). Its three new nets from the
+tap delay buffers to the banks' pins were then left with no wire at all,
+while the detailed router reported 0 markers: the incremental global route
+had been started after the tap balance made them. Commit c8f7fd5 leaves
+the tap nets on the default rule, and commit 2c84251 starts the ECO's
+incremental route before any change and stops the stage on any net with
+pins and no wire. That layout got no sign-off run of record: a whole run
+was started on it and stopped after its function checks, since the rebuild
+below replaced it.
+
+Second route (commits c8f7fd5 and 2c84251), in a checkout with a build
+folder of its own, from the same clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Global route
+     - 0 congested cells; setup -192.4 ps at SS, hold met; after repair
+       setup -68.7 ps
+   * - Detailed route
+     - 0 markers, 38 minutes at eight threads, 12.4 GB
+   * - ECO, extracted parasitics
+     - setup -76.6 ps at SS, hold -13.8 ps at SS and -68.4 ps at FF
+   * - Taps before the balance
+     - SS: u_bank0 305.2, u_bank1 304.7, u_bank2 284.3, u_bank3 284.7,
+       u_xbar 302.1 ps (spread 21.0 ps); FF spread 19.1 ps
+   * - Tap balance
+     - BUFx8 before u_bank2 and u_bank3; SS spread 3.2 ps, FF 12.2 ps
+   * - ECO repair and route
+     - 2,467 changed nets and 17,109 beside changed cells routed again, 0
+       markers, every net with pins routed; 52 minutes, 14.0 GB
+   * - Finished, extracted (flow)
+     - setup -33.7 ps at SS, hold -0.4 ps at SS and -2.6 ps at FF;
+       utilization 49.9%, SLVT 1.49% of 22,055 cells
+
+Eight pins stay over the 320 ps slew limit in the flow's report, the worst
+the inputs of the buffers of top regions 0 and 1 (410.1 and 407.0 ps at
+SS): each hangs about 250 um of wire from the top's branch buffer, since
+both regions lie at the west edge by the walker pins. In a scratch run of
+the clock-tree stage, repeaters on those feeds (one about every 120 um)
+made the two regions 45 ps later; the balance then delayed the rest with
+133 buffers and the top's registers came 36 ps after the port registers
+(538.7 against 502.9 ps), so the repeaters were not taken. Layout:
+runs/gurk_tlb-final.png (this run).

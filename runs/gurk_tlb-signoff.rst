@@ -174,3 +174,84 @@ Fixes that followed
   the minimum width.
 
 Not yet done: the top rebuilt with both fixes and signed off again.
+
+Whole run on the rebuild with default-rule taps
+===============================================
+
+``signoff run signoff/gurk_tlb.toml --out build/signoff/gurk_tlb -j 5
+--record`` on the top of runs/gurk_tlb-route.rst (last section), rebuilt
+on the crossbar partition of commits d2cbf92 and 8888dcc, in a checkout of
+commit 2c84251 with a build folder of its own, 63 minutes at five threads.
+Verdict SIGNOFF FAIL, 21 passed. ir, drc and lvs fail only on their pending
+rows, which had nothing left to hold (the drc and lvs rows are removed; the
+ir row stays, see below); open routing, slack, clocks, electrical and
+levels. The run was recorded: its 20 figures
+are the top's rows in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - This run
+     - Top of 618fbea
+   * - lvs
+     - pass (every item)
+     - one short through the crossbar partition's shared tie net
+   * - drc
+     - pass (every item)
+     - 2 M6.W.3 and 2 M7.W.3 markers on double-width clock wires
+   * - ir
+     - 0.71% on VDD, 0.85% on VSS, but without the partitions' current:
+       this checkout's build folder held no partition sign-off runs, and
+       the power check gave each partition 0 mW (``u_bank0`` "0.0" in the
+       ir script)
+     - 3.52% and 4.26%, each at one partition's centre node, with each
+       bank at 39.02 mW and the crossbar partition at 21.48 mW
+   * - routing
+     - 12 spacing markers, 6 on M6 and 6 on M7, each between a clock net of
+       the top's tree or the H-tree and another net (``clock_top_region_1``,
+       ``clock_h_west``, ``clock_h_centre``, ``clock_top``); nets with a
+       non-default rule were held to the LEF's spacing
+     - 1 M6 spacing marker
+   * - slack, setup
+     - -49.1 ps at SS on 18 endpoints, ``cluster_req_valid`` into the
+       stations' credit registers (``g_port[4].u_req_station.credits_q[2]``);
+       +43.5 ps at TT, +91.0 ps at FF
+     - -21.1 ps at SS on 11 endpoints
+   * - slack, hold
+     - pass at every corner and in both modes: +8.3 ps at SS, +6.9 ps at TT,
+       +3.0 ps at FF
+     - -6.8 ps at FF on 11 endpoints
+   * - clocks
+     - port skew 71.8 ps at SS against 45.5 ps, 132 of 1,669 port registers
+       over (``u_registers.address_q[10]`` at 513.1 ps, mean 441.3 ps); 74.3
+       ps at TT, 76.9 ps at FF; clock slew 26.6 ps at TT (pass)
+     - 60.1 ps at SS, one register over
+   * - electrical
+     - 8 pins over 320 ps at SS, 2 at TT and FF; the worst the inputs of the
+       buffers of top regions 1 and 0 (408.7 and 405.9 ps at SS)
+     - 7 pins, worst 433.9 ps
+   * - levels
+     - open: no run of its own has judged the partitions' GDS in this
+       checkout, whose build folder held no partition sign-off runs
+     - fail (the crossbar partition's run)
+   * - cell area, power
+     - 3,540.8 um2 of the top's own cells; 7.49 mW at TT for the top's own
+       cells only (the partitions at 0 mW, as above)
+     - 3,488.5 um2
+   * - everything else
+     - pass (bench, coverage, mutants, gatesim, equiv, rtl, structure,
+       crossings, placement, grid, macros, power, corners, parasitics, sdc,
+       constrained, exceptions, goals)
+     - pass
+
+The taps' fix made the difference in hold: the taps now come within 13.5
+ps at SS and 4.1 ps at FF (runs/gurk_tlb-taps.rst), and the top's ECO
+stage closed hold on extracted parasitics without leaving a miss. The
+remaining setup miss is on cluster inputs into the stations, as before.
+The port skew comes from the top's own registers: the top's register file
+(``u_registers``) hangs late on its region's tree. The IR and power
+figures of this run leave the partitions out, so they judge the top's own
+cells only; the run in the main checkout, with the partitions' runs
+beside it, is the one that judges the partitions' current, and it has not
+been made on this top.

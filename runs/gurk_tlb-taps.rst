@@ -2,12 +2,10 @@ Top clock taps
 ==============
 
 Clock arrivals at the five partition taps, from the ``clk`` pin at the
-southwest corner, on cts.odb with parasitics estimated from placement, the
-partitions read through their placement-stage views. Arrivals are late, rising,
+southwest corner, on final.odb with parasitics extracted (final.spef), the
+partitions read through their routed views. Arrivals are late, rising,
 with the 5% derates of the constraints. The budgets are 360 ps from the pin to any
 tap at SS and a spread of at most 20 ps across the taps at SS and FF.
-The placement-stage views carry the partitions' planned tree, not a built
-one, so these figures are estimates until the routed views are read.
 
 .. list-table::
    :header-rows: 1
@@ -16,25 +14,25 @@ one, so these figures are estimates until the routed views are read.
      - SS (ps)
      - FF (ps)
    * - ``u_bank0``
-     - 331.7
-     - 236.4
+     - 305.8
+     - 219.8
    * - ``u_bank1``
-     - 329.9
-     - 234.6
+     - 305.3
+     - 219.4
    * - ``u_bank2``
-     - 329.7
-     - 234.5
+     - 314.4
+     - 217.8
    * - ``u_bank3``
-     - 331.5
-     - 236.4
+     - 314.9
+     - 218.5
    * - ``u_xbar``
-     - 327.3
-     - 231.9
+     - 301.5
+     - 215.8
    * - spread
-     - 4.4
-     - 4.5
+     - 13.4
+     - 4.0
    * - top's own registers in both clock domains, earliest / mean / latest
-     - 152.4 / 526.3 / 567.7
-     - 87.1 / 342.9 / 379.6
+     - 141.7 / 471.5 / 551.3
+     - 82.5 / 309.6 / 394.3
 
 Every tap is within its budget and the spread within its limit.

@@ -438,3 +438,49 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - pass
      - 9,532.4 (cells)
      - tlb_xbar-signoff.rst
+   * - ``tlb_xbar``
+     - rebuilt from placement with the tie naming fix and the test
+       enables' slew repair (commits d2cbf92, 8888dcc), whole sign-off run,
+       recorded
+     - sign-off (whole)
+     - -19.4 (outputs; +0.4 inside)
+     - -250
+     - -42.9 (FF)
+     - pass
+     - pass
+     - 9,553.6 (cells)
+     - tlb_xbar-signoff.rst
+   * - ``tlb_xbar``
+     - ECO stage on that layout (commit 4999b94): routed-tree balance,
+       ports timed as at sign-off, repair, incremental route
+     - ECO, GDS; sign-off stopped after timing
+     - -21.1 (inputs)
+     - -411
+     - -37.5 (FF)
+     - n/a
+     - 0 (router); lvs: 13 nets unrouted
+     - 9,696.7 (cells and taps)
+     - tlb_xbar-eco.rst
+   * - ``gurk_tlb``
+     - rebuilt on the crossbar partition of d2cbf92, regional tree, tie
+       cells, wide-rule trunk and taps
+     - ECO, GDS (no sign-off of record)
+     - -52.8 (extracted, flow)
+     - -169
+     - -1.5 (FF, flow); taps 120.5 ps apart, three tap nets unrouted
+     - 0
+     - 0
+     - 4,549.1 (cells and taps)
+     - gurk_tlb-route.rst
+   * - ``gurk_tlb``
+     - the same with default-rule taps and the ECO's route started before
+       its changes (commits c8f7fd5, 2c84251), whole sign-off run,
+       recorded
+     - sign-off (whole)
+     - -49.1
+     - -336
+     - +3.0 (FF)
+     - 0
+     - 0 (router); 12 spacing markers (routing check)
+     - 3,540.8 (cells)
+     - gurk_tlb-signoff.rst

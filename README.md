@@ -14,19 +14,19 @@ The routed bank: five SRAMs along its north edge, the logic band below them and 
 the east edge, which faces the crossbar partition.
 
 **The design is not signed off.** The bank is: its sign-off run gives SIGNOFF PASS, again on a
-layout rebuilt from the committed files on a new machine. The crossbar partition was rebuilt
-from placement with every clock gate cloned and routed to GDS and views; its recorded sign-off run
-fails on hold at FF, setup at SS, slew on its gate copies' test enables and a netlist naming
-fault, and passes the clock, DRC, LVS and IR checks (see Status). The top, rebuilt on the older
-partition views with a gap in its
-grid over every partition's clock pin, routed with no marker, went through its ECO stage to GDS,
-and had its first whole sign-off run: SIGNOFF FAIL, 21 checks passed (the function checks among
-them); drc, lvs, routing, ir, slack, clocks and electrical miss (see Status). Fixes for the LVS
-short, the drc markers and the tap spread are committed and wait for the next rebuild.
+layout rebuilt from the committed files on a new machine. The crossbar partition, rebuilt from
+placement, passes every check of its recorded sign-off run but slack (input hold at FF into its
+port queues) and electrical (9 slew pins); a new ECO stage for it halved that hold miss in total
+(50.0 to 26.0 ns at FF) in a trial and is not yet in a layout of record (see Status). The top, rebuilt on that partition's
+views with its tree by regions, tie cells, wide-rule trunk, default-rule taps and the tap
+balance, routed with no marker and had a whole sign-off run: SIGNOFF FAIL, 21 checks passed,
+LVS and DRC clean and hold met at every corner; setup at SS (-49.1 ps on 18 cluster inputs), port
+skew, 8 slew pins and 12 spacing markers on clock nets stay open, and its IR run left the
+partitions' current out (see Status).
 
 ![Routed top](runs/gurk_tlb-final.png)
 
-The routed top after its ECO stage (commit 618fbea, on the crossbar partition's balanced tree): the
+The routed top after its ECO stage (commit 2c84251, on the crossbar partition of d2cbf92): the
 four banks at the east and west edges, the crossbar partition at the centre, and the top's own
 logic in the channels between them.
 
@@ -43,27 +43,26 @@ report, a review or a failing test. The final floorplans give these outlines:
 
 Figures come from the runs named in the last column. "CI run" is `make ci` on commit 1c3cbd4 in
 a fresh clone with an empty HOME (8 passed, 0 failed, 29 minutes). The RTL and the bench have
-not changed since; the same CI on commit 4dd88bb, the last commit that changes a script or a
-configuration, passed again (8 passed, 0 failed, about 23 minutes), and later commits change only
-documents, run records, the crossbar partition's layout picture, runs/signoff.csv and rows of
-signoff/pending.
+not changed since; the same CI on commit 238f37b, after the last commit that changes a script
+(2c84251), passed again (8 passed, 0 failed, about 25 minutes), and later commits change only
+documents, run records, the top's layout picture, runs/signoff.csv and rows of signoff/pending.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the routed bank of commit
 5d1eeb0 with the frozen RTL and the bench of 0fb18fc, SIGNOFF PASS (runs/tlb_bank-signoff.rst);
 the same run without --record on the bank rebuilt from commit 10a85ee on a new machine gave
 SIGNOFF PASS again. "Crossbar sign-off" is the recorded whole run on the crossbar partition
-rebuilt with cloned gates and tie cells, layout of commit 7864c04 (runs/tlb_xbar-signoff.rst, last
-section), "balanced-tree crossbar sign-off" the run on its layout of 618fbea, "first crossbar
-sign-off" the first whole run on the partition of 7e2d09c, and "own checks"
-`make area-targets-tlb_xbar clock-targets-tlb_xbar` on the partition of 7864c04 (its scan
-shift on that of 618fbea). "Top sign-off"
-is `signoff run signoff/gurk_tlb.toml --only` with the timing, clock and physical checks (drc,
-lvs and the function checks left out) on the routed top before its ECO stage, in a checkout of
-commit d43acc5 with a build folder of its own (runs/gurk_tlb-signoff.rst), and "top ECO sign-off"
-`signoff run signoff/gurk_tlb.toml --only lock,design,grid,parasitics,corners,slack,electrical`
-on the top after its ECO stage, commit 0f4c98b (runs/gurk_tlb-eco.rst). "Top whole sign-off" is
-`signoff run signoff/gurk_tlb.toml` with every check on the top rebuilt from commit 618fbea
-(runs/gurk_tlb-signoff.rst, last section), and "routed checks" `make -k checks` of commit 2eedb1a
-on the same top and partitions (runs/gurk_tlb-checks.rst and runs/gurk_tlb-flat.rst, last
+rebuilt with the tie naming fix and the test enables' slew repair, layout of commits d2cbf92 and
+8888dcc (runs/tlb_xbar-signoff.rst, last section), "cloned-gate crossbar sign-off" the run on its
+layout of 7864c04, and "own checks"
+`make -k clock-targets-tlb_xbar area-targets-tlb_xbar scan-shift-tlb_xbar` on the partition of
+d2cbf92. "Crossbar ECO trial" is the partition's new ECO stage (commit 4999b94) on that layout,
+with a sign-off run stopped after its timing and netlist checks (runs/tlb_xbar-eco.rst, last
+section). "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` with every
+check on the top rebuilt on that crossbar partition with the regional tree, tie cells, wide-rule
+trunk, default-rule taps and the tap balance, in a checkout of commit 2c84251 with a build folder
+of its own (runs/gurk_tlb-signoff.rst, last section; runs/gurk_tlb-route.rst, last section), and
+"earlier top whole sign-off" the same run on the top rebuilt from commit 618fbea. "Routed checks"
+are `make top-taps` and `make -k checks` on that same top and partitions, in the same checkout
+(runs/gurk_tlb-checks.rst, runs/gurk_tlb-flat.rst and runs/gurk_tlb-taps.rst, last
 sections). Figures marked
 (estimate) rest on the partitions' placement-stage views or on parasitics estimated from
 placement.
@@ -79,27 +78,28 @@ placement.
 | Bank, clock latency and skew (sign-off's count) | | 179 ps, 52.5 ps; port skew 16.2 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.47% | Bank sign-off |
 | Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
-| Top, setup and hold, extracted | 0 ps or more | setup -21.1 ps at SS (11 endpoints), hold -6.8 ps at FF (11 endpoints); on the older top after its ECO stage -45.1 and -14.0 ps | Top whole sign-off, Top ECO sign-off |
-| Top, slew | 320 ps | 7 pins over at SS, worst 433.9 ps (a wire buffer of the ECO stage) | Top whole sign-off |
+| Top, setup and hold, extracted | 0 ps or more | setup -49.1 ps at SS (18 endpoints, cluster inputs into the stations' credit registers); hold met at every corner (-21.1 and -6.8 ps on the top of 618fbea) | Top whole sign-off, earlier top whole sign-off |
+| Top, slew | 320 ps | 8 pins over at SS, worst 408.7 ps at the input of a top region's clock buffer (2 at TT and FF) | Top whole sign-off |
+| Top, port skew | 45.5 ps | 71.8 ps at SS, 132 of 1,669 port registers over (`u_registers.address_q[10]`) | Top whole sign-off |
 | Top, static IR drop | 2% | 3.52% VDD, 4.26% VSS, each at the one node that carries a bank's whole current | Top whole sign-off |
-| Top, DRC and LVS | no error beyond a stock block's | 4 width markers on the double-width clock wires; one short through the crossbar partition's shared tie net | Top whole sign-off |
+| Top, DRC and LVS | no error beyond a stock block's | pass (4 width markers and one short on the top of 618fbea) | Top whole sign-off |
 | Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
-| Crossbar partition, setup and hold, extracted | 0 ps or more | setup -23.2 ps at SS, hold -40.8 ps at FF (pending); -38.9 and -41.5 ps on the balanced tree, -7.3 and -25.7 ps on the first | Crossbar sign-off, balanced-tree and first crossbar sign-off |
-| Crossbar partition, slew | 320 ps | 229 pins at SS, worst 798.6 ps, the gate copies' test enables (the tree stage now repairs them) | Crossbar sign-off |
-| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass (50.2 ps and 73.8 ps at TT on its first tree) | Crossbar sign-off, first crossbar sign-off |
-| Crossbar partition, static IR drop | 1% | pass (0.30% VDD, 0.32% VSS on its older tree) | Crossbar sign-off, first crossbar sign-off |
+| Crossbar partition, setup and hold, extracted | 0 ps or more | setup +0.4 ps inside, output setup -19.4 ps at SS; hold -42.9 ps at FF (2,291 port inputs), -32.3 ps at SS (pending); after the ECO stage hold -37.5 ps at FF and -23.2 ps at SS, input setup -21.1 ps; -23.2 and -40.8 ps on the cloned-gate tree | Crossbar sign-off, Crossbar ECO trial, cloned-gate crossbar sign-off |
+| Crossbar partition, slew | 320 ps | 9 pins at SS, worst 378.2 ps (229 pins, worst 798.6 ps, on the cloned-gate tree) | Crossbar sign-off, cloned-gate crossbar sign-off |
+| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass: 34.4 ps at SS, 57.8 ps at TT | Crossbar sign-off |
+| Crossbar partition, static IR drop | 1% | pass (0.32%) | Crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
-| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 33.2 to 52.0 ps, crossbar partition 39.6 ps | runs/tlb_bank-finish.rst, own checks |
-| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 6.98% (7.95% on the balanced tree), top 11.65% of its own cells after its ECO stage (6.18% at its clock tree), 8.44% over the block | routed checks |
-| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 4.52%, top 0.87%, block 3.79% | routed checks |
-| Utilization, bank / crossbar partition | 52% / 46% | 53.0% / 53.8%, both routed (54.8% on the balanced tree) | own checks |
-| Skew within a partition | 80 ps | bank 57.0 ps; crossbar partition 76.4 ps at SS, 60.0 ps at FF (60.7 and 50.8 ps on the balanced tree) | routed checks, own checks |
-| Crossbar partition, clock source to its latest register | 200 ps from the pin (plan) | 315.4 ps at SS from its clock source, about 294 ps from its pin (328.6 ps from the source on the balanced tree) | own checks |
-| Arrival spread across the five taps | 20 ps | routed and flat 26.3 ps at SS, 22.5 ps at FF (2.1 and 2.8 ps at the top's clock tree); the ECO stage's new tap balance gave 16.0 and 14.2 ps in a scratch run | routed checks, runs/gurk_tlb-cts.rst |
-| `clk` pin to any tap | 360 ps | 326.9 to 329.0 ps at SS (estimate, same run) | runs/gurk_tlb-cts.rst |
-| Insertion delay, `clk` pin to any flop | 595 ps | 608.7 ps at SS, in the crossbar partition; top's own registers at most 566.0 ps | routed checks |
-| Port registers of neighbouring partitions | 100 ps | 136.1 ps at SS (`u_bank3` and `u_xbar`), 96.5 ps at FF | routed checks |
-| Flat timing, all levels, SS and FF | 0 ps | func SS setup -99.9 ps (146 endpoints), func FF hold -19.1 ps (1,721), shift FF hold -8.2 ps (13) | routed checks |
+| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 33.2 to 52.0 ps, crossbar partition 39.5 ps | runs/tlb_bank-finish.rst, own checks |
+| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 6.80%, top 11.61% of its own cells after its ECO stage (7.40% at its clock tree), 7.88% over the block | routed checks |
+| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 8.09%, top 1.49%, block 5.20% | routed checks |
+| Utilization, bank / crossbar partition | 52% / 46% | 53.0% / 53.9%, both routed | own checks |
+| Skew within a partition | 80 ps | bank 57.0 ps; crossbar partition 66.4 ps at SS, 55.1 ps at FF | routed checks, own checks |
+| Crossbar partition, clock source to its latest register | 200 ps from the pin (plan) | 310.8 ps at SS from its clock source | own checks |
+| Arrival spread across the five taps | 20 ps | routed and flat 13.5 ps at SS, 4.1 ps at FF, after the tap balance | routed checks, runs/gurk_tlb-taps.rst |
+| `clk` pin to any tap | 360 ps | 301.8 to 315.3 ps at SS, routed | routed checks, runs/gurk_tlb-taps.rst |
+| Insertion delay, `clk` pin to any flop | 595 ps | 592.5 ps at SS, in the crossbar partition; top's own registers at most 551.3 ps | routed checks |
+| Port registers of neighbouring partitions | 100 ps | 111.1 ps at SS (`u_bank0` and `u_xbar`), 106.5 ps (`u_bank1` and `u_xbar`), 74.4 ps at FF | routed checks |
+| Flat timing, all levels, SS and FF | 0 ps | func SS setup -128.8 ps (127 endpoints), func FF hold -17.1 ps (1,472, into the crossbar partition), shift FF hold -5.7 ps (8) | routed checks |
 | Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20, top 61 through both partitions (24,017 flops), all on final netlists: pass | routed checks |
 | Four-state reset simulation | no control output unknown | RTL and the netlists of every level: pass | doc/verification.rst |
 
@@ -129,49 +129,51 @@ Closed:
   with the partitions' own, and a sign-off run of its timing, clock and physical checks
   (runs/gurk_tlb-signoff.rst). The GDS merge now compares each partition's GDS with its DEF
   by instance placement.
-- The top's first whole sign-off run, every check, on its rebuild of commit 618fbea: 21 checks
-  pass, among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid and power
-  (runs/gurk_tlb-signoff.rst, last section).
+- The top's whole sign-off runs, every check: on its rebuild of commit 618fbea 21 checks pass,
+  among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid and power; on its
+  rebuild with default-rule taps (commit 2c84251) LVS and DRC pass too, and hold is met at every
+  corner (runs/gurk_tlb-signoff.rst, last two sections).
+- The taps and the insertion delay: routed and flat, the five taps lie within 13.5 ps at SS and
+  4.1 ps at FF (limit 20), and the latest flop is 592.5 ps from the `clk` pin (limit 595)
+  (runs/gurk_tlb-taps.rst, runs/gurk_tlb-flat.rst, last section).
 
 Open:
-- The crossbar partition, rebuilt with every clock gate cloned and a tie cell for each constant
-  output (layout of commit 7864c04), passes the clock, DRC, LVS, IR and routing checks and its own
-  skew (76.4 ps at SS) and utilization (53.80%) checks, and its tree is 13 ps shallower (315.4 ps
-  from its clock source at SS). Its recorded sign-off run fails on structure: the tie step moved
-  `walk_data[0]` off the net that bears its name, so the netlist gives that port two drivers
-  (fixed in commit d2cbf92). Open: hold -40.8 ps at FF on 1,771 inputs into the port queues,
-  setup -23.2 ps at SS on the same inputs, and 229 slew pins, the gate copies' test enables,
-  which the tree stage now repairs (commit 8888dcc) (runs/tlb_xbar-signoff.rst, last section).
-  The input hold comes from the gates' feed: its routed branches differ by 38 ps at FF, while the
-  balance evened the groups on placement estimates. A rebuild on both fixes was started from
-  placement and is not part of this record. The block's latest flop (608.7 ps against 595 ps)
-  and the port skew to the banks (136.1 ps against 100 ps) were measured on the balanced tree.
-- The top's whole sign-off run (runs/gurk_tlb-signoff.rst, last section) fails on lvs (four top
-  nets shorted through the crossbar partition's shared tie net), drc (double-width clock wires
-  on M6 and M7, an even multiple of the minimum width, which the kit forbids), one M6 spacing
-  marker, IR drop (3.52% and 4.26% against 2%, each at the one node that carries a bank's whole
-  current in the check), setup -21.1 ps and hold -6.8 ps on cluster inputs, 7 slew pins and
-  port skew at one register. Fixes committed for the next rebuild: the tie cells, the clock
-  wires at three times the minimum width (commits 7864c04, 4b2ac76), and a tap balance in the
-  ECO stage (commit a560112; in a scratch run on this top the taps' spread fell from 26.7 to
-  16.0 ps at SS and from 22.8 to 14.2 ps at FF).
+- The crossbar partition, rebuilt with the tie naming fix and the test enables' slew repair
+  (layout of commits d2cbf92 and 8888dcc), passes every check of its recorded sign-off run but
+  slack and electrical: structure, clocks (port skew 34.4 ps), DRC, LVS, IR (0.32%) and setup
+  inside the partition pass, and its own skew (66.4 ps at SS), SRAM lead (39.5 ps), hold-buffer
+  (6.80%) and utilization (53.91%) checks pass (runs/tlb_xbar-signoff.rst, last section). Open:
+  hold -42.9 ps at FF on 2,291 inputs into the port queue entries, output setup -19.4 ps, and 9
+  slew pins. The entries' registers come up to 29 ps after the mean clock latency at FF, and the
+  inputs' early budget counts from a register at the mean; the entries' feed branches have long
+  wires, whose delay scales less between the corners than a buffer's. The flow read this hold at
+  -23.7 ps only, since with SS and FF loaded together its reference register is not sign-off's.
+  A new ECO stage (commit 4999b94) balances the routed tree and times the ports from each
+  corner's mean as sign-off does; on this layout it took the hold to -37.5 ps at FF and -23.2 ps
+  at SS, cost input setup (-21.1 ps at SS), and left 13 new nets unrouted with a naming clash
+  (runs/tlb_xbar-eco.rst, last section). Both faults are fixed (commit 2c84251); a run of the
+  fixed stage was stopped unfinished to free memory for the top's ECO stage. The remedy for what remains is a gate feed with repeaters on its long wires,
+  built in the tree stage.
+- The top's whole sign-off run on its rebuild with default-rule taps (runs/gurk_tlb-signoff.rst,
+  last section) leaves open: setup -49.1 ps at SS on 18 cluster inputs into the stations' credit
+  registers; port skew 71.8 ps at SS (132 of 1,669 port registers over, the top's register file
+  hanging late on its region's tree); 8 slew pins, the worst the inputs of the buffers of top
+  regions 0 and 1 at the west edge, each about 250 um of wire from the branch buffer (repeaters on
+  those feeds made the regions 45 ps later in a scratch run, and were not taken); 12 spacing
+  markers on M6 and M7 between clock nets and other nets. Its IR and power figures (0.85%, 7.49
+  mW) leave the partitions out, since the run's checkout held no partition sign-off runs; the run
+  before, with them, read 3.52% and 4.26% against 2%, each at one partition's centre node. The
+  whole run in the main checkout has not been made on this top.
 - Flat timing and the own checks on the routed levels (runs/gurk_tlb-flat.rst and
-  runs/gurk_tlb-checks.rst, last sections) miss on setup at SS into the top's stations, hold at
-  FF into the crossbar partition, insertion delay, tap spread (the routed west half of the
-  H-tree is 22 ps slower), port skew between the banks and the crossbar partition, and the
-  top's hold-buffer share (11.65%). Every flat session also fails on the crossbar partition's
-  shared tie net, which its SPEF annotates only in part.
-- The top's own registers hang 35 ps after the partitions' port registers at its clock tree.
-  The tree builder puts a wire of about 90 ps and four delay buffers between the branch's
-  buffer and its registers; cloning the top's clock gates in a scratch run made them 80 ps
-  later, so that was not taken. A rebuild of the top on the new crossbar views was stopped at
-  its clock tree: the fill input gate's 168 registers hung 260 um of wire from it on average, and the tree
-  builder padded the other branches with 54 delay buffers to meet them, which put the top's
-  registers 274 ps after the port registers. The top's tree now splits its sinks into four
-  regions and copies such spread gates (commit 4dd88bb): a scratch run of the stage on the same
-  placement hung the top's registers on the root at 478 to 518 ps at SS, mean 496.8 ps against
-  503.7 ps for the port registers, with hold buffers at 7.32%; not yet routed
-  (runs/gurk_tlb-cts.rst, last sections).
+  runs/gurk_tlb-checks.rst, last sections) miss on setup at SS into the top's stations (-128.8
+  ps), hold at FF into the crossbar partition (-17.1 ps, its own input hold), shift hold at FF
+  (-5.7 ps, 8 endpoints), port skew between `u_bank0` or `u_bank1` and the crossbar partition
+  (111.1 and 106.5 ps against 100 ps), and the top's hold-buffer share (11.61%).
+- The first rebuild of the top on these views put the trunk's wide rule on the tap nets too: the
+  router took the crossbar partition's tap net 200 um round on M2, M3 and M5 and the taps spread
+  over 120 ps; the ECO stage's new tap delay nets were then left unrouted with no marker. Both
+  are fixed (commits c8f7fd5, 2c84251; runs/gurk_tlb-route.rst, last section), and a check after
+  each ECO route now stops on any net with pins and no wire.
 - The bank's SRAM way 0 leads its drivers by 52.0 ps at SS (window 30 to 50 ps), and its hold
   margin at sign-off is only +0.1 ps.
 
@@ -187,7 +189,7 @@ package).
 | `make ci` | The test command: lock, design, bench, mutants and coverage at each level, the bank through placement with its floorplan check, and the early constraint checks of every level. |
 | `make place` | Synthesis, floorplan, power grid and placement of all three levels; the top reads the partitions' routed views, or their placement-stage views with `TOP_VIEWS=place`. |
 | `make bank-final bank-views` | The bank from placement to GDS, layout picture and views (one Liberty file per corner). |
-| `make xbar-final xbar-views` | The same for the crossbar partition (routing at a pinned eight threads). |
+| `make xbar-final xbar-views` | The same for the crossbar partition (routing at a pinned eight threads), with an ECO stage on its extracted parasitics between routing and finishing (`make xbar-eco`). |
 | `make top-cts top-route top-eco top-final` | The top's clock trunk and H-tree, routing, the ECO stage on the routed top, and the GDS merged with the partitions'. |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` at each level and the project's own checks. |
 | `make bench` | The bench's runs under Verilator, outside `signoff`. |
