@@ -255,3 +255,24 @@ figures of this run leave the partitions out, so they judge the top's own
 cells only; the run in the main checkout, with the partitions' runs
 beside it, is the one that judges the partitions' current, and it has not
 been made on this top.
+
+The same top in the main checkout, with the partitions' runs
+-------------------------------------------------------------
+
+``signoff run signoff/gurk_tlb.toml --out build/signoff/gurk_tlb -j 5
+--record`` on the same layout, copied into the main checkout's build
+folder beside the bank's and the crossbar partition's own sign-off runs,
+69 minutes. Verdict SIGNOFF OPEN, 23 passed (drc and lvs among them):
+everything that fails is on the pending list. The figures are those of the
+run above but for power, now 184.87 mW with each bank at 39.02 mW and the
+crossbar partition at 21.29 mW of their own runs; they replace the top's
+rows in runs/signoff.csv.
+
+- ir: 3.52% on VDD at ``u_bank3`` (352.2, 138.8) um and 4.26% on VSS at
+  ``u_bank1`` (70.7, 138.8) um, against 2%. Each worst node is the single
+  M1 node at a partition's centre at which the check puts that partition's
+  whole current, while the partition takes it through 32 M5 pin stripes
+  under the top's macro grid. No own check of the drop with the current
+  spread over the pins has been written.
+- levels: the bank's run passes; the crossbar partition's run fails.
+- slack, clocks, electrical, routing: as in the run above.

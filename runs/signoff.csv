@@ -14,7 +14,7 @@ gurk_tlb,exceptions,11
 gurk_tlb,hold_slack_ns,0.002999
 gurk_tlb,max_delays_ns,25.818
 gurk_tlb,period_ns,0.909
-gurk_tlb,power_mw,7.49392
+gurk_tlb,power_mw,184.867
 gurk_tlb,setup_slack_ns,-0.049077
 gurk_tlb,synth_cells,12761
 gurk_tlb,timed_endpoints,24330

@@ -21,8 +21,9 @@ port queues) and electrical (9 slew pins); a new ECO stage for it halved that ho
 views with its tree by regions, tie cells, wide-rule trunk, default-rule taps and the tap
 balance, routed with no marker and had a whole sign-off run: SIGNOFF FAIL, 21 checks passed,
 LVS and DRC clean and hold met at every corner; setup at SS (-49.1 ps on 18 cluster inputs), port
-skew, 8 slew pins and 12 spacing markers on clock nets stay open, and its IR run left the
-partitions' current out (see Status).
+skew, 8 slew pins, 12 spacing markers on clock nets and IR drop at the partitions' centre
+nodes stay open; in the main checkout the verdict is SIGNOFF OPEN, every miss on the pending
+list (see Status).
 
 ![Routed top](runs/gurk_tlb-final.png)
 
@@ -81,7 +82,7 @@ placement.
 | Top, setup and hold, extracted | 0 ps or more | setup -49.1 ps at SS (18 endpoints, cluster inputs into the stations' credit registers); hold met at every corner (-21.1 and -6.8 ps on the top of 618fbea) | Top whole sign-off, earlier top whole sign-off |
 | Top, slew | 320 ps | 8 pins over at SS, worst 408.7 ps at the input of a top region's clock buffer (2 at TT and FF) | Top whole sign-off |
 | Top, port skew | 45.5 ps | 71.8 ps at SS, 132 of 1,669 port registers over (`u_registers.address_q[10]`) | Top whole sign-off |
-| Top, static IR drop | 2% | 3.52% VDD, 4.26% VSS, each at the one node that carries a bank's whole current | Top whole sign-off |
+| Top, static IR drop | 2% | 3.52% VDD, 4.26% VSS, each at the one node that carries a bank's whole current (main-checkout run of the same top) | Top whole sign-off |
 | Top, DRC and LVS | no error beyond a stock block's | pass (4 width markers and one short on the top of 618fbea) | Top whole sign-off |
 | Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
 | Crossbar partition, setup and hold, extracted | 0 ps or more | setup +0.4 ps inside, output setup -19.4 ps at SS; hold -42.9 ps at FF (2,291 port inputs), -32.3 ps at SS (pending); after the ECO stage hold -37.5 ps at FF and -23.2 ps at SS, input setup -21.1 ps; -23.2 and -40.8 ps on the cloned-gate tree | Crossbar sign-off, Crossbar ECO trial, cloned-gate crossbar sign-off |
@@ -160,10 +161,11 @@ Open:
   hanging late on its region's tree); 8 slew pins, the worst the inputs of the buffers of top
   regions 0 and 1 at the west edge, each about 250 um of wire from the branch buffer (repeaters on
   those feeds made the regions 45 ps later in a scratch run, and were not taken); 12 spacing
-  markers on M6 and M7 between clock nets and other nets. Its IR and power figures (0.85%, 7.49
-  mW) leave the partitions out, since the run's checkout held no partition sign-off runs; the run
-  before, with them, read 3.52% and 4.26% against 2%, each at one partition's centre node. The
-  whole run in the main checkout has not been made on this top.
+  markers on M6 and M7 between clock nets and other nets. The same run in the main checkout, beside
+  the partitions' own runs, gives SIGNOFF OPEN (23 passed, every miss on the pending list) and
+  IR 3.52% on VDD and 4.26% on VSS against 2%, each at the single node at a partition's centre
+  where the check puts that partition's whole current; no own check with the current spread
+  over the partitions' pins has been written.
 - Flat timing and the own checks on the routed levels (runs/gurk_tlb-flat.rst and
   runs/gurk_tlb-checks.rst, last sections) miss on setup at SS into the top's stations (-128.8
   ps), hold at FF into the crossbar partition (-17.1 ps, its own input hold), shift hold at FF
