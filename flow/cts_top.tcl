@@ -429,6 +429,50 @@ foreach group [kmeans $points 4] {
   log_report [format "Top region %d: %d clock sinks, buffer at (%.1f %.1f)" $region_index [llength $group] {*}$place]
   incr region_index
 }
+
+# West regions. The regions at the west edge hung about 250 um of wire from
+# the top's branch buffer beside the root, which the router laid on M6 and
+# M7: routed, their registers came 50 ps (SS) and 57 ps (FF) later than this
+# stage's estimate, 85 ps (SS) and 91 ps (FF) after the stations' registers,
+# with 408 ps slew at the regions' buffers (top of commit 2c84251), and
+# repeaters on that wire made them later still. Wire delay barely changes
+# between corners, so no buffer count on the branch can match them at both.
+# A region whose buffer is nearer the clock pin than the root hangs instead
+# from the first trunk net, at the pin, through a branch buffer beside the
+# regions and a line of delay buffers ahead of it that is set further down,
+# so that its delay is made of cells like the rest of the top's tree.
+set west_regions {}
+foreach buffer $region_buffers {
+  lassign [$buffer getLocation] x y
+  set point [list [um $x] [um $y]]
+  if {[manhattan $point $clock_pin] < [manhattan $point $root]} {
+    lappend west_regions $buffer
+  }
+}
+set west_net ""
+if {[llength $west_regions]} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach buffer $west_regions {
+    lassign [$buffer getLocation] x y
+    set sum_x [expr {$sum_x + [um $x] / [llength $west_regions]}]
+    set sum_y [expr {$sum_y + [um $y] / [llength $west_regions]}]
+  }
+  set west_point [list $sum_x $sum_y]
+  if {![free {*}$west_point]} {
+    lassign [$buffer getLocation] x y
+    set west_point [list [um $x] [um $y]]
+  }
+  set west_net [clock_buffer clock_west $tree_master $west_point [lindex $trunk_nets 0]]
+  set west_buffer [lindex $tree_cells end]
+  foreach buffer $west_regions {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $west_net
+  }
+  log_report [format "West branch on %s, buffer at (%.1f %.1f): %s" [[lindex $trunk_nets 0] getName] {*}$west_point \
+    [join [lmap buffer $west_regions {$buffer getName}] ", "]]
+}
 log_report "Spread gates copied: $gate_copies copies"
 detailed_placement
 foreach inst $tree_cells {
@@ -455,7 +499,7 @@ detailed_placement
 # FF). Every sink on a net that also drives tree buffers gets a buffer of its
 # own beside it, so the branch stays on M6 and M7.
 set branch_sinks 0
-set pending [list $top_net]
+set pending [list $top_net {*}$west_net]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -514,9 +558,12 @@ proc view_latency {partition} {
   return [expr {[llength $arcs] ? [mean $arcs] : 0.0}]
 }
 
+# The top's registers: those below the branch from the root and, once its
+# delay line is set, those of the west branch
+set top_roots [list $top_net]
 proc top_arrivals {corner} {
-  global top_net
-  return [arrivals_of [list $top_net] $corner]
+  global top_roots
+  return [arrivals_of $top_roots $corner]
 }
 
 proc tap_arrivals {corner} {
@@ -752,11 +799,50 @@ while {$port_target - $top_mean > 12.0 && $line < 12} {
   set top_mean [mean [top_arrivals SS]]
   incr line
 }
+log_report [format "Top registers at SS: hung on %s with %d delay buffers, mean %.1f ps, against %.1f ps for the partitions' port registers" \
+  [[lindex $hang 1] getName] $line $top_mean $port_target]
+
+# Delay line of the west branch: buffers ahead of its branch buffer while
+# a buffer brings the west registers' mean nearer the other top registers'
+# at the worse of SS and FF. The line is all cells, so it keeps its share
+# of the latency at both corners.
+if {$west_net ne ""} {
+  set rest_ss [mean [top_arrivals SS]]
+  set rest_ff [mean [top_arrivals FF]]
+  set west_driver $west_buffer
+  set west_line 0
+  while {$west_line < 24} {
+    set gap [expr {max(abs($rest_ss - [mean [arrivals_of [list $west_net] SS]]), abs($rest_ff - [mean [arrivals_of [list $west_net] FF]]))}]
+    set driver [hold_back $west_driver BUFx6f_ASAP7_75t_L clock_west_delay_$west_line]
+    detailed_placement
+    estimate_parasitics -placement
+    set after [expr {max(abs($rest_ss - [mean [arrivals_of [list $west_net] SS]]), abs($rest_ff - [mean [arrivals_of [list $west_net] FF]]))}]
+    if {$after >= $gap - 2.0} {
+      # Take the last buffer back out
+      set source [[$driver findITerm A] getNet]
+      set input [$west_driver findITerm A]
+      $input disconnect
+      $input connect $source
+      set output [[$driver findITerm Y] getNet]
+      set tree_cells [lsearch -all -inline -not -exact $tree_cells $driver]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+      detailed_placement
+      estimate_parasitics -placement
+      break
+    }
+    set west_driver $driver
+    incr west_line
+  }
+  set west_ss [mean [arrivals_of [list $west_net] SS]]
+  set west_ff [mean [arrivals_of [list $west_net] FF]]
+  lappend top_roots $west_net
+  log_report [format "West branch: %d delay buffers, its registers at %.1f ps (SS) and %.1f ps (FF) against %.1f and %.1f ps for the other top registers" \
+    $west_line $west_ss $west_ff $rest_ss $rest_ff]
+}
 foreach inst $tree_cells {
   $inst setPlacementStatus FIRM
 }
-log_report [format "Top registers at SS: hung on %s with %d delay buffers, mean %.1f ps, against %.1f ps for the partitions' port registers" \
-  [[lindex $hang 1] getName] $line $top_mean $port_target]
 
 # Tap report of the built tree
 proc tree_report {title} {

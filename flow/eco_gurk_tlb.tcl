@@ -250,6 +250,62 @@ foreach inst [$block getInsts] {
 }
 report_line "Clock taps under a strap, wide rule on M7 only: [join $tap_nets {, }]"
 
+# The ports as sign-off times them. Sign-off loads one corner at a time, and
+# the ports' budgets count from the register nearest that corner's mean
+# clock latency; with SS and FF loaded together the constraints take the
+# register nearest both means. On the top of commit 2c84251 this stage read
+# setup at SS at -17.2 ps where sign-off read -49.1 ps on the cluster
+# inputs. So the ECO reads a copy of the constraints in which the late
+# budgets count from the register nearest the SS mean and the early ones
+# from the register nearest the FF mean, each clock on its own, with the
+# latencies that the constraints' own helper measures.
+proc eco_reference {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    utl::error FLW 204 "no mean latency of $clock at $corner"
+  }
+  set mean [dict get $means $corner]
+  set best ""
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    set off [expr {abs([dict get $rising $name $corner] - $mean)}]
+    if {$best eq "" || $off < [lindex $best 0]} {
+      set best [list $off $pin]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 205 "no register of $clock has a latency at $corner"
+  }
+  report_line [format "Port budgets of %s at %s count from %s, %.1f ps off the mean of %.1f ps" $clock $corner \
+    [get_full_name [lindex $best 1]] [expr {[lindex $best 0] * 1e12}] [expr {$mean * 1e12}]]
+  return [list -clock $name -reference_pin [lindex $best 1]]
+}
+set file [open $sdc_file]
+set constraints [read $file]
+close $file
+set edits [list \
+  {set core [at_mean_arrival clk]} "set core_late \[eco_reference clk SS\]\nset core_early \[eco_reference clk FF\]" \
+  {set register [at_mean_arrival clk_reg]} "set register_late \[eco_reference clk_reg SS\]\nset register_early \[eco_reference clk_reg FF\]" \
+  {{*}$core -max} {{*}$core_late -max} \
+  {{*}$core -min} {{*}$core_early -min} \
+  {{*}$register -max} {{*}$register_late -max} \
+  {{*}$register -min} {{*}$register_early -min}]
+foreach {old new} $edits expected {1 1 6 6 4 4} {
+  set found [regsub -all [string map {\\ \\\\ \{ \\\{ \} \\\} \[ \\\[ \] \\\] \$ \\\$ * \\*} $old] $constraints [string map {\\ \\\\ & \\&} $new] constraints]
+  if {$found != $expected} {
+    utl::error FLW 201 "expected $expected of '$old' in $sdc_file, found $found"
+  }
+}
+set eco_sdc $build/eco.sdc
+set file [open $eco_sdc w]
+puts -nonewline $file $constraints
+close $file
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
+read_parasitics
+report_corners $report "After the tap balance, ports timed as at sign-off"
+
 # The trunk, the H-tree and the top's clock tree stay as built
 set file [open $build/cts_tree_nets.txt]
 set tree_nets [split [string trim [read $file]] "\n"]
