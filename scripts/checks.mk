@@ -91,3 +91,14 @@ checks-selftest:
 	expect flat-timing "env MODE=func CORNER=FF BUILD_ROOT=$(CHECK_BAD) timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl" \
 	  '^FAIL (setup|hold) slack' 'before the clock tree|^FAIL .*(missing|no database)' || failed=1; \
 	exit $$failed
+
+# Static IR drop of the top with each partition's current spread over its
+# own power pins, at the power of the whole sign-off runs. It stands in for
+# the sign-off's IR check of the top, which puts each partition's whole
+# current on one node at the partition's centre.
+CHECK_IR_POWER = python3 -c 'import json, sys; print(" ".join("%s %s" % (level, json.load(open("%s/%s/report.json" % (sys.argv[1], level)))["checks"]["power"]["figures"]["power_mw"]["value"]) for level in ("tlb_bank", "tlb_xbar")))' $(CHECK_BUILD)/signoff
+.PHONY: ir-partitions
+ir-partitions:
+	$(CHECK_RUN) env IR_DB=$(call check_database,gurk_tlb) IR_POWER_TABLE=$(CHECK_BUILD)/signoff/gurk_tlb/power/instances.tsv \
+	  IR_PARTITION_POWER="$$($(CHECK_IR_POWER))" IR_SUPPLY=0.7 IR_OUT=$(CHECK_BUILD)/checks/ir \
+	  $(CHECK_OPENROAD) scripts/ir_partitions.tcl 2>&1 | tee $(CHECK_LOGS)/ir-partitions.log | grep -E '^(FIGURE|FAIL|PASS|VDD|VSS)'

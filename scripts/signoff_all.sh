@@ -20,6 +20,7 @@ for level in tlb_bank tlb_xbar gurk_tlb; do
 done
 make top-taps || failed+=("top-taps")
 make checks || failed+=("checks")
+make ir-partitions || failed+=("ir-partitions")
 make reset-x || failed+=("reset-x")
 make reset-x-netlists || failed+=("reset-x-netlists")
 
