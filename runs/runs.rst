@@ -484,3 +484,13 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0 (router); 12 spacing markers (routing check)
      - 3,540.8 (cells)
      - gurk_tlb-signoff.rst
+   * - ``tlb_xbar``
+     - fixed ECO stage (commit 2c84251) on the layout of d2cbf92
+     - sign-off (whole)
+     - -19.6
+     - -322
+     - -34.0 (FF)
+     - n/a
+     - 0
+     - 9,627.6 (cells and taps)
+     - tlb_xbar-eco.rst

@@ -160,3 +160,66 @@ and on to ``clock_gate_group_0_13`` are 60 and 54 ps at FF, against 40 and
 between the corners than a buffer's, so no delay buffer matches them at
 both corners. A feed with repeaters on its long wires, built in the tree
 stage, would take that difference away.
+
+Fixed stage on the layout of d2cbf92
+------------------------------------
+
+The fixed stage (commit 2c84251) ran in the main build on the routed
+layout of d2cbf92 and 8888dcc, then finish, GDS and the three timing views
+(`make xbar-final xbar-views`, 55 minutes for the ECO at eight threads).
+Its report::
+
+  Register clock latency before; SS 224.6 to 286.4 ps, mean 252.0 ps; FF 134.0 to 185.1 ps, mean 156.1 ps
+  Register clock latency after 280 delay buffers taken back and 14 added; SS 225.3 to 262.4 ps, mean 245.4 ps; FF 135.1 to 170.3 ps, mean 152.3 ps
+  After repair, placement estimate on the changed nets
+    SS  setup WNS    -35.1 TNS    -8757.5   hold WNS    -25.9 TNS     -252.6
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -30.7 TNS   -21775.9
+  Detailed route violations: 0
+  Nets with pins and no wire after the detailed route: 0
+
+The recorded whole sign-off on the result gives SIGNOFF FAIL with 25
+checks passed. The electrical check fails only because its pending row has
+nothing left to cover (no slew pin over at any corner), so that row is
+removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - After the ECO stage
+     - Routed layout before it
+   * - hold at FF
+     - -34.0 ps, 1,955 endpoints, 25.5 ns in all
+     - -42.9 ps, 2,291 endpoints, 50.0 ns
+   * - hold at TT
+     - -23.8 ps, 1,326 endpoints
+     - -34.5 ps, 2,128 endpoints
+   * - hold and setup at SS
+     - hold -25.7 ps (55), setup -19.6 ps (70), both
+       ``bank_result_data`` into ``result_q``
+     - hold -32.3 ps (1,633); setup +0.4 ps inside, outputs -19.4 ps
+   * - slew at SS
+     - 0 pins, worst 315.2 ps
+     - 9 pins, worst 378.2 ps
+   * - port skew at SS
+     - 22.8 ps
+     - 34.4 ps
+   * - cell area, power
+     - 9,627.6 um2, 20.94 mW
+     - 9,553.6 um2, 21.29 mW
+   * - everything else
+     - pass (drc, lvs, ir 0.32%, routing and the function checks)
+     - pass
+
+The own checks on the result (`make -k clock-targets-tlb_xbar
+area-targets-tlb_xbar scan-shift-tlb_xbar`) give skew 50.9 ps at SS and
+46.5 ps at FF, the parking SRAM's lead 46.2 ps at SS, hold buffers 7.62%,
+SLVT 8.33% and all 20 chains shifting; utilization is now 54.31%, just
+over its band of 46% (2 below to 8 above), so that check fails and has a
+pending row.
+
+So the balance and the repair took a fifth off the worst input hold and
+half of its total, and closed the outputs and the slew. What stays is the
+port queue entries' feed branches, as before, plus a small setup and hold
+window on the bank results at SS that the repair did not close. The
+layout picture is runs/tlb_xbar-final.png.
