@@ -176,3 +176,53 @@ with a build folder of its own. Make exits 2: the checks below that fail.
 The top's hold buffers went from 3,282 cells (7.40%) at its clock tree to
 5,640 (11.61%) after routing and the ECO stage; which paths took them has
 not been read.
+
+Top rebuilt with the west clock branch (commit 114e3b0)
+-------------------------------------------------------
+
+`make -k checks` and `make ir-partitions` on the top rebuilt from commit
+114e3b0, on the crossbar partition after its ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measured
+     - Limit
+     - Result
+   * - scan shift
+     - bank 8 chains, crossbar partition 20, top 61 (24,017 flops)
+     - every chain
+     - pass
+   * - hold buffers, share of cell area
+     - bank 7.38%, crossbar partition 7.62%, top 9.19% (4,342 cells), block 7.83%
+     - under 10%
+     - pass
+   * - SLVT share of cells
+     - bank 2.97%, crossbar partition 8.33%, top 1.56%, block 5.39%
+     - at most 32%
+     - pass
+   * - utilization
+     - bank 52.98%, crossbar partition 54.31%, top 49.80%
+     - 52% and 46%, 2 below to 8 above
+     - crossbar partition fails
+   * - skew within a partition, SRAM lead
+     - bank 57.0 ps, SRAM way 0 52.0 ps ahead; crossbar partition 50.9 ps, 46.2 ps
+     - 80 ps; 30 to 50 ps
+     - bank SRAM lead fails
+   * - static IR drop, partitions' current on their pins
+     - VDD 1.42%, VSS 2.21% (15.46 mV at
+       ``clkbuf_0_u_fill.input_clk_copy_2``, at the west edge)
+     - 2%
+     - VSS fails
+
+The IR check's lines::
+
+  VDD worst drop 9.94 mV, 1.42% of 0.70 V, at clkbuf_0_u_fill.input_clk_copy_2 VDD at (4.7520, 141.2100)
+  VSS worst drop 15.46 mV, 2.21% of 0.70 V, at clkbuf_0_u_fill.input_clk_copy_2 VSS at (4.7520, 140.9400)
+  FAIL 1 of 2 nets over 2.0%
+
+The worst node sits in the strip between the west edge and the first bump
+column (x = 55.5 um), which is fed only sideways. The check was seen to
+fail on a power table cut off mid-line (tests/cases/ir_partitions_bad_power.tsv)
+and on a partition with no power given.

@@ -516,3 +516,48 @@ rebuild (partition views of 7864c04), wrote nothing into the build:
      - 7.32%
 
 Not yet routed.
+
+West branch from the trunk's first net (commit 114e3b0)
+-------------------------------------------------------
+
+On the top of commit 2c84251 the routed clock of the top's own registers
+spread over 103 ps at SS and at FF. The regions at the west edge (the
+register file, part of the fill logic and of the sequencer) hung about
+250 um of M6 and M7 wire from the branch buffer beside the root. Routed,
+that wire gave 408 ps of slew at the regions' buffers, and their registers
+came 50 ps (SS) and 57 ps (FF) later than this stage's estimate. At both
+corners they were about 85 ps after the stations' registers, because the
+wire's delay hardly changes between corners. Repeaters on the wire had
+made the regions later still in a scratch run.
+
+A region whose buffer is nearer the `clk` pin than the root now hangs
+from the first trunk net, at the pin, through its own branch buffer and a
+line of BUFx6f delay buffers. The line is sized at this stage against the
+other top registers at the worse of SS and FF. On the rebuilt top it took
+16 buffers::
+
+  West branch on clock_trunk_0, buffer at (4.3 101.0): clock_top_region_0_buffer
+  West branch: 16 delay buffers, its registers at 505.1 ps (SS) and 297.5 ps (FF) against 500.9 and 316.1 ps for the other top registers
+
+The placement of this rebuild split the top's sinks differently, so
+region 0 alone is west (342 registers). Region 2 holds a single sink.
+
+.. list-table:: Routed clock latency of the top's registers (final database, extracted)
+   :header-rows: 1
+
+   * - Registers
+     - Top of 2c84251, SS / FF (ps)
+     - Rebuilt top, SS / FF (ps)
+   * - west regions, mean
+     - 541.7 and 539.2 / 389.4 and 389.1
+     - 488.0 / 287.5
+   * - stations' region, mean
+     - 455.7 / 297.8
+     - 457.0 / 298.2
+   * - all of the top's core registers
+     - 448.0 to 551.3 / 291.5 to 394.3
+     - 449.2 to 499.0 / 280.9 to 312.8
+
+The remaining gap goes opposite ways at the two corners (the west line is
+31 ps late at SS and 11 ps early at FF). A line of cells scales more
+between the corners than the mix of wire and cells on the other branches.

@@ -323,3 +323,36 @@ pair of port registers is 25 ps nearer (136.1 -> 111.1 ps). The flat hold
 misses are the crossbar partition's own input hold (its pending row); the
 flat setup misses are cluster inputs into the stations, whose budget
 counts from the crossbar partition's mean.
+
+Top rebuilt with the west clock branch (commit 114e3b0)
+-------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top of 2c84251
+     - Top of 114e3b0
+   * - func SS setup
+     - -128.8 ps, 127 endpoints
+     - -141.0 ps, 165 endpoints (``cluster_req_valid[7]`` into
+       ``g_port[7].u_req_station.credits_q[2]``)
+   * - func FF hold
+     - -17.1 ps, 1,472
+     - -16.4 ps, 1,386 (stations into the crossbar partition's port queue
+       entries)
+   * - shift FF hold
+     - -5.7 ps, 8
+     - -5.3 ps, 8
+   * - tap spread, SS / FF
+     - 13.5 / 4.1 ps
+     - 14.5 / 6.0 ps
+   * - latest flop from ``clk``
+     - 592.5 ps
+     - 582.4 ps
+   * - worst pair of port registers
+     - 111.1 ps
+     - 102.7 ps (``u_bank0`` and ``u_xbar``)
+   * - top's own registers, SS
+     - up to 551.3 ps
+     - 144.8 (register port clock) and up to 499.0 ps

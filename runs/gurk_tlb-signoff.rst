@@ -276,3 +276,61 @@ rows in runs/signoff.csv.
   spread over the pins has been written.
 - levels: the bank's run passes; the crossbar partition's run fails.
 - slack, clocks, electrical, routing: as in the run above.
+
+Top rebuilt with the west clock branch (commit 114e3b0)
+-------------------------------------------------------
+
+`signoff run signoff/gurk_tlb.toml --out build/signoff/gurk_tlb -j 5
+--record` in the main checkout, beside the partitions' recorded runs, on
+the top rebuilt from commit 114e3b0 on the crossbar partition after its
+ECO stage (61 minutes)::
+
+  FAIL  clocks       16 of 17 items passed, 3651 s
+          fail pending/*: nothing fails under the pending row gurk_tlb:clocks: remove the row
+  SIGNOFF FAIL gurk_tlb (not signed off): 23 passed; failed: clocks; open: routing, ir, slack, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top of 114e3b0
+     - Top of 2c84251
+   * - setup at SS
+     - -49.5 ps, 15 endpoints (``cluster_req_valid`` into the stations'
+       credit registers)
+     - -49.1 ps, 18 endpoints, the same
+   * - hold at FF
+     - -6.8 ps, 37 endpoints (``cluster_rsp_ready`` into the response
+       stations' credit registers)
+     - +3.0 ps
+   * - port skew at SS / FF
+     - 27.2 / 13.6 ps
+     - 71.8 / 76.9 ps
+   * - slew at SS
+     - 2 data pins, worst 330.1 ps
+     - 8 pins, worst 408.7 ps (west regions' clock buffers)
+   * - routing
+     - 11 spacing markers (10 on M6, 1 on M7)
+     - 12 (6 on M6, 6 on M7)
+   * - IR (check's model)
+     - 3.52% VDD, 4.26% VSS, at the partitions' centre nodes
+     - the same
+   * - power, cell area
+     - 184.37 mW, 3,445.4 um2
+     - 184.87 mW, 3,540.8 um2
+   * - everything else
+     - pass (bench, coverage, mutants, gatesim, equiv, rtl, crossings,
+       grid, placement, macros, power, drc, lvs, sdc, exceptions)
+     - pass
+
+The west branch brought the top's own registers together (SS 449 to 499
+ps, FF 281 to 313 ps), so the port skew passes. The cluster input setup did
+not move. On the top of 2c84251 its path ran about 330 ps from the
+north-edge pin, about 100 ps of it on the wire from the input buffer to
+the first gate, so it
+needs the stations' input logic placed nearer the pins or a repeater on
+that wire. The ECO stage now reads these budgets as sign-off does, and its
+repair took them to -12.6 ps on placement estimates of the changed nets,
+yet the routed result is back at -49.5 ps. The new hold miss at FF was
+left by the ECO stage's hold repair at -20.8 ps on its estimates. It has
+not been read in detail.

@@ -14,25 +14,25 @@ tap at SS and a spread of at most 20 ps across the taps at SS and FF.
      - SS (ps)
      - FF (ps)
    * - ``u_bank0``
-     - 305.8
-     - 219.8
+     - 305.7
+     - 217.2
    * - ``u_bank1``
-     - 305.3
-     - 219.4
+     - 311.6
+     - 223.2
    * - ``u_bank2``
-     - 314.4
-     - 217.8
+     - 320.2
+     - 223.1
    * - ``u_bank3``
-     - 314.9
-     - 218.5
+     - 318.5
+     - 220.8
    * - ``u_xbar``
-     - 301.5
-     - 215.8
+     - 307.3
+     - 218.6
    * - spread
-     - 13.4
-     - 4.0
+     - 14.5
+     - 6.0
    * - top's own registers in both clock domains, earliest / mean / latest
-     - 141.7 / 471.5 / 551.3
-     - 82.5 / 309.6 / 394.3
+     - 144.8 / 465.3 / 499.0
+     - 83.9 / 298.4 / 312.8
 
 Every tap is within its budget and the spread within its limit.

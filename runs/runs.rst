@@ -494,3 +494,14 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0
      - 9,627.6 (cells and taps)
      - tlb_xbar-eco.rst
+   * - ``gurk_tlb``
+     - rebuilt with the west clock branch and sign-off port budgets in the
+       ECO (commit 114e3b0), on the crossbar partition after its ECO stage
+     - sign-off (whole)
+     - -49.5
+     - -284
+     - -6.8 (FF)
+     - 0
+     - 0 (router); 11 spacing markers (routing check)
+     - 3,445.4 (cells)
+     - gurk_tlb-signoff.rst

@@ -14,20 +14,20 @@ The routed bank: five SRAMs along its north edge, the logic band below them and 
 the east edge, which faces the crossbar partition.
 
 **The design is not signed off.** The bank is: its sign-off run gives SIGNOFF PASS, again on a
-layout rebuilt from the committed files on a new machine. The crossbar partition, rebuilt from
-placement, passes every check of its recorded sign-off run but slack (input hold at FF into its
-port queues) and electrical (9 slew pins); a new ECO stage for it halved that hold miss in total
-(50.0 to 26.0 ns at FF) in a trial and is not yet in a layout of record (see Status). The top, rebuilt on that partition's
-views with its tree by regions, tie cells, wide-rule trunk, default-rule taps and the tap
-balance, routed with no marker and had a whole sign-off run: SIGNOFF FAIL, 21 checks passed,
-LVS and DRC clean and hold met at every corner; setup at SS (-49.1 ps on 18 cluster inputs), port
-skew, 8 slew pins, 12 spacing markers on clock nets and IR drop at the partitions' centre
-nodes stay open; in the main checkout the verdict is SIGNOFF OPEN, every miss on the pending
-list (see Status).
+layout rebuilt from the committed files on a new machine. The crossbar partition, after its ECO
+stage, passes every check of its recorded sign-off run but slack: hold at FF into its port
+queues (-34.0 ps) and a small setup and hold window on the bank results at SS. The top, rebuilt
+from commit 114e3b0 on that partition's views, routed with no marker, and its recorded whole
+sign-off run passes 23 checks, among them clocks (port skew 27.2 ps), LVS and DRC. Open are setup
+at SS (-49.5 ps on 15 cluster inputs), hold at FF (-6.8 ps on 37 endpoints), 2 slew pins, 11
+spacing markers on clock nets and IR drop at the partitions' centre nodes, which our own check
+with the partitions' current on their pins puts at 1.42% on VDD and 2.21% on VSS. In both runs
+one check failed only because its pending row had nothing left to cover; those rows are removed
+and the runs have not been repeated since (see Status).
 
 ![Routed top](runs/gurk_tlb-final.png)
 
-The routed top after its ECO stage (commit 2c84251, on the crossbar partition of d2cbf92): the
+The routed top after its ECO stage (commit 114e3b0, on the crossbar partition after its ECO stage): the
 four banks at the east and west edges, the crossbar partition at the centre, and the top's own
 logic in the channels between them.
 
@@ -44,27 +44,24 @@ report, a review or a failing test. The final floorplans give these outlines:
 
 Figures come from the runs named in the last column. "CI run" is `make ci` on commit 1c3cbd4 in
 a fresh clone with an empty HOME (8 passed, 0 failed, 29 minutes). The RTL and the bench have
-not changed since; the same CI on commit 238f37b, after the last commit that changes a script
-(2c84251), passed again (8 passed, 0 failed, about 25 minutes), and later commits change only
-documents, run records, the top's layout picture, runs/signoff.csv and rows of signoff/pending.
+not changed since; the same CI on commit c8fa90d, after the last commit that changes a script
+(5b64d3b), passed again (8 passed, 0 failed), and later commits change only documents, run
+records, layout pictures, runs/signoff.csv and rows of signoff/pending.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the routed bank of commit
 5d1eeb0 with the frozen RTL and the bench of 0fb18fc, SIGNOFF PASS (runs/tlb_bank-signoff.rst);
 the same run without --record on the bank rebuilt from commit 10a85ee on a new machine gave
 SIGNOFF PASS again. "Crossbar sign-off" is the recorded whole run on the crossbar partition
-rebuilt with the tie naming fix and the test enables' slew repair, layout of commits d2cbf92 and
-8888dcc (runs/tlb_xbar-signoff.rst, last section), "cloned-gate crossbar sign-off" the run on its
-layout of 7864c04, and "own checks"
-`make -k clock-targets-tlb_xbar area-targets-tlb_xbar scan-shift-tlb_xbar` on the partition of
-d2cbf92. "Crossbar ECO trial" is the partition's new ECO stage (commit 4999b94) on that layout,
-with a sign-off run stopped after its timing and netlist checks (runs/tlb_xbar-eco.rst, last
-section). "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` with every
-check on the top rebuilt on that crossbar partition with the regional tree, tie cells, wide-rule
-trunk, default-rule taps and the tap balance, in a checkout of commit 2c84251 with a build folder
-of its own (runs/gurk_tlb-signoff.rst, last section; runs/gurk_tlb-route.rst, last section), and
-"earlier top whole sign-off" the same run on the top rebuilt from commit 618fbea. "Routed checks"
-are `make top-taps` and `make -k checks` on that same top and partitions, in the same checkout
-(runs/gurk_tlb-checks.rst, runs/gurk_tlb-flat.rst and runs/gurk_tlb-taps.rst, last
-sections). Figures marked
+after its ECO stage of commit 2c84251, on the routed layout of commits d2cbf92 and 8888dcc
+(runs/tlb_xbar-eco.rst, last section), "routed crossbar sign-off" the recorded run on that routed
+layout before the ECO stage (runs/tlb_xbar-signoff.rst, last section), and "own checks"
+`make -k clock-targets-tlb_xbar area-targets-tlb_xbar scan-shift-tlb_xbar` on the partition after
+its ECO stage. "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` with every
+check, in the main checkout beside the partitions' runs, on the top rebuilt from commit 114e3b0
+(west clock branch, ports timed as at sign-off in its ECO stage) on the crossbar partition after
+its ECO stage (runs/gurk_tlb-signoff.rst, last section), and "earlier top whole sign-off" the same
+run on the top of commit 2c84251. "Routed checks" are `make top-taps`, `make -k checks` and
+`make ir-partitions` on that same top and partitions (runs/gurk_tlb-checks.rst,
+runs/gurk_tlb-flat.rst and runs/gurk_tlb-taps.rst, last sections). Figures marked
 (estimate) rest on the partitions' placement-stage views or on parasitics estimated from
 placement.
 
@@ -79,28 +76,28 @@ placement.
 | Bank, clock latency and skew (sign-off's count) | | 179 ps, 52.5 ps; port skew 16.2 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.47% | Bank sign-off |
 | Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
-| Top, setup and hold, extracted | 0 ps or more | setup -49.1 ps at SS (18 endpoints, cluster inputs into the stations' credit registers); hold met at every corner (-21.1 and -6.8 ps on the top of 618fbea) | Top whole sign-off, earlier top whole sign-off |
-| Top, slew | 320 ps | 8 pins over at SS, worst 408.7 ps at the input of a top region's clock buffer (2 at TT and FF) | Top whole sign-off |
-| Top, port skew | 45.5 ps | 71.8 ps at SS, 132 of 1,669 port registers over (`u_registers.address_q[10]`) | Top whole sign-off |
-| Top, static IR drop | 2% | 3.52% VDD, 4.26% VSS, each at the one node that carries a bank's whole current (main-checkout run of the same top) | Top whole sign-off |
-| Top, DRC and LVS | no error beyond a stock block's | pass (4 width markers and one short on the top of 618fbea) | Top whole sign-off |
+| Top, setup and hold, extracted | 0 ps or more | setup -49.5 ps at SS (15 endpoints, cluster inputs into the stations' credit registers); hold -6.8 ps at FF (37 endpoints, `cluster_rsp_ready`); hold was met at every corner on the earlier top | Top whole sign-off, earlier top whole sign-off |
+| Top, slew | 320 ps | 2 data pins over at SS, worst 330.1 ps (8 pins, worst 408.7 ps at the west regions' clock buffers, on the earlier top) | Top whole sign-off, earlier top whole sign-off |
+| Top, port skew | 45.5 ps | pass: 27.2 ps at SS, 13.6 ps at FF (71.8 ps at SS on the earlier top) | Top whole sign-off, earlier top whole sign-off |
+| Top, static IR drop | 2% | sign-off 3.52% VDD, 4.26% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins 1.42% VDD, 2.21% VSS (fails) | Top whole sign-off, routed checks |
+| Top, DRC and LVS | no error beyond a stock block's | pass | Top whole sign-off |
 | Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
-| Crossbar partition, setup and hold, extracted | 0 ps or more | setup +0.4 ps inside, output setup -19.4 ps at SS; hold -42.9 ps at FF (2,291 port inputs), -32.3 ps at SS (pending); after the ECO stage hold -37.5 ps at FF and -23.2 ps at SS, input setup -21.1 ps; -23.2 and -40.8 ps on the cloned-gate tree | Crossbar sign-off, Crossbar ECO trial, cloned-gate crossbar sign-off |
-| Crossbar partition, slew | 320 ps | 9 pins at SS, worst 378.2 ps (229 pins, worst 798.6 ps, on the cloned-gate tree) | Crossbar sign-off, cloned-gate crossbar sign-off |
-| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass: 34.4 ps at SS, 57.8 ps at TT | Crossbar sign-off |
+| Crossbar partition, setup and hold, extracted | 0 ps or more | hold -34.0 ps at FF (1,955 port inputs into the port queue entries), -23.8 ps at TT; at SS setup -19.6 ps and hold -25.7 ps on the bank results (pending); before the ECO stage hold -42.9 ps at FF and output setup -19.4 ps | Crossbar sign-off, routed crossbar sign-off |
+| Crossbar partition, slew | 320 ps | pass: worst 315.2 ps at SS (9 pins over before the ECO stage) | Crossbar sign-off, routed crossbar sign-off |
+| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass: 22.8 ps at SS, 57.3 ps at TT | Crossbar sign-off |
 | Crossbar partition, static IR drop | 1% | pass (0.32%) | Crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
-| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 33.2 to 52.0 ps, crossbar partition 39.5 ps | runs/tlb_bank-finish.rst, own checks |
-| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 6.80%, top 11.61% of its own cells after its ECO stage (7.40% at its clock tree), 7.88% over the block | routed checks |
-| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 8.09%, top 1.49%, block 5.20% | routed checks |
-| Utilization, bank / crossbar partition | 52% / 46% | 53.0% / 53.9%, both routed | own checks |
-| Skew within a partition | 80 ps | bank 57.0 ps; crossbar partition 66.4 ps at SS, 55.1 ps at FF | routed checks, own checks |
-| Crossbar partition, clock source to its latest register | 200 ps from the pin (plan) | 310.8 ps at SS from its clock source | own checks |
-| Arrival spread across the five taps | 20 ps | routed and flat 13.5 ps at SS, 4.1 ps at FF, after the tap balance | routed checks, runs/gurk_tlb-taps.rst |
-| `clk` pin to any tap | 360 ps | 301.8 to 315.3 ps at SS, routed | routed checks, runs/gurk_tlb-taps.rst |
-| Insertion delay, `clk` pin to any flop | 595 ps | 592.5 ps at SS, in the crossbar partition; top's own registers at most 551.3 ps | routed checks |
-| Port registers of neighbouring partitions | 100 ps | 111.1 ps at SS (`u_bank0` and `u_xbar`), 106.5 ps (`u_bank1` and `u_xbar`), 74.4 ps at FF | routed checks |
-| Flat timing, all levels, SS and FF | 0 ps | func SS setup -128.8 ps (127 endpoints), func FF hold -17.1 ps (1,472, into the crossbar partition), shift FF hold -5.7 ps (8) | routed checks |
+| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 33.2 to 52.0 ps, crossbar partition 46.2 ps | runs/tlb_bank-finish.rst, own checks |
+| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 7.62% (own checks), top 9.19% of its own cells after its ECO stage (11.61% on the earlier top), 7.83% over the block | routed checks |
+| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 8.33% (own checks), top 1.56%, block 5.39% | routed checks |
+| Utilization, bank / crossbar partition | 52% / 46%, each 2 below to 8 above | 53.0% / 54.31% (fails, 53.91% before its ECO stage) | own checks |
+| Skew within a partition | 80 ps | bank 57.0 ps; crossbar partition 50.9 ps at SS, 46.5 ps at FF | routed checks, own checks |
+| Crossbar partition, clock source to its latest register | 200 ps from the pin (plan) | 295.7 ps at SS from its clock source | own checks |
+| Arrival spread across the five taps | 20 ps | routed and flat 14.5 ps at SS, 6.0 ps at FF, after the tap balance | routed checks, runs/gurk_tlb-taps.rst |
+| `clk` pin to any tap | 360 ps | 305.7 to 320.2 ps at SS, routed | routed checks, runs/gurk_tlb-taps.rst |
+| Insertion delay, `clk` pin to any flop | 595 ps | 582.4 ps at SS, in the crossbar partition; top's own registers at most 499.0 ps | routed checks |
+| Port registers of neighbouring partitions | 100 ps | 102.7 ps at SS (`u_bank0` and `u_xbar`), the other banks 82.7 to 95.8 ps, 75.9 ps at FF | routed checks |
+| Flat timing, all levels, SS and FF | 0 ps | func SS setup -141.0 ps (165 endpoints, cluster inputs), func FF hold -16.4 ps (1,386, into the crossbar partition), shift FF hold -5.3 ps (8) | routed checks |
 | Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20, top 61 through both partitions (24,017 flops), all on final netlists: pass | routed checks |
 | Four-state reset simulation | no control output unknown | RTL and the netlists of every level: pass | doc/verification.rst |
 
@@ -120,9 +117,10 @@ Closed:
   databases (the routing stages were not repeated). On a new machine the bank was rebuilt from
   the committed files, its clock-tree database again byte-identical to the one before the
   crossbar partition's tree changes, and its sign-off run gave SIGNOFF PASS again.
-- The crossbar partition from synthesis to GDS and views (runs/tlb_xbar-route.rst), with three
-  whole sign-off runs; on its last two trees the clock checks (port skew, clock slew) pass, and
-  on the last its drc, lvs, ir and routing checks and its own utilization check pass too.
+- The crossbar partition from synthesis to GDS and views (runs/tlb_xbar-route.rst), with
+  whole sign-off runs on its last layouts; on its last two trees the clock checks (port skew,
+  clock slew) pass, and after its ECO stage its drc, lvs, ir, routing and electrical checks pass
+  too.
 - The top's clock trunk and H-tree (flow/cts_top.tcl) with its tap-arrival report, and a top grid
   that the router can work through (runs/gurk_tlb-route.rst).
 - The top's tree balanced by register groups, its detailed route on the partitions' routed
@@ -139,38 +137,35 @@ Closed:
   (runs/gurk_tlb-taps.rst, runs/gurk_tlb-flat.rst, last section).
 
 Open:
-- The crossbar partition, rebuilt with the tie naming fix and the test enables' slew repair
-  (layout of commits d2cbf92 and 8888dcc), passes every check of its recorded sign-off run but
-  slack and electrical: structure, clocks (port skew 34.4 ps), DRC, LVS, IR (0.32%) and setup
-  inside the partition pass, and its own skew (66.4 ps at SS), SRAM lead (39.5 ps), hold-buffer
-  (6.80%) and utilization (53.91%) checks pass (runs/tlb_xbar-signoff.rst, last section). Open:
-  hold -42.9 ps at FF on 2,291 inputs into the port queue entries, output setup -19.4 ps, and 9
-  slew pins. The entries' registers come up to 29 ps after the mean clock latency at FF, and the
-  inputs' early budget counts from a register at the mean; the entries' feed branches have long
-  wires, whose delay scales less between the corners than a buffer's. The flow read this hold at
-  -23.7 ps only, since with SS and FF loaded together its reference register is not sign-off's.
-  A new ECO stage (commit 4999b94) balances the routed tree and times the ports from each
-  corner's mean as sign-off does; on this layout it took the hold to -37.5 ps at FF and -23.2 ps
-  at SS, cost input setup (-21.1 ps at SS), and left 13 new nets unrouted with a naming clash
-  (runs/tlb_xbar-eco.rst, last section). Both faults are fixed (commit 2c84251); a run of the
-  fixed stage was stopped unfinished to free memory for the top's ECO stage. The remedy for what remains is a gate feed with repeaters on its long wires,
-  built in the tree stage.
-- The top's whole sign-off run on its rebuild with default-rule taps (runs/gurk_tlb-signoff.rst,
-  last section) leaves open: setup -49.1 ps at SS on 18 cluster inputs into the stations' credit
-  registers; port skew 71.8 ps at SS (132 of 1,669 port registers over, the top's register file
-  hanging late on its region's tree); 8 slew pins, the worst the inputs of the buffers of top
-  regions 0 and 1 at the west edge, each about 250 um of wire from the branch buffer (repeaters on
-  those feeds made the regions 45 ps later in a scratch run, and were not taken); 12 spacing
-  markers on M6 and M7 between clock nets and other nets. The same run in the main checkout, beside
-  the partitions' own runs, gives SIGNOFF OPEN (23 passed, every miss on the pending list) and
-  IR 3.52% on VDD and 4.26% on VSS against 2%, each at the single node at a partition's centre
-  where the check puts that partition's whole current; no own check with the current spread
-  over the partitions' pins has been written.
+- The crossbar partition after its ECO stage (commit 2c84251, on the routed layout of d2cbf92
+  and 8888dcc) passes every check of its recorded sign-off run but slack: structure, clocks
+  (port skew 22.8 ps), slew, DRC, LVS, IR (0.32%) and the function checks pass, and so do its own
+  skew (50.9 ps at SS), SRAM lead (46.2 ps) and hold-buffer (7.62%) checks
+  (runs/tlb_xbar-eco.rst, last section). Open: hold -34.0 ps at FF on 1,955 inputs into the port
+  queue entries (-42.9 ps before the ECO stage), and at SS setup -19.6 ps and hold -25.7 ps on the
+  bank results into `result_q`. The entries' registers hang on feed branches with long wires,
+  whose delay scales less between the corners than a buffer's, so no delay buffer matches them
+  at both corners; the remedy is a gate feed with repeaters on those wires, built in the tree
+  stage, which needs the partition rebuilt from its clock tree. Its utilization (54.31%) is now
+  just over its band (at most 54%), from the ECO stage's buffers.
+- The top's whole sign-off run on its rebuild of commit 114e3b0 (runs/gurk_tlb-signoff.rst, last
+  section) gives SIGNOFF FAIL with 23 checks passed, clocks failing only because its pending row had nothing left to cover (the row is removed). The west regions of the top's own tree now hang from the first
+  trunk net through a line of delay buffers, and the top's registers lie within 50 ps of each
+  other at SS and 32 ps at FF, where they spread over 103 ps before (runs/gurk_tlb-cts.rst, last
+  section). The slew misses at the west regions' clock buffers are gone and the top's hold-buffer
+  share (9.19%) and port skew (27.2 ps at SS against 45.5 ps, 71.8 ps before) now pass. Open: setup -49.5 ps at SS on 15 cluster inputs into the stations'
+  credit registers, whose path ran about 330 ps from the north-edge pins over a long wire and nine logic levels on the earlier top;
+  hold -6.8 ps at FF on 37 `cluster_rsp_ready` endpoints; 2 data pins at 330 ps slew; 11
+  spacing markers on M6 and M7 between clock nets. The IR check puts each partition's whole
+  current on one node at its centre (3.52% VDD, 4.26% VSS), which is listed as a limit of the
+  command. Our own check (`make ir-partitions`) spreads that current over each partition's M5
+  pins and reads 1.42% on VDD, which passes, and 2.21% on VSS, which fails at a clock buffer at
+  the west edge about 50 um from the nearest VSS bump column.
 - Flat timing and the own checks on the routed levels (runs/gurk_tlb-flat.rst and
-  runs/gurk_tlb-checks.rst, last sections) miss on setup at SS into the top's stations (-128.8
-  ps), hold at FF into the crossbar partition (-17.1 ps, its own input hold), shift hold at FF
-  (-5.7 ps, 8 endpoints), port skew between `u_bank0` or `u_bank1` and the crossbar partition
-  (111.1 and 106.5 ps against 100 ps), and the top's hold-buffer share (11.61%).
+  runs/gurk_tlb-checks.rst, last sections) miss on setup at SS into the top's stations (-141.0
+  ps, the same cluster inputs), hold at FF into the crossbar partition (-16.4 ps, its own input
+  hold), shift hold at FF (-5.3 ps, 8 endpoints) and port skew between `u_bank0` and the crossbar
+  partition (102.7 ps against 100 ps).
 - The first rebuild of the top on these views put the trunk's wide rule on the tap nets too: the
   router took the crossbar partition's tap net 200 um round on M2, M3 and M5 and the taps spread
   over 120 ps; the ECO stage's new tap delay nets were then left unrouted with no marker. Both
