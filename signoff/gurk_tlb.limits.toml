@@ -71,3 +71,10 @@ min = 3.2
 [[goal]]
 figure = "bench_hit_latency_max"
 max = 10
+
+# Square die from the partitions' outlines, channels of at most 12 um and the
+# margins (423.360 um), within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 175650
+max = 182820

@@ -26,3 +26,10 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x128 = 4.0
+
+# Outline at 52% utilization of the synthesized scan netlist, taps and SRAMs
+# (122.472 x 135.000 um), within about one point
+[[goal]]
+figure = "die_area_um2"
+min = 16200
+max = 16870

@@ -26,3 +26,10 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram7_128x64 = 2.0
+
+# Square outline at 46% utilization of the synthesized scan netlist, taps and
+# the SRAM (137.160 um), within about one point
+[[goal]]
+figure = "die_area_um2"
+min = 18440
+max = 19190
