@@ -217,9 +217,9 @@ tap_report "Taps after balance" [tap_arrivals]
 # under the top's M6 straps can only be reached through the 96 nm gap
 # between them, where the trunk's wide rule does not fit: the router
 # shorted two tap nets to VDD there. Those nets keep the wide rule on M7
-# only, at three times the minimum width like the trunk's (the kit forbids
-# even multiples).
-set tap_rule [create_ndr -name clock_tap -width {M7 *3} -spacing {M7 *2}]
+# only, at three times the minimum width and spacing like the trunk's (the
+# kit forbids even multiples of the width, and wide wires need 72 nm).
+set tap_rule [create_ndr -name clock_tap -width {M7 *3} -spacing {M7 *3}]
 set straps {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
@@ -328,8 +328,19 @@ set_false_path -hold -to [get_pins -hierarchical */SE]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 set_case_analysis 0 $test_ports
+# Setup repair leaves the new hold buffers alone. On the top of commit
+# 114e3b0 the hold buffer on the stem of cluster_rsp_ready[1], whose other
+# branch had 9 ps of setup slack, came out of this stage as SLVT, and the
+# hold branch missed by 6.8 ps at FF in sign-off.
 log_step "setup repair"
+set hold_buffers [get_cells -quiet hold*]
+if {[llength $hold_buffers] > 0} {
+  set_dont_touch $hold_buffers
+}
 repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_buffer_removal
+if {[llength $hold_buffers] > 0} {
+  unset_dont_touch $hold_buffers
+}
 eco_legalize
 read_parasitics
 report_corners $report "After repair, placement estimate on the changed nets"

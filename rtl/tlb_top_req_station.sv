@@ -44,6 +44,10 @@ module tlb_top_req_station
   logic skid_valid_next;
   logic send_next;
   logic [CREDIT_BITS-1:0] credits_next;
+
+  // next state with and without a request taken this cycle
+  (* keep *) logic [CREDIT_BITS+2:0] state_taken;
+  (* keep *) logic [CREDIT_BITS+2:0] state_idle;
   port_req_t main_next;
   logic main_clk;
   logic skid_clk;
@@ -59,20 +63,30 @@ module tlb_top_req_station
   // The output register frees when it is empty or its request goes out now.
   assign main_free = !main_valid_q | send_q;
 
-  // occupancy after this edge
-  always_comb begin
+  // Occupancy and credits after this edge, for both values of accept. The
+  // cluster's valid comes late from the pin, so it only selects between the
+  // two precomputed states; the kept nets stop synthesis from folding it back
+  // into the credit arithmetic.
+  function automatic logic [CREDIT_BITS+2:0] next_state(input logic taken);
+    logic main_valid;
+    logic skid_valid;
+    logic send;
+    logic [CREDIT_BITS-1:0] credits;
     if (main_free) begin
-      main_valid_next = skid_valid_q | accept;
-      skid_valid_next = skid_valid_q & accept;
+      main_valid = skid_valid_q | taken;
+      skid_valid = skid_valid_q & taken;
     end else begin
-      main_valid_next = 1'b1;
-      skid_valid_next = skid_valid_q | accept;
+      main_valid = 1'b1;
+      skid_valid = skid_valid_q | taken;
     end
-  end
+    send = main_valid & (credits_q != '0);
+    credits = credits_q - CREDIT_BITS'(send) + CREDIT_BITS'(xbar_credit);
+    return {main_valid, skid_valid, send, credits};
+  endfunction
 
-  // credits
-  assign send_next = main_valid_next & (credits_q != '0);
-  assign credits_next = credits_q - CREDIT_BITS'(send_next) + CREDIT_BITS'(xbar_credit);
+  assign state_taken = next_state(1'b1);
+  assign state_idle = next_state(1'b0);
+  assign {main_valid_next, skid_valid_next, send_next, credits_next} = accept ? state_taken : state_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
