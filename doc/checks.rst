@@ -139,9 +139,27 @@ and a flow that inserts its own can list their instance names, one a line, in
 area, and the SLVT share is the count of ``_SL`` cells over all cells. At the top both shares are
 also given for the whole block, with each partition's last database counted once per instance.
 
-Utilization is the area of cells, taps and macros over the core. The outline is sized for the
-target from the synthesized area, and placement, the tree and hold repair add cells after that,
-so a level passes from 2 points below its target to 8 points above it. The top has no target.
+Utilization is the area of cells, taps and macros over the core. Each partition's outline is
+sized at its target from the synthesized scan netlist, so that is the figure we judge. We read it
+from the grid stage's database (``power.odb``), where the synthesized netlist has its scan flops
+swapped in and its taps placed, and nothing has been buffered or repaired yet. The scan stage's
+database would not do, because this flow stitches the chains after placement and its repair. The
+bank passes within one point of 52% and the crossbar partition within one point of 46%. The
+utilization of the placed database (``place.odb``) and of the latest one is reported beside it
+and not judged, since placement, the clock tree and hold repair add cells to a fixed outline. A
+missing grid or placed database fails, and so does one whose core differs from the latest
+database's, because it then does not describe the layout that was built. The top has no
+utilization target. Its die is the square that the partitions' outlines, the channels and the
+margins give, which the floorplan check holds, so its three figures are reported only. Tap
+cells are counted on their own (``LEVEL_tap_cells``, and ``block_tap_cells`` at the top).
+
+``make checks-selftest`` adds unconnected buffers of 3% of the core to a copy of the bank's
+grid-stage database. On the grid-stage database under the bank's final layout (rebuilt from
+commit 10a85ee) the planted copy failed with:
+
+.. code-block:: text
+
+   FAIL tlb_bank: sizing utilization 54.73%, the target is 52% within 1 point
 
 Flat timing
 -----------
@@ -152,7 +170,63 @@ to ``u_bank3`` and the crossbar partition's under ``u_xbar``. It reports the wor
 slack with their totals and the number of failing endpoints, the worst setup and hold path into
 and out of each partition instance, and the insertion delay to every flop. Negative slack fails,
 and so does a level whose last database comes before the clock tree. The worst paths go to
-``build/checks/flat/MODE_CORNER``. A session took about a minute at 100,000 cells.
+``build/checks/flat/MODE_CORNER``. A session takes about three minutes and 2.5 GB.
+
+The top's port budgets count from the register that the top's sign-off picks for them. Sign-off
+times the top with the partitions as timing models, so ``at_mean_arrival`` in the top's
+constraints ranks only the top's own registers (4,765 of ``clk`` and 40 of ``clk_reg``) and takes
+the one nearest their mean clock arrival. Flat, every register of the banks and the crossbar
+partition is a register of ``clk`` as well. With them in the mean, the register chosen at SS was
+clocked 89.9 ps later, and the cluster inputs read −141.0 ps where the top's sign-off read
+−49.5 ps. The script therefore reads a copy of the top's constraints in which
+``top_mean_arrival`` (in ``scripts/timing_load.tcl``) stands in for ``at_mean_arrival``. It ranks
+the registers exactly as ``at_mean_arrival`` does, over the top's registers alone, and prints the
+register and the mean. As at sign-off, the top's SPEF is read before the constraints, so the
+choice rests on extracted arrivals, and every SPEF is read again after them. The partitions' own
+port budgets play no part, since their ports lie inside the flat netlist.
+
+We compared the two on the top of commit 114e3b0 (``build/gurk_tlb/final.odb``, the layout of
+the top's recorded whole sign-off run) and the SPEF extracted from it, with the partitions' final
+databases and the sign-off netlists and SPEFs of the bank and the crossbar partition, in ``func``
+at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Flat timing
+     - Top's sign-off
+   * - Register the top's ports count from
+     - ``u_walk_station.head_q[11]_reg``, mean 435.2 ps
+     - the same, mean 435.2 ps
+   * - Worst setup, cluster inputs
+     - −51.0 ps
+     - −49.5 ps
+   * - Cluster-input endpoints below zero
+     - 15
+     - 14
+   * - Worst hold
+     - +1.1 ps
+     - +1.1 ps
+
+Both runs time the worst path, from ``cluster_req_valid[7]`` into
+``g_port[7].u_req_station.credits_q[2]_reg``, with the same clock arrivals at both ends. The
+1.5 ps between them come from the credit counter's gate ``_17279_``, whose other input is the
+crossbar partition's ``port_req_credit[7]``. Flat, that net carries the slew of the partition's
+own output buffer and wire (68.3 ps), where sign-off takes the slew from the partition's timing
+model. Since sta gives a gate's output the slew of its slowest input, the slower slew follows the
+cluster input's path through the gates after it. Port 4 loses 2.7 ps the same way
+(``port_req_credit[4]`` at 106.3 ps), so ``g_port[4]``'s ``credits_q[2]`` reads −2.7 ps flat
+against +0.04 ps at sign-off. Of the 27 flat endpoints below zero, the other twelve are
+``u_registers.hit_count_q[29]`` (−1.2 ps in both runs) and eleven paths inside the crossbar
+partition, which the top's sign-off does not see.
+
+In ``shift`` mode sta turns off the rising arc of the kit's clock gates, because their
+``when`` condition holds once ``scan_en`` is 1. Only registers without a clock gate then have a
+rising clock (about 7,300 of the 24,043 flops), and the top's ports count from the mean of its
+361 free-running registers. Sign-off removes that condition from its copies of the kit's SEQ
+Liberty files and times every register.
 
 Seen to fail
 ------------
@@ -186,8 +260,22 @@ parasitics. A still earlier CTS database of the bank failed the area check with 
 flops at SS. The crossbar partition's stitched database shifted on all eight chains (11,702
 flops).
 
-Flat timing needs a top database, so its planted fault has not been run yet. It was seen to fail
-on the synthesized netlists of the crossbar partition and the top, linked without a tree or
+Flat timing needs the top's views beside the planted bank. The self-test writes them from the
+top's final database with ``scripts/level_views.tcl``, which also needs the bank's timing views
+that the planted copy lacks, so on the routed top of commit 114e3b0 the flat case stopped on the
+missing top netlist and the self-test reported it as failed for another reason. With the top's
+views of that database placed beside the planted bank by hand, the flat run in ``func`` at FF
+failed for the planted fault, against −16.4 ps on 1,423 endpoints without it:
+
+.. code-block:: text
+
+   FAIL 104 driven nets have no parasitics, first u_bank0/late_clock_buffer_0/Y ...
+   FAIL hold slack -221.6 ps in func at FF, 1556 endpoints below zero
+   u_bank0 in hold: -168.3 ps from scan_in[0] to u_bank0/u_compare.compare_lookup[16]_reg/SI
+
+The worst hold path ends at ``u_bank0/u_compare.compare_lookup[16]_reg``, the flop behind the 24
+buffers, and the nets without parasitics are the buffers' own. Earlier, the check was seen to
+fail on the synthesized netlists of the crossbar partition and the top, linked without a tree or
 parasitics with a trial tree of the bank: setup −499.7 ps and hold −415.8 ps in ``func`` at SS,
 with 967 and 13,034 failing endpoints.
 

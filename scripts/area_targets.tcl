@@ -55,7 +55,7 @@ proc hold_buffer_names {database} {
 proc block_figures {block listed_holds} {
   set dbu [[$block getTech] getDbUnitsPerMicron]
   set figures [dict create cells 0 cell_area 0.0 hold_cells 0 hold_area 0.0 slvt_cells 0 \
-    used_area 0.0 unknown_vt 0 partitions {}]
+    tap_cells 0 used_area 0.0 unknown_vt 0 partitions {}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -70,6 +70,7 @@ proc block_figures {block listed_holds} {
       continue
     }
     if {[string match CORE_WELLTAP* $type]} {
+      dict incr figures tap_cells
       continue
     }
     dict incr figures cells
@@ -130,19 +131,62 @@ if {$slvt_pct > $slvt_limit} {
 }
 
 # Utilization: cells, taps and macros over the core. The outline is sized
-# for the target from the synthesized area, and placement, the tree and hold
-# repair add cells after that, so up to 8 points more are accepted.
+# for the target from the synthesized scan netlist, which the grid stage's
+# database holds with its taps and before any repair, so that figure is
+# judged. Placement, the tree and hold repair add cells later, so the placed
+# and final figures are only reported.
 set utilization_targets [dict create tlb_bank 52.0 tlb_xbar 46.0]
-set utilization_below 2.0
-set utilization_above 8.0
-set utilization [expr {100.0 * [dict get $own used_area] / [dict get $own core_area]}]
-figure ${design}_utilization_pct [format %.2f $utilization]
-if {[dict exists $utilization_targets $design]} {
-  set target [dict get $utilization_targets $design]
-  if {$utilization < $target - $utilization_below || $utilization > $target + $utilization_above} {
-    fail [format "%s: utilization %.2f%%, the target is %.0f%% (%.0f below to %.0f above)" \
-      $design $utilization $target $utilization_below $utilization_above]
+set utilization_window 1.0
+
+proc utilization {figures} {
+  return [expr {100.0 * [dict get $figures used_area] / [dict get $figures core_area]}]
+}
+
+proc stage_figures {stage path} {
+  global design
+  if {![file exists $path]} {
+    fail "$design: no $stage database $path, so its utilization cannot be read"
+    return {}
   }
+  puts "database: $stage $path ([clock format [file mtime $path] -format {%Y-%m-%d %H:%M}])"
+  set stage_db [odb::dbDatabase_create]
+  odb::read_db $stage_db $path
+  set stage_block [[$stage_db getChip] getBlock]
+  set name [$stage_block getName]
+  set figures [block_figures $stage_block {}]
+  odb::dbDatabase_destroy $stage_db
+  if {$name ne $design} {
+    fail "$path holds $name, not $design"
+    return {}
+  }
+  if {[dict get $figures cells] == 0 || [dict get $figures core_area] <= 0} {
+    fail "$design: $path has no standard cells or no core"
+    return {}
+  }
+  return $figures
+}
+
+set sizing [stage_figures sizing $build_root/$design/power.odb]
+set placed [stage_figures placed $build_root/$design/place.odb]
+figure ${design}_tap_cells [dict get $own tap_cells]
+figure ${design}_core_area_um2 [format %.1f [dict get $own core_area]]
+foreach {stage figures} [list sizing $sizing placed $placed final $own] {
+  if {$figures eq ""} continue
+  figure ${design}_${stage}_utilization_pct [format %.2f [utilization $figures]]
+  if {abs([dict get $figures core_area] - [dict get $own core_area]) > 0.01} {
+    fail [format "%s: the %s database's core is %.1f um2, the latest database's %.1f um2" \
+      $design $stage [dict get $figures core_area] [dict get $own core_area]]
+  }
+}
+if {[dict exists $utilization_targets $design] && $sizing ne ""} {
+  set target [dict get $utilization_targets $design]
+  set sizing_pct [utilization $sizing]
+  if {abs($sizing_pct - $target) > $utilization_window} {
+    fail [format "%s: sizing utilization %.2f%%, the target is %.0f%% within %.0f point" \
+      $design $sizing_pct $target $utilization_window]
+  }
+} elseif {![dict exists $utilization_targets $design]} {
+  puts "utilization: $design has no target (its die follows from the partitions' outlines, the channels and the margins)"
 }
 
 # At the top, the whole block: each partition's latest database counted once
@@ -166,13 +210,14 @@ if {$design eq "gurk_tlb"} {
     odb::read_db $partition_db $partition_database
     set partition_figures [block_figures [[$partition_db getChip] getBlock] [hold_buffer_names $partition_database]]
     puts "$partition: $count instances, counted from $partition_database"
-    foreach key {cells cell_area hold_cells hold_area slvt_cells} {
+    foreach key {cells cell_area hold_cells hold_area slvt_cells tap_cells} {
       dict set total $key [expr {[dict get $total $key] + $count * [dict get $partition_figures $key]}]
     }
   }
   set hold_pct [expr {100.0 * [dict get $total hold_area] / [dict get $total cell_area]}]
   set slvt_pct [expr {100.0 * [dict get $total slvt_cells] / [dict get $total cells]}]
   figure block_cells [dict get $total cells]
+  figure block_tap_cells [dict get $total tap_cells]
   figure block_hold_buffer_area_pct [format %.2f $hold_pct]
   figure block_slvt_cell_pct [format %.2f $slvt_pct]
   if {$hold_pct >= $hold_limit} {

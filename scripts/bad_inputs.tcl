@@ -103,3 +103,25 @@ puts "area: $swapped cells swapped to SLVT, $count hold buffers added"
 
 write_db $bad_dir/[file tail $source]
 puts "written $bad_dir/[file tail $source] from $source"
+
+# Utilization: the grid stage's database with unconnected buffers of 3% of
+# the core added, as if the netlist had grown after the outline was sized.
+# The placed database is taken as it is.
+foreach stage {power place} {
+  if {![file exists $build_root/tlb_bank/$stage.odb]} {
+    puts "FAIL the bank has no $stage.odb under $build_root/tlb_bank"
+    exit 1
+  }
+}
+file link -symbolic $bad_dir/place.odb [file normalize $build_root/tlb_bank/place.odb]
+set sizing_db [odb::dbDatabase_create]
+odb::read_db $sizing_db $build_root/tlb_bank/power.odb
+set sizing_block [[$sizing_db getChip] getBlock]
+set core [$sizing_block getCoreArea]
+set sizing_master [$sizing_db findMaster BUFx2_ASAP7_75t_L]
+set count [expr {int(0.03 * [$core dx] * [$core dy] / ([$sizing_master getWidth] * [$sizing_master getHeight]))}]
+for {set index 0} {$index < $count} {incr index} {
+  odb::dbInst_create $sizing_block $sizing_master grown[expr {900000 + $index}]
+}
+odb::write_db $sizing_db $bad_dir/power.odb
+puts "utilization: $count buffers added to the grid stage's database"

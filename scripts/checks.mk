@@ -50,7 +50,7 @@ clock-targets-$(1): $(call check_needs,$(1))
 
 area-targets-$(1):
 	$$(CHECK_RUN) env DESIGN=$(1) BUILD_ROOT=$(CHECK_BUILD) $$(CHECK_OPENROAD) scripts/area_targets.tcl \
-	  2>&1 | tee $$(CHECK_LOGS)/area-targets-$(1).log | grep -E '^(database|hold|FIGURE|FAIL|AREA|tlb_)'
+	  2>&1 | tee $$(CHECK_LOGS)/area-targets-$(1).log | grep -E '^(database|hold|utilization|FIGURE|FAIL|AREA|tlb_)'
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_level,$(level))))
 
@@ -58,7 +58,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_level,$(level))))
 flat-timing: $(CHECK_ALL_VIEWS)
 	@failed=0; for mode in func shift; do for corner in SS FF; do \
 	  ($(CHECK_RUN) env MODE=$$mode CORNER=$$corner BUILD_ROOT=$(CHECK_BUILD) $(CHECK_STA) scripts/flat_timing.tcl \
-	    2>&1 | tee $(CHECK_LOGS)/flat-timing-$$mode-$$corner.log | grep -E '^(read|FIGURE|FAIL|FLAT|latest)') \
+	    2>&1 | tee $(CHECK_LOGS)/flat-timing-$$mode-$$corner.log | grep -E '^(read|ports|FIGURE|FAIL|FLAT|latest)') \
 	    || failed=1; \
 	done; done; exit $$failed
 
@@ -68,7 +68,7 @@ flat-timing: $(CHECK_ALL_VIEWS)
 CHECK_BAD := $(CHECK_BUILD)/checks/bad
 checks-selftest:
 	$(CHECK_RUN) env BUILD_ROOT=$(CHECK_BUILD) $(CHECK_OPENROAD) scripts/bad_inputs.tcl 2>&1 \
-	  | tee $(CHECK_LOGS)/bad-inputs.log | grep -E '^(FAIL|scan|clock|area|written)'
+	  | tee $(CHECK_LOGS)/bad-inputs.log | grep -E '^(FAIL|scan|clock|area|utilization|written)'
 	for level in tlb_xbar gurk_tlb; do ln -sfn $(abspath $(CHECK_BUILD))/$$level $(CHECK_BAD)/$$level; done
 	ln -sfn $(abspath $(CHECK_BUILD))/signoff $(CHECK_BAD)/signoff
 	@set -o pipefail; for level in $(CHECK_LEVELS); do \
@@ -88,6 +88,8 @@ checks-selftest:
 	  '^FAIL tlb_bank: (insertion delay|skew)' || failed=1; \
 	expect area-targets "env DESIGN=tlb_bank BUILD_ROOT=$(CHECK_BAD) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/area_targets.tcl" \
 	  '^FAIL tlb_bank: hold buffers take' || failed=1; \
+	expect area-utilization "env DESIGN=tlb_bank BUILD_ROOT=$(CHECK_BAD) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/area_targets.tcl" \
+	  '^FAIL tlb_bank: sizing utilization' '^FAIL .*(no (sizing|placed) database|core is)' || failed=1; \
 	expect flat-timing "env MODE=func CORNER=FF BUILD_ROOT=$(CHECK_BAD) timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl" \
 	  '^FAIL (setup|hold) slack' 'before the clock tree|^FAIL .*(missing|no database)' || failed=1; \
 	exit $$failed

@@ -113,14 +113,87 @@ if {$design eq "gurk_tlb"} {
   }
 }
 
+# The level's own parasitics ahead of the constraints, as at sign-off, so
+# that the port budgets count from a register chosen on extracted clock
+# arrivals
+read_spef [lindex [dict get $files $design] 1]
+
+# The words of at_mean_arrival, ranked over the top's own registers alone.
+# Sign-off times the top with the partitions as timing models, so no register
+# of a partition enters the mean that the top's port budgets count from.
+# With them in it, the flat cluster inputs read -141.0 ps at SS where the
+# top's sign-off read -49.5 ps.
+proc top_mean_arrival {clock} {
+  global instances
+  set partition_names [concat {*}[dict values $instances]]
+  lassign [::clock_arrival::measure $clock] name pins
+  set own {}
+  set times [dict create]
+  dict for {pin corners} $pins {
+    set path [split [sta::get_full_name $pin] /]
+    if {[llength $path] > 2 && [lindex $path 0] in $partition_names} {
+      continue
+    }
+    lappend own $pin
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  if {[llength $own] == 0} {
+    load_error "no register of the top has a clock arrival of $name"
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+
+  # Nearest the mean at every corner, ties by name
+  set ranked {}
+  foreach pin $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {[llength $ranked] == 0} {
+    load_error "$name reaches every register of the top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  dict for {corner mean} $means {
+    puts [format "ports of %s count from %s, %.1f ps off the mean of %d top registers, %.1f ps" \
+      $name $label [expr {$off * 1e12}] [llength $own] [expr {$mean * 1e12}]]
+  }
+  return [list -clock $name -reference_pin $pin]
+}
+
 # Constraints of the mode, with the tree built, so the port budgets count
-# from the registers' mean arrival and the clocks are propagated
+# from the registers' mean arrival and the clocks are propagated. The top's
+# are read from a copy that calls top_mean_arrival instead.
 set ::env(MODE) $mode
 set ::clock_tree_built 1
-read_sdc flow/sdc/$design.sdc
+set constraints flow/sdc/$design.sdc
+if {$design eq "gurk_tlb"} {
+  set file [open $constraints]
+  set text [read $file]
+  close $file
+  if {[regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text] == 0} {
+    load_error "$constraints never calls at_mean_arrival"
+  }
+  set file [file tempfile constraints $design.sdc]
+  puts -nonewline $file $text
+  close $file
+}
+read_sdc $constraints
 set_propagated_clock [all_clocks]
+if {$design eq "gurk_tlb"} {
+  file delete $constraints
+}
 
-# Parasitics, each partition's under every one of its instances
+# Parasitics, each partition's under every one of its instances. The level's
+# own are read again, because sta times the loads and drivers that the
+# constraints put on the ports only from then on.
 read_spef [lindex [dict get $files $design] 1]
 dict for {partition names} $instances {
   foreach name $names {
