@@ -11,6 +11,7 @@ all: signoff
 -include flow/backend.mk
 -include flow/top.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 -include tb/bench.mk
 -include model/model.mk
 
