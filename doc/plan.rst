@@ -24,6 +24,7 @@ power plan.
    mmt
    bank
    verification
+   budgets
    integration
 
 Levels
@@ -95,6 +96,50 @@ made smaller, because it must hold every lookup in flight when all four banks mi
 
 With four banks the design holds about 93,000 cells before the clock tree, hold buffers and repair,
 against the plan's 112,000. Nothing is added to reach a size.
+
+The specification's size is counted as placed, so the table below also gives each level's cells in
+its final database (``build/LEVEL/final.odb``). A cell there is any standard cell of class
+``CORE`` or a tie cell: logic, flops, clock gates, and the buffers of placement repair, the clock
+tree and hold repair. Fill cells (class ``CORE SPACER``) are left out, and no decap cells are
+placed. Taps and end caps (class ``CORE WELLTAP``) are given apart, since the top alone has
+14,156 of them, and SRAMs and partitions are not cells. The synthesis column is the synthesized
+netlist that each final database was built from. The figures are the ``FIGURE`` lines
+``LEVEL_cells``, ``LEVEL_tap_cells``, ``block_cells`` and ``block_tap_cells`` of
+``scripts/area_targets.tcl`` (``make area-targets-LEVEL``). The bank's final database was rebuilt
+from commit 10a85ee, the crossbar partition's is its ECO stage of commit 2c84251 on the routed
+layout of commits d2cbf92 and 8888dcc, and the top's was rebuilt from commit 114e3b0 on those
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis
+     - As placed
+     - Taps and end caps
+   * - ``tlb_bank``, each of four
+     - 8,809
+     - 10,626
+     - 2,632
+   * - ``tlb_xbar``, 16 entries
+     - 47,031
+     - 62,100
+     - 2,368
+   * - ``gurk_tlb``, own cells
+     - 12,761
+     - 20,763
+     - 14,156
+   * - whole block (top, four banks, crossbar partition)
+     - 95,028
+     - 125,367
+     - 27,052
+
+``MMT_ENTRIES`` is 16, the default of ``tlb_xbar`` and the setting that the flow passes to its
+synthesis. It is the lowest value allowed, taken because it brings the crossbar partition nearest
+its 22,000 cells. As placed, the whole block holds 125,367 cells, 13,367 (about 12%) more than
+the specification's 112,000, or 152,419 with taps and end caps. The excess is the crossbar
+partition (62,100 cells against 22,000) and the top (20,763 against 10,000), less the banks
+(10,626 each against 20,000). A larger table would only add to it, so 16 stays.
 
 Data flow
 ---------
@@ -296,7 +341,7 @@ the launching partition, its output buffer, a channel of at most 12 um, and the 
 partition's input buffer and setup. Each partition gets about a quarter of the period (227 ps) for
 its own side, and the rest covers the other partition, the channel, the skew between port
 registers and the 5% derate. The derivation and the numbers in the constraints are in
-flow/budgets.rst. Partition inputs take a minimum input delay of -20 ps from the mean arrival,
+Partition port budgets. Partition inputs take a minimum input delay of -20 ps from the mean arrival,
 because with 0 ps flat hold at FF came within about 5 ps of zero in the review.
 
 The top's ports count from the mean clock arrival at the top's port registers: 500 ps in and out

@@ -206,6 +206,6 @@ rtl/ and tb/.
 | flow/ | synthesis, floorplan, pins, power grid, placement, scan, clock tree, routing and finishing scripts, constraints in flow/sdc/ |
 | scripts/ | CI entry, floorplan check and the project's own target checks |
 | signoff/ | sign-off configurations, locked limits and the pending list |
-| doc/ | specification, plan, review table, unit descriptions, integration notes |
+| doc/ | specification, plan, review table, unit descriptions, partition budgets, integration notes |
 | runs/ | table of runs, records of the runs that decided something, sign-off figures |
 | tests/cases/ | scenarios from the model checker's counterexamples and the bench's findings |
