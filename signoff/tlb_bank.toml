@@ -32,7 +32,7 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
 
 # Boundary budgets: a quarter of the period inside, the rest outside, and
-# inputs that may change 20 ps before the mean arrival (flow/budgets.rst)
+# inputs that may change 20 ps before the mean arrival (Partition port budgets)
 [[timing.port]]
 name = "*"
 modes = ["func"]
