@@ -105,6 +105,29 @@ proc free {x y} {
   return 1
 }
 
+# The free place nearest a point, on a grid of 2 um out to 60 um
+proc nearest_free {point} {
+  lassign $point x y
+  if {[free $x $y]} {
+    return $point
+  }
+  for {set radius 2.0} {$radius <= 60.0} {set radius [expr {$radius + 2.0}]} {
+    set best ""
+    for {set dx -$radius} {$dx <= $radius} {set dx [expr {$dx + 2.0}]} {
+      foreach dy [list [expr {$radius - abs($dx)}] [expr {abs($dx) - $radius}]] {
+        set candidate [list [expr {$x + $dx}] [expr {$y + $dy}]]
+        if {[free {*}$candidate] && $best eq ""} {
+          set best $candidate
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  utl::error FLW 186 "no free place within 60 um of [format {%.1f %.1f} $x $y]"
+}
+
 # Taps: the clock pin of every partition instance
 set taps [dict create]
 foreach inst $partition_insts {
@@ -421,12 +444,36 @@ foreach group [kmeans $points 4] {
   if {$place eq ""} {
     utl::error FLW 184 "no free place for the buffer of top region $region_index"
   }
-  set region_net [clock_buffer clock_top_region_$region_index $tree_master $place $top_net]
+  # Repeaters on a long branch. With each port's stations fenced under its
+  # pins, two regions' buffers stood about 310 um from the root, and on that
+  # unbuffered wire their registers came 100 ps after the rest (609.3 against
+  # 491.9 ps at SS), which the balance below then gave to every register of
+  # the top. A branch longer than 150 um gets a repeater about every 110 um
+  # on its way, north or south first, each at the free place nearest its
+  # point.
+  set input $top_net
+  set distance [manhattan $place $root]
+  set repeaters [expr {$distance > 150.0 ? int(ceil($distance / 110.0)) - 1 : 0}]
+  if {[manhattan $place $clock_pin] < $distance} {
+    set repeaters 0
+  }
+  set rise [expr {[lindex $place 1] - [lindex $root 1]}]
+  set run [expr {[lindex $place 0] - [lindex $root 0]}]
+  for {set stage 1} {$stage <= $repeaters} {incr stage} {
+    set along [expr {$stage * $distance / ($repeaters + 1)}]
+    if {$along <= abs($rise)} {
+      set point [list [lindex $root 0] [expr {[lindex $root 1] + ($rise < 0 ? -$along : $along)}]]
+    } else {
+      set point [list [expr {[lindex $root 0] + ($run < 0 ? -1 : 1) * ($along - abs($rise))}] [lindex $place 1]]
+    }
+    set input [clock_buffer clock_top_region_${region_index}_repeater_$stage $tree_master [nearest_free $point] $input]
+  }
+  set region_net [clock_buffer clock_top_region_$region_index $tree_master $place $input]
   lappend region_buffers [lindex $tree_cells end]
   foreach point $group {
     [lindex $point 0] connect $region_net
   }
-  log_report [format "Top region %d: %d clock sinks, buffer at (%.1f %.1f)" $region_index [llength $group] {*}$place]
+  log_report [format "Top region %d: %d clock sinks, buffer at (%.1f %.1f), %d repeaters" $region_index [llength $group] {*}$place $repeaters]
   incr region_index
 }
 

@@ -1,5 +1,5 @@
 # Station fences of the top: each cluster port's stations and pin buffers in
-# a box under the port's own pins on the north edge. The global placer of
+# a box under the port's own pins, below the north edge. The global placer of
 # this kit counts every fixed macro into a region's area (see the regions in
 # flow/macros_gurk_tlb.tcl), so global placement sees the fenced cells as
 # fixed cells in their boxes, and the rest of the logic settles around them.
@@ -18,6 +18,16 @@ foreach row [$block getRows] {
 }
 set fence_density 0.6
 set fence_channel [expr {round(0.5 * $dbu)}]
+
+# The fences stand 70 um below the core's top edge. At the edge the stations'
+# clock branch ran about 310 um from the root, and even with repeaters their
+# registers came 91 ps after the other top registers at SS (584.5 against
+# 493.1 ps); the balance then made the top's registers 68 ps later than the
+# partitions' port registers (579.5 against 511.4 ps) and the latest of them
+# 603 ps from the pin. At 70 um below the edge the top's registers came 32 ps
+# after the partitions' (544.3 ps), and the cluster pins' wires are about
+# 75 um long.
+set fence_drop 70.0
 
 # Port of each cluster pin
 set request_width [expr {[llength [get_ports {cluster_req_data[*]}]] / 8}]
@@ -138,7 +148,7 @@ for {set port 0} {$port < 8} {incr port} {
   set x1 [expr {$row_origin + (($pin_x1 + $fence_channel - $row_origin) / $site_width) * $site_width}]
   set x2 [expr {$row_origin + (($pin_x2 - $fence_channel - $row_origin) / $site_width) * $site_width}]
   set rows [expr {int(ceil($area / $fence_density / ($x2 - $x1) / $row_height))}]
-  set y2 $core_top
+  set y2 [expr {$core_top - int(round($fence_drop * $dbu / $row_height)) * $row_height}]
   set y1 [expr {$y2 - $rows * $row_height}]
   dict set fence_boxes $port [list $x1 $y1 $x2 $y2]
   dict set fence_members $port $members
