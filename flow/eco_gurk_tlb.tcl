@@ -48,8 +48,6 @@ set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0.3
 set_global_routing_layer_adjustment M7 0.3
-# Global routing at four threads, as in the routing stage (GRT-0228 at eight)
-set_thread_count 4
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
 
 # Tap balance. The five taps came within 3 ps of each other at the top's
@@ -366,7 +364,6 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion \
 global_connect
 
 log_step "detailed route"
-set_thread_count $::env(FLOW_THREADS)
 eco_detailed_route $build/eco.log
 eco_check_routed
 

@@ -62,11 +62,6 @@ set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0.3
 set_global_routing_layer_adjustment M7 0.3
-# Global routing at four threads. At eight it stopped twice on this top's
-# tree-stage databases with an edge usage of 65151 and 65440 against a limit
-# of about 3,400 (GRT-0228, GRT-0229), and the same databases routed at
-# three and four.
-set_thread_count 4
 log_step "global route"
 file delete $build/route_congestion.rpt
 global_route -congestion_report_file $build/route_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
@@ -121,7 +116,6 @@ tee -file $build/route_repaired_paths.txt {
 # pass of the router over this die takes minutes, so the markers are written
 # after every pass.
 log_step "detailed route"
-set_thread_count $::env(FLOW_THREADS)
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 16 -verbose 1
 set violations [detailed_route_num_drvs]
 set file [open $report a]
