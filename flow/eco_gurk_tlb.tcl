@@ -217,9 +217,9 @@ tap_report "Taps after balance" [tap_arrivals]
 # under the top's M6 straps can only be reached through the 96 nm gap
 # between them, where the trunk's wide rule does not fit: the router
 # shorted two tap nets to VDD there. Those nets keep the wide rule on M7
-# only, at three times the minimum width and the kit's 72 nm spacing for
-# wide wires, like the trunk's (the kit forbids even multiples of the width).
-set tap_rule [create_ndr -name clock_tap -width {M7 *3} -spacing {M7 0.072}]
+# only, at three times the minimum width and twice the minimum spacing like
+# the trunk's (the kit forbids even multiples of the width).
+set tap_rule [create_ndr -name clock_tap -width {M7 *3} -spacing {M7 *2}]
 set straps {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {

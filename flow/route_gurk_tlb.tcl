@@ -36,12 +36,13 @@ close $file
 # from the tap buffer to the pin, against 14 ps for a bank's tap; the taps
 # spread over 120 ps, top of commit 4999b94). Whether the wide rule or the
 # straps over the pin caused the detour was not found.
-# The spacing is the kit's 72 nm beside any wire wider than 33 nm. At twice
-# the minimum (64 nm) the router held the wide-rule nets to that, and the
-# top's sign-off found 11 spacing markers on M6 and M7 (commit 114e3b0). At
-# three times the minimum the global router stopped with GRT-0229 (an edge
-# usage of 65151 against 3400).
-create_ndr -name clock_tree -width {M6:M7 *3} -spacing {M6:M7 0.072}
+# The spacing stays at twice the minimum (64 nm), although the kit asks
+# 72 nm beside any wire wider than 33 nm and the top's sign-off found 11
+# spacing markers on M6 and M7 there (commit 114e3b0). With 72 nm or three
+# times the minimum the global router stopped on its first pass, at eight
+# and at four threads, with a wrapped edge usage (GRT-0228 and GRT-0229,
+# usage 65151 and 65440 against about 3,400).
+create_ndr -name clock_tree -width {M6:M7 *3} -spacing {M6:M7 *2}
 set file [open $build/cts_tree_nets.txt]
 set tree_nets [split [string trim [read $file]] "\n"]
 close $file
