@@ -168,8 +168,9 @@ The script reads the netlists of all three levels, links ``gurk_tlb``, reads the
 constraints for the mode, and reads each level's SPEF, the bank's once under each of ``u_bank0``
 to ``u_bank3`` and the crossbar partition's under ``u_xbar``. It reports the worst setup and hold
 slack with their totals and the number of failing endpoints, the worst setup and hold path into
-and out of each partition instance, and the insertion delay to every flop. Negative slack fails,
-and so does a level whose last database comes before the clock tree. The worst paths go to
+and out of each partition instance (the worst over all path groups, with that path's ends), and
+the insertion delay to every flop. Negative slack fails, and so does a flop that no rising clock
+edge reaches or a level whose last database comes before the clock tree. The worst paths go to
 ``build/checks/flat/MODE_CORNER``. A session takes about three minutes and 2.5 GB.
 
 The top's port budgets count from the register that the top's sign-off picks for them. Sign-off
@@ -222,11 +223,61 @@ against +0.04 ps at sign-off. Of the 27 flat endpoints below zero, the other twe
 ``u_registers.hit_count_q[29]`` (−1.2 ps in both runs) and eleven paths inside the crossbar
 partition, which the top's sign-off does not see.
 
-In ``shift`` mode sta turns off the rising arc of the kit's clock gates, because their
-``when`` condition holds once ``scan_en`` is 1. Only registers without a clock gate then have a
-rising clock (about 7,300 of the 24,043 flops), and the top's ports count from the mean of its
-361 free-running registers. Sign-off removes that condition from its copies of the kit's SEQ
-Liberty files and times every register.
+The kit's clock gates (ICG cells) give their falling arc from ``CLK`` to ``GCLK`` the condition
+``(ENA) + (!ENA * SE)``. In ``shift`` mode it holds once ``scan_en`` is 1, and sta then turns off
+the gate's unconditional arc, so no rising edge passes any clock gate. With the kit's files, only
+7,269 of the 24,043 flops had a rising clock, and the top's ports counted from the mean of its 361
+free-running registers. Sign-off removes that condition from its copies of the kit's SEQ Liberty
+files, and we now do the same. ``scripts/timing_load.tcl`` writes copies without it to
+``build/checks/liberty`` and reads them in every mode and at every corner, so the clock check
+reads them too. A file in which the condition is not found and removed once for every ICG cell,
+or a copy that cannot be written, fails the check. On the same top and partitions, the kit's
+files and the copies gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ``shift``
+     - SS, kit's files
+     - SS, copies
+     - FF, kit's files
+     - FF, copies
+   * - Flops with a rising clock
+     - 7,269
+     - 24,043
+     - 7,269
+     - 24,043
+   * - Top registers the ports count from
+     - 361
+     - 4,765
+     - 361
+     - 4,765
+   * - Worst setup
+     - +4,250.5 ps
+     - +4,249.3 ps
+     - +4,425.0 ps
+     - +4,422.5 ps
+   * - Worst hold
+     - +18.2 ps
+     - +1.1 ps
+     - −6.2 ps (11 endpoints)
+     - −16.4 ps (1,423 endpoints)
+   * - Insertion delay
+     - 562.7 ps
+     - 582.4 ps
+     - 377.0 ps
+     - 401.9 ps
+
+In ``func`` every figure stayed as it was at both corners (setup −51.0 ps on 27 endpoints and
+hold +1.1 ps at SS, setup +93.9 ps and hold −16.4 ps on 1,423 endpoints at FF). With ``scan_en``
+at 0 the condition is just ``ENA``, so sta keeps the unconditional arc of every gate whose enable
+is not tied high, and with the kit's files every flop already had a rising clock in ``func``.
+Shift now gives the same hold as ``func`` at both corners, with the same worst paths (at FF from
+``g_port[1].u_req_station.main_q[16]_reg`` into
+``u_xbar/g_port[1].u_port.g_entry[3].data_q[16]_reg``). Hold does not depend on the period, and
+the scan flops' hold check on ``D`` has a form without a condition, so the functional paths are
+timed while shifting as well.
 
 Seen to fail
 ------------
@@ -261,14 +312,16 @@ flops at SS. The crossbar partition's stitched database shifted on all eight cha
 flops).
 
 Flat timing needs the top's views beside the planted bank. The self-test writes them from the
-top's final database with ``scripts/level_views.tcl``, which also needs the bank's timing views
-that the planted copy lacks, so on the routed top of commit 114e3b0 the flat case stopped on the
-missing top netlist and the self-test reported it as failed for another reason. With the top's
-views of that database placed beside the planted bank by hand, the flat run in ``func`` at FF
-failed for the planted fault, against −16.4 ps on 1,423 endpoints without it:
+top's final database with ``scripts/level_views.tcl``, which also needs the bank's timing views.
+The planted copy lacked them at first, so the flat case stopped on the missing top netlist and
+the self-test reported it as failed for another reason. The bank's timing views are now linked
+beside the copy, and on the routed top of commit 114e3b0 the self-test wrote the top's views
+itself and the flat run in ``func`` at FF failed for the planted fault, against −16.4 ps on 1,423
+endpoints without it (``boundaries.rpt`` gives the last line):
 
 .. code-block:: text
 
+   selftest flat-timing: seen to fail
    FAIL 104 driven nets have no parasitics, first u_bank0/late_clock_buffer_0/Y ...
    FAIL hold slack -221.6 ps in func at FF, 1556 endpoints below zero
    u_bank0 in hold: -168.3 ps from scan_in[0] to u_bank0/u_compare.compare_lookup[16]_reg/SI
@@ -277,7 +330,16 @@ The worst hold path ends at ``u_bank0/u_compare.compare_lookup[16]_reg``, the fl
 buffers, and the nets without parasitics are the buffers' own. Earlier, the check was seen to
 fail on the synthesized netlists of the crossbar partition and the top, linked without a tree or
 parasitics with a trial tree of the bank: setup −499.7 ps and hold −415.8 ps in ``func`` at SS,
-with 967 and 13,034 failing endpoints.
+with 967 and 13,034 failing endpoints. Read with the kit's own SEQ files in ``shift`` mode, on
+the top of commit 114e3b0, it failed at both corners on the flops behind clock gates:
+
+.. code-block:: text
+
+   FAIL 16774 of 24043 flops get no rising clock in shift at FF, first
+     {g_port[0].u_req_station.main_q[0]_reg/CLK} ...
+
+A kit SEQ file without the condition failed the load with ``the clock-gate condition was removed
+0 times for 10 ICG cells``.
 
 Limits of the checks
 --------------------

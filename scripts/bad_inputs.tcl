@@ -104,6 +104,12 @@ puts "area: $swapped cells swapped to SLVT, $count hold buffers added"
 write_db $bad_dir/[file tail $source]
 puts "written $bad_dir/[file tail $source] from $source"
 
+# The bank's timing models beside the copy. Writing the top's views needs
+# them to read the top, and no timing is taken from them.
+foreach view [glob -nocomplain $build_root/tlb_bank/tlb_bank_*.lib] {
+  file link -symbolic $bad_dir/[file tail $view] [file normalize $view]
+}
+
 # Utilization: the grid stage's database with unconnected buffers of 3% of
 # the core added, as if the netlist had grown after the outline was sized.
 # The placed database is taken as it is.

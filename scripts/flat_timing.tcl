@@ -24,16 +24,18 @@ proc figure {name value} {
   puts "FIGURE $name [format %.1f $value]"
 }
 
-# Worst slack of a set of path ends, or nothing when there is none
-proc worst_slack {path_ends} {
+# The path end with the worst slack, or nothing when there is none
+proc worst_path {path_ends} {
   set worst ""
+  set worst_end ""
   foreach path_end $path_ends {
     set slack [get_property $path_end slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
+      set worst_end $path_end
     }
   }
-  return $worst
+  return $worst_end
 }
 
 # Flat timing needs every level with its clock tree
@@ -50,11 +52,12 @@ report_checks -path_delay min -format full_clock_expanded -fields {slew capacita
   -group_path_count 5 > $report_dir/hold.rpt
 # Path ends live only until the next search, so each is read at once
 foreach {side delay} {setup max hold min} {
-  set worst [worst_slack [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]]
-  if {$worst eq ""} {
+  set path_end [worst_path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]]
+  if {$path_end eq ""} {
     fail "no $side path found"
     continue
   }
+  set worst [get_property $path_end slack]
   set total 0.0
   set violations 0
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
@@ -93,14 +96,15 @@ dict for {partition names} $instances {
         continue
       }
       foreach {side delay} {setup max hold min} {
-        set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-        set worst [worst_slack $ends]
-        if {$worst eq ""} {
+        # One path per group, so the printed ends are the worst group's
+        set path_end [worst_path [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 \
+          -endpoint_path_count 1]]
+        if {$path_end eq ""} {
           puts $boundary_report "$name $way $side: no constrained path"
           continue
         }
+        set worst [get_property $path_end slack]
         figure ${name}_${way}_${side}_ps_$tag $worst
-        set path_end [lindex $ends 0]
         puts $boundary_report [format "%s %s %s: %.1f ps from %s to %s" $name $way $side $worst \
           [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
         report_checks -through $pins -path_delay $delay -format full_clock_expanded -digits 1 \
@@ -111,25 +115,32 @@ dict for {partition names} $instances {
 }
 close $boundary_report
 
-# Insertion delay to every flop, from the clk port
+# Insertion delay to every flop, from the clk port. A flop that no rising
+# clock edge reaches is timed by nothing, so it fails.
 set latest 0.0
 set latest_pin ""
 set flops 0
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
   if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
+  incr flops
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival > 1e9} {
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    lappend unclocked [get_full_name $pin]
     continue
   }
-  incr flops
   if {$arrival > $latest} {
     set latest $arrival
     set latest_pin [get_full_name $pin]
   }
 }
 puts "FIGURE flat_flops_$tag $flops"
+puts "FIGURE flat_flops_unclocked_$tag [llength $unclocked]"
+if {[llength $unclocked] > 0} {
+  fail "[llength $unclocked] of $flops flops get no rising clock in $mode at $corner, first [lrange $unclocked 0 2]"
+}
 figure flat_insertion_max_ps_$tag $latest
 puts "latest flop clock: $latest_pin"
 if {$latest > 595.0} {

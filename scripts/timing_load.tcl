@@ -76,14 +76,56 @@ proc level_files {level corner} {
   return [list $netlist $spef]
 }
 
+# The kit's clock gates give their falling CLK to GCLK arc the condition
+# (ENA) + (!ENA * SE). Once scan_en is 1 it holds, and sta then turns off the
+# gate's unconditional arc, so in shift no rising edge passes any clock gate.
+# The SEQ views are therefore read from copies without that condition, one
+# removed for every ICG cell.
+set liberty_dir $build_root/checks/liberty
+proc clock_gate_copy {kit} {
+  global liberty_dir
+  if {[catch {
+    set file [open $kit]
+    set text [read $file]
+    close $file
+  } message]} {
+    load_error "cannot read $kit: $message"
+  }
+  set gates [regexp -all {\n\s*cell\s*\(ICG} $text]
+  set removed [regsub -all {(timing_type : combinational_fall;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
+    $text {\1} text]
+  if {$gates == 0 || $removed != $gates} {
+    load_error "$kit: the clock-gate condition was removed $removed times for $gates ICG cells"
+  }
+
+  # Written aside and renamed, since another session may be reading it
+  set copy $liberty_dir/[file tail $kit]
+  if {[catch {
+    file mkdir $liberty_dir
+    set file [file tempfile partial $copy.partial]
+    puts -nonewline $file $text
+    close $file
+    file attributes $partial -permissions 0644
+    file rename -force $partial $copy
+  } message]} {
+    load_error "cannot write $copy: $message"
+  }
+  return $copy
+}
+
 # Kit views of the corner
 suppress_msg 1212
 foreach vt {LVT RVT SLVT} {
   foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
       OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+    set view $platform/lib/NLDM/asap7sc7p5t_$group
+    if {[string match SEQ_* $group]} {
+      set view [clock_gate_copy $view]
+    }
+    read_liberty $view
   }
 }
+lappend sources "kit's SEQ views of $corner: copies in $liberty_dir without the clock-gate condition"
 foreach master {fakeram_256x128 fakeram7_128x64} {
   read_liberty $platform/lib/NLDM/$master.lib
 }
