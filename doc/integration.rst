@@ -335,7 +335,10 @@ Power
 
 The block is fed from bumps on a 50 um pitch for each rail: 64 ``VDD`` pads centred at
 (25 + 50i, 25 + 50j) um and 64 ``VSS`` pads at (50 + 50i, 50 + 50j) um, for i and j from 0 to 7.
-Each 16 um pad lands on the M9 strap of its rail that runs under it, and the IR checks model it as
+On its own, each rail's array would leave a strip of 48 to 50 um along two edges, so those edges
+get a row or a column of that rail's pads: ``VDD`` at x = 408 um and at y = 408 um, ``VSS`` at
+x = 12 um and at y = 12 um, eight pads each. No edge strip is then wider than half a pitch, and
+each rail has 80 pads (``scripts/bump_sources.py`` writes the list). Each 16 um pad lands on the M9 strap of its rail that runs under it, and the IR checks model it as
 four source points 4 um apart on that strap (``[power]`` in ``signoff/gurk_tlb.toml``). The
 block's supply pins are its 17 M9 straps of each rail, 1.6 um wide and running the whole height
 of the core, with ``VDD`` centred at x = 7.54 + 25k um and ``VSS`` at x = 5.54 + 25k um
@@ -399,9 +402,10 @@ an ideal 0.70 V, so any drop ahead of the bumps is outside these figures.
 
 The sign-off command puts each partition's whole current on a single node at the partition's
 centre, and its worst nodes are those nodes, so its top figures are listed as a limit of the
-command and our own check stands in for it. That check finds the worst ``VSS`` drop at a clock
-buffer at the west edge (x = 4.75 um, y = 141 um), in the strip between the edge and the first
-``VSS`` bump column (its strap at x = 55.5 um), which is fed only sideways.
+command and our own check stands in for it. With the array alone, that check found the worst
+``VSS`` drop (2.21%) at a clock buffer at the west edge (x = 4.75 um, y = 141 um), in the strip
+between the edge and the first ``VSS`` bump column, which was fed only sideways. With the edge
+pads it reads 1.42% on ``VDD`` and 1.05% on ``VSS`` on the same layout (runs/gurk_tlb-stations.rst).
 
 The block draws 184.37 mW at TT on the bench's sustained workload (top sign-off): 39.02 mW in
 each bank (bank sign-off), 20.94 mW in the crossbar partition (crossbar sign-off) and 7.35 mW in

@@ -1,0 +1,162 @@
+Top: cluster inputs, station fences and the clock branch to them
+=================================================================
+
+The top of commit 114e3b0 missed setup at SS by 49.5 ps on 15 endpoints,
+``cluster_req_valid`` into the request stations' credit registers. Its
+sign-off path (func, SS)::
+
+  0.5000    0.9677 v input external delay
+  0.0177    0.9925 v input456/Y (BUFx12f_ASAP7_75t_SL)
+  0.0160    1.0085 v place4387/Y (BUFx12f_ASAP7_75t_SL)   28.7 fF
+  0.1246    1.1330 ^ _17271_/Y (NAND2x2_ASAP7_75t_SL)
+  ... eight more gates ...
+  0.0176    1.3086 ^ g_port[7].u_req_station.credits_q[2]_reg/D
+                  -0.0495   slack (VIOLATED)
+
+About 100 ps is the wire from the pin's buffer on the north edge down to the
+station, which global placement had put beside the crossbar partition at
+y = 281 to 305 um, some 120 um from its pins. The nine levels after it are
+the credit update, with the cluster's valid at its head.
+
+Late select (RTL)
+-----------------
+
+The station now computes its next occupancy and credit count twice, for a
+request taken and for none, from its own registers and ``xbar_credit``, and
+the cluster's valid only selects between them (``rtl/tlb_top_req_station.sv``,
+kept nets ``state_taken`` and ``state_idle``, commit c1f38f2). The logic is
+the same function, so the hit latency stays at 10 cycles; the bench passed
+all twelve runs with it (``make -f tb/bench.mk bench``, hit latency 10/10).
+The bank's whole sign-off, run again with this RTL, gave SIGNOFF PASS.
+
+Fences
+------
+
+Each port's stations (the cells named ``g_port[N]``, 331 each) and the
+buffers between them and the port's pins stand in a fence under the port's
+own pins (``flow/fences_gurk_tlb.tcl``). The kit's global placer counts
+every fixed macro into a region's area, so it sees the fenced cells as fixed
+cells, the rest of the top settles around them, and the regions are made
+after global placement for every later legalization. Three ways of filling
+the fences were tried on the placement of 114e3b0 (placement stage, ideal
+clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence contents
+     - Placed WNS (ps)
+     - WNS on global routes (ps)
+     - Worst path
+   * - cells moved into the fences after global placement, renamed gates left
+       where they were
+     - -44.3
+     - -124.9
+     - the credit update's last gate left 120 um away
+   * - the same, renamed gates joined by a majority of their connections
+     - -1,032.8
+     - -796.9
+     - walker and fill logic drawn into a fence
+   * - station cells held in their boxes through global placement
+       (``flow/fences_gurk_tlb.tcl`` now)
+     - 0.0
+     - -83.7 (+29.3 on the cluster inputs)
+     - ``u_registers`` hit counter, repaired at the tree stage
+
+The clock branch
+----------------
+
+With the fences at the north edge the stations' registers hung on a branch
+about 310 um from the root, and the tree stage put them 91 ps after the
+rest. The balance then moved every top register after them. Scratch runs
+from placement through the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence top
+     - Repeaters on long branches
+     - Group means before the balance, SS (ps)
+     - Top registers after the tree, SS (ps)
+     - Partitions' port registers, SS (ps)
+     - Hold buffers
+   * - no fences (114e3b0)
+     - no
+     - 269.5 to 513.2
+     - 474.3 to 517.0, mean 500.9
+     - 512.4
+     - 9.19% after the ECO
+   * - core edge
+     - no
+     - 491.9 to 609.3
+     - 584.2 to 636.3, mean 612.5
+     - 511.4
+     - 11.72%
+   * - core edge
+     - yes, two on each north branch
+     - 493.1 to 584.5
+     - 559.0 to 603.3, mean 579.5
+     - 511.4
+     - 6.52%
+   * - 70 um below the edge
+     - yes, one
+     - 407.8 to 558.0
+     - 529.2 to 563.5, mean 544.2
+     - 511.9
+     - 6.42%
+
+At the edge the latest top register came 603 ps after the pin, over the
+595 ps insertion limit. The fences now stand 70 um below the edge, so the
+pins' wires are about 75 um long, and a top branch over 150 um gets a
+repeater about every 110 um (``flow/cts_top.tcl``). The top's registers
+still come 32 ps after the partitions' port registers.
+
+Wide clock rule
+---------------
+
+The top's sign-off found 11 spacing markers on M6 and M7, each between a
+net with the wide clock rule (three times the minimum width, twice the
+minimum spacing, 64 nm) and its neighbour. The kit asks 72 nm beside any
+wire wider than 33 nm. A rule at three times the minimum spacing stopped the
+global router on the first rebuild::
+
+  [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (10, 159) usage=65151 limit=3400
+
+The rules now give 72 nm (``flow/route_gurk_tlb.tcl``, and the tap rule in
+``flow/eco_gurk_tlb.tcl``); a global route with it on the tree-stage
+database passed the first iterations that the other had stopped in, and was
+not run to its end.
+
+Hold on ``cluster_rsp_ready``
+-----------------------------
+
+The ECO stage's hold repair did not stop at -20.8 ps. It ended at +8.0 ps
+on its own estimates (RSZ-0032, 917 buffers). The -20.8 ps in the stage's
+report came after the routed SPEF was read again: the port's net kept its
+name and took the whole old wire, while the new buffer's net was estimated
+(a scratch copy of the stage with a report after each step showed the
+change only at that read). The sign-off miss itself (-6.8 ps at FF, 37
+endpoints) runs through ``hold9024``, a BUFx2 in SLVT on the stem of
+``cluster_rsp_ready[1]``, whose other branch into ``write_q`` had 9.4 ps of
+setup slack; the stage's setup repair swapped five cells' threshold. Whether
+this buffer was one of them was not found. Setup repair in the ECO stage now
+leaves the new hold buffers alone.
+
+IR at the west edge
+-------------------
+
+Each rail's bumps lie on a 50 um array, VDD at 25 + 50i um and VSS at
+50 + 50j um, so VSS left a 50 um strip at the west and south edges and VDD
+one of 48 um at the east and north edges. Each such edge now gets a row or
+column of that rail's bumps (VSS at 12 um, VDD at 408 um), so no strip is
+wider than 25 um (``scripts/bump_sources.py`` writes the sources). The own
+stand-in on the layout of 114e3b0 with the new sources (``scripts/ir_partitions.tcl``)::
+
+  VDD worst drop 9.94 mV, 1.42% of 0.70 V, at clkbuf_0_u_fill.input_clk_copy_2 VDD at (4.7520, 141.2100)
+  VSS worst drop 7.37 mV, 1.05% of 0.70 V, at u_bank1_VSS_load_23_23 VSS at (34.0200, 173.3510)
+
+VSS fell from 2.21% to 1.05%; VDD is unchanged, since its worst node lies
+in the strip that its array already fed from 25 um.
+
+Not run here: the routed result of the new top (see the sign-off record).
+Figures on the fences and the tree come from placement parasitics.
