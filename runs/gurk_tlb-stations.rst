@@ -118,14 +118,17 @@ The top's sign-off found 11 spacing markers on M6 and M7, each between a
 net with the wide clock rule (three times the minimum width, twice the
 minimum spacing, 64 nm) and its neighbour. The kit asks 72 nm beside any
 wire wider than 33 nm. A rule at three times the minimum spacing stopped the
-global router on the first rebuild::
+global router on the first rebuild, and a rule of 72 nm on the second, the
+second time also at four threads::
 
   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (10, 159) usage=65151 limit=3400
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (9, 172) usage=65440 limit=3300
 
-The rules now give 72 nm (``flow/route_gurk_tlb.tcl``, and the tap rule in
-``flow/eco_gurk_tlb.tcl``); a global route with it on the tree-stage
-database passed the first iterations that the other had stopped in, and was
-not run to its end.
+Both usages are just under 65,536, a count that wrapped below zero in the
+router. Scratch global routes that seemed to pass with 72 nm had passed the
+rule as one quoted argument and were not a test of it. The rule is back at
+twice the minimum spacing, with which the same database routed, and the
+markers stay open.
 
 Hold on ``cluster_rsp_ready``
 -----------------------------
