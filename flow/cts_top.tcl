@@ -449,8 +449,10 @@ foreach group [kmeans $points 4] {
   # unbuffered wire their registers came 100 ps after the rest (609.3 against
   # 491.9 ps at SS), which the balance below then gave to every register of
   # the top. A branch longer than 150 um gets a repeater about every 110 um
-  # on its way, north or south first, each at the free place nearest its
-  # point.
+  # on its way, each at the free place nearest its point. The way runs east
+  # or west first: run north first from the root, it lay over the crossbar
+  # partition's clock pin, and the global router took the partition's tap
+  # net 275 um round (149 ps of wire at FF).
   set input $top_net
   set distance [manhattan $place $root]
   set repeaters [expr {$distance > 150.0 ? int(ceil($distance / 110.0)) - 1 : 0}]
@@ -461,10 +463,10 @@ foreach group [kmeans $points 4] {
   set run [expr {[lindex $place 0] - [lindex $root 0]}]
   for {set stage 1} {$stage <= $repeaters} {incr stage} {
     set along [expr {$stage * $distance / ($repeaters + 1)}]
-    if {$along <= abs($rise)} {
-      set point [list [lindex $root 0] [expr {[lindex $root 1] + ($rise < 0 ? -$along : $along)}]]
+    if {$along <= abs($run)} {
+      set point [list [expr {[lindex $root 0] + ($run < 0 ? -$along : $along)}] [lindex $root 1]]
     } else {
-      set point [list [expr {[lindex $root 0] + ($run < 0 ? -1 : 1) * ($along - abs($rise))}] [lindex $place 1]]
+      set point [list [lindex $place 0] [expr {[lindex $root 1] + ($rise < 0 ? -1 : 1) * ($along - abs($run))}]]
     }
     set input [clock_buffer clock_top_region_${region_index}_repeater_$stage $tree_master [nearest_free $point] $input]
   }
