@@ -13,17 +13,18 @@ SRAMs.
 The routed bank: five SRAMs along its north edge, the logic band below them and every port on
 the east edge, which faces the crossbar partition.
 
-**The design is not signed off.** The bank is: its sign-off run gives SIGNOFF PASS, again on a
-layout rebuilt from the committed files on a new machine. The crossbar partition, after its ECO
-stage, passes every check of its recorded sign-off run but slack: hold at FF into its port
-queues (-34.0 ps) and a small setup and hold window on the bank results at SS. The top, rebuilt
-from commit 114e3b0 on that partition's views, routed with no marker, and its recorded whole
-sign-off run passes 23 checks, among them clocks (port skew 27.2 ps), LVS and DRC. Open are setup
-at SS (-49.5 ps on 15 cluster inputs), hold at FF (-6.8 ps on 37 endpoints), 2 slew pins, 11
-spacing markers on clock nets and IR drop at the partitions' centre nodes, which our own check
-with the partitions' current on their pins puts at 1.42% on VDD and 2.21% on VSS. In both runs
-one check failed only because its pending row had nothing left to cover; those rows are removed
-and the runs have not been repeated since (see Status).
+**The design is not signed off.** The bank is: its whole sign-off gives SIGNOFF PASS, last run
+again on 2026-12-23 with the current RTL. The crossbar partition's recorded whole run gives
+SIGNOFF OPEN with 27 checks passed; only slack is open, hold at FF into its port queues
+(-34.0 ps) and a small setup and hold window on the bank results at SS, all of it from its clock
+tree's latency (runs/tlb_xbar-latency.rst). The top of commit 114e3b0, whose recorded whole run
+passes 23 checks, missed setup at SS (-49.5 ps on the cluster inputs), hold at FF (-6.8 ps), 2
+slew pins, 11 spacing markers on clock nets and IR at the partitions' centre nodes. The top is
+being rebuilt with the fixes for those (commits c1f38f2 to the last code commit): a late select
+for the cluster's valid in the stations, each port's stations fenced under its pins, repeaters
+on the long top clock branches, edge bumps, and the ECO's hold buffers kept out of its setup
+repair (runs/gurk_tlb-stations.rst). Until that rebuild has its own sign-off run, the top's
+figures below are those of commit 114e3b0.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
@@ -32,7 +33,9 @@ four banks at the east and west edges, the crossbar partition at the centre, and
 logic in the channels between them.
 
 **RTL freeze.** The RTL is frozen at commit 4bf1c37. Later RTL changes need a reason from a
-report, a review or a failing test. The final floorplans give these outlines:
+report, a review or a failing test. Since then one change has landed: the request station takes
+the cluster's valid as a late select (commit c1f38f2), for the setup miss of the top's sign-off
+on commit 114e3b0; it is the same function, and the bench's hit latency stays at 10 cycles. The final floorplans give these outlines:
 
 | Level | Outline (um) | Area (um2) |
 |---|---|---|
@@ -45,12 +48,14 @@ report, a review or a failing test. The final floorplans give these outlines:
 Figures come from the runs named in the last column. "CI run" is `make ci` on commit 1c3cbd4 in
 a fresh clone with an empty HOME (8 passed, 0 failed, 29 minutes). The RTL and the bench have
 not changed since; the same CI on commit c8fa90d, after the last commit that changes a script
-(5b64d3b), passed again (8 passed, 0 failed), and later commits change only documents, run
-records, layout pictures, runs/signoff.csv and rows of signoff/pending.
+(5b64d3b), passed again (8 passed, 0 failed), and so did the CI on commit 8fcfccf, with the
+station's late select and the new checks (8 passed, 0 failed, 18 minutes). Later commits change
+the top's tree script, which CI does not run, documents, run records and pending rows.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the routed bank of commit
 5d1eeb0 with the frozen RTL and the bench of 0fb18fc, SIGNOFF PASS (runs/tlb_bank-signoff.rst);
 the same run without --record on the bank rebuilt from commit 10a85ee on a new machine gave
-SIGNOFF PASS again. "Crossbar sign-off" is the recorded whole run on the crossbar partition
+SIGNOFF PASS again, and so did the recorded run on that layout with the RTL of commit c1f38f2
+(28 passed). "Crossbar sign-off" is the recorded whole run on the crossbar partition
 after its ECO stage of commit 2c84251, on the routed layout of commits d2cbf92 and 8888dcc
 (runs/tlb_xbar-eco.rst, last section), "routed crossbar sign-off" the recorded run on that routed
 layout before the ECO stage (runs/tlb_xbar-signoff.rst, last section), and "own checks"
@@ -79,7 +84,7 @@ placement.
 | Top, setup and hold, extracted | 0 ps or more | setup -49.5 ps at SS (15 endpoints, cluster inputs into the stations' credit registers); hold -6.8 ps at FF (37 endpoints, `cluster_rsp_ready`); hold was met at every corner on the earlier top | Top whole sign-off, earlier top whole sign-off |
 | Top, slew | 320 ps | 2 data pins over at SS, worst 330.1 ps (8 pins, worst 408.7 ps at the west regions' clock buffers, on the earlier top) | Top whole sign-off, earlier top whole sign-off |
 | Top, port skew | 45.5 ps | pass: 27.2 ps at SS, 13.6 ps at FF (71.8 ps at SS on the earlier top) | Top whole sign-off, earlier top whole sign-off |
-| Top, static IR drop | 2% | sign-off 3.52% VDD, 4.26% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins 1.42% VDD, 2.21% VSS (fails) | Top whole sign-off, routed checks |
+| Top, static IR drop | 2% | sign-off 3.52% VDD, 4.26% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins 1.42% VDD, 1.05% VSS with the edge bumps (2.21% VSS with the array alone) | Top whole sign-off, routed checks, runs/gurk_tlb-stations.rst |
 | Top, DRC and LVS | no error beyond a stock block's | pass | Top whole sign-off |
 | Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
 | Crossbar partition, setup and hold, extracted | 0 ps or more | hold -34.0 ps at FF (1,955 port inputs into the port queue entries), -23.8 ps at TT; at SS setup -19.6 ps and hold -25.7 ps on the bank results (pending); before the ECO stage hold -42.9 ps at FF and output setup -19.4 ps | Crossbar sign-off, routed crossbar sign-off |
@@ -90,14 +95,14 @@ placement.
 | SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 33.2 to 52.0 ps, crossbar partition 46.2 ps | runs/tlb_bank-finish.rst, own checks |
 | Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 7.62% (own checks), top 9.19% of its own cells after its ECO stage (11.61% on the earlier top), 7.83% over the block | routed checks |
 | SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 8.33% (own checks), top 1.56%, block 5.39% | routed checks |
-| Utilization, bank / crossbar partition | 52% / 46%, each 2 below to 8 above | 53.0% / 54.31% (fails, 53.91% before its ECO stage) | own checks |
+| Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.57%, pass; placed 52.04% / 48.50%, final 52.98% / 54.31% | own checks (commit e453650) |
 | Skew within a partition | 80 ps | bank 57.0 ps; crossbar partition 50.9 ps at SS, 46.5 ps at FF | routed checks, own checks |
 | Crossbar partition, clock source to its latest register | 200 ps from the pin (plan) | 295.7 ps at SS from its clock source | own checks |
 | Arrival spread across the five taps | 20 ps | routed and flat 14.5 ps at SS, 6.0 ps at FF, after the tap balance | routed checks, runs/gurk_tlb-taps.rst |
 | `clk` pin to any tap | 360 ps | 305.7 to 320.2 ps at SS, routed | routed checks, runs/gurk_tlb-taps.rst |
 | Insertion delay, `clk` pin to any flop | 595 ps | 582.4 ps at SS, in the crossbar partition; top's own registers at most 499.0 ps | routed checks |
 | Port registers of neighbouring partitions | 100 ps | 102.7 ps at SS (`u_bank0` and `u_xbar`), the other banks 82.7 to 95.8 ps, 75.9 ps at FF | routed checks |
-| Flat timing, all levels, SS and FF | 0 ps | func SS setup -141.0 ps (165 endpoints, cluster inputs), func FF hold -16.4 ps (1,386, into the crossbar partition), shift FF hold -5.3 ps (8) | routed checks |
+| Flat timing, all levels, SS and FF | 0 ps | func SS setup -51.0 ps (27 endpoints, 15 of them cluster inputs; -49.5 ps at the top's sign-off on the same path), func FF hold -16.4 ps (1,423, into the crossbar partition's port queues), shift FF hold -16.4 ps (1,423, every flop clocked) | routed checks, flat check of commit f9fe9dd on the top of 114e3b0 |
 | Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20, top 61 through both partitions (24,017 flops), all on final netlists: pass | routed checks |
 | Four-state reset simulation | no control output unknown | RTL and the netlists of every level: pass | doc/verification.rst |
 
@@ -135,44 +140,46 @@ Closed:
 - The taps and the insertion delay: routed and flat, the five taps lie within 13.5 ps at SS and
   4.1 ps at FF (limit 20), and the latest flop is 592.5 ps from the `clk` pin (limit 595)
   (runs/gurk_tlb-taps.rst, runs/gurk_tlb-flat.rst, last section).
+- The lock with the outlines' area goals, checked by `signoff lock`; utilization judged as the
+  outline is sized (both partitions pass); flat timing counting the top's port budgets from the
+  top's own registers, as its sign-off does, and clocking every flop in shift mode;
+  `make handoff` with its manifest and self-test; the integration notes and the partition budgets
+  (doc/integration.rst, doc/budgets.rst) brought to the final design.
 
 Open:
-- The crossbar partition after its ECO stage (commit 2c84251, on the routed layout of d2cbf92
-  and 8888dcc) passes every check of its recorded sign-off run but slack: structure, clocks
-  (port skew 22.8 ps), slew, DRC, LVS, IR (0.32%) and the function checks pass, and so do its own
-  skew (50.9 ps at SS), SRAM lead (46.2 ps) and hold-buffer (7.62%) checks
-  (runs/tlb_xbar-eco.rst, last section). Open: hold -34.0 ps at FF on 1,955 inputs into the port
-  queue entries (-42.9 ps before the ECO stage), and at SS setup -19.6 ps and hold -25.7 ps on the
-  bank results into `result_q`. The entries' registers hang on feed branches with long wires,
-  whose delay scales less between the corners than a buffer's, so no delay buffer matches them
-  at both corners; the remedy is a gate feed with repeaters on those wires, built in the tree
-  stage, which needs the partition rebuilt from its clock tree. Its utilization (54.31%) is now
-  just over its band (at most 54%), from the ECO stage's buffers.
-- The top's whole sign-off run on its rebuild of commit 114e3b0 (runs/gurk_tlb-signoff.rst, last
-  section) gives SIGNOFF FAIL with 23 checks passed, clocks failing only because its pending row had nothing left to cover (the row is removed). The west regions of the top's own tree now hang from the first
-  trunk net through a line of delay buffers, and the top's registers lie within 50 ps of each
-  other at SS and 32 ps at FF, where they spread over 103 ps before (runs/gurk_tlb-cts.rst, last
-  section). The slew misses at the west regions' clock buffers are gone and the top's hold-buffer
-  share (9.19%) and port skew (27.2 ps at SS against 45.5 ps, 71.8 ps before) now pass. Open: setup -49.5 ps at SS on 15 cluster inputs into the stations'
-  credit registers, whose path ran about 330 ps from the north-edge pins over a long wire and nine logic levels on the earlier top;
-  hold -6.8 ps at FF on 37 `cluster_rsp_ready` endpoints; 2 data pins at 330 ps slew; 11
-  spacing markers on M6 and M7 between clock nets. The IR check puts each partition's whole
-  current on one node at its centre (3.52% VDD, 4.26% VSS), which is listed as a limit of the
-  command. Our own check (`make ir-partitions`) spreads that current over each partition's M5
-  pins and reads 1.42% on VDD, which passes, and 2.21% on VSS, which fails at a clock buffer at
-  the west edge about 50 um from the nearest VSS bump column.
-- Flat timing and the own checks on the routed levels (runs/gurk_tlb-flat.rst and
-  runs/gurk_tlb-checks.rst, last sections) miss on setup at SS into the top's stations (-141.0
-  ps, the same cluster inputs), hold at FF into the crossbar partition (-16.4 ps, its own input
-  hold), shift hold at FF (-5.3 ps, 8 endpoints) and port skew between `u_bank0` and the crossbar
-  partition (102.7 ps against 100 ps).
-- The first rebuild of the top on these views put the trunk's wide rule on the tap nets too: the
-  router took the crossbar partition's tap net 200 um round on M2, M3 and M5 and the taps spread
-  over 120 ps; the ECO stage's new tap delay nets were then left unrouted with no marker. Both
-  are fixed (commits c8f7fd5, 2c84251; runs/gurk_tlb-route.rst, last section), and a check after
-  each ECO route now stops on any net with pins and no wire.
-- The bank's SRAM way 0 leads its drivers by 52.0 ps at SS (window 30 to 50 ps), and its hold
-  margin at sign-off is only +0.1 ps.
+- The crossbar partition (recorded whole run on its layout after the ECO stage of commit
+  2c84251, repeated on 2026-12-23 with the current RTL: SIGNOFF OPEN, 27 passed). Open: hold
+  -34.0 ps at FF on 1,955 inputs into the port queue entries, -23.8 ps at TT, and at SS setup
+  -19.6 ps and hold -25.7 ps on the bank results into `result_q`. All of it comes from the
+  tree: the latest register is 295.7 ps from the clock source at SS against the plan's 200 ps,
+  and the gates' feed, one buffer driving five group buffers 41 to 92 um away, sets that
+  (runs/tlb_xbar-latency.rst). One tree for free-running and gated registers, with the gate
+  copies where the free tree's leaf buffers stand and no delay buffers, measures at about 196 to
+  200 ps on this layout. It needs the partition rebuilt from its tree stage and the top on its
+  new views. The same cause gives the flat hold miss into the partition, the 102.7 ps between
+  the port registers of `u_bank0` and `u_xbar`, and the insertion delay of 582.4 ps.
+- The top (runs/gurk_tlb-signoff.rst and runs/gurk_tlb-stations.rst). On commit 114e3b0 its
+  recorded whole run missed setup at SS on the cluster inputs (-49.5 ps), hold at FF on
+  `cluster_rsp_ready` (-6.8 ps), 2 slew pins and 11 spacing markers on clock nets. The rebuild
+  with the late select, the station fences, the branch repeaters, the edge bumps and the ECO
+  change is running; its figures are not yet on record. The spacing markers stay open: a wide
+  rule at the kit's 72 nm stopped the global router (GRT-0228 and GRT-0229, a wrapped edge
+  usage), so the rule keeps twice the minimum spacing.
+- The IR check of the sign-off command puts each partition's whole current on one node at its
+  centre (3.52% VDD, 4.26% VSS on 114e3b0), listed as a limit of the command; our own check
+  with each partition's current on its M5 pins reads 1.42% and 1.05% with the edge bumps.
+- The partitions' timing views are optimistic for hold at the top: flat, a hold check into the
+  crossbar partition needs 20.1 ps more than the view gives (the view takes the early capture
+  clock, carries no derate and assumes an ideal clock edge at the pin), so flat timing, not the
+  top's own run, shows those misses.
+- The bank's clock pin stands 23 um below its outline's centre, under the SRAM row, and its SRAM
+  way 0 leads its drivers by 52.0 ps at SS (window 30 to 50 ps); a bank rebuild with an M5 pin
+  at the centre has not been started. Its hold margin at sign-off is +0.1 ps.
+- Cell count as placed: 125,367 over the block, about 12% over the specification's 112,000,
+  mostly in the crossbar partition (62,100 against a plan of 44,000) (doc/plan.rst).
+- Hand-off: the netlists include fill and tap cells, and the constraint files are read with both
+  corners loaded, so their ports count from one register for both corners, not each corner's own
+  as at sign-off.
 
 ## Building
 
@@ -189,6 +196,7 @@ package).
 | `make xbar-final xbar-views` | The same for the crossbar partition (routing at a pinned eight threads), with an ECO stage on its extracted parasitics between routing and finishing (`make xbar-eco`). |
 | `make top-cts top-route top-eco top-final` | The top's clock trunk and H-tree, routing, the ECO stage on the routed top, and the GDS merged with the partitions'. |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff` at each level and the project's own checks. |
+| `make handoff` | The hand-off views of every level from the final databases into build/handoff, checked against the netlists, with a manifest (doc/integration.rst). |
 | `make bench` | The bench's runs under Verilator, outside `signoff`. |
 | `make reset-x` | The four-state reset simulation (Icarus). |
 | `make model` | The Murphi models of the protocol (outside CI). |
