@@ -450,24 +450,40 @@ foreach group [kmeans $points 4] {
   # 491.9 ps at SS), which the balance below then gave to every register of
   # the top. A branch longer than 150 um gets a repeater about every 110 um
   # on its way, each at the free place nearest its point. The way runs east
-  # or west first: run north first from the root, it lay over the crossbar
-  # partition's clock pin, and the global router took the partition's tap
-  # net 275 um round (149 ps of wire at FF).
+  # or west first, then north or south, then to the buffer, and its north
+  # leg keeps 40 um from the crossbar partition's clock pin: run over the
+  # pin, it took the access that the partition's tap net needs, and the
+  # global router took that net 275 um round (149 ps of wire at FF, hold
+  # -107.9 ps on the bank results).
   set input $top_net
   set distance [manhattan $place $root]
   set repeaters [expr {$distance > 150.0 ? int(ceil($distance / 110.0)) - 1 : 0}]
   if {[manhattan $place $clock_pin] < $distance} {
     set repeaters 0
   }
-  set rise [expr {[lindex $place 1] - [lindex $root 1]}]
-  set run [expr {[lindex $place 0] - [lindex $root 0]}]
+  set leg_x [lindex $place 0]
+  set pin_x [lindex [dict get $taps u_xbar] 0]
+  if {abs($leg_x - $pin_x) < 40.0} {
+    set leg_x [expr {$pin_x + ([lindex $place 0] < $pin_x ? -40.0 : 40.0)}]
+  }
+  set corners [list $root [list $leg_x [lindex $root 1]] [list $leg_x [lindex $place 1]] $place]
+  set distance 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    set distance [expr {$distance + [manhattan $from $to]}]
+  }
+  if {$repeaters > 0} {
+    set repeaters [expr {int(ceil($distance / 110.0)) - 1}]
+  }
   for {set stage 1} {$stage <= $repeaters} {incr stage} {
     set along [expr {$stage * $distance / ($repeaters + 1)}]
-    if {$along <= abs($run)} {
-      set point [list [expr {[lindex $root 0] + ($run < 0 ? -$along : $along)}] [lindex $root 1]]
-    } else {
-      set point [list [lindex $place 0] [expr {[lindex $root 1] + ($rise < 0 ? -1 : 1) * ($along - abs($run))}]]
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+      set length [manhattan $from $to]
+      if {$along <= $length} break
+      set along [expr {$along - $length}]
     }
+    set fraction [expr {$length > 0 ? $along / $length : 0.0}]
+    set point [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
+      [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
     set input [clock_buffer clock_top_region_${region_index}_repeater_$stage $tree_master [nearest_free $point] $input]
   }
   set region_net [clock_buffer clock_top_region_$region_index $tree_master $place $input]
