@@ -9,8 +9,7 @@ reset synchronizers. Everything else is in the crossbar partition (``u_xbar``) a
 between the top and the crossbar partition is registered on both sides, and every flow of work
 across that boundary is paced by credits, so no ready signal crosses it.
 
-The stations sit in the north region, each port's in a fence under its own cluster pins, about
-70 um below the north edge (``flow/fences_gurk_tlb.tcl``). The walker interface, fill steering,
+The stations sit in the north region under the cluster pins. The walker interface, fill steering,
 sequencer, register port and reset synchronizers sit in the south region, next to the crossbar
 partition's south side.
 

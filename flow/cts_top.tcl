@@ -105,29 +105,6 @@ proc free {x y} {
   return 1
 }
 
-# The free place nearest a point, on a grid of 2 um out to 60 um
-proc nearest_free {point} {
-  lassign $point x y
-  if {[free $x $y]} {
-    return $point
-  }
-  for {set radius 2.0} {$radius <= 60.0} {set radius [expr {$radius + 2.0}]} {
-    set best ""
-    for {set dx -$radius} {$dx <= $radius} {set dx [expr {$dx + 2.0}]} {
-      foreach dy [list [expr {$radius - abs($dx)}] [expr {abs($dx) - $radius}]] {
-        set candidate [list [expr {$x + $dx}] [expr {$y + $dy}]]
-        if {[free {*}$candidate] && $best eq ""} {
-          set best $candidate
-        }
-      }
-    }
-    if {$best ne ""} {
-      return $best
-    }
-  }
-  utl::error FLW 186 "no free place within 60 um of [format {%.1f %.1f} $x $y]"
-}
-
 # Taps: the clock pin of every partition instance
 set taps [dict create]
 foreach inst $partition_insts {
@@ -444,54 +421,12 @@ foreach group [kmeans $points 4] {
   if {$place eq ""} {
     utl::error FLW 184 "no free place for the buffer of top region $region_index"
   }
-  # Repeaters on a long branch. With each port's stations fenced under its
-  # pins, two regions' buffers stood about 310 um from the root, and on that
-  # unbuffered wire their registers came 100 ps after the rest (609.3 against
-  # 491.9 ps at SS), which the balance below then gave to every register of
-  # the top. A branch longer than 150 um gets a repeater about every 110 um
-  # on its way, each at the free place nearest its point. The way runs east
-  # or west first, then north or south, then to the buffer, and its north
-  # leg keeps 40 um from the crossbar partition's clock pin: run over the
-  # pin, it took the access that the partition's tap net needs, and the
-  # global router took that net 275 um round (149 ps of wire at FF, hold
-  # -107.9 ps on the bank results).
-  set input $top_net
-  set distance [manhattan $place $root]
-  set repeaters [expr {$distance > 150.0 ? int(ceil($distance / 110.0)) - 1 : 0}]
-  if {[manhattan $place $clock_pin] < $distance} {
-    set repeaters 0
-  }
-  set leg_x [lindex $place 0]
-  set pin_x [lindex [dict get $taps u_xbar] 0]
-  if {abs($leg_x - $pin_x) < 40.0} {
-    set leg_x [expr {$pin_x + ([lindex $place 0] < $pin_x ? -40.0 : 40.0)}]
-  }
-  set corners [list $root [list $leg_x [lindex $root 1]] [list $leg_x [lindex $place 1]] $place]
-  set distance 0.0
-  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-    set distance [expr {$distance + [manhattan $from $to]}]
-  }
-  if {$repeaters > 0} {
-    set repeaters [expr {int(ceil($distance / 110.0)) - 1}]
-  }
-  for {set stage 1} {$stage <= $repeaters} {incr stage} {
-    set along [expr {$stage * $distance / ($repeaters + 1)}]
-    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-      set length [manhattan $from $to]
-      if {$along <= $length} break
-      set along [expr {$along - $length}]
-    }
-    set fraction [expr {$length > 0 ? $along / $length : 0.0}]
-    set point [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
-      [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
-    set input [clock_buffer clock_top_region_${region_index}_repeater_$stage $tree_master [nearest_free $point] $input]
-  }
-  set region_net [clock_buffer clock_top_region_$region_index $tree_master $place $input]
+  set region_net [clock_buffer clock_top_region_$region_index $tree_master $place $top_net]
   lappend region_buffers [lindex $tree_cells end]
   foreach point $group {
     [lindex $point 0] connect $region_net
   }
-  log_report [format "Top region %d: %d clock sinks, buffer at (%.1f %.1f), %d repeaters" $region_index [llength $group] {*}$place $repeaters]
+  log_report [format "Top region %d: %d clock sinks, buffer at (%.1f %.1f)" $region_index [llength $group] {*}$place]
   incr region_index
 }
 

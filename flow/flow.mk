@@ -96,7 +96,7 @@ $(xbar_dir)/place.stamp: $(xbar_dir)/power.stamp FORCE
 	$(call flow_stage,$(xbar_dir)/power.odb flow/settings.tcl flow/place.tcl flow/place_reports.tcl flow/layout_dump.tcl flow/sdc/tlb_xbar.sdc,DESIGN=tlb_xbar $(FLOW_ENV) $(OPENROAD_RUN) flow/place.tcl,$(xbar_dir)/place.log)
 
 $(top_dir)/place.stamp: $(top_dir)/power.stamp FORCE
-	$(call flow_stage,$(top_dir)/power.odb $(PARTITION_VIEWS) flow/settings.tcl flow/guides_gurk_tlb.tcl flow/fences_gurk_tlb.tcl flow/place.tcl flow/place_reports.tcl flow/layout_dump.tcl flow/sdc/gurk_tlb.sdc,DESIGN=gurk_tlb $(TOP_ENV) $(FLOW_ENV) $(OPENROAD_RUN) flow/place.tcl,$(top_dir)/place.log)
+	$(call flow_stage,$(top_dir)/power.odb $(PARTITION_VIEWS) flow/settings.tcl flow/guides_gurk_tlb.tcl flow/place.tcl flow/place_reports.tcl flow/layout_dump.tcl flow/sdc/gurk_tlb.sdc,DESIGN=gurk_tlb $(TOP_ENV) $(FLOW_ENV) $(OPENROAD_RUN) flow/place.tcl,$(top_dir)/place.log)
 
 # Layout pictures of the placed levels
 KLAYOUT ?= klayout

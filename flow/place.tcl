@@ -75,14 +75,10 @@ log_step "global placement"
 set start {}
 if {$design eq "gurk_tlb"} {
   source flow/guides_gurk_tlb.tcl
-  source flow/fences_gurk_tlb.tcl
   set start -skip_initial_place
 }
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding {*}$start
-if {$design eq "gurk_tlb"} {
-  release_station_fences
-}
 estimate_parasitics -placement
 tee -file $build/place_global.txt {report_wns}
 tee -file $build/place_global.txt -append {report_tns}
