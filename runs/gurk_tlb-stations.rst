@@ -33,11 +33,12 @@ Fences
 ------
 
 Each port's stations (the cells named ``g_port[N]``, 331 each) and the
-buffers between them and the port's pins stand in a fence under the port's
-own pins (``flow/fences_gurk_tlb.tcl``). The kit's global placer counts
-every fixed macro into a region's area, so it sees the fenced cells as fixed
-cells, the rest of the top settles around them, and the regions are made
-after global placement for every later legalization. Three ways of filling
+buffers between them and the port's pins were fenced under the port's own
+pins (``flow/fences_gurk_tlb.tcl`` of commits c1f38f2 to eb1ba40). The
+kit's global placer counts every fixed macro into a region's area, so in the
+last form it saw the fenced cells as fixed cells, the rest of the top
+settled around them, and the regions were made after global placement for
+every later legalization. Three ways of filling
 the fences were tried on the placement of 114e3b0 (placement stage, ideal
 clock):
 
@@ -58,7 +59,6 @@ clock):
      - -796.9
      - walker and fill logic drawn into a fence
    * - station cells held in their boxes through global placement
-       (``flow/fences_gurk_tlb.tcl`` now)
      - 0.0
      - -83.7 (+29.3 on the cluster inputs)
      - ``u_registers`` hit counter, repaired at the tree stage
@@ -106,10 +106,50 @@ from placement through the tree stage:
      - 6.42%
 
 At the edge the latest top register came 603 ps after the pin, over the
-595 ps insertion limit. The fences now stand 70 um below the edge, so the
-pins' wires are about 75 um long, and a top branch over 150 um gets a
-repeater about every 110 um (``flow/cts_top.tcl``). The top's registers
-still come 32 ps after the partitions' port registers.
+595 ps insertion limit. With the fences 70 um below the edge the pins'
+wires were about 75 um long, a top branch over 150 um got a repeater about
+every 110 um, and the top's registers still came 32 ps after the
+partitions' port registers.
+
+The fences and repeaters taken out
+----------------------------------
+
+Each rebuild with fences went through the tree stage cleanly (setup and
+hold met on placement parasitics, hold buffers 6.42% to 8.62%), but at
+global route the crossbar partition's tap net went round every time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree-stage database
+     - Global route, hold at FF (ps)
+     - Global route, setup at SS (ps)
+   * - 114e3b0, no fences (for comparison)
+     - -21.3
+     - -285.4
+   * - fences 70 um down, repeaters north first
+     - -107.9
+     - -287.9
+   * - the same, repeaters east or west first
+     - -100.5
+     - -360.1
+   * - the same, north leg 40 um from the partition's pin
+     - -95.3
+     - -342.9
+
+In a scratch global route of the first of these, the tap net's guides ran
+275 um: from the tap buffer in the west channel north on M2 and M3 to
+y = 284 um, east on M4 above the partition and down on M7, where a straight
+M6 run of 85 um would do. The wire put the partition's clock 149 ps late at
+FF (449 ps of slew at its pin), and every bank result into the partition
+missed hold by up to 108 ps. On the last database the pin's M6 row held
+``net7987``, a placement buffer's net from the west channel to ``u_bank2``
+that crosses the whole die at y = 212.6 um. The routing stage then spent
+over 20 minutes in hold repair on 1,222 endpoints, and each run was
+stopped there. Not found: how to keep that row free for the tap net alone.
+The fences and the repeaters are taken out again (commit a3f976f), and the
+top is rebuilt with the late select, the edge bumps and the ECO change on
+the placement and tree scripts of commit 114e3b0.
 
 Wide clock rule
 ---------------

@@ -20,11 +20,12 @@ SIGNOFF OPEN with 27 checks passed; only slack is open, hold at FF into its port
 tree's latency (runs/tlb_xbar-latency.rst). The top of commit 114e3b0, whose recorded whole run
 passes 23 checks, missed setup at SS (-49.5 ps on the cluster inputs), hold at FF (-6.8 ps), 2
 slew pins, 11 spacing markers on clock nets and IR at the partitions' centre nodes. The top is
-being rebuilt with the fixes for those (commits c1f38f2 to the last code commit): a late select
-for the cluster's valid in the stations, each port's stations fenced under its pins, repeaters
-on the long top clock branches, edge bumps, and the ECO's hold buffers kept out of its setup
-repair (runs/gurk_tlb-stations.rst). Until that rebuild has its own sign-off run, the top's
-figures below are those of commit 114e3b0.
+being rebuilt (from commit a3f976f) with a late select for the cluster's valid in the stations,
+edge bumps, and the ECO's hold buffers kept out of its setup repair. Station fences under the
+cluster pins with repeaters on the long clock branches were tried and taken out again, since on
+every such layout the global router took the crossbar partition's tap net 275 um round
+(runs/gurk_tlb-stations.rst). Until that rebuild has its own sign-off run, the top's figures
+below are those of commit 114e3b0.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
@@ -161,8 +162,12 @@ Open:
 - The top (runs/gurk_tlb-signoff.rst and runs/gurk_tlb-stations.rst). On commit 114e3b0 its
   recorded whole run missed setup at SS on the cluster inputs (-49.5 ps), hold at FF on
   `cluster_rsp_ready` (-6.8 ps), 2 slew pins and 11 spacing markers on clock nets. The rebuild
-  with the late select, the station fences, the branch repeaters, the edge bumps and the ECO
-  change is running; its figures are not yet on record. The spacing markers stay open: a wide
+  with the late select, the edge bumps and the ECO change is running; its figures are not yet on
+  record. Station fences, with the pins' wires 75 um long and repeaters on the clock branch to
+  them, placed and went through the tree stage cleanly, but on all three such layouts the
+  global router took the crossbar partition's tap net 275 um round (hold -95 to -108 ps at FF
+  on global routes), and they were taken out; keeping the pin's M6 row free for the tap net is
+  the open step. The spacing markers stay open: a wide
   rule at the kit's 72 nm stopped the global router (GRT-0228 and GRT-0229, a wrapped edge
   usage), so the rule keeps twice the minimum spacing.
 - The IR check of the sign-off command puts each partition's whole current on one node at its
