@@ -505,3 +505,46 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0 (router); 11 spacing markers (routing check)
      - 3,445.4 (cells)
      - gurk_tlb-signoff.rst
+   * - ``tlb_xbar``
+     - the same layout, whole sign-off repeated with the RTL of commit
+       c1f38f2, recorded: SIGNOFF OPEN, 27 passed
+     - sign-off (whole)
+     - -19.6
+     - -322
+     - -34.0 (FF)
+     - n/a
+     - 0
+     - 9,627.6 (cells and taps)
+     - tlb_xbar-latency.rst
+   * - ``tlb_bank``
+     - the layout rebuilt from 10a85ee, whole sign-off with the RTL of
+       commit c1f38f2, recorded: SIGNOFF PASS, 28 passed
+     - sign-off (whole)
+     - +9.3
+     - 0
+     - +0.1
+     - n/a
+     - 0
+     - n/a
+     - tlb_bank-signoff.rst
+   * - ``gurk_tlb``
+     - station fences at the core edge, no repeaters (commit c1f38f2)
+     - clock tree; global route stopped (GRT-0229)
+     - -14.0 (tree stage)
+     - -21
+     - -3.1 (FF, tree stage)
+     - not run
+     - not run
+     - 3,461.9 (cells)
+     - gurk_tlb-stations.rst
+   * - ``gurk_tlb``
+     - fences 70 um below the edge, branch repeaters (three variants,
+       commits 66b16ba to eb1ba40)
+     - global route, stopped in hold repair
+     - -342.9 to -360.1 (global routes)
+     - -58,500 to -64,333
+     - -95.3 to -107.9 (FF, global routes)
+     - 0
+     - not run
+     - 3,176.0 to 3,264.0 (cells)
+     - gurk_tlb-stations.rst
