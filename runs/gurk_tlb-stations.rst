@@ -149,7 +149,11 @@ over 20 minutes in hold repair on 1,222 endpoints, and each run was
 stopped there. Not found: how to keep that row free for the tap net alone.
 The fences and the repeaters are taken out again (commit a3f976f), and the
 top is rebuilt with the late select, the edge bumps and the ECO change on
-the placement and tree scripts of commit 114e3b0.
+the placement and tree scripts of commit 114e3b0. Its tree stage put the
+top's registers at a mean of 508.3 ps at SS against 512.1 ps for the
+partitions' port registers, with 5.11% hold buffers, and its global route
+read setup -238.1 ps at SS and hold -27.0 ps (SS) and -24.4 ps (FF), the
+tap net routed straight as before (114e3b0: -285.4, -23.4 and -21.3 ps).
 
 Wide clock rule
 ---------------
