@@ -36,7 +36,8 @@ logic in the channels between them.
 **RTL freeze.** The RTL is frozen at commit 4bf1c37. Later RTL changes need a reason from a
 report, a review or a failing test. Since then one change has landed: the request station takes
 the cluster's valid as a late select (commit c1f38f2), for the setup miss of the top's sign-off
-on commit 114e3b0; it is the same function, and the bench's hit latency stays at 10 cycles. The final floorplans give these outlines:
+on commit 114e3b0; it is the same function, and the bench's hit latency stays at 10 cycles.
+The final floorplans give these outlines:
 
 | Level | Outline (um) | Area (um2) |
 |---|---|---|
