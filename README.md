@@ -51,8 +51,9 @@ Figures come from the runs named in the last column. "CI run" is `make ci` on co
 a fresh clone with an empty HOME (8 passed, 0 failed, 29 minutes). The RTL and the bench have
 not changed since; the same CI on commit c8fa90d, after the last commit that changes a script
 (5b64d3b), passed again (8 passed, 0 failed), and so did the CI on commit 8fcfccf, with the
-station's late select and the new checks (8 passed, 0 failed, 18 minutes). Later commits change
-the top's tree script, which CI does not run, documents, run records and pending rows.
+station's late select and the new checks (8 passed, 0 failed, 18 minutes), and on commit 97936f2,
+after the fences were taken out (8 passed, 0 failed). Later commits change only documents and
+run records.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the routed bank of commit
 5d1eeb0 with the frozen RTL and the bench of 0fb18fc, SIGNOFF PASS (runs/tlb_bank-signoff.rst);
 the same run without --record on the bank rebuilt from commit 10a85ee on a new machine gave
