@@ -207,3 +207,28 @@ in the strip that its array already fed from 25 um.
 
 Not run here: the routed result of the new top (see the sign-off record).
 Figures on the fences and the tree come from placement parasitics.
+
+Rebuild with the late select, without fences
+--------------------------------------------
+
+The top rebuilt from commit a3f976f routed with no marker (36 minutes of
+detailed routing at eight threads, 12.1 GB). The ECO stage's reports on
+the routed, extracted top (``build/gurk_tlb/eco_report.txt``)::
+
+  Routed top, extracted parasitics
+    SS  setup WNS    -30.8 TNS      -98.3   hold WNS    -15.2 TNS     -434.2
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -25.1 TNS    -1405.4
+  After the tap balance, ports timed as at sign-off
+    SS  setup WNS    -22.6 TNS      -56.1   hold WNS    -23.1 TNS    -1183.6
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -25.3 TNS    -1454.3
+  After repair, placement estimate on the changed nets
+    SS  setup WNS      0.0 TNS        0.0   hold WNS     -9.8 TNS     -380.6
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -24.9 TNS    -3571.1
+
+On the top of 114e3b0 the same reports read setup -37.2 ps before repair
+and -12.6 ps after it, and sign-off then read -49.5 ps. The taps came
+within 14.1 ps at SS and 14.6 ps at FF after the tap balance. The hold
+figure after repair is again the stage's re-read of the routed SPEF onto
+the split nets (see above), not a routed result. The stage's detailed
+route, the finishing stage and the whole sign-off had not run when these
+figures were taken.

@@ -24,8 +24,10 @@ being rebuilt (from commit a3f976f) with a late select for the cluster's valid i
 edge bumps, and the ECO's hold buffers kept out of its setup repair. Station fences under the
 cluster pins with repeaters on the long clock branches were tried and taken out again, since on
 every such layout the global router took the crossbar partition's tap net 275 um round
-(runs/gurk_tlb-stations.rst). Until that rebuild has its own sign-off run, the top's figures
-below are those of commit 114e3b0.
+(runs/gurk_tlb-stations.rst). That rebuild has routed with no marker, and its ECO stage read setup
+-22.6 ps at SS before repair with the ports timed as at sign-off (-37.2 ps on 114e3b0), and 0.0 ps
+after it on placement estimates; its ECO route, GDS and sign-off had not run at this landing.
+Until they have, the top's figures below are those of commit 114e3b0.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
@@ -164,8 +166,9 @@ Open:
 - The top (runs/gurk_tlb-signoff.rst and runs/gurk_tlb-stations.rst). On commit 114e3b0 its
   recorded whole run missed setup at SS on the cluster inputs (-49.5 ps), hold at FF on
   `cluster_rsp_ready` (-6.8 ps), 2 slew pins and 11 spacing markers on clock nets. The rebuild
-  with the late select, the edge bumps and the ECO change is running; its figures are not yet on
-  record. Station fences, with the pins' wires 75 um long and repeaters on the clock branch to
+  with the late select, the edge bumps and the ECO change has routed with no marker, and its ECO
+  stage reads setup -22.6 ps at SS on the routed top before its repair and 0.0 ps after it on
+  estimates; its sign-off has not run. Station fences, with the pins' wires 75 um long and repeaters on the clock branch to
   them, placed and went through the tree stage cleanly, but on all three such layouts the
   global router took the crossbar partition's tap net 275 um round (hold -95 to -108 ps at FF
   on global routes), and they were taken out; keeping the pin's M6 row free for the tap net is
