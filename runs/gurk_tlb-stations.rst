@@ -232,3 +232,7 @@ figure after repair is again the stage's re-read of the routed SPEF onto
 the split nets (see above), not a routed result. The stage's detailed
 route, the finishing stage and the whole sign-off had not run when these
 figures were taken.
+
+The ECO stage's detailed route then finished with no marker and every net
+routed, and the finishing stage wrote the GDS and layout picture
+(``make top-final`` exit 0). No sign-off or own check has run on it yet.
