@@ -40,7 +40,7 @@ $(1)/scan.stamp: $(1)/place.stamp FORCE
 	$$(call backend_stage,$(1)/place.odb $(BACKEND_COMMON) flow/scan_stitch.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/scan_stitch.tcl,$(1)/scan.log)
 
 $(1)/cts.stamp: $(1)/scan.stamp FORCE
-	$$(call backend_stage,$(1)/scan.odb $(BACKEND_COMMON) flow/cts.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/cts.tcl,$(1)/cts.log)
+	$$(call backend_stage,$(1)/scan.odb $(BACKEND_COMMON) flow/cts.tcl flow/cts_tree_$(if $(filter tlb_xbar,$(2)),xbar,bank).tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/cts.tcl,$(1)/cts.log)
 
 $(1)/route.stamp: $(1)/cts.stamp FORCE
 	$$(call backend_stage,$(1)/cts.odb $(BACKEND_COMMON) flow/route.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/route.tcl,$(1)/route.log)
