@@ -41,20 +41,37 @@ set top_layer [dict create tlb_bank M5 tlb_xbar M5 gurk_tlb M7]
 set halo 1.0
 set channel_limit 12.0
 
-# Utilization: cells, taps and macros over the core. Placement repair may add
-# a few points to the outline's target.
-set area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+# Utilization as the outline is sized: the scan netlist's cells, the taps and
+# the macros over the core, read on the grid-stage database beside the placed
+# one (power.odb), within one point of the target. Placement repair adds
+# buffers after that, so the placed figure is only reported.
+proc cell_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
 }
-set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set placed [expr {100.0 * [cell_area $block] / $core_area}]
+set sizing_path [file dirname $database]/power.odb
 if {[dict exists $utilization_target $design]} {
   set target [dict get $utilization_target $design]
-  verdict utilization [expr {$utilization >= $target - 1.0 && $utilization <= $target + 8.0}] \
-    [format "%.1f%% against a target of %.0f%% (placement may add up to 8 points)" $utilization $target]
+  if {![file exists $sizing_path]} {
+    verdict utilization 0 "no grid-stage database $sizing_path, so the sizing utilization cannot be read"
+  } else {
+    set sizing_db [odb::dbDatabase_create]
+    odb::read_db $sizing_db $sizing_path
+    set sizing_block [[$sizing_db getChip] getBlock]
+    set sizing_core [$sizing_block getCoreArea]
+    set sizing [expr {100.0 * [cell_area $sizing_block] / ([um [$sizing_core dx]] * [um [$sizing_core dy]])}]
+    odb::dbDatabase_destroy $sizing_db
+    verdict utilization [expr {abs($sizing - $target) <= 1.0}] \
+      [format "%.2f%% on the grid-stage database against a target of %.0f%% within one point; placed %.2f%%" $sizing $target $placed]
+  }
 } else {
-  verdict utilization 1 [format "%.1f%% (the top has no utilization target)" $utilization]
+  verdict utilization 1 [format "%.1f%% placed (the top has no utilization target)" $placed]
 }
 
 # Keep-outs: a placement blockage covers each macro and a halo around it, and

@@ -90,6 +90,8 @@ checks-selftest:
 	  '^FAIL tlb_bank: hold buffers take' || failed=1; \
 	expect area-utilization "env DESIGN=tlb_bank BUILD_ROOT=$(CHECK_BAD) timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/area_targets.tcl" \
 	  '^FAIL tlb_bank: sizing utilization' '^FAIL .*(no (sizing|placed) database|core is)' || failed=1; \
+	expect floorplan-utilization "env DESIGN=tlb_bank CHECK_DB=$(CHECK_BAD)/tlb_bank/place.odb timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/check_floorplan.tcl" \
+	  '^FAIL utilization: [0-9.]+% on the grid-stage database' '^FAIL (database|utilization: no grid-stage)' || failed=1; \
 	expect flat-timing "env MODE=func CORNER=FF BUILD_ROOT=$(CHECK_BAD) timeout $(CHECK_TIMEOUT) $(CHECK_STA) scripts/flat_timing.tcl" \
 	  '^FAIL (setup|hold) slack' 'before the clock tree|^FAIL .*(missing|no database)' || failed=1; \
 	exit $$failed
