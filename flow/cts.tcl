@@ -651,27 +651,50 @@ estimate_parasitics -placement
 # Each tap's size then trims its own SRAM, and a tap may skip the spine and
 # take the spine's own input, one stage earlier. The sizes go down to BUFx2:
 # with BUFx4 the weakest, the bank's way 0 could come no nearer than 49.4 ps
-# ahead at placement, and led by 52.0 ps routed (window 30 to 50 ps).
+# ahead at placement, and led by 52.0 ps routed (window 30 to 50 ps). A tap's
+# size and source also move the other SRAMs through the spine's load, so
+# each choice is judged by every SRAM's distance from the offset (the sum of
+# squares), and with several SRAMs the taps are chosen again, up to three
+# rounds, until none changes: one round over the bank's five taps with the
+# weak sizes drifted to 21.6 to 45.0 ps ahead at placement.
 set tap_sizes {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set spine_source [[$spine findITerm A] getNet]
-foreach sram $srams driver_mean $driver_means {
-  set tap [$block findInst "sram_clock_tap_[lsearch $srams $sram]"]
-  set best ""
-  foreach source [list $spine_net $spine_source] {
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $source
-    foreach tap_size $tap_sizes {
-      $tap swapMaster [$db findMaster $tap_size]
-      estimate_parasitics -placement
-      set ahead [expr {$driver_mean - [clock_arrival [get_pins "[$sram getName]/clk"] SS]}]
-      if {$best eq "" || abs($ahead - $sram_offset) < abs([lindex $best 1] - $sram_offset)} {
-        set best [list $tap_size $ahead $source]
+proc sram_error {} {
+  global srams driver_means sram_offset
+  set error 0.0
+  foreach sram $srams driver_mean $driver_means {
+    set ahead [expr {$driver_mean - [clock_arrival [get_pins "[$sram getName]/clk"] SS]}]
+    set error [expr {$error + ($ahead - $sram_offset) * ($ahead - $sram_offset)}]
+  }
+  return $error
+}
+set tap_rounds [expr {[llength $srams] > 1 ? 3 : 1}]
+for {set round 0} {$round < $tap_rounds} {incr round} {
+  set changed 0
+  foreach sram $srams {
+    set tap [$block findInst "sram_clock_tap_[lsearch $srams $sram]"]
+    set before [list [[$tap getMaster] getName] [[$tap findITerm A] getNet]]
+    set best ""
+    foreach source [list $spine_net $spine_source] {
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $source
+      foreach tap_size $tap_sizes {
+        $tap swapMaster [$db findMaster $tap_size]
+        estimate_parasitics -placement
+        set error [sram_error]
+        if {$best eq "" || $error < [lindex $best 1]} {
+          set best [list $tap_size $error $source]
+        }
       }
     }
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect [lindex $best 2]
+    $tap swapMaster [$db findMaster [lindex $best 0]]
+    if {[list [lindex $best 0] [lindex $best 2]] ne $before} {
+      set changed 1
+    }
   }
-  [$tap findITerm A] disconnect
-  [$tap findITerm A] connect [lindex $best 2]
-  $tap swapMaster [$db findMaster [lindex $best 0]]
+  if {!$changed} break
 }
 if {[llength [$spine_net getITerms]] == 1} {
   odb::dbInst_destroy $spine
