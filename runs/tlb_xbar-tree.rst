@@ -1,0 +1,174 @@
+Crossbar partition: one clock tree for free-running and gated registers
+=======================================================================
+
+The crossbar partition's old tree (runs/tlb_xbar-latency.rst) put its latest register 273.9 ps
+after the clock pin at SS, routed, against the plan's 200 ps. The gates hung on a feed of their
+own, one ``BUFx16f`` beside the pin driving five group buffers up to 92 um away, and about 800
+delay buffers and a hold-back buffer then held every other register back to the gated ones. This
+record covers the new tree of commit cd84168 (flow/cts_tree_xbar.tcl): the trials at placement
+that chose it, and the tree stage that built it.
+
+The tree
+--------
+
+- Every clock gate is cloned as before: one ``ICGx5`` copy for each group of about 16 of its
+  registers, at the group's centre (615 copies of 159 gates).
+- The free-running registers (2,772, all that the clock net still drives once the gates and the
+  SRAM are taken off it) are grouped by place in groups of about 16, each behind a leaf buffer at
+  its centre (174 leaf buffers).
+- The 789 leaves (gate copies and leaf buffers) are the sinks of one tree. The tree builder
+  builds to clock pins only, so for the build each leaf is stood in for by a ``DFFHQNx1`` at its
+  place; once the tree stands, the stand-ins are taken out and each leaf's clock input takes its
+  stand-in's net.
+- The leaf buffers' size is chosen from ``BUFx16f``, ``BUFx12``, ``BUFx8``, ``BUFx6f`` and
+  ``BUFx4`` as the one that brings the free-running registers' mean nearest the gated ones' at the
+  worse of SS and FF: a cell against a cell, which tracks across the corners.
+- The clock port drives the tree builder's root buffer (about 1 um from the pin, at the outline's
+  centre) and the SRAM clocks' root. There is no hold-back buffer and no feed.
+- The late enables' delay buffers, the register balance, the SRAM spine and the repairs follow as
+  before (flow/cts.tcl, unchanged for these steps).
+
+The bank keeps its own tree (flow/cts_tree_bank.tcl): with the scripts split, its tree-stage
+database came out byte-identical to the one that the old script writes from the same scan
+database (``cmp`` of both ``cts.odb`` and both tree reports, run on 2026-12-24).
+
+Trials at placement
+-------------------
+
+Each trial ran flow/cts.tcl up to its late enables (tree, leaf sizing, SRAM root) on the scan
+database of this session's crossbar partition, with one variant of the tree script, and read the
+tree by level (``scripts/clock_trials/run_trial.sh`` and ``tree_levels.tcl``; the first five trials ran
+through an equivalent copy of the same cut, and trial C was repeated through ``run_trial.sh`` with
+the same figures). Figures are late arrivals at SS on placement parasitics (clock wires on M5),
+before the late enables and the balance, in ps from the clock source; the clock pin's step (the
+constraints' driving cell) is 14.5 to 15.6 ps.
+
+.. list-table:: Trials (placement estimates, SS)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Leaf buffer chosen
+     - Free against gated means
+     - Mean register
+     - Latest, from the pin
+     - Skew
+   * - A
+     - own root buffer at the pin ahead of the tree builder's; leaves clustered by 12 within 50 um
+     - BUFx4
+     - 1.9 ps
+     - 239.1
+     - 242.0
+     - 78.0
+   * - B
+     - as A, no leaf clustering
+     - BUFx4
+     - 4.2 ps
+     - 236.9
+     - 248.2
+     - 86.1
+   * - C (built)
+     - as A, without the own root buffer: the port drives the tree builder's root
+     - BUFx4
+     - 1.9 ps
+     - 219.4
+     - 222.1
+     - 75.7
+   * - D
+     - as C, clusters within 30 um
+     - BUFx4
+     - 2.3 ps
+     - 222.1
+     - 228.9
+     - 86.4
+   * - E
+     - as C, gate copies of 12 registers (800 copies)
+     - BUFx4
+     - 4.4 ps
+     - 221.0
+     - 232.6
+     - 83.5
+
+Trial C by level (``scripts/clock_trials/tree_levels.tcl``, SS, placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Input arrival, mean (least to most)
+     - Cell delay, mean (most)
+     - Distance from driver, mean (most) um
+     - Fanout
+   * - 0, the tree builder's root and the SRAM root
+     - 2 BUFx16f
+     - 14.7
+     - 28.6 (31.9)
+     - 0
+     - 2
+   * - 1
+     - 4 BUFx16f
+     - 52.9 (52.8 to 53.1)
+     - 28.5
+     - 25.0 (26.1)
+     - 2
+   * - 2
+     - 8 BUFx16f
+     - 87.9 (87.3 to 88.5)
+     - 35.3 (36.3)
+     - 27.8 (30.4)
+     - 8.4
+   * - 3, leaf clusters
+     - 67 BUFx16f
+     - 131.7 (124.9 to 138.9)
+     - 38.3 (41.7)
+     - 18.7 (35.4)
+     - 11.8
+   * - 4, gate copies
+     - 615 ICGx5
+     - 174.5 (162.1 to 184.8)
+     - 43.1 (55.7)
+     - 5.2 (20.5)
+     - 14.6
+   * - 4, leaf buffers
+     - 174 BUFx4
+     - 169.4 (161.8 to 183.4)
+     - 46.5 (61.2)
+     - 7.1 (18.6)
+     - 15.9
+   * - 5, registers
+     - 11,734
+     - 219.4 (192.9 to 236.8)
+     -
+     - 4.1 (22.8)
+     -
+
+Every register now hangs five cells below the pin. Its 205 ps from the pin on the mean at SS is
+about 40 ps a stage: the leaf clusters drive 12 leaves up to 35 um away, and a gate copy takes
+43 ps for its 15 registers. A root buffer of our own ahead of the tree builder's (trial A) cost
+26 ps on every register; clusters within 30 um (D) or smaller gate copies (E) gave more leaves
+and the tree no fewer levels, and the latest register came 7 and 10 ps later.
+
+Not tried: a faster threshold for the clock cells (the plan keeps the flops and, so far, every
+tree in LVT, and the top's taps track the banks' LVT trees across corners), and a tree of our own
+above the leaves.
+
+The tree stage
+--------------
+
+``make xbar-final xbar-views`` from placement, commit cd84168, tree stage at four threads.
+From build/tlb_xbar/cts_report.txt and cts.log:
+
+- One tree for 2,772 free-running registers behind 174 leaf buffers and 8,962 gated registers
+  behind 615 gate copies; leaf buffers ``BUFx4`` (means within 1.9 ps).
+- Before the late enables and the balance: latest register 222.1 ps from the pin at SS
+  (236.8 ps from the source), 138.8 ps at FF.
+- Late enables: 38 gates got a ``BUFx4`` ahead of them (32 in the first round, 6 in the second;
+  56 on the old tree). Their registers are the latest now.
+- Balance: 633 delay buffers (``BUFx2``) in five rounds toward the 90th percentile of the group
+  means (229.7 ps at SS, 141.7 ps at FF); the old tree took 810. After it, at SS: earliest
+  218.0, 5% 222.2, mean 231.7, 95% 240.4, latest 270.3 ps from the source; at FF 130.6, 134.1,
+  139.6, 144.7 and 163.4 ps. (The old tree's routed figures, for comparison at the end of the
+  flow: mean 270.0 and latest 295.7 ps from the source at SS.)
+- The SRAM clock needs no held-back registers: its fastest form leads its drivers by 128.9 ps,
+  and the spine's delay buffers trim that.
