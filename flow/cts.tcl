@@ -649,15 +649,15 @@ $spine swapMaster [$db findMaster $size]
 estimate_parasitics -placement
 
 # Each tap's size then trims its own SRAM, and a tap may skip the spine and
-# take the spine's own input, one stage earlier. The sizes go down to BUFx2:
-# with BUFx4 the weakest, the bank's way 0 could come no nearer than 49.4 ps
-# ahead at placement, and led by 52.0 ps routed (window 30 to 50 ps). A tap's
-# size and source also move the other SRAMs through the spine's load, so
-# each choice is judged by every SRAM's distance from the offset (the sum of
-# squares), and with several SRAMs the taps are chosen again, up to three
-# rounds, until none changes: one round over the bank's five taps with the
-# weak sizes drifted to 21.6 to 45.0 ps ahead at placement.
-set tap_sizes {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# take the spine's own input, one stage earlier. A tap's size and source
+# also move the other SRAMs through the spine's load, so each choice is
+# judged by every SRAM's distance from the offset (the sum of squares), and
+# with several SRAMs the taps are chosen again, up to three rounds, until
+# none changes. Taps stay at BUFx4 or stronger: with BUFx3 and BUFx2 allowed
+# the bank's taps came out at 32.0 to 43.2 ps ahead at placement but 8.6 to
+# 29.8 ps routed, since a weak tap's routed net is much slower than its
+# estimate (window 30 to 50 ps).
+set tap_sizes {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set spine_source [[$spine findITerm A] getNet]
 proc sram_error {} {
   global srams driver_means sram_offset
