@@ -172,3 +172,13 @@ From build/tlb_xbar/cts_report.txt and cts.log:
   flow: mean 270.0 and latest 295.7 ps from the source at SS.)
 - The SRAM clock needs no held-back registers: its fastest form leads its drivers by 128.9 ps,
   and the spine's delay buffers trim that.
+
+The first tree stage on commit cd84168 ended after its hold repair with a Tcl parse error
+(``cts.tcl, 766 extra characters after close-quote``): flow/cts.tcl had been changed in the
+checkout while the stage ran (commit 3125946), and openroad reads its script as it goes, so the
+rest of the run came from the new file at the old offset. Up to that point its report read, at
+SS on placement parasitics: setup -47.5 ps on 957 endpoints before repair and +1.4 ps after the
+setup repair; hold -78.6 ps (TNS -74.0 ns) before the hold repair, which inserted 7,170 hold
+buffers and stopped at -20.5 ps (RSZ-0064). The stage was started again from the same scan
+database with the script of commit b531153, whose crossbar partition path differs from cd84168's
+only in the SRAM taps' search (one SRAM: the same choices).
