@@ -181,4 +181,4 @@ SS on placement parasitics: setup -47.5 ps on 957 endpoints before repair and +1
 setup repair; hold -78.6 ps (TNS -74.0 ns) before the hold repair, which inserted 7,170 hold
 buffers and stopped at -20.5 ps (RSZ-0064). The stage was started again from the same scan
 database with the script of commit b531153, whose crossbar partition path differs from cd84168's
-only in the SRAM taps' search (one SRAM: the same choices).
+only in the SRAM taps' search (no taps weaker than BUFx4, every SRAM judged together).
