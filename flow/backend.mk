@@ -75,26 +75,34 @@ FORCE:
 XBAR_ROUTE_THREADS ?= 8
 XBAR_ROUTE_ENV = PLATFORM_DIR=$(BACKEND_PLATFORM) BUILD_ROOT=$(BACKEND_ROOT) FLOW_THREADS=$(XBAR_ROUTE_THREADS)
 
-# The bank's routed database meets setup and hold at every corner on its
-# extracted parasitics (its sign-off passes), so it goes from routing
-# straight to finishing. The crossbar partition's routed feed branches came
-# out slower than their estimate, and its port inputs missed hold at FF: it
-# has an ECO stage on its extracted parasitics (flow/eco.tcl), routing at the
-# routing stage's thread count.
-$(eval $(call backend_stages,$(backend_bank),tlb_bank,$(BACKEND_ENV),route))
+# Both partitions have an ECO stage on their extracted parasitics
+# (flow/eco.tcl) between routing and finishing, routing at the routing
+# stage's thread count. The crossbar partition's routed feed branches came
+# out slower than their estimate, and its port inputs missed hold at FF. The
+# bank went straight from routing to finishing until its tree's SRAM taps
+# changed (commit b531153): its sign-off then read hold -0.1 ps at FF on
+# two scan inputs, which the routing stage, with its ports timed from both
+# corners at once, did not see.
+$(eval $(call backend_stages,$(backend_bank),tlb_bank,$(BACKEND_ENV),eco))
 $(eval $(call backend_stages,$(backend_xbar),tlb_xbar,$(XBAR_ROUTE_ENV),eco))
 
-$(backend_xbar)/extract.stamp: $(backend_xbar)/route.stamp FORCE
-	$(call backend_stage,$(backend_xbar)/route.odb flow/settings.tcl flow/extract.tcl,DESIGN=tlb_xbar $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/extract.tcl,$(backend_xbar)/extract.log)
+# $(call eco_stages,LEVEL_DIR,DESIGN,ROUTE_ENV)
+define eco_stages
+$(1)/extract.stamp: $(1)/route.stamp FORCE
+	$$(call backend_stage,$(1)/route.odb flow/settings.tcl flow/extract.tcl,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/extract.tcl,$(1)/extract.log)
 
-$(backend_xbar)/eco.stamp: $(backend_xbar)/extract.stamp FORCE
-	$(call backend_stage,$(backend_xbar)/route.odb $(backend_xbar)/route.spef $(BACKEND_COMMON) flow/eco_common.tcl flow/eco.tcl flow/sdc/tlb_xbar.sdc,DESIGN=tlb_xbar $(XBAR_ROUTE_ENV) $(BACKEND_OPENROAD) flow/eco.tcl,$(backend_xbar)/eco.log)
+$(1)/eco.stamp: $(1)/extract.stamp FORCE
+	$$(call backend_stage,$(1)/route.odb $(1)/route.spef $(BACKEND_COMMON) flow/eco_common.tcl flow/eco.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/eco.tcl,$(1)/eco.log)
+endef
+$(eval $(call eco_stages,$(backend_bank),tlb_bank,$(BACKEND_ENV)))
+$(eval $(call eco_stages,$(backend_xbar),tlb_xbar,$(XBAR_ROUTE_ENV)))
 
-.PHONY: bank-scan bank-cts bank-route bank-final bank-views
+.PHONY: bank-scan bank-cts bank-route bank-eco bank-final bank-views
 .PHONY: xbar-scan xbar-cts xbar-route xbar-eco xbar-final xbar-views
 bank-scan: $(backend_bank)/scan.stamp
 bank-cts: $(backend_bank)/cts.stamp
 bank-route: $(backend_bank)/route.stamp
+bank-eco: $(backend_bank)/eco.stamp
 bank-final: $(backend_bank)/gds.stamp $(backend_bank)/final_image.stamp
 bank-views: $(backend_bank)/views_ss.stamp $(backend_bank)/views_ff.stamp $(backend_bank)/views_tt.stamp
 xbar-scan: $(backend_xbar)/scan.stamp

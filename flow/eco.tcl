@@ -242,14 +242,19 @@ for {set round 0} {$round < 4} {incr round} {
 # from -50.1 to -76.5 ps at SS). The inputs' budgets count from the mean, so
 # the late port queue entries come nearer it from this side too. The step
 # is the median delay of the balance's own delay buffers measured above.
+# A tree without balance buffers (the bank's) gives no step, and gets none.
 set steps {}
-foreach index {0 1} {
-  set values [lsort -real [lmap candidate $candidates {lindex $candidate 2 $index}]]
-  lappend steps [lindex $values [expr {[llength $values] / 2}]]
+if {[llength $candidates]} {
+  foreach index {0 1} {
+    set values [lsort -real [lmap candidate $candidates {lindex $candidate 2 $index}]]
+    lappend steps [lindex $values [expr {[llength $values] / 2}]]
+  }
+  report_line [format "Delay buffer step %.1f ps at SS, %.1f ps at FF" {*}$steps]
+} else {
+  report_line "No balance delay buffer in the tree to measure a step by, so none is added"
 }
-report_line [format "Delay buffer step %.1f ps at SS, %.1f ps at FF" {*}$steps]
 set leaf_drivers {}
-foreach net [$block getNets] {
+foreach net [expr {[llength $steps] ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
   set reaches 0
@@ -389,6 +394,63 @@ log_step "hold repair"
 set_false_path -hold -to [get_pins -hierarchical */SE]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+
+# repair_timing -hold can leave a few endpoints (RSZ-0064): the bank's ECO
+# left scan_in[2] into a register's SI at -0.1 ps at FF. Each endpoint still
+# under 0 ps gets a BUFx2 ahead of its pin, named as the repair names its
+# hold buffers, where the pin's setup slack keeps 30 ps after it.
+set hold_index 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold(\d+)$} [$inst getName] -> number]} {
+    set hold_index [expr {max($hold_index, $number + 1)}]
+  }
+}
+# The endpoints are read first: a path end does not outlive a change to the
+# netlist
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  set pin [get_property $path_end endpoint]
+  set name [get_full_name $pin]
+  if {![dict exists $hold_ends $name]} {
+    dict set hold_ends $name [list $pin [get_property $path_end slack]]
+  }
+}
+dict for {name entry} $hold_ends {
+  lassign $entry pin slack
+  set setup [get_property $pin slack_max]
+  if {$setup ne "INF" && $setup < 30.0} {
+    # No room for a buffer: the first SLVT buffer up the pin's chain of
+    # buffers goes to LVT, a few ps at FF
+    set swapped ""
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && $swapped eq ""} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set master [[$driver getMaster] getName]
+      if {[string match *_SL $master]} {
+        set lvt [$db findMaster [string range $master 0 end-3]_L]
+        if {$lvt ne "NULL"} {
+          $driver swapMaster $lvt
+          set swapped "[$driver getName] $master to [$lvt getName]"
+        }
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    report_line [format "Hold at %s left: %.1f ps, setup slack %.1f ps, no room for a buffer; %s" $name $slack $setup \
+      [expr {$swapped eq "" ? "no SLVT buffer up its chain" : "swapped $swapped"}]]
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [list $pin] \
+    -buffer_name hold$hold_index -net_name hold_net_$hold_index
+  report_line [format "Hold at %s left by the repair (%.1f ps): BUFx2 hold%d ahead of it" $name $slack $hold_index]
+  incr hold_index
+}
 set_case_analysis 0 $test_ports
 eco_legalize
 eco_parasitics $build/route.spef
