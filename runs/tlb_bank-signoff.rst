@@ -167,3 +167,44 @@ into runs/signoff.csv. Mutants now catch 30 of 30 and 20 of 20 (control).
 The bank's netlist, placement and clock-tree databases were also rebuilt
 from the current files in a separate build folder and came out
 byte-identical to the signed-off ones.
+
+Rebuild with the SRAM tap search and the ECO stage
+--------------------------------------------------
+
+On 2026-12-24 the machine came with an empty build folder and the bank was rebuilt from the
+committed files. Its tree stage now judges the SRAM clock taps together, with no tap weaker than
+BUFx4 (commit b531153). Routed straight to finishing, that layout's whole run failed on hold alone:
+-0.1 ps at FF, in both modes, on ``scan_in[2]`` into ``u_engine.g_entry[0].entry[160]_reg/SI``
+(runs/tlb_bank-pin.rst). The bank then went through the ECO stage (commit 09e6484): its hold repair
+left that endpoint, and the stage turned the SLVT hold buffer up its chain (``hold3449``) to LVT.
+The ECO route ended with 0 markers. ``signoff run signoff/tlb_bank.toml --out build/signoff/tlb_bank
+-j 4 --record`` on that layout, 30 minutes::
+
+  SIGNOFF PASS tlb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Figures of the run (report.json), against the earlier signed-off layout
+   :header-rows: 1
+
+   * - Figure
+     - This layout
+     - Earlier
+   * - setup slack, worst of corners and modes
+     - +4.4 ps (func, SS)
+     - +9.3 ps
+   * - hold slack, worst
+     - +1.1 ps (FF, both modes)
+     - +0.1 ps
+   * - clock latency, skew, port skew (sign-off's count)
+     - 179.2 ps, 51.0 ps, 16.0 ps
+     - 179 ps, 52.5 ps, 16.2 ps
+   * - static IR drop
+     - 0.40%
+     - 0.47%
+   * - DRC
+     - 0 beyond the stock markers
+     - pass
+
+The own checks on the same layout (``make clock-targets-tlb_bank area-targets-tlb_bank``): the SRAMs
+lead their drivers by 31.3 to 42.9 ps at SS (way 0 40.8 ps; 52.0 ps before) and 19.5 to 37.3 ps
+at FF, insertion 179.0 to 234.4 ps at SS, hold buffers 7.71% of cell area, SLVT 2.92% of cells,
+utilization 51.73% as sized, 53.02% final.
