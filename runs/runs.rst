@@ -548,3 +548,36 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - not run
      - 3,176.0 to 3,264.0 (cells)
      - gurk_tlb-stations.rst
+   * - ``tlb_xbar``
+     - one tree for free-running and gated registers (commit cd84168), new machine, empty build
+       folder; stage stopped by a script change in the checkout, started again on b531153
+     - clock tree (placement parasitics)
+     - -9.9 (after repair)
+     - -10
+     - -20.4 (FF, after repair)
+     - n/a
+     - n/a
+     - 9,365.0 (cells)
+     - tlb_xbar-tree.rst
+   * - ``tlb_bank``
+     - clock pin at the outline's centre: a short pin (global route overflow on the clock net), then
+       an M5 strip from the centre to the root, with the tap search of b531153
+     - sign-off (stopped after the slack check)
+     - -14.9
+     - -839
+     - -2.8 (FF)
+     - 15 on the short pin; 0 on the strip
+     - n/a
+     - n/a
+     - tlb_bank-pin.rst
+   * - ``tlb_bank``
+     - rebuilt on an empty build folder, SRAM tap search of b531153, ECO stage of 09e6484, recorded:
+       SIGNOFF PASS, 28 passed (hold -0.1 ps at FF before the ECO stage)
+     - sign-off (whole)
+     - +4.4
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 1,520.1 (cells)
+     - tlb_bank-signoff.rst
