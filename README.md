@@ -14,7 +14,8 @@ The routed bank: five SRAMs along its north edge, the logic band below them and 
 the east edge, which faces the crossbar partition.
 
 **The design is not signed off.** The bank is: its whole sign-off gives SIGNOFF PASS, last run
-again on 2026-12-23 with the current RTL. The crossbar partition's recorded whole run gives
+on 2026-12-24 on the bank rebuilt from the committed files on a new machine, with the SRAM clock
+taps chosen together and an ECO stage (runs/tlb_bank-signoff.rst, last section). The crossbar partition's recorded whole run gives
 SIGNOFF OPEN with 27 checks passed; only slack is open, hold at FF into its port queues
 (-34.0 ps) and a small setup and hold window on the bank results at SS, all of it from its clock
 tree's latency (runs/tlb_xbar-latency.rst). The top of commit 114e3b0, whose recorded whole run
@@ -56,7 +57,9 @@ not changed since; the same CI on commit c8fa90d, after the last commit that cha
 station's late select and the new checks (8 passed, 0 failed, 18 minutes), and on commit 97936f2,
 after the fences were taken out (8 passed, 0 failed). Later commits change only documents and
 run records.
-"Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the routed bank of commit
+"Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the bank rebuilt on
+2026-12-24 from commit 09e6484 (tree stage of b531153, ECO stage), SIGNOFF PASS, 28 passed
+(runs/tlb_bank-signoff.rst, last section); before it, the same run on the routed bank of commit
 5d1eeb0 with the frozen RTL and the bench of 0fb18fc, SIGNOFF PASS (runs/tlb_bank-signoff.rst);
 the same run without --record on the bank rebuilt from commit 10a85ee on a new machine gave
 SIGNOFF PASS again, and so did the recorded run on that layout with the RTL of commit c1f38f2
@@ -82,9 +85,9 @@ placement.
 | Bench runs passing | all 12 | 12 | CI run |
 | Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 96.7% / 85%, 100% / 100%, 86.7% / 90% | CI run |
 | Line and branch coverage, top / bank / crossbar partition | 90% | 99.8% / 99.4%, 100% / 100%, 100% / 100%, no exclusions | CI run |
-| Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +9.3 ps setup, +0.1 ps hold | Bank sign-off |
-| Bank, clock latency and skew (sign-off's count) | | 179 ps, 52.5 ps; port skew 16.2 ps | Bank sign-off |
-| Bank, static IR drop | 1% (the partition's share of 3%) | 0.47% | Bank sign-off |
+| Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +4.4 ps setup, +1.1 ps hold | Bank sign-off |
+| Bank, clock latency and skew (sign-off's count) | | 179.2 ps, 51.0 ps; port skew 16.0 ps | Bank sign-off |
+| Bank, static IR drop | 1% (the partition's share of 3%) | 0.40% | Bank sign-off |
 | Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
 | Top, setup and hold, extracted | 0 ps or more | setup -49.5 ps at SS (15 endpoints, cluster inputs into the stations' credit registers); hold -6.8 ps at FF (37 endpoints, `cluster_rsp_ready`); hold was met at every corner on the earlier top | Top whole sign-off, earlier top whole sign-off |
 | Top, slew | 320 ps | 2 data pins over at SS, worst 330.1 ps (8 pins, worst 408.7 ps at the west regions' clock buffers, on the earlier top) | Top whole sign-off, earlier top whole sign-off |
@@ -97,11 +100,11 @@ placement.
 | Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass: 22.8 ps at SS, 57.3 ps at TT | Crossbar sign-off |
 | Crossbar partition, static IR drop | 1% | pass (0.32%) | Crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
-| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 33.2 to 52.0 ps, crossbar partition 46.2 ps | runs/tlb_bank-finish.rst, own checks |
-| Hold buffers, share of cell area | under 10% | bank 7.38%, crossbar partition 7.62% (own checks), top 9.19% of its own cells after its ECO stage (11.61% on the earlier top), 7.83% over the block | routed checks |
-| SLVT share of cells | at most 32% | bank 2.97%, crossbar partition 8.33% (own checks), top 1.56%, block 5.39% | routed checks |
-| Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.57%, pass; placed 52.04% / 48.50%, final 52.98% / 54.31% | own checks (commit e453650) |
-| Skew within a partition | 80 ps | bank 57.0 ps; crossbar partition 50.9 ps at SS, 46.5 ps at FF | routed checks, own checks |
+| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 31.3 to 42.9 ps (own check on the bank of the bank sign-off), crossbar partition 46.2 ps | runs/tlb_bank-signoff.rst, own checks |
+| Hold buffers, share of cell area | under 10% | bank 7.71% (bank of the bank sign-off), crossbar partition 7.62% (own checks), top 9.19% of its own cells after its ECO stage (11.61% on the earlier top), 7.83% over the block | routed checks |
+| SLVT share of cells | at most 32% | bank 2.92% (bank of the bank sign-off), crossbar partition 8.33% (own checks), top 1.56%, block 5.39% | routed checks |
+| Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.57%, pass; placed 52.04% / 48.50%, final 53.02% (bank of the bank sign-off) / 54.31% | own checks (commit e453650) |
+| Skew within a partition | 80 ps | bank 55.4 ps at SS, 49.5 ps at FF (bank of the bank sign-off); crossbar partition 50.9 ps at SS, 46.5 ps at FF | routed checks, own checks |
 | Crossbar partition, clock source to its latest register | 200 ps from the pin (plan) | 295.7 ps at SS from its clock source | own checks |
 | Arrival spread across the five taps | 20 ps | routed and flat 14.5 ps at SS, 6.0 ps at FF, after the tap balance | routed checks, runs/gurk_tlb-taps.rst |
 | `clk` pin to any tap | 360 ps | 305.7 to 320.2 ps at SS, routed | routed checks, runs/gurk_tlb-taps.rst |
@@ -182,9 +185,12 @@ Open:
   crossbar partition needs 20.1 ps more than the view gives (the view takes the early capture
   clock, carries no derate and assumes an ideal clock edge at the pin), so flat timing, not the
   top's own run, shows those misses.
-- The bank's clock pin stands 23 um below its outline's centre, under the SRAM row, and its SRAM
-  way 0 leads its drivers by 52.0 ps at SS (window 30 to 50 ps); a bank rebuild with an M5 pin
-  at the centre has not been started. Its hold margin at sign-off is +0.1 ps.
+- The bank's clock pin stands 23 um below its outline's centre, under the SRAM row, against the
+  specification's tap at the centre. Two forms at the centre were built (runs/tlb_bank-pin.rst):
+  a short M5 pin left the global router no way down over the SRAM, and an M5 strip from the
+  centre to the tree's root routed but missed setup by 14.9 ps at SS and hold by 2.8 ps at FF at
+  sign-off, and one own clock check at FF. The SRAM way 0 lead (52.0 ps before) is settled:
+  40.8 ps on the rebuilt bank.
 - Cell count as placed: 125,367 over the block, about 12% over the specification's 112,000,
   mostly in the crossbar partition (62,100 against a plan of 44,000) (doc/plan.rst).
 - Hand-off: the netlists include fill and tap cells, and the constraint files are read with both
