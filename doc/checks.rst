@@ -161,6 +161,14 @@ commit 10a85ee) the planted copy failed with:
 
    FAIL tlb_bank: sizing utilization 54.73%, the target is 52% within 1 point
 
+The floorplan check that CI runs on the placed bank (``scripts/check_floorplan.tcl``) judges
+utilization the same way: it reads the grid-stage database beside the placed one and passes within
+one point of the target, with the placed figure reported beside it (before commit a51c648 it
+passed from 2 points below to 8 above on the placed database). The self-test runs it on the same
+planted copy, where it failed with ``FAIL utilization: 54.73% on the grid-stage database against a
+target of 52% within one point; placed 52.04%`` (run by hand on 2026-12-24 on a copy built the same
+way; ``make checks-selftest`` as a whole was not run this session).
+
 Flat timing
 -----------
 
