@@ -7,6 +7,8 @@ import re
 import statistics
 import sys
 
+from classes import reg_class, CLASS_ORDER
+
 HERE = os.environ.get('OUT_DIR', 'build/checks/xbar_latency')
 CORNERS = ['SS', 'FF']
 
@@ -65,30 +67,6 @@ def chain(sink, corner):
     return path[::-1]
 
 
-def reg_class(name):
-    reg = name.rsplit('/', 1)[0].replace('\\', '')
-    if reg.startswith('u_mmt.u_parking.u_macro'):
-        return 'parking SRAM'
-    rules = [
-        (r'^g_port\[\d+\]\.u_port\.g_entry\[\d+\]\.data_q', 'port queue entries'),
-        (r'^result_(valid_)?q', 'result_q (E7)'),
-        (r'^g_response\[\d+\]\.u_response\.rsp_(valid_)?q', 'response registers (E8)'),
-        (r'^g_lookup\[\d+\]\.u_lookup\.', 'lookup registers (E2)'),
-        (r'^u_mmt\.u_table\.g_entry\[\d+\]\.stored_key', 'table keys'),
-        (r'^g_response\[\d+\]\.u_response\.g_buffer', 'response buffers'),
-        (r'^u_fill\.(g_out\[\d+\]\.data_q|in_data_q)', 'fill registers'),
-        (r'^u_mmt\.u_queue\.g_column', 'miss-queue slots'),
-        (r'^(walk_q|u_replay\.held_lookup_q)', 'other gated (walk_q, replay lookup)'),
-    ]
-    for pattern, label in rules:
-        if re.match(pattern, reg):
-            return label
-    return 'free-running (other)'
-
-
-CLASS_ORDER = ['free-running (other)', 'result_q (E7)', 'lookup registers (E2)', 'response registers (E8)',
-               'port queue entries', 'table keys', 'response buffers', 'fill registers', 'miss-queue slots',
-               'other gated (walk_q, replay lookup)', 'parking SRAM']
 FREE_STAGES = ['root', 'hold-back', 'tree L1', 'tree L2', 'tree L3', 'balance', 'tree L4 (leaf)']
 GATED_STAGES = ['feed', 'group 1', 'group 0', 'gate delay', 'balance', 'gate']
 SRAM_STAGES = ['sram root', 'SRAM delay', 'SRAM spine', 'SRAM tap']

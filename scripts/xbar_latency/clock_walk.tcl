@@ -1,14 +1,17 @@
 # Clock path of every register of the routed crossbar partition, one corner a session
 # Run from the project root with DESIGN=tlb_xbar BUILD_ROOT=build PLATFORM_DIR=$FLOW_HOME/platforms/asap7
-# FLOW_THREADS=2 TOP_VIEWS=routed VIEW_CORNER=SS|FF OUT_DIR=<scratch>
+# FLOW_THREADS=2 TOP_VIEWS=routed VIEW_CORNER=SS|FF OUT_DIR=<scratch>; WALK_DB and WALK_SPEF name
+# another database and SPEF than build/tlb_xbar/final.odb and final.spef
 
 source flow/settings.tcl
 set out_dir $::env(OUT_DIR)
 set tag [string tolower $corner]
 
-read_db $build/final.odb
+set walk_db [expr {[info exists ::env(WALK_DB)] ? $::env(WALK_DB) : "$build/final.odb"}]
+set walk_spef [expr {[info exists ::env(WALK_SPEF)] ? $::env(WALK_SPEF) : "$build/final.spef"}]
+read_db $walk_db
 source flow/corners.tcl
-read_spef $build/final.spef
+read_spef $walk_spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
