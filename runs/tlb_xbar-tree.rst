@@ -182,3 +182,25 @@ setup repair; hold -78.6 ps (TNS -74.0 ns) before the hold repair, which inserte
 buffers and stopped at -20.5 ps (RSZ-0064). The stage was started again from the same scan
 database with the script of commit b531153, whose crossbar partition path differs from cd84168's
 only in the SRAM taps' search (no taps weaker than BUFx4, every SRAM judged together).
+
+The tree stage run again (commit b531153) took 49 minutes at four threads and ended as its first
+run had up to the hold repair. After its repairs, at SS on placement parasitics: setup -9.9 ps,
+and at FF hold -20.4 ps (TNS -7.6 ns); 7,173 hold buffers (5.58% of the standard-cell area);
+SLVT 1.54% of cells; latest register 255.6 ps from the pin at SS, 155.1 ps at FF; the parking
+SRAM 41.0 ps ahead of its drivers at SS.
+
+Routing
+-------
+
+The routing stage (eight threads, 75 minutes, 25.3 GB) routed with no global-route overflow and
+0 markers after the detailed router's passes, and 0 antenna violations. From
+build/tlb_xbar/route_report.txt, on global-route parasitics: setup -36.5 ps at SS and hold -28.4 ps
+at FF before its repair, -44.2 ps and -22.0 ps after it.
+
+Clock arrivals on the routed layout before the ECO stage (``clock_walk.tcl`` with ``WALK_DB`` and
+``WALK_SPEF`` on route.odb and route.spef, ``one_tree.py``; late arrivals with the constraints'
+derate, as in runs/tlb_xbar-latency.rst): mean register 231.2 ps from the source at SS (216.5 ps
+from the pin; the old tree 270.0 and 248.2 ps), latest 277.0 ps (262.4 ps from the pin; the old
+tree 273.9 ps from the pin). The latest register is a response register below a gate with two
+late-enable delay buffers (``clock_gate_delay_326_0`` and ``_1``, 57.3 ps at SS). The free-running
+and gated registers' means lie 1.9 ps apart at SS (229.7 and 231.6 ps).
