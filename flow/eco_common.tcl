@@ -150,8 +150,15 @@ proc eco_detailed_route {log} {
     if {$attempt == 3 || ![llength $found]} {
       error $message
     }
+    # The router prints the name as the database holds it, escapes and all
     set cell [lindex $found end]
-    set inst [$block findInst [string map {\\ ""} $cell]]
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $cell]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed route stopped at $cell (DRT-1231), which is no instance of the database"
+    }
     set box [$inst getBBox]
     set reach [expr {3 * $dbu}]
     set freed [eco_free_box [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
