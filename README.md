@@ -15,20 +15,22 @@ the east edge, which faces the crossbar partition.
 
 **The design is not signed off.** The bank is: its whole sign-off gives SIGNOFF PASS, last run
 on 2026-12-24 on the bank rebuilt from the committed files on a new machine, with the SRAM clock
-taps chosen together and an ECO stage (runs/tlb_bank-signoff.rst, last section). The crossbar partition's recorded whole run gives
-SIGNOFF OPEN with 27 checks passed; only slack is open, hold at FF into its port queues
-(-34.0 ps) and a small setup and hold window on the bank results at SS, all of it from its clock
-tree's latency (runs/tlb_xbar-latency.rst). The top of commit 114e3b0, whose recorded whole run
-passes 23 checks, missed setup at SS (-49.5 ps on the cluster inputs), hold at FF (-6.8 ps), 2
-slew pins, 11 spacing markers on clock nets and IR at the partitions' centre nodes. The top is
-being rebuilt (from commit a3f976f) with a late select for the cluster's valid in the stations,
-edge bumps, and the ECO's hold buffers kept out of its setup repair. Station fences under the
-cluster pins with repeaters on the long clock branches were tried and taken out again, since on
-every such layout the global router took the crossbar partition's tap net 275 um round
-(runs/gurk_tlb-stations.rst). That rebuild has routed with no marker, and its ECO stage read setup
--22.6 ps at SS before repair with the ports timed as at sign-off (-37.2 ps on 114e3b0), and 0.0 ps
-after it on placement estimates; its ECO route, GDS and sign-off had not run at this landing.
-Until they have, the top's figures below are those of commit 114e3b0.
+taps chosen together and an ECO stage (runs/tlb_bank-signoff.rst, last section). The crossbar
+partition has a new clock tree (commit cd84168): one tree for its free-running registers and its
+clock gates, in place of a feed of its own for the gates and a hold-back buffer
+(runs/tlb_xbar-tree.rst). Routed, its mean register comes 216.5 ps after the clock pin at SS
+(248.2 ps on the old tree), its latest 262.4 ps (273.9 ps), and its free-running and gated
+registers lie within 2 ps of each other. The whole sign-off of that routed layout before its ECO
+stage (not recorded) passed every check but two: slack, open with setup -20.0 ps at SS and hold
+-23.1 ps at FF on the port inputs into the port queues (-34.0 ps before), and slew, 56 test-enable
+pins of gate copies at up to 417 ps. Its ECO stage, which repairs those slews, had not finished
+at this landing. The top was not rebuilt this session: its figures below are those of commit
+114e3b0 on the old crossbar partition, whose recorded whole run passed 23 checks and missed setup
+at SS (-49.5 ps on the cluster inputs), hold at FF (-6.8 ps), 2 slew pins, 11 spacing markers on
+clock nets and IR at the partitions' centre nodes. A rebuild from commit a3f976f (late select for
+the cluster's valid in the stations, edge bumps, the ECO's hold buffers kept out of its setup
+repair) routed with no marker on the old partitions, but never reached its sign-off before the
+machine was replaced.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
@@ -105,7 +107,7 @@ placement.
 | SLVT share of cells | at most 32% | bank 2.92% (bank of the bank sign-off), crossbar partition 8.33% (own checks), top 1.56%, block 5.39% | routed checks |
 | Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.57%, pass; placed 52.04% / 48.50%, final 53.02% (bank of the bank sign-off) / 54.31% | own checks (commit e453650) |
 | Skew within a partition | 80 ps | bank 55.4 ps at SS, 49.5 ps at FF (bank of the bank sign-off); crossbar partition 50.9 ps at SS, 46.5 ps at FF | routed checks, own checks |
-| Crossbar partition, clock source to its latest register | 200 ps from the pin (plan) | 295.7 ps at SS from its clock source | own checks |
+| Crossbar partition, clock pin to its latest register | 200 ps (plan) | new tree, routed before its ECO stage: 262.4 ps at SS (mean 216.5 ps); old tree 273.9 ps (mean 248.2 ps) | runs/tlb_xbar-tree.rst, runs/tlb_xbar-latency.rst |
 | Arrival spread across the five taps | 20 ps | routed and flat 14.5 ps at SS, 6.0 ps at FF, after the tap balance | routed checks, runs/gurk_tlb-taps.rst |
 | `clk` pin to any tap | 360 ps | 305.7 to 320.2 ps at SS, routed | routed checks, runs/gurk_tlb-taps.rst |
 | Insertion delay, `clk` pin to any flop | 595 ps | 582.4 ps at SS, in the crossbar partition; top's own registers at most 499.0 ps | routed checks |
@@ -155,17 +157,18 @@ Closed:
   (doc/integration.rst, doc/budgets.rst) brought to the final design.
 
 Open:
-- The crossbar partition (recorded whole run on its layout after the ECO stage of commit
-  2c84251, repeated on 2026-12-23 with the current RTL: SIGNOFF OPEN, 27 passed). Open: hold
-  -34.0 ps at FF on 1,955 inputs into the port queue entries, -23.8 ps at TT, and at SS setup
-  -19.6 ps and hold -25.7 ps on the bank results into `result_q`. All of it comes from the
-  tree: the latest register is 295.7 ps from the clock source at SS against the plan's 200 ps,
-  and the gates' feed, one buffer driving five group buffers 41 to 92 um away, sets that
-  (runs/tlb_xbar-latency.rst). One tree for free-running and gated registers, with the gate
-  copies where the free tree's leaf buffers stand and no delay buffers, measures at about 196 to
-  200 ps on this layout. It needs the partition rebuilt from its tree stage and the top on its
-  new views. The same cause gives the flat hold miss into the partition, the 102.7 ps between
-  the port registers of `u_bank0` and `u_xbar`, and the insertion delay of 582.4 ps.
+- The crossbar partition. Its recorded whole run is still the one on the old tree's layout after
+  its ECO stage (commit 2c84251): SIGNOFF OPEN, 27 passed, hold -34.0 ps at FF on 1,955 inputs
+  into the port queue entries, -23.8 ps at TT, and at SS setup -19.6 ps and hold -25.7 ps on the
+  bank results into `result_q`, all of it from the old tree's latency (runs/tlb_xbar-latency.rst).
+  The new one-tree layout (runs/tlb_xbar-tree.rst) was signed off on 2026-12-24 as routed, before
+  its ECO stage and without --record: slack open (setup -20.0 ps at SS on `port_req_data` into
+  the port queue entries, 82 endpoints; hold -10.2 ps at TT and -23.1 ps at FF, 1,527
+  endpoints), slew failed on 56 test-enable pins of the gate copies (417 ps against 320); DRC,
+  LVS, IR, routing, power and the function checks passed. The latest register, 262.4 ps after
+  the pin at SS, hangs below a gate whose late enable gave it two delay buffers (57 ps). The ECO
+  stage on that layout, which repairs the test-enable slews (17 nets on its estimate) and every
+  hold endpoint that it can, stopped once at DRT-1231 and was routing again at this landing.
 - The top (runs/gurk_tlb-signoff.rst and runs/gurk_tlb-stations.rst). On commit 114e3b0 its
   recorded whole run missed setup at SS on the cluster inputs (-49.5 ps), hold at FF on
   `cluster_rsp_ready` (-6.8 ps), 2 slew pins and 11 spacing markers on clock nets. The rebuild
