@@ -204,3 +204,34 @@ from the pin; the old tree 270.0 and 248.2 ps), latest 277.0 ps (262.4 ps from t
 tree 273.9 ps from the pin). The latest register is a response register below a gate with two
 late-enable delay buffers (``clock_gate_delay_326_0`` and ``_1``, 57.3 ps at SS). The free-running
 and gated registers' means lie 1.9 ps apart at SS (229.7 and 231.6 ps).
+
+Sign-off of the routed layout, before its ECO stage
+---------------------------------------------------
+
+The ECO stage's first run stopped in its detailed route at DRT-1231 (``Pin
+g_response\[4\].u_response.rsp_q\[47\]_reg/SE does not have access point``), and its retry then
+failed with ``invalid command name "NULL"``: it looked the cell up with the name's escapes taken
+out, while the database keeps them (mended in commit 2080aeb, and the stage started again). To
+have a verdict on the new tree meanwhile, the routed database went through the finishing and
+threshold-swap stages and the GDS in a separate checkout and build folder (commit 64616ab, finish
+with ``ROUTED_DB=route``), and ``signoff run signoff/tlb_xbar.toml -j 3`` ran on it, without
+``--record``, since that layout is not the partition's final one. Its checks as they ended::
+
+  PASS  size, structure, grid, placement, equiv, design, crossings, lvs, macros, parasitics,
+        corners, power, coverage, ir, routing, rtl, bench, drc, gatesim, mutants
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 56 pins over; worst gated_clone_120_3/SE 0.4167 ns (at most 0.32)
+  OPEN  slack        31 of 36 items passed
+        fail setup/func/SS: -0.020042 ns, port_req_data[194] to
+             g_port[3].u_port.g_entry[3].data_q[20]_reg/D; 82 of 24156 endpoints miss, by 0.3729 ns in all
+        fail hold/func/TT: -0.010243 ns, port_req_data[301] to
+             g_port[5].u_port.g_entry[1].data_q[11]_reg/D; 100 endpoints miss
+        fail hold/func/FF: -0.023084 ns, port_req_data[195] to
+             g_port[3].u_port.g_entry[0].data_q[21]_reg/D; 1527 of 24156 endpoints miss, by 9.58 ns in all
+
+(shift mode the same; the slack lines are open against the old layout's pending row). Against the
+old tree's layout after its ECO stage: hold at FF -23.1 ps on 1,527 endpoints where it was
+-34.0 ps on 1,955, at TT -10.2 ps where it was -23.8 ps; setup at SS on the port inputs -20.0 ps
+against -19.6 ps. The test-enable pins of the gate copies are driven by the gates' SE nets, which
+the tree stage repairs once with the test ports free; on this layout 56 of them came out over
+the limit, and the ECO stage's slew repair (test ports free too) mended 17 nets on its estimate.
