@@ -155,6 +155,11 @@ Closed:
   top's own registers, as its sign-off does, and clocking every flop in shift mode;
   `make handoff` with its manifest and self-test; the integration notes and the partition budgets
   (doc/integration.rst, doc/budgets.rst) brought to the final design.
+- Rebuilt on 2026-12-24 from the committed files on a new machine with an empty build folder:
+  the bank to GDS and sign-off (SIGNOFF PASS) with the SRAM clock taps judged together (its SRAM
+  way 0 lead 40.8 ps, in the window) and an ECO stage; the crossbar partition with one clock tree
+  for its free-running and gated registers, through routing with 0 markers. The CI floorplan
+  check judges utilization as the outline is sized.
 
 Open:
 - The crossbar partition. Its recorded whole run is still the one on the old tree's layout after
