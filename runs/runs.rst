@@ -581,3 +581,14 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0
      - 1,520.1 (cells)
      - tlb_bank-signoff.rst
+   * - ``tlb_xbar``
+     - one-tree layout of commit b531153 as routed, before its ECO stage (finished in a separate
+       checkout), not recorded: slack OPEN, electrical FAIL (56 SE pins of gate copies)
+     - sign-off (whole)
+     - -20.0
+     - -373
+     - -23.1 (FF)
+     - 0
+     - 0
+     - n/a
+     - tlb_xbar-tree.rst
