@@ -235,3 +235,7 @@ old tree's layout after its ECO stage: hold at FF -23.1 ps on 1,527 endpoints wh
 against -19.6 ps. The test-enable pins of the gate copies are driven by the gates' SE nets, which
 the tree stage repairs once with the test ports free; on this layout 56 of them came out over
 the limit, and the ECO stage's slew repair (test ports free too) mended 17 nets on its estimate.
+
+runs/tlb_xbar-tree.png is that layout's GDS drawn by flow/gds_image.py (the parking SRAM at the
+south, the ports' wiring filling the outline). runs/tlb_bank-route.png is now the bank of its
+sign-off of 2026-12-24.
