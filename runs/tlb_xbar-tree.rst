@@ -239,3 +239,16 @@ the limit, and the ECO stage's slew repair (test ports free too) mended 17 nets 
 runs/tlb_xbar-tree.png is that layout's GDS drawn by flow/gds_image.py (the parking SRAM at the
 south, the ports' wiring filling the outline). runs/tlb_bank-route.png is now the bank of its
 sign-off of 2026-12-24.
+
+That run's remaining checks also passed (exceptions, clocks, constrained, sdc, goals); it ended
+``SIGNOFF FAIL tlb_xbar (not signed off): 25 passed; failed: electrical, record; open: slack``,
+the record check failing only because the run was not recorded (cell area 9,394.1 um2 and power
+19.9 mW against the old layout's 9,627.6 um2 and 20.9 mW). Port skew and clock slew pass on the new
+tree.
+
+The ECO stage, started again with the lookup mended, stopped at the same DRT-1231 after two
+passes, freed 122 nets around that cell and routed again; the detailed route then ended with
+4,284 markers (build/tlb_xbar/eco_report.txt), every net wired, 0 antenna violations. Its repairs
+on estimates: setup -54.7 ps at SS (an internal path, ``arrival_bank_q`` into ``lookup_q``, which
+sign-off did not find on the routed layout), hold -19.2 ps at FF; 53 hold endpoints got a BUFx2,
+147 had under 30 ps of setup slack for one. The stage's incremental route is the open step.

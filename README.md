@@ -23,8 +23,9 @@ clock gates, in place of a feed of its own for the gates and a hold-back buffer
 registers lie within 2 ps of each other. The whole sign-off of that routed layout before its ECO
 stage (not recorded) passed every check but two: slack, open with setup -20.0 ps at SS and hold
 -23.1 ps at FF on the port inputs into the port queues (-34.0 ps before), and slew, 56 test-enable
-pins of gate copies at up to 417 ps. Its ECO stage, which repairs those slews, had not finished
-at this landing. The top was not rebuilt this session: its figures below are those of commit
+pins of gate copies at up to 417 ps. Its ECO stage, which repairs those slews, ended after a
+DRT-1231 stop and one retry with 4,284 router markers left, so that layout is not usable as it
+stands; its recorded whole run was started at this landing and its verdict is not in. The top was not rebuilt this session: its figures below are those of commit
 114e3b0 on the old crossbar partition, whose recorded whole run passed 23 checks and missed setup
 at SS (-49.5 ps on the cluster inputs), hold at FF (-6.8 ps), 2 slew pins, 11 spacing markers on
 clock nets and IR at the partitions' centre nodes. A rebuild from commit a3f976f (late select for
@@ -57,7 +58,7 @@ a fresh clone with an empty HOME (8 passed, 0 failed, 29 minutes). The RTL and t
 not changed since; the same CI on commit c8fa90d, after the last commit that changes a script
 (5b64d3b), passed again (8 passed, 0 failed), and so did the CI on commit 8fcfccf, with the
 station's late select and the new checks (8 passed, 0 failed, 18 minutes), and on commit 97936f2,
-after the fences were taken out (8 passed, 0 failed). Later commits change only documents and
+after the fences were taken out (8 passed, 0 failed). The same CI on commit 65b75be of 2026-12-24, in a fresh clone with an empty HOME on the new machine, passed (8 passed, 0 failed, about 19 minutes). Later commits change only documents and
 run records.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the bank rebuilt on
 2026-12-24 from commit 09e6484 (tree stage of b531153, ECO stage), SIGNOFF PASS, 28 passed
@@ -173,7 +174,9 @@ Open:
   LVS, IR, routing, power and the function checks passed. The latest register, 262.4 ps after
   the pin at SS, hangs below a gate whose late enable gave it two delay buffers (57 ps). The ECO
   stage on that layout, which repairs the test-enable slews (17 nets on its estimate) and every
-  hold endpoint that it can, stopped once at DRT-1231 and was routing again at this landing.
+  hold endpoint that it can, stopped once at DRT-1231 and after its retry ended with 4,284
+  router markers (build/tlb_xbar/eco_report.txt): its incremental route has to be fixed before
+  the top is rebuilt on the partition's views.
 - The top (runs/gurk_tlb-signoff.rst and runs/gurk_tlb-stations.rst). On commit 114e3b0 its
   recorded whole run missed setup at SS on the cluster inputs (-49.5 ps), hold at FF on
   `cluster_rsp_ready` (-6.8 ps), 2 slew pins and 11 spacing markers on clock nets. The rebuild
