@@ -252,3 +252,20 @@ passes, freed 122 nets around that cell and routed again; the detailed route the
 on estimates: setup -54.7 ps at SS (an internal path, ``arrival_bank_q`` into ``lookup_q``, which
 sign-off did not find on the routed layout), hold -19.2 ps at FF; 53 hold endpoints got a BUFx2,
 147 had under 30 ps of setup slack for one. The stage's incremental route is the open step.
+
+Recorded whole run on the layout after the ECO stage (``signoff run signoff/tlb_xbar.toml --out
+build/signoff/tlb_xbar -j 6 --record``, started at 09:12, about 50 minutes)::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 27 pins over; worst u_fill.g_out[1].data_q[143]_reg/D 0.3546 ns (at most 0.32)
+  OPEN  slack        31 of 36 items passed
+        fail setup/func/SS: -0.01529 ns, port_req_data[182] to g_port[3].u_port.g_entry[2].data_q[8]_reg/D; 25 endpoints
+        fail hold/func/TT: -0.006775 ns; 33 endpoints
+        fail hold/func/FF: -0.018353 ns, port_req_data[18] to g_port[0].u_port.g_entry[3].data_q[18]_reg/D; 1639 endpoints, 8.556 ns in all
+  PASS  routing, drc, lvs, clocks, power and the rest
+  SIGNOFF FAIL tlb_xbar (not signed off): 26 passed; failed: electrical; open: slack
+
+Sign-off's routing and DRC checks pass on it although the router's own report ended with 4,284
+markers; the two were not compared here. Against the routed layout before the ECO stage: setup
+-15.3 ps (was -20.0), hold at FF -18.4 ps (was -23.1), at TT -6.8 ps (was -10.2); slew 27 pins
+over (56 before), now mostly data pins of the fill channel's output registers.

@@ -24,8 +24,9 @@ registers lie within 2 ps of each other. The whole sign-off of that routed layou
 stage (not recorded) passed every check but two: slack, open with setup -20.0 ps at SS and hold
 -23.1 ps at FF on the port inputs into the port queues (-34.0 ps before), and slew, 56 test-enable
 pins of gate copies at up to 417 ps. Its ECO stage, which repairs those slews, ended after a
-DRT-1231 stop and one retry with 4,284 router markers left, so that layout is not usable as it
-stands; its recorded whole run was started at this landing and its verdict is not in. The top was not rebuilt this session: its figures below are those of commit
+DRT-1231 stop and one retry with 4,284 markers in the router's own report; its recorded whole run
+gives SIGNOFF FAIL, 26 passed: slew on 27 pins (worst 355 ps) and slack open (setup -15.3 ps at SS,
+hold -18.4 ps at FF on 1,639 port inputs), with routing and DRC passing (runs/tlb_xbar-tree.rst). The top was not rebuilt this session: its figures below are those of commit
 114e3b0 on the old crossbar partition, whose recorded whole run passed 23 checks and missed setup
 at SS (-49.5 ps on the cluster inputs), hold at FF (-6.8 ps), 2 slew pins, 11 spacing markers on
 clock nets and IR at the partitions' centre nodes. A rebuild from commit a3f976f (late select for
