@@ -224,7 +224,21 @@ proc points_at {from length to_length to} {
 proc branch_nodes {length targets} {
   global root length_tolerance
   set first [lindex $targets 0]
-  foreach candidate [points_at $first $length 0 $first] {
+  set candidates [points_at $first $length 0 $first]
+  # A single tap (the crossbar partition's pin, 68 um inside its outline)
+  # takes the node straight south or north of it, so that its last wire
+  # runs up M7 to the pin. Taken in the order of the search, the node stood
+  # 85 um west of the pin, and with the netlist of commit c1f38f2 the global
+  # router found no M6 row over the partition for that wire and took it
+  # about 250 um round by the north (117 ps and a 354 ps slew at FF on the
+  # pin, hold -85.3 ps at FF into the partition).
+  if {[llength $targets] == 1} {
+    set candidates [lsort -real -index 0 [lmap candidate $candidates {
+      list [expr {abs([lindex $candidate 1 0] - [lindex $first 0])}] {*}$candidate
+    }]]
+    set candidates [lmap candidate $candidates {lrange $candidate 1 end}]
+  }
+  foreach candidate $candidates {
     set last [lindex $candidate 1]
     set error 0.0
     foreach target $targets {
