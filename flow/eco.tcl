@@ -24,6 +24,22 @@ set file [open $report w]
 puts $file "ECO of $design"
 close $file
 
+# Per partition. The crossbar partition's first ECO on its one-tree layout
+# (commit 2080aeb) freed 30,614 nets beside its changed cells, and its
+# incremental detailed route held at 4,284 markers from its eighth pass to
+# its sixteenth; its routing stage had routed every net from the global
+# guides to 0 markers. So that partition routes every net again, as its
+# routing stage does. The same run's sign-off read 27 pins over the slew
+# limit at SS (up to 355 ps: 100 um data wires and test-enable nets of the
+# gate copies, at up to 11% over), so its slew repair keeps 20% of margin.
+# Its port inputs take SLVT buffers for hold (see the hold repair below).
+# The bank keeps the settings that it passed sign-off with.
+set eco_settings [dict get {
+  tlb_bank {reroute_all 0 slew_margin 10 input_slvt 0}
+  tlb_xbar {reroute_all 1 slew_margin 20 input_slvt 1}
+} $design]
+dict with eco_settings {}
+
 eco_snapshot
 set ::clock_tree_built 1
 eco_parasitics $build/route.spef
@@ -37,8 +53,10 @@ set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5 0.15
-log_step "global route, incremental"
-global_route -start_incremental -congestion_iterations 5 -allow_congestion
+if {!$reroute_all} {
+  log_step "global route, incremental"
+  global_route -start_incremental -congestion_iterations 5 -allow_congestion
+}
 
 # Balance on the routed tree. The tree stage balanced the register groups
 # on placement estimates, towards the latest groups. Routed and extracted,
@@ -386,19 +404,76 @@ report_line "Clock nets held: [dict size $held_nets]"
 set test_ports [get_ports -quiet {scan_en test_mode}]
 log_step "slew repair"
 unset_case_analysis $test_ports
-repair_design -slew_margin 10
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 $test_ports
 log_step "setup repair"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 log_step "hold repair"
 set_false_path -hold -to [get_pins -hierarchical */SE]
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+
+# Port inputs of the crossbar partition. Their budgets leave a window: at
+# least about 48 ps of path at FF for hold (the -20 ps early budget, the
+# uncertainty, the hold time and the derate on both clock paths), at most
+# about 157 ps at SS for setup, less where a port register sits off the
+# mean. A buffer's delay at SS over its delay at FF is 1.67 in SLVT, 1.76
+# in LVT and 1.90 in RVT (BUFx2, 10 ps slew, 2.9 fF, the kit's Liberty), so
+# a chain that finds its hold in SLVT takes about 12% less of the setup
+# window than one in RVT. On the run of commit ab3c629, 147 of the 200
+# hold endpoints left after the repair had under 30 ps of setup slack, on
+# chains of RVT and LVT buffers. So every buffer between a data input and
+# its registers goes to SLVT, and hold repair inserts SLVT buffers only.
+set hold_buffer BUFx2_ASAP7_75t_L
+set hold_room 30.0
+if {$input_slvt} {
+  set swapped 0
+  set seen [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {scan_en test_mode}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set stack [list $net]
+    while {[llength $stack]} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUFx[0-9a-z]+_ASAP7_75t)_(L|R|SL)$} $master -> stem] || [dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {![string match *_SL $master]} {
+          set slvt [$db findMaster ${stem}_SL]
+          if {$slvt ne "NULL"} {
+            $inst swapMaster $slvt
+            incr swapped
+          }
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend stack $out
+        }
+      }
+    }
+  }
+  report_line "Port input buffers to SLVT: $swapped of [dict size $seen]"
+  set other_buffers [get_lib_cells -quiet {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}]
+  set_dont_use $other_buffers
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+  unset_dont_use $other_buffers
+  set_dont_use $dont_use_cells
+  # An SLVT BUFx2 takes about 22 ps at SS with the derate, against 26 ps
+  set hold_buffer BUFx2_ASAP7_75t_SL
+  set hold_room 26.0
+} else {
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+}
 
 # repair_timing -hold can leave a few endpoints (RSZ-0064): the bank's ECO
 # left scan_in[2] into a register's SI at -0.1 ps at FF. Each endpoint still
 # under 0 ps gets a BUFx2 ahead of its pin, named as the repair names its
-# hold buffers, where the pin's setup slack keeps 30 ps after it.
+# hold buffers, where the pin's setup slack keeps 30 ps after it (an LVT
+# one), or 26 ps (an SLVT one, where the port inputs take SLVT).
 set hold_index 0
 foreach inst [$block getInsts] {
   if {[regexp {^hold(\d+)$} [$inst getName] -> number]} {
@@ -418,7 +493,7 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpo
 dict for {name entry} $hold_ends {
   lassign $entry pin slack
   set setup [get_property $pin slack_max]
-  if {$setup ne "INF" && $setup < 30.0} {
+  if {$setup ne "INF" && $setup < $hold_room} {
     # No room for a buffer: the first SLVT buffer up the pin's chain of
     # buffers goes to LVT, a few ps at FF
     set swapped ""
@@ -446,9 +521,9 @@ dict for {name entry} $hold_ends {
     continue
   }
   set net [get_full_name [get_nets -of_objects $pin]]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [list $pin] \
+  insert_buffer -buffer_cell $hold_buffer -net $net -load_pins [list $pin] \
     -buffer_name hold$hold_index -net_name hold_net_$hold_index
-  report_line [format "Hold at %s left by the repair (%.1f ps): BUFx2 hold%d ahead of it" $name $slack $hold_index]
+  report_line [format "Hold at %s left by the repair (%.1f ps): %s hold%d ahead of it" $name $slack $hold_buffer $hold_index]
   incr hold_index
 }
 set_case_analysis 0 $test_ports
@@ -467,10 +542,35 @@ foreach inst [$block getInsts] {
 }
 report_line "New cells: $new_cells"
 
-eco_free_changed
-log_step "global route, changed nets"
-global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-  -congestion_report_file $build/eco_congestion.rpt
+set congestion_report $build/eco_congestion.rpt
+file delete -force $congestion_report
+if {$reroute_all} {
+  # Every signal net, the clock tree's too, loses its wires and is routed
+  # again from a new global route, as in the routing stage
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  report_line "Nets routed again: all $rerouted"
+  log_step "global route, every net"
+  global_route -congestion_report_file $congestion_report -congestion_iterations 30 -allow_congestion -verbose
+  # Overflow stops the stage, as in the routing stage
+  if {[file exists $congestion_report]} {
+    set file [open $congestion_report]
+    set congested [llength [regexp -all -inline {violation type} [read $file]]]
+    close $file
+    if {$congested} {
+      utl::error FLW 204 "global route left $congested congested grid cells, see $congestion_report"
+    }
+  }
+} else {
+  eco_free_changed
+  log_step "global route, changed nets"
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $congestion_report
+}
 global_connect
 
 # Antennas on the new wires, by jumpers as in the routing stage
