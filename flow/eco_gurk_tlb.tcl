@@ -316,31 +316,29 @@ foreach name $tree_nets {
   dict set held_nets $name 1
 }
 
-# Data slew with a margin, since changed nets are only estimated here; hold
-# at both corners with scan_en free as in the earlier stages; then setup
+# Data slew with a margin, since changed nets are only estimated here; then
+# setup; then hold at both corners with scan_en free as in the earlier
+# stages, last, as in the partitions' ECO. On the top of commit 114e3b0 the
+# order was hold, then setup, and setup repair turned a hold buffer on the
+# stem of cluster_rsp_ready[1] to SLVT (its hold branch missed by 6.8 ps at
+# FF in sign-off). Holding the hold buffers back from setup repair was not
+# enough: on the top of commit e4c3c2e hold repair reached +8.0 ps on all
+# 1,119 endpoints, and after setup repair (107 threshold swaps, 38 cells
+# sized up on shared paths) and legalization the stage read -22.4 ps at FF
+# (TNS -2,878 ps). Hold repair keeps every path's setup slack, so it goes
+# last.
 log_step "slew repair"
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design -slew_margin 10
 set_case_analysis 0 $test_ports
+log_step "setup repair"
+repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_buffer_removal
 log_step "hold repair"
 set_false_path -hold -to [get_pins -hierarchical */SE]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 set_case_analysis 0 $test_ports
-# Setup repair leaves the new hold buffers alone. On the top of commit
-# 114e3b0 the hold buffer on the stem of cluster_rsp_ready[1], whose other
-# branch had 9 ps of setup slack, came out of this stage as SLVT, and the
-# hold branch missed by 6.8 ps at FF in sign-off.
-log_step "setup repair"
-set hold_buffers [get_cells -quiet hold*]
-if {[llength $hold_buffers] > 0} {
-  set_dont_touch $hold_buffers
-}
-repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_buffer_removal
-if {[llength $hold_buffers] > 0} {
-  unset_dont_touch $hold_buffers
-}
 eco_legalize
 read_parasitics
 report_corners $report "After repair, placement estimate on the changed nets"
