@@ -592,3 +592,27 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0
      - n/a
      - tlb_xbar-tree.rst
+   * - ``tlb_xbar``
+     - one-tree layout after the ECO stage of commit 2080aeb (incremental detailed route ended with
+       4,284 router markers), recorded: SIGNOFF FAIL, 26 passed, electrical (27 slew pins) and
+       slack open
+     - sign-off (whole)
+     - -15.3
+     - -142
+     - -18.4 (FF)
+     - 0
+     - 4,284 (router, ECO); 0 at sign-off
+     - 9,412.0 (cells)
+     - tlb_xbar-tree.rst
+   * - ``tlb_xbar``
+     - ECO stage of commit 4b2ccdf on the same routed database (every net routed again, SLVT port
+       input chains, slew margin 20%), separate checkout, recorded: SIGNOFF FAIL, 25 passed (lock
+       not applicable there), electrical (3 slew pins at SS) and slack open
+     - sign-off (whole)
+     - -27.4
+     - -835
+     - -12.6 (FF)
+     - 0
+     - 0
+     - 9,573.5 (cells)
+     - tlb_xbar-reroute.rst

@@ -45,15 +45,15 @@ tlb_xbar,bench_replacement_steps,14656
 tlb_xbar,bench_walks_outstanding_max,16
 tlb_xbar,bench_workload_end_ns,7762.8
 tlb_xbar,bench_workload_start_ns,4122.8
-tlb_xbar,cell_area_um2,9412.05
+tlb_xbar,cell_area_um2,9573.52
 tlb_xbar,core_area_um2,18517.8
 tlb_xbar,die_area_um2,18812.9
 tlb_xbar,excepted_endpoints,0
 tlb_xbar,exceptions,1
-tlb_xbar,hold_slack_ns,-0.018353
+tlb_xbar,hold_slack_ns,-0.012598
 tlb_xbar,period_ns,0.909
-tlb_xbar,power_mw,19.9148
-tlb_xbar,setup_slack_ns,-0.01529
+tlb_xbar,power_mw,20.1817
+tlb_xbar,setup_slack_ns,-0.027392
 tlb_xbar,synth_cells,47031
 tlb_xbar,timed_endpoints,51174
-tlb_xbar,wire_length_um,547512
+tlb_xbar,wire_length_um,553288
