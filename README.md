@@ -16,23 +16,21 @@ the east edge, which faces the crossbar partition.
 **The design is not signed off.** The bank is: its whole sign-off gives SIGNOFF PASS, last run
 on 2026-12-24 on the bank rebuilt from the committed files on a new machine, with the SRAM clock
 taps chosen together and an ECO stage (runs/tlb_bank-signoff.rst, last section). The crossbar
-partition has a new clock tree (commit cd84168): one tree for its free-running registers and its
-clock gates, in place of a feed of its own for the gates and a hold-back buffer
-(runs/tlb_xbar-tree.rst). Routed, its mean register comes 216.5 ps after the clock pin at SS
-(248.2 ps on the old tree), its latest 262.4 ps (273.9 ps), and its free-running and gated
-registers lie within 2 ps of each other. The whole sign-off of that routed layout before its ECO
-stage (not recorded) passed every check but two: slack, open with setup -20.0 ps at SS and hold
--23.1 ps at FF on the port inputs into the port queues (-34.0 ps before), and slew, 56 test-enable
-pins of gate copies at up to 417 ps. Its ECO stage, which repairs those slews, ended after a
-DRT-1231 stop and one retry with 4,284 markers in the router's own report; its recorded whole run
-gives SIGNOFF FAIL, 26 passed: slew on 27 pins (worst 355 ps) and slack open (setup -15.3 ps at SS,
-hold -18.4 ps at FF on 1,639 port inputs), with routing and DRC passing (runs/tlb_xbar-tree.rst). The top was not rebuilt this session: its figures below are those of commit
-114e3b0 on the old crossbar partition, whose recorded whole run passed 23 checks and missed setup
-at SS (-49.5 ps on the cluster inputs), hold at FF (-6.8 ps), 2 slew pins, 11 spacing markers on
-clock nets and IR at the partitions' centre nodes. A rebuild from commit a3f976f (late select for
-the cluster's valid in the stations, edge bumps, the ECO's hold buffers kept out of its setup
-repair) routed with no marker on the old partitions, but never reached its sign-off before the
-machine was replaced.
+partition has one clock tree for its free-running registers and its clock gates (commit cd84168,
+runs/tlb_xbar-tree.rst): routed, its mean register comes 216.5 ps after the clock pin at SS
+(248.2 ps on the old tree), its latest 262.4 ps. Its ECO stage now routes every net again from a
+new global route and builds its port inputs' hold chains in SLVT (commit 4b2ccdf,
+runs/tlb_xbar-reroute.rst); the recorded whole run on that layout gives SIGNOFF FAIL, 25 passed
+(lock not applicable in the separate checkout where it ran): slew on 3 pins at SS (worst 454 ps,
+one 100 um data net of the fill channel) and slack open, setup -27.4 ps at SS on 168 port inputs
+and hold -12.6 ps at FF on 238 (before: -15.3 ps on 25 and -18.4 ps on 1,639, with 4,284 router
+markers left by the old ECO stage's incremental route, now 0). The top was rebuilt on
+2026-12-24 on the bank of its sign-off and the crossbar partition of the older ECO stage (commit
+2080aeb), with the crossbar partition's H-tree tap moved straight south of its pin (commit
+e4c3c2e, runs/gurk_tlb-rebuild.rst): the global router had taken that tap's wire about 250 um
+round (117 ps at FF on the pin, hold -85.3 ps into the partition at global route; -22.7 ps with
+the tap moved). Its figures below are those of commit 114e3b0 until its sign-off on the rebuild
+is recorded.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
@@ -68,11 +66,11 @@ run records.
 the same run without --record on the bank rebuilt from commit 10a85ee on a new machine gave
 SIGNOFF PASS again, and so did the recorded run on that layout with the RTL of commit c1f38f2
 (28 passed). "Crossbar sign-off" is the recorded whole run on the crossbar partition
-after its ECO stage of commit 2c84251, on the routed layout of commits d2cbf92 and 8888dcc
-(runs/tlb_xbar-eco.rst, last section), "routed crossbar sign-off" the recorded run on that routed
-layout before the ECO stage (runs/tlb_xbar-signoff.rst, last section), and "own checks"
-`make -k clock-targets-tlb_xbar area-targets-tlb_xbar scan-shift-tlb_xbar` on the partition after
-its ECO stage. "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` with every
+after its ECO stage of commit 4b2ccdf, on the one-tree layout routed at commit b531153, run in a
+separate checkout (runs/tlb_xbar-reroute.rst), "earlier crossbar sign-off" the recorded run on the
+same routed layout after the ECO stage of commit 2080aeb (runs/tlb_xbar-tree.rst, last section),
+and "own checks" `make -k clock-targets-tlb_xbar area-targets-tlb_xbar scan-shift-tlb_xbar` on
+the partition of the crossbar sign-off (all pass: 20 chains, 11,734 flops). "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` with every
 check, in the main checkout beside the partitions' runs, on the top rebuilt from commit 114e3b0
 (west clock branch, ports timed as at sign-off in its ECO stage) on the crossbar partition after
 its ECO stage (runs/gurk_tlb-signoff.rst, last section), and "earlier top whole sign-off" the same
@@ -99,17 +97,17 @@ placement.
 | Top, static IR drop | 2% | sign-off 3.52% VDD, 4.26% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins 1.42% VDD, 1.05% VSS with the edge bumps (2.21% VSS with the array alone) | Top whole sign-off, routed checks, runs/gurk_tlb-stations.rst |
 | Top, DRC and LVS | no error beyond a stock block's | pass | Top whole sign-off |
 | Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
-| Crossbar partition, setup and hold, extracted | 0 ps or more | hold -34.0 ps at FF (1,955 port inputs into the port queue entries), -23.8 ps at TT; at SS setup -19.6 ps and hold -25.7 ps on the bank results (pending); before the ECO stage hold -42.9 ps at FF and output setup -19.4 ps | Crossbar sign-off, routed crossbar sign-off |
-| Crossbar partition, slew | 320 ps | pass: worst 315.2 ps at SS (9 pins over before the ECO stage) | Crossbar sign-off, routed crossbar sign-off |
-| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass: 22.8 ps at SS, 57.3 ps at TT | Crossbar sign-off |
-| Crossbar partition, static IR drop | 1% | pass (0.32%) | Crossbar sign-off |
+| Crossbar partition, setup and hold, extracted | 0 ps or more | setup -27.4 ps at SS (168 endpoints: 136 `port_req_data` into the port queue entries, 29 `bank_result_data` into `result_q`), hold -12.6 ps at FF (238 endpoints), -2.6 ps at TT (1); ECO of 2080aeb: setup -15.3 ps, hold -18.4 ps at FF on 1,639 (pending) | Crossbar sign-off, earlier crossbar sign-off |
+| Crossbar partition, slew | 320 ps | 3 pins over at SS, worst 454 ps (`u_fill.g_out[0].data_q[142]`, a 100 um net), 17 at FF; 27 pins, worst 355 ps, after the ECO of 2080aeb (pending) | Crossbar sign-off, earlier crossbar sign-off |
+| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass: 23.6 ps at SS, 53.8 ps at TT | Crossbar sign-off |
+| Crossbar partition, static IR drop | 1% | pass (0.28%) | Crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
-| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 31.3 to 42.9 ps (own check on the bank of the bank sign-off), crossbar partition 46.2 ps | runs/tlb_bank-signoff.rst, own checks |
-| Hold buffers, share of cell area | under 10% | bank 7.71% (bank of the bank sign-off), crossbar partition 7.62% (own checks), top 9.19% of its own cells after its ECO stage (11.61% on the earlier top), 7.83% over the block | routed checks |
-| SLVT share of cells | at most 32% | bank 2.92% (bank of the bank sign-off), crossbar partition 8.33% (own checks), top 1.56%, block 5.39% | routed checks |
-| Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.57%, pass; placed 52.04% / 48.50%, final 53.02% (bank of the bank sign-off) / 54.31% | own checks (commit e453650) |
-| Skew within a partition | 80 ps | bank 55.4 ps at SS, 49.5 ps at FF (bank of the bank sign-off); crossbar partition 50.9 ps at SS, 46.5 ps at FF | routed checks, own checks |
-| Crossbar partition, clock pin to its latest register | 200 ps (plan) | new tree, routed before its ECO stage: 262.4 ps at SS (mean 216.5 ps); old tree 273.9 ps (mean 248.2 ps) | runs/tlb_xbar-tree.rst, runs/tlb_xbar-latency.rst |
+| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 31.3 to 42.9 ps (own check on the bank of the bank sign-off), crossbar partition 39.2 ps | runs/tlb_bank-signoff.rst, own checks |
+| Hold buffers, share of cell area | under 10% | bank 7.71% (bank of the bank sign-off), crossbar partition 7.39% (own checks), top 9.19% of its own cells after its ECO stage (11.61% on the earlier top), 7.83% over the block | routed checks |
+| SLVT share of cells | at most 32% | bank 2.92% (bank of the bank sign-off), crossbar partition 13.69% (own checks), top 1.56%, block 5.39% | routed checks |
+| Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.57%, pass; placed 52.04% / 48.50%, final 53.02% (bank of the bank sign-off) / 54.02% | own checks (commit e453650; crossbar partition's final figure from own checks) |
+| Skew within a partition | 80 ps | bank 55.4 ps at SS, 49.5 ps at FF (bank of the bank sign-off); crossbar partition 47.4 ps at SS, 38.7 ps at FF | routed checks, own checks |
+| Crossbar partition, clock pin to its latest register | 200 ps (plan) | new tree, routed before its ECO stage: 262.4 ps at SS (mean 216.5 ps); old tree 273.9 ps (mean 248.2 ps); after the ECO of 4b2ccdf, from the clock source (the pin's driving cell included): 210.5 to 258.0 ps at SS | runs/tlb_xbar-tree.rst, runs/tlb_xbar-latency.rst, own checks |
 | Arrival spread across the five taps | 20 ps | routed and flat 14.5 ps at SS, 6.0 ps at FF, after the tap balance | routed checks, runs/gurk_tlb-taps.rst |
 | `clk` pin to any tap | 360 ps | 305.7 to 320.2 ps at SS, routed | routed checks, runs/gurk_tlb-taps.rst |
 | Insertion delay, `clk` pin to any flop | 595 ps | 582.4 ps at SS, in the crossbar partition; top's own registers at most 499.0 ps | routed checks |
@@ -164,32 +162,28 @@ Closed:
   check judges utilization as the outline is sized.
 
 Open:
-- The crossbar partition. Its recorded whole run is still the one on the old tree's layout after
-  its ECO stage (commit 2c84251): SIGNOFF OPEN, 27 passed, hold -34.0 ps at FF on 1,955 inputs
-  into the port queue entries, -23.8 ps at TT, and at SS setup -19.6 ps and hold -25.7 ps on the
-  bank results into `result_q`, all of it from the old tree's latency (runs/tlb_xbar-latency.rst).
-  The new one-tree layout (runs/tlb_xbar-tree.rst) was signed off on 2026-12-24 as routed, before
-  its ECO stage and without --record: slack open (setup -20.0 ps at SS on `port_req_data` into
-  the port queue entries, 82 endpoints; hold -10.2 ps at TT and -23.1 ps at FF, 1,527
-  endpoints), slew failed on 56 test-enable pins of the gate copies (417 ps against 320); DRC,
-  LVS, IR, routing, power and the function checks passed. The latest register, 262.4 ps after
-  the pin at SS, hangs below a gate whose late enable gave it two delay buffers (57 ps). The ECO
-  stage on that layout, which repairs the test-enable slews (17 nets on its estimate) and every
-  hold endpoint that it can, stopped once at DRT-1231 and after its retry ended with 4,284
-  router markers (build/tlb_xbar/eco_report.txt): its incremental route has to be fixed before
-  the top is rebuilt on the partition's views.
-- The top (runs/gurk_tlb-signoff.rst and runs/gurk_tlb-stations.rst). On commit 114e3b0 its
-  recorded whole run missed setup at SS on the cluster inputs (-49.5 ps), hold at FF on
-  `cluster_rsp_ready` (-6.8 ps), 2 slew pins and 11 spacing markers on clock nets. The rebuild
-  with the late select, the edge bumps and the ECO change has routed with no marker, and its ECO
-  stage reads setup -22.6 ps at SS on the routed top before its repair and 0.0 ps after it on
-  estimates; its sign-off has not run. Station fences, with the pins' wires 75 um long and repeaters on the clock branch to
-  them, placed and went through the tree stage cleanly, but on all three such layouts the
-  global router took the crossbar partition's tap net 275 um round (hold -95 to -108 ps at FF
-  on global routes), and they were taken out; keeping the pin's M6 row free for the tap net is
-  the open step. The spacing markers stay open: a wide
-  rule at the kit's 72 nm stopped the global router (GRT-0228 and GRT-0229, a wrapped edge
-  usage), so the rule keeps twice the minimum spacing.
+- The crossbar partition (runs/tlb_xbar-tree.rst, runs/tlb_xbar-reroute.rst). Its recorded
+  whole run on the ECO layout of commit 4b2ccdf gives SIGNOFF FAIL, 25 passed: slack open with
+  setup -27.4 ps at SS on 168 endpoints and hold -12.6 ps at FF on 238, nearly all port inputs
+  into the port queue entries and `result_q`, and slew on 3 pins at SS (one 100 um data net of
+  the fill channel, 454 ps). The port registers sit early at SS and late at FF against the mean
+  register from which the inputs' budgets count, so the hold chains that FF needs take more than
+  the setup window leaves; SLVT chains cut the total hold miss to an eighteenth and cost setup
+  12 ps. The latest register, 258.0 ps from the clock source at SS, hangs below a gate whose late
+  enable gave it two delay buffers. The top of this session still sits on the views of the older
+  ECO layout (commit 2080aeb); `make` at the current commit rebuilds the partition's ECO stage
+  and the top on it.
+- The top (runs/gurk_tlb-signoff.rst, runs/gurk_tlb-stations.rst, runs/gurk_tlb-rebuild.rst). On
+  commit 114e3b0 its recorded whole run missed setup at SS on the cluster inputs (-49.5 ps), hold
+  at FF on `cluster_rsp_ready` (-6.8 ps), 2 slew pins and 11 spacing markers on clock nets. The
+  rebuild of 2026-12-24 (late select, edge bumps, tap south of the crossbar partition's pin)
+  routed with 0 markers; global route after repair read setup -95.2 ps at SS on two long wires
+  that repair did not break (`scan_in[26]` into `u_bank3`, 627 ps of wire, and the register
+  address into the sequencer). Its ECO stage's hold repair reaches +8.0 ps on its own estimates,
+  and the same stage reads -22.4 ps at FF after legalization, in either order of setup and hold
+  repair: why is not found. The spacing markers stay open: a wide rule at the kit's 72 nm
+  stopped the global router (GRT-0228 and GRT-0229, a wrapped edge usage), so the rule keeps
+  twice the minimum spacing.
 - The IR check of the sign-off command puts each partition's whole current on one node at its
   centre (3.52% VDD, 4.26% VSS on 114e3b0), listed as a limit of the command; our own check
   with each partition's current on its M5 pins reads 1.42% and 1.05% with the edge bumps.
