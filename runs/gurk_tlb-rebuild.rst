@@ -56,3 +56,74 @@ The setup misses left are long wires that repair did not break: ``scan_in[26]`` 
 bank's pin on global-route parasitics) and ``u_registers.address_q[0]`` into the sequencer's
 state (two ``BUFx16f`` wire repeaters of 76 and 109 ps). The detailed route ended with 0 markers
 after its passes (5,864, 642, 360, ..., 1, 0).
+
+ECO stage and its parasitics
+----------------------------
+
+The ECO stage (flow/eco_gurk_tlb.tcl of commit ab3c629) read the routed top on its extracted
+parasitics, balanced the taps (BUFx12 delay buffers on the u_bank2 and u_bank3 taps, spread 18.7
+to 11.6 ps at SS) and repaired. Its report::
+
+  Routed top, extracted parasitics
+    SS  setup WNS    -13.5 TNS      -56.5   hold WNS    -11.3 TNS     -132.0
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -21.0 TNS    -1308.6
+  After the tap balance, ports timed as at sign-off
+    SS  setup WNS    -12.5 TNS      -53.5   hold WNS    -12.2 TNS     -166.8
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -20.4 TNS    -1206.5
+  After repair
+    SS  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+    FF  setup WNS      0.0 TNS        0.0   hold WNS    -22.4 TNS    -2878.3
+
+Its hold repair had ended at +8.0 ps (929 hold buffers, 1,119 endpoints). Run again with setup
+repair first and hold repair last (commit 6745dee), the stage gave the same figures. A probe
+session on the same database, cut after the hold repair, reported at each step::
+
+  right after hold repair                 SS setup -38.5  FF hold  +8.0
+  after legalization                      SS setup -38.5  FF hold  +8.0
+  after reading the extracted SPEF again  SS setup +10.5  FF hold -22.4
+  placement estimate on every net         SS setup -21.5  FF hold  -2.7
+
+The worst hold path after the SPEF was read again (``cluster_req_data[440]`` into a request
+station's skid register) had no new buffer: the repair had judged it on other parasitics than
+the extracted ones. The stage's parasitics procedure made a placement estimate and read the SPEF
+over it; the repair then evidently re-estimated more nets than those it changed. A second probe
+with the SPEF alone (no estimate) read::
+
+  right after hold repair                 SS setup  +9.1  FF hold  +8.0
+  after reading the extracted SPEF again  SS setup  +6.0  FF hold  +8.0
+
+Commit 5d265ca makes the ECO stages (top and partitions) read the SPEF alone; new and changed
+nets carry no wire until they are routed. The top's ECO stage run on it in a separate build
+folder (same routed database) read +6.0 ps at SS and +8.0 ps at FF after repair.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/gurk_tlb.toml --out build/signoff/gurk_tlb -j 6 --record`` in the main
+checkout on the top of commit 6745dee (started 16:51, 76 minutes)::
+
+  OPEN  electrical   slew/func/SS: 6 pins over; worst input520/Y 0.374 ns, wire4713/A 0.3352 ns (at most 0.32); 1 pin at TT and FF
+  OPEN  slack        setup/func/SS: -0.018398 ns, cluster_req_data[81] to g_port[1].u_req_station.main_q[57]_reg/D; 4 of 11596 endpoints
+                     hold/func/TT: -0.002149 ns, cluster_req_data[124] to g_port[2].u_req_station.skid_q[12]_reg/D; 1 endpoint
+                     hold/func/FF: -0.007056 ns, cluster_req_data[427] to g_port[7].u_req_station.skid_q[35]_reg/D; 42 endpoints
+  OPEN  routing      rules/Metal_Spacing/M6: 9, rules/Metal_Spacing/M7: 3 (clock nets)
+  OPEN  ir           drop/VDD: 3.4256 % (at most 2), 24 mV at u_bank1 (70.932, 138.78)
+                     drop/VSS: 3.9331 % (at most 2), 27.5 mV at u_bank1 (70.74, 138.78)
+  OPEN  levels       tlb_xbar: build/signoff/tlb_xbar/report.json says FAIL
+  PASS  clocks (port skew 35.2 ps at SS, 15.9 ps at TT), drc, lvs, power (183.3 mW), the function checks and the rest
+  SIGNOFF OPEN gurk_tlb (not signed off): 24 passed; open: routing, ir, slack, electrical, levels
+
+Against the top of commit 114e3b0: setup at SS -18.4 ps on 4 endpoints (was -49.5 ps on 15,
+the late select in the stations); hold at FF -7.1 ps on 42 (was -6.8 ps on 37), now 41 of them
+``cluster_req_data`` into the request stations' skid registers; slew 6 pins (was 2); spacing
+markers 12 (was 11); IR as before, at the partitions' centre nodes.
+
+The IR check's own voltage file (build/signoff/gurk_tlb/ir/VDD.voltage.csv and VSS.voltage.csv)
+lists each partition as one instance terminal on M1 at its centre, for example::
+
+  u_bank1,VDD,M1,70.9320,138.7800,0.676021
+  u_bank1,VSS,M1,70.7400,138.7800,0.027532
+  u_xbar,VDD,M1,211.7640,211.1400,0.687119
+
+and its worst node on each net is that of ``u_bank1``; the ``gurk_tlb:ir`` row keeps its 'tool:'
+reason with these lines. The own stand-in (``make ir-partitions``) was not run on this top.

@@ -616,3 +616,15 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0
      - 9,573.5 (cells)
      - tlb_xbar-reroute.rst
+   * - ``gurk_tlb``
+     - rebuilt from the floorplan on the bank of its PASS and the crossbar partition after the ECO
+       of 2080aeb, H-tree tap south of the crossbar partition's pin (e4c3c2e), ECO stage of
+       6745dee, recorded: SIGNOFF OPEN, 24 passed
+     - sign-off (whole)
+     - -18.4
+     - -32
+     - -7.1 (FF)
+     - 0
+     - 0 (router); 12 spacing markers at sign-off
+     - 3,407.0 (cells)
+     - gurk_tlb-rebuild.rst

@@ -6,19 +6,19 @@ gurk_tlb,bench_replacement_steps,14656
 gurk_tlb,bench_walks_outstanding_max,16
 gurk_tlb,bench_workload_end_ns,7762.8
 gurk_tlb,bench_workload_start_ns,4122.8
-gurk_tlb,cell_area_um2,3445.41
+gurk_tlb,cell_area_um2,3406.98
 gurk_tlb,core_area_um2,178320
 gurk_tlb,die_area_um2,179234
 gurk_tlb,excepted_endpoints,742
 gurk_tlb,exceptions,11
-gurk_tlb,hold_slack_ns,-0.006847
+gurk_tlb,hold_slack_ns,-0.007056
 gurk_tlb,max_delays_ns,25.818
 gurk_tlb,period_ns,0.909
-gurk_tlb,power_mw,184.369
-gurk_tlb,setup_slack_ns,-0.049461
-gurk_tlb,synth_cells,12761
+gurk_tlb,power_mw,183.327
+gurk_tlb,setup_slack_ns,-0.018398
+gurk_tlb,synth_cells,12935
 gurk_tlb,timed_endpoints,24330
-gurk_tlb,wire_length_um,329580
+gurk_tlb,wire_length_um,331491
 tlb_bank,bench_hit_latency_max,10
 tlb_bank,bench_hit_latency_min,10
 tlb_bank,bench_hits_per_cycle,3.691

@@ -29,12 +29,16 @@ markers left by the old ECO stage's incremental route, now 0). The top was rebui
 2080aeb), with the crossbar partition's H-tree tap moved straight south of its pin (commit
 e4c3c2e, runs/gurk_tlb-rebuild.rst): the global router had taken that tap's wire about 250 um
 round (117 ps at FF on the pin, hold -85.3 ps into the partition at global route; -22.7 ps with
-the tap moved). Its figures below are those of commit 114e3b0 until its sign-off on the rebuild
-is recorded.
+the tap moved). Its recorded whole run on the rebuild gives SIGNOFF OPEN, 24 passed: setup -18.4 ps at
+SS on 4 endpoints and hold -7.1 ps at FF on 42 (cluster inputs into the stations), 6 slew pins,
+12 spacing markers between clock nets, IR at the partitions' centre nodes (tool) and the crossbar
+partition's own run, all on the pending list. Its ECO stage had repaired on a placement estimate
+under the extracted parasitics; commit 5d265ca mends that, and its ECO stage reads +6.0 ps at SS and
++8.0 ps at FF after repair (not yet signed off).
 
 ![Routed top](runs/gurk_tlb-final.png)
 
-The routed top after its ECO stage (commit 114e3b0, on the crossbar partition after its ECO stage): the
+The routed top after its ECO stage (rebuilt on 2026-12-24 at commit 6745dee): the
 four banks at the east and west edges, the crossbar partition at the centre, and the top's own
 logic in the channels between them.
 
@@ -71,11 +75,12 @@ separate checkout (runs/tlb_xbar-reroute.rst), "earlier crossbar sign-off" the r
 same routed layout after the ECO stage of commit 2080aeb (runs/tlb_xbar-tree.rst, last section),
 and "own checks" `make -k clock-targets-tlb_xbar area-targets-tlb_xbar scan-shift-tlb_xbar` on
 the partition of the crossbar sign-off (all pass: 20 chains, 11,734 flops). "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` with every
-check, in the main checkout beside the partitions' runs, on the top rebuilt from commit 114e3b0
-(west clock branch, ports timed as at sign-off in its ECO stage) on the crossbar partition after
-its ECO stage (runs/gurk_tlb-signoff.rst, last section), and "earlier top whole sign-off" the same
-run on the top of commit 2c84251. "Routed checks" are `make top-taps`, `make -k checks` and
-`make ir-partitions` on that same top and partitions (runs/gurk_tlb-checks.rst,
+check, in the main checkout, on the top rebuilt on 2026-12-24 from its floorplan at commits
+e4c3c2e (tap south of the crossbar partition's pin) and 6745dee (ECO stage), on the bank of the
+bank sign-off and the crossbar partition of the earlier crossbar sign-off (runs/gurk_tlb-rebuild.rst),
+and "earlier top whole sign-off" the same run on the top rebuilt from commit 114e3b0
+(runs/gurk_tlb-signoff.rst, last section). "Routed checks" are `make top-taps`, `make -k checks` and
+`make ir-partitions` on the top of 114e3b0 and the partitions of then, not yet run on the rebuilt top (runs/gurk_tlb-checks.rst,
 runs/gurk_tlb-flat.rst and runs/gurk_tlb-taps.rst, last sections). Figures marked
 (estimate) rest on the partitions' placement-stage views or on parasitics estimated from
 placement.
@@ -91,11 +96,11 @@ placement.
 | Bank, clock latency and skew (sign-off's count) | | 179.2 ps, 51.0 ps; port skew 16.0 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.40% | Bank sign-off |
 | Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
-| Top, setup and hold, extracted | 0 ps or more | setup -49.5 ps at SS (15 endpoints, cluster inputs into the stations' credit registers); hold -6.8 ps at FF (37 endpoints, `cluster_rsp_ready`); hold was met at every corner on the earlier top | Top whole sign-off, earlier top whole sign-off |
-| Top, slew | 320 ps | 2 data pins over at SS, worst 330.1 ps (8 pins, worst 408.7 ps at the west regions' clock buffers, on the earlier top) | Top whole sign-off, earlier top whole sign-off |
-| Top, port skew | 45.5 ps | pass: 27.2 ps at SS, 13.6 ps at FF (71.8 ps at SS on the earlier top) | Top whole sign-off, earlier top whole sign-off |
-| Top, static IR drop | 2% | sign-off 3.52% VDD, 4.26% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins 1.42% VDD, 1.05% VSS with the edge bumps (2.21% VSS with the array alone) | Top whole sign-off, routed checks, runs/gurk_tlb-stations.rst |
-| Top, DRC and LVS | no error beyond a stock block's | pass | Top whole sign-off |
+| Top, setup and hold, extracted | 0 ps or more | setup -18.4 ps at SS (4 endpoints, cluster inputs into the stations); hold -7.1 ps at FF (42 endpoints, 41 of them `cluster_req_data` into the request stations' skid registers), -2.1 ps at TT (1); on the top of 114e3b0 setup -49.5 ps on 15 and hold -6.8 ps at FF on 37 (pending) | Top whole sign-off, earlier top whole sign-off |
+| Top, slew | 320 ps | 6 data pins over at SS (input buffers and wire repeaters on long nets), worst 374 ps; 1 at TT and FF (2 pins, worst 330.1 ps, on the top of 114e3b0) (pending) | Top whole sign-off, earlier top whole sign-off |
+| Top, port skew | 45.5 ps | pass: 35.2 ps at SS (27.2 ps on the top of 114e3b0) | Top whole sign-off, earlier top whole sign-off |
+| Top, static IR drop | 2% | sign-off 3.43% VDD, 3.93% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins 1.42% VDD, 1.05% VSS with the edge bumps on the top of 114e3b0 (2.21% VSS with the array alone), not yet run on the rebuilt top | Top whole sign-off, routed checks, runs/gurk_tlb-stations.rst |
+| Top, DRC and LVS | no error beyond a stock block's | pass; the router check finds 12 spacing markers between clock nets on M6 and M7 (pending) | Top whole sign-off |
 | Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
 | Crossbar partition, setup and hold, extracted | 0 ps or more | setup -27.4 ps at SS (168 endpoints: 136 `port_req_data` into the port queue entries, 29 `bank_result_data` into `result_q`), hold -12.6 ps at FF (238 endpoints), -2.6 ps at TT (1); ECO of 2080aeb: setup -15.3 ps, hold -18.4 ps at FF on 1,639 (pending) | Crossbar sign-off, earlier crossbar sign-off |
 | Crossbar partition, slew | 320 ps | 3 pins over at SS, worst 454 ps (`u_fill.g_out[0].data_q[142]`, a 100 um net), 17 at FF; 27 pins, worst 355 ps, after the ECO of 2080aeb (pending) | Crossbar sign-off, earlier crossbar sign-off |
