@@ -178,17 +178,18 @@ Open:
   enable gave it two delay buffers. The top of this session still sits on the views of the older
   ECO layout (commit 2080aeb); `make` at the current commit rebuilds the partition's ECO stage
   and the top on it.
-- The top (runs/gurk_tlb-signoff.rst, runs/gurk_tlb-stations.rst, runs/gurk_tlb-rebuild.rst). On
-  commit 114e3b0 its recorded whole run missed setup at SS on the cluster inputs (-49.5 ps), hold
-  at FF on `cluster_rsp_ready` (-6.8 ps), 2 slew pins and 11 spacing markers on clock nets. The
-  rebuild of 2026-12-24 (late select, edge bumps, tap south of the crossbar partition's pin)
-  routed with 0 markers; global route after repair read setup -95.2 ps at SS on two long wires
-  that repair did not break (`scan_in[26]` into `u_bank3`, 627 ps of wire, and the register
-  address into the sequencer). Its ECO stage's hold repair reaches +8.0 ps on its own estimates,
-  and the same stage reads -22.4 ps at FF after legalization, in either order of setup and hold
-  repair: why is not found. The spacing markers stay open: a wide rule at the kit's 72 nm
-  stopped the global router (GRT-0228 and GRT-0229, a wrapped edge usage), so the rule keeps
-  twice the minimum spacing.
+- The top (runs/gurk_tlb-rebuild.rst). Its recorded whole run on the rebuild of 2026-12-24
+  (commit 6745dee) gives SIGNOFF OPEN, 24 passed: setup -18.4 ps at SS on 4 cluster inputs, hold
+  -7.1 ps at FF on 42 (`cluster_req_data` into the request stations' skid registers), 6 slew pins
+  (worst 374 ps, long data nets), 12 spacing markers between clock nets on M6 and M7, IR at the
+  partitions' centre nodes (tool) and the crossbar partition's own run. Its ECO stage had
+  repaired on a placement estimate under the extracted parasitics (hold +8.0 ps on its own
+  figures, -22.4 ps on the SPEF); commit 5d265ca makes every ECO stage read the SPEF alone, and
+  the top's ECO stage on it reads +6.0 ps at SS and +8.0 ps at FF after repair. That layout
+  (separate build folder) and the partitions' ECO stages on 5d265ca are not yet signed off.
+  `make top-taps`, `make -k checks` and `make ir-partitions` have not run on the rebuilt top.
+  The spacing markers stay open: a wide rule at the kit's 72 nm stopped the global router
+  (GRT-0228 and GRT-0229, a wrapped edge usage), so the rule keeps twice the minimum spacing.
 - The IR check of the sign-off command puts each partition's whole current on one node at its
   centre (3.52% VDD, 4.26% VSS on 114e3b0), listed as a limit of the command; our own check
   with each partition's current on its M5 pins reads 1.42% and 1.05% with the edge bumps.
