@@ -34,7 +34,10 @@ SS on 4 endpoints and hold -7.1 ps at FF on 42 (cluster inputs into the stations
 12 spacing markers between clock nets, IR at the partitions' centre nodes (tool) and the crossbar
 partition's own run, all on the pending list. Its ECO stage had repaired on a placement estimate
 under the extracted parasitics; commit 5d265ca mends that, and its ECO stage reads +6.0 ps at SS and
-+8.0 ps at FF after repair (not yet signed off).
++8.0 ps at FF after repair (not yet signed off). Commit 5d265ca changes the ECO stage of every level, so
+`make` at the current commit rebuilds the bank's and the crossbar partition's ECO stages and the
+top on them; every figure in this README comes from the runs that it names, made before that
+commit.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
