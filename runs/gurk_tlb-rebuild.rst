@@ -127,3 +127,25 @@ lists each partition as one instance terminal on M1 at its centre, for example::
 
 and its worst node on each net is that of ``u_bank1``; the ``gurk_tlb:ir`` row keeps its 'tool:'
 reason with these lines. The own stand-in (``make ir-partitions``) was not run on this top.
+
+Own checks on the rebuilt top
+-----------------------------
+
+``make top-taps``, ``make ir-partitions`` and ``make -k checks`` on the top of the whole sign-off
+above and the partitions under it (build/checks/logs, 2026-12-24, after the sign-off):
+
+- Taps (runs/gurk_tlb-taps.rst, written by ``make top-taps``): SS u_bank0 314.3, u_bank1 314.0,
+  u_bank2 322.6, u_bank3 321.0, u_xbar 302.5 ps, spread 20.2 ps (FAIL, limit 20); FF spread
+  10.3 ps. The ECO stage's tap balance had read 11.6 ps at SS with the nets of its two new delay
+  buffers not yet routed. ``make checks`` reads 20.3 ps on the same layout.
+- Clock targets: insertion 547.1 ps at SS (limit 595), the top's own registers at most 504.2 ps;
+  neighbouring port registers at most 93.9 ps apart at SS (the top and ``u_xbar``), the banks and
+  ``u_xbar`` 47.0 to 52.3 ps, 86.3 ps at FF: pass, where the top of commit 114e3b0 read 102.7 ps.
+- Flat timing: func SS setup -18.4 ps on 5 endpoints (the top's sign-off reads -18.4 ps on the
+  same cluster inputs), func and shift FF hold -10.4 ps on 394 endpoints (worst
+  ``g_port[5].u_req_station.main_q[11]`` into ``u_xbar/g_port[5].u_port.g_entry[1].data_q[11]``),
+  shift SS pass. On the top of commit 114e3b0: -51.0 ps and -16.4 ps on 1,423.
+- Scan shift: 8, 20 and 61 chains (24,017 flops through both partitions): pass.
+- Areas: hold buffers bank 7.71%, crossbar partition 5.87%, top 7.72%, block 6.79%; SLVT bank
+  2.92%, crossbar partition 5.65%, top 1.15%, block 3.96%: pass.
+- IR stand-in, each partition's current on its pins: VDD 1.35%, VSS 1.05% (limit 2%): pass.

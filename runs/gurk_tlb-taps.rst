@@ -14,25 +14,25 @@ tap at SS and a spread of at most 20 ps across the taps at SS and FF.
      - SS (ps)
      - FF (ps)
    * - ``u_bank0``
-     - 305.7
-     - 217.2
+     - 314.3
+     - 224.8
    * - ``u_bank1``
-     - 311.6
-     - 223.2
+     - 314.0
+     - 224.5
    * - ``u_bank2``
-     - 320.2
-     - 223.1
+     - 322.6
+     - 225.0
    * - ``u_bank3``
-     - 318.5
-     - 220.8
+     - 321.0
+     - 222.7
    * - ``u_xbar``
-     - 307.3
-     - 218.6
+     - 302.5
+     - 214.6
    * - spread
-     - 14.5
-     - 6.0
+     - 20.2
+     - 10.3
    * - top's own registers in both clock domains, earliest / mean / latest
-     - 144.8 / 465.3 / 499.0
-     - 83.9 / 298.4 / 312.8
+     - 144.6 / 463.5 / 504.2
+     - 83.6 / 296.6 / 313.2
 
-Every tap is within its budget and the spread within its limit.
+The check failed: 1 of its limits are missed.

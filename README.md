@@ -83,7 +83,7 @@ e4c3c2e (tap south of the crossbar partition's pin) and 6745dee (ECO stage), on 
 bank sign-off and the crossbar partition of the earlier crossbar sign-off (runs/gurk_tlb-rebuild.rst),
 and "earlier top whole sign-off" the same run on the top rebuilt from commit 114e3b0
 (runs/gurk_tlb-signoff.rst, last section). "Routed checks" are `make top-taps`, `make -k checks` and
-`make ir-partitions` on the top of 114e3b0 and the partitions of then, not yet run on the rebuilt top (runs/gurk_tlb-checks.rst,
+`make ir-partitions` on the rebuilt top of the top whole sign-off and the partitions under it (runs/gurk_tlb-rebuild.rst, last section; earlier figures in runs/gurk_tlb-checks.rst,
 runs/gurk_tlb-flat.rst and runs/gurk_tlb-taps.rst, last sections). Figures marked
 (estimate) rest on the partitions' placement-stage views or on parasitics estimated from
 placement.
@@ -102,7 +102,7 @@ placement.
 | Top, setup and hold, extracted | 0 ps or more | setup -18.4 ps at SS (4 endpoints, cluster inputs into the stations); hold -7.1 ps at FF (42 endpoints, 41 of them `cluster_req_data` into the request stations' skid registers), -2.1 ps at TT (1); on the top of 114e3b0 setup -49.5 ps on 15 and hold -6.8 ps at FF on 37 (pending) | Top whole sign-off, earlier top whole sign-off |
 | Top, slew | 320 ps | 6 data pins over at SS (input buffers and wire repeaters on long nets), worst 374 ps; 1 at TT and FF (2 pins, worst 330.1 ps, on the top of 114e3b0) (pending) | Top whole sign-off, earlier top whole sign-off |
 | Top, port skew | 45.5 ps | pass: 35.2 ps at SS (27.2 ps on the top of 114e3b0) | Top whole sign-off, earlier top whole sign-off |
-| Top, static IR drop | 2% | sign-off 3.43% VDD, 3.93% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins 1.42% VDD, 1.05% VSS with the edge bumps on the top of 114e3b0 (2.21% VSS with the array alone), not yet run on the rebuilt top | Top whole sign-off, routed checks, runs/gurk_tlb-stations.rst |
+| Top, static IR drop | 2% | sign-off 3.43% VDD, 3.93% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins 1.35% VDD, 1.05% VSS, pass (1.42% and 1.05% on the top of 114e3b0) | Top whole sign-off, routed checks, runs/gurk_tlb-stations.rst |
 | Top, DRC and LVS | no error beyond a stock block's | pass; the router check finds 12 spacing markers between clock nets on M6 and M7 (pending) | Top whole sign-off |
 | Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
 | Crossbar partition, setup and hold, extracted | 0 ps or more | setup -27.4 ps at SS (168 endpoints: 136 `port_req_data` into the port queue entries, 29 `bank_result_data` into `result_q`), hold -12.6 ps at FF (238 endpoints), -2.6 ps at TT (1); ECO of 2080aeb: setup -15.3 ps, hold -18.4 ps at FF on 1,639 (pending) | Crossbar sign-off, earlier crossbar sign-off |
@@ -111,16 +111,16 @@ placement.
 | Crossbar partition, static IR drop | 1% | pass (0.28%) | Crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
 | SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 31.3 to 42.9 ps (own check on the bank of the bank sign-off), crossbar partition 39.2 ps | runs/tlb_bank-signoff.rst, own checks |
-| Hold buffers, share of cell area | under 10% | bank 7.71% (bank of the bank sign-off), crossbar partition 7.39% (own checks), top 9.19% of its own cells after its ECO stage (11.61% on the earlier top), 7.83% over the block | routed checks |
-| SLVT share of cells | at most 32% | bank 2.92% (bank of the bank sign-off), crossbar partition 13.69% (own checks), top 1.56%, block 5.39% | routed checks |
+| Hold buffers, share of cell area | under 10% | bank 7.71%, crossbar partition 5.87% (the layout under the top; 7.39% after the ECO of 4b2ccdf), top 7.72% of its own cells, 6.79% over the block | routed checks, own checks |
+| SLVT share of cells | at most 32% | bank 2.92%, crossbar partition 5.65% (the layout under the top; 13.69% after the ECO of 4b2ccdf), top 1.15%, block 3.96% | routed checks, own checks |
 | Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.57%, pass; placed 52.04% / 48.50%, final 53.02% (bank of the bank sign-off) / 54.02% | own checks (commit e453650; crossbar partition's final figure from own checks) |
 | Skew within a partition | 80 ps | bank 55.4 ps at SS, 49.5 ps at FF (bank of the bank sign-off); crossbar partition 47.4 ps at SS, 38.7 ps at FF | routed checks, own checks |
 | Crossbar partition, clock pin to its latest register | 200 ps (plan) | new tree, routed before its ECO stage: 262.4 ps at SS (mean 216.5 ps); old tree 273.9 ps (mean 248.2 ps); after the ECO of 4b2ccdf, from the clock source (the pin's driving cell included): 210.5 to 258.0 ps at SS | runs/tlb_xbar-tree.rst, runs/tlb_xbar-latency.rst, own checks |
-| Arrival spread across the five taps | 20 ps | routed and flat 14.5 ps at SS, 6.0 ps at FF, after the tap balance | routed checks, runs/gurk_tlb-taps.rst |
-| `clk` pin to any tap | 360 ps | 305.7 to 320.2 ps at SS, routed | routed checks, runs/gurk_tlb-taps.rst |
-| Insertion delay, `clk` pin to any flop | 595 ps | 582.4 ps at SS, in the crossbar partition; top's own registers at most 499.0 ps | routed checks |
-| Port registers of neighbouring partitions | 100 ps | 102.7 ps at SS (`u_bank0` and `u_xbar`), the other banks 82.7 to 95.8 ps, 75.9 ps at FF | routed checks |
-| Flat timing, all levels, SS and FF | 0 ps | func SS setup -51.0 ps (27 endpoints, 15 of them cluster inputs; -49.5 ps at the top's sign-off on the same path), func FF hold -16.4 ps (1,423, into the crossbar partition's port queues), shift FF hold -16.4 ps (1,423, every flop clocked) | routed checks, flat check of commit f9fe9dd on the top of 114e3b0 |
+| Arrival spread across the five taps | 20 ps | 20.3 ps at SS, 10.3 ps at FF on the rebuilt top (pending; 14.5 ps and 6.0 ps on the top of 114e3b0) | routed checks |
+| `clk` pin to any tap | 360 ps | 302.5 to 322.6 ps at SS, routed | routed checks |
+| Insertion delay, `clk` pin to any flop | 595 ps | 547.1 ps at SS, in the crossbar partition; top's own registers at most 504.2 ps | routed checks |
+| Port registers of neighbouring partitions | 100 ps | pass: at most 93.9 ps at SS (the top and `u_xbar`), banks and `u_xbar` 47.0 to 52.3 ps, 86.3 ps at FF (102.7 ps on the top of 114e3b0) | routed checks |
+| Flat timing, all levels, SS and FF | 0 ps | func SS setup -18.4 ps (5 endpoints, cluster inputs; the same figure as the top's sign-off), func FF hold -10.4 ps (394, request stations into the crossbar partition's port queues), shift FF hold -10.4 ps (394); shift SS passes | routed checks |
 | Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20, top 61 through both partitions (24,017 flops), all on final netlists: pass | routed checks |
 | Four-state reset simulation | no control output unknown | RTL and the netlists of every level: pass | doc/verification.rst |
 
@@ -190,7 +190,8 @@ Open:
   figures, -22.4 ps on the SPEF); commit 5d265ca makes every ECO stage read the SPEF alone, and
   the top's ECO stage on it reads +6.0 ps at SS and +8.0 ps at FF after repair. That layout
   (separate build folder) and the partitions' ECO stages on 5d265ca are not yet signed off.
-  `make top-taps`, `make -k checks` and `make ir-partitions` have not run on the rebuilt top.
+  Own checks on it: taps spread 20.3 ps at SS (limit 20), flat hold -10.4 ps at FF on 394
+  station outputs into the crossbar partition; port registers, scan, areas and IR stand-in pass.
   The spacing markers stay open: a wide rule at the kit's 72 nm stopped the global router
   (GRT-0228 and GRT-0229, a wrapped edge usage), so the rule keeps twice the minimum spacing.
 - The IR check of the sign-off command puts each partition's whole current on one node at its
