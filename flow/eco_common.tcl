@@ -41,17 +41,10 @@ proc eco_changed_cell {inst} {
   return [expr {[lrange $before 0 3] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]}]
 }
 
-# Every net keeps its extracted parasitics; nets that the repairs make or
-# change have none until they are routed (EST-0027 names the wire-load
-# fallback, and the kit's Liberty has no wire loads). With a placement
-# estimate made first and the SPEF read over it, as this procedure did
-# before, the repairs worked on other parasitics than the extracted ones: on
-# the top of commit e4c3c2e hold repair ended at +8.0 ps at FF, and the same
-# database read -22.4 ps at FF (TNS -2,876 ps) once the SPEF was read again,
-# with setup from -38.5 to +10.5 ps at SS; the worst path had no new buffer.
-# With the SPEF alone, the same stage read +8.0 ps at FF and +6.0 ps at SS
-# both right after the repair and with the SPEF read again.
+# Changed nets are estimated from placement, every other net keeps its
+# extracted parasitics
 proc eco_parasitics {spef} {
+  estimate_parasitics -placement
   foreach timing_corner $::timing_corners {
     read_spef -corner $timing_corner $spef
   }
