@@ -92,9 +92,10 @@ with the SPEF alone (no estimate) read::
   right after hold repair                 SS setup  +9.1  FF hold  +8.0
   after reading the extracted SPEF again  SS setup  +6.0  FF hold  +8.0
 
-Commit 5d265ca makes the ECO stages (top and partitions) read the SPEF alone; new and changed
-nets carry no wire until they are routed. The top's ECO stage run on it in a separate build
-folder (same routed database) read +6.0 ps at SS and +8.0 ps at FF after repair.
+Commit 5d265ca made the ECO stages (top and partitions) read the SPEF alone; new and changed
+nets then carry no wire until routed. The top's ECO stage run on it in a separate build folder
+(same routed database, 0 router markers) read +6.0 ps at SS and +8.0 ps at FF after repair. Its
+sign-off is in the last section: it came out worse, and the commit after 0ac32c7 reverts it.
 
 Whole sign-off
 --------------
@@ -149,3 +150,23 @@ above and the partitions under it (build/checks/logs, 2026-12-24, after the sign
 - Areas: hold buffers bank 7.71%, crossbar partition 5.87%, top 7.72%, block 6.79%; SLVT bank
   2.92%, crossbar partition 5.65%, top 1.15%, block 3.96%: pass.
 - IR stand-in, each partition's current on its pins: VDD 1.35%, VSS 1.05% (limit 2%): pass.
+
+Sign-off of the ECO on the SPEF alone
+-------------------------------------
+
+``signoff run signoff/gurk_tlb.toml --out build/signoff/gurk_tlb -j 8 --record`` in the separate
+checkout of commit 5d265ca (started 18:08), on the top whose ECO stage read the SPEF alone::
+
+  OPEN  electrical   slew/func/SS: 13 pins over; worst input520/Y 0.3739 ns, wire4709/A 0.3676 ns (at most 0.32)
+  OPEN  slack        setup/func/SS: -0.022176 ns, cluster_rsp_ready[5] to g_port[5].u_rsp_station.count_q[1]_reg/D; 11 endpoints
+                     hold/func/SS: -0.006553 ns, cluster_req_data[428] to g_port[7].u_req_station.skid_q[36]_reg/D; 2 endpoints
+                     hold/func/TT: -0.009973 ns; 5 endpoints
+                     hold/func/FF: -0.013775 ns, the same path; 13 endpoints, 0.0503 ns in all
+
+Against the whole sign-off above (estimate under the SPEF): setup -22.2 ps on 11 where it was
+-18.4 ps on 4; hold at FF -13.8 ps on 13 (0.050 ns in all) where it was -7.1 ps on 42
+(0.107 ns); a new hold miss at SS; 13 slew pins where there were 6. The stage's own figures
+agreed before and after reading the SPEF again, but its repairs judged every new and changed net
+without wire, so the routed layout moved away from them. The change was reverted; the scripts
+at the revert equal those of commit 6745dee, whose CI passed. That the repair judges other
+parasitics than the extracted ones stays the open cause of the ECO's hold figure.

@@ -32,12 +32,14 @@ round (117 ps at FF on the pin, hold -85.3 ps into the partition at global route
 the tap moved). Its recorded whole run on the rebuild gives SIGNOFF OPEN, 24 passed: setup -18.4 ps at
 SS on 4 endpoints and hold -7.1 ps at FF on 42 (cluster inputs into the stations), 6 slew pins,
 12 spacing markers between clock nets, IR at the partitions' centre nodes (tool) and the crossbar
-partition's own run, all on the pending list. Its ECO stage had repaired on a placement estimate
-under the extracted parasitics; commit 5d265ca mends that, and its ECO stage reads +6.0 ps at SS and
-+8.0 ps at FF after repair (not yet signed off). Commit 5d265ca changes the ECO stage of every level, so
-`make` at the current commit rebuilds the bank's and the crossbar partition's ECO stages and the
-top on them; every figure in this README comes from the runs that it names, made before that
-commit.
+partition's own run, all on the pending list. Its ECO stage repairs on a placement estimate
+under the extracted parasitics (hold +8.0 ps at FF on its own figures, -22.4 ps on the SPEF). An
+ECO stage on the SPEF alone (commit 5d265ca) was signed off on the same routed top and came out
+worse (setup -22.2 ps at SS on 11, hold -13.8 ps at FF on 13, 13 slew pins), and was reverted, so
+the scripts at the current commit are those of the runs that this README names. At the current
+commit, `make` rebuilds the crossbar partition with the ECO stage of commit 4b2ccdf (the layout
+of the crossbar sign-off) and the top on it; the top of the top whole sign-off sits on the
+crossbar partition of the earlier crossbar sign-off.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
@@ -187,10 +189,10 @@ Open:
   (worst 374 ps, long data nets), 12 spacing markers between clock nets on M6 and M7, IR at the
   partitions' centre nodes (tool) and the crossbar partition's own run. Its ECO stage had
   repaired on a placement estimate under the extracted parasitics (hold +8.0 ps on its own
-  figures, -22.4 ps on the SPEF); commit 5d265ca makes every ECO stage read the SPEF alone, and
-  the top's ECO stage on it reads +6.0 ps at SS and +8.0 ps at FF after repair. That layout
-  (separate build folder) and the partitions' ECO stages on 5d265ca are not yet signed off.
-  Own checks on it: taps spread 20.3 ps at SS (limit 20), flat hold -10.4 ps at FF on 394
+  figures, -22.4 ps on the SPEF); the same stage on the SPEF alone, signed off, came out worse
+  and was reverted (runs/gurk_tlb-rebuild.rst). Making the ECO's repair agree with sign-off is
+  the open step.
+  Own checks on the top of the top whole sign-off: taps spread 20.3 ps at SS (limit 20), flat hold -10.4 ps at FF on 394
   station outputs into the crossbar partition; port registers, scan, areas and IR stand-in pass.
   The spacing markers stay open: a wide rule at the kit's 72 nm stopped the global router
   (GRT-0228 and GRT-0229, a wrapped edge usage), so the rule keeps twice the minimum spacing.
