@@ -95,7 +95,7 @@ with the SPEF alone (no estimate) read::
 Commit 5d265ca made the ECO stages (top and partitions) read the SPEF alone; new and changed
 nets then carry no wire until routed. The top's ECO stage run on it in a separate build folder
 (same routed database, 0 router markers) read +6.0 ps at SS and +8.0 ps at FF after repair. Its
-sign-off is in the last section: it came out worse, and the commit after 0ac32c7 reverts it.
+sign-off is in the last section: it came out worse, and commit aa89130 reverts it.
 
 Whole sign-off
 --------------
