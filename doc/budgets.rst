@@ -55,19 +55,38 @@ input pin.
 Hold
 ~~~~
 
-Partition inputs take a minimum input delay of -20 ps from the mean arrival, so each partition
-fixes hold for data that arrives 20 ps before its own registers' mean clock. This covers a
-neighbour whose port registers are clocked up to 20 ps earlier than ours inside the 40 ps window.
-Partition outputs take a minimum output delay of +20 ps, the same contract seen from the
-launching side: data must not change earlier than 20 ps before the mean arrival. The design review
-worked the flat hold check at FF with 0 ps and found it within about 5 ps of zero, which is why the
-20 ps are there.
+Each partition is signed off alone, so each side can only promise something about its own mean
+register clock. The launching side promises that its outputs do not change before a set time after
+its mean, and the receiving side fixes hold for inputs that change up to a set time before its own
+mean. The two are safe together when the launcher's promise falls no earlier than the receiver's
+limit. The launcher's port registers may be clocked up to 40 ps before the receiver's (the
+window above), and the 5% derate on the two clock branches below the taps adds about 20 ps more
+(about 200 ps each at SS, less at FF). The two sides split those 60 ps evenly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Minimum delay
+     - Meaning
+   * - partition input
+     - -30 ps
+     - hold is fixed for data that changes 30 ps before this partition's mean arrival
+   * - partition output
+     - -30 ps
+     - data must not change until 30 ps after this partition's mean arrival
+
+Take ``u_bank0`` launching into ``u_xbar`` with the bank's port registers 40 ps early. The bank's
+data changes no earlier than its own mean plus 30 ps, which is 10 ps before the crossbar
+partition's mean. The crossbar partition holds for data that changes from 30 ps before its mean,
+so 20 ps of the 60 ps remain for the derate on the two branches. Both sides sign off against these
+values in their own runs, and the flat run across both levels checks the real window and derate.
 
 Shift mode
 ----------
 
 Both clocks run at 10 ns while shifting. The same quarter rule gives 7,500 ps outside and
-2,500 ps inside, and the minimum delays stay at -20 ps and +20 ps.
+2,500 ps inside, and the minimum delays stay at -30 ps.
 
 Top-level ports
 ---------------

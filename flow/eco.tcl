@@ -413,7 +413,7 @@ set_false_path -hold -to [get_pins -hierarchical */SE]
 unset_case_analysis $test_ports
 
 # Port inputs of the crossbar partition. Their budgets leave a window: at
-# least about 48 ps of path at FF for hold (the -20 ps early budget, the
+# least about 58 ps of path at FF for hold (the -30 ps early budget, the
 # uncertainty, the hold time and the derate on both clock paths), at most
 # about 157 ps at SS for setup, less where a port register sits off the
 # mean. A buffer's delay at SS over its delay at FF is 1.67 in SLVT, 1.76

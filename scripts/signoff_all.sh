@@ -13,10 +13,17 @@ set +e
 
 # Sign-off of each level, partitions first, since the top's levels check
 # reads their runs; then the own checks. Every one runs, and the run fails
-# if any of them failed.
+# if any of them failed. SIGNOFF OPEN exits 0, so a level counts as signed
+# off only when its log's last line is SIGNOFF PASS.
 failed=()
+mkdir -p build/signoff
 for level in tlb_bank tlb_xbar gurk_tlb; do
-  signoff run "signoff/$level.toml" --out "build/signoff/$level" -j 4 || failed+=("signoff $level")
+  log="build/signoff/$level.log"
+  signoff run "signoff/$level.toml" --out "build/signoff/$level" -j 4 2>&1 | tee "$log"
+  verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
+  if [ "$verdict" != "SIGNOFF PASS" ]; then
+    failed+=("signoff $level (${verdict:-no verdict})")
+  fi
 done
 make top-taps || failed+=("top-taps")
 make checks || failed+=("checks")

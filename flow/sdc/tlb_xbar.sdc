@@ -37,14 +37,17 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk}]
 # register's clock-to-output or the capturing register's setup, with the port
 # buffer and the wire to the pin. The other 682 ps stand outside the port
 # and cover the neighbour's quarter, the channel, the 40 ps window between
-# neighbouring port registers and the derate on the clock branches. Inputs
-# may change 20 ps before the mean arrival, so hold is fixed here even where
-# the neighbour's registers are clocked early.
+# neighbouring port registers and the derate on the clock branches.
+# Hold: the launcher's registers may be clocked up to 40 ps before the
+# receiver's, and the 5% derate on the two branches takes about 20 ps more,
+# 60 ps that the two sides split. Inputs may change 30 ps before this
+# partition's mean arrival, and outputs must not change before 30 ps after
+# it (Partition port budgets, Hold).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {round(0.75 * $period)}]
-set early -20
+set early -30
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min $early $inputs
 set_output_delay {*}$outside -max $budget $outputs
-set_output_delay {*}$outside -min [expr {-$early}] $outputs
+set_output_delay {*}$outside -min $early $outputs
