@@ -305,7 +305,7 @@ Resets and test mode.
      - ``rst_n`` alone
      - ``rst_reg_n`` alone
    * - ``cluster_req_ready``, ``walker_fill_ready``
-     - 0 at once, and until every bank has cleared its tags (256 cycles of ``clk`` and a few)
+     - 0 at once, and until every bank has cleared its tags (264 cycles of ``clk`` after the release)
      - no change
    * - ``cluster_rsp_valid``, ``walker_req_valid``
      - 0 at once, with the stations and the walk queue emptied

@@ -8,7 +8,8 @@ Requests that miss are merged per 1 MB virtual block, one walk per block is sent
 walker, and the walker's fill is written into the TLB before the waiting requests are answered.
 This document states what can be seen at the ports and registers of ``gurk_tlb`` and at the
 ports of its two hardened partitions, ``tlb_xbar`` and ``tlb_bank``. It is the reference for the
-testbench and its reference model.
+testbench and its reference model. In every format and port table, fields are listed from the most
+significant bit down.
 
 Clocks and resets
 -----------------
@@ -28,7 +29,9 @@ Clocks and resets
        synchronizer.
    * - ``clk_reg``
      - in
-     - Register-port clock, 5 ns (200 MHz), asynchronous to ``clk``.
+     - Register-port clock, 5 ns (200 MHz), asynchronous to ``clk``. Only the register port uses
+       it, and it may be stopped while no register access is in progress. The core and the other
+       ports work with it stopped from power-up.
    * - ``rst_reg_n``
      - in
      - Register-port reset, active low, asynchronous assertion, synchronized release.
@@ -46,8 +49,6 @@ Clocks and resets
 
 Formats
 -------
-
-All fields are listed from the most significant bit down.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +68,9 @@ All fields are listed from the most significant bit down.
    * - fill
      - 168
      - ``ctx[11:0]``, ``block[27:0]``, then a subentry word of 128 bits
+
+A block's bank is the XOR of the fourteen 2-bit fields of ``block[27:0]``, and its set within the
+bank is ``block[9:2]``.
 
 ``op`` is 0 read, 1 write, 2 atomic and 3 prefetch. ``status`` is 0 ok, 1 page fault and 2
 permission fault; 3 is never returned. The block of a request is ``vpn[31:4]`` and its subpage
@@ -162,15 +166,24 @@ Hit latency
 A request that hits, without a conflict for its bank, is answered with a latency of exactly 10
 cycles, counted from the edge that accepts the request to the earliest edge at which its
 response can be accepted. This holds for every request of a port that streams one request per
-cycle to resident blocks in any banks, while ``cluster_rsp_ready`` is 1. Requests of several ports
-for one bank in the same cycle are served one per cycle, so all but one of them wait. Ports are
-ordered by the age class of their oldest request for the bank, and equal classes go to the lower
-port number. A request that has waited at least 1, 3, 7, 15 or 31 cycles is in class 2, 3, 4, 5
-or 6, and one that has waited less is in class 1. A request that has waited less than 31
-cycles is therefore never passed by one that has waited less than half as long, but a younger
-request of a lower port can go first within a class. Within one port, requests for a bank are served in the order they were taken.
-With uniformly spread addresses to resident blocks from all eight ports, the TLB sustains at
-least 3.2 hits per cycle.
+cycle to resident blocks in any banks, while ``cluster_rsp_ready`` is 1. With uniformly spread
+addresses to resident blocks from all eight ports, the TLB sustains at least 3.2 hits per cycle.
+
+Requests of several ports for one bank in the same cycle are served one per cycle, so all but one
+of them wait. With ``cluster_rsp_ready`` at 1, a hit that waited *w* cycles for its bank is
+answered in exactly 10 + *w* cycles, so the order of service can be seen at the ports. Within one
+port, requests for a bank are served in the order they were taken. Ports are ordered by the age
+class of their oldest request for the bank, and equal classes go to the lower port number. A
+request's wait counts from the edge after the port accepts it, when it reaches the port's queue
+in the crossbar partition. A request that finds four of its port's requests in that queue waits in
+the top's station first, and that time does not count. A request that has waited at least 1, 2,
+4, 8, 16 or 32 cycles is in class 2, 3, 4, 5, 6 or 7, and one that has waited less is in class 1.
+A request that has waited less than 64 cycles is therefore never passed by one that has waited
+less than half as long, but a younger request of a lower port can go first within a class.
+
+For example, port 0 offers two requests for one bank at edges *n* and *n* + 1, and ports 1 and 2
+one each at edge *n*. The grants go to port 0, port 1, port 2 and port 0 again. At the third grant
+port 2 has waited 2 cycles (class 3) and port 0's second request 1 cycle (class 2).
 
 Page walker ports
 -----------------
@@ -201,18 +214,27 @@ Page walker ports
      - in
      - Fill: ``ctx``, ``block`` and a subentry word.
 
+Both handshakes follow the cluster ports' rule: a valid that has been raised stays up, with its
+data unchanged, until the transfer.
+
 The TLB sends at most one walk at a time for each ``{ctx, block}``. The walker answers each walk
 with exactly one fill of the same ``{ctx, block}``, in any order relative to other walks, and may
-also send fills that nobody asked for. A fill always answers for the walked subpage: its valid bit
-1 maps that subpage, and 0 means that it is not mapped. Any other subpage with valid 0 is simply
-not part of the fill. A fill with valid 1 for several subpages maps all of them.
+also send fills that nobody asked for. Fills carry no walk identity, so a fill that the walker
+hands over while it holds a walk of the same ``{ctx, block}`` is that walk's answer, and the
+walker sends no fill nobody asked for of a block whose walk it holds. A fill handed over before
+the walker takes a walk, or at the same edge, answers no walk.
+
+A fill always answers for the walked subpage: its valid bit 1 maps that subpage, and 0 means that
+it is not mapped. Any other subpage with valid 0 is simply not part of the fill. A fill with valid
+1 for several subpages maps all of them.
 
 A fill is written into the bank of its block as follows.
 
 * If the block is held, with the same ``pbase``, ``kind`` and ``attr``, the subpages that the fill
   marks valid are written and the others are kept.
-* If the block is held with another ``pbase``, ``kind`` or ``attr``, the entry takes the fill's
-  word, and the subpages it held before are dropped. They are walked again when next asked for.
+* If the block is held with another ``pbase``, ``kind`` or ``attr`` and the fill marks a subpage
+  valid, the entry takes the fill's word, and the subpages it held before are dropped. They are
+  walked again when next asked for.
 * If the block is held and the fill marks no subpage valid, the entry is left as it was.
 * If the block is not held, it takes the lowest-numbered invalid way of its set, or the least
   recently used way when all four are valid, even when the fill marks no subpage valid, so that
@@ -289,8 +311,8 @@ because ``reg_req`` and ``reg_ack`` cross between the two clocks through synchro
    * - 0x004
      - INV_CTX
      - read/write
-     - [11:0] context. A write starts invalidate-by-context for that context, unless one is
-       already running, in which case the write is ignored entirely.
+     - [11:0] context (0 after a core reset). A write starts invalidate-by-context for that
+       context, unless one is already running, in which case the write is ignored entirely.
    * - 0x008
      - STATUS
      - read only
@@ -364,10 +386,10 @@ Resets
 
 A core reset (``rst_n``) empties every queue, table and pipeline of the core and clears the
 counters, but not the register port's own state. While ``rst_n`` is 0, and after it until every
-bank has cleared its tag memory (256 cycles of ``clk`` plus a few), ``cluster_req_ready`` and
-``walker_fill_ready`` are 0, and ``cluster_rsp_valid`` and ``walker_req_valid`` are 0. They go
-to 0 as soon as ``rst_n`` falls, even between clock edges, because each is gated after its flop
-by the asynchronously asserted reset. STATUS[0] reads 1 once the TLB takes requests again.
+bank has cleared its tag memory, ``cluster_req_ready`` and ``walker_fill_ready`` are 0, and
+``cluster_rsp_valid`` and ``walker_req_valid`` are 0. Both readies rise 264 cycles of ``clk``
+after the release of ``rst_n``. All four go to 0 as soon as ``rst_n`` falls, even between clock
+edges, because each is gated after its flop by the asynchronously asserted reset. STATUS[0] reads 1 once the TLB takes requests again.
 
 * Requests accepted before the reset are never answered. The clusters must drop them.
 * Walks taken by the walker before the reset are forgotten, and the walker must discard them

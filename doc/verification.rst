@@ -753,8 +753,8 @@ The allocator's age order is checked only in ``test=latency``: exactly in its di
 where the two requests fall in different classes of waiting time, and in its bursts only
 against a request that had waited less than half as long. Elsewhere a request may be overtaken
 by younger ones of other ports for as long as it is answered within the run limits. The
-specification said "oldest first", but the RTL compares requests by age class (waits of 1, 3,
-7, 15 and 31 cycles) and gives a tie to the lower port. In the first burst on bank 0, port 1
+specification said "oldest first", but the RTL compares requests by age class (waits of 1, 2,
+4, 8, 16 and 32 cycles) and gives a tie to the lower port. In the first burst on bank 0, port 1
 ``req_id`` 0x1e7, taken at cycle 3095, is answered after port 0 ``req_id`` 0x171, taken at
 cycle 3096. The specification, section Hit latency, now gives the age-class order (review row
 I5). The bench does not yet check that order exactly within a class, only its half-as-long
