@@ -91,6 +91,7 @@ module gurk_tlb
   logic [2:0] event_misses;
 
   // top internals
+  logic walk_taken;
   logic fill_taken;
   logic step_request;
   logic [7:0] step_set;
@@ -189,7 +190,7 @@ module gurk_tlb
     .scan_en(scan_en),
     .in_valid(walk_valid),
     .in_data(walk_data),
-    .credit(walk_credit),
+    .credit(walk_taken),
     .out_valid(walker_req_valid),
     .out_ready(walker_req_ready),
     .out_data(walker_req_data)
@@ -214,7 +215,9 @@ module gurk_tlb
     .fill_valid(fill_valid),
     .fill_bank(fill_bank),
     .fill_data(fill_data),
-    .fill_credit(fill_credit)
+    .fill_credit(fill_credit),
+    .walk_taken(walk_taken),
+    .walk_credit(walk_credit)
   );
 
   tlb_top_sequencer u_sequencer (
@@ -249,7 +252,7 @@ module gurk_tlb
     .rdata(core_rdata),
     .event_hits(event_hits),
     .event_misses(event_misses),
-    .walk_taken(walk_credit),
+    .walk_taken(walk_taken),
     .fill_taken(fill_taken),
     .init_done(init_done_q),
     .inv_busy(sequence_busy),

@@ -59,6 +59,7 @@ module tlb_mmt
   localparam logic [2:0] READ_PENDING = 3'd3;
 
   result_t [NUM_BANKS-1:0] result;
+  result_t [NUM_BANKS-1:0] result_marked;
   fill_channel_t fill_in;
 
   assign result = result_data;
@@ -100,7 +101,7 @@ module tlb_mmt
     .rst_n(rst_n),
     .scan_en(scan_en),
     .result_valid(result_valid),
-    .result(result),
+    .result(result_marked),
     .grants_late(grants_late),
     .fill_sent(fill_sent),
     .head_valid(queue_valid),
@@ -167,6 +168,8 @@ module tlb_mmt
   logic [ENTRIES-1:0] read_pending;
   logic any_free;
   logic stale_fill_match;
+  logic [ENTRIES-1:0] answer;
+  logic [ENTRIES-1:0] walk_taken;
 
   always_comb begin
     any_free = 1'b0;
@@ -187,6 +190,9 @@ module tlb_mmt
     .match(match),
     .fill_ctx(fill_in.fill.ctx),
     .fill_stale(stale_fill_match),
+    .fill_valid(fill_sent),
+    .fill_key({fill_in.fill.ctx, fill_in.fill.block}),
+    .answer(answer),
     .state(state),
     .key(key),
     .walk_subpage(walk_subpage),
@@ -209,6 +215,7 @@ module tlb_mmt
     .replay_issued(replay_issued),
     .replay_answered(replay_answered),
     .walk_sent(walk_sent),
+    .walk_taken(walk_taken),
     .mark_valid(inv_valid),
     .mark_ctx(inv_ctx)
   );
@@ -232,6 +239,18 @@ module tlb_mmt
   assign fill_out_valid = fill_in_valid;
   assign fill_out_bank = fill_in_bank;
   assign fill_out_data = fill_out;
+
+  // answer marks, carried to the fill dones
+  tlb_mmt_answer u_answer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fill_valid(fill_sent),
+    .fill_bank(fill_in_bank),
+    .fill_answer(|answer),
+    .result_valid(result_valid),
+    .result(result),
+    .result_marked(result_marked)
+  );
 
   // invalidate marking takes one cycle, so a fill checked before it leaves ahead of inv_done
   always_ff @(posedge clk) begin
@@ -367,6 +386,7 @@ module tlb_mmt
     .walk_subpage(walk_subpage),
     .walk_op(walk_op),
     .sent(walk_sent),
+    .taken(walk_taken),
     .walk_valid(walk_valid),
     .walk_data(walk_word),
     .walk_credit(walk_credit)

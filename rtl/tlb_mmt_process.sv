@@ -63,11 +63,14 @@ module tlb_mmt_process
 
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] WALK_PENDING = 3'd1;
-  localparam logic [2:0] WALKING = 3'd2;
+  localparam logic [2:0] WALK_SENT = 3'd2;
   localparam logic [2:0] READ_PENDING = 3'd3;
+  localparam logic [2:0] WALKING = 3'd6;
+  localparam logic [2:0] ANSWERED = 3'd7;
 
   typedef struct packed {
     logic done;
+    logic answer;
     logic overflow;
     logic [1:0] source;
     logic [6:0] address;
@@ -106,6 +109,7 @@ module tlb_mmt_process
       arriving.request = overflow_request;
     end else if (queue_done) begin
       arriving.done = 1'b1;
+      arriving.answer = queue_payload[41];
       arriving.written = queue_payload[40];
       arriving.request.ctx = queue_payload[39:28];
       arriving.request.vpn = {queue_payload[27:0], 4'b0};
@@ -184,8 +188,9 @@ module tlb_mmt_process
   end
 
   // a reading or draining entry has a list only once it is re-armed
-  assign matched_list = matched_state == WALK_PENDING || matched_state == WALKING
-    || matched_state == READ_PENDING || matched_rearm;
+  assign matched_list = matched_state == WALK_PENDING || matched_state == WALK_SENT
+    || matched_state == WALKING || matched_state == ANSWERED || matched_state == READ_PENDING
+    || matched_rearm;
   assign take_entry = !c2.done && !matched && |free && (c2.overflow || overflow_empty);
   assign to_overflow = !c2.done && !matched && !take_entry;
   assign target = matched ? hit : first_free;
@@ -209,7 +214,9 @@ module tlb_mmt_process
   assign allocate = c2_act && take_entry ? first_free : '0;
   assign link = c2_act && !c2.done && !to_overflow ? target : '0;
   assign replay_miss = c2_act && !c2.done && c2.source == SRC_REPLAY ? hit : '0;
-  assign fill_done = c2_act && c2.done ? hit & {ENTRIES{matched_state == WALKING}} : '0;
+  // only the fill done of the entry's own answer ends its walk
+  assign fill_done = c2_act && c2.done && c2.answer ? hit & {ENTRIES{matched_state == ANSWERED}}
+    : '0;
   assign fill_written = c2.written;
   assign overflow_push = c2_act && to_overflow;
   assign link_key = c2_key;
@@ -238,5 +245,14 @@ module tlb_mmt_process
       c2_match <= match_in;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(c2_act && c2.done && c2.answer) || matched_state == ANSWERED)
+        else $error("answered fill done of %h finds no answered entry", c2_key);
+    end
+  end
+`endif
 
 endmodule

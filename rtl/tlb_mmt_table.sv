@@ -5,7 +5,8 @@
 // matches a key against every live entry. The processing stage, the readout, the walk sender and
 // the invalidate marking change entries through one-hot events, and a draining entry walks
 // again or is freed once its last replay is back. A passing fill is stale when a walking entry
-// of its context is marked stale.
+// of its context is marked stale. A fill that passes while the walker holds the walk of its
+// {ctx, block} is that entry's answer.
 module tlb_mmt_table
   import tlb_pkg::*;
 #(
@@ -20,6 +21,11 @@ module tlb_mmt_table
   output logic [ENTRIES-1:0] match,
   input  logic [11:0] fill_ctx,
   output logic fill_stale,
+
+  // answer of a passing fill
+  input  logic fill_valid,
+  input  logic [39:0] fill_key,
+  output logic [ENTRIES-1:0] answer,
 
   // entry view
   output logic [ENTRIES-1:0][2:0] state,
@@ -50,16 +56,19 @@ module tlb_mmt_table
 
   // walks and invalidate marking
   input  logic [ENTRIES-1:0] walk_sent,
+  input  logic [ENTRIES-1:0] walk_taken,
   input  logic mark_valid,
   input  logic [11:0] mark_ctx
 );
 
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] WALK_PENDING = 3'd1;
-  localparam logic [2:0] WALKING = 3'd2;
+  localparam logic [2:0] WALK_SENT = 3'd2;
   localparam logic [2:0] READ_PENDING = 3'd3;
   localparam logic [2:0] READING = 3'd4;
   localparam logic [2:0] DRAINING = 3'd5;
+  localparam logic [2:0] WALKING = 3'd6;
+  localparam logic [2:0] ANSWERED = 3'd7;
 
   logic [ENTRIES-1:0] stale;
   logic [ENTRIES-1:0] stale_walk;
@@ -74,9 +83,17 @@ module tlb_mmt_table
     logic settle;
     logic first_rearm;
     logic key_clk;
+    logic walk_out;
+    logic awaits_answer;
 
     assign match[e] = state[e] != FREE && key[e] == compare_key;
-    assign stale_walk[e] = state[e] == WALKING && stale[e] && key[e][39:28] == fill_ctx;
+    assign walk_out = state[e] == WALK_SENT || state[e] == WALKING || state[e] == ANSWERED;
+    assign stale_walk[e] = walk_out && stale[e] && key[e][39:28] == fill_ctx;
+
+    // A credit that comes back in the cycle of the fill already counts, because the top returns
+    // it together with the first fill handed over after the take.
+    assign awaits_answer = state[e] == WALKING || (state[e] == WALK_SENT && walk_taken[e]);
+    assign answer[e] = fill_valid && awaits_answer && key[e] == fill_key;
     assign inflight_full[e] = inflight == 3'd7;
 
     assign reading = state[e] == READING || state[e] == DRAINING;
@@ -106,6 +123,10 @@ module tlb_mmt_table
       end else if (allocate[e]) begin
         state[e] <= WALK_PENDING;
       end else if (walk_sent[e]) begin
+        state[e] <= WALK_SENT;
+      end else if (answer[e]) begin
+        state[e] <= ANSWERED;
+      end else if (walk_taken[e]) begin
         state[e] <= WALKING;
       end else if (fill_done[e]) begin
         state[e] <= READ_PENDING;
@@ -159,6 +180,15 @@ module tlb_mmt_table
         written[e] <= fill_written;
       end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (!walk_taken[e] || state[e] == WALK_SENT)
+          else $error("walk credit for entry %0d in state %0d", e, state[e]);
+      end
+    end
+`endif
 
     // replays in flight
     always_ff @(posedge clk) begin

@@ -1,4 +1,6 @@
-// Walk sender, one walk per cycle while a walk credit is left, for the waiting entries in turn
+// Walk sender, one walk per cycle while a walk credit is left, for the waiting entries in turn.
+// The entries of the walks out are kept in sending order, and each returned credit marks the
+// oldest of them taken by the walker.
 module tlb_mmt_walk
   import tlb_pkg::*;
 #(
@@ -12,6 +14,7 @@ module tlb_mmt_walk
   input  logic [ENTRIES-1:0][3:0] walk_subpage,
   input  logic [ENTRIES-1:0][1:0] walk_op,
   output logic [ENTRIES-1:0] sent,
+  output logic [ENTRIES-1:0] taken,
 
   output logic walk_valid,
   output walk_t walk_data,
@@ -78,6 +81,47 @@ module tlb_mmt_walk
   always_ff @(posedge clk) begin
     if (send) begin
       walk_data <= chosen;
+    end
+  end
+
+  // entries of the walks out, oldest first
+  localparam int INDEX = $clog2(ENTRIES);
+  localparam int POINTER = $clog2(WALK_CREDITS);
+
+  logic [WALK_CREDITS-1:0][INDEX-1:0] order;
+  logic [POINTER-1:0] order_read;
+  logic [POINTER-1:0] order_write;
+  logic [INDEX-1:0] first_index;
+
+  always_comb begin
+    first_index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (first[e]) begin
+        first_index = first_index | INDEX'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_read <= '0;
+      order_write <= '0;
+    end else begin
+      order_read <= order_read + POINTER'(walk_credit);
+      order_write <= order_write + POINTER'(send);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      order[order_write] <= first_index;
+    end
+  end
+
+  always_comb begin
+    taken = '0;
+    if (walk_credit) begin
+      taken[order[order_read]] = 1'b1;
     end
   end
 

@@ -3,7 +3,9 @@
 // the bank holds one of its FILL_CREDITS credits. The invalidate sequencer
 // pushes one set invalidate into every queue per step, behind the fills that
 // are already queued, and learns from the returned credits when each bank has
-// finished its last set.
+// finished its last set. A walk's credit goes back only once every fill taken at
+// or before the walker took the walk has been sent, and no later fill is sent
+// ahead of it, so the table can tell which fill answers the walk.
 module tlb_top_fill
   import tlb_pkg::*;
 (
@@ -30,10 +32,15 @@ module tlb_top_fill
   output logic fill_valid,
   output logic [1:0] fill_bank,
   output logic [$bits(fill_channel_t)-1:0] fill_data,
-  input  logic [NUM_BANKS-1:0] fill_credit
+  input  logic [NUM_BANKS-1:0] fill_credit,
+
+  // walks taken by the walker, and their credits toward the crossbar partition
+  input  logic walk_taken,
+  output logic walk_credit
 );
 
   localparam int CREDIT_BITS = $clog2(FILL_CREDITS + 1);
+  localparam int TAKES = WALK_CREDITS;
 
   typedef struct packed {
     logic [1:0] bank;
@@ -84,6 +91,24 @@ module tlb_top_fill
   logic [NUM_BANKS-1:0] draining_q;
   logic [CREDIT_BITS-1:0] drain_count_q [NUM_BANKS];
   logic [NUM_BANKS-1:0] last_done_q;
+
+  logic [NUM_BANKS-1:0][1:0] queued_q;
+  logic [NUM_BANKS-1:0] fill_push;
+  logic [NUM_BANKS-1:0] fill_sent;
+  logic [NUM_BANKS-1:0][1:0] arriving_older;
+  logic [TAKES-1:0] take_valid_q;
+  logic [TAKES-1:0][NUM_BANKS-1:0][1:0] older_q;
+  logic [TAKES-1:0][NUM_BANKS-1:0][1:0] older_sent;
+  logic [TAKES-1:0] take_valid_shifted;
+  logic [TAKES-1:0][NUM_BANKS-1:0][1:0] older_shifted;
+  logic [TAKES-1:0] take_valid_next;
+  logic [TAKES-1:0][NUM_BANKS-1:0][1:0] older_next;
+  logic [TAKES-1:0] take_slot;
+  logic take_release;
+  logic gate_valid;
+  logic [NUM_BANKS-1:0][1:0] gate_older;
+  logic [NUM_BANKS-1:0] order_open;
+  logic walk_credit_q;
 
   // input register, and the bank of the fill it holds
   assign incoming = fill_t'(walker_fill_data);
@@ -170,7 +195,7 @@ module tlb_top_fill
   // round-robin arbiter, starting after the last grant
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      eligible[b] = init_done & not_empty[b] & (credits_q[b] != '0);
+      eligible[b] = init_done & not_empty[b] & (credits_q[b] != '0) & order_open[b];
     end
     grant = '0;
     grant_bank = last_q;
@@ -267,5 +292,105 @@ module tlb_top_fill
   end
 
   assign last_set_done = last_done_q;
+
+  // Walk credits. Each take notes how many fills of each bank are older than
+  // it (in the queues or the input register), and those counts fall as the
+  // fills are sent. The oldest take returns its credit once all are zero, one
+  // cycle after the last older fill is sent, so its fill passes the table a
+  // cycle ahead of the credit. Until then only older fills are sent, and a
+  // fill sent in the cycle of the credit passes the table together with it.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      fill_push[b] = fill_move & input_bank == 2'(b);
+      fill_sent[b] = grant[b] & head[b].cmd == CMD_FILL;
+      arriving_older[b] = queued_q[b] + 2'(input_valid_q & input_bank == 2'(b)) - 2'(fill_sent[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_q <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        queued_q[b] <= queued_q[b] + 2'(fill_push[b]) - 2'(fill_sent[b]);
+      end
+    end
+  end
+
+  // the take that is not released in this cycle decides which fills may go
+  assign take_release = take_valid_q[0] & older_q[0] == '0;
+  assign gate_valid = take_release ? take_valid_q[1] : take_valid_q[0];
+  assign gate_older = take_release ? older_q[1] : older_q[0];
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      order_open[b] = !gate_valid | gate_older[b] != '0;
+    end
+  end
+
+  // takes, oldest first, shifted down on release
+  always_comb begin
+    for (int t = 0; t < TAKES; t++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        older_sent[t][b] = older_q[t][b] - 2'(fill_sent[b] & older_q[t][b] != '0);
+      end
+    end
+
+    if (take_release) begin
+      take_valid_shifted = take_valid_q >> 1;
+      older_shifted = older_sent >> (NUM_BANKS * 2);
+    end else begin
+      take_valid_shifted = take_valid_q;
+      older_shifted = older_sent;
+    end
+
+    // a new take goes into the lowest free slot
+    take_slot = walk_taken ? (take_valid_shifted + 1'b1) & ~take_valid_shifted : '0;
+
+    for (int t = 0; t < TAKES; t++) begin
+      take_valid_next[t] = take_valid_shifted[t] | take_slot[t];
+      older_next[t] = take_slot[t] ? arriving_older : older_shifted[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_valid_q <= '0;
+      older_q <= '0;
+      walk_credit_q <= 1'b0;
+    end else begin
+      take_valid_q <= take_valid_next;
+      older_q <= older_next;
+      walk_credit_q <= take_release;
+    end
+  end
+
+  assign walk_credit = walk_credit_q;
+
+`ifndef SYNTHESIS
+  // The credit of a take leaves after exactly the fills taken at or before the take.
+  int unsigned fills_accepted;
+  int unsigned fills_sent;
+  int unsigned take_fills [$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fills_accepted <= 0;
+      fills_sent <= 0;
+      take_fills.delete();
+    end else begin
+      if (walk_taken) begin
+        take_fills.push_back(fills_accepted);
+      end
+      if (take_release) begin
+        assert (take_fills.size() != 0 && take_fills[0] == fills_sent)
+          else $error("walk credit after %0d fills, expected after %0d", fills_sent, take_fills[0]);
+        void'(take_fills.pop_front());
+      end
+      fills_accepted <= fills_accepted + 32'(accept);
+      fills_sent <= fills_sent + 32'($countones(fill_sent));
+    end
+  end
+`endif
 
 endmodule
