@@ -47,6 +47,9 @@ module tlb_mmt
   output logic fill_out_valid,
   output logic [1:0] fill_out_bank,
   output logic [$bits(fill_channel_t)-1:0] fill_out_data,
+  output logic [ENTRIES-1:0] fill_out_blockers,
+  output logic [ENTRIES-1:0] holding,
+  output logic [NUM_BANKS-1:0] bank_held,
 
   // invalidate by context
   input  logic inv_valid,
@@ -192,7 +195,11 @@ module tlb_mmt
     .fill_stale(stale_fill_match),
     .fill_valid(fill_sent),
     .fill_key({fill_in.fill.ctx, fill_in.fill.block}),
+    .fill_bank(fill_in_bank),
     .answer(answer),
+    .fill_blockers(fill_out_blockers),
+    .holding(holding),
+    .bank_held(bank_held),
     .state(state),
     .key(key),
     .walk_subpage(walk_subpage),

@@ -6,7 +6,8 @@
 // the invalidate marking change entries through one-hot events, and a draining entry walks
 // again or is freed once its last replay is back. A passing fill is stale when a walking entry
 // of its context is marked stale. A fill that passes while the walker holds the walk of its
-// {ctx, block} is that entry's answer.
+// {ctx, block} is that entry's answer, and from then until the entry leaves draining the entry
+// holds its bank and set against every other fill.
 module tlb_mmt_table
   import tlb_pkg::*;
 #(
@@ -22,10 +23,14 @@ module tlb_mmt_table
   input  logic [11:0] fill_ctx,
   output logic fill_stale,
 
-  // answer of a passing fill
+  // answer and set hold of a passing fill
   input  logic fill_valid,
   input  logic [39:0] fill_key,
+  input  logic [1:0] fill_bank,
   output logic [ENTRIES-1:0] answer,
+  output logic [ENTRIES-1:0] fill_blockers,
+  output logic [ENTRIES-1:0] holding,
+  output logic [NUM_BANKS-1:0] bank_held,
 
   // entry view
   output logic [ENTRIES-1:0][2:0] state,
@@ -72,8 +77,16 @@ module tlb_mmt_table
 
   logic [ENTRIES-1:0] stale;
   logic [ENTRIES-1:0] stale_walk;
+  logic [ENTRIES-1:0][NUM_BANKS-1:0] in_bank;
 
   assign fill_stale = |stale_walk;
+
+  always_comb begin
+    bank_held = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      bank_held = bank_held | (holding[e] ? in_bank[e] : '0);
+    end
+  end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic [2:0] inflight;
@@ -94,6 +107,13 @@ module tlb_mmt_table
     // it together with the first fill handed over after the take.
     assign awaits_answer = state[e] == WALKING || (state[e] == WALK_SENT && walk_taken[e]);
     assign answer[e] = fill_valid && awaits_answer && key[e] == fill_key;
+
+    // set hold, from the answer until the entry walks again or is freed
+    assign holding[e] = state[e] == ANSWERED || state[e] == READ_PENDING || state[e] == READING
+      || state[e] == DRAINING;
+    assign in_bank[e] = NUM_BANKS'(1) << bank_of(key[e][27:0]);
+    assign fill_blockers[e] = holding[e] && in_bank[e][fill_bank]
+      && key[e][9:2] == fill_key[9:2];
     assign inflight_full[e] = inflight == 3'd7;
 
     assign reading = state[e] == READING || state[e] == DRAINING;

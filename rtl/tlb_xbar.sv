@@ -142,6 +142,9 @@ module tlb_xbar
   logic table_fill_out_valid;
   logic [1:0] table_fill_out_bank;
   logic [$bits(fill_channel_t)-1:0] table_fill_out_data;
+  logic [MMT_ENTRIES-1:0] table_fill_out_blockers;
+  logic [MMT_ENTRIES-1:0] table_holding;
+  logic [NUM_BANKS-1:0] table_bank_held;
   logic inv_valid_q;
   logic [11:0] inv_ctx_q;
   logic table_inv_done;
@@ -173,6 +176,9 @@ module tlb_xbar
     .fill_out_valid(table_fill_out_valid),
     .fill_out_bank(table_fill_out_bank),
     .fill_out_data(table_fill_out_data),
+    .fill_out_blockers(table_fill_out_blockers),
+    .holding(table_holding),
+    .bank_held(table_bank_held),
     .inv_valid(inv_valid_q),
     .inv_ctx(inv_ctx_q),
     .inv_done(table_inv_done)
@@ -293,7 +299,9 @@ module tlb_xbar
   end
 
   // fills
-  tlb_xbar_fill u_fill (
+  tlb_xbar_fill #(
+    .ENTRIES(MMT_ENTRIES)
+  ) u_fill (
     .clk(clk),
     .rst_n(rst_q),
     .scan_en(scan_en),
@@ -307,6 +315,9 @@ module tlb_xbar
     .table_out_valid(table_fill_out_valid),
     .table_out_bank(table_fill_out_bank),
     .table_out_data(table_fill_out_data),
+    .table_out_blockers(table_fill_out_blockers),
+    .holding(table_holding),
+    .bank_held(table_bank_held),
     .bank_fill_valid(bank_fill_valid),
     .bank_fill_data(bank_fill_data),
     .bank_fill_credit(bank_fill_credit)

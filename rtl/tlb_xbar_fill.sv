@@ -1,7 +1,12 @@
-// Fill channel through the crossbar partition, with the banks' fill credits
+// Fill channel through the crossbar partition, with the banks' fill credits.
+// A fill that would be written into a bank and set that a table entry holds waits in the bank's
+// output register until the entry lets go. While a bank is held, one of its credits stays here,
+// and while a fill waits all of them do, so nothing can arrive behind the waiting fill.
 module tlb_xbar_fill
   import tlb_pkg::*;
-(
+#(
+  parameter int ENTRIES = 16
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -19,6 +24,9 @@ module tlb_xbar_fill
   input  logic table_out_valid,
   input  logic [1:0] table_out_bank,
   input  logic [$bits(fill_channel_t)-1:0] table_out_data,
+  input  logic [ENTRIES-1:0] table_out_blockers,
+  input  logic [ENTRIES-1:0] holding,
+  input  logic [NUM_BANKS-1:0] bank_held,
 
   // toward the banks
   output logic [NUM_BANKS-1:0] bank_fill_valid,
@@ -61,24 +69,55 @@ module tlb_xbar_fill
 
   // Output registers, one for each bank next to its pins. Each loads only with a command for
   // its own bank.
+  logic [1:0] table_out_cmd;
   logic [NUM_BANKS-1:0] out_valid_q;
   logic [NUM_BANKS-1:0] out_load;
+  logic [NUM_BANKS-1:0] waiting_q;
+  logic [NUM_BANKS-1:0] waiting_next;
+  logic [NUM_BANKS-1:0] release_now;
+  logic [NUM_BANKS-1:0][ENTRIES-1:0] blockers_q;
+  logic [NUM_BANKS-1:0][ENTRIES-1:0] blockers_left;
+  logic blocked;
+
+  assign table_out_cmd = table_out_data[$bits(fill_channel_t)-1 -: 2];
+  assign blocked = table_out_cmd == CMD_FILL && |table_out_blockers;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       out_load[b] = table_out_valid && table_out_bank == 2'(b);
+      blockers_left[b] = blockers_q[b] & holding;
+      release_now[b] = waiting_q[b] && !(|blockers_left[b]);
+      waiting_next[b] = out_load[b] ? blocked : waiting_q[b] && !release_now[b];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= '0;
+      waiting_q <= '0;
     end else begin
-      out_valid_q <= out_load;
+      out_valid_q <= (out_load & ~waiting_next) | release_now;
+      waiting_q <= waiting_next;
+    end
+  end
+
+  // entries that the waiting fill waits for, dropped as they let go
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      blockers_q[b] <= out_load[b] ? table_out_blockers : blockers_left[b];
     end
   end
 
   assign bank_fill_valid = out_valid_q;
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((out_load & waiting_q) == '0)
+        else $error("fill command behind a waiting fill, banks %b", out_load & waiting_q);
+    end
+  end
+`endif
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_out
     logic out_clk;
@@ -98,14 +137,40 @@ module tlb_xbar_fill
     assign bank_fill_data[b] = data_q;
   end
 
-  // fill credits back to the top
+  // Fill credits back to the top. The decision is prepared from flops for a credit and for none,
+  // and the bank's credit only chooses between the two on its way into the register.
   logic [NUM_BANKS-1:0] credit_q;
+  logic [NUM_BANKS-1:0] held_q;
+  logic [NUM_BANKS-1:0][1:0] kept_q;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_credit
+    logic [1:0] keep;
+    logic return_with;
+    logic return_without;
+
+    assign keep = waiting_q[b] ? 2'd2 : {1'b0, held_q[b]};
+    assign return_with = kept_q[b] >= keep;
+    assign return_without = kept_q[b] > keep;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_q[b] <= 1'b0;
+        kept_q[b] <= '0;
+      end else if (bank_fill_credit[b]) begin
+        credit_q[b] <= return_with;
+        kept_q[b] <= kept_q[b] + 2'd1 - 2'(return_with);
+      end else begin
+        credit_q[b] <= return_without;
+        kept_q[b] <= kept_q[b] - 2'(return_without);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_q <= '0;
+      held_q <= '0;
     end else begin
-      credit_q <= bank_fill_credit;
+      held_q <= bank_held;
     end
   end
 
