@@ -4,10 +4,10 @@
 // list of parked requesters, and the count of its replays in flight. One comparator per entry
 // matches a key against every live entry. The processing stage, the readout, the walk sender and
 // the invalidate marking change entries through one-hot events, and a draining entry walks
-// again or is freed once its last replay is back. A passing fill is stale when a walking entry
-// of its context is marked stale. A fill that passes while the walker holds the walk of its
-// {ctx, block} is that entry's answer, and from then until the entry leaves draining the entry
-// holds its bank and set against every other fill.
+// again or is freed once its last replay is back. A passing fill is stale when an entry of its
+// context whose walk is out is marked stale. A fill that passes while the walker holds the walk
+// of its {ctx, block} is that entry's answer, and from then until the entry leaves draining the
+// entry holds its bank and set against every other fill.
 module tlb_mmt_table
   import tlb_pkg::*;
 #(
@@ -92,6 +92,7 @@ module tlb_mmt_table
     logic [2:0] inflight;
     logic [2:0] inflight_next;
     logic [39:0] stored_key;
+    logic [1:0] stored_bank;
     logic reading;
     logic settle;
     logic first_rearm;
@@ -111,7 +112,7 @@ module tlb_mmt_table
     // set hold, from the answer until the entry walks again or is freed
     assign holding[e] = state[e] == ANSWERED || state[e] == READ_PENDING || state[e] == READING
       || state[e] == DRAINING;
-    assign in_bank[e] = NUM_BANKS'(1) << bank_of(key[e][27:0]);
+    assign in_bank[e] = NUM_BANKS'(1) << stored_bank;
     assign fill_blockers[e] = holding[e] && in_bank[e][fill_bank]
       && key[e][9:2] == fill_key[9:2];
     assign inflight_full[e] = inflight == 3'd7;
@@ -132,6 +133,7 @@ module tlb_mmt_table
 
     always_ff @(posedge key_clk) begin
       stored_key <= link_key;
+      stored_bank <= bank_of(link_key[27:0]);
     end
 
     assign key[e] = stored_key;

@@ -21,6 +21,9 @@ module tlb_mmt_walk
   input  logic walk_credit
 );
 
+  localparam int INDEX = $clog2(ENTRIES);
+  localparam int POINTER = $clog2(WALK_CREDITS);
+
   logic [2:0] credits;
   logic [ENTRIES-1:0] first;
   logic send;
@@ -85,9 +88,6 @@ module tlb_mmt_walk
   end
 
   // entries of the walks out, oldest first
-  localparam int INDEX = $clog2(ENTRIES);
-  localparam int POINTER = $clog2(WALK_CREDITS);
-
   logic [WALK_CREDITS-1:0][INDEX-1:0] order;
   logic [POINTER-1:0] order_read;
   logic [POINTER-1:0] order_write;

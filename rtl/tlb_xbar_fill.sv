@@ -137,31 +137,34 @@ module tlb_xbar_fill
     assign bank_fill_data[b] = data_q;
   end
 
-  // Fill credits back to the top. The decision is prepared from flops for a credit and for none,
-  // and the bank's credit only chooses between the two on its way into the register.
+  // Fill credits back to the top. The count kept here is brought up to date from flops (the last
+  // cycle's credit and return), and the bank's credit only chooses between returning with it or
+  // without it, so it reaches the register through one gate.
   logic [NUM_BANKS-1:0] credit_q;
+  logic [NUM_BANKS-1:0] arrived_q;
   logic [NUM_BANKS-1:0] held_q;
-  logic [NUM_BANKS-1:0][1:0] kept_q;
+  logic [NUM_BANKS-1:0][1:0] settled_q;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_credit
+    logic [1:0] kept;
     logic [1:0] keep;
     logic return_with;
     logic return_without;
 
+    assign kept = settled_q[b] + 2'(arrived_q[b]) - 2'(credit_q[b]);
     assign keep = waiting_q[b] ? 2'd2 : {1'b0, held_q[b]};
-    assign return_with = kept_q[b] >= keep;
-    assign return_without = kept_q[b] > keep;
+    assign return_with = kept >= keep;
+    assign return_without = kept > keep;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_q[b] <= 1'b0;
-        kept_q[b] <= '0;
-      end else if (bank_fill_credit[b]) begin
-        credit_q[b] <= return_with;
-        kept_q[b] <= kept_q[b] + 2'd1 - 2'(return_with);
+        arrived_q[b] <= 1'b0;
+        settled_q[b] <= '0;
       end else begin
-        credit_q[b] <= return_without;
-        kept_q[b] <= kept_q[b] - 2'(return_without);
+        credit_q[b] <= bank_fill_credit[b] ? return_with : return_without;
+        arrived_q[b] <= bank_fill_credit[b];
+        settled_q[b] <= kept;
       end
     end
   end
