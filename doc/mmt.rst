@@ -25,9 +25,9 @@ Structure
      - one item each (kind, source, parking word, request), the match vector
      - 170
    * - entries
-     - {ctx, block}, walk subpage and op, list head, state, re-arm, stale, written, in-flight
-       count
-     - 62 per entry
+     - {ctx, block} and its bank, walk subpage and op, list head, state, re-arm, stale, written,
+       in-flight count
+     - 64 per entry
    * - parking words
      - 16-bit free map per port, offered slot and availability in registers
      - 168
@@ -36,13 +36,16 @@ Structure
        and batches of the eight retry lists and the overflow list
      - about 340
    * - walks
-     - four walk credits, walk register
-     - 50
+     - four walk credits, walk register, entry numbers of the four walks out in sending order
+     - 74
+   * - answer marks
+     - two marks per bank, in the order of the fills passed to it
+     - 16
    * - parking SRAM
      - one ``tlb_sram_128x64``
      - --
 
-An entry is in one of six states.
+An entry is in one of eight states.
 
 .. list-table:: Entry states
    :header-rows: 1
@@ -53,10 +56,14 @@ An entry is in one of six states.
      - holds nothing
    * - walk pending
      - has requesters and waits to send its walk (credit, or another entry first)
+   * - walk sent
+     - its walk has left the table, and the walker has not taken it yet
    * - walking
-     - its walk is out, and its fill done has not been taken
+     - the walker has taken its walk, and no answer has passed
+   * - answered
+     - its answer has passed toward the bank, and the answer's fill done has not been taken
    * - read pending
-     - its fill done has been taken, and it waits for the readout
+     - the answer's fill done has been taken, and it waits for the readout
    * - reading
      - the readout is replaying its list
    * - draining
@@ -91,9 +98,10 @@ its {ctx, block} is compared with every entry, and then into the decision stage.
 
 The decision stage takes one of these actions.
 
-* A fill done marks its walking entry read pending and records whether the fill was written.
-* A miss that matches a walking (or walk-pending) entry is merged: its word is linked onto the
-  entry's list.
+* A fill done that carries the answer mark makes its answered entry read pending and records
+  whether the fill was written. Any other fill done changes no entry.
+* A miss that matches an entry that is walk pending, walk sent, walking or answered is merged: its
+  word is linked onto the entry's list.
 * A miss that matches a read-pending entry is linked with the late mark.
 * A miss that matches a reading or draining entry re-arms it: its word is linked onto the entry's
   new list, and the first such miss sets the subpage and op of the next walk.
@@ -105,7 +113,12 @@ with the same key in the next cycle sees the entry that the first one takes, thr
 the match vector, so a {ctx, block} never has two entries.
 
 The walk sender sends one walk per cycle for a walk-pending entry, while it
-holds one of the four walk credits, and clears the entry's stale mark as the walk leaves.
+holds one of the four walk credits, and clears the entry's stale mark as the walk leaves. The
+entry is then walk sent. The walk can still wait in the top's walk queue, where the walker cannot
+know of it, so the sender keeps the entry numbers of its walks out in sending order, and each
+returned walk credit makes the oldest of them walking. The top returns a walk's credit only after
+the walker has taken the walk, and only after every fill that the walker handed over at or before
+that edge (see Ordering).
 
 The readout serves one read-pending entry at a time. Both the walk sender and the readout take
 the entries in turn, starting after the last one they served. With the lowest entry first, sixteen
@@ -134,13 +147,44 @@ The SRAM does one access per cycle. A rejected replay is written first, because 
 replay register. Parking writes and reads then take turns, except that parking writes go first
 while the miss queue is more than half full, so the queue can always drain one item per cycle.
 
+Answers and set hold
+~~~~~~~~~~~~~~~~~~~~
+
+A fill (``CMD_FILL`` or ``CMD_FILL_STALE``) that passes the table while the entry of its
+{ctx, block} is walking is that entry's answer, and the entry becomes answered. A credit that
+reaches the table in the cycle of the fill already counts. Any other fill answers no walk: it is
+written as usual, but its fill done changes no entry, and the requesters of a walk-sent or walking
+entry keep waiting for their own answer. The table keeps, for each bank, the answer marks of the
+fills passed to it in order, and puts each on bit 41 of that fill's done payload as it comes
+back.
+
+From its answer until it walks again or is freed, an entry holds its bank and set. A
+``CMD_FILL`` that would be written into a held bank and set, other than the holder's own answer,
+waits in the partition's output register of that bank until every entry that held the set when
+the fill passed has let go. While a bank is held the partition keeps one of the bank's two fill
+credits, and while a fill waits it keeps both, so nothing can arrive behind the waiting fill.
+Stale fills and set invalidates do not wait themselves, but stay in order behind a waiting fill.
+
+For example, six blocks of one context in one set of one bank are walked at once. The answer of
+the first makes its entry hold the set. The next fill of that set waits until the first entry's
+requesters have been replayed: those of the walked subpage hit, and the others re-arm the entry,
+which walks again for one of their subpages and lets go of the set. Only then is the second fill
+written, even if it replaces the first block.
+
 Rules
 -----
 
 * ``may_fault`` is set only for a replay of the walked subpage after a written fill, and never for
   a late word or a retry.
+* A fill is an entry's answer only if it passes the table while the entry is walking. A fill
+  that the walker handed over at or before the edge at which it took the walk answers no walk.
+  An entry leaves walking only through its own answer, so the walker holds at most one walk of a
+  {ctx, block} at a time.
 * An entry walks again, or is freed, only when its list is empty and none of its replays is in
-  flight. Every replay therefore reads the bank before the next fill of its block is written.
+  flight. Until then no other fill is written into its bank and set, so every replay reads the
+  bank before the block can be replaced.
+* A replay rejected for lack of a response credit is looked up later as a retry, after the hold
+  may have ended. If its block has been replaced by then, the retry misses and walks again.
 * A replay that misses re-arms its own entry, which sends one new walk, for the first re-armed
   subpage, once the readout is over and its replays are back.
 * ``throttle`` is high while the queue could not take every lookup already granted, every fill
@@ -151,10 +195,11 @@ Rules
   of any source.
 * ``inv_valid`` marks every live entry of ``inv_ctx`` stale in the same cycle, and ``inv_done``
   follows one cycle later.
-* A fill (``CMD_FILL``) passes in the cycle it arrives, as ``CMD_FILL_STALE`` if a walking entry
-  of its context is marked stale. This compares the context only, so after an invalidate a
-  fill of another block of the same context can be dropped too until the stale fills are in. Its
-  requesters then walk once more, which costs time and never a wrong answer.
+* A fill (``CMD_FILL``) passes in the cycle it arrives, as ``CMD_FILL_STALE`` if an entry of its
+  context that is walk sent, walking or answered is marked stale. This compares the context only,
+  so after an invalidate a fill of another block of the same context can be dropped too until the
+  stale fills are in. Its requesters then walk once more, which costs time and never a wrong
+  answer.
 
 Ordering
 --------
@@ -162,10 +207,18 @@ Ordering
 All misses and fill dones of one block come from its own bank, which puts them in pipeline
 order: the miss of every lookup that read the set before a fill's write comes before that fill's
 done. The queue keeps arrival order and the compare and decision stages take one item at a time
-in that order, so such a miss is merged onto the walking entry before the fill done is taken.
+in that order, so such a miss is merged onto the entry before its answer's fill done is taken.
 A miss that comes after the fill done read the set after the write. It is linked late while the
 entry waits for its readout and re-arms the entry after that, so it never gets ``may_fault`` from
 that fill.
+
+The top keeps the fills in order with the walks that the walker takes. It sends no fill that it
+took after a take before that take's walk credit, and it returns the credit one cycle after the
+last fill that it took at or before the take. Both pass one register on entry to the partition, so
+the credit reaches the table after every earlier fill has passed it, and no later than the first
+later fill, which is taken as the answer in the same cycle. A fill that the walker hands over
+before it takes a walk, or at the same edge, therefore never answers that walk. Fills of different
+banks can still pass each other between two takes.
 
 Requesters from the overflow list and retries re-enter out of that order. An overflow requester
 went to the list before its block had an entry, so any walk it is merged onto was sent after it
@@ -182,18 +235,18 @@ Sizes and timing
      - Flops
      - Cells, flops and clock gates included
    * - 16
-     - 3,828
-     - 16,663
+     - 3,930
+     - 18,282
    * - 32
-     - 4,860
-     - 22,249
+     - 5,030
+     - 25,267
    * - 48
-     - 5,892
-     - 27,516
+     - 6,130
+     - 32,231
 
-Each entry costs 62 flops in the table, one in the match register and about one more in the
-readout's entry mark and the entry numbers, about 64 in all, and about 340 cells. The rest (about
-2,800 flops and 11,100 cells) does not depend on the size. Most of it is the miss queue, which
+Each entry costs 64 flops in the table, one in the match register and a few more in the readout's
+entry mark and the entry numbers, about 69 in all, and about 440 cells. The rest (about 2,800 flops
+and 11,300 cells) does not depend on the size. Most of it is the miss queue, which
 must hold every lookup in flight (four banks for six cycles) to keep the throttle off at full hit
 rate. These figures are estimates from a synthesis without placement.
 
@@ -211,6 +264,8 @@ The stages are cut so that each cycle holds one wide operation.
   missed that check by up to 26 ps after the clock tree.
 * Queue read: the head word is selected (8:1 and 4:1) into the compare stage.
 * Compare: the 40-bit key against every entry, into the match register.
+* Fill pass: the fill's key against every walking entry for the answer, and its bank and set
+  against every holding entry for the wait mark of the output register.
 * Decision: the matched entry's state and list head, the action, and the SRAM address and data.
 * SRAM read: the word (about 220 ps after the clock) goes straight into the fetch register, and
   the bank of the replay and ``may_fault`` are computed on the way to the replay register.

@@ -35,7 +35,8 @@ partition's south side.
    * - fill steering
      - ``tlb_top_fill``, ``tlb_top_fill_queue``
      - 1, 4
-     - input register, two commands of 170 bits per bank, output register
+     - input register, two commands of 170 bits per bank, output register, four walk takes with
+       their fill counts
    * - invalidate sequencer
      - ``tlb_top_sequencer``
      - 1
@@ -98,8 +99,8 @@ a port with ``cluster_rsp_ready`` held at 1 takes one response per cycle. A clus
 partition's sends to that port only.
 
 The walk queue is the same module with WALK_CREDITS (4) entries, between ``walk_valid`` from the
-crossbar partition and ``walker_req_*``. A walk that the walker takes returns ``walk_credit`` and
-counts in WALKS.
+crossbar partition and ``walker_req_*``. A walk that the walker takes counts in WALKS, and its
+``walk_credit`` goes back through the fill steering (see Fill steering).
 
 The free slot at the write pointer takes the incoming word in every cycle in which the slots are
 not full, so the slots' clock enables wait for no valid. The output register's clock enable
@@ -128,6 +129,19 @@ head is eligible while the top holds one of that bank's FILL_CREDITS (2) credits
 on ``fill_credit`` when the bank has finished a command. No command is sent before ``init_done``.
 Fills leave as CMD_FILL. The crossbar partition turns a fill of a stale table entry into
 CMD_FILL_STALE.
+
+The fill steering also returns the walk credits, because the table takes a fill as a walk's answer
+only if the walker handed it over after it took the walk. The credit of each take must therefore
+reach the crossbar partition behind every fill taken at or before the take, one taken at the same
+edge included, and ahead of every later one. Each take notes how many fills of each bank are older
+than it, in the queues and the input register, and the counts fall as those fills are sent. The
+oldest take returns ``walk_credit`` from a flop in the cycle after its counts have all reached zero.
+Until then, a bank's queue head is sent only while the oldest take still counts fills of that bank,
+so no later fill overtakes an older one across a take. A later fill sent in the cycle of the credit
+reaches the table together with it and counts as later. Set invalidates are not counted. For
+example, if the walker takes a walk while a fill for bank 1 waits in a queue for a credit, fills for
+the other banks that arrive after the take wait too, until the bank 1 fill has been sent and the
+walk's credit has gone out.
 
 Invalidate-by-context sequencer
 -------------------------------

@@ -42,7 +42,7 @@ partition, the table included.
    * - fill channel
      - ``tlb_xbar_fill``
      - 1
-     - input register, an output register for each bank, fill credits
+     - input register, an output register for each bank with its wait mark, fill credits kept
    * - result registers (E7), walks, invalidate, events
      - ``tlb_xbar``
      - 1
@@ -204,12 +204,14 @@ Credits
    * - fill, per bank
      - 2, held by the top
      - by the top
-     - the bank's pulse, passed back through one register
+     - the bank's pulse, passed back through one register, but one is kept while a table entry
+       holds a set of the bank, and both while a fill waits
      - --
    * - walk
      - 4, held by the table
      - by the table
-     - the top's pulse, registered on entry
+     - the top's pulse, registered on entry, once the walker has taken the walk and every fill
+       handed over until then has been sent
      - --
 
 The response credits bound what can reach a port's buffer to its eight entries, so the buffer
@@ -220,16 +222,21 @@ reach the result registers in the same cycle, replays included.
 Fills, walks and invalidates
 ----------------------------
 
-A fill or set invalidate from the top is registered on entry, passes through the table, which
-turns a fill for a stale entry into ``CMD_FILL_STALE``, and is registered again toward its bank.
-Each bank has its own output register of 170 bits next to its pins, clock-gated and loaded only
-with a command for that bank, because one register for all four could not reach pins on both
-sides of the partition within the output budget. The top sends only after
-``init_done``, so no command reaches a bank before its own ``init_done``. Walks from the table
-leave through a registered output. ``inv_valid`` and ``inv_ctx`` are registered on entry and
-``inv_done`` on exit. ``event_hits`` and ``event_misses`` count the responses and misses in the
-result registers and are registered. ``init_done`` is the registered AND of the banks'
-``init_done``, low while the partition is in reset.
+A fill or set invalidate from the top is registered on entry, passes through the table, which turns
+a fill for a stale entry into ``CMD_FILL_STALE``, and is registered again toward its bank. Each bank
+has its own output register of 170 bits next to its pins, clock-gated and loaded only with a command
+for that bank, because one register for all four could not reach pins on both sides of the partition
+within the output budget. A fill for a bank and set that another table entry holds (see Miss-merge
+table, section Answers and set hold) waits in that register, with a mark of one bit per table entry
+it waits for, and is handed to the bank in the cycle after the last of them lets go. The bank's
+credits that come back meanwhile are kept, and returned after the fill has gone. Whether to return a
+credit is prepared from flops for a credit and for none, and the bank's pulse only chooses between
+the two on its way into the one register. The top sends only after ``init_done``, so no command
+reaches a bank before its own ``init_done``. Walks from the table leave through a registered output.
+``inv_valid`` and ``inv_ctx`` are registered on entry and ``inv_done`` on exit. ``event_hits`` and
+``event_misses`` count the responses and misses in the result registers and are registered.
+``init_done`` is the registered AND of the banks' ``init_done``, low while the partition is in
+reset.
 
 Size and timing
 ---------------
@@ -253,13 +260,13 @@ Size and timing
      - 80
      - 79
    * - fill channel
-     - 861
+     - 945
      - 850
    * - walks, invalidate, events, credits and the rest
      - 92
      - 48 (walk data)
    * - total
-     - 7,893
+     - 7,977
      - 6,225
 
 A synthesis of this side alone with the flow's settings gives about 30,000 cells before placement
