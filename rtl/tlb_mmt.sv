@@ -47,6 +47,9 @@ module tlb_mmt
   output logic fill_out_valid,
   output logic [1:0] fill_out_bank,
   output logic [$bits(fill_channel_t)-1:0] fill_out_data,
+  output logic [ENTRIES-1:0] fill_out_blockers,
+  output logic [ENTRIES-1:0] holding,
+  output logic [NUM_BANKS-1:0] bank_held,
 
   // invalidate by context
   input  logic inv_valid,
@@ -59,6 +62,7 @@ module tlb_mmt
   localparam logic [2:0] READ_PENDING = 3'd3;
 
   result_t [NUM_BANKS-1:0] result;
+  result_t [NUM_BANKS-1:0] result_marked;
   fill_channel_t fill_in;
 
   assign result = result_data;
@@ -100,7 +104,7 @@ module tlb_mmt
     .rst_n(rst_n),
     .scan_en(scan_en),
     .result_valid(result_valid),
-    .result(result),
+    .result(result_marked),
     .grants_late(grants_late),
     .fill_sent(fill_sent),
     .head_valid(queue_valid),
@@ -167,6 +171,8 @@ module tlb_mmt
   logic [ENTRIES-1:0] read_pending;
   logic any_free;
   logic stale_fill_match;
+  logic [ENTRIES-1:0] answer;
+  logic [ENTRIES-1:0] walk_taken;
 
   always_comb begin
     any_free = 1'b0;
@@ -187,6 +193,13 @@ module tlb_mmt
     .match(match),
     .fill_ctx(fill_in.fill.ctx),
     .fill_stale(stale_fill_match),
+    .fill_valid(fill_sent),
+    .fill_key({fill_in.fill.ctx, fill_in.fill.block}),
+    .fill_bank(fill_in_bank),
+    .answer(answer),
+    .fill_blockers(fill_out_blockers),
+    .holding(holding),
+    .bank_held(bank_held),
     .state(state),
     .key(key),
     .walk_subpage(walk_subpage),
@@ -209,6 +222,7 @@ module tlb_mmt
     .replay_issued(replay_issued),
     .replay_answered(replay_answered),
     .walk_sent(walk_sent),
+    .walk_taken(walk_taken),
     .mark_valid(inv_valid),
     .mark_ctx(inv_ctx)
   );
@@ -232,6 +246,18 @@ module tlb_mmt
   assign fill_out_valid = fill_in_valid;
   assign fill_out_bank = fill_in_bank;
   assign fill_out_data = fill_out;
+
+  // answer marks, carried to the fill dones
+  tlb_mmt_answer u_answer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fill_valid(fill_sent),
+    .fill_bank(fill_in_bank),
+    .fill_answer(|answer),
+    .result_valid(result_valid),
+    .result(result),
+    .result_marked(result_marked)
+  );
 
   // invalidate marking takes one cycle, so a fill checked before it leaves ahead of inv_done
   always_ff @(posedge clk) begin
@@ -367,6 +393,7 @@ module tlb_mmt
     .walk_subpage(walk_subpage),
     .walk_op(walk_op),
     .sent(walk_sent),
+    .taken(walk_taken),
     .walk_valid(walk_valid),
     .walk_data(walk_word),
     .walk_credit(walk_credit)
