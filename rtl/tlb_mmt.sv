@@ -19,8 +19,9 @@ module tlb_mmt
   input  logic [NUM_BANKS-1:0] result_valid,
   input  logic [NUM_BANKS*$bits(result_t)-1:0] result_data,
 
-  // miss queue near full: no new lookups
-  output logic throttle,
+  // a bank's share of the miss queue near full: no new lookups on that bank
+  output logic [NUM_BANKS-1:0] throttle,
+  input  logic [NUM_BANKS-1:0] lookup_valid,
 
   // parking words, reserved at grant
   output logic [NUM_PORTS-1:0] park_available,
@@ -64,10 +65,7 @@ module tlb_mmt
   assign result = result_data;
   assign fill_in = fill_in_data;
 
-  // miss queue; grants are counted from registers, since they are decided late in the cycle
-  logic [NUM_PORTS-1:0] taken_q;
-  logic accepted_q;
-  logic [2:0] grants_late;
+  // miss queue
   logic fill_sent;
   logic queue_valid;
   logic queue_done;
@@ -78,31 +76,15 @@ module tlb_mmt
   logic queue_take;
   logic urgent;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      taken_q <= '0;
-      accepted_q <= 1'b0;
-    end else begin
-      taken_q <= park_take;
-      accepted_q <= replay_accept;
-    end
-  end
-
-  always_comb begin
-    grants_late = 3'(accepted_q);
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      grants_late = grants_late + 3'(taken_q[p]);
-    end
-  end
-
   tlb_mmt_queue u_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .result_valid(result_valid),
     .result(result),
-    .grants_late(grants_late),
+    .issued(lookup_valid),
     .fill_sent(fill_sent),
+    .fill_bank(fill_in_bank),
     .head_valid(queue_valid),
     .head_done(queue_done),
     .head_source(queue_source),

@@ -3,10 +3,11 @@
 // Misses and fill dones from the four result registers are written in arrival order, up to four
 // per cycle (bank 0 first within a cycle), and the table takes one per cycle from the head. The
 // slots are arranged in four columns, and the arrivals of a cycle are rotated onto consecutive
-// columns, so every slot has one write port and loads through its own clock gate. The throttle
-// stops the allocator while the free slots could not hold every lookup in flight, every fill
-// done still to come and two more cycles of grants. Above half full the queue is
-// urgent, and its parking writes go ahead of SRAM reads so that it drains one entry per cycle.
+// columns, so every slot has one write port and loads through its own clock gate. Each bank owns
+// a quarter of the slots, and its throttle stops lookups on that bank alone while its own share
+// could not hold its lookups in flight, its fill dones still to come, its queued items and two
+// more lookups and one fill. Above half full the queue is urgent, and its parking writes go ahead
+// of SRAM reads so that it drains one entry per cycle.
 module tlb_mmt_queue
   import tlb_pkg::*;
 #(
@@ -18,8 +19,9 @@ module tlb_mmt_queue
 
   input  logic [NUM_BANKS-1:0] result_valid,
   input  result_t [NUM_BANKS-1:0] result,
-  input  logic [2:0] grants_late,
+  input  logic [NUM_BANKS-1:0] issued,
   input  logic fill_sent,
+  input  logic [1:0] fill_bank,
 
   output logic head_valid,
   output logic head_done,
@@ -29,7 +31,7 @@ module tlb_mmt_queue
   output logic [45:0] head_payload,
   input  logic head_take,
 
-  output logic throttle,
+  output logic [NUM_BANKS-1:0] throttle,
   output logic urgent
 );
 
@@ -147,36 +149,42 @@ module tlb_mmt_queue
     end
   end
 
-  // Committed slots: queued entries, lookups in flight and fill dones still to come. A miss or
-  // fill done that arrives moves from one term to another, so only grants, fills, responses and
-  // pops change the total. Grants and pops are counted one cycle late, which leaves up to four
-  // grants uncounted, so the margin holds two cycles of grants and one fill.
-  logic pop_q;
-  logic [6:0] committed;
-  logic [6:0] settled;
-  logic [6:0] committed_next;
-  logic [7:0] over;
+  // Committed slots of each bank: its queued items, its lookups in flight and its fill dones
+  // still to come. A miss or fill done that arrives moves from one term to another, so only
+  // lookups, fills, responses and pops change the total. Lookups are counted from the lookup
+  // registers and pops one cycle late, which leaves two lookups and one fill of the bank
+  // uncounted when the allocator reads the throttle.
+  localparam int SHARE = DEPTH / NUM_BANKS;
+  localparam int MARGIN = 3;
 
-  // The grants come last, so the threshold is compared for every grant count in parallel.
-  assign settled = committed + 7'(fill_sent) - 7'(response_count) - 7'(pop_q);
-  assign committed_next = settled + 7'(grants_late);
+  logic [27:0] head_block;
+  logic [NUM_BANKS-1:0] popped_q;
+  logic [NUM_BANKS-1:0][POINTER:0] committed;
+  logic [NUM_BANKS-1:0][POINTER:0] committed_next;
+
+  // the bank of a queued item is the fold of its block, as in the steering
+  assign head_block = head_done ? head_word[27:0] : head_word[31:4];
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      over[k] = 8'(settled) + 8'(k) + 8'(2 * NUM_BANKS + 1) > 8'(DEPTH);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      committed_next[b] = committed[b] + (POINTER+1)'(issued[b])
+        + (POINTER+1)'(fill_sent && fill_bank == 2'(b))
+        - (POINTER+1)'(answered[b]) - (POINTER+1)'(popped_q[b]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pop_q <= 1'b0;
+      popped_q <= '0;
       committed <= '0;
-      throttle <= 1'b0;
+      throttle <= '0;
       urgent <= 1'b0;
     end else begin
-      pop_q <= pop;
-      committed <= committed_next;
-      throttle <= over[grants_late];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        popped_q[b] <= pop && bank_of(head_block) == 2'(b);
+        committed[b] <= committed_next[b];
+        throttle[b] <= committed_next[b] > (POINTER+1)'(SHARE - MARGIN);
+      end
       urgent <= count > (POINTER+1)'(DEPTH / 2);
     end
   end

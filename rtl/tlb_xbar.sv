@@ -122,7 +122,7 @@ module tlb_xbar
   end
 
   // miss-merge table
-  logic throttle;
+  logic [NUM_BANKS-1:0] throttle;
   logic [NUM_PORTS-1:0] park_available;
   logic [NUM_PORTS-1:0][3:0] park_slot;
   logic [NUM_PORTS-1:0] park_take;
@@ -155,6 +155,7 @@ module tlb_xbar
     .result_valid(result_valid_q),
     .result_data(result_q),
     .throttle(throttle),
+    .lookup_valid(bank_lookup_valid),
     .park_available(park_available),
     .park_slot(park_slot),
     .park_take(park_take),
@@ -196,7 +197,7 @@ module tlb_xbar
     .replay_accept(replay_accept),
     .replay_reject(replay_reject),
     .credit_spare(credit_spare),
-    .throttle(throttle),
+    .throttle(throttle[replay_bank]),
     .issued(|replay_issue),
     .held_port(replay_port),
     .held_bank(replay_held_bank),

@@ -19,7 +19,7 @@ module tlb_xbar_alloc
   // eligibility
   input  logic [NUM_PORTS-1:0] credit_available,
   input  logic [NUM_PORTS-1:0] park_available,
-  input  logic throttle,
+  input  logic [NUM_BANKS-1:0] throttle,
   input  logic [NUM_BANKS-1:0] bank_ready,
   input  logic [NUM_BANKS-1:0] slot_request,
   input  logic [NUM_BANKS-1:0] issued,
@@ -68,7 +68,7 @@ module tlb_xbar_alloc
   // the held replay goes when its bank is open
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      replay_issue[b] = replay_bank[b] && bank_open[b] && !throttle;
+      replay_issue[b] = replay_bank[b] && bank_open[b] && !throttle[b];
     end
   end
 
@@ -80,11 +80,10 @@ module tlb_xbar_alloc
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      port_eligible[p] = credit_available[p] && park_available[p] && !throttle
-                         && !replay_port[p];
+      port_eligible[p] = credit_available[p] && park_available[p] && !replay_port[p];
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_eligible[b] = bank_open[b] && !replay_bank[b];
+      bank_eligible[b] = bank_open[b] && !throttle[b] && !replay_bank[b];
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
