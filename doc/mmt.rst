@@ -19,8 +19,8 @@ Structure
      - Flops
    * - miss queue
      - 32 slots of 66 bits in four columns of eight, written up to four per cycle in arrival
-       order and taken one per cycle, and the throttle count
-     - 2,140
+       order and taken one per cycle, and a throttle count for each bank
+     - 2,160
    * - compare and decision stages
      - one item each (kind, source, parking word, request), the match vector
      - 170
@@ -143,10 +143,12 @@ Rules
   flight. Every replay therefore reads the bank before the next fill of its block is written.
 * A replay that misses re-arms its own entry, which sends one new walk, for the first re-armed
   subpage, once the readout is over and its replays are back.
-* ``throttle`` is high while the queue could not take every lookup already granted, every fill
-  done still due and two more cycles of grants and one fill. The count behind it adds grants
-  (``park_take`` and ``replay_accept``) and fills, and subtracts responses and items taken, one
-  cycle late.
+* ``throttle`` has one bit for each bank, and the allocator gives a bank whose bit is high no
+  lookup, replays and retries included. Each bank owns 8 of the 32 queue slots, and its bit is
+  high while those slots could not take the bank's queued items, its lookups in flight, its fill
+  dones still due, two more of its lookups and one more fill. The count behind it adds the bank's
+  lookups (from its lookup register) and the fills sent to it, and subtracts its responses and
+  its items taken, one cycle late.
 * A parking word is reserved at grant (``park_take``) and freed by the response of its lookup,
   of any source.
 * ``inv_valid`` marks every live entry of ``inv_ctx`` stale in the same cycle, and ``inv_done``
@@ -182,20 +184,45 @@ Sizes and timing
      - Flops
      - Cells, flops and clock gates included
    * - 16
-     - 3,828
-     - 16,663
+     - 3,874
+     - 17,065
    * - 32
-     - 4,860
-     - 22,249
+     - 4,938
+     - 23,000
    * - 48
-     - 5,892
-     - 27,516
+     - 6,002
+     - 28,322
 
-Each entry costs 62 flops in the table, one in the match register and about one more in the
-readout's entry mark and the entry numbers, about 64 in all, and about 340 cells. The rest (about
-2,800 flops and 11,100 cells) does not depend on the size. Most of it is the miss queue, which
-must hold every lookup in flight (four banks for six cycles) to keep the throttle off at full hit
-rate. These figures are estimates from a synthesis without placement.
+Each entry costs 62 flops in the table, one in the match register and a few more in the
+readout's entry mark and the entry numbers, about 66 in all, and about 350 cells. The rest (about
+2,800 flops and 11,400 cells) does not depend on the size, and most of it is the miss queue. These
+figures are estimates from a synthesis without placement.
+
+The miss queue is sized so that every bank can run at full hit rate without being throttled.
+A lookup counts for its bank from the edge after its lookup register loads (E3) up to the edge
+at which its result leaves the result register (E8), so a bank that takes one lookup per cycle
+counts 5. When the allocator reads the throttle, which is a flop, the count still lacks the
+lookups loaded at this edge and at the next, and a fill that passes the table in this cycle. A
+bank may therefore get a lookup only while its count is at most 8 - 3 = 5, and a bank at full
+rate just fits. A share of 7 slots, or one more cycle between a grant and its count, would
+throttle a single port that streams hits to one bank, so 8 slots for each of the four banks, 32
+in all, is the smallest queue that keeps the throttle off at full hit rate.
+
+For example, port 2 streams hits to bank 2 while the seven other ports send misses to banks 0, 1
+and 3. Bank 2 counts 5 and keeps its grants. Banks 0, 1 and 3 use at most their own 8 slots
+each, and their throttles hold back the rest of the misses until the table has taken some of
+their items.
+
+The queue cannot overflow through lookups. A bank that gets a lookup has a count of at most 5,
+and the margin of 3 covers the two lookups and the fill that the count lacks. Any further lookup
+of the bank is checked in the same way, so the bank's items in the queue and on their way never
+take more than its 8 slots through lookups, and the four banks together never more than 32.
+Fills are not throttled, because the fill channel has no ready, so for fill dones the bound is
+one of rates.
+A bank finishes at most one fill in five cycles (a read slot, a write slot and the write's way
+to the result register), so the four banks bring at most four fill dones in five cycles. A fill
+done leaves the decision stage in the cycle in which it gets there, without a parking write, and
+an urgent queue gives every miss its parking write ahead of the SRAM reads.
 
 Without wires the worst path between registers has 172 ps of slack at 909 ps, the SRAM's inputs
 254 ps (before its clock is hung 30 to 50 ps early) and its outputs 405 ps. Inputs that come from
@@ -214,8 +241,10 @@ The stages are cut so that each cycle holds one wide operation.
 * Decision: the matched entry's state and list head, the action, and the SRAM address and data.
 * SRAM read: the word (about 220 ps after the clock) goes straight into the fetch register, and
   the bank of the replay and ``may_fault`` are computed on the way to the replay register.
-* The throttle and the walk selection are computed from registers only. The throttle counts
-  grants one cycle late and compares for every possible number of grants in parallel.
+* The throttle and the walk selection are computed from registers only. A bank's count takes
+  its lookup register's valid, the fill input register and its result register, and the bank of
+  an item taken from the queue (the fold of its block) one cycle late, so each throttle bit is a
+  flop and reaches the allocator early in the cycle.
 * The readout takes its entry's list head one cycle after it starts, so the start does not wait
   for the decision stage.
 * The allocator's grant (``park_take``) arrives late in the cycle, so each port's next parking

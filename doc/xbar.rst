@@ -108,18 +108,19 @@ A request of port *p* for bank *b* takes part when all of the following hold.
 
 * The port holds a response credit and a parking word (``park_available``).
 * No replay or retry of port *p* is in the replay register.
-* Bank *b* has raised ``init_done``, is not held for a slot hole, and the replay register holds
-  no replay for bank *b*.
+* Bank *b* has raised ``init_done``, is not held for a slot hole, its ``throttle`` bit is low,
+  and the replay register holds no replay for bank *b*.
 
-When ``throttle`` is high, nothing is granted at all, the replay register included.
+A bank whose ``throttle`` bit is high gets nothing, not even the held replay, while the other
+banks go on as before.
 
 A replay or retry offered by the table is taken into the allocator's own replay register in the
 cycle it is offered (``replay_accept``) when that register is empty, its port holds two response
-credits and ``throttle`` is low. With ``throttle`` low and fewer than two credits it is answered
-with ``replay_reject``, and the table moves it to the port's retry list. Otherwise it waits in the
-table. Taking a replay spends one response credit, and a new request of the same port may spend
-another in the same cycle, hence the two. For the same reason ``port_credit_available``, which
-lets the table offer a retry, means two credits. The port and bank of the taken replay are
+credits and the ``throttle`` bit of the replay's bank is low. With that bit low and fewer than
+two credits it is answered with ``replay_reject``, and the table moves it to the port's retry
+list. Otherwise it waits in the table. Taking a replay spends one response credit, and a new
+request of the same port may spend another in the same cycle, hence the two. For the same reason
+``port_credit_available``, which lets the table offer a retry, means two credits. The port and bank of the taken replay are
 decoded into flops on the way in, and in the following cycles it goes to its bank as soon as the
 bank is open, ahead of new requests. While it is held, its port and its bank take no new request,
 whether it goes or not, so the replay's own decision is not on the request path. A replay is thus
