@@ -47,9 +47,11 @@ unmapped page gives a fill with no valid subpage and a random ``pbase``, ``kind`
 or, with a set probability, a fill that maps pages of another region of the block. A fill is
 normally built when it is offered. A run can instead build it when the walk is taken, so that an
 old translation is on its way while an invalidate runs. The walker can also hold every fill, or
-the fill of one block, and it can hand over fills that no walk asked for. When ``rst_n`` is
-asserted, it drops every walk it has taken and every fill it has not handed over, as the
-specification requires of the real walker.
+the fill of one block, and it can hand over fills that no walk asked for. Such a fill is
+handed over only while the walker holds no walk of its block, and while it is on offer the walker
+takes no walk of that block, so it answers no walk, as the specification requires. When ``rst_n`` is asserted, the
+walker drops every walk it has taken and every fill it has not handed over, as the specification
+requires of the real walker.
 
 Register port
 ~~~~~~~~~~~~~
@@ -77,8 +79,9 @@ an invalidate free, as the specification leaves them.
 
 A fill is visible to a request when it was handed over after the last core reset and, if the
 request was accepted after an invalidate of its context was seen done, when its walk was taken
-after that invalidate's write began. Fills that no walk asked for count as taken when they are
-handed over.
+after that invalidate's write began. A fill answers the walk of its block that the walker holds
+when it is handed over. Fills handed over while the walker holds none answer no walk and count
+as taken when they are handed over.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +103,10 @@ handed over.
    * - walk request
      - Reserved bits are 0, no walk of the same ``{ctx, block}`` is outstanding, at most 16 walks
        are outstanding, and an outstanding request has the walk's ``ctx``, ``block``, ``subpage``
-       and ``op``.
+       and ``op``. A request that was answered after a fill that answered no walk also counts,
+       until the next walk of its block, when that fill was handed over after the request was
+       taken and after the last walk of the block was taken or answered. Its own walk may then
+       still be on its way to the walker.
 
 The rule that one fill must explain a whole response comes from the fill merge rule. Every
 subpage that an entry holds was brought by a fill with the entry's ``pbase``, ``kind`` and

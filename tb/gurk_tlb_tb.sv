@@ -166,6 +166,7 @@ module gurk_tlb_tb;
   walker_job_t jobs[$];
   fill_t own_fills[$];
   bit fill_offered;
+  bit fill_own;
   fill_t fill_current;
   bit fill_hold;
   bit held_blocks[bit [39:0]];
@@ -480,6 +481,9 @@ module gurk_tlb_tb;
       if (trace) begin
         $display("TRACE %0d fill %s", cycle, fill_text(fill_current));
       end
+      check(!fill_own || !model.walk_outstanding(fill_current.ctx, fill_current.block),
+            $sformatf("bench walker handed over a fill of its own for ctx 0x%03h block 0x%07h while it holds a walk of the block",
+                      fill_current.ctx, fill_current.block));
       model.fill(fill_current, $realtime, cycle);
       fill_offered = 1'b0;
       last_progress = cycle;
@@ -496,9 +500,18 @@ module gurk_tlb_tb;
       end
     end
 
-    if (!fill_offered && own_fills.size() > 0) begin
-      fill_current = own_fills.pop_front();
-      fill_offered = 1'b1;
+    // A fill of the walker's own would answer a walk of its block that the walker holds, so it
+    // waits until that walk is answered.
+    if (!fill_offered) begin
+      for (int index = 0; index < own_fills.size(); index++) begin
+        if (!model.walk_outstanding(own_fills[index].ctx, own_fills[index].block)) begin
+          fill_current = own_fills[index];
+          own_fills.delete(index);
+          fill_offered = 1'b1;
+          fill_own = 1'b1;
+          break;
+        end
+      end
     end
     if (!fill_offered && !fill_hold && jobs.size() > 0) begin
       pick = -1;
@@ -518,6 +531,7 @@ module gurk_tlb_tb;
                                            partial_percent, mixed_percent, randomizer);
         end
         fill_offered = 1'b1;
+        fill_own = 1'b0;
       end
     end
 
@@ -554,6 +568,13 @@ module gurk_tlb_tb;
       drive_rsp_ready[port] = !ready_hold[port] && randomizer.chance(ready_percent[port]);
     end
     drive_walk_ready = randomizer.chance(walk_ready_percent);
+
+    // While a fill of its own is on offer, the walker takes no walk of that block, so that the
+    // fill answers no walk. Only a walk of another block already on offer may be taken.
+    if (fill_offered && fill_own && !(walk_waiting && {walk_shown.ctx, walk_shown.block}
+                                      != {fill_current.ctx, fill_current.block})) begin
+      drive_walk_ready = 1'b0;
+    end
     drive_fill_valid = fill_offered;
     drive_fill_data = fill_offered ? fill_current : '0;
 
@@ -2860,6 +2881,7 @@ module gurk_tlb_tb;
     hot_percent = 20;
     op_random = 1;
     fill_offered = 1'b0;
+    fill_own = 1'b0;
     fill_hold = 1'b0;
     answer_at_walk = 1'b0;
     walk_waiting = 1'b0;

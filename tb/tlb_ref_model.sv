@@ -71,6 +71,8 @@ package tlb_ref_pkg;
     pending_t pending[int];
     walk_record_t walks[block_key_t];
     fill_record_t fills[block_key_t][$];
+    bit [5:0] orphans[block_key_t][$];
+    realtime last_walk[block_key_t];
     invalidate_t invalidates[$];
     int epoch;
 
@@ -226,6 +228,9 @@ package tlb_ref_pkg;
                        candidates(entry)));
       end
 
+      if (orphaned(entry)) begin
+        orphans[key].push_back({entry.req.vpn[3:0], entry.req.op});
+      end
       pending.delete(request_key);
       port_pending[port]--;
       response_count++;
@@ -234,6 +239,34 @@ package tlb_ref_pkg;
         ST_PAGE_FAULT: page_fault_count++;
         default: permission_fault_count++;
       endcase
+    endfunction
+
+    // A request can be answered from a fill that the walker sent on its own while the walk it
+    // caused still waits in the TLB. That walk reaches the walker after the answer. It can only
+    // be waiting when the walker has taken no walk of the block, and answered none, since the
+    // fill was handed over.
+    function bit orphaned(pending_t entry);
+      block_key_t key;
+      realtime latest;
+      bit own;
+      key = {entry.req.ctx, entry.req.vpn[31:4]};
+      latest = last_walk.exists(key) ? last_walk[key] : -1.0;
+      own = 1'b0;
+      if (fills.exists(key)) begin
+        foreach (fills[key][index]) begin
+          if (fills[key][index].epoch == entry.epoch && fills[key][index].walked >= 0
+              && fills[key][index].handed > latest) begin
+            latest = fills[key][index].handed;
+          end
+        end
+        foreach (fills[key][index]) begin
+          if (fills[key][index].epoch == entry.epoch && fills[key][index].walked < 0
+              && fills[key][index].handed >= entry.accepted && fills[key][index].handed > latest) begin
+            own = 1'b1;
+          end
+        end
+      end
+      return own;
     endfunction
 
     // walker took a walk request; returns the number of walks now outstanding
@@ -258,6 +291,14 @@ package tlb_ref_pkg;
           cause = 1'b1;
         end
       end
+      if (orphans.exists(key)) begin
+        foreach (orphans[key][index]) begin
+          if (orphans[key][index] == {request.subpage, request.op}) begin
+            cause = 1'b1;
+          end
+        end
+        orphans.delete(key);
+      end
       if (!cause) begin
         fail($sformatf("cycle %0d: walk for ctx 0x%03h block 0x%07h subpage %0d op %0d matches no request outstanding",
                        cycle, request.ctx, request.block, request.subpage, request.op));
@@ -266,6 +307,7 @@ package tlb_ref_pkg;
       record.taken = now;
       record.cycle = cycle;
       walks[key] = record;
+      last_walk[key] = now;
       walk_count++;
       return walks.size();
     endfunction
@@ -306,6 +348,8 @@ package tlb_ref_pkg;
       pending.delete();
       walks.delete();
       fills.delete();
+      orphans.delete();
+      last_walk.delete();
       invalidates.delete();
       epoch++;
       for (int port = 0; port < NUM_PORTS; port++) begin
