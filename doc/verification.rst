@@ -49,7 +49,8 @@ normally built when it is offered. A run can instead build it when the walk is t
 old translation is on its way while an invalidate runs. The walker can also hold every fill, or
 the fill of one block, and it can hand over fills that no walk asked for. Such a fill is
 handed over only while the walker holds no walk of its block, and while it is on offer the walker
-takes no walk of that block, so it answers no walk, as the specification requires. When ``rst_n`` is asserted, the
+takes no walk of that block, so it answers no walk, as the specification requires. A run can also
+answer a set share of walks with the walked subpage alone. When ``rst_n`` is asserted, the
 walker drops every walk it has taken and every fill it has not handed over, as the specification
 requires of the real walker.
 
@@ -278,6 +279,22 @@ together.
        their response ready low in each phase.
      - R5
      -
+   * - ``test=crowded_set``
+     - Six blocks of context 0x111 in set 0x27 of one bank. From cycle 274 every port sends eight
+       requests back to back, port *p*'s *i*-th to block (*p* + *i*) mod 6 and subpage
+       (8 *p* + *i*) mod 16, and the walker offers a fill of the walked subpage alone three
+       cycles after it takes each walk. All 64 requests must be answered within 5,000 cycles
+       with their pages, and no block walked more often than it has subpages asked for.
+     - Cluster ports, Meeting on one address or resource
+     -
+   * - ``test=crowded_traffic +seed=1``
+     - Six phases of 1,500 cycles of full-rate traffic from every port on one or two sets, each
+       with three to five blocks of each of two contexts in its bank. The walker answers after a
+       fixed latency of 1 to 12 cycles, half the fills with the walked subpage alone and the
+       rest with a random share of the block's pages. Every request must be answered within
+       6,000 cycles.
+     - Cluster ports, Meeting on one address or resource
+     - ``request_wait_max``
 
 The cases that the protocol models found are directed parts of these runs, as below. Each is
 named in a comment at its place in the bench.

@@ -162,6 +162,9 @@ module gurk_tlb_tb;
   // the specification's strict age order on one bank, which the RTL does not keep
   bit strict_order;
 
+  // directed timelines
+  longint timeline_origin;
+
   // walker
   walker_job_t jobs[$];
   fill_t own_fills[$];
@@ -176,6 +179,7 @@ module gurk_tlb_tb;
   int walk_delay_high;
   int partial_percent;
   int mixed_percent;
+  int walked_only_percent;
   bit walk_waiting;
   walk_t walk_shown;
   int walks_per_block[bit [39:0]];
@@ -465,8 +469,7 @@ module gurk_tlb_tb;
       job.built = answer_at_walk;
       job.answer = '0;
       if (answer_at_walk) begin
-        job.answer = pages.walk_answer(walk_request.ctx, walk_request.block, walk_request.subpage,
-                                       partial_percent, mixed_percent, randomizer);
+        job.answer = walk_fill(walk_request);
       end
       jobs.push_back(job);
       last_progress = cycle;
@@ -527,8 +530,7 @@ module gurk_tlb_tb;
         if (job.built) begin
           fill_current = job.answer;
         end else begin
-          fill_current = pages.walk_answer(job.walk.ctx, job.walk.block, job.walk.subpage,
-                                           partial_percent, mixed_percent, randomizer);
+          fill_current = walk_fill(job.walk);
         end
         fill_offered = 1'b1;
         fill_own = 1'b0;
@@ -785,6 +787,16 @@ module gurk_tlb_tb;
     walk_delay_high = high;
     partial_percent = partial;
     mixed_percent = mixed;
+  endfunction
+
+  // Answer to a walk. A set share of fills carries the walked subpage alone.
+  function automatic fill_t walk_fill(walk_t walk);
+    int partial;
+    partial = partial_percent;
+    if (walked_only_percent > 0 && randomizer.chance(walked_only_percent)) begin
+      partial = 0;
+    end
+    return pages.walk_answer(walk.ctx, walk.block, walk.subpage, partial, mixed_percent, randomizer);
   endfunction
 
   function automatic rsp_t answer_of(int port, logic [9:0] req_id);
@@ -2818,6 +2830,166 @@ module gurk_tlb_tb;
     end
   endtask
 
+  // Edges of a directed timeline, counted like the bench's cycles unless a run moves its origin.
+  // What is set on return first shows at the edge given, two edges on, because the core side
+  // has already driven the inputs for the next one.
+  task automatic wait_edge(longint count);
+    while (cycle < timeline_origin + count - 2) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic longint max_of(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // every request outstanding for less than the limit; returns the longest wait
+  function automatic longint check_waits(int limit, string what);
+    longint longest;
+    longest = 0;
+    foreach (model.pending[key]) begin
+      if (cycle - model.pending[key].cycle > longest) begin
+        longest = cycle - model.pending[key].cycle;
+      end
+      check(cycle - model.pending[key].cycle < limit,
+            $sformatf("%s: port %0d %s accepted at cycle %0d not answered within %0d cycles (%0d walks, %0d fills so far)",
+                      what, model.pending[key].port, request_text(model.pending[key].req),
+                      model.pending[key].cycle, limit, model.walk_count, model.fill_count));
+    end
+    return longest;
+  endfunction
+
+  // Six blocks of one context in one set of one bank, eight requests from every port at once,
+  // and a walker that offers a fill of the walked subpage alone three cycles after each walk.
+  // The set has four ways, so the blocks' fills evict each other while their requesters wait to
+  // be looked up again. Every request must still be answered, and no block walked more often
+  // than it has subpages asked for.
+  task automatic run_crowded_set();
+    logic [11:0] ctx;
+    logic [27:0] blocks[6];
+    bit [15:0] asked[6];
+    logic [9:0] ids[NUM_PORTS][8];
+    int target;
+    int subpage;
+    int waited;
+    int answered;
+    int walks;
+    longint last_answer;
+    string text;
+
+    ctx = 12'h111;
+    blocks = '{28'h4009c, 28'h4049d, 28'h4089e, 28'h40c9f, 28'h4109d, 28'h4149c};
+    foreach (blocks[index]) begin
+      check(bank_of(blocks[index]) == bank_of(blocks[0]) && blocks[index][9:2] == 8'h27,
+            $sformatf("crowded set: block 0x%07h is not in bank %0d set 0x27", blocks[index], bank_of(blocks[0])));
+      asked[index] = '0;
+    end
+    walker_setup(100, 3, 3, 0, 0);
+    all_ready(100);
+
+    wait_edge(274);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 8; index++) begin
+        target = (port + index) % 6;
+        subpage = (8 * port + index) % SUBPAGES;
+        asked[target][subpage] = 1'b1;
+        ids[port][index] = send(port, ctx, {blocks[target], 4'(subpage)}, pick_op());
+      end
+    end
+
+    waited = 0;
+    while (!queues_empty() || model.pending.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited >= 5000) begin
+        break;
+      end
+    end
+
+    answered = 0;
+    last_answer = -1;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 8; index++) begin
+        if (answers.exists(response_key(port, ids[port][index]))) begin
+          answered++;
+          if (answered_cycle[response_key(port, ids[port][index])] > last_answer) begin
+            last_answer = answered_cycle[response_key(port, ids[port][index])];
+          end
+        end
+      end
+    end
+    text = "";
+    foreach (blocks[index]) begin
+      walks = walks_per_block.exists({ctx, blocks[index]}) ? walks_per_block[{ctx, blocks[index]}] : 0;
+      text = {text, $sformatf(", 0x%07h %0d for %0d", blocks[index], walks, $countones(asked[index]))};
+    end
+    check(answered == 64,
+          $sformatf("crowded set: %0d of 64 requests answered within 5000 cycles, the last at cycle %0d; %0d walks (per block and subpages asked%s)",
+                    answered, last_answer, model.walk_count, text));
+    foreach (blocks[index]) begin
+      walks = walks_per_block.exists({ctx, blocks[index]}) ? walks_per_block[{ctx, blocks[index]}] : 0;
+      check(walks <= $countones(asked[index]),
+            $sformatf("crowded set: block 0x%07h walked %0d times for %0d subpages asked", blocks[index],
+                      walks, $countones(asked[index])));
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 8; index++) begin
+        target = (port + index) % 6;
+        expect_page(port, ids[port][index], pages.page(ctx, blocks[target], (8 * port + index) % SUBPAGES),
+                    "crowded set");
+      end
+    end
+  endtask
+
+  // Full-rate traffic from every port on one or two sets, each with three to five blocks of each
+  // of two contexts in its bank. The walker answers after a fixed latency with the walked subpage
+  // alone or with a random share of the block's pages. No request may wait without end.
+  task automatic run_crowded_traffic();
+    logic [11:0] contexts[2];
+    int places;
+    int bank;
+    int set;
+    int latency;
+    longint longest;
+
+    contexts = '{12'h121, 12'h122};
+    longest = 0;
+    all_ready(100);
+    op_random = 1;
+    for (int phase = 0; phase < 6; phase++) begin
+      resident.delete();
+      places = randomizer.range(1, 2);
+      for (int place = 0; place < places; place++) begin
+        bank = randomizer.below(NUM_BANKS);
+        set = randomizer.below(NUM_SETS);
+        foreach (contexts[index]) begin
+          for (int tag = randomizer.range(3, 5); tag > 0; tag--) begin
+            resident.push_back(block_ref(contexts[index], block_at(bank, set, 3000 + 16 * phase + 8 * place + tag)));
+          end
+        end
+      end
+      latency = randomizer.range(1, 12);
+      walker_setup(100, latency, latency, randomizer.range(10, 90), 0);
+      walked_only_percent = 50;
+      generator_depth = randomizer.range(2, 4);
+      $display("phase %0d: %0d blocks on %0d sets, walker latency %0d, partial fills %0d%%", phase,
+               resident.size(), places, latency, partial_percent);
+
+      start_generators(GEN_RESIDENT);
+      repeat (1500) begin
+        @(posedge clk);
+        longest = max_of(longest, check_waits(6000, "crowded traffic"));
+      end
+      stop_generators();
+      while (!queues_empty() || model.pending.size() > 0) begin
+        @(posedge clk);
+        longest = max_of(longest, check_waits(6000, "crowded traffic"));
+      end
+    end
+    walked_only_percent = 0;
+    $display("FIGURE request_wait_max %0d", longest);
+  endtask
+
   // run
   initial begin
     real period_argument;
@@ -2884,6 +3056,8 @@ module gurk_tlb_tb;
     fill_own = 1'b0;
     fill_hold = 1'b0;
     answer_at_walk = 1'b0;
+    walked_only_percent = 0;
+    timeline_origin = 0;
     walk_waiting = 1'b0;
     walks_outstanding_max = 0;
     walker_setup(90, 8, 60, 60, 30);
@@ -2953,6 +3127,8 @@ module gurk_tlb_tb;
       "stall": run_stall();
       "registers": run_registers();
       "random": run_random();
+      "crowded_set": run_crowded_set();
+      "crowded_traffic": run_crowded_traffic();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
