@@ -295,6 +295,20 @@ together.
        6,000 cycles.
      - Cluster ports, Meeting on one address or resource
      - ``request_wait_max``
+   * - ``test=early_fill``
+     - Fills that the walker hands over before it takes the walk of their block, in two
+       timelines whose cycles are counted from the request. Port 4 asks for subpage 3 of block
+       0x300003 of context 0xc2 (``req_id`` 75) at cycle 271. The walker is not ready for walks
+       until 424 and hands over a fill of every mapped subpage (all but 7) at 331, and port 2
+       asks for subpage 7 at 364. After a core reset, port 7 asks for subpage 10 of block
+       0x2c0001 of context 0xc1 (``req_id`` 861, atomic) at 274, the walker hands over a fill
+       that maps only subpage 2 at 294, takes the walk at 314 and answers it 80 cycles later.
+       ``req_id`` 75 and 861 must get their pages and the request for subpage 7 a page fault.
+       Last, eight phases of misses on 40 blocks with a slow walker, held fills and fills of
+       the walker's own for those blocks. The reference model's walk and page fault rules
+       decide.
+     - Page walker ports, Response contents
+     - ``walks_outstanding_max``
 
 The cases that the protocol models found are directed parts of these runs, as below. Each is
 named in a comment at its place in the bench.
@@ -785,7 +799,7 @@ consequence. The case is kept as ``age_order_in_burst`` under tests/cases/, and 
 fails with it under ``+strict_order``, which asks for exact age order and is in none of the
 twelve runs.
 
-Fills that no walk asked for are sent only for blocks that no request uses at the time, because
-the specification does not say what such a fill does to a walk of the same block in flight.
+Fills that no walk asked for reach blocks that requests wait on only in ``test=early_fill``. The
+other runs send them for blocks that no request uses at the time.
 Verilator has no unknown values, so X propagation is checked only by the reset checks, and only
 on the control outputs.

@@ -2839,6 +2839,26 @@ module gurk_tlb_tb;
     end
   endtask
 
+  // A request of a given req_id, taken at the edge given
+  task automatic send_at(longint count, int port, logic [9:0] req_id, logic [11:0] ctx, logic [31:0] vpn,
+                         logic [1:0] op);
+    wait_edge(count);
+    next_id[port] = req_id - 10'd1;
+    check(send(port, ctx, vpn, op) == req_id, $sformatf("req_id 0x%03h busy on port %0d", req_id, port));
+  endtask
+
+  // The timeline's origin moved so that a request was taken at the edge given
+  task automatic anchor_timeline(int port, logic [9:0] req_id, longint count);
+    int waited;
+    waited = 0;
+    while (!taken_cycle.exists(response_key(port, req_id))) begin
+      @(posedge clk);
+      waited++;
+      check(waited < 200, $sformatf("port %0d req_id 0x%03h never taken", port, req_id));
+    end
+    timeline_origin = taken_cycle[response_key(port, req_id)] - count;
+  endtask
+
   function automatic longint max_of(longint a, longint b);
     return a > b ? a : b;
   endfunction
@@ -2990,6 +3010,109 @@ module gurk_tlb_tb;
     $display("FIGURE request_wait_max %0d", longest);
   endtask
 
+  // Fills that the walker hands over while a walk of their block waits in the TLB. Timeline A:
+  // a fill of the block arrives while the walk of subpage 3 is on offer and not taken, and a
+  // request for unmapped subpage 7 follows. Timeline B: a fill that maps only subpage 2 arrives
+  // before the walk of subpage 10 is taken. Neither fill answers the walk, so no second walk of
+  // the block may go out while the first is held and no page fault may come from them. Random
+  // traffic with such fills follows.
+  task automatic run_early_fill();
+    logic [11:0] ctx;
+    logic [27:0] block;
+    fill_t early;
+    int waited;
+    bit [15:0] valid;
+    logic [11:0] contexts[2];
+    block_ref_t target;
+
+    all_ready(100);
+
+    // timeline A
+    ctx = 12'h0C2;
+    block = 28'h300003;
+    pages.set_page(ctx, block, 7, make_page(1'b0, 19'h0, 5'h0, 8'h0, 4'h0));
+    walker_setup(0, 20, 20, 0, 0);
+    send_at(0, 4, 10'd75, ctx, {block, 4'd3}, OP_READ);
+    anchor_timeline(4, 10'd75, 271);
+    waited = 0;
+    while (!walk_waiting) begin
+      @(posedge clk);
+      waited++;
+      check(waited < 200, "early fill A: walk of subpage 3 never offered");
+    end
+    check(walk_shown.subpage == 4'd3, $sformatf("early fill A: walk of subpage %0d offered", walk_shown.subpage));
+    early = pages.region_fill(ctx, block, 0);
+    for (int subpage = 0; subpage < SUBPAGES; subpage++) begin
+      valid[subpage] = early.word.sub[subpage].valid;
+    end
+    check(valid == 16'hFF7F, $sformatf("early fill A: fill valid 0x%04h", valid));
+    wait_edge(331);
+    own_fills.push_back(early);
+    send_at(364, 2, 10'd300, ctx, {block, 4'd7}, OP_READ);
+    wait_edge(424);
+    walk_ready_percent = 100;
+    wait_idle(3000, "early fill A");
+    expect_page(4, 10'd75, pages.page(ctx, block, 3), "early fill A, subpage 3");
+    expect_answer(2, 10'd300, ST_PAGE_FAULT, "early fill A, unmapped subpage 7");
+
+    // timeline B, after a core reset
+    core_reset(10);
+    wait_ports_ready(2000);
+    timeline_origin = 0;
+    ctx = 12'h0C1;
+    block = 28'h2C0001;
+    walker_setup(0, 80, 80, 0, 0);
+    send_at(0, 7, 10'd861, ctx, {block, 4'd10}, OP_ATOMIC);
+    anchor_timeline(7, 10'd861, 274);
+    waited = 0;
+    while (!walk_waiting) begin
+      @(posedge clk);
+      waited++;
+      check(waited < 200, "early fill B: walk of subpage 10 never offered");
+    end
+    early = pages.region_fill(ctx, block, 2);
+    for (int subpage = 0; subpage < SUBPAGES; subpage++) begin
+      early.word.sub[subpage].valid = subpage == 2;
+    end
+    wait_edge(294);
+    own_fills.push_back(early);
+    wait_edge(314);
+    walk_ready_percent = 100;
+    wait_idle(3000, "early fill B");
+    expect_page(7, 10'd861, pages.page(ctx, block, 10), "early fill B, subpage 10");
+    timeline_origin = 0;
+
+    // Random misses on 40 blocks of two contexts with a slow walker, held fills and fills of
+    // the walker's own for blocks that requests wait on
+    contexts = '{12'h0C4, 12'h0C5};
+    pages.unmapped_percent = 10;
+    hot.delete();
+    for (int index = 0; index < 40; index++) begin
+      hot.push_back(block_ref(contexts[index % 2], cold_block()));
+    end
+    hit_percent = 0;
+    hot_percent = 100;
+    for (int phase = 0; phase < 8; phase++) begin
+      walker_setup(randomizer.range(10, 60), randomizer.range(5, 20), randomizer.range(20, 120),
+                   randomizer.range(0, 100), 30);
+      generator_depth = randomizer.range(1, 4);
+      start_generators(GEN_MIX);
+      for (int step = 0; step < 1000; step++) begin
+        @(posedge clk);
+        fill_hold = phase % 2 == 1 && step < 300;
+        if (own_fills.size() < 2 && randomizer.chance(15)) begin
+          target = hot[randomizer.below(hot.size())];
+          own_fills.push_back(pages.walk_answer(target.ctx, target.block, randomizer.below(16),
+                                                randomizer.range(0, 100), 30, randomizer));
+        end
+      end
+      stop_generators();
+      wait_idle(20000, "early fills in random traffic");
+    end
+    pages.unmapped_percent = 0;
+    $display("FIGURE walks_outstanding_max %0d", walks_outstanding_max);
+  endtask
+
   // run
   initial begin
     real period_argument;
@@ -3129,6 +3252,7 @@ module gurk_tlb_tb;
       "random": run_random();
       "crowded_set": run_crowded_set();
       "crowded_traffic": run_crowded_traffic();
+      "early_fill": run_early_fill();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
