@@ -309,6 +309,13 @@ together.
        decide.
      - Page walker ports, Response contents
      - ``walks_outstanding_max``
+   * - ``test=hit_throttle``
+     - Warms 32 blocks of context 0x68 in bank 2. From cycle 487 port 2 streams 40 hits to
+       them, while every other port sends four misses to blocks of context 0x69 in banks 0, 1
+       and 3. Every hit of port 2 must be answered in exactly 10 cycles, and port 2's
+       ``cluster_req_ready`` must stay 1.
+     - Hit latency
+     - ``hit_latency_max``
 
 The cases that the protocol models found are directed parts of these runs, as below. Each is
 named in a comment at its place in the bench.
@@ -423,7 +430,10 @@ Results
 -------
 
 All twelve runs pass on the RTL with the miss-merge table at 16 entries and the new enables of
-the response path and the miss queue. The twelve took 14.2 s together under ``make -f
+the response path and the miss queue. The four runs from ``test=crowded_set`` to
+``test=hit_throttle`` fail on that RTL: requests of a set with more waiting blocks than ways are
+never answered, a fill handed over before the walker takes a walk ends that walk, and hits to a
+bank that no miss uses wait for the miss queue's throttle. The twelve took 14.2 s together under ``make -f
 tb/bench.mk bench``, with another simulation running beside them, and ``test=replace`` took
 5.7 s of that. A later run on a busier machine took 24.7 s, 9.0 s of it in ``test=replace``.
 

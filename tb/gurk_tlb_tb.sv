@@ -3113,6 +3113,72 @@ module gurk_tlb_tb;
     $display("FIGURE walks_outstanding_max %0d", walks_outstanding_max);
   endtask
 
+  // Port 2 streams 40 hits to bank 2, which no other request uses, while the other seven ports
+  // miss four times each in banks 0, 1 and 3. Every hit must take exactly the hit latency, and
+  // port 2 must stay ready throughout.
+  task automatic run_hit_throttle();
+    logic [9:0] ids[$];
+    block_ref_t target;
+    int banks[3];
+    int count;
+    bit watching;
+    longint not_ready[$];
+
+    walker_setup(100, 10, 20, 100, 0);
+    all_ready(100);
+    for (int index = 0; index < 32; index++) begin
+      resident.push_back(block_ref(12'h068, block_at(2, index * 8 + 5, 70)));
+    end
+    warm_resident();
+    check(model.ok_count == model.response_count, "hit throttle: warm-up gave a fault on a fully mapped table");
+
+    watching = 1'b1;
+    fork
+      begin
+        while (watching) begin
+          @(negedge clk);
+          if (watching && !cluster_req_ready[2]) begin
+            not_ready.push_back(cycle + 1);
+          end
+        end
+      end
+    join_none
+
+    // The stream starts at cycle 487 or as soon as the warm-up ends.
+    wait_edge(487);
+    for (int index = 0; index < 40; index++) begin
+      target = resident[index % 32];
+      ids.push_back(send(2, target.ctx, {target.block, 4'(randomizer.below(16))}, OP_READ));
+      measured[response_key(2, ids[index])] = 1'b1;
+    end
+    banks = '{0, 1, 3};
+    count = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (port != 2) begin
+        for (int index = 0; index < 4; index++) begin
+          void'(send(port, 12'h069, {block_at(banks[count % 3], 40 + count, 71), 4'(randomizer.below(16))}, OP_READ));
+          count++;
+        end
+      end
+    end
+    wait_idle(5000, "hit throttle");
+    watching = 1'b0;
+
+    foreach (not_ready[index]) begin
+      $display("port 2 not ready at cycle %0d", not_ready[index]);
+    end
+    foreach (ids[index]) begin
+      check(waited_for(2, ids[index]) == HIT_LATENCY_LIMIT,
+            $sformatf("hit throttle: port 2 req_id 0x%03h (%0d), taken at cycle %0d, answered after %0d cycles, expected %0d",
+                      ids[index], ids[index], taken_cycle[response_key(2, ids[index])], waited_for(2, ids[index]),
+                      HIT_LATENCY_LIMIT));
+    end
+    check(not_ready.size() == 0, $sformatf("hit throttle: port 2 not ready in %0d cycles, the first at cycle %0d",
+                                           not_ready.size(), not_ready.size() > 0 ? not_ready[0] : 0));
+    check_stream(2, 40, "hit throttle");
+    $display("FIGURE hit_latency_max %0d", latency_max);
+  endtask
+
   // run
   initial begin
     real period_argument;
@@ -3253,6 +3319,7 @@ module gurk_tlb_tb;
       "crowded_set": run_crowded_set();
       "crowded_traffic": run_crowded_traffic();
       "early_fill": run_early_fill();
+      "hit_throttle": run_hit_throttle();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
