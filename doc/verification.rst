@@ -47,9 +47,12 @@ unmapped page gives a fill with no valid subpage and a random ``pbase``, ``kind`
 or, with a set probability, a fill that maps pages of another region of the block. A fill is
 normally built when it is offered. A run can instead build it when the walk is taken, so that an
 old translation is on its way while an invalidate runs. The walker can also hold every fill, or
-the fill of one block, and it can hand over fills that no walk asked for. When ``rst_n`` is
-asserted, it drops every walk it has taken and every fill it has not handed over, as the
-specification requires of the real walker.
+the fill of one block, and it can hand over fills that no walk asked for. Such a fill is
+handed over only while the walker holds no walk of its block, and while it is on offer the walker
+takes no walk of that block, so it answers no walk, as the specification requires. A run can also
+answer a set share of walks with the walked subpage alone. When ``rst_n`` is asserted, the
+walker drops every walk it has taken and every fill it has not handed over, as the specification
+requires of the real walker.
 
 Register port
 ~~~~~~~~~~~~~
@@ -77,8 +80,9 @@ an invalidate free, as the specification leaves them.
 
 A fill is visible to a request when it was handed over after the last core reset and, if the
 request was accepted after an invalidate of its context was seen done, when its walk was taken
-after that invalidate's write began. Fills that no walk asked for count as taken when they are
-handed over.
+after that invalidate's write began. A fill answers the walk of its block that the walker holds
+when it is handed over. Fills handed over while the walker holds none answer no walk and count
+as taken when they are handed over.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +104,10 @@ handed over.
    * - walk request
      - Reserved bits are 0, no walk of the same ``{ctx, block}`` is outstanding, at most 16 walks
        are outstanding, and an outstanding request has the walk's ``ctx``, ``block``, ``subpage``
-       and ``op``.
+       and ``op``. A request that was answered after a fill that answered no walk also counts,
+       until the next walk of its block, when that fill was handed over after the request was
+       taken and after the last walk of the block was taken or answered. Its own walk may then
+       still be on its way to the walker.
 
 The rule that one fill must explain a whole response comes from the fill merge rule. Every
 subpage that an entry holds was brought by a fill with the entry's ``pbase``, ``kind`` and
@@ -272,6 +279,43 @@ together.
        their response ready low in each phase.
      - R5
      -
+   * - ``test=crowded_set``
+     - Six blocks of context 0x111 in set 0x27 of one bank. From cycle 274 every port sends eight
+       requests back to back, port *p*'s *i*-th to block (*p* + *i*) mod 6 and subpage
+       (8 *p* + *i*) mod 16, and the walker offers a fill of the walked subpage alone three
+       cycles after it takes each walk. All 64 requests must be answered within 5,000 cycles
+       with their pages, and no block walked more often than it has subpages asked for.
+     - Cluster ports, Meeting on one address or resource
+     -
+   * - ``test=crowded_traffic +seed=1``
+     - Six phases of 1,500 cycles of full-rate traffic from every port on one or two sets, each
+       with three to five blocks of each of two contexts in its bank. The walker answers after a
+       fixed latency of 1 to 12 cycles, half the fills with the walked subpage alone and the
+       rest with a random share of the block's pages. Every request must be answered within
+       6,000 cycles.
+     - Cluster ports, Meeting on one address or resource
+     - ``request_wait_max``
+   * - ``test=early_fill``
+     - Fills that the walker hands over before it takes the walk of their block, in two
+       timelines whose cycles are counted from the request. Port 4 asks for subpage 3 of block
+       0x300003 of context 0xc2 (``req_id`` 75) at cycle 271. The walker is not ready for walks
+       until 424 and hands over a fill of every mapped subpage (all but 7) at 331, and port 2
+       asks for subpage 7 at 364. After a core reset, port 7 asks for subpage 10 of block
+       0x2c0001 of context 0xc1 (``req_id`` 861, atomic) at 274, the walker hands over a fill
+       that maps only subpage 2 at 294, takes the walk at 314 and answers it 80 cycles later.
+       ``req_id`` 75 and 861 must get their pages and the request for subpage 7 a page fault.
+       Last, eight phases of misses on 40 blocks with a slow walker, held fills and fills of
+       the walker's own for those blocks. The reference model's walk and page fault rules
+       decide.
+     - Page walker ports, Response contents
+     - ``walks_outstanding_max``
+   * - ``test=hit_throttle``
+     - Warms 32 blocks of context 0x68 in bank 2. From cycle 487 port 2 streams 40 hits to
+       them, while every other port sends four misses to blocks of context 0x69 in banks 0, 1
+       and 3. Every hit of port 2 must be answered in exactly 10 cycles, and port 2's
+       ``cluster_req_ready`` must stay 1.
+     - Hit latency
+     - ``hit_latency_max``
 
 The cases that the protocol models found are directed parts of these runs, as below. Each is
 named in a comment at its place in the bench.
@@ -386,7 +430,10 @@ Results
 -------
 
 All twelve runs pass on the RTL with the miss-merge table at 16 entries and the new enables of
-the response path and the miss queue. The twelve took 14.2 s together under ``make -f
+the response path and the miss queue. The four runs from ``test=crowded_set`` to
+``test=hit_throttle`` fail on that RTL: requests of a set with more waiting blocks than ways are
+never answered, a fill handed over before the walker takes a walk ends that walk, and hits to a
+bank that no miss uses wait for the miss queue's throttle. The twelve took 14.2 s together under ``make -f
 tb/bench.mk bench``, with another simulation running beside them, and ``test=replace`` took
 5.7 s of that. A later run on a busier machine took 24.7 s, 9.0 s of it in ``test=replace``.
 
@@ -762,7 +809,7 @@ consequence. The case is kept as ``age_order_in_burst`` under tests/cases/, and 
 fails with it under ``+strict_order``, which asks for exact age order and is in none of the
 twelve runs.
 
-Fills that no walk asked for are sent only for blocks that no request uses at the time, because
-the specification does not say what such a fill does to a walk of the same block in flight.
+Fills that no walk asked for reach blocks that requests wait on only in ``test=early_fill``. The
+other runs send them for blocks that no request uses at the time.
 Verilator has no unknown values, so X propagation is checked only by the reset checks, and only
 on the control outputs.

@@ -162,10 +162,14 @@ module gurk_tlb_tb;
   // the specification's strict age order on one bank, which the RTL does not keep
   bit strict_order;
 
+  // directed timelines
+  longint timeline_origin;
+
   // walker
   walker_job_t jobs[$];
   fill_t own_fills[$];
   bit fill_offered;
+  bit fill_own;
   fill_t fill_current;
   bit fill_hold;
   bit held_blocks[bit [39:0]];
@@ -175,6 +179,7 @@ module gurk_tlb_tb;
   int walk_delay_high;
   int partial_percent;
   int mixed_percent;
+  int walked_only_percent;
   bit walk_waiting;
   walk_t walk_shown;
   int walks_per_block[bit [39:0]];
@@ -464,8 +469,7 @@ module gurk_tlb_tb;
       job.built = answer_at_walk;
       job.answer = '0;
       if (answer_at_walk) begin
-        job.answer = pages.walk_answer(walk_request.ctx, walk_request.block, walk_request.subpage,
-                                       partial_percent, mixed_percent, randomizer);
+        job.answer = walk_fill(walk_request);
       end
       jobs.push_back(job);
       last_progress = cycle;
@@ -480,6 +484,9 @@ module gurk_tlb_tb;
       if (trace) begin
         $display("TRACE %0d fill %s", cycle, fill_text(fill_current));
       end
+      check(!fill_own || !model.walk_outstanding(fill_current.ctx, fill_current.block),
+            $sformatf("bench walker handed over a fill of its own for ctx 0x%03h block 0x%07h while it holds a walk of the block",
+                      fill_current.ctx, fill_current.block));
       model.fill(fill_current, $realtime, cycle);
       fill_offered = 1'b0;
       last_progress = cycle;
@@ -496,9 +503,18 @@ module gurk_tlb_tb;
       end
     end
 
-    if (!fill_offered && own_fills.size() > 0) begin
-      fill_current = own_fills.pop_front();
-      fill_offered = 1'b1;
+    // A fill of the walker's own would answer a walk of its block that the walker holds, so it
+    // waits until that walk is answered.
+    if (!fill_offered) begin
+      for (int index = 0; index < own_fills.size(); index++) begin
+        if (!model.walk_outstanding(own_fills[index].ctx, own_fills[index].block)) begin
+          fill_current = own_fills[index];
+          own_fills.delete(index);
+          fill_offered = 1'b1;
+          fill_own = 1'b1;
+          break;
+        end
+      end
     end
     if (!fill_offered && !fill_hold && jobs.size() > 0) begin
       pick = -1;
@@ -514,10 +530,10 @@ module gurk_tlb_tb;
         if (job.built) begin
           fill_current = job.answer;
         end else begin
-          fill_current = pages.walk_answer(job.walk.ctx, job.walk.block, job.walk.subpage,
-                                           partial_percent, mixed_percent, randomizer);
+          fill_current = walk_fill(job.walk);
         end
         fill_offered = 1'b1;
+        fill_own = 1'b0;
       end
     end
 
@@ -554,6 +570,13 @@ module gurk_tlb_tb;
       drive_rsp_ready[port] = !ready_hold[port] && randomizer.chance(ready_percent[port]);
     end
     drive_walk_ready = randomizer.chance(walk_ready_percent);
+
+    // While a fill of its own is on offer, the walker takes no walk of that block, so that the
+    // fill answers no walk. Only a walk of another block already on offer may be taken.
+    if (fill_offered && fill_own && !(walk_waiting && {walk_shown.ctx, walk_shown.block}
+                                      != {fill_current.ctx, fill_current.block})) begin
+      drive_walk_ready = 1'b0;
+    end
     drive_fill_valid = fill_offered;
     drive_fill_data = fill_offered ? fill_current : '0;
 
@@ -764,6 +787,16 @@ module gurk_tlb_tb;
     walk_delay_high = high;
     partial_percent = partial;
     mixed_percent = mixed;
+  endfunction
+
+  // Answer to a walk. A set share of fills carries the walked subpage alone.
+  function automatic fill_t walk_fill(walk_t walk);
+    int partial;
+    partial = partial_percent;
+    if (walked_only_percent > 0 && randomizer.chance(walked_only_percent)) begin
+      partial = 0;
+    end
+    return pages.walk_answer(walk.ctx, walk.block, walk.subpage, partial, mixed_percent, randomizer);
   endfunction
 
   function automatic rsp_t answer_of(int port, logic [9:0] req_id);
@@ -2797,6 +2830,355 @@ module gurk_tlb_tb;
     end
   endtask
 
+  // Edges of a directed timeline, counted like the bench's cycles unless a run moves its origin.
+  // What is set on return first shows at the edge given, two edges on, because the core side
+  // has already driven the inputs for the next one.
+  task automatic wait_edge(longint count);
+    while (cycle < timeline_origin + count - 2) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // A request of a given req_id, taken at the edge given
+  task automatic send_at(longint count, int port, logic [9:0] req_id, logic [11:0] ctx, logic [31:0] vpn,
+                         logic [1:0] op);
+    wait_edge(count);
+    next_id[port] = req_id - 10'd1;
+    check(send(port, ctx, vpn, op) == req_id, $sformatf("req_id 0x%03h busy on port %0d", req_id, port));
+  endtask
+
+  // The timeline's origin moved so that a request was taken at the edge given
+  task automatic anchor_timeline(int port, logic [9:0] req_id, longint count);
+    int waited;
+    waited = 0;
+    while (!taken_cycle.exists(response_key(port, req_id))) begin
+      @(posedge clk);
+      waited++;
+      check(waited < 200, $sformatf("port %0d req_id 0x%03h never taken", port, req_id));
+    end
+    timeline_origin = taken_cycle[response_key(port, req_id)] - count;
+  endtask
+
+  function automatic longint max_of(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // every request outstanding for less than the limit; returns the longest wait
+  function automatic longint check_waits(int limit, string what);
+    longint longest;
+    longest = 0;
+    foreach (model.pending[key]) begin
+      if (cycle - model.pending[key].cycle > longest) begin
+        longest = cycle - model.pending[key].cycle;
+      end
+      check(cycle - model.pending[key].cycle < limit,
+            $sformatf("%s: port %0d %s accepted at cycle %0d not answered within %0d cycles (%0d walks, %0d fills so far)",
+                      what, model.pending[key].port, request_text(model.pending[key].req),
+                      model.pending[key].cycle, limit, model.walk_count, model.fill_count));
+    end
+    return longest;
+  endfunction
+
+  // Six blocks of one context in one set of one bank, eight requests from every port at once,
+  // and a walker that offers a fill of the walked subpage alone three cycles after each walk.
+  // The set has four ways, so the blocks' fills evict each other while their requesters wait to
+  // be looked up again. Every request must still be answered, and no block walked more often
+  // than it has subpages asked for.
+  task automatic run_crowded_set();
+    logic [11:0] ctx;
+    logic [27:0] blocks[6];
+    bit [15:0] asked[6];
+    logic [9:0] ids[NUM_PORTS][8];
+    int target;
+    int subpage;
+    int waited;
+    int answered;
+    int walks;
+    longint last_answer;
+    string text;
+
+    ctx = 12'h111;
+    blocks = '{28'h4009c, 28'h4049d, 28'h4089e, 28'h40c9f, 28'h4109d, 28'h4149c};
+    foreach (blocks[index]) begin
+      check(bank_of(blocks[index]) == bank_of(blocks[0]) && blocks[index][9:2] == 8'h27,
+            $sformatf("crowded set: block 0x%07h is not in bank %0d set 0x27", blocks[index], bank_of(blocks[0])));
+      asked[index] = '0;
+    end
+    walker_setup(100, 3, 3, 0, 0);
+    all_ready(100);
+
+    wait_edge(274);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 8; index++) begin
+        target = (port + index) % 6;
+        subpage = (8 * port + index) % SUBPAGES;
+        asked[target][subpage] = 1'b1;
+        ids[port][index] = send(port, ctx, {blocks[target], 4'(subpage)}, pick_op());
+      end
+    end
+
+    waited = 0;
+    while (!queues_empty() || model.pending.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited >= 5000) begin
+        break;
+      end
+    end
+
+    answered = 0;
+    last_answer = -1;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 8; index++) begin
+        if (answers.exists(response_key(port, ids[port][index]))) begin
+          answered++;
+          if (answered_cycle[response_key(port, ids[port][index])] > last_answer) begin
+            last_answer = answered_cycle[response_key(port, ids[port][index])];
+          end
+        end
+      end
+    end
+    text = "";
+    foreach (blocks[index]) begin
+      walks = walks_per_block.exists({ctx, blocks[index]}) ? walks_per_block[{ctx, blocks[index]}] : 0;
+      text = {text, $sformatf(", 0x%07h %0d for %0d", blocks[index], walks, $countones(asked[index]))};
+    end
+    check(answered == 64,
+          $sformatf("crowded set: %0d of 64 requests answered within 5000 cycles, the last at cycle %0d; %0d walks (per block and subpages asked%s)",
+                    answered, last_answer, model.walk_count, text));
+    foreach (blocks[index]) begin
+      walks = walks_per_block.exists({ctx, blocks[index]}) ? walks_per_block[{ctx, blocks[index]}] : 0;
+      check(walks <= $countones(asked[index]),
+            $sformatf("crowded set: block 0x%07h walked %0d times for %0d subpages asked", blocks[index],
+                      walks, $countones(asked[index])));
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < 8; index++) begin
+        target = (port + index) % 6;
+        expect_page(port, ids[port][index], pages.page(ctx, blocks[target], (8 * port + index) % SUBPAGES),
+                    "crowded set");
+      end
+    end
+  endtask
+
+  // Full-rate traffic from every port on one or two sets, each with three to five blocks of each
+  // of two contexts in its bank. The walker answers after a fixed latency with the walked subpage
+  // alone or with a random share of the block's pages. No request may wait without end.
+  task automatic run_crowded_traffic();
+    logic [11:0] contexts[2];
+    int places;
+    int bank;
+    int set;
+    int latency;
+    longint longest;
+
+    contexts = '{12'h121, 12'h122};
+    longest = 0;
+    all_ready(100);
+    op_random = 1;
+    for (int phase = 0; phase < 6; phase++) begin
+      resident.delete();
+      places = randomizer.range(1, 2);
+      for (int place = 0; place < places; place++) begin
+        bank = randomizer.below(NUM_BANKS);
+        set = randomizer.below(NUM_SETS);
+        foreach (contexts[index]) begin
+          for (int tag = randomizer.range(3, 5); tag > 0; tag--) begin
+            resident.push_back(block_ref(contexts[index], block_at(bank, set, 3000 + 16 * phase + 8 * place + tag)));
+          end
+        end
+      end
+      latency = randomizer.range(1, 12);
+      walker_setup(100, latency, latency, randomizer.range(10, 90), 0);
+      walked_only_percent = 50;
+      generator_depth = randomizer.range(2, 4);
+      $display("phase %0d: %0d blocks on %0d sets, walker latency %0d, partial fills %0d%%", phase,
+               resident.size(), places, latency, partial_percent);
+
+      start_generators(GEN_RESIDENT);
+      repeat (1500) begin
+        @(posedge clk);
+        longest = max_of(longest, check_waits(6000, "crowded traffic"));
+      end
+      stop_generators();
+      while (!queues_empty() || model.pending.size() > 0) begin
+        @(posedge clk);
+        longest = max_of(longest, check_waits(6000, "crowded traffic"));
+      end
+    end
+    walked_only_percent = 0;
+    $display("FIGURE request_wait_max %0d", longest);
+  endtask
+
+  // Fills that the walker hands over while a walk of their block waits in the TLB. Timeline A:
+  // a fill of the block arrives while the walk of subpage 3 is on offer and not taken, and a
+  // request for unmapped subpage 7 follows. Timeline B: a fill that maps only subpage 2 arrives
+  // before the walk of subpage 10 is taken. Neither fill answers the walk, so no second walk of
+  // the block may go out while the first is held and no page fault may come from them. Random
+  // traffic with such fills follows.
+  task automatic run_early_fill();
+    logic [11:0] ctx;
+    logic [27:0] block;
+    fill_t early;
+    int waited;
+    bit [15:0] valid;
+    logic [11:0] contexts[2];
+    block_ref_t target;
+
+    all_ready(100);
+
+    // timeline A
+    ctx = 12'h0C2;
+    block = 28'h300003;
+    pages.set_page(ctx, block, 7, make_page(1'b0, 19'h0, 5'h0, 8'h0, 4'h0));
+    walker_setup(0, 20, 20, 0, 0);
+    send_at(0, 4, 10'd75, ctx, {block, 4'd3}, OP_READ);
+    anchor_timeline(4, 10'd75, 271);
+    waited = 0;
+    while (!walk_waiting) begin
+      @(posedge clk);
+      waited++;
+      check(waited < 200, "early fill A: walk of subpage 3 never offered");
+    end
+    check(walk_shown.subpage == 4'd3, $sformatf("early fill A: walk of subpage %0d offered", walk_shown.subpage));
+    early = pages.region_fill(ctx, block, 0);
+    for (int subpage = 0; subpage < SUBPAGES; subpage++) begin
+      valid[subpage] = early.word.sub[subpage].valid;
+    end
+    check(valid == 16'hFF7F, $sformatf("early fill A: fill valid 0x%04h", valid));
+    wait_edge(331);
+    own_fills.push_back(early);
+    send_at(364, 2, 10'd300, ctx, {block, 4'd7}, OP_READ);
+    wait_edge(424);
+    walk_ready_percent = 100;
+    wait_idle(3000, "early fill A");
+    expect_page(4, 10'd75, pages.page(ctx, block, 3), "early fill A, subpage 3");
+    expect_answer(2, 10'd300, ST_PAGE_FAULT, "early fill A, unmapped subpage 7");
+
+    // timeline B, after a core reset
+    core_reset(10);
+    wait_ports_ready(2000);
+    timeline_origin = 0;
+    ctx = 12'h0C1;
+    block = 28'h2C0001;
+    walker_setup(0, 80, 80, 0, 0);
+    send_at(0, 7, 10'd861, ctx, {block, 4'd10}, OP_ATOMIC);
+    anchor_timeline(7, 10'd861, 274);
+    waited = 0;
+    while (!walk_waiting) begin
+      @(posedge clk);
+      waited++;
+      check(waited < 200, "early fill B: walk of subpage 10 never offered");
+    end
+    early = pages.region_fill(ctx, block, 2);
+    for (int subpage = 0; subpage < SUBPAGES; subpage++) begin
+      early.word.sub[subpage].valid = subpage == 2;
+    end
+    wait_edge(294);
+    own_fills.push_back(early);
+    wait_edge(314);
+    walk_ready_percent = 100;
+    wait_idle(3000, "early fill B");
+    expect_page(7, 10'd861, pages.page(ctx, block, 10), "early fill B, subpage 10");
+    timeline_origin = 0;
+
+    // Random misses on 40 blocks of two contexts with a slow walker, held fills and fills of
+    // the walker's own for blocks that requests wait on
+    contexts = '{12'h0C4, 12'h0C5};
+    pages.unmapped_percent = 10;
+    hot.delete();
+    for (int index = 0; index < 40; index++) begin
+      hot.push_back(block_ref(contexts[index % 2], cold_block()));
+    end
+    hit_percent = 0;
+    hot_percent = 100;
+    for (int phase = 0; phase < 8; phase++) begin
+      walker_setup(randomizer.range(10, 60), randomizer.range(5, 20), randomizer.range(20, 120),
+                   randomizer.range(0, 100), 30);
+      generator_depth = randomizer.range(1, 4);
+      start_generators(GEN_MIX);
+      for (int step = 0; step < 1000; step++) begin
+        @(posedge clk);
+        fill_hold = phase % 2 == 1 && step < 300;
+        if (own_fills.size() < 2 && randomizer.chance(15)) begin
+          target = hot[randomizer.below(hot.size())];
+          own_fills.push_back(pages.walk_answer(target.ctx, target.block, randomizer.below(16),
+                                                randomizer.range(0, 100), 30, randomizer));
+        end
+      end
+      stop_generators();
+      wait_idle(20000, "early fills in random traffic");
+    end
+    pages.unmapped_percent = 0;
+    $display("FIGURE walks_outstanding_max %0d", walks_outstanding_max);
+  endtask
+
+  // Port 2 streams 40 hits to bank 2, which no other request uses, while the other seven ports
+  // miss four times each in banks 0, 1 and 3. Every hit must take exactly the hit latency, and
+  // port 2 must stay ready throughout.
+  task automatic run_hit_throttle();
+    logic [9:0] ids[$];
+    block_ref_t target;
+    int banks[3];
+    int count;
+    bit watching;
+    longint not_ready[$];
+
+    walker_setup(100, 10, 20, 100, 0);
+    all_ready(100);
+    for (int index = 0; index < 32; index++) begin
+      resident.push_back(block_ref(12'h068, block_at(2, index * 8 + 5, 70)));
+    end
+    warm_resident();
+    check(model.ok_count == model.response_count, "hit throttle: warm-up gave a fault on a fully mapped table");
+
+    watching = 1'b1;
+    fork
+      begin
+        while (watching) begin
+          @(negedge clk);
+          if (watching && !cluster_req_ready[2]) begin
+            not_ready.push_back(cycle + 1);
+          end
+        end
+      end
+    join_none
+
+    // The stream starts at cycle 487 or as soon as the warm-up ends.
+    wait_edge(487);
+    for (int index = 0; index < 40; index++) begin
+      target = resident[index % 32];
+      ids.push_back(send(2, target.ctx, {target.block, 4'(randomizer.below(16))}, OP_READ));
+      measured[response_key(2, ids[index])] = 1'b1;
+    end
+    banks = '{0, 1, 3};
+    count = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (port != 2) begin
+        for (int index = 0; index < 4; index++) begin
+          void'(send(port, 12'h069, {block_at(banks[count % 3], 40 + count, 71), 4'(randomizer.below(16))}, OP_READ));
+          count++;
+        end
+      end
+    end
+    wait_idle(5000, "hit throttle");
+    watching = 1'b0;
+
+    foreach (not_ready[index]) begin
+      $display("port 2 not ready at cycle %0d", not_ready[index]);
+    end
+    foreach (ids[index]) begin
+      check(waited_for(2, ids[index]) == HIT_LATENCY_LIMIT,
+            $sformatf("hit throttle: port 2 req_id 0x%03h (%0d), taken at cycle %0d, answered after %0d cycles, expected %0d",
+                      ids[index], ids[index], taken_cycle[response_key(2, ids[index])], waited_for(2, ids[index]),
+                      HIT_LATENCY_LIMIT));
+    end
+    check(not_ready.size() == 0, $sformatf("hit throttle: port 2 not ready in %0d cycles, the first at cycle %0d",
+                                           not_ready.size(), not_ready.size() > 0 ? not_ready[0] : 0));
+    check_stream(2, 40, "hit throttle");
+    $display("FIGURE hit_latency_max %0d", latency_max);
+  endtask
+
   // run
   initial begin
     real period_argument;
@@ -2860,8 +3242,11 @@ module gurk_tlb_tb;
     hot_percent = 20;
     op_random = 1;
     fill_offered = 1'b0;
+    fill_own = 1'b0;
     fill_hold = 1'b0;
     answer_at_walk = 1'b0;
+    walked_only_percent = 0;
+    timeline_origin = 0;
     walk_waiting = 1'b0;
     walks_outstanding_max = 0;
     walker_setup(90, 8, 60, 60, 30);
@@ -2931,6 +3316,10 @@ module gurk_tlb_tb;
       "stall": run_stall();
       "registers": run_registers();
       "random": run_random();
+      "crowded_set": run_crowded_set();
+      "crowded_traffic": run_crowded_traffic();
+      "early_fill": run_early_fill();
+      "hit_throttle": run_hit_throttle();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
