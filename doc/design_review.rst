@@ -169,7 +169,7 @@ Findings of the implementation
      - low
      - The specification now states the age-class order of the document Crossbar partition,
        section Allocator, which keeps each bank's precedence matrix two gate levels deep. The
-       requirement of age-fair arbitration still holds, since below 31 cycles of waiting no
+       requirement of age-fair arbitration still holds, since below 64 cycles of waiting no
        request is passed by one that has waited less than half as long.
      - bench run ``test=latency`` (the half-as-long rule); the opt-in check ``+strict_order``
        of exact age order still fails on this case

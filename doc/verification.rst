@@ -807,7 +807,7 @@ cycle 3096. The specification, section Hit latency, now gives the age-class orde
 I5). The bench does not yet check that order exactly within a class, only its half-as-long
 consequence. The case is kept as ``age_order_in_burst`` under tests/cases/, and the run still
 fails with it under ``+strict_order``, which asks for exact age order and is in none of the
-twelve runs.
+bench runs.
 
 Fills that no walk asked for reach blocks that requests wait on only in ``test=early_fill``. The
 other runs send them for blocks that no request uses at the time.
