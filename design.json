@@ -11,6 +11,7 @@
     "rtl/tlb_bank_result.sv",
     "rtl/tlb_clock_gate.sv",
     "rtl/tlb_mmt.sv",
+    "rtl/tlb_mmt_answer.sv",
     "rtl/tlb_mmt_park.sv",
     "rtl/tlb_mmt_process.sv",
     "rtl/tlb_mmt_queue.sv",
@@ -84,7 +85,11 @@
       "+test=stall",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=310 +hold_percent=60 +phases=30 +phase_cycles=2000"
+      "+test=random +seed=310 +hold_percent=60 +phases=30 +phase_cycles=2000",
+      "+test=crowded_set",
+      "+test=crowded_traffic +seed=1 +phases=3",
+      "+test=early_fill",
+      "+test=hit_throttle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,6 +29,7 @@
     "files": [
       "rtl/gurk_tlb.sv",
       "rtl/tlb_mmt.sv",
+      "rtl/tlb_mmt_answer.sv",
       "rtl/tlb_mmt_park.sv",
       "rtl/tlb_mmt_process.sv",
       "rtl/tlb_mmt_queue.sv",
@@ -73,7 +74,11 @@
       "+test=stall",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=310 +hold_percent=60 +phases=30 +phase_cycles=2000"
+      "+test=random +seed=310 +hold_percent=60 +phases=30 +phase_cycles=2000",
+      "+test=crowded_set",
+      "+test=crowded_traffic +seed=1 +phases=3",
+      "+test=early_fill",
+      "+test=hit_throttle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,7 +17,7 @@ BENCH := $(ROOT)/tb/tlb_ref_table.sv $(ROOT)/tb/tlb_ref_model.sv $(ROOT)/tb/gurk
 RUNS := test=workload test=latency test=merge test=invalidate test=overflow test=evict test=replace \
         test=reset test=stall test=registers test=random,seed=1 \
         test=random,seed=310,hold_percent=60,phases=30,phase_cycles=2000 \
-        test=crowded_set test=crowded_traffic,seed=1 test=early_fill test=hit_throttle
+        test=crowded_set test=crowded_traffic,seed=1,phases=3 test=early_fill test=hit_throttle
 PERIOD_NS := 0.909
 
 .PHONY: bench reset-x

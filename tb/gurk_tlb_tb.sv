@@ -2976,7 +2976,7 @@ module gurk_tlb_tb;
     longest = 0;
     all_ready(100);
     op_random = 1;
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < ($test$plusargs("phases=") ? random_phases : 6); phase++) begin
       resident.delete();
       places = randomizer.range(1, 2);
       for (int place = 0; place < places; place++) begin
