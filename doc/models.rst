@@ -8,7 +8,7 @@ cycle. Both were written and run before the table and bank RTL, and each counter
 found is a directed testbench case in ``tests/cases/model_*.txt``.
 
 ``make model`` generates each verifier with rumur (Debian package ``rumur``), compiles its C with
-``gcc -O2 -mcx16`` and runs it with two threads. A run that takes longer than five minutes, or
+``gcc -O2 -mcx16`` and runs it with four threads. A run that takes longer than five minutes, or
 that ends with any error, fails. The models are not run in CI.
 
 Message model
@@ -19,6 +19,19 @@ operation (lookup, fill write, set invalidate) taken as one atomic step that put
 the tail of one ordered channel. That channel is the miss queue, so a fill done can only follow
 the misses of lookups that read the set before the fill's write. The bank pipeline model checks
 that the bank keeps this promise.
+
+A walk leaves the table into the top's walk station and is later taken by the walker, which reads
+the page table as it takes it and hands over one fill for it. An entry is sent, then taken, then
+answered. The walker may also hand over fills that nobody asked for, of any block whose walk it
+does not hold. Fills and set invalidates reach the table in one order through the top's fill
+queue, and each take puts the walk's returned credit into that queue behind every fill already
+handed over, so the credit marks the oldest sent walk taken just before the next fill passes. A
+fill that passes the table while the entry of its block is taken is that entry's answer. It
+carries the answer mark to its fill done, and only a fill done with the mark ends the walk. A
+command that has passed the table waits in the bank's output register, which also stands for the
+bank's own command queue, and the next command passes only when the register is empty. From the
+pass of an entry's answer until the entry leaves draining the entry holds the set, and any other
+fill that the bank would write waits in the output register.
 
 .. list-table:: Size of the message model
    :header-rows: 1
@@ -36,28 +49,37 @@ that the bank keeps this promise.
      - 1 bank, 1 set of 2 ways
      - 4 banks of 256 sets of 4 ways
    * - blocks and subpages
-     - 3 blocks of 2 subpages (blocks 0 and 1 in context 0, block 2 in context 1)
+     - 3 blocks of 2 subpages, all in the one set (blocks 0 and 1 in context 0, block 2 in
+       context 1)
      - 16 subpages per 1 MB block
    * - table entries
      - 2
      - 32 (16 to 48)
+   * - walk station and fill queue
+     - 3 walks, 3 fills or set invalidates plus the returned credits
+     - 4 walk credits, a fill queue per bank
    * - page table
      - block 0 maps subpage 0 only, block 1 both, block 2 subpage 1 only
      - --
 
 Requests go to both subpages of block 0 and to subpage 0 of blocks 1 and 2, so a port can merge
 onto a walk of another subpage, get a walk fault, fill the table and evict. The walker answers
-for the walked subpage and may leave the other subpage out of the fill (a partial fill). Software
-may change a translation of block 0, twice at most, and each change starts an invalidate of
-context 0, which marks the context's entries stale and then clears the set.
+for the walked subpage and may leave the other subpage out of the fill (a partial fill). A fill
+nobody asked for carries the page table's current value for any subset of the subpages, none
+included. Software may change a translation of block 0 once, which starts an invalidate of
+context 0 that marks the context's entries stale and sends a set invalidate behind the fills
+already in the fill queue. The victim of a fill is an invalid way, or either way of a full set,
+which covers the pseudo-LRU choice.
 
-The model has four start states, and every state reachable from any of them is checked.
+The model has five start states, and every state reachable from any of them is checked.
 
 * Both ports take their responses, and the page table stays as it is.
-* Both ports take their responses and the page table changes. This run has one parking word per
-  port, so the table is never full in it.
+* Both ports take their responses, and the walker sends one fill that nobody asked for.
+* Both ports take their responses, and the page table changes.
 * Port 0 never takes its responses, and the page table stays as it is.
 * Port 1 never takes its responses, and the page table stays as it is.
+
+The second and third have one parking word less on port 0, so the table is never full in them.
 
 Checks
 ~~~~~~
@@ -71,30 +93,51 @@ Checks
      - Invariants. There is one entry per {ctx, block}. A parked requester belongs to a live
        entry of its block, and only the reading entry is read out, one at a time. Each entry's
        in-flight count equals its replays in flight, in the banks or as misses in the queue.
-       Response credits are conserved per port. A walking entry has exactly one walk or fill on
-       its way, and no walk or fill exists without one.
+       Response credits are conserved per port. A walking entry (sent, taken or answered) has
+       exactly one walk on its way, in the station, with the walker or as its own fill or fill
+       done, and no walk is on its way without a walking entry.
+   * - walker
+     - Invariant. The walker holds at most one walk of a {ctx, block}.
    * - data
      - Each request keeps the set of translations it may be given: the page table's value when
        it is accepted, every value the table takes while it waits, and, while an invalidate of
        its context runs, the value that invalidate replaces. A response outside the set is an
        error.
+   * - page fault
+     - A page fault is given only to a replay of its entry's walked subpage, and only when the
+       walker's own fill for that walk marked the subpage not valid.
    * - order
-     - When a fill is written, every miss of its block already in the queue is marked. Taking a
-       fill done while a marked miss of its block is still queued is an error.
+     - When an answer is written, every miss of its block already in the queue is marked. Taking
+       that fill done while a marked miss of its block is still queued is an error. Fills nobody
+       asked for change no entry, so their fill dones are not checked.
    * - unexpected messages
-     - A fill done or fill without a walking entry, a replay miss or replay response for an
-       entry that did not replay it, a walk for a block whose walk is outstanding, a requester
+     - A fill done with the answer mark for an entry that is not answered, an answer mark on a
+       fill that is not the walker's answer to the taken walk, a returned credit without a sent
+       walk, a replay miss or replay response for an entry that did not replay it, a requester
        left on a drained entry, and a set invalidate without an invalidate are errors.
    * - progress
-     - Liveness: from every reachable state there is a way to answer every accepted request of
+     - Invariant. Once a written answer has brought a subpage in while a requester of that
+       subpage waits in the table (in the miss queue, on the entry's list or in the readout), that
+       subpage of the block is not walked again until the requester is answered. A requester
+       rejected to its retry list, or one whose context was invalidated since, is released from
+       this. A readout that presents more replays than there are parking words is an error.
+       Liveness: from every reachable state there is a way to answer every accepted request of
        each port that takes its responses. Rumur also fails on a state with no transition out of
-       it. A readout that presents more replays than there are parking words is an error, which
-       bounds the replays of one fill.
+       it.
 
-Rumur's liveness is "from every state, some continuation", so a livelock that some schedule
-avoids is not reported by it. The bound on replays per readout covers the livelock of the second
-design-review case (a missed replay read again by the readout that is still running), which the
-liveness check alone cannot see.
+The progress invariant is what catches a crowded set. It shows that every requester waiting in
+the table sees at most one walk of its subpage that brings the subpage in, so the endless
+re-walks of a set with more waiting blocks than ways cannot happen. It does not show that every
+request is answered. It says nothing about requesters on the overflow or retry lists, about
+walks answered not valid or stale (a late requester can see two walks of its subpage), or about a
+requester that waits without any walk, for example for a readout or a response credit. Rumur's
+liveness is "from every state, some continuation", so a livelock that some schedule avoids is not
+reported by it. The bound on replays per readout covers the livelock of the second design-review
+case (a missed replay read again by the readout that is still running).
+
+The two walk-ownership invariants and the check of the answer mark state what the answer rule
+provides. With the earlier answer rule (``ANSWER_AFTER_TAKE`` false) they are not checked, so that
+the checks at the ports show what goes wrong.
 
 Decisions
 ~~~~~~~~~
@@ -108,8 +151,7 @@ Writing the model forced the following rules, which the specification and the ta
 * A miss that arrives between the fill done and the start of the readout is linked late. It is
   read out with the others but replayed without may_fault, because its lookup came after the
   fill's write and the walk may have read the page table before it was accepted.
-* An entry sends its re-arm walk, and is freed, only when none of its replays is in flight. This
-  is the fault the model found (see below).
+* An entry sends its re-arm walk, and is freed, only when none of its replays is in flight.
 * The stale mark is cleared when the entry's next walk leaves, since that walk reads the page
   table after the change.
 * A requester on the overflow list is placed again without a new lookup. While the overflow list
@@ -119,6 +161,12 @@ Writing the model forced the following rules, which the specification and the ta
   walks again.
 * A page-table change counts from the end of the invalidate that follows it. The model's data
   check allows the old translation to a request accepted before that end.
+* Only the fill that passes the table after the walk's credit has come back answers the walk, and
+  every other fill changes no entry. A miss that finds the entry sent, taken or answered is
+  merged.
+* The set hold starts when the answer passes the table, not when it is written, because a fill
+  of another block may already wait for the bank. A stale answer holds the set too, which costs
+  nothing.
 
 Left out
 ~~~~~~~~
@@ -126,17 +174,20 @@ Left out
 * Operation codes and permissions, which only choose between ok and permission fault in the bank.
 * The pbase rule of the fill merge. The model merges per subpage, and whole-word replacement only
   drops subpages, which makes lookups miss more often and never gives a wrong translation.
-* More than one bank, the SRAM's single port and the cycle timing of the table, whose pipeline
-  hazards are left to the testbench.
-* Walk credits, fill credits (the bank holds three commands), the throttle, resets, and the limit of
-  16 parking words per port.
+* More than one bank and set, the SRAM's single port and the cycle timing of the table, whose
+  pipeline hazards are left to the testbench.
+* The limit of four walk credits (two entries never have more than two walks out), fill credits,
+  the throttle, resets, and the limit of 16 parking words per port. The returned credit takes
+  effect just before the next fill or set invalidate passes, the latest moment that the rule
+  allows. Nothing else in the table tells a taken walk from a sent one, so every earlier moment
+  gives the same outcomes.
 * A full table with a stalled port. With one response credit and two parking words, a port that
   stalls holds at most one entry, so the second review's third case (stalled ports holding every
   entry) cannot happen in the model. The rule that fixes it (a rejected replay goes to the port's
   retry list) is in the model, and the testbench run with one port stalled covers the rest.
-* The victim choice of the bank is free among both ways, which includes the pseudo-LRU choice.
-* The walker reads the page table when the walk leaves. That is the earliest read and so the
-  stalest fill, and a later read only gives newer data.
+* More than one fill nobody asked for, and such fills together with a page-table change or a
+  stalled port. A fill nobody asked for reads the page table as it is handed over.
+* A second page-table change.
 
 Findings
 ~~~~~~~~
@@ -150,8 +201,10 @@ so this needs the model's freedom of timing, but the rule now holds by construct
 walks again only when its in-flight count is zero.
 
 The model also reproduces, on the rules as first planned, the cases of the design review that
-concern the table. Each was seen to fail with the rule taken out and to pass with it, and each
-is a scenario for the testbench.
+concern the table, and the two faults that the answer rule and the set hold mend. Each was seen
+to fail with the rule taken out and to pass with it. The first twelve rows of the table below
+were run on the model before walks were taken and fills passed the table in separate steps, and
+were not run again.
 
 .. list-table:: Seeded faults, each run with one thread
    :header-rows: 1
@@ -208,36 +261,82 @@ is a scenario for the testbench.
      - data
      - 39,965
      - ``model_stale_fill.txt``
+   * - set hold (``SET_HOLD`` false)
+     - progress invariant
+     - 1,439,628
+     - --
+   * - set hold, no fill nobody asked for (``UNASKED`` 0)
+     - progress invariant
+     - 1,856,626
+     - --
+   * - answer only after the take (``ANSWER_AFTER_TAKE`` false)
+     - page fault
+     - 40,415
+     - --
+   * - the same, with the page-fault and data checks taken out
+     - walker
+     - 249,198
+     - --
+   * - the same, with the walk-ownership invariants kept
+     - no walk on its way without a walking entry
+     - 13,840
+     - --
+
+Without the set hold the shortest counterexample uses only the walks. Requester A misses block 0
+subpage 0 and C misses block 2, and both walks are taken and answered. Block 0's answer is
+written, so A's subpage is brought in, and A is replayed. Block 2's answer is written into the
+other way, and then a miss of block 1 takes the entry that block 2 has freed and its answer
+replaces block 0. A's replay misses and re-arms the entry, which walks block 0 subpage 0 again.
+The same fill order, repeated over every block of a set, is the livelock. With fills nobody asked
+for, one such fill of block 2 does the eviction.
+
+When a fill may answer a walk that is only sent, the shortest counterexample is that of the
+page walker ports in the specification. Requester A misses block 0 subpage 0 and its walk waits
+in the station. The walker hands over a fill of block 0 that marks no subpage valid, which passes
+as the answer and is written. A's replay carries may_fault, finds the block without its subpage,
+and is answered with a page fault for a mapped page. With the port checks taken out, a second
+requester's miss re-arms the entry, which sends a walk of block 0 while the first is still in the
+station, and the walker then takes a second walk of the block.
+
+The replay that the allocator rejects was also checked. With the release of a rejected requester
+taken out of the progress invariant, the model finds a retried requester that walks again for a
+subpage that its answer brought in (2,474,563 states, one thread). Requester A's replay of block
+0 subpage 0 is rejected because the other requester of port 0 holds the port's only response
+credit, so A goes to the retry list. The entry is freed and the set hold ends. Fills of blocks 2
+and 1 replace block 0, A's retry misses, and block 0 subpage 0 is walked again. Each rejection
+costs at most one such walk, but the rules do not bound the number of rejections of one
+requester.
 
 Runs
 ~~~~
 
-The model was cut down until one run fitted into five minutes. Its verifier runs at about 25,000
-states per second per thread, and the liveness pass after the search takes about as long again.
+The model was cut down until one run fitted into five minutes. The search runs at about 17,000
+states per second per thread, and the liveness pass after it runs on one thread at about 32,000
+states per second.
 
-.. list-table:: Runs of the message model (two threads unless noted)
+.. list-table:: Runs of the message model
    :header-rows: 1
 
    * - Configuration
      - States
      - Time
      - Result
-   * - two parking words per port, any change of any translation
-     - over 9,600,000
-     - stopped at 300 s
+   * - fill queue of three, a bank queue of three behind the output register, a fill nobody asked
+       for in every start state, two page-table changes (four threads)
+     - over 50,800,000
+     - stopped at 900 s
      - too large
-   * - three parking words, two change choices in every start state
-     - 9,136,373
-     - 523 s
-     - no error, too long
-   * - three parking words, no change (one thread)
-     - 1,892,780
-     - 138 s
+   * - no bank queue, the credit taken just before the next fill, the fill nobody asked for only
+       in its own start state with three parking words (four threads)
+     - over 25,200,000
+     - stopped at 400 s
+     - too large
+   * - as committed (four threads)
+     - 5,099,383
+     - 235 s and 239 s in two runs, of which 74 s search, plus about 13 s to generate and
+       compile
      - no error
-   * - as committed
-     - 3,919,753
-     - 193 s and 208 s in two runs, plus about 13 s to generate and compile
-     - no error
+
 
 Bank pipeline model
 -------------------

@@ -3,16 +3,25 @@
 -- Two ports (two parking words on port 0, one on port 1), one bank with one set of two ways,
 -- three blocks of two subpages, and a miss-merge table of two entries. A bank operation (lookup,
 -- fill write, set invalidate) is atomic and puts its result at the tail of one ordered channel,
--- which is also the miss queue. Every message that reaches a state that does not expect it is
--- an error.
+-- which is also the miss queue. Walks wait in the top's station until the walker takes them, and
+-- fills, set invalidates and returned walk credits reach the table in one order through the top's
+-- fill queue. A command that has passed the table waits in the bank's output register until the
+-- bank takes it, which also stands for the bank's own command queue. Every message that reaches a
+-- state that does not expect it is an error.
 
 const
   REQUESTERS: 3;
   CREDITS: 1;
-  CHANGES: 2;
+  CHANGES: 1;
+  UNASKED: 1;
   QUEUE_MAX: 6;
-  BANK_QUEUE_MAX: 3;
+  STATION_MAX: 3;
+  FILL_QUEUE_MAX: 3;
   INFLIGHT_MAX: 4;
+
+  -- table rules; false restores the earlier rule, to rerun the counterexample that it fails
+  SET_HOLD: true;
+  ANSWER_AFTER_TAKE: true;
 
 type
   port_t: 0..1;
@@ -39,14 +48,19 @@ type
 
   source_t: enum { SRC_NEW, SRC_REPLAY, SRC_RETRY };
 
+  -- sent: the walk waits in the top's station; taken: the walker holds it;
+  -- answered: its own fill has passed the table and its fill done has not been taken
   entry_state_t: enum {
     E_FREE,
-    E_WALKING,
+    E_SENT,
+    E_TAKEN,
+    E_ANSWERED,
     E_READ_PENDING,
     E_READING,
     E_DRAINING
   };
 
+  -- brought is a ghost for the progress check
   requester_t: record
     port: port_t;
     location: location_t;
@@ -58,6 +72,7 @@ type
     entry: entry_t;
     late: boolean;
     before_fill: boolean;
+    brought: boolean;
   end;
 
   entry_rec_t: record
@@ -70,6 +85,7 @@ type
     rearm_sub: sub_t;
     inflight: 0..INFLIGHT_MAX;
     replays: 0..REQUESTERS;
+    fault_answer: boolean;
   end;
 
   way_rec_t: record
@@ -78,6 +94,7 @@ type
     sub: array[sub_t] of value_t;
   end;
 
+  -- reply and walked are ghosts: the fill is the walker's answer to a walk of that subpage
   message_kind_t: enum { MSG_MISS, MSG_FILL_DONE };
 
   message_t: record
@@ -85,22 +102,30 @@ type
     requester: requester_id_t;
     block: block_t;
     written: boolean;
+    answer: boolean;
+    reply: boolean;
   end;
 
-  command_kind_t: enum { CMD_FILL, CMD_SET_INVALIDATE };
+  command_kind_t: enum { CMD_FILL, CMD_SET_INVALIDATE, CMD_WALK_CREDIT };
 
   command_t: record
     kind: command_kind_t;
     block: block_t;
     word: array[sub_t] of value_t;
     stale: boolean;
+    answer: boolean;
+    reply: boolean;
+    walked: sub_t;
     ctx: ctx_t;
   end;
 
-  walker_state_t: enum { W_IDLE, W_FILL };
+  walk_t: record
+    block: block_t;
+    sub: sub_t;
+  end;
 
   walker_rec_t: record
-    state: walker_state_t;
+    held: 0..2;
     sub: sub_t;
     word: array[sub_t] of value_t;
   end;
@@ -124,11 +149,17 @@ var
   queue: array[0..QUEUE_MAX-1] of message_t;
   queue_length: 0..QUEUE_MAX;
 
-  ways: array[way_t] of way_rec_t;
-  bank_queue: array[0..BANK_QUEUE_MAX-1] of command_t;
-  bank_queue_length: 0..BANK_QUEUE_MAX;
-
+  station: array[0..STATION_MAX-1] of walk_t;
+  station_length: 0..STATION_MAX;
   walker: array[block_t] of walker_rec_t;
+  unasked_left: 0..UNASKED;
+
+  fill_queue: array[0..FILL_QUEUE_MAX+STATION_MAX-1] of command_t;
+  fill_queue_length: 0..FILL_QUEUE_MAX+STATION_MAX;
+  output: command_t;
+  output_full: boolean;
+
+  ways: array[way_t] of way_rec_t;
 
 -- address helpers
 
@@ -157,6 +188,24 @@ begin
   return exists e: entry_t do entries[e].state = E_READING end;
 end;
 
+function walking(e: entry_t): boolean;
+begin
+  return entries[e].state = E_SENT | entries[e].state = E_TAKEN
+         | entries[e].state = E_ANSWERED;
+end;
+
+-- from the pass of its answer until it leaves draining, an entry holds its set
+function holds_set(e: entry_t): boolean;
+begin
+  return entries[e].state = E_ANSWERED | entries[e].state = E_READ_PENDING
+         | entries[e].state = E_READING | entries[e].state = E_DRAINING;
+end;
+
+function waiting(r: requester_id_t): boolean;
+begin
+  return requesters[r].location != R_IDLE & requesters[r].location != R_ABSENT;
+end;
+
 -- requester bookkeeping
 
 procedure clear_requester(r: requester_id_t);
@@ -176,25 +225,20 @@ begin
 end;
 
 procedure send_walk(e: entry_t; s: sub_t);
-var
-  b: block_t;
 begin
-  b := entries[e].block;
-  if walker[b].state != W_IDLE then
-    error "walk for a block whose walk is outstanding";
+  if station_length = STATION_MAX then
+    error "walk station overflow";
   end;
-  -- the walker reads the page table as the walk leaves, the earliest and so the stalest read
-  walker[b].state := W_FILL;
-  walker[b].sub := s;
-  for t: sub_t do
-    walker[b].word[t] := page_table[b][t];
-  end;
-  entries[e].state := E_WALKING;
+  station[station_length].block := entries[e].block;
+  station[station_length].sub := s;
+  station_length := station_length + 1;
+  entries[e].state := E_SENT;
   entries[e].walked := s;
   entries[e].stale := false;
   undefine entries[e].written;
   undefine entries[e].rearm;
   undefine entries[e].rearm_sub;
+  undefine entries[e].fault_answer;
 end;
 
 procedure link(r: requester_id_t; e: entry_t; late: boolean);
@@ -226,7 +270,7 @@ var
 begin
   s := requesters[r].sub;
   switch entries[e].state
-  case E_WALKING:
+  case E_SENT, E_TAKEN, E_ANSWERED:
     link(r, e, false);
   case E_READ_PENDING:
     link(r, e, true);
@@ -322,6 +366,12 @@ var
   e: entry_t;
   p: port_t;
 begin
+  if value = 0
+     & !(requesters[r].source = SRC_REPLAY
+         & entries[requesters[r].entry].walked = requesters[r].sub
+         & entries[requesters[r].entry].fault_answer) then
+    error "page fault without a walk of its subpage answered not valid";
+  end;
   if !requesters[r].allowed[value] then
     error "response does not match the page table after the request";
   end;
@@ -356,30 +406,68 @@ begin
   queue_length := queue_length - 1;
 end;
 
-procedure bank_pop();
+procedure fill_queue_push(c: command_t);
 begin
-  for i: 0..BANK_QUEUE_MAX-2 do
-    bank_queue[i] := bank_queue[i+1];
+  if fill_queue_length = FILL_QUEUE_MAX + STATION_MAX then
+    error "fill queue overflow";
   end;
-  undefine bank_queue[BANK_QUEUE_MAX-1];
-  bank_queue_length := bank_queue_length - 1;
+  fill_queue[fill_queue_length] := c;
+  fill_queue_length := fill_queue_length + 1;
 end;
 
-procedure fill_written(b: block_t);
+function commands_queued(): 0..FILL_QUEUE_MAX+STATION_MAX;
+var
+  n: 0..FILL_QUEUE_MAX+STATION_MAX;
+begin
+  n := 0;
+  for i: 0..FILL_QUEUE_MAX+STATION_MAX-1 do
+    if i < fill_queue_length then
+      if fill_queue[i].kind != CMD_WALK_CREDIT then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+procedure fill_queue_pop();
+begin
+  for i: 0..FILL_QUEUE_MAX+STATION_MAX-2 do
+    fill_queue[i] := fill_queue[i+1];
+  end;
+  undefine fill_queue[FILL_QUEUE_MAX+STATION_MAX-1];
+  fill_queue_length := fill_queue_length - 1;
+end;
+
+procedure output_pop();
+begin
+  undefine output;
+  output_full := false;
+end;
+
+procedure fill_done(written: boolean);
 var
   m: message_t;
+  b: block_t;
 begin
-  -- order check: every miss of this block already in the channel read the set before this write
-  for r: requester_id_t do
-    if requesters[r].location = R_MISS_QUEUE & requesters[r].block = b then
-      requesters[r].before_fill := true;
+  b := output.block;
+  -- order check: every miss of this block already in the channel read the set before this
+  -- answer's write; fills nobody asked for change no entry, so their order is not checked
+  if written & output.answer then
+    for r: requester_id_t do
+      if requesters[r].location = R_MISS_QUEUE & requesters[r].block = b then
+        requesters[r].before_fill := true;
+      end;
     end;
   end;
   undefine m;
   m.kind := MSG_FILL_DONE;
   m.block := b;
-  m.written := true;
+  m.written := written;
+  m.answer := output.answer;
+  m.reply := output.reply;
   enqueue(m);
+  output_pop();
 end;
 
 -- ports
@@ -396,6 +484,7 @@ ruleset r: requester_id_t; b: block_t; s: sub_t do
     requesters[r].sub := s;
     requesters[r].source := SRC_NEW;
     requesters[r].may_fault := false;
+    requesters[r].brought := false;
     for v: value_t do
       requesters[r].allowed[v] := false;
     end;
@@ -455,70 +544,72 @@ ruleset r: requester_id_t do
   end;
 end;
 
-rule "bank writes a fill over its own block or drops a stale one"
-  bank_queue_length > 0 & bank_queue[0].kind = CMD_FILL
-  & (bank_queue[0].stale
-     | exists w: way_t do ways[w].valid & ways[w].block = bank_queue[0].block end)
+-- a fill that the bank would write waits while another entry holds the set
+function set_free(): boolean;
+begin
+  return !SET_HOLD | !exists e: entry_t do
+    holds_set(e) & !(output.answer & entries[e].block = output.block)
+  end;
+end;
+
+rule "bank drops a stale fill"
+  output_full & output.kind = CMD_FILL & output.stale
+==>
+begin
+  fill_done(false);
+end;
+
+rule "bank writes a fill over its own block"
+  output_full & output.kind = CMD_FILL & !output.stale
+  & exists w: way_t do ways[w].valid & ways[w].block = output.block end
+  & set_free()
 ==>
 var
-  m: message_t;
-  b: block_t;
   any: boolean;
 begin
-  b := bank_queue[0].block;
-  if bank_queue[0].stale then
-    undefine m;
-    m.kind := MSG_FILL_DONE;
-    m.block := b;
-    m.written := false;
-    enqueue(m);
-  else
-    any := exists s: sub_t do bank_queue[0].word[s] != 0 end;
-    for w: way_t do
-      if ways[w].valid & ways[w].block = b & any then
-        for s: sub_t do
-          if bank_queue[0].word[s] != 0 then
-            ways[w].sub[s] := bank_queue[0].word[s];
-          end;
+  any := exists s: sub_t do output.word[s] != 0 end;
+  for w: way_t do
+    if ways[w].valid & ways[w].block = output.block & any then
+      for s: sub_t do
+        if output.word[s] != 0 then
+          ways[w].sub[s] := output.word[s];
         end;
       end;
     end;
-    fill_written(b);
   end;
-  bank_pop();
+  fill_done(true);
 end;
 
+-- the victim is an invalid way, or any way of a full set, which covers the pseudo-LRU choice
 ruleset w: way_t do
   rule "bank replaces a way with a fill"
-    bank_queue_length > 0 & bank_queue[0].kind = CMD_FILL & !bank_queue[0].stale
-    & !exists v: way_t do ways[v].valid & ways[v].block = bank_queue[0].block end
+    output_full & output.kind = CMD_FILL & !output.stale
+    & !exists v: way_t do ways[v].valid & ways[v].block = output.block end
+    & (!ways[w].valid | forall v: way_t do ways[v].valid end)
+    & set_free()
   ==>
-  var
-    b: block_t;
   begin
-    b := bank_queue[0].block;
     ways[w].valid := true;
-    ways[w].block := b;
-    ways[w].sub := bank_queue[0].word;
-    fill_written(b);
-    bank_pop();
+    ways[w].block := output.block;
+    ways[w].sub := output.word;
+    fill_done(true);
   end;
 end;
 
 rule "bank clears a context in the set"
-  bank_queue_length > 0 & bank_queue[0].kind = CMD_SET_INVALIDATE
+  output_full & output.kind = CMD_SET_INVALIDATE
 ==>
 begin
   if invalidate != I_SWEEP then
     error "set invalidate without an invalidate in progress";
   end;
   for w: way_t do
-    if ways[w].valid & ctx_of(ways[w].block) = bank_queue[0].ctx then
+    if ways[w].valid & ctx_of(ways[w].block) = output.ctx then
       undefine ways[w];
       ways[w].valid := false;
     end;
   end;
-  bank_pop();
+  output_pop();
   invalidate := I_IDLE;
   undefine changed_block;
   undefine changed_sub;
@@ -552,36 +643,41 @@ begin
   end;
 end;
 
+-- only a fill done with the answer mark ends a walk
 rule "table takes a fill done"
   queue_length > 0 & queue[0].kind = MSG_FILL_DONE
 ==>
 var
   b: block_t;
   written: boolean;
+  answer: boolean;
   found: boolean;
 begin
   b := queue[0].block;
   written := queue[0].written;
+  answer := queue[0].answer;
   dequeue();
-  for r: requester_id_t do
-    if requesters[r].location = R_MISS_QUEUE & requesters[r].block = b
-       & requesters[r].before_fill then
-      error "fill done overtook an older miss";
-    end;
-  end;
-  found := false;
-  for e: entry_t do
-    if entries[e].state = E_WALKING & entries[e].block = b then
-      entries[e].state := E_READ_PENDING;
-      entries[e].written := written;
-      found := true;
-      if !reading_busy() then
-        start_readout(e);
+  if answer then
+    for r: requester_id_t do
+      if requesters[r].location = R_MISS_QUEUE & requesters[r].block = b
+         & requesters[r].before_fill then
+        error "fill done overtook an older miss";
       end;
     end;
-  end;
-  if !found then
-    error "fill done without a walking entry";
+    found := false;
+    for e: entry_t do
+      if entries[e].state = E_ANSWERED & entries[e].block = b then
+        entries[e].state := E_READ_PENDING;
+        entries[e].written := written;
+        found := true;
+        if !reading_busy() then
+          start_readout(e);
+        end;
+      end;
+    end;
+    if !found then
+      error "answer without an answered entry";
+    end;
   end;
 end;
 
@@ -617,7 +713,9 @@ ruleset r: requester_id_t do
       requesters[r].may_fault := may_fault;
       undefine requesters[r].late;
     else
+      -- the retry is looked up outside the set hold, so it may walk again
       requesters[r].location := R_RETRY;
+      requesters[r].brought := false;
       undefine requesters[r].entry;
       undefine requesters[r].late;
     end;
@@ -646,58 +744,170 @@ ruleset r: requester_id_t do
   end;
 end;
 
--- walker and fill forwarding
+-- walker
+
+-- the walker takes walks in the order they were sent and reads the page table as it takes one;
+-- the credit of the walk goes back behind every fill handed over before the take
+rule "walker takes a walk"
+  station_length > 0
+==>
+var
+  b: block_t;
+  c: command_t;
+begin
+  b := station[0].block;
+  walker[b].held := walker[b].held + 1;
+  walker[b].sub := station[0].sub;
+  for t: sub_t do
+    walker[b].word[t] := page_table[b][t];
+  end;
+  for i: 0..STATION_MAX-2 do
+    station[i] := station[i+1];
+  end;
+  undefine station[STATION_MAX-1];
+  station_length := station_length - 1;
+  undefine c;
+  c.kind := CMD_WALK_CREDIT;
+  c.block := b;
+  fill_queue_push(c);
+end;
 
 -- a partial fill leaves out the subpages that were not walked
 ruleset b: block_t; partial: boolean do
-  rule "crossbar forwards a fill"
-    walker[b].state = W_FILL & bank_queue_length < BANK_QUEUE_MAX
+  rule "walker answers a walk"
+    walker[b].held > 0 & commands_queued() < FILL_QUEUE_MAX
   ==>
   var
-    found: boolean;
-    stale: boolean;
+    c: command_t;
   begin
-    found := false;
-    stale := false;
-    for e: entry_t do
-      if entries[e].state = E_WALKING & entries[e].block = b then
-        found := true;
-        stale := entries[e].stale;
-      end;
-    end;
-    if !found then
-      error "fill without a walking entry";
-    end;
-    undefine bank_queue[bank_queue_length];
-    bank_queue[bank_queue_length].kind := CMD_FILL;
-    bank_queue[bank_queue_length].block := b;
+    undefine c;
+    c.kind := CMD_FILL;
+    c.block := b;
     for s: sub_t do
       if partial & s != walker[b].sub then
-        bank_queue[bank_queue_length].word[s] := 0;
+        c.word[s] := 0;
       else
-        bank_queue[bank_queue_length].word[s] := walker[b].word[s];
+        c.word[s] := walker[b].word[s];
       end;
     end;
-    bank_queue[bank_queue_length].stale := stale;
-    bank_queue_length := bank_queue_length + 1;
-    undefine walker[b];
-    walker[b].state := W_IDLE;
+    c.reply := true;
+    c.walked := walker[b].sub;
+    fill_queue_push(c);
+    walker[b].held := walker[b].held - 1;
+    if walker[b].held = 0 then
+      undefine walker[b].sub;
+      undefine walker[b].word;
+    end;
   end;
+end;
+
+-- a fill that nobody asked for, of any block but one whose walk the walker holds, with any
+-- subpages valid
+ruleset b: block_t; mask: 0..3 do
+  rule "walker sends a fill nobody asked for"
+    unasked_left > 0 & walker[b].held = 0 & commands_queued() < FILL_QUEUE_MAX
+  ==>
+  var
+    c: command_t;
+  begin
+    undefine c;
+    c.kind := CMD_FILL;
+    c.block := b;
+    for s: sub_t do
+      if (s = 0 & mask % 2 = 1) | (s = 1 & mask >= 2) then
+        c.word[s] := page_table[b][s];
+      else
+        c.word[s] := 0;
+      end;
+    end;
+    c.reply := false;
+    fill_queue_push(c);
+    unasked_left := unasked_left - 1;
+  end;
+end;
+
+-- crossbar partition
+
+-- A returned credit marks the oldest sent walk taken, which is the walk of the entry of its
+-- block. Only the pass of a fill can tell a taken walk from a sent one, so the model takes each
+-- credit as late as the rule allows, just before the next fill or set invalidate passes.
+procedure take_credits();
+var
+  found: boolean;
+begin
+  while fill_queue_length > 0 & fill_queue[0].kind = CMD_WALK_CREDIT do
+    found := false;
+    for e: entry_t do
+      if entries[e].state = E_SENT & entries[e].block = fill_queue[0].block then
+        entries[e].state := E_TAKEN;
+        found := true;
+      end;
+    end;
+    if ANSWER_AFTER_TAKE & !found then
+      error "walk credit for an entry without a walk sent";
+    end;
+    fill_queue_pop();
+  end;
+end;
+
+-- A fill passes the table into the bank's output register, as stale if a walking entry of its
+-- context is stale, and as the answer of the entry of its block if that entry's walk is taken.
+rule "table passes a fill or set invalidate"
+  commands_queued() > 0 & !output_full
+==>
+var
+  c: command_t;
+  b: block_t;
+begin
+  take_credits();
+  c := fill_queue[0];
+  fill_queue_pop();
+  if c.kind = CMD_FILL then
+    b := c.block;
+    c.stale := exists e: entry_t do
+      walking(e) & entries[e].stale & ctx_of(entries[e].block) = ctx_of(b)
+    end;
+    c.answer := false;
+    for e: entry_t do
+      if (entries[e].state = E_TAKEN | (!ANSWER_AFTER_TAKE & entries[e].state = E_SENT))
+         & entries[e].block = b then
+        entries[e].state := E_ANSWERED;
+        entries[e].fault_answer := c.reply & c.walked = entries[e].walked
+                                   & c.word[entries[e].walked] = 0;
+        c.answer := true;
+      end;
+    end;
+    if ANSWER_AFTER_TAKE & c.answer != c.reply then
+      error "answer mark on a fill that is not the walk's own";
+    end;
+    if c.answer & !c.stale then
+      for r: requester_id_t do
+        if (requesters[r].location = R_MISS_QUEUE | requesters[r].location = R_PARKED
+            | requesters[r].location = R_READOUT)
+           & requesters[r].block = b & c.word[requesters[r].sub] != 0 then
+          requesters[r].brought := true;
+        end;
+      end;
+    end;
+  end;
+  output := c;
+  output_full := true;
 end;
 
 -- software changes a translation and invalidates its context
 
 -- Software changes a translation of block 0 (map, unmap or move) and starts the invalidate of
--- its context. The
--- crossbar marks the context's entries stale in the same step, which loses nothing because the
--- walker reads the page table as the walk leaves.
+-- its context. The crossbar marks the context's entries stale in the same step, which loses
+-- nothing because the walker reads the page table as it takes a walk. The set invalidate joins
+-- the top's fill queue behind every fill already handed over.
 ruleset s: sub_t; v: value_t do
   rule "software changes the page table and invalidates its context"
     changes_left > 0 & invalidate = I_IDLE & page_table[0][s] != v
-    & bank_queue_length < BANK_QUEUE_MAX
+    & commands_queued() < FILL_QUEUE_MAX
   ==>
   var
     c: ctx_t;
+    command: command_t;
   begin
     changed_block := 0;
     changed_sub := s;
@@ -705,22 +915,24 @@ ruleset s: sub_t; v: value_t do
     page_table[0][s] := v;
     changes_left := changes_left - 1;
     invalidate := I_SWEEP;
+    c := ctx_of(0);
     for r: requester_id_t do
-      if requesters[r].location != R_IDLE & requesters[r].location != R_ABSENT
-         & requesters[r].block = 0 & requesters[r].sub = s then
+      if waiting(r) & requesters[r].block = 0 & requesters[r].sub = s then
         requesters[r].allowed[v] := true;
       end;
+      if waiting(r) & ctx_of(requesters[r].block) = c then
+        requesters[r].brought := false;
+      end;
     end;
-    c := ctx_of(0);
     for e: entry_t do
       if entries[e].state != E_FREE & ctx_of(entries[e].block) = c then
         entries[e].stale := true;
       end;
     end;
-    undefine bank_queue[bank_queue_length];
-    bank_queue[bank_queue_length].kind := CMD_SET_INVALIDATE;
-    bank_queue[bank_queue_length].ctx := c;
-    bank_queue_length := bank_queue_length + 1;
+    undefine command;
+    command.kind := CMD_SET_INVALIDATE;
+    command.ctx := c;
+    fill_queue_push(command);
   end;
 end;
 
@@ -753,24 +965,34 @@ begin
   return n;
 end;
 
-function fills_of(b: block_t): 0..QUEUE_MAX+BANK_QUEUE_MAX+1;
+-- a walk on its way: in the station, with the walker, or as the walker's answer
+function walks_of(b: block_t): 0..QUEUE_MAX+FILL_QUEUE_MAX+2*STATION_MAX+3;
 var
-  n: 0..QUEUE_MAX+BANK_QUEUE_MAX+1;
+  n: 0..QUEUE_MAX+FILL_QUEUE_MAX+2*STATION_MAX+3;
 begin
-  n := 0;
-  if walker[b].state != W_IDLE then
-    n := n + 1;
-  end;
-  for i: 0..BANK_QUEUE_MAX-1 do
-    if i < bank_queue_length then
-      if bank_queue[i].kind = CMD_FILL & bank_queue[i].block = b then
+  n := walker[b].held;
+  for i: 0..STATION_MAX-1 do
+    if i < station_length then
+      if station[i].block = b then
         n := n + 1;
       end;
     end;
   end;
+  for i: 0..FILL_QUEUE_MAX+STATION_MAX-1 do
+    if i < fill_queue_length then
+      if fill_queue[i].kind = CMD_FILL & fill_queue[i].block = b & fill_queue[i].reply then
+        n := n + 1;
+      end;
+    end;
+  end;
+  if output_full then
+    if output.kind = CMD_FILL & output.block = b & output.reply then
+      n := n + 1;
+    end;
+  end;
   for i: 0..QUEUE_MAX-1 do
     if i < queue_length then
-      if queue[i].kind = MSG_FILL_DONE & queue[i].block = b then
+      if queue[i].kind = MSG_FILL_DONE & queue[i].block = b & queue[i].reply then
         n := n + 1;
       end;
     end;
@@ -817,15 +1039,33 @@ begin
   end;
   undefine queue;
   queue_length := 0;
+  undefine station;
+  station_length := 0;
+  for b: block_t do
+    undefine walker[b];
+    walker[b].held := 0;
+  end;
+  unasked_left := 0;
+  undefine fill_queue;
+  fill_queue_length := 0;
+  undefine output;
+  output_full := false;
   for w: way_t do
     undefine ways[w];
     ways[w].valid := false;
   end;
-  undefine bank_queue;
-  bank_queue_length := 0;
-  for b: block_t do
-    undefine walker[b];
-    walker[b].state := W_IDLE;
+end;
+
+procedure remove_one_word();
+var
+  removed: boolean;
+begin
+  removed := false;
+  for r: requester_id_t do
+    if !removed & requesters[r].port = 0 then
+      requesters[r].location := R_ABSENT;
+      removed := true;
+    end;
   end;
 end;
 
@@ -835,19 +1075,20 @@ begin
   changes_left := 0;
 end;
 
--- with a page-table change the run is kept short by one parking word less on port 0
-startstate "every port takes its responses and the page table changes"
-var
-  removed: boolean;
+-- with fills nobody asked for or a page-table change the run is kept short by one parking word
+-- less on port 0
+startstate "every port takes its responses and the walker sends a fill nobody asked for"
 begin
   initialise();
-  removed := false;
-  for r: requester_id_t do
-    if !removed & requesters[r].port = 0 then
-      requesters[r].location := R_ABSENT;
-      removed := true;
-    end;
-  end;
+  remove_one_word();
+  changes_left := 0;
+  unasked_left := UNASKED;
+end;
+
+startstate "every port takes its responses and the page table changes"
+begin
+  initialise();
+  remove_one_word();
 end;
 
 ruleset p: port_t do
@@ -895,17 +1136,33 @@ invariant "credits are conserved"
     credit[p] + response_buffer[p] + lookups_of(p) = CREDITS
   end;
 
-invariant "a walking entry has exactly one walk or fill on its way"
-  forall e: entry_t do
-    entries[e].state = E_WALKING -> fills_of(entries[e].block) = 1
+-- with the earlier answer rule an entry does not own its walk, so these two are not checked
+invariant "a walking entry has exactly one walk on its way"
+  ANSWER_AFTER_TAKE -> forall e: entry_t do
+    walking(e) -> walks_of(entries[e].block) = 1
   end;
 
-invariant "no walk or fill without a walking entry"
-  forall b: block_t do
-    fills_of(b) > 0 -> exists e: entry_t do
-      entries[e].state = E_WALKING & entries[e].block = b
-    end
+invariant "no walk on its way without a walking entry"
+  ANSWER_AFTER_TAKE -> forall b: block_t do
+    walks_of(b) > 0 -> exists e: entry_t do walking(e) & entries[e].block = b end
   end;
+
+-- walker and progress
+
+invariant "at most one walk of a block with the walker"
+  forall b: block_t do
+    walker[b].held <= 1
+  end;
+
+-- Once a written answer has brought a subpage in for a requester waiting in the table, that
+-- subpage is not walked again before the requester is answered, unless the requester was
+-- rejected to the retry list or its context was invalidated since.
+invariant "no walk again for a subpage brought in for a waiting requester"
+  forall r: requester_id_t do forall e: entry_t do
+    (waiting(r) & requesters[r].brought
+     & (entries[e].state = E_SENT | entries[e].state = E_TAKEN))
+    -> !(entries[e].block = requesters[r].block & entries[e].walked = requesters[r].sub)
+  end end;
 
 -- progress: from every state, every request of a port that takes its responses can be answered
 

@@ -1,7 +1,7 @@
 # Murphi models of the protocol (make model, outside CI)
 
 MODEL_BUILD ?= build/model
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_LIMIT ?= 300
 MODELS := $(wildcard model/*.m)
 MODEL_NAMES := $(patsubst model/%.m,%,$(MODELS))
