@@ -33,9 +33,11 @@ close $file
 # limit at SS (up to 355 ps: 100 um data wires and test-enable nets of the
 # gate copies, at up to 11% over), so its slew repair keeps 20% of margin.
 # Its port inputs take SLVT buffers for hold (see the hold repair below).
-# The bank keeps the settings that it passed sign-off with.
+# So do the bank's since the -30 ps input budget: with RVT chains its
+# sign-off read hold -9.0 ps at FF on 153 fill and lookup inputs, each with
+# 24 to 29 ps of setup slack at SS, less than an RVT buffer needs.
 set eco_settings [dict get {
-  tlb_bank {reroute_all 0 slew_margin 10 input_slvt 0}
+  tlb_bank {reroute_all 0 slew_margin 10 input_slvt 1}
   tlb_xbar {reroute_all 1 slew_margin 20 input_slvt 1}
 } $design]
 dict with eco_settings {}
