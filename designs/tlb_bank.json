@@ -64,21 +64,17 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=merge",
+      "+test=latency +then=hit_throttle",
+      "+test=merge +then=early_fill",
       "+test=invalidate",
-      "+test=overflow",
+      "+test=overflow +then=crowded_set",
       "+test=evict",
       "+test=replace",
       "+test=reset",
       "+test=stall",
       "+test=registers",
-      "+test=random +seed=1",
-      "+test=random +seed=310 +hold_percent=60 +phases=30 +phase_cycles=2000",
-      "+test=crowded_set",
-      "+test=crowded_traffic +seed=1 +phases=3",
-      "+test=early_fill",
-      "+test=hit_throttle"
+      "+test=random +seed=1 +then=crowded_traffic +crowded_phases=3",
+      "+test=random +seed=310 +hold_percent=60 +phases=30 +phase_cycles=2000"
     ]
   },
   "spec": "doc/interface.rst",

@@ -14,10 +14,10 @@ MODELS := $(sort $(wildcard $(RTL_DIR)/models/*.v)) $(ROOT)/tb/cells/ICGx1_ASAP7
 BENCH := $(ROOT)/tb/tlb_ref_table.sv $(ROOT)/tb/tlb_ref_model.sv $(ROOT)/tb/gurk_tlb_tb.sv
 
 # one entry per run; commas separate plusargs
-RUNS := test=workload test=latency test=merge test=invalidate test=overflow test=evict test=replace \
-        test=reset test=stall test=registers test=random,seed=1 \
-        test=random,seed=310,hold_percent=60,phases=30,phase_cycles=2000 \
-        test=crowded_set test=crowded_traffic,seed=1,phases=3 test=early_fill test=hit_throttle
+RUNS := test=workload test=latency,then=hit_throttle test=merge,then=early_fill test=invalidate \
+        test=overflow,then=crowded_set test=evict test=replace test=reset test=stall test=registers \
+        test=random,seed=1,then=crowded_traffic,crowded_phases=3 \
+        test=random,seed=310,hold_percent=60,phases=30,phase_cycles=2000
 PERIOD_NS := 0.909
 
 .PHONY: bench reset-x

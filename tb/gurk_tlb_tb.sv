@@ -94,6 +94,7 @@ module gurk_tlb_tb;
 
   // run selection
   string test_name;
+  string next_name;
   int unsigned seed;
   bit trace;
   real clk_period;
@@ -907,6 +908,27 @@ module gurk_tlb_tb;
     #(reg_period * reset_phase());
     rst_reg_n = 1'b1;
     reset_changes++;
+  endtask
+
+  task automatic run_named(string name);
+    case (name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "merge": run_merge();
+      "invalidate": run_invalidate();
+      "overflow": run_overflow();
+      "evict": run_evict();
+      "replace": run_replace();
+      "reset": run_reset();
+      "stall": run_stall();
+      "registers": run_registers();
+      "random": run_random();
+      "crowded_set": run_crowded_set();
+      "crowded_traffic": run_crowded_traffic();
+      "early_fill": run_early_fill();
+      "hit_throttle": run_hit_throttle();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
   endtask
 
   // the end of every run
@@ -2966,6 +2988,7 @@ module gurk_tlb_tb;
   // alone or with a random share of the block's pages. No request may wait without end.
   task automatic run_crowded_traffic();
     logic [11:0] contexts[2];
+    int phases;
     int places;
     int bank;
     int set;
@@ -2976,7 +2999,10 @@ module gurk_tlb_tb;
     longest = 0;
     all_ready(100);
     op_random = 1;
-    for (int phase = 0; phase < ($test$plusargs("phases=") ? random_phases : 6); phase++) begin
+    if (!$value$plusargs("crowded_phases=%d", phases)) begin
+      phases = 6;
+    end
+    for (int phase = 0; phase < phases; phase++) begin
       resident.delete();
       places = randomizer.range(1, 2);
       for (int place = 0; place < places; place++) begin
@@ -3126,6 +3152,7 @@ module gurk_tlb_tb;
 
     walker_setup(100, 10, 20, 100, 0);
     all_ready(100);
+    resident.delete();
     for (int index = 0; index < 32; index++) begin
       resident.push_back(block_ref(12'h068, block_at(2, index * 8 + 5, 70)));
     end
@@ -3304,24 +3331,22 @@ module gurk_tlb_tb;
       wait_ports_ready(2000);
     end
 
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "merge": run_merge();
-      "invalidate": run_invalidate();
-      "overflow": run_overflow();
-      "evict": run_evict();
-      "replace": run_replace();
-      "reset": run_reset();
-      "stall": run_stall();
-      "registers": run_registers();
-      "random": run_random();
-      "crowded_set": run_crowded_set();
-      "crowded_traffic": run_crowded_traffic();
-      "early_fill": run_early_fill();
-      "hit_throttle": run_hit_throttle();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    run_named(test_name);
+
+    // a second part after a core reset, so that related cases share one run
+    if ($value$plusargs("then=%s", next_name)) begin
+      stop_generators();
+      fill_hold = 1'b0;
+      held_blocks.delete();
+      all_ready(100);
+      wait_idle(30000, "end of first part");
+      wait_cycles(40);
+      model.final_check();
+      $display("run %s after a core reset", next_name);
+      core_reset(8);
+      wait_ports_ready(2000);
+      run_named(next_name);
+    end
     finish_run();
   end
 
