@@ -174,6 +174,108 @@ Findings of the implementation
      - bench run ``test=latency`` (the half-as-long rule); the opt-in check ``+strict_order``
        of exact age order still fails on this case
 
+   * - I6
+     - Six blocks of one context share bank 1, set 0x27, and every port sends eight requests over
+       them. Each fill marks only the walked subpage. The readout reached a filled entry only
+       after four more fills had gone into the same four-way set, so every replay missed,
+       re-armed its entry and walked again: four of 64 requests were answered, and the walks
+       never stopped.
+     - high
+     - An entry holds its bank and set from its answer until its readout is over and its replays
+       are back. A fill that would write a held set waits in the crossbar partition's output
+       register of that bank, and the partition keeps one of the bank's two fill credits while
+       any entry holds a set of the bank, both while a fill waits.
+     - message model (progress invariant); bench runs ``test=overflow +then=crowded_set`` and
+       ``test=random +seed=1 +then=crowded_traffic``
+   * - I7
+     - The walker hands over a fill nobody asked for while the walk of that block still waits in
+       the top's walk station. The table took it as the walk's answer: a page fault went to a
+       mapped subpage that the fill left out, and the old walk went out later beside a new one
+       (17 walks outstanding).
+     - high
+     - An entry's walk counts as taken only once the walker has taken it and every fill that the
+       walker handed over before, for every bank, has passed the table. The top counts those
+       older fills per bank at each take and returns the walk credit when they are through. Only
+       a fill that passes after the take answers the walk, and its fill done carries that mark.
+     - message model; bench run ``test=merge +then=early_fill``
+   * - I8
+     - Port 2 streams hits to bank 2 while the other seven ports send misses to banks 0, 1 and 3.
+       The miss queue's throttle stopped grants on every bank, so port 2's hits took 13 cycles.
+     - medium
+     - Each bank owns 8 of the 32 queue slots and is throttled by its own items alone.
+     - bench run ``test=latency +then=hit_throttle``
+
+Review of the set hold and the answer rule
+------------------------------------------
+
+The mends of rows I6 and I7 change the miss-merge table's rules, so their first design was
+reviewed as the plan was, from the requirements, the plan, the table's document and the
+interface alone. The RTL was then read against each finding and the cases were simulated with
+directed tests outside the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A fill waits in its bank's one output register while the top still holds the bank's
+       second credit. The next command of that bank, sent on that credit, lands on the waiting
+       fill and one of them is lost.
+     - high
+     - The crossbar partition keeps one of the bank's two credits while any entry holds a set
+       of that bank, and both while a fill waits, so nothing can arrive behind a waiting fill.
+     - assertion in ``tlb_xbar_fill`` in every bench run; directed case of six blocks in one set
+       with set invalidates during the holds (outside the bench)
+   * - M2
+     - The answer of a second entry of the same set passes the table while queued behind a fill
+       that waits for the first entry. Each then waits for the other, and the bank's fill
+       channel stops for good.
+     - high
+     - Covered by the fix of M1: no answer can pass the table behind a waiting fill. A waiting
+       fill's list of blocking entries is fixed when it passes.
+     - same directed case (back-to-back answers, no hang)
+   * - M3
+     - The first design released the walk credit on one count of fills for all banks. The top
+       sends fills out of order across banks, so a fill handed over before the take could still
+       pass after it and be taken as the answer, or the real answer could pass too early and be
+       lost.
+     - high
+     - Each take keeps a count of older fills per bank, and only banks that still owe older
+       fills may send until the counts are zero.
+     - assertion in ``tlb_top_fill``; bench run ``test=merge +then=early_fill``; two directed
+       cross-bank cases
+   * - M4
+     - A replay rejected for want of response credits goes to its port's retry list, outside the
+       hold. Once the entry is freed, another fill can evict the block and the retry walks
+       again for a subpage that the answer brought in.
+     - medium
+     - None yet. Holding the set for retries would let one cluster that holds its responses
+       back stop a bank's fills. Directed runs saw rejects only with response ready below 100%.
+     - not covered; listed in the table's document (Rules)
+   * - M5
+     - A hold pauses its bank's fill channel, and the walk-credit gate can pause every bank's
+       fills behind it, for the length of a readout.
+     - medium
+     - None yet. A readout that serves first the entries with a fill waiting on their set
+       would shorten the holds.
+     - not covered; ``request_wait_max`` of the crowded traffic run shows the cost
+   * - M6
+     - If the hold ended only once the entry's new walk had left the table, the walk could wait
+       for a credit that the held bank keeps.
+     - low
+     - The hold ends when the entry settles, free or walk pending, before its walk is sent.
+     - message model; directed case
+   * - M7
+     - The interface said nothing of a fill handed over at the same edge as the take.
+     - low
+     - The interface, section Page walker ports, says such a fill answers no walk.
+     - --
+
 Checked and not a fault
 -----------------------
 
