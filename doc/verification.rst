@@ -307,6 +307,7 @@ ports are ready again.
        0x2c0001 of context 0xc1 (``req_id`` 861, atomic) at 274, the walker hands over a fill
        that maps only subpage 2 at 294, takes the walk at 314 and answers it 80 cycles later.
        ``req_id`` 75 and 861 must get their pages and the request for subpage 7 a page fault.
+       Timeline B then runs once more in each bank, after a core reset each time.
        Last, eight phases of misses on 40 blocks with a slow walker, held fills and fills of
        the walker's own for those blocks. The reference model's walk and page fault rules
        decide.
@@ -653,6 +654,12 @@ These survive, and we know of no test at the ports that reaches them:
   proof.
 * Port 6's queue entry 1 loaded whenever it is empty. An empty entry is never read, so this is
   equivalent as well, and the proof ran out of time.
+* The write of bank 3's answer marks held off (sign-off run of commit 14db3c4). The table
+  takes a fill done as an answer only for an entry whose answer has passed, and a fill that
+  passed earlier either wrote the bank before the answer or waits in front of it, so a wrong
+  mark on an earlier fill done changes no response that we could find. The RTL assertion that
+  a marked fill done finds an answered entry fires on it, but the mutants run on the netlist.
+  ``test=merge +then=early_fill`` now repeats the early fill in each bank.
 * Bit 4 of port 3's age class set after 7 cycles instead of 15, and bit 2 of the wait counter of
   port 7's fourth entry inverted. Both move one port's requests into a neighbouring age class,
   so they change only which of two requests for one bank goes first. No directed case of

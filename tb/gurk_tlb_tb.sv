@@ -3108,6 +3108,33 @@ module gurk_tlb_tb;
     expect_page(7, 10'd861, pages.page(ctx, block, 10), "early fill B, subpage 10");
     timeline_origin = 0;
 
+    // timeline B again in each bank, since each bank keeps its own answer marks
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      logic [9:0] id;
+
+      core_reset(10);
+      wait_ports_ready(2000);
+      block = block_at(bank, 8 + bank, 90 + bank);
+      walker_setup(0, 80, 80, 0, 0);
+      id = send(7, ctx, {block, 4'd10}, OP_ATOMIC);
+      waited = 0;
+      while (!walk_waiting) begin
+        @(posedge clk);
+        waited++;
+        check(waited < 200, $sformatf("early fill B in bank %0d: walk never offered", bank));
+      end
+      early = pages.region_fill(ctx, block, 2);
+      for (int subpage = 0; subpage < SUBPAGES; subpage++) begin
+        early.word.sub[subpage].valid = subpage == 2;
+      end
+      wait_cycles(5);
+      own_fills.push_back(early);
+      wait_cycles(20);
+      walk_ready_percent = 100;
+      wait_idle(3000, $sformatf("early fill B in bank %0d", bank));
+      expect_page(7, id, pages.page(ctx, block, 10), $sformatf("early fill B in bank %0d, subpage 10", bank));
+    end
+
     // Random misses on 40 blocks of two contexts with a slow walker, held fills and fills of
     // the walker's own for blocks that requests wait on
     contexts = '{12'h0C4, 12'h0C5};
