@@ -61,7 +61,13 @@ its mean, and the receiving side fixes hold for inputs that change up to a set t
 mean. The two are safe together when the launcher's promise falls no earlier than the receiver's
 limit. The launcher's port registers may be clocked up to 40 ps before the receiver's (the
 window above), and the 5% derate on the two clock branches below the taps adds about 20 ps more
-(about 200 ps each at SS, less at FF). The two sides split those 60 ps evenly.
+(about 200 ps each at SS, less at FF), 60 ps in all.
+
+The outputs take 40 ps of it. They leave flops through a buffer, with most of their 200 ps of
+setup unused, so hold buffers fit there at every corner. The inputs take 20 ps, because their
+capture registers are wide groups whose setup window is the tighter one: with 30 ps on each side
+the bank's hold repair found no room on 153 fill and lookup inputs (hold -9.0 ps at FF, setup
+slack 20 to 29 ps at SS), and SLVT chains in their place crowded its port edge into shorts.
 
 .. list-table::
    :header-rows: 1
@@ -70,23 +76,23 @@ window above), and the 5% derate on the two clock branches below the taps adds a
      - Minimum delay
      - Meaning
    * - partition input
-     - -30 ps
-     - hold is fixed for data that changes 30 ps before this partition's mean arrival
+     - -20 ps
+     - hold is fixed for data that changes 20 ps before this partition's mean arrival
    * - partition output
-     - -30 ps
-     - data must not change until 30 ps after this partition's mean arrival
+     - -40 ps
+     - data must not change until 40 ps after this partition's mean arrival
 
 Take ``u_bank0`` launching into ``u_xbar`` with the bank's port registers 40 ps early. The bank's
-data changes no earlier than its own mean plus 30 ps, which is 10 ps before the crossbar
-partition's mean. The crossbar partition holds for data that changes from 30 ps before its mean,
-so 20 ps of the 60 ps remain for the derate on the two branches. Both sides sign off against these
-values in their own runs, and the flat run across both levels checks the real window and derate.
+data changes no earlier than its own mean plus 40 ps, which is the crossbar partition's mean. The
+crossbar partition holds for data that changes from 20 ps before its mean, so 20 ps remain for
+the derate on the two branches. Both sides sign off against these values in their own runs, and
+the flat run across both levels checks the real window and derate.
 
 Shift mode
 ----------
 
 Both clocks run at 10 ns while shifting. The same quarter rule gives 7,500 ps outside and
-2,500 ps inside, and the minimum delays stay at -30 ps.
+2,500 ps inside, and the minimum delays stay at -20 ps for inputs and -40 ps for outputs.
 
 Top-level ports
 ---------------

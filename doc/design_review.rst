@@ -282,6 +282,6 @@ Checked and not a fault
 The first review also recomputed the outlines, pin densities, the hit path, the clock budget, the
 top's IR drop, the SLVT share and the layers, and found them within their limits. Hold across
 partition boundaries at the fast corner came out within about 5 ps of zero with a 0 ps minimum
-input delay. Partition inputs and outputs now take a minimum delay of -30 ps each, which covers
-the 40 ps window between neighbouring port registers and the derate on both branches (Partition
-port budgets, Hold). Flat timing at the fast corner checks the real window.
+input delay. Partition inputs now take a minimum delay of -20 ps and outputs -40 ps, which
+covers the 40 ps window between neighbouring port registers and the derate on both branches
+(Partition port budgets, Hold). Flat timing at the fast corner checks the real window.

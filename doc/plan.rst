@@ -341,9 +341,9 @@ the launching partition, its output buffer, a channel of at most 12 um, and the 
 partition's input buffer and setup. Each partition gets about a quarter of the period (227 ps) for
 its own side, and the rest covers the other partition, the channel, the skew between port
 registers and the 5% derate. The derivation and the numbers in the constraints are in
-Partition port budgets. Partition inputs and outputs both take a minimum delay of -30 ps from the
+Partition port budgets. Partition inputs take a minimum delay of -20 ps and outputs -40 ps from the
 mean arrival, which splits the 40 ps window between neighbouring port registers and about 20 ps of
-derate on the two clock branches between the launching and the receiving side.
+derate on the two clock branches between the receiving and the launching side.
 
 The top's ports count from the mean clock arrival at the top's port registers: 500 ps in and out
 for the cluster ports, 320 ps for the walker, and 2 ns of the register port's 5 ns. The clusters'

@@ -33,11 +33,10 @@ close $file
 # limit at SS (up to 355 ps: 100 um data wires and test-enable nets of the
 # gate copies, at up to 11% over), so its slew repair keeps 20% of margin.
 # Its port inputs take SLVT buffers for hold (see the hold repair below).
-# So do the bank's since the -30 ps input budget: with RVT chains its
-# sign-off read hold -9.0 ps at FF on 153 fill and lookup inputs, each with
-# 24 to 29 ps of setup slack at SS, less than an RVT buffer needs.
+# The bank keeps RVT chains: with SLVT ones, about 800 swapped buffers and
+# the longer chains crowded its port edge into 16 shorts.
 set eco_settings [dict get {
-  tlb_bank {reroute_all 0 slew_margin 10 input_slvt 1}
+  tlb_bank {reroute_all 0 slew_margin 10 input_slvt 0}
   tlb_xbar {reroute_all 1 slew_margin 20 input_slvt 1}
 } $design]
 dict with eco_settings {}
@@ -415,7 +414,7 @@ set_false_path -hold -to [get_pins -hierarchical */SE]
 unset_case_analysis $test_ports
 
 # Port inputs of the crossbar partition. Their budgets leave a window: at
-# least about 58 ps of path at FF for hold (the -30 ps early budget, the
+# least about 48 ps of path at FF for hold (the -20 ps early budget, the
 # uncertainty, the hold time and the derate on both clock paths), at most
 # about 157 ps at SS for setup, less where a port register sits off the
 # mean. A buffer's delay at SS over its delay at FF is 1.67 in SLVT, 1.76

@@ -98,8 +98,11 @@ set top_straps [dict create \
   M8 {1.6 0.4 25.0 5.0} \
   M9 {1.6 0.4 25.0 5.0}]
 
-# Placement and the congestion estimate
-set place_density 0.62
+# Placement and the congestion estimate. The crossbar partition spreads its
+# cells more evenly: with the miss-merge table's set hold and answer marks
+# (about 4% more cells) its global route left 48 overflows at 0.62, all on
+# M2 and M4 in a column just east of the centre line.
+set place_density [expr {$design eq "tlb_xbar" ? 0.58 : 0.62}]
 set top_routing_layer [expr {$design eq "gurk_tlb" ? "M7" : "M5"}]
 set cell_padding 1
 

@@ -137,13 +137,24 @@ module tlb_xbar_fill
     assign bank_fill_data[b] = data_q;
   end
 
-  // Fill credits back to the top. The count kept here is brought up to date from flops (the last
-  // cycle's credit and return), and the bank's credit only chooses between returning with it or
-  // without it, so it reaches the register through one gate.
+  // Fill credits back to the top. The bank's credit is registered next to its pins first, since
+  // the return register sits toward the top's pins on the other sides. The count kept here is
+  // brought up to date from flops (the last cycle's credit and return), and the bank's credit
+  // only chooses between returning with it or without it, so it reaches the register through
+  // one gate.
+  logic [NUM_BANKS-1:0] bank_credit_q;
   logic [NUM_BANKS-1:0] credit_q;
   logic [NUM_BANKS-1:0] arrived_q;
   logic [NUM_BANKS-1:0] held_q;
   logic [NUM_BANKS-1:0][1:0] settled_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_credit_q <= '0;
+    end else begin
+      bank_credit_q <= bank_fill_credit;
+    end
+  end
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_credit
     logic [1:0] kept;
@@ -162,8 +173,8 @@ module tlb_xbar_fill
         arrived_q[b] <= 1'b0;
         settled_q[b] <= '0;
       end else begin
-        credit_q[b] <= bank_fill_credit[b] ? return_with : return_without;
-        arrived_q[b] <= bank_fill_credit[b];
+        credit_q[b] <= bank_credit_q[b] ? return_with : return_without;
+        arrived_q[b] <= bank_credit_q[b];
         settled_q[b] <= kept;
       end
     end

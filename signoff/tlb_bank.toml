@@ -32,20 +32,20 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
 
 # Boundary budgets: a quarter of the period inside, the rest outside, and
-# inputs that may change 30 ps before the mean arrival and outputs that must
-# hold until 30 ps after it (Partition port budgets)
+# inputs that may change 20 ps before the mean arrival and outputs that must
+# hold until 40 ps after it (Partition port budgets)
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.03, 0.682]
-output_ns = [-0.03, 0.682]
+input_ns = [-0.02, 0.682]
+output_ns = [-0.04, 0.682]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.03, 7.5]
-output_ns = [-0.03, 7.5]
+input_ns = [-0.02, 7.5]
+output_ns = [-0.04, 7.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5

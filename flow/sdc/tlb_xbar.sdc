@@ -40,14 +40,17 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk}]
 # neighbouring port registers and the derate on the clock branches.
 # Hold: the launcher's registers may be clocked up to 40 ps before the
 # receiver's, and the 5% derate on the two branches takes about 20 ps more,
-# 60 ps that the two sides split. Inputs may change 30 ps before this
-# partition's mean arrival, and outputs must not change before 30 ps after
-# it (Partition port budgets, Hold).
+# 60 ps that the two sides split. Outputs leave flops with setup to spare,
+# so they take 40 ps: they must not change before 40 ps after this
+# partition's mean arrival. Inputs, whose capture registers have the tighter
+# setup window, fix hold for data that changes from 20 ps before it
+# (Partition port budgets, Hold).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {round(0.75 * $period)}]
-set early -30
+set input_early -20
+set output_early -40
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min $early $inputs
+set_input_delay {*}$outside -min $input_early $inputs
 set_output_delay {*}$outside -max $budget $outputs
-set_output_delay {*}$outside -min $early $outputs
+set_output_delay {*}$outside -min $output_early $outputs
