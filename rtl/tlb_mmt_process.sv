@@ -247,8 +247,14 @@ module tlb_mmt_process
   end
 
 `ifndef SYNTHESIS
+  // Checks start after the first reset, since flops and the partition's reset pipeline hold any
+  // value before it.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(c2_act && c2.done && c2.answer) || matched_state == ANSWERED)
         else $error("answered fill done of %h finds no answered entry", c2_key);
     end

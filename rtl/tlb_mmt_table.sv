@@ -204,8 +204,13 @@ module tlb_mmt_table
     end
 
 `ifndef SYNTHESIS
+    // checks start after the first reset
+    bit reset_seen = 1'b0;
+
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end else if (reset_seen) begin
         assert (!walk_taken[e] || state[e] == WALK_SENT)
           else $error("walk credit for entry %0d in state %0d", e, state[e]);
       end

@@ -372,13 +372,15 @@ module tlb_top_fill
   int unsigned fills_accepted;
   int unsigned fills_sent;
   int unsigned take_fills [$];
+  bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       fills_accepted <= 0;
       fills_sent <= 0;
       take_fills.delete();
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       if (walk_taken) begin
         take_fills.push_back(fills_accepted);
       end

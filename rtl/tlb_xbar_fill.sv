@@ -111,8 +111,13 @@ module tlb_xbar_fill
   assign bank_fill_valid = out_valid_q;
 
 `ifndef SYNTHESIS
+  // checks start after the first reset
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert ((out_load & waiting_q) == '0)
         else $error("fill command behind a waiting fill, banks %b", out_load & waiting_q);
     end
