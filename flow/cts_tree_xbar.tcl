@@ -88,10 +88,19 @@ utl::info FLW 127 "[llength $free_points] free-running registers behind [llength
 log_step "clock tree"
 set sink_master [$db findMaster DFFHQNx1_ASAP7_75t_L]
 set stand_ins {}
+# The tree builder dropped one of two stand-ins on the same spot (a gate
+# copy of the miss queue, with the placement at density 0.58), so each
+# stand-in moves along the row until its spot is free.
+set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken_spots [dict create]
 foreach leaf [concat $leaf_buffers $gates] {
   set pin [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
   set sink [odb::dbInst_create $block $sink_master "clock_leaf_sink_[llength $stand_ins]"]
   lassign [$leaf getLocation] x y
+  while {[dict exists $taken_spots "$x $y"]} {
+    incr x $site_step
+  }
+  dict set taken_spots "$x $y" 1
   $sink setLocation $x $y
   $sink setPlacementStatus PLACED
   [$sink findITerm CLK] connect $clock_net
@@ -100,9 +109,31 @@ foreach leaf [concat $leaf_buffers $gates] {
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable \
   -sink_clustering_size 12 -sink_clustering_max_diameter 50 -dont_use_dummy_load
+# A stand-in that the tree builder left without a net takes the net of the
+# nearest one that has a net
+set fed {}
 foreach pair $stand_ins {
   lassign $pair sink pin
   set net [[$sink findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    lappend fed [concat [list $net] [$sink getLocation]]
+  }
+}
+foreach pair $stand_ins {
+  lassign $pair sink pin
+  set net [[$sink findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    lassign [$sink getLocation] x y
+    set best ""
+    foreach entry $fed {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list [lindex $entry 0] $distance]
+      }
+    }
+    set net [lindex $best 0]
+    utl::warn FLW 128 "[[$pin getInst] getName] was left out of the tree, fed from [$net getName] [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}] um away"
+  }
   [$sink findITerm CLK] disconnect
   odb::dbInst_destroy $sink
   $pin connect $net
