@@ -628,3 +628,55 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0 (router); 12 spacing markers at sign-off
      - 3,407.0 (cells)
      - gurk_tlb-rebuild.rst
+   * - ``tlb_bank``
+     - hold budgets -30 ps on inputs and outputs (455549f), RTL of f6ede9b, recorded: SIGNOFF FAIL,
+       27 passed, slack
+     - sign-off (whole)
+     - +1.2
+     - 0
+     - -9.0 (FF, 153 endpoints)
+     - 0
+     - 0
+     - 1,520.2 (cells)
+     - tlb_bank-budgets.rst
+   * - ``tlb_bank``
+     - the same with SLVT input chains in the ECO (cce4b0c), recorded: SIGNOFF FAIL, 23 passed
+       (gatesim, routing, DRC, LVS with 16 shorts at the port edge, slack)
+     - sign-off (whole)
+     - -38.8
+     - -1,448
+     - +1.8
+     - 0
+     - 0 (router); 44 markers at sign-off
+     - 1,559.9 (cells)
+     - tlb_bank-budgets.rst
+   * - ``tlb_bank``
+     - inputs -20 ps, outputs -40 ps, RVT chains (578c22b), recorded: SIGNOFF PASS, 28 passed
+     - sign-off (whole)
+     - +7.2
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 1,529.4 (cells)
+     - tlb_bank-budgets.rst
+   * - ``tlb_xbar``
+     - RTL with the table's set hold, answer rule and per-bank throttle (14db3c4), density 0.62
+     - global route (stopped, FLW-0130)
+     - -24.1 placed (fill credit input)
+     - n/a
+     - not run
+     - 48 (M2 11, M4 37, in a column east of the centre line)
+     - not run
+     - n/a
+     - this table
+   * - ``tlb_xbar``
+     - fill credits registered at the bank pins, density 0.58 (578c22b)
+     - clock tree (stopped, ODB-0440: one stand-in sink left without a net)
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - not run
+     - n/a
+     - this table

@@ -13,33 +13,28 @@ SRAMs.
 The routed bank: five SRAMs along its north edge, the logic band below them and every port on
 the east edge, which faces the crossbar partition.
 
-**The design is not signed off.** The bank is: its whole sign-off gives SIGNOFF PASS, last run
-on 2026-12-24 on the bank rebuilt from the committed files on a new machine, with the SRAM clock
-taps chosen together and an ECO stage (runs/tlb_bank-signoff.rst, last section). The crossbar
-partition has one clock tree for its free-running registers and its clock gates (commit cd84168,
-runs/tlb_xbar-tree.rst): routed, its mean register comes 216.5 ps after the clock pin at SS
-(248.2 ps on the old tree), its latest 262.4 ps. Its ECO stage now routes every net again from a
-new global route and builds its port inputs' hold chains in SLVT (commit 4b2ccdf,
-runs/tlb_xbar-reroute.rst); the recorded whole run on that layout gives SIGNOFF FAIL, 25 passed
-(lock not applicable in the separate checkout where it ran): slew on 3 pins at SS (worst 454 ps,
-one 100 um data net of the fill channel) and slack open, setup -27.4 ps at SS on 168 port inputs
-and hold -12.6 ps at FF on 238 (before: -15.3 ps on 25 and -18.4 ps on 1,639, with 4,284 router
-markers left by the old ECO stage's incremental route, now 0). The top was rebuilt on
-2026-12-24 on the bank of its sign-off and the crossbar partition of the older ECO stage (commit
-2080aeb), with the crossbar partition's H-tree tap moved straight south of its pin (commit
-e4c3c2e, runs/gurk_tlb-rebuild.rst): the global router had taken that tap's wire about 250 um
-round (117 ps at FF on the pin, hold -85.3 ps into the partition at global route; -22.7 ps with
-the tap moved). Its recorded whole run on the rebuild gives SIGNOFF OPEN, 24 passed: setup -18.4 ps at
-SS on 4 endpoints and hold -7.1 ps at FF on 42 (cluster inputs into the stations), 6 slew pins,
-12 spacing markers between clock nets, IR at the partitions' centre nodes (tool) and the crossbar
-partition's own run, all on the pending list. Its ECO stage repairs on a placement estimate
-under the extracted parasitics (hold +8.0 ps at FF on its own figures, -22.4 ps on the SPEF). An
-ECO stage on the SPEF alone (commit 5d265ca) was signed off on the same routed top and came out
-worse (setup -22.2 ps at SS on 11, hold -13.8 ps at FF on 13, 13 slew pins), and was reverted, so
-the scripts at the current commit are those of the runs that this README names. At the current
-commit, `make` rebuilds the crossbar partition with the ECO stage of commit 4b2ccdf (the layout
-of the crossbar sign-off) and the top on it; the top of the top whole sign-off sits on the
-crossbar partition of the earlier crossbar sign-off.
+**The design is not signed off.** Three faults of the miss-merge table were mended after the
+last layouts (interface specification and doc/design_review.rst, rows I6 to I8): a set with more
+waiting blocks than ways never answered them, a fill handed over before the walker took a walk
+ended that walk, and hits to a bank that no miss used waited for the miss queue's throttle. The
+partitions' hold budgets were also changed so that the two sides of a port cover the window
+between their clocks (doc/budgets.rst, Hold): inputs hold from 20 ps before the partition's mean
+clock, outputs until 40 ps after it. The RTL of the crossbar partition and the top changed, so
+every layout is being built again at the current commit.
+
+The bank was rebuilt at commit 578c22b under the new budgets, on a new machine with an empty
+build folder, and its whole sign-off gives SIGNOFF PASS, 28 passed (runs/tlb_bank-budgets.rst).
+Its own clock check misses one target: the tag SRAM's clock leads its driving registers by
+26.2 ps at SS against 30 to 50 ps (pending).
+
+The crossbar partition and the top have no layout at the current commit yet. The first build of
+the crossbar partition on the mended RTL stopped at global route with 48 overflows on M2 and M4
+in a column just east of its centre line, and placement read -24.1 ps on the bank fill-credit
+path. Both were changed (commit 578c22b: density 0.58, credits registered at the bank pins),
+and the next build stopped in its clock-tree stage on a stand-in sink that the tree builder left
+unconnected (commit 39f359c). The crossbar figures in the table below come from its layout on
+the RTL before the mends (commit f6ede9b and earlier), and so do the top's; they are kept as the
+last measured state and marked so.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
@@ -47,10 +42,12 @@ The routed top after its ECO stage (rebuilt on 2026-12-24 at commit 6745dee): th
 four banks at the east and west edges, the crossbar partition at the centre, and the top's own
 logic in the channels between them.
 
-**RTL freeze.** The RTL is frozen at commit 4bf1c37. Later RTL changes need a reason from a
-report, a review or a failing test. Since then one change has landed: the request station takes
-the cluster's valid as a late select (commit c1f38f2), for the setup miss of the top's sign-off
-on commit 114e3b0; it is the same function, and the bench's hit latency stays at 10 cycles.
+**RTL freeze.** The RTL was frozen at commit 4bf1c37. Later RTL changes need a reason from a
+report, a review or a failing test. The request station's late select (commit c1f38f2) fixed a
+setup miss of the top's sign-off with the same function. The miss-merge table's set hold and
+answer rule, the walk-credit order in the top's fill steering and the miss queue's per-bank
+throttle (merged at commits 73555c6 and e3f5f35, with 578c22b and 1f8f934) mend the three
+faults above, each with a bench case that fails on the RTL before it.
 The final floorplans give these outlines:
 
 | Level | Outline (um) | Area (um2) |
@@ -69,12 +66,10 @@ station's late select and the new checks (8 passed, 0 failed, 18 minutes), and o
 after the fences were taken out (8 passed, 0 failed). The same CI on commit 65b75be of 2026-12-24, in a fresh clone with an empty HOME on the new machine, passed (8 passed, 0 failed, about 19 minutes). Later commits change only documents and
 run records.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the bank rebuilt on
-2026-12-24 from commit 09e6484 (tree stage of b531153, ECO stage), SIGNOFF PASS, 28 passed
-(runs/tlb_bank-signoff.rst, last section); before it, the same run on the routed bank of commit
-5d1eeb0 with the frozen RTL and the bench of 0fb18fc, SIGNOFF PASS (runs/tlb_bank-signoff.rst);
-the same run without --record on the bank rebuilt from commit 10a85ee on a new machine gave
-SIGNOFF PASS again, and so did the recorded run on that layout with the RTL of commit c1f38f2
-(28 passed). "Crossbar sign-off" is the recorded whole run on the crossbar partition
+2026-12-25 from commit 578c22b, with the bench and RTL of commit 39f359c, SIGNOFF PASS, 28 passed
+(runs/tlb_bank-budgets.rst); "own checks" on it are `make -k clock-targets-tlb_bank
+area-targets-tlb_bank scan-shift-tlb_bank`. The bank passed sign-off before as well, on the old
+budgets (runs/tlb_bank-signoff.rst). "Crossbar sign-off" is the recorded whole run on the crossbar partition
 after its ECO stage of commit 4b2ccdf, on the one-tree layout routed at commit b531153, run in a
 separate checkout (runs/tlb_xbar-reroute.rst), "earlier crossbar sign-off" the recorded run on the
 same routed layout after the ECO stage of commit 2080aeb (runs/tlb_xbar-tree.rst, last section),
@@ -97,8 +92,8 @@ placement.
 | Bench runs passing | all 12 | 12 | CI run |
 | Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 96.7% / 85%, 100% / 100%, 86.7% / 90% | CI run |
 | Line and branch coverage, top / bank / crossbar partition | 90% | 99.8% / 99.4%, 100% / 100%, 100% / 100%, no exclusions | CI run |
-| Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +4.4 ps setup, +1.1 ps hold | Bank sign-off |
-| Bank, clock latency and skew (sign-off's count) | | 179.2 ps, 51.0 ps; port skew 16.0 ps | Bank sign-off |
+| Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +7.2 ps setup, +0.2 ps hold | Bank sign-off |
+| Bank, clock latency and skew (sign-off's count) | | 179.2 ps, 47.4 ps; port skew 14.3 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.40% | Bank sign-off |
 | Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
 | Top, setup and hold, extracted | 0 ps or more | setup -18.4 ps at SS (4 endpoints, cluster inputs into the stations); hold -7.1 ps at FF (42 endpoints, 41 of them `cluster_req_data` into the request stations' skid registers), -2.1 ps at TT (1); on the top of 114e3b0 setup -49.5 ps on 15 and hold -6.8 ps at FF on 37 (pending) | Top whole sign-off, earlier top whole sign-off |
@@ -112,11 +107,11 @@ placement.
 | Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass: 23.6 ps at SS, 53.8 ps at TT | Crossbar sign-off |
 | Crossbar partition, static IR drop | 1% | pass (0.28%) | Crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
-| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 31.3 to 42.9 ps (own check on the bank of the bank sign-off), crossbar partition 39.2 ps | runs/tlb_bank-signoff.rst, own checks |
-| Hold buffers, share of cell area | under 10% | bank 7.71%, crossbar partition 5.87% (the layout under the top; 7.39% after the ECO of 4b2ccdf), top 7.72% of its own cells, 6.79% over the block | routed checks, own checks |
-| SLVT share of cells | at most 32% | bank 2.92%, crossbar partition 5.65% (the layout under the top; 13.69% after the ECO of 4b2ccdf), top 1.15%, block 3.96% | routed checks, own checks |
-| Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.57%, pass; placed 52.04% / 48.50%, final 53.02% (bank of the bank sign-off) / 54.02% | own checks (commit e453650; crossbar partition's final figure from own checks) |
-| Skew within a partition | 80 ps | bank 55.4 ps at SS, 49.5 ps at FF (bank of the bank sign-off); crossbar partition 47.4 ps at SS, 38.7 ps at FF | routed checks, own checks |
+| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 26.2 to 37.3 ps, the tag SRAM under the range (pending; 31.3 to 42.9 ps on the previous bank), crossbar partition 39.2 ps (layout on the RTL of f6ede9b) | runs/tlb_bank-signoff.rst, own checks |
+| Hold buffers, share of cell area | under 10% | bank 8.31%, crossbar partition 5.87% (the layout under the top; 7.39% after the ECO of 4b2ccdf), top 7.72% of its own cells, 6.79% over the block | routed checks, own checks |
+| SLVT share of cells | at most 32% | bank 2.79%, crossbar partition 5.65% (the layout under the top; 13.69% after the ECO of 4b2ccdf), top 1.15%, block 3.96% | routed checks, own checks |
+| Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.57%, pass; placed 52.04% / 48.50%, final 53.08% (bank of the bank sign-off) / 54.02% | own checks (commit e453650; crossbar partition's final figure from own checks) |
+| Skew within a partition | 80 ps | bank 51.6 ps at SS, 47.3 ps at FF (bank of the bank sign-off); crossbar partition 47.4 ps at SS, 38.7 ps at FF | routed checks, own checks |
 | Crossbar partition, clock pin to its latest register | 200 ps (plan) | new tree, routed before its ECO stage: 262.4 ps at SS (mean 216.5 ps); old tree 273.9 ps (mean 248.2 ps); after the ECO of 4b2ccdf, from the clock source (the pin's driving cell included): 210.5 to 258.0 ps at SS | runs/tlb_xbar-tree.rst, runs/tlb_xbar-latency.rst, own checks |
 | Arrival spread across the five taps | 20 ps | 20.3 ps at SS, 10.3 ps at FF on the rebuilt top (pending; 14.5 ps and 6.0 ps on the top of 114e3b0) | routed checks |
 | `clk` pin to any tap | 360 ps | 302.5 to 322.6 ps at SS, routed | routed checks |
@@ -132,11 +127,20 @@ Closed:
 - Specification of the ports and registers (doc/interface.rst), the plan with its floorplan,
   clocking, budgets and power plan (doc/plan.rst), and the review table (doc/design_review.rst).
 - Both Murphi models (`make model`): the message model found one fault (a re-arm walk racing an
-  in-flight replay), fixed before the RTL; the bank pipeline model found none.
+  in-flight replay), fixed before the RTL; the bank pipeline model found none. The message model
+  now has walks sent and taken apart, the answer mark, a two-way set with eviction and the set
+  hold, and an invariant that catches the crowded-set livelock with the hold switched off
+  (5,099,383 states, about 240 s at four threads; doc/models.rst).
+- The three faults of the miss-merge table found after layout (doc/design_review.rst, rows I6 to
+  I8), mended in RTL with a bench case each that fails on the RTL before the mend: the set hold,
+  the answer rule with the walk-credit order, and the per-bank throttle. The mends' design was
+  reviewed as the plan was (rows M1 to M7).
+- The partition hold budgets split the window and the derate between the two sides (inputs
+  -20 ps, outputs -40 ps), and `make signoff` counts a level only on its SIGNOFF PASS line.
 - Full RTL of all three levels at full size, frozen: 20 `fakeram_256x128` in four banks and one
   `fakeram7_128x64`, `MMT_ENTRIES` = 16.
-- The self-checking top-level bench with its reference model, twelve runs, all passing, with
-  mutants and coverage in CI.
+- The self-checking top-level bench with its reference model, twelve runs (four of them with a
+  second part after a core reset), all passing, with mutants and coverage in CI.
 - The bank from synthesis to GDS and views, signed off. A rebuild of the bank from the current
   files in a separate build folder gave byte-identical netlist, placement and clock-tree
   databases (the routing stages were not repeated). On a new machine the bank was rebuilt from
@@ -172,6 +176,17 @@ Closed:
   check judges utilization as the outline is sized.
 
 Open:
+- The crossbar partition and the top at the current commit. Their RTL changed with the mends, so
+  both are being built again; the crossbar partition's build of commit 39f359c was in its clock
+  tree stage when this README was written. The flat run on the new budgets needs both. The items
+  below on these two levels describe their layouts on the RTL of commit f6ede9b.
+- The bank's tag SRAM clock leads its drivers by 26.2 ps at SS against 30 to 50 ps (own check on
+  the bank of the bank sign-off; pending).
+- Two findings of the review of the table's mends are not mended (doc/design_review.rst, M4 and
+  M5): a replay rejected for want of response credits is retried outside the set hold and can
+  walk again after an eviction, and a hold pauses its bank's fills, and through the walk-credit
+  order every bank's, for the length of a readout (the crowded traffic run waits up to 4,252
+  cycles for a request).
 - The crossbar partition (runs/tlb_xbar-tree.rst, runs/tlb_xbar-reroute.rst). Its recorded
   whole run on the ECO layout of commit 4b2ccdf gives SIGNOFF FAIL, 25 passed: slack open with
   setup -27.4 ps at SS on 168 endpoints and hold -12.6 ps at FF on 238, nearly all port inputs
