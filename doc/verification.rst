@@ -41,7 +41,8 @@ second 2 MB region (another ``pbase``), and give a block or its second region re
 attributes, each with a set probability.
 
 The walker takes walk requests with a random ready and answers each one once, after a random
-delay and in random order relative to other walks. A fill maps the walked page and, with a set
+delay and in random order relative to other walks. A run can also let it take a set number of walks and
+then none until it is let go. A fill maps the walked page and, with a set
 probability each, the other pages of the same region, so most fills are partial. A walk of an
 unmapped page gives a fill with no valid subpage and a random ``pbase``, ``kind`` and ``attr``,
 or, with a set probability, a fill that maps pages of another region of the block. A fill is
@@ -229,7 +230,9 @@ ports are ready again.
        port for each eighth of the sets and set *s* in bank *s* mod 4, with twenty requests over
        six blocks, four fills first and then new blocks and hits. A shadow of each set's ways
        and three bits predicts every outcome: a held block must hit without a walk and any other
-       request must walk once and land in the predicted way. Then 160 random steps on each of two
+       request must walk once and land in the predicted way. Sets 96 to 111 then run the same
+       twenty requests in the three banks that left them out, one set at a time in each bank, so
+       no other set of the bank is updated meanwhile. Then 160 random steps on each of two
        sets with permission faults (hits), walk faults on held and new blocks, fills that no walk
        asked for, two invalidates of one of the two contexts and a core reset. Last, after
        another core reset, nine rounds each send one miss to every set of all four banks at
@@ -307,7 +310,15 @@ ports are ready again.
        0x2c0001 of context 0xc1 (``req_id`` 861, atomic) at 274, the walker hands over a fill
        that maps only subpage 2 at 294, takes the walk at 314 and answers it 80 cycles later.
        ``req_id`` 75 and 861 must get their pages and the request for subpage 7 a page fault.
-       Timeline B then runs once more in each bank, after a core reset each time.
+       Timeline B then runs once more in each bank, after a core reset each time. Timeline C,
+       in each bank: the walker hands over a fill that maps only subpage 2 of a block whose walk
+       of subpage 10 is on offer, takes the walk right after and answers it a cycle later, while
+       ports 0 to 6 look up subpage 10 ten times each. The block must be walked exactly once and
+       every request must get its page. Timeline D: four walks are out. The walker hands over
+       five fills of bank 0, takes the first three walks while those fills wait for credits,
+       hands over two fills of bank 3 (the first maps only subpage 2 of the fourth walk's
+       block) and then takes the fourth walk, of subpage 10. The fourth walk's credit must come
+       after both bank 3 fills, so subpage 10 gets its page and no page fault.
        Last, eight phases of misses on 40 blocks with a slow walker, held fills and fills of
        the walker's own for those blocks. The reference model's walk and page fault rules
        decide.
@@ -654,12 +665,6 @@ These survive, and we know of no test at the ports that reaches them:
   proof.
 * Port 6's queue entry 1 loaded whenever it is empty. An empty entry is never read, so this is
   equivalent as well, and the proof ran out of time.
-* The write of bank 3's answer marks held off (sign-off run of commit 14db3c4). The table
-  takes a fill done as an answer only for an entry whose answer has passed, and a fill that
-  passed earlier either wrote the bank before the answer or waits in front of it, so a wrong
-  mark on an earlier fill done changes no response that we could find. The RTL assertion that
-  a marked fill done finds an answered entry fires on it, but the mutants run on the netlist.
-  ``test=merge +then=early_fill`` now repeats the early fill in each bank.
 * Bit 4 of port 3's age class set after 7 cycles instead of 15, and bit 2 of the wait counter of
   port 7's fourth entry inverted. Both move one port's requests into a neighbouring age class,
   so they change only which of two requests for one bank goes first. No directed case of
@@ -674,6 +679,46 @@ which finish together. The parking SRAM's read turn held at 0 and port 4's reque
 left out of the second pass's comparisons change only when a read or a grant happens. Bit 5 of
 port 4's wait counters held at 0 makes a request that has waited 32 cycles look new again,
 which changes only the order of requests that have waited that long.
+
+The sign-off runs on the changed miss-merge table left four more survivors. Each was put by
+hand into a copy of the RTL, with the same power-up values of ones that the mutant runs use
+and without the RTL assertions, and the bench as it is now was run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changes
+     - Seen by
+   * - walk credit count of bank 3 for the fourth outstanding take, high bit held at 0
+     - The fourth take forgets two of the bank 3 fills older than it. Its credit leaves before
+       they are sent, and the early fill then answers the walk.
+     - ``test=merge +then=early_fill``, timeline D: page fault for port 7 ``req_id`` 0x366
+       (subpage 10 of block 0x01e0ca) at cycle 24721, from the early fill that maps only
+       subpage 2
+   * - bank 3's answer marks never written (left at their power-up ones)
+     - Every fill done of bank 3 counts as an answer. The early fill's done comes back after the
+       answer has passed and starts the readout too soon, so lookups that read the set before
+       the answer was written re-arm the entry.
+     - ``test=merge +then=early_fill``, timeline C in bank 3: block 0x0019c5d walked twice
+   * - bank 0's set 103, bit 1 written with set bit 2 inverted (by set 99's updates)
+     - The first part of ``test=replace`` ran set 103 only in bank 3, and in the victim rounds
+       sets 99 and 103 of bank 0 had the same history, so they wrote the same bit.
+     - ``test=replace``, sets 96 to 111 in the other banks: block 0x014519d hit in bank 0's
+       set 103 where the tree had evicted it
+   * - miss-queue slot 18 also loaded when the tail is 16 (``tail`` bit 1 held at 1)
+     - Slot 18 is then written with an empty word. It holds a live item only when the queue
+       has 30 or more of its 32 items, which no run reached.
+     - not seen (see below)
+
+Each of the first three fails with seeds 1, 2, 3 and 5 of its run, and the RTL as it is passes
+the same runs and seeds. The slot 18 fault needs the queue at 30 items or more at the moment the tail reaches 16
+with one or two arrivals. With a counter of the queue's items added to the faulty copy, the
+twelve runs and six extra bursts of 112 to 224 misses from all eight ports (two of them with
+ports 0 and 4 holding response ready low) never held more than 22 items, and all passed. The
+throttle gives each bank 8 slots, so 30 is not ruled out, but we found no way to reach it, and
+the survivor stays open. After these parts the twelve runs took 15.2 s together under
+``make -f tb/bench.mk bench``.
 
 Coverage
 ~~~~~~~~

@@ -176,6 +176,7 @@ module gurk_tlb_tb;
   bit held_blocks[bit [39:0]];
   bit answer_at_walk;
   int walk_ready_percent;
+  int walk_takes_left = -1;
   int walk_delay_low;
   int walk_delay_high;
   int partial_percent;
@@ -475,6 +476,9 @@ module gurk_tlb_tb;
       jobs.push_back(job);
       last_progress = cycle;
       walk_waiting = 1'b0;
+      if (walk_takes_left > 0) begin
+        walk_takes_left--;
+      end
     end else begin
       walk_waiting = walker_req_valid;
       walk_shown = walk_request;
@@ -570,7 +574,7 @@ module gurk_tlb_tb;
       end
       drive_rsp_ready[port] = !ready_hold[port] && randomizer.chance(ready_percent[port]);
     end
-    drive_walk_ready = randomizer.chance(walk_ready_percent);
+    drive_walk_ready = randomizer.chance(walk_ready_percent) && walk_takes_left != 0;
 
     // While a fill of its own is on offer, the walker takes no walk of that block, so that the
     // fill answers no walk. Only a walk of another block already on offer may be taken.
@@ -752,6 +756,16 @@ module gurk_tlb_tb;
     end
   endtask
 
+  task automatic wait_fills(longint count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (model.fill_count < count) begin
+      @(posedge clk);
+      waited++;
+      check(waited < limit, $sformatf("%s: fill %0d never taken", what, count));
+    end
+  endtask
+
   task automatic wait_ports_ready(int limit);
     int waited;
     waited = 0;
@@ -784,6 +798,7 @@ module gurk_tlb_tb;
 
   function automatic void walker_setup(int ready, int low, int high, int partial, int mixed);
     walk_ready_percent = ready;
+    walk_takes_left = -1;
     walk_delay_low = low;
     walk_delay_high = high;
     partial_percent = partial;
@@ -2264,15 +2279,19 @@ module gurk_tlb_tb;
   // set from the right tree. A bit that also takes other sets' updates can go unseen here,
   // because the set that runs beside it in its bank writes the same bits, so the victim rounds
   // at the end of the run look for that.
-  task automatic replace_sets(int thread);
+  task automatic replace_set(int port, int bank, int set);
     logic [27:0] block;
     int order[20];
     order = '{0, 1, 2, 3, 5, 2, 5, 0, 3, 4, 2, 1, 1, 3, 1, 0, 5, 2, 0, 1};
+    foreach (order[step]) begin
+      block = block_at(bank, set, 1300 + order[step]);
+      replace_step(port, 12'h0A7, block, randomizer.below(16), OP_READ);
+    end
+  endtask
+
+  task automatic replace_sets(int thread);
     for (int set = thread; set < NUM_SETS; set += NUM_PORTS) begin
-      foreach (order[step]) begin
-        block = block_at(set % NUM_BANKS, set, 1300 + order[step]);
-        replace_step(thread, 12'h0A7, block, randomizer.below(16), OP_READ);
-      end
+      replace_set(thread, set % NUM_BANKS, set);
     end
   endtask
 
@@ -2356,6 +2375,28 @@ module gurk_tlb_tb;
       @(posedge clk);
     end
     wait_idle(3000, "replacement in every set");
+
+    // Sets 96 to 111 once more in the banks that the loop above left out, one set at a time in
+    // each bank, so the other sets of the bank stay quiet. A tree bit whose write decode also
+    // takes another set's number then follows neither set's updates.
+    threads_done = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      automatic int index = bank;
+      fork
+        begin
+          for (int set = 96; set < 112; set++) begin
+            if (set % NUM_BANKS != index) begin
+              replace_set(2 * index, index, set);
+            end
+          end
+          threads_done++;
+        end
+      join_none
+    end
+    while (threads_done < NUM_BANKS) begin
+      @(posedge clk);
+    end
+    wait_idle(3000, "replacement in the other banks");
 
     contexts = '{12'h0A5, 12'h0A6};
     for (int round = 0; round < 2; round++) begin
@@ -3133,6 +3174,108 @@ module gurk_tlb_tb;
       walk_ready_percent = 100;
       wait_idle(3000, $sformatf("early fill B in bank %0d", bank));
       expect_page(7, id, pages.page(ctx, block, 10), $sformatf("early fill B in bank %0d, subpage 10", bank));
+    end
+
+    // Timeline C in each bank: the walk is taken right after an early fill and answered at
+    // once, while seven ports keep looking up the walked subpage. The early fill comes back
+    // from the bank after the answer has passed the table, and its fill done must not end the
+    // walk. Every lookup that read the set before the answer was written is merged onto the
+    // walking entry, so the block is walked exactly once.
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      logic [9:0] id;
+      logic [9:0] stream[$];
+      int walks_before;
+      longint fills_before;
+      bit [39:0] key;
+
+      core_reset(10);
+      wait_ports_ready(2000);
+      block = block_at(bank, 20 + bank, 100 + bank);
+      key = {ctx, block};
+      walks_before = walks_per_block.exists(key) ? walks_per_block[key] : 0;
+      walker_setup(0, 1, 1, 0, 0);
+      id = send(7, ctx, {block, 4'd10}, OP_READ);
+      waited = 0;
+      while (!walk_waiting) begin
+        @(posedge clk);
+        waited++;
+        check(waited < 200, $sformatf("early fill C in bank %0d: walk never offered", bank));
+      end
+      for (int step = 0; step < 10; step++) begin
+        for (int port = 0; port < 7; port++) begin
+          stream.push_back(send(port, ctx, {block, 4'd10}, OP_READ));
+        end
+      end
+      early = pages.region_fill(ctx, block, 2);
+      for (int subpage = 0; subpage < SUBPAGES; subpage++) begin
+        early.word.sub[subpage].valid = subpage == 2;
+      end
+      wait_cycles(12);
+      fills_before = model.fill_count;
+      own_fills.push_back(early);
+      wait_fills(fills_before + 1, 200, $sformatf("early fill C in bank %0d", bank));
+      walk_ready_percent = 100;
+      wait_idle(3000, $sformatf("early fill C in bank %0d", bank));
+      check((walks_per_block.exists(key) ? walks_per_block[key] : 0) - walks_before == 1,
+            $sformatf("early fill C in bank %0d: block 0x%07h walked %0d times, expected once", bank, block,
+                      (walks_per_block.exists(key) ? walks_per_block[key] : 0) - walks_before));
+      expect_page(7, id, pages.page(ctx, block, 10), $sformatf("early fill C in bank %0d, subpage 10", bank));
+      for (int index = 0; index < stream.size(); index++) begin
+        expect_page(index % 7, stream[index], pages.page(ctx, block, 10),
+                    $sformatf("early fill C in bank %0d, streamed lookup", bank));
+      end
+    end
+
+    // Timeline D: four walks out at once. The first three are taken while fills of bank 0 wait
+    // for credits, then two fills of bank 3 arrive, the first an early fill of the fourth walk's
+    // block that maps subpage 2 alone, and then the fourth walk is taken. Its credit must wait
+    // for both bank 3 fills, or the early fill answers it and subpage 10 page-faults.
+    begin
+      logic [9:0] id;
+      logic [27:0] others[3];
+      logic [9:0] other_ids[3];
+      longint fills_before;
+      longint walks_before;
+
+      core_reset(10);
+      wait_ports_ready(2000);
+      walker_setup(0, 1, 1, 0, 0);
+      fill_hold = 1'b1;
+      for (int index = 0; index < 3; index++) begin
+        others[index] = block_at(1 + index % 2, 60 + index, 110 + index);
+        other_ids[index] = send(index, ctx, {others[index], 4'd1}, OP_READ);
+        wait_cycles(40);
+      end
+      block = block_at(3, 50, 120);
+      id = send(7, ctx, {block, 4'd10}, OP_READ);
+      wait_cycles(40);
+
+      fills_before = model.fill_count;
+      for (int index = 0; index < 5; index++) begin
+        own_fills.push_back(pages.region_fill(ctx, block_at(0, 70 + index, 130 + index), 0));
+      end
+      wait_fills(fills_before + 5, 200, "early fill D, fills of bank 0");
+      walks_before = model.walk_count;
+      walk_takes_left = 3;
+      walk_ready_percent = 100;
+      wait_walks(walks_before + 3, 200, "early fill D, first three walks");
+
+      early = pages.region_fill(ctx, block, 2);
+      for (int subpage = 0; subpage < SUBPAGES; subpage++) begin
+        early.word.sub[subpage].valid = subpage == 2;
+      end
+      own_fills.push_back(early);
+      own_fills.push_back(pages.region_fill(ctx, block_at(3, 51, 121), 0));
+      wait_fills(fills_before + 7, 200, "early fill D, fills of bank 3");
+      walk_takes_left = 1;
+      wait_walks(walks_before + 4, 200, "early fill D, fourth walk");
+      walk_takes_left = -1;
+      fill_hold = 1'b0;
+      wait_idle(3000, "early fill D");
+      expect_page(7, id, pages.page(ctx, block, 10), "early fill D, subpage 10");
+      for (int index = 0; index < 3; index++) begin
+        expect_page(index, other_ids[index], pages.page(ctx, others[index], 1), "early fill D, first walks");
+      end
     end
 
     // Random misses on 40 blocks of two contexts with a slow walker, held fills and fills of
