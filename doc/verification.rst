@@ -717,8 +717,8 @@ with one or two arrivals. With a counter of the queue's items added to the fault
 twelve runs and six extra bursts of 112 to 224 misses from all eight ports (two of them with
 ports 0 and 4 holding response ready low) never held more than 22 items, and all passed. The
 throttle gives each bank 8 slots, so 30 is not ruled out, but we found no way to reach it, and
-the survivor stays open. After these parts the twelve runs took 15.2 s together under
-``make -f tb/bench.mk bench``.
+the survivor stays open. After these parts the twelve runs took 18.3 s together under
+``make -f tb/bench.mk bench JOBS=4``.
 
 Coverage
 ~~~~~~~~
