@@ -58,18 +58,16 @@ The final floorplans give these outlines:
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "CI run" is `make ci` on commit 1c3cbd4 in
-a fresh clone with an empty HOME (8 passed, 0 failed, 29 minutes). The RTL and the bench have
-not changed since; the same CI on commit c8fa90d, after the last commit that changes a script
-(5b64d3b), passed again (8 passed, 0 failed), and so did the CI on commit 8fcfccf, with the
-station's late select and the new checks (8 passed, 0 failed, 18 minutes), and on commit 97936f2,
-after the fences were taken out (8 passed, 0 failed). The same CI on commit 65b75be of 2026-12-24, in a fresh clone with an empty HOME on the new machine, passed (8 passed, 0 failed, about 19 minutes). Later commits change only documents and
-run records.
+Figures come from the runs named in the last column. "CI run" is `make ci` on commit a63e62f in
+a fresh clone with an empty HOME (8 passed, 0 failed, about 32 minutes beside a layout run).
+Later commits change only documents and run records.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the bank rebuilt on
 2026-12-25 from commit 578c22b, with the bench and RTL of commit 39f359c, SIGNOFF PASS, 28 passed
 (runs/tlb_bank-budgets.rst); "own checks" on it are `make -k clock-targets-tlb_bank
 area-targets-tlb_bank scan-shift-tlb_bank`. The bank passed sign-off before as well, on the old
-budgets (runs/tlb_bank-signoff.rst). "Crossbar sign-off" is the recorded whole run on the crossbar partition
+budgets (runs/tlb_bank-signoff.rst). Every crossbar and top figure below ("Crossbar sign-off", "Top whole sign-off", "routed checks"
+and the earlier runs) comes from layouts on the RTL before the table's mends and on the old hold
+budgets (commit f6ede9b and earlier); none of those layouts exists at the current commit. "Crossbar sign-off" is the recorded whole run on the crossbar partition
 after its ECO stage of commit 4b2ccdf, on the one-tree layout routed at commit b531153, run in a
 separate checkout (runs/tlb_xbar-reroute.rst), "earlier crossbar sign-off" the recorded run on the
 same routed layout after the ECO stage of commit 2080aeb (runs/tlb_xbar-tree.rst, last section),
@@ -87,11 +85,11 @@ placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.691 | CI run |
-| Hit latency, incl. one port streaming 32 back-to-back hits | 10 cycles or less | 10 | CI run |
+| Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.729 | CI run |
+| Hit latency, incl. one port streaming 32 back-to-back hits and one streaming 40 beside misses on other banks | 10 cycles or less | 10 | CI run |
 | Bench runs passing | all 12 | 12 | CI run |
-| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 96.7% / 85%, 100% / 100%, 86.7% / 90% | CI run |
-| Line and branch coverage, top / bank / crossbar partition | 90% | 99.8% / 99.4%, 100% / 100%, 100% / 100%, no exclusions | CI run |
+| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 90% / 85%, 100% / 100%, 90% / 90% | CI run |
+| Line and branch coverage, top / bank / crossbar partition | 90% | 99.9% / 98.7%, 100% / 100%, 100% / 99.2%, no exclusions | CI run |
 | Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +7.2 ps setup, +0.2 ps hold | Bank sign-off |
 | Bank, clock latency and skew (sign-off's count) | | 179.2 ps, 47.4 ps; port skew 14.3 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.40% | Bank sign-off |
@@ -182,6 +180,10 @@ Open:
   below on these two levels describe their layouts on the RTL of commit f6ede9b.
 - The bank's tag SRAM clock leads its drivers by 26.2 ps at SS against 30 to 50 ps (own check on
   the bank of the bank sign-off; pending).
+- Surviving mutants without a port case yet: at the top, entry 13's stored bank bit inverted
+  (the set hold of that entry then watches another bank) and the miss queue's slot 18 written
+  with tail bit 1 stuck, which needs 30 of the 32 slots full; the older ones are listed in
+  doc/verification.rst.
 - Two findings of the review of the table's mends are not mended (doc/design_review.rst, M4 and
   M5): a replay rejected for want of response credits is retried outside the set hold and can
   walk again after an eviction, and a hold pauses its bank's fills, and through the walk-credit
