@@ -720,6 +720,12 @@ throttle gives each bank 8 slots, so 30 is not ruled out, but we found no way to
 the survivor stays open. After these parts the twelve runs took 18.3 s together under
 ``make -f tb/bench.mk bench JOBS=4``.
 
+The CI run of commit a63e62f, with these parts, caught 90% of all and 85% of control mutants at
+the top, 100% and 100% at the bank and 90% and 90% at the crossbar partition. It drew one new
+survivor at the top, entry 13's stored bank bit inverted, with which that entry's set hold
+watches another bank. No run yet puts entry 13 in a hold while a fill of its set arrives, so it
+stays open with slot 18.
+
 Coverage
 ~~~~~~~~
 
