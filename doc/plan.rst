@@ -328,7 +328,10 @@ The port registers of neighbouring partitions must arrive within 40 ps of each o
 the 100 ps allowed. SRAM clock pins are taken off the tree builder's macro tree and hung on the
 register tree 30 to 50 ps (at SS) ahead of the registers that drive them. The early clock covers
 most of the SRAM's 50 ps hold time and gives the read stage the same amount, and the address path
-has about 500 ps of slack to pay for it.
+has about 500 ps of slack to pay for it. The tree stage sets each SRAM's spine and tap on placement
+estimates; in the bank a stage after the ECO measures the leads on the routed wires and sizes the
+spine and taps again (``flow/sram_taps.tcl``), since the routed SRAM clocks came out up to 16 ps
+later than estimated. It also keeps every driving register clocked after its SRAM at FF.
 
 ``clk_reg`` (5 ns) serves only the register port in the south region and is asynchronous to
 ``clk``. Every crossing goes through a two-flop synchronizer or is held data qualified by one.

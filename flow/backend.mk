@@ -83,7 +83,7 @@ XBAR_ROUTE_ENV = PLATFORM_DIR=$(BACKEND_PLATFORM) BUILD_ROOT=$(BACKEND_ROOT) FLO
 # changed (commit b531153): its sign-off then read hold -0.1 ps at FF on
 # two scan inputs, which the routing stage, with its ports timed from both
 # corners at once, did not see.
-$(eval $(call backend_stages,$(backend_bank),tlb_bank,$(BACKEND_ENV),eco))
+$(eval $(call backend_stages,$(backend_bank),tlb_bank,$(BACKEND_ENV),taps))
 $(eval $(call backend_stages,$(backend_xbar),tlb_xbar,$(XBAR_ROUTE_ENV),eco))
 
 # $(call eco_stages,LEVEL_DIR,DESIGN,ROUTE_ENV)
@@ -95,14 +95,23 @@ $(1)/eco.stamp: $(1)/extract.stamp FORCE
 	$$(call backend_stage,$(1)/route.odb $(1)/route.spef $(BACKEND_COMMON) flow/eco_common.tcl flow/eco.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/eco.tcl,$(1)/eco.log)
 endef
 $(eval $(call eco_stages,$(backend_bank),tlb_bank,$(BACKEND_ENV)))
+
+# The bank's five SRAM clock taps are trimmed on the ECO's routed wires
+# (flow/sram_taps.tcl): on the bank of commit 578c22b the tag SRAM led its
+# drivers by 26.2 ps at SS against the plan's 30 to 50, and each way SRAM was
+# clocked after its earliest driver at FF, although the tree stage's
+# placement estimate had them in the window
+$(backend_bank)/taps.stamp: $(backend_bank)/eco.stamp FORCE
+	$(call backend_stage,$(backend_bank)/eco.odb $(BACKEND_COMMON) flow/eco_common.tcl flow/extract_db.tcl flow/sram_taps.tcl flow/sdc/tlb_bank.sdc,DESIGN=tlb_bank $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/sram_taps.tcl,$(backend_bank)/taps.log)
 $(eval $(call eco_stages,$(backend_xbar),tlb_xbar,$(XBAR_ROUTE_ENV)))
 
-.PHONY: bank-scan bank-cts bank-route bank-eco bank-final bank-views
+.PHONY: bank-scan bank-cts bank-route bank-eco bank-taps bank-final bank-views
 .PHONY: xbar-scan xbar-cts xbar-route xbar-eco xbar-final xbar-views
 bank-scan: $(backend_bank)/scan.stamp
 bank-cts: $(backend_bank)/cts.stamp
 bank-route: $(backend_bank)/route.stamp
 bank-eco: $(backend_bank)/eco.stamp
+bank-taps: $(backend_bank)/taps.stamp
 bank-final: $(backend_bank)/gds.stamp $(backend_bank)/final_image.stamp
 bank-views: $(backend_bank)/views_ss.stamp $(backend_bank)/views_ff.stamp $(backend_bank)/views_tt.stamp
 xbar-scan: $(backend_xbar)/scan.stamp
