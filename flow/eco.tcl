@@ -566,6 +566,50 @@ if {$reroute_all} {
       utl::error FLW 204 "global route left $congested congested grid cells, see $congestion_report"
     }
   }
+  # The new global route gives nets other topologies than the repairs above
+  # were judged on. On the third crossbar build (commit b0e5f35) 64 nets came
+  # out over 10 fF heavier after the new route, the answer compare's fill
+  # key among them (25.5 to 45.2 fF, 738 ps of slew at its far pins), and
+  # setup read -234.3 ps at SS after routing against -73.8 ps here. So the
+  # new routes get the routing stage's repair on their own parasitics before
+  # detailed routing: slew, setup, then hold at both corners with scan_en
+  # free and, where the port inputs take SLVT, SLVT hold buffers only.
+  estimate_parasitics -global_routing
+  report_corners $report "New global route of every net, before its repair"
+  log_step "repair on the new global route"
+  file delete -force $congestion_report
+  global_route -start_incremental -congestion_iterations 2 -allow_congestion
+  unset_case_analysis $test_ports
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+  unset_case_analysis $test_ports
+  estimate_parasitics -global_routing
+  if {$input_slvt} {
+    set_dont_use $other_buffers
+  }
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+  if {$input_slvt} {
+    unset_dont_use $other_buffers
+  }
+  set_dont_use $dont_use_cells
+  set_case_analysis 0 $test_ports
+  eco_legalize
+  global_route -end_incremental -congestion_iterations 2 -allow_congestion \
+    -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  report_corners $report "New global route, after its repair"
+  tee -file $build/eco_global_paths.txt {
+    report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  }
+  if {[file exists $congestion_report]} {
+    set file [open $congestion_report]
+    set congested [llength [regexp -all -inline {violation type} [read $file]]]
+    close $file
+    if {$congested} {
+      utl::error FLW 205 "repair on the new global route left $congested congested grid cells, see $congestion_report"
+    }
+  }
 } else {
   eco_free_changed
   log_step "global route, changed nets"
