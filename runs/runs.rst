@@ -660,6 +660,17 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0
      - 1,529.4 (cells)
      - tlb_bank-budgets.rst
+   * - ``tlb_bank``
+     - SRAM clock taps trimmed on the routed wires (18894b9), recorded: SIGNOFF PASS, 28 passed;
+       own checks pass
+     - sign-off (whole)
+     - +7.3
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 1,529.5 (cells)
+     - tlb_bank-taps.rst
    * - ``tlb_xbar``
      - RTL with the table's set hold, answer rule and per-bank throttle (14db3c4), density 0.62
      - global route (stopped, FLW-0130)
