@@ -546,15 +546,35 @@ report_line "New cells: $new_cells"
 set congestion_report $build/eco_congestion.rpt
 file delete -force $congestion_report
 if {$reroute_all} {
-  # Every signal net, the clock tree's too, loses its wires and is routed
-  # again from a new global route, as in the routing stage
+  # Every signal net loses its wires and is routed again from a new global
+  # route, as in the routing stage. The clock tree keeps its routed wires
+  # where neither its pins nor its cells changed: routed again among the
+  # new hold buffers, a gate copy's net in the table came out at 25.4 fF
+  # against 19.6 fF, and 220 register clock pins went over the 60 ps clock
+  # slew limit at TT (third build, commit 582f10e).
   set rerouted 0
+  set clock_kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $held_nets $name] && [dict exists $::pins_before $name]
+        && [dict get $::pins_before $name] eq [net_pins $net]} {
+      set changed 0
+      foreach iterm [$net getITerms] {
+        if {[eco_changed_cell [$iterm getInst]]} {
+          set changed 1
+          break
+        }
+      }
+      if {!$changed} {
+        incr clock_kept
+        continue
+      }
+    }
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
-  report_line "Nets routed again: all $rerouted"
+  report_line "Nets routed again: $rerouted, clock nets kept as routed: $clock_kept"
   log_step "global route, every net"
   global_route -congestion_report_file $congestion_report -congestion_iterations 30 -allow_congestion -verbose
   # Overflow stops the stage, as in the routing stage
