@@ -79,7 +79,7 @@
       "+test=merge +then=early_fill",
       "+test=invalidate",
       "+test=overflow +then=crowded_set",
-      "+test=evict",
+      "+test=evict +then=set_hold",
       "+test=replace",
       "+test=reset",
       "+test=stall",

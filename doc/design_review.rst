@@ -185,8 +185,8 @@ Findings of the implementation
        are back. A fill that would write a held set waits in the crossbar partition's output
        register of that bank, and the partition keeps one of the bank's two fill credits while
        any entry holds a set of the bank, both while a fill waits.
-     - message model (progress invariant); bench runs ``test=overflow +then=crowded_set`` and
-       ``test=random +seed=1 +then=crowded_traffic``
+     - message model (progress invariant); bench runs ``test=overflow +then=crowded_set``,
+       ``test=random +seed=1 +then=crowded_traffic`` and ``test=evict +then=set_hold``
    * - I7
      - The walker hands over a fill nobody asked for while the walk of that block still waits in
        the top's walk station. The table took it as the walk's answer: a page fault went to a

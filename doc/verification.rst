@@ -138,7 +138,7 @@ Runs
 
 Each run is named by its plusargs, and every run takes ``+seed`` (1 by default) for its random
 choices. The runs are short enough to stay within the bench limit of 40 seconds for all of them
-together. Sign-off takes at most twelve runs, so four cases run as the second part of a related
+together. Sign-off takes at most twelve runs, so five cases run as the second part of a related
 run (``+then=``), after a core reset that empties the TLB and the reference model alike. Their
 cycle numbers then count from the start of the run, so their first steps come as soon as the
 ports are ready again.
@@ -331,6 +331,17 @@ ports are ready again.
        ``cluster_req_ready`` must stay 1.
      - Hit latency
      - ``hit_latency_max``
+   * - ``test=evict +then=set_hold``
+     - The set hold of each of the 16 table entries in turn. A new block takes the lowest free
+       entry, so while the walker holds the walks of entries 0 to *e* - 1, all eight ports miss
+       a new block of context 0x0d3 on subpage 5 and the block takes entry *e*. The walker
+       answers with a fill of subpage 5 alone and one cycle later hands over a fill of its own
+       for the same block, with another ``pbase`` and only subpage 9 valid. That fill must wait
+       until the eight requests have been looked up again, so all of them must get the page of
+       subpage 5, and the block must be walked once. A walk that the walker holds then takes
+       entry *e* again for the next round.
+     - I6
+     -
 
 The cases that the protocol models found are directed parts of these runs, as below. Each is
 named in a comment at its place in the bench.
@@ -712,19 +723,49 @@ and without the RTL assertions, and the bench as it is now was run on it.
      - not seen (see below)
 
 Each of the first three fails with seeds 1, 2, 3 and 5 of its run, and the RTL as it is passes
-the same runs and seeds. The slot 18 fault needs the queue at 30 items or more at the moment the tail reaches 16
-with one or two arrivals. With a counter of the queue's items added to the faulty copy, the
-twelve runs and six extra bursts of 112 to 224 misses from all eight ports (two of them with
-ports 0 and 4 holding response ready low) never held more than 22 items, and all passed. The
-throttle gives each bank 8 slots, so 30 is not ruled out, but we found no way to reach it, and
-the survivor stays open. After these parts the twelve runs took 18.3 s together under
-``make -f tb/bench.mk bench JOBS=4``.
+the same runs and seeds. The slot 18 fault needs the queue at 30 items or more at the moment the
+tail reaches 16 with one or two arrivals. With a counter of the queue's items added to the faulty
+copy, the twelve runs and six extra bursts of 112 to 224 misses from all eight ports (two of them
+with ports 0 and 4 holding response ready low) never held more than 22 items, and all passed.
+After these parts the twelve runs took 18.3 s together under ``make -f tb/bench.mk bench JOBS=4``.
+
+We then looked at what bounds the queue. The counts bound the misses but not the fill dones:
+
+* A bank gets a lookup only while its count is at most 5, and two of its lookups are not yet
+  counted, so lookups alone leave at most 7 items of a bank in the queue, 28 in all. Such a
+  burst from all four banks arrives over seven cycles while the queue takes one item per cycle,
+  which fits the 22 seen.
+* Fill dones are not throttled. A bank's count can pass 7 only through fills that pass the table
+  after its last lookup, and each bank has two fill credits on a loop of about 11 cycles. Fills
+  that no walk asked for, sent to all four banks as fast as the credits allow, gave 0.62 fill
+  dones per cycle, and 0.73 as stale fills (a stale walk of their context was out), which skip
+  the read.
+* Above 16 items the queue is urgent, and the decision stage takes one item per cycle. It loses
+  a cycle only to an overflow word, which goes ahead of the queue, and to the SRAM write of a
+  rejected replay while it holds a miss or an overflow word. Both come from SRAM reads, and an
+  urgent queue lets a read through only in a cycle in which the decision stage holds a fill done
+  or nothing.
+
+A replay is rejected only while its bank is not throttled, and an overflow word comes at most
+every fifth cycle. Fill dones of three banks at their limit and misses of the fourth, each held
+up once by a rejected replay or an overflow word, balance by these rates at up to about 30
+items. The counts therefore do not rule 30 out, and the survivor stays open. We did not reach
+it. A copy of the bench with the counter and two flood parts (fills that no walk asked for,
+stale or written, in two to four banks at the credits' rate, with misses from every port,
+merged misses on walks that the walker holds, and two to six ports holding response ready low)
+held at most 23 items, and the twelve runs with the set hold part below at most 22.
 
 The CI run of commit a63e62f, with these parts, caught 90% of all and 85% of control mutants at
 the top, 100% and 100% at the bank and 90% and 90% at the crossbar partition. It drew one new
 survivor at the top, entry 13's stored bank bit inverted, with which that entry's set hold
-watches another bank. No run yet puts entry 13 in a hold while a fill of its set arrives, so it
-stays open with slot 18.
+watches another bank. No run put entry 13 in a hold while a fill of its set arrived. The second
+part ``test=evict +then=set_hold`` now does that for each entry in turn. With the fault put by
+hand into a copy of the RTL as above, it fails with seeds 1, 2 and 3, each time in the round of
+entry 13 (with seed 1, port 7 ``req_id`` 0x2f6, subpage 5 of block 0x01834f5, gets a page
+fault at cycle 23171, because the walker's own fill that maps only subpage 9 was written over
+the answer before the replays read the set). The RTL as it is passes the same seeds. With the
+new part the twelve runs took 26.6 s together under ``make -f tb/bench.mk bench JOBS=3``, with
+layout runs on the same machine.
 
 Coverage
 ~~~~~~~~

@@ -942,6 +942,7 @@ module gurk_tlb_tb;
       "crowded_traffic": run_crowded_traffic();
       "early_fill": run_early_fill();
       "hit_throttle": run_hit_throttle();
+      "set_hold": run_set_hold();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -3374,6 +3375,80 @@ module gurk_tlb_tb;
                                            not_ready.size(), not_ready.size() > 0 ? not_ready[0] : 0));
     check_stream(2, 40, "hit throttle");
     $display("FIGURE hit_latency_max %0d", latency_max);
+  endtask
+
+  // The set hold of every table entry in turn. A new block takes the lowest free entry, so with
+  // the walks of entries 0 to e-1 held by the walker, eight ports that miss one new block put it
+  // in entry e. Right after its answer, which maps the walked subpage 5 alone, the walker hands
+  // over a fill of its own for the block with another pbase that maps only subpage 9. That fill
+  // must wait until the eight requesters have been looked up again. Written at once, it would
+  // replace the word and the walked subpage would page-fault.
+  task automatic run_set_hold();
+    logic [11:0] ctx;
+    logic [27:0] parked[TABLE_ENTRIES];
+    logic [9:0] parked_ids[TABLE_ENTRIES];
+    logic [27:0] block;
+    logic [9:0] ids[NUM_PORTS];
+    page_t page;
+    bit [39:0] key;
+    int walks;
+    int waited;
+
+    ctx = 12'h0D3;
+    pages.unmapped_percent = 0;
+    pages.split_percent = 0;
+    pages.restricted_percent = 0;
+    walker_setup(100, 4, 4, 0, 0);
+    all_ready(100);
+
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      block = block_at(entry % NUM_BANKS, 8'h30 + entry, 18'h600 + entry);
+      key = {ctx, block};
+      page = pages.page(ctx, block, 9);
+      page.pfn[23:5] = page.pfn[23:5] ^ 19'h2D5A3;
+      pages.set_page(ctx, block, 9, page);
+
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        ids[port] = send(port, ctx, {block, 4'd5}, OP_READ);
+      end
+      waited = 0;
+      while (!model.walk_outstanding(ctx, block)) begin
+        @(posedge clk);
+        waited++;
+        check(waited < 500, $sformatf("set hold of entry %0d: block 0x%07h never walked", entry, block));
+      end
+      own_fills.push_back(pages.region_fill(ctx, block, 9));
+
+      waited = 0;
+      while (!queues_empty() || model.pending_on_block(ctx, block) > 0) begin
+        @(posedge clk);
+        waited++;
+        check(waited < 2000, $sformatf("set hold of entry %0d: requests of block 0x%07h not answered", entry, block));
+      end
+      walks = walks_per_block.exists(key) ? walks_per_block[key] : 0;
+      check(walks == 1, $sformatf("set hold of entry %0d: block 0x%07h walked %0d times", entry, block, walks));
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        expect_page(port, ids[port], pages.page(ctx, block, 5), $sformatf("set hold of entry %0d", entry));
+      end
+
+      // the entry is free again, and a walk held by the walker takes it for the next round
+      wait_cycles(20);
+      parked[entry] = block_at(entry % NUM_BANKS, 8'h90 + entry, 18'h700 + entry);
+      held_blocks[{ctx, parked[entry]}] = 1'b1;
+      parked_ids[entry] = send(entry % NUM_PORTS, ctx, {parked[entry], 4'd2}, OP_READ);
+      waited = 0;
+      while (!model.walk_outstanding(ctx, parked[entry])) begin
+        @(posedge clk);
+        waited++;
+        check(waited < 500, $sformatf("set hold: parked block 0x%07h never walked", parked[entry]));
+      end
+    end
+
+    held_blocks.delete();
+    wait_idle(3000, "set hold, parked walks");
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      expect_page(entry % NUM_PORTS, parked_ids[entry], pages.page(ctx, parked[entry], 2), "set hold, parked walk");
+    end
   endtask
 
   // run

@@ -137,7 +137,7 @@ Closed:
   -20 ps, outputs -40 ps), and `make signoff` counts a level only on its SIGNOFF PASS line.
 - Full RTL of all three levels at full size, frozen: 20 `fakeram_256x128` in four banks and one
   `fakeram7_128x64`, `MMT_ENTRIES` = 16.
-- The self-checking top-level bench with its reference model, twelve runs (four of them with a
+- The self-checking top-level bench with its reference model, twelve runs (five of them with a
   second part after a core reset), all passing, with mutants and coverage in CI.
 - The bank from synthesis to GDS and views, signed off. A rebuild of the bank from the current
   files in a separate build folder gave byte-identical netlist, placement and clock-tree
