@@ -691,3 +691,54 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - not run
      - n/a
      - this table
+   * - ``tlb_xbar``
+     - third build: stand-in sinks on their own spots (39f359c)
+     - detailed route
+     - -37.2 after the tree; -69.4 on global routes after repair
+     - -2,116 on global routes after repair
+     - -37.2
+     - 0
+     - 1
+     - n/a
+     - tlb_xbar-mends.rst
+   * - ``tlb_xbar``
+     - ECO on the third build, every net routed again (39f359c)
+     - finishing, threshold swaps
+     - -234.3 routed, -155.8 after the swaps
+     - -17,594, -9,726 after the swaps
+     - -6.0 after the swaps
+     - n/a
+     - 1
+     - n/a
+     - tlb_xbar-mends.rst
+   * - ``tlb_xbar``
+     - ECO with repair on the new global route (582f10e), recorded: SIGNOFF FAIL, 24 passed (clocks,
+       goals; open slack, electrical)
+     - sign-off (whole)
+     - -51.4
+     - -2,670
+     - -5.8
+     - 0
+     - 0
+     - 10,251.3 (cells)
+     - tlb_xbar-mends.rst
+   * - ``tlb_xbar``
+     - answer marks written one cycle later (branch, 5799f27)
+     - placement, global route
+     - 0 placed, -48.4 routed
+     - 0 placed, -11,190 routed
+     - not run
+     - 0
+     - not run
+     - n/a
+     - tlb_xbar-mends.rst
+   * - ``tlb_xbar``
+     - the same with port registers held beside their pins (trial, not kept)
+     - placement, global route
+     - 0 placed, -119.8 routed
+     - 0 placed, -33,088 routed
+     - not run
+     - 17
+     - not run
+     - n/a
+     - tlb_xbar-mends.rst
