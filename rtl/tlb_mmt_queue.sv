@@ -149,6 +149,22 @@ module tlb_mmt_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // Nothing stops the arrivals when the queue is full: the throttles leave room for lookups,
+  // and fill dones rely on the queue draining faster than the fills' credits come back.
+  // checks start after the first reset
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (count_next <= (POINTER+1)'(DEPTH))
+        else $error("miss queue overflow: %0d items", count_next);
+    end
+  end
+`endif
+
   // Committed slots of each bank: its queued items, its lookups in flight and its fill dones
   // still to come. A miss or fill done that arrives moves from one term to another, so only
   // lookups, fills, responses and pops change the total. Lookups are counted from the lookup
