@@ -877,6 +877,15 @@ run alone on sign-off's mutated RTL with the bench as it is now (see Mutants). W
 invalidate-done flag kept over a new start in a copy of the RTL, ``test=invalidate`` fails with
 STATUS 0x7 right after the start. The starved readout is a failure of the RTL itself.
 
+The RTL's own assertions start after the first reset and are left out of synthesis. Two were
+seen to fail on copies of the RTL, each with ``test=merge +then=early_fill``. With the answer
+marks never written, the check that a fill done reads only a written mark stops the run at
+313 ns (bank 2). With the miss queue's limit set to 4 items, its overflow check stops it at
+3,634 ns with 7 items. The unchanged RTL passes every run with both checks in place. Nothing in
+the RTL holds fill dones back when the miss queue is full; the throttles leave room for lookups,
+and fill dones rely on the queue draining faster than their credits come back (see Mutants, slot
+18), so the overflow check guards that margin in simulation only.
+
 The four-state reset check failed on a copy of the RTL with the reset taken out of the output
 station's ``head_valid_q``: ``cluster_rsp_valid`` is unknown on all eight ports and
 ``walker_req_valid`` with it from 38.5 ns, the first edge after the reset gate opens, and it ends
