@@ -14,27 +14,31 @@ The routed bank: five SRAMs along its north edge, the logic band below them and 
 the east edge, which faces the crossbar partition.
 
 **The design is not signed off.** Three faults of the miss-merge table were mended after the
-last layouts (interface specification and doc/design_review.rst, rows I6 to I8): a set with more
-waiting blocks than ways never answered them, a fill handed over before the walker took a walk
-ended that walk, and hits to a bank that no miss used waited for the miss queue's throttle. The
-partitions' hold budgets were also changed so that the two sides of a port cover the window
+earlier layouts (interface specification and doc/design_review.rst, rows I6 to I8): a set with
+more waiting blocks than ways never answered them, a fill handed over before the walker took a
+walk ended that walk, and hits to a bank that no miss used waited for the miss queue's throttle.
+The partitions' hold budgets were also changed so that the two sides of a port cover the window
 between their clocks (doc/budgets.rst, Hold): inputs hold from 20 ps before the partition's mean
-clock, outputs until 40 ps after it. The RTL of the crossbar partition and the top changed, so
-every layout is being built again at the current commit.
+clock, outputs until 40 ps after it. Every level has been laid out again on a new machine from
+the committed files.
 
-The bank was rebuilt at commit 578c22b under the new budgets, on a new machine with an empty
-build folder, and its whole sign-off gives SIGNOFF PASS, 28 passed (runs/tlb_bank-budgets.rst).
-Its own clock check misses one target: the tag SRAM's clock leads its driving registers by
-26.2 ps at SS against 30 to 50 ps (pending).
+The bank is signed off: its whole sign-off on the bank of commit 18894b9 gives SIGNOFF PASS,
+28 passed, and our own clock, area and scan checks pass, now that a stage after the ECO trims
+the SRAM clock taps on the routed wires (runs/tlb_bank-taps.rst).
 
-The crossbar partition and the top have no layout at the current commit yet. The first build of
-the crossbar partition on the mended RTL stopped at global route with 48 overflows on M2 and M4
-in a column just east of its centre line, and placement read -24.1 ps on the bank fill-credit
-path. Both were changed (commit 578c22b: density 0.58, credits registered at the bank pins),
-and the next build stopped in its clock-tree stage on a stand-in sink that the tree builder left
-unconnected (commit 39f359c). The crossbar figures in the table below come from its layout on
-the RTL before the mends (commit f6ede9b and earlier), and so do the top's; they are kept as the
-last measured state and marked so.
+The crossbar partition's third build on the mended RTL (ECO of commit 582f10e) gives SIGNOFF
+FAIL, 24 passed (runs/tlb_xbar-mends.rst): setup -51.4 ps at SS on 336 endpoints, nearly all
+port inputs whose registers sit far from their pins behind their hold chains, hold -5.8 ps at FF
+on 116, 22 slew pins on the answer compare's key nets, clock slew at TT on 220 register pins
+after the ECO routed the tree again, and the die-area goal, which was set from the outline of
+the RTL before the mends. Two changes since then are aimed at it: the ECO keeps the tree's routed
+wires (commit 849e10e), and the answer mark is written one cycle after its fill passes the table
+(setup at placement -48.4 ps instead of -212.8 ps); a fourth build with both was in its routing
+stage when this README was written.
+
+The top is being rebuilt on these partitions. The top and flat figures in the table below come
+from the top of 2026-12-24 on the partitions' layouts before the mends (RTL of commit f6ede9b),
+and are marked so.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
