@@ -64,28 +64,22 @@ The final floorplans give these outlines:
 
 Figures come from the runs named in the last column. "CI run" is `make ci` on commit a63e62f in
 a fresh clone with an empty HOME (8 passed, 0 failed, about 32 minutes beside a layout run).
-Later commits change only documents and run records.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the bank rebuilt on
-2026-12-25 from commit 578c22b, with the bench and RTL of commit 39f359c, SIGNOFF PASS, 28 passed
-(runs/tlb_bank-budgets.rst); "own checks" on it are `make -k clock-targets-tlb_bank
-area-targets-tlb_bank scan-shift-tlb_bank`. The bank passed sign-off before as well, on the old
-budgets (runs/tlb_bank-signoff.rst). Every crossbar and top figure below ("Crossbar sign-off", "Top whole sign-off", "routed checks"
-and the earlier runs) comes from layouts on the RTL before the table's mends and on the old hold
-budgets (commit f6ede9b and earlier); none of those layouts exists at the current commit. "Crossbar sign-off" is the recorded whole run on the crossbar partition
-after its ECO stage of commit 4b2ccdf, on the one-tree layout routed at commit b531153, run in a
-separate checkout (runs/tlb_xbar-reroute.rst), "earlier crossbar sign-off" the recorded run on the
-same routed layout after the ECO stage of commit 2080aeb (runs/tlb_xbar-tree.rst, last section),
-and "own checks" `make -k clock-targets-tlb_xbar area-targets-tlb_xbar scan-shift-tlb_xbar` on
-the partition of the crossbar sign-off (all pass: 20 chains, 11,734 flops). "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` with every
-check, in the main checkout, on the top rebuilt on 2026-12-24 from its floorplan at commits
-e4c3c2e (tap south of the crossbar partition's pin) and 6745dee (ECO stage), on the bank of the
-bank sign-off and the crossbar partition of the earlier crossbar sign-off (runs/gurk_tlb-rebuild.rst),
-and "earlier top whole sign-off" the same run on the top rebuilt from commit 114e3b0
-(runs/gurk_tlb-signoff.rst, last section). "Routed checks" are `make top-taps`, `make -k checks` and
-`make ir-partitions` on the rebuilt top of the top whole sign-off and the partitions under it (runs/gurk_tlb-rebuild.rst, last section; earlier figures in runs/gurk_tlb-checks.rst,
-runs/gurk_tlb-flat.rst and runs/gurk_tlb-taps.rst, last sections). Figures marked
-(estimate) rest on the partitions' placement-stage views or on parasitics estimated from
-placement.
+2026-12-25 from commit 18894b9 (SRAM taps trimmed after the ECO), SIGNOFF PASS, 28 passed
+(runs/tlb_bank-taps.rst); "own checks" on it are `make -k clock-targets-tlb_bank
+area-targets-tlb_bank scan-shift-tlb_bank`, all passing. "Crossbar sign-off" is the recorded
+whole run on the crossbar partition's third build on the mended RTL, after the ECO of commit
+582f10e, SIGNOFF FAIL, 24 passed (runs/tlb_xbar-mends.rst). Every top figure below ("Top whole
+sign-off", "routed checks" and the earlier runs) and the crossbar partition's own-check figures
+come from layouts on the RTL before the table's mends and on the old hold budgets (commit
+f6ede9b and earlier), and none of those layouts exists at the current commit. "Top whole
+sign-off" is `signoff run signoff/gurk_tlb.toml --record` on the top rebuilt on 2026-12-24 from
+commits e4c3c2e and 6745dee (runs/gurk_tlb-rebuild.rst), "earlier top whole sign-off" the same
+run on the top rebuilt from commit 114e3b0 (runs/gurk_tlb-signoff.rst, last section), and
+"routed checks" `make top-taps`, `make -k checks` and `make ir-partitions` on that rebuilt top
+(runs/gurk_tlb-rebuild.rst, last section; earlier figures in runs/gurk_tlb-checks.rst,
+runs/gurk_tlb-flat.rst and runs/gurk_tlb-taps.rst). Figures marked (estimate) rest on the
+partitions' placement-stage views or on parasitics estimated from placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -94,8 +88,8 @@ placement.
 | Bench runs passing | all 12 | 12 | CI run |
 | Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 90% / 85%, 100% / 100%, 90% / 90% | CI run |
 | Line and branch coverage, top / bank / crossbar partition | 90% | 99.9% / 98.7%, 100% / 100%, 100% / 99.2%, no exclusions | CI run |
-| Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +7.2 ps setup, +0.2 ps hold | Bank sign-off |
-| Bank, clock latency and skew (sign-off's count) | | 179.2 ps, 47.4 ps; port skew 14.3 ps | Bank sign-off |
+| Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +7.3 ps setup, +0.7 ps hold | Bank sign-off |
+| Bank, clock latency and skew (sign-off's count) | | 179.1 ps, 47.4 ps; port skew 14.3 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.40% | Bank sign-off |
 | Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
 | Top, setup and hold, extracted | 0 ps or more | setup -18.4 ps at SS (4 endpoints, cluster inputs into the stations); hold -7.1 ps at FF (42 endpoints, 41 of them `cluster_req_data` into the request stations' skid registers), -2.1 ps at TT (1); on the top of 114e3b0 setup -49.5 ps on 15 and hold -6.8 ps at FF on 37 (pending) | Top whole sign-off, earlier top whole sign-off |
@@ -104,12 +98,13 @@ placement.
 | Top, static IR drop | 2% | sign-off 3.43% VDD, 3.93% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins 1.35% VDD, 1.05% VSS, pass (1.42% and 1.05% on the top of 114e3b0) | Top whole sign-off, routed checks, runs/gurk_tlb-stations.rst |
 | Top, DRC and LVS | no error beyond a stock block's | pass; the router check finds 12 spacing markers between clock nets on M6 and M7 (pending) | Top whole sign-off |
 | Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
-| Crossbar partition, setup and hold, extracted | 0 ps or more | setup -27.4 ps at SS (168 endpoints: 136 `port_req_data` into the port queue entries, 29 `bank_result_data` into `result_q`), hold -12.6 ps at FF (238 endpoints), -2.6 ps at TT (1); ECO of 2080aeb: setup -15.3 ps, hold -18.4 ps at FF on 1,639 (pending) | Crossbar sign-off, earlier crossbar sign-off |
-| Crossbar partition, slew | 320 ps | 3 pins over at SS, worst 454 ps (`u_fill.g_out[0].data_q[142]`, a 100 um net), 17 at FF; 27 pins, worst 355 ps, after the ECO of 2080aeb (pending) | Crossbar sign-off, earlier crossbar sign-off |
-| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass: 23.6 ps at SS, 53.8 ps at TT | Crossbar sign-off |
-| Crossbar partition, static IR drop | 1% | pass (0.28%) | Crossbar sign-off |
+| Crossbar partition, setup and hold, extracted | 0 ps or more | setup -51.4 ps at SS (336 endpoints: 209 `port_req_data` into the port queue entries, 90 `bank_result_data` into `result_q`, 10 `fill_data`, 8 answer marks), -4.7 ps at TT (1); hold -5.8 ps at FF (116, `port_req_data` into the port queue entries) (pending) | Crossbar sign-off |
+| Crossbar partition, slew | 320 ps | 22 pins over at SS, TT and FF, worst 460 ps at SS, on the answer compare's key nets (pending) | Crossbar sign-off |
+| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | port skew 21.7 ps at SS, pass; clock slew 122.2 ps at TT on 220 of 11,914 register clock pins, fail (the ECO routed the tree again; pending) | Crossbar sign-off |
+| Crossbar partition, static IR drop | 1% | pass (0.33%) | Crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
-| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 26.2 to 37.3 ps, the tag SRAM under the range (pending; 31.3 to 42.9 ps on the previous bank), crossbar partition 39.2 ps (layout on the RTL of f6ede9b) | runs/tlb_bank-signoff.rst, own checks |
+| Crossbar partition, die area (goal) | 18,440 to 19,190 um2 | 19,410 um2: the square at 46% of the mended scan netlist is one grid step larger than the outline the goal was set from (pending) | Crossbar sign-off |
+| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 40.6 to 49.8 ps, every driving register clocked after its SRAM at FF, pass; crossbar partition 39.2 ps (layout on the RTL of f6ede9b) | own checks |
 | Hold buffers, share of cell area | under 10% | bank 8.31%, crossbar partition 5.87% (the layout under the top; 7.39% after the ECO of 4b2ccdf), top 7.72% of its own cells, 6.79% over the block | routed checks, own checks |
 | SLVT share of cells | at most 32% | bank 2.79%, crossbar partition 5.65% (the layout under the top; 13.69% after the ECO of 4b2ccdf), top 1.15%, block 3.96% | routed checks, own checks |
 | Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.57%, pass; placed 52.04% / 48.50%, final 53.08% (bank of the bank sign-off) / 54.02% | own checks (commit e453650; crossbar partition's final figure from own checks) |
