@@ -104,12 +104,12 @@ partitions' placement-stage views or on parasitics estimated from placement.
 | Crossbar partition, static IR drop | 1% | pass (0.33%) | Crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
 | Crossbar partition, die area (goal) | 18,440 to 19,190 um2 | 19,410 um2: the square at 46% of the mended scan netlist is one grid step larger than the outline the goal was set from (pending) | Crossbar sign-off |
-| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 40.6 to 49.8 ps, every driving register clocked after its SRAM at FF, pass; crossbar partition 39.2 ps (layout on the RTL of f6ede9b) | own checks |
-| Hold buffers, share of cell area | under 10% | bank 8.31%, crossbar partition 5.87% (the layout under the top; 7.39% after the ECO of 4b2ccdf), top 7.72% of its own cells, 6.79% over the block | routed checks, own checks |
-| SLVT share of cells | at most 32% | bank 2.79%, crossbar partition 5.65% (the layout under the top; 13.69% after the ECO of 4b2ccdf), top 1.15%, block 3.96% | routed checks, own checks |
-| Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.57%, pass; placed 52.04% / 48.50%, final 53.08% (bank of the bank sign-off) / 54.02% | own checks (commit e453650; crossbar partition's final figure from own checks) |
-| Skew within a partition | 80 ps | bank 51.6 ps at SS, 47.3 ps at FF (bank of the bank sign-off); crossbar partition 47.4 ps at SS, 38.7 ps at FF | routed checks, own checks |
-| Crossbar partition, clock pin to its latest register | 200 ps (plan) | new tree, routed before its ECO stage: 262.4 ps at SS (mean 216.5 ps); old tree 273.9 ps (mean 248.2 ps); after the ECO of 4b2ccdf, from the clock source (the pin's driving cell included): 210.5 to 258.0 ps at SS | runs/tlb_xbar-tree.rst, runs/tlb_xbar-latency.rst, own checks |
+| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 40.6 to 49.8 ps, crossbar partition 44.6 ps; every driving register clocked after its SRAM at FF; pass | own checks |
+| Hold buffers, share of cell area | under 10% | bank 8.31%, crossbar partition 8.44% (third build), top 7.72% of its own cells, 6.79% over the block (top of 2026-12-24) | own checks, routed checks |
+| SLVT share of cells | at most 32% | bank 2.79%, crossbar partition 12.84% (third build), top 1.15%, block 3.96% (top of 2026-12-24) | own checks, routed checks |
+| Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.89%, pass; placed 52.04% / 48.83%, final 53.08% / 55.90% | own checks |
+| Skew within a partition | 80 ps | bank 51.6 ps at SS, 47.3 ps at FF; crossbar partition 78.8 ps at SS, 58.5 ps at FF (third build) | own checks |
+| Crossbar partition, clock pin to its latest register | 200 ps (plan) | third build, from the clock source (the pin's driving cell included): 224.6 to 303.4 ps at SS; earlier trees 262.4 ps and 273.9 ps from the pin (runs/tlb_xbar-tree.rst) | own checks, runs/tlb_xbar-latency.rst |
 | Arrival spread across the five taps | 20 ps | 20.3 ps at SS, 10.3 ps at FF on the rebuilt top (pending; 14.5 ps and 6.0 ps on the top of 114e3b0) | routed checks |
 | `clk` pin to any tap | 360 ps | 302.5 to 322.6 ps at SS, routed | routed checks |
 | Insertion delay, `clk` pin to any flop | 595 ps | 547.1 ps at SS, in the crossbar partition; top's own registers at most 504.2 ps | routed checks |
