@@ -138,6 +138,10 @@ Closed:
   `fakeram7_128x64`, `MMT_ENTRIES` = 16.
 - The self-checking top-level bench with its reference model, twelve runs (five of them with a
   second part after a core reset), all passing, with mutants and coverage in CI.
+- The bank's SRAM clock taps, trimmed after its ECO on the routed wires: every lead at SS within
+  30 to 50 ps and every driving register after its SRAM at FF (runs/tlb_bank-taps.rst).
+- The top's survivor of entry 13's stored bank bit, caught by `test=evict +then=set_hold`, which
+  puts each of the 16 table entries in a set hold while a fill of its set arrives.
 - The bank from synthesis to GDS and views, signed off. A rebuild of the bank from the current
   files in a separate build folder gave byte-identical netlist, placement and clock-tree
   databases (the routing stages were not repeated). On a new machine the bank was rebuilt from
@@ -173,32 +177,29 @@ Closed:
   check judges utilization as the outline is sized.
 
 Open:
-- The crossbar partition and the top at the current commit. Their RTL changed with the mends, so
-  both are being built again; the crossbar partition's build of commit 39f359c was in its clock
-  tree stage when this README was written. The flat run on the new budgets needs both. The items
-  below on these two levels describe their layouts on the RTL of commit f6ede9b.
-- The bank's tag SRAM clock leads its drivers by 26.2 ps at SS against 30 to 50 ps (own check on
-  the bank of the bank sign-off; pending).
-- Surviving mutants without a port case yet: at the top, entry 13's stored bank bit inverted
-  (the set hold of that entry then watches another bank) and the miss queue's slot 18 written
-  with tail bit 1 stuck, which needs 30 of the 32 slots full; the older ones are listed in
-  doc/verification.rst.
+- The crossbar partition (runs/tlb_xbar-mends.rst). Its third build on the mended RTL gives
+  SIGNOFF FAIL, 24 passed: setup -51.4 ps at SS on 336 endpoints, 309 of them port inputs
+  (`port_req_data` into the port queue entries, `bank_result_data` into `result_q`, `fill_data`)
+  whose registers sit far from their pins behind the hold chains that FF needs, and 8 answer
+  marks; hold -5.8 ps at FF on 116; 22 slew pins (460 ps) on the answer compare's key nets; clock
+  slew 122.2 ps at TT on 220 pins after its ECO routed the tree again; the die-area goal. Since
+  then the answer mark is written a cycle later (commit 5799f27, merged) and the ECO keeps the
+  routed tree (commit 849e10e); the current RTL is not laid out yet, and a fourth build with both
+  was routing when this README was written. Holding the port registers beside their pins through
+  global placement was tried and not kept (worse internal paths and 17 congested cells at
+  placement). The input windows remain the main open step.
+- The crossbar partition's die-area goal (18,440 to 19,190 um2) was set from the outline of the
+  RTL before the mends; the requirements' 46% of the mended netlist gives 19,410 um2. Listed as
+  pending, as a goal that no longer states the requirement at this RTL.
+- Surviving mutant without a port case: the miss queue's slot 18 written with tail bit 1 stuck,
+  which needs 30 of the 32 slots full; flood parts in a copy of the bench reached 23. Nothing
+  holds fill dones back when the queue is full (an RTL assertion guards it in simulation). The
+  older survivors are listed in doc/verification.rst.
 - Two findings of the review of the table's mends are not mended (doc/design_review.rst, M4 and
   M5): a replay rejected for want of response credits is retried outside the set hold and can
   walk again after an eviction, and a hold pauses its bank's fills, and through the walk-credit
   order every bank's, for the length of a readout (the crowded traffic run waits up to 4,252
   cycles for a request).
-- The crossbar partition (runs/tlb_xbar-tree.rst, runs/tlb_xbar-reroute.rst). Its recorded
-  whole run on the ECO layout of commit 4b2ccdf gives SIGNOFF FAIL, 25 passed: slack open with
-  setup -27.4 ps at SS on 168 endpoints and hold -12.6 ps at FF on 238, nearly all port inputs
-  into the port queue entries and `result_q`, and slew on 3 pins at SS (one 100 um data net of
-  the fill channel, 454 ps). The port registers sit early at SS and late at FF against the mean
-  register from which the inputs' budgets count, so the hold chains that FF needs take more than
-  the setup window leaves; SLVT chains cut the total hold miss to an eighteenth and cost setup
-  12 ps. The latest register, 258.0 ps from the clock source at SS, hangs below a gate whose late
-  enable gave it two delay buffers. The top of this session still sits on the views of the older
-  ECO layout (commit 2080aeb); `make` at the current commit rebuilds the partition's ECO stage
-  and the top on it.
 - The top (runs/gurk_tlb-rebuild.rst). Its recorded whole run on the rebuild of 2026-12-24
   (commit 6745dee) gives SIGNOFF OPEN, 24 passed: setup -18.4 ps at SS on 4 cluster inputs, hold
   -7.1 ps at FF on 42 (`cluster_req_data` into the request stations' skid registers), 6 slew pins
