@@ -62,8 +62,9 @@ The final floorplans give these outlines:
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "CI run" is `make ci` on commit a63e62f in
-a fresh clone with an empty HOME (8 passed, 0 failed, about 32 minutes beside a layout run).
+Figures come from the runs named in the last column. "CI run" is `make ci` on commit 0bc7624 in
+a fresh clone with an empty HOME (8 passed, 0 failed, about 35 minutes beside layout runs);
+later commits change only documents and run records.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the bank rebuilt on
 2026-12-25 from commit 18894b9 (SRAM taps trimmed after the ECO), SIGNOFF PASS, 28 passed
 (runs/tlb_bank-taps.rst); "own checks" on it are `make -k clock-targets-tlb_bank
@@ -86,8 +87,8 @@ partitions' placement-stage views or on parasitics estimated from placement.
 | Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.729 | CI run |
 | Hit latency, incl. one port streaming 32 back-to-back hits and one streaming 40 beside misses on other banks | 10 cycles or less | 10 | CI run |
 | Bench runs passing | all 12 | 12 | CI run |
-| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 90% / 85%, 100% / 100%, 90% / 90% | CI run |
-| Line and branch coverage, top / bank / crossbar partition | 90% | 99.9% / 98.7%, 100% / 100%, 100% / 99.2%, no exclusions | CI run |
+| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 93.3% / 85%, 100% / 100%, 90% / 90% | CI run |
+| Line and branch coverage, top / bank / crossbar partition | 90% | 99.9% / 98.4%, 100% / 100%, 100% / 98.6%, no exclusions | CI run |
 | Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +7.3 ps setup, +0.7 ps hold | Bank sign-off |
 | Bank, clock latency and skew (sign-off's count) | | 179.1 ps, 47.4 ps; port skew 14.3 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.40% | Bank sign-off |
