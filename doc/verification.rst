@@ -767,6 +767,14 @@ the answer before the replays read the set). The RTL as it is passes the same se
 new part the twelve runs took 26.6 s together under ``make -f tb/bench.mk bench JOBS=3``, with
 layout runs on the same machine.
 
+The CI run of commit 0bc7624, with ``test=evict +then=set_hold``, the answer mark written a cycle
+later and the miss queue's overflow check, caught 93.3% of all and 85% of control mutants at the
+top, 100% and 100% at the bank and 90% and 90% at the crossbar partition. Its survivors are those
+described above (the readout fetch held back, the ``inv_done`` reset, the allocator's age classes
+and second pass, a port queue entry loaded when free, wait counter bits, bank 3's ``init_done``,
+the parking SRAM's read turn) and the miss queue's slot 18. Entry 13's stored bank bit no longer
+survives.
+
 Coverage
 ~~~~~~~~
 
