@@ -733,6 +733,16 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - n/a
      - tlb_xbar-mends.rst
    * - ``tlb_xbar``
+     - fourth build: answer marks a cycle later (0bc7624), separate build folder
+     - global route
+     - -12.9 after the tree; -39.6 on global routes after repair
+     - -1,767 on global routes after repair
+     - -37.5
+     - 0
+     - not run
+     - n/a
+     - tlb_xbar-mends.rst
+   * - ``tlb_xbar``
      - the same with port registers held beside their pins (trial, not kept)
      - placement, global route
      - 0 placed, -119.8 routed

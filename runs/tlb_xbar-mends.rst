@@ -127,9 +127,33 @@ the fill leaves the partition. Branch ``answer`` (commit 5799f27) writes it one 
 fill passes the table, from registers, with an RTL assertion that no fill done reads a mark that
 is not yet written; the bench passes 12 of 12. Placed and estimated on global routes, setup at SS
 went from -212.8 ps (TNS -45,190 ps), the answer compare, to -48.4 ps (TNS -11,190 ps), on a
-lookup-to-parking path. A fourth build on that branch was in its routing stage when this record
-was written; this RTL is not yet on the main branch, and the layout above is on the RTL without
-it.
+lookup-to-parking path. The branch is merged (commit 0bc7624); the layout above is on the RTL
+before it.
+
+A fourth build on that RTL, with the ECO that keeps the routed tree, runs in a build folder of
+its own (placement at four threads, the tree stage 67 minutes at four threads). Against the
+third build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Third build
+     - Fourth build
+   * - after the tree, setup at SS / hold at FF (ps)
+     - -37.2 / -19.4
+     - -12.9 / -19.6
+   * - register skew after the tree, SS (ps)
+     - 91.5
+     - 77.3
+   * - global route before repair, setup at SS (ps)
+     - -332.2 (answer compare)
+     - -148.2 (table state into ``u_fill.out_valid_q``)
+   * - global route after repair, setup at SS / TNS / hold at FF (ps)
+     - -69.4 / -2,116 / -37.2
+     - -39.6 / -1,767 / -37.5
+
+Its detailed route, ECO and sign-off had not run when this record was written.
 
 Port registers at their pins (tried, not kept)
 ----------------------------------------------
