@@ -14,25 +14,25 @@ tap at SS and a spread of at most 20 ps across the taps at SS and FF.
      - SS (ps)
      - FF (ps)
    * - ``u_bank0``
-     - 314.3
-     - 224.8
+     - 303.0
+     - 214.1
    * - ``u_bank1``
-     - 314.0
-     - 224.5
+     - 300.2
+     - 210.8
    * - ``u_bank2``
-     - 322.6
-     - 225.0
+     - 296.3
+     - 209.0
    * - ``u_bank3``
-     - 321.0
-     - 222.7
+     - 297.1
+     - 209.8
    * - ``u_xbar``
-     - 302.5
-     - 214.6
+     - 292.8
+     - 206.5
    * - spread
-     - 20.2
-     - 10.3
+     - 10.2
+     - 7.6
    * - top's own registers in both clock domains, earliest / mean / latest
-     - 144.6 / 463.5 / 504.2
-     - 83.6 / 296.6 / 313.2
+     - 142.6 / 470.2 / 521.0
+     - 82.6 / 303.8 / 320.4
 
-The check failed: 1 of its limits are missed.
+Every tap is within its budget and the spread within its limit.

@@ -1,24 +1,25 @@
 name,figure,value
 gurk_tlb,bench_hit_latency_max,10
 gurk_tlb,bench_hit_latency_min,10
-gurk_tlb,bench_hits_per_cycle,3.691
-gurk_tlb,bench_replacement_steps,14656
+gurk_tlb,bench_hits_per_cycle,3.729
+gurk_tlb,bench_replacement_steps,15616
+gurk_tlb,bench_request_wait_max,4252
 gurk_tlb,bench_walks_outstanding_max,16
-gurk_tlb,bench_workload_end_ns,7762.8
-gurk_tlb,bench_workload_start_ns,4122.8
-gurk_tlb,cell_area_um2,3406.98
-gurk_tlb,core_area_um2,178320
-gurk_tlb,die_area_um2,179234
-gurk_tlb,excepted_endpoints,742
+gurk_tlb,bench_workload_end_ns,7892
+gurk_tlb,bench_workload_start_ns,4252
+gurk_tlb,cell_area_um2,3438.78
+gurk_tlb,core_area_um2,180149
+gurk_tlb,die_area_um2,181067
+gurk_tlb,excepted_endpoints,744
 gurk_tlb,exceptions,11
-gurk_tlb,hold_slack_ns,-0.007056
+gurk_tlb,hold_slack_ns,-0.007645
 gurk_tlb,max_delays_ns,25.818
 gurk_tlb,period_ns,0.909
-gurk_tlb,power_mw,183.327
-gurk_tlb,setup_slack_ns,-0.018398
-gurk_tlb,synth_cells,12935
-gurk_tlb,timed_endpoints,24330
-gurk_tlb,wire_length_um,331491
+gurk_tlb,power_mw,184.746
+gurk_tlb,setup_slack_ns,-0.030634
+gurk_tlb,synth_cells,13304
+gurk_tlb,timed_endpoints,24512
+gurk_tlb,wire_length_um,334584
 tlb_bank,bench_hit_latency_max,10
 tlb_bank,bench_hit_latency_min,10
 tlb_bank,bench_hits_per_cycle,3.729
