@@ -36,13 +36,15 @@ wires (commit 849e10e), and the answer mark is written one cycle after its fill 
 (setup at placement -48.4 ps instead of -212.8 ps); a fourth build with both was in its routing
 stage when this README was written.
 
-The top is being rebuilt on these partitions. The top and flat figures in the table below come
-from the top of 2026-12-24 on the partitions' layouts before the mends (RTL of commit f6ede9b),
-and are marked so.
+The top, rebuilt on these partitions, gives SIGNOFF OPEN, 24 passed (runs/gurk_tlb-mends.rst):
+setup -30.6 ps at SS on 11 endpoints in the event counters, hold -7.6 ps at FF on 14 cluster
+inputs, 5 slew pins, 36 spacing markers between clock nets on M6 and M7, the IR check's figure at
+the partitions' centre nodes (a limit of the command), and the crossbar partition's own run. Its
+taps lie within 10.2 ps at SS, and flat timing shows the same 14 hold misses at FF.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
-The routed top after its ECO stage (rebuilt on 2026-12-24 at commit 6745dee): the
+The routed top after its ECO stage (rebuilt on 2026-12-25 on the mended partitions): the
 four banks at the east and west edges, the crossbar partition at the centre, and the top's own
 logic in the channels between them.
 
@@ -70,16 +72,13 @@ later commits change only documents and run records.
 (runs/tlb_bank-taps.rst); "own checks" on it are `make -k clock-targets-tlb_bank
 area-targets-tlb_bank scan-shift-tlb_bank`, all passing. "Crossbar sign-off" is the recorded
 whole run on the crossbar partition's third build on the mended RTL, after the ECO of commit
-582f10e, SIGNOFF FAIL, 24 passed (runs/tlb_xbar-mends.rst). Every top figure below ("Top whole
-sign-off", "routed checks" and the earlier runs) and the crossbar partition's own-check figures
-come from layouts on the RTL before the table's mends and on the old hold budgets (commit
-f6ede9b and earlier), and none of those layouts exists at the current commit. "Top whole
-sign-off" is `signoff run signoff/gurk_tlb.toml --record` on the top rebuilt on 2026-12-24 from
-commits e4c3c2e and 6745dee (runs/gurk_tlb-rebuild.rst), "earlier top whole sign-off" the same
-run on the top rebuilt from commit 114e3b0 (runs/gurk_tlb-signoff.rst, last section), and
-"routed checks" `make top-taps`, `make -k checks` and `make ir-partitions` on that rebuilt top
-(runs/gurk_tlb-rebuild.rst, last section; earlier figures in runs/gurk_tlb-checks.rst,
-runs/gurk_tlb-flat.rst and runs/gurk_tlb-taps.rst). Figures marked (estimate) rest on the
+582f10e, SIGNOFF FAIL, 24 passed (runs/tlb_xbar-mends.rst). "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` on the top rebuilt on
+2026-12-25 on that bank and that crossbar partition, in the checkout at commit 0bc7624, SIGNOFF
+OPEN, 24 passed (runs/gurk_tlb-mends.rst), and "routed checks" are `make top-taps`, `make -k
+clock-targets-gurk_tlb area-targets-gurk_tlb scan-shift-gurk_tlb flat-timing ir-partitions` on
+that top and the partitions under it (same record). The crossbar partition's and the top's
+layouts are on the RTL before commit 0bc7624, which writes the answer mark a cycle later.
+Figures marked (estimate) rest on the
 partitions' placement-stage views or on parasitics estimated from placement.
 
 | Target | Limit | Measured | Run |
@@ -93,11 +92,11 @@ partitions' placement-stage views or on parasitics estimated from placement.
 | Bank, clock latency and skew (sign-off's count) | | 179.1 ps, 47.4 ps; port skew 14.3 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.40% | Bank sign-off |
 | Bank, DRC and LVS | no error beyond a stock block's | pass | Bank sign-off |
-| Top, setup and hold, extracted | 0 ps or more | setup -18.4 ps at SS (4 endpoints, cluster inputs into the stations); hold -7.1 ps at FF (42 endpoints, 41 of them `cluster_req_data` into the request stations' skid registers), -2.1 ps at TT (1); on the top of 114e3b0 setup -49.5 ps on 15 and hold -6.8 ps at FF on 37 (pending) | Top whole sign-off, earlier top whole sign-off |
-| Top, slew | 320 ps | 6 data pins over at SS (input buffers and wire repeaters on long nets), worst 374 ps; 1 at TT and FF (2 pins, worst 330.1 ps, on the top of 114e3b0) (pending) | Top whole sign-off, earlier top whole sign-off |
-| Top, port skew | 45.5 ps | pass: 35.2 ps at SS (27.2 ps on the top of 114e3b0) | Top whole sign-off, earlier top whole sign-off |
-| Top, static IR drop | 2% | sign-off 3.43% VDD, 3.93% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins 1.35% VDD, 1.05% VSS, pass (1.42% and 1.05% on the top of 114e3b0) | Top whole sign-off, routed checks, runs/gurk_tlb-stations.rst |
-| Top, DRC and LVS | no error beyond a stock block's | pass; the router check finds 12 spacing markers between clock nets on M6 and M7 (pending) | Top whole sign-off |
+| Top, setup and hold, extracted | 0 ps or more | setup -30.6 ps at SS (11 endpoints, the event counters); hold -7.6 ps at FF (14, `cluster_req_data` into the request stations' skid registers) (pending) | Top whole sign-off |
+| Top, slew | 320 ps | 5 data pins over at SS (input buffers and repair buffers on long nets), worst 342.6 ps (pending) | Top whole sign-off |
+| Top, port skew | 45.5 ps | pass: 42.4 ps at SS | Top whole sign-off |
+| Top, static IR drop | 2% | sign-off 3.60% VDD, 3.90% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins: see runs/gurk_tlb-mends.rst | Top whole sign-off, routed checks |
+| Top, DRC and LVS | no error beyond a stock block's | pass; the router check finds 36 spacing markers between clock nets on M6 and M7 (pending) | Top whole sign-off |
 | Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
 | Crossbar partition, setup and hold, extracted | 0 ps or more | setup -51.4 ps at SS (336 endpoints: 209 `port_req_data` into the port queue entries, 90 `bank_result_data` into `result_q`, 10 `fill_data`, 8 answer marks), -4.7 ps at TT (1); hold -5.8 ps at FF (116, `port_req_data` into the port queue entries) (pending) | Crossbar sign-off |
 | Crossbar partition, slew | 320 ps | 22 pins over at SS, TT and FF, worst 460 ps at SS, on the answer compare's key nets (pending) | Crossbar sign-off |
@@ -106,17 +105,17 @@ partitions' placement-stage views or on parasitics estimated from placement.
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
 | Crossbar partition, die area (goal) | 18,440 to 19,190 um2 | 19,410 um2: the square at 46% of the mended scan netlist is one grid step larger than the outline the goal was set from (pending) | Crossbar sign-off |
 | SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 40.6 to 49.8 ps, crossbar partition 44.6 ps; every driving register clocked after its SRAM at FF; pass | own checks |
-| Hold buffers, share of cell area | under 10% | bank 8.31%, crossbar partition 8.44% (third build), top 7.72% of its own cells, 6.79% over the block (top of 2026-12-24) | own checks, routed checks |
-| SLVT share of cells | at most 32% | bank 2.79%, crossbar partition 12.84% (third build), top 1.15%, block 3.96% (top of 2026-12-24) | own checks, routed checks |
+| Hold buffers, share of cell area | under 10% | bank 8.31%, crossbar partition 8.44% (third build), top 7.36% of its own cells, 8.21% over the block | own checks, routed checks |
+| SLVT share of cells | at most 32% | bank 2.79%, crossbar partition 12.84% (third build), top 1.04%, block 7.67% | own checks, routed checks |
 | Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.89%, pass; placed 52.04% / 48.83%, final 53.08% / 55.90% | own checks |
 | Skew within a partition | 80 ps | bank 51.6 ps at SS, 47.3 ps at FF; crossbar partition 78.8 ps at SS, 58.5 ps at FF (third build) | own checks |
 | Crossbar partition, clock pin to its latest register | 200 ps (plan) | third build, from the clock source (the pin's driving cell included): 224.6 to 303.4 ps at SS; earlier trees 262.4 ps and 273.9 ps from the pin (runs/tlb_xbar-tree.rst) | own checks, runs/tlb_xbar-latency.rst |
-| Arrival spread across the five taps | 20 ps | 20.3 ps at SS, 10.3 ps at FF on the rebuilt top (pending; 14.5 ps and 6.0 ps on the top of 114e3b0) | routed checks |
-| `clk` pin to any tap | 360 ps | 302.5 to 322.6 ps at SS, routed | routed checks |
-| Insertion delay, `clk` pin to any flop | 595 ps | 547.1 ps at SS, in the crossbar partition; top's own registers at most 504.2 ps | routed checks |
-| Port registers of neighbouring partitions | 100 ps | pass: at most 93.9 ps at SS (the top and `u_xbar`), banks and `u_xbar` 47.0 to 52.3 ps, 86.3 ps at FF (102.7 ps on the top of 114e3b0) | routed checks |
+| Arrival spread across the five taps | 20 ps | 10.2 ps at SS, 7.6 ps at FF: pass | routed checks |
+| `clk` pin to any tap | 360 ps | 292.8 to 303.0 ps at SS, routed | routed checks |
+| Insertion delay, `clk` pin to any flop | 595 ps | 582.0 ps at SS, in the crossbar partition; top's own registers at most 521.0 ps | routed checks |
+| Port registers of neighbouring partitions | 100 ps | pass: banks and `u_xbar` 66.1 to 81.4 ps, the top and `u_xbar` 87.4 ps at SS | routed checks |
 | Flat timing, all levels, SS and FF | 0 ps | func SS setup -18.4 ps (5 endpoints, cluster inputs; the same figure as the top's sign-off), func FF hold -10.4 ps (394, request stations into the crossbar partition's port queues), shift FF hold -10.4 ps (394); shift SS passes | routed checks |
-| Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20, top 61 through both partitions (24,017 flops), all on final netlists: pass | routed checks |
+| Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20, top 61 through both partitions (24,242 flops), all on final netlists: pass | own checks, routed checks |
 | Four-state reset simulation | no control output unknown | RTL and the netlists of every level: pass | doc/verification.rst |
 
 ## Status
@@ -201,19 +200,15 @@ Open:
   walk again after an eviction, and a hold pauses its bank's fills, and through the walk-credit
   order every bank's, for the length of a readout (the crowded traffic run waits up to 4,252
   cycles for a request).
-- The top (runs/gurk_tlb-rebuild.rst). Its recorded whole run on the rebuild of 2026-12-24
-  (commit 6745dee) gives SIGNOFF OPEN, 24 passed: setup -18.4 ps at SS on 4 cluster inputs, hold
-  -7.1 ps at FF on 42 (`cluster_req_data` into the request stations' skid registers), 6 slew pins
-  (worst 374 ps, long data nets), 12 spacing markers between clock nets on M6 and M7, IR at the
-  partitions' centre nodes (tool) and the crossbar partition's own run. Its ECO stage had
-  repaired on a placement estimate under the extracted parasitics (hold +8.0 ps on its own
-  figures, -22.4 ps on the SPEF); the same stage on the SPEF alone, signed off, came out worse
-  and was reverted (runs/gurk_tlb-rebuild.rst). Making the ECO's repair agree with sign-off is
-  the open step.
-  Own checks on the top of the top whole sign-off: taps spread 20.3 ps at SS (limit 20), flat hold -10.4 ps at FF on 394
-  station outputs into the crossbar partition; port registers, scan, areas and IR stand-in pass.
-  The spacing markers stay open: a wide rule at the kit's 72 nm stopped the global router
-  (GRT-0228 and GRT-0229, a wrapped edge usage), so the rule keeps twice the minimum spacing.
+- The top (runs/gurk_tlb-mends.rst). Its whole run on the rebuild of 2026-12-25 gives SIGNOFF
+  OPEN, 24 passed: setup -30.6 ps at SS on 11 endpoints (the event counters), hold -7.6 ps at FF
+  on 14 (`cluster_req_data` into the request stations' skid registers), 5 slew pins (worst
+  342.6 ps), 36 spacing markers between clock nets on M6 and M7, IR at the partitions' centre
+  nodes (tool) and the crossbar partition's own run. The ECO stage repairs on a placement
+  estimate under the extracted parasitics, and its own figures after finishing (setup -34.5 ps,
+  hold +5.9 ps) do not match sign-off's; making them agree is the open step. The spacing
+  markers stay open: a wide rule at the kit's 72 nm stopped the global router (GRT-0228 and
+  GRT-0229), so the rule keeps twice the minimum spacing.
 - The IR check of the sign-off command puts each partition's whole current on one node at its
   centre (3.52% VDD, 4.26% VSS on 114e3b0), listed as a limit of the command; our own check
   with each partition's current on its M5 pins reads 1.42% and 1.05% with the edge bumps.
