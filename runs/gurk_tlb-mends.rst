@@ -79,6 +79,23 @@ flat-timing ir-partitions`` on this top and the partitions under it:
      - 61 chains, 24,242 flops: pass
    * - flat timing, func at FF
      - hold -7.6 ps on 14 endpoints (setup +142.5 ps): fail
-   * - flat timing, shift at SS
-     - pass (hold +9.8 ps)
-FLAT_PLACEHOLDER
+   * - flat timing, func at SS
+     - setup -46.3 ps on 25 endpoints, all inside a level: ``u_mmt.u_park.available`` (-46.3 ps)
+       and the answer marks (-30.9 ps) in the crossbar partition, the top's event counters
+       (-30.6 ps); hold +9.8 ps: fail
+   * - flat timing, shift at SS / FF
+     - pass (hold +9.8 ps) / hold -7.6 ps on 14: fail
+
+Flat, every partition boundary meets setup and hold. From ``build/checks/flat/func_ff/boundaries.rpt``::
+
+    u_xbar in hold: 9.4 ps from g_port[0].u_req_station.main_q[3]_reg/QN to u_xbar/g_port[0].u_port.g_entry[1].data_q[3]_reg/D
+    u_xbar out hold: 53.6 ps from u_xbar/g_response[3].u_response.rsp_q[41]_reg/QN to g_port[3].u_rsp_station.g_slot[2].word_q[41]_reg/D
+    u_bank3 out hold: 40.9 ps from u_bank3/u_result.result_valid_reg/QN to u_xbar/result_valid_q[3]_reg/D
+
+On the old budgets the flat run had read hold -10.4 ps at FF on 394 endpoints into the crossbar
+partition's port queues. The 14 hold misses are the cluster inputs into the request stations'
+skid registers, the same as in the top's sign-off, and the 309 input endpoints that fail the
+crossbar partition's own run against its budgets meet setup flat, where real neighbours drive
+them. The first flat session at SS stopped on a missing SPEF (the bank's sign-off had been
+started beside it and emptied its folder) and was run again once the bank's run had written its
+parasitics.

@@ -40,7 +40,9 @@ The top, rebuilt on these partitions, gives SIGNOFF OPEN, 24 passed (runs/gurk_t
 setup -30.6 ps at SS on 11 endpoints in the event counters, hold -7.6 ps at FF on 14 cluster
 inputs, 5 slew pins, 36 spacing markers between clock nets on M6 and M7, the IR check's figure at
 the partitions' centre nodes (a limit of the command), and the crossbar partition's own run. Its
-taps lie within 10.2 ps at SS, and flat timing shows the same 14 hold misses at FF.
+taps lie within 10.2 ps at SS. Flat timing on the new hold budgets meets setup and hold at every
+partition boundary (hold into the crossbar partition +9.4 ps at FF, where the old budgets left
+-10.4 ps on 394 endpoints); it misses setup inside the levels and the same 14 cluster inputs.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
@@ -114,7 +116,7 @@ partitions' placement-stage views or on parasitics estimated from placement.
 | `clk` pin to any tap | 360 ps | 292.8 to 303.0 ps at SS, routed | routed checks |
 | Insertion delay, `clk` pin to any flop | 595 ps | 582.0 ps at SS, in the crossbar partition; top's own registers at most 521.0 ps | routed checks |
 | Port registers of neighbouring partitions | 100 ps | pass: banks and `u_xbar` 66.1 to 81.4 ps, the top and `u_xbar` 87.4 ps at SS | routed checks |
-| Flat timing, all levels, SS and FF | 0 ps | func SS setup -18.4 ps (5 endpoints, cluster inputs; the same figure as the top's sign-off), func FF hold -10.4 ps (394, request stations into the crossbar partition's port queues), shift FF hold -10.4 ps (394); shift SS passes | routed checks |
+| Flat timing, all levels, SS and FF | 0 ps | func SS setup -46.3 ps on 25 endpoints inside the levels (the crossbar partition's parking free list and answer marks, the top's event counters); func and shift FF hold -7.6 ps on 14 (cluster inputs into the request stations); every partition boundary met (worst hold into `u_xbar` +9.4 ps at FF); shift SS passes (pending) | routed checks |
 | Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20, top 61 through both partitions (24,242 flops), all on final netlists: pass | own checks, routed checks |
 | Four-state reset simulation | no control output unknown | RTL and the netlists of every level: pass | doc/verification.rst |
 
