@@ -55,14 +55,17 @@ report, a review or a failing test. The request station's late select (commit c1
 setup miss of the top's sign-off with the same function. The miss-merge table's set hold and
 answer rule, the walk-credit order in the top's fill steering and the miss queue's per-bank
 throttle (merged at commits 73555c6 and e3f5f35, with 578c22b and 1f8f934) mend the three
-faults above, each with a bench case that fails on the RTL before it.
+faults above, each with a bench case that fails on the RTL before it. Writing the answer mark a
+cycle after its fill passes the table (commit 0bc7624) follows the crossbar partition's timing
+report, with the same function; the miss queue's overflow check is an assertion outside
+synthesis.
 The final floorplans give these outlines:
 
 | Level | Outline (um) | Area (um2) |
 |---|---|---|
 | `tlb_bank` (four instances) | 122.472 x 135.000 | 16,533.7 |
-| `tlb_xbar` | 137.160 x 137.160 | 18,812.9 |
-| `gurk_tlb` (die) | 423.360 x 423.360 | 179,233.7 |
+| `tlb_xbar` | 139.320 x 139.320 | 19,410.1 |
+| `gurk_tlb` (die) | 425.520 x 425.520 | 181,067.3 |
 
 ## Targets and results
 
