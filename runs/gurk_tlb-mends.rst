@@ -79,6 +79,8 @@ flat-timing ir-partitions`` on this top and the partitions under it:
      - 61 chains, 24,242 flops: pass
    * - flat timing, func at FF
      - hold -7.6 ps on 14 endpoints (setup +142.5 ps): fail
+   * - IR drop with each partition's current on its pins (``make ir-partitions``, limit 2%)
+     - 1.38% VDD, 1.05% VSS: pass
    * - flat timing, func at SS
      - setup -46.3 ps on 25 endpoints, all inside a level: ``u_mmt.u_park.available`` (-46.3 ps)
        and the answer marks (-30.9 ps) in the crossbar partition, the top's event counters
@@ -99,3 +101,13 @@ crossbar partition's own run against its budgets meet setup flat, where real nei
 them. The first flat session at SS stopped on a missing SPEF (the bank's sign-off had been
 started beside it and emptied its folder) and was run again once the bank's run had written its
 parasitics.
+
+Bank sign-off again
+-------------------
+
+The levels check reads a level's run as older than the checkout when any RTL file changed after
+it, the bank's too, although the bank uses neither changed file. ``signoff run
+signoff/tlb_bank.toml --out build/signoff/tlb_bank -j 4 --record`` on the same bank, in the
+checkout with the RTL of commit 0bc7624, gave SIGNOFF PASS, 28 passed, with the same recorded
+figures. The crossbar partition's layout is on the RTL before that commit and was not signed off
+again.

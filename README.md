@@ -22,8 +22,8 @@ between their clocks (doc/budgets.rst, Hold): inputs hold from 20 ps before the 
 clock, outputs until 40 ps after it. Every level has been laid out again on a new machine from
 the committed files.
 
-The bank is signed off: its whole sign-off on the bank of commit 18894b9 gives SIGNOFF PASS,
-28 passed, and our own clock, area and scan checks pass, now that a stage after the ECO trims
+The bank is signed off: its whole sign-off on the bank of commit 18894b9, run again in the
+checkout with the current RTL, gives SIGNOFF PASS, 28 passed, and our own clock, area and scan checks pass, now that a stage after the ECO trims
 the SRAM clock taps on the routed wires (runs/tlb_bank-taps.rst).
 
 The crossbar partition's third build on the mended RTL (ECO of commit 582f10e) gives SIGNOFF
@@ -100,7 +100,7 @@ partitions' placement-stage views or on parasitics estimated from placement.
 | Top, setup and hold, extracted | 0 ps or more | setup -30.6 ps at SS (11 endpoints, the event counters); hold -7.6 ps at FF (14, `cluster_req_data` into the request stations' skid registers) (pending) | Top whole sign-off |
 | Top, slew | 320 ps | 5 data pins over at SS (input buffers and repair buffers on long nets), worst 342.6 ps (pending) | Top whole sign-off |
 | Top, port skew | 45.5 ps | pass: 42.4 ps at SS | Top whole sign-off |
-| Top, static IR drop | 2% | sign-off 3.60% VDD, 3.90% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins: see runs/gurk_tlb-mends.rst | Top whole sign-off, routed checks |
+| Top, static IR drop | 2% | sign-off 3.60% VDD, 3.90% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins 1.38% VDD, 1.05% VSS, pass | Top whole sign-off, routed checks |
 | Top, DRC and LVS | no error beyond a stock block's | pass; the router check finds 36 spacing markers between clock nets on M6 and M7 (pending) | Top whole sign-off |
 | Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
 | Crossbar partition, setup and hold, extracted | 0 ps or more | setup -51.4 ps at SS (336 endpoints: 209 `port_req_data` into the port queue entries, 90 `bank_result_data` into `result_q`, 10 `fill_data`, 8 answer marks), -4.7 ps at TT (1); hold -5.8 ps at FF (116, `port_req_data` into the port queue entries) (pending) | Crossbar sign-off |
@@ -215,8 +215,9 @@ Open:
   markers stay open: a wide rule at the kit's 72 nm stopped the global router (GRT-0228 and
   GRT-0229), so the rule keeps twice the minimum spacing.
 - The IR check of the sign-off command puts each partition's whole current on one node at its
-  centre (3.52% VDD, 4.26% VSS on 114e3b0), listed as a limit of the command; our own check
-  with each partition's current on its M5 pins reads 1.42% and 1.05% with the edge bumps.
+  centre (3.60% VDD, 3.90% VSS on the top of 2026-12-25, tried again with signoff 1.6d), listed
+  as a limit of the command; our own check with each partition's current on its M5 pins reads
+  1.38% and 1.05% with the edge bumps.
 - The partitions' timing views are optimistic for hold at the top: flat, a hold check into the
   crossbar partition needs 20.1 ps more than the view gives (the view takes the early capture
   clock, carries no derate and assumes an ideal clock edge at the pin), so flat timing, not the
