@@ -228,8 +228,9 @@ Open:
   centre to the tree's root routed but missed setup by 14.9 ps at SS and hold by 2.8 ps at FF at
   sign-off, and one own clock check at FF. The SRAM way 0 lead (52.0 ps before) is settled:
   40.8 ps on the rebuilt bank.
-- Cell count as placed: 125,367 over the block, about 12% over the specification's 112,000,
-  mostly in the crossbar partition (62,100 against a plan of 44,000) (doc/plan.rst).
+- Cell count: 130,864 over the block in the final databases of 2026-12-25, taps and end caps
+  apart (own area check), about 17% over the specification's 112,000, mostly in the crossbar
+  partition (67,148 with its repair and hold buffers, against a plan of 44,000) (doc/plan.rst).
 - Hand-off: the netlists include fill and tap cells, and the constraint files are read with both
   corners loaded, so their ports count from one register for both corners, not each corner's own
   as at sign-off.
