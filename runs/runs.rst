@@ -752,3 +752,24 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - not run
      - n/a
      - tlb_xbar-mends.rst
+   * - ``gurk_tlb``
+     - rebuilt on the bank of 18894b9 and the crossbar partition's third build, recorded: SIGNOFF
+       OPEN, 24 passed (slack, electrical, routing, ir, levels)
+     - sign-off (whole)
+     - -30.6
+     - -176
+     - -7.6
+     - 0
+     - 0 (router); 36 spacing markers at sign-off
+     - 3,438.8 (top's own cells)
+     - gurk_tlb-mends.rst
+   * - whole block
+     - flat timing on the new hold budgets, all levels routed
+     - flat timing in sta
+     - -46.3 (func, SS; inside the levels)
+     - -450
+     - -7.6 (func, FF; cluster inputs)
+     - n/a
+     - n/a
+     - n/a
+     - gurk_tlb-mends.rst
