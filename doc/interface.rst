@@ -125,8 +125,10 @@ for as long as its responses flow.
 Every accepted request gets exactly one response on the same port. Responses of one port may
 leave in any order, and the cluster matches them by ``req_id``. The cluster must not reuse a
 ``req_id`` on a port while a request with that ``req_id`` is still unanswered on that port.
-Inside, each port has room for 16 requests that are being looked up or wait for a walk. When they
-are all in use, the port's queue fills and ``cluster_req_ready`` goes to 0 until one is answered.
+Inside, each port has room for eight requests that are being looked up, wait for a walk or wait
+in the port's response buffer, and for four more responses in its station. When they are all in
+use, the port's queue fills and ``cluster_req_ready`` goes to 0 until the cluster takes a
+response.
 
 Response contents
 ~~~~~~~~~~~~~~~~~

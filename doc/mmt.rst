@@ -4,8 +4,8 @@ Miss-merge table
 The miss-merge table (``tlb_mmt``, inside the crossbar partition) turns the misses of the four
 banks into walks, one per missing block, and answers every missed request by looking it up again
 once its block has been filled. It sees every bank result after the crossbar partition's result
-registers (E7), parks each requester in the parking SRAM, and sends replays and retries to the
-allocator one at a time. Walks, fills and the invalidate marking pass through it. The rules it
+registers (E7), parks each requester in the parking SRAM, and sends replays to the allocator one at
+a time. Walks, fills and the invalidate marking pass through it. The rules it
 follows were model-checked first (see Protocol models, section Message model).
 
 Structure
@@ -29,12 +29,12 @@ Structure
        in-flight count
      - 64 per entry
    * - parking words
-     - 16-bit free map per port, offered slot and availability in registers
-     - 168
-   * - readout, retries, overflow
-     - readout pointer, fetch and replay registers, eight in-flight entry numbers, list heads
-       and batches of the eight retry lists and the overflow list
-     - about 340
+     - 16-bit free map per port and offered slot in registers
+     - 160
+   * - readout, overflow
+     - readout pointer, fetch and replay registers, eight in-flight entry numbers, head and
+       batch of the overflow list
+     - about 255
    * - walks
      - four walk credits, walk register, entry numbers of the four walks out in sending order
      - 74
@@ -85,9 +85,9 @@ so the word's address says the port and the slot, and the word can hold the whol
      - request (``req_id``, ``ctx``, ``vpn``, ``op``)
 
 Lists are stacks, so linking a requester is one write of its own word, which points to the
-previous head. An entry's list is taken whole when its readout starts, and the retry lists and
-the overflow list are taken in batches in the same way: a new batch is started only when the
-last one is used up, so no word waits behind more than one batch of later words.
+previous head. An entry's list is taken whole when its readout starts, and the overflow list is
+taken in batches in the same way: a new batch is started only when the last one is used up, so no
+word waits behind more than one batch of later words.
 
 Operation
 ---------
@@ -125,27 +125,25 @@ the entries in turn, starting after the last one they served. With the lowest en
 requesters that each missed a new block as soon as their last one was answered kept entries 0 to 8
 busy, and entry 9 waited for its readout for over 2,000 cycles (bench run test=overflow).
 
-The readout takes the entry's list and reads one word every other cycle into the fetch register and from there into the replay register, which the
-allocator sees as ``replay_valid``. A replay carries ``may_fault`` only if its subpage is the
-walked one, the fill was written, and the word is not late. On ``replay_accept`` the replay's
-entry number joins the in-flight list and the entry's in-flight count goes up. On
-``replay_reject`` the word is written onto its port's retry list, and the entry no longer waits
-for it. When every word has left the replay register, the entry becomes draining.
+The readout takes the entry's list and reads one word every other cycle into the fetch register
+and from there into the replay register, which the allocator sees as ``replay_valid``. A replay
+carries ``may_fault`` only if its subpage is the walked one, the fill was written, and the word is
+not late. Every requester still holds the response credit of its first lookup, so the allocator
+takes every replay, only waiting while the replay's bank is throttled. On ``replay_accept`` the
+replay's entry number joins the in-flight list and the entry's in-flight count goes up. When every
+word has left the replay register, the entry becomes draining.
 
 Replays come back in the order they were issued, because every bank has the same latency, so the
 in-flight list pops once for every replay result. A response lowers the entry's count at once. A
 miss lowers it when the decision stage takes it, and re-arms the entry in the same step. A
 draining entry with no replay in flight walks again if it was re-armed and is freed otherwise.
 
-The retry reader reads a word of a port's retry batch when that port holds a response credit
-(``port_credit_available``), and offers it as a lookup with source retry and no ``may_fault``.
-If it misses, it is a new miss like any other. The overflow reader reads a word of the overflow
-batch while an entry is free, and sends it through the compare and decision stages like a miss,
-ahead of the queue.
+The overflow reader reads a word of the overflow batch while an entry is free, and sends it
+through the compare and decision stages like a miss, ahead of the queue.
 
-The SRAM does one access per cycle. A rejected replay is written first, because it holds the
-replay register. Parking writes and reads then take turns, except that parking writes go first
-while the miss queue is more than half full, so the queue can always drain one item per cycle.
+The SRAM does one access per cycle. Parking writes and reads take turns, except that parking
+writes go first while the miss queue is more than half full, so the queue can always drain one
+item per cycle.
 
 Answers and set hold
 ~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +173,7 @@ Rules
 -----
 
 * ``may_fault`` is set only for a replay of the walked subpage after a written fill, and never for
-  a late word or a retry.
+  a late word.
 * A fill is an entry's answer only if it passes the table while the entry is walking. A fill
   that the walker handed over at or before the edge at which it took the walk answers no walk.
   An entry leaves walking only through its own answer, so the walker holds at most one walk of a
@@ -183,18 +181,20 @@ Rules
 * An entry walks again, or is freed, only when its list is empty and none of its replays is in
   flight. Until then no other fill is written into its bank and set, so every replay reads the
   bank before the block can be replaced.
-* A replay rejected for lack of a response credit is looked up later as a retry, after the hold
-  may have ended. If its block has been replaced by then, the retry misses and walks again.
+* A requester holds the response credit of its first lookup until it is answered, so the
+  allocator takes every replay and none is deferred. Every requester on an entry's list is
+  therefore looked up again within the entry's hold, and one whose subpage the answer brought in
+  hits.
 * A replay that misses re-arms its own entry, which sends one new walk, for the first re-armed
   subpage, once the readout is over and its replays are back.
 * ``throttle`` has one bit for each bank, and the allocator gives a bank whose bit is high no
-  lookup, replays and retries included. Each bank owns 8 of the 32 queue slots, and its bit is
+  lookup, replays included. Each bank owns 8 of the 32 queue slots, and its bit is
   high while those slots could not take the bank's queued items, its lookups in flight, its fill
   dones still due, two more of its lookups and one more fill. The count behind it adds the bank's
   lookups (from its lookup register) and the fills sent to it, and subtracts its responses and
   its items taken, one cycle late.
-* A parking word is reserved at grant (``park_take``) and freed by the response of its lookup,
-  of any source.
+* A parking word is reserved at grant (``park_take``) and freed by the request's response, of
+  any source.
 * ``inv_valid`` marks every live entry of ``inv_ctx`` stale in the same cycle, and ``inv_done``
   follows one cycle later.
 * A fill (``CMD_FILL``) passes in the cycle it arrives, as ``CMD_FILL_STALE`` if an entry of its
@@ -222,10 +222,9 @@ later fill, which is taken as the answer in the same cycle. A fill that the walk
 before it takes a walk, or at the same edge, therefore never answers that walk. Fills of different
 banks can still pass each other between two takes.
 
-Requesters from the overflow list and retries re-enter out of that order. An overflow requester
-went to the list before its block had an entry, so any walk it is merged onto was sent after it
-was accepted, and a retry is a new lookup. Neither can be answered from a fill that read the page
-table before the request.
+Requesters from the overflow list re-enter out of that order. An overflow requester went to the
+list before its block had an entry, so any walk it is merged onto was sent after it was accepted,
+and it cannot be answered from a fill that read the page table before the request.
 
 Sizes and timing
 ----------------

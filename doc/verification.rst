@@ -257,10 +257,11 @@ ports are ready again.
        cycles of it, each other port must complete some requests, and all of them together at
        least half as many as in the 500 cycles before the stall. Then port 0, with responses
        waiting, shares a block with port 1, which must be answered while port 0 stalls. Last,
-       ports 0, 1 and 2 hold their response ready at 0 with fifteen parked misses each and ten
-       hits behind them, with the fills held until 16 walks are out. Once the fills are let go,
-       all 45 blocks must be filled and a new miss of port 3 answered while the three ports still
-       stall.
+       ports 0, 1 and 2 hold their response ready at 0 and send fifteen misses each and ten hits
+       behind them, with the fills held until 16 walks are out. Each of the three ports can
+       have twelve requests answered (eight in its response buffer, four in the top's station),
+       so once the fills are let go, 36 blocks must be filled and a new miss of port 3 answered
+       while the three ports still stall.
      - R8, S3
      -
    * - ``test=registers``

@@ -5,8 +5,7 @@ The crossbar partition ``tlb_xbar`` sits between the top's stations and the four
 allocator side, described here, takes requests from eight port queues, gives each bank at most
 one lookup per cycle, and carries the banks' responses back through a buffer per port. The
 miss-merge table ``tlb_mmt`` shares the partition and has its own document. It sees every bank
-result, reserves the parking words, throttles the allocator and offers replays and retries, and
-the fill, walk and invalidate channels pass through it.
+result, reserves the parking words, throttles the allocator and offers replays, and the fill, walk and invalidate channels pass through it.
 
 Every signal that crosses the partition's edge is registered on this side, and every flow across
 it is paced by credits. ``rst_n`` is registered once on entry, and that copy resets the whole
@@ -30,7 +29,7 @@ partition, the table included.
    * - replay register
      - ``tlb_xbar_replay``
      - 1
-     - one replay or retry of 67 bits, its port and bank decoded
+     - one replay of 67 bits, its port and bank decoded
    * - lookup register (E2)
      - ``tlb_xbar_lookup``
      - 4
@@ -106,26 +105,23 @@ The allocator matches ports to banks in one cycle, between E1 and E2.
 
 A request of port *p* for bank *b* takes part when all of the following hold.
 
-* The port holds a response credit and a parking word (``park_available``).
-* No replay or retry of port *p* is in the replay register.
+* The port holds a response credit.
+* No replay of port *p* is in the replay register.
 * Bank *b* has raised ``init_done``, is not held for a slot hole, its ``throttle`` bit is low,
   and the replay register holds no replay for bank *b*.
 
 A bank whose ``throttle`` bit is high gets nothing, not even the held replay, while the other
 banks go on as before.
 
-A replay or retry offered by the table is taken into the allocator's own replay register in the
-cycle it is offered (``replay_accept``) when that register is empty, its port holds two response
-credits and the ``throttle`` bit of the replay's bank is low. With that bit low and fewer than
-two credits it is answered with ``replay_reject``, and the table moves it to the port's retry
-list. Otherwise it waits in the table. Taking a replay spends one response credit, and a new
-request of the same port may spend another in the same cycle, hence the two. For the same reason
-``port_credit_available``, which lets the table offer a retry, means two credits. The port and bank of the taken replay are
-decoded into flops on the way in, and in the following cycles it goes to its bank as soon as the
-bank is open, ahead of new requests. While it is held, its port and its bank take no new request,
-whether it goes or not, so the replay's own decision is not on the request path. A replay is thus
-issued one cycle after the table offers it, and the table can offer the next one in the cycle
-after that, which is the rate of its readout. A retry is treated exactly like a replay.
+A replay offered by the table is taken into the allocator's own replay register in the cycle it
+is offered (``replay_accept``) when that register is empty and the ``throttle`` bit of the
+replay's bank is low. Otherwise it waits in the table. A replay needs no response credit, because
+its requester still holds the one that its first lookup took (see Response credits). The port and
+bank of the taken replay are decoded into flops on the way in, and in the following cycles it
+goes to its bank as soon as the bank is open, ahead of new requests. While it is held, its port
+and its bank take no new request, whether it goes or not, so the replay's own decision is not on
+the request path. A replay is thus issued one cycle after the table offers it, and the table can
+offer the next one in the cycle after that, which is the rate of its readout.
 
 New requests are matched in two passes.
 
@@ -147,9 +143,9 @@ lower ports that have also waited 32 cycles, which happens only while its bank i
 that long. Within a port the order is exact.
 
 A grant removes the entry from its queue, pulses the port's request credit, takes a response
-credit, and for a new request pulses ``park_take`` and puts ``park_slot`` into the lookup's tag.
-The tag is ``lookup_tag_t`` with the source (new, replay or retry), the port, ``req_id`` and the
-parking word. A replay or retry carries the table's own tag and ``may_fault``. A port that is
+credit, pulses ``park_take`` and puts ``park_slot`` into the lookup's tag. The tag is
+``lookup_tag_t`` with the source (new or replay), the port, ``req_id`` and the parking word. A
+replay carries the table's own tag and ``may_fault``. A port that is
 picked at all accepts exactly one pick, so whether a port was granted is known from the picks
 alone, and the credits, ``park_take`` and the request credit do not wait for the acceptances.
 
@@ -188,9 +184,10 @@ Credits
      - 4 cycles
    * - response, per port
      - 8, held by the allocator
-     - at the grant of a new request, or when a replay is taken
-     - at E7 for a miss; at E8 when the response leaves the buffer or bypasses it
-     - 7 cycles
+     - at the grant of a new request
+     - at E8 when the request's response leaves the buffer or bypasses it, after any number of
+       misses and replays
+     - 7 cycles for a hit
    * - station, per port
      - 4, held by the response path
      - when the response register loads (E8)
@@ -198,9 +195,9 @@ Credits
        in that cycle
      - 4 cycles
    * - parking word, per port
-     - 16, held by the table
+     - 16, held by the table, at most 8 in use
      - at the grant of a new request
-     - when the lookup's response comes back, or when a parked requester is answered
+     - when the request's response comes back (E7)
      - --
    * - fill, per bank
      - 2, held by the top
@@ -215,10 +212,19 @@ Credits
        handed over until then has been sent
      - --
 
-The response credits bound what can reach a port's buffer to its eight entries, so the buffer
-never overflows and a cluster that stops taking responses stalls only its own port. Because the
-bank latency is fixed and each port gets at most one grant per cycle, no two results for one port
-reach the result registers in the same cycle, replays included.
+A request keeps its response credit from its grant until its response leaves the buffer, through
+any misses, replays and walks in between. A port thus holds at most eight requests, each with a
+place of its own in the buffer, so the buffer never overflows, every replay can be issued at once,
+and a cluster that stops taking responses stalls only its own port. The port's words in the
+parking SRAM outnumber its credits, so a grant always finds a free word. Because the bank latency
+is fixed and each port gets at most one grant per cycle, no two results for one port reach the
+result registers in the same cycle, replays included.
+
+For example, port 0's cluster stops taking responses while one of its requests waits for a walk
+and seven are hits. The hits fill the station and the buffer, and port 0 gets no further grant.
+When the walk's fill is written, the entry's readout replays the parked request at once, its
+response takes the eighth place in the buffer, and the entry is freed as usual. The other ports
+see no difference.
 
 Fills, walks and invalidates
 ----------------------------

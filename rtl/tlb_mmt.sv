@@ -4,8 +4,7 @@
 // miss is merged onto the entry of its {ctx, block}, re-arms an entry whose fill has come, takes
 // a free entry and walks, or goes to the overflow list when the table is full. On a fill done
 // the entry's requesters are read out of the parking SRAM and replayed through the banks. The
-// SRAM has one port, shared by parking writes, rejected replays and reads, with writes and reads
-// taking turns.
+// SRAM has one port, and parking writes and reads take turns.
 module tlb_mmt
   import tlb_pkg::*;
 #(
@@ -24,17 +23,14 @@ module tlb_mmt
   input  logic [NUM_BANKS-1:0] lookup_valid,
 
   // parking words, reserved at grant
-  output logic [NUM_PORTS-1:0] park_available,
   output logic [NUM_PORTS*4-1:0] park_slot,
   input  logic [NUM_PORTS-1:0] park_take,
 
-  // replays and retries toward the allocator
+  // replays toward the allocator
   output logic replay_valid,
   output logic [1:0] replay_bank,
   output logic [$bits(lookup_t)-1:0] replay_lookup,
   input  logic replay_accept,
-  input  logic replay_reject,
-  input  logic [NUM_PORTS-1:0] port_credit_available,
 
   // walks
   output logic walk_valid,
@@ -118,7 +114,6 @@ module tlb_mmt
     .take(park_take),
     .release_valid(response_back),
     .release_tag(result_tag),
-    .available(park_available),
     .slot(park_slot_word)
   );
 
@@ -306,14 +301,10 @@ module tlb_mmt
     .write_grant(write_grant)
   );
 
-  // readout, retries and overflow
+  // readout and overflow
   logic read_request;
   logic [6:0] read_address;
   logic read_grant;
-  logic reject_request;
-  logic [6:0] reject_address;
-  logic [63:0] reject_data;
-  logic reject_grant;
   logic [63:0] read_data;
   lookup_t replay_word;
 
@@ -348,15 +339,9 @@ module tlb_mmt
     .replay_bank(replay_bank),
     .replay_lookup(replay_word),
     .replay_accept(replay_accept),
-    .replay_reject(replay_reject),
-    .port_credit_available(port_credit_available),
     .read_request(read_request),
     .read_address(read_address),
     .read_grant(read_grant),
-    .reject_request(reject_request),
-    .reject_address(reject_address),
-    .reject_data(reject_data),
-    .reject_grant(reject_grant),
     .read_data(read_data)
   );
 
@@ -383,17 +368,15 @@ module tlb_mmt
 
   assign walk_data = walk_word;
 
-  // parking SRAM: a rejected replay first, then parking writes and reads take turns
+  // parking SRAM: writes and reads take turns
   logic read_turn;
   logic sram_enable;
   logic sram_write;
   logic [6:0] sram_address;
   logic [63:0] sram_write_data;
 
-  assign reject_grant = reject_request;
-  assign write_grant = !reject_request && write_request
-    && (!read_request || !read_turn || urgent);
-  assign read_grant = !reject_request && read_request && !write_grant;
+  assign write_grant = write_request && (!read_request || !read_turn || urgent);
+  assign read_grant = read_request && !write_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -405,10 +388,10 @@ module tlb_mmt
     end
   end
 
-  assign sram_enable = reject_grant || write_grant || read_grant;
-  assign sram_write = reject_grant || write_grant;
-  assign sram_address = reject_grant ? reject_address : write_grant ? write_address : read_address;
-  assign sram_write_data = reject_grant ? reject_data : write_data;
+  assign sram_enable = write_grant || read_grant;
+  assign sram_write = write_grant;
+  assign sram_address = write_grant ? write_address : read_address;
+  assign sram_write_data = write_data;
 
   tlb_sram_128x64 u_parking (
     .clk(clk),

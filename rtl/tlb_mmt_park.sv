@@ -1,4 +1,7 @@
 // Free parking words of each port, offered to the allocator from registers
+//
+// A port holds at most as many requests as it has response credits, fewer than its words, so
+// every grant finds a free word and the allocator does not check for one.
 module tlb_mmt_park
   import tlb_pkg::*;
 (
@@ -9,7 +12,6 @@ module tlb_mmt_park
   input  logic [NUM_BANKS-1:0] release_valid,
   input  lookup_tag_t [NUM_BANKS-1:0] release_tag,
 
-  output logic [NUM_PORTS-1:0] available,
   output logic [NUM_PORTS-1:0][3:0] slot
 );
 
@@ -49,15 +51,28 @@ module tlb_mmt_park
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= '1;
-      available <= '0;
       slot <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         free[p] <= take[p] ? taken[p] : kept[p];
-        available[p] <= take[p] ? |taken[p] : |kept[p];
         slot[p] <= take[p] ? taken_slot[p] : kept_slot[p];
       end
     end
   end
+
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        assert (!take[p] || free[p][slot[p]])
+          else $error("port %0d granted without a free parking word", p);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -1,11 +1,10 @@
-// Readout, retry and overflow lists of the miss-merge table
+// Readout and overflow list of the miss-merge table
 //
 // The readout takes the whole list of one filled entry and reads it word by word, and every word
-// is offered to the allocator as a replay from one register. A replay that the allocator rejects
-// for lack of a response credit is written onto its port's retry list, which is read back as a
-// retry lookup once the port has a credit. Each retry list and the overflow list is a stack that
-// is taken in whole batches, so no word waits behind more than one batch of later words. The
-// entry of every replay in flight is kept in order, since all replays return at one latency.
+// is offered to the allocator as a replay from one register. The requester still holds its
+// response credit, so the allocator takes every replay. The overflow list is a stack that is
+// taken in whole batches, so no word waits behind more than one batch of later words. The entry
+// of every replay in flight is kept in order, since all replays return at one latency.
 module tlb_mmt_replay
   import tlb_pkg::*;
 #(
@@ -44,31 +43,21 @@ module tlb_mmt_replay
   output req_t overflow_request,
   input  logic overflow_take,
 
-  // replays and retries
+  // replays
   output logic replay_valid,
   output logic [1:0] replay_bank,
   output lookup_t replay_lookup,
   input  logic replay_accept,
-  input  logic replay_reject,
-  input  logic [NUM_PORTS-1:0] port_credit_available,
 
   // parking SRAM
   output logic read_request,
   output logic [6:0] read_address,
   input  logic read_grant,
-  output logic reject_request,
-  output logic [6:0] reject_address,
-  output logic [63:0] reject_data,
-  input  logic reject_grant,
   input  logic [63:0] read_data
 );
 
   localparam int INDEX = $clog2(ENTRIES);
   localparam int FIFO_DEPTH = 8;
-
-  localparam logic [1:0] FROM_READOUT = 2'd0;
-  localparam logic [1:0] FROM_RETRY = 2'd1;
-  localparam logic [1:0] FROM_OVERFLOW = 2'd2;
 
   // readout engine
   logic active;
@@ -127,21 +116,19 @@ module tlb_mmt_replay
 
   // words in the read, fetch and replay stages
   logic read_busy;
-  logic [1:0] read_source;
+  logic read_overflow;
   logic [6:0] read_at;
   logic fetch_valid;
-  logic [1:0] fetch_source;
+  logic fetch_overflow;
   logic [6:0] fetch_address;
   logic fetch_late;
   req_t fetched;
   logic held_valid;
-  logic held_rejected;
   logic fetch_to_replay;
   logic fetch_leaving;
 
-  assign finish = active && fetched_last && !(read_busy && read_source == FROM_READOUT)
-    && !(fetch_valid && fetch_source == FROM_READOUT)
-    && !(held_valid && !held_rejected && replay_lookup.tag.source == SRC_REPLAY);
+  assign finish = active && fetched_last && !(read_busy && !read_overflow)
+    && !(fetch_valid && !fetch_overflow) && !held_valid;
   assign readout_end = finish ? entry : '0;
 
   // The list head is taken one cycle after the start, so that a requester linked late in the
@@ -180,40 +167,12 @@ module tlb_mmt_replay
     end
   end
 
-  // retry lists, one per port
-  logic [NUM_PORTS-1:0] retry_head_valid;
-  logic [NUM_PORTS-1:0][3:0] retry_head;
-  logic [NUM_PORTS-1:0] retry_batch_valid;
-  logic [NUM_PORTS-1:0][3:0] retry_batch;
-  logic [2:0] retry_turn;
-  logic [NUM_PORTS-1:0] retry_ready;
-  logic retry_any;
-  logic [2:0] retry_port;
-  logic [2:0] reject_port;
-  logic [NUM_PORTS-1:0] retry_push;
-
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      retry_ready[p] = retry_batch_valid[p] && port_credit_available[p];
-    end
-    retry_any = |retry_ready;
-
-    // round robin from the port after the last one served
-    retry_port = retry_turn;
-    for (int i = NUM_PORTS - 1; i >= 0; i--) begin
-      if (retry_ready[3'(retry_turn + 3'(i))]) begin
-        retry_port = retry_turn + 3'(i);
-      end
-    end
-  end
-
   // overflow list
   logic overflow_batch_valid;
   logic [6:0] overflow_batch;
 
   assign overflow_idle = !overflow_head_valid && !overflow_batch_valid
-    && !(read_busy && read_source == FROM_OVERFLOW)
-    && !(fetch_valid && fetch_source == FROM_OVERFLOW) && !overflow_held;
+    && !(read_busy && read_overflow) && !(fetch_valid && fetch_overflow) && !overflow_held;
 
   // one read at a time, into an empty or emptying fetch register
   logic read_open;
@@ -225,30 +184,9 @@ module tlb_mmt_replay
   assign read_open = !read_busy && (!fetch_valid || fetch_to_replay);
   assign want_readout = active && !starting && !fetched_last;
   assign want_overflow = overflow_batch_valid && any_free && !overflow_held
-    && !(fetch_valid && fetch_source == FROM_OVERFLOW);
-  assign read_request = read_open && (want_readout || retry_any || want_overflow);
-
-  always_comb begin
-    if (want_readout) begin
-      read_address = pointer;
-    end else if (retry_any) begin
-      read_address = {retry_port, retry_batch[retry_port]};
-    end else begin
-      read_address = overflow_batch;
-    end
-  end
-
-  logic [1:0] grant_source;
-
-  always_comb begin
-    if (want_readout) begin
-      grant_source = FROM_READOUT;
-    end else if (retry_any) begin
-      grant_source = FROM_RETRY;
-    end else begin
-      grant_source = FROM_OVERFLOW;
-    end
-  end
+    && !(fetch_valid && fetch_overflow);
+  assign read_request = read_open && (want_readout || want_overflow);
+  assign read_address = want_readout ? pointer : overflow_batch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,7 +198,7 @@ module tlb_mmt_replay
 
   always_ff @(posedge clk) begin
     if (read_grant) begin
-      read_source <= grant_source;
+      read_overflow <= !want_readout;
       read_at <= read_address;
     end
   end
@@ -275,7 +213,7 @@ module tlb_mmt_replay
   always_ff @(posedge clk) begin
     if (starting) begin
       pointer <= entry_head;
-    end else if (read_busy && read_source == FROM_READOUT) begin
+    end else if (read_busy && !read_overflow) begin
       pointer <= read_next;
     end
   end
@@ -285,60 +223,12 @@ module tlb_mmt_replay
       fetched_last <= 1'b0;
     end else if (start) begin
       fetched_last <= 1'b0;
-    end else if (read_busy && read_source == FROM_READOUT) begin
+    end else if (read_busy && !read_overflow) begin
       fetched_last <= read_last;
     end
   end
 
-  // retry list heads take rejected replays, and a batch is taken when the last one is used up
-  always_comb begin
-    reject_port = replay_lookup.tag.port;
-    retry_push = '0;
-    if (reject_grant) begin
-      retry_push[reject_port] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      retry_head_valid <= '0;
-      retry_batch_valid <= '0;
-      retry_turn <= '0;
-    end else begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        if (retry_push[p]) begin
-          retry_head_valid[p] <= 1'b1;
-        end else if (!retry_batch_valid[p]) begin
-          retry_head_valid[p] <= 1'b0;
-        end
-
-        if (read_busy && read_source == FROM_RETRY && read_at[6:4] == 3'(p)) begin
-          retry_batch_valid[p] <= !read_last;
-        end else if (!retry_batch_valid[p] && !retry_push[p]) begin
-          retry_batch_valid[p] <= retry_head_valid[p];
-        end
-      end
-      if (read_grant && grant_source == FROM_RETRY) begin
-        retry_turn <= retry_port + 3'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      if (retry_push[p]) begin
-        retry_head[p] <= replay_lookup.tag.slot;
-      end
-
-      if (read_busy && read_source == FROM_RETRY && read_at[6:4] == 3'(p)) begin
-        retry_batch[p] <= read_next[3:0];
-      end else if (!retry_batch_valid[p] && !retry_push[p]) begin
-        retry_batch[p] <= retry_head[p];
-      end
-    end
-  end
-
-  // overflow list head and batch, handled the same way
+  // overflow list head and batch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overflow_head_valid <= 1'b0;
@@ -350,7 +240,7 @@ module tlb_mmt_replay
         overflow_head_valid <= 1'b0;
       end
 
-      if (read_busy && read_source == FROM_OVERFLOW) begin
+      if (read_busy && read_overflow) begin
         overflow_batch_valid <= !read_last;
       end else if (!overflow_batch_valid && !overflow_push) begin
         overflow_batch_valid <= overflow_head_valid;
@@ -363,7 +253,7 @@ module tlb_mmt_replay
       overflow_head <= overflow_push_address;
     end
 
-    if (read_busy && read_source == FROM_OVERFLOW) begin
+    if (read_busy && read_overflow) begin
       overflow_batch <= read_next;
     end else if (!overflow_batch_valid && !overflow_push) begin
       overflow_batch <= overflow_head;
@@ -371,10 +261,8 @@ module tlb_mmt_replay
   end
 
   // fetch register
-  assign fetch_to_replay = fetch_valid && fetch_source != FROM_OVERFLOW && !held_valid
-    && !(fetch_source == FROM_READOUT && entry_full);
-  assign fetch_leaving = fetch_to_replay || (fetch_valid && fetch_source == FROM_OVERFLOW
-    && overflow_take);
+  assign fetch_to_replay = fetch_valid && !fetch_overflow && !held_valid && !entry_full;
+  assign fetch_leaving = fetch_to_replay || (fetch_valid && fetch_overflow && overflow_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -388,14 +276,14 @@ module tlb_mmt_replay
 
   always_ff @(posedge clk) begin
     if (read_busy) begin
-      fetch_source <= read_source;
+      fetch_overflow <= read_overflow;
       fetch_address <= read_at;
       fetch_late <= read_data[63];
       fetched <= read_data[55:0];
     end
   end
 
-  assign overflow_valid = fetch_valid && fetch_source == FROM_OVERFLOW;
+  assign overflow_valid = fetch_valid && fetch_overflow;
   assign overflow_address = fetch_address;
   assign overflow_request = fetched;
 
@@ -403,11 +291,10 @@ module tlb_mmt_replay
   lookup_t offered;
   logic may_fault;
 
-  assign may_fault = fetch_source == FROM_READOUT && fill_written && !fetch_late
-    && fetched.vpn[3:0] == walked;
+  assign may_fault = fill_written && !fetch_late && fetched.vpn[3:0] == walked;
 
   always_comb begin
-    offered.tag.source = fetch_source == FROM_READOUT ? SRC_REPLAY : SRC_RETRY;
+    offered.tag.source = SRC_REPLAY;
     offered.tag.port = fetch_address[6:4];
     offered.tag.req_id = fetched.req_id;
     offered.tag.slot = fetch_address[3:0];
@@ -421,15 +308,10 @@ module tlb_mmt_replay
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
-      held_rejected <= 1'b0;
     end else if (fetch_to_replay) begin
       held_valid <= 1'b1;
-      held_rejected <= 1'b0;
-    end else if (replay_accept || reject_grant) begin
+    end else if (replay_accept) begin
       held_valid <= 1'b0;
-      held_rejected <= 1'b0;
-    end else if (replay_reject) begin
-      held_rejected <= 1'b1;
     end
   end
 
@@ -440,17 +322,7 @@ module tlb_mmt_replay
     end
   end
 
-  assign replay_valid = held_valid && !held_rejected;
-
-  // a rejected replay goes on top of its port's retry list
-  logic [3:0] retry_next;
-
-  assign retry_next = retry_head_valid[reject_port] ? retry_head[reject_port]
-    : replay_lookup.tag.slot;
-  assign reject_request = held_valid && held_rejected;
-  assign reject_address = {reject_port, replay_lookup.tag.slot};
-  assign reject_data = {1'b0, reject_port, retry_next, replay_lookup.tag.req_id,
-    replay_lookup.ctx, replay_lookup.vpn, replay_lookup.op};
+  assign replay_valid = held_valid;
 
   // entries of the replays in flight, in issue order
   logic [FIFO_DEPTH-1:0][INDEX-1:0] fifo;
@@ -470,7 +342,7 @@ module tlb_mmt_replay
     end
   end
 
-  assign push = replay_accept && replay_lookup.tag.source == SRC_REPLAY;
+  assign push = replay_accept;
   assign replay_issued = push ? entry : '0;
 
   always_comb begin

@@ -112,7 +112,6 @@ package tlb_pkg;
   typedef enum logic [1:0] {
     SRC_NEW = 2'd0,
     SRC_REPLAY = 2'd1,
-    SRC_RETRY = 2'd2,
     SRC_RESERVED = 2'd3
   } source_e;
 

@@ -123,16 +123,13 @@ module tlb_xbar
 
   // miss-merge table
   logic [NUM_BANKS-1:0] throttle;
-  logic [NUM_PORTS-1:0] park_available;
   logic [NUM_PORTS-1:0][3:0] park_slot;
   logic [NUM_PORTS-1:0] park_take;
   logic replay_valid;
   logic [1:0] replay_bank;
   lookup_t replay_lookup;
   logic replay_accept;
-  logic replay_reject;
   logic [NUM_PORTS-1:0] credit_available;
-  logic [NUM_PORTS-1:0] credit_spare;
   logic table_walk_valid;
   walk_t table_walk_data;
   logic walk_credit_q;
@@ -159,15 +156,12 @@ module tlb_xbar
     .result_data(result_q),
     .throttle(throttle),
     .lookup_valid(bank_lookup_valid),
-    .park_available(park_available),
     .park_slot(park_slot),
     .park_take(park_take),
     .replay_valid(replay_valid),
     .replay_bank(replay_bank),
     .replay_lookup(replay_lookup),
     .replay_accept(replay_accept),
-    .replay_reject(replay_reject),
-    .port_credit_available(credit_spare),
     .walk_valid(table_walk_valid),
     .walk_data(table_walk_data),
     .walk_credit(walk_credit_q),
@@ -189,7 +183,6 @@ module tlb_xbar
   logic [NUM_PORTS-1:0] replay_port;
   logic [NUM_BANKS-1:0] replay_held_bank;
   logic [$bits(lookup_t)-1:0] replay_held_lookup;
-  logic [NUM_PORTS-1:0] replay_taken;
   logic [NUM_BANKS-1:0] replay_issue;
 
   tlb_xbar_replay u_replay (
@@ -201,14 +194,11 @@ module tlb_xbar
     .replay_port(replay_lookup.tag.port),
     .replay_lookup(replay_lookup),
     .replay_accept(replay_accept),
-    .replay_reject(replay_reject),
-    .credit_spare(credit_spare),
     .throttle(throttle[replay_bank]),
     .issued(|replay_issue),
     .held_port(replay_port),
     .held_bank(replay_held_bank),
-    .held_lookup(replay_held_lookup),
-    .taken(replay_taken)
+    .held_lookup(replay_held_lookup)
   );
 
   // allocator
@@ -226,7 +216,6 @@ module tlb_xbar
     .age_class(age_class),
     .bank_older(bank_older),
     .credit_available(credit_available),
-    .park_available(park_available),
     .throttle(throttle),
     .bank_ready(bank_ready_q),
     .slot_request(slot_request_q),
@@ -290,9 +279,7 @@ module tlb_xbar
       .result_valid(result_valid_q),
       .result(result_q),
       .granted(granted),
-      .taken(replay_taken[p]),
       .credit_available(credit_available[p]),
-      .credit_spare(credit_spare[p]),
       .rsp_valid(port_rsp_valid[p]),
       .rsp_data(port_rsp_data[p*$bits(rsp_t) +: $bits(rsp_t)]),
       .station_credit(station_credit_q[p])

@@ -1,5 +1,5 @@
 // Allocator between the port queues and the four lookup registers (E1 to E2).
-// A replay or retry in the replay register goes first on its bank. For new requests each bank
+// A replay in the replay register goes first on its bank. For new requests each bank
 // picks the oldest candidate of the eligible ports and each port keeps the pick of its oldest
 // entry, then the banks still free pick again among the ports that got nothing. Ports compare by
 // age class and equal classes go to the lower port number.
@@ -18,7 +18,6 @@ module tlb_xbar_alloc
 
   // eligibility
   input  logic [NUM_PORTS-1:0] credit_available,
-  input  logic [NUM_PORTS-1:0] park_available,
   input  logic [NUM_BANKS-1:0] throttle,
   input  logic [NUM_BANKS-1:0] bank_ready,
   input  logic [NUM_BANKS-1:0] slot_request,
@@ -80,7 +79,7 @@ module tlb_xbar_alloc
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      port_eligible[p] = credit_available[p] && park_available[p] && !replay_port[p];
+      port_eligible[p] = credit_available[p] && !replay_port[p];
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_eligible[b] = bank_open[b] && !throttle[b] && !replay_bank[b];

@@ -1,10 +1,9 @@
 // Replay register of the allocator.
-// A replay or retry offered by the miss-merge table is taken into this register at once when it
-// is empty, its port has two response credits and the throttle is low, and it then goes to its
-// bank ahead of new requests. Its port and bank are decoded on the way in and cleared when it
-// issues, so the allocator sees a held port and bank straight from flops, with no shared valid
-// to fan out. Taking a replay spends one credit, and a new request of the same port can
-// spend another in the same cycle, hence the two.
+// A replay offered by the miss-merge table is taken into this register as soon as it is empty
+// and the bank's throttle is low, and it then goes to its bank ahead of new requests. The
+// requester still holds the response credit of its first lookup, so a replay needs none. Its
+// port and bank are decoded on the way in and cleared when it issues, so the allocator sees a
+// held port and bank straight from flops, with no shared valid to fan out.
 module tlb_xbar_replay
   import tlb_pkg::*;
 (
@@ -18,34 +17,22 @@ module tlb_xbar_replay
   input  logic [2:0] replay_port,
   input  logic [$bits(lookup_t)-1:0] replay_lookup,
   output logic replay_accept,
-  output logic replay_reject,
 
   // allocator
-  input  logic [NUM_PORTS-1:0] credit_spare,
   input  logic throttle,
   input  logic issued,
   output logic [NUM_PORTS-1:0] held_port,
   output logic [NUM_BANKS-1:0] held_bank,
-  output logic [$bits(lookup_t)-1:0] held_lookup,
-  output logic [NUM_PORTS-1:0] taken
+  output logic [$bits(lookup_t)-1:0] held_lookup
 );
 
-  logic offered_spare;
   logic held_valid_q;
   logic [NUM_PORTS-1:0] held_port_q;
   logic [NUM_BANKS-1:0] held_bank_q;
   logic [$bits(lookup_t)-1:0] held_lookup_q;
   logic held_clk;
 
-  assign offered_spare = credit_spare[replay_port];
-  assign replay_accept = replay_valid && !held_valid_q && !throttle && offered_spare;
-  assign replay_reject = replay_valid && !held_valid_q && !throttle && !offered_spare;
-
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      taken[p] = replay_accept && replay_port == 3'(p);
-    end
-  end
+  assign replay_accept = replay_valid && !held_valid_q && !throttle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

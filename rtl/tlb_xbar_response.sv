@@ -1,8 +1,9 @@
 // Response path of one port.
 // A response for the port in the result registers (E7) goes straight to the response register
 // (E8) when the buffer is empty and the station has room, and into the eight-entry buffer
-// otherwise. The port's response credits bound what is granted to the buffer's size: one is
-// taken at grant and comes back with a miss or when the response leaves toward the station.
+// otherwise. The port's response credits bound its requests to the buffer's size: one is taken
+// at grant and comes back only when the request's response leaves toward the station. A lookup
+// that misses keeps its credit, so every replay of the requester finds a place in the buffer.
 module tlb_xbar_response
   import tlb_pkg::*;
 #(
@@ -17,11 +18,9 @@ module tlb_xbar_response
   input  logic [NUM_BANKS-1:0] result_valid,
   input  result_t [NUM_BANKS-1:0] result,
 
-  // a new request of this port was granted, or a replay of it taken, in this cycle
+  // a new request of this port was granted in this cycle
   input  logic granted,
-  input  logic taken,
   output logic credit_available,
-  output logic credit_spare,
 
   // station
   output logic rsp_valid,
@@ -34,22 +33,18 @@ module tlb_xbar_response
 
   // results for this port
   logic [NUM_BANKS-1:0] is_response;
-  logic [NUM_BANKS-1:0] is_miss;
   logic arriving;
-  logic miss;
   rsp_t arriving_data;
 
   always_comb begin
     arriving_data = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       is_response[b] = result_valid[b] && result[b].kind == RES_RESPONSE && result[b].tag.port == 3'(PORT);
-      is_miss[b] = result_valid[b] && result[b].kind == RES_MISS && result[b].tag.port == 3'(PORT);
       if (is_response[b]) begin
         arriving_data = arriving_data | {result[b].tag.req_id, result[b].payload[37:0]};
       end
     end
     arriving = |is_response;
-    miss = |is_miss;
   end
 
   // buffer pointers and station credits
@@ -157,34 +152,40 @@ module tlb_xbar_response
   assign rsp_data = rsp_q;
 
   // Response credits. The grant of a new request arrives late in the cycle, so both outcomes,
-  // reset included, are prepared and the grant only chooses. A replay is taken only with two
-  // credits, so the count never goes below zero when both happen in one cycle.
+  // reset included, are prepared and the grant only chooses.
   logic [COUNT_BITS-1:0] credit_q;
   logic credit_available_q;
-  logic credit_spare_q;
   logic [COUNT_BITS-1:0] credit_returned;
   logic [COUNT_BITS-1:0] credit_kept;
   logic [COUNT_BITS-1:0] credit_taken;
   logic available_kept;
   logic available_taken;
-  logic spare_kept;
-  logic spare_taken;
 
-  assign credit_returned = credit_q + COUNT_BITS'(miss) + COUNT_BITS'(send) - COUNT_BITS'(taken);
+  assign credit_returned = credit_q + COUNT_BITS'(send);
   assign credit_kept = rst_n ? credit_returned : COUNT_BITS'(BUFFER);
   assign credit_taken = rst_n ? credit_returned - 1'b1 : COUNT_BITS'(BUFFER);
   assign available_kept = !rst_n || credit_returned != '0;
   assign available_taken = !rst_n || credit_returned > COUNT_BITS'(1);
-  assign spare_kept = !rst_n || credit_returned > COUNT_BITS'(1);
-  assign spare_taken = !rst_n || credit_returned > COUNT_BITS'(2);
 
   always_ff @(posedge clk) begin
     credit_q <= granted ? credit_taken : credit_kept;
     credit_available_q <= granted ? available_taken : available_kept;
-    credit_spare_q <= granted ? spare_taken : spare_kept;
   end
 
   assign credit_available = credit_available_q;
-  assign credit_spare = credit_spare_q;
+
+`ifndef SYNTHESIS
+  // every response has a credit, so the buffer never overflows
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(push && !pop && count_q == COUNT_BITS'(BUFFER)))
+      else $error("port %0d response buffer overflow", PORT);
+    end
+  end
+`endif
 
 endmodule

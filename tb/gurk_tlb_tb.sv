@@ -2645,7 +2645,10 @@ module gurk_tlb_tb;
     ready_hold[0] = 1'b0;
     wait_idle(5000, "after the shared block");
 
-    // three stalled ports with fifteen parked misses each and ten hits behind them
+    // Three stalled ports send fifteen misses each and ten hits behind them. A request keeps its
+    // response credit until its response leaves the port's buffer for the top's station, so each
+    // stalled port gets twelve requests answered (eight in the buffer, four in the station), all
+    // of them misses of distinct blocks, and the rest wait at the port.
     walker_setup(100, 10, 40, 100, 0);
     fills_before = model.fill_count;
     fill_hold = 1'b1;
@@ -2663,16 +2666,16 @@ module gurk_tlb_tb;
     while (model.walks.size() < TABLE_ENTRIES) begin
       @(posedge clk);
       waited++;
-      check(waited < 3000, $sformatf("only %0d of 45 missing blocks walked with fills held", model.walks.size()));
+      check(waited < 3000, $sformatf("only %0d walks outstanding with fills held", model.walks.size()));
     end
     wait_cycles(300);
     fill_hold = 1'b0;
     waited = 0;
-    while (model.fill_count - fills_before < 45) begin
+    while (model.fill_count - fills_before < 36) begin
       @(posedge clk);
       waited++;
       check(waited < 20000,
-            $sformatf("stalled ports hold the table: %0d of 45 blocks filled", model.fill_count - fills_before));
+            $sformatf("stalled ports hold the table: %0d of 36 blocks filled", model.fill_count - fills_before));
     end
     req_id = send(3, 12'h0E2, {block_at(2, 200, 1001), 4'd5}, OP_READ);
     wait_answered(3, req_id, 3000, "new miss while three ports are stalled");
