@@ -6,21 +6,24 @@ register on one side and enters a register on the other. A boundary path is ther
 launching register's clock-to-output, its port buffer and the wire to the pin, a channel of at
 most 12 um (9.72 um as placed), and the capturing partition's input buffer, wire and setup. Each
 partition is constrained alone, so each one sees the other side of every port as an external
-delay. We give each side a quarter of the period and put the rest outside the port. The
-constraints are ``flow/sdc/tlb_bank.sdc`` and ``flow/sdc/tlb_xbar.sdc``, which set the same
-budgets.
+delay. A bank and the top's stations get a quarter of the period on their side, and the crossbar
+partition gets a third, because it is the wire-bound hub whose port registers sit behind long
+wires from all four edges. The rest is put outside the port. The constraints are
+``flow/sdc/tlb_bank.sdc`` and ``flow/sdc/tlb_xbar.sdc``.
 
 Functional mode
 ---------------
 
-With the period of 909 ps, a quarter is 227 ps, so every partition input has a maximum input
-delay of 682 ps and every partition output a maximum output delay of 682 ps. Both count from the
-mean clock arrival at the partition's registers (``at_mean_arrival clk``), by way of the register
-nearest that mean at each corner once the tree is built, and from the ideal clock before it.
-Since the 27 ps setup uncertainty is applied as well, the inside of a partition keeps 200 ps for
-clock-to-output or setup, the port buffer and the wire between pin and register.
+With the period of 909 ps, a quarter is 227 ps and a third 303 ps, so every input and output of
+a bank has a maximum delay of 682 ps and every input and output of the crossbar partition one of
+606 ps. Both count from the mean clock arrival at the partition's registers
+(``at_mean_arrival clk``), by way of the register nearest that mean at each corner once the tree
+is built, and from the ideal clock before it.
+Since the 27 ps setup uncertainty is applied as well, the inside of a bank keeps 200 ps and the
+inside of the crossbar partition 276 ps for clock-to-output or setup, the port buffer and the
+wire between pin and register.
 
-The 682 ps outside a port must cover the following.
+The time outside a port of the crossbar partition must cover the following.
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +35,22 @@ The 682 ps outside a port must cover the following.
    * - channel wire of up to 12 um with the pin's load
      - about 10 ps
    * - window between the port registers of neighbouring partitions
-     - 40 ps
+     - 40 ps planned, up to 102.7 ps measured
    * - 5% derate on the branches that launch and capture (about 200 ps each below the taps)
      - about 20 ps
-   * - left over
-     - about 385 ps
+   * - left over, at the measured window
+     - about 246 ps
 
-The left-over time is kept on purpose. The flat timing across both levels adds the partitions'
-real insertion delays, which the per-partition runs do not see, and it lets a partition close
-with the other side still unfinished.
+Outside a bank's ports the 682 ps cover the crossbar partition's third and the same items, with
+the same 246 ps left over. The left-over time is kept on purpose. The flat timing across both
+levels adds the partitions' real insertion delays, which the per-partition runs do not see, and
+it lets a partition close with the other side still unfinished.
+
+With a quarter on each side the crossbar partition missed its own input budget by 51.4 ps at SS
+on 336 endpoints (port requests into the port queues, bank results into the result registers),
+while the flat run met every boundary into it with at least 225 ps to spare (runs of the third
+build of the crossbar partition and of the top rebuilt on 2026-12-25). The third is taken from
+that left-over time.
 
 The window between port registers came out wider than planned. On the routed levels the port
 registers of ``u_bank0`` and ``u_xbar`` lie up to 102.7 ps apart at SS and 75.9 ps at FF, and those
@@ -91,8 +101,9 @@ the flat run across both levels checks the real window and derate.
 Shift mode
 ----------
 
-Both clocks run at 10 ns while shifting. The same quarter rule gives 7,500 ps outside and
-2,500 ps inside, and the minimum delays stay at -20 ps for inputs and -40 ps for outputs.
+Both clocks run at 10 ns while shifting. The same rules give 7,500 ps outside a bank's ports and
+6,667 ps outside the crossbar partition's, and the minimum delays stay at -20 ps for inputs and
+-40 ps for outputs.
 
 Top-level ports
 ---------------

@@ -341,9 +341,9 @@ Budgets
 
 Each partition boundary is registered on both sides. A boundary path is a clock-to-output inside
 the launching partition, its output buffer, a channel of at most 12 um, and the capturing
-partition's input buffer and setup. Each partition gets about a quarter of the period (227 ps) for
-its own side, and the rest covers the other partition, the channel, the skew between port
-registers and the 5% derate. The derivation and the numbers in the constraints are in
+partition's input buffer and setup. A bank gets a quarter of the period (227 ps) for its own side
+and the crossbar partition, the wire-bound hub, a third (303 ps), and the rest covers the other
+partition, the channel, the skew between port registers and the 5% derate. The derivation and the numbers in the constraints are in
 Partition port budgets. Partition inputs take a minimum delay of -20 ps and outputs -40 ps from the
 mean arrival, which splits the 40 ps window between neighbouring port registers and about 20 ps of
 derate on the two clock branches between the receiving and the launching side.

@@ -44,21 +44,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
 
-# Boundary budgets: a quarter of the period inside, the rest outside, and
+# Boundary budgets: a third of the period inside, the rest outside, and
 # inputs that may change 20 ps before the mean arrival and outputs that must
 # hold until 40 ps after it (Partition port budgets)
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.02, 0.682]
-output_ns = [-0.04, 0.682]
+input_ns = [-0.02, 0.606]
+output_ns = [-0.04, 0.606]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.02, 7.5]
-output_ns = [-0.04, 7.5]
+input_ns = [-0.02, 6.667]
+output_ns = [-0.04, 6.667]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5

@@ -32,12 +32,14 @@ set_load 5 $outputs
 # drive the clock ideally instead (flow/views.tcl)
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk}]
 
-# Boundary budgets. Every port is registered on both sides of the boundary,
-# so each side gets a quarter of the period: 227 ps of 909 for the launching
-# register's clock-to-output or the capturing register's setup, with the port
-# buffer and the wire to the pin. The other 682 ps stand outside the port
-# and cover the neighbour's quarter, the channel, the 40 ps window between
-# neighbouring port registers and the derate on the clock branches.
+# Boundary budgets. Every port is registered on both sides of the boundary.
+# The neighbours keep a quarter of the period on their side, and this
+# partition, whose port registers sit behind long wires from all four edges,
+# gets a third: 303 ps of 909 for the launching register's clock-to-output or
+# the capturing register's setup, with the port buffer and the wire to the
+# pin. The other 606 ps stand outside the port and cover the neighbour's
+# quarter, the channel, the window between neighbouring port registers and
+# the derate on the clock branches.
 # Hold: the launcher's registers may be clocked up to 40 ps before the
 # receiver's, and the 5% derate on the two branches takes about 20 ps more,
 # 60 ps that the two sides split. Outputs leave flops with setup to spare,
@@ -47,7 +49,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk}]
 # (Partition port budgets, Hold).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [expr {round(0.75 * $period)}]
+set budget [expr {round(2.0 / 3.0 * $period)}]
 set input_early -20
 set output_early -40
 set_input_delay {*}$outside -max $budget $inputs
