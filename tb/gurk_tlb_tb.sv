@@ -2626,8 +2626,8 @@ module gurk_tlb_tb;
     stop_generators();
     wait_idle(30000, "after the long stall");
 
-    // A replay without a response credit must not stop the readout of a shared entry. This is
-    // the message model's case reject_stops_readout: port 0 has responses waiting and shares a
+    // A replay of a stalled port must not stop the readout of a shared entry. This is the
+    // message model's case reject_stops_readout: port 0 has responses waiting and shares a
     // block with port 1, which must be answered while port 0 still stalls.
     walker_setup(100, 20, 40, 100, 0);
     ready_hold[0] = 1'b1;
