@@ -43,7 +43,7 @@ fill that the bank would write waits in the output register.
      - 2, with two parking words on port 0 and one on port 1
      - 8, with 16 parking words each
    * - response credits
-     - 1 per port
+     - one for each parking word, so 2 on port 0 and 1 on port 1
      - 8 per port
    * - banks, sets, ways
      - 1 bank, 1 set of 2 ways
@@ -62,6 +62,15 @@ fill that the bank would write waits in the output register.
      - block 0 maps subpage 0 only, block 1 both, block 2 subpage 1 only
      - --
 
+A port takes a response credit when its request is granted and gets it back when the cluster
+takes the response. A lookup that misses keeps its credit while it is parked, on the overflow
+list, and through its replays and re-arms, so a replay needs no credit and the allocator always
+takes it. A port therefore holds at most as many requests as it has credits, and its response
+buffer always has room for a replay's response. We give each port one credit for each parking
+word, because a credit beyond the words could never carry a request. With one credit per port,
+as before, port 0's second word would never be used and the table could never fill up. With two
+credits on every port the run did not fit into five minutes (see Runs).
+
 Requests go to both subpages of block 0 and to subpage 0 of blocks 1 and 2, so a port can merge
 onto a walk of another subpage, get a walk fault, fill the table and evict. The walker answers
 for the walked subpage and may leave the other subpage out of the fill (a partial fill). A fill
@@ -79,7 +88,9 @@ The model has five start states, and every state reachable from any of them is c
 * Port 0 never takes its responses, and the page table stays as it is.
 * Port 1 never takes its responses, and the page table stays as it is.
 
-The second and third have one parking word less on port 0, so the table is never full in them.
+The second and third have one parking word and one credit less on port 0, so the table is never
+full in them. In the last two a stalled port can hold every entry of the table with requests
+whose responses it never takes.
 
 Checks
 ~~~~~~
@@ -93,7 +104,8 @@ Checks
      - Invariants. There is one entry per {ctx, block}. A parked requester belongs to a live
        entry of its block, and only the reading entry is read out, one at a time. Each entry's
        in-flight count equals its replays in flight, in the banks or as misses in the queue.
-       Response credits are conserved per port. A walking entry (sent, taken or answered) has
+       Response credits are conserved per port, and every request holds one from its grant
+       until the cluster takes its response. A walking entry (sent, taken or answered) has
        exactly one walk on its way, in the station, with the walker or as its own fill or fill
        done, and no walk is on its way without a walking entry.
    * - walker
@@ -119,25 +131,26 @@ Checks
      - Invariant. Once a written answer has brought a subpage in while a requester of that
        subpage waits in the table (in the miss queue, on the entry's list or in the readout), that
        subpage of the block is not walked again until the requester is answered. A requester
-       rejected to its retry list, or one whose context was invalidated since, is released from
-       this. A readout that presents more replays than there are parking words is an error.
-       Liveness: from every reachable state there is a way to answer every accepted request of
-       each port that takes its responses. Rumur also fails on a state with no transition out of
-       it.
+       whose context was invalidated since is released from this. A readout that presents more
+       replays than there are parking words is an error. Liveness: from every reachable state
+       there is a way to answer every accepted request of each port that takes its responses.
+       Rumur also fails on a state with no transition out of it.
 
 The progress invariant is what catches a crowded set. It shows that every requester waiting in
 the table sees at most one walk of its subpage that brings the subpage in, so the endless
 re-walks of a set with more waiting blocks than ways cannot happen. It does not show that every
-request is answered. It says nothing about requesters on the overflow or retry lists, about
-walks answered not valid or stale (a late requester can see two walks of its subpage), or about a
-requester that waits without any walk, for example for a readout or a response credit. Rumur's
-liveness is "from every state, some continuation", so a livelock that some schedule avoids is not
-reported by it. The bound on replays per readout covers the livelock of the second design-review
-case (a missed replay read again by the readout that is still running).
+request is answered. It says nothing about requesters on the overflow list, about walks answered
+not valid or stale (a late requester can see two walks of its subpage), or about a requester that
+waits without any walk, for example for a readout. Rumur's liveness is "from every state, some
+continuation", so a livelock that some schedule avoids is not reported by it. The bound on
+replays per readout covers the livelock of the second design-review case (a missed replay read
+again by the readout that is still running).
 
 The two walk-ownership invariants and the check of the answer mark state what the answer rule
 provides. With the earlier answer rule (``ANSWER_AFTER_TAKE`` false) they are not checked, so that
-the checks at the ports show what goes wrong.
+the checks at the ports show what goes wrong. In the same way, with the earlier credit rule
+(``MISS_KEEPS_CREDIT`` false) the credit invariant counts only lookups in the bank, as that rule
+did, so that the progress invariant shows the fault.
 
 Decisions
 ~~~~~~~~~
@@ -157,8 +170,9 @@ Writing the model forced the following rules, which the specification and the ta
 * A requester on the overflow list is placed again without a new lookup. While the overflow list
   is not empty, a miss to a new block joins it even if an entry is free, so that the overflow
   list gets the free entries first.
-* A rejected replay loses may_fault. Its retry is a lookup like any other, and if it misses it
-  walks again.
+* A request keeps its response credit from its grant until the cluster takes its response, also
+  while it is parked or on the overflow list. A replay needs no credit and is never rejected, so
+  the table has no retry lists.
 * A page-table change counts from the end of the invalidate that follows it. The model's data
   check allows the old translation to a request accepted before that end.
 * Only the fill that passes the table after the walk's credit has come back answers the walk, and
@@ -181,10 +195,8 @@ Left out
   effect just before the next fill or set invalidate passes, the latest moment that the rule
   allows. Nothing else in the table tells a taken walk from a sent one, so every earlier moment
   gives the same outcomes.
-* A full table with a stalled port. With one response credit and two parking words, a port that
-  stalls holds at most one entry, so the second review's third case (stalled ports holding every
-  entry) cannot happen in the model. The rule that fixes it (a rejected replay goes to the port's
-  retry list) is in the model, and the testbench run with one port stalled covers the rest.
+* Parking words beyond a port's credits. The design has 16 words and 8 credits on every port,
+  and a port never holds more requests than credits.
 * More than one fill nobody asked for, and such fills together with a page-table change or a
   stalled port. A fill nobody asked for reads the page table as it is handed over.
 * A second page-table change.
@@ -281,6 +293,23 @@ were not run again.
      - no walk on its way without a walking entry
      - 13,840
      - --
+   * - credit kept through the miss (``MISS_KEEPS_CREDIT`` false)
+     - progress invariant
+     - 3,987,227
+     - --
+   * - the same, with the credit invariant counting every request
+     - credits are conserved
+     - 65
+     - --
+   * - replay issued without waiting for a free credit
+     - deadlock (the replay's own request holds its port's only credit)
+     - 199,106
+     - --
+   * - response buffer one entry shorter than the credits, port 0 stalled
+     - deadlock (a replay of port 0 waits in the bank, so the entry that port 1's requester
+       re-armed never drains)
+     - 309,333
+     - --
 
 Without the set hold the shortest counterexample uses only the walks. Requester A misses block 0
 subpage 0 and C misses block 2, and both walks are taken and answered. Block 0's answer is
@@ -298,21 +327,44 @@ and is answered with a page fault for a mapped page. With the port checks taken 
 requester's miss re-arms the entry, which sends a walk of block 0 while the first is still in the
 station, and the walker then takes a second walk of the block.
 
-The replay that the allocator rejects was also checked. With the release of a rejected requester
-taken out of the progress invariant, the model finds a retried requester that walks again for a
-subpage that its answer brought in (2,474,563 states, one thread). Requester A's replay of block
-0 subpage 0 is rejected because the other requester of port 0 holds the port's only response
-credit, so A goes to the retry list. The entry is freed and the set hold ends. Fills of blocks 2
-and 1 replace block 0, A's retry misses, and block 0 subpage 0 is walked again. Each rejection
-costs at most one such walk, but the rules do not bound the number of rejections of one
-requester.
+Under the earlier credit rule a lookup gave its credit back when it missed, and a replay needed a
+free credit of its port. A replay without one was rejected to the port's retry list and looked
+up again later, outside the set hold. With the release of a rejected requester taken out of the
+progress invariant, the model found a retried requester that walks again for a subpage that its
+answer brought in (2,474,563 states, one thread, with one credit per port). Each rejection costs
+at most one such walk, but the rules do not bound the number of rejections of one requester. This
+is why a request now keeps its credit until its response is taken.
+
+With ``MISS_KEEPS_CREDIT`` false the model finds the fault again on the progress invariant as it
+stands (3,987,227 states and 11,253,205 rules in 227 s, one thread). Requesters A and B of port 0
+miss blocks 0 and 1, and C of port 1 sends a lookup of block 0 subpage 0 that stays in the bank.
+Block 1 is answered first, B's replay hits and its response waits in port 0's buffer, and B
+sends a lookup of block 2, so both of port 0's credits are out. The trace then ends as follows.
+
+.. code-block:: text
+
+   Rule "table takes a fill done"                       block 0 read out, A in the readout
+   Rule "readout replays a requester", r: A             no credit, A to port 0's retry list
+   Rule "bank looks up", r: B                           block 2 misses
+   Rule "table takes a miss"                            B takes the freed entry, walk of block 2
+   Rule "walker takes a walk"
+   Rule "walker answers a walk", b: 2
+   Rule "table passes a fill or set invalidate"
+   Rule "bank replaces a way with a fill", w: way 0     block 2 replaces block 0
+   Rule "bank looks up", r: C                           block 0 misses
+   Rule "table takes a fill done"
+   Rule "table takes a miss"                            C walks block 0 subpage 0 while A waits
+
+Under the rule as it stands, B cannot send its lookup of block 2 before the cluster has taken a
+response, and A's replay is taken at once and reads the set before any other fill can be written
+into it.
 
 Runs
 ~~~~
 
 The model was cut down until one run fitted into five minutes. The search runs at about 17,000
-states per second per thread, and the liveness pass after it runs on one thread at about 32,000
-states per second.
+states per second per thread, and the liveness pass after it runs on one thread at about 33,000
+states per second, so the liveness pass takes about two thirds of a run.
 
 .. list-table:: Runs of the message model
    :header-rows: 1
@@ -331,9 +383,19 @@ states per second.
      - over 25,200,000
      - stopped at 400 s
      - too large
-   * - as committed (four threads)
+   * - retry lists, one credit per port (four threads)
      - 5,099,383
      - 235 s and 239 s in two runs, of which 74 s search, plus about 13 s to generate and
+       compile
+     - no error
+   * - credit kept until the response is taken, two credits on every port (four threads)
+     - about 11,460,000
+     - search 185 s, liveness pass stopped at 300 s with 10,800,000 states left
+     - too large
+   * - as committed, credit kept until the response is taken, one credit for each parking word
+       (four threads)
+     - 4,124,251 (11,387,588 rules)
+     - 185 s and 173 s in two runs, of which 61 to 63 s search, plus about 9 s to generate and
        compile
      - no error
 

@@ -1,17 +1,17 @@
 -- Gurk-TLB miss-merge protocol, message level
 --
--- Two ports (two parking words on port 0, one on port 1), one bank with one set of two ways,
--- three blocks of two subpages, and a miss-merge table of two entries. A bank operation (lookup,
--- fill write, set invalidate) is atomic and puts its result at the tail of one ordered channel,
--- which is also the miss queue. Walks wait in the top's station until the walker takes them, and
--- fills, set invalidates and returned walk credits reach the table in one order through the top's
--- fill queue. A command that has passed the table waits in the bank's output register until the
--- bank takes it, which also stands for the bank's own command queue. Every message that reaches a
--- state that does not expect it is an error.
+-- Two ports (two parking words and response credits on port 0, one of each on port 1), one bank
+-- with one set of two ways, three blocks of two subpages, and a miss-merge table of two entries.
+-- A bank operation (lookup, fill write, set invalidate) is atomic and puts its result at the
+-- tail of one ordered channel, which is also the miss queue. Walks wait in the top's station
+-- until the walker takes them, and fills, set invalidates and returned walk credits reach the
+-- table in one order through the top's fill queue. A command that has passed the table waits in
+-- the bank's output register until the bank takes it, which also stands for the bank's own
+-- command queue. Every message that reaches a state that does not expect it is an error.
 
 const
   REQUESTERS: 3;
-  CREDITS: 1;
+  CREDITS: 2;
   CHANGES: 1;
   UNASKED: 1;
   QUEUE_MAX: 6;
@@ -22,6 +22,7 @@ const
   -- table rules; false restores the earlier rule, to rerun the counterexample that it fails
   SET_HOLD: true;
   ANSWER_AFTER_TAKE: true;
+  MISS_KEEPS_CREDIT: true;
 
 type
   port_t: 0..1;
@@ -204,6 +205,22 @@ end;
 function waiting(r: requester_id_t): boolean;
 begin
   return requesters[r].location != R_IDLE & requesters[r].location != R_ABSENT;
+end;
+
+-- A port gets a response credit for each parking word, up to CREDITS. A request holds its
+-- credit until its response is taken, so a credit beyond the words could never be used for a
+-- request.
+function credits_of(p: port_t): 0..CREDITS;
+var
+  n: 0..CREDITS;
+begin
+  n := 0;
+  for r: requester_id_t do
+    if requesters[r].port = p & requesters[r].location != R_ABSENT & n < CREDITS then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 -- requester bookkeeping
@@ -529,7 +546,9 @@ ruleset r: requester_id_t do
     elsif found & requesters[r].may_fault then
       respond(r, 0);
     else
-      credit[requesters[r].port] := credit[requesters[r].port] + 1;
+      if !MISS_KEEPS_CREDIT then
+        credit[requesters[r].port] := credit[requesters[r].port] + 1;
+      end;
       requesters[r].location := R_MISS_QUEUE;
       requesters[r].before_fill := false;
       undefine requesters[r].may_fault;
@@ -681,8 +700,8 @@ begin
   end;
 end;
 
--- the allocator takes a replay when its port has a credit, and rejects it to the retry list
--- otherwise
+-- A replay uses the credit that its request took at grant, so the allocator always takes it.
+-- With the earlier rule a replay needs a free credit and is rejected to the retry list without.
 ruleset r: requester_id_t do
   rule "readout replays a requester"
     requesters[r].location = R_READOUT
@@ -702,20 +721,20 @@ ruleset r: requester_id_t do
       error "readout presents more replays than there are parking words";
     end;
     entries[e].replays := entries[e].replays + 1;
-    if credit[requesters[r].port] > 0 then
+    if MISS_KEEPS_CREDIT | credit[requesters[r].port] > 0 then
       if entries[e].inflight = INFLIGHT_MAX then
         error "in-flight count overflow";
       end;
-      credit[requesters[r].port] := credit[requesters[r].port] - 1;
+      if !MISS_KEEPS_CREDIT then
+        credit[requesters[r].port] := credit[requesters[r].port] - 1;
+      end;
       entries[e].inflight := entries[e].inflight + 1;
       requesters[r].location := R_LOOKUP;
       requesters[r].source := SRC_REPLAY;
       requesters[r].may_fault := may_fault;
       undefine requesters[r].late;
     else
-      -- the retry is looked up outside the set hold, so it may walk again
       requesters[r].location := R_RETRY;
-      requesters[r].brought := false;
       undefine requesters[r].entry;
       undefine requesters[r].late;
     end;
@@ -952,6 +971,19 @@ begin
   return n;
 end;
 
+function requests_of(p: port_t): 0..REQUESTERS;
+var
+  n: 0..REQUESTERS;
+begin
+  n := 0;
+  for r: requester_id_t do
+    if waiting(r) & requesters[r].port = p then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function lookups_of(p: port_t): 0..REQUESTERS;
 var
   n: 0..REQUESTERS;
@@ -1030,7 +1062,7 @@ begin
     n := n + 1;
   end;
   for p: port_t do
-    credit[p] := CREDITS;
+    credit[p] := credits_of(p);
     response_buffer[p] := 0;
     stalled[p] := false;
   end;
@@ -1067,6 +1099,7 @@ begin
       removed := true;
     end;
   end;
+  credit[0] := credits_of(0);
 end;
 
 startstate "every port takes its responses"
@@ -1131,9 +1164,12 @@ invariant "in-flight count matches the replays in flight"
     entries[e].state != E_FREE -> entries[e].inflight = replays_of(e)
   end;
 
+-- a request holds its credit from grant until the cluster takes its response; with the
+-- earlier rule only a lookup in the bank holds one
 invariant "credits are conserved"
   forall p: port_t do
-    credit[p] + response_buffer[p] + lookups_of(p) = CREDITS
+    (MISS_KEEPS_CREDIT -> credit[p] + response_buffer[p] + requests_of(p) = credits_of(p))
+    & (!MISS_KEEPS_CREDIT -> credit[p] + response_buffer[p] + lookups_of(p) = credits_of(p))
   end;
 
 -- with the earlier answer rule an entry does not own its walk, so these two are not checked
@@ -1155,8 +1191,8 @@ invariant "at most one walk of a block with the walker"
   end;
 
 -- Once a written answer has brought a subpage in for a requester waiting in the table, that
--- subpage is not walked again before the requester is answered, unless the requester was
--- rejected to the retry list or its context was invalidated since.
+-- subpage is not walked again before the requester is answered, unless its context was
+-- invalidated since.
 invariant "no walk again for a subpage brought in for a waiting requester"
   forall r: requester_id_t do forall e: entry_t do
     (waiting(r) & requesters[r].brought
