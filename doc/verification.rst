@@ -27,8 +27,8 @@ Cluster ports
 Each port has a request queue. Its head is offered with ``cluster_req_valid`` held until the
 transfer, as the specification requires, and a run either fills the queues directly or lets a
 generator keep them topped up. Request ids count up per port and skip every id that is still
-unanswered on that port. Response ready is drawn every cycle with a per-port probability, or held
-at 0 for as long as a run asks. Every input of the core clock's ports changes at the falling edge
+unanswered on that port. Response ready is drawn every cycle with a per-port probability, held
+at 0 for as long as a run asks, or raised only on every *n*-th edge. Every input of the core clock's ports changes at the falling edge
 of ``clk``, half a cycle before the edge that samples it.
 
 Page walker
@@ -138,10 +138,11 @@ Runs
 
 Each run is named by its plusargs, and every run takes ``+seed`` (1 by default) for its random
 choices. The runs are short enough to stay within the bench limit of 40 seconds for all of them
-together. Sign-off takes at most twelve runs, so five cases run as the second part of a related
+together. Sign-off takes at most twelve runs, so seven cases run as the second part of a related
 run (``+then=``), after a core reset that empties the TLB and the reference model alike. Their
 cycle numbers then count from the start of the run, so their first steps come as soon as the
-ports are ready again.
+ports are ready again. ``replay_credit`` and ``slow_port_miss`` instead count their edges from
+their first request, which they place at the edge given below.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +343,31 @@ ports are ready again.
        entry *e* again for the next round.
      - I6
      -
+   * - ``test=stall +then=replay_credit``
+     - A replay whose port has no response credit. Five blocks of context 0x11b share set 0x40
+       of bank 0 (0x0180102 to 0x0181103), and twelve blocks of context 0x11c in banks 1 to 3
+       are held with every subpage. The walker takes each walk at once and maps the walked
+       subpage alone four cycles later. Port 0 holds its response ready at 0 until edge 697. It
+       asks for subpage 3 of block 0x0180102 at edge 447 and then for the twelve held blocks,
+       whose responses fill its buffer and station. At edge 547 ports 1 to 4 ask for subpage 0
+       of the other four blocks, whose fills evict the first. Every request must be answered
+       with its page, and each of the five pages must be walked exactly once, so port 0 must
+       be answered from the first fill.
+     - Cluster ports, Meeting on one address or resource
+     -
+   * - ``test=registers +then=slow_port_miss``
+     - A miss on a port that stays full of hits and takes responses slowly. Only port 0 sends,
+       and its response ready is 1 on every tenth edge. The walker takes each walk at once and
+       maps every subpage 21 cycles later. From edge 450 port 0 asks for fifteen held blocks of
+       context 0x11d, then for subpage 5 of block 0x018c1c3 of context 0x11e, which is not
+       held, and then for one more held block for every response it takes. The miss must be
+       answered with its page within 400 cycles of its fill, and port 0 must take a response at
+       least once in every 50 cycles. The replay reaches the response buffer about 40 cycles
+       after the fill, and at most eleven responses are then ahead of it (seven in the buffer
+       and four in the top's station), which leave one per ten cycles, so it should be out
+       within about 160 cycles.
+     - Cluster ports
+     -
 
 The cases that the protocol models found are directed parts of these runs, as below. Each is
 named in a comment at its place in the bench.
@@ -463,6 +489,13 @@ those changes (commit f6ede9b): ``crowded_set`` answers 4 of 64 requests, the la
 walk of subpage 3 is with the walker; ``hit_throttle`` answers port 2 ``req_id`` 0x1da in 14
 cycles. The twelve took 24.5 s together under ``make -f tb/bench.mk bench`` with layout runs
 beside them.
+
+The parts ``replay_credit`` and ``slow_port_miss`` fail on the RTL of commit e7b7e15, in which a
+lookup that missed gave its response credit back and a replay without a credit went to its
+port's retry list. In ``replay_credit`` subpage 3 of block 0x0180102 is walked at edges 462 and
+718, because the replay was rejected, the entry freed, and the retry missed after the block had
+been evicted. In ``slow_port_miss`` port 0 ``req_id`` 0x249, filled at edge 532, is not answered
+400 cycles later, while port 0 took 40 other responses.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,8 @@ BENCH := $(ROOT)/tb/tlb_ref_table.sv $(ROOT)/tb/tlb_ref_model.sv $(ROOT)/tb/gurk
 
 # one entry per run; commas separate plusargs
 RUNS := test=workload test=latency,then=hit_throttle test=merge,then=early_fill test=invalidate \
-        test=overflow,then=crowded_set test=evict,then=set_hold test=replace test=reset test=stall test=registers \
+        test=overflow,then=crowded_set test=evict,then=set_hold test=replace test=reset \
+        test=stall,then=replay_credit test=registers,then=slow_port_miss \
         test=random,seed=1,then=crowded_traffic,crowded_phases=3 \
         test=random,seed=310,hold_percent=60,phases=30,phase_cycles=2000
 PERIOD_NS := 0.909

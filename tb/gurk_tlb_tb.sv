@@ -126,6 +126,7 @@ module gurk_tlb_tb;
   int generator_depth;
   int ready_percent[NUM_PORTS];
   bit ready_hold[NUM_PORTS];
+  int ready_every[NUM_PORTS];
   bit response_waiting[NUM_PORTS];
   rsp_t response_shown[NUM_PORTS];
   longint accepted_cycle[int];
@@ -185,6 +186,7 @@ module gurk_tlb_tb;
   bit walk_waiting;
   walk_t walk_shown;
   int walks_per_block[bit [39:0]];
+  longint page_walks[bit [43:0]][$];
   int walks_outstanding_max;
 
   // ways and tree bits of every set, for the exact replacement check
@@ -460,6 +462,7 @@ module gurk_tlb_tb;
       walks_now = model.walk(walk_request, $realtime, cycle);
       block_key = {walk_request.ctx, walk_request.block};
       walks_per_block[block_key] = (walks_per_block.exists(block_key) ? walks_per_block[block_key] : 0) + 1;
+      page_walks[{block_key, walk_request.subpage}].push_back(cycle);
       if (walks_now > walks_outstanding_max) begin
         walks_outstanding_max = walks_now;
       end
@@ -572,7 +575,8 @@ module gurk_tlb_tb;
         drive_req_valid[port] = 1'b0;
         drive_req_data[port*$bits(req_t) +: $bits(req_t)] = '0;
       end
-      drive_rsp_ready[port] = !ready_hold[port] && randomizer.chance(ready_percent[port]);
+      drive_rsp_ready[port] = !ready_hold[port] && randomizer.chance(ready_percent[port])
+                              && (ready_every[port] == 0 || cycle % ready_every[port] == 0);
     end
     drive_walk_ready = randomizer.chance(walk_ready_percent) && walk_takes_left != 0;
 
@@ -793,6 +797,7 @@ module gurk_tlb_tb;
     for (int port = 0; port < NUM_PORTS; port++) begin
       ready_percent[port] = percent;
       ready_hold[port] = 1'b0;
+      ready_every[port] = 0;
     end
   endfunction
 
@@ -943,6 +948,8 @@ module gurk_tlb_tb;
       "early_fill": run_early_fill();
       "hit_throttle": run_hit_throttle();
       "set_hold": run_set_hold();
+      "replay_credit": run_replay_credit();
+      "slow_port_miss": run_slow_port_miss();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -3451,6 +3458,209 @@ module gurk_tlb_tb;
     end
   endtask
 
+  // Edges of a page's walks since a given cycle, on the timeline
+  function automatic string walk_edges(bit [43:0] page_key, longint since);
+    string text;
+    text = "";
+    if (page_walks.exists(page_key)) begin
+      foreach (page_walks[page_key][index]) begin
+        if (page_walks[page_key][index] > since) begin
+          text = {text, $sformatf(" %0d", page_walks[page_key][index] - timeline_origin)};
+        end
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic int walks_since(bit [43:0] page_key, longint since);
+    int count;
+    count = 0;
+    if (page_walks.exists(page_key)) begin
+      foreach (page_walks[page_key][index]) begin
+        if (page_walks[page_key][index] > since) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // A replay that finds its port without a response credit. Port 0 misses subpage 3 of one of
+  // five blocks of a set and, with its response ready low, fills its response buffer with
+  // twelve hits in the other banks. Later, ports 1 to 4 bring the other four blocks into the
+  // set, which evicts the first. The fill of the first block must answer port 0's request, so
+  // each of the five pages is walked exactly once.
+  task automatic run_replay_credit();
+    logic [11:0] ctx;
+    logic [27:0] blocks[5];
+    logic [9:0] ids[5];
+    logic [9:0] hit_ids[12];
+    longint start;
+    longint walks_before;
+    int waited;
+    int answered;
+    int walks;
+
+    ctx = 12'h11B;
+    pages.unmapped_percent = 0;
+    pages.split_percent = 0;
+    pages.restricted_percent = 0;
+    for (int index = 0; index < 5; index++) begin
+      blocks[index] = block_at(0, 8'h40, 18'h600 + index);
+    end
+
+    // held blocks of another context in banks 1 to 3, every subpage
+    resident.delete();
+    for (int index = 0; index < 12; index++) begin
+      resident.push_back(block_ref(12'h11C, block_at(1 + index % 3, 8'h40 + index, 18'h610)));
+    end
+    walker_setup(100, 4, 4, 100, 0);
+    all_ready(100);
+    warm_resident();
+
+    // the walker takes each walk at once and maps the walked subpage alone 4 cycles later
+    walker_setup(100, 4, 4, 0, 0);
+    start = cycle;
+    walks_before = model.walk_count;
+    ready_hold[0] = 1'b1;
+    ids[0] = send(0, ctx, {blocks[0], 4'd3}, OP_READ);
+    for (int index = 0; index < 12; index++) begin
+      hit_ids[index] = send(0, resident[index].ctx, {resident[index].block, 4'(index)}, OP_READ);
+    end
+    anchor_timeline(0, ids[0], 447);
+
+    wait_edge(547);
+    for (int port = 1; port < 5; port++) begin
+      ids[port] = send(port, ctx, {blocks[port], 4'd0}, OP_READ);
+    end
+    wait_edge(697);
+    ready_hold[0] = 1'b0;
+
+    waited = 0;
+    while (!queues_empty() || model.pending.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited >= 3000) begin
+        break;
+      end
+    end
+    answered = 0;
+    for (int index = 0; index < 12; index++) begin
+      answered += answers.exists(response_key(0, hit_ids[index]));
+    end
+    for (int port = 0; port < 5; port++) begin
+      answered += answers.exists(response_key(port, ids[port]));
+    end
+    check(answered == 17, $sformatf("replay credit: %0d of 17 requests answered by edge %0d, port 0 req_id 0x%03h %0s",
+                                    answered, cycle - timeline_origin, ids[0],
+                                    answers.exists(response_key(0, ids[0])) ? "answered" : "not answered"));
+
+    for (int index = 0; index < 5; index++) begin
+      walks = walks_since({ctx, blocks[index], index == 0 ? 4'd3 : 4'd0}, start);
+      check(walks == 1, $sformatf("replay credit: subpage %0d of block 0x%07h of ctx 0x%03h walked %0d times (at edges%s), expected once",
+                                  index == 0 ? 3 : 0, blocks[index], ctx, walks,
+                                  walk_edges({ctx, blocks[index], index == 0 ? 4'd3 : 4'd0}, start)));
+    end
+    check(model.walk_count - walks_before == 5,
+          $sformatf("replay credit: %0d walks, expected 5", model.walk_count - walks_before));
+
+    expect_page(0, ids[0], pages.page(ctx, blocks[0], 3), "replay credit, port 0");
+    for (int port = 1; port < 5; port++) begin
+      expect_page(port, ids[port], pages.page(ctx, blocks[port], 0), "replay credit, evicting blocks");
+    end
+    for (int index = 0; index < 12; index++) begin
+      expect_page(0, hit_ids[index], pages.page(resident[index].ctx, resident[index].block, index),
+                  "replay credit, hits of port 0");
+    end
+  endtask
+
+  // A miss among hits on a port that stays full and takes a response only on every tenth edge.
+  // Port 0 alone sends fifteen hits and then the miss, and sends one more hit for every
+  // response it takes. The miss must be answered soon after its fill while the hits go on.
+  task automatic run_slow_port_miss();
+    logic [11:0] ctx;
+    logic [27:0] block;
+    logic [9:0] first;
+    logic [9:0] miss;
+    longint start;
+    longint taken;
+    longint fill_cycle;
+    longint answer_cycle;
+    longint last_response;
+    longint others;
+    int bound;
+    int next_hit;
+    int walks;
+
+    ctx = 12'h11E;
+    block = block_at(1, 8'h70, 18'h630);
+    pages.unmapped_percent = 0;
+    pages.split_percent = 0;
+    pages.restricted_percent = 0;
+
+    resident.delete();
+    for (int index = 0; index < 16; index++) begin
+      resident.push_back(block_ref(12'h11D, block_at(index % NUM_BANKS, 8'h50 + index, 18'h620)));
+    end
+    walker_setup(100, 4, 4, 100, 0);
+    all_ready(100);
+    warm_resident();
+
+    // The replay reaches the response buffer about 40 cycles after the fill. At most eleven
+    // responses are then ahead of it, seven in the buffer and four in the station, and they
+    // leave one per ten cycles, so it is out within about 160 cycles. The bound is 400.
+    bound = 400;
+    walker_setup(100, 21, 21, 100, 0);
+    ready_every[0] = 10;
+    start = cycle;
+    first = send(0, resident[0].ctx, {resident[0].block, 4'd0}, OP_READ);
+    for (next_hit = 1; next_hit < 15; next_hit++) begin
+      void'(send(0, resident[next_hit % 16].ctx, {resident[next_hit % 16].block, 4'(next_hit)}, OP_READ));
+    end
+    miss = send(0, ctx, {block, 4'd5}, OP_READ);
+    anchor_timeline(0, first, 450);
+
+    taken = port_responses[0];
+    fill_cycle = -1;
+    answer_cycle = -1;
+    last_response = cycle;
+    others = 0;
+    while (answer_cycle < 0 || cycle < answer_cycle + 200) begin
+      @(posedge clk);
+      while (taken < port_responses[0]) begin
+        taken++;
+        last_response = cycle;
+        void'(send(0, resident[next_hit % 16].ctx, {resident[next_hit % 16].block, 4'(next_hit)}, OP_READ));
+        next_hit++;
+        if (fill_cycle >= 0 && answer_cycle < 0) begin
+          others++;
+        end
+      end
+      if (fill_cycle < 0 && model.fills.exists({ctx, block})) begin
+        fill_cycle = model.fills[{ctx, block}][0].cycle;
+      end
+      if (answer_cycle < 0 && answers.exists(response_key(0, miss))) begin
+        answer_cycle = answered_cycle[response_key(0, miss)];
+        others--;
+      end
+      check(cycle - last_response <= 50,
+            $sformatf("slow port: port 0 took no response from edge %0d to %0d", last_response - timeline_origin,
+                      cycle - timeline_origin));
+      check(fill_cycle >= 0 || cycle - start < 3000, "slow port: the miss was never filled");
+      check(answer_cycle >= 0 || fill_cycle < 0 || cycle - fill_cycle <= bound,
+            $sformatf("slow port: port 0 req_id 0x%03h (subpage 5 of block 0x%07h of ctx 0x%03h), filled at edge %0d, not answered within %0d cycles while port 0 took %0d other responses",
+                      miss, block, ctx, fill_cycle - timeline_origin, bound, others));
+    end
+    $display("slow port: the miss taken at edge %0d, filled at %0d and answered at %0d", taken_cycle[response_key(0, miss)] - timeline_origin,
+             fill_cycle - timeline_origin, answer_cycle - timeline_origin);
+
+    wait_idle(2000, "slow port");
+    walks = walks_since({ctx, block, 4'd5}, start);
+    check(walks == 1, $sformatf("slow port: subpage 5 of block 0x%07h walked %0d times (at edges%s)", block, walks,
+                                walk_edges({ctx, block, 4'd5}, start)));
+    expect_page(0, miss, pages.page(ctx, block, 5), "slow port, the miss");
+  endtask
+
   // run
   initial begin
     real period_argument;
@@ -3530,6 +3740,7 @@ module gurk_tlb_tb;
       generator_on[port] = 1'b0;
       ready_percent[port] = 100;
       ready_hold[port] = 1'b0;
+      ready_every[port] = 0;
       response_waiting[port] = 1'b0;
       port_responses[port] = 0;
       for (int id = 0; id < 1024; id++) begin
