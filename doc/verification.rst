@@ -496,7 +496,10 @@ lookup that missed gave its response credit back and a replay without a credit w
 port's retry list. In ``replay_credit`` subpage 3 of block 0x0180102 is walked at edges 462 and
 718, because the replay was rejected, the entry freed, and the retry missed after the block had
 been evicted. In ``slow_port_miss`` port 0 ``req_id`` 0x249, filled at edge 532, is not answered
-400 cycles later, while port 0 took 40 other responses.
+400 cycles later, while port 0 took 40 other responses. On the RTL of commit 1df6bc2, where a
+request keeps its credit until its response leaves the buffer, both pass with seeds 1 to 9. The
+miss of ``slow_port_miss`` is filled at edge 537 and answered at 669, 132 cycles later. The
+twelve runs then took 17.9 s together under ``make -f tb/bench.mk bench JOBS=2``.
 
 .. list-table::
    :header-rows: 1
