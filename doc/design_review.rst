@@ -74,8 +74,8 @@ Findings on the plan
      - A cluster holding its response ready low stopped the in-order readout of a shared entry at
        its own requester, and the table filled behind it.
      - medium
-     - A replay without a response credit goes to the port's retry list and the readout goes on.
-       Each port has 16 parking words.
+     - A request keeps its response credit until its response leaves the crossbar partition's
+       buffer, so every replay is taken at once and the readout goes on (row I10).
      - bench run ``test=stall``
    * - S1
      - Block B holds subpage 0 with pbase P1. A fill for subpage 5 carries pbase P2, and the merge
@@ -97,9 +97,9 @@ Findings on the plan
        blocks. The 45 blocks take all 32 entries, replays without a credit went back onto their
        lists, no entry was ever freed, and a fourth cluster's new miss waited on the overflow list.
      - high
-     - A replay without a credit leaves its entry for its port's retry list in the parking SRAM,
-       so the entry can be freed. It is looked up again as a new request when the port has a
-       credit.
+     - A stalled port's requesters hold their credits, so their replays are taken and their
+       responses wait in the port's own buffer places, and the entries are freed (row I10). A
+       stalled port holds at most ten requests, and three stalled ports at most 42 blocks.
      - message model; bench run ``test=stall``
    * - S4
      - Port delays had no stated clock reference. Counted from the ``clk`` pin, a cluster output
@@ -204,6 +204,27 @@ Findings of the implementation
      - medium
      - Each bank owns 8 of the 32 queue slots and is throttled by its own items alone.
      - bench run ``test=latency +then=hit_throttle``
+   * - I9
+     - Five blocks of one context share a set of bank 0. Port 0's cluster takes no responses
+       while it has a miss of subpage 3 of the first block and twelve hits outstanding. The
+       miss's walk brings subpage 3 in, but its replay found no response credit and went to the
+       port's retry list, the entry was freed and its hold ended, the fills of the other four
+       blocks replaced the block, and the retry walked subpage 3 again.
+     - high
+     - Fixed with I10.
+     - message model (progress invariant); bench run ``test=stall +then=replay_credit``
+   * - I10
+     - Port 0's cluster takes a response on every tenth edge, and the port sends a new hit as
+       soon as one is taken. The replay register took a replay only with two free credits and a
+       new request needs one, so the port never held two: the replay of its one miss was
+       rejected and its retry never taken, and the miss was never answered.
+     - high
+     - A request takes its response credit at grant and keeps it through misses, replays and
+       walks until its response leaves the buffer. A replay needs no credit and is never
+       rejected, and the retry lists are gone. The buffer has ten places, so a port holds at most
+       ten requests, and each port uses ten parking words.
+     - bench run ``test=registers +then=slow_port_miss``; assertions on the response buffer and
+       the parking words in every bench run
 
 Review of the set hold and the answer rule
 ------------------------------------------
@@ -254,9 +275,10 @@ directed tests outside the bench.
        hold. Once the entry is freed, another fill can evict the block and the retry walks
        again for a subpage that the answer brought in.
      - medium
-     - None yet. Holding the set for retries would let one cluster that holds its responses
-       back stop a bank's fills. Directed runs saw rejects only with response ready below 100%.
-     - not covered; listed in the table's document (Rules)
+     - No replay is rejected any more: a request keeps its response credit from grant to
+       response (row I10), so every requester is replayed within its entry's hold.
+     - message model (progress invariant without the retry exception); bench run
+       ``test=stall +then=replay_credit``
    * - M5
      - A hold pauses its bank's fill channel, and the walk-credit gate can pause every bank's
        fills behind it, for the length of a readout.
@@ -275,6 +297,49 @@ directed tests outside the bench.
      - low
      - The interface, section Page walker ports, says such a fill answers no walk.
      - --
+
+Review of the response-credit rule
+----------------------------------
+
+The rule of row I10 changes the allocator's credit rules, so it was reviewed in the same way,
+from the requirements, the plan and the documents of the crossbar partition and the table as they
+stood before it, with the new RTL, the bench and the message model at hand. The reviewer ran the
+bench, the reset check and the model, and directed probes in copies of the bench. The design had
+eight places per port when it was reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Port 2 has *m* misses waiting with their fills held and streams 40 hits to bank 2 with
+       response ready at 1. A waiting miss keeps its credit, and a hit's credit comes back after
+       7 cycles, so with eight places the hits took 11, 14, 16, 25 and 46 cycles at *m* = 2, 3,
+       4, 6 and 7, and none was answered at 8. Before the rule the same curve started at ten
+       waiting misses.
+     - medium
+     - The buffer has ten places, so hits keep 10 cycles with up to three misses waiting. The
+       interface (Hit latency) states the bound and the rate beyond it.
+     - probe outside the bench; not covered by a bench run
+   * - C2
+     - The documents, the message model and ``test=stall`` still described 16 requests per
+       port, retries and credits returned with a miss.
+     - medium
+     - Brought to the new rule; ``test=stall`` expects fourteen requests answered for each
+       stalled port.
+     - bench run ``test=stall``
+   * - C3
+     - With eight credits, at most 8 of each port's 16 parking words were ever in use, and half
+       of each free map and its search served nothing.
+     - low
+     - Each port uses ten words, one for each credit. The parking SRAM keeps the size that the
+       requirements give it, and 48 of its 128 words stay unused.
+     - assertion on the parking words in every bench run
 
 Checked and not a fault
 -----------------------

@@ -37,7 +37,7 @@ partition, the table included.
    * - response path
      - ``tlb_xbar_response``
      - 8
-     - eight responses of 48 bits, response register (E8), credit counts
+     - ten responses of 48 bits, response register (E8), credit counts
    * - fill channel
      - ``tlb_xbar_fill``
      - 1
@@ -183,7 +183,7 @@ Credits
      - pulse from a register at the grant (E2); the station sends with it from E4
      - 4 cycles
    * - response, per port
-     - 8, held by the allocator
+     - 10, held by the allocator
      - at the grant of a new request
      - at E8 when the request's response leaves the buffer or bypasses it, after any number of
        misses and replays
@@ -195,7 +195,7 @@ Credits
        in that cycle
      - 4 cycles
    * - parking word, per port
-     - 16, held by the table, at most 8 in use
+     - 10, held by the table, one for each response credit
      - at the grant of a new request
      - when the request's response comes back (E7)
      - --
@@ -213,18 +213,23 @@ Credits
      - --
 
 A request keeps its response credit from its grant until its response leaves the buffer, through
-any misses, replays and walks in between. A port thus holds at most eight requests, each with a
+any misses, replays and walks in between. A port thus holds at most ten requests, each with a
 place of its own in the buffer, so the buffer never overflows, every replay can be issued at once,
-and a cluster that stops taking responses stalls only its own port. The port's words in the
-parking SRAM outnumber its credits, so a grant always finds a free word. Because the bank latency
-is fixed and each port gets at most one grant per cycle, no two results for one port reach the
-result registers in the same cycle, replays included.
+and a cluster that stops taking responses stalls only its own port. Each port has one parking word
+for each credit, so a grant always finds a free word. Because the bank latency is fixed and each
+port gets at most one grant per cycle, no two results for one port reach the result registers in
+the same cycle, replays included.
 
-For example, port 0's cluster stops taking responses while one of its requests waits for a walk
-and seven are hits. The hits fill the station and the buffer, and port 0 gets no further grant.
-When the walk's fill is written, the entry's readout replays the parked request at once, its
-response takes the eighth place in the buffer, and the entry is freed as usual. The other ports
-see no difference.
+A hit's credit comes back 7 cycles after its grant, so seven credits keep a port at one hit per
+cycle. With ten, a port streams hits at that rate while up to three of its requests wait for
+walks, and with *m* waiting it gets (10 - *m*)/7 grants per cycle. The other ports are not
+affected.
+
+For example, port 0's cluster stops taking responses while one of its requests waits for a walk.
+Its hits fill the station's four places and nine of the buffer's ten, and port 0 gets no further
+grant. When the walk's fill is written, the entry's readout replays the parked request at once,
+its response takes the tenth place in the buffer, and the entry is freed as usual. The other
+ports see no difference.
 
 Fills, walks and invalidates
 ----------------------------

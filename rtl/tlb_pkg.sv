@@ -13,7 +13,12 @@ package tlb_pkg;
   localparam int RSP_CREDITS = 4;
   localparam int WALK_CREDITS = 4;
   localparam int FILL_CREDITS = 2;
-  localparam int PARK_SLOTS = 16;
+
+  // A request holds a place in its port's response buffer from grant to response, so the
+  // buffer bounds a port's requests and the parking words that they can take. Ten places keep
+  // hits at one per cycle while up to three of the port's requests wait for walks.
+  localparam int RSP_BUFFER = 10;
+  localparam int PARK_SLOTS = RSP_BUFFER;
   localparam int SLOT_WAIT = 4;
 
   // scan chains on each level

@@ -1,14 +1,14 @@
 // Response path of one port.
 // A response for the port in the result registers (E7) goes straight to the response register
-// (E8) when the buffer is empty and the station has room, and into the eight-entry buffer
-// otherwise. The port's response credits bound its requests to the buffer's size: one is taken
-// at grant and comes back only when the request's response leaves toward the station. A lookup
-// that misses keeps its credit, so every replay of the requester finds a place in the buffer.
+// (E8) when the buffer is empty and the station has room, and into the buffer otherwise. The
+// port's response credits bound its requests to the buffer's size: one is taken at grant and
+// comes back only when the request's response leaves toward the station. A lookup that misses
+// keeps its credit, so every replay of the requester finds a place in the buffer.
 module tlb_xbar_response
   import tlb_pkg::*;
 #(
   parameter int PORT = 0,
-  parameter int BUFFER = 8
+  parameter int BUFFER = RSP_BUFFER
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -2654,7 +2654,7 @@ module gurk_tlb_tb;
 
     // Three stalled ports send fifteen misses each and ten hits behind them. A request keeps its
     // response credit until its response leaves the port's buffer for the top's station, so each
-    // stalled port gets twelve requests answered (eight in the buffer, four in the station), all
+    // stalled port gets fourteen requests answered (ten in the buffer, four in the station), all
     // of them misses of distinct blocks, and the rest wait at the port.
     walker_setup(100, 10, 40, 100, 0);
     fills_before = model.fill_count;
@@ -2678,11 +2678,11 @@ module gurk_tlb_tb;
     wait_cycles(300);
     fill_hold = 1'b0;
     waited = 0;
-    while (model.fill_count - fills_before < 36) begin
+    while (model.fill_count - fills_before < 42) begin
       @(posedge clk);
       waited++;
       check(waited < 20000,
-            $sformatf("stalled ports hold the table: %0d of 36 blocks filled", model.fill_count - fills_before));
+            $sformatf("stalled ports hold the table: %0d of 42 blocks filled", model.fill_count - fills_before));
     end
     req_id = send(3, 12'h0E2, {block_at(2, 200, 1001), 4'd5}, OP_READ);
     wait_answered(3, req_id, 3000, "new miss while three ports are stalled");
