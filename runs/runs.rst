@@ -773,3 +773,25 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - n/a
      - n/a
      - gurk_tlb-mends.rst
+   * - ``tlb_bank``
+     - the same layout, sign-off again in the checkout of cd44886 (response buffer of ten places;
+       the bank's netlist is unchanged), recorded: SIGNOFF PASS, 28 passed
+     - sign-off (whole)
+     - +7.3
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 1,529.5 (cells)
+     - tlb_bank-taps.rst
+   * - ``tlb_xbar``
+     - credit kept from grant to response, ten response places, a third of the period at the
+       ports (cd44886), outline 139.32 um
+     - clock tree
+     - -122.6 on global routes at placement (queue head into ``popped_q``); +5.1 after the tree
+     - -7,380 on global routes at placement; 0 after the tree
+     - +9.5 after the tree
+     - 36 gcells at placement, by 1 or 2
+     - not run
+     - 8,751.8 (synthesized, with the SRAM)
+     - this table
