@@ -296,7 +296,7 @@ were not run again.
    * - credit kept through the miss (``MISS_KEEPS_CREDIT`` false)
      - progress invariant
      - 3,987,227
-     - --
+     - ``model_retry_walks_again.txt``
    * - the same, with the credit invariant counting every request
      - credits are conserved
      - 65

@@ -181,10 +181,15 @@ their first request, which they place at the edge given below.
      - Ports 0 and 5 miss block 0x0123456 of context 5 on subpages 3 and 9, with the fill held
        until both wait and fills that carry only the walked subpage: both mapped, subpage 3
        unmapped, subpage 9 unmapped. Each case needs exactly two walks and the exact answers.
-       Then rounds of eight ports on each of 16 blocks, one block per table entry, with partial
-       fills, unmapped pages, second regions, restricted attributes and mixed walk faults, where
-       a block of one region may be walked at most once per subpage asked for; after them 16 new
-       blocks must walk at once, so no entry was lost. Then the fill merge rule by hand: a fill
+       Then rounds in which all eight ports ask for each of 16 blocks with the fills held. A port
+       holds eight requests inside, so each port sends eight first and the rest only once MISSES
+       has risen by exactly 64 and the walks have reached 16 (port *p* starting at block 2\ *p*,
+       four requesters on every table entry) or 8 (every port starting at block 0, eight
+       requesters on each of eight entries). The fills carry partial pages, and a block of one
+       region may be walked at most once per subpage asked for. Three more rounds add unmapped
+       pages, second regions, restricted attributes and mixed walk faults, with the fills let go
+       0, 60 and 120 cycles after the requests are queued. After them 16 new blocks must walk at
+       once, so no entry was lost. Then the fill merge rule by hand: a fill
        with another ``pbase``, ``kind`` or ``attr`` drops the held subpages (one walk more, and
        the old page still answered right), one with the same values keeps them (no walk), every
        subpage is kept through the later fills of its region in all four ways of a set, with
@@ -206,9 +211,12 @@ their first request, which they place at the edge given below.
      - R2
      -
    * - ``test=overflow``
-     - From a cold table, seven ports miss 105 distinct blocks with every fill held. The walks
-       must reach 16, the table's size, and no more, while port 7 streams 300 hits that must all
-       be answered. The fills are then let go. Done twice. Then 16 misses at once with a walker
+     - From a cold table, with every fill held, seven ports send fifteen misses each, fourteen to
+       blocks of their own and the last to a block of another port. A port holds eight requests
+       inside, so 56 blocks are looked up. MISSES must rise by exactly 56 and the walks must
+       reach 16, the table's size, and no more, so the other 40 blocks wait on the overflow list,
+       while port 7 streams 300 hits that must all be answered. The fills are then let go. Done
+       twice. Then 16 misses at once with a walker
        that answers in 3 to 12 cycles, four times. Last, 16 lanes, two per port, each miss a new
        block as soon as their last one is answered, and every miss must be answered within 2,000
        cycles (the case ``starved_readout``, which fails on the RTL, see Results).
@@ -256,8 +264,13 @@ their first request, which they place at the edge given below.
    * - ``test=stall``
      - In a miss-heavy mix, port 0 holds its response ready at 0 for 2,000 cycles. In every 500
        cycles of it, each other port must complete some requests, and all of them together at
-       least half as many as in the 500 cycles before the stall. Then port 0, with responses
-       waiting, shares a block with port 1, which must be answered while port 0 stalls. Last,
+       least half as many as in the 500 cycles before the stall. Then four rounds in which port 0
+       stalls with a request parked on a block that it shares with port 1 when the block's fill
+       is let go, and with fourteen hits behind that request, enough to take every place in its
+       response buffer and station. In two of the rounds port 0 joins the entry after port 1, so
+       the readout reaches port 0's requester first. Port 1, and port 2 on a block filled ten
+       cycles later, must be answered while port 0 still stalls, and port 0 with its page once it
+       takes responses again, with one walk of the shared block. Last,
        ports 0, 1 and 2 hold their response ready at 0 and send fifteen misses each and ten hits
        behind them, with the fills held until 16 walks are out. Each of the three ports can
        have twelve requests answered (eight in its response buffer, four in the top's station),
@@ -406,7 +419,12 @@ named in a comment at its place in the bench.
      - 16 walks and no more, hits flowing, every overflow block walked later
    * - ``model_reject_stops_readout``
      - ``test=stall``
-     - port 1 answered while port 0 stalls with responses waiting
+     - port 1, and port 2 on a block filled later, answered while port 0 stalls with a request
+       on the shared block and its buffer and station full; one walk of the shared block
+   * - ``model_retry_walks_again``
+     - ``test=stall +then=replay_credit``
+     - port 0's miss, parked while its buffer and station fill with hits, answered from the
+       first fill although four later fills evict its block; each of the five pages walked once
    * - ``model_pipeline_victim_invalid_first``
      - ``test=evict``
      - contexts 11 and 12 in one set, the new block takes the freed way
@@ -501,6 +519,35 @@ request keeps its credit until its response leaves the buffer, both pass with se
 miss of ``slow_port_miss`` is filled at edge 537 and answered at 669, 132 cycles later. The
 twelve runs then took 17.9 s together under ``make -f tb/bench.mk bench JOBS=2``.
 
+Because a port now holds at most eight requests inside, three parts no longer tested what they
+said. In the shared-block part of ``test=stall`` port 0 sent fourteen hits before its miss of
+the shared block, the hits took every credit, and the miss was looked up only after port 0 took
+responses again, so no replay of the stalled port ever met the readout. We ran the parts on a
+copy of the RTL whose replay register takes a replay only while its port has a free response
+credit. The run as it stands fails there in its first part already (port 1 answers nothing in
+500 cycles of the stall), so a copy of the bench without the miss-heavy mix ran the earlier form
+of the part and then the new one. With seeds 1, 2 and 3 the earlier form passed and the new one
+failed: in the round where port 0 takes the entry, port 2 ``req_id`` 0x0c9, on the block filled
+after the shared one, was not answered within 2,000 cycles (cycle 3471 with seed 1), because the
+readout waited at port 0's replay. A further copy that starts at the round where port 0 joins
+the entry last failed with port 1 ``req_id`` 0x06b not answered within 2,000 cycles, so the readout
+does reach port 0's requester first there.
+
+``test=overflow`` still fills the table. Its seven ports look up 56 blocks with the fills held,
+16 of them walk and 40 wait on the overflow list. Its requests are as they were, its
+description now gives the real counts, and the run reads MISSES to check the 56. The merge rounds of ``test=merge`` had every port ask for blocks 0
+to 15 in order, so with the fills held each port's eight lookups came from its first twelve
+requests, and only eight to twelve of the sixteen blocks had an entry. Nor is it exactly eight,
+because a port's grants for different banks need not follow its order: with every port starting
+at block 0, nine walks were out with the fills held (seed 1), one of them for block 8 with port
+6's request, which was granted ahead of an earlier request of port 6 for another bank. The rounds
+now send eight requests per port, check that they are parked, and only then send the rest. On a
+copy of the RTL in which every port starts with seven response credits, ``test=overflow`` fails
+with 49 lookups missed where 56 are expected and ``test=merge`` with 56 where 64 are expected.
+
+With these parts the twelve runs pass, taking 24.8 s together under ``make -f tb/bench.mk bench
+JOBS=2`` with layout runs on the machine, and give the figures below.
+
 .. list-table::
    :header-rows: 1
 
@@ -509,7 +556,7 @@ twelve runs then took 17.9 s together under ``make -f tb/bench.mk bench JOBS=2``
      - Figures
    * - ``test=workload``
      - pass
-     - ``hits_per_cycle`` 3.668 (the specification's minimum is 3.2)
+     - ``hits_per_cycle`` 3.716 (the specification's minimum is 3.2)
    * - ``test=latency +then=hit_throttle``
      - pass
      - ``hit_latency_max`` 10, ``hit_latency_min`` 10 (the limit is 10), and 10 in the second
@@ -522,10 +569,10 @@ twelve runs then took 17.9 s together under ``make -f tb/bench.mk bench JOBS=2``
      - ``walks_outstanding_max`` 16
    * - ``test=random +seed=1 +then=crowded_traffic +crowded_phases=3``
      - pass
-     - ``request_wait_max`` 3943 cycles
+     - ``request_wait_max`` 4288 cycles
    * - ``test=replace``
      - pass
-     - ``replacement_steps`` 14656
+     - ``replacement_steps`` 15616
    * - the other six runs
      - pass
      -
@@ -977,3 +1024,12 @@ Fills that no walk asked for reach blocks that requests wait on only in ``test=e
 other runs send them for blocks that no request uses at the time.
 Verilator has no unknown values, so X propagation is checked only by the reset checks, and only
 on the control outputs.
+
+The shared-block part of ``test=stall`` tells a readout that waits at a stalled port's replay
+from one that goes on, but not a replay issued at once from one that is set aside and looked up
+again later, as under the earlier credit rule. Without a fill that evicts the block in between,
+such a late lookup still hits, so only ``replay_credit`` shows that difference. The bench sees
+the overflow list only through MISSES and the walks (56 blocks looked up, 16 walked), not how
+long a block waits on it. The three merge rounds with walk faults let their fills go 0, 60 and
+120 cycles after the requests are queued and do not check how many requests are parked by then.
+The checks of MISSES take the specification's eight requests per port inside as exact.

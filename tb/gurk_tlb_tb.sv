@@ -770,6 +770,26 @@ module gurk_tlb_tb;
     end
   endtask
 
+  // With the fills held, waits for a number of walks outstanding and checks how far MISSES rose
+  task automatic expect_parked(int walks, longint misses, logic [31:0] misses_before, int limit, string what);
+    logic [31:0] misses_now;
+    int waited;
+    waited = 0;
+    while (model.walks.size() < walks) begin
+      @(posedge clk);
+      waited++;
+      check(waited < limit, $sformatf("%s: %0d walks outstanding with the fills held, expected %0d",
+                                      what, model.walks.size(), walks));
+    end
+    wait_cycles(100);
+    reg_read(REG_MISSES, misses_now);
+    check(model.walks.size() == walks, $sformatf("%s: %0d walks outstanding with the fills held, expected %0d",
+                                                 what, model.walks.size(), walks));
+    check(misses_now - misses_before == misses,
+          $sformatf("%s: %0d lookups missed with the fills held, expected %0d", what,
+                    misses_now - misses_before, misses));
+  endtask
+
   task automatic wait_ports_ready(int limit);
     int waited;
     waited = 0;
@@ -1347,6 +1367,8 @@ module gurk_tlb_tb;
     int subpage;
     block_ref_t blocks[$];
     logic [9:0] kept_ids[NUM_WAYS][SUBPAGES];
+    int chosen;
+    logic [31:0] misses_before;
 
     all_ready(100);
 
@@ -1459,24 +1481,34 @@ module gurk_tlb_tb;
     end
     walker_setup(100, 10, 20, 0, 0);
 
-    // eight ports on each of sixteen blocks, one per table entry, partial fills, one region each
+    // Eight ports on each of sixteen blocks, partial fills, one region each. A port holds eight
+    // requests inside, so every port sends eight first, and its other eight only once those are
+    // parked. In round 0 port p starts at block 2p, so each of the 16 table entries has four
+    // requesters from four ports. In round 1 every port starts at block 0, so blocks 0 to 7 have
+    // eight requesters each and the others are looked up as the fills come.
     walker_setup(90, 5, 80, 50, 0);
     for (int round = 0; round < 2; round++) begin
       blocks.delete();
       fill_hold = 1'b1;
+      reg_read(REG_MISSES, misses_before);
       for (int index = 0; index < TABLE_ENTRIES; index++) begin
         blocks.push_back(block_ref(12'h050 + index % 3, block_at(index % 4, 40 + index * 3 + round, 600 + round)));
+        asked[{blocks[index].ctx, blocks[index].block}] = '0;
       end
-      foreach (blocks[index]) begin
-        key = {blocks[index].ctx, blocks[index].block};
-        asked[key] = '0;
+      for (int step = 0; step < TABLE_ENTRIES; step++) begin
+        if (step == 8) begin
+          expect_parked(round == 0 ? TABLE_ENTRIES : 8, NUM_PORTS * 8, misses_before, 1000,
+                        "merged misses, one region");
+        end
         for (int port = 0; port < NUM_PORTS; port++) begin
+          chosen = (step + (round == 0 ? 2 * port : 0)) % TABLE_ENTRIES;
+          key = {blocks[chosen].ctx, blocks[chosen].block};
           subpage = randomizer.below(16);
           asked[key][subpage] = 1'b1;
-          void'(send(port, blocks[index].ctx, {blocks[index].block, 4'(subpage)}, pick_op()));
+          void'(send(port, blocks[chosen].ctx, {blocks[chosen].block, 4'(subpage)}, pick_op()));
         end
       end
-      wait_cycles(120);
+      wait_cycles(20);
       fill_hold = 1'b0;
       wait_idle(20000, "merged misses, one region");
     end
@@ -1488,10 +1520,11 @@ module gurk_tlb_tb;
     walker_setup(90, 5, 80, 50, 40);
     for (int round = 0; round < 3; round++) begin
       fill_hold = 1'b1;
-      for (int index = 0; index < TABLE_ENTRIES; index++) begin
-        block = block_at(index % 4, 100 + index * 3 + round, 700 + round);
+      for (int step = 0; step < TABLE_ENTRIES; step++) begin
         for (int port = 0; port < NUM_PORTS; port++) begin
-          void'(send(port, 12'h058 + index % 2, {block, 4'(randomizer.below(16))}, pick_op()));
+          chosen = (step + (round == 1 ? 0 : 2 * port)) % TABLE_ENTRIES;
+          block = block_at(chosen % 4, 100 + chosen * 3 + round, 700 + round);
+          void'(send(port, 12'h058 + chosen % 2, {block, 4'(randomizer.below(16))}, pick_op()));
         end
       end
       wait_cycles(60 * round);
@@ -1837,15 +1870,20 @@ module gurk_tlb_tb;
     int waited;
     logic [11:0] ctx;
     int lanes_done;
+    logic [31:0] misses_before;
 
     walker_setup(100, 10, 30, 100, 0);
     make_resident(2, 1, 250, 1, 40, 12'h0A0);
     warm_resident();
     all_ready(100);
 
+    // Each of seven ports sends fourteen misses of its own blocks and one of another port's.
+    // A port holds eight requests inside, so 56 blocks are looked up while the fills are held.
+    // Sixteen take the table's entries and walk, and the other 40 go to the overflow list.
     for (int round = 0; round < 2; round++) begin
       ctx = 12'h0B0 + round;
       fill_hold = 1'b1;
+      reg_read(REG_MISSES, misses_before);
       for (int port = 0; port < 7; port++) begin
         blocks[port].delete();
         for (int index = 0; index < 14; index++) begin
@@ -1871,6 +1909,7 @@ module gurk_tlb_tb;
       end
       wait_cycles(300);
       check(model.walks.size() == TABLE_ENTRIES, "walks taken while the table was full");
+      expect_parked(TABLE_ENTRIES, 7 * 8, misses_before, 100, "full table");
       walker_setup(100, 50, 300, 100, 0);
       fill_hold = 1'b0;
       wait_idle(60000, "overflow");
@@ -2579,7 +2618,12 @@ module gurk_tlb_tb;
     longint completed;
     longint fills_before;
     block_ref_t target;
+    logic [27:0] shared;
+    logic [27:0] other;
     logic [9:0] req_id;
+    logic [9:0] stalled_id;
+    logic [9:0] other_id;
+    longint walks_before;
     int waited;
 
     walker_setup(100, 10, 40, 100, 0);
@@ -2634,23 +2678,55 @@ module gurk_tlb_tb;
     wait_idle(30000, "after the long stall");
 
     // A replay of a stalled port must not stop the readout of a shared entry. This is the
-    // message model's case reject_stops_readout: port 0 has responses waiting and shares a
-    // block with port 1, which must be answered while port 0 still stalls.
+    // message model's case reject_stops_readout. Port 0 stalls with a request parked on a
+    // shared block when its fill comes, and with enough hits behind it to take every place in
+    // its response buffer and station. In odd rounds port 1 takes the entry and port 0 joins it
+    // last, so the readout reaches port 0's requester first. Port 1, and port 2 on a block
+    // filled just after, must be answered while port 0 still stalls, and port 0 once it takes
+    // responses again, from the one walk of the shared block.
     walker_setup(100, 20, 40, 100, 0);
-    ready_hold[0] = 1'b1;
-    for (int round = 0; round < 3; round++) begin
-      for (int index = 0; index < 14; index++) begin
-        target = resident[randomizer.below(resident.size())];
-        void'(send(0, target.ctx, {target.block, 4'(randomizer.below(16))}, OP_READ));
-      end
-      wait_cycles(100);
-      void'(send(0, 12'h0E3, {block_at(round, 90 + round, 1002), 4'd2}, OP_READ));
-      wait_cycles(5);
-      req_id = send(1, 12'h0E3, {block_at(round, 90 + round, 1002), 4'd3}, OP_READ);
-      wait_answered(1, req_id, 2000, "shared block while port 0 stalls");
+    resident.delete();
+    for (int index = 0; index < 14; index++) begin
+      resident.push_back(block_ref(12'h0E4, block_at(index % NUM_BANKS, 120 + index, 1003)));
     end
-    ready_hold[0] = 1'b0;
-    wait_idle(5000, "after the shared block");
+    warm_resident();
+    for (int round = 0; round < 4; round++) begin
+      shared = block_at(round, 90 + round, 1002);
+      other = block_at(3 - round, 100 + round, 1002);
+      held_blocks[{12'h0E3, shared}] = 1'b1;
+      held_blocks[{12'h0E3, other}] = 1'b1;
+      walks_before = model.walk_count;
+      ready_hold[0] = 1'b1;
+
+      if (round % 2 == 1) begin
+        req_id = send(1, 12'h0E3, {shared, 4'd3}, OP_READ);
+        wait_walks(walks_before + 1, 300, "shared block, port 1 first");
+      end
+      stalled_id = send(0, 12'h0E3, {shared, 4'd2}, OP_READ);
+      foreach (resident[index]) begin
+        void'(send(0, resident[index].ctx, {resident[index].block, 4'(randomizer.below(16))}, OP_READ));
+      end
+      if (round % 2 == 0) begin
+        wait_walks(walks_before + 1, 300, "shared block, port 0 first");
+        req_id = send(1, 12'h0E3, {shared, 4'd3}, OP_READ);
+      end
+      other_id = send(2, 12'h0E3, {other, 4'd7}, OP_READ);
+      wait_cycles(100);
+
+      held_blocks.delete({12'h0E3, shared});
+      wait_cycles(10);
+      held_blocks.delete({12'h0E3, other});
+      wait_answered(1, req_id, 2000, "shared block while port 0 stalls");
+      wait_answered(2, other_id, 2000, "block filled after the shared one while port 0 stalls");
+      ready_hold[0] = 1'b0;
+      wait_idle(5000, "after the shared block");
+
+      expect_page(0, stalled_id, pages.page(12'h0E3, shared, 2), "stalled port on the shared block");
+      expect_page(1, req_id, pages.page(12'h0E3, shared, 3), "shared block while port 0 stalls");
+      check(walks_per_block[{12'h0E3, shared}] == 1,
+            $sformatf("shared block 0x%07h walked %0d times, expected once", shared,
+                      walks_per_block[{12'h0E3, shared}]));
+    end
 
     // Three stalled ports send fifteen misses each and ten hits behind them. A request keeps its
     // response credit until its response leaves the port's buffer for the top's station, so each
