@@ -325,7 +325,8 @@ eight places per port when it was reviewed.
      - medium
      - The buffer has ten places, so hits keep 10 cycles with up to three misses waiting. The
        interface (Hit latency) states the bound and the rate beyond it.
-     - probe outside the bench; not covered by a bench run
+     - bench run ``test=latency +then=hit_throttle`` (hits under three and under five waiting
+       misses)
    * - C2
      - The documents, the message model and ``test=stall`` still described 16 requests per
        port, retries and credits returned with a miss.

@@ -182,10 +182,10 @@ their first request, which they place at the edge given below.
        until both wait and fills that carry only the walked subpage: both mapped, subpage 3
        unmapped, subpage 9 unmapped. Each case needs exactly two walks and the exact answers.
        Then rounds in which all eight ports ask for each of 16 blocks with the fills held. A port
-       holds eight requests inside, so each port sends eight first and the rest only once MISSES
-       has risen by exactly 64 and the walks have reached 16 (port *p* starting at block 2\ *p*,
-       four requesters on every table entry) or 8 (every port starting at block 0, eight
-       requesters on each of eight entries). The fills carry partial pages, and a block of one
+       holds ten requests inside, so each port sends ten first and the rest only once MISSES
+       has risen by exactly 80 and the walks have reached 16 (port *p* starting at block 2\ *p*,
+       five requesters on every table entry) or 10 (every port starting at block 0, eight
+       requesters on each of ten entries). The fills carry partial pages, and a block of one
        region may be walked at most once per subpage asked for. Three more rounds add unmapped
        pages, second regions, restricted attributes and mixed walk faults, with the fills let go
        0, 60 and 120 cycles after the requests are queued. After them 16 new blocks must walk at
@@ -212,9 +212,9 @@ their first request, which they place at the edge given below.
      -
    * - ``test=overflow``
      - From a cold table, with every fill held, seven ports send fifteen misses each, fourteen to
-       blocks of their own and the last to a block of another port. A port holds eight requests
-       inside, so 56 blocks are looked up. MISSES must rise by exactly 56 and the walks must
-       reach 16, the table's size, and no more, so the other 40 blocks wait on the overflow list,
+       blocks of their own and the last to a block of another port. A port holds ten requests
+       inside, so 70 blocks are looked up. MISSES must rise by exactly 70 and the walks must
+       reach 16, the table's size, and no more, so the other 54 blocks wait on the overflow list,
        while port 7 streams 300 hits that must all be answered. The fills are then let go. Done
        twice. Then 16 misses at once with a walker
        that answers in 3 to 12 cycles, four times. Last, 16 lanes, two per port, each miss a new
@@ -266,16 +266,16 @@ their first request, which they place at the edge given below.
        cycles of it, each other port must complete some requests, and all of them together at
        least half as many as in the 500 cycles before the stall. Then four rounds in which port 0
        stalls with a request parked on a block that it shares with port 1 when the block's fill
-       is let go, and with fourteen hits behind that request, enough to take every place in its
-       response buffer and station. In two of the rounds port 0 joins the entry after port 1, so
-       the readout reaches port 0's requester first. Port 1, and port 2 on a block filled ten
-       cycles later, must be answered while port 0 still stalls, and port 0 with its page once it
-       takes responses again, with one walk of the shared block. Last,
-       ports 0, 1 and 2 hold their response ready at 0 and send fifteen misses each and ten hits
-       behind them, with the fills held until 16 walks are out. Each of the three ports can
-       have twelve requests answered (eight in its response buffer, four in the top's station),
-       so once the fills are let go, 36 blocks must be filled and a new miss of port 3 answered
-       while the three ports still stall.
+       is let go, and with fourteen hits behind that request. Thirteen of them take every other
+       place in its response buffer and station, and the last waits at the port. In two of the
+       rounds port 0 joins the entry after port 1, so the readout reaches port 0's requester
+       first. Port 1, and port 2 on a block filled ten cycles later, must be answered while port
+       0 still stalls, and port 0 with its page once it takes responses again, with one walk of
+       the shared block. Last, ports 0, 1 and 2 hold their response ready at 0 and send fifteen
+       misses each and ten hits behind them, with the fills held until 16 walks are out. Each of
+       the three ports can have fourteen requests answered (ten in its response buffer, four in
+       the top's station), so once the fills are let go, 42 blocks must be filled and a new miss
+       of port 3 answered while the three ports still stall.
      - R8, S3
      -
    * - ``test=registers``
@@ -343,9 +343,15 @@ their first request, which they place at the edge given below.
      - Warms 32 blocks of context 0x68 in bank 2. From cycle 487 port 2 streams 40 hits to
        them, while every other port sends four misses to blocks of context 0x69 in banks 0, 1
        and 3. Every hit of port 2 must be answered in exactly 10 cycles, and port 2's
-       ``cluster_req_ready`` must stay 1.
-     - Hit latency
-     - ``hit_latency_max``
+       ``cluster_req_ready`` must stay 1. Then, with no other traffic, port 2 first has three
+       and then five misses of its own in banks 0 and 3 waiting for walks that the walker
+       holds (MISSES must rise by exactly that many), and streams 40 hits to the same blocks in
+       bank 2 each time. With three, every hit must be taken one cycle after the one before and
+       answered in exactly 10 cycles. With five, the last 20 hits must be taken at the
+       interface's (10 - *m*)/7 = 5/7 per cycle within 10%, which is less than half the step to
+       the rate of four or six misses waiting, and their longest latency is printed.
+     - Hit latency, C1
+     - ``hit_latency_max``, ``hit_latency_under_misses_max``
    * - ``test=evict +then=set_hold``
      - The set hold of each of the 16 table entries in turn. A new block takes the lowest free
        entry, so while the walker holds the walks of entries 0 to *e* - 1, all eight ports miss
@@ -359,14 +365,15 @@ their first request, which they place at the edge given below.
      -
    * - ``test=stall +then=replay_credit``
      - A replay whose port has no response credit. Five blocks of context 0x11b share set 0x40
-       of bank 0 (0x0180102 to 0x0181103), and twelve blocks of context 0x11c in banks 1 to 3
+       of bank 0 (0x0180102 to 0x0181103), and fourteen blocks of context 0x11c in banks 1 to 3
        are held with every subpage. The walker takes each walk at once and maps the walked
        subpage alone four cycles later. Port 0 holds its response ready at 0 until edge 697. It
-       asks for subpage 3 of block 0x0180102 at edge 447 and then for the twelve held blocks,
-       whose responses fill its buffer and station. At edge 547 ports 1 to 4 ask for subpage 0
-       of the other four blocks, whose fills evict the first. Every request must be answered
-       with its page, and each of the five pages must be walked exactly once, so port 0 must
-       be answered from the first fill.
+       asks for subpage 3 of block 0x0180102 at edge 447 and then for the fourteen held blocks,
+       as many as its buffer and station have places, so that even a miss that gave its place
+       back would find none. At edge 547 ports 1 to 4 ask for subpage 0 of the other four
+       blocks, whose fills evict the first. Every request must be answered with its page, and
+       each of the five pages must be walked exactly once, so port 0 must be answered from the
+       first fill.
      - Cluster ports, Meeting on one address or resource
      -
    * - ``test=registers +then=slow_port_miss``
@@ -377,9 +384,9 @@ their first request, which they place at the edge given below.
        held, and then for one more held block for every response it takes. The miss must be
        answered with its page within 400 cycles of its fill, and port 0 must take a response at
        least once in every 50 cycles. The replay reaches the response buffer about 40 cycles
-       after the fill, and at most eleven responses are then ahead of it (seven in the buffer
+       after the fill, and at most thirteen responses are then ahead of it (nine in the buffer
        and four in the top's station), which leave one per ten cycles, so it should be out
-       within about 160 cycles.
+       within about 170 cycles.
      - Cluster ports
      -
 
@@ -545,8 +552,53 @@ now send eight requests per port, check that they are parked, and only then send
 copy of the RTL in which every port starts with seven response credits, ``test=overflow`` fails
 with 49 lookups missed where 56 are expected and ``test=merge`` with 56 where 64 are expected.
 
-With these parts the twelve runs pass, taking 24.8 s together under ``make -f tb/bench.mk bench
-JOBS=2`` with layout runs on the machine, and give the figures below.
+With these parts the twelve runs passed, taking 24.8 s together under ``make -f tb/bench.mk
+bench JOBS=2`` with layout runs on the machine.
+
+The response buffer then grew to ten places (commit cd44886), so a port holds ten requests
+inside and fourteen with its station. The bench keeps the interface's ten places and four
+station places as constants of its own and derives from them every count that rested on eight.
+The merge rounds now send ten requests per port first and expect MISSES to rise by 80 with 16
+or 10 walks, ``test=overflow`` expects 70 lookups, and the stalled ports of ``test=stall`` 42
+filled blocks. The bench does not read these figures from the RTL's package, because a design
+with fewer places would then pass the counts. The shared-block part of ``test=stall`` already
+sent fourteen hits. With ten places thirteen of them take every place of port 0's buffer and
+station beside the parked request, and the last one waits at the port. ``replay_credit`` sent
+twelve hits, which would leave two places free under the earlier rule, where a miss gave its
+place back, so the replay would have gone through at once. It now sends fourteen. We have not
+run it on an RTL with the earlier rule and ten places.
+
+``hit_throttle`` also covers review row C1 now. With three misses of port 2 waiting, all 40 hits
+were taken one per cycle and answered in 10 cycles. With five waiting, port 2 took its first ten
+hits in ten cycles and then five in every seven (edges 6085 to 6089, 6092 to 6096 and so on),
+0.704 per cycle over the last 20 hits against the interface's 5/7 = 0.714, and the longest
+latency was 14 cycles. Seeds 1 to 6 gave the same figures. The new checks were seen to fail as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - RTL copy with ``RSP_BUFFER`` = 8, the bench as it is
+     - four runs fail: ``hit_throttle`` with port 2 ``req_id`` 0x202 answered after 12 cycles
+       under three misses, ``test=merge`` with 64 lookups missed where 80 are expected,
+       ``test=overflow`` with 56 where 70 are expected, and ``test=stall`` with 36 of 42 blocks
+       filled. The other eight pass.
+   * - bench copy whose first case has five (four) misses waiting, RTL as it is
+     - fails, port 2 ``req_id`` 0x204 answered after 12 (11) cycles, so three is the exact bound
+   * - bench copy without the three-miss case, RTL copy with ``RSP_BUFFER`` = 8
+     - fails, 0.404 requests per cycle where the interface gives 0.714 (three in every seven is
+       0.429), and ``hit_latency_under_misses_max`` 18
+   * - bench copy without the miss-heavy mix of ``test=stall``, RTL copy whose replay register
+       waits for a free response credit
+     - fails in the shared-block part with fourteen hits, and with thirteen: port 2 ``req_id``
+       0x0c9 not answered within 2,000 cycles (seeds 1, 2 and 3). With twelve hits that part
+       passes there, and the run fails only in its last part, with 16 of 42 blocks filled.
+
+Then the twelve runs pass, taking 21.2 s together under ``make -f tb/bench.mk bench JOBS=2``, and
+give the figures below. The miss of ``slow_port_miss`` is filled at edge 513 and answered at 665,
+152 cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -556,11 +608,11 @@ JOBS=2`` with layout runs on the machine, and give the figures below.
      - Figures
    * - ``test=workload``
      - pass
-     - ``hits_per_cycle`` 3.716 (the specification's minimum is 3.2)
+     - ``hits_per_cycle`` 3.650 (the specification's minimum is 3.2)
    * - ``test=latency +then=hit_throttle``
      - pass
      - ``hit_latency_max`` 10, ``hit_latency_min`` 10 (the limit is 10), and 10 in the second
-       part
+       part, ``hit_latency_under_misses_max`` 14 with five misses waiting
    * - ``test=overflow +then=crowded_set``
      - pass
      - ``walks_outstanding_max`` 16
@@ -569,7 +621,7 @@ JOBS=2`` with layout runs on the machine, and give the figures below.
      - ``walks_outstanding_max`` 16
    * - ``test=random +seed=1 +then=crowded_traffic +crowded_phases=3``
      - pass
-     - ``request_wait_max`` 4288 cycles
+     - ``request_wait_max`` 4347 cycles
    * - ``test=replace``
      - pass
      - ``replacement_steps`` 15616
@@ -1029,7 +1081,12 @@ The shared-block part of ``test=stall`` tells a readout that waits at a stalled 
 from one that goes on, but not a replay issued at once from one that is set aside and looked up
 again later, as under the earlier credit rule. Without a fill that evicts the block in between,
 such a late lookup still hits, so only ``replay_credit`` shows that difference. The bench sees
-the overflow list only through MISSES and the walks (56 blocks looked up, 16 walked), not how
+the overflow list only through MISSES and the walks (70 blocks looked up, 16 walked), not how
 long a block waits on it. The three merge rounds with walk faults let their fills go 0, 60 and
 120 cycles after the requests are queued and do not check how many requests are parked by then.
-The checks of MISSES take the specification's eight requests per port inside as exact.
+The checks of MISSES take the specification's ten requests per port inside as exact.
+
+Hits under waiting misses are checked on one port streaming to one bank, with three misses
+waiting (exact latency) and with five (rate only). Four and six to ten misses waiting, hits over
+several banks and misses that wait while other ports send are not run, and the latency with five
+misses waiting is printed but has no bound, because the interface gives none.

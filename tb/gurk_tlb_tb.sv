@@ -10,6 +10,13 @@ module gurk_tlb_tb;
   localparam int TAG_CLEAR_CYCLES = 256;
   localparam int HIT_LATENCY_LIMIT = 10;
 
+  // Places of a port: requests inside, each with a place in the response buffer, and responses
+  // in the top's station. A hit's place comes back 7 cycles after its grant. The bench keeps the
+  // interface's figures rather than the RTL package's, so a design with fewer places fails.
+  localparam int RESPONSE_PLACES = 10;
+  localparam int STATION_PLACES = 4;
+  localparam int PLACE_LOOP_CYCLES = 7;
+
   // register map
   localparam logic [11:0] REG_CONTROL = 12'h000;
   localparam logic [11:0] REG_INV_CTX = 12'h004;
@@ -1481,10 +1488,10 @@ module gurk_tlb_tb;
     end
     walker_setup(100, 10, 20, 0, 0);
 
-    // Eight ports on each of sixteen blocks, partial fills, one region each. A port holds eight
-    // requests inside, so every port sends eight first, and its other eight only once those are
-    // parked. In round 0 port p starts at block 2p, so each of the 16 table entries has four
-    // requesters from four ports. In round 1 every port starts at block 0, so blocks 0 to 7 have
+    // Eight ports on each of sixteen blocks, partial fills, one region each. A port holds ten
+    // requests inside, so every port sends ten first, and its other six only once those are
+    // parked. In round 0 port p starts at block 2p, so each of the 16 table entries has five
+    // requesters from five ports. In round 1 every port starts at block 0, so blocks 0 to 9 have
     // eight requesters each and the others are looked up as the fills come.
     walker_setup(90, 5, 80, 50, 0);
     for (int round = 0; round < 2; round++) begin
@@ -1496,9 +1503,9 @@ module gurk_tlb_tb;
         asked[{blocks[index].ctx, blocks[index].block}] = '0;
       end
       for (int step = 0; step < TABLE_ENTRIES; step++) begin
-        if (step == 8) begin
-          expect_parked(round == 0 ? TABLE_ENTRIES : 8, NUM_PORTS * 8, misses_before, 1000,
-                        "merged misses, one region");
+        if (step == RESPONSE_PLACES) begin
+          expect_parked(round == 0 ? TABLE_ENTRIES : RESPONSE_PLACES, NUM_PORTS * RESPONSE_PLACES, misses_before,
+                        1000, "merged misses, one region");
         end
         for (int port = 0; port < NUM_PORTS; port++) begin
           chosen = (step + (round == 0 ? 2 * port : 0)) % TABLE_ENTRIES;
@@ -1878,8 +1885,8 @@ module gurk_tlb_tb;
     all_ready(100);
 
     // Each of seven ports sends fourteen misses of its own blocks and one of another port's.
-    // A port holds eight requests inside, so 56 blocks are looked up while the fills are held.
-    // Sixteen take the table's entries and walk, and the other 40 go to the overflow list.
+    // A port holds ten requests inside, so 70 blocks are looked up while the fills are held.
+    // Sixteen take the table's entries and walk, and the other 54 go to the overflow list.
     for (int round = 0; round < 2; round++) begin
       ctx = 12'h0B0 + round;
       fill_hold = 1'b1;
@@ -1909,7 +1916,7 @@ module gurk_tlb_tb;
       end
       wait_cycles(300);
       check(model.walks.size() == TABLE_ENTRIES, "walks taken while the table was full");
-      expect_parked(TABLE_ENTRIES, 7 * 8, misses_before, 100, "full table");
+      expect_parked(TABLE_ENTRIES, 7 * RESPONSE_PLACES, misses_before, 100, "full table");
       walker_setup(100, 50, 300, 100, 0);
       fill_hold = 1'b0;
       wait_idle(60000, "overflow");
@@ -2625,6 +2632,7 @@ module gurk_tlb_tb;
     logic [9:0] other_id;
     longint walks_before;
     int waited;
+    int stalled_blocks;
 
     walker_setup(100, 10, 40, 100, 0);
     make_resident(8, 8, 3, 1, 50, 12'h0E0);
@@ -2679,14 +2687,14 @@ module gurk_tlb_tb;
 
     // A replay of a stalled port must not stop the readout of a shared entry. This is the
     // message model's case reject_stops_readout. Port 0 stalls with a request parked on a
-    // shared block when its fill comes, and with enough hits behind it to take every place in
-    // its response buffer and station. In odd rounds port 1 takes the entry and port 0 joins it
-    // last, so the readout reaches port 0's requester first. Port 1, and port 2 on a block
-    // filled just after, must be answered while port 0 still stalls, and port 0 once it takes
-    // responses again, from the one walk of the shared block.
+    // shared block when its fill comes. Fourteen hits follow it: thirteen take every other place
+    // in its response buffer and station, and the last waits at the port. In odd rounds port 1
+    // takes the entry and port 0 joins it last, so the readout reaches port 0's requester first.
+    // Port 1, and port 2 on a block filled just after, must be answered while port 0 still
+    // stalls, and port 0 once it takes responses again, from the one walk of the shared block.
     walker_setup(100, 20, 40, 100, 0);
     resident.delete();
-    for (int index = 0; index < 14; index++) begin
+    for (int index = 0; index < RESPONSE_PLACES + STATION_PLACES; index++) begin
       resident.push_back(block_ref(12'h0E4, block_at(index % NUM_BANKS, 120 + index, 1003)));
     end
     warm_resident();
@@ -2732,12 +2740,13 @@ module gurk_tlb_tb;
     // response credit until its response leaves the port's buffer for the top's station, so each
     // stalled port gets fourteen requests answered (ten in the buffer, four in the station), all
     // of them misses of distinct blocks, and the rest wait at the port.
+    stalled_blocks = 3 * (RESPONSE_PLACES + STATION_PLACES);
     walker_setup(100, 10, 40, 100, 0);
     fills_before = model.fill_count;
     fill_hold = 1'b1;
     for (int port = 0; port < 3; port++) begin
       ready_hold[port] = 1'b1;
-      for (int index = 0; index < 15; index++) begin
+      for (int index = 0; index < RESPONSE_PLACES + STATION_PLACES + 1; index++) begin
         void'(send(port, 12'h0E1, {block_at(index % 4, 20 + index * 4 + port, 1000), 4'(index)}, OP_READ));
       end
       for (int index = 0; index < 10; index++) begin
@@ -2754,11 +2763,12 @@ module gurk_tlb_tb;
     wait_cycles(300);
     fill_hold = 1'b0;
     waited = 0;
-    while (model.fill_count - fills_before < 42) begin
+    while (model.fill_count - fills_before < stalled_blocks) begin
       @(posedge clk);
       waited++;
       check(waited < 20000,
-            $sformatf("stalled ports hold the table: %0d of 42 blocks filled", model.fill_count - fills_before));
+            $sformatf("stalled ports hold the table: %0d of %0d blocks filled", model.fill_count - fills_before,
+                      stalled_blocks));
     end
     req_id = send(3, 12'h0E2, {block_at(2, 200, 1001), 4'd5}, OP_READ);
     wait_answered(3, req_id, 3000, "new miss while three ports are stalled");
@@ -3396,9 +3406,73 @@ module gurk_tlb_tb;
     $display("FIGURE walks_outstanding_max %0d", walks_outstanding_max);
   endtask
 
+  // Port 2 streams 40 hits to its resident blocks in bank 2 while some of its own misses wait
+  // for walks, with no other traffic. Each waiting miss keeps its place in the port. With
+  // exact set, every hit must be taken in the cycle after the one before and answered in
+  // exactly the hit latency. The rate is measured over the last 20 hits, when the port's queue
+  // has long been full.
+  task automatic hits_under_misses(int misses, bit exact, output int longest, output real rate);
+    logic [9:0] ids[$];
+    logic [27:0] blocks[$];
+    longint taken[$];
+    logic [31:0] misses_before;
+    block_ref_t target;
+    int waited;
+    int answered;
+
+    reg_read(REG_MISSES, misses_before);
+    for (int index = 0; index < misses; index++) begin
+      blocks.push_back(block_at(index % 2 == 0 ? 0 : 3, 60 + 8 * misses + index, 72));
+      held_blocks[{12'h06A, blocks[index]}] = 1'b1;
+      void'(send(2, 12'h06A, {blocks[index], 4'(index)}, OP_READ));
+    end
+    expect_parked(misses, misses, misses_before, 500, $sformatf("hits under %0d misses", misses));
+
+    for (int index = 0; index < 40; index++) begin
+      target = resident[index % resident.size()];
+      ids.push_back(send(2, target.ctx, {target.block, 4'(randomizer.below(16))}, OP_READ));
+    end
+    waited = 0;
+    answered = 0;
+    while (answered < 40) begin
+      @(posedge clk);
+      waited++;
+      check(waited < 2000, $sformatf("hits under %0d misses: %0d of 40 hits answered in 2000 cycles", misses,
+                                     answered));
+      answered = 0;
+      foreach (ids[index]) begin
+        answered += answers.exists(response_key(2, ids[index]));
+      end
+    end
+
+    longest = 0;
+    foreach (ids[index]) begin
+      taken.push_back(taken_cycle[response_key(2, ids[index])]);
+      longest = waited_for(2, ids[index]) > longest ? waited_for(2, ids[index]) : longest;
+      if (exact && index > 0) begin
+        check(taken[index] == taken[index-1] + 1,
+              $sformatf("hits under %0d misses: port 2 took hit %0d at cycle %0d, the one before at %0d", misses,
+                        index, taken[index], taken[index-1]));
+      end
+      if (exact) begin
+        check(waited_for(2, ids[index]) == HIT_LATENCY_LIMIT,
+              $sformatf("hits under %0d misses: port 2 req_id 0x%03h, taken at cycle %0d, answered after %0d cycles, expected %0d",
+                        misses, ids[index], taken[index], waited_for(2, ids[index]), HIT_LATENCY_LIMIT));
+      end
+    end
+    rate = 19.0 / real'(taken[39] - taken[20]);
+    $display("hits under %0d misses: hits 20 to 39 taken from cycle %0d to %0d, %.3f per cycle, latency %0d at most",
+             misses, taken[20], taken[39], rate, longest);
+
+    foreach (blocks[index]) begin
+      held_blocks.delete({12'h06A, blocks[index]});
+    end
+    wait_idle(3000, $sformatf("hits under %0d misses", misses));
+  endtask
+
   // Port 2 streams 40 hits to bank 2, which no other request uses, while the other seven ports
   // miss four times each in banks 0, 1 and 3. Every hit must take exactly the hit latency, and
-  // port 2 must stay ready throughout.
+  // port 2 must stay ready throughout. Then the same stream while port 2's own misses wait.
   task automatic run_hit_throttle();
     logic [9:0] ids[$];
     block_ref_t target;
@@ -3406,6 +3480,9 @@ module gurk_tlb_tb;
     int count;
     bit watching;
     longint not_ready[$];
+    int longest;
+    real rate;
+    real expected;
 
     walker_setup(100, 10, 20, 100, 0);
     all_ready(100);
@@ -3461,6 +3538,17 @@ module gurk_tlb_tb;
                                            not_ready.size(), not_ready.size() > 0 ? not_ready[0] : 0));
     check_stream(2, 40, "hit throttle");
     $display("FIGURE hit_latency_max %0d", latency_max);
+
+    // Up to three waiting misses leave seven places, enough for one hit per cycle. Beyond that
+    // the interface gives (10 - m) requests in every 7 cycles, which the bench takes within
+    // 10%, less than half the step to the rate of a neighbouring m.
+    hits_under_misses(3, 1'b1, longest, rate);
+    hits_under_misses(5, 1'b0, longest, rate);
+    $display("FIGURE hit_latency_under_misses_max %0d", longest);
+    expected = real'(RESPONSE_PLACES - 5) / real'(PLACE_LOOP_CYCLES);
+    check(rate >= 0.9 * expected && rate <= 1.1 * expected,
+          $sformatf("hits under 5 misses: port 2 took %.3f requests per cycle, the interface gives %.3f", rate,
+                    expected));
   endtask
 
   // The set hold of every table entry in turn. A new block takes the lowest free entry, so with
@@ -3565,15 +3653,17 @@ module gurk_tlb_tb;
   endfunction
 
   // A replay that finds its port without a response credit. Port 0 misses subpage 3 of one of
-  // five blocks of a set and, with its response ready low, fills its response buffer with
-  // twelve hits in the other banks. Later, ports 1 to 4 bring the other four blocks into the
-  // set, which evicts the first. The fill of the first block must answer port 0's request, so
-  // each of the five pages is walked exactly once.
+  // five blocks of a set and, with its response ready low, fills its response buffer and
+  // station with fourteen hits in the other banks, as many as they have places, so that even a
+  // miss that gave its place back would find none. Later, ports 1 to 4 bring the other four
+  // blocks into the set, which evicts the first. The fill of the first block must answer port
+  // 0's request, so each of the five pages is walked exactly once.
   task automatic run_replay_credit();
+    localparam int HITS = RESPONSE_PLACES + STATION_PLACES;
     logic [11:0] ctx;
     logic [27:0] blocks[5];
     logic [9:0] ids[5];
-    logic [9:0] hit_ids[12];
+    logic [9:0] hit_ids[HITS];
     longint start;
     longint walks_before;
     int waited;
@@ -3590,7 +3680,7 @@ module gurk_tlb_tb;
 
     // held blocks of another context in banks 1 to 3, every subpage
     resident.delete();
-    for (int index = 0; index < 12; index++) begin
+    for (int index = 0; index < HITS; index++) begin
       resident.push_back(block_ref(12'h11C, block_at(1 + index % 3, 8'h40 + index, 18'h610)));
     end
     walker_setup(100, 4, 4, 100, 0);
@@ -3603,7 +3693,7 @@ module gurk_tlb_tb;
     walks_before = model.walk_count;
     ready_hold[0] = 1'b1;
     ids[0] = send(0, ctx, {blocks[0], 4'd3}, OP_READ);
-    for (int index = 0; index < 12; index++) begin
+    for (int index = 0; index < HITS; index++) begin
       hit_ids[index] = send(0, resident[index].ctx, {resident[index].block, 4'(index)}, OP_READ);
     end
     anchor_timeline(0, ids[0], 447);
@@ -3624,15 +3714,15 @@ module gurk_tlb_tb;
       end
     end
     answered = 0;
-    for (int index = 0; index < 12; index++) begin
+    for (int index = 0; index < HITS; index++) begin
       answered += answers.exists(response_key(0, hit_ids[index]));
     end
     for (int port = 0; port < 5; port++) begin
       answered += answers.exists(response_key(port, ids[port]));
     end
-    check(answered == 17, $sformatf("replay credit: %0d of 17 requests answered by edge %0d, port 0 req_id 0x%03h %0s",
-                                    answered, cycle - timeline_origin, ids[0],
-                                    answers.exists(response_key(0, ids[0])) ? "answered" : "not answered"));
+    check(answered == HITS + 5, $sformatf("replay credit: %0d of %0d requests answered by edge %0d, port 0 req_id 0x%03h %0s",
+                                          answered, HITS + 5, cycle - timeline_origin, ids[0],
+                                          answers.exists(response_key(0, ids[0])) ? "answered" : "not answered"));
 
     for (int index = 0; index < 5; index++) begin
       walks = walks_since({ctx, blocks[index], index == 0 ? 4'd3 : 4'd0}, start);
@@ -3647,15 +3737,16 @@ module gurk_tlb_tb;
     for (int port = 1; port < 5; port++) begin
       expect_page(port, ids[port], pages.page(ctx, blocks[port], 0), "replay credit, evicting blocks");
     end
-    for (int index = 0; index < 12; index++) begin
+    for (int index = 0; index < HITS; index++) begin
       expect_page(0, hit_ids[index], pages.page(resident[index].ctx, resident[index].block, index),
                   "replay credit, hits of port 0");
     end
   endtask
 
   // A miss among hits on a port that stays full and takes a response only on every tenth edge.
-  // Port 0 alone sends fifteen hits and then the miss, and sends one more hit for every
-  // response it takes. The miss must be answered soon after its fill while the hits go on.
+  // Port 0 alone sends fifteen hits, one more than its places, and then the miss, and sends one
+  // more hit for every response it takes. The miss must be answered soon after its fill while
+  // the hits go on.
   task automatic run_slow_port_miss();
     logic [11:0] ctx;
     logic [27:0] block;
@@ -3685,15 +3776,15 @@ module gurk_tlb_tb;
     all_ready(100);
     warm_resident();
 
-    // The replay reaches the response buffer about 40 cycles after the fill. At most eleven
-    // responses are then ahead of it, seven in the buffer and four in the station, and they
-    // leave one per ten cycles, so it is out within about 160 cycles. The bound is 400.
+    // The replay reaches the response buffer about 40 cycles after the fill. At most thirteen
+    // responses are then ahead of it, nine in the buffer and four in the station, and they
+    // leave one per ten cycles, so it is out within about 170 cycles. The bound is 400.
     bound = 400;
     walker_setup(100, 21, 21, 100, 0);
     ready_every[0] = 10;
     start = cycle;
     first = send(0, resident[0].ctx, {resident[0].block, 4'd0}, OP_READ);
-    for (next_hit = 1; next_hit < 15; next_hit++) begin
+    for (next_hit = 1; next_hit <= RESPONSE_PLACES + STATION_PLACES; next_hit++) begin
       void'(send(0, resident[next_hit % 16].ctx, {resident[next_hit % 16].block, 4'(next_hit)}, OP_READ));
     end
     miss = send(0, ctx, {block, 4'd5}, OP_READ);
