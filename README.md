@@ -13,36 +13,29 @@ SRAMs.
 The routed bank: five SRAMs along its north edge, the logic band below them and every port on
 the east edge, which faces the crossbar partition.
 
-**The design is not signed off.** Three faults of the miss-merge table were mended after the
-earlier layouts (interface specification and doc/design_review.rst, rows I6 to I8): a set with
-more waiting blocks than ways never answered them, a fill handed over before the walker took a
-walk ended that walk, and hits to a bank that no miss used waited for the miss queue's throttle.
-The partitions' hold budgets were also changed so that the two sides of a port cover the window
-between their clocks (doc/budgets.rst, Hold): inputs hold from 20 ps before the partition's mean
-clock, outputs until 40 ps after it. Every level has been laid out again on a new machine from
-the committed files.
+**The design is not signed off.** Five faults of the miss-merge table and the allocator were
+mended after the earlier layouts (interface specification and doc/design_review.rst, rows I6 to
+I10): a set with more waiting blocks than ways never answered them, a fill handed over before the
+walker took a walk ended that walk, hits to a bank that no miss used waited for the miss queue's
+throttle, a replay that found no response credit was walked again after its block was replaced,
+and a miss was never answered while its port streamed hits to a slow cluster. For the last two
+a request now keeps its port's response credit from grant to response, so no replay is ever
+deferred, and each port's response buffer has ten places (doc/xbar.rst, Credits). The
+partitions' hold budgets cover the window between their clocks (doc/budgets.rst, Hold), and the
+crossbar partition's ports get a third of the period on its side.
 
 The bank is signed off: its whole sign-off on the bank of commit 18894b9, run again in the
-checkout with the current RTL, gives SIGNOFF PASS, 28 passed, and our own clock, area and scan checks pass, now that a stage after the ECO trims
-the SRAM clock taps on the routed wires (runs/tlb_bank-taps.rst).
+checkout of commit cd44886 (the bank's netlist is unchanged), gives SIGNOFF PASS, 28 passed, and
+our own clock, area and scan checks pass (runs/tlb_bank-taps.rst).
 
-The crossbar partition's third build on the mended RTL (ECO of commit 582f10e) gives SIGNOFF
-FAIL, 24 passed (runs/tlb_xbar-mends.rst): setup -51.4 ps at SS on 336 endpoints, nearly all
-port inputs whose registers sit far from their pins behind their hold chains, hold -5.8 ps at FF
-on 116, 22 slew pins on the answer compare's key nets, clock slew at TT on 220 register pins
-after the ECO routed the tree again, and the die-area goal, which was set from the outline of
-the RTL before the mends. Two changes since then are aimed at it: the ECO keeps the tree's routed
-wires (commit 849e10e), and the answer mark is written one cycle after its fill passes the table
-(setup at placement -48.4 ps instead of -212.8 ps); a fourth build with both was in its routing
-stage when this README was written.
-
-The top, rebuilt on these partitions, gives SIGNOFF OPEN, 24 passed (runs/gurk_tlb-mends.rst):
-setup -30.6 ps at SS on 11 endpoints in the event counters, hold -7.6 ps at FF on 14 cluster
-inputs, 5 slew pins, 36 spacing markers between clock nets on M6 and M7, the IR check's figure at
-the partitions' centre nodes (a limit of the command), and the crossbar partition's own run. Its
-taps lie within 10.2 ps at SS. Flat timing on the new hold budgets meets setup and hold at every
-partition boundary (hold into the crossbar partition +9.4 ps at FF, where the old budgets left
--10.4 ps on 394 endpoints); it misses setup inside the levels and the same 14 cluster inputs.
+The crossbar partition is being laid out again on the current RTL (fifth build, from commit
+cd44886); its last whole sign-off, on the third build of the RTL before the credit rule, gave
+SIGNOFF FAIL, 24 passed (runs/tlb_xbar-mends.rst). The top and the flat run are on that third
+build, so they are out of date: the top gave SIGNOFF OPEN, 24 passed (runs/gurk_tlb-mends.rst),
+with setup -30.6 ps at SS on 11 endpoints in the event counters, hold -7.6 ps at FF on 14 cluster
+inputs, 5 slew pins, 36 spacing markers between clock nets on M6 and M7 and the IR check's figure
+at the partitions' centre nodes (a limit of the command). Its taps lie within 10.2 ps at SS, and
+flat timing met setup and hold at every partition boundary.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
@@ -54,12 +47,15 @@ logic in the channels between them.
 report, a review or a failing test. The request station's late select (commit c1f38f2) fixed a
 setup miss of the top's sign-off with the same function. The miss-merge table's set hold and
 answer rule, the walk-credit order in the top's fill steering and the miss queue's per-bank
-throttle (merged at commits 73555c6 and e3f5f35, with 578c22b and 1f8f934) mend the three
-faults above, each with a bench case that fails on the RTL before it. Writing the answer mark a
+throttle (merged at commits 73555c6 and e3f5f35, with 578c22b and 1f8f934) mend the first three
+faults above, and the response-credit rule with its ten places (commits 1df6bc2 and cd44886) the
+last two, each with a bench case that fails on the RTL before it. Writing the answer mark a
 cycle after its fill passes the table (commit 0bc7624) follows the crossbar partition's timing
-report, with the same function; the miss queue's overflow check is an assertion outside
-synthesis.
-The final floorplans give these outlines:
+report, with the same function. The checks of the miss queue, the response buffers and the
+parking words are assertions outside synthesis.
+
+The floorplans give these outlines (the crossbar partition's again at 46% of its current
+netlist, 8,751.8 um2 with the SRAM):
 
 | Level | Outline (um) | Area (um2) |
 |---|---|---|
