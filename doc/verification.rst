@@ -350,7 +350,12 @@ their first request, which they place at the edge given below.
        answered in exactly 10 cycles. With five, the last 20 hits must be taken at the
        interface's (10 - *m*)/7 = 5/7 per cycle within 10%, which is less than half the step to
        the rate of four or six misses waiting, and their longest latency is printed.
-     - Hit latency, C1
+       Last, ports 0 and 1 park six requests each for subpage 6 of a block of context 0x06b in
+       bank 1, which the page table leaves unmapped, with the fill held. When it is let go, ports
+       2 to 7 send ten misses each to four held blocks of bank 1, so bank 1 is throttled while
+       the block is read out. Each of the twelve requests must get a page fault, and subpage 6
+       must be walked exactly once.
+     - Hit latency, C1, Rules of the miss-merge table
      - ``hit_latency_max``, ``hit_latency_under_misses_max``
    * - ``test=evict +then=set_hold``
      - The set hold of each of the 16 table entries in turn. A new block takes the lowest free
@@ -910,6 +915,23 @@ described above (the readout fetch held back, the ``inv_done`` reset, the alloca
 and second pass, a port queue entry loaded when free, wait counter bits, bank 3's ``init_done``,
 the parking SRAM's read turn) and the miss queue's slot 18. Entry 13's stored bank bit no longer
 survives.
+
+A later sign-off run at the top left one more survivor, the late mark of the readout's fetch
+register toggled in every cycle in which no word is loaded. A word waits in the fetch register only
+while the replay register still holds the word before it, because the replay's bank is throttled or
+the entry has its full count of replays in flight. After an odd number of cycles of waiting, the
+toggled mark turns ``may_fault`` off for a word of the walked subpage after a written fill, which
+then misses, re-arms the entry and walks again, and on for a late word. No run made such a word
+wait after a walk fault, so the last part of ``test=latency +then=hit_throttle`` now does. Six
+other ports flood bank 1 with misses just as the faulted block is read out, and a probe of the
+fetch register in a copy of the bench showed four of the twelve words waiting there, one for three
+cycles and three for one cycle (the same with seeds 1 to 5). With the mutant put by hand into a
+copy of the RTL, the run fails with seeds 1, 2 and 3: subpage 6 of block 0x001d282 is walked three
+times (at cycles 6269, 6498 and 6547 with seed 1), because port 0 ``req_id`` 0x1fb and port 1
+``req_id`` 0x26f and 0x26d waited an odd number of cycles and lost ``may_fault``. The RTL as it is
+passes the same seeds. The other direction is not checked. A late word that gains the flag answers
+with the fault of the fill before it, one walk early, and the reference model accepts that fault. With
+the new part the twelve runs took 14.6 s together under ``make -f tb/bench.mk bench JOBS=3``.
 
 Coverage
 ~~~~~~~~

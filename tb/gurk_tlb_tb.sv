@@ -3549,6 +3549,76 @@ module gurk_tlb_tb;
     check(rate >= 0.9 * expected && rate <= 1.1 * expected,
           $sformatf("hits under 5 misses: port 2 took %.3f requests per cycle, the interface gives %.3f", rate,
                     expected));
+
+    fault_under_throttle();
+  endtask
+
+  // A walk fault read out while the replays' bank is throttled. Ports 0 and 1 park twelve
+  // requests for subpage 6 of one block of bank 1, which the page table leaves unmapped. When
+  // its fill is let go, the six other ports flood bank 1 with misses of four held blocks, so the
+  // bank's share of the miss queue throttles it during the readout. A replay then waits in the
+  // table, and the word read after it waits behind it. Every requester must get one page fault
+  // from the first walk, so the words that waited must keep their may-fault flag.
+  task automatic fault_under_throttle();
+    localparam int REQUESTERS = 6;
+    logic [11:0] ctx;
+    logic [27:0] block;
+    logic [27:0] flood[4];
+    logic [9:0] ids[2][REQUESTERS];
+    logic [31:0] misses_before;
+    bit [39:0] key;
+    int walks;
+    int waited;
+
+    ctx = 12'h06B;
+    pages.unmapped_percent = 0;
+    pages.split_percent = 0;
+    pages.restricted_percent = 0;
+    walker_setup(100, 4, 4, 0, 0);
+    all_ready(100);
+
+    block = block_at(1, 8'hA0, 18'h074);
+    key = {ctx, block};
+    pages.set_page(ctx, block, 6, make_page(1'b0, 19'h0, 5'h0, 8'h0, 4'h0));
+    held_blocks[key] = 1'b1;
+    reg_read(REG_MISSES, misses_before);
+    for (int port = 0; port < 2; port++) begin
+      for (int index = 0; index < REQUESTERS; index++) begin
+        ids[port][index] = send(port, ctx, {block, 4'd6}, OP_READ);
+      end
+    end
+    expect_parked(1, 2 * REQUESTERS, misses_before, 500, "walk fault under throttle");
+
+    // the flood starts with the fill
+    for (int index = 0; index < 4; index++) begin
+      flood[index] = block_at(1, 8'hB0 + index, 18'h075);
+      held_blocks[{ctx, flood[index]}] = 1'b1;
+    end
+    held_blocks.delete(key);
+    for (int port = 2; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < RESPONSE_PLACES; index++) begin
+        void'(send(port, ctx, {flood[index % 4], 4'(randomizer.below(16))}, OP_READ));
+      end
+    end
+
+    waited = 0;
+    while (model.pending_on_block(ctx, block) > 0) begin
+      @(posedge clk);
+      waited++;
+      check(waited < 3000, $sformatf("walk fault under throttle: %0d requests of block 0x%07h not answered",
+                                     model.pending_on_block(ctx, block), block));
+    end
+    walks = walks_per_block.exists(key) ? walks_per_block[key] : 0;
+    check(walks == 1, $sformatf("walk fault under throttle: block 0x%07h subpage 6 walked %0d times%s", block, walks,
+                                walk_edges({key, 4'd6}, 0)));
+    for (int port = 0; port < 2; port++) begin
+      for (int index = 0; index < REQUESTERS; index++) begin
+        expect_answer(port, ids[port][index], ST_PAGE_FAULT, "walk fault under throttle");
+      end
+    end
+
+    held_blocks.delete();
+    wait_idle(3000, "walk fault under throttle");
   endtask
 
   // The set hold of every table entry in turn. A new block takes the lowest free entry, so with
