@@ -65,12 +65,11 @@ netlist, 8,751.8 um2 with the SRAM):
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "CI run" is `make ci` on commit 0bc7624 in
-a fresh clone with an empty HOME (8 passed, 0 failed, about 35 minutes beside layout runs);
-later commits change only documents and run records.
+Figures come from the runs named in the last column. "CI run" is `make ci` on commit 0041004 in
+a fresh clone with an empty HOME (8 passed, 0 failed, about 34 minutes beside layout runs).
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the bank rebuilt on
-2026-12-25 from commit 18894b9 (SRAM taps trimmed after the ECO), SIGNOFF PASS, 28 passed
-(runs/tlb_bank-taps.rst); "own checks" on it are `make -k clock-targets-tlb_bank
+2026-12-25 from commit 18894b9 (SRAM taps trimmed after the ECO), in the checkout of commit
+cd44886, SIGNOFF PASS, 28 passed (runs/tlb_bank-taps.rst); "own checks" on it are `make -k clock-targets-tlb_bank
 area-targets-tlb_bank scan-shift-tlb_bank`, all passing. "Crossbar sign-off" is the recorded
 whole run on the crossbar partition's third build on the mended RTL, after the ECO of commit
 582f10e, SIGNOFF FAIL, 24 passed (runs/tlb_xbar-mends.rst). "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` on the top rebuilt on
@@ -84,11 +83,11 @@ partitions' placement-stage views or on parasitics estimated from placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.729 | CI run |
-| Hit latency, incl. one port streaming 32 back-to-back hits and one streaming 40 beside misses on other banks | 10 cycles or less | 10 | CI run |
+| Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.650 | CI run |
+| Hit latency, incl. one port streaming 32 back-to-back hits, one streaming 40 beside misses on other banks, and one streaming 40 with three of its own misses waiting | 10 cycles or less | 10 | CI run |
 | Bench runs passing | all 12 | 12 | CI run |
-| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 93.3% / 85%, 100% / 100%, 90% / 90% | CI run |
-| Line and branch coverage, top / bank / crossbar partition | 90% | 99.9% / 98.4%, 100% / 100%, 100% / 98.6%, no exclusions | CI run |
+| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 90% / 85%, 100% / 100%, 93.3% / 90% | CI run |
+| Line and branch coverage, top / bank / crossbar partition | 90% | 99.9% / 97.9%, 100% / 100%, 100% / 97.9%, no exclusions | CI run |
 | Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +7.3 ps setup, +0.7 ps hold | Bank sign-off |
 | Bank, clock latency and skew (sign-off's count) | | 179.1 ps, 47.4 ps; port skew 14.3 ps | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.40% | Bank sign-off |
