@@ -132,6 +132,12 @@ Closed:
   I8), mended in RTL with a bench case each that fails on the RTL before the mend: the set hold,
   the answer rule with the walk-credit order, and the per-bank throttle. The mends' design was
   reviewed as the plan was (rows M1 to M7).
+- The two faults of replays that found no response credit (rows I9 and I10): a request keeps its
+  response credit from grant to response, a replay needs none and is never deferred, and each
+  port's response buffer has ten places. `test=stall +then=replay_credit` and
+  `test=registers +then=slow_port_miss` fail on the RTL before the rule and pass after it. The
+  rule was reviewed as the plan was (rows C1 to C3), the message model follows it (4,124,251
+  states, no error; the earlier rule fails its progress invariant), and row M4 is closed by it.
 - The partition hold budgets split the window and the derate between the two sides (inputs
   -20 ps, outputs -40 ps), and `make signoff` counts a level only on its SIGNOFF PASS line.
 - Full RTL of all three levels at full size, frozen: 20 `fakeram_256x128` in four banks and one
@@ -177,29 +183,24 @@ Closed:
   check judges utilization as the outline is sized.
 
 Open:
-- The crossbar partition (runs/tlb_xbar-mends.rst). Its third build on the mended RTL gives
-  SIGNOFF FAIL, 24 passed: setup -51.4 ps at SS on 336 endpoints, 309 of them port inputs
-  (`port_req_data` into the port queue entries, `bank_result_data` into `result_q`, `fill_data`)
-  whose registers sit far from their pins behind the hold chains that FF needs, and 8 answer
-  marks; hold -5.8 ps at FF on 116; 22 slew pins (460 ps) on the answer compare's key nets; clock
-  slew 122.2 ps at TT on 220 pins after its ECO routed the tree again; the die-area goal. Since
-  then the answer mark is written a cycle later (commit 5799f27, merged) and the ECO keeps the
-  routed tree (commit 849e10e); the current RTL is not laid out yet, and a fourth build with both
-  was routing when this README was written. Holding the port registers beside their pins through
-  global placement was tried and not kept (worse internal paths and 17 congested cells at
-  placement). The input windows remain the main open step.
-- The crossbar partition's die-area goal (18,440 to 19,190 um2) was set from the outline of the
-  RTL before the mends; the requirements' 46% of the mended netlist gives 19,410 um2. Listed as
-  pending, as a goal that no longer states the requirement at this RTL.
+- The crossbar partition on the current RTL (runs/tlb_xbar-credits.rst). Its fifth build, from
+  commit cd44886 with its ports at a third of the period, met setup and hold after its tree on
+  placement estimates (+5.1 ps at SS, +9.5 ps at FF); its routing stage ended with 3 markers,
+  and its ECO stage was routing when this README was written. Its last whole sign-off, on the
+  third build of the RTL before the credit rule, gave SIGNOFF FAIL, 24 passed
+  (runs/tlb_xbar-mends.rst): setup -51.4 ps at SS on 336 endpoints, nearly all port inputs
+  against the quarter-period budget of then, hold -5.8 ps at FF, 22 slew pins and clock slew.
+- The top and the flat run are on the crossbar partition's third build, before the credit rule,
+  and must be run again on the fifth.
 - Surviving mutant without a port case: the miss queue's slot 18 written with tail bit 1 stuck,
   which needs 30 of the 32 slots full; flood parts in a copy of the bench reached 23. Nothing
   holds fill dones back when the queue is full (an RTL assertion guards it in simulation). The
   older survivors are listed in doc/verification.rst.
-- Two findings of the review of the table's mends are not mended (doc/design_review.rst, M4 and
-  M5): a replay rejected for want of response credits is retried outside the set hold and can
-  walk again after an eviction, and a hold pauses its bank's fills, and through the walk-credit
-  order every bank's, for the length of a readout (the crowded traffic run waits up to 4,252
-  cycles for a request).
+- One finding of the review of the table's mends is not mended (doc/design_review.rst, M5): a
+  hold pauses its bank's fills, and through the walk-credit order every bank's, for the length
+  of a readout (the crowded traffic run waits up to 4,347 cycles for a request).
+- Hits of a port with more than three misses waiting are taken at (10 - m)/7 per cycle, since a
+  waiting miss keeps its place (design review C1; the interface states the bound).
 - The top (runs/gurk_tlb-mends.rst). Its whole run on the rebuild of 2026-12-25 gives SIGNOFF
   OPEN, 24 passed: setup -30.6 ps at SS on 11 endpoints (the event counters), hold -7.6 ps at FF
   on 14 (`cluster_req_data` into the request stations' skid registers), 5 slew pins (worst
