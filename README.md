@@ -65,8 +65,9 @@ netlist, 8,751.8 um2 with the SRAM):
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "CI run" is `make ci` on commit 0041004 in
-a fresh clone with an empty HOME (8 passed, 0 failed, about 34 minutes beside layout runs).
+Figures come from the runs named in the last column. "CI run" is `make ci` on commit 1a54708 in
+a fresh clone with an empty HOME (8 passed, 0 failed, about 33 minutes beside layout runs); later
+commits change only documents and run records.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the bank rebuilt on
 2026-12-25 from commit 18894b9 (SRAM taps trimmed after the ECO), in the checkout of commit
 cd44886, SIGNOFF PASS, 28 passed (runs/tlb_bank-taps.rst); "own checks" on it are `make -k clock-targets-tlb_bank
@@ -86,7 +87,7 @@ partitions' placement-stage views or on parasitics estimated from placement.
 | Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.650 | CI run |
 | Hit latency, incl. one port streaming 32 back-to-back hits, one streaming 40 beside misses on other banks, and one streaming 40 with three of its own misses waiting | 10 cycles or less | 10 | CI run |
 | Bench runs passing | all 12 | 12 | CI run |
-| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 90% / 85%, 100% / 100%, 93.3% / 90% | CI run |
+| Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 93.3% / 85%, 100% / 100%, 93.3% / 90% | CI run |
 | Line and branch coverage, top / bank / crossbar partition | 90% | 99.9% / 97.9%, 100% / 100%, 100% / 97.9%, no exclusions | CI run |
 | Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +7.3 ps setup, +0.7 ps hold | Bank sign-off |
 | Bank, clock latency and skew (sign-off's count) | | 179.1 ps, 47.4 ps; port skew 14.3 ps | Bank sign-off |
