@@ -933,6 +933,14 @@ passes the same seeds. The other direction is not checked. A late word that gain
 with the fault of the fill before it, one walk early, and the reference model accepts that fault. With
 the new part the twelve runs took 14.6 s together under ``make -f tb/bench.mk bench JOBS=3``.
 
+The CI run of commit 1a54708, with the response-credit rule, ten places per port and this part,
+caught 93.3% of all and 85% of control mutants at the top, 100% and 100% at the bank and 93.3% and
+90% at the crossbar partition. The late mark no longer survives. The survivors are those
+described above: bank 3's ``init_done``, the miss queue's slot 18, the parking SRAM's read turn,
+the second pass's comparison and bit 5 of a wait counter at the top, and the ``inv_done`` reset,
+an age class bit, port 6's entry 1 loaded when free and a wait counter bit at the crossbar
+partition.
+
 Coverage
 ~~~~~~~~
 
