@@ -795,3 +795,14 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - not run
      - 8,751.8 (synthesized, with the SRAM)
      - this table
+   * - ``tlb_xbar``
+     - fifth build (cd44886): routing, ECO with repair on the new global route, finishing and
+       threshold swaps; sign-off not run
+     - views
+     - -71.8 routed; -4.8 after the swaps
+     - -1,035; -4.8 after the swaps
+     - -33.9; -29.5 after the swaps (decision-stage registers on a late clock leaf)
+     - 0
+     - 3 after routing, 5 after the ECO
+     - n/a
+     - tlb_xbar-credits.rst

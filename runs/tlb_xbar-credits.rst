@@ -69,3 +69,53 @@ On the routing stage's extracted wires the ECO stage started at -216.0 ps (the w
 ``u_mmt.u_walk.walk_data``), repaired setup to +5.2 ps and hold to +6.0 ps with 1,205 hold
 buffers, and routed every net again from a new global route, which read -149.2 ps before its
 repair and -13.2 ps after (one endpoint, ``result_q[251]``), hold +6.0 ps.
+Its detailed route ended with 5 markers after 64 iterations. The whole ECO stage took about 100
+minutes at eight threads beside a CI run. From ``build/tlb_xbar/eco_report.txt``::
+
+    New global route of every net, before its repair
+      SS  setup WNS   -321.0 TNS   -18954.4   hold WNS      0.0 TNS        0.0
+    New global route, after its repair
+      SS  setup WNS    -12.5 TNS      -63.3   hold WNS      0.0 TNS        0.0
+      FF  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+    Detailed route violations: 5
+
+Finishing and threshold swaps
+-----------------------------
+
+Routed and extracted, the finished layout read setup -71.8 ps at SS (the compare stage's match
+register ``u_mmt.u_process.c2_match``) and hold -33.9 ps at FF. The threshold swaps put 641 cells
+on the setup paths into SLVT and 444 hold buffers one threshold slower. From
+``build/tlb_xbar/swap_report.txt``::
+
+    After threshold swaps
+      SS  setup WNS     -4.8 TNS       -4.8   hold WNS      0.0 TNS        0.0
+      FF  setup WNS      0.0 TNS        0.0   hold WNS    -29.5 TNS     -145.2
+    SLVT 8948 of 67119 cells (13.33%)
+
+The hold misses are all into the decision stage's registers (``u_mmt.u_process.c2``) from the
+readout's fetch register. Their clock leaf (``clock_leaf_126_buffer``) reaches them at 278 ps at
+FF, against about 140 ps for the registers around them, and 383 ps at SS, so the short paths
+from the fetch register fail hold. Where that lateness comes from (the ECO's balance of the
+routed tree or the tree stage) was not found in this session.
+
+.. list-table:: Fifth build against the third
+   :header-rows: 1
+
+   * - Figure (the flow's own reports)
+     - Third build, after swaps
+     - Fifth build, after swaps
+   * - setup at SS
+     - -56.4 ps
+     - -4.8 ps (1 endpoint)
+   * - hold at FF
+     - about -6 ps
+     - -29.5 ps (c2 registers)
+   * - SLVT share of cells
+     - 12.84%
+     - 13.33%
+   * - detailed-route markers
+     - 0
+     - 5
+
+Not run: the whole sign-off of the fifth build, the own clock, area and scan checks on it, and
+the top and the flat run on its views. The layout picture is ``runs/tlb_xbar-credits.png``.
