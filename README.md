@@ -28,9 +28,12 @@ The bank is signed off: its whole sign-off on the bank of commit 18894b9, run ag
 checkout of commit cd44886 (the bank's netlist is unchanged), gives SIGNOFF PASS, 28 passed, and
 our own clock, area and scan checks pass (runs/tlb_bank-taps.rst).
 
-The crossbar partition is being laid out again on the current RTL (fifth build, from commit
-cd44886); its last whole sign-off, on the third build of the RTL before the credit rule, gave
-SIGNOFF FAIL, 24 passed (runs/tlb_xbar-mends.rst). The top and the flat run are on that third
+The crossbar partition has been laid out again on the current RTL to GDS and views (fifth build,
+from commit cd44886, runs/tlb_xbar-credits.rst). The flow's own reports after its threshold swaps
+read setup -4.8 ps at SS on one endpoint and hold -29.5 ps at FF into the decision-stage
+registers, whose clock leaf comes 140 ps late; its sign-off has not been run. Its last whole
+sign-off, on the third build of the RTL before the credit rule, gave SIGNOFF FAIL, 24 passed
+(runs/tlb_xbar-mends.rst). The top and the flat run are on that third
 build, so they are out of date: the top gave SIGNOFF OPEN, 24 passed (runs/gurk_tlb-mends.rst),
 with setup -30.6 ps at SS on 11 endpoints in the event counters, hold -7.6 ps at FF on 14 cluster
 inputs, 5 slew pins, 36 spacing markers between clock nets on M6 and M7 and the IR check's figure
@@ -186,8 +189,11 @@ Closed:
 Open:
 - The crossbar partition on the current RTL (runs/tlb_xbar-credits.rst). Its fifth build, from
   commit cd44886 with its ports at a third of the period, met setup and hold after its tree on
-  placement estimates (+5.1 ps at SS, +9.5 ps at FF); its routing stage ended with 3 markers,
-  and its ECO stage was routing when this README was written. Its last whole sign-off, on the
+  placement estimates (+5.1 ps at SS, +9.5 ps at FF). After routing, the ECO stage (5 markers),
+  finishing and threshold swaps, the flow's own reports read setup -4.8 ps at SS on one endpoint
+  and hold -29.5 ps at FF on the decision-stage registers (``u_mmt.u_process.c2``), whose clock
+  leaf reaches them about 140 ps after their neighbours; the cause was not found yet. Its
+  sign-off and own checks are the next step. Its last whole sign-off, on the
   third build of the RTL before the credit rule, gave SIGNOFF FAIL, 24 passed
   (runs/tlb_xbar-mends.rst): setup -51.4 ps at SS on 336 endpoints, nearly all port inputs
   against the quarter-period budget of then, hold -5.8 ps at FF, 22 slew pins and clock slew.
