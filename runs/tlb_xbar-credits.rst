@@ -117,5 +117,30 @@ routed tree or the tree stage) was not found in this session.
      - 0
      - 5
 
-Not run: the whole sign-off of the fifth build, the own clock, area and scan checks on it, and
-the top and the flat run on its views. The layout picture is ``runs/tlb_xbar-credits.png``.
+Own checks
+----------
+
+``make -k clock-targets-tlb_xbar area-targets-tlb_xbar scan-shift-tlb_xbar CHECK_THREADS=4`` on
+the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - register clock arrivals
+     - 217.4 to 383.1 ps at SS (skew 165.6 ps), 132.4 to 278.3 ps at FF (145.9 ps), against
+       80 ps: fail; the tree stage had left 98.7 ps at SS, with the latest register at 283.6 ps
+   * - parking SRAM ahead of its 357 drivers' mean
+     - 55.7 ps at SS (fail, 30 to 50 ps), 45.1 ps at FF
+   * - hold buffers, SLVT
+     - 13,192 buffers, 9.42% of the cell area; SLVT 13.33% of 67,119 cells: pass
+   * - utilization
+     - 46.16% as sized, 48.93% placed, 56.37% final: pass
+   * - scan shift
+     - 20 chains, 12,560 flops, longest 628: pass
+
+The late registers are the same as those of the hold misses, so the next step is to find what
+moved their leaf by about 100 ps after the tree stage.
+
+Not run: the whole sign-off of the fifth build, and the top and the flat run on its views. The layout picture is ``runs/tlb_xbar-credits.png``.

@@ -192,8 +192,11 @@ Open:
   placement estimates (+5.1 ps at SS, +9.5 ps at FF). After routing, the ECO stage (5 markers),
   finishing and threshold swaps, the flow's own reports read setup -4.8 ps at SS on one endpoint
   and hold -29.5 ps at FF on the decision-stage registers (``u_mmt.u_process.c2``), whose clock
-  leaf reaches them about 140 ps after their neighbours; the cause was not found yet. Its
-  sign-off and own checks are the next step. Its last whole sign-off, on the
+  leaf reaches them about 140 ps after their neighbours; the cause was not found yet. Our own
+  checks on it: register skew 165.6 ps at SS and 145.9 ps at FF (limit 80, the same late
+  registers) and the parking SRAM 55.7 ps ahead of its drivers at SS (limit 50) fail; hold
+  buffers 9.42%, SLVT 13.33%, utilization 46.16% and 20 scan chains pass. Its sign-off is the
+  next step. Its last whole sign-off, on the
   third build of the RTL before the credit rule, gave SIGNOFF FAIL, 24 passed
   (runs/tlb_xbar-mends.rst): setup -51.4 ps at SS on 336 endpoints, nearly all port inputs
   against the quarter-period budget of then, hold -5.8 ps at FF, 22 slew pins and clock slew.
