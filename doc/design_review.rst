@@ -99,7 +99,7 @@ Findings on the plan
      - high
      - A stalled port's requesters hold their credits, so their replays are taken and their
        responses wait in the port's own buffer places, and the entries are freed (row I10). A
-       stalled port holds at most ten requests, and three stalled ports at most 42 blocks.
+       stalled port holds at most 16 requests, and three stalled ports at most 60 blocks.
      - message model; bench run ``test=stall``
    * - S4
      - Port delays had no stated clock reference. Counted from the ``clk`` pin, a cluster output
@@ -221,8 +221,8 @@ Findings of the implementation
      - high
      - A request takes its response credit at grant and keeps it through misses, replays and
        walks until its response leaves the buffer. A replay needs no credit and is never
-       rejected, and the retry lists are gone. The buffer has ten places, so a port holds at most
-       ten requests, and each port uses ten parking words.
+       rejected, and the retry lists are gone. The buffer has 16 places, one for each of the
+       port's parking words, so a port holds at most 16 requests.
      - bench run ``test=registers +then=slow_port_miss``; assertions on the response buffer and
        the parking words in every bench run
 
@@ -320,12 +320,13 @@ eight places per port when it was reviewed.
      - Port 2 has *m* misses waiting with their fills held and streams 40 hits to bank 2 with
        response ready at 1. A waiting miss keeps its credit, and a hit's credit comes back after
        7 cycles, so with eight places the hits took 11, 14, 16, 25 and 46 cycles at *m* = 2, 3,
-       4, 6 and 7, and none was answered at 8. Before the rule the same curve started at ten
-       waiting misses.
+       4, 6 and 7, and none was answered at 8. With ten places they took 11 cycles at *m* = 4
+       and 16 at 6. Before the rule the same curve started at ten waiting misses.
      - medium
-     - The buffer has ten places, so hits keep 10 cycles with up to three misses waiting. The
-       interface (Hit latency) states the bound and the rate beyond it.
-     - bench run ``test=latency +then=hit_throttle`` (hits under three and under five waiting
+     - The buffer has 16 places, one for each parking word, so hits keep 10 cycles with up to
+       nine misses waiting, as before the rule. The interface (Hit latency) states the bound and
+       the rate beyond it.
+     - bench run ``test=latency +then=hit_throttle`` (hits under nine and under eleven waiting
        misses)
    * - C2
      - The documents, the message model and ``test=stall`` still described 16 requests per
@@ -338,8 +339,8 @@ eight places per port when it was reviewed.
      - With eight credits, at most 8 of each port's 16 parking words were ever in use, and half
        of each free map and its search served nothing.
      - low
-     - Each port uses ten words, one for each credit. The parking SRAM keeps the size that the
-       requirements give it, and 48 of its 128 words stay unused.
+     - Each port has one credit for each of its 16 words, so every word of the parking SRAM is
+       in use.
      - assertion on the parking words in every bench run
 
 Checked and not a fault

@@ -125,7 +125,7 @@ for as long as its responses flow.
 Every accepted request gets exactly one response on the same port. Responses of one port may
 leave in any order, and the cluster matches them by ``req_id``. The cluster must not reuse a
 ``req_id`` on a port while a request with that ``req_id`` is still unanswered on that port.
-Inside, each port has room for ten requests that are being looked up, wait for a walk or wait
+Inside, each port has room for 16 requests that are being looked up, wait for a walk or wait
 in the port's response buffer, and for four more responses in its station. When they are all in
 use, the port's queue fills and ``cluster_req_ready`` goes to 0 until the cluster takes a
 response.
@@ -168,9 +168,9 @@ Hit latency
 A request that hits, without a conflict for its bank, is answered with a latency of exactly 10
 cycles, counted from the edge that accepts the request to the earliest edge at which its
 response can be accepted. This holds for every request of a port that streams one request per
-cycle to resident blocks in any banks, while ``cluster_rsp_ready`` is 1 and at most three of the
+cycle to resident blocks in any banks, while ``cluster_rsp_ready`` is 1 and at most nine of the
 port's earlier requests wait for walks. A request that waits for a walk keeps its place in the
-port, so with *m* more than three such requests the port accepts only (10 - *m*) requests in
+port, so with *m* more than nine such requests the port accepts only (16 - *m*) requests in
 every 7 cycles, and its hits are answered later by the time they wait for a place. With uniformly
 spread addresses to resident blocks from all eight ports, the TLB sustains at least 3.2 hits per
 cycle.

@@ -44,7 +44,7 @@ fill that the bank would write waits in the output register.
      - 8, with 16 parking words each
    * - response credits
      - one for each parking word, so 2 on port 0 and 1 on port 1
-     - 8 per port
+     - one for each parking word, 16 per port
    * - banks, sets, ways
      - 1 bank, 1 set of 2 ways
      - 4 banks of 256 sets of 4 ways
@@ -195,8 +195,6 @@ Left out
   effect just before the next fill or set invalidate passes, the latest moment that the rule
   allows. Nothing else in the table tells a taken walk from a sent one, so every earlier moment
   gives the same outcomes.
-* Parking words beyond a port's credits. The design has 16 words and 8 credits on every port,
-  and a port never holds more requests than credits.
 * More than one fill nobody asked for, and such fills together with a page-table change or a
   stalled port. A fill nobody asked for reads the page table as it is handed over.
 * A second page-table change.

@@ -182,14 +182,15 @@ their first request, which they place at the edge given below.
        until both wait and fills that carry only the walked subpage: both mapped, subpage 3
        unmapped, subpage 9 unmapped. Each case needs exactly two walks and the exact answers.
        Then rounds in which all eight ports ask for each of 16 blocks with the fills held. A port
-       holds ten requests inside, so each port sends ten first and the rest only once MISSES
-       has risen by exactly 80 and the walks have reached 16 (port *p* starting at block 2\ *p*,
-       five requesters on every table entry) or 10 (every port starting at block 0, eight
-       requesters on each of ten entries). The fills carry partial pages, and a block of one
-       region may be walked at most once per subpage asked for. Three more rounds add unmapped
-       pages, second regions, restricted attributes and mixed walk faults, with the fills let go
-       0, 60 and 120 cycles after the requests are queued. After them 16 new blocks must walk at
-       once, so no entry was lost. Then the fill merge rule by hand: a fill
+       holds sixteen requests inside, so each port sends one for every block first and six more
+       only once MISSES has risen by exactly 128 and the walks have reached 16. Every table
+       entry then has eight requesters, one from each port, and every parking word is taken.
+       Port *p* starts at block 2\ *p* in the first round and at block 0 in the second, where
+       the eight misses of a block arrive together. The fills carry partial pages, and a block
+       of one region may be walked at most once per subpage asked for. Three more rounds add
+       unmapped pages, second regions, restricted attributes and mixed walk faults, with the
+       fills let go 0, 60 and 120 cycles after the requests are queued. After them 16 new
+       blocks must walk at once, so no entry was lost. Then the fill merge rule by hand: a fill
        with another ``pbase``, ``kind`` or ``attr`` drops the held subpages (one walk more, and
        the old page still answered right), one with the same values keeps them (no walk), every
        subpage is kept through the later fills of its region in all four ways of a set, with
@@ -211,10 +212,10 @@ their first request, which they place at the edge given below.
      - R2
      -
    * - ``test=overflow``
-     - From a cold table, with every fill held, seven ports send fifteen misses each, fourteen to
-       blocks of their own and the last to a block of another port. A port holds ten requests
-       inside, so 70 blocks are looked up. MISSES must rise by exactly 70 and the walks must
-       reach 16, the table's size, and no more, so the other 54 blocks wait on the overflow list,
+     - From a cold table, with every fill held, seven ports send 21 misses each, twenty to
+       blocks of their own and the last to a block of another port. A port holds sixteen requests
+       inside, so 112 blocks are looked up. MISSES must rise by exactly 112 and the walks must
+       reach 16, the table's size, and no more, so the other 96 blocks wait on the overflow list,
        while port 7 streams 300 hits that must all be answered. The fills are then let go. Done
        twice. Then 16 misses at once with a walker
        that answers in 3 to 12 cycles, four times. Last, 16 lanes, two per port, each miss a new
@@ -266,15 +267,15 @@ their first request, which they place at the edge given below.
        cycles of it, each other port must complete some requests, and all of them together at
        least half as many as in the 500 cycles before the stall. Then four rounds in which port 0
        stalls with a request parked on a block that it shares with port 1 when the block's fill
-       is let go, and with fourteen hits behind that request. Thirteen of them take every other
+       is let go, and with twenty hits behind that request. Nineteen of them take every other
        place in its response buffer and station, and the last waits at the port. In two of the
        rounds port 0 joins the entry after port 1, so the readout reaches port 0's requester
        first. Port 1, and port 2 on a block filled ten cycles later, must be answered while port
        0 still stalls, and port 0 with its page once it takes responses again, with one walk of
-       the shared block. Last, ports 0, 1 and 2 hold their response ready at 0 and send fifteen
+       the shared block. Last, ports 0, 1 and 2 hold their response ready at 0 and send 21
        misses each and ten hits behind them, with the fills held until 16 walks are out. Each of
-       the three ports can have fourteen requests answered (ten in its response buffer, four in
-       the top's station), so once the fills are let go, 42 blocks must be filled and a new miss
+       the three ports can have twenty requests answered (sixteen in its response buffer, four in
+       the top's station), so once the fills are let go, 60 blocks must be filled and a new miss
        of port 3 answered while the three ports still stall.
      - R8, S3
      -
@@ -343,18 +344,18 @@ their first request, which they place at the edge given below.
      - Warms 32 blocks of context 0x68 in bank 2. From cycle 487 port 2 streams 40 hits to
        them, while every other port sends four misses to blocks of context 0x69 in banks 0, 1
        and 3. Every hit of port 2 must be answered in exactly 10 cycles, and port 2's
-       ``cluster_req_ready`` must stay 1. Then, with no other traffic, port 2 first has three
-       and then five misses of its own in banks 0 and 3 waiting for walks that the walker
-       holds (MISSES must rise by exactly that many), and streams 40 hits to the same blocks in
-       bank 2 each time. With three, every hit must be taken one cycle after the one before and
-       answered in exactly 10 cycles. With five, the last 20 hits must be taken at the
-       interface's (10 - *m*)/7 = 5/7 per cycle within 10%, which is less than half the step to
-       the rate of four or six misses waiting, and their longest latency is printed.
-       Last, ports 0 and 1 park six requests each for subpage 6 of a block of context 0x06b in
-       bank 1, which the page table leaves unmapped, with the fill held. When it is let go, ports
-       2 to 7 send ten misses each to four held blocks of bank 1, so bank 1 is throttled while
-       the block is read out. Each of the twelve requests must get a page fault, and subpage 6
-       must be walked exactly once.
+       ``cluster_req_ready`` must stay 1. Then, with no other traffic, port 2 first has nine
+       and then eleven misses of its own in banks 0 and 3 waiting for walks that the walker
+       holds (MISSES and the walks outstanding must rise by exactly that many), and streams 40
+       hits to the same blocks in bank 2 each time. With nine, every hit must be taken one cycle
+       after the one before and answered in exactly 10 cycles. With eleven, the last 20 hits
+       must be taken at the interface's (16 - *m*)/7 = 5/7 per cycle within 10%, which is half
+       the step to the rate of ten or twelve misses waiting, and their longest latency is
+       printed. Last, ports 0 and 1 park six requests each for subpage 6 of a block of context
+       0x06b in bank 1, which the page table leaves unmapped, with the fill held. When it is let
+       go, ports 2 to 7 send sixteen misses each to four held blocks of bank 1, so bank 1 is
+       throttled while the block is read out. Each of the twelve requests must get a page
+       fault, and subpage 6 must be walked exactly once.
      - Hit latency, C1, Rules of the miss-merge table
      - ``hit_latency_max``, ``hit_latency_under_misses_max``
    * - ``test=evict +then=set_hold``
@@ -370,10 +371,10 @@ their first request, which they place at the edge given below.
      -
    * - ``test=stall +then=replay_credit``
      - A replay whose port has no response credit. Five blocks of context 0x11b share set 0x40
-       of bank 0 (0x0180102 to 0x0181103), and fourteen blocks of context 0x11c in banks 1 to 3
+       of bank 0 (0x0180102 to 0x0181103), and twenty blocks of context 0x11c in banks 1 to 3
        are held with every subpage. The walker takes each walk at once and maps the walked
        subpage alone four cycles later. Port 0 holds its response ready at 0 until edge 697. It
-       asks for subpage 3 of block 0x0180102 at edge 447 and then for the fourteen held blocks,
+       asks for subpage 3 of block 0x0180102 at edge 447 and then for the twenty held blocks,
        as many as its buffer and station have places, so that even a miss that gave its place
        back would find none. At edge 547 ports 1 to 4 ask for subpage 0 of the other four
        blocks, whose fills evict the first. Every request must be answered with its page, and
@@ -384,14 +385,14 @@ their first request, which they place at the edge given below.
    * - ``test=registers +then=slow_port_miss``
      - A miss on a port that stays full of hits and takes responses slowly. Only port 0 sends,
        and its response ready is 1 on every tenth edge. The walker takes each walk at once and
-       maps every subpage 21 cycles later. From edge 450 port 0 asks for fifteen held blocks of
-       context 0x11d, then for subpage 5 of block 0x018c1c3 of context 0x11e, which is not
-       held, and then for one more held block for every response it takes. The miss must be
-       answered with its page within 400 cycles of its fill, and port 0 must take a response at
-       least once in every 50 cycles. The replay reaches the response buffer about 40 cycles
-       after the fill, and at most thirteen responses are then ahead of it (nine in the buffer
-       and four in the top's station), which leave one per ten cycles, so it should be out
-       within about 170 cycles.
+       maps every subpage 21 cycles later. From edge 450 port 0 sends 21 hits to sixteen held
+       blocks of context 0x11d, one more than its places, then asks for subpage 5 of block
+       0x018c1c3 of context 0x11e, which is not held, and then sends one more hit for every
+       response it takes. The miss must be answered with its page within 400 cycles of its
+       fill, and port 0 must take a response at least once in every 50 cycles. The replay
+       reaches the response buffer about 40 cycles after the fill, and at most nineteen
+       responses are then ahead of it (fifteen in the buffer and four in the top's station),
+       which leave one per ten cycles, so it should be out within about 230 cycles.
      - Cluster ports
      -
 
@@ -573,37 +574,63 @@ twelve hits, which would leave two places free under the earlier rule, where a m
 place back, so the replay would have gone through at once. It now sends fourteen. We have not
 run it on an RTL with the earlier rule and ten places.
 
-``hit_throttle`` also covers review row C1 now. With three misses of port 2 waiting, all 40 hits
-were taken one per cycle and answered in 10 cycles. With five waiting, port 2 took its first ten
-hits in ten cycles and then five in every seven (edges 6085 to 6089, 6092 to 6096 and so on),
-0.704 per cycle over the last 20 hits against the interface's 5/7 = 0.714, and the longest
-latency was 14 cycles. Seeds 1 to 6 gave the same figures. The new checks were seen to fail as
-follows.
+``hit_throttle`` then also covered review row C1, with three and five misses of port 2 waiting
+against the ten places.
+
+The response buffer has since grown to sixteen places, one for each of a port's parking words,
+so a port holds sixteen requests inside and twenty with its station, and ``RESPONSE_PLACES`` is
+16. With that constant alone, two parts would no longer have checked what they say. The merge
+rounds sent sixteen requests per port in all, which would all have fit inside, so the check of
+MISSES after the first batch would never have been reached. They now send six more once the
+first sixteen are parked and expect MISSES to rise by 128 with 16 walks in both rounds, which
+also takes every word of the parking SRAM. ``test=overflow`` sent fifteen misses per port,
+fewer than its places, and would have expected 112 lookups where only 105 were sent. It now
+sends 21, and 112 blocks are looked up. The other counts follow from the constant: the
+shared-block part of ``test=stall`` and ``replay_credit`` send twenty hits, ``slow_port_miss``
+21, and the stalled ports of ``test=stall`` 21 misses each for 60 filled blocks.
+
+In ``hit_throttle`` port 2 now has nine and then eleven misses waiting. Both fit the placement
+in banks 0 and 3 as it was. Before each stream the bench saw 9 (11) walks outstanding and MISSES
+up by as many, and a copy of the bench that reads the design's state saw 9 (11) busy table
+entries and 7 (5) free parking words and response credits of port 2, with the same walks and
+entries still there when the last hit was answered. With nine waiting (taken at edges 5561 to
+5569), all 40 hits were taken one per cycle, at edges 5754 to 5793, and answered in 10 cycles.
+With eleven waiting, port 2 took its first eleven hits in eleven cycles and then five in every
+seven (edges 6162 to 6166, 6169 to 6173 and so on), 0.704 per cycle over the last 20 hits
+against the interface's 5/7 = 0.714, and the longest latency was 14 cycles. Seeds 1 to 6 gave
+the same rates and latencies. The checks were seen to fail as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Input
      - Result
-   * - RTL copy with ``RSP_BUFFER`` = 8, the bench as it is
-     - four runs fail: ``hit_throttle`` with port 2 ``req_id`` 0x202 answered after 12 cycles
-       under three misses, ``test=merge`` with 64 lookups missed where 80 are expected,
-       ``test=overflow`` with 56 where 70 are expected, and ``test=stall`` with 36 of 42 blocks
+   * - RTL with ten places, the bench as it is
+     - four runs fail: ``hit_throttle`` with port 2 ``req_id`` 0x204, taken at cycle 5755 under
+       nine misses, answered after 16 cycles, ``test=merge`` with 80 lookups missed where 128
+       are expected, ``test=overflow`` with 70 where 112 are expected, and ``test=stall`` with
+       42 of 60 blocks filled. The other eight pass.
+   * - RTL copy with ``RSP_BUFFER`` = 15 and sixteen parking words, the bench as it is
+     - four runs fail: ``hit_throttle`` with port 2 ``req_id`` 0x209 answered after 11 cycles
+       under nine misses, ``test=merge`` with 120 lookups missed where 128 are expected,
+       ``test=overflow`` with 105 where 112 are expected, and ``test=stall`` with 57 of 60 blocks
        filled. The other eight pass.
-   * - bench copy whose first case has five (four) misses waiting, RTL as it is
-     - fails, port 2 ``req_id`` 0x204 answered after 12 (11) cycles, so three is the exact bound
-   * - bench copy without the three-miss case, RTL copy with ``RSP_BUFFER`` = 8
-     - fails, 0.404 requests per cycle where the interface gives 0.714 (three in every seven is
-       0.429), and ``hit_latency_under_misses_max`` 18
-   * - bench copy without the miss-heavy mix of ``test=stall``, RTL copy whose replay register
-       waits for a free response credit
+   * - bench copy whose first case has ten misses waiting, RTL as it is
+     - fails, port 2 ``req_id`` 0x20a answered after 11 cycles, so nine is the exact bound
+   * - bench copy without the nine-miss case and with ten (twelve) misses in the second, RTL
+       as it is
+     - fails, 0.864 (0.559) requests per cycle where the interface gives 0.714 for eleven
+   * - bench copy without the miss-heavy mix of ``test=stall``, RTL copy with ten places whose
+       replay register waits for a free response credit
      - fails in the shared-block part with fourteen hits, and with thirteen: port 2 ``req_id``
        0x0c9 not answered within 2,000 cycles (seeds 1, 2 and 3). With twelve hits that part
-       passes there, and the run fails only in its last part, with 16 of 42 blocks filled.
+       passes there, and the run fails only in its last part, with 16 of 42 blocks filled. Not
+       repeated with sixteen places.
 
-Then the twelve runs pass, taking 21.2 s together under ``make -f tb/bench.mk bench JOBS=2``, and
-give the figures below. The miss of ``slow_port_miss`` is filled at edge 513 and answered at 665,
-152 cycles later.
+Then the twelve runs pass, taking 20.0 s together under ``make -f tb/bench.mk bench JOBS=4``, and
+give the figures below. The miss of ``slow_port_miss`` is filled at edge 516 and answered at 728,
+212 cycles later. Seeds 2 and 3 of the other four runs whose counts changed (``test=merge``,
+``test=overflow``, ``test=stall`` and ``test=registers``, each with its second part) pass as well.
 
 .. list-table::
    :header-rows: 1
@@ -613,11 +640,11 @@ give the figures below. The miss of ``slow_port_miss`` is filled at edge 513 and
      - Figures
    * - ``test=workload``
      - pass
-     - ``hits_per_cycle`` 3.650 (the specification's minimum is 3.2)
+     - ``hits_per_cycle`` 3.729 (the specification's minimum is 3.2)
    * - ``test=latency +then=hit_throttle``
      - pass
      - ``hit_latency_max`` 10, ``hit_latency_min`` 10 (the limit is 10), and 10 in the second
-       part, ``hit_latency_under_misses_max`` 14 with five misses waiting
+       part, ``hit_latency_under_misses_max`` 14 with eleven misses waiting
    * - ``test=overflow +then=crowded_set``
      - pass
      - ``walks_outstanding_max`` 16
@@ -626,7 +653,7 @@ give the figures below. The miss of ``slow_port_miss`` is filled at edge 513 and
      - ``walks_outstanding_max`` 16
    * - ``test=random +seed=1 +then=crowded_traffic +crowded_phases=3``
      - pass
-     - ``request_wait_max`` 4347 cycles
+     - ``request_wait_max`` 4343 cycles
    * - ``test=replace``
      - pass
      - ``replacement_steps`` 15616
@@ -1111,12 +1138,12 @@ The shared-block part of ``test=stall`` tells a readout that waits at a stalled 
 from one that goes on, but not a replay issued at once from one that is set aside and looked up
 again later, as under the earlier credit rule. Without a fill that evicts the block in between,
 such a late lookup still hits, so only ``replay_credit`` shows that difference. The bench sees
-the overflow list only through MISSES and the walks (70 blocks looked up, 16 walked), not how
+the overflow list only through MISSES and the walks (112 blocks looked up, 16 walked), not how
 long a block waits on it. The three merge rounds with walk faults let their fills go 0, 60 and
 120 cycles after the requests are queued and do not check how many requests are parked by then.
-The checks of MISSES take the specification's ten requests per port inside as exact.
+The checks of MISSES take the specification's sixteen requests per port inside as exact.
 
-Hits under waiting misses are checked on one port streaming to one bank, with three misses
-waiting (exact latency) and with five (rate only). Four and six to ten misses waiting, hits over
-several banks and misses that wait while other ports send are not run, and the latency with five
-misses waiting is printed but has no bound, because the interface gives none.
+Hits under waiting misses are checked on one port streaming to one bank, with nine misses
+waiting (exact latency) and with eleven (rate only). Other counts of waiting misses, hits over
+several banks and misses that wait while other ports send are not run, and the latency with
+eleven misses waiting is printed but has no bound, because the interface gives none.

@@ -213,22 +213,22 @@ Credits
      - --
 
 A request keeps its response credit from its grant until its response leaves the buffer, through
-any misses, replays and walks in between. A port thus holds at most ten requests, each with a
+any misses, replays and walks in between. A port thus holds at most 16 requests, each with a
 place of its own in the buffer, so the buffer never overflows, every replay can be issued at once,
 and a cluster that stops taking responses stalls only its own port. Each port has one parking word
 for each credit, so a grant always finds a free word. Because the bank latency is fixed and each
 port gets at most one grant per cycle, no two results for one port reach the result registers in
 the same cycle, replays included.
 
-A hit's credit comes back 7 cycles after its grant, so seven credits keep a port at one hit per
-cycle. With ten, a port streams hits at that rate while up to three of its requests wait for
-walks, and with *m* waiting it gets (10 - *m*)/7 grants per cycle. The other ports are not
-affected.
+A port has 16 credits, one for each of its parking words. A hit's credit comes back 7 cycles
+after its grant, so seven credits keep a port at one hit per cycle, and a port streams hits at
+that rate while up to nine of its requests wait for walks. With *m* waiting it gets
+(16 - *m*)/7 grants per cycle. The other ports are not affected.
 
 For example, port 0's cluster stops taking responses while one of its requests waits for a walk.
-Its hits fill the station's four places and nine of the buffer's ten, and port 0 gets no further
+Its hits fill the station's four places and 15 of the buffer's 16, and port 0 gets no further
 grant. When the walk's fill is written, the entry's readout replays the parked request at once,
-its response takes the tenth place in the buffer, and the entry is freed as usual. The other
+its response takes the last place in the buffer, and the entry is freed as usual. The other
 ports see no difference.
 
 Fills, walks and invalidates
@@ -263,8 +263,8 @@ Size and timing
      - 2,608
      - 1,792 (entry data)
    * - response paths
-     - 3,696
-     - 3,456 (buffers and response registers)
+     - 6,904
+     - 6,528 (buffers and response registers)
    * - lookup and result registers, bank inputs
      - 556
      - none
@@ -278,8 +278,8 @@ Size and timing
      - 92
      - 48 (walk data)
    * - total
-     - 7,977
-     - 6,225
+     - 11,185
+     - 9,297
 
 A synthesis of this side alone with the flow's settings gives about 30,000 cells before placement
 adds its buffers. The request crossbar toward the banks takes about two fifths of the logic, the

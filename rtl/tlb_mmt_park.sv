@@ -1,8 +1,8 @@
 // Free parking words of each port, offered to the allocator from registers
 //
 // A port holds at most as many requests as it has response credits, one for each of its words,
-// so every grant finds a free word and the allocator does not check for one. Each port owns 16
-// words of the SRAM and uses the first PARK_SLOTS.
+// so every grant finds a free word and the allocator does not check for one. Each port owns
+// PARK_SLOTS (16) words of the SRAM.
 module tlb_mmt_park
   import tlb_pkg::*;
 (

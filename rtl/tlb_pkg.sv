@@ -15,10 +15,10 @@ package tlb_pkg;
   localparam int FILL_CREDITS = 2;
 
   // A request holds a place in its port's response buffer from grant to response, so the
-  // buffer bounds a port's requests and the parking words that they can take. Ten places keep
-  // hits at one per cycle while up to three of the port's requests wait for walks.
-  localparam int RSP_BUFFER = 10;
-  localparam int PARK_SLOTS = RSP_BUFFER;
+  // buffer bounds a port's requests. It has one place for each of the port's 16 parking words,
+  // which keeps hits at one per cycle while up to nine of the port's requests wait for walks.
+  localparam int PARK_SLOTS = 16;
+  localparam int RSP_BUFFER = PARK_SLOTS;
   localparam int SLOT_WAIT = 4;
 
   // scan chains on each level

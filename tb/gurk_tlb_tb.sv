@@ -13,7 +13,7 @@ module gurk_tlb_tb;
   // Places of a port: requests inside, each with a place in the response buffer, and responses
   // in the top's station. A hit's place comes back 7 cycles after its grant. The bench keeps the
   // interface's figures rather than the RTL package's, so a design with fewer places fails.
-  localparam int RESPONSE_PLACES = 10;
+  localparam int RESPONSE_PLACES = 16;
   localparam int STATION_PLACES = 4;
   localparam int PLACE_LOOP_CYCLES = 7;
 
@@ -1375,6 +1375,8 @@ module gurk_tlb_tb;
     block_ref_t blocks[$];
     logic [9:0] kept_ids[NUM_WAYS][SUBPAGES];
     int chosen;
+    int steps;
+    int parked_blocks;
     logic [31:0] misses_before;
 
     all_ready(100);
@@ -1488,12 +1490,15 @@ module gurk_tlb_tb;
     end
     walker_setup(100, 10, 20, 0, 0);
 
-    // Eight ports on each of sixteen blocks, partial fills, one region each. A port holds ten
-    // requests inside, so every port sends ten first, and its other six only once those are
-    // parked. In round 0 port p starts at block 2p, so each of the 16 table entries has five
-    // requesters from five ports. In round 1 every port starts at block 0, so blocks 0 to 9 have
-    // eight requesters each and the others are looked up as the fills come.
+    // Eight ports on each of sixteen blocks, partial fills, one region each. A port holds
+    // sixteen requests inside, so every port sends sixteen first, which puts one requester of
+    // every port on each of the 16 table entries and takes every parking word. Its other six
+    // follow only once those are parked and are looked up as the fills come. In round 0 port p
+    // starts at block 2p. In round 1 every port starts at block 0, so the eight misses of each
+    // block arrive together.
     walker_setup(90, 5, 80, 50, 0);
+    steps = RESPONSE_PLACES + 6;
+    parked_blocks = RESPONSE_PLACES < TABLE_ENTRIES ? RESPONSE_PLACES : TABLE_ENTRIES;
     for (int round = 0; round < 2; round++) begin
       blocks.delete();
       fill_hold = 1'b1;
@@ -1502,9 +1507,9 @@ module gurk_tlb_tb;
         blocks.push_back(block_ref(12'h050 + index % 3, block_at(index % 4, 40 + index * 3 + round, 600 + round)));
         asked[{blocks[index].ctx, blocks[index].block}] = '0;
       end
-      for (int step = 0; step < TABLE_ENTRIES; step++) begin
+      for (int step = 0; step < steps; step++) begin
         if (step == RESPONSE_PLACES) begin
-          expect_parked(round == 0 ? TABLE_ENTRIES : RESPONSE_PLACES, NUM_PORTS * RESPONSE_PLACES, misses_before,
+          expect_parked(round == 0 ? TABLE_ENTRIES : parked_blocks, NUM_PORTS * RESPONSE_PLACES, misses_before,
                         1000, "merged misses, one region");
         end
         for (int port = 0; port < NUM_PORTS; port++) begin
@@ -1884,16 +1889,16 @@ module gurk_tlb_tb;
     warm_resident();
     all_ready(100);
 
-    // Each of seven ports sends fourteen misses of its own blocks and one of another port's.
-    // A port holds ten requests inside, so 70 blocks are looked up while the fills are held.
-    // Sixteen take the table's entries and walk, and the other 54 go to the overflow list.
+    // Each of seven ports sends twenty misses of its own blocks and one of another port's.
+    // A port holds sixteen requests inside, so 112 blocks are looked up while the fills are
+    // held. Sixteen take the table's entries and walk, and the other 96 go to the overflow list.
     for (int round = 0; round < 2; round++) begin
       ctx = 12'h0B0 + round;
       fill_hold = 1'b1;
       reg_read(REG_MISSES, misses_before);
       for (int port = 0; port < 7; port++) begin
         blocks[port].delete();
-        for (int index = 0; index < 14; index++) begin
+        for (int index = 0; index < RESPONSE_PLACES + 4; index++) begin
           blocks[port].push_back(cold_block());
           void'(send(port, ctx, {blocks[port][index], 4'(randomizer.below(16))}, OP_READ));
         end
@@ -2687,7 +2692,7 @@ module gurk_tlb_tb;
 
     // A replay of a stalled port must not stop the readout of a shared entry. This is the
     // message model's case reject_stops_readout. Port 0 stalls with a request parked on a
-    // shared block when its fill comes. Fourteen hits follow it: thirteen take every other place
+    // shared block when its fill comes. Twenty hits follow it: nineteen take every other place
     // in its response buffer and station, and the last waits at the port. In odd rounds port 1
     // takes the entry and port 0 joins it last, so the readout reaches port 0's requester first.
     // Port 1, and port 2 on a block filled just after, must be answered while port 0 still
@@ -2736,10 +2741,10 @@ module gurk_tlb_tb;
                       walks_per_block[{12'h0E3, shared}]));
     end
 
-    // Three stalled ports send fifteen misses each and ten hits behind them. A request keeps its
+    // Three stalled ports send 21 misses each and ten hits behind them. A request keeps its
     // response credit until its response leaves the port's buffer for the top's station, so each
-    // stalled port gets fourteen requests answered (ten in the buffer, four in the station), all
-    // of them misses of distinct blocks, and the rest wait at the port.
+    // stalled port gets twenty requests answered (sixteen in the buffer, four in the station),
+    // all of them misses of distinct blocks, and the rest wait at the port.
     stalled_blocks = 3 * (RESPONSE_PLACES + STATION_PLACES);
     walker_setup(100, 10, 40, 100, 0);
     fills_before = model.fill_count;
@@ -3539,15 +3544,15 @@ module gurk_tlb_tb;
     check_stream(2, 40, "hit throttle");
     $display("FIGURE hit_latency_max %0d", latency_max);
 
-    // Up to three waiting misses leave seven places, enough for one hit per cycle. Beyond that
-    // the interface gives (10 - m) requests in every 7 cycles, which the bench takes within
-    // 10%, less than half the step to the rate of a neighbouring m.
-    hits_under_misses(3, 1'b1, longest, rate);
-    hits_under_misses(5, 1'b0, longest, rate);
+    // Up to nine waiting misses leave seven places, enough for one hit per cycle. Beyond that
+    // the interface gives (16 - m) requests in every 7 cycles, which the bench takes within
+    // 10%, half the step to the rate of a neighbouring m.
+    hits_under_misses(9, 1'b1, longest, rate);
+    hits_under_misses(11, 1'b0, longest, rate);
     $display("FIGURE hit_latency_under_misses_max %0d", longest);
-    expected = real'(RESPONSE_PLACES - 5) / real'(PLACE_LOOP_CYCLES);
+    expected = real'(RESPONSE_PLACES - 11) / real'(PLACE_LOOP_CYCLES);
     check(rate >= 0.9 * expected && rate <= 1.1 * expected,
-          $sformatf("hits under 5 misses: port 2 took %.3f requests per cycle, the interface gives %.3f", rate,
+          $sformatf("hits under 11 misses: port 2 took %.3f requests per cycle, the interface gives %.3f", rate,
                     expected));
 
     fault_under_throttle();
@@ -3724,7 +3729,7 @@ module gurk_tlb_tb;
 
   // A replay that finds its port without a response credit. Port 0 misses subpage 3 of one of
   // five blocks of a set and, with its response ready low, fills its response buffer and
-  // station with fourteen hits in the other banks, as many as they have places, so that even a
+  // station with twenty hits in the other banks, as many as they have places, so that even a
   // miss that gave its place back would find none. Later, ports 1 to 4 bring the other four
   // blocks into the set, which evicts the first. The fill of the first block must answer port
   // 0's request, so each of the five pages is walked exactly once.
@@ -3764,7 +3769,7 @@ module gurk_tlb_tb;
     ready_hold[0] = 1'b1;
     ids[0] = send(0, ctx, {blocks[0], 4'd3}, OP_READ);
     for (int index = 0; index < HITS; index++) begin
-      hit_ids[index] = send(0, resident[index].ctx, {resident[index].block, 4'(index)}, OP_READ);
+      hit_ids[index] = send(0, resident[index].ctx, {resident[index].block, 4'(index % SUBPAGES)}, OP_READ);
     end
     anchor_timeline(0, ids[0], 447);
 
@@ -3808,13 +3813,13 @@ module gurk_tlb_tb;
       expect_page(port, ids[port], pages.page(ctx, blocks[port], 0), "replay credit, evicting blocks");
     end
     for (int index = 0; index < HITS; index++) begin
-      expect_page(0, hit_ids[index], pages.page(resident[index].ctx, resident[index].block, index),
+      expect_page(0, hit_ids[index], pages.page(resident[index].ctx, resident[index].block, index % SUBPAGES),
                   "replay credit, hits of port 0");
     end
   endtask
 
   // A miss among hits on a port that stays full and takes a response only on every tenth edge.
-  // Port 0 alone sends fifteen hits, one more than its places, and then the miss, and sends one
+  // Port 0 alone sends 21 hits, one more than its places, and then the miss, and sends one
   // more hit for every response it takes. The miss must be answered soon after its fill while
   // the hits go on.
   task automatic run_slow_port_miss();
@@ -3846,9 +3851,9 @@ module gurk_tlb_tb;
     all_ready(100);
     warm_resident();
 
-    // The replay reaches the response buffer about 40 cycles after the fill. At most thirteen
-    // responses are then ahead of it, nine in the buffer and four in the station, and they
-    // leave one per ten cycles, so it is out within about 170 cycles. The bound is 400.
+    // The replay reaches the response buffer about 40 cycles after the fill. At most nineteen
+    // responses are then ahead of it, fifteen in the buffer and four in the station, and they
+    // leave one per ten cycles, so it is out within about 230 cycles. The bound is 400.
     bound = 400;
     walker_setup(100, 21, 21, 100, 0);
     ready_every[0] = 10;
