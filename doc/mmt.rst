@@ -18,9 +18,9 @@ Structure
      - Contents
      - Flops
    * - miss queue
-     - 32 slots of 66 bits in four columns of eight, written up to four per cycle in arrival
+     - 32 slots of 68 bits in four columns of eight, written up to four per cycle in arrival
        order and taken one per cycle, and a throttle count for each bank
-     - 2,160
+     - 2,225
    * - compare and decision stages
      - one item each (kind, source, parking word, request), the match vector
      - 170
@@ -297,8 +297,9 @@ The stages are cut so that each cycle holds one wide operation.
   the bank of the replay and ``may_fault`` are computed on the way to the replay register.
 * The throttle and the walk selection are computed from registers only. A bank's count takes
   its lookup register's valid, the fill input register and its result register, and the bank of
-  an item taken from the queue (the fold of its block) one cycle late, so each throttle bit is a
-  flop and reaches the allocator early in the cycle.
+  an item taken from the queue one cycle late, so each throttle bit is a flop and reaches the
+  allocator early in the cycle. Each queue slot stores the bank whose result wrote it, so the
+  pop does not fold the head's block on the way to the count.
 * The readout takes its entry's list head one cycle after it starts, so the start does not wait
   for the decision stage.
 * The allocator's grant (``park_take``) arrives late in the cycle, so each port's next parking

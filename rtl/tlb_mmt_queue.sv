@@ -38,7 +38,7 @@ module tlb_mmt_queue
   localparam int POINTER = $clog2(DEPTH);
   localparam int COLUMNS = NUM_BANKS;
   localparam int ROWS = DEPTH / COLUMNS;
-  localparam int WIDTH = 66;
+  localparam int WIDTH = 68;
 
   // arrivals of this cycle, ranked in bank order
   logic [NUM_BANKS-1:0] push;
@@ -60,7 +60,7 @@ module tlb_mmt_queue
         && (result[b].kind == RES_MISS || result[b].kind == RES_FILL_DONE);
       answered[b] = result_valid[b] && result[b].kind == RES_RESPONSE;
       push_slot[b] = tail + POINTER'(push_count);
-      push_word[b] = {result[b].kind == RES_FILL_DONE, result[b].tag.source, result[b].tag.port,
+      push_word[b] = {2'(b), result[b].kind == RES_FILL_DONE, result[b].tag.source, result[b].tag.port,
         result[b].tag.slot, result[b].tag.req_id, result[b].payload};
       push_count = push_count + 3'(push[b]);
       response_count = response_count + 3'(answered[b]);
@@ -121,8 +121,10 @@ module tlb_mmt_queue
 
   // head
   logic [WIDTH-1:0] head_word;
+  logic [1:0] head_bank;
 
   assign head_word = slot[head[POINTER-1:2]][head[1:0]];
+  assign head_bank = head_word[67:66];
   assign head_valid = count != '0;
   assign head_done = head_word[65];
   assign head_source = head_word[64:63];
@@ -161,6 +163,8 @@ module tlb_mmt_queue
     end else if (reset_seen) begin
       assert (count_next <= (POINTER+1)'(DEPTH))
         else $error("miss queue overflow: %0d items", count_next);
+      assert (!pop || bank_of(head_done ? head_word[27:0] : head_word[31:4]) == head_bank)
+        else $error("miss queue item of bank %0d holds a block of another bank", head_bank);
     end
   end
 `endif
@@ -173,13 +177,9 @@ module tlb_mmt_queue
   localparam int SHARE = DEPTH / NUM_BANKS;
   localparam int MARGIN = 3;
 
-  logic [27:0] head_block;
   logic [NUM_BANKS-1:0] popped_q;
   logic [NUM_BANKS-1:0][POINTER:0] committed;
   logic [NUM_BANKS-1:0][POINTER:0] committed_next;
-
-  // the bank of a queued item is the fold of its block, as in the steering
-  assign head_block = head_done ? head_word[27:0] : head_word[31:4];
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -197,7 +197,7 @@ module tlb_mmt_queue
       urgent <= 1'b0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        popped_q[b] <= pop && bank_of(head_block) == 2'(b);
+        popped_q[b] <= pop && head_bank == 2'(b);
         committed[b] <= committed_next[b];
         throttle[b] <= committed_next[b] > (POINTER+1)'(SHARE - MARGIN);
       end
