@@ -253,6 +253,79 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$removed} break
 }
 
+# A group that stays late at both corners, behind a long wire from its tree
+# net, moves to the tree net nearby that reaches its clock pin nearest the
+# mean. On the crossbar partition's fifth build the decision-stage
+# registers' leaf buffer hung on a tree net whose driver stood 34 um away;
+# that net routed over 150 um of wire (82 um estimated) and brought those
+# registers 100 ps after the mean at SS.
+proc leaf_groups {} {
+  global block
+  set groups {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set reaches 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        set reaches 1
+      }
+    }
+    if {$driver eq "" || !$reaches || ![regexp {^(ICG|BUF)} [[$driver getMaster] getName]]} continue
+    lassign [clock_sinks_below $net] registers blocks
+    if {$blocks} continue
+    lappend groups [list [$driver getName] $registers]
+  }
+  return $groups
+}
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set arrival [lmap corner $timing_corners {rise_latency [get_pins [$inst getName]/Y] $corner}]
+  if {$net eq "NULL" || "" in $arrival} continue
+  lappend tree_nets [list $net [$inst getLocation] $arrival]
+}
+set radius [expr {25 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach entry [leaf_groups] {
+  lassign $entry name registers
+  set now [group_deviation $registers]
+  if {$now eq "" || [tcl::mathfunc::min {*}$now] < 20.0} continue
+  set driver [$block findInst $name]
+  set pin_name [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+  set pin [$driver findITerm $pin_name]
+  set current [lmap corner $timing_corners {rise_latency [get_pins $name/$pin_name] $corner}]
+  if {"" in $current} continue
+  lassign [$driver getLocation] x y
+  set best ""
+  foreach tree $tree_nets {
+    lassign $tree net location arrival
+    if {$net eq [$pin getNet]} continue
+    if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) > $radius} continue
+    # 3 ps for the short wire and the added load
+    set change [lmap old $current new $arrival {expr {$new + 3.0 - $old}}]
+    set after [lmap value $now step $change {expr {$value + $step}}]
+    set worst [tcl::mathfunc::max {*}[lmap value $after {expr {abs($value)}}]]
+    if {$best eq "" || $worst < [lindex $best 0]} {
+      set best [list $worst $net $change]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] > [tcl::mathfunc::max {*}$now] - 10.0} continue
+  lassign $best worst net change
+  $pin disconnect
+  $pin connect $net
+  foreach register $registers {
+    set shift [expr {[dict exists $shifts $register] ? [dict get $shifts $register] : {0.0 0.0}}]
+    dict set shifts $register [lmap moved_by $shift step $change {expr {$moved_by + $step}}]
+  }
+  set mean_shift [lmap moved_by $mean_shift step $change {expr {$moved_by + $step * [llength $registers] / double($count)}}]
+  incr moved
+}
+report_line "Late groups moved to a nearer tree net: $moved"
+
 # Then the other way: a register group early at both corners gets a delay
 # buffer (BUFx2) in front of its clock driver, a clock gate or a buffer
 # whose net reaches registers, where that brings it nearer the mean and its
@@ -272,25 +345,7 @@ if {[llength $candidates]} {
 } else {
   report_line "No balance delay buffer in the tree to measure a step by, so none is added"
 }
-set leaf_drivers {}
-foreach net [expr {[llength $steps] ? [$block getNets] : {}}] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set reaches 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      set reaches 1
-    }
-  }
-  if {$driver eq "" || !$reaches} continue
-  set master [[$driver getMaster] getName]
-  if {![regexp {^(ICG|BUF)} $master]} continue
-  lassign [clock_sinks_below $net] registers blocks
-  if {$blocks} continue
-  lappend leaf_drivers [list [$driver getName] $registers]
-}
+set leaf_drivers [expr {[llength $steps] ? [leaf_groups] : {}}]
 set added 0
 set early {}
 foreach entry $leaf_drivers {
