@@ -22,12 +22,13 @@ gurk_tlb,timed_endpoints,24512
 gurk_tlb,wire_length_um,334584
 tlb_bank,bench_hit_latency_max,10
 tlb_bank,bench_hit_latency_min,10
-tlb_bank,bench_hits_per_cycle,3.65
+tlb_bank,bench_hit_latency_under_misses_max,14
+tlb_bank,bench_hits_per_cycle,3.729
 tlb_bank,bench_replacement_steps,15616
-tlb_bank,bench_request_wait_max,4347
+tlb_bank,bench_request_wait_max,4343
 tlb_bank,bench_walks_outstanding_max,16
-tlb_bank,bench_workload_end_ns,7838.3
-tlb_bank,bench_workload_start_ns,4198.3
+tlb_bank,bench_workload_end_ns,7892
+tlb_bank,bench_workload_start_ns,4252
 tlb_bank,cell_area_um2,1529.53
 tlb_bank,core_area_um2,16256.8
 tlb_bank,die_area_um2,16533.7
@@ -35,7 +36,7 @@ tlb_bank,excepted_endpoints,0
 tlb_bank,exceptions,1
 tlb_bank,hold_slack_ns,0.000722
 tlb_bank,period_ns,0.909
-tlb_bank,power_mw,39.0057
+tlb_bank,power_mw,39.007
 tlb_bank,setup_slack_ns,0.007338
 tlb_bank,synth_cells,8809
 tlb_bank,timed_endpoints,9056
