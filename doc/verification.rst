@@ -966,7 +966,8 @@ caught 93.3% of all and 85% of control mutants at the top, 100% and 100% at the 
 described above: bank 3's ``init_done``, the miss queue's slot 18, the parking SRAM's read turn,
 the second pass's comparison and bit 5 of a wait counter at the top, and the ``inv_done`` reset,
 an age class bit, port 6's entry 1 loaded when free and a wait counter bit at the crossbar
-partition.
+partition. The CI run of commit cbf4f1a, with sixteen places per port and the bank stored in the
+miss queue's slots, gave the same rates and the same survivors.
 
 Coverage
 ~~~~~~~~

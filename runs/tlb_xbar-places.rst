@@ -1,0 +1,80 @@
+Crossbar partition with sixteen response places
+===============================================
+
+Each port's response buffer now has one place for each of its 16 parking words (commit
+77302d3), so the crossbar partition was laid out again from synthesis. This record covers its
+sixth build, from commit cbf4f1a, at the pinned thread counts (four for placement, eight for the
+tree, routing and the ECO).
+
+Outline
+-------
+
+The six extra places of each port's buffer add 2,304 gated flops, and the response paths now
+hold 6,904 flops. The synthesized scan netlist with taps and the SRAM grew from 8,751.8 to
+10,018.4 um2, and the square at 46% from 139.32 to 150.12 um (22,536 um2). That is outside the
+die-area goal of 19,020 to 19,800 um2, which is on the pending list with this figure. The top
+follows from the outlines and grows from 425.52 to 436.32 um. The bank's pins keep their pitch
+of 0.135 um, and its floorplan database came out byte-identical, so the bank is not laid out
+again.
+
+Placement
+---------
+
+On the first placement of the 16-place RTL the global route read -75.3 ps at SS, on the known
+path from the miss queue's head pointer (``u_mmt.u_queue.head[4]``) through the 32:1 selection
+of the head word and the bank fold into ``popped_q``. Each slot now stores the bank that wrote it
+(commit c75ab06), and the pop compares those two bits. The next placement met setup on its own
+estimate, and its global route read -48.2 ps, on the allocator's lookup select from the ports'
+arrival registers (``g_port[1].u_port.arrival_bank_q[1]`` into ``g_lookup[3].u_lookup.lookup_q``).
+
+.. list-table:: Placement, from ``build/tlb_xbar/place_report.txt``
+   :header-rows: 1
+
+   * - Placement
+     - WNS at global route (ps)
+     - TNS (ps)
+     - Utilization
+   * - fifth build, ten places, 139.32 um
+     - -122.6
+     - -7,380
+     - 48.8%
+   * - sixteen places, 150.12 um
+     - -75.3
+     - -4,674
+     - 47.9%
+   * - sixteen places, bank stored in the queue slots
+     - -48.2
+     - -4,503
+     - 47.9%
+
+Clock tree
+----------
+
+The fifth build's decision-stage registers came about 100 ps after the mean once routed, behind a
+leaf buffer that hung on a tree net 34 um away. Two trees of the new placement were built as far
+as the SRAM's clock, each in a scratch folder, and read again with a clock wire fitted to the
+fifth build's extraction (29 ohm and 0.182 fF per um over its 1,764 clock nets, against M5's 19.3
+ohm and 0.172 fF). The stock tree gave 77.4 ps of register skew at SS on that wire, a tree with
+leaf clusters of 30 um instead of 50 gave 91.7 ps, so the tree stage was left as it was. The late
+group is handled in the ECO stage instead, which now moves a group that stays late after the
+balance to a tree net nearby (commit cbf4f1a).
+
+The tree stage took 42 minutes. From ``build/tlb_xbar/cts_report.txt``::
+
+    Register groups before balancing
+      SS: 991 groups, 15088 registers, earliest 222.2, 5% 236.0, mean 256.8, 95% 298.2, latest 315.1 ps
+    Register groups after balancing (2162 delay buffers, targets 293.6 ps at SS and 174.8 ps at FF)
+      SS: 991 groups, 15088 registers, earliest 281.2, 5% 284.7, mean 293.9, 95% 301.6, latest 309.1 ps
+    After the second hold repair
+      SS  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+            worst setup slack      8.1, worst hold slack     23.6
+      FF  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+            worst setup slack    137.9, worst hold slack      5.0
+    Hold buffers: 13263 cells, 966.9 um2 of 11650.7 um2 standard-cell area (8.30%)
+    After repair
+      SS: insertion delay 310.6 ps from the source, 296.0 ps from the pin (at 14.6 ps); earliest register 236.3 ps, skew 74.2 ps over 15088 registers
+
+The parking SRAM is clocked 49.3 ps ahead of its drivers' mean at SS, inside the 30 to 50 ps
+window by 0.7 ps. The insertion delay grew by 27 ps over the fifth build's tree with the larger
+outline and 2,500 more registers. At the top, with the taps 293 to 303 ps from the ``clk`` pin
+on its last layout, this leaves little of the 595 ps limit to the latest flop.

@@ -20,13 +20,14 @@ walker took a walk ended that walk, hits to a bank that no miss used waited for 
 throttle, a replay that found no response credit was walked again after its block was replaced,
 and a miss was never answered while its port streamed hits to a slow cluster. For the last two
 a request now keeps its port's response credit from grant to response, so no replay is ever
-deferred, and each port's response buffer has ten places (doc/xbar.rst, Credits). The
+deferred, and each port's response buffer has one place for each of its 16 parking words
+(doc/xbar.rst, Credits), so hits keep 10 cycles with up to nine of the port's misses waiting. The
 partitions' hold budgets cover the window between their clocks (doc/budgets.rst, Hold), and the
 crossbar partition's ports get a third of the period on its side.
 
 The bank is signed off: its whole sign-off on the bank of commit 18894b9, run again in the
-checkout of commit cd44886 (the bank's netlist is unchanged), gives SIGNOFF PASS, 28 passed, and
-our own clock, area and scan checks pass (runs/tlb_bank-taps.rst).
+checkout of commit cbf4f1a (the bank's netlist and floorplan are unchanged), gives SIGNOFF PASS,
+28 passed, and our own clock, area and scan checks pass (runs/tlb_bank-taps.rst).
 
 The crossbar partition has been laid out again on the current RTL to GDS and views (fifth build,
 from commit cd44886, runs/tlb_xbar-credits.rst). The flow's own reports after its threshold swaps
@@ -51,8 +52,11 @@ report, a review or a failing test. The request station's late select (commit c1
 setup miss of the top's sign-off with the same function. The miss-merge table's set hold and
 answer rule, the walk-credit order in the top's fill steering and the miss queue's per-bank
 throttle (merged at commits 73555c6 and e3f5f35, with 578c22b and 1f8f934) mend the first three
-faults above, and the response-credit rule with its ten places (commits 1df6bc2 and cd44886) the
-last two, each with a bench case that fails on the RTL before it. Writing the answer mark a
+faults above, and the response-credit rule (commits 1df6bc2 and cd44886) the last two, each with
+a bench case that fails on the RTL before it. Sixteen places in each port's response buffer
+(commit 77302d3) restore the hit latency beside nine waiting misses that the rule with ten had
+lowered, again with a bench case that fails before it. Storing each miss queue slot's bank
+(commit c75ab06) follows the crossbar partition's placement report, with the same function. Writing the answer mark a
 cycle after its fill passes the table (commit 0bc7624) follows the crossbar partition's timing
 report, with the same function. The checks of the miss queue, the response buffers and the
 parking words are assertions outside synthesis.
@@ -68,12 +72,12 @@ netlist, 8,751.8 um2 with the SRAM):
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "CI run" is `make ci` on commit 1a54708 in
-a fresh clone with an empty HOME (8 passed, 0 failed, about 33 minutes beside layout runs); later
+Figures come from the runs named in the last column. "CI run" is `make ci` on commit cbf4f1a in
+a fresh clone with an empty HOME (8 passed, 0 failed, about 30 minutes beside layout runs); later
 commits change only documents and run records.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the bank rebuilt on
 2026-12-25 from commit 18894b9 (SRAM taps trimmed after the ECO), in the checkout of commit
-cd44886, SIGNOFF PASS, 28 passed (runs/tlb_bank-taps.rst); "own checks" on it are `make -k clock-targets-tlb_bank
+cbf4f1a, SIGNOFF PASS, 28 passed (runs/tlb_bank-taps.rst); "own checks" on it are `make -k clock-targets-tlb_bank
 area-targets-tlb_bank scan-shift-tlb_bank`, all passing. "Crossbar sign-off" is the recorded
 whole run on the crossbar partition's third build on the mended RTL, after the ECO of commit
 582f10e, SIGNOFF FAIL, 24 passed (runs/tlb_xbar-mends.rst). "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` on the top rebuilt on
@@ -87,8 +91,8 @@ partitions' placement-stage views or on parasitics estimated from placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.650 | CI run |
-| Hit latency, incl. one port streaming 32 back-to-back hits, one streaming 40 beside misses on other banks, and one streaming 40 with three of its own misses waiting | 10 cycles or less | 10 | CI run |
+| Hits per cycle, uniform resident workload, eight ports | 3.2 or more | 3.729 | CI run |
+| Hit latency, incl. one port streaming 32 back-to-back hits, one streaming 40 beside misses on other banks, and one streaming 40 with nine of its own misses waiting | 10 cycles or less | 10 | CI run |
 | Bench runs passing | all 12 | 12 | CI run |
 | Mutants caught, top / bank / crossbar partition | 85% and 70% (control) | 93.3% / 85%, 100% / 100%, 93.3% / 90% | CI run |
 | Line and branch coverage, top / bank / crossbar partition | 90% | 99.9% / 97.9%, 100% / 100%, 100% / 97.9%, no exclusions | CI run |
@@ -138,7 +142,7 @@ Closed:
   reviewed as the plan was (rows M1 to M7).
 - The two faults of replays that found no response credit (rows I9 and I10): a request keeps its
   response credit from grant to response, a replay needs none and is never deferred, and each
-  port's response buffer has ten places. `test=stall +then=replay_credit` and
+  port's response buffer has one place for each of its 16 parking words. `test=stall +then=replay_credit` and
   `test=registers +then=slow_port_miss` fail on the RTL before the rule and pass after it. The
   rule was reviewed as the plan was (rows C1 to C3), the message model follows it (4,124,251
   states, no error; the earlier rule fails its progress invariant), and row M4 is closed by it.
@@ -209,8 +213,6 @@ Open:
 - One finding of the review of the table's mends is not mended (doc/design_review.rst, M5): a
   hold pauses its bank's fills, and through the walk-credit order every bank's, for the length
   of a readout (the crowded traffic run waits up to 4,347 cycles for a request).
-- Hits of a port with more than three misses waiting are taken at (10 - m)/7 per cycle, since a
-  waiting miss keeps its place (design review C1; the interface states the bound).
 - The top (runs/gurk_tlb-mends.rst). Its whole run on the rebuild of 2026-12-25 gives SIGNOFF
   OPEN, 24 passed: setup -30.6 ps at SS on 11 endpoints (the event counters), hold -7.6 ps at FF
   on 14 (`cluster_req_data` into the request stations' skid registers), 5 slew pins (worst
