@@ -806,3 +806,27 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 3 after routing, 5 after the ECO
      - n/a
      - tlb_xbar-credits.rst
+   * - ``tlb_bank``
+     - the same layout, sign-off again in the checkout of cbf4f1a (sixteen response places and
+       the miss queue's stored bank; the bank's netlist and floorplan are unchanged), recorded:
+       SIGNOFF PASS, 28 passed
+     - sign-off (whole)
+     - +7.3
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 1,529.5 (cells)
+     - tlb_bank-taps.rst
+   * - ``tlb_xbar``
+     - sixth build (cbf4f1a): sixteen response places, bank stored in the miss queue's slots,
+       outline 150.12 um; placement, tree and routing
+     - routing
+     - -48.2 on global routes at placement; +8.1 after the tree; -58.8 at global route, +5.1
+       after its repair
+     - -4,503 at placement; 0 after the tree; -4,202 at global route, 0 after its repair
+     - +5.0 after the tree; +0.9 after the global route's repair
+     - 0
+     - 0
+     - 10,018.4 (synthesized, with the SRAM)
+     - tlb_xbar-places.rst

@@ -78,3 +78,30 @@ The parking SRAM is clocked 49.3 ps ahead of its drivers' mean at SS, inside the
 window by 0.7 ps. The insertion delay grew by 27 ps over the fifth build's tree with the larger
 outline and 2,500 more registers. At the top, with the taps 293 to 303 ps from the ``clk`` pin
 on its last layout, this leaves little of the 595 ps limit to the latest flop.
+
+Of the 25 latest groups on the scratch tree, 23 hang on clock gates (20 of them copies), and 17
+stand behind the one or two delay buffers that the tree stage puts ahead of a clock gate whose
+enable arrives late (``clock_gate_delay_*``), ten of them near the east edge (x of 139 to
+147 um). The balance then
+delays every other group towards the register-weighted 90th percentile of the group means, so
+those late enables set the partition's insertion delay. A scratch run of the top's floorplan,
+placement and tree on the placed partitions' views put the five taps at 345.6 to 348.8 ps at SS
+(the last top's tree read 335.9 to 341.2 ps at the same stage and 292.8 to 303.0 ps routed).
+
+Routing
+-------
+
+The routing stage took 62 minutes, against 109 for the fifth build. Its global route had no
+congested cell and read -58.8 ps at SS before repair (the fifth build: -311.6 ps), and its repair
+met setup and hold on global-route parasitics in 17 minutes. The detailed route ended with no
+marker after five iterations. From ``build/tlb_xbar/route_report.txt``::
+
+    Global route
+      SS  setup WNS    -58.8 TNS    -4201.9   hold WNS      0.0 TNS        0.0
+      FF  setup WNS      0.0 TNS        0.0   hold WNS     -2.7 TNS      -32.3
+    Global route, after repair
+      SS  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+            worst setup slack      5.1, worst hold slack     20.0
+      FF  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+            worst setup slack    128.7, worst hold slack      0.9
+    Detailed route violations: 0
