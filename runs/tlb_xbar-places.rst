@@ -105,3 +105,76 @@ marker after five iterations. From ``build/tlb_xbar/route_report.txt``::
       FF  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
             worst setup slack    128.7, worst hold slack      0.9
     Detailed route violations: 0
+
+ECO
+---
+
+On the routing stage's extraction the registers' clock latency already lay within 35.2 ps at SS
+(251.7 to 286.9 ps) and 28.8 ps at FF, against 113 ps at SS on the fifth build. No group was late
+enough to move to another tree net. The balance took back 33 delay buffers and added 16, and the
+stage repaired setup and hold with 1,656 new cells, routed every net again from a new global route
+and repaired that route to +5.1 ps at SS and +5.8 ps of hold at FF. Its detailed route ended with
+no marker and no antenna violation. The stage took 79 minutes. From
+``build/tlb_xbar/eco_report.txt``::
+
+    Register clock latency before; SS 251.7 to 286.9 ps, mean 268.9 ps; FF 149.1 to 177.9 ps, mean 162.0 ps, 15088 registers
+    Late groups moved to a nearer tree net: 0
+    Register clock latency after 33 delay buffers taken back and 16 added; SS 253.0 to 282.4 ps, mean 268.4 ps; FF 148.8 to 175.7 ps, mean 161.7 ps, 15088 registers
+    New global route, after its repair
+      SS  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+            worst setup slack      5.1, worst hold slack     19.4
+      FF  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+            worst setup slack    134.0, worst hold slack      5.8
+    Detailed route violations: 0
+
+Finishing
+---------
+
+On the final extraction the finishing stage read setup -19.0 ps at SS (TNS -69.5 ps) and hold
++0.1 ps at FF, and the threshold swaps moved 71 cells to SLVT and 97 buffers one threshold
+slower for hold margin. The swap stage's own report after the swaps reads -432.2 ps at SS and
+-251.2 ps at FF. That figure is wrong: the swapped database, loaded afresh with the same
+constraints and both corners' parasitics (``report_checks`` in a scratch session), reads setup
++3.2 ps at SS (``g_port[7].u_port.arrival_q`` into ``g_lookup[1].u_lookup.lookup_q[41]``) and
+hold +3.1 ps at FF (``port_rsp_data[126]``). The stage times the swapped cells incrementally on
+parasitics read before the swaps, and its report after them is not to be trusted; the fifth
+build's "after the swaps" figures came from the same report.
+
+Own checks on the final database, all passing (``make -k clock-targets-tlb_xbar area-targets-tlb_xbar
+scan-shift-tlb_xbar CHECK_THREADS=4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Sixth build
+     - Fifth build
+   * - register skew, SS / FF
+     - 80 ps
+     - 33.6 / 31.3 ps, pass
+     - 165.6 / 145.9 ps, fail
+   * - latest register from the clock source, SS / FF
+     - 
+     - 309.6 / 192.1 ps
+     - 383.1 / 278.3 ps
+   * - parking SRAM ahead of its drivers, SS / FF
+     - 30 to 50 ps
+     - 47.1 / 31.9 ps, pass
+     - 55.7 ps at SS, fail
+   * - hold buffers, share of cell area
+     - under 10%
+     - 9.46%
+     - 9.42%
+   * - SLVT share of cells
+     - at most 32%
+     - 10.32%
+     - 13.33%
+   * - utilization as sized / placed / final
+     - 46% within one point
+     - 45.45% / 47.91% / 55.22%
+     - 46.16% / 48.93% / 56.37%
+
+The scan shift ran through all 20 chains (15,088 flops). The final database holds 75,922 cells
+besides 2,673 taps. The layout picture is
+runs/tlb_xbar-places.png.

@@ -33,6 +33,13 @@ what = "constant_output"
 names = ["bank_lookup_data[47]", "bank_lookup_data[114]", "bank_lookup_data[181]", "bank_lookup_data[248]", "walk_data[0]", "walk_data[1]"]
 reason = "reserved bits, 0 by the specification (walk request) and by the partition contract (lookup tag)"
 
+# The lookup tag's source field has two codes in use, a new request (0) and a
+# replay (1); its upper bit stays 0 since replays no longer wait on a retry list
+[[allow]]
+what = "constant_output"
+names = ["bank_lookup_data[66]", "bank_lookup_data[133]", "bank_lookup_data[200]", "bank_lookup_data[267]"]
+reason = "upper bit of the lookup tag's source, 0 for both codes in use (new request and replay)"
+
 [[allow]]
 what = "unread_input"
 names = ["bank_result_data[48]", "bank_result_data[116]", "bank_result_data[184]", "bank_result_data[252]"]
