@@ -29,17 +29,21 @@ The bank is signed off: its whole sign-off on the bank of commit 18894b9, run ag
 checkout of commit cbf4f1a (the bank's netlist and floorplan are unchanged), gives SIGNOFF PASS,
 28 passed, and our own clock, area and scan checks pass (runs/tlb_bank-taps.rst).
 
-The crossbar partition has been laid out again on the current RTL to GDS and views (fifth build,
-from commit cd44886, runs/tlb_xbar-credits.rst). The flow's own reports after its threshold swaps
-read setup -4.8 ps at SS on one endpoint and hold -29.5 ps at FF into the decision-stage
-registers, whose clock leaf comes 140 ps late; its sign-off has not been run. Its last whole
-sign-off, on the third build of the RTL before the credit rule, gave SIGNOFF FAIL, 24 passed
-(runs/tlb_xbar-mends.rst). The top and the flat run are on that third
-build, so they are out of date: the top gave SIGNOFF OPEN, 24 passed (runs/gurk_tlb-mends.rst),
-with setup -30.6 ps at SS on 11 endpoints in the event counters, hold -7.6 ps at FF on 14 cluster
-inputs, 5 slew pins, 36 spacing markers between clock nets on M6 and M7 and the IR check's figure
-at the partitions' centre nodes (a limit of the command). Its taps lie within 10.2 ps at SS, and
-flat timing met setup and hold at every partition boundary.
+The crossbar partition has been laid out again on the current RTL to GDS and views (sixth
+build, from commit cbf4f1a, runs/tlb_xbar-places.rst), with sixteen response places per port and
+its outline at 150.12 um. It routed with no marker, and its final database reads setup +3.2 ps
+at SS and hold +3.1 ps at FF in a fresh timing session; our own checks on it pass (register skew
+33.6 ps at SS, the parking SRAM 47.1 ps ahead of its drivers, hold buffers 9.46%, 20 scan
+chains). Its whole sign-off on this build is the open step (see Status). Its outline is outside
+the die-area goal, which is on the pending list with its figure. The top and the flat run are on
+the crossbar partition's third build, from before the credit rule, so they are out of date: the
+top gave SIGNOFF OPEN, 24 passed (runs/gurk_tlb-mends.rst), with setup -30.6 ps at SS on 11
+endpoints in the event counters, hold -7.6 ps at FF on 14 cluster inputs, 5 slew pins, 36
+spacing markers between clock nets on M6 and M7 and the IR check's figure at the partitions'
+centre nodes (a limit of the command). Its taps lie within 10.2 ps at SS, and flat timing met
+setup and hold at every partition boundary. The top's floorplan follows the partitions'
+outlines and grows to 436.32 um, so the top is laid out again from its floorplan on the sixth
+build's views.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
@@ -61,14 +65,15 @@ cycle after its fill passes the table (commit 0bc7624) follows the crossbar part
 report, with the same function. The checks of the miss queue, the response buffers and the
 parking words are assertions outside synthesis.
 
-The floorplans give these outlines (the crossbar partition's again at 46% of its current
-netlist, 8,751.8 um2 with the SRAM):
+The floorplans of the current netlists give these outlines (the crossbar partition's at 46% of
+its netlist, 10,018.4 um2 with taps and the SRAM). The routed top of the README's figures is the
+earlier one, 425.52 um square, on the crossbar partition's third build (139.32 um).
 
 | Level | Outline (um) | Area (um2) |
 |---|---|---|
 | `tlb_bank` (four instances) | 122.472 x 135.000 | 16,533.7 |
-| `tlb_xbar` | 139.320 x 139.320 | 19,410.1 |
-| `gurk_tlb` (die) | 425.520 x 425.520 | 181,067.3 |
+| `tlb_xbar` | 150.120 x 150.120 | 22,536.0 |
+| `gurk_tlb` (die) | 436.320 x 436.320 | 190,375.1 |
 
 ## Targets and results
 
@@ -77,8 +82,9 @@ a fresh clone with an empty HOME (8 passed, 0 failed, about 30 minutes beside la
 commits change only documents and run records.
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the bank rebuilt on
 2026-12-25 from commit 18894b9 (SRAM taps trimmed after the ECO), in the checkout of commit
-cbf4f1a, SIGNOFF PASS, 28 passed (runs/tlb_bank-taps.rst); "own checks" on it are `make -k clock-targets-tlb_bank
-area-targets-tlb_bank scan-shift-tlb_bank`, all passing. "Crossbar sign-off" is the recorded
+cbf4f1a, SIGNOFF PASS, 28 passed (runs/tlb_bank-taps.rst); "own checks" are `make -k clock-targets-tlb_bank
+area-targets-tlb_bank scan-shift-tlb_bank` on it and the same targets of `tlb_xbar` on the
+crossbar partition's sixth build (runs/tlb_xbar-places.rst), all passing. "Crossbar sign-off" is the recorded
 whole run on the crossbar partition's third build on the mended RTL, after the ECO of commit
 582f10e, SIGNOFF FAIL, 24 passed (runs/tlb_xbar-mends.rst). "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` on the top rebuilt on
 2026-12-25 on that bank and that crossbar partition, in the checkout at commit 0bc7624, SIGNOFF
@@ -111,19 +117,19 @@ partitions' placement-stage views or on parasitics estimated from placement.
 | Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | port skew 21.7 ps at SS, pass; clock slew 122.2 ps at TT on 220 of 11,914 register clock pins, fail (the ECO routed the tree again; pending) | Crossbar sign-off |
 | Crossbar partition, static IR drop | 1% | pass (0.33%) | Crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
-| Crossbar partition, die area (goal) | 18,440 to 19,190 um2 | 19,410 um2: the square at 46% of the mended scan netlist is one grid step larger than the outline the goal was set from (pending) | Crossbar sign-off |
-| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 40.6 to 49.8 ps, crossbar partition 44.6 ps; every driving register clocked after its SRAM at FF; pass | own checks |
-| Hold buffers, share of cell area | under 10% | bank 8.31%, crossbar partition 8.44% (third build), top 7.36% of its own cells, 8.21% over the block | own checks, routed checks |
-| SLVT share of cells | at most 32% | bank 2.79%, crossbar partition 12.84% (third build), top 1.04%, block 7.67% | own checks, routed checks |
-| Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.89%, pass; placed 52.04% / 48.83%, final 53.08% / 55.90% | own checks |
-| Skew within a partition | 80 ps | bank 51.6 ps at SS, 47.3 ps at FF; crossbar partition 78.8 ps at SS, 58.5 ps at FF (third build) | own checks |
-| Crossbar partition, clock pin to its latest register | 200 ps (plan) | third build, from the clock source (the pin's driving cell included): 224.6 to 303.4 ps at SS; earlier trees 262.4 ps and 273.9 ps from the pin (runs/tlb_xbar-tree.rst) | own checks, runs/tlb_xbar-latency.rst |
+| Crossbar partition, die area (goal) | 19,020 to 19,800 um2 | 22,536 um2, the square at 46% of the netlist with sixteen response places per port (pending) | sixth build's floorplan |
+| SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 40.6 to 49.8 ps, crossbar partition 47.1 ps (sixth build); every driving register clocked after its SRAM at FF; pass | own checks |
+| Hold buffers, share of cell area | under 10% | bank 8.31%, crossbar partition 9.46% (sixth build), top 7.36% of its own cells, 8.21% over the block (on the third build) | own checks, routed checks |
+| SLVT share of cells | at most 32% | bank 2.79%, crossbar partition 10.32% (sixth build), top 1.04%, block 7.67% (on the third build) | own checks, routed checks |
+| Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.45%, pass; placed 52.04% / 47.91%, final 53.08% / 55.22% (sixth build) | own checks |
+| Skew within a partition | 80 ps | bank 51.6 ps at SS, 47.3 ps at FF; crossbar partition 33.6 ps at SS, 31.3 ps at FF (sixth build) | own checks |
+| Crossbar partition, clock pin to its latest register | 200 ps (plan) | sixth build, from the clock source (the pin's driving cell included): 275.9 to 309.6 ps at SS, 160.8 to 192.1 ps at FF; the latest groups sit behind clock gates with late enables (runs/tlb_xbar-places.rst) | own checks |
 | Arrival spread across the five taps | 20 ps | 10.2 ps at SS, 7.6 ps at FF: pass | routed checks |
 | `clk` pin to any tap | 360 ps | 292.8 to 303.0 ps at SS, routed | routed checks |
 | Insertion delay, `clk` pin to any flop | 595 ps | 582.0 ps at SS, in the crossbar partition; top's own registers at most 521.0 ps | routed checks |
 | Port registers of neighbouring partitions | 100 ps | pass: banks and `u_xbar` 66.1 to 81.4 ps, the top and `u_xbar` 87.4 ps at SS | routed checks |
 | Flat timing, all levels, SS and FF | 0 ps | func SS setup -46.3 ps on 25 endpoints inside the levels (the crossbar partition's parking free list and answer marks, the top's event counters); func and shift FF hold -7.6 ps on 14 (cluster inputs into the request stations); every partition boundary met (worst hold into `u_xbar` +9.4 ps at FF); shift SS passes (pending) | routed checks |
-| Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20, top 61 through both partitions (24,242 flops), all on final netlists: pass | own checks, routed checks |
+| Scan shift through every chain | every chain | bank 8 chains, crossbar partition 20 (15,088 flops, sixth build), top 61 through both partitions (24,242 flops, on the third build), all on final netlists: pass | own checks, routed checks |
 | Four-state reset simulation | no control output unknown | RTL and the netlists of every level: pass | doc/verification.rst |
 
 ## Status
@@ -146,6 +152,9 @@ Closed:
   `test=registers +then=slow_port_miss` fail on the RTL before the rule and pass after it. The
   rule was reviewed as the plan was (rows C1 to C3), the message model follows it (4,124,251
   states, no error; the earlier rule fails its progress invariant), and row M4 is closed by it.
+  With ten places the rule slowed a port's hits beside four or more of its own waiting misses;
+  sixteen restore 10 cycles with up to nine waiting, and `test=latency +then=hit_throttle`
+  checks that with nine and the rate (16 - m)/7 with eleven, failing on the ten-place RTL.
 - The partition hold budgets split the window and the derate between the two sides (inputs
   -20 ps, outputs -40 ps), and `make signoff` counts a level only on its SIGNOFF PASS line.
 - Full RTL of all three levels at full size, frozen: 20 `fakeram_256x128` in four banks and one
@@ -191,21 +200,23 @@ Closed:
   check judges utilization as the outline is sized.
 
 Open:
-- The crossbar partition on the current RTL (runs/tlb_xbar-credits.rst). Its fifth build, from
-  commit cd44886 with its ports at a third of the period, met setup and hold after its tree on
-  placement estimates (+5.1 ps at SS, +9.5 ps at FF). After routing, the ECO stage (5 markers),
-  finishing and threshold swaps, the flow's own reports read setup -4.8 ps at SS on one endpoint
-  and hold -29.5 ps at FF on the decision-stage registers (``u_mmt.u_process.c2``), whose clock
-  leaf reaches them about 140 ps after their neighbours; the cause was not found yet. Our own
-  checks on it: register skew 165.6 ps at SS and 145.9 ps at FF (limit 80, the same late
-  registers) and the parking SRAM 55.7 ps ahead of its drivers at SS (limit 50) fail; hold
-  buffers 9.42%, SLVT 13.33%, utilization 46.16% and 20 scan chains pass. Its sign-off is the
-  next step. Its last whole sign-off, on the
-  third build of the RTL before the credit rule, gave SIGNOFF FAIL, 24 passed
-  (runs/tlb_xbar-mends.rst): setup -51.4 ps at SS on 336 endpoints, nearly all port inputs
-  against the quarter-period budget of then, hold -5.8 ps at FF, 22 slew pins and clock slew.
+- The crossbar partition's sign-off on its sixth build (runs/tlb_xbar-places.rst), which is on
+  the current RTL and passes our own checks. Its last whole sign-off, on the third build of the
+  RTL before the credit rule, gave SIGNOFF FAIL, 24 passed (runs/tlb_xbar-mends.rst): setup
+  -51.4 ps at SS on 336 endpoints, nearly all port inputs against the quarter-period budget of
+  then, hold -5.8 ps at FF, 22 slew pins and clock slew. The fifth build, on the RTL with ten
+  response places, was not signed off; its late clock leaf led to the ECO's move of late groups
+  (runs/tlb_xbar-credits.rst).
 - The top and the flat run are on the crossbar partition's third build, before the credit rule,
-  and must be run again on the fifth.
+  and must be run again on the sixth, from the top's floorplan, which grows to 436.32 um (its
+  die-area goal is on the pending list). A scratch tree of the new top on the placed partitions'
+  views put its taps at 345.6 to 348.8 ps at SS (the last top: 335.9 to 341.2 ps at the same
+  stage, 292.8 to 303.0 ps routed). With the sixth build's latest register at 309.6 ps from its
+  clock source, the 595 ps insertion limit and the 100 ps skew between neighbouring partitions'
+  port registers leave little margin; both are judged on the routed top.
+- The swap stage's own report after its threshold swaps times the swapped cells on parasitics
+  read before them, and read -432.2 ps at SS on the sixth build where a fresh session reads
+  +3.2 ps; the report, not the layout, needs mending.
 - Surviving mutant without a port case: the miss queue's slot 18 written with tail bit 1 stuck,
   which needs 30 of the 32 slots full; flood parts in a copy of the bench reached 23. Nothing
   holds fill dones back when the queue is full (an RTL assertion guards it in simulation). The
