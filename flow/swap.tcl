@@ -122,6 +122,12 @@ set file [open $report a]
 puts $file "Threshold swaps: [llength $swapped] cells to SLVT, [lrange $swapped 0 9]"
 puts $file "Hold margin: [llength $slowed] buffers one threshold slower, [lrange $slowed 0 9]"
 close $file
+# The timer keeps the parasitics that it read before the swaps, which no
+# longer fit the swapped cells' pins, so the report after them reads the
+# files again
+foreach timing_corner $timing_corners {
+  read_spef -corner $timing_corner $build/final.spef
+}
 report_corners $report "After threshold swaps"
 
 set slvt 0

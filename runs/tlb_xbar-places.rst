@@ -138,7 +138,9 @@ constraints and both corners' parasitics (``report_checks`` in a scratch session
 +3.2 ps at SS (``g_port[7].u_port.arrival_q`` into ``g_lookup[1].u_lookup.lookup_q[41]``) and
 hold +3.1 ps at FF (``port_rsp_data[126]``). The stage times the swapped cells incrementally on
 parasitics read before the swaps, and its report after them is not to be trusted; the fifth
-build's "after the swaps" figures came from the same report.
+build's "after the swaps" figures came from the same report. The stage now reads the parasitics
+again before that report. A scratch run of the mended stage on the sixth build's filled database
+made the same 71 and 97 swaps and reported setup +3.2 ps at SS and hold +3.1 ps at FF after them.
 
 Own checks on the final database, all passing (``make -k clock-targets-tlb_xbar area-targets-tlb_xbar
 scan-shift-tlb_xbar CHECK_THREADS=4``):

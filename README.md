@@ -214,9 +214,6 @@ Open:
   stage, 292.8 to 303.0 ps routed). With the sixth build's latest register at 309.6 ps from its
   clock source, the 595 ps insertion limit and the 100 ps skew between neighbouring partitions'
   port registers leave little margin; both are judged on the routed top.
-- The swap stage's own report after its threshold swaps times the swapped cells on parasitics
-  read before them, and read -432.2 ps at SS on the sixth build where a fresh session reads
-  +3.2 ps; the report, not the layout, needs mending.
 - Surviving mutant without a port case: the miss queue's slot 18 written with tail bit 1 stuck,
   which needs 30 of the 32 slots full; flood parts in a copy of the bench reached 23. Nothing
   holds fill dones back when the queue is full (an RTL assertion guards it in simulation). The
