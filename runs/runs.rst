@@ -830,3 +830,23 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0
      - 10,018.4 (synthesized, with the SRAM)
      - tlb_xbar-places.rst
+   * - ``tlb_xbar``
+     - sixth build (cbf4f1a): ECO with the late-group move, finishing and threshold swaps
+     - views
+     - +5.1 at the ECO's new global route; +3.2 on the final database
+     - 0
+     - +5.8 at the ECO's new global route; +3.1 on the final database
+     - 0
+     - 0 after routing, 0 after the ECO
+     - 11,903.8 (cells and taps, final)
+     - tlb_xbar-places.rst
+   * - ``gurk_tlb``
+     - floorplan at 436.32 um on the sixth crossbar build's views and the signed-off bank
+     - clock tree
+     - +10.0 after the tree (placement estimate)
+     - 0
+     - +4.2 after the tree
+     - n/a
+     - not run
+     - 3,195.2 (top's own cells)
+     - tlb_xbar-places.rst

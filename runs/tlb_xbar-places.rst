@@ -180,3 +180,19 @@ scan-shift-tlb_xbar CHECK_THREADS=4``):
 The scan shift ran through all 20 chains (15,088 flops). The final database holds 75,922 cells
 besides 2,673 taps. The layout picture is
 runs/tlb_xbar-places.png.
+
+Top on the sixth build's views
+------------------------------
+
+The top's floorplan follows the outlines and is 436.32 um square. Its floorplan, placement and
+tree were run on the sixth build's routed views and the signed-off bank (``make top-cts``). The
+tree met setup (+10.0 ps) and hold (+4.2 ps) on placement estimates with 1,974 hold buffers
+(4.50% of the top's own cell area). From ``build/gurk_tlb/cts_report.txt``::
+
+    Trunk: 351.9 um from the pin at (5.0 0.1) to the root at (218.1 140.9), 3 buffers and the root
+    Top registers at SS: hung on clock_root with 0 delay buffers, mean 520.3 ps, against 522.6 ps for the partitions' port registers
+    Tree built
+      SS: taps u_bank0 346.5, u_bank1 346.5, u_bank2 344.6, u_bank3 346.4, u_xbar 341.9; spread 4.7 ps; top registers 509.1 to 552.3 ps, mean 521.1 ps, over 4810
+
+The taps come 5 to 6 ps later than on the last top at the same stage (335.9 to 341.2 ps), with a
+trunk 5.4 um longer. The top's routing, ECO, sign-off and the flat run are not run yet.
