@@ -43,21 +43,22 @@ tlb_bank,timed_endpoints,9056
 tlb_bank,wire_length_um,118644
 tlb_xbar,bench_hit_latency_max,10
 tlb_xbar,bench_hit_latency_min,10
+tlb_xbar,bench_hit_latency_under_misses_max,14
 tlb_xbar,bench_hits_per_cycle,3.729
 tlb_xbar,bench_replacement_steps,15616
-tlb_xbar,bench_request_wait_max,4252
+tlb_xbar,bench_request_wait_max,4343
 tlb_xbar,bench_walks_outstanding_max,16
 tlb_xbar,bench_workload_end_ns,7892
 tlb_xbar,bench_workload_start_ns,4252
-tlb_xbar,cell_area_um2,10251.3
-tlb_xbar,core_area_um2,19110.3
-tlb_xbar,die_area_um2,19410.1
+tlb_xbar,cell_area_um2,11825.8
+tlb_xbar,core_area_um2,22212.9
+tlb_xbar,die_area_um2,22536
 tlb_xbar,excepted_endpoints,0
 tlb_xbar,exceptions,1
-tlb_xbar,hold_slack_ns,-0.005778
+tlb_xbar,hold_slack_ns,0.002197
 tlb_xbar,period_ns,0.909
-tlb_xbar,power_mw,21.2218
-tlb_xbar,setup_slack_ns,-0.051414
-tlb_xbar,synth_cells,49535
-tlb_xbar,timed_endpoints,51894
-tlb_xbar,wire_length_um,624942
+tlb_xbar,power_mw,24.7778
+tlb_xbar,setup_slack_ns,0.0032
+tlb_xbar,synth_cells,53627
+tlb_xbar,timed_endpoints,64964
+tlb_xbar,wire_length_um,655308

@@ -181,6 +181,28 @@ The scan shift ran through all 20 chains (15,088 flops). The final database hold
 besides 2,673 taps. The layout picture is
 runs/tlb_xbar-places.png.
 
+Sign-off
+--------
+
+The whole sign-off on the sixth build (``signoff run signoff/tlb_xbar.toml --record``, in the
+checkout of commit 0d21487, 41 minutes at eight jobs beside the top's runs) gave SIGNOFF FAIL,
+24 passed. Setup and hold pass at every corner and mode (setup +3.2 ps, hold +2.2 ps), and so do
+the electrical checks, DRC, LVS, IR, equivalence, gate simulation, mutants and coverage. Slack
+and electrical failed only because their pending rows, written for the third build, had
+nothing left under them; those rows are removed. Two items stay open:
+
+- clocks: clock slew 88.7 ps at TT against 60 ps at ``g_lookup[1].u_lookup.lookup_q[42]_reg/CLK``,
+  80 of 15,088 register clock pins over, in both modes (the third build: 122.2 ps on 220 pins).
+  Register skew, port skew and insertion pass.
+- goals: the die area, 22,536 um2 against 19,020 to 19,800 um2. Its pending row first named the
+  figure without its item (``die_area_um2/max``) and did not match; a run of the placement and
+  goals checks alone after the fix reads the item as open.
+
+From the run's summary::
+
+    figures: ... die_area_um2=22536 core_area_um2=22213 cell_area_um2=11826 wire_length_um=6.5531e+05 power_mw=24.778 period_ns=0.909 setup_slack_ns=0.0032 hold_slack_ns=0.002197 timed_endpoints=64964
+    SIGNOFF FAIL tlb_xbar (not signed off): 24 passed; failed: slack, electrical, goals; open: clocks
+
 Top on the sixth build's views
 ------------------------------
 

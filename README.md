@@ -31,11 +31,14 @@ checkout of commit cbf4f1a (the bank's netlist and floorplan are unchanged), giv
 
 The crossbar partition has been laid out again on the current RTL to GDS and views (sixth
 build, from commit cbf4f1a, runs/tlb_xbar-places.rst), with sixteen response places per port and
-its outline at 150.12 um. It routed with no marker, and its final database reads setup +3.2 ps
-at SS and hold +3.1 ps at FF in a fresh timing session; our own checks on it pass (register skew
+its outline at 150.12 um. It routed with no marker, and our own checks on it pass (register skew
 33.6 ps at SS, the parking SRAM 47.1 ps ahead of its drivers, hold buffers 9.46%, 20 scan
-chains). Its whole sign-off on this build is the open step (see Status). Its outline is outside
-the die-area goal, which is on the pending list with its figure. The top and the flat run are on
+chains). Its whole sign-off, in the checkout of commit 0d21487, gave SIGNOFF FAIL, 24 passed:
+setup (+3.2 ps) and hold (+2.2 ps), electrical, DRC, LVS, IR, equivalence, gate simulation,
+mutants and coverage pass; slack and electrical failed only on their stale pending rows, which
+are now removed; clock slew at TT (88.7 ps against 60 ps on 80 register clock pins) stays open,
+and the die-area goal is on the pending list with its figure, so a new run should give SIGNOFF
+OPEN with those two items. The top and the flat run are on
 the crossbar partition's third build, from before the credit rule, so they are out of date: the
 top gave SIGNOFF OPEN, 24 passed (runs/gurk_tlb-mends.rst), with setup -30.6 ps at SS on 11
 endpoints in the event counters, hold -7.6 ps at FF on 14 cluster inputs, 5 slew pins, 36
@@ -85,8 +88,8 @@ commits change only documents and run records.
 cbf4f1a, SIGNOFF PASS, 28 passed (runs/tlb_bank-taps.rst); "own checks" are `make -k clock-targets-tlb_bank
 area-targets-tlb_bank scan-shift-tlb_bank` on it and the same targets of `tlb_xbar` on the
 crossbar partition's sixth build (runs/tlb_xbar-places.rst), all passing. "Crossbar sign-off" is the recorded
-whole run on the crossbar partition's third build on the mended RTL, after the ECO of commit
-582f10e, SIGNOFF FAIL, 24 passed (runs/tlb_xbar-mends.rst). "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` on the top rebuilt on
+whole run on the crossbar partition's sixth build, in the checkout of commit 0d21487, SIGNOFF
+FAIL, 24 passed (runs/tlb_xbar-places.rst, Sign-off). "Top whole sign-off" is `signoff run signoff/gurk_tlb.toml --record` on the top rebuilt on
 2026-12-25 on that bank and that crossbar partition, in the checkout at commit 0bc7624, SIGNOFF
 OPEN, 24 passed (runs/gurk_tlb-mends.rst), and "routed checks" are `make top-taps`, `make -k
 clock-targets-gurk_tlb area-targets-gurk_tlb scan-shift-gurk_tlb flat-timing ir-partitions` on
@@ -112,10 +115,10 @@ partitions' placement-stage views or on parasitics estimated from placement.
 | Top, static IR drop | 2% | sign-off 3.60% VDD, 3.90% VSS, each at the one node where the check puts a bank's whole current (pending, tool); own check with each partition's current on its pins 1.38% VDD, 1.05% VSS, pass | Top whole sign-off, routed checks |
 | Top, DRC and LVS | no error beyond a stock block's | pass; the router check finds 36 spacing markers between clock nets on M6 and M7 (pending) | Top whole sign-off |
 | Top, function checks (bench, coverage, mutants, gatesim, equiv, rtl) | pass | pass | Top whole sign-off |
-| Crossbar partition, setup and hold, extracted | 0 ps or more | setup -51.4 ps at SS (336 endpoints: 209 `port_req_data` into the port queue entries, 90 `bank_result_data` into `result_q`, 10 `fill_data`, 8 answer marks), -4.7 ps at TT (1); hold -5.8 ps at FF (116, `port_req_data` into the port queue entries) (pending) | Crossbar sign-off |
-| Crossbar partition, slew | 320 ps | 22 pins over at SS, TT and FF, worst 460 ps at SS, on the answer compare's key nets (pending) | Crossbar sign-off |
-| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | port skew 21.7 ps at SS, pass; clock slew 122.2 ps at TT on 220 of 11,914 register clock pins, fail (the ECO routed the tree again; pending) | Crossbar sign-off |
-| Crossbar partition, static IR drop | 1% | pass (0.33%) | Crossbar sign-off |
+| Crossbar partition, setup and hold, extracted | 0 ps or more | setup +3.2 ps, hold +2.2 ps, every corner and mode | Crossbar sign-off |
+| Crossbar partition, slew | 320 ps | pass | Crossbar sign-off |
+| Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | port skew 12.6 ps at SS, pass; clock slew 88.7 ps at TT on 80 of 15,088 register clock pins, fail (pending) | Crossbar sign-off |
+| Crossbar partition, static IR drop | 1% | 0.51% VDD, 0.43% VSS, pass | Crossbar sign-off |
 | Crossbar partition, DRC and LVS | no error beyond a stock block's | pass | Crossbar sign-off |
 | Crossbar partition, die area (goal) | 19,020 to 19,800 um2 | 22,536 um2, the square at 46% of the netlist with sixteen response places per port (pending) | sixth build's floorplan |
 | SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 40.6 to 49.8 ps, crossbar partition 47.1 ps (sixth build); every driving register clocked after its SRAM at FF; pass | own checks |
@@ -200,13 +203,11 @@ Closed:
   check judges utilization as the outline is sized.
 
 Open:
-- The crossbar partition's sign-off on its sixth build (runs/tlb_xbar-places.rst), which is on
-  the current RTL and passes our own checks. Its last whole sign-off, on the third build of the
-  RTL before the credit rule, gave SIGNOFF FAIL, 24 passed (runs/tlb_xbar-mends.rst): setup
-  -51.4 ps at SS on 336 endpoints, nearly all port inputs against the quarter-period budget of
-  then, hold -5.8 ps at FF, 22 slew pins and clock slew. The fifth build, on the RTL with ten
-  response places, was not signed off; its late clock leaf led to the ECO's move of late groups
-  (runs/tlb_xbar-credits.rst).
+- The crossbar partition's clock slew at TT on its sixth build (runs/tlb_xbar-places.rst,
+  Sign-off): 88.7 ps against 60 ps on 80 of 15,088 register clock pins, from
+  `g_lookup[1].u_lookup.lookup_q[42]`; everything else of its whole sign-off passes but the
+  die-area goal (pending). The fifth build, on the RTL with ten response places, was not signed
+  off; its late clock leaf led to the ECO's move of late groups (runs/tlb_xbar-credits.rst).
 - The top and the flat run are on the crossbar partition's third build, before the credit rule,
   and must be run again on the sixth, from the top's floorplan, which grows to 436.32 um (its
   die-area goal is on the pending list). A scratch tree of the new top on the placed partitions'
