@@ -81,8 +81,10 @@ earlier one, 425.52 um square, on the crossbar partition's third build (139.32 u
 ## Targets and results
 
 Figures come from the runs named in the last column. "CI run" is `make ci` on commit cbf4f1a in
-a fresh clone with an empty HOME (8 passed, 0 failed, about 30 minutes beside layout runs); later
-commits change only documents and run records.
+a fresh clone with an empty HOME (8 passed, 0 failed, about 30 minutes beside layout runs). Later
+commits change documents, run records, the swap stage's report, the crossbar partition's
+[[allow]] list and the pending rows; its early constraint checks, run again on the last of them,
+pass (SIGNOFF PARTIAL, 4 passed).
 "Bank sign-off" is `signoff run signoff/tlb_bank.toml --record` on the bank rebuilt on
 2026-12-25 from commit 18894b9 (SRAM taps trimmed after the ECO), in the checkout of commit
 cbf4f1a, SIGNOFF PASS, 28 passed (runs/tlb_bank-taps.rst); "own checks" are `make -k clock-targets-tlb_bank
