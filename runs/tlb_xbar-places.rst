@@ -193,7 +193,10 @@ nothing left under them; those rows are removed. Two items stay open:
 
 - clocks: clock slew 88.7 ps at TT against 60 ps at ``g_lookup[1].u_lookup.lookup_q[42]_reg/CLK``,
   80 of 15,088 register clock pins over, in both modes (the third build: 122.2 ps on 220 pins).
-  Register skew, port skew and insertion pass.
+  Register skew, port skew and insertion pass. All 80 pins hang on two leaf nets that the
+  leaf clustering made large, each behind a BUFx4: ``clock_leaf_7`` with 44 registers (worst
+  88.7 ps) and ``clock_leaf_177`` with 36 (82.6 ps), against about 16 for a typical leaf (read
+  at TT on the final database and its extraction in a scratch session).
 - goals: the die area, 22,536 um2 against 19,020 to 19,800 um2. Its pending row first named the
   figure without its item (``die_area_um2/max``) and did not match; a run of the placement and
   goals checks alone after the fix reads the item as open.

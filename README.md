@@ -208,7 +208,8 @@ Open:
 - The crossbar partition's clock slew at TT on its sixth build (runs/tlb_xbar-places.rst,
   Sign-off): 88.7 ps against 60 ps on 80 of 15,088 register clock pins, from
   `g_lookup[1].u_lookup.lookup_q[42]`; everything else of its whole sign-off passes but the
-  die-area goal (pending). The fifth build, on the RTL with ten response places, was not signed
+  die-area goal (pending). The 80 pins hang on two leaf nets of 44 and 36 registers behind a
+  BUFx4 each (`clock_leaf_7`, `clock_leaf_177`), where a leaf typically has about 16. The fifth build, on the RTL with ten response places, was not signed
   off; its late clock leaf led to the ECO's move of late groups (runs/tlb_xbar-credits.rst).
 - The top and the flat run are on the crossbar partition's third build, before the credit rule,
   and must be run again on the sixth, from the top's floorplan, which grows to 436.32 um (its
