@@ -850,3 +850,13 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - not run
      - 3,195.2 (top's own cells)
      - tlb_xbar-places.rst
+   * - ``gurk_tlb``
+     - the same top, routing stage
+     - routing
+     - -222.2 at global route, -47.3 after its repair
+     - -20,928 at global route, -512 after its repair
+     - +4.9 after the repair
+     - 0
+     - 0
+     - n/a
+     - tlb_xbar-places.rst

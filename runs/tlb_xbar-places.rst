@@ -220,4 +220,17 @@ tree met setup (+10.0 ps) and hold (+4.2 ps) on placement estimates with 1,974 h
       SS: taps u_bank0 346.5, u_bank1 346.5, u_bank2 344.6, u_bank3 346.4, u_xbar 341.9; spread 4.7 ps; top registers 509.1 to 552.3 ps, mean 521.1 ps, over 4810
 
 The taps come 5 to 6 ps later than on the last top at the same stage (335.9 to 341.2 ps), with a
-trunk 5.4 um longer. The top's routing, ECO, sign-off and the flat run are not run yet.
+trunk 5.4 um longer.
+
+The top's routing stage (``make top-route``, eight threads, 39 minutes beside the crossbar
+partition's sign-off) had no congested cell, read -222.2 ps at SS before its repair and -47.3 ps
+after it, with hold met, and its detailed route ended with no marker. From
+``build/gurk_tlb/route_report.txt``::
+
+    Global route, after repair
+      SS  setup WNS    -47.3 TNS     -511.5   hold WNS      0.0 TNS        0.0
+      FF  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+            worst setup slack    138.6, worst hold slack      4.9
+    Detailed route violations: 0
+
+The top's ECO, finishing, sign-off, the flat run and the routed checks are not run yet.

@@ -45,8 +45,9 @@ endpoints in the event counters, hold -7.6 ps at FF on 14 cluster inputs, 5 slew
 spacing markers between clock nets on M6 and M7 and the IR check's figure at the partitions'
 centre nodes (a limit of the command). Its taps lie within 10.2 ps at SS, and flat timing met
 setup and hold at every partition boundary. The top's floorplan follows the partitions'
-outlines and grows to 436.32 um, so the top is laid out again from its floorplan on the sixth
-build's views.
+outlines and grows to 436.32 um, so the top is being laid out again on the sixth build's views:
+its floorplan, placement, tree and routing are done (no marker; -47.3 ps at SS after the global
+route's repair, runs/tlb_xbar-places.rst), and its ECO stage and sign-off are next.
 
 ![Routed top](runs/gurk_tlb-final.png)
 
