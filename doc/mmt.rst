@@ -29,8 +29,8 @@ Structure
        in-flight count
      - 64 per entry
    * - parking words
-     - 10-bit free map per port and offered slot in registers
-     - 112
+     - 16-bit free map per port and offered slot in registers
+     - 160
    * - readout, overflow
      - readout pointer, fetch and replay registers, eight in-flight entry numbers, head and
        batch of the overflow list

@@ -37,7 +37,7 @@ partition, the table included.
    * - response path
      - ``tlb_xbar_response``
      - 8
-     - ten responses of 48 bits, response register (E8), credit counts
+     - 16 responses of 48 bits, response register (E8), credit counts
    * - fill channel
      - ``tlb_xbar_fill``
      - 1
@@ -183,7 +183,7 @@ Credits
      - pulse from a register at the grant (E2); the station sends with it from E4
      - 4 cycles
    * - response, per port
-     - 10, held by the allocator
+     - 16, held by the allocator
      - at the grant of a new request
      - at E8 when the request's response leaves the buffer or bypasses it, after any number of
        misses and replays
@@ -195,7 +195,7 @@ Credits
        in that cycle
      - 4 cycles
    * - parking word, per port
-     - 10, held by the table, one for each response credit
+     - 16, held by the table, one for each response credit
      - at the grant of a new request
      - when the request's response comes back (E7)
      - --
