@@ -73,8 +73,8 @@ figure = "bench_hit_latency_max"
 max = 10
 
 # Square die from the partitions' outlines, channels of at most 12 um and the
-# margins (423.360 um), within 2%
+# margins (436.320 um), within 2%
 [[goal]]
 figure = "die_area_um2"
-min = 175650
-max = 182820
+min = 186560
+max = 194190

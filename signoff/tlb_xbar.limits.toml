@@ -28,8 +28,8 @@ top_supply_layer = "M5"
 macro_mw.fakeram7_128x64 = 2.0
 
 # Square outline at 46% utilization of the synthesized scan netlist, taps and
-# the SRAM (139.320 um), within about one point
+# the SRAM (150.120 um), within about one point
 [[goal]]
 figure = "die_area_um2"
-min = 19020
-max = 19800
+min = 22080
+max = 22990
