@@ -31,16 +31,16 @@ else \
 fi
 endef
 
-# $(call backend_stages,LEVEL_DIR,DESIGN,ROUTE_ENV,ROUTED_DB): scan, clock
+# $(call backend_stages,LEVEL_DIR,DESIGN,STAGE_ENV,ROUTED_DB): scan, clock
 # tree, routing, finishing, threshold swaps, GDS, layout picture and the views
 # of one partition. Finishing reads ROUTED_DB: the routing stage's database,
 # or the ECO stage's where the partition has one.
 define backend_stages
 $(1)/scan.stamp: $(1)/place.stamp FORCE
-	$$(call backend_stage,$(1)/place.odb $(BACKEND_COMMON) flow/scan_stitch.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/scan_stitch.tcl,$(1)/scan.log)
+	$$(call backend_stage,$(1)/place.odb $(BACKEND_COMMON) flow/scan_stitch.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/scan_stitch.tcl,$(1)/scan.log)
 
 $(1)/cts.stamp: $(1)/scan.stamp FORCE
-	$$(call backend_stage,$(1)/scan.odb $(BACKEND_COMMON) flow/cts.tcl flow/cts_tree_$(if $(filter tlb_xbar,$(2)),xbar,bank).tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/cts.tcl,$(1)/cts.log)
+	$$(call backend_stage,$(1)/scan.odb $(BACKEND_COMMON) flow/cts.tcl flow/cts_tree_$(if $(filter tlb_xbar,$(2)),xbar,bank).tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/cts.tcl,$(1)/cts.log)
 
 $(1)/route.stamp: $(1)/cts.stamp FORCE
 	$$(call backend_stage,$(1)/cts.odb $(BACKEND_COMMON) flow/route.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/route.tcl,$(1)/route.log)
@@ -49,7 +49,7 @@ $(1)/finish.stamp: $(1)/$(4).stamp FORCE
 	$$(call backend_stage,$(1)/$(4).odb $(BACKEND_COMMON) flow/finish.tcl flow/sdc/$(2).sdc,DESIGN=$(2) ROUTED_DB=$(4) $(3) $(BACKEND_OPENROAD) flow/finish.tcl,$(1)/finish.log)
 
 $(1)/swap.stamp: $(1)/finish.stamp FORCE
-	$$(call backend_stage,$(1)/filled.odb $(1)/final.spef $(BACKEND_COMMON) flow/swap.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/swap.tcl,$(1)/swap.log)
+	$$(call backend_stage,$(1)/filled.odb $(1)/final.spef $(BACKEND_COMMON) flow/swap.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/swap.tcl,$(1)/swap.log)
 
 $(1)/gds.stamp: $(1)/swap.stamp FORCE
 	$$(call backend_stage,$(1)/final.def flow/gds.py,$(BACKEND_KLAYOUT) -zz -rd platform=$(BACKEND_PLATFORM) -rd design=$(2) -rd def_file=$(1)/final.def -rd gds=$(1)/final.gds -r flow/gds.py,$(1)/gds.log)
@@ -58,20 +58,20 @@ $(1)/final_image.stamp: $(1)/gds.stamp FORCE
 	$$(call backend_stage,$(1)/final.gds flow/gds_image.py,$(BACKEND_KLAYOUT) -zz -rd gds=$(1)/final.gds -rd image=$(1)/final.png -r flow/gds_image.py,$(1)/final_image.log)
 
 $(1)/views_ss.stamp: $(1)/swap.stamp FORCE
-	$$(call backend_stage,$(1)/final.odb $(1)/final.spef $(BACKEND_COMMON) flow/views.tcl flow/sdc/$(2).sdc,DESIGN=$(2) VIEW_CORNER=SS $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/views.tcl,$(1)/views_ss.log)
+	$$(call backend_stage,$(1)/final.odb $(1)/final.spef $(BACKEND_COMMON) flow/views.tcl flow/sdc/$(2).sdc,DESIGN=$(2) VIEW_CORNER=SS $(3) $(BACKEND_OPENROAD) flow/views.tcl,$(1)/views_ss.log)
 
 $(1)/views_ff.stamp: $(1)/swap.stamp FORCE
-	$$(call backend_stage,$(1)/final.odb $(1)/final.spef $(BACKEND_COMMON) flow/views.tcl flow/sdc/$(2).sdc,DESIGN=$(2) VIEW_CORNER=FF $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/views.tcl,$(1)/views_ff.log)
+	$$(call backend_stage,$(1)/final.odb $(1)/final.spef $(BACKEND_COMMON) flow/views.tcl flow/sdc/$(2).sdc,DESIGN=$(2) VIEW_CORNER=FF $(3) $(BACKEND_OPENROAD) flow/views.tcl,$(1)/views_ff.log)
 
 $(1)/views_tt.stamp: $(1)/swap.stamp FORCE
-	$$(call backend_stage,$(1)/final.odb $(1)/final.spef $(BACKEND_COMMON) flow/views.tcl flow/sdc/$(2).sdc,DESIGN=$(2) VIEW_CORNER=TT $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/views.tcl,$(1)/views_tt.log)
+	$$(call backend_stage,$(1)/final.odb $(1)/final.spef $(BACKEND_COMMON) flow/views.tcl flow/sdc/$(2).sdc,DESIGN=$(2) VIEW_CORNER=TT $(3) $(BACKEND_OPENROAD) flow/views.tcl,$(1)/views_tt.log)
 endef
 
 .PHONY: FORCE
 FORCE:
 
-# The crossbar partition routes at eight threads, pinned like every other
-# count, since the router's result depends on it
+# The crossbar partition runs every back-end stage at eight threads, pinned
+# like every other count, since the tools' results depend on it
 XBAR_ROUTE_THREADS ?= 8
 XBAR_ROUTE_ENV = PLATFORM_DIR=$(BACKEND_PLATFORM) BUILD_ROOT=$(BACKEND_ROOT) FLOW_THREADS=$(XBAR_ROUTE_THREADS)
 
@@ -86,10 +86,10 @@ XBAR_ROUTE_ENV = PLATFORM_DIR=$(BACKEND_PLATFORM) BUILD_ROOT=$(BACKEND_ROOT) FLO
 $(eval $(call backend_stages,$(backend_bank),tlb_bank,$(BACKEND_ENV),taps))
 $(eval $(call backend_stages,$(backend_xbar),tlb_xbar,$(XBAR_ROUTE_ENV),eco))
 
-# $(call eco_stages,LEVEL_DIR,DESIGN,ROUTE_ENV)
+# $(call eco_stages,LEVEL_DIR,DESIGN,STAGE_ENV)
 define eco_stages
 $(1)/extract.stamp: $(1)/route.stamp FORCE
-	$$(call backend_stage,$(1)/route.odb flow/settings.tcl flow/extract.tcl,DESIGN=$(2) $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/extract.tcl,$(1)/extract.log)
+	$$(call backend_stage,$(1)/route.odb flow/settings.tcl flow/extract.tcl,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/extract.tcl,$(1)/extract.log)
 
 $(1)/eco.stamp: $(1)/extract.stamp FORCE
 	$$(call backend_stage,$(1)/route.odb $(1)/route.spef $(BACKEND_COMMON) flow/eco_common.tcl flow/eco.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(3) $(BACKEND_OPENROAD) flow/eco.tcl,$(1)/eco.log)

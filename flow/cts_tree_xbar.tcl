@@ -14,6 +14,60 @@
 # size matches the gates' delay, a cell against a cell, which holds at both
 # corners.
 
+# Groups of about 16 registers by place, none larger than leaf_limit. The
+# placement-driven groups of kmeans are unequal where the registers are
+# dense: on the sixth build two leaf nets held 44 and 36 registers, each
+# behind a BUFx4, and gave 88.7 ps of clock slew at TT (60 allowed) against
+# about 16 registers on a typical leaf, whose slew met the limit. A group
+# above the limit is split again by place into groups of about 16; where
+# that cannot split it (registers on one spot), it is cut in order of x.
+set leaf_limit 20
+proc capped_groups {points} {
+  global leaf_limit
+  set groups {}
+  foreach group [kmeans $points [expr {int(ceil([llength $points] / 16.0))}]] {
+    if {[llength $group] <= $leaf_limit} {
+      if {[llength $group]} {
+        lappend groups $group
+      }
+      continue
+    }
+    set parts [kmeans $group [expr {int(ceil([llength $group] / 16.0))}]]
+    set largest 0
+    foreach part $parts {
+      set largest [expr {max($largest, [llength $part])}]
+    }
+    if {$largest == [llength $group]} {
+      set ordered [lsort -integer -index 1 $group]
+      set parts {}
+      for {set first 0} {$first < [llength $ordered]} {incr first 16} {
+        lappend parts [lrange $ordered $first [expr {$first + 15}]]
+      }
+    }
+    set groups [concat $groups [capped_groups_of $parts]]
+  }
+  return $groups
+}
+proc capped_groups_of {parts} {
+  global leaf_limit
+  set groups {}
+  foreach part $parts {
+    if {[llength $part] > $leaf_limit} {
+      set groups [concat $groups [capped_groups $part]]
+    } elseif {[llength $part]} {
+      lappend groups $part
+    }
+  }
+  return $groups
+}
+proc group_sizes {groups} {
+  set sizes {}
+  foreach group $groups {
+    lappend sizes [llength $group]
+  }
+  return [lsort -integer $sizes]
+}
+
 # Every gate cloned, one copy for each group of about 16 registers at the
 # group's centre, each copy driving its group directly. Below a trunk and
 # leaves the fill channel's gates of 170 registers came last (about 300 ps
@@ -31,9 +85,10 @@ foreach gate $gates {
       lappend sinks [concat [list $iterm] [centre [$iterm getInst]]]
     }
   }
-  set count [expr {max(1, int(ceil([llength $sinks] / 16.0)))}]
-  set clones [concat $clones [gate_copies $gate [kmeans $sinks $count] $gate_master $gate_index]]
-  utl::info FLW 121 "[$gate getName]: [llength $sinks] registers under $count copies of the gate"
+  set groups [capped_groups $sinks]
+  set count [llength $groups]
+  set clones [concat $clones [gate_copies $gate $groups $gate_master $gate_index]]
+  utl::info FLW 121 "[$gate getName]: [llength $sinks] registers under $count copies of the gate, [lindex [group_sizes $groups] end] at most"
   incr gate_index
 }
 set gates [concat $gates $clones]
@@ -55,8 +110,8 @@ foreach iterm [$clock_net getITerms] {
 }
 set leaf_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set leaf_buffers {}
-foreach group [kmeans $free_points [expr {int(ceil([llength $free_points] / 16.0))}]] {
-  if {![llength $group]} continue
+set free_groups [capped_groups $free_points]
+foreach group $free_groups {
   set sum_x 0
   set sum_y 0
   foreach point $group {
@@ -77,7 +132,7 @@ foreach group [kmeans $free_points [expr {int(ceil([llength $free_points] / 16.0
   }
   lappend leaf_buffers $leaf
 }
-utl::info FLW 127 "[llength $free_points] free-running registers behind [llength $leaf_buffers] leaf buffers, [llength $gates] gate copies"
+utl::info FLW 127 "[llength $free_points] free-running registers behind [llength $leaf_buffers] leaf buffers, [lindex [group_sizes $free_groups] 0] to [lindex [group_sizes $free_groups] end] on each, [llength $gates] gate copies"
 
 # The tree builder builds to clock pins only, so for the build each leaf is
 # stood in for by a small register at its place, taken out again once the
