@@ -1,9 +1,21 @@
 # ECO on the routed top: the partitions' clock taps that the router could not
 # reach, data slew, hold and setup on extracted parasitics, then an
-# incremental route of what changed
+# incremental route of what changed. ECO_ROUND=2 runs the repairs again on
+# the first round's routed and extracted result (eco.odb, eco.spef) and
+# writes eco2.odb: the first round repairs the nets that it changes on
+# placement estimates, and on the top rebuilt on 2026-12-25 the finishing
+# stage then read setup -34.5 ps at SS on the event counters, which the
+# sign-off confirmed (-30.6 ps). The second round keeps the taps as the
+# first balanced them.
 
 source flow/settings.tcl
-read_db $build/route.odb
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round ni {1 2}} {
+  error "ECO_ROUND is 1 or 2, not $eco_round"
+}
+set eco_input [expr {$eco_round == 1 ? "route" : "eco"}]
+set eco_output [expr {$eco_round == 1 ? "eco" : "eco2"}]
+read_db $build/$eco_input.odb
 source flow/corners.tcl
 foreach timing_corner $timing_corners {
   foreach partition $partitions {
@@ -14,19 +26,21 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M6
 set_dont_use $dont_use_cells
 source flow/eco_common.tcl
+source flow/clock_rules.tcl
+clock_rule_spacing 64
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set report $build/eco_report.txt
+set report $build/${eco_output}_report.txt
 set file [open $report w]
-puts $file "ECO of $design"
+puts $file "ECO of $design, round $eco_round"
 close $file
 
 # Cells, places and connections before any change
 eco_snapshot
 proc read_parasitics {} {
-  eco_parasitics $::build/route.spef
+  eco_parasitics $::build/$::eco_input.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -113,6 +127,9 @@ proc tap_gap {arrivals name targets} {
   return $gap
 }
 log_step "tap balance"
+set tap_delays {}
+set tap_nets {}
+if {$eco_round == 1} {
 set arrivals [tap_arrivals]
 tap_report "Taps before balance" $arrivals
 set targets [dict create]
@@ -249,6 +266,15 @@ foreach inst [$block getInsts] {
   }
 }
 report_line "Clock taps under a strap, wide rule on M7 only: [join $tap_nets {, }]"
+} else {
+  foreach inst [$block getInsts] {
+    if {[string match clock_tap_delay_* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    }
+  }
+  tap_report "Taps as the first round left them" [tap_arrivals]
+}
 
 # The ports as sign-off times them. Sign-off loads one corner at a time, and
 # the ports' budgets count from the register nearest that corner's mean
@@ -297,7 +323,7 @@ foreach {old new} $edits expected {1 1 6 6 4 4} {
     utl::error FLW 201 "expected $expected of '$old' in $sdc_file, found $found"
   }
 }
-set eco_sdc $build/eco.sdc
+set eco_sdc $build/$eco_output.sdc
 set file [open $eco_sdc w]
 puts -nonewline $file $constraints
 close $file
@@ -342,7 +368,7 @@ set_case_analysis 0 $test_ports
 eco_legalize
 read_parasitics
 report_corners $report "After repair, placement estimate on the changed nets"
-tee -file $build/eco_paths.txt {
+tee -file $build/${eco_output}_paths.txt {
   report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 
@@ -358,11 +384,12 @@ eco_free_changed
 
 log_step "global route, changed nets"
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-  -congestion_report_file $build/eco_congestion.rpt
+  -congestion_report_file $build/${eco_output}_congestion.rpt
 global_connect
 
 log_step "detailed route"
-eco_detailed_route $build/eco.log
+clock_rule_spacing 72
+eco_detailed_route $build/$eco_output.log
 eco_check_routed
 
-write_db $build/eco.odb
+write_db $build/$eco_output.odb

@@ -2,7 +2,7 @@
 # extracted parasitics and the flow's own timing of the routed top
 
 source flow/settings.tcl
-read_db $build/eco.odb
+read_db $build/eco2.odb
 source flow/corners.tcl
 # With the clock tree built, the placement-stage views are the ones that
 # carry the partitions' planned tree

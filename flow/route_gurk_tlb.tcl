@@ -36,12 +36,10 @@ close $file
 # from the tap buffer to the pin, against 14 ps for a bank's tap; the taps
 # spread over 120 ps, top of commit 4999b94). Whether the wide rule or the
 # straps over the pin caused the detour was not found.
-# The spacing stays at twice the minimum (64 nm), although the kit asks
-# 72 nm beside any wire wider than 33 nm and the top's sign-off found 11
-# spacing markers on M6 and M7 there (commit 114e3b0). With 72 nm or three
-# times the minimum the global router stopped on its first pass, at eight
-# and at four threads, with a wrapped edge usage (GRT-0228 and GRT-0229,
-# usage 65151 and 65440 against about 3,400).
+# The global route takes the spacing at twice the minimum (64 nm) and the
+# detailed route at the kit's 72 nm beside a wire wider than 33 nm
+# (flow/clock_rules.tcl).
+source flow/clock_rules.tcl
 create_ndr -name clock_tree -width {M6:M7 *3} -spacing {M6:M7 *2}
 set file [open $build/cts_tree_nets.txt]
 set tree_nets [split [string trim [read $file]] "\n"]
@@ -117,6 +115,7 @@ tee -file $build/route_repaired_paths.txt {
 # pass of the router over this die takes minutes, so the markers are written
 # after every pass.
 log_step "detailed route"
+clock_rule_spacing 72
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 16 -verbose 1
 set violations [detailed_route_num_drvs]
 set file [open $report a]

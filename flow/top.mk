@@ -7,7 +7,7 @@
 
 TOP_KLAYOUT ?= klayout
 TOP_TREE_VIEWS = $(if $(filter place,$(TOP_VIEWS)),$(foreach level,$(bank_dir) $(xbar_dir),$(foreach corner,ss ff,$(level)/place_views/$(notdir $(level))_$(corner)_tree.lib)))
-TOP_COMMON = flow/settings.tcl flow/corners.tcl flow/sdc/gurk_tlb.sdc $(PARTITION_VIEWS) $(TOP_TREE_VIEWS)
+TOP_COMMON = flow/settings.tcl flow/corners.tcl flow/clock_rules.tcl flow/sdc/gurk_tlb.sdc $(PARTITION_VIEWS) $(TOP_TREE_VIEWS)
 TOP_RUN = DESIGN=gurk_tlb $(TOP_ENV) $(FLOW_ENV) $(OPENROAD_RUN)
 
 $(top_dir)/scan.stamp: $(top_dir)/place.stamp FORCE
@@ -32,8 +32,15 @@ $(top_dir)/extract.stamp: $(top_dir)/route.stamp FORCE
 $(top_dir)/eco.stamp: $(top_dir)/extract.stamp FORCE
 	$(call flow_stage,$(top_dir)/route.odb $(top_dir)/route.spef $(TOP_COMMON) flow/eco_common.tcl flow/eco_gurk_tlb.tcl,$(TOP_ROUTE_RUN) flow/eco_gurk_tlb.tcl,$(top_dir)/eco.log)
 
-$(top_dir)/finish.stamp: $(top_dir)/eco.stamp FORCE
-	$(call flow_stage,$(top_dir)/eco.odb $(TOP_COMMON) flow/finish_gurk_tlb.tcl,$(TOP_RUN) flow/finish_gurk_tlb.tcl,$(top_dir)/finish.log)
+# A second round on the first round's routed and extracted result
+$(top_dir)/extract_eco.stamp: $(top_dir)/eco.stamp FORCE
+	$(call flow_stage,$(top_dir)/eco.odb flow/settings.tcl flow/extract.tcl,EXTRACT_FROM=eco $(TOP_RUN) flow/extract.tcl,$(top_dir)/extract_eco.log)
+
+$(top_dir)/eco2.stamp: $(top_dir)/extract_eco.stamp FORCE
+	$(call flow_stage,$(top_dir)/eco.odb $(top_dir)/eco.spef $(TOP_COMMON) flow/eco_common.tcl flow/eco_gurk_tlb.tcl,ECO_ROUND=2 $(TOP_ROUTE_RUN) flow/eco_gurk_tlb.tcl,$(top_dir)/eco2.log)
+
+$(top_dir)/finish.stamp: $(top_dir)/eco2.stamp FORCE
+	$(call flow_stage,$(top_dir)/eco2.odb $(TOP_COMMON) flow/finish_gurk_tlb.tcl,$(TOP_RUN) flow/finish_gurk_tlb.tcl,$(top_dir)/finish.log)
 
 # The GDS holds each partition's own layout, which must place the same
 # instances as the DEF of the database that its view came from: the final
@@ -55,7 +62,7 @@ TOP_TAPS_REPORT ?= runs/gurk_tlb-taps.rst
 top-scan: $(top_dir)/scan.stamp
 top-cts: $(top_dir)/cts.stamp
 top-route: $(top_dir)/route.stamp
-top-eco: $(top_dir)/eco.stamp
+top-eco: $(top_dir)/eco2.stamp
 top-final: $(top_dir)/gds.stamp $(top_dir)/final_image.stamp
 top-taps:
 	set -o pipefail; TAPS_REPORT=$(TOP_TAPS_REPORT) $(TOP_RUN) scripts/top_taps.tcl 2>&1 | tee $(top_dir)/taps.log \
