@@ -280,13 +280,52 @@ proc leaf_groups {} {
   }
   return $groups
 }
+# A group may only move to a net of the same clock: one that the same clock
+# gate, or the clock port, drives through buffers alone, and not one below
+# its own driver. On the bank rebuilt on 2026-12-26 the move took a buffer
+# below a clock gate (the gated register groups of cts_tree_bank.tcl) onto
+# a free-running tree net, and the sign-off's equivalence check found 14
+# entry registers whose next state no longer followed their gate's enable.
+# clock_chain returns the cells met going up from a net through buffers and
+# inverters, then the root: the gate or other cell that drives the chain,
+# or the port, with the count of inverters on the way.
+proc clock_chain {net} {
+  set chain {}
+  set inverters 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list $chain "port [lmap bterm [$net getBTerms] {$bterm getName}] $inverters"]
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master] || [$driver findITerm A] eq "NULL"} {
+      return [list $chain "cell [$driver getName] [expr {$inverters % 2}]"]
+    }
+    if {[string match INV* $master]} {
+      incr inverters
+    }
+    lappend chain [$driver getName]
+    if {[llength $chain] > 200} {
+      utl::error FLW 209 "clock chain above [$net getName] longer than 200 cells"
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return [list $chain "open [$driver getName]"]
+    }
+  }
+}
 set tree_nets {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   set arrival [lmap corner $timing_corners {rise_latency [get_pins [$inst getName]/Y] $corner}]
   if {$net eq "NULL" || "" in $arrival} continue
-  lappend tree_nets [list $net [$inst getLocation] $arrival]
+  lappend tree_nets [list $net [$inst getLocation] $arrival [clock_chain $net]]
 }
 set radius [expr {25 * [$block getDbUnitsPerMicron]}]
 set moved 0
@@ -300,10 +339,12 @@ foreach entry [leaf_groups] {
   set current [lmap corner $timing_corners {rise_latency [get_pins $name/$pin_name] $corner}]
   if {"" in $current} continue
   lassign [$driver getLocation] x y
+  set root [lindex [clock_chain [$pin getNet]] 1]
   set best ""
   foreach tree $tree_nets {
-    lassign $tree net location arrival
+    lassign $tree net location arrival chain
     if {$net eq [$pin getNet]} continue
+    if {[lindex $chain 1] ne $root || $name in [lindex $chain 0]} continue
     if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) > $radius} continue
     # 3 ps for the short wire and the added load
     set change [lmap old $current new $arrival {expr {$new + 3.0 - $old}}]
@@ -317,6 +358,10 @@ foreach entry [leaf_groups] {
   lassign $best worst net change
   $pin disconnect
   $pin connect $net
+  if {[lindex [clock_chain $net] 1] ne $root} {
+    utl::error FLW 210 "moving $name to [$net getName] would change its clock from $root"
+  }
+  report_line "Late group of $name moved to [$net getName] ([llength $registers] registers, clock root $root)"
   foreach register $registers {
     set shift [expr {[dict exists $shifts $register] ? [dict get $shifts $register] : {0.0 0.0}}]
     dict set shifts $register [lmap moved_by $shift step $change {expr {$moved_by + $step}}]
