@@ -17,7 +17,71 @@ set report $build/swap_report.txt
 set file [open $report w]
 puts $file "Threshold swaps of $design"
 close $file
-report_corners $report "Before threshold swaps"
+
+# With SWAP_PORT_BUDGETS=signoff the ports are timed as sign-off times them:
+# sign-off loads one corner at a time and counts the port budgets from the
+# register nearest that corner's mean clock latency, while the constraints
+# with SS and FF loaded together count from the register nearest both means.
+# So a copy of the constraints counts the late budgets from the register
+# nearest the SS mean and the early ones from the register nearest the FF
+# mean, as the crossbar partition's ECO stage does. On its seventh build the
+# swaps, judged on the constraints as written, left setup +2.3 ps at SS, and
+# its sign-off read -2.1 ps on one output (bank_lookup_data[221], from
+# g_lookup[3].u_lookup.lookup_q[20]). The bank's swaps stay as they were
+# signed off, on the constraints as written.
+if {[info exists ::env(SWAP_PORT_BUDGETS)]} {
+  if {$::env(SWAP_PORT_BUDGETS) ne "signoff"} {
+    error "SWAP_PORT_BUDGETS is signoff or unset, not $::env(SWAP_PORT_BUDGETS)"
+  }
+  proc signoff_reference {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means $corner]} {
+      utl::error FLW 211 "no mean latency of $clock at $corner"
+    }
+    set mean [dict get $means $corner]
+    set best ""
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name $corner]} continue
+      set off [expr {abs([dict get $rising $name $corner] - $mean)}]
+      if {$best eq "" || $off < [lindex $best 0]} {
+        set best [list $off $pin]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 212 "no register of $clock has a latency at $corner"
+    }
+    set file [open $::report a]
+    puts $file [format "Port budgets at %s count from %s, %.1f ps off the mean of %.1f ps" $corner \
+      [get_full_name [lindex $best 1]] [expr {[lindex $best 0] * 1e12}] [expr {$mean * 1e12}]]
+    close $file
+    return [list -clock $name -reference_pin [lindex $best 1]]
+  }
+  set file [open $sdc_file]
+  set constraints [read $file]
+  close $file
+  set edits [list \
+    {set outside [at_mean_arrival clk]} "set outside_late \[signoff_reference clk SS\]\nset outside_early \[signoff_reference clk FF\]" \
+    {{*}$outside -max} {{*}$outside_late -max} \
+    {{*}$outside -min} {{*}$outside_early -min}]
+  foreach {old new} $edits expected {1 2 2} {
+    set found [regsub -all [string map {\\ \\\\ \{ \\\{ \} \\\} \[ \\\[ \] \\\] \$ \\\$ * \\*} $old] $constraints [string map {\\ \\\\ & \\&} $new] constraints]
+    if {$found != $expected} {
+      utl::error FLW 213 "expected $expected of '$old' in $sdc_file, found $found"
+    }
+  }
+  set swap_sdc $build/swap.sdc
+  set file [open $swap_sdc w]
+  puts -nonewline $file $constraints
+  close $file
+  read_sdc $swap_sdc
+  foreach timing_corner $timing_corners {
+    read_spef -corner $timing_corner $build/final.spef
+  }
+  report_corners $report "Before threshold swaps, ports timed as at sign-off"
+} else {
+  report_corners $report "Before threshold swaps"
+}
 
 # An SLVT cell of the same size has the same footprint, so the wires stay as
 # routed and the extracted parasitics hold. A cell is left alone where its
