@@ -100,6 +100,47 @@ proc faster_master {inst} {
   return $master
 }
 
+# With SWAP_CLOCK_SLEW set (ps at SS), a clock gate or buffer whose
+# registers see more clock slew than that takes the SLVT master of its
+# size, which drives its wire harder. Sign-off judges clock slew at TT
+# (60 ps); on the crossbar partition's seventh build the worst gate copies
+# read 60.6 and 58.2 ps there and 75.8 and 72.4 ps at SS, about 1.25 times
+# as much, so the crossbar partition sets 68 ps (about 54 ps at TT). Those
+# gate copies drive 15 registers each: the tree stage caps a group by
+# count (20), and a group spread over the queue's rows still loads its gate
+# with long wires. The swap moves those registers' clock a few ps earlier,
+# before the setup swaps below judge their paths.
+if {[info exists ::env(SWAP_CLOCK_SLEW)]} {
+  set slew_limit [expr {double($::env(SWAP_CLOCK_SLEW))}]
+  set clock_swapped {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+      set worst [expr {max($worst, [get_property [get_pins "[$inst getName]/CLK"] slew_max])}]
+    }
+    if {$driver eq "" || $worst <= $slew_limit} continue
+    set master [faster_master $driver]
+    if {$master eq "NULL"} {
+      utl::warn FLW 214 "[$driver getName] drives [format %.1f $worst] ps of clock slew at SS and has no faster master"
+      continue
+    }
+    lappend clock_swapped [format "%s %s (%.1f ps)" [$driver getName] [[$driver getMaster] getName] $worst]
+    $driver swapMaster $master
+  }
+  set file [open $report a]
+  puts $file [format "Clock drivers over %.0f ps of register clock slew at SS, to SLVT: %d: %s" $slew_limit \
+    [llength $clock_swapped] [join $clock_swapped "; "]]
+  close $file
+}
+
 # The output pins on each failing path are read out before any other query,
 # because a slack query or a swap invalidates the paths that the timer
 # handed out
