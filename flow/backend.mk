@@ -49,7 +49,7 @@ $(1)/finish.stamp: $(1)/$(4).stamp FORCE
 	$$(call backend_stage,$(1)/$(4).odb $(BACKEND_COMMON) flow/finish.tcl flow/sdc/$(2).sdc,DESIGN=$(2) ROUTED_DB=$(4) $(3) $(BACKEND_OPENROAD) flow/finish.tcl,$(1)/finish.log)
 
 $(1)/swap.stamp: $(1)/finish.stamp FORCE
-	$$(call backend_stage,$(1)/filled.odb $(1)/final.spef $(BACKEND_COMMON) flow/swap.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(if $(filter tlb_xbar,$(2)),SWAP_PORT_BUDGETS=signoff SWAP_CLOCK_SLEW=68 )$(3) $(BACKEND_OPENROAD) flow/swap.tcl,$(1)/swap.log)
+	$$(call backend_stage,$(1)/filled.odb $(1)/final.spef $(BACKEND_COMMON) flow/swap.tcl flow/sdc/$(2).sdc,DESIGN=$(2) $(if $(filter tlb_xbar,$(2)),SWAP_PORT_BUDGETS=signoff SWAP_CLOCK_SLEW=68 SWAP_SETUP_MARGIN=5 )$(3) $(BACKEND_OPENROAD) flow/swap.tcl,$(1)/swap.log)
 
 $(1)/gds.stamp: $(1)/swap.stamp FORCE
 	$$(call backend_stage,$(1)/final.def flow/gds.py,$(BACKEND_KLAYOUT) -zz -rd platform=$(BACKEND_PLATFORM) -rd design=$(2) -rd def_file=$(1)/final.def -rd gds=$(1)/final.gds -r flow/gds.py,$(1)/gds.log)

@@ -144,9 +144,15 @@ if {[info exists ::env(SWAP_CLOCK_SLEW)]} {
 # The output pins on each failing path are read out before any other query,
 # because a slack query or a swap invalidates the paths that the timer
 # handed out
+# SWAP_SETUP_MARGIN (ps, default 0) swaps on paths with less setup slack
+# than that. Sign-off extracts the parasitics again: on the crossbar
+# partition's seventh build, with the ports timed from the same register as
+# sign-off's, the swap stage read +1.6 ps at SS where sign-off read -2.0 ps
+# on bank_lookup_data[221], so the crossbar partition takes 5 ps.
+set setup_margin [expr {[info exists ::env(SWAP_SETUP_MARGIN)] ? double($::env(SWAP_SETUP_MARGIN)) : 0.0}]
 set swapped {}
 for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0]
+  set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]
   if {![llength $ends]} break
   set end_count [llength $ends]
   set path_pins {}
@@ -172,7 +178,7 @@ for {set round 0} {$round < 4} {incr round} {
     $inst swapMaster [faster_master $inst]
     lappend swapped $name
   }
-  utl::info FLW 150 "round [expr {$round + 1}]: $end_count endpoints miss setup, [dict size $candidates] cells swapped to SLVT"
+  utl::info FLW 150 "round [expr {$round + 1}]: $end_count endpoints under $setup_margin ps of setup slack, [dict size $candidates] cells swapped to SLVT"
   if {![dict size $candidates]} break
 }
 
