@@ -860,3 +860,47 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0
      - n/a
      - tlb_xbar-places.rst
+   * - ``tlb_bank``
+     - rebuilt from the committed files on a new machine; ECO moving a late group across a
+       clock gate (commit cbf4f1a)
+     - views; sign-off FAIL on equivalence, RTL and the workload run
+     - -1.8 on the final database
+     - -3.3
+     - +3.0
+     - 0
+     - 0
+     - 1,529.5 (cells)
+     - tlb_xbar-leaves.rst
+   * - ``tlb_bank``
+     - the same, with the move held to the group's own clock (commit 12e7fc8)
+     - sign-off, SIGNOFF PASS
+     - +7.3 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - 0
+     - 0
+     - 1,529.5 (cells)
+     - tlb_xbar-leaves.rst
+   * - ``tlb_xbar``
+     - seventh build (05310a2): clock leaves and gate copies of at most 20 registers
+     - views
+     - -86.1 at global route, +3.7 after its repair; +3.1 at the ECO's new global route; +2.3
+       on the final database
+     - -5,930 at global route, 0 after its repair
+     - +4.3 after the routing repair; +5.9 at the ECO's new global route; +2.4 on the final
+       database
+     - 0
+     - 1 after routing, 0 after the ECO
+     - 11,801 (cells, sign-off)
+     - tlb_xbar-leaves.rst
+   * - ``tlb_xbar``
+     - the same, swap stage with the ports timed as at sign-off and nine clock gates to SLVT
+       (commit 1e9fcae)
+     - sign-off, SIGNOFF FAIL (slack, one output by 2.0 ps)
+     - +1.6 on the final database (ports as at sign-off)
+     - 0
+     - +2.4 on the final database
+     - 0
+     - 0
+     - 11,801 (cells, sign-off)
+     - tlb_xbar-leaves.rst

@@ -50,15 +50,15 @@ tlb_xbar,bench_request_wait_max,4343
 tlb_xbar,bench_walks_outstanding_max,16
 tlb_xbar,bench_workload_end_ns,7892
 tlb_xbar,bench_workload_start_ns,4252
-tlb_xbar,cell_area_um2,11825.8
+tlb_xbar,cell_area_um2,11801.1
 tlb_xbar,core_area_um2,22212.9
 tlb_xbar,die_area_um2,22536
 tlb_xbar,excepted_endpoints,0
 tlb_xbar,exceptions,1
-tlb_xbar,hold_slack_ns,0.002197
+tlb_xbar,hold_slack_ns,0.0024
 tlb_xbar,period_ns,0.909
-tlb_xbar,power_mw,24.7778
-tlb_xbar,setup_slack_ns,0.0032
+tlb_xbar,power_mw,23.8651
+tlb_xbar,setup_slack_ns,-0.001962
 tlb_xbar,synth_cells,53627
-tlb_xbar,timed_endpoints,64964
-tlb_xbar,wire_length_um,655308
+tlb_xbar,timed_endpoints,65048
+tlb_xbar,wire_length_um,657081
