@@ -89,12 +89,16 @@ set_input_delay {*}$register -min 0 [get_ports "scan_in\[$last_chain\]"]
 set_output_delay {*}$register -max $register_scan_budget [get_ports "scan_out\[$last_chain\]"]
 set_output_delay {*}$register -min 0 [get_ports "scan_out\[$last_chain\]"]
 
-# Reserved bits that the crossbar partition drives as constants: the walk
-# request's two reserved bits and the lookup tag's reserved bit to each bank.
-# Its timing view has no arc for them, so without the constant the walk
-# station's two registers and the banks' tag inputs would be unconstrained.
+# Bits that the crossbar partition drives as constants, each from a tie cell
+# in its final netlist (its sign-off lists them as constant outputs): the walk
+# request's two reserved bits, and to each bank the lookup tag's reserved bit
+# and the upper bit of the tag's source, which is 0 for both codes in use (a
+# new request and a replay). Its timing view has no arc for them, so without
+# the constant the walk station's two registers and the banks' tag inputs
+# would be unconstrained.
 set_case_analysis 0 [get_pins {u_xbar/walk_data[0] u_xbar/walk_data[1]}]
 set_case_analysis 0 [get_pins {u_xbar/bank_lookup_data[47] u_xbar/bank_lookup_data[114] u_xbar/bank_lookup_data[181] u_xbar/bank_lookup_data[248]}]
+set_case_analysis 0 [get_pins {u_xbar/bank_lookup_data[66] u_xbar/bank_lookup_data[133] u_xbar/bank_lookup_data[200] u_xbar/bank_lookup_data[267]}]
 
 # The resets are asserted asynchronously and released through the reset
 # synchronizers, so they have no clock. Their paths to the synchronizers'
