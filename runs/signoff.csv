@@ -1,9 +1,10 @@
 name,figure,value
 gurk_tlb,bench_hit_latency_max,10
 gurk_tlb,bench_hit_latency_min,10
+gurk_tlb,bench_hit_latency_under_misses_max,14
 gurk_tlb,bench_hits_per_cycle,3.729
 gurk_tlb,bench_replacement_steps,15616
-gurk_tlb,bench_request_wait_max,4252
+gurk_tlb,bench_request_wait_max,4343
 gurk_tlb,bench_walks_outstanding_max,16
 gurk_tlb,bench_workload_end_ns,7892
 gurk_tlb,bench_workload_start_ns,4252
