@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Checks run on every landing: function at each level, the bank through placement with its
-# floorplan targets, and the early constraint checks of every level
+# floorplan targets, and the early constraint checks of every level, the top's on the
+# timing views of both placed partitions
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -47,11 +48,17 @@ record flow-bank $?
 make top-synth xbar-synth > build/ci/synth.log 2>&1
 record synth $?
 
+# The top's early check judges paths into and out of the partitions, and its
+# unconstrained endpoints, only with their timing views
+make xbar-place bank-abstract xbar-abstract > build/ci/place-views.log 2>&1
+record place-views $?
+
 signoff_check early-tlb_bank signoff/tlb_bank.toml --early build/tlb_bank/place.odb -j 2
 record early-tlb_bank $?
 signoff_check early-tlb_xbar signoff/tlb_xbar.toml --early build/tlb_xbar/synth.v -j 2
 record early-tlb_xbar $?
-signoff_check early-gurk_tlb signoff/gurk_tlb.toml --early build/gurk_tlb/synth.v -j 2
+signoff_check early-gurk_tlb signoff/gurk_tlb.toml --early build/gurk_tlb/synth.v -j 2 \
+  -D bank_views=build/tlb_bank/place_views -D xbar_views=build/tlb_xbar/place_views -D tree=_tree
 record early-gurk_tlb $?
 
 for index in "${!pids[@]}"; do
