@@ -904,3 +904,25 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - 0
      - 11,801 (cells, sign-off)
      - tlb_xbar-leaves.rst
+   * - ``tlb_bank``
+     - rebuilt on a new machine from the committed files (checkout of 41360da)
+     - sign-off, SIGNOFF PASS, 29 passed (record compared: 23 of 23)
+     - +7.3 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - 0
+     - 0
+     - 1,529.5 (cells)
+     - gurk_tlb-constants.rst
+   * - ``gurk_tlb``
+     - early check on both partitions' placement views: constraints of 392ab4e, then of 07c674c
+       (the tag's source bit held at 0)
+     - early check, constrained 17 of 19 (4 bank inputs unconstrained in both modes), then 19
+       of 19
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - gurk_tlb-constants.rst

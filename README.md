@@ -20,9 +20,10 @@ table and the allocator (doc/design_review.rst, rows I6 to I10; one bench case e
 on the RTL before its mend) and has not changed since commit cbf4f1a. Both partitions of that
 RTL are laid out; the top is not yet laid out on them.
 
-- Bank: signed off. Rebuilt from the committed files on 2026-12-26, its whole sign-off in the
-  checkout of commit 12e7fc8 gives SIGNOFF PASS, 28 passed, and our own clock, area and scan
-  checks pass (runs/tlb_xbar-leaves.rst, Bank).
+- Bank: signed off. Rebuilt from the committed files on 2026-12-26 and again on 2026-12-27, its
+  whole sign-off in the checkout of commit 41360da gives SIGNOFF PASS, 29 passed, with the same
+  figures as its run recorded in the checkout of commit 12e7fc8 (runs/gurk_tlb-constants.rst),
+  and our own clock, area and scan checks pass (runs/tlb_xbar-leaves.rst, Bank).
 - Crossbar partition: its seventh build, from commit 05310a2 with the swap stage of commit
   1e9fcae, is routed to GDS and views, and our own checks on it pass. Its whole sign-off in the checkout of commit 1e9fcae gives SIGNOFF FAIL: one output, `bank_lookup_data[221]`, misses setup by 2.0 ps at SS (27 passed; clocks, hold, DRC, LVS, IR, equivalence and the die-area goal pass). The swap stage now swaps on every path under 5 ps of setup slack (commit ee8c8fc), which has not run
   (runs/tlb_xbar-leaves.rst, Sign-off).
@@ -37,6 +38,11 @@ RTL are laid out; the top is not yet laid out on them.
   partition boundary. The GDS that would be handed over today is that top's, without the mends.
   The top's flow now has a second ECO round on extracted parasitics and routes the wide clock
   wires at the kit's 72 nm spacing (commit 9217a61); neither has run to the end on a top yet.
+  The top's constraints hold at 0 every input that a constant output of the crossbar partition
+  drives, the upper bit of each lookup tag's source among them (commit 07c674c): the top's
+  early check on both partitions' placement views passes constrained, and CI runs it. The
+  top's recorded core and die areas are those of the top of 2026-12-25 and stand on the pending
+  list until a whole run of the top records the current outline's (runs/gurk_tlb-constants.rst).
 
 ![Crossbar partition, seventh build](runs/tlb_xbar-leaves.png)
 
@@ -70,11 +76,11 @@ channels and the margins):
 
 Figures come from the runs named in the last column:
 
-- "CI run": `make ci` on commit 9217a61 in a fresh clone with an empty HOME, 8 passed, 0 failed
-  (about 30 minutes beside layout runs). Later commits change the ECO and swap stages of the
-  layout flow, which CI does not run, and documents, records and the pending list.
-- "Bank sign-off": `signoff run signoff/tlb_bank.toml --record` on the bank rebuilt on
-  2026-12-26, in the checkout of commit 12e7fc8, SIGNOFF PASS, 28 passed.
+- "CI run": `make ci` on commit 7fd486c in a fresh clone with an empty HOME, 9 passed, 0 failed
+  (42 minutes beside layout runs). Later commits change documents, records and the pending list.
+- "Bank sign-off": `signoff run signoff/tlb_bank.toml` on the bank rebuilt on 2026-12-27, in the
+  checkout of commit 41360da, SIGNOFF PASS, 29 passed, its figures within the record of its run
+  in the checkout of commit 12e7fc8.
 - "Crossbar sign-off": `signoff run signoff/tlb_xbar.toml --record` on the crossbar partition's
   seventh build, in the checkout of commit 1e9fcae, SIGNOFF FAIL.
 - "Own checks": `make -k clock-targets-LEVEL area-targets-LEVEL scan-shift-LEVEL` on those two
@@ -127,6 +133,10 @@ Figures come from the runs named in the last column:
   build, so the 595 ps insertion limit leaves more room than before. That top's routing stage
   was started on the views before the last swap stage and stopped with the session; its
   global route read -117.4 ps at SS after repair (the top of the sixth build's views: -47.3 ps).
+- The top's recorded core and die areas (pending): the floorplan of commit 07c674c gives
+  189,434 and 190,375 um2, within the die-area goal, and runs/signoff.csv holds 180,149 and
+  181,067 um2 from the top of 2026-12-25. The crossing check has not run on the current top
+  constraints, since it needs the top's final netlist.
 - What the last top's sign-off left open (above): setup and hold at the top, data slew, spacing
   markers beside the wide clock wires, and the IR check's figure at the partitions' centre
   nodes, listed as a limit of the command; our own check (`make ir-partitions`) spreads each
@@ -185,7 +195,7 @@ package).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage at each level, the bank through placement with its floorplan check, and the early constraint checks of every level. |
+| `make ci` | The test command: lock, design, bench, mutants and coverage at each level, the bank through placement with its floorplan check, the crossbar partition's placement, and the early constraint checks of every level, the top's on both partitions' placement views. |
 | `make place` | Synthesis, floorplan, power grid and placement of all three levels; the top reads the partitions' routed views, or their placement-stage views with `TOP_VIEWS=place`. |
 | `make bank-final bank-views` | The bank from placement to GDS, layout picture and views (one Liberty file per corner). |
 | `make xbar-final xbar-views` | The same for the crossbar partition (every back-end stage at a pinned eight threads), with an ECO stage on its extracted parasitics between routing and finishing (`make xbar-eco`). |
