@@ -78,6 +78,24 @@ CHECK_THREADS=2``) pass with the figures of its earlier rebuild: skew 51.6 ps at
 at FF, SRAM lead 40.6 to 49.8 ps at SS, hold buffers 8.31% of cell area, SLVT 2.79% of cells,
 utilization as sized 51.73%, 8 scan chains of 1,876 flops.
 
+Crossbar partition
+------------------
+
+The crossbar partition was rebuilt from the committed files in the same make run, every back-end
+stage at eight threads. Through routing it repeats its seventh build (runs/tlb_xbar-leaves.rst)
+figure for figure; from ``build/tlb_xbar/route_report.txt``::
+
+    Global route
+      SS  setup WNS    -86.1 TNS    -5930.3   hold WNS      0.0 TNS        0.0
+    Global route, after repair
+      SS  setup WNS      0.0 TNS        0.0   hold WNS      0.0 TNS        0.0
+            worst setup slack      3.7, worst hold slack     14.5
+    Detailed route violations: 1
+
+Placement took 13 minutes, the tree stage 103 and routing 146 (5, 41 and 89 in the seventh
+build's record). Its ECO stage started at 01:03 and stopped with the session; its swap stage
+with the 5 ps margin (commit ee8c8fc), its views and its sign-off have not run.
+
 CI
 --
 

@@ -26,7 +26,9 @@ RTL are laid out; the top is not yet laid out on them.
   and our own clock, area and scan checks pass (runs/tlb_xbar-leaves.rst, Bank).
 - Crossbar partition: its seventh build, from commit 05310a2 with the swap stage of commit
   1e9fcae, is routed to GDS and views, and our own checks on it pass. Its whole sign-off in the checkout of commit 1e9fcae gives SIGNOFF FAIL: one output, `bank_lookup_data[221]`, misses setup by 2.0 ps at SS (27 passed; clocks, hold, DRC, LVS, IR, equivalence and the die-area goal pass). The swap stage now swaps on every path under 5 ps of setup slack (commit ee8c8fc), which has not run
-  (runs/tlb_xbar-leaves.rst, Sign-off).
+  (runs/tlb_xbar-leaves.rst, Sign-off). Rebuilt from the committed files on 2026-12-27, it
+  repeated the seventh build's figures through routing, and its ECO stage was stopped with the
+  session (runs/gurk_tlb-constants.rst).
 - Top: the last top that was laid out and signed off is the top of 2026-12-25, on the crossbar
   partition's third build, whose RTL predates the mends of rows I9 and I10 (the response-credit
   rule) and the sixteen response places: in the checkout of commit 0bc7624 it gave SIGNOFF OPEN,
