@@ -926,3 +926,24 @@ slack at FF; overflow is the global router's; DRC counts the router's markers.
      - n/a
      - n/a
      - gurk_tlb-constants.rst
+   * - ``tlb_xbar``
+     - rebuilt from the committed files, swap stage with the 5 ps margin (checkout of 47a1733)
+     - sign-off, SIGNOFF FAIL, 24 passed (sdc, exceptions, clocks and constrained on the audit's
+       time-out)
+     - +6.0 (sign-off)
+     - 0
+     - +2.4 (sign-off)
+     - 0
+     - 0
+     - 11,801 (cells, sign-off)
+     - tlb_xbar-rebuild.rst
+   * - ``gurk_tlb``
+     - on the bank of 2026-12-27 and the crossbar partition rebuilt on 2026-12-28
+     - routing (ECO stopped with the session)
+     - -43.2 (global route, after repair)
+     - -224.8
+     - +4.9 (global route)
+     - 0
+     - 0
+     - n/a
+     - tlb_xbar-rebuild.rst

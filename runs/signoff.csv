@@ -54,12 +54,9 @@ tlb_xbar,bench_workload_start_ns,4252
 tlb_xbar,cell_area_um2,11801.1
 tlb_xbar,core_area_um2,22212.9
 tlb_xbar,die_area_um2,22536
-tlb_xbar,excepted_endpoints,0
-tlb_xbar,exceptions,1
 tlb_xbar,hold_slack_ns,0.0024
 tlb_xbar,period_ns,0.909
-tlb_xbar,power_mw,23.8651
-tlb_xbar,setup_slack_ns,-0.001962
+tlb_xbar,power_mw,23.8671
+tlb_xbar,setup_slack_ns,0.006041
 tlb_xbar,synth_cells,53627
-tlb_xbar,timed_endpoints,65048
 tlb_xbar,wire_length_um,657081

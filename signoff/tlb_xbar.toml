@@ -1,6 +1,11 @@
 include = "signoff/tlb_xbar.limits.toml"
 design = "designs/tlb_xbar.json"
 
+# The constraint audit of one corner ran past the usual hour (75,421 cells
+# and 350,681 fill cells, beside the top's routing), so every tool gets
+# three times the usual hour
+patience = 3
+
 [files]
 synth = "build/tlb_xbar/synth.v"
 odb = "build/tlb_xbar/final.odb"

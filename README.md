@@ -18,17 +18,20 @@ the east edge, which faces the crossbar partition.
 **The design is not signed off.** The RTL carries the mends of five faults of the miss-merge
 table and the allocator (doc/design_review.rst, rows I6 to I10; one bench case each that fails
 on the RTL before its mend) and has not changed since commit cbf4f1a. Both partitions of that
-RTL are laid out; the top is not yet laid out on them.
+RTL are laid out; a top on them is routed but not finished.
 
 - Bank: signed off. Rebuilt from the committed files on 2026-12-26 and again on 2026-12-27, its
   whole sign-off in the checkout of commit 41360da gives SIGNOFF PASS, 29 passed, with the same
   figures as its run recorded in the checkout of commit 12e7fc8 (runs/gurk_tlb-constants.rst),
   and our own clock, area and scan checks pass (runs/tlb_xbar-leaves.rst, Bank).
-- Crossbar partition: its seventh build, from commit 05310a2 with the swap stage of commit
-  1e9fcae, is routed to GDS and views, and our own checks on it pass. Its whole sign-off in the checkout of commit 1e9fcae gives SIGNOFF FAIL: one output, `bank_lookup_data[221]`, misses setup by 2.0 ps at SS (27 passed; clocks, hold, DRC, LVS, IR, equivalence and the die-area goal pass). The swap stage now swaps on every path under 5 ps of setup slack (commit ee8c8fc), which has not run
-  (runs/tlb_xbar-leaves.rst, Sign-off). Rebuilt from the committed files on 2026-12-27, it
-  repeated the seventh build's figures through routing, and its ECO stage was stopped with the
-  session (runs/gurk_tlb-constants.rst).
+- Crossbar partition: rebuilt from the committed files on 2026-12-27 and 2026-12-28, with the
+  swap stage's 5 ps margin (commit ee8c8fc), to GDS and views; our own checks on it pass. Its
+  whole sign-off in the checkout of commit 47a1733 gave SIGNOFF FAIL, 24 passed: slack passes
+  (setup +6.0 ps at SS, hold +2.4 ps at FF; the seventh build had missed one output by 2.0 ps),
+  as do DRC, LVS, IR, equivalence and the die-area goal, but sdc, exceptions, clocks and
+  constrained failed because the constraint audit ran past the tool's hour on this machine. The
+  configuration now gives it three times the hour; the whole run with that setting was stopped
+  with the session before its audits ended (runs/tlb_xbar-rebuild.rst). It is not signed off.
 - Top: the last top that was laid out and signed off is the top of 2026-12-25, on the crossbar
   partition's third build, whose RTL predates the mends of rows I9 and I10 (the response-credit
   rule) and the sixteen response places: in the checkout of commit 0bc7624 it gave SIGNOFF OPEN,
@@ -38,6 +41,9 @@ RTL are laid out; the top is not yet laid out on them.
   M6 and M7, and the IR check's figure at the partitions' centre nodes (a limit of the command).
   Its taps lay within 10.2 ps at SS, and the flat run on it met setup and hold at every
   partition boundary. The GDS that would be handed over today is that top's, without the mends.
+  A top on the current partitions is placed, given its tree and routed with no marker (global
+  route -43.2 ps at SS after repair; taps 299.0 to 315.5 ps at SS before the ECO's balance);
+  its ECO rounds, finishing, GDS and sign-off have not run (runs/tlb_xbar-rebuild.rst).
   The top's flow now has a second ECO round on extracted parasitics and routes the wide clock
   wires at the kit's 72 nm spacing (commit 9217a61); neither has run to the end on a top yet.
   The top's constraints hold at 0 every input that a constant output of the crossbar partition
@@ -46,10 +52,10 @@ RTL are laid out; the top is not yet laid out on them.
   top's recorded core and die areas are those of the top of 2026-12-25 and stand on the pending
   list until a whole run of the top records the current outline's (runs/gurk_tlb-constants.rst).
 
-![Crossbar partition, seventh build](runs/tlb_xbar-leaves.png)
+![Crossbar partition, rebuilt](runs/tlb_xbar-final.png)
 
-The crossbar partition's seventh build: the parking SRAM near the south edge, the logic around
-it.
+The crossbar partition as rebuilt on 2026-12-28: the parking SRAM near the south edge, the logic
+around it.
 
 **RTL freeze.** The RTL was frozen at commit 4bf1c37. Later RTL changes need a reason from a
 report, a review or a failing test. The request station's late select (commit c1f38f2) fixed a
@@ -83,10 +89,13 @@ Figures come from the runs named in the last column:
 - "Bank sign-off": `signoff run signoff/tlb_bank.toml` on the bank rebuilt on 2026-12-27, in the
   checkout of commit 41360da, SIGNOFF PASS, 29 passed, its figures within the record of its run
   in the checkout of commit 12e7fc8.
-- "Crossbar sign-off": `signoff run signoff/tlb_xbar.toml --record` on the crossbar partition's
-  seventh build, in the checkout of commit 1e9fcae, SIGNOFF FAIL.
+- "Crossbar sign-off": `signoff run signoff/tlb_xbar.toml --record` on the crossbar partition
+  rebuilt on 2026-12-28, in the checkout of commit 47a1733, SIGNOFF FAIL (24 passed; sdc,
+  exceptions, clocks and constrained failed on the constraint audit's time-out). Port skew and
+  clock slew are from the seventh build's run in the checkout of commit 1e9fcae.
 - "Own checks": `make -k clock-targets-LEVEL area-targets-LEVEL scan-shift-LEVEL` on those two
-  layouts (runs/tlb_xbar-leaves.rst), all passing.
+  layouts (runs/tlb_xbar-leaves.rst; the crossbar partition's as rebuilt in
+  runs/tlb_xbar-rebuild.rst), all passing.
 - "Last top": the top of 2026-12-25 on the bank of 18894b9 and the crossbar partition's third
   build, with its whole sign-off in the checkout of commit 0bc7624 (SIGNOFF OPEN, 24 passed) and
   the routed checks `make top-taps` and `make -k clock-targets-gurk_tlb area-targets-gurk_tlb
@@ -103,14 +112,14 @@ Figures come from the runs named in the last column:
 | Bank, setup and hold at SS and FF, both modes, extracted | 0 ps or more | +7.3 ps setup, +0.7 ps hold | Bank sign-off |
 | Bank, static IR drop | 1% (the partition's share of 3%) | 0.40% | Bank sign-off |
 | Bank, DRC, LVS, clocks, equivalence, gate simulation | pass | pass | Bank sign-off |
-| Crossbar partition, setup and hold, extracted | 0 ps or more | setup -2.0 ps at SS on one output (`bank_lookup_data[221]`), fail; hold +2.4 ps, pass | Crossbar sign-off |
+| Crossbar partition, setup and hold, extracted | 0 ps or more | setup +6.0 ps at SS, hold +2.4 ps at FF, pass | Crossbar sign-off |
 | Crossbar partition, port skew and clock slew | 45.5 ps, 60 ps | pass, clock slew at TT within 60 ps on every register clock pin (the sixth build: 88.7 ps on 80) | Crossbar sign-off |
 | Crossbar partition, static IR drop | 1% | pass | Crossbar sign-off |
 | Crossbar partition, DRC, LVS, equivalence, gate simulation | pass | pass | Crossbar sign-off |
 | Crossbar partition, die area (goal) | 22,080 to 22,990 um2 | 22,536 um2, pass | Crossbar sign-off |
 | SRAM clocks ahead of their driving registers | 30 to 50 ps at SS | bank 40.6 to 49.8 ps, crossbar partition 38.7 ps; every driving register clocked after its SRAM at FF; pass | own checks |
 | Hold buffers, share of cell area | under 10% | bank 8.31%, crossbar partition 9.55% | own checks |
-| SLVT share of cells | at most 32% | bank 2.79%, crossbar partition 10.56% | own checks |
+| SLVT share of cells | at most 32% | bank 2.79%, crossbar partition 10.63% | own checks |
 | Utilization as the outline is sized (scan netlist, taps and SRAMs), bank / crossbar partition | 52% / 46%, within one point | 51.73% / 45.45%, pass; placed 52.04% / 47.91%, final 53.08% / 55.10% | own checks |
 | Skew within a partition | 80 ps | bank 51.6 ps at SS, 47.3 ps at FF; crossbar partition 32.8 ps at SS, 31.8 ps at FF | own checks |
 | Crossbar partition, clock pin to its latest register | 200 ps (plan) | 278.0 ps at SS, 175.0 ps at FF from the clock source (the pin's driving cell included) | own checks |
@@ -127,14 +136,14 @@ Figures come from the runs named in the last column:
 
 ## Open items
 
-- The top of the current partitions: floorplan (436.32 um), placement, tree, routing, both ECO
-  rounds, finishing, its whole sign-off, the flat run and the routed checks (taps, insertion
-  delay, neighbouring port-register skew, scan shift through both partitions). A tree on the
-  seventh build's views put the taps at 342.3 to 346.4 ps at SS on placement estimates, and the
-  partition's latest register is 278.0 ps from its clock source, against 309.6 ps on the sixth
-  build, so the 595 ps insertion limit leaves more room than before. That top's routing stage
-  was started on the views before the last swap stage and stopped with the session; its
-  global route read -117.4 ps at SS after repair (the top of the sixth build's views: -47.3 ps).
+- The crossbar partition's whole sign-off with three times the tool's hour: every check but the
+  four that read the constraint audit passed on this layout, and the audit ran past the hour.
+- The top of the current partitions: it is routed (runs/tlb_xbar-rebuild.rst); both ECO rounds,
+  finishing, its whole sign-off, the flat run and the routed checks (taps after the balance,
+  insertion delay, neighbouring port-register skew, scan shift through both partitions) have
+  not run. On the routed top the crossbar partition's tap is at 311.7 ps at SS, which with the
+  partition's 278.0 ps from its clock source puts its latest register near 568 ps from the
+  `clk` pin (an estimate; limit 595 ps).
 - The top's recorded core and die areas (pending): the floorplan of commit 07c674c gives
   189,434 and 190,375 um2, within the die-area goal, and runs/signoff.csv holds 180,149 and
   181,067 um2 from the top of 2026-12-25. The crossing check has not run on the current top
